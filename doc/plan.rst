@@ -1,0 +1,544 @@
+Sataran-SME plan
+================
+
+Sataran-SME mirrors every host write to two SAS targets. Firmware hands it a
+128-bit write command, and the block allocates one of 256 contexts and sends
+an SSP COMMAND frame down each of two legs. Leg A is the wide port on lanes 0
+to 3 and leg B the wide port on lanes 4 to 7, and each leg reaches its target
+through its own expander. The write data is read once over AXI4 into a 32 KiB
+staging buffer. It is cut into 1 KiB DATA frames as each target's XFER_RDY
+asks for it, and both legs send from the same copy. The two RESPONSE frames
+are merged into one 64-bit completion that carries the worse status.
+
+The controller carries two instances of the block, one for each connector
+group of eight lanes. This page is the specification of one instance, with its
+floorplan, clocking and budgets. Ports, formats, registers and the behaviour
+that you can observe at them are in the interface description.
+
+Levels
+------
+
+The design has two levels. Eight lane partitions hold the SAS link layer, one
+for each PHY, and the top holds the transport logic and all 20 SRAMs.
+
+========== ================ ==================== ==================== ======
+level      module           instances            planned cells        SRAMs
+========== ================ ==================== ==================== ======
+partition  ``sme_lane``     ``u_lane0`` to       34,000 each          none
+                            ``u_lane7``
+top        ``sataran_sme``  one                  22,000 of its own    20
+========== ================ ==================== ==================== ======
+
+The partition is hardened once and placed eight times. It takes no parameter
+override, and its lane number arrives on the tied input ``lane_id[2:0]``, so
+every copy is the same netlist. Each level has its own sign-off configuration,
+``signoff/sme_lane.toml`` and ``signoff/sataran_sme.toml``, which include the
+locked limits of the same name.
+
+Top units
+~~~~~~~~~
+
+Every unit of the top runs on core_clk except its ring node.
+
+==================== =========================================================
+unit                 function
+==================== =========================================================
+command splitter     Takes ``cmd_*``, allocates a context from a 256-bit free
+                     map, writes the command half of the context row and
+                     queues one COMMAND frame for each leg.
+data fetch           AXI4 read master of 256 bits. It reads each 1 KiB chunk
+                     that the leading leg's XFER_RDY asks for and keeps it
+                     for the other leg, under the fetch rule of the interface
+                     description.
+staging buffer       32 entries of 1 KiB in four banks of 256 bits. A bank is
+                     two 256x128 SRAMs side by side and serves one read or
+                     one write a cycle. An entry is freed once both live legs
+                     have copied it into their lane frame buffers.
+lane dispatcher      One per leg. It takes each XFER_RDY, keeps offset,
+                     remaining bytes and retries in the leg's progress table,
+                     and gives the burst to one lane of the leg, the lane
+                     already connected to that target if there is one. It
+                     cuts the burst into 1 KiB DATA frames over 16 frame
+                     slots, two for each lane buffer, and grants one staging
+                     read a cycle among the slots by round robin.
+lane credit          At most one grant every four cycles for each lane, and
+                     only with a free gearbox entry, counting grants still in
+                     flight. Each lane buffer is written through a 256-to-64
+                     bit gearbox.
+lane feeders (x8)    Build the SSP header from the slot's fields, read the
+                     payload from the lane frame buffer and stream both to
+                     the partition's ``txf_*``. A COMMAND frame queue for each
+                     leg is multiplexed in front of ``txf_*`` at burst
+                     boundaries.
+leg supervisor       Keeps a state and a start time for each context and leg
+                     in the context row. A background scan compares the start
+                     time with a free-running timer of 1,024-cycle ticks, so
+                     no counter is kept in flops for each context.
+response merger      Stores the first leg's RESPONSE in the context row, then
+                     offers one ``cpl_*`` completion with the worse status
+                     and frees or quarantines the context.
+pass-through         The parity engine's 576-bit write path from ``pt_in``
+                     (west) to ``pt_out`` (east) in exactly three core_clk
+                     register stages.
+ring node            The top's registers on ring_clk, node 0 of the ring.
+==================== =========================================================
+
+Partition units
+~~~~~~~~~~~~~~~
+
+============================== ================== =============================================
+unit                           clock              function
+============================== ================== =============================================
+rate clock mux                 tx24_clk, tx12_clk test muxes on both inputs, then the glitch-free
+                                                  mux that selects the lane's negotiated rate
+                                                  and drives lane_clk
+rx capture and elastic buffer  rx_clk, lane_clk   captures ``phy_rx_data``, deletes ALIGNs and
+                                                  crosses to lane_clk in a Gray-pointer FIFO
+link receive                   lane_clk           primitive decode, descrambling, CRC check,
+                                                  address frame and SSP frame receive
+link transmit                  lane_clk           OPEN address frames, SSP frames with
+                                                  scrambling and CRC, RRDY, ACK, NAK, ALIGN
+connection control             lane_clk           OPEN, arbitration wait time, OPEN_REJECT
+                                                  retries, RRDY credit, the ACK/NAK table of
+                                                  ``FRAMES_IN_FLIGHT`` entries and its
+                                                  timeout, DONE and CLOSE
+core interface                 core_clk           ``txf_*``, ``txs_*`` and ``rxf_*``, each
+                                                  through a Gray-pointer FIFO to or from
+                                                  lane_clk
+ring node                      ring_clk           lane registers and counters
+============================== ================== =============================================
+
+Memories
+--------
+
+All 20 SRAMs are the kit's ``fakeram_256x128`` (16.72 x 84 um) and
+``fakeram_256x64`` (16.72 x 42 um). Each sits behind a wrapper
+(``sram_256x128``, ``sram_256x64``) and is placed upright. The kit's Verilog
+model ORs simultaneous writes, so the project simulates its own model behind
+the same wrappers. Every SRAM is single ported.
+
+================== ============= ============================== ==============================
+memory             macros        organisation                   users
+================== ============= ============================== ==============================
+contexts           2 x 256x128   256 rows of 256 bits, a        the splitter writes the
+                                 command half and a run-time    command half, and the
+                                 half                           dispatcher, supervisor and
+                                                                merger share one arbitrated
+                                                                port to the run-time half
+progress           2 x 256x64    one per leg, 256 entries of    the dispatcher, by
+                                 offset, remaining and retries  read-modify-write
+staging            8 x 256x128   four banks of 256 x 256 bits   fetch writes, dispatcher reads
+lane frame buffers 8 x 256x64    one per lane, two 1 KiB        gearbox writes, feeder reads
+                                 payloads, no headers
+================== ============= ============================== ==============================
+
+The run-time half holds each leg's target port transfer tag, the leg states
+and start times, and the first RESPONSE status. The arbiter on its port holds
+off every other access to a row from the read of a read-modify-write until
+its write-back, so updates by the three units never interleave on one row.
+
+The progress pipeline starts an access only on even cycles. It reads the
+entry in its first stage, on an even cycle, and writes it back in its fourth,
+on an odd cycle, so a read and a write never fall in one cycle. A second
+access to the same context while the first is in flight takes the newer
+value from a bypass at stages two to four. Each leg needs about ten accesses
+in the 469 core_clk cycles (447 ns) in which each of its lanes sends one
+frame, so starting only on even cycles costs no throughput.
+
+Clocks and modes
+----------------
+
+================ =============================== ========== ========== ==================================
+clock            source                          func24     func12     shift
+================ =============================== ========== ========== ==================================
+``core_clk``     top pin ``core_clk``            0.952 ns   0.952 ns   ring_clk through the top's test mux
+``tx24_clk``     top pin ``tx24_clk``            1.666 ns   1.666 ns   ring_clk through the partition's
+                                                                       test mux
+``tx12_clk``     top pin ``tx12_clk``            3.333 ns   3.333 ns   ring_clk through the partition's
+                                                                       test mux
+``lane_clk``     generated on each rate mux      tx24_clk   tx12_clk   the tx24 leg, so ring_clk
+                 output
+``rx_clk``       top pins ``phy<n>_rx_clk``      1.6665 ns  3.333 ns   ring_clk through the partition's
+                                                                       test mux
+``ring_clk``     top pin ``ring_clk``            10 ns      10 ns      10 ns, the shift clock
+================ =============================== ========== ========== ==================================
+
+The SDC clock names are exactly those of the table. The recovered clock is
+``rx_clk`` in the partition and ``rx_clk_0`` to ``rx_clk_7`` at the top. The
+rx periods allow for a PHY 100 ppm fast. SSC only spreads down, so it never
+shortens a period. Every clock is asynchronous to every other in both
+functional modes.
+
+================ ================= ===============
+clock            setup uncertainty hold uncertainty
+================ ================= ===============
+core_clk         30 ps             8 ps
+600 MHz clocks   45 ps             8 ps
+300 MHz clocks   90 ps             8 ps
+ring_clk, shift  200 ps            8 ps
+================ ================= ===============
+
+The three modes, ``func24``, ``func12`` and ``shift``, are timed on one
+layout. In func24 every rate mux selects tx24_clk and rx_clk runs at 600 MHz.
+In func12 every mux selects tx12_clk and rx_clk runs at 300 MHz. Each
+partition SDC creates ``lane_clk`` as a generated clock on the mux output,
+with tx24_clk as master in func24 and tx12_clk in func12. In silicon each
+lane picks its own rate, but the modes time the two cases that bound every
+mix, because a lane's paths to other domains are all asynchronous.
+
+``test_mode`` is a static pin. When it is 1, the test mux at each clock root
+selects ring_clk, so every domain shifts at 100 MHz. The roots are core_clk
+at the top and tx24_clk, tx12_clk and rx_clk at each partition's inputs.
+Because the tx roots are muxed ahead of the rate mux, the rate mux's own
+enable flops are clocked in shift too. test_mode also forces the rate mux to
+its tx24 leg whatever its enable flops hold, so those flops shift in a chain
+of their own without gating lane_clk. Each domain root gets its own generated
+clock from ring_clk in shift mode, so the crossings keep the same bounds as
+in function. Scan chains stay within one clock domain of one partition and
+need no lockup latches. The top has 8 chains and each partition 8, 72 in all.
+
+Resets
+------
+
+Registers use synchronous reset, because the kit's scan flops have no
+asynchronous reset. Each reset pin enters a synchronizer that asserts
+asynchronously and releases on its own clock. The synchronizers are kept out
+of the scan chains.
+
+=================== ============== ===============================================
+pin                 domain         synchronized
+=================== ============== ===============================================
+``rst_core_n``      core_clk       once at the top, then sent to the top's units
+                                   and to every partition through the same
+                                   number of register stages
+``rst_ring_n``      ring_clk       once at the top, distributed like the core
+                                   reset
+``phy<n>_rst_tx_n`` lane_clk       in partition n
+``phy<n>_rst_rx_n`` rx_clk         in partition n
+=================== ============== ===============================================
+
+Because the core and ring resets reach every register of their domain over
+paths of equal depth, each domain leaves reset on one cycle everywhere, and
+no partition misses the first transfer after it. Every crossing FIFO resets
+as a pair. A reset on either side is synchronized to the other side, both
+pointers clear, and ready and valid stay low until both sides are out of
+reset. The interface description gives what each reset alone does at the
+ports. A core reset while the ring reset is also asserted is a power-on
+reset, and it is the only one that clears the AXI read bookkeeping and frees
+every context.
+
+Interfaces and budgets
+----------------------
+
+Every budget below is the time that the outside world takes, given at the
+top pin. Every budget except the PHY's counts from the mean clock arrival at
+the registers.
+
+================== ======================================== ============ ================== ==============================================
+group              ports                                    edge         clock              budget in and out
+================== ======================================== ============ ================== ==============================================
+command            ``cmd_*``                                north        core_clk           380 ps
+completion         ``cpl_*``                                north        core_clk           380 ps
+AXI4 read          ``axi_ar*``, ``axi_r*``                  north        core_clk           475 ps
+ring               ``ring_in``, ``ring_out``                north        ring_clk           4 ns
+pass-through       ``pt_in`` west, ``pt_out`` east          west, east   core_clk           430 ps
+PHY, lane n        ``phy<n>_rx_data``, ``phy<n>_tx_data``   south        rx_clk_n, lane_clk 580 ps (func24), 1,170 ps (func12), at the pin
+PHY status, lane n ``phy<n>_rate_24g``, ``phy<n>_link_up``  south        asynchronous       synchronized
+resets             ``rst_*``, ``phy<n>_rst_*``              north, south asynchronous       synchronized
+test               ``test_mode``, ``scan_*``                north        ring_clk           4 ns in shift
+================== ======================================== ============ ================== ==============================================
+
+The pass-through's three stages sit inside the outline. With 430 ps taken on
+each side, the path from ``pt_in`` to the first stage and from the last
+stage to ``pt_out`` each have 952 - 430 - 30 = 492 ps, and pin to pin it
+takes three cycles, inside the parity engine's limit of four.
+
+PHY budgets
+~~~~~~~~~~~
+
+The PHY budgets count from the clock at the pin, because rx data arrives with
+rx_clk and the PHY takes tx data on its own PLL clock. rx hold must therefore
+cover the rx tree, and tx setup must cover the whole lane_clk insertion. At
+the top the tx window in func24 is 1,666 - 580 - 45 = 1,041 ps from the
+tx24_clk edge at the top pin to data at the tx pin. With lane_clk at its
+760 ps limit this leaves 281 ps for clock-to-output, the partition's output
+wiring, the south-strip buffer and OCV, about 110 to 140 ps of slack once
+those are counted. A partition signed off against its own clock pin could
+spend all of it, and lanes 0 and 7 would then miss at the top by the trunk
+delay.
+
+The tx24_clk and tx12_clk trunks are therefore balanced to every partition
+pin, and the partition's PHY budgets are the top's less the trunk, the
+south-strip buffer and the driving cell of the partition's timing model:
+
+================================================ =============== ===============
+term                                             func24          func12
+================================================ =============== ===============
+top window, period less PHY budget and           1,041 ps        2,073 ps
+uncertainty
+tx trunk, top pin to partition pin (T)           about 300 ps    about 300 ps
+south-strip buffer and wire (B)                  about 40 ps     about 40 ps
+driving cell of the timing model (D)             about 40 ps     about 40 ps
+partition tx window, less T and B                about 700 ps    about 1,730 ps
+partition tx output delay, 580 or 1,170 + T + B  about 920 ps    about 1,510 ps
+partition rx window, less B and D                about 960 ps    about 1,990 ps
+partition rx input delay, 580 or 1,170 + B       about 620 ps    about 1,210 ps
+================================================ =============== ===============
+
+The partition's rx input delay leaves out D because the driving cell adds it
+in the partition's own analysis. T, B and D are planning figures. T comes
+from about 370 um of trunk (from the north-centre pin to the north edge of
+lane 0 or 7) in six to seven buffer stages of about 45 ps at the slow corner.
+The constraints take the measured values from the first placed top, and flat
+timing of every lane's PHY ports in func24 and func12 at both corners checks
+the result. The tx window of about 700 ps must hold the partition's own
+lane_clk insertion (about 460 ps, see the clock trunks), clock-to-output and
+the output wiring. The rx window is referenced to rx_clk at the partition
+pin, and rx_clk passes through a south-strip buffer like its data, so its
+delay is not credited. The rx minimum input delay stays 0 ps at both levels,
+so the capture path must delay rx data by at least the rx tree insertion plus
+the flop's hold time.
+
+Floorplan
+---------
+
+The outline is a long rectangle of about 3:1, near 630 x 210 um. The eight
+partitions stand in a row along the south edge in lane order, facing the
+PHYs, with the SRAMs and the top logic to the north.
+
+Sizes
+~~~~~
+
+The sizes below use a planning mean of 0.145 um\ :sup:`2` per placed cell,
+which is replaced by the first synthesis's cell areas.
+
+================================ ============================================== ===============
+quantity                         arithmetic                                     result
+================================ ============================================== ===============
+partition cell area              34,000 x 0.145 um\ :sup:`2`                    4,930 um\ :sup:`2`
+partition area at 68%            4,930 / 0.68                                   7,250 um\ :sup:`2`
+partition outline                66 um wide, 7,250 / 66                         66 x 110 um
+top's own cell area              22,000 x 0.145 um\ :sup:`2`                    3,190 um\ :sup:`2`
+SRAM area                        10 x 1,404.5 + 10 x 702.2                      21,070 um\ :sup:`2`
+partition footprints             8 x 7,260                                      58,080 um\ :sup:`2`
+top core area at 62%             (3,190 + 21,070 + 58,080) / 0.62               132,800 um\ :sup:`2`
+3:1 outline                      width sqrt(3 x 132,800)                        630 x 210 um
+row width                        8 + 8 x 66 + 7 x 12 + 8                        628 um
+height                           6 + 110 + 93                                   209 um
+================================ ============================================== ===============
+
+The top's 62% counts its own cells, the SRAMs and the partitions' footprints
+over its whole core. Counted over its own cells and SRAMs alone, 62% would
+give 39,100 um\ :sup:`2`, a strip only 62 um high across 630 um, which cannot
+hold an upright 84 um SRAM. The north strip of 630 x 93 um holds
+24,260 um\ :sup:`2` of SRAMs and cells, about 41%, which leaves room for
+halos, pin access, the staging read bus and the clock trunks.
+
+================ ================================================================
+region           contents
+================ ================================================================
+south strip      6 um high, the top's PHY port buffers
+west, east strip 8 um wide, the pass-through port buffers
+partition row    eight partitions of 66 x 110 um, lane 0 at the west, with
+                 channels of 12 um
+north strip      about 93 um high, the SRAMs and the top logic
+================ ================================================================
+
+Lane n's partition starts 8 + 78n um from the west edge. The channels run at
+74, 152, 230, 308, 386, 464 and 542 um. The three pass-through stages sit in
+the channels between lanes 1 and 2 (x about 158 um), 3 and 4 (314 um) and 5
+and 6 (470 um), which gives segments of 158, 156, 156 and 160 um from west
+pin to east pin.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Each SRAM has all of its signal pins on one long side, the west side when
+unmirrored. Every SRAM stays upright and is mirrored about its vertical axis
+where its logic lies to the east, so its pins face the logic that uses them.
+
+=============================== ======================================================== ==========================
+region                          contents                                                 macros
+=============================== ======================================================== ==========================
+north strip, centre             staging banks as four pairs back to back, with the       8 x 256x128, 134 um
+(above lanes 3 and 4)           slot table, round-robin arbiter and address register
+                                between them, and the AXI pins above
+north strip, west of centre     contexts, leg A progress, command splitter and response  2 x 256x128, 1 x 256x64
+                                merger, with the ``cmd_*`` and ``cpl_*`` pins above
+north strip, east of centre     leg B progress, data fetch, the top ring node and the     1 x 256x64
+                                scan pins
+north strip, above each         that lane's frame buffer, gearbox and feeder, at the      8 x 256x64
+partition                       bottom of the strip (lanes 3 and 4 just outside the
+                                staging banks)
+channels 1-2, 3-4 and 5-6       the three pass-through register stages                   none
+=============================== ======================================================== ==========================
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Each partition has its clock, reset, core-side, ring and scan pins on its
+north edge (about 210 pins on 66 um) and its PHY pins on its south edge
+(77 pins), in lane order. The partitions route on M1 to M5 and keep their
+supply on M5. The top routes on M1 to M7, and M8 and M9 carry only its power
+mesh. The pass-through crosses the partitions on M6, which runs horizontally.
+576 bits at the M6 pitch of 64 nm take 37 um of height, so the bus uses every
+second track over the partitions' 110 um and leaves gaps for the power via
+stacks down to M5. Its west and east pins take 576 places on a 209 um edge,
+one every 0.36 um.
+
+Clock trunks
+~~~~~~~~~~~~
+
+Each partition's core_clk, tx24_clk, tx12_clk and ring_clk pins are on its
+north edge. The core_clk trunk runs from a pin at the north centre along the
+north strip and down every channel. It reaches the 20 SRAMs, the three
+pass-through stages and all eight partition pins within the 650 ps insertion
+limit, and it delivers to each partition pin early by that partition's own
+core_clk insertion delay, so the registers on both sides of the core-side
+ports see one arrival within the 120 ps skew limit.
+
+The tx24_clk and tx12_clk trunks run the same way to the partitions' north
+edges and are balanced to every partition pin. The rate mux sits at the
+partition's clock entry, and the lane tree hangs below it, so one tree serves
+both rates and only the trunks differ between modes. The lane tree must meet
+the 60 ps skew limit in both modes, and the whole path from the top pin
+through the trunk, the test mux, the rate mux and the tree must stay within
+760 ps. With the trunk at about 300 ps, the partition has about 460 ps for
+its muxes and tree. The rx_clk tree of each partition must meet 380 ps from
+the top pin and 60 ps of skew.
+
+Power
+~~~~~
+
+The top's mesh on M8 and M9 is fed from a bump array defined by the
+floorplan. Each partition carries its own grid up to M5, and the top drops
+via stacks from M8 to the partition's M5 straps between the pass-through
+tracks. The static IR-drop limit of 3% per rail is shared as 0.75% inside a
+partition and 2.25% in the top, because the drops of the two levels add at
+every partition cell. For the IR analysis each ``fakeram_256x128`` counts
+4 mW and each ``fakeram_256x64`` counts 2.5 mW, 65 mW for all 20. Those
+figures rest on the SRAMs' typical-only models, so the IR results are
+estimates.
+
+Timing plan
+-----------
+
+The core_clk period is 952 ps. After 30 ps of uncertainty and a 5% OCV
+derate on the data path, a path of about 880 ps fits in one cycle at the slow
+corner. Placed timing at the slow corner, with scan flops, clock gates, OCV
+and uncertainty, must be within 5% of each period before the first full pass.
+
+=================================== ==========================================================
+path                                plan
+=================================== ==========================================================
+round-robin grant over 16 slots     one cycle, fixed. Requests are registered beside the
+and the staging address it selects  arbiter, the grant is one-hot and the address mux is
+                                    AND-OR into an address register next to the banks. The
+                                    estimate is about 450 ps of 952 (register 90 ps, masked
+                                    priority 130 ps, AND-OR mux and fanout 150 ps, wire
+                                    60 ps, setup 20 ps).
+SRAM read                           clock-to-output of 218 ps in the typical model, 240 ps
+                                    with the 10% derate. Read data is registered next to each
+                                    SRAM, so about 600 ps of the cycle is left (estimate).
+SRAM address and data in            setup of 50 ps, 55 ps derated, from a register next to
+                                    the macro (estimate)
+staging read to the farthest        up to about 300 um, from the centre to lane 0 or 7. The
+lane buffer                         read data is broadcast west and east on a bus with two
+                                    register stages each way, so no segment exceeds 100 um.
+pass-through                        about 156 um per stage, with 492 ps at the end segments
+Gray-coded pointers                 900 ps maximum delay between core_clk or rx_clk and
+                                    lane_clk in both functional modes. 900 ps is below the
+                                    shortest period on either side (952 ps), so a
+                                    synchronizer never sees two pointer bits in flight. No
+                                    crossing has a longer bound.
+=================================== ==========================================================
+
+Every figure in the table that involves an SRAM is an estimate, because the
+kit's SRAM timing views are typical only.
+
+Throughput and staging
+~~~~~~~~~~~~~~~~~~~~~~
+
+A DATA frame is SOF, six header dwords, 256 payload dwords, the CRC dword and
+EOF, 265 dwords. The limit of 268 lane_clk cycles per frame leaves three
+dwords for ALIGNs and the occasional ACK or RRDY between frames. At 24G a
+lane sends 1 KiB every 268 x 1.666 = 447 ns, 2.29 GB/s. Each leg's four lanes
+take a new chunk every 112 ns, which is 117 core_clk cycles. The legs send the
+same data, so the fetch writes 9.2 GB/s into staging and the dispatcher reads
+18.3 GB/s out of it. One staging read a cycle gives 33.6 GB/s, so the grant
+is busy 55% of the time. One grant every four cycles fills a lane's gearbox
+at 8.4 GB/s, more than three times what the lane sends.
+
+A frame awaits ACK for the round trip through the expanders and the target.
+At 16 frames in flight a lane covers 16 x 447 ns = 7.2 us of ACK delay at 24G
+before it stalls. Staging holds fetch-ahead and the skew between the legs
+only, because an entry is freed once both legs have copied it into their
+lane buffers, not when their frames are ACKed.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The
+self-checking testbench drives the top from the interface description, with
+models of the PHYs, expanders and targets and of the AXI memory. The target models check the
+offset order, the transfer tag and the CRC of every frame they receive, and
+the reference model predicts every completion.
+
+================== ===========================================================
+run                what it drives and checks
+================== ===========================================================
+workload           all eight lanes at 24G with back-to-back DATA frames, and
+                   expander ACK delays that keep more than eight frames
+                   awaiting ACK on every lane. It prints
+                   ``FIGURE lane_frame_cycles N``, the longest interval in
+                   lane_clk cycles between the starts of consecutive DATA
+                   frames of one burst on any lane, and gives the activity
+                   for power.
+rate12             the same traffic at 12G
+rejects            OPEN_REJECT retries interleaved across lanes, and the
+                   permanent kinds
+nak_timeout        NAK and ACK/NAK timeout on DATA and COMMAND frames, with
+                   the failed leg's status checked
+crossed            two targets that order their XFER_RDYs differently, with
+                   bursts that end inside a chunk and 520-byte sectors, and
+                   crossed RESPONSE order
+lost_target        a lost target and a silent target over more than 256
+                   writes, with contexts released by the firmware model
+single_lane        one busy lane alone, with an assertion on gearbox overflow
+backpressure       back-pressure on every port that has a ready
+resets             each reset alone in mid-traffic, with an access in the
+                   first cycle after it ends
+axi_error          AXI error responses on chosen beats
+late_response      a RESPONSE and an XFER_RDY that arrive after their leg
+                   timed out, and a new command in the same context
+burst_cut          one burst cut back to back so the progress pipeline sees
+                   accesses to one context on successive even cycles
+================== ===========================================================
+
+The rate-switch test is a testbench of its own. It switches each lane between
+rates under traffic while the other lanes run. It passes only if no lane_clk
+pulse is shorter than 833 ps high or low and no frame is lost or reordered on
+the other lanes.
+
+Three protocols are model-checked before their RTL is written: the link
+protocol, the progress pipeline with its even-cycle rule and bypass, and the
+fetch rule with two targets that order their XFER_RDYs differently. Each
+counterexample becomes a bench run. Short scripts of the project cover the
+rest: a scan shift simulation through every chain, a four-state simulation
+in which no control output is unknown after reset, and flat timing of the
+top with all eight partitions.
+
+Sizing
+------
+
+``FRAMES_IN_FLIGHT`` is the number of transmitted frames that a lane can hold
+awaiting ACK or NAK. It is a constant of ``sme_pkg``, planned at 16, and may
+be set from 4 to 20. Each step changes the ACK/NAK table and its tags in
+every partition. At 4 the partition shrinks by about a third, and full rate
+holds only behind one expander (4 x 447 ns = 1.8 us of ACK delay).
+
+The value is set once, after the first synthesis, to the setting in the range
+that brings the partition nearest 34,000 cells. If the partition is more than
+34,000 cells at 4, the value stays at 4 and the excess is recorded against
+the cell estimate. The first synthesis has not been run, so the value in
+``sme_pkg`` is still the planned 16.
