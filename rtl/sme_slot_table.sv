@@ -1,0 +1,220 @@
+// Frame slots of one leg
+module sme_slot_table (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // frame cut by the progress pipeline
+  input  logic             fill_valid,
+  input  logic [2:0]       fill_slot,
+  input  logic [7:0]       fill_context,
+  input  logic [23:0]      fill_offset,
+  input  logic [10:0]      fill_length,
+  input  logic             fill_burst_last,
+  input  logic             fill_chunk_end,
+  output logic [7:0]       slot_free,
+
+  // staging entry lookup
+  output logic             lookup_valid,
+  output logic [2:0]       lookup_slot,
+  output logic [7:0]       lookup_context,
+  output logic [13:0]      lookup_chunk,
+  input  logic             lookup_done,
+  input  logic             lookup_blocked,
+  input  logic [4:0]       lookup_entry,
+  input  logic [31:0]      entry_ready,
+
+  // entry released by a slot
+  output logic             detach_valid,
+  output logic [4:0]       detach_entry,
+  output logic             detach_copied,
+
+  // staging read grant
+  output logic [7:0]       slot_request,
+  output logic [7:0][9:0]  slot_address,
+  output logic [7:0]       slot_last,
+  input  logic [7:0]       grant,
+
+  // lane frame buffer written
+  input  logic [3:0]       copy_done,
+  input  logic [3:0]       copy_done_half,
+
+  // frame sent by a feeder
+  output logic [7:0]       slot_filled,
+  output logic [7:0][7:0]  slot_context,
+  output logic [7:0][23:0] slot_offset,
+  output logic [7:0][10:0] slot_length,
+  output logic [7:0]       slot_burst_last,
+  input  logic [3:0]       send_start,
+  input  logic [3:0]       send_start_half,
+  input  logic [3:0]       send_end,
+  input  logic [3:0]       send_end_half,
+
+  input  logic             drop_valid,
+  input  logic [7:0]       drop_context
+);
+
+  typedef enum logic [2:0] {
+    SLOT_FREE,
+    SLOT_LOOKUP,
+    SLOT_COPY,
+    SLOT_DRAIN,
+    SLOT_FILLED,
+    SLOT_SEND
+  } slot_state_t;
+
+  slot_state_t [7:0] state;
+  logic [7:0][4:0]   entry;
+  logic [7:0][4:0]   word_next;
+  logic [7:0][4:0]   word_last;
+  logic [7:0]        chunk_end;
+  logic [7:0]        detach_pending;
+  logic [7:0]        dropped;
+  logic              lookup_active;
+  logic [2:0]        scan_slot;
+  logic [7:0]        lookup_wanted;
+  logic [2:0]        detach_slot;
+  logic              detach_any;
+  logic [4:0]        fill_end_word;
+
+  // frame fields for the feeders
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_free[slot] = state[slot] == SLOT_FREE;
+      slot_filled[slot] = state[slot] == SLOT_FILLED;
+      slot_request[slot] = state[slot] == SLOT_COPY && entry_ready[entry[slot]];
+      slot_address[slot] = {entry[slot], word_next[slot]};
+      slot_last[slot] = word_next[slot] == word_last[slot];
+      dropped[slot] = drop_valid && slot_context[slot] == drop_context;
+      lookup_wanted[slot] = state[slot] == SLOT_LOOKUP;
+    end
+  end
+
+  // pick the first detach
+  always_comb begin
+    detach_any = 1'b0;
+    detach_slot = '0;
+    for (int slot = 7; slot >= 0; slot--) begin
+      if (detach_pending[slot]) begin
+        detach_any = 1'b1;
+        detach_slot = 3'(slot);
+      end
+    end
+  end
+
+  assign detach_valid = detach_any;
+  assign detach_entry = entry[detach_slot];
+  assign detach_copied = chunk_end[detach_slot];
+
+  // staging word of the last byte
+  assign fill_end_word = 5'((11'(fill_offset[9:0]) + fill_length - 11'd1) >> 5);
+
+  // slot states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= {8{SLOT_FREE}};
+      detach_pending <= '0;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        case (state[slot])
+          SLOT_FREE: begin
+            if (fill_valid && fill_slot == 3'(slot)) begin
+              state[slot] <= SLOT_LOOKUP;
+            end
+          end
+          SLOT_LOOKUP: begin
+            if (dropped[slot]) begin
+              state[slot] <= SLOT_FREE;
+            end else if (lookup_done && lookup_active && lookup_slot == 3'(slot)) begin
+              state[slot] <= SLOT_COPY;
+            end
+          end
+          SLOT_COPY: begin
+            if (dropped[slot]) begin
+              state[slot] <= SLOT_FREE;
+            end else if (grant[slot] && slot_last[slot]) begin
+              state[slot] <= SLOT_DRAIN;
+            end
+          end
+          SLOT_DRAIN: begin
+            if (dropped[slot]) begin
+              state[slot] <= SLOT_FREE;
+            end else if (copy_done[slot/2] && copy_done_half[slot/2] == slot[0]) begin
+              state[slot] <= SLOT_FILLED;
+            end
+          end
+          SLOT_FILLED: begin
+            if (dropped[slot]) begin
+              state[slot] <= SLOT_FREE;
+            end else if (send_start[slot/2] && send_start_half[slot/2] == slot[0]) begin
+              state[slot] <= SLOT_SEND;
+            end
+          end
+          SLOT_SEND: begin
+            if (send_end[slot/2] && send_end_half[slot/2] == slot[0]) begin
+              state[slot] <= SLOT_FREE;
+            end
+          end
+          default: begin
+            state[slot] <= SLOT_FREE;
+          end
+        endcase
+
+        // Hold the entry until the lane buffer has the data, then tell fetch.
+        if (dropped[slot]) begin
+          detach_pending[slot] <= 1'b0;
+        end else if (state[slot] == SLOT_DRAIN && copy_done[slot/2] && copy_done_half[slot/2] == slot[0]) begin
+          detach_pending[slot] <= 1'b1;
+        end else if (detach_any && detach_slot == 3'(slot)) begin
+          detach_pending[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // frame fields
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (state[slot] == SLOT_FREE && fill_valid && fill_slot == 3'(slot)) begin
+        slot_context[slot] <= fill_context;
+        slot_offset[slot] <= fill_offset;
+        slot_length[slot] <= fill_length;
+        slot_burst_last[slot] <= fill_burst_last;
+        chunk_end[slot] <= fill_chunk_end;
+        word_next[slot] <= fill_offset[9:5];
+        word_last[slot] <= fill_end_word;
+      end else if (state[slot] == SLOT_COPY && grant[slot]) begin
+        word_next[slot] <= word_next[slot] + 5'd1;
+      end
+      if (state[slot] == SLOT_LOOKUP && lookup_done && lookup_active && lookup_slot == 3'(slot)) begin
+        entry[slot] <= lookup_entry;
+      end
+    end
+  end
+
+  // One lookup at a time. A blocked lookup moves on to the next slot so
+  // that a slot waiting on the cap does not hold up one that would hit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_active <= 1'b0;
+      scan_slot <= '0;
+      lookup_slot <= '0;
+    end else begin
+      if (lookup_active) begin
+        if (lookup_done || lookup_blocked || dropped[lookup_slot]) begin
+          lookup_active <= 1'b0;
+          scan_slot <= lookup_slot + 3'd1;
+        end
+      end else if (lookup_wanted[scan_slot] && !dropped[scan_slot]) begin
+        lookup_active <= 1'b1;
+        lookup_slot <= scan_slot;
+      end else begin
+        scan_slot <= scan_slot + 3'd1;
+      end
+    end
+  end
+
+  assign lookup_valid = lookup_active && state[lookup_slot] == SLOT_LOOKUP && !dropped[lookup_slot];
+  assign lookup_context = slot_context[lookup_slot];
+  assign lookup_chunk = slot_offset[lookup_slot][23:10];
+
+endmodule
