@@ -1,0 +1,47 @@
+// Output register slice with skid entry
+module sme_register_slice #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             out_free;
+
+  // Upstream sees only flop outputs, so out_ready reaches just the load
+  // enables of these registers.
+  assign in_ready = !skid_valid;
+  assign out_free = !out_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+    end else begin
+      if (out_free) begin
+        if (skid_valid) begin
+          out_valid <= 1'b1;
+          out_data <= skid_data;
+          skid_valid <= 1'b0;
+        end else begin
+          out_valid <= in_valid;
+          out_data <= in_data;
+        end
+      end else if (in_valid && in_ready) begin
+        skid_valid <= 1'b1;
+        skid_data <= in_data;
+      end
+    end
+  end
+
+endmodule
