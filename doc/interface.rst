@@ -9,48 +9,48 @@ in the package ``sme_pkg``.
 Top ports
 ---------
 
-===================== ===== ============ ==========================================
-port                  dir   clock        use
-===================== ===== ============ ==========================================
-``core_clk``          in    clock        core clock, 1.05 GHz
-``tx24_clk``          in    clock        24G SerDes PLL clock, 600 MHz
-``tx12_clk``          in    clock        12G SerDes PLL clock, 300 MHz
-``ring_clk``          in    clock        register ring and scan shift clock, 100 MHz
-``rst_core_n``        in    async        core reset, active low
-``rst_ring_n``        in    async        ring reset, active low
-``cmd_valid``         in    core_clk     write command offered
-``cmd_ready``         out   core_clk     write command taken
-``cmd_data[127:0]``   in    core_clk     write command, see below
-``cpl_valid``         out   core_clk     completion offered
-``cpl_ready``         in    core_clk     completion taken
-``cpl_data[63:0]``    out   core_clk     completion, see below
-``axi_arvalid``       out   core_clk     AXI4 read address channel
-``axi_arready``       in    core_clk
-``axi_arid[3:0]``     out   core_clk
-``axi_araddr[47:0]``  out   core_clk
-``axi_arlen[7:0]``    out   core_clk
-``axi_rvalid``        in    core_clk     AXI4 read data channel
-``axi_rready``        out   core_clk
-``axi_rid[3:0]``      in    core_clk
-``axi_rdata[255:0]``  in    core_clk
-``axi_rresp[1:0]``    in    core_clk
-``axi_rlast``         in    core_clk
-``ring_in[47:0]``     in    ring_clk     register ring, from the previous node
-``ring_out[47:0]``    out   ring_clk     register ring, to the next node
-``pt_in[575:0]``      in    core_clk     pass-through, west edge
-``pt_out[575:0]``     out   core_clk     pass-through, east edge, three cycles later
-``test_mode``         in    static       1 in the shift mode
-``scan_en``           in    ring_clk     shift enable
-``scan_in[71:0]``     in    ring_clk     scan chain inputs
-``scan_out[71:0]``    out   ring_clk     scan chain outputs
-``phy<n>_rx_clk``     in    clock        recovered clock of lane n
-``phy<n>_rx_data[35:0]`` in rx_clk_n     received dwords of lane n
-``phy<n>_tx_data[35:0]`` out lane_clk    transmitted dwords of lane n
-``phy<n>_rate_24g``   in    async        1 when lane n negotiated 24G
-``phy<n>_link_up``    in    async        1 when lane n is up
-``phy<n>_rst_tx_n``   in    async        lane n transmit reset, active low
-``phy<n>_rst_rx_n``   in    async        lane n receive reset, active low
-===================== ===== ============ ==========================================
+======================== ===== ============ ==========================================
+port                     dir   clock        use
+======================== ===== ============ ==========================================
+``core_clk``             in    clock        core clock, 1.05 GHz
+``tx24_clk``             in    clock        24G SerDes PLL clock, 600 MHz
+``tx12_clk``             in    clock        12G SerDes PLL clock, 300 MHz
+``ring_clk``             in    clock        register ring and scan shift clock, 100 MHz
+``rst_core_n``           in    async        core reset, active low
+``rst_ring_n``           in    async        ring reset, active low
+``cmd_valid``            in    core_clk     write command offered
+``cmd_ready``            out   core_clk     write command taken
+``cmd_data[127:0]``      in    core_clk     write command, see below
+``cpl_valid``            out   core_clk     completion offered
+``cpl_ready``            in    core_clk     completion taken
+``cpl_data[63:0]``       out   core_clk     completion, see below
+``axi_arvalid``          out   core_clk     AXI4 read address channel
+``axi_arready``          in    core_clk
+``axi_arid[3:0]``        out   core_clk
+``axi_araddr[47:0]``     out   core_clk
+``axi_arlen[7:0]``       out   core_clk
+``axi_rvalid``           in    core_clk     AXI4 read data channel
+``axi_rready``           out   core_clk
+``axi_rid[3:0]``         in    core_clk
+``axi_rdata[255:0]``     in    core_clk
+``axi_rresp[1:0]``       in    core_clk
+``axi_rlast``            in    core_clk
+``ring_in[47:0]``        in    ring_clk     register ring, from the previous node
+``ring_out[47:0]``       out   ring_clk     register ring, to the next node
+``pt_in[575:0]``         in    core_clk     pass-through, west edge
+``pt_out[575:0]``        out   core_clk     pass-through, east edge, three cycles later
+``test_mode``            in    static       1 in the shift mode
+``scan_en``              in    ring_clk     shift enable
+``scan_in[71:0]``        in    ring_clk     scan chain inputs
+``scan_out[71:0]``       out   ring_clk     scan chain outputs
+``phy<n>_rx_clk``        in    clock        recovered clock of lane n
+``phy<n>_rx_data[35:0]`` in    rx_clk_n     received dwords of lane n
+``phy<n>_tx_data[35:0]`` out   lane_clk     transmitted dwords of lane n
+``phy<n>_rate_24g``      in    async        1 when lane n negotiated 24G
+``phy<n>_link_up``       in    async        1 when lane n is up
+``phy<n>_rst_tx_n``      in    async        lane n transmit reset, active low
+``phy<n>_rst_rx_n``      in    async        lane n receive reset, active low
+======================== ===== ============ ==========================================
 
 The AXI master always reads 32-byte beats as INCR bursts, so ARSIZE is 5 and
 ARBURST is 1. The integrator ties those inputs of the interconnect. Read
@@ -266,7 +266,7 @@ Partition core side
 -------------------
 
 ``txf_*`` carries one frame per packet. The first word, with ``txf_sof``, is
-the descriptor ``{22'h0, command, context[7:0]}``. Words 1 and 2 are the
+the descriptor ``{23'h0, command, context[7:0]}``. Words 1 and 2 are the
 destination SAS address, high then low. The SSP header and payload follow,
 the last word with ``txf_eof``. The partition adds SOF, CRC, scrambling and
 EOF, opens a connection to the destination unless one is open to it, and
@@ -289,6 +289,94 @@ code name                  meaning
 ``rxf_*`` carries each received XFER_RDY and RESPONSE frame with a good CRC:
 header and payload, without CRC. The lane sends RRDY only while its receive
 FIFO can take a whole frame.
+
+Write flow
+----------
+
+``cmd_ready`` is high only while a context is free, both legs' COMMAND queues
+have room and the core is out of reset. The command taken gets any free context,
+and the completion names it. Which free context is taken is not specified.
+
+The block then sends one COMMAND frame on each leg to the target that the
+command names for it, from the target table (registers 0x10 to 0x2F of node
+0). The frame goes on a lane of the leg that is ready, the lane already
+connected to that target if there is one. Leg A is lanes 0 to 3 and leg B
+lanes 4 to 7.
+
+A received XFER_RDY or RESPONSE belongs to the leg of the lane that received
+it and to the context in the low byte of its tag. An XFER_RDY is accepted
+when that leg is live, its offset is the leg's next offset, its length is not
+zero, and offset plus length is within the byte count. The leg then sends the
+requested range as DATA frames in offset order, all on one lane of the leg,
+with the target port transfer tag of that XFER_RDY. The next XFER_RDY of the
+leg may go to another lane.
+
+A RESPONSE accepted for a live leg ends that leg, even when data is still
+due, and its SCSI status gives the leg status 0 (GOOD) or 1
+(CHECK_CONDITION). Frames of the leg that are not yet handed to a lane are
+dropped. When both legs have ended, the completion is offered and
+``cpl_valid`` stays high until ``cpl_ready`` takes it. Its status is the
+higher of the two leg statuses, and a leg that got no RESPONSE reports SCSI
+status 0. Elapsed time counts from the cycle the command was taken to the
+cycle the completion is first offered. Completions of different contexts
+come in any order.
+
+A received frame that no live leg accepts is dropped and counted in register
+0x09 of node 0.
+
+Data fetch
+----------
+
+The fetch reads the write in chunks, each the 1 KiB of the write that starts
+at a multiple of 1,024 in offset, the last chunk being shorter. A staging
+entry holds one chunk. A leg needs a chunk when one of its accepted XFER_RDYs
+covers any byte of it. A chunk is fetched when the first leg needs it,
+and is said to be fetched for that leg. It is freed once every live leg of
+its context has copied its part of the chunk into a lane frame buffer, so a
+leg that has failed or ended no longer holds it.
+
+The fetch keeps staging from being filled by one leg. A leg's count is the
+number of entries fetched for that leg's XFER_RDYs that the other leg must
+still copy, whether the leg itself has copied them or not. The fetch starts a
+chunk for a leg only while that leg's count is below 16 and a staging entry
+is free. Chunks of one leg are fetched in offset order, and the order between
+the legs is free.
+
+A leg is blocked when it needs a chunk that is not in staging or on its way,
+cannot fetch it, and has nothing else to copy. When both legs are blocked at
+once, the fetch releases, for each leg, the oldest entry that counts against
+that leg and that the leg has already copied, and gives the freed entries to
+the blocked legs' chunks. A released chunk is fetched again when the other
+leg needs it. This is the only case in which a chunk is read twice, and
+register 0x07 of node 0 counts each second read.
+
+AXI reads
+---------
+
+A chunk is read as one burst of up to 32 beats from the command's host
+address plus the chunk's offset. Where the chunk crosses a 4 KiB boundary of
+the host address, it is split there into two bursts. The fetch reads whole
+beats, so it can read up to 28 bytes past the end of a write. Those bytes are
+never sent. The master may have up to 32 chunks outstanding and uses the IDs
+in any way, and it may hold ``axi_rready`` low at any time.
+
+A beat with ``axi_rresp[1]`` set (SLVERR or DECERR) marks its entry bad. The
+remaining beats of the entry are still taken. A bad entry is never sent, and
+every live leg of its context fails at once with READ_ERROR (9). Frames of the
+context already handed to a lane are still sent, and no later one is. The
+entry is freed when its last beat has arrived. Register 0x08 of node 0 counts
+every beat with an error response. EXOKAY is taken as OKAY.
+
+Throughput
+----------
+
+Every lane starts a DATA frame of a burst within 268 lane_clk cycles of the
+start of the burst's previous frame, at both rates, with all eight lanes
+sending at once. This holds when each target keeps an XFER_RDY and RRDY
+credit ahead of its leg, ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268
+lane_clk cycles, and the AXI memory returns the first beat of a burst within
+200 core_clk cycles and then one beat a cycle. The testbench's workload
+prints the longest such interval as ``FIGURE lane_frame_cycles N``.
 
 Register ring
 -------------
@@ -356,3 +444,209 @@ address kind reset             register
 ======= ==== ================= ===============================================
 
 Counters saturate at 32'hFFFFFFFF and clear on their domain's reset.
+The lane counters 0x08 to 0x0E count on lane_clk and clear on the lane's
+transmit reset, and counter 0x0F counts on rx_clk and clears on its receive
+reset. The counters of node 0 count on core_clk and clear on the core reset.
+A read of a write-only register returns 0, and a write to a read-only
+register is ignored, both without the error flag.
+
+Requests on the ring take effect in the order in which they enter it, because
+every node handles words in the order they arrive. Responses leave
+``ring_out`` in the same order, and a read that follows a write to the same
+register returns the written value. Change the SAS addresses, timeouts and
+retry limit only while no write is in flight. A change under traffic applies
+from a cycle that is not specified.
+
+Contexts
+--------
+
+Each context is free, in use or quarantined. All 256 are free after power-on,
+when the core and ring resets have been asserted together. A context is in
+use from the cycle its command is taken until its completion is taken. At
+that point it becomes free if each leg ended with a RESPONSE, or with its
+COMMAND frame reported NAK, REJECT_PERMANENT or RETRIES_EXHAUSTED, because
+the target then holds no command for it. Otherwise the context is
+quarantined. This covers every leg timeout, a NAK or ACK/NAK timeout on a
+DATA frame, a lane reset, a link drop and an AXI read error, after which the
+target can still send XFER_RDY or RESPONSE frames for the old command. Those
+frames are dropped and counted in register 0x09 of node 0, and they can never
+be taken for a later command in the same context.
+
+A core reset without the ring reset quarantines all 256 contexts, because
+commands from before the reset may still be open at the targets.
+``cmd_ready`` then stays low until firmware releases contexts.
+
+Firmware releases contexts by writing register 0x05 of node 0. A write with
+``all`` set releases every quarantined context, and otherwise the write
+releases the named context if it is quarantined and has no effect on a free
+or busy one. A read of register 0x06 that enters the ring after the release's
+response has left ``ring_out`` shows the release.
+
+Leg failures
+------------
+
+A leg fails at the first of these events. Its status goes into the
+completion, and the other leg carries on alone.
+
+====================== ===========================================================
+leg status             event
+====================== ===========================================================
+2 NAK                  a DATA or COMMAND frame of the leg reported NAK
+3 ACK_TIMEOUT          a frame of the leg reported ACK_TIMEOUT
+4 XFER_RDY_TIMEOUT     no accepted XFER_RDY within the XFER_RDY timeout after the
+                       COMMAND frame, or the last DATA frame of a burst that does
+                       not end the write, was handed to its lane
+5 RESPONSE_TIMEOUT     no accepted RESPONSE within the RESPONSE timeout after the
+                       last DATA frame of the write was handed to its lane
+6 RETRIES_EXHAUSTED    a frame of the leg reported RETRIES_EXHAUSTED
+7 REJECT_PERMANENT     a frame of the leg reported REJECT_PERMANENT
+8 LANE_RESET           a frame of the leg reported ABORTED
+9 READ_ERROR           an AXI error response on a chunk of the write, for every
+                       live leg
+====================== ===========================================================
+
+The timeouts are registers 0x03 and 0x04 of node 0, in ticks of 1,024
+core_clk cycles. A leg times out no earlier than the register's number of
+ticks after its start and no later than two ticks after that. A register
+value of 0 turns its timeout off. Frames of a failed leg that are not yet
+handed to a lane are dropped, frames already in a lane are sent and their
+status is ignored, and staging stops waiting for the leg.
+
+Requests that meet
+------------------
+
+======================= ======================================= ==============================================
+resource                requests                                outcome
+======================= ======================================= ==============================================
+full context table      a command offered while no context is   ``cmd_ready`` stays low and the command
+                        free                                    waits. It is taken no earlier than the cycle
+                                                                after a context is freed or released.
+free map                allocation, a free at a completion and  All take effect. A context freed or released
+                        a release, in one cycle                 in one cycle can be allocated from the next.
+command half of a row   the splitter's write of a new row and   They never meet on one row, because a row is
+                        reads of rows in use                    written only while its context is allocated.
+                                                                The order between rows is free.
+run-time half of a row  dispatcher, supervisor, merger and the  One access a cycle, in a free order. A
+                        splitter's initial write                read-modify-write holds off every other access
+                                                                to its row from the read to the write-back, so
+                                                                the result is that of some serial order of
+                                                                whole updates.
+progress tables         accesses to one context on successive   The later access takes the earlier one's result
+                        even cycles                             from the bypass. The result is that of the
+                                                                accesses in start order.
+staging banks           a fetch write and a dispatcher read on  The read goes first and the write waits.
+                        one bank in one cycle                   ``axi_rready`` can fall meanwhile. A chunk is
+                                                                read only after all its beats are written.
+lane frame buffers      a gearbox write and a feeder read in    The read goes first and the gearbox keeps its
+                        one cycle                               word. The feeder starts a DATA frame only when
+                                                                its whole payload is in the buffer.
+ring                    several requests in flight              Handled and answered in the order they enter
+                                                                the ring.
+RESPONSEs of a context  RESPONSEs of both legs in one cycle or  Both are recorded in a free order. One
+                        in either order                         completion is sent, and its status does not
+                                                                depend on the order.
+one chunk               XFER_RDYs of both legs that need it in  The chunk is fetched once. The leg handled
+                        one cycle or in flight                  second, in a free order, uses the same entry,
+                                                                and no second read is counted.
+one lane                COMMAND frames and the DATA frames of   COMMAND frames go only between bursts. The
+                        bursts of the same leg                  order between them is free.
+======================= ======================================= ==============================================
+
+Resets
+------
+
+Each clock domain has its own reset, and any of them can be asserted alone
+while the others run. Hold a reset pin low for at least 200 ns with its
+clocks running. Asserting ``rst_core_n`` and ``rst_ring_n`` together, so that
+both are low at once for 200 ns, is the power-on reset.
+
+============================ ====================================================================
+reset alone                  effect
+============================ ====================================================================
+core                         ``rst_core_n``. Every core_clk register of the top and of the
+                             partitions' core side is reset. Commands in flight are lost and get
+                             no completion, and staging, the progress tables and the slots are
+                             emptied. Every lane ends an open connection with BREAK, clears its
+                             ACK/NAK table and drops the frames it holds before ``lst_ready``
+                             rises again. All contexts are quarantined. The AXI read bookkeeping
+                             is kept, as described below. The ring registers keep their values.
+ring                         ``rst_ring_n``. The ring node and registers of the top and of every
+                             partition return to their reset values, and words on the ring are
+                             lost. Traffic goes on with the reset values from the cycle they
+                             arrive, so rewrite the SAS addresses and any changed timeouts after
+                             it. Counters keep their values.
+lane n transmit              ``phy<n>_rst_tx_n``. The lane_clk registers of partition n are
+                             reset, its connection is dropped without CLOSE, and
+                             ``phy<n>_tx_data`` sends IDLE. Every frame the lane holds, in its
+                             FIFO, on the link or awaiting ACK, is reported ABORTED once on
+                             ``txs_*``. The lane's counters 0x08 to 0x0E clear. Other lanes are
+                             not affected.
+lane n receive               ``phy<n>_rst_rx_n``. The rx_clk registers of partition n and its
+                             elastic buffer are reset, and a frame being received is dropped. The
+                             lane ends an open connection with BREAK and reports every frame it
+                             holds ABORTED, as for a transmit reset. Counter 0x0F clears. Other
+                             lanes are not affected.
+============================ ====================================================================
+
+The power-on reset does what the core and ring resets do, and it also frees
+every context and clears the AXI read bookkeeping. Reset the AXI
+interconnect with it, because reads that were outstanding before it are
+forgotten.
+
+The AXI read bookkeeping survives a core reset alone, so that data for reads
+issued before the reset is never taken for new ones. The fetch counts the
+beats still due on each ID. An address that was offered on ``axi_ar*`` and not
+yet taken when the reset arrived stays offered, unchanged, until
+``axi_arready`` takes it, and its beats are counted too. After the reset,
+beats on an ID whose count is not zero are taken and discarded. New reads
+may be issued on any ID at once, because their beats follow the old ones on
+that ID.
+
+No port takes or offers a transfer while the logic behind it is in reset. A
+crossing FIFO stays closed until both of its sides are out of reset.
+
+======================== =====================================================================
+port                     held low
+======================== =====================================================================
+``cmd_ready``            during the core reset, and while no context is free
+``cpl_valid``            during the core reset
+``axi_arvalid``          during the core reset, except for an address already offered
+``axi_rready``           during the core reset
+``ring_out[47]`` (valid) during the ring reset. Words arriving on ``ring_in`` are dropped.
+``txf_ready``            during the core reset and the lane's transmit or receive reset
+``txs_valid``            during the core reset. Frames aborted by a lane reset are reported.
+``rxf_valid``            during the core reset and the lane's transmit or receive reset
+``lst_ready``            during any of those resets, while the link is down, and until a lane
+                         has ended its connection and cleared its ACK/NAK table
+======================== =====================================================================
+
+Each held signal rises no later than 64 cycles of its own clock after the
+last reset pin that holds it rises, unless another condition in the table
+still holds it. A transfer offered in the first cycle after a reset pin rises
+waits for its ready and is then taken whole. The pass-through has no reset,
+so ``pt_out`` follows ``pt_in`` three cycles later through every reset and is
+unknown for the first three cycles after power is applied.
+
+A frame can be cut on ``txf_*`` when the lane resets in the middle of it.
+After the reset the partition takes and discards ``txf_*`` words up to the
+next ``txf_sof``, and it reports the cut frame ABORTED once. ``rxf_valid``
+rises for a frame only when the whole frame is in the partition's receive
+FIFO, so a reset never leaves part of a frame on ``rxf_*``.
+
+A lane whose ``phy_link_up`` falls behaves as for a receive reset, and it
+reports its held frames ABORTED, which fails their legs with LANE_RESET.
+
+Rate switch
+-----------
+
+The PHY sets ``phy<n>_rate_24g`` when it negotiates a rate and normally
+changes it only while the link is down. The partition synchronizes the new
+value and switches lane_clk in its glitch-free mux, first stopping the old
+clock low and then starting the new one. No lane_clk pulse is shorter than
+833 ps high or low, and lane_clk may pause for up to 16 cycles of tx12_clk
+during the switch. ``lst_rate_24g`` and bit 2 of lane register 0x06 show the
+new rate once lane_clk runs on it.
+
+If the rate changes while the lane carries traffic, the lane's frames may
+fail with LANE_RESET or its link may drop. No other lane loses or reorders a
+frame.
