@@ -274,8 +274,7 @@ south-strip buffer and the driving cell of the partition's timing model:
 ================================================ =============== ===============
 term                                             func24          func12
 ================================================ =============== ===============
-top window, period less PHY budget and           1,041 ps        2,073 ps
-uncertainty
+top window, less the PHY budget and uncertainty  1,041 ps        2,073 ps
 tx trunk, top pin to partition pin (T)           about 300 ps    about 300 ps
 south-strip buffer and wire (B)                  about 40 ps     about 40 ps
 driving cell of the timing model (D)             about 40 ps     about 40 ps
@@ -357,21 +356,21 @@ Each SRAM has all of its signal pins on one long side, the west side when
 unmirrored. Every SRAM stays upright and is mirrored about its vertical axis
 where its logic lies to the east, so its pins face the logic that uses them.
 
-=============================== ======================================================== ==========================
-region                          contents                                                 macros
-=============================== ======================================================== ==========================
-north strip, centre             staging banks as four pairs back to back, with the       8 x 256x128, 134 um
-(above lanes 3 and 4)           slot table, round-robin arbiter and address register
-                                between them, and the AXI pins above
-north strip, west of centre     contexts, leg A progress, command splitter and response  2 x 256x128, 1 x 256x64
-                                merger, with the ``cmd_*`` and ``cpl_*`` pins above
-north strip, east of centre     leg B progress, data fetch, the top ring node and the     1 x 256x64
-                                scan pins
-north strip, above each         that lane's frame buffer, gearbox and feeder, at the      8 x 256x64
-partition                       bottom of the strip (lanes 3 and 4 just outside the
-                                staging banks)
-channels 1-2, 3-4 and 5-6       the three pass-through register stages                   none
-=============================== ======================================================== ==========================
+======================= ============================================================ ===========================
+region                  contents                                                     macros
+======================= ============================================================ ===========================
+north strip, centre     above lanes 3 and 4, the staging banks as four pairs back to 8 x 256x128, 134 um wide
+                        back, with the slot table, round-robin arbiter and address
+                        register between them, and the AXI pins above
+north strip, west       contexts, leg A progress, command splitter and response      2 x 256x128, 1 x 256x64
+                        merger, with the ``cmd_*`` and ``cpl_*`` pins above
+north strip, east       leg B progress, data fetch, the top ring node and the scan   1 x 256x64
+                        pins
+above each partition    that lane's frame buffer, gearbox and feeder, at the bottom  8 x 256x64
+                        of the strip, with lanes 3 and 4 just outside the staging
+                        banks
+channels 1-2, 3-4, 5-6  the three pass-through register stages                       none
+======================= ============================================================ ===========================
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -428,30 +427,29 @@ derate on the data path, a path of about 880 ps fits in one cycle at the slow
 corner. Placed timing at the slow corner, with scan flops, clock gates, OCV
 and uncertainty, must be within 5% of each period before the first full pass.
 
-=================================== ==========================================================
-path                                plan
-=================================== ==========================================================
-round-robin grant over 16 slots     one cycle, fixed. Requests are registered beside the
-and the staging address it selects  arbiter, the grant is one-hot and the address mux is
-                                    AND-OR into an address register next to the banks. The
-                                    estimate is about 450 ps of 952 (register 90 ps, masked
-                                    priority 130 ps, AND-OR mux and fanout 150 ps, wire
-                                    60 ps, setup 20 ps).
-SRAM read                           clock-to-output of 218 ps in the typical model, 240 ps
-                                    with the 10% derate. Read data is registered next to each
-                                    SRAM, so about 600 ps of the cycle is left (estimate).
-SRAM address and data in            setup of 50 ps, 55 ps derated, from a register next to
-                                    the macro (estimate)
-staging read to the farthest        up to about 300 um, from the centre to lane 0 or 7. The
-lane buffer                         read data is broadcast west and east on a bus with two
-                                    register stages each way, so no segment exceeds 100 um.
-pass-through                        about 156 um per stage, with 492 ps at the end segments
-Gray-coded pointers                 900 ps maximum delay between core_clk or rx_clk and
-                                    lane_clk in both functional modes. 900 ps is below the
-                                    shortest period on either side (952 ps), so a
-                                    synchronizer never sees two pointer bits in flight. No
-                                    crossing has a longer bound.
-=================================== ==========================================================
+====================== ======================================================================
+path                   plan
+====================== ======================================================================
+one-cycle grant        The round-robin grant over 16 slots and the staging address it
+                       selects take one cycle, fixed. Requests are registered beside the
+                       arbiter, the grant is one-hot and the address mux is AND-OR into an
+                       address register next to the banks. The estimate is about 450 ps of
+                       952 (register 90 ps, masked priority 130 ps, AND-OR mux and fanout
+                       150 ps, wire 60 ps, setup 20 ps), which leaves about 400 ps.
+SRAM read              Clock-to-output is 218 ps in the typical model and 240 ps with the
+                       10% derate. Read data is registered next to each SRAM, which leaves
+                       about 600 ps of the cycle (estimate).
+SRAM inputs            Setup is 50 ps, 55 ps derated, from a register next to the macro
+                       (estimate).
+staging read bus       Up to about 300 um from the centre to the buffers of lanes 0 and 7.
+                       The read data is broadcast west and east with two register stages
+                       each way, so no segment is longer than about 100 um.
+pass-through           About 156 um per stage, with 492 ps for each end segment.
+Gray-coded pointers    900 ps maximum delay between core_clk or rx_clk and lane_clk in
+                       both functional modes. 900 ps is below the shortest period on either
+                       side (952 ps), so a synchronizer never sees two pointer bits in
+                       flight. No crossing has a longer bound.
+====================== ======================================================================
 
 Every figure in the table that involves an SRAM is an estimate, because the
 kit's SRAM timing views are typical only.
