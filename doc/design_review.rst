@@ -81,9 +81,9 @@ R10  minor    A slot that requests alone is        A credit for each lane allows
               granted every cycle and overruns its in four cycles at most, and only with a  assertion on gearbox
               64-bit gearbox, whose full flag      free gearbox entry, counting grants in   overflow
               arrives several cycles late.         flight.
-R11  minor    The tx budget at the top pin leaves  The tx trunks are balanced to every      partition timing against the
-              about 110 to 140 ps inside the 760   partition pin, and the partition's PHY   derived budgets, flat timing
-              ps lane_clk limit. A partition       budgets are the top's less the trunk,    of every lane's PHY ports in
+R11  minor    With lane_clk at its 760 ps limit,   The tx trunks are balanced to every      partition timing against the
+              the tx budget at the top pin leaves  partition pin, and the partition's PHY   derived budgets, flat timing
+              about 100 ps of slack. A partition   budgets are the top's less the trunk,    of every lane's PHY ports in
               signed off against its own pin can   the south-strip buffer and the driving   func24 and func12 at the
               use all of it, and lanes 0 and 7     cell of its timing model.                slow and fast corners
               then miss at the top by the trunk

@@ -114,8 +114,9 @@ Memories
 All 20 SRAMs are the kit's ``fakeram_256x128`` (16.72 x 84 um) and
 ``fakeram_256x64`` (16.72 x 42 um). Each sits behind a wrapper
 (``sram_256x128``, ``sram_256x64``) and is placed upright. The kit's Verilog
-model ORs simultaneous writes, so the project simulates its own model behind
-the same wrappers. Every SRAM is single ported.
+model ORs write data into the stored word instead of replacing it, so the
+project simulates its own model behind the same wrappers. Every SRAM is single
+ported.
 
 ================== ============= ============================== ==============================
 memory             macros        organisation                   users
@@ -261,11 +262,11 @@ rx_clk and the PHY takes tx data on its own PLL clock. rx hold must therefore
 cover the rx tree, and tx setup must cover the whole lane_clk insertion. At
 the top the tx window in func24 is 1,666 - 580 - 45 = 1,041 ps from the
 tx24_clk edge at the top pin to data at the tx pin. With lane_clk at its
-760 ps limit this leaves 281 ps for clock-to-output, the partition's output
-wiring, the south-strip buffer and OCV, about 110 to 140 ps of slack once
-those are counted. A partition signed off against its own clock pin could
-spend all of it, and lanes 0 and 7 would then miss at the top by the trunk
-delay.
+760 ps limit this leaves 281 ps for clock-to-output (about 90 ps), the
+south-strip buffer (about 40 ps), the partition's output wiring and OCV, so
+about 100 ps of slack at best. A partition signed off against its own clock
+pin could spend all of it, and lanes 0 and 7 would then miss at the top by the
+trunk delay.
 
 The tx24_clk and tx12_clk trunks are therefore balanced to every partition
 pin, and the partition's PHY budgets are the top's less the trunk, the
@@ -376,14 +377,14 @@ Pins and layers
 ~~~~~~~~~~~~~~~
 
 Each partition has its clock, reset, core-side, ring and scan pins on its
-north edge (about 210 pins on 66 um) and its PHY pins on its south edge
-(77 pins), in lane order. The partitions route on M1 to M5 and keep their
-supply on M5. The top routes on M1 to M7, and M8 and M9 carry only its power
-mesh. The pass-through crosses the partitions on M6, which runs horizontally.
-576 bits at the M6 pitch of 64 nm take 37 um of height, so the bus uses every
-second track over the partitions' 110 um and leaves gaps for the power via
-stacks down to M5. Its west and east pins take 576 places on a 209 um edge,
-one every 0.36 um.
+north edge (about 210 pins on 66 um) and its PHY pins on its south edge (77
+pins), in lane order. The partitions route on M1 to M5 and keep their supply
+on M5. The top routes on M1 to M7, and M8 and M9 carry only its power mesh.
+The pass-through crosses the partitions on M6 and M7, with its long runs on
+M6, which is horizontal. 576 bits at the M6 pitch of 64 nm take 37 um of
+height, so the bus uses every second track over the partitions' 110 um and
+leaves gaps for the power via stacks down to M5. Its west and east pins take
+576 places on a 209 um edge, one every 0.36 um.
 
 Clock trunks
 ~~~~~~~~~~~~
@@ -478,9 +479,9 @@ Verification
 
 The specification and a reference model come before the RTL. The
 self-checking testbench drives the top from the interface description, with
-models of the PHYs, expanders and targets and of the AXI memory. The target models check the
-offset order, the transfer tag and the CRC of every frame they receive, and
-the reference model predicts every completion.
+models of the PHYs, expanders and targets and of the AXI memory. The target
+models check the offset order, the transfer tag and the CRC of every frame
+they receive, and the reference model predicts every completion.
 
 ================== ===========================================================
 run                what it drives and checks
