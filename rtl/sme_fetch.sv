@@ -1,0 +1,679 @@
+// Data fetch and staging entry table
+module sme_fetch
+  import sme_pkg::*;
+#(
+  parameter int CAP = 16,
+  parameter int MAX_OUTSTANDING_BEATS = 256
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      rst_both_n,
+
+  // entry lookup, one per leg
+  input  logic [1:0]                lookup_valid,
+  input  logic [1:0][7:0]           lookup_context,
+  input  logic [1:0][13:0]          lookup_chunk,
+  input  logic [1:0][47:0]          lookup_host_address,
+  input  logic [1:0][23:0]          lookup_byte_count,
+  output logic [1:0]                lookup_done,
+  output logic [1:0]                lookup_blocked,
+  output logic [4:0]                lookup_entry,
+
+  // entry released by a slot
+  input  logic [1:0]                detach_valid,
+  input  logic [1:0][4:0]           detach_entry,
+  input  logic [1:0]                detach_copied,
+
+  output logic [31:0]               entry_ready,
+
+  input  logic                      drop_valid,
+  input  logic [7:0]                drop_context,
+  input  logic [1:0]                drop_legs,
+
+  // staging write
+  output logic                      write_valid,
+  input  logic                      write_ready,
+  output logic [9:0]                write_address,
+  output logic [255:0]              write_data,
+
+  output logic                      read_error_valid,
+  output logic [7:0]                read_error_context,
+  output logic                      double_fetch,
+
+  // AXI4 read master
+  output logic                      axi_arvalid,
+  input  logic                      axi_arready,
+  output logic [AXI_ID_BITS-1:0]    axi_arid,
+  output logic [AXI_ADDR_BITS-1:0]  axi_araddr,
+  output logic [7:0]                axi_arlen,
+  input  logic                      axi_rvalid,
+  output logic                      axi_rready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [AXI_ID_BITS-1:0]    axi_rid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [AXI_DATA_BITS-1:0]  axi_rdata,
+  input  logic [1:0]                axi_rresp,
+  input  logic                      axi_rlast
+);
+
+  localparam int ENTRIES = 32;
+  localparam int RECORDS = 4;
+
+  // entry table
+  logic [ENTRIES-1:0]           used;
+  logic [ENTRIES-1:0][7:0]      entry_context;
+  logic [ENTRIES-1:0][13:0]     entry_chunk;
+  logic [ENTRIES-1:0]           owner;
+  logic [ENTRIES-1:0]           fetching;
+  logic [ENTRIES-1:0]           bad;
+  logic [ENTRIES-1:0][1:0]      copied;
+  logic [ENTRIES-1:0][1:0]      dead;
+  logic [ENTRIES-1:0][1:0]      attached;
+  logic [ENTRIES-1:0][7:0]      stamp;
+  logic [ENTRIES-1:0]           free_now;
+  logic [ENTRIES-1:0]           held_for_other;
+  logic [ENTRIES-1:0]           entry_dropped;
+  logic [7:0]                   stamp_next;
+
+  // cap counts
+  logic [1:0][3:0][3:0]         group_count;
+  logic [1:0][5:0]              leg_count;
+  logic [1:0]                   cap_blocked;
+
+  // lookup engine
+  typedef enum logic [2:0] {
+    LOOKUP_IDLE,
+    LOOKUP_MATCH,
+    LOOKUP_COMMIT,
+    LOOKUP_WAIT1,
+    LOOKUP_WAIT2
+  } lookup_state_t;
+
+  lookup_state_t                lookup_state;
+  logic                         lookup_leg;
+  logic                         lookup_turn;
+  logic [7:0]                   request_context;
+  logic [13:0]                  request_chunk;
+  logic [47:0]                  request_address;
+  logic [5:0]                   request_beats;
+  logic [ENTRIES-1:0]           match_q;
+  logic [ENTRIES-1:0]           free_q;
+  logic                         hit;
+  logic [4:0]                   hit_entry;
+  logic                         free_any;
+  logic [4:0]                   free_entry;
+  logic                         request_dropped;
+  logic                         commit_ok;
+  logic                         allocate;
+  logic                         refetch;
+  logic                         queue_full;
+  logic [23:0]                  bytes_left;
+  logic                         pick_valid;
+  logic                         pick_leg;
+
+  // release engine and released ranges
+  logic                         release_scan;
+  logic [4:0]                   release_index;
+  logic                         release_found;
+  logic [4:0]                   release_entry;
+  logic [7:0]                   release_age;
+  logic                         release_done_scan;
+  logic                         release_commit;
+  logic                         candidate_ok;
+  logic [7:0]                   candidate_age;
+  logic [RECORDS-1:0]           record_valid;
+  logic [RECORDS-1:0][7:0]      record_context;
+  logic [RECORDS-1:0]           record_leg;
+  logic [RECORDS-1:0][13:0]     record_limit;
+  logic [RECORDS-1:0]           record_match_release;
+  logic                         record_room;
+  logic                         record_hit;
+  logic [1:0]                   record_hit_slot;
+  logic [RECORDS-1:0]           record_match_release_commit;
+  logic                         commit_room;
+  logic [1:0]                   commit_slot;
+  logic                         release_want;
+  logic                         release_still_ok;
+  logic [7:0]                   stamp_counter;
+
+  // fetch queue
+  logic [3:0][4:0]              queue_entry;
+  logic [3:0][47:0]             queue_address;
+  logic [3:0][5:0]              queue_beats;
+  logic [1:0]                   queue_head;
+  logic [1:0]                   queue_tail;
+  logic [2:0]                   queue_count;
+  logic                         queue_second;
+  logic [5:0]                   head_beats;
+  logic [47:0]                  head_address;
+  logic [7:0]                   beats_to_boundary;
+  logic                         head_split;
+  logic [5:0]                   burst_beats;
+  logic [4:0]                   burst_first_word;
+  logic                         burst_entry_last;
+  logic                         issue;
+
+  // outstanding beats survive a core reset
+  logic [8:0]                   outstanding;
+  logic [8:0]                   orphan;
+  logic                         beat_taken;
+
+  // burst tracking, in AR order
+  logic [7:0][4:0]              track_entry;
+  logic [7:0][4:0]              track_word;
+  logic [7:0]                   track_entry_last;
+  logic [2:0]                   track_head;
+  logic [2:0]                   track_tail;
+  logic [3:0]                   track_count;
+  logic [4:0]                   beat_index;
+
+  // beat buffer to staging
+  logic [3:0][255:0]            beat_data;
+  logic [3:0][9:0]              beat_address;
+  logic [3:0]                   beat_last;
+  logic [1:0]                   beat_head;
+  logic [1:0]                   beat_tail;
+  logic [2:0]                   beat_count;
+  logic                         beat_push;
+  logic                         beat_pop;
+  logic [4:0]                   beat_entry;
+  logic                         error_beat;
+  logic                         error_reported;
+  logic [7:0]                   error_context;
+
+  // entry conditions
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_now[e] = used[e] && !fetching[e] && (&(copied[e] | dead[e])) && !(|(attached[e] & ~dead[e]));
+      held_for_other[e] = used[e] && !copied[e][!owner[e]] && !dead[e][!owner[e]];
+      entry_ready[e] = used[e] && !fetching[e] && !bad[e];
+      entry_dropped[e] = drop_valid && entry_context[e] == drop_context;
+    end
+  end
+
+  // Count in two registered steps. The lookup engine waits out the delay
+  // after each allocation, so the cap is never passed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_count <= '0;
+      leg_count <= '0;
+    end else begin
+      for (int leg = 0; leg < 2; leg++) begin
+        for (int group = 0; group < 4; group++) begin
+          logic [3:0] sum;
+          sum = '0;
+          for (int e = 8 * group; e < 8 * group + 8; e++) begin
+            sum = sum + 4'(held_for_other[e] && owner[e] == leg[0]);
+          end
+          group_count[leg][group] <= sum;
+        end
+        leg_count[leg] <= 6'(group_count[leg][0]) + 6'(group_count[leg][1]) + 6'(group_count[leg][2]) + 6'(group_count[leg][3]);
+      end
+    end
+  end
+
+  // choose a leg, alternating
+  always_comb begin
+    pick_valid = |lookup_valid;
+    if (lookup_valid[0] && lookup_valid[1]) begin
+      pick_leg = lookup_turn;
+    end else begin
+      pick_leg = lookup_valid[1];
+    end
+  end
+
+  assign bytes_left = lookup_byte_count[pick_leg] - {lookup_chunk[pick_leg], 10'd0};
+  assign request_dropped = drop_valid && drop_context == request_context && drop_legs[lookup_leg];
+
+  // match and first free entry
+  always_comb begin
+    hit = 1'b0;
+    hit_entry = '0;
+    free_any = 1'b0;
+    free_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (match_q[e]) begin
+        hit = 1'b1;
+        hit_entry = 5'(e);
+      end
+      if (free_q[e]) begin
+        free_any = 1'b1;
+        free_entry = 5'(e);
+      end
+    end
+  end
+
+  // released range of this context and leg
+  always_comb begin
+    record_hit = 1'b0;
+    record_hit_slot = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      if (record_valid[r] && record_context[r] == request_context && record_leg[r] == lookup_leg) begin
+        record_hit = 1'b1;
+        record_hit_slot = 2'(r);
+      end
+    end
+  end
+
+  assign queue_full = queue_count == 3'd4;
+  assign commit_ok = lookup_state == LOOKUP_COMMIT && lookup_valid[lookup_leg] && !request_dropped;
+  assign allocate = commit_ok && !hit && free_any && !queue_full && leg_count[lookup_leg] < 6'(CAP);
+  assign refetch = record_hit && request_chunk < record_limit[record_hit_slot];
+
+  always_comb begin
+    lookup_done = '0;
+    lookup_blocked = '0;
+    if (commit_ok && (hit || allocate)) begin
+      lookup_done[lookup_leg] = 1'b1;
+    end
+    if (commit_ok && !(hit || allocate)) begin
+      lookup_blocked[lookup_leg] = 1'b1;
+    end
+  end
+
+  assign lookup_entry = hit ? hit_entry : free_entry;
+  assign double_fetch = allocate && refetch;
+
+  // lookup sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_state <= LOOKUP_IDLE;
+      lookup_turn <= 1'b0;
+      lookup_leg <= 1'b0;
+      cap_blocked <= '0;
+    end else begin
+      case (lookup_state)
+        LOOKUP_IDLE: begin
+          if (pick_valid && !release_want && !release_commit) begin
+            lookup_state <= LOOKUP_MATCH;
+            lookup_leg <= pick_leg;
+            lookup_turn <= !pick_leg;
+          end
+        end
+        LOOKUP_MATCH: begin
+          lookup_state <= request_dropped ? LOOKUP_WAIT1 : LOOKUP_COMMIT;
+        end
+        LOOKUP_COMMIT: begin
+          lookup_state <= LOOKUP_WAIT1;
+        end
+        LOOKUP_WAIT1: begin
+          lookup_state <= LOOKUP_WAIT2;
+        end
+        default: begin
+          lookup_state <= LOOKUP_IDLE;
+        end
+      endcase
+
+      // The cap flag of a leg stays set until its count falls below the cap.
+      for (int leg = 0; leg < 2; leg++) begin
+        if (commit_ok && lookup_leg == leg[0] && !hit && leg_count[leg] >= 6'(CAP)) begin
+          cap_blocked[leg] <= 1'b1;
+        end else if (leg_count[leg] < 6'(CAP) || release_still_ok) begin
+          cap_blocked[leg] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // request fields
+  always_ff @(posedge clk) begin
+    if (lookup_state == LOOKUP_IDLE) begin
+      request_context <= lookup_context[pick_leg];
+      request_chunk <= lookup_chunk[pick_leg];
+      request_address <= lookup_host_address[pick_leg] + {24'd0, lookup_chunk[pick_leg], 10'd0};
+      if (bytes_left[23:10] != '0) begin
+        request_beats <= 6'd32;
+      end else begin
+        request_beats <= 6'((11'(bytes_left[9:0]) + 11'd31) >> 5);
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      match_q[e] <= used[e] && !dead[e][lookup_leg] && entry_context[e] == request_context && entry_chunk[e] == request_chunk;
+      free_q[e] <= !used[e];
+    end
+  end
+
+  // oldest entry that only its owner has copied
+  assign candidate_ok = used[release_index] && !fetching[release_index] && !bad[release_index]
+                     && copied[release_index][owner[release_index]]
+                     && held_for_other[release_index]
+                     && attached[release_index] == 2'b00
+                     && (|record_match_release || record_room);
+  assign candidate_age = stamp_next - stamp[release_index];
+
+  always_comb begin
+    record_room = !(&record_valid);
+    for (int r = 0; r < RECORDS; r++) begin
+      record_match_release[r] = record_valid[r] && record_context[r] == entry_context[release_index]
+                             && record_leg[r] == !owner[release_index];
+    end
+  end
+
+  assign release_scan = cap_blocked == 2'b11;
+  assign release_done_scan = release_scan && release_index == 5'd31;
+  assign release_want = release_done_scan && (release_found || candidate_ok) && lookup_state == LOOKUP_IDLE;
+
+  // the candidate can have changed since it was scanned
+  assign release_still_ok = release_commit && used[release_entry] && !fetching[release_entry]
+                         && copied[release_entry][owner[release_entry]]
+                         && held_for_other[release_entry] && attached[release_entry] == 2'b00
+                         && (|record_match_release_commit || commit_room);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_index <= '0;
+      release_found <= 1'b0;
+      release_commit <= 1'b0;
+    end else if (release_commit) begin
+      release_commit <= 1'b0;
+      release_found <= 1'b0;
+      release_index <= '0;
+    end else if (release_scan) begin
+      release_index <= release_index + 5'd1;
+      if (candidate_ok && (!release_found || candidate_age > release_age)) begin
+        release_found <= 1'b1;
+        release_entry <= release_index;
+        release_age <= candidate_age;
+      end
+      if (release_want) begin
+        release_commit <= 1'b1;
+      end
+      if (release_done_scan && !(release_found || candidate_ok)) begin
+        release_found <= 1'b0;
+      end
+    end else begin
+      release_index <= '0;
+      release_found <= 1'b0;
+    end
+  end
+
+  // Keep the released range of each context so that its refetch can be
+  // counted, and set the leading leg's copied flag on the new entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+    end else begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (drop_valid && record_context[r] == drop_context && drop_legs[record_leg[r]]) begin
+          record_valid[r] <= 1'b0;
+        end else if (allocate && refetch && record_hit_slot == 2'(r) && request_chunk + 14'd1 >= record_limit[r]) begin
+          record_valid[r] <= 1'b0;
+        end
+      end
+      if (release_still_ok) begin
+        if (|record_match_release_commit) begin
+          for (int r = 0; r < RECORDS; r++) begin
+            if (record_match_release_commit[r] && entry_chunk[release_entry] >= record_limit[r]) begin
+              record_limit[r] <= entry_chunk[release_entry] + 14'd1;
+            end
+          end
+        end else if (commit_room) begin
+          record_valid[commit_slot] <= 1'b1;
+          record_context[commit_slot] <= entry_context[release_entry];
+          record_leg[commit_slot] <= !owner[release_entry];
+          record_limit[commit_slot] <= entry_chunk[release_entry] + 14'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    commit_room = 1'b0;
+    commit_slot = '0;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      record_match_release_commit[r] = record_valid[r] && record_context[r] == entry_context[release_entry]
+                                    && record_leg[r] == !owner[release_entry];
+      if (!record_valid[r]) begin
+        commit_room = 1'b1;
+        commit_slot = 2'(r);
+      end
+    end
+  end
+
+  // entry table updates
+  assign stamp_next = stamp_counter;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      stamp_counter <= '0;
+      fetching <= '0;
+      bad <= '0;
+      copied <= '0;
+      dead <= '0;
+      attached <= '0;
+    end else begin
+      if (allocate) begin
+        stamp_counter <= stamp_counter + 8'd1;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocate && free_entry == 5'(e)) begin
+          used[e] <= 1'b1;
+          entry_context[e] <= request_context;
+          entry_chunk[e] <= request_chunk;
+          owner[e] <= lookup_leg;
+          stamp[e] <= stamp_counter;
+          fetching[e] <= 1'b1;
+          bad[e] <= 1'b0;
+          copied[e] <= refetch ? (lookup_leg ? 2'b01 : 2'b10) : 2'b00;
+          dead[e] <= 2'b00;
+          attached[e] <= lookup_leg ? 2'b10 : 2'b01;
+        end else if (free_now[e] || (release_still_ok && release_entry == 5'(e))) begin
+          used[e] <= 1'b0;
+          attached[e] <= 2'b00;
+        end else begin
+          for (int leg = 0; leg < 2; leg++) begin
+            if (commit_ok && hit && hit_entry == 5'(e) && lookup_leg == leg[0]) begin
+              attached[e][leg] <= 1'b1;
+            end else if (detach_valid[leg] && detach_entry[leg] == 5'(e)) begin
+              attached[e][leg] <= 1'b0;
+              copied[e][leg] <= copied[e][leg] | detach_copied[leg];
+            end
+            if (entry_dropped[e] && drop_legs[leg]) begin
+              dead[e][leg] <= 1'b1;
+            end
+          end
+          if (beat_pop && beat_last[beat_head] && beat_address[beat_head][9:5] == 5'(e)) begin
+            fetching[e] <= 1'b0;
+          end
+          if (error_beat && beat_entry == 5'(e)) begin
+            bad[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // fetch queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      queue_second <= 1'b0;
+    end else begin
+      if (allocate) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (issue) begin
+        if (head_split && !queue_second) begin
+          queue_second <= 1'b1;
+        end else begin
+          queue_second <= 1'b0;
+          queue_head <= queue_head + 2'd1;
+        end
+      end
+      queue_count <= queue_count + 3'(allocate) - 3'(issue && !(head_split && !queue_second));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      queue_entry[queue_tail] <= free_entry;
+      queue_address[queue_tail] <= request_address;
+      queue_beats[queue_tail] <= request_beats;
+    end
+  end
+
+  // split at 4 KiB address boundaries
+  assign head_beats = queue_beats[queue_head];
+  assign head_address = queue_address[queue_head];
+  assign beats_to_boundary = 8'd128 - {1'b0, head_address[11:5]};
+  assign head_split = {2'b00, head_beats} > beats_to_boundary;
+
+  always_comb begin
+    if (!head_split) begin
+      burst_beats = head_beats;
+      burst_first_word = '0;
+      burst_entry_last = 1'b1;
+    end else if (!queue_second) begin
+      burst_beats = 6'(beats_to_boundary);
+      burst_first_word = '0;
+      burst_entry_last = 1'b0;
+    end else begin
+      burst_beats = head_beats - 6'(beats_to_boundary);
+      burst_first_word = 5'(beats_to_boundary);
+      burst_entry_last = 1'b1;
+    end
+  end
+
+  // Hold new addresses while beats of reads issued before a core reset are
+  // still returning, because their IDs and entries are gone.
+  assign issue = rst_n && queue_count != '0 && (!axi_arvalid || axi_arready)
+              && orphan == '0 && track_count < 4'd8
+              && outstanding + 9'(burst_beats) <= 9'(MAX_OUTSTANDING_BEATS);
+
+  assign axi_arid = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_arvalid <= 1'b0;
+    end else if (issue) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      axi_araddr <= burst_first_word == '0 ? head_address : {head_address[47:12] + 36'd1, 12'd0};
+      axi_arlen <= 8'(burst_beats - 6'd1);
+    end
+  end
+
+  // burst tracking
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_head <= '0;
+      track_tail <= '0;
+      track_count <= '0;
+      beat_index <= '0;
+    end else begin
+      if (issue) begin
+        track_tail <= track_tail + 3'd1;
+      end
+      if (beat_push && axi_rlast) begin
+        track_head <= track_head + 3'd1;
+        beat_index <= '0;
+      end else if (beat_push) begin
+        beat_index <= beat_index + 5'd1;
+      end
+      track_count <= track_count + 4'(issue) - 4'(beat_push && axi_rlast);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      track_entry[track_tail] <= queue_entry[queue_head];
+      track_word[track_tail] <= burst_first_word;
+      track_entry_last[track_tail] <= burst_entry_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_both_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + (issue ? 9'(burst_beats) : 9'd0) - 9'(beat_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan <= outstanding;
+    end else if (beat_taken && orphan != '0) begin
+      orphan <= orphan - 9'd1;
+    end
+  end
+
+  // accept beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_rready <= 1'b0;
+    end else begin
+      axi_rready <= (beat_count + 3'(beat_push) - 3'(beat_pop)) <= 3'd3;
+    end
+  end
+
+  assign beat_taken = axi_rvalid && axi_rready;
+  assign beat_push = beat_taken && orphan == '0;
+  assign beat_entry = track_entry[track_head];
+  assign error_beat = beat_push && axi_rresp != 2'b00;
+  assign beat_pop = write_valid && write_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_head <= '0;
+      beat_tail <= '0;
+      beat_count <= '0;
+    end else begin
+      if (beat_push) begin
+        beat_tail <= beat_tail + 2'd1;
+      end
+      if (beat_pop) begin
+        beat_head <= beat_head + 2'd1;
+      end
+      beat_count <= beat_count + 3'(beat_push) - 3'(beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
+      beat_data[beat_tail] <= axi_rdata;
+      beat_address[beat_tail] <= {beat_entry, track_word[track_head] + beat_index};
+      beat_last[beat_tail] <= axi_rlast && track_entry_last[track_head];
+    end
+  end
+
+  assign write_valid = beat_count != '0;
+  assign write_address = beat_address[beat_head];
+  assign write_data = beat_data[beat_head];
+
+  // Report a read error once for each context, until the context is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error_valid <= 1'b0;
+      error_reported <= 1'b0;
+      error_context <= '0;
+    end else begin
+      read_error_valid <= 1'b0;
+      if (error_beat && !bad[beat_entry] && !(error_reported && error_context == entry_context[beat_entry])) begin
+        read_error_valid <= 1'b1;
+        read_error_context <= entry_context[beat_entry];
+        error_reported <= 1'b1;
+        error_context <= entry_context[beat_entry];
+      end else if (drop_valid && drop_context == error_context && drop_legs == 2'b11) begin
+        error_reported <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) beat_push |-> track_count != '0)
+    else $error("read beat with no burst outstanding");
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_push && beat_count == 3'd4))
+    else $error("read beat buffer overflow");
+`endif
+
+endmodule
