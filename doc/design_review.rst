@@ -88,11 +88,12 @@ R11  minor    With lane_clk at its 760 ps limit,   The tx trunks are balanced to
               use all of it, and lanes 0 and 7     cell of its timing model.                slow and fast corners
               then miss at the top by the trunk
               delay.
-S1   serious  A RESPONSE or XFER_RDY of a command  The timed-out leg fails at once and its  late_response, resets (core
-              whose leg timed out arrives after    completion goes out with the error       reset alone)
-              its context was reused, and it is    status. The context is then quarantined
-              taken for the next command in that   until firmware releases it with register
-              context.                             0x05 of node 0, and every context starts
+S1   serious  A RESPONSE or XFER_RDY of a command  The timed-out leg fails at once, without late_response, resets (core
+              whose leg timed out arrives after    waiting for its frame, and the           reset alone)
+              its context was reused, and it is    completion carries its error status. The
+              taken for the next command in that   context is then quarantined until
+              context.                             firmware releases it with register 0x05
+                                                   of node 0, and every context starts
                                                    quarantined after a core reset alone.
 S2   serious  Fetch-ahead for one leg fills        The cap counts every entry fetched for   dispatch model (fetch case),
               staging before that leg reaches its  one leg's XFER_RDYs that the other leg   crossed

@@ -294,8 +294,9 @@ Write flow
 ----------
 
 ``cmd_ready`` is high only while a context is free, both legs' COMMAND queues
-have room and the core is out of reset. The command taken gets any free context,
-and the completion names it. Which free context is taken is not specified.
+have room and the core is out of reset. The command taken gets any free
+context, and the completion names it. Which free context is taken is not
+specified.
 
 The block then sends one COMMAND frame on each leg to the target that the
 command names for it, from the target table (registers 0x10 to 0x2F of node
@@ -303,13 +304,16 @@ command names for it, from the target table (registers 0x10 to 0x2F of node
 connected to that target if there is one. Leg A is lanes 0 to 3 and leg B
 lanes 4 to 7.
 
-A received XFER_RDY or RESPONSE belongs to the leg of the lane that received
-it and to the context in the low byte of its tag. An XFER_RDY is accepted
-when that leg is live, its offset is the leg's next offset, its length is not
-zero, and offset plus length is within the byte count. The leg then sends the
-requested range as DATA frames in offset order, all on one lane of the leg,
-with the target port transfer tag of that XFER_RDY. The next XFER_RDY of the
-leg may go to another lane.
+A leg is live from the cycle its command is taken until it gets its RESPONSE
+or fails. A received XFER_RDY or RESPONSE belongs to the leg of the lane that
+received it and to the context in the low byte of its tag. An XFER_RDY is
+accepted when that leg is live and has handed every DATA frame of its previous
+burst to a lane, its offset is the end of the range that the leg's previous
+XFER_RDY asked for (0 for the first), its length is not zero, and offset plus
+length is within the byte count. The leg then sends the requested range as
+DATA frames in offset order, all on one lane of the leg, with the target port
+transfer tag of that XFER_RDY. The next XFER_RDY of the leg may go to another
+lane.
 
 A RESPONSE accepted for a live leg ends that leg, even when data is still
 due, and its SCSI status gives the leg status 0 (GOOD) or 1
@@ -330,10 +334,10 @@ Data fetch
 The fetch reads the write in chunks, each the 1 KiB of the write that starts
 at a multiple of 1,024 in offset, the last chunk being shorter. A staging
 entry holds one chunk. A leg needs a chunk when one of its accepted XFER_RDYs
-covers any byte of it. A chunk is fetched when the first leg needs it,
-and is said to be fetched for that leg. It is freed once every live leg of
-its context has copied its part of the chunk into a lane frame buffer, so a
-leg that has failed or ended no longer holds it.
+covers any byte of it. A chunk is fetched when the first leg needs it, and is
+said to be fetched for that leg. It is freed once every live leg of its
+context has copied its part of the chunk into a lane frame buffer, so a leg
+that has failed or ended no longer holds it.
 
 The fetch keeps staging from being filled by one leg. A leg's count is the
 number of entries fetched for that leg's XFER_RDYs that the other leg must
@@ -372,11 +376,11 @@ Throughput
 
 Every lane starts a DATA frame of a burst within 268 lane_clk cycles of the
 start of the burst's previous frame, at both rates, with all eight lanes
-sending at once. This holds when each target keeps an XFER_RDY and RRDY
-credit ahead of its leg, ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268
-lane_clk cycles, and the AXI memory returns the first beat of a burst within
-200 core_clk cycles and then one beat a cycle. The testbench's workload
-prints the longest such interval as ``FIGURE lane_frame_cycles N``.
+sending at once. This holds when each target gives RRDY credit ahead of the
+lane, ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268 lane_clk cycles, and
+the AXI memory returns the first beat of a burst within 200 core_clk cycles
+and then one beat a cycle. The testbench's workload prints the longest such
+interval as ``FIGURE lane_frame_cycles N``.
 
 Register ring
 -------------
@@ -454,7 +458,7 @@ Requests on the ring take effect in the order in which they enter it, because
 every node handles words in the order they arrive. Responses leave
 ``ring_out`` in the same order, and a read that follows a write to the same
 register returns the written value. Change the SAS addresses, timeouts and
-retry limit only while no write is in flight. A change under traffic applies
+retry limit only while no command is in flight. A change under traffic applies
 from a cycle that is not specified.
 
 Contexts
