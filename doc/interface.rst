@@ -364,12 +364,12 @@ beats, so it can read up to 28 bytes past the end of a write. Those bytes are
 never sent. The master may have up to 32 chunks outstanding and uses the IDs
 in any way, and it may hold ``axi_rready`` low at any time.
 
-A beat with ``axi_rresp[1]`` set (SLVERR or DECERR) marks its entry bad. The
-remaining beats of the entry are still taken. A bad entry is never sent, and
-every live leg of its context fails at once with READ_ERROR (9). Frames of the
-context already handed to a lane are still sent, and no later one is. The
-entry is freed when its last beat has arrived. Register 0x08 of node 0 counts
-every beat with an error response. EXOKAY is taken as OKAY.
+A beat whose ``axi_rresp`` is not OKAY (0) marks its entry bad. The remaining
+beats of the entry are still taken. A bad entry is never sent, and every live
+leg of its context fails at once with READ_ERROR (9). Frames of the context
+already handed to a lane are still sent, and no later one is. The entry is
+freed when its last beat has arrived. Register 0x08 of node 0 counts each
+write that fails in this way, once however many of its beats carry an error.
 
 Throughput
 ----------
