@@ -1,0 +1,224 @@
+// Lane frame buffer and frame feeder
+module sme_feeder
+  import sme_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [23:0] initiator_hash,
+
+  // next frame of the lane
+  input  logic        send_valid,
+  input  logic        send_command,
+  input  logic [7:0]  send_context,
+  input  logic [23:0] send_offset,
+  // lengths are whole dwords
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [10:0] send_length,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        send_half,
+  input  logic [15:0] send_tag,
+  input  logic [63:0] send_target_address,
+  input  logic [31:0] send_block_address,
+  input  logic [23:0] send_byte_count,
+  output logic        send_start,
+  output logic        send_end,
+
+  // gearbox writes
+  input  logic        gearbox_valid,
+  output logic        gearbox_ready,
+  input  logic [7:0]  gearbox_address,
+  input  logic [63:0] gearbox_data,
+
+  output logic        txf_valid,
+  input  logic        txf_ready,
+  output logic [31:0] txf_data,
+  output logic        txf_sof,
+  output logic        txf_eof
+);
+
+  // frame being sent
+  logic        active;
+  logic        command;
+  logic [7:0]  context_id;
+  logic [23:0] offset;
+  logic        half;
+  logic [15:0] tag;
+  logic [63:0] target_address;
+  logic [31:0] block_address;
+  logic [23:0] byte_count;
+  logic [8:0]  payload_dwords;
+  logic [3:0]  header_index;
+  logic [8:0]  payload_index;
+
+  // payload prefetch
+  logic [6:0]        read_pointer;
+  logic [7:0]        reads_left;
+  logic              read_issue;
+  logic              read1_valid;
+  logic              read2_valid;
+  logic [63:0]       read_data;
+  logic [63:0]       read_data_q;
+  logic [3:0][63:0]  fifo;
+  logic [1:0]        fifo_head;
+  logic [1:0]        fifo_tail;
+  logic [2:0]        fifo_count;
+  logic [1:0]        inflight;
+  logic              head_upper;
+
+  logic              load;
+  logic              word_available;
+  logic [31:0]       word;
+  logic              word_first;
+  logic              word_last;
+  logic              payload_pop;
+  logic [8:0]        first_dword;
+  logic [8:0]        last_dword;
+
+  assign load = !txf_valid || txf_ready;
+  // Start the next frame once the last word of this one is taken, so that
+  // the end of each frame is reported before the next start.
+  assign send_start = !active && send_valid && !(txf_valid && txf_eof && !txf_ready);
+  assign send_end = txf_valid && txf_ready && txf_eof;
+
+  // 64-bit reads that cover the payload
+  assign first_dword = {1'b0, send_offset[9:2]};
+  assign last_dword = first_dword + 9'(send_length[10:2]) - 9'd1;
+
+  // next word of the frame
+  always_comb begin
+    word_first = header_index == 4'd0;
+    word_last = 1'b0;
+    word_available = active;
+    payload_pop = 1'b0;
+    case (header_index)
+      4'd0: word = {23'h0, command, context_id};
+      4'd1: word = target_address[63:32];
+      4'd2: word = target_address[31:0];
+      4'd3: word = {command ? FT_COMMAND : FT_DATA, target_address[23:0]};
+      4'd4: word = {8'h00, initiator_hash};
+      4'd5: word = 32'h0;
+      4'd6: word = 32'h0;
+      4'd7: word = command ? {8'h00, context_id, 16'hFFFF} : {8'h00, context_id, tag};
+      4'd8: word = command ? 32'h0 : {8'h00, offset};
+      default: begin
+        word_last = payload_index == payload_dwords - 9'd1;
+        if (command) begin
+          word = payload_index[0] ? {8'h00, byte_count} : block_address;
+        end else begin
+          word = head_upper ? fifo[fifo_head][63:32] : fifo[fifo_head][31:0];
+          word_available = active && fifo_count != '0;
+          payload_pop = head_upper || word_last;
+        end
+      end
+    endcase
+  end
+
+  // frame sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      txf_valid <= 1'b0;
+    end else begin
+      if (send_start) begin
+        active <= 1'b1;
+      end else if (load && word_available && word_last) begin
+        active <= 1'b0;
+      end
+      if (load) begin
+        txf_valid <= word_available;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      txf_data <= word;
+      txf_sof <= word_first;
+      txf_eof <= word_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_start) begin
+      command <= send_command;
+      context_id <= send_context;
+      offset <= send_offset;
+      half <= send_half;
+      tag <= send_tag;
+      target_address <= send_target_address;
+      block_address <= send_block_address;
+      byte_count <= send_byte_count;
+      payload_dwords <= send_command ? 9'd2 : 9'(send_length[10:2]);
+      header_index <= '0;
+      payload_index <= '0;
+      head_upper <= send_offset[2];
+    end else if (load && word_available) begin
+      if (header_index != 4'd9) begin
+        header_index <= header_index + 4'd1;
+      end else begin
+        payload_index <= payload_index + 9'd1;
+      end
+      if (payload_pop) begin
+        head_upper <= 1'b0;
+      end else if (header_index == 4'd9 && !command) begin
+        head_upper <= 1'b1;
+      end
+    end
+  end
+
+  // Payload reads take the frame buffer port first, and the gearbox
+  // writes in the other cycles.
+  assign read_issue = active && !command && reads_left != '0 && (fifo_count + 3'(inflight)) < 3'd4;
+  assign gearbox_ready = !read_issue;
+
+  sram_256x64 u_buffer (
+    .clk   (clk),
+    .ce    (read_issue || gearbox_valid),
+    .we    (!read_issue),
+    .addr  (read_issue ? {half, read_pointer} : gearbox_address),
+    .wdata (gearbox_data),
+    .rdata (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_left <= '0;
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      inflight <= '0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (send_start) begin
+        reads_left <= send_command ? 8'd0 : 8'((last_dword >> 1) - (first_dword >> 1) + 9'd1);
+      end else if (read_issue) begin
+        reads_left <= reads_left - 8'd1;
+      end
+      read1_valid <= read_issue;
+      read2_valid <= read1_valid;
+      inflight <= inflight + 2'(read_issue) - 2'(read2_valid);
+      if (read2_valid) begin
+        fifo_tail <= fifo_tail + 2'd1;
+      end
+      if (load && word_available && payload_pop) begin
+        fifo_head <= fifo_head + 2'd1;
+      end
+      fifo_count <= fifo_count + 3'(read2_valid) - 3'(load && word_available && payload_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_start) begin
+      read_pointer <= send_offset[9:3];
+    end else if (read_issue) begin
+      read_pointer <= read_pointer + 7'd1;
+    end
+    read_data_q <= read_data;
+    if (read2_valid) begin
+      fifo[fifo_tail] <= read_data_q;
+    end
+  end
+
+endmodule
