@@ -1,0 +1,190 @@
+// Free and quarantine maps of the contexts
+module sme_context_map
+  import sme_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  // core and ring resets together
+  input  logic       rst_both_n,
+
+  // lowest free context, taken by the splitter
+  output logic       pick_valid,
+  output logic [7:0] pick_context,
+  input  logic       take,
+
+  // completion taken
+  input  logic       free_valid,
+  input  logic [7:0] free_context,
+  input  logic       quarantine_valid,
+  input  logic [7:0] quarantine_context,
+
+  // firmware release
+  input  logic       release_valid,
+  output logic       release_ready,
+  input  logic       release_all,
+  input  logic [7:0] release_context,
+
+  output logic [8:0] free_count,
+  output logic [8:0] quarantine_count
+);
+
+  localparam int GROUPS = CONTEXTS / 16;
+
+  logic [CONTEXTS-1:0] free_map;
+  logic [CONTEXTS-1:0] quarantine_map;
+  logic [CONTEXTS-1:0] take_mask;
+  logic [CONTEXTS-1:0] free_mask;
+  logic [CONTEXTS-1:0] quarantine_mask;
+  logic [CONTEXTS-1:0] release_mask;
+  logic [CONTEXTS-1:0] release_hits;
+
+  logic                release_pending;
+  logic                release_pending_all;
+  logic [CONTEXTS-1:0] release_pending_mask;
+
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0][3:0] group_index;
+  logic                   take_last;
+
+  logic       count_take;
+  logic       count_free;
+  logic       count_quarantine;
+  logic       count_release_one;
+  logic       count_release_all;
+
+  logic power_on;
+
+  // Remember a power-on until the core reset ends, because the ring reset
+  // may end first. Every context then starts free, and after a core reset
+  // alone every one starts quarantined.
+  always_ff @(posedge clk) begin
+    if (!rst_both_n) begin
+      power_on <= 1'b1;
+    end else if (rst_n) begin
+      power_on <= 1'b0;
+    end
+  end
+
+  // decode the single-context operations
+  always_comb begin
+    take_mask = '0;
+    free_mask = '0;
+    quarantine_mask = '0;
+    take_mask[pick_context] = take;
+    free_mask[free_context] = free_valid;
+    quarantine_mask[quarantine_context] = quarantine_valid;
+  end
+
+  // Register a release as a one-hot mask and apply it a cycle later, which
+  // keeps the decode and the 256-bit hit test in separate cycles.
+  assign release_ready = !release_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= release_valid && release_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid && release_ready) begin
+      release_pending_all <= release_all;
+      release_pending_mask <= '0;
+      release_pending_mask[release_context] <= 1'b1;
+    end
+  end
+
+  assign release_mask = release_pending_all ? '1 : release_pending_mask;
+  assign release_hits = release_pending ? (release_mask & quarantine_map) : '0;
+
+  // update the maps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= power_on ? '1 : '0;
+      quarantine_map <= power_on ? '0 : '1;
+    end else begin
+      free_map <= (free_map & ~take_mask) | free_mask | release_hits;
+      quarantine_map <= (quarantine_map & ~release_hits) | quarantine_mask;
+    end
+  end
+
+  // find the lowest free context in each group of 16
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_any <= '0;
+      group_index <= '0;
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_any[group] <= |free_map[group*16 +: 16];
+        group_index[group] <= '0;
+        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+          if (free_map[group*16 + bit_index]) begin
+            group_index[group] <= 4'(bit_index);
+          end
+        end
+      end
+    end
+  end
+
+  // Pick the lowest group. The two stages still see a taken context for
+  // two cycles, so the pick is withheld for those cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_last <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_context <= '0;
+    end else begin
+      take_last <= take;
+      pick_valid <= (|group_any) && !take && !take_last;
+      for (int group = GROUPS - 1; group >= 0; group--) begin
+        if (group_any[group]) begin
+          pick_context <= {4'(group), group_index[group]};
+        end
+      end
+    end
+  end
+
+  // Count one cycle behind the maps, so the release hit test does not feed
+  // the adders in the same cycle. A count then always equals its map of two
+  // cycles before, so a release of all moves exactly quarantine_count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_take <= 1'b0;
+      count_free <= 1'b0;
+      count_quarantine <= 1'b0;
+      count_release_one <= 1'b0;
+      count_release_all <= 1'b0;
+    end else begin
+      count_take <= take;
+      count_free <= free_valid;
+      count_quarantine <= quarantine_valid;
+      count_release_one <= release_pending && !release_pending_all && (|release_hits);
+      count_release_all <= release_pending && release_pending_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= power_on ? 9'(CONTEXTS) : '0;
+      quarantine_count <= power_on ? '0 : 9'(CONTEXTS);
+    end else if (count_release_all) begin
+      free_count <= free_count + quarantine_count + 9'(count_free) - 9'(count_take);
+      quarantine_count <= 9'(count_quarantine);
+    end else begin
+      free_count <= free_count + 9'(count_free) + 9'(count_release_one) - 9'(count_take);
+      quarantine_count <= quarantine_count + 9'(count_quarantine) - 9'(count_release_one);
+    end
+  end
+
+  // misuse of the maps
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!take || (pick_valid && free_map[pick_context]));
+      assert (!free_valid || (!free_map[free_context] && !quarantine_map[free_context]));
+      assert (!quarantine_valid || (!free_map[quarantine_context] && !quarantine_map[quarantine_context]));
+      assert (!(free_valid && quarantine_valid && free_context == quarantine_context));
+    end
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+// Run-time context row port
+module sme_context_port
+  import sme_context_pkg::*;
+#(
+  parameter int REQUESTERS = PORT_REQUESTERS
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // A read takes the row's lock, a write with the lock held returns it.
+  // The splitter writes fresh rows without a lock and waits while another
+  // requester holds one. A peek reads without taking the lock.
+  input  logic [REQUESTERS-1:0]          request_valid,
+  input  logic [REQUESTERS-1:0]          request_write,
+  input  logic [REQUESTERS-1:0]          request_peek,
+  input  logic [REQUESTERS-1:0][7:0]     request_context,
+  input  context_row_t [REQUESTERS-1:0]  request_row,
+  input  logic [REQUESTERS-1:0]          request_finish,
+  input  logic [REQUESTERS-1:0][1:0]     request_drop,
+  output logic [REQUESTERS-1:0]          request_grant,
+  input  logic [REQUESTERS-1:0]          release_lock,
+
+  // Row read, three cycles after the grant. Busy means that the context's
+  // row was written by the splitter and has not finished since, so the row
+  // holds a command of the current reset.
+  output logic [REQUESTERS-1:0]          read_valid,
+  output logic                           read_peek,
+  output logic [7:0]                     read_context,
+  output logic                           read_busy,
+  output context_row_t                   read_row,
+
+  // every write, one cycle after its grant
+  input  logic                           finish_ready,
+  output logic                           update_valid,
+  output logic [7:0]                     update_context,
+  output context_row_t                   update_row,
+  output logic                           update_finish,
+  output logic [1:0]                     update_drop
+);
+
+  logic [REQUESTERS-1:0]      lock_valid;
+  logic [REQUESTERS-1:0][7:0] lock_context;
+
+  logic [REQUESTERS-1:0] locked_by_other;
+  logic [REQUESTERS-1:0] eligible;
+  logic [REQUESTERS-1:0] write_eligible;
+  logic [REQUESTERS-1:0] read_eligible;
+  logic [REQUESTERS-1:0] write_grant;
+  logic [REQUESTERS-1:0] read_grant;
+
+  logic                  sram_enable;
+  logic                  sram_write;
+  logic [7:0]            sram_address;
+  context_row_t          sram_write_row;
+  context_row_t          sram_read_row;
+  logic                  sram_peek;
+  logic [REQUESTERS-1:0] read_owner;
+  logic [REQUESTERS-1:0] read_owner_out;
+  logic                  read_peek_out;
+  logic [7:0]            read_context_out;
+  logic                  read_busy_out;
+  logic [255:0]          busy_map;
+  logic                  update_fresh;
+
+  // hold off requests for a row that another requester has locked
+  always_comb begin
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      locked_by_other[requester] = 1'b0;
+      for (int holder = 0; holder < REQUESTERS; holder++) begin
+        if (holder != requester && lock_valid[holder] && lock_context[holder] == request_context[requester]) begin
+          locked_by_other[requester] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign eligible = request_valid & ~locked_by_other & (~request_write | ~request_finish | {REQUESTERS{finish_ready}});
+  assign write_eligible = eligible & request_write;
+  assign read_eligible = eligible & ~request_write;
+
+  // Writes go first, lowest index first, because each one ends a lock
+  // that others may be waiting on. Reads share the rest by round robin.
+  assign write_grant = write_eligible & (~write_eligible + 1'b1);
+
+  sme_round_robin #(
+    .N (REQUESTERS)
+  ) u_read_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (read_eligible),
+    .advance (!(|write_eligible)),
+    .grant   (read_grant)
+  );
+
+  assign request_grant = (|write_eligible) ? write_grant : read_grant;
+
+  // track the locks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_valid <= '0;
+      lock_context <= '0;
+    end else begin
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        if (request_grant[requester] && !request_write[requester] && !request_peek[requester]) begin
+          lock_valid[requester] <= 1'b1;
+          lock_context[requester] <= request_context[requester];
+        end else if ((request_grant[requester] && request_write[requester]) || release_lock[requester]) begin
+          lock_valid[requester] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // register the granted access next to the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      read_owner <= '0;
+      sram_peek <= 1'b0;
+      update_valid <= 1'b0;
+      update_finish <= 1'b0;
+      update_fresh <= 1'b0;
+      update_drop <= '0;
+    end else begin
+      update_fresh <= request_grant[PORT_SPLITTER] && request_write[PORT_SPLITTER];
+      sram_peek <= |(request_grant & request_peek);
+      sram_enable <= |request_grant;
+      sram_write <= |(request_grant & request_write);
+      read_owner <= request_grant & ~request_write;
+      update_valid <= |(request_grant & request_write);
+      update_finish <= |(request_grant & request_write & request_finish);
+      update_drop <= '0;
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        if (request_grant[requester] && request_write[requester]) begin
+          update_drop <= request_drop[requester];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      if (request_grant[requester]) begin
+        sram_address <= request_context[requester];
+        sram_write_row <= request_row[requester];
+      end
+    end
+  end
+
+  assign update_context = sram_address;
+  assign update_row = sram_write_row;
+
+  sram_256x128 u_runtime_half (
+    .clk   (clk),
+    .ce    (sram_enable),
+    .we    (sram_write),
+    .addr  (sram_address),
+    .wdata (sram_write_row),
+    .rdata (sram_read_row)
+  );
+
+  // Mark rows written by the splitter until their finishing write. The
+  // busy map resets with the core, so rows left from before a reset are
+  // never taken as live.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_map <= '0;
+    end else if (update_valid && update_fresh) begin
+      busy_map[sram_address] <= 1'b1;
+    end else if (update_valid && update_finish) begin
+      busy_map[sram_address] <= 1'b0;
+    end
+  end
+
+  // register the read data beside the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_owner_out <= '0;
+      read_valid <= '0;
+    end else begin
+      read_owner_out <= read_owner;
+      read_valid <= read_owner_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_owner) begin
+      read_peek_out <= sram_peek;
+      read_context_out <= sram_address;
+      read_busy_out <= busy_map[sram_address];
+    end
+    if (|read_owner_out) begin
+      read_row <= sram_read_row;
+      read_peek <= read_peek_out;
+      read_context <= read_context_out;
+      read_busy <= read_busy_out;
+    end
+  end
+
+  // lock protocol
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        assert (!(request_grant[requester] && !request_write[requester] && !request_peek[requester])
+                || !lock_valid[requester]);
+        assert (!(request_grant[requester] && request_write[requester] && lock_valid[requester])
+                || lock_context[requester] == request_context[requester]);
+        assert (!release_lock[requester] || (lock_valid[requester] && !request_grant[requester]));
+      end
+      assert ((request_grant & (request_grant - 1'b1)) == '0);
+      assert (!request_grant[PORT_SPLITTER] || (request_write[PORT_SPLITTER] && !request_finish[PORT_SPLITTER]));
+    end
+  end
+
+endmodule

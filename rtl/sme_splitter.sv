@@ -1,0 +1,202 @@
+// Command splitter
+module sme_splitter
+  import sme_pkg::*;
+  import sme_context_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [15:0]          now_tick,
+  input  logic [15:0][63:0]    target_address,
+
+  // firmware command queue
+  input  logic                 cmd_valid,
+  output logic                 cmd_ready,
+  input  logic [127:0]         cmd_data,
+
+  // free context
+  input  logic                 pick_valid,
+  input  logic [7:0]           pick_context,
+  output logic                 take,
+
+  // command half, read by the rx intake (0) and the merger (1)
+  input  logic [1:0]           command_read_valid,
+  output logic [1:0]           command_read_grant,
+  input  logic [1:0][7:0]      command_read_context,
+  output logic [1:0]           command_read_data_valid,
+  output logic [127:0]         command_read_data,
+
+  // run-time half, written once per command
+  output logic                 row_request_valid,
+  output logic [7:0]           row_request_context,
+  output context_row_t         row_request_row,
+  input  logic                 row_request_grant,
+
+  // COMMAND frames, one queue per leg
+  output logic [1:0]           cmf_valid,
+  input  logic [1:0]           cmf_ready,
+  output logic [1:0][7:0]      cmf_context,
+  output logic [1:0][3:0]      cmf_target,
+  output logic [1:0][63:0]     cmf_target_address,
+  output logic [1:0][31:0]     cmf_block_address,
+  output logic [1:0][23:0]     cmf_byte_count
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ROW,
+    FRAMES
+  } state_t;
+
+  state_t state;
+
+  logic         cmd_valid_in;
+  logic         cmd_offered;
+  logic [127:0] cmd_data_in;
+  logic         accepted;
+  logic [7:0]   context_index;
+  logic [127:0] command;
+
+  logic         sram_enable;
+  logic         sram_write;
+  logic [7:0]   sram_address;
+  logic [127:0] sram_read_data;
+  logic [1:0]   read_pending;
+  logic [1:0]   read_returning;
+
+  // Register the command port as it stands and decide a cycle later,
+  // because cmd_ready falls in the cycle after a command is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_in <= 1'b0;
+      cmd_offered <= 1'b0;
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_valid_in <= cmd_valid;
+      cmd_offered <= cmd_ready;
+      cmd_ready <= pick_valid && (&cmf_ready) && state == IDLE && !accepted && !(cmd_valid && cmd_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_data_in <= cmd_data;
+  end
+
+  assign accepted = cmd_valid_in && cmd_offered;
+  assign take = accepted;
+
+  // The pick can move to a lower context freed meanwhile, which is still a
+  // free one, so the context is bound here and not at the handshake.
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      context_index <= pick_context;
+      command <= cmd_data_in;
+    end
+  end
+
+  // command half: the splitter's write wins, then the intake's read
+  assign command_read_grant[0] = command_read_valid[0] && !accepted;
+  assign command_read_grant[1] = command_read_valid[1] && !command_read_valid[0] && !accepted;
+  assign sram_enable = accepted || (|command_read_valid);
+  assign sram_write = accepted;
+
+  always_comb begin
+    if (accepted) begin
+      sram_address = pick_context;
+    end else if (command_read_valid[0]) begin
+      sram_address = command_read_context[0];
+    end else begin
+      sram_address = command_read_context[1];
+    end
+  end
+
+  sram_256x128 u_command_half (
+    .clk   (clk),
+    .ce    (sram_enable),
+    .we    (sram_write),
+    .addr  (sram_address),
+    .wdata (cmd_data_in),
+    .rdata (sram_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+      read_returning <= '0;
+      command_read_data_valid <= '0;
+    end else begin
+      read_pending <= command_read_grant;
+      read_returning <= read_pending;
+      command_read_data_valid <= read_returning;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_returning) begin
+      command_read_data <= sram_read_data;
+    end
+  end
+
+  // Write the run-time half before the COMMAND frames leave, so a quick
+  // XFER_RDY always finds its leg waiting.
+  always_comb begin
+    row_request_row = '0;
+    row_request_row.start_tick = now_tick;
+    for (int leg = 0; leg < 2; leg++) begin
+      row_request_row.legs[leg].state = LEG_COMMAND;
+      row_request_row.legs[leg].start_tick = now_tick;
+    end
+  end
+
+  assign row_request_valid = state == ROW;
+  assign row_request_context = context_index;
+
+  // step through one command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      cmf_valid <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accepted) begin
+            state <= ROW;
+          end
+        end
+        ROW: begin
+          if (row_request_grant) begin
+            state <= FRAMES;
+            cmf_valid <= '1;
+          end
+        end
+        default: begin
+          cmf_valid <= cmf_valid & ~cmf_ready;
+          if ((cmf_valid & ~cmf_ready) == '0) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // frame fields
+  always_ff @(posedge clk) begin
+    if (state == ROW) begin
+      for (int leg = 0; leg < 2; leg++) begin
+        cmf_context[leg] <= context_index;
+        cmf_block_address[leg] <= command[CMD_BLOCK_ADDRESS_LSB +: 32];
+        cmf_byte_count[leg] <= command[CMD_BYTE_COUNT_LSB +: 24];
+      end
+      cmf_target[0] <= command[CMD_TARGET_A_LSB +: 4];
+      cmf_target[1] <= command[CMD_TARGET_B_LSB +: 4];
+      cmf_target_address[0] <= target_address[command[CMD_TARGET_A_LSB +: 4]];
+      cmf_target_address[1] <= target_address[command[CMD_TARGET_B_LSB +: 4]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!accepted || (state == IDLE && pick_valid));
+    end
+  end
+
+endmodule
