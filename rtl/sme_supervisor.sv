@@ -1,0 +1,418 @@
+// Leg supervisor
+module sme_supervisor
+  import sme_pkg::*;
+  import sme_context_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // timer ticks of 1,024 cycles
+  output logic [15:0]            now_tick,
+  input  logic [31:0]            xfer_rdy_timeout,
+  input  logic [31:0]            response_timeout,
+
+  // frame status of every lane
+  input  logic [LANES-1:0]       txs_valid,
+  input  logic [LANES-1:0][11:0] txs_data,
+
+  // AXI read error of a context
+  input  logic                   read_error_valid,
+  input  logic [7:0]             read_error_context,
+
+  // run-time row
+  output logic                   row_request_valid,
+  output logic                   row_request_write,
+  output logic                   row_request_peek,
+  output logic [7:0]             row_request_context,
+  output context_row_t           row_request_row,
+  output logic                   row_request_finish,
+  output logic [1:0]             row_request_drop,
+  input  logic                   row_request_grant,
+  output logic                   row_release,
+  input  logic                   row_read_valid,
+  input  logic                   row_read_peek,
+  input  logic [7:0]             row_read_context,
+  input  logic                   row_read_busy,
+  input  context_row_t           row_read,
+
+  // a write failed by a read error
+  output logic                   read_error_counted
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOCK,
+    WAIT_ROW,
+    DIFFERENCE,
+    DECIDE,
+    WRITE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    JOB_FRAME,
+    JOB_READ_ERROR,
+    JOB_TIMEOUT
+  } job_kind_t;
+
+  state_t state;
+
+  logic [9:0]  prescaler;
+  logic [15:0] xfer_rdy_limit;
+  logic [15:0] response_limit;
+
+  logic [LANES-1:0]       frame_push;
+  logic [LANES-1:0]       frame_full;
+  logic [LANES-1:0]       frame_valid;
+  logic [LANES-1:0]       frame_pop;
+  logic [LANES-1:0][11:0] frame_entry;
+  logic [LANES-1:0]       last_valid;
+  logic [LANES-1:0][8:0]  last_frame;
+  logic [LANES-1:0]       frame_grant;
+  logic                   frame_take;
+
+  logic       error_push;
+  logic       error_full;
+  logic       error_valid;
+  logic       error_pop;
+  logic [7:0] error_entry;
+  logic       error_last_valid;
+  logic [7:0] error_last;
+
+  logic       scan_issue;
+  logic       scan_wait;
+  logic [7:0] scan_context;
+  logic       peek_valid;
+  logic [7:0] peek_context;
+  context_row_t peek_row;
+  logic [1:0][15:0] peek_age;
+  logic       candidate_valid;
+  logic [7:0] candidate_context;
+
+  job_kind_t    job_kind;
+  logic         job_leg;
+  logic         job_command;
+  logic [2:0]   job_txs_status;
+  logic [7:0]   job_context;
+  context_row_t job_row;
+  logic         job_busy;
+  logic [1:0][15:0] job_age;
+  context_row_t job_new_row;
+  logic [1:0]   job_fail;
+  logic         job_write;
+  logic         job_finish;
+  logic [1:0]   job_drop;
+
+  // free-running timer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescaler <= '0;
+      now_tick <= '0;
+    end else begin
+      prescaler <= prescaler + 1'b1;
+      if (prescaler == 10'h3FF) begin
+        now_tick <= now_tick + 1'b1;
+      end
+    end
+  end
+
+  // A timeout of 0 is off. Larger ones than the 16-bit timer can measure
+  // are held at its limit, which no age exceeds, so they are off as well.
+  always_ff @(posedge clk) begin
+    xfer_rdy_limit <= (xfer_rdy_timeout[31:16] != '0) ? 16'hFFFF : xfer_rdy_timeout[15:0];
+    response_limit <= (response_timeout[31:16] != '0) ? 16'hFFFF : response_timeout[15:0];
+  end
+
+  function automatic logic leg_timed_out(leg_row_t leg, logic [15:0] age, logic [15:0] xfer_rdy, logic [15:0] response);
+    logic waiting_xfer_rdy;
+    logic waiting_response;
+    waiting_xfer_rdy = leg.state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY};
+    waiting_response = leg.state == LEG_WAIT_RESPONSE;
+    // A stamp is taken anywhere within its tick, so the age must exceed
+    // the limit for a full limit of ticks to have passed.
+    return (waiting_xfer_rdy && xfer_rdy != '0 && age > xfer_rdy)
+        || (waiting_response && response != '0 && age > response);
+  endfunction
+
+  // Queue failed frames per lane. Statuses come without back-pressure, and
+  // a lane reset reports many frames of one context in a row, so a repeat
+  // of the newest entry is dropped while that entry still waits.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_frame
+    logic repeated;
+
+    assign repeated = last_valid[lane] && last_frame[lane] == txs_data[lane][8:0];
+    assign frame_push[lane] = txs_valid[lane] && txs_data[lane][11:9] != TXS_ACK && !repeated;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_valid[lane] <= 1'b0;
+      end else if (frame_push[lane]) begin
+        last_valid[lane] <= 1'b1;
+      end else if (frame_pop[lane]) begin
+        last_valid[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (frame_push[lane]) begin
+        last_frame[lane] <= txs_data[lane][8:0];
+      end
+    end
+
+    sme_sync_fifo #(
+      .WIDTH (12),
+      .DEPTH (8)
+    ) u_frame_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (1'b0),
+      .push      (frame_push[lane]),
+      .push_data (txs_data[lane]),
+      .full      (frame_full[lane]),
+      .valid     (frame_valid[lane]),
+      .pop       (frame_pop[lane]),
+      .pop_data  (frame_entry[lane])
+    );
+  end
+
+  // queue read errors, one per context in a row
+  assign error_push = read_error_valid && !(error_last_valid && error_last == read_error_context);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_last_valid <= 1'b0;
+    end else if (error_push) begin
+      error_last_valid <= 1'b1;
+    end else if (error_pop) begin
+      error_last_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_push) begin
+      error_last <= read_error_context;
+    end
+  end
+
+  sme_sync_fifo #(
+    .WIDTH (8),
+    .DEPTH (4)
+  ) u_error_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .push      (error_push),
+    .push_data (read_error_context),
+    .full      (error_full),
+    .valid     (error_valid),
+    .pop       (error_pop),
+    .pop_data  (error_entry)
+  );
+
+  // choose the next job: read errors, then frame failures, then timeouts
+  assign error_pop = state == IDLE && error_valid;
+  assign frame_take = state == IDLE && !error_valid;
+  assign frame_pop = frame_take ? frame_grant : '0;
+
+  sme_round_robin #(
+    .N (LANES)
+  ) u_frame_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (frame_valid),
+    .advance (frame_take),
+    .grant   (frame_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      if (error_valid) begin
+        job_kind <= JOB_READ_ERROR;
+        job_context <= error_entry;
+      end else if (frame_valid != '0) begin
+        job_kind <= JOB_FRAME;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (frame_grant[lane]) begin
+            job_leg <= lane >= LANES / 2;
+            job_txs_status <= frame_entry[lane][11:9];
+            job_command <= frame_entry[lane][8];
+            job_context <= frame_entry[lane][7:0];
+          end
+        end
+      end else begin
+        job_kind <= JOB_TIMEOUT;
+        job_context <= candidate_context;
+      end
+    end
+  end
+
+  // step through one job
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (error_valid || frame_valid != '0 || candidate_valid) begin
+            state <= LOCK;
+          end
+        end
+        LOCK: begin
+          if (row_request_grant) begin
+            state <= WAIT_ROW;
+          end
+        end
+        WAIT_ROW: begin
+          if (row_read_valid && !row_read_peek) begin
+            state <= DIFFERENCE;
+          end
+        end
+        DIFFERENCE: begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
+          state <= WRITE;
+        end
+        default: begin
+          if (!job_write || row_request_grant) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_ROW && row_read_valid && !row_read_peek) begin
+      job_row <= row_read;
+      job_busy <= row_read_busy;
+    end
+    if (state == DIFFERENCE) begin
+      job_age[0] <= now_tick - job_row.legs[0].start_tick;
+      job_age[1] <= now_tick - job_row.legs[1].start_tick;
+    end
+  end
+
+  // fail the legs that the job names
+  always_comb begin
+    job_new_row = job_row;
+    job_fail = '0;
+    for (int leg = 0; leg < 2; leg++) begin
+      case (job_kind)
+        JOB_FRAME: begin
+          if (job_busy && leg == int'(job_leg)) begin
+            if (job_command && job_row.legs[leg].state == LEG_COMMAND) begin
+              job_fail[leg] = 1'b1;
+              job_new_row.legs[leg].state = refusal(job_txs_status) ? LEG_REFUSED : LEG_FAILED;
+            end
+            if (!job_command && job_row.legs[leg].state inside {LEG_DATA, LEG_WAIT_XFER_RDY, LEG_WAIT_RESPONSE}) begin
+              job_fail[leg] = 1'b1;
+              job_new_row.legs[leg].state = LEG_FAILED;
+            end
+            job_new_row.legs[leg].status = frame_status(job_txs_status);
+          end
+        end
+        JOB_READ_ERROR: begin
+          if (job_busy && leg_active(job_row.legs[leg].state)) begin
+            job_fail[leg] = 1'b1;
+            job_new_row.legs[leg].state = LEG_FAILED;
+          end
+          job_new_row.legs[leg].status = ST_READ_ERROR;
+        end
+        default: begin
+          if (job_busy && leg_timed_out(job_row.legs[leg], job_age[leg], xfer_rdy_limit, response_limit)) begin
+            job_fail[leg] = 1'b1;
+            job_new_row.legs[leg].state = LEG_FAILED;
+          end
+          job_new_row.legs[leg].status = (job_row.legs[leg].state == LEG_WAIT_RESPONSE) ? ST_RESPONSE_TIMEOUT
+                                                                                     : ST_XFER_RDY_TIMEOUT;
+        end
+      endcase
+      if (!job_fail[leg]) begin
+        job_new_row.legs[leg] = job_row.legs[leg];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      job_row <= job_new_row;
+      job_write <= job_fail != '0;
+      job_drop <= job_fail;
+      job_finish <= job_fail != '0 && row_finished(job_new_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error_counted <= 1'b0;
+    end else begin
+      read_error_counted <= state == WRITE && job_kind == JOB_READ_ERROR && job_write && row_request_grant;
+    end
+  end
+
+  // Scan every row with peeks, at most one every other cycle, which takes
+  // well under a tick for all 256. A peek that finds a late leg names a
+  // candidate, and the job then checks it again under the row's lock.
+  assign scan_issue = state inside {IDLE, WAIT_ROW, DIFFERENCE, DECIDE} && !scan_wait && !candidate_valid;
+
+  assign row_request_valid = state == LOCK || (state == WRITE && job_write) || scan_issue;
+  assign row_request_write = state == WRITE;
+  assign row_request_peek = !(state inside {LOCK, WRITE});
+  assign row_request_context = (state inside {LOCK, WRITE}) ? job_context : scan_context;
+  assign row_request_row = job_row;
+  assign row_request_finish = job_finish;
+  assign row_request_drop = job_drop;
+  assign row_release = state == WRITE && !job_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_wait <= 1'b0;
+      scan_context <= '0;
+    end else begin
+      scan_wait <= scan_issue && row_request_grant;
+      if (scan_issue && row_request_grant) begin
+        scan_context <= scan_context + 1'b1;
+      end
+    end
+  end
+
+  // age each peeked leg, then compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid <= 1'b0;
+    end else begin
+      peek_valid <= row_read_valid && row_read_peek && row_read_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_read_valid && row_read_peek) begin
+      peek_context <= row_read_context;
+      peek_row <= row_read;
+      peek_age[0] <= now_tick - row_read.legs[0].start_tick;
+      peek_age[1] <= now_tick - row_read.legs[1].start_tick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_context <= '0;
+    end else if (state == IDLE && !error_valid && frame_valid == '0 && candidate_valid) begin
+      candidate_valid <= 1'b0;
+    end else if (peek_valid && !candidate_valid
+                 && (leg_timed_out(peek_row.legs[0], peek_age[0], xfer_rdy_limit, response_limit)
+                  || leg_timed_out(peek_row.legs[1], peek_age[1], xfer_rdy_limit, response_limit))) begin
+      candidate_valid <= 1'b1;
+      candidate_context <= peek_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((frame_push & frame_full) == '0);
+      assert (!error_push || !error_full);
+    end
+  end
+
+endmodule
