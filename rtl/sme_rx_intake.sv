@@ -1,0 +1,384 @@
+// Received frame intake
+module sme_rx_intake
+  import sme_pkg::*;
+  import sme_context_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [15:0]                now_tick,
+  input  logic [15:0][63:0]          target_address,
+
+  // received frames of every lane
+  input  logic [LANES-1:0]           rxf_valid,
+  output logic [LANES-1:0]           rxf_ready,
+  input  logic [LANES-1:0][31:0]     rxf_data,
+  input  logic [LANES-1:0]           rxf_sof,
+  input  logic [LANES-1:0]           rxf_eof,
+
+  // last DATA frame of a burst handed to its lane
+  input  logic [1:0]                 burst_done_valid,
+  input  logic [1:0][7:0]            burst_done_context,
+
+  // run-time row
+  output logic                       row_request_valid,
+  output logic                       row_request_write,
+  output logic                       row_request_peek,
+  output logic [7:0]                 row_request_context,
+  output context_row_t               row_request_row,
+  output logic [1:0]                 row_request_drop,
+  input  logic                       row_request_grant,
+  output logic                       row_release,
+  input  logic                       row_read_valid,
+  input  logic                       row_read_busy,
+  input  context_row_t               row_read,
+
+  // command half
+  output logic                       command_read_valid,
+  input  logic                       command_read_grant,
+  output logic [7:0]                 command_read_context,
+  input  logic                       command_read_data_valid,
+  input  logic [127:0]               command_read_data,
+
+  // accepted XFER_RDYs
+  output logic [1:0]                 xfr_valid,
+  input  logic [1:0]                 xfr_ready,
+  output logic [1:0][7:0]            xfr_context,
+  output logic [1:0][23:0]           xfr_offset,
+  output logic [1:0][23:0]           xfr_length,
+  output logic [1:0][15:0]           xfr_transfer_tag,
+  output logic [1:0][47:0]           xfr_host_address,
+  output logic [1:0][23:0]           xfr_byte_count,
+  output logic [1:0][3:0]            xfr_target,
+  output logic [1:0][63:0]           xfr_target_address,
+
+  // RESPONSEs for the merger
+  output logic                       response_valid,
+  input  logic                       response_ready,
+  output logic [15:0]                response_tag,
+  output logic                       response_leg,
+  output logic [7:0]                 response_scsi_status,
+
+  // XFER_RDY or end of burst that names no waiting leg
+  output logic                       unmatched
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOCK,
+    WAIT_ROW,
+    READ_COMMAND,
+    WAIT_COMMAND,
+    SUM,
+    DECIDE,
+    WRITE
+  } state_t;
+
+  state_t state;
+
+  logic [LANES-1:0]        event_valid;
+  logic [LANES-1:0]        event_ready;
+  logic [LANES-1:0]        event_response;
+  logic [LANES-1:0][15:0]  event_tag;
+  logic [LANES-1:0][15:0]  event_transfer_tag;
+  logic [LANES-1:0][31:0]  event_first;
+  logic [LANES-1:0][31:0]  event_second;
+
+  logic [LANES-1:0] xfer_rdy_request;
+  logic [LANES-1:0] xfer_rdy_grant;
+  logic [LANES-1:0] response_request;
+  logic [LANES-1:0] response_grant;
+  logic             response_load;
+  logic             xfer_rdy_take;
+
+  logic [1:0]       burst_queue_valid;
+  logic [1:0][7:0]  burst_queue_context;
+  logic [1:0]       burst_queue_full;
+  logic [1:0]       burst_queue_pop;
+
+  // current job
+  logic         job_burst_done;
+  logic         job_leg;
+  logic [7:0]   job_context;
+  logic [15:0]  job_transfer_tag;
+  logic [31:0]  job_offset;
+  logic [31:0]  job_length;
+  context_row_t job_row;
+  logic         job_busy;
+  logic [127:0] job_command;
+  logic [32:0]  job_end;
+  logic         job_write;
+
+  // parse each lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    sme_rx_parser u_parser (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .rxf_valid          (rxf_valid[lane]),
+      .rxf_ready          (rxf_ready[lane]),
+      .rxf_data           (rxf_data[lane]),
+      .rxf_sof            (rxf_sof[lane]),
+      .rxf_eof            (rxf_eof[lane]),
+      .event_valid        (event_valid[lane]),
+      .event_ready        (event_ready[lane]),
+      .event_response     (event_response[lane]),
+      .event_tag          (event_tag[lane]),
+      .event_transfer_tag (event_transfer_tag[lane]),
+      .event_first        (event_first[lane]),
+      .event_second       (event_second[lane])
+    );
+  end
+
+  // pass RESPONSEs on to the merger
+  assign response_request = event_valid & event_response;
+  assign response_load = !response_valid || response_ready;
+
+  sme_round_robin #(
+    .N (LANES)
+  ) u_response_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (response_request),
+    .advance (response_load),
+    .grant   (response_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else if (response_load) begin
+      response_valid <= |response_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (response_grant[lane]) begin
+          response_tag <= event_tag[lane];
+          response_leg <= lane >= LANES / 2;
+          response_scsi_status <= event_first[lane][7:0];
+        end
+      end
+    end
+  end
+
+  // pick an XFER_RDY for the engine
+  assign xfer_rdy_request = event_valid & ~event_response;
+  assign xfer_rdy_take = state == IDLE && burst_queue_valid == '0;
+
+  sme_round_robin #(
+    .N (LANES)
+  ) u_xfer_rdy_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (xfer_rdy_request),
+    .advance (xfer_rdy_take),
+    .grant   (xfer_rdy_grant)
+  );
+
+  assign event_ready = (response_load ? response_grant : '0) | (xfer_rdy_take ? xfer_rdy_grant : '0);
+
+  // Ends of bursts come without back-pressure. Each follows an XFER_RDY
+  // that this engine accepted, so a few entries per leg are enough.
+  for (genvar leg = 0; leg < 2; leg++) begin : g_burst
+    sme_sync_fifo #(
+      .WIDTH (8),
+      .DEPTH (4)
+    ) u_burst_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (1'b0),
+      .push      (burst_done_valid[leg]),
+      .push_data (burst_done_context[leg]),
+      .full      (burst_queue_full[leg]),
+      .valid     (burst_queue_valid[leg]),
+      .pop       (burst_queue_pop[leg]),
+      .pop_data  (burst_queue_context[leg])
+    );
+  end
+
+  assign burst_queue_pop[0] = state == IDLE && burst_queue_valid[0];
+  assign burst_queue_pop[1] = state == IDLE && !burst_queue_valid[0] && burst_queue_valid[1];
+
+  // take the next job
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      job_burst_done <= |burst_queue_valid;
+      if (burst_queue_valid[0]) begin
+        job_leg <= 1'b0;
+        job_context <= burst_queue_context[0];
+      end else if (burst_queue_valid[1]) begin
+        job_leg <= 1'b1;
+        job_context <= burst_queue_context[1];
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (xfer_rdy_grant[lane]) begin
+            job_leg <= lane >= LANES / 2;
+            job_context <= event_tag[lane][7:0];
+            job_transfer_tag <= event_transfer_tag[lane];
+            job_offset <= event_first[lane];
+            job_length <= event_second[lane];
+          end
+        end
+      end
+    end
+  end
+
+  // The tag is {8'h00, context}, so any other high byte names no context.
+  logic tag_invalid;
+
+  always_comb begin
+    tag_invalid = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (xfer_rdy_grant[lane] && event_tag[lane][15:8] != 8'h00) begin
+        tag_invalid = 1'b1;
+      end
+    end
+  end
+
+  // step through one job
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      unmatched <= 1'b0;
+    end else begin
+      unmatched <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (burst_queue_valid != '0) begin
+            state <= LOCK;
+          end else if (xfer_rdy_grant != '0) begin
+            if (tag_invalid) begin
+              unmatched <= 1'b1;
+            end else begin
+              state <= LOCK;
+            end
+          end
+        end
+        LOCK: begin
+          if (row_request_grant) begin
+            state <= WAIT_ROW;
+          end
+        end
+        WAIT_ROW: begin
+          if (row_read_valid) begin
+            state <= job_burst_done ? DECIDE : READ_COMMAND;
+          end
+        end
+        READ_COMMAND: begin
+          if (command_read_grant) begin
+            state <= WAIT_COMMAND;
+          end
+        end
+        WAIT_COMMAND: begin
+          if (command_read_data_valid) begin
+            state <= SUM;
+          end
+        end
+        SUM: begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
+          state <= WRITE;
+        end
+        default: begin
+          if (!job_write) begin
+            state <= IDLE;
+            unmatched <= !job_burst_done;
+          end else if (row_request_grant) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_COMMAND && command_read_data_valid) begin
+      job_command <= command_read_data;
+    end
+    if (state == SUM) begin
+      job_end <= {1'b0, job_offset} + {1'b0, job_length};
+    end
+  end
+
+  // keep the row and decide its update
+  leg_row_t job_leg_row;
+  logic     job_offset_expected;
+  logic     job_range_valid;
+
+  assign job_leg_row = job_row.legs[job_leg];
+  assign job_offset_expected = job_offset == {8'h00, job_leg_row.next_offset};
+  assign job_range_valid = job_length != '0 && job_end <= {9'h000, job_command[CMD_BYTE_COUNT_LSB +: 24]};
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_ROW && row_read_valid) begin
+      job_row <= row_read;
+      job_busy <= row_read_busy;
+    end
+    if (state == DECIDE) begin
+      if (job_burst_done) begin
+        job_write <= job_busy && job_leg_row.state == LEG_DATA;
+        job_row.legs[job_leg].state <= job_leg_row.final_burst ? LEG_WAIT_RESPONSE : LEG_WAIT_XFER_RDY;
+      end else begin
+        job_write <= job_busy && job_leg_row.state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY}
+                     && job_offset_expected && job_range_valid;
+        job_row.legs[job_leg].state <= LEG_DATA;
+        job_row.legs[job_leg].next_offset <= job_end[23:0];
+        job_row.legs[job_leg].final_burst <= job_end[23:0] == job_command[CMD_BYTE_COUNT_LSB +: 24];
+      end
+      job_row.legs[job_leg].start_tick <= now_tick;
+    end
+  end
+
+  // An XFER_RDY is written back only when its leg's slot is empty, since
+  // the row write and the hand-over to the transfer logic are one step.
+  assign row_request_valid = state == LOCK
+                          || (state == WRITE && job_write && (job_burst_done || !xfr_valid[job_leg]));
+  assign row_request_write = state == WRITE;
+  assign row_request_peek = 1'b0;
+  assign row_request_context = job_context;
+  assign row_request_row = job_row;
+  assign row_request_drop = '0;
+  assign row_release = state == WRITE && !job_write;
+
+  assign command_read_valid = state == READ_COMMAND;
+  assign command_read_context = job_context;
+
+  // hand accepted XFER_RDYs to the transfer logic
+  for (genvar leg = 0; leg < 2; leg++) begin : g_transfer
+    logic load;
+
+    assign load = state == WRITE && job_write && !job_burst_done && job_leg == leg && row_request_grant;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        xfr_valid[leg] <= 1'b0;
+      end else if (load) begin
+        xfr_valid[leg] <= 1'b1;
+      end else if (xfr_ready[leg]) begin
+        xfr_valid[leg] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        xfr_context[leg] <= job_context;
+        xfr_offset[leg] <= job_offset[23:0];
+        xfr_length[leg] <= job_length[23:0];
+        xfr_transfer_tag[leg] <= job_transfer_tag;
+        xfr_host_address[leg] <= job_command[CMD_HOST_ADDRESS_LSB +: 48];
+        xfr_byte_count[leg] <= job_command[CMD_BYTE_COUNT_LSB +: 24];
+        xfr_target[leg] <= leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
+        xfr_target_address[leg] <= target_address[leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((burst_done_valid & burst_queue_full) == '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+// Received frame parser of one lane
+module sme_rx_parser
+  import sme_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rxf_valid,
+  output logic        rxf_ready,
+  input  logic [31:0] rxf_data,
+  input  logic        rxf_sof,
+  input  logic        rxf_eof,
+
+  // one decoded XFER_RDY or RESPONSE
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic        event_response,
+  output logic [15:0] event_tag,
+  output logic [15:0] event_transfer_tag,
+  output logic [31:0] event_first,
+  output logic [31:0] event_second
+);
+
+  logic [3:0]  word_index;
+  logic [7:0]  frame_type;
+  logic [15:0] tag;
+  logic [15:0] transfer_tag;
+  logic [31:0] first_payload;
+  logic        word_taken;
+  logic [3:0]  index;
+  logic        xfer_rdy_complete;
+  logic        response_complete;
+
+  // The slot holds one frame, so words stop only while it is full.
+  assign rxf_ready = !event_valid;
+  assign word_taken = rxf_valid && rxf_ready;
+  assign index = rxf_sof ? 4'd0 : word_index;
+
+  // count words within the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else if (word_taken) begin
+      if (rxf_eof) begin
+        word_index <= '0;
+      end else if (index != 4'hF) begin
+        word_index <= index + 1'b1;
+      end
+    end
+  end
+
+  // keep the header fields
+  always_ff @(posedge clk) begin
+    if (word_taken) begin
+      if (index == 4'd0) begin
+        frame_type <= rxf_data[31:24];
+      end
+      if (index == 4'd4) begin
+        tag <= rxf_data[31:16];
+        transfer_tag <= rxf_data[15:0];
+      end
+      if (index == 4'd6) begin
+        first_payload <= rxf_data;
+      end
+    end
+  end
+
+  // Frames of another type or length are dropped here.
+  assign xfer_rdy_complete = word_taken && rxf_eof && !rxf_sof && index == 4'(HEADER_DWORDS + XFER_RDY_PAYLOAD_DWORDS - 1)
+                             && frame_type == FT_XFER_RDY;
+  assign response_complete = word_taken && rxf_eof && !rxf_sof && index == 4'(HEADER_DWORDS + RESPONSE_PAYLOAD_DWORDS - 1)
+                             && frame_type == FT_RESPONSE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else if (xfer_rdy_complete || response_complete) begin
+      event_valid <= 1'b1;
+    end else if (event_ready) begin
+      event_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xfer_rdy_complete || response_complete) begin
+      event_response <= response_complete;
+      event_tag <= tag;
+      event_transfer_tag <= transfer_tag;
+      event_first <= response_complete ? rxf_data : first_payload;
+      event_second <= rxf_data;
+    end
+  end
+
+endmodule
