@@ -21,7 +21,10 @@ const
   STAGING: 2;
   CAP: 1;
 
-  -- context row
+  -- context row users, each owning one field of the run-time half
+  MERGER: 0;
+  SUPERVISOR: 1;
+  DISPATCHER: 2;
   UNITS: 3;
   UPDATES: 2;
 
@@ -347,9 +350,16 @@ ruleset g: unit_t; write: boolean do
     endfor;
 
     if write then
+      -- check that the write-back keeps every other unit's field
       for u: unit_t do
         if u != g then
-          assert unit[g].copy[u] = row[u] "row update lost";
+          if u = MERGER then
+            assert unit[g].copy[u] = row[u] "first RESPONSE status lost";
+          elsif u = SUPERVISOR then
+            assert unit[g].copy[u] = row[u] "leg state lost";
+          elsif u = DISPATCHER then
+            assert unit[g].copy[u] = row[u] "transfer tag lost";
+          endif;
         endif;
       endfor;
       row := unit[g].copy;

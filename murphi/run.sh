@@ -19,7 +19,7 @@ jobs=(
   "fetch-first-plan|dispatch|PART=2 FIRST_PLAN=true|fail:deadlock"
   "fetch-small-staging|dispatch|PART=2 CHUNKS=3 STAGING=3 CAP=2|fail:deadlock"
   "row|dispatch|PART=3|pass"
-  "row-first-plan|dispatch|PART=3 FIRST_PLAN=true|fail:row update lost"
+  "row-first-plan|dispatch|PART=3 FIRST_PLAN=true|fail:first RESPONSE status lost"
 )
 
 # pick jobs by name from the command line
