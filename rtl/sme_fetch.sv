@@ -15,6 +15,7 @@ module sme_fetch
   input  logic [1:0][13:0]          lookup_chunk,
   input  logic [1:0][47:0]          lookup_host_address,
   input  logic [1:0][23:0]          lookup_byte_count,
+  input  logic [1:0]                lookup_attach,
   output logic [1:0]                lookup_done,
   output logic [1:0]                lookup_blocked,
   output logic [4:0]                lookup_entry,
@@ -23,6 +24,9 @@ module sme_fetch
   input  logic [1:0]                detach_valid,
   input  logic [1:0][4:0]           detach_entry,
   input  logic [1:0]                detach_copied,
+
+  // a leg with a frame still to copy is not blocked
+  input  logic [1:0]                copy_pending,
 
   output logic [31:0]               entry_ready,
 
@@ -96,6 +100,7 @@ module sme_fetch
   logic [13:0]                  request_chunk;
   logic [47:0]                  request_address;
   logic [5:0]                   request_beats;
+  logic                         request_attach;
   logic [ENTRIES-1:0]           match_q;
   logic [ENTRIES-1:0]           free_q;
   logic                         hit;
@@ -304,11 +309,12 @@ module sme_fetch
         end
       endcase
 
-      // The cap flag of a leg stays set until its count falls below the cap.
+      // A leg is blocked from a lookup refused by its cap, while it has
+      // nothing else to copy, until its count falls below the cap.
       for (int leg = 0; leg < 2; leg++) begin
-        if (commit_ok && lookup_leg == leg[0] && !hit && leg_count[leg] >= 6'(CAP)) begin
+        if (commit_ok && lookup_leg == leg[0] && !hit && leg_count[leg] >= 6'(CAP) && !copy_pending[leg]) begin
           cap_blocked[leg] <= 1'b1;
-        end else if (leg_count[leg] < 6'(CAP) || release_still_ok) begin
+        end else if (leg_count[leg] < 6'(CAP) || copy_pending[leg] || release_still_ok) begin
           cap_blocked[leg] <= 1'b0;
         end
       end
@@ -320,6 +326,7 @@ module sme_fetch
     if (lookup_state == LOOKUP_IDLE) begin
       request_context <= lookup_context[pick_leg];
       request_chunk <= lookup_chunk[pick_leg];
+      request_attach <= lookup_attach[pick_leg];
       request_address <= lookup_host_address[pick_leg] + {24'd0, lookup_chunk[pick_leg], 10'd0};
       if (bytes_left[23:10] != '0) begin
         request_beats <= 6'd32;
@@ -457,13 +464,13 @@ module sme_fetch
           bad[e] <= 1'b0;
           copied[e] <= refetch ? (lookup_leg ? 2'b01 : 2'b10) : 2'b00;
           dead[e] <= 2'b00;
-          attached[e] <= lookup_leg ? 2'b10 : 2'b01;
+          attached[e] <= {lookup_leg && request_attach, !lookup_leg && request_attach};
         end else if (free_now[e] || (release_still_ok && release_entry == 5'(e))) begin
           used[e] <= 1'b0;
           attached[e] <= 2'b00;
         end else begin
           for (int leg = 0; leg < 2; leg++) begin
-            if (commit_ok && hit && hit_entry == 5'(e) && lookup_leg == leg[0]) begin
+            if (commit_ok && hit && hit_entry == 5'(e) && lookup_leg == leg[0] && request_attach) begin
               attached[e][leg] <= 1'b1;
             end else if (detach_valid[leg] && detach_entry[leg] == 5'(e)) begin
               attached[e][leg] <= 1'b0;
@@ -545,8 +552,10 @@ module sme_fetch
 
   assign axi_arid = '0;
 
+  // An address already offered stays offered through a core reset alone,
+  // because AXI does not allow it to be withdrawn. Its beats are counted.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_both_n) begin
       axi_arvalid <= 1'b0;
     end else if (issue) begin
       axi_arvalid <= 1'b1;

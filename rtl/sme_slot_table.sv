@@ -12,8 +12,10 @@ module sme_slot_table (
   input  logic             fill_burst_last,
   input  logic             fill_chunk_end,
   output logic [7:0]       slot_free,
+  output logic             copy_pending,
 
   // staging entry lookup
+  output logic [7:0]       slot_waiting,
   output logic             lookup_valid,
   output logic [2:0]       lookup_slot,
   output logic [7:0]       lookup_context,
@@ -40,7 +42,6 @@ module sme_slot_table (
 
   // frame sent by a feeder
   output logic [7:0]       slot_filled,
-  output logic [7:0][7:0]  slot_context,
   output logic [7:0][23:0] slot_offset,
   output logic [7:0][10:0] slot_length,
   output logic [7:0]       slot_burst_last,
@@ -69,9 +70,11 @@ module sme_slot_table (
   logic [7:0]        chunk_end;
   logic [7:0]        detach_pending;
   logic [7:0]        dropped;
+  logic [7:0][7:0]   slot_context;
   logic              lookup_active;
   logic [2:0]        scan_slot;
   logic [7:0]        lookup_wanted;
+  logic [7:0]        sibling_older;
   logic [2:0]        detach_slot;
   logic              detach_any;
   logic [4:0]        fill_end_word;
@@ -85,7 +88,16 @@ module sme_slot_table (
       slot_address[slot] = {entry[slot], word_next[slot]};
       slot_last[slot] = word_next[slot] == word_last[slot];
       dropped[slot] = drop_valid && slot_context[slot] == drop_context;
-      lookup_wanted[slot] = state[slot] == SLOT_LOOKUP;
+      slot_waiting[slot] = state[slot] == SLOT_LOOKUP;
+      lookup_wanted[slot] = state[slot] == SLOT_LOOKUP && !(state[slot ^ 1] == SLOT_LOOKUP && sibling_older[slot]);
+    end
+  end
+
+  // a slot waiting for its data
+  always_comb begin
+    copy_pending = 1'b0;
+    for (int slot = 0; slot < 8; slot++) begin
+      copy_pending = copy_pending | state[slot] == SLOT_COPY | state[slot] == SLOT_DRAIN;
     end
   end
 
@@ -188,11 +200,20 @@ module sme_slot_table (
       if (state[slot] == SLOT_LOOKUP && lookup_done && lookup_active && lookup_slot == 3'(slot)) begin
         entry[slot] <= lookup_entry;
       end
+
+      // order of the two frames of a lane
+      if (state[slot] == SLOT_FREE && fill_valid && fill_slot == 3'(slot)) begin
+        sibling_older[slot] <= state[slot ^ 1] != SLOT_FREE;
+      end else if (fill_valid && fill_slot == 3'(slot ^ 1)) begin
+        sibling_older[slot] <= 1'b0;
+      end
     end
   end
 
-  // One lookup at a time. A blocked lookup moves on to the next slot so
-  // that a slot waiting on the cap does not hold up one that would hit.
+  // One lookup at a time, the older frame of a lane first so that each
+  // lane fetches in offset order. A blocked lookup moves on to the next
+  // slot so that a slot waiting on the cap does not hold up one that would
+  // hit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_active <= 1'b0;

@@ -1,0 +1,588 @@
+// Lane dispatcher of one leg
+module sme_dispatch #(
+  parameter int PREFETCH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // XFER_RDY of this leg
+  input  logic             xfr_valid,
+  output logic             xfr_ready,
+  input  logic [7:0]       xfr_context,
+  input  logic [23:0]      xfr_offset,
+  input  logic [23:0]      xfr_length,
+  input  logic [15:0]      xfr_transfer_tag,
+  input  logic [47:0]      xfr_host_address,
+  input  logic [23:0]      xfr_byte_count,
+  input  logic [3:0]       xfr_target,
+  input  logic [63:0]      xfr_target_address,
+
+  // COMMAND frames of this leg
+  input  logic             cmf_valid,
+  output logic             cmf_ready,
+  input  logic [7:0]       cmf_context,
+  input  logic [3:0]       cmf_target,
+  input  logic [63:0]      cmf_target_address,
+  input  logic [31:0]      cmf_block_address,
+  input  logic [23:0]      cmf_byte_count,
+
+  input  logic             drop_valid,
+  input  logic [7:0]       drop_context,
+
+  input  logic [3:0]       lane_ready,
+
+  // staging entry lookup
+  output logic             lookup_valid,
+  output logic [7:0]       lookup_context,
+  output logic [13:0]      lookup_chunk,
+  output logic [47:0]      lookup_host_address,
+  output logic [23:0]      lookup_byte_count,
+  output logic             lookup_attach,
+  input  logic             lookup_done,
+  input  logic             lookup_blocked,
+  input  logic [4:0]       lookup_entry,
+  input  logic [31:0]      entry_ready,
+  output logic             copy_pending,
+  output logic             detach_valid,
+  output logic [4:0]       detach_entry,
+  output logic             detach_copied,
+
+  // staging read grant
+  output logic [7:0]       slot_request,
+  output logic [7:0][9:0]  slot_address,
+  output logic [7:0]       slot_last,
+  input  logic [7:0]       grant,
+  input  logic [3:0]       copy_done,
+  input  logic [3:0]       copy_done_half,
+
+  // feeders
+  output logic [3:0]       send_valid,
+  output logic [3:0]       send_command,
+  output logic [3:0][7:0]  send_context,
+  output logic [3:0][23:0] send_offset,
+  output logic [3:0][10:0] send_length,
+  output logic [3:0]       send_half,
+  output logic [3:0][15:0] send_tag,
+  output logic [3:0][63:0] send_target_address,
+  output logic [3:0][31:0] send_block_address,
+  output logic [3:0][23:0] send_byte_count,
+  input  logic [3:0]       send_start,
+  input  logic [3:0]       send_end,
+
+  output logic             burst_done_valid,
+  output logic [7:0]       burst_done_context
+);
+
+  typedef enum logic [1:0] {
+    LANE_IDLE,
+    LANE_BURST,
+    LANE_COMMAND
+  } lane_mode_t;
+
+  // held XFER_RDY and COMMAND
+  logic        xfr_held;
+  logic [7:0]  xfr_held_context;
+  logic [23:0] xfr_held_offset;
+  logic [23:0] xfr_held_length;
+  logic [15:0] xfr_held_tag;
+  logic [47:0] xfr_held_host_address;
+  logic [23:0] xfr_held_byte_count;
+  logic [3:0]  xfr_held_target;
+  logic [63:0] xfr_held_target_address;
+  logic        cmf_held;
+  logic [7:0]  cmf_held_context;
+  logic [3:0]  cmf_held_target;
+  logic [63:0] cmf_held_target_address;
+  logic [31:0] cmf_held_block_address;
+  logic [23:0] cmf_held_byte_count;
+
+  // lane records
+  lane_mode_t [3:0] mode;
+  logic [3:0][7:0]  lane_context;
+  logic [3:0][15:0] lane_tag;
+  logic [3:0][63:0] lane_target_address;
+  logic [3:0][47:0] lane_host_address;
+  logic [3:0][23:0] lane_byte_count;
+  logic [3:0][31:0] lane_block_address;
+  logic [3:0]       cut_done;
+  logic [3:0]       cut_inflight;
+  logic [3:0]       fill_half;
+  logic [3:0]       send_next_half;
+  logic [3:0]       sending;
+  logic [3:0]       sending_half;
+  logic [3:0]       sending_last;
+  logic [3:0]       command_sent;
+  logic [3:0]       lane_dropped;
+  logic [3:0]       connected;
+  logic [3:0][3:0]  connected_target;
+  logic [3:0]       done_pending;
+  logic [3:0][7:0]  done_context;
+  logic             empty_done;
+  logic             burst_done_lane_valid;
+  logic [1:0]       burst_done_lane;
+  logic [7:0]       empty_done_context;
+
+  // lane choice
+  logic [3:0]       lane_free;
+  logic             xfr_lane_found;
+  logic [1:0]       xfr_lane;
+  logic             cmf_lane_found;
+  logic [1:0]       cmf_lane;
+  logic             turn;
+  logic             take_xfr;
+  logic             take_cmf;
+  logic             xfr_empty;
+
+  // progress operations
+  logic             op_ready;
+  logic             op_valid;
+  logic             op_start;
+  logic [7:0]       op_context;
+  logic [1:0]       op_lane;
+  logic [3:0]       cut_wanted;
+  logic             cut_any;
+  logic [1:0]       cut_lane_pick;
+  logic [1:0]       cut_pointer;
+  logic             cut_valid;
+  logic [1:0]       cut_lane;
+  logic [7:0]       cut_context;
+  logic [23:0]      cut_offset;
+  logic [10:0]      cut_length;
+  logic [23:0]      cut_end;
+  logic             cut_last;
+  logic             fill_valid;
+  logic             fill_chunk_end;
+
+  // slot table
+  logic [7:0]       slot_free;
+  logic [7:0]       slot_filled;
+  logic [7:0][23:0] slot_offset;
+  logic [7:0][10:0] slot_length;
+  logic [7:0]       slot_burst_last;
+  // the lane of the slot selects its burst fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]       lookup_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             slot_lookup_valid;
+  logic [7:0]       slot_lookup_context;
+  logic [13:0]      slot_lookup_chunk;
+  logic             slot_lookup_done;
+  logic             slot_lookup_blocked;
+  logic [7:0]       slot_waiting;
+
+  // chunk prefetch
+  logic [3:0][13:0] prefetch_chunk;
+  logic [3:0][13:0] last_chunk;
+  logic [3:0][13:0] cut_chunk;
+  logic [3:0]       prefetch_wanted;
+  logic             prefetch_any;
+  logic [1:0]       prefetch_pick;
+  logic             lookup_busy;
+  logic             lookup_prefetch;
+  logic [1:0]       prefetch_lane;
+  logic [13:0]      xfr_held_last_chunk;
+
+  // hold one XFER_RDY and one COMMAND
+  assign xfr_ready = !xfr_held;
+  assign cmf_ready = !cmf_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xfr_held <= 1'b0;
+      cmf_held <= 1'b0;
+    end else begin
+      if (xfr_valid && xfr_ready) begin
+        xfr_held <= 1'b1;
+      end else if (take_xfr || xfr_empty || (drop_valid && drop_context == xfr_held_context)) begin
+        xfr_held <= 1'b0;
+      end
+      if (cmf_valid && cmf_ready) begin
+        cmf_held <= 1'b1;
+      end else if (take_cmf || (drop_valid && drop_context == cmf_held_context)) begin
+        cmf_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (xfr_valid && xfr_ready) begin
+      xfr_held_context <= xfr_context;
+      xfr_held_offset <= xfr_offset;
+      xfr_held_length <= xfr_length;
+      xfr_held_tag <= xfr_transfer_tag;
+      xfr_held_host_address <= xfr_host_address;
+      xfr_held_byte_count <= xfr_byte_count;
+      xfr_held_target <= xfr_target;
+      xfr_held_target_address <= xfr_target_address;
+    end
+    if (cmf_valid && cmf_ready) begin
+      cmf_held_context <= cmf_context;
+      cmf_held_target <= cmf_target;
+      cmf_held_target_address <= cmf_target_address;
+      cmf_held_block_address <= cmf_block_address;
+      cmf_held_byte_count <= cmf_byte_count;
+    end
+  end
+
+  // A burst goes to the lane last used for its target, and waits for it
+  // while it is busy, so that one target never sees two connections.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_free[lane] = mode[lane] == LANE_IDLE && lane_ready[lane] && !cut_inflight[lane]
+                     && slot_free[2*lane] && slot_free[2*lane+1];
+    end
+  end
+
+  always_comb begin
+    xfr_lane_found = 1'b0;
+    xfr_lane = '0;
+    cmf_lane_found = 1'b0;
+    cmf_lane = '0;
+
+    // any free lane, unconnected ones first
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (lane_free[lane] && connected[lane]) begin
+        xfr_lane_found = 1'b1;
+        xfr_lane = 2'(lane);
+        cmf_lane_found = 1'b1;
+        cmf_lane = 2'(lane);
+      end
+    end
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (lane_free[lane] && !connected[lane]) begin
+        xfr_lane_found = 1'b1;
+        xfr_lane = 2'(lane);
+        cmf_lane_found = 1'b1;
+        cmf_lane = 2'(lane);
+      end
+    end
+
+    // the lane connected to the target, or nothing while it is busy
+    for (int lane = 0; lane < 4; lane++) begin
+      if (connected[lane] && connected_target[lane] == xfr_held_target) begin
+        xfr_lane_found = lane_free[lane];
+        xfr_lane = 2'(lane);
+      end
+      if (connected[lane] && connected_target[lane] == cmf_held_target) begin
+        cmf_lane_found = lane_free[lane];
+        cmf_lane = 2'(lane);
+      end
+    end
+  end
+
+  // one new lane job a cycle, XFER_RDY and COMMAND in turn
+  assign xfr_empty = xfr_held && xfr_held_length == '0;
+  assign take_xfr = xfr_held && !xfr_empty && xfr_lane_found && op_ready && (turn || !cmf_held || !cmf_lane_found);
+  assign take_cmf = cmf_held && cmf_lane_found && !(take_xfr && xfr_lane == cmf_lane) && (!turn || !take_xfr);
+
+  // pick a lane to cut its next frame
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      cut_wanted[lane] = mode[lane] == LANE_BURST && !cut_done[lane] && !cut_inflight[lane]
+                      && slot_free[{lane[1:0], fill_half[lane]}];
+    end
+    cut_any = 1'b0;
+    cut_lane_pick = '0;
+    for (int step = 3; step >= 0; step--) begin
+      if (cut_wanted[2'(cut_pointer + 2'(step))]) begin
+        cut_any = 1'b1;
+        cut_lane_pick = 2'(cut_pointer + 2'(step));
+      end
+    end
+  end
+
+  assign op_valid = take_xfr || cut_any;
+  assign op_start = take_xfr;
+  assign op_context = take_xfr ? xfr_held_context : lane_context[cut_lane_pick];
+  assign op_lane = take_xfr ? xfr_lane : cut_lane_pick;
+
+  sme_progress u_progress (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .op_ready    (op_ready),
+    .op_valid    (op_valid),
+    .op_start    (op_start),
+    .op_context  (op_context),
+    .op_lane     (op_lane),
+    .op_offset   (xfr_held_offset),
+    .op_length   (xfr_held_length),
+    .cut_valid   (cut_valid),
+    .cut_lane    (cut_lane),
+    .cut_context (cut_context),
+    .cut_offset  (cut_offset),
+    .cut_length  (cut_length),
+    .cut_end     (cut_end),
+    .cut_last    (cut_last)
+  );
+
+  // a frame copies out its chunk's entry when it reaches the chunk or write end
+  assign fill_valid = cut_valid && mode[cut_lane] == LANE_BURST && !lane_dropped[cut_lane];
+  assign fill_chunk_end = cut_end[9:0] == '0 || cut_end == lane_byte_count[cut_lane];
+
+  sme_slot_table u_slots (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fill_valid      (fill_valid),
+    .fill_slot       ({cut_lane, fill_half[cut_lane]}),
+    .fill_context    (cut_context),
+    .fill_offset     (cut_offset),
+    .fill_length     (cut_length),
+    .fill_burst_last (cut_last),
+    .fill_chunk_end  (fill_chunk_end),
+    .slot_free       (slot_free),
+    .copy_pending    (copy_pending),
+    .slot_waiting    (slot_waiting),
+    .lookup_valid    (slot_lookup_valid),
+    .lookup_slot     (lookup_slot),
+    .lookup_context  (slot_lookup_context),
+    .lookup_chunk    (slot_lookup_chunk),
+    .lookup_done     (slot_lookup_done),
+    .lookup_blocked  (slot_lookup_blocked),
+    .lookup_entry    (lookup_entry),
+    .entry_ready     (entry_ready),
+    .detach_valid    (detach_valid),
+    .detach_entry    (detach_entry),
+    .detach_copied   (detach_copied),
+    .slot_request    (slot_request),
+    .slot_address    (slot_address),
+    .slot_last       (slot_last),
+    .grant           (grant),
+    .copy_done       (copy_done),
+    .copy_done_half  (copy_done_half),
+    .slot_filled     (slot_filled),
+    .slot_offset     (slot_offset),
+    .slot_length     (slot_length),
+    .slot_burst_last (slot_burst_last),
+    .send_start      (send_start),
+    .send_start_half (send_next_half),
+    .send_end        (send_end),
+    .send_end_half   (sending_half),
+    .drop_valid      (drop_valid),
+    .drop_context    (drop_context)
+  );
+
+  // Fetch up to PREFETCH chunks past the last frame cut on each lane, and
+  // only while no slot of the lane waits for a lookup, so that the lane
+  // still fetches in offset order.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      prefetch_wanted[lane] = mode[lane] == LANE_BURST && !lane_dropped[lane]
+                           && prefetch_chunk[lane] <= last_chunk[lane]
+                           && prefetch_chunk[lane] <= cut_chunk[lane] + 14'(PREFETCH)
+                           && !slot_waiting[2*lane] && !slot_waiting[2*lane+1];
+    end
+    prefetch_any = 1'b0;
+    prefetch_pick = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (prefetch_wanted[lane]) begin
+        prefetch_any = 1'b1;
+        prefetch_pick = 2'(lane);
+      end
+    end
+  end
+
+  // Hold one lookup, of a slot or a prefetch, until fetch answers it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_busy <= 1'b0;
+      lookup_prefetch <= 1'b0;
+      prefetch_lane <= '0;
+    end else if (!lookup_busy) begin
+      if (slot_lookup_valid) begin
+        lookup_busy <= 1'b1;
+        lookup_prefetch <= 1'b0;
+      end else if (prefetch_any) begin
+        lookup_busy <= 1'b1;
+        lookup_prefetch <= 1'b1;
+        prefetch_lane <= prefetch_pick;
+      end
+    end else if (lookup_done || lookup_blocked || !lookup_valid) begin
+      lookup_busy <= 1'b0;
+    end
+  end
+
+  assign lookup_valid = lookup_busy && (lookup_prefetch ? prefetch_wanted[prefetch_lane] : slot_lookup_valid);
+  assign lookup_attach = !lookup_prefetch;
+  assign lookup_context = lookup_prefetch ? lane_context[prefetch_lane] : slot_lookup_context;
+  assign lookup_chunk = lookup_prefetch ? prefetch_chunk[prefetch_lane] : slot_lookup_chunk;
+  assign lookup_host_address = lane_host_address[lookup_prefetch ? prefetch_lane : lookup_slot[2:1]];
+  assign lookup_byte_count = lane_byte_count[lookup_prefetch ? prefetch_lane : lookup_slot[2:1]];
+  assign slot_lookup_done = lookup_busy && !lookup_prefetch && lookup_done;
+  assign slot_lookup_blocked = lookup_busy && !lookup_prefetch && lookup_blocked;
+  assign xfr_held_last_chunk = 14'((xfr_held_offset + xfr_held_length - 24'd1) >> 10);
+
+  // prefetch pointers
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (take_xfr && xfr_lane == 2'(lane)) begin
+        cut_chunk[lane] <= xfr_held_offset[23:10];
+        prefetch_chunk[lane] <= xfr_held_offset[23:10] + 14'd1;
+        last_chunk[lane] <= xfr_held_last_chunk;
+      end else begin
+        if (fill_valid && cut_lane == 2'(lane)) begin
+          cut_chunk[lane] <= cut_offset[23:10];
+        end
+        if (fill_valid && cut_lane == 2'(lane) && cut_offset[23:10] >= prefetch_chunk[lane]) begin
+          prefetch_chunk[lane] <= cut_offset[23:10] + 14'd1;
+        end else if (lookup_busy && lookup_prefetch && prefetch_lane == 2'(lane) && lookup_done) begin
+          prefetch_chunk[lane] <= prefetch_chunk[lane] + 14'd1;
+        end
+      end
+    end
+  end
+
+  // next frame of each lane, a COMMAND or the next slot in order
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [2:0] slot;
+      slot = {lane[1:0], send_next_half[lane]};
+      send_command[lane] = mode[lane] == LANE_COMMAND;
+      send_valid[lane] = (mode[lane] == LANE_COMMAND && !command_sent[lane])
+                      || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[slot]);
+      send_context[lane] = lane_context[lane];
+      send_offset[lane] = slot_offset[slot];
+      send_length[lane] = slot_length[slot];
+      send_half[lane] = send_next_half[lane];
+      send_tag[lane] = lane_tag[lane];
+      send_target_address[lane] = lane_target_address[lane];
+      send_block_address[lane] = lane_block_address[lane];
+      send_byte_count[lane] = lane_byte_count[lane];
+    end
+  end
+
+  // lane records
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= {4{LANE_IDLE}};
+      cut_done <= '0;
+      cut_inflight <= '0;
+      fill_half <= '0;
+      send_next_half <= '0;
+      sending <= '0;
+      command_sent <= '0;
+      lane_dropped <= '0;
+      connected <= '0;
+      done_pending <= '0;
+      turn <= 1'b0;
+      cut_pointer <= '0;
+    end else begin
+      if (take_xfr || take_cmf) begin
+        turn <= !turn;
+      end
+      if (op_valid && op_ready && !take_xfr) begin
+        cut_pointer <= cut_lane_pick + 2'd1;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        logic drop_match;
+        drop_match = drop_valid && drop_context == lane_context[lane] && mode[lane] != LANE_IDLE;
+
+        // new job
+        if (take_xfr && xfr_lane == 2'(lane)) begin
+          mode[lane] <= LANE_BURST;
+          cut_done[lane] <= 1'b0;
+          fill_half[lane] <= 1'b0;
+          send_next_half[lane] <= 1'b0;
+          lane_dropped[lane] <= 1'b0;
+          connected[lane] <= 1'b1;
+          connected_target[lane] <= xfr_held_target;
+        end else if (take_cmf && cmf_lane == 2'(lane)) begin
+          mode[lane] <= LANE_COMMAND;
+          command_sent[lane] <= 1'b0;
+          lane_dropped[lane] <= 1'b0;
+          connected[lane] <= 1'b1;
+          connected_target[lane] <= cmf_held_target;
+        end else if (drop_match && !sending[lane]) begin
+          mode[lane] <= LANE_IDLE;
+        end else if (drop_match) begin
+          lane_dropped[lane] <= 1'b1;
+        end else if (send_end[lane] && (lane_dropped[lane] || mode[lane] == LANE_COMMAND || sending_last[lane])) begin
+          mode[lane] <= LANE_IDLE;
+        end
+
+        // A lane that is not ready has lost its connection.
+        if (!lane_ready[lane] && mode[lane] == LANE_IDLE) begin
+          connected[lane] <= 1'b0;
+        end
+
+        // cuts
+        if (take_xfr && xfr_lane == 2'(lane)) begin
+          cut_inflight[lane] <= 1'b0;
+        end else if (op_valid && op_ready && !take_xfr && cut_lane_pick == 2'(lane)) begin
+          cut_inflight[lane] <= 1'b1;
+        end else if (cut_valid && cut_lane == 2'(lane)) begin
+          cut_inflight[lane] <= 1'b0;
+        end
+        if (fill_valid && cut_lane == 2'(lane) && !(take_xfr && xfr_lane == 2'(lane))) begin
+          fill_half[lane] <= !fill_half[lane];
+          cut_done[lane] <= cut_last;
+        end
+
+        // sends
+        if (send_start[lane]) begin
+          sending[lane] <= 1'b1;
+          sending_half[lane] <= send_next_half[lane];
+          sending_last[lane] <= mode[lane] == LANE_BURST && slot_burst_last[{lane[1:0], send_next_half[lane]}];
+          if (mode[lane] == LANE_COMMAND) begin
+            command_sent[lane] <= 1'b1;
+          end else if (!(take_xfr && xfr_lane == 2'(lane))) begin
+            send_next_half[lane] <= !send_next_half[lane];
+          end
+        end else if (send_end[lane]) begin
+          sending[lane] <= 1'b0;
+        end
+
+        // burst done when its last DATA frame is taken
+        if (send_end[lane] && sending_last[lane] && !lane_dropped[lane] && !drop_match) begin
+          done_pending[lane] <= 1'b1;
+          done_context[lane] <= lane_context[lane];
+        end else if (burst_done_lane_valid && !empty_done && burst_done_lane == 2'(lane)) begin
+          done_pending[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A new burst starts at the first slot of its lane.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (take_xfr && xfr_lane == 2'(lane)) begin
+        lane_context[lane] <= xfr_held_context;
+        lane_tag[lane] <= xfr_held_tag;
+        lane_target_address[lane] <= xfr_held_target_address;
+        lane_host_address[lane] <= xfr_held_host_address;
+        lane_byte_count[lane] <= xfr_held_byte_count;
+      end else if (take_cmf && cmf_lane == 2'(lane)) begin
+        lane_context[lane] <= cmf_held_context;
+        lane_target_address[lane] <= cmf_held_target_address;
+        lane_block_address[lane] <= cmf_held_block_address;
+        lane_byte_count[lane] <= cmf_held_byte_count;
+      end
+    end
+  end
+
+  // burst done, one a cycle
+  always_comb begin
+    burst_done_lane_valid = 1'b0;
+    burst_done_lane = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (done_pending[lane]) begin
+        burst_done_lane_valid = 1'b1;
+        burst_done_lane = 2'(lane);
+      end
+    end
+  end
+
+  // An XFER_RDY of no bytes is done at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_done <= 1'b0;
+    end else begin
+      empty_done <= xfr_empty;
+      empty_done_context <= xfr_held_context;
+    end
+  end
+
+  assign burst_done_valid = burst_done_lane_valid || empty_done;
+  assign burst_done_context = empty_done ? empty_done_context : done_context[burst_done_lane];
+
+endmodule
