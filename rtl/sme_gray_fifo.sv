@@ -34,6 +34,7 @@ module sme_gray_fifo #(
   logic [PTR_BITS-1:0] wr_peer_binary;
   logic                wr_full;
   logic                wr_push;
+  logic [DEPTH-1:0]    wr_select;
 
   logic                rd_alive;
   logic                rd_operate;
@@ -108,8 +109,10 @@ module sme_gray_fifo #(
       wr_binary <= '0;
       wr_gray <= '0;
       wr_free <= '0;
+      wr_select <= DEPTH'(1);
     end else begin
       if (wr_push) begin
+        wr_select <= {wr_select[DEPTH-2:0], wr_select[DEPTH-1]};
         wr_binary <= wr_binary + 1'b1;
         wr_gray <= (wr_binary + 1'b1) ^ ((wr_binary + 1'b1) >> 1);
       end
@@ -117,9 +120,12 @@ module sme_gray_fifo #(
     end
   end
 
+  // one-hot write select, so no pointer decode sits before the enables
   always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (wr_push && wr_select[i]) begin
+        memory[i] <= wr_data;
+      end
     end
   end
 

@@ -91,6 +91,7 @@ module sme_lane_connection
 
   logic        arbitrating;
   logic [15:0] retries;
+  logic        retries_spent;
   logic [6:0]  wait_prescale;
   logic        wait_tick;
   logic [15:0] wait_time;
@@ -227,6 +228,15 @@ module sme_lane_connection
     end
   end
 
+  // Rejects come at least a backoff apart, so the limit check is registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retries_spent <= 1'b0;
+    end else begin
+      retries_spent <= ({1'b0, retries} + 17'd1 >= {1'b0, retry_limit});
+    end
+  end
+
   // nothing to send in this connection
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,7 +339,7 @@ module sme_lane_connection
             fail_code <= TXS_REJECT_PERMANENT;
             state <= DROP;
           end else if (rx_open_reject || rx_break || state_timeout) begin
-            if (retries + 1'b1 >= retry_limit) begin
+            if (retries_spent) begin
               fail_pending <= 1'b1;
               fail_code <= TXS_RETRIES_EXHAUSTED;
             end else begin
@@ -339,10 +349,10 @@ module sme_lane_connection
               pathway_count <= pathway_count + 1'b1;
             end
             if (state_timeout) begin
-              break_next <= (retries + 1'b1 >= retry_limit) ? DROP : BACKOFF;
+              break_next <= retries_spent ? DROP : BACKOFF;
               state <= BREAK_SEND;
             end else begin
-              state <= (retries + 1'b1 >= retry_limit) ? DROP : BACKOFF;
+              state <= retries_spent ? DROP : BACKOFF;
             end
           end
         end

@@ -120,8 +120,8 @@ module sme_lane_core
 
   // descriptors of frames not yet reported
   assign pending_push = word_valid && word_sof && !discard;
-  assign pending_pop = pending_valid && (aborting || status_valid);
-  assign status_ready = !aborting && pending_valid;
+  assign pending_pop = (pending_count != '0) && (aborting || status_valid);
+  assign status_ready = !aborting && (pending_count != '0);
 
   sme_sync_fifo #(.WIDTH(9), .DEPTH(PENDING_DEPTH)) u_pending (
     .clk       (clk),
@@ -135,11 +135,13 @@ module sme_lane_core
     .pop_data  (pending_head)
   );
 
+  // The count stands in for the queue's own flag on the short paths
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_count <= '0;
     end else begin
       pending_count <= pending_count + PENDING_BITS'(pending_push) - PENDING_BITS'(pending_pop);
+      assert (pending_valid == (pending_count != '0));
     end
   end
 
@@ -149,7 +151,7 @@ module sme_lane_core
     if (!rst_n) begin
       aborting <= 1'b1;
     end else begin
-      aborting <= !status_active || (aborting && pending_valid && !(pending_count == PENDING_BITS'(1) && pending_pop));
+      aborting <= !status_active || (aborting && (pending_count > PENDING_BITS'(1) || (pending_count == PENDING_BITS'(1) && !pending_pop)));
     end
   end
 

@@ -19,41 +19,61 @@ module sme_lane_counters (
   output logic [31:0] snapshot_value
 );
 
-  logic [31:0] count [8];
+  logic [15:0] count_low [8];
+  logic [15:0] count_high [8];
+  logic [7:0]  carry;
   logic [7:0]  increment;
+  logic [7:0]  step;
   logic [2:0]  overflow_binary;
   logic [2:0]  overflow_seen;
-  logic [2:0]  overflow_delta;
-  logic [32:0] overflow_sum;
   logic        overflow_primed;
+  logic        overflow_event;
 
   assign overflow_binary = {overflow_gray[2], overflow_gray[2] ^ overflow_gray[1],
                             overflow_gray[2] ^ overflow_gray[1] ^ overflow_gray[0]};
-  assign overflow_delta = overflow_binary - overflow_seen;
-  assign overflow_sum = {1'b0, count[7]} + {30'h0, overflow_delta};
 
-  assign increment = {1'b0, crc_error, invalid_dword, ack_timeout, nak, open_reject, frame_received, frame_sent};
+  // A lane_clk cycle in which the Gray count moves counts one overflow. The
+  // receive side can run 100 ppm fast, so a rare second overflow within the
+  // same cycle is missed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_seen <= '0;
+      overflow_primed <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_binary;
+      overflow_primed <= 1'b1;
+      overflow_event <= overflow_primed && (overflow_binary != overflow_seen);
+    end
+  end
 
-  // saturating counts
+  assign increment = {overflow_event, crc_error, invalid_dword, ack_timeout, nak, open_reject, frame_received, frame_sent};
+
+  // Each count is two halves with a registered carry, which keeps the
+  // increment short at lane_clk. A count stops at all ones.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 8; i++) begin
-        count[i] <= '0;
+        count_low[i] <= '0;
+        count_high[i] <= '0;
       end
-      overflow_seen <= '0;
-      overflow_primed <= 1'b0;
+      carry <= '0;
     end else begin
-      for (int i = 0; i < 7; i++) begin
-        if (increment[i] && count[i] != 32'hFFFF_FFFF) begin
-          count[i] <= count[i] + 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (step[i]) begin
+          count_low[i] <= count_low[i] + 1'b1;
+        end
+        carry[i] <= step[i] && (count_low[i] == 16'hFFFF);
+        if (carry[i]) begin
+          count_high[i] <= count_high[i] + 1'b1;
         end
       end
-      // take the receive side's count as the start after a lane reset
-      overflow_seen <= overflow_binary;
-      overflow_primed <= 1'b1;
-      if (overflow_primed) begin
-        count[7] <= overflow_sum[32] ? 32'hFFFF_FFFF : overflow_sum[31:0];
-      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      step[i] = increment[i] && !((count_high[i] == 16'hFFFF) && (count_low[i] == 16'hFFFF));
     end
   end
 
@@ -63,9 +83,9 @@ module sme_lane_counters (
     if (!rst_n) begin
       snapshot_acknowledge <= 1'b0;
       snapshot_value <= '0;
-    end else if (snapshot_request != snapshot_acknowledge) begin
+    end else if (snapshot_request != snapshot_acknowledge && !carry[snapshot_index]) begin
       snapshot_acknowledge <= snapshot_request;
-      snapshot_value <= count[snapshot_index];
+      snapshot_value <= {count_high[snapshot_index], count_low[snapshot_index]};
     end
   end
 

@@ -17,6 +17,8 @@ module sme_lane_rx_capture
   localparam logic [DWORD_BITS-1:0] ALIGN_DWORD = {K_PRIM, PRIM_LEAD, P_ALIGN};
 
   logic [DWORD_BITS-1:0] captured;
+  logic [DWORD_BITS-1:0] held;
+  logic                  held_align;
   logic [2:0]            overflow_count;
   logic [2:0]            overflow_next;
 
@@ -29,9 +31,19 @@ module sme_lane_rx_capture
     end
   end
 
-  // drop ALIGNs before anything else sees them
-  assign push_valid = (captured != ALIGN_DWORD);
-  assign push_data = captured;
+  // mark ALIGNs a stage ahead of the push, then drop them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= ALIGN_DWORD;
+      held_align <= 1'b1;
+    end else begin
+      held <= captured;
+      held_align <= (captured == ALIGN_DWORD);
+    end
+  end
+
+  assign push_valid = !held_align;
+  assign push_data = held;
 
   // Overflows are counted in a Gray code, so the lane side can take the
   // difference after a plain synchronizer.

@@ -18,6 +18,7 @@ module sme_sync_fifo #(
   logic [WIDTH-1:0]   memory [DEPTH];
   logic [ADDR_BITS:0] write_pointer;
   logic [ADDR_BITS:0] read_pointer;
+  logic [DEPTH-1:0]   write_select;
 
   assign valid = (write_pointer != read_pointer);
   assign full = (write_pointer == {~read_pointer[ADDR_BITS], read_pointer[ADDR_BITS-1:0]});
@@ -27,9 +28,11 @@ module sme_sync_fifo #(
     if (!rst_n || clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      write_select <= DEPTH'(1);
     end else begin
       if (push && !full) begin
         write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop && valid) begin
         read_pointer <= read_pointer + 1'b1;
@@ -37,9 +40,12 @@ module sme_sync_fifo #(
     end
   end
 
+  // A one-hot write select keeps the pointer decode off the enables
   always_ff @(posedge clk) begin
-    if (push && !full) begin
-      memory[write_pointer[ADDR_BITS-1:0]] <= push_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && !full && write_select[i]) begin
+        memory[i] <= push_data;
+      end
     end
   end
 
