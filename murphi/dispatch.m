@@ -10,6 +10,8 @@ const
   ANY_CYCLE_START: false;
   -- progress pipeline without the same-context bypass (bad-input check)
   NO_BYPASS: false;
+  -- fetch-ahead may skip past a chunk that is not yet fetched
+  FETCH_ANY_ORDER: false;
 
   -- progress pipeline
   CONTEXTS: 2;
@@ -255,9 +257,10 @@ ruleset l: leg_t; c: chunk_t; s: slot_t do
   rule "fetch a chunk"
     PART = 2 & leg[l].position < WRITES
     & c >= leg[l].copied & !Holds(CurrentWrite(l), c)
-    & forall b: chunk_t do
-        (b >= leg[l].copied & b < c) -> Holds(CurrentWrite(l), b)
-      endforall
+    & (FETCH_ANY_ORDER
+       | forall b: chunk_t do
+           (b >= leg[l].copied & b < c) -> Holds(CurrentWrite(l), b)
+         endforall)
     & !staging[s].valid & CapCount(l) < CAP
   ==>
   var w: write_t;

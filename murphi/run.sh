@@ -17,6 +17,7 @@ jobs=(
   "fetch|dispatch|PART=2|pass"
   "fetch-wide|dispatch|PART=2 CHUNKS=3 STAGING=4 CAP=2|pass"
   "fetch-first-plan|dispatch|PART=2 FIRST_PLAN=true|fail:deadlock"
+  "fetch-any-order|dispatch|PART=2 FETCH_ANY_ORDER=true|fail:deadlock"
   "fetch-small-staging|dispatch|PART=2 CHUNKS=3 STAGING=3 CAP=2|fail:deadlock"
   "row|dispatch|PART=3|pass"
   "row-first-plan|dispatch|PART=3 FIRST_PLAN=true|fail:first RESPONSE status lost"
