@@ -1,0 +1,973 @@
+// Sataran-SME top-level testbench
+
+module sme_tb;
+
+  import sme_ref_pkg::*;
+  import sme_tb_pkg::*;
+
+  // clocks
+  logic core_clk = 0;
+  logic tx24_clk = 0;
+  logic tx12_clk = 0;
+  logic ring_clk = 0;
+  real  core_period_ns = 0.952;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0) core_clk = 1;
+      #(core_period_ns / 2.0) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.2;
+    forever begin
+      #0.833 tx24_clk = 1;
+      #0.833 tx24_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.4;
+    forever begin
+      #1.666 tx12_clk = 1;
+      #1.667 tx12_clk = 0;
+    end
+  end
+
+  initial begin
+    #2.5;
+    forever begin
+      #5.0 ring_clk = 1;
+      #5.0 ring_clk = 0;
+    end
+  end
+
+  // ports
+  logic          rst_core_n = 0;
+  logic          rst_ring_n = 0;
+  logic          cmd_valid = 0;
+  logic          cmd_ready;
+  logic [127:0]  cmd_data = '0;
+  logic          cpl_valid;
+  logic          cpl_ready = 0;
+  logic [63:0]   cpl_data;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [3:0]    axi_arid;
+  logic [47:0]   axi_araddr;
+  logic [7:0]    axi_arlen;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [3:0]    axi_rid;
+  logic [255:0]  axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rlast;
+  logic [47:0]   ring_in = '0;
+  logic [47:0]   ring_out;
+  logic [575:0]  pt_in = '0;
+  logic [575:0]  pt_out;
+  logic          test_mode = 0;
+  logic          scan_en = 0;
+  logic [71:0]   scan_in = '0;
+  logic [71:0]   scan_out;
+  logic          phy_rx_clk[8];
+  logic [35:0]   phy_rx_data[8];
+  logic [35:0]   phy_tx_data[8];
+  logic          phy_rate_24g[8];
+  logic          phy_link_up[8];
+  logic          phy_rst_tx_n[8];
+  logic          phy_rst_rx_n[8];
+
+  initial
+    for (int n = 0; n < 8; n++) begin
+      phy_rate_24g[n] = 1;
+      phy_link_up[n] = 1;
+      phy_rst_tx_n[n] = 0;
+      phy_rst_rx_n[n] = 0;
+    end
+
+  sataran_sme dut (
+    .core_clk        (core_clk),
+    .tx24_clk        (tx24_clk),
+    .tx12_clk        (tx12_clk),
+    .ring_clk        (ring_clk),
+    .rst_core_n      (rst_core_n),
+    .rst_ring_n      (rst_ring_n),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_data        (cmd_data),
+    .cpl_valid       (cpl_valid),
+    .cpl_ready       (cpl_ready),
+    .cpl_data        (cpl_data),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .pt_in           (pt_in),
+    .pt_out          (pt_out),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .phy0_rx_clk   (phy_rx_clk[0]),
+    .phy0_rx_data  (phy_rx_data[0]),
+    .phy0_tx_data  (phy_tx_data[0]),
+    .phy0_rate_24g (phy_rate_24g[0]),
+    .phy0_link_up  (phy_link_up[0]),
+    .phy0_rst_tx_n (phy_rst_tx_n[0]),
+    .phy0_rst_rx_n (phy_rst_rx_n[0]),
+    .phy1_rx_clk   (phy_rx_clk[1]),
+    .phy1_rx_data  (phy_rx_data[1]),
+    .phy1_tx_data  (phy_tx_data[1]),
+    .phy1_rate_24g (phy_rate_24g[1]),
+    .phy1_link_up  (phy_link_up[1]),
+    .phy1_rst_tx_n (phy_rst_tx_n[1]),
+    .phy1_rst_rx_n (phy_rst_rx_n[1]),
+    .phy2_rx_clk   (phy_rx_clk[2]),
+    .phy2_rx_data  (phy_rx_data[2]),
+    .phy2_tx_data  (phy_tx_data[2]),
+    .phy2_rate_24g (phy_rate_24g[2]),
+    .phy2_link_up  (phy_link_up[2]),
+    .phy2_rst_tx_n (phy_rst_tx_n[2]),
+    .phy2_rst_rx_n (phy_rst_rx_n[2]),
+    .phy3_rx_clk   (phy_rx_clk[3]),
+    .phy3_rx_data  (phy_rx_data[3]),
+    .phy3_tx_data  (phy_tx_data[3]),
+    .phy3_rate_24g (phy_rate_24g[3]),
+    .phy3_link_up  (phy_link_up[3]),
+    .phy3_rst_tx_n (phy_rst_tx_n[3]),
+    .phy3_rst_rx_n (phy_rst_rx_n[3]),
+    .phy4_rx_clk   (phy_rx_clk[4]),
+    .phy4_rx_data  (phy_rx_data[4]),
+    .phy4_tx_data  (phy_tx_data[4]),
+    .phy4_rate_24g (phy_rate_24g[4]),
+    .phy4_link_up  (phy_link_up[4]),
+    .phy4_rst_tx_n (phy_rst_tx_n[4]),
+    .phy4_rst_rx_n (phy_rst_rx_n[4]),
+    .phy5_rx_clk   (phy_rx_clk[5]),
+    .phy5_rx_data  (phy_rx_data[5]),
+    .phy5_tx_data  (phy_tx_data[5]),
+    .phy5_rate_24g (phy_rate_24g[5]),
+    .phy5_link_up  (phy_link_up[5]),
+    .phy5_rst_tx_n (phy_rst_tx_n[5]),
+    .phy5_rst_rx_n (phy_rst_rx_n[5]),
+    .phy6_rx_clk   (phy_rx_clk[6]),
+    .phy6_rx_data  (phy_rx_data[6]),
+    .phy6_tx_data  (phy_tx_data[6]),
+    .phy6_rate_24g (phy_rate_24g[6]),
+    .phy6_link_up  (phy_link_up[6]),
+    .phy6_rst_tx_n (phy_rst_tx_n[6]),
+    .phy6_rst_rx_n (phy_rst_rx_n[6]),
+    .phy7_rx_clk   (phy_rx_clk[7]),
+    .phy7_rx_data  (phy_rx_data[7]),
+    .phy7_tx_data  (phy_tx_data[7]),
+    .phy7_rate_24g (phy_rate_24g[7]),
+    .phy7_link_up  (phy_link_up[7]),
+    .phy7_rst_tx_n (phy_rst_tx_n[7]),
+    .phy7_rst_rx_n (phy_rst_rx_n[7])
+  );
+
+  sme_tb_axi u_axi (
+    .core_clk   (core_clk),
+    .rst_core_n (rst_core_n),
+    .rst_ring_n (rst_ring_n),
+    .arvalid    (axi_arvalid),
+    .arready    (axi_arready),
+    .arid       (axi_arid),
+    .araddr     (axi_araddr),
+    .arlen      (axi_arlen),
+    .rvalid     (axi_rvalid),
+    .rready     (axi_rready),
+    .rid        (axi_rid),
+    .rdata      (axi_rdata),
+    .rresp      (axi_rresp),
+    .rlast      (axi_rlast)
+  );
+
+  for (genvar n = 0; n < 8; n++) begin : g_phy
+    sme_tb_phy u_phy (
+      .lane     (n),
+      .tx24_clk (tx24_clk),
+      .tx12_clk (tx12_clk),
+      .rate_24g (phy_rate_24g[n]),
+      .rst_tx_n (phy_rst_tx_n[n]),
+      .rst_rx_n (phy_rst_rx_n[n]),
+      .rx_clk   (phy_rx_clk[n]),
+      .rx_data  (phy_rx_data[n]),
+      .tx_data  (phy_tx_data[n])
+    );
+  end
+
+  // firmware state
+  string     test_name = "workload";
+  int        seed = 1;
+  bench_cmd  issue_q[$];
+  bench_cmd  release_q[$];
+  bench_cmd  offered;
+  bit        cmd_taken;
+  bit        cpl_taken;
+  bit        cpl_seen;
+  logic [63:0] cpl_held;
+  longint    cpl_first_cycle;
+  int        cmd_gap;
+  int        completions;
+  int        lane_reset_completions;
+  bit        hold_for_release;
+  bit        release_pending;
+  longint    last_progress_cycle;
+  logic [575:0] pt_history[$];
+  longint    core_reset_cycles;
+
+  // Check one completion against the write it names
+  function automatic void complete(logic [63:0] data, longint first_cycle);
+    completion c = new();
+    bench_cmd bc;
+    string why;
+    longint ticks;
+    c.unpack(data);
+    if (!env.by_tag.exists(int'(c.fw_tag))) begin
+      env.error($sformatf("completion with unknown firmware tag %04h", c.fw_tag));
+      return;
+    end
+    bc = env.by_tag[int'(c.fw_tag)];
+    if (bc.lost)
+      env.error($sformatf("completion for write %0d, which the core reset lost", bc.id));
+    if (!bc.taken || bc.completed) begin
+      env.error($sformatf("completion for write %0d that is not outstanding", bc.id));
+      return;
+    end
+    bc.completed = 1;
+    bc.result = c;
+    completions++;
+    last_progress_cycle = env.core_cycle;
+    why = bc.mismatch(c);
+    if (why != "")
+      env.error($sformatf("write %0d completion %016h: %s", bc.id, data, why));
+    if (bc.context_id >= 0 && bc.context_id != int'(c.context_id))
+      env.error($sformatf("write %0d: completion names context %0d, the targets saw %0d", bc.id,
+                          c.context_id, bc.context_id));
+    bc.context_id = int'(c.context_id);
+    ticks = (first_cycle - bc.taken_cycle) / 1024;
+    if (c.elapsed != 12'hFFF && (longint'(c.elapsed) > ticks + 1 || longint'(c.elapsed) + 1 < ticks))
+      env.error($sformatf("write %0d: elapsed %0d ticks, measured %0d", bc.id, c.elapsed, ticks));
+    if (c.leg_status[0] == ST_LANE_RESET || c.leg_status[1] == ST_LANE_RESET)
+      lane_reset_completions++;
+    env.note_check("completion");
+    if (bc.quarantines())
+      release_q.push_back(bc);
+    if (completions % 50 == 0)
+      $display("%0t: %0d completions", $realtime, completions);
+  endfunction
+
+  // core_clk side of the firmware: commands, completions and the pass-through
+  initial begin
+    while (env == null)
+      #1;
+    forever begin
+      @(posedge core_clk);
+      env.core_cycle++;
+      #(env.drive_ns);
+
+      if (cmd_taken) begin
+        offered.taken = 1;
+        offered.taken_cycle = env.core_cycle;
+        last_progress_cycle = env.core_cycle;
+        cmd_valid = 0;
+        cmd_taken = 0;
+        cmd_gap = env.rand_gen.range(0, env.cmd_gap_max);
+      end
+      if (!cmd_valid && issue_q.size() > 0 && env.outstanding() < env.max_outstanding) begin
+        if (cmd_gap > 0)
+          cmd_gap--;
+        else begin
+          offered = issue_q.pop_front();
+          cmd_valid = 1;
+          cmd_data = offered.pack();
+        end
+      end
+
+      if (cpl_taken) begin
+        complete(cpl_held, cpl_first_cycle);
+        cpl_taken = 0;
+        cpl_seen = 0;
+      end
+      cpl_ready = env.rand_gen.chance(env.cpl_ready_percent);
+
+      pt_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+               $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      pt_history.push_back(pt_in);
+
+      #(env.sample_ns - env.drive_ns);
+      if (!rst_core_n)
+        core_reset_cycles++;
+      else
+        core_reset_cycles = 0;
+
+      // pass-through, three stages and no reset
+      if (pt_history.size() > 4) begin
+        void'(pt_history.pop_front());
+        if (pt_out !== pt_history[0])
+          env.error("pt_out is not pt_in of three cycles before");
+        else
+          env.note_check("pass-through");
+      end
+
+      if (core_reset_cycles > 2 && (cmd_ready === 1'b1 || cpl_valid === 1'b1))
+        env.error("cmd_ready or cpl_valid high during the core reset");
+
+      if (cmd_valid && cmd_ready === 1'b1 && rst_core_n) begin
+        if (hold_for_release && !release_pending)
+          env.error("a command was taken after the core reset before any context was released");
+        cmd_taken = 1;
+      end
+
+      if (cpl_valid === 1'b1 && rst_core_n && core_reset_cycles == 0) begin
+        if (!cpl_seen) begin
+          cpl_seen = 1;
+          cpl_held = cpl_data;
+          cpl_first_cycle = env.core_cycle;
+        end else if (cpl_data !== cpl_held)
+          env.error("cpl_data changed while waiting for cpl_ready");
+        cpl_taken = cpl_ready;
+      end else if (cpl_seen && rst_core_n) begin
+        env.error("cpl_valid fell before cpl_ready took the completion");
+        cpl_seen = 0;
+      end else
+        cpl_seen = 0;
+    end
+  end
+
+  // register ring
+
+  bit ring_busy;
+
+  task automatic ring_access(input int node, input int addr, input bit write, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit answered, input bit first_cycle = 0);
+    logic [47:0] word;
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1;
+    if (!first_cycle)
+      @(posedge ring_clk);
+    #1;
+    ring_in = {1'b1, write, 2'b00, 4'(node), 8'(addr), wdata};
+    @(posedge ring_clk);
+    #1;
+    ring_in = '0;
+    answered = 0;
+    rdata = 'x;
+    for (int i = 0; i < 64 && !answered; i++) begin
+      @(negedge ring_clk);
+      word = ring_out;
+      if (word[47] !== 1'b1)
+        continue;
+      if (word[45] && word[43:40] == 4'(node) && word[39:32] == 8'(addr) && word[46] == write) begin
+        answered = 1;
+        rdata = word[31:0];
+        if (word[44])
+          env.error($sformatf("ring: node %0d address %02h answered with the error flag", node, addr));
+      end else
+        env.error($sformatf("ring: unexpected word %012h", word));
+    end
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_read(input int node, input int addr, output logic [31:0] data);
+    bit answered;
+    ring_access(node, addr, 0, 0, data, answered);
+    if (!answered)
+      env.error($sformatf("ring: no answer to a read of node %0d address %02h", node, addr));
+  endtask
+
+  task automatic ring_write(input int node, input int addr, input logic [31:0] data);
+    bit answered;
+    logic [31:0] unused;
+    ring_access(node, addr, 1, data, unused, answered);
+    if (!answered)
+      env.error($sformatf("ring: no answer to a write of node %0d address %02h", node, addr));
+  endtask
+
+  task automatic expect_register(input int node, input int addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ring_read(node, addr, data);
+    if (data !== value)
+      env.error($sformatf("%s: node %0d register %02h is %08h, expected %08h", what, node, addr, data, value));
+    else
+      env.note_check(what);
+  endtask
+
+  // Firmware releases a quarantined context once its targets have dropped the command
+  initial begin
+    while (env == null)
+      #1;
+    forever begin
+      bench_cmd bc;
+      while (release_q.size() == 0)
+        #100;
+      bc = release_q.pop_front();
+      for (int wait_ns = 0; bc.late_frames_due > 0 && wait_ns < 20000; wait_ns += 100)
+        #100;
+      if (bc.late_frames_due > 0)
+        env.error($sformatf("write %0d: late frames never went out", bc.id));
+      env.targets[bc.target_a].abort(16'(bc.context_id));
+      env.targets[bc.target_b].abort(16'(bc.context_id));
+      ring_write(0, 8'h05, {23'h0, 1'b0, 8'(bc.context_id)});
+    end
+  end
+
+  // Keep every target's XFER_RDY and RESPONSE queue up to date
+  initial begin
+    while (env == null)
+      #1;
+    forever begin
+      #5;
+      foreach (env.targets[i])
+        env.target_poll(env.targets[i]);
+    end
+  end
+
+  // reset and set-up steps
+
+  task automatic power_on();
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    for (int n = 0; n < 8; n++) begin
+      phy_rst_tx_n[n] = 0;
+      phy_rst_rx_n[n] = 0;
+    end
+    #250;
+    rst_core_n = 1;
+    rst_ring_n = 1;
+    for (int n = 0; n < 8; n++) begin
+      phy_rst_tx_n[n] = 1;
+      phy_rst_rx_n[n] = 1;
+    end
+    $display("%0t: power-on reset released", $realtime);
+
+    // ring words are dropped until the ring leaves reset, up to 64 ring_clk cycles later
+    #700;
+    env.powered_up = 1;
+  endtask
+
+  task automatic wait_lanes_ready();
+    logic [31:0] data;
+    expect_register(0, 8'h00, 32'h534D0001, "identity");
+    for (int n = 0; n < 8; n++) begin
+      expect_register(n + 1, 8'h00, {16'h4C41, 13'h0, 3'(n)}, "identity");
+      for (int tries = 0; tries < 100; tries++) begin
+        ring_read(n + 1, 8'h06, data);
+        if (data[0] === 1'b1)
+          break;
+        #200;
+      end
+      if (data[0] !== 1'b1 || data[3] !== 1'b1 || data[2] !== phy_rate_24g[n])
+        env.error($sformatf("lane %0d status %08h after power-on", n, data));
+    end
+    expect_register(0, 8'h06, 32'h0000_0100, "contexts free after power-on");
+  endtask
+
+  // Program the target table entries that differ from their reset values
+  task automatic program_targets();
+    foreach (env.targets[i])
+      if (env.targets[i].sas != TARGET_SAS_BASE + 64'(i)) begin
+        ring_write(0, 8'h10 + 2 * i, env.targets[i].sas[63:32]);
+        ring_write(0, 8'h11 + 2 * i, env.targets[i].sas[31:0]);
+      end
+  endtask
+
+  task automatic set_timeouts(input int xfer_ticks, input int response_ticks);
+    ring_write(0, 8'h03, xfer_ticks);
+    ring_write(0, 8'h04, response_ticks);
+  endtask
+
+  task automatic issue(bench_cmd c);
+    issue_q.push_back(c);
+  endtask
+
+  task automatic wait_all(input real limit_ns);
+    real start = $realtime;
+    while (issue_q.size() > 0 || env.outstanding() > 0 || cmd_valid) begin
+      #200;
+      if ($realtime - start > limit_ns) begin
+        env.error($sformatf("%0d writes still outstanding, %0d waiting to be issued", env.outstanding(),
+                            issue_q.size()));
+        break;
+      end
+    end
+    while (release_q.size() > 0 || ring_busy)
+      #200;
+  endtask
+
+  // After every write has ended and every quarantined context is released
+  task automatic check_contexts_returned();
+    #500;
+    expect_register(0, 8'h06, 32'h0000_0100, "contexts returned");
+  endtask
+
+  task automatic check_lane_counter(input int lane, input int addr, input int expected, input string what);
+    expect_register(lane + 1, addr, expected, what);
+  endtask
+
+  task automatic hold_reset(ref logic pin, input real ns);
+    pin = 0;
+    #(ns);
+    pin = 1;
+  endtask
+
+  // Tests
+
+  task automatic attach_targets();
+    for (int i = 0; i < 16; i++)
+      env.targets[i].leg = i < 8 ? 0 : 1;
+  endtask
+
+  task automatic test_workload();
+    $display("CHECK R1 R9: workload, eight lanes at 24G, ACK delay above eight frames");
+    foreach (env.lanes[n]) begin
+      env.lanes[n].ack_delay_ns = 4800;
+      env.lanes[n].open_delay_ns = 300;
+      env.lanes[n].aip_count = 3;
+      env.lanes[n].initial_credit = 8;
+    end
+    for (int i = 0; i < 4; i++) begin
+      env.targets[i].max_bursts = 2;
+      env.targets[8 + i].max_bursts = 2;
+    end
+    env.axi_latency_max = 150;
+    env.max_outstanding = 8;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 4; i++)
+        issue(env.new_cmd(i, 8 + i, 12288));
+    wait_all(120000);
+    $display("FIGURE lane_frame_cycles %0d", env.lane_frame_cycles);
+    if (env.frame_intervals == 0)
+      env.error("no DATA frame interval was measured");
+    if (env.lane_frame_cycles > 268)
+      env.error($sformatf("lane_frame_cycles %0d is above 268", env.lane_frame_cycles));
+    for (int n = 0; n < 8; n++) begin
+      $display("lane %0d: at most %0d frames awaiting ACK", n, env.awaiting_ack_max[n]);
+      if (env.awaiting_ack_max[n] <= 8)
+        env.error($sformatf("lane %0d never had more than eight frames awaiting ACK", n));
+    end
+  endtask
+
+  task automatic test_rate12();
+    $display("CHECK: eight lanes at 12G with bit errors toward the initiator");
+    foreach (env.lanes[n]) begin
+      env.lanes[n].ack_delay_ns = 3000;
+      env.lanes[n].initial_credit = 8;
+      env.lanes[n].bit_error_percent = 5;
+    end
+    for (int i = 0; i < 4; i++) begin
+      env.targets[i].max_bursts = 2;
+      env.targets[8 + i].max_bursts = 2;
+    end
+    env.max_outstanding = 8;
+    for (int i = 0; i < 8; i++)
+      issue(env.new_cmd(i % 4, 8 + i % 4, 4096 + 1024 * (i % 3)));
+    wait_all(150000);
+    $display("rate12 lane_frame_cycles %0d", env.lane_frame_cycles);
+    if (env.frame_intervals == 0 || env.lane_frame_cycles > 268)
+      env.error($sformatf("12G lane_frame_cycles %0d over %0d intervals", env.lane_frame_cycles, env.frame_intervals));
+    for (int n = 0; n < 8; n++)
+      check_lane_counter(n, 8'h0E, env.crc_errors_sent[n], "CRC error counter");
+  endtask
+
+  task automatic test_rejects();
+    $display("CHECK R7: OPEN_REJECT retries across lanes, permanent kinds, exhausted retries, collisions");
+    env.targets[0].reject_kind = P_REJ_RETRY;
+    env.targets[0].reject_percent = 40;
+    env.targets[1].reject_kind = P_REJ_PATHWAY;
+    env.targets[1].reject_percent = 40;
+    env.targets[2].sas = 64'h40000000_00000102;
+    env.targets[10].reject_kind = P_REJ_PATHWAY;
+    env.targets[10].reject_percent = 30;
+    env.targets[8].reject_kind = P_REJ_BAD_DEST;
+    env.targets[9].reject_kind = P_REJ_RETRY;
+    env.targets[9].reject_percent = 100;
+    env.targets[12].reject_kind = P_REJ_PROTOCOL;
+    foreach (env.targets[i]) begin
+      env.targets[i].xfer_delay_ns = 150;
+      env.targets[i].burst_bytes = 2048;
+      env.targets[i].max_bursts = 2;
+    end
+    foreach (env.lanes[n]) begin
+      env.lanes[n].collide = 1;
+      env.lanes[n].open_delay_ns = 120;
+    end
+    program_targets();
+    for (int n = 4; n < 8; n++)
+      ring_write(n + 1, 8'h01, 4);
+    env.max_outstanding = 12;
+    for (int i = 0; i < 24; i++) begin
+      int b = i % 6 == 5 ? 12 : 8 + i % 4;
+      issue(env.new_cmd(i % 4, b, 1024 * (2 + i % 5)));
+    end
+    wait_all(150000);
+    $display("collisions: initiator lost %0d, initiator won %0d", env.collisions_won, env.collisions_lost);
+    if (env.collisions_won + env.collisions_lost == 0)
+      env.error("no OPEN collision happened");
+    for (int n = 0; n < 8; n++)
+      check_lane_counter(n, 8'h0A, env.rejects_sent[n], "OPEN_REJECT counter");
+  endtask
+
+  task automatic test_nak_timeout();
+    bench_cmd c;
+    $display("CHECK R1: NAK and ACK/NAK timeout on DATA and COMMAND frames");
+    for (int n = 0; n < 8; n++)
+      ring_write(n + 1, 8'h02, 40);
+    set_timeouts(8, 8);
+    env.max_outstanding = 1;
+    issue(env.new_cmd(0, 8, 4096));
+    c = env.new_cmd(0, 8, 4096);
+    c.fault[0] = FAULT_NAK_DATA;
+    c.expect_status(0, ST_NAK);
+    issue(c);
+    c = env.new_cmd(1, 9, 2048);
+    c.fault[1] = FAULT_NAK_COMMAND;
+    c.expect_status(1, ST_NAK);
+    issue(c);
+    c = env.new_cmd(2, 10, 4096);
+    c.fault[0] = FAULT_NO_ACK_DATA;
+    c.expect_status(0, ST_ACK_TIMEOUT);
+    issue(c);
+    c = env.new_cmd(3, 11, 2048);
+    c.fault[1] = FAULT_NO_ACK_COMMAND;
+    c.expect_status(1, ST_ACK_TIMEOUT);
+    issue(c);
+    issue(env.new_cmd(1, 9, 3072));
+    wait_all(100000);
+    for (int n = 0; n < 8; n++)
+      check_lane_counter(n, 8'h0B, env.naks_sent[n], "NAK counter");
+  endtask
+
+  task automatic test_crossed();
+    logic [31:0] doubles;
+    $display("CHECK R2 R8: crossed XFER_RDY order, 520-byte sectors, fetch-ahead cap, crossed RESPONSE order");
+    env.targets[0].sector = 520;
+    env.targets[0].burst_bytes = 6240;
+    env.targets[8].sector = 520;
+    env.targets[8].burst_bytes = 6240;
+    env.targets[8].lifo = 1;
+    env.targets[8].xfer_delay_ns = 2000;
+    env.max_outstanding = 2;
+    issue(env.new_cmd(0, 8, 20480));
+    issue(env.new_cmd(0, 8, 18720));
+    issue(env.new_cmd(0, 8, 17000));
+    issue(env.new_cmd(0, 8, 19240));
+    wait_all(150000);
+    ring_read(0, 8'h07, doubles);
+    $display("double fetches %0d", doubles);
+    if (doubles == 0)
+      env.error("both legs were blocked but no chunk was fetched twice");
+  endtask
+
+  task automatic test_lost_target();
+    $display("CHECK R3: lost and silent targets over 300 writes, contexts released by firmware");
+    env.targets[8].reject_kind = P_REJ_NO_DEST;
+    env.targets[9].silent_xfer = 1;
+    env.targets[10].silent_resp = 1;
+    foreach (env.targets[i]) begin
+      env.targets[i].max_bursts = 16;
+      env.targets[i].xfer_delay_ns = 20;
+      env.targets[i].resp_delay_ns = 20;
+    end
+    set_timeouts(2, 2);
+    env.max_outstanding = 48;
+    for (int i = 0; i < 300; i++)
+      issue(env.new_cmd(i % 4, 8 + (i / 4) % 4, 4 * env.rand_gen.range(1, 96)));
+    wait_all(200000);
+  endtask
+
+  task automatic test_single_lane();
+    $display("CHECK R10: one busy lane at a time");
+    env.targets[8].wait_partner = 1;
+    env.max_outstanding = 1;
+    for (int i = 0; i < 3; i++)
+      issue(env.new_cmd(0, 8, 8192 + 512 * i));
+    wait_all(100000);
+    $display("single lane: longest DATA frame interval %0d lane_clk cycles", env.lane_frame_cycles);
+  endtask
+
+  task automatic test_backpressure();
+    $display("CHECK: back-pressure on cmd, cpl, AXI AR and R, and withheld RRDY");
+    env.cmd_gap_max = 30;
+    env.cpl_ready_percent = 30;
+    env.ar_ready_percent = 40;
+    env.r_valid_percent = 50;
+    foreach (env.lanes[n]) begin
+      env.lanes[n].initial_credit = 1;
+      env.lanes[n].rrdy_delay_percent = 60;
+      env.lanes[n].rrdy_delay_max_ns = 1500;
+    end
+    env.max_outstanding = 6;
+    for (int i = 0; i < 16; i++)
+      issue(env.new_cmd(i % 4, 8 + (i + 1) % 4, 1024 * env.rand_gen.range(1, 6) - 4 * env.rand_gen.range(0, 3)));
+    wait_all(150000);
+  endtask
+
+  // Allow a lane reset to fail every write then outstanding on that lane's leg
+  function automatic void allow_lane_reset(int leg);
+    foreach (env.cmds[i])
+      if (env.cmds[i].taken && !env.cmds[i].completed) begin
+        env.cmds[i].allow_status(leg, ST_LANE_RESET);
+        env.cmds[i].allow_status(leg, ST_XFER_RDY_TIMEOUT);
+        env.cmds[i].allow_status(leg, ST_RESPONSE_TIMEOUT);
+      end
+  endfunction
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit answered;
+    $display("CHECK R4: each reset alone in mid-traffic, and an access in the first cycle after it");
+    foreach (env.lanes[n])
+      env.lanes[n].ack_delay_ns = 800;
+    foreach (env.targets[i])
+      env.targets[i].max_bursts = 2;
+    set_timeouts(3, 3);
+    ring_write(1, 8'h01, 12);
+    env.max_outstanding = 12;
+    for (int i = 0; i < 36; i++)
+      issue(env.new_cmd(i % 4, 8 + i % 4, 1024 * (1 + i % 6)));
+
+    // lane 2 transmit reset
+    #4000;
+    $display("%0t: lane 2 transmit reset", $realtime);
+    allow_lane_reset(0);
+    hold_reset(phy_rst_tx_n[2], 300);
+
+    // lane 5 receive reset
+    #4000;
+    $display("%0t: lane 5 receive reset", $realtime);
+    allow_lane_reset(1);
+    hold_reset(phy_rst_rx_n[5], 300);
+
+    // ring reset, then a read in its first cycle
+    #4000;
+    $display("%0t: ring reset", $realtime);
+    while (ring_busy)
+      #10;
+    ring_busy = 1;
+    @(negedge ring_clk);
+    rst_ring_n = 0;
+    #300;
+    @(negedge ring_clk);
+    rst_ring_n = 1;
+    ring_busy = 0;
+    ring_access(0, 8'h00, 0, 0, data, answered, 1);
+    if (answered && data !== 32'h534D0001)
+      env.error($sformatf("identity read in the first cycle after the ring reset gave %08h", data));
+    if (!answered)
+      $display("note: the read in the first ring_clk cycle after the ring reset was dropped");
+    expect_register(1, 8'h01, 16, "ring reset restores lane registers");
+    expect_register(0, 8'h03, 256, "ring reset restores top registers");
+    set_timeouts(3, 3);
+
+    // core reset, with a command offered in its first cycle
+    #4000;
+    $display("%0t: core reset", $realtime);
+    foreach (env.cmds[i])
+      if (env.cmds[i].taken && !env.cmds[i].completed)
+        env.cmds[i].lost = 1;
+    @(negedge core_clk);
+    rst_core_n = 0;
+    hold_for_release = 1;
+    #300;
+    @(negedge core_clk);
+    rst_core_n = 1;
+    env.core_reset_end_ns = $realtime;
+    cpl_seen = 0;
+    foreach (env.cmds[i])
+      if (env.cmds[i].taken && !env.cmds[i].completed)
+        env.cmds[i].lost = 1;
+    #1000;
+    expect_register(0, 8'h06, 32'h0100_0000, "core reset quarantines every context");
+    foreach (env.targets[i])
+      foreach (env.targets[i].active[k])
+        env.targets[i].active[k].dead = 1;
+    release_pending = 1;
+    ring_write(0, 8'h05, 32'h0000_0100);
+    expect_register(0, 8'h06, 32'h0000_0100, "release of every context");
+    hold_for_release = 0;
+    release_pending = 0;
+
+    wait_all(150000);
+    $display("completions with LANE_RESET: %0d", lane_reset_completions);
+    if (lane_reset_completions == 0)
+      $display("note: no write held a frame on a reset lane");
+  endtask
+
+  task automatic test_axi_error();
+    bench_cmd c;
+    logic [31:0] count;
+    $display("CHECK: AXI SLVERR on one beat fails both legs with READ_ERROR");
+    env.max_outstanding = 2;
+    issue(env.new_cmd(0, 8, 6144));
+    c = env.new_cmd(1, 9, 8192);
+    env.plan_read_error(c, 1056);
+    issue(c);
+    issue(env.new_cmd(2, 10, 4096));
+    c = env.new_cmd(3, 11, 5120);
+    env.plan_read_error(c, 0);
+    issue(c);
+    issue(env.new_cmd(0, 9, 7168));
+    wait_all(100000);
+    ring_read(0, 8'h08, count);
+    if (count != 32'(env.axi_error_beats_sent))
+      env.error($sformatf("AXI error counter %0d, %0d error beats returned", count, env.axi_error_beats_sent));
+  endtask
+
+  task automatic test_late_response();
+    bench_cmd c;
+    int late_contexts[$];
+    logic [31:0] count;
+    bit reused;
+    $display("CHECK R3 R8: late XFER_RDY and RESPONSE after a timeout, and a new command in that context");
+    env.targets[0].silent_xfer = 1;
+    env.targets[0].late_ns = 6000;
+    env.targets[9].silent_resp = 1;
+    env.targets[9].late_ns = 6000;
+    set_timeouts(2, 2);
+    env.max_outstanding = 4;
+    issue(env.new_cmd(0, 8, 2048));
+    issue(env.new_cmd(1, 9, 2048));
+    wait_all(60000);
+    ring_read(0, 8'h09, count);
+    if (count != 32'(env.late_frames_sent) || env.late_frames_sent != 2)
+      env.error($sformatf("stray frame counter %0d, late frames sent %0d", count, env.late_frames_sent));
+    foreach (env.cmds[i])
+      late_contexts.push_back(env.cmds[i].context_id);
+
+    // fill until a new write lands in a context that was quarantined
+    env.max_outstanding = 32;
+    for (int i = 0; i < 300 && !reused; i++) begin
+      c = env.new_cmd(2 + i % 2, 10 + i % 2, 4 * env.rand_gen.range(1, 16));
+      issue(c);
+      while (issue_q.size() > 8)
+        #100;
+      foreach (env.cmds[k])
+        if (env.cmds[k].id >= 2 && env.cmds[k].context_id >= 0)
+          foreach (late_contexts[j])
+            if (env.cmds[k].context_id == late_contexts[j])
+              reused = 1;
+    end
+    wait_all(100000);
+    foreach (env.cmds[k])
+      if (env.cmds[k].id >= 2)
+        foreach (late_contexts[j])
+          if (env.cmds[k].context_id == late_contexts[j]) begin
+            $display("write %0d reused context %0d", env.cmds[k].id, late_contexts[j]);
+            env.note_check("new command in a released context");
+          end
+    if (!env.checks_run.exists("new command in a released context"))
+      env.error("no new write was given a released context");
+  endtask
+
+  task automatic test_burst_cut();
+    $display("CHECK R6: bursts cut back to back on one context");
+    env.targets[0].sector = 520;
+    env.targets[0].burst_bytes = 520;
+    env.targets[0].xfer_delay_ns = 0;
+    env.targets[8].sector = 520;
+    env.targets[8].burst_bytes = 1040;
+    env.targets[8].xfer_delay_ns = 0;
+    env.targets[1].burst_bytes = 4;
+    env.targets[1].xfer_delay_ns = 0;
+    env.targets[9].burst_bytes = 8;
+    env.targets[9].xfer_delay_ns = 0;
+    env.max_outstanding = 1;
+    for (int i = 0; i < 3; i++)
+      issue(env.new_cmd(0, 8, 8320 + 520 * i));
+    issue(env.new_cmd(1, 9, 64));
+    issue(env.new_cmd(1, 9, 96));
+    wait_all(100000);
+  endtask
+
+  // run control
+
+  initial begin : watchdog
+    real limit_ns = 400000;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("ERROR %0t: watchdog, the run did not finish", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : stall_watch
+    while (env == null)
+      #1;
+    forever begin
+      #20000;
+      if (env.outstanding() > 0 && env.core_cycle - last_progress_cycle > 60000) begin
+        $display("ERROR %0t: no command taken or completed for 60,000 core_clk cycles", $realtime);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  initial begin : main
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    env = new(seed, test_name);
+    env.trace = $test$plusargs("trace");
+    env.core_period_ns = core_period_ns;
+    env.drive_ns = 0.1 * core_period_ns;
+    env.sample_ns = 0.75 * core_period_ns;
+    attach_targets();
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
+
+    if (known_answer_check() != 0)
+      env.error("CRC or scrambler known answers do not match");
+    else
+      $display("CRC %08h %08h and scrambler %08h %08h %08h match their known answers",
+               KAT_CRC_ZERO, KAT_CRC_PAIR, KAT_KEY0, KAT_KEY1, KAT_KEY2);
+
+    if (test_name == "rate12")
+      for (int n = 0; n < 8; n++)
+        phy_rate_24g[n] = 0;
+    power_on();
+    wait_lanes_ready();
+
+    case (test_name)
+      "workload":      test_workload();
+      "rate12":        test_rate12();
+      "rejects":       test_rejects();
+      "nak_timeout":   test_nak_timeout();
+      "crossed":       test_crossed();
+      "lost_target":   test_lost_target();
+      "single_lane":   test_single_lane();
+      "backpressure":  test_backpressure();
+      "resets":        test_resets();
+      "axi_error":     test_axi_error();
+      "late_response": test_late_response();
+      "burst_cut":     test_burst_cut();
+      default:         env.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_contexts_returned();
+    foreach (env.checks_run[name])
+      $display("checked %s: %0d times", name, env.checks_run[name]);
+    $display("%0t: %0d writes, %0d completions, %0d errors", $realtime, env.cmds.size(), completions, env.errors);
+    if (env.errors > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors", env.errors);
+    end else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
