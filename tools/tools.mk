@@ -1,0 +1,23 @@
+# Tool commands
+
+SYNTH_THREADS := 4
+LAYOUT_THREADS := 4
+SIM_THREADS := 4
+
+# Synthesis: $(call synthesize,top,output folder,sdc,file list,black boxes)
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" \
+  > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
+
+# Cell count, timing estimate and threshold mix of a synthesis log
+synthesis_summary = grep -h "FLOW-040\|^synthesis: .*SLVT" $(1)
+
+# Layout stage: $(call layout,level,stage,script,sdc)
+layout = LEVEL=$(1) SDC_FILE=$(4) laypnr -threads $(LAYOUT_THREADS) -no_init -exit $(3) \
+  > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; exit 1; }
+
+# Simulation: $(call simulate,file list,top,log)
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) > $(3) 2>&1 \
+  || { tail -n 30 $(3); exit 1; }
+
+# Stamp inputs that stand for the tools themselves
+TOOL_INPUTS := tools/tools.mk tools/synth.tcl
