@@ -1,0 +1,109 @@
+# Sataran-SME build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+include tools/tools.mk
+
+LEVELS := sme_lane sataran_sme
+DESIGN_sme_lane := designs/sme_lane.json
+DESIGN_sataran_sme := design.json
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_sme_lane = $(filter rtl/%,$(call design_files,$(DESIGN_sme_lane)))
+RTL_sataran_sme = $(filter rtl/%,$(call design_files,$(DESIGN_sataran_sme)))
+SDC_sme_lane := constraints/sme_lane.flow.sdc
+SDC_sataran_sme := constraints/sataran_sme.flow.sdc
+CONSTRAINTS_sme_lane = $(wildcard constraints/sme_lane.*.sdc constraints/variation.sdc)
+CONSTRAINTS_sataran_sme = $(wildcard constraints/sataran_sme.*.sdc constraints/variation.sdc)
+BLACKBOXES_sme_lane := fakeram_256x128 fakeram_256x64
+BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
+STAMP := flow/stamp.sh
+COMMON_FLOW := flow/common.tcl flow/stamp.sh
+
+.PHONY: all ci model bench signoff FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level))
+
+all: place-sataran_sme
+
+# Run a stage when the hash of its inputs differs from its stamp
+# $(call stage,name,stamp,inputs,commands)
+define stage
+	@if $(STAMP) check $(2) $(3); then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(2); \
+	  $(4); \
+	  $(STAMP) write $(2) $(3); \
+	  echo "$(1): done"; \
+	fi
+endef
+
+# Stages of one level
+define level_rules
+
+synth-$(1): FORCE
+	@mkdir -p build/$(1)
+	@printf '%s\n' $$(RTL_$(1)) > build/$(1)/rtl.f.new
+	@if cmp -s build/$(1)/rtl.f.new build/$(1)/rtl.f; then rm build/$(1)/rtl.f.new; else mv build/$(1)/rtl.f.new build/$(1)/rtl.f; fi
+	$$(call stage,$$@,build/$(1)/synth.stamp,$$(RTL_$(1)) build/$(1)/rtl.f $$(CONSTRAINTS_$(1)) $$(TOOL_INPUTS),\
+	  $$(call synthesize,$(1),build/$(1),$$(SDC_$(1)),build/$(1)/rtl.f,$$(BLACKBOXES_$(1))))
+	@$$(call synthesis_summary,build/$(1)/synth.log) | sed 's/^/$$@: /'
+
+floorplan-$(1): synth-$(1) $(2)
+	$$(call stage,$$@,build/$(1)/floorplan.stamp,build/$(1)/synth.stamp $(3) $$(CONSTRAINTS_$(1)) \
+	  $$(COMMON_FLOW) $$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl $$(TOOL_INPUTS),\
+	  $$(call layout,$(1),floorplan,flow/$(1)/floorplan.tcl,$$(SDC_$(1))))
+
+place-$(1): floorplan-$(1)
+	$$(call stage,$$@,build/$(1)/place.stamp,build/$(1)/floorplan.stamp $$(CONSTRAINTS_$(1)) $$(COMMON_FLOW) \
+	  flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/*.tcl) $$(TOOL_INPUTS),\
+	  $$(call layout,$(1),place,flow/place.tcl,$$(SDC_$(1))))
+	@grep -h "^place: worst" build/$(1)/place.log | sed 's/^place: /$$@: /'
+
+picture-$(1): place-$(1)
+	$$(call stage,$$@,build/$(1)/picture.stamp,build/$(1)/place.stamp flow/picture.tcl,\
+	  LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -n 20 build/$(1)/picture.log; exit 1; })
+
+check-$(1): place-$(1)
+	@echo "check-$(1): floorplan and scan targets"
+	@LEVEL=$(1) SDC_FILE=$$(SDC_$(1)) openroad -no_init -no_splash -exit flow/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
+	  || { grep -E "^(check|Error)" build/$(1)/check_floorplan.log; exit 1; }
+	@grep -E "^check" build/$(1)/check_floorplan.log
+
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early build/$(1)/place.def
+
+endef
+
+# The top waits for the partition's abstract from its placement
+$(eval $(call level_rules,sme_lane,,))
+$(eval $(call level_rules,sataran_sme,place-sme_lane,build/sme_lane/place.stamp))
+
+# Testbench and models
+BENCH_LIST := tb/bench.f
+BENCH_TOP := sataran_sme_tb
+bench:
+	@mkdir -p build/bench
+	@echo "bench: $(BENCH_TOP)"
+	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),build/bench/bench.log)
+	@tail -n 5 build/bench/bench.log
+
+model:
+	murphi/run.sh
+
+# Continuous integration
+ci:
+	@for level in $(LEVELS); do \
+	  echo "ci: sign-off lock, design and bench of $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench; \
+	done
+	$(MAKE) --no-print-directory place-sme_lane early-sme_lane check-sme_lane picture-sme_lane
+	$(MAKE) --no-print-directory place-sataran_sme early-sataran_sme check-sataran_sme picture-sataran_sme
+
+# Full sign-off of every level, partition first
+signoff:
+	@for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml; \
+	done
+
+FORCE:

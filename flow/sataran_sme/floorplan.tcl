@@ -1,0 +1,191 @@
+# Top level floorplan
+
+source flow/common.tcl
+source flow/sataran_sme/settings.tcl
+
+# Read the netlist
+read_verilog $build_dir/synth.v
+link_design sataran_sme
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Find the partitions and SRAMs by master
+set lanes {}
+set srams {}
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sme_lane"} {
+    lappend lanes $inst
+  } elseif {[string match fakeram_* [$master getName]]} {
+    lappend srams $inst
+    set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+if {[llength $lanes] != 8 || [llength $srams] != 20} {
+  error "floorplan: found [llength $lanes] partitions and [llength $srams] SRAMs, expected 8 and 20"
+}
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+
+# Size the core from the partition row and the area rule
+set cell_area [standard_cell_area]
+set core_width [expr {2 * $side_strip + 8 * $lane_width + 7 * $channel}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set needed [expr {($cell_area + $sram_area + 8 * $lane_width * $lane_height) / $utilization}]
+# The north strip holds two 42 um SRAMs stacked, with their halos.
+set min_north_strip [expr {$partition_halo + 4 * $macro_halo + 2 * 42.0 + 2 * $row_height}]
+set core_height [expr {max($needed / $core_width, $south_strip + $lane_height + $min_north_strip)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set north_strip [expr {$core_height - $south_strip - $lane_height}]
+puts [format "floorplan: own cells %.1f um2, SRAMs %.1f um2, partitions 8 x %.2f x %.2f um" \
+  $cell_area $sram_area $lane_width $lane_height]
+puts [format "floorplan: core %.2f x %.2f um, north strip %.2f um, %.1f%% counting SRAMs and partitions" \
+  $core_width $core_height $north_strip \
+  [expr {100.0 * ($cell_area + $sram_area + 8 * $lane_width * $lane_height) / ($core_width * $core_height)}]]
+set file [open $build_dir/floorplan.txt w]
+puts $file "cell_area $cell_area"
+puts $file "sram_area $sram_area"
+puts $file "partition_area [expr {8 * $lane_width * $lane_height}]"
+puts $file "strip_bound [expr {$needed / $core_width < $south_strip + $lane_height + $min_north_strip}]"
+close $file
+set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the partitions in lane order along the south edge
+# Partition origins step by 0.108 um, which is both a site and an M3 track
+# multiple, so every partition pin lands on a top-level M3 track.
+set lane_y [expr {$core_margin + $south_strip}]
+set lane_y [expr {ceil($lane_y / $row_height) * $row_height}]
+set lane_x {}
+foreach inst $lanes {
+  regexp {u_lane([0-7])$} [$inst getName] -> lane
+  set x [expr {$core_margin + $side_strip + $lane * ($lane_width + $channel)}]
+  set x [expr {round($x / 0.108) * 0.108}]
+  dict set lane_x $lane $x
+  place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
+}
+
+# Sort the SRAMs into their roles
+proc pick {pattern pool} {
+  set found {}
+  foreach inst $pool {
+    if {[string match $pattern [$inst getName]]} { lappend found [list [$inst getName] $inst] }
+  }
+  set sorted {}
+  foreach item [lsort -dictionary -index 0 $found] { lappend sorted [lindex $item 1] }
+  return $sorted
+}
+set staging [pick $staging_pattern $srams]
+set contexts [pick $context_pattern $srams]
+set progress [pick $progress_pattern $srams]
+set frame_buffers {}
+foreach inst [pick $frame_buffer_pattern $srams] {
+  set lane -1
+  foreach number [regexp -all -inline {\d+} [$inst getName]] {
+    if {$number < 8} { set lane $number }
+  }
+  dict set frame_buffers $lane $inst
+}
+if {[llength $staging] != 8 || [llength $contexts] != 2 || [llength $progress] != 2
+    || [lsort -integer [dict keys $frame_buffers]] ne {0 1 2 3 4 5 6 7}} {
+  error "floorplan: SRAM roles do not add up: [llength $staging] staging, [llength $contexts] contexts,\
+    [llength $progress] progress, frame buffers for lanes [dict keys $frame_buffers]"
+}
+
+# Set out the north strip
+set sram_width 16.72
+set tall 84.0
+set short 42.0
+set pin_channel 10.0
+set pair_gap 1.0
+set centre_gap 12.0
+set north_y [expr {$lane_y + $lane_height + $partition_halo + $macro_halo}]
+set north_y [expr {ceil($north_y / $row_height) * $row_height}]
+set north_top [expr {$core_margin + $core_height - $macro_halo}]
+set stacked_y [expr {$north_top - $short}]
+if {$north_y + $tall > $north_top || $north_y + 2 * $short + 2 * $macro_halo > $north_top} {
+  error "floorplan: north strip of $north_strip um is too low for the SRAMs"
+}
+set centre [expr {$core_margin + $core_width / 2.0}]
+proc put {inst x y orient} {
+  set x [expr {round($x / 0.054) * 0.054}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# Staging banks: four pairs back to back about the centre
+set pair_width [expr {2 * $sram_width + $pair_gap}]
+set staging_width [expr {4 * $pair_width + 2 * $pin_channel + $centre_gap}]
+set staging_left [expr {$centre - $staging_width / 2.0}]
+set x $staging_left
+foreach {low high} $staging bank {0 1 2 3} {
+  put $low $x $north_y R0
+  put $high [expr {$x + $sram_width + $pair_gap}] $north_y MY
+  set x [expr {$x + $pair_width + ($bank == 1 ? $centre_gap : $pin_channel)}]
+}
+set staging_right [expr {$staging_left + $staging_width}]
+
+# Frame buffers: lanes 3 and 4 beside the staging banks, lanes 2 and 5 above
+# them, the rest over their partitions; pins face the centre
+set fb3_x [expr {$staging_left - $pin_channel - $sram_width}]
+set fb4_x [expr {$staging_right + $pin_channel}]
+put [dict get $frame_buffers 3] $fb3_x $north_y MY
+put [dict get $frame_buffers 2] $fb3_x $stacked_y MY
+put [dict get $frame_buffers 4] $fb4_x $north_y R0
+put [dict get $frame_buffers 5] $fb4_x $stacked_y R0
+foreach lane {0 1 6 7} {
+  set x [expr {[dict get $lane_x $lane] + ($lane_width - $sram_width) / 2.0}]
+  put [dict get $frame_buffers $lane] $x $north_y [expr {$lane < 4 ? "MY" : "R0"}]
+}
+
+# Progress tables above the outer frame buffers, contexts west of centre
+set fb1_x [expr {[dict get $lane_x 1] + ($lane_width - $sram_width) / 2.0}]
+set fb6_x [expr {[dict get $lane_x 6] + ($lane_width - $sram_width) / 2.0}]
+put [lindex $progress 0] $fb1_x $stacked_y MY
+put [lindex $progress 1] $fb6_x $stacked_y R0
+set context_mid [expr {($fb1_x + $sram_width + $fb3_x) / 2.0}]
+put [lindex $contexts 0] [expr {$context_mid - $centre_gap / 2.0 - $sram_width}] $north_y MY
+put [lindex $contexts 1] [expr {$context_mid + $centre_gap / 2.0}] $north_y R0
+
+# Fix the macros and stop on any overlap
+set macros [concat $lanes $srams]
+foreach inst $macros { $inst setPlacementStatus FIRM }
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {$first eq $second} { continue }
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "floorplan: [$first getName] overlaps [$second getName]"
+    }
+  }
+}
+
+# Fence the pass-through stages into the channels between lanes 1-2, 3-4 and 5-6
+source flow/sataran_sme/pass_through.tcl
+
+# Place the pins
+source flow/sataran_sme/pins.tcl
+
+# Insert taps, keeping rows out of the macro halos
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid
+source flow/sataran_sme/pdn.tcl
+
+# Swap flops for their scan twins
+source flow/scan_swap.tcl
+
+save_stage floorplan

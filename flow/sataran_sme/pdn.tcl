@@ -1,0 +1,81 @@
+# Top level power grid
+
+# Connect every supply pin, partitions and SRAMs included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails, M5 to M7 straps and the M8-M9 mesh over the core
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# These cut pitches keep the V6 and V8 arrays inside the deck's spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: M5 straps across their M4 supply pins
+define_pdn_grid -name sram -macro -cells {fakeram_.*} -halo $macro_halo
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Partitions: M6 and M7 straps down to their M5 supply pins
+define_pdn_grid -name partition -macro -cells {sme_lane} -halo $partition_halo
+add_pdn_stripe -grid partition -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
+add_pdn_stripe -grid partition -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
+add_pdn_connect -grid partition -layers {M5 M6}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+pdngen
+
+# Write the bump array as feed points on the M9 straps under each pad
+# VDD bumps sit on a square array and VSS bumps halfway between them in x.
+set feeds {VDD {} VSS {}}
+set mesh_net {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} { continue }
+      dict lappend mesh_net $net_name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set bump_rows [expr {int(($core_height - $bump_pad) / $bump_pitch) + 1}]
+set bump_columns [expr {int(($core_width - $bump_pad) / $bump_pitch) + 1}]
+set x0 [expr {$core_margin + ($core_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0) / 2.0}]
+set y0 [expr {$core_margin + ($core_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+set bumps 0
+for {set row 0} {$row < $bump_rows} {incr row} {
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    foreach net_name {VDD VSS} shift {0.0 0.5} {
+      set bx [expr {$x0 + ($column + $shift) * $bump_pitch}]
+      set by [expr {$y0 + $row * $bump_pitch}]
+      incr bumps
+      foreach x [lsort -unique -real [dict get $mesh_net $net_name]] {
+        if {abs($x - $bx) <= $bump_pad / 2.0} {
+          dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $x $by]
+        }
+      }
+    }
+  }
+}
+set file [open $build_dir/power_sources.toml w]
+puts $file "# Bumps of $bump_pad um at a $bump_pitch um pitch for each rail, as feed points on the M9 straps"
+foreach net_name {VDD VSS} {
+  puts $file "sources.$net_name = \[[join [dict get $feeds $net_name] {, }]\]"
+}
+close $file
+puts "power grid: $bumps bumps, [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS feed points"
+if {[llength [dict get $feeds VDD]] == 0 || [llength [dict get $feeds VSS]] == 0} {
+  error "power grid: no M9 strap lies under a bump"
+}

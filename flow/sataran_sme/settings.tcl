@@ -1,0 +1,55 @@
+# Top level settings
+
+# floorplan
+set signal_layers M2-M7
+set clock_layers M4-M7
+set utilization 0.62
+set channel 12.0
+set side_strip 8.0
+set south_strip 6.0
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+set macro_halo 2.0
+set partition_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SRAM roles by instance name; the progress and frame buffer order follows
+# the sorted names, leg A first and lane 0 first.
+set staging_pattern {*stag*}
+set context_pattern {*context*}
+set progress_pattern {*progress*}
+set frame_buffer_pattern {*frame*}
+
+# pins
+set north_layer M5
+set south_layer M5
+set side_layer M6
+set side_track 0.064
+set side_track_offset 0.016
+set vertical_track 0.048
+set vertical_track_offset 0.012
+set pin_size_vertical {0.024 0.3}
+set pin_size_side {0.3 0.032}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 10.8
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.65
+
+# scan
+set sync_first_stage {*stage\[0\]*}
