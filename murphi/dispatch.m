@@ -12,6 +12,8 @@ const
   NO_BYPASS: false;
   -- fetch-ahead may skip past a chunk that is not yet fetched
   FETCH_ANY_ORDER: false;
+  -- a leg counts as blocked only when its cap holds it, not a full staging
+  RELEASE_ON_CAP_ONLY: false;
 
   -- progress pipeline
   CONTEXTS: 2;
@@ -205,22 +207,27 @@ begin
   return n;
 end;
 
--- Entries that count against a leg's cap. The plan counts every entry fetched
--- for the leg that the other leg has not copied, the first plan only those
--- that the leg has already sent.
+-- An entry counts against a leg while the other leg must still copy it. The
+-- specification counts every entry fetched for the leg, the first plan only
+-- those that the leg has already sent.
+function Counts(s: slot_t; l: leg_t): boolean;
+begin
+  if !staging[s].valid then
+    return false;
+  endif;
+  if FIRST_PLAN then
+    return staging[s].need[Other(l)] & !staging[s].need[l];
+  endif;
+  return staging[s].need[Other(l)] & staging[s].owner = l;
+end;
+
 function CapCount(l: leg_t): 0..STAGING;
 var n: 0..STAGING;
 begin
   n := 0;
   for s: slot_t do
-    if staging[s].valid & staging[s].need[Other(l)] then
-      if FIRST_PLAN then
-        if !staging[s].need[l] then
-          n := n + 1;
-        endif;
-      elsif staging[s].owner = l then
-        n := n + 1;
-      endif;
+    if Counts(s, l) then
+      n := n + 1;
     endif;
   endfor;
   return n;
@@ -232,9 +239,25 @@ begin
     & !Holds(CurrentWrite(l), leg[l].copied);
 end;
 
-function CapBlocked(l: leg_t): boolean;
+-- The first plan releases only when both legs are held by the cap.
+function Blocked(l: leg_t): boolean;
 begin
-  return Waiting(l) & CapCount(l) >= CAP;
+  return Waiting(l)
+    & (CapCount(l) >= CAP
+       | (!FIRST_PLAN & !RELEASE_ON_CAP_ONLY & Occupied() = STAGING));
+end;
+
+function Releasable(s: slot_t; l: leg_t): boolean;
+begin
+  return Counts(s, l) & !staging[s].need[l];
+end;
+
+function Oldest(s: slot_t; l: leg_t): boolean;
+begin
+  return Releasable(s, l)
+    & !exists t: slot_t do
+        Releasable(t, l) & staging[t].age < staging[s].age
+      endexists;
 end;
 
 procedure FreeEntry(s: slot_t);
@@ -303,21 +326,29 @@ ruleset l: leg_t; s: slot_t do
   end;
 endruleset;
 
--- release the oldest entry that one leg alone has sent
-ruleset s: slot_t do
-  rule "release under the cap"
-    PART = 2 & CapBlocked(0) & CapBlocked(1)
-    & staging[s].valid & staging[s].need[0] != staging[s].need[1]
-    & !exists t: slot_t do
-        staging[t].valid & staging[t].need[0] != staging[t].need[1]
-        & staging[t].age < staging[s].age
-      endexists
-  ==>
-  begin
-    released[staging[s].write][staging[s].chunk] := true;
-    FreeEntry(s);
-  end;
-endruleset;
+-- release each leg's oldest entry that it has copied and that counts against it
+rule "release when both legs are blocked"
+  PART = 2 & Blocked(0) & Blocked(1)
+  & exists s: slot_t do Releasable(s, 0) | Releasable(s, 1) endexists
+==>
+var victim: array [leg_t] of 0..STAGING;
+begin
+  for l: leg_t do
+    victim[l] := STAGING;
+    for s: slot_t do
+      if Oldest(s, l) then
+        victim[l] := s;
+      endif;
+    endfor;
+  endfor;
+
+  for l: leg_t do
+    if victim[l] < STAGING then
+      released[staging[victim[l]].write][staging[victim[l]].chunk] := true;
+      FreeEntry(victim[l]);
+    endif;
+  endfor;
+end;
 
 rule "all writes copied"
   PART = 2 & leg[0].position = WRITES & leg[1].position = WRITES

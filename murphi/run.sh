@@ -16,9 +16,10 @@ jobs=(
   "progress-no-bypass|dispatch|PART=1 NO_BYPASS=true|fail:progress update lost"
   "fetch|dispatch|PART=2|pass"
   "fetch-wide|dispatch|PART=2 CHUNKS=3 STAGING=4 CAP=2|pass"
+  "fetch-tight|dispatch|PART=2 CHUNKS=3 STAGING=3 CAP=2|pass"
   "fetch-first-plan|dispatch|PART=2 FIRST_PLAN=true|fail:deadlock"
   "fetch-any-order|dispatch|PART=2 FETCH_ANY_ORDER=true|fail:deadlock"
-  "fetch-small-staging|dispatch|PART=2 CHUNKS=3 STAGING=3 CAP=2|fail:deadlock"
+  "fetch-cap-only|dispatch|PART=2 CHUNKS=3 STAGING=3 CAP=2 RELEASE_ON_CAP_ONLY=true|fail:deadlock"
   "row|dispatch|PART=3|pass"
   "row-first-plan|dispatch|PART=3 FIRST_PLAN=true|fail:first RESPONSE status lost"
 )
