@@ -396,7 +396,7 @@ module sme_lane_connection
             unique case (state)
               CONNECTED: begin
                 if (unanswered == '0 && !head_match && !frame_enable && !tx_frame_started
-                    && (idle_count >= idle_limit || head_other)) begin
+                    && (idle_count >= idle_limit || head_other || remote_done)) begin
                   state <= DONE_SEND;
                 end
               end

@@ -183,7 +183,9 @@ module sme_lane_core
       txs_data <= '0;
     end else begin
       txs_valid <= pending_pop;
-      txs_data <= {aborting ? TXS_ABORTED : status_code, pending_head};
+      if (pending_pop) begin
+        txs_data <= {aborting ? TXS_ABORTED : status_code, pending_head};
+      end
     end
   end
 

@@ -35,7 +35,9 @@ module sme_register_slice #(
           skid_valid <= 1'b0;
         end else begin
           out_valid <= in_valid;
-          out_data <= in_data;
+          if (in_valid) begin
+            out_data <= in_data;
+          end
         end
       end else if (in_valid && in_ready) begin
         skid_valid <= 1'b1;
