@@ -226,7 +226,7 @@ module sataran_sme
   logic [1:0]      command_read_grant;
   logic [1:0][7:0] command_read_context;
   logic [1:0]      command_read_data_valid;
-  logic [127:0]    command_read_data;
+  logic [95:0]     command_read_data;
 
   logic [15:0] now_tick;
   logic        response_valid;

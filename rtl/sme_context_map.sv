@@ -40,7 +40,7 @@ module sme_context_map
 
   logic                release_pending;
   logic                release_pending_all;
-  logic [CONTEXTS-1:0] release_pending_mask;
+  logic [7:0]          release_pending_context;
 
   logic [GROUPS-1:0]      group_any;
   logic [GROUPS-1:0][3:0] group_index;
@@ -75,8 +75,8 @@ module sme_context_map
     quarantine_mask[quarantine_context] = quarantine_valid;
   end
 
-  // Register a release as a one-hot mask and apply it a cycle later, which
-  // keeps the decode and the 256-bit hit test in separate cycles.
+  // Register a release and apply it a cycle later, so the request path
+  // from the crossing stays short.
   assign release_ready = !release_pending;
 
   always_ff @(posedge clk) begin
@@ -90,12 +90,18 @@ module sme_context_map
   always_ff @(posedge clk) begin
     if (release_valid && release_ready) begin
       release_pending_all <= release_all;
-      release_pending_mask <= '0;
-      release_pending_mask[release_context] <= 1'b1;
+      release_pending_context <= release_context;
     end
   end
 
-  assign release_mask = release_pending_all ? '1 : release_pending_mask;
+  always_comb begin
+    release_mask = '0;
+    release_mask[release_pending_context] = 1'b1;
+    if (release_pending_all) begin
+      release_mask = '1;
+    end
+  end
+
   assign release_hits = release_pending ? (release_mask & quarantine_map) : '0;
 
   // update the maps

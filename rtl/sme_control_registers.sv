@@ -68,6 +68,8 @@ module sme_control_registers
   logic [31:0] read_errors;
   logic [31:0] unmatched_frames;
   logic [32:0] unmatched_sum;
+  logic [32:0] double_fetches_sum;
+  logic [32:0] read_errors_sum;
   status_t     status_core;
   status_t     status_ring;
 
@@ -181,6 +183,8 @@ module sme_control_registers
 
   // saturating counters of node 0
   assign unmatched_sum = {1'b0, unmatched_frames} + 33'(unmatched[0]) + 33'(unmatched[1]);
+  assign double_fetches_sum = {1'b0, double_fetches} + 1'b1;
+  assign read_errors_sum = {1'b0, read_errors} + 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -188,11 +192,11 @@ module sme_control_registers
       read_errors <= '0;
       unmatched_frames <= '0;
     end else begin
-      if (double_fetch && double_fetches != '1) begin
-        double_fetches <= double_fetches + 1'b1;
+      if (double_fetch && !double_fetches_sum[32]) begin
+        double_fetches <= double_fetches_sum[31:0];
       end
-      if (read_error_counted && read_errors != '1) begin
-        read_errors <= read_errors + 1'b1;
+      if (read_error_counted && !read_errors_sum[32]) begin
+        read_errors <= read_errors_sum[31:0];
       end
       if (unmatched != '0) begin
         unmatched_frames <= unmatched_sum[32] ? '1 : unmatched_sum[31:0];

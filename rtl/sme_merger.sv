@@ -39,7 +39,7 @@ module sme_merger
   input  logic          command_read_grant,
   output logic [7:0]    command_read_context,
   input  logic          command_read_data_valid,
-  input  logic [127:0]  command_read_data,
+  input  logic [95:0]   command_read_data,
 
   // completions to firmware
   output logic          cpl_valid,
@@ -106,6 +106,7 @@ module sme_merger
   logic [2:0]    finish_count;
 
   logic [15:0]   completion_elapsed;
+  logic [15:0]   local_tick;
   logic [3:0]    completion_status;
   logic [15:0]   completion_tag;
   logic          completion_taken;
@@ -268,13 +269,19 @@ module sme_merger
     end
   end
 
+  // The timer comes from the supervisor, so take a local copy before the
+  // subtraction.
+  always_ff @(posedge clk) begin
+    local_tick <= now_tick;
+  end
+
   always_ff @(posedge clk) begin
     if (finish_pop) begin
       completion_entry <= finish_entry;
     end
     if (completion_state == COMPLETION_WAIT) begin
       completion_tag <= command_read_data[CMD_FIRMWARE_TAG_LSB +: 16];
-      completion_elapsed <= now_tick - completion_entry.start_tick;
+      completion_elapsed <= local_tick - completion_entry.start_tick;
       completion_status <= (completion_entry.status_a > completion_entry.status_b) ? completion_entry.status_a
                                                                                    : completion_entry.status_b;
     end

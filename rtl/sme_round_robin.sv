@@ -11,20 +11,27 @@ module sme_round_robin #(
 
   logic [N-1:0] priority_mask;
   logic [N-1:0] masked_request;
-  logic [N-1:0] masked_grant;
-  logic [N-1:0] plain_grant;
+
+  // Prefix ORs find the lowest request, where a subtraction would put a
+  // carry chain in the path.
+  function automatic logic [N-1:0] any_below(logic [N-1:0] bits);
+    logic [N-1:0] below;
+    below[0] = 1'b0;
+    for (int index = 1; index < N; index++) begin
+      below[index] = below[index-1] | bits[index-1];
+    end
+    return below;
+  endfunction
 
   // lowest request above the last grant, else the lowest of all
   assign masked_request = request & priority_mask;
-  assign masked_grant = masked_request & (~masked_request + 1'b1);
-  assign plain_grant = request & (~request + 1'b1);
-  assign grant = (|masked_request) ? masked_grant : plain_grant;
+  assign grant = (|masked_request) ? (masked_request & ~any_below(masked_request)) : (request & ~any_below(request));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
     end else if (advance && (|grant)) begin
-      priority_mask <= ~((grant << 1) - 1'b1);
+      priority_mask <= any_below(grant);
     end
   end
 

@@ -37,7 +37,7 @@ module sme_rx_intake
   input  logic                       command_read_grant,
   output logic [7:0]                 command_read_context,
   input  logic                       command_read_data_valid,
-  input  logic [127:0]               command_read_data,
+  input  logic [95:0]                command_read_data,
 
   // accepted XFER_RDYs
   output logic [1:0]                 xfr_valid,
@@ -62,8 +62,9 @@ module sme_rx_intake
   output logic                       unmatched
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
+    TAKE,
     LOCK,
     WAIT_ROW,
     READ_COMMAND,
@@ -89,6 +90,7 @@ module sme_rx_intake
   logic [LANES-1:0] response_grant;
   logic             response_load;
   logic             xfer_rdy_take;
+  logic [LANES-1:0] xfer_rdy_choice;
 
   logic [1:0]       burst_queue_valid;
   logic [1:0][7:0]  burst_queue_context;
@@ -104,7 +106,7 @@ module sme_rx_intake
   logic [31:0]  job_length;
   context_row_t job_row;
   logic         job_busy;
-  logic [127:0] job_command;
+  logic [79:0]  job_command;
   logic [32:0]  job_end;
   logic         job_write;
 
@@ -162,7 +164,8 @@ module sme_rx_intake
     end
   end
 
-  // pick an XFER_RDY for the engine
+  // Pick an XFER_RDY for the engine. The lane is chosen a cycle before
+  // its event is taken, which keeps the arbiter and the event mux apart.
   assign xfer_rdy_request = event_valid & ~event_response;
   assign xfer_rdy_take = state == IDLE && burst_queue_valid == '0;
 
@@ -176,7 +179,7 @@ module sme_rx_intake
     .grant   (xfer_rdy_grant)
   );
 
-  assign event_ready = (response_load ? response_grant : '0) | (xfer_rdy_take ? xfer_rdy_grant : '0);
+  assign event_ready = (response_load ? response_grant : '0) | ((state == TAKE) ? xfer_rdy_choice : '0);
 
   // Ends of bursts come without back-pressure. Each follows an XFER_RDY
   // that this engine accepted, so a few entries per leg are enough.
@@ -203,6 +206,7 @@ module sme_rx_intake
   // take the next job
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
+      xfer_rdy_choice <= xfer_rdy_grant;
       job_burst_done <= |burst_queue_valid;
       if (burst_queue_valid[0]) begin
         job_leg <= 1'b0;
@@ -210,15 +214,16 @@ module sme_rx_intake
       end else if (burst_queue_valid[1]) begin
         job_leg <= 1'b1;
         job_context <= burst_queue_context[1];
-      end else begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (xfer_rdy_grant[lane]) begin
-            job_leg <= lane >= LANES / 2;
-            job_context <= event_tag[lane][7:0];
-            job_transfer_tag <= event_transfer_tag[lane];
-            job_offset <= event_first[lane];
-            job_length <= event_second[lane];
-          end
+      end
+    end
+    if (state == TAKE) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (xfer_rdy_choice[lane]) begin
+          job_leg <= lane >= LANES / 2;
+          job_context <= event_tag[lane][7:0];
+          job_transfer_tag <= event_transfer_tag[lane];
+          job_offset <= event_first[lane];
+          job_length <= event_second[lane];
         end
       end
     end
@@ -230,7 +235,7 @@ module sme_rx_intake
   always_comb begin
     tag_invalid = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (xfer_rdy_grant[lane] && event_tag[lane][15:8] != 8'h00) begin
+      if (xfer_rdy_choice[lane] && event_tag[lane][15:8] != 8'h00) begin
         tag_invalid = 1'b1;
       end
     end
@@ -248,11 +253,15 @@ module sme_rx_intake
           if (burst_queue_valid != '0) begin
             state <= LOCK;
           end else if (xfer_rdy_grant != '0) begin
-            if (tag_invalid) begin
-              unmatched <= 1'b1;
-            end else begin
-              state <= LOCK;
-            end
+            state <= TAKE;
+          end
+        end
+        TAKE: begin
+          if (tag_invalid) begin
+            state <= IDLE;
+            unmatched <= 1'b1;
+          end else begin
+            state <= LOCK;
           end
         end
         LOCK: begin
@@ -295,7 +304,7 @@ module sme_rx_intake
 
   always_ff @(posedge clk) begin
     if (state == WAIT_COMMAND && command_read_data_valid) begin
-      job_command <= command_read_data;
+      job_command <= command_read_data[79:0];
     end
     if (state == SUM) begin
       job_end <= {1'b0, job_offset} + {1'b0, job_length};

@@ -22,11 +22,13 @@ module sme_rx_parser
 );
 
   logic [3:0]  word_index;
-  logic [7:0]  frame_type;
+  logic        frame_xfer_rdy;
+  logic        frame_response;
   logic [15:0] tag;
   logic [15:0] transfer_tag;
   logic [31:0] first_payload;
   logic        word_taken;
+  logic        event_hold;
   logic [3:0]  index;
   logic        xfer_rdy_complete;
   logic        response_complete;
@@ -53,7 +55,8 @@ module sme_rx_parser
   always_ff @(posedge clk) begin
     if (word_taken) begin
       if (index == 4'd0) begin
-        frame_type <= rxf_data[31:24];
+        frame_xfer_rdy <= rxf_data[31:24] == FT_XFER_RDY;
+        frame_response <= rxf_data[31:24] == FT_RESPONSE;
       end
       if (index == 4'd4) begin
         tag <= rxf_data[31:16];
@@ -66,27 +69,34 @@ module sme_rx_parser
   end
 
   // Frames of another type or length are dropped here.
-  assign xfer_rdy_complete = word_taken && rxf_eof && !rxf_sof && index == 4'(HEADER_DWORDS + XFER_RDY_PAYLOAD_DWORDS - 1)
-                             && frame_type == FT_XFER_RDY;
-  assign response_complete = word_taken && rxf_eof && !rxf_sof && index == 4'(HEADER_DWORDS + RESPONSE_PAYLOAD_DWORDS - 1)
-                             && frame_type == FT_RESPONSE;
+  assign xfer_rdy_complete = word_taken && rxf_eof && !rxf_sof && frame_xfer_rdy
+                             && word_index == 4'(HEADER_DWORDS + XFER_RDY_PAYLOAD_DWORDS - 1);
+  assign response_complete = word_taken && rxf_eof && !rxf_sof && frame_response
+                             && word_index == 4'(HEADER_DWORDS + RESPONSE_PAYLOAD_DWORDS - 1);
 
+  // event_hold is a copy of event_valid that drives only the wide load
+  // enable below, so the arbiters see a lightly loaded flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
+      event_hold <= 1'b0;
     end else if (xfer_rdy_complete || response_complete) begin
       event_valid <= 1'b1;
+      event_hold <= 1'b1;
     end else if (event_ready) begin
       event_valid <= 1'b0;
+      event_hold <= 1'b0;
     end
   end
 
+  // The slot follows the frame while it is empty and holds once the
+  // frame ends, so the wide load enable comes straight from a flop.
   always_ff @(posedge clk) begin
-    if (xfer_rdy_complete || response_complete) begin
-      event_response <= response_complete;
+    if (!event_hold) begin
+      event_response <= frame_response;
       event_tag <= tag;
       event_transfer_tag <= transfer_tag;
-      event_first <= response_complete ? rxf_data : first_payload;
+      event_first <= frame_response ? rxf_data : first_payload;
       event_second <= rxf_data;
     end
   end

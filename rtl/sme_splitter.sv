@@ -23,7 +23,7 @@ module sme_splitter
   output logic [1:0]           command_read_grant,
   input  logic [1:0][7:0]      command_read_context,
   output logic [1:0]           command_read_data_valid,
-  output logic [127:0]         command_read_data,
+  output logic [95:0]          command_read_data,
 
   // run-time half, written once per command
   output logic                 row_request_valid,
@@ -54,7 +54,10 @@ module sme_splitter
   logic [127:0] cmd_data_in;
   logic         accepted;
   logic [7:0]   context_index;
-  logic [127:0] command;
+  logic [31:0]  block_address;
+  logic [23:0]  byte_count;
+  logic [3:0]   target_a;
+  logic [3:0]   target_b;
 
   logic         sram_enable;
   logic         sram_write;
@@ -89,7 +92,10 @@ module sme_splitter
   always_ff @(posedge clk) begin
     if (accepted) begin
       context_index <= pick_context;
-      command <= cmd_data_in;
+      block_address <= cmd_data_in[CMD_BLOCK_ADDRESS_LSB +: 32];
+      byte_count <= cmd_data_in[CMD_BYTE_COUNT_LSB +: 24];
+      target_a <= cmd_data_in[CMD_TARGET_A_LSB +: 4];
+      target_b <= cmd_data_in[CMD_TARGET_B_LSB +: 4];
     end
   end
 
@@ -132,7 +138,7 @@ module sme_splitter
 
   always_ff @(posedge clk) begin
     if (|read_returning) begin
-      command_read_data <= sram_read_data;
+      command_read_data <= sram_read_data[95:0];
     end
   end
 
@@ -183,13 +189,13 @@ module sme_splitter
     if (state == ROW) begin
       for (int leg = 0; leg < 2; leg++) begin
         cmf_context[leg] <= context_index;
-        cmf_block_address[leg] <= command[CMD_BLOCK_ADDRESS_LSB +: 32];
-        cmf_byte_count[leg] <= command[CMD_BYTE_COUNT_LSB +: 24];
+        cmf_block_address[leg] <= block_address;
+        cmf_byte_count[leg] <= byte_count;
       end
-      cmf_target[0] <= command[CMD_TARGET_A_LSB +: 4];
-      cmf_target[1] <= command[CMD_TARGET_B_LSB +: 4];
-      cmf_target_address[0] <= target_address[command[CMD_TARGET_A_LSB +: 4]];
-      cmf_target_address[1] <= target_address[command[CMD_TARGET_B_LSB +: 4]];
+      cmf_target[0] <= target_a;
+      cmf_target[1] <= target_b;
+      cmf_target_address[0] <= target_address[target_a];
+      cmf_target_address[1] <= target_address[target_b];
     end
   end
 

@@ -41,9 +41,11 @@ module sme_supervisor
 
   typedef enum logic [2:0] {
     IDLE,
+    TAKE,
     LOCK,
     WAIT_ROW,
     DIFFERENCE,
+    AGE,
     DECIDE,
     WRITE
   } state_t;
@@ -69,6 +71,8 @@ module sme_supervisor
   logic [LANES-1:0][8:0]  last_frame;
   logic [LANES-1:0]       frame_grant;
   logic                   frame_take;
+  logic [LANES-1:0]       frame_choice;
+  logic [LANES-1:0]       frame_waiting;
 
   logic       error_push;
   logic       error_full;
@@ -81,9 +85,15 @@ module sme_supervisor
   logic       scan_issue;
   logic       scan_wait;
   logic [7:0] scan_context;
+  logic       peek_low_valid;
+  logic [7:0] peek_low_context;
+  leg_state_t [1:0] peek_low_state;
+  logic [1:0][7:0] peek_start_high;
+  logic [1:0][8:0] peek_age_low;
+  logic [7:0] peek_now_high;
   logic       peek_valid;
   logic [7:0] peek_context;
-  context_row_t peek_row;
+  leg_state_t [1:0] peek_state;
   logic [1:0][15:0] peek_age;
   logic       candidate_valid;
   logic [7:0] candidate_context;
@@ -96,6 +106,8 @@ module sme_supervisor
   context_row_t job_row;
   logic         job_busy;
   logic [1:0][15:0] job_age;
+  logic [1:0][8:0]  job_age_low;
+  logic [7:0]       job_now_high;
   context_row_t job_new_row;
   logic [1:0]   job_fail;
   logic         job_write;
@@ -122,11 +134,11 @@ module sme_supervisor
     response_limit <= (response_timeout[31:16] != '0) ? 16'hFFFF : response_timeout[15:0];
   end
 
-  function automatic logic leg_timed_out(leg_row_t leg, logic [15:0] age, logic [15:0] xfer_rdy, logic [15:0] response);
+  function automatic logic leg_timed_out(leg_state_t leg_state, logic [15:0] age, logic [15:0] xfer_rdy, logic [15:0] response);
     logic waiting_xfer_rdy;
     logic waiting_response;
-    waiting_xfer_rdy = leg.state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY};
-    waiting_response = leg.state == LEG_WAIT_RESPONSE;
+    waiting_xfer_rdy = leg_state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY};
+    waiting_response = leg_state == LEG_WAIT_RESPONSE;
     // A stamp is taken anywhere within its tick, so the age must exceed
     // the limit for a full limit of ticks to have passed.
     return (waiting_xfer_rdy && xfer_rdy != '0 && age > xfer_rdy)
@@ -208,39 +220,55 @@ module sme_supervisor
     .pop_data  (error_entry)
   );
 
-  // choose the next job: read errors, then frame failures, then timeouts
+  // Choose the next job: read errors, then frame failures, then timeouts.
+  // The lane is chosen a cycle before its entry is taken, which keeps the
+  // arbiter and the queue read in separate cycles.
   assign error_pop = state == IDLE && error_valid;
   assign frame_take = state == IDLE && !error_valid;
-  assign frame_pop = frame_take ? frame_grant : '0;
+  assign frame_pop = (state == TAKE) ? frame_choice : '0;
+
+  // The arbiter sees the queues a cycle late, which is safe because a
+  // job lasts several cycles and a popped queue is only chosen again from
+  // IDLE.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_waiting <= '0;
+    end else begin
+      frame_waiting <= frame_valid & ~frame_pop;
+    end
+  end
 
   sme_round_robin #(
     .N (LANES)
   ) u_frame_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (frame_valid),
+    .request (frame_waiting),
     .advance (frame_take),
     .grant   (frame_grant)
   );
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
+      frame_choice <= frame_grant;
       if (error_valid) begin
         job_kind <= JOB_READ_ERROR;
         job_context <= error_entry;
-      end else if (frame_valid != '0) begin
+      end else if (frame_waiting != '0) begin
         job_kind <= JOB_FRAME;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (frame_grant[lane]) begin
-            job_leg <= lane >= LANES / 2;
-            job_txs_status <= frame_entry[lane][11:9];
-            job_command <= frame_entry[lane][8];
-            job_context <= frame_entry[lane][7:0];
-          end
-        end
       end else begin
         job_kind <= JOB_TIMEOUT;
         job_context <= candidate_context;
+      end
+    end
+    if (state == TAKE) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (frame_choice[lane]) begin
+          job_leg <= lane >= LANES / 2;
+          job_txs_status <= frame_entry[lane][11:9];
+          job_command <= frame_entry[lane][8];
+          job_context <= frame_entry[lane][7:0];
+        end
       end
     end
   end
@@ -252,9 +280,15 @@ module sme_supervisor
     end else begin
       case (state)
         IDLE: begin
-          if (error_valid || frame_valid != '0 || candidate_valid) begin
+          if (error_valid || candidate_valid) begin
             state <= LOCK;
           end
+          if (!error_valid && frame_waiting != '0) begin
+            state <= TAKE;
+          end
+        end
+        TAKE: begin
+          state <= LOCK;
         end
         LOCK: begin
           if (row_request_grant) begin
@@ -267,6 +301,9 @@ module sme_supervisor
           end
         end
         DIFFERENCE: begin
+          state <= AGE;
+        end
+        AGE: begin
           state <= DECIDE;
         end
         DECIDE: begin
@@ -286,9 +323,17 @@ module sme_supervisor
       job_row <= row_read;
       job_busy <= row_read_busy;
     end
-    if (state == DIFFERENCE) begin
-      job_age[0] <= now_tick - job_row.legs[0].start_tick;
-      job_age[1] <= now_tick - job_row.legs[1].start_tick;
+    if (state == DECIDE) begin
+      job_row <= job_new_row;
+    end
+    for (int leg = 0; leg < 2; leg++) begin
+      if (state == DIFFERENCE) begin
+        job_age_low[leg] <= {1'b0, now_tick[7:0]} - {1'b0, job_row.legs[leg].start_tick[7:0]};
+        job_now_high <= now_tick[15:8];
+      end
+      if (state == AGE) begin
+        job_age[leg] <= {job_now_high - job_row.legs[leg].start_tick[15:8] - 8'(job_age_low[leg][8]), job_age_low[leg][7:0]};
+      end
     end
   end
 
@@ -319,7 +364,7 @@ module sme_supervisor
           job_new_row.legs[leg].status = ST_READ_ERROR;
         end
         default: begin
-          if (job_busy && leg_timed_out(job_row.legs[leg], job_age[leg], xfer_rdy_limit, response_limit)) begin
+          if (job_busy && leg_timed_out(job_row.legs[leg].state, job_age[leg], xfer_rdy_limit, response_limit)) begin
             job_fail[leg] = 1'b1;
             job_new_row.legs[leg].state = LEG_FAILED;
           end
@@ -335,7 +380,6 @@ module sme_supervisor
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
-      job_row <= job_new_row;
       job_write <= job_fail != '0;
       job_drop <= job_fail;
       job_finish <= job_fail != '0 && row_finished(job_new_row);
@@ -353,7 +397,7 @@ module sme_supervisor
   // Scan every row with peeks, at most one every other cycle, which takes
   // well under a tick for all 256. A peek that finds a late leg names a
   // candidate, and the job then checks it again under the row's lock.
-  assign scan_issue = state inside {IDLE, WAIT_ROW, DIFFERENCE, DECIDE} && !scan_wait && !candidate_valid;
+  assign scan_issue = state inside {IDLE, TAKE, WAIT_ROW, DIFFERENCE, AGE, DECIDE} && !scan_wait && !candidate_valid;
 
   assign row_request_valid = state == LOCK || (state == WRITE && job_write) || scan_issue;
   assign row_request_write = state == WRITE;
@@ -376,21 +420,33 @@ module sme_supervisor
     end
   end
 
-  // age each peeked leg, then compare
+  // Age each peeked leg over two cycles, a byte at a time, then compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      peek_low_valid <= 1'b0;
       peek_valid <= 1'b0;
     end else begin
-      peek_valid <= row_read_valid && row_read_peek && row_read_busy;
+      peek_low_valid <= row_read_valid && row_read_peek && row_read_busy;
+      peek_valid <= peek_low_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_read_valid && row_read_peek) begin
-      peek_context <= row_read_context;
-      peek_row <= row_read;
-      peek_age[0] <= now_tick - row_read.legs[0].start_tick;
-      peek_age[1] <= now_tick - row_read.legs[1].start_tick;
+      peek_low_context <= row_read_context;
+      peek_now_high <= now_tick[15:8];
+      for (int leg = 0; leg < 2; leg++) begin
+        peek_low_state[leg] <= row_read.legs[leg].state;
+        peek_start_high[leg] <= row_read.legs[leg].start_tick[15:8];
+        peek_age_low[leg] <= {1'b0, now_tick[7:0]} - {1'b0, row_read.legs[leg].start_tick[7:0]};
+      end
+    end
+    if (peek_low_valid) begin
+      peek_context <= peek_low_context;
+      for (int leg = 0; leg < 2; leg++) begin
+        peek_state[leg] <= peek_low_state[leg];
+        peek_age[leg] <= {peek_now_high - peek_start_high[leg] - 8'(peek_age_low[leg][8]), peek_age_low[leg][7:0]};
+      end
     end
   end
 
@@ -398,11 +454,11 @@ module sme_supervisor
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_context <= '0;
-    end else if (state == IDLE && !error_valid && frame_valid == '0 && candidate_valid) begin
+    end else if (state == IDLE && !error_valid && frame_waiting == '0 && candidate_valid) begin
       candidate_valid <= 1'b0;
     end else if (peek_valid && !candidate_valid
-                 && (leg_timed_out(peek_row.legs[0], peek_age[0], xfer_rdy_limit, response_limit)
-                  || leg_timed_out(peek_row.legs[1], peek_age[1], xfer_rdy_limit, response_limit))) begin
+                 && (leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
+                  || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit))) begin
       candidate_valid <= 1'b1;
       candidate_context <= peek_context;
     end
