@@ -69,6 +69,10 @@ module sme_lane_core
   logic                    pending_full;
   logic [8:0]              pending_head;
   logic [PENDING_BITS-1:0] pending_count;
+  logic                    pending_nonempty;
+  logic                    held_valid;
+  logic [2:0]              held_code;
+  logic                    held_take;
 
   // register the port
   always_ff @(posedge clk) begin
@@ -118,10 +122,26 @@ module sme_lane_core
     end
   end
 
+  // Statuses are held one stage after the FIFO, so the FIFO's pointer logic
+  // and the pending queue's never meet in one cycle.
+  assign status_ready = !held_valid || held_take;
+  assign held_take = held_valid && pending_nonempty && !aborting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || aborting) begin
+      held_valid <= 1'b0;
+      held_code <= TXS_ACK;
+    end else if (status_ready) begin
+      held_valid <= status_valid;
+      if (status_valid) begin
+        held_code <= status_code;
+      end
+    end
+  end
+
   // descriptors of frames not yet reported
   assign pending_push = word_valid && word_sof && !discard;
-  assign pending_pop = (pending_count != '0) && (aborting || status_valid);
-  assign status_ready = !aborting && (pending_count != '0);
+  assign pending_pop = pending_nonempty && (aborting || held_valid);
 
   sme_sync_fifo #(.WIDTH(9), .DEPTH(PENDING_DEPTH)) u_pending (
     .clk       (clk),
@@ -135,13 +155,17 @@ module sme_lane_core
     .pop_data  (pending_head)
   );
 
-  // The count stands in for the queue's own flag on the short paths
+  // The count and its non-empty flag stand in for the queue's own flags on
+  // the short paths
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_count <= '0;
+      pending_nonempty <= 1'b0;
     end else begin
       pending_count <= pending_count + PENDING_BITS'(pending_push) - PENDING_BITS'(pending_pop);
-      assert (pending_valid == (pending_count != '0));
+      pending_nonempty <= pending_push || (pending_count > PENDING_BITS'(1))
+                       || ((pending_count == PENDING_BITS'(1)) && !pending_pop);
+      assert (pending_valid == pending_nonempty);
     end
   end
 
@@ -151,7 +175,7 @@ module sme_lane_core
     if (!rst_n) begin
       aborting <= 1'b1;
     end else begin
-      aborting <= !status_active || (aborting && (pending_count > PENDING_BITS'(1) || (pending_count == PENDING_BITS'(1) && !pending_pop)));
+      aborting <= !status_active || (aborting && (pending_count > PENDING_BITS'(1) || (pending_nonempty && !pending_pop)));
     end
   end
 
@@ -184,7 +208,7 @@ module sme_lane_core
     end else begin
       txs_valid <= pending_pop;
       if (pending_pop) begin
-        txs_data <= {aborting ? TXS_ABORTED : status_code, pending_head};
+        txs_data <= {aborting ? TXS_ABORTED : held_code, pending_head};
       end
     end
   end

@@ -63,6 +63,11 @@ module sme_lane_receive
   logic                  class_data;
   logic                  class_primitive;
   logic [23:0]           class_code;
+  logic                  class_start;
+  logic                  class_start_address;
+  logic                  class_end_frame;
+  logic                  class_end_address;
+  logic                  class_break;
   logic [31:0]           class_word;
   logic                  primitive_lead;
   logic                  primitive_known;
@@ -129,12 +134,22 @@ module sme_lane_receive
       class_primitive <= 1'b0;
       class_code <= '0;
       class_word <= '0;
+      class_start <= 1'b0;
+      class_start_address <= 1'b0;
+      class_end_frame <= 1'b0;
+      class_end_address <= 1'b0;
+      class_break <= 1'b0;
       invalid_dword <= 1'b0;
     end else begin
       class_data <= dword_valid && (dword[35:32] == K_DATA);
       class_primitive <= dword_valid && primitive_lead && primitive_known;
       class_code <= dword[23:0];
       class_word <= dword[31:0];
+      class_start <= dword_valid && primitive_lead && ((dword[23:0] == P_SOF) || (dword[23:0] == P_SOAF));
+      class_start_address <= (dword[23:0] == P_SOAF);
+      class_end_frame <= dword_valid && primitive_lead && (dword[23:0] == P_EOF);
+      class_end_address <= dword_valid && primitive_lead && (dword[23:0] == P_EOAF);
+      class_break <= dword_valid && primitive_lead && (dword[23:0] == P_BREAK);
       invalid_dword <= dword_valid && !(dword[35:32] == K_DATA) && !(primitive_lead && primitive_known);
     end
   end
@@ -184,19 +199,18 @@ module sme_lane_receive
     end else begin
       word_valid <= 1'b0;
       frame_end <= 1'b0;
-      if (class_primitive && (class_code == P_SOF || class_code == P_SOAF)) begin
-        state <= (class_code == P_SOF) ? IN_FRAME : IN_ADDRESS;
+      if (class_start) begin
+        state <= class_start_address ? IN_ADDRESS : IN_FRAME;
         descrambler <= SCRAMBLE_SEED;
         word_count <= '0;
         write_half <= !write_half;
-      end else if (class_primitive && state != OUTSIDE
-                   && ((class_code == P_EOF && state == IN_FRAME) || (class_code == P_EOAF && state == IN_ADDRESS))) begin
+      end else if ((class_end_frame && state == IN_FRAME) || (class_end_address && state == IN_ADDRESS)) begin
         state <= OUTSIDE;
         frame_end <= 1'b1;
         frame_end_address <= (state == IN_ADDRESS);
         frame_end_count <= word_count;
         frame_end_half <= write_half;
-      end else if (class_primitive && class_code == P_BREAK) begin
+      end else if (class_break) begin
         state <= OUTSIDE;
       end else if (class_data && state != OUTSIDE) begin
         descrambler <= scramble_next(descrambler);
@@ -232,7 +246,7 @@ module sme_lane_receive
       check_count <= frame_end_count;
       check_half <= frame_end_half;
       check_good <= (last_word == ~crc_before) && (frame_end_count >= 5'd2);
-      if (class_primitive && (class_code == P_SOF || class_code == P_SOAF)) begin
+      if (class_start) begin
         crc <= CRC_SEED;
         crc_before <= CRC_SEED;
       end else if (word_valid) begin
