@@ -103,7 +103,6 @@ module sme_dispatch #(
   logic [3:0][63:0] lane_target_address;
   logic [3:0][47:0] lane_host_address;
   logic [3:0][23:0] lane_byte_count;
-  logic [3:0][31:0] lane_block_address;
   logic [3:0]       cut_done;
   logic [3:0]       cut_inflight;
   logic [3:0]       fill_half;
@@ -431,21 +430,25 @@ module sme_dispatch #(
     end
   end
 
-  // next frame of each lane, a COMMAND or the next slot in order
+  // Fields of the frame being sent, or else of the next one, a COMMAND or
+  // the next slot in order. A COMMAND keeps its block address in the host
+  // address field of the lane.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      logic       half;
       logic [2:0] slot;
-      slot = {lane[1:0], send_next_half[lane]};
+      half = (sending[lane] && !send_end[lane]) ? sending_half[lane] : send_next_half[lane];
+      slot = {lane[1:0], half};
       send_command[lane] = mode[lane] == LANE_COMMAND;
       send_valid[lane] = (mode[lane] == LANE_COMMAND && !command_sent[lane])
-                      || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[slot]);
+                      || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[{lane[1:0], send_next_half[lane]}]);
       send_context[lane] = lane_context[lane];
       send_offset[lane] = slot_offset[slot];
       send_length[lane] = slot_length[slot];
-      send_half[lane] = send_next_half[lane];
+      send_half[lane] = half;
       send_tag[lane] = lane_tag[lane];
       send_target_address[lane] = lane_target_address[lane];
-      send_block_address[lane] = lane_block_address[lane];
+      send_block_address[lane] = lane_host_address[lane][31:0];
       send_byte_count[lane] = lane_byte_count[lane];
     end
   end
@@ -554,7 +557,7 @@ module sme_dispatch #(
       end else if (take_cmf && cmf_lane == 2'(lane)) begin
         lane_context[lane] <= cmf_held_context;
         lane_target_address[lane] <= cmf_held_target_address;
-        lane_block_address[lane] <= cmf_held_block_address;
+        lane_host_address[lane] <= {16'h0, cmf_held_block_address};
         lane_byte_count[lane] <= cmf_held_byte_count;
       end
     end

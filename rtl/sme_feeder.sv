@@ -7,7 +7,8 @@ module sme_feeder
 
   input  logic [23:0] initiator_hash,
 
-  // next frame of the lane
+  // Fields of the next frame, then of the frame being sent. The dispatcher
+  // holds them from send_start until send_end.
   input  logic        send_valid,
   input  logic        send_command,
   input  logic [7:0]  send_context,
@@ -37,33 +38,23 @@ module sme_feeder
   output logic        txf_eof
 );
 
-  // frame being sent
-  logic        active;
-  logic        command;
-  logic [7:0]  context_id;
-  logic [23:0] offset;
-  logic        half;
-  logic [15:0] tag;
-  logic [63:0] target_address;
-  logic [31:0] block_address;
-  logic [23:0] byte_count;
-  logic [8:0]  payload_dwords;
-  logic [3:0]  header_index;
-  logic [8:0]  payload_index;
+  localparam int FIFO_DEPTH = 2;
+
+  logic              active;
+  logic [3:0]        header_index;
+  logic [8:0]        payload_index;
+  logic [8:0]        payload_dwords;
 
   // payload prefetch
   logic [6:0]        read_pointer;
   logic [7:0]        reads_left;
   logic              read_issue;
-  logic              read1_valid;
-  logic              read2_valid;
+  logic              read_valid;
   logic [63:0]       read_data;
-  logic [63:0]       read_data_q;
-  logic [3:0][63:0]  fifo;
+  logic [FIFO_DEPTH-1:0][63:0] fifo;
   logic [1:0]        fifo_head;
   logic [1:0]        fifo_tail;
-  logic [2:0]        fifo_count;
-  logic [1:0]        inflight;
+  logic [1:0]        fifo_count;
   logic              head_upper;
 
   logic              load;
@@ -72,10 +63,13 @@ module sme_feeder
   logic              word_first;
   logic              word_last;
   logic              payload_pop;
+  logic              pop;
   logic [8:0]        first_dword;
   logic [8:0]        last_dword;
 
   assign load = !txf_valid || txf_ready;
+  assign payload_dwords = send_command ? 9'd2 : 9'(send_length[10:2]);
+
   // Start the next frame once the last word of this one is taken, so that
   // the end of each frame is reported before the next start.
   assign send_start = !active && send_valid && !(txf_valid && txf_eof && !txf_ready);
@@ -83,7 +77,7 @@ module sme_feeder
 
   // 64-bit reads that cover the payload
   assign first_dword = {1'b0, send_offset[9:2]};
-  assign last_dword = first_dword + 9'(send_length[10:2]) - 9'd1;
+  assign last_dword = first_dword + payload_dwords - 9'd1;
 
   // next word of the frame
   always_comb begin
@@ -92,19 +86,19 @@ module sme_feeder
     word_available = active;
     payload_pop = 1'b0;
     case (header_index)
-      4'd0: word = {23'h0, command, context_id};
-      4'd1: word = target_address[63:32];
-      4'd2: word = target_address[31:0];
-      4'd3: word = {command ? FT_COMMAND : FT_DATA, target_address[23:0]};
+      4'd0: word = {23'h0, send_command, send_context};
+      4'd1: word = send_target_address[63:32];
+      4'd2: word = send_target_address[31:0];
+      4'd3: word = {send_command ? FT_COMMAND : FT_DATA, send_target_address[23:0]};
       4'd4: word = {8'h00, initiator_hash};
       4'd5: word = 32'h0;
       4'd6: word = 32'h0;
-      4'd7: word = command ? {8'h00, context_id, 16'hFFFF} : {8'h00, context_id, tag};
-      4'd8: word = command ? 32'h0 : {8'h00, offset};
+      4'd7: word = {8'h00, send_context, send_command ? 16'hFFFF : send_tag};
+      4'd8: word = send_command ? 32'h0 : {8'h00, send_offset};
       default: begin
         word_last = payload_index == payload_dwords - 9'd1;
-        if (command) begin
-          word = payload_index[0] ? {8'h00, byte_count} : block_address;
+        if (send_command) begin
+          word = payload_index[0] ? {8'h00, send_byte_count} : send_block_address;
         end else begin
           word = head_upper ? fifo[fifo_head][63:32] : fifo[fifo_head][31:0];
           word_available = active && fifo_count != '0;
@@ -113,6 +107,8 @@ module sme_feeder
       end
     endcase
   end
+
+  assign pop = load && word_available && payload_pop;
 
   // frame sequence
   always_ff @(posedge clk) begin
@@ -141,15 +137,6 @@ module sme_feeder
 
   always_ff @(posedge clk) begin
     if (send_start) begin
-      command <= send_command;
-      context_id <= send_context;
-      offset <= send_offset;
-      half <= send_half;
-      tag <= send_tag;
-      target_address <= send_target_address;
-      block_address <= send_block_address;
-      byte_count <= send_byte_count;
-      payload_dwords <= send_command ? 9'd2 : 9'(send_length[10:2]);
       header_index <= '0;
       payload_index <= '0;
       head_upper <= send_offset[2];
@@ -161,7 +148,7 @@ module sme_feeder
       end
       if (payload_pop) begin
         head_upper <= 1'b0;
-      end else if (header_index == 4'd9 && !command) begin
+      end else if (header_index == 4'd9 && !send_command) begin
         head_upper <= 1'b1;
       end
     end
@@ -169,14 +156,14 @@ module sme_feeder
 
   // Payload reads take the frame buffer port first, and the gearbox
   // writes in the other cycles.
-  assign read_issue = active && !command && reads_left != '0 && (fifo_count + 3'(inflight)) < 3'd4;
+  assign read_issue = active && !send_command && reads_left != '0 && (fifo_count + 2'(read_valid)) < 2'(FIFO_DEPTH);
   assign gearbox_ready = !read_issue;
 
   sram_256x64 u_buffer (
     .clk   (clk),
     .ce    (read_issue || gearbox_valid),
     .we    (!read_issue),
-    .addr  (read_issue ? {half, read_pointer} : gearbox_address),
+    .addr  (read_issue ? {send_half, read_pointer} : gearbox_address),
     .wdata (gearbox_data),
     .rdata (read_data)
   );
@@ -184,9 +171,7 @@ module sme_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_left <= '0;
-      read1_valid <= 1'b0;
-      read2_valid <= 1'b0;
-      inflight <= '0;
+      read_valid <= 1'b0;
       fifo_head <= '0;
       fifo_tail <= '0;
       fifo_count <= '0;
@@ -196,28 +181,26 @@ module sme_feeder
       end else if (read_issue) begin
         reads_left <= reads_left - 8'd1;
       end
-      read1_valid <= read_issue;
-      read2_valid <= read1_valid;
-      inflight <= inflight + 2'(read_issue) - 2'(read2_valid);
-      if (read2_valid) begin
-        fifo_tail <= fifo_tail + 2'd1;
+      read_valid <= read_issue;
+      if (read_valid) begin
+        fifo_tail <= fifo_tail == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_tail + 2'd1;
       end
-      if (load && word_available && payload_pop) begin
-        fifo_head <= fifo_head + 2'd1;
+      if (pop) begin
+        fifo_head <= fifo_head == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_head + 2'd1;
       end
-      fifo_count <= fifo_count + 3'(read2_valid) - 3'(load && word_available && payload_pop);
+      fifo_count <= fifo_count + 2'(read_valid) - 2'(pop);
     end
   end
 
+  // The FIFO entries are the registers beside the frame buffer.
   always_ff @(posedge clk) begin
     if (send_start) begin
       read_pointer <= send_offset[9:3];
     end else if (read_issue) begin
       read_pointer <= read_pointer + 7'd1;
     end
-    read_data_q <= read_data;
-    if (read2_valid) begin
-      fifo[fifo_tail] <= read_data_q;
+    if (read_valid) begin
+      fifo[fifo_tail] <= read_data;
     end
   end
 

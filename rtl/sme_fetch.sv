@@ -76,8 +76,9 @@ module sme_fetch
   logic [ENTRIES-1:0][7:0]      stamp;
   logic [ENTRIES-1:0]           free_now;
   logic [ENTRIES-1:0]           held_for_other;
+  logic [ENTRIES-1:0]           releasable;
   logic [ENTRIES-1:0]           entry_dropped;
-  logic [7:0]                   stamp_next;
+  logic [7:0]                   stamp_counter;
 
   // cap counts
   logic [1:0][3:0][3:0]         group_count;
@@ -96,58 +97,79 @@ module sme_fetch
   lookup_state_t                lookup_state;
   logic                         lookup_leg;
   logic                         lookup_turn;
+  logic                         pick_valid;
+  logic                         pick_leg;
   logic [7:0]                   request_context;
   logic [13:0]                  request_chunk;
+  logic                         request_attach;
+  logic [47:0]                  request_host_address;
+  logic [23:0]                  request_byte_count;
+  logic [23:0]                  bytes_left;
   logic [47:0]                  request_address;
   logic [5:0]                   request_beats;
-  logic                         request_attach;
+  logic                         request_dropped;
   logic [ENTRIES-1:0]           match_q;
-  logic [ENTRIES-1:0]           free_q;
+  logic [ENTRIES-1:0]           free_first;
+  logic [ENTRIES-1:0]           free_first_q;
+  logic                         free_seen;
   logic                         hit;
   logic [4:0]                   hit_entry;
   logic                         free_any;
   logic [4:0]                   free_entry;
-  logic                         request_dropped;
   logic                         commit_ok;
   logic                         allocate;
-  logic                         refetch;
   logic                         queue_full;
-  logic [23:0]                  bytes_left;
-  logic                         pick_valid;
-  logic                         pick_leg;
 
-  // release engine and released ranges
-  logic                         release_scan;
-  logic [4:0]                   release_index;
-  logic                         release_found;
-  logic [4:0]                   release_entry;
-  logic [7:0]                   release_age;
-  logic                         release_done_scan;
-  logic                         release_commit;
-  logic                         candidate_ok;
-  logic [7:0]                   candidate_age;
+  // released ranges
   logic [RECORDS-1:0]           record_valid;
   logic [RECORDS-1:0][7:0]      record_context;
   logic [RECORDS-1:0]           record_leg;
   logic [RECORDS-1:0][13:0]     record_limit;
-  logic [RECORDS-1:0]           record_match_release;
-  logic                         record_room;
-  logic                         record_hit;
-  logic [1:0]                   record_hit_slot;
-  logic [RECORDS-1:0]           record_match_release_commit;
-  logic                         commit_room;
-  logic [1:0]                   commit_slot;
+  logic [RECORDS-1:0]           record_hit;
+  logic [RECORDS-1:0]           refetch_record;
+  logic                         refetch;
+  logic [RECORDS-1:0]           record_done;
+
+  // release engine
+  typedef enum logic [1:0] {
+    RELEASE_IDLE,
+    RELEASE_SCAN,
+    RELEASE_CHECK,
+    RELEASE_COMMIT
+  } release_state_t;
+
+  release_state_t               release_state;
+  logic [5:0]                   scan_count;
+  logic                         scan_valid;
+  logic [4:0]                   scan_entry;
+  logic                         scan_ok;
+  logic [7:0]                   scan_context;
+  logic                         scan_lagging;
+  logic [7:0]                   scan_stamp;
+  logic                         rank_valid;
+  logic [4:0]                   rank_entry;
+  logic [7:0]                   rank_age;
+  logic                         release_found;
+  logic [4:0]                   release_entry;
+  logic [7:0]                   release_age;
   logic                         release_want;
-  logic                         release_still_ok;
-  logic [7:0]                   stamp_counter;
+  logic                         release_ok;
+  logic [RECORDS-1:0]           release_match;
+  logic                         release_room;
+  logic [1:0]                   release_slot;
+  logic [13:0]                  release_chunk;
+  logic [7:0]                   release_context;
+  logic                         release_lagging;
+  logic                         release_free;
+  logic [RECORDS-1:0]           release_match_scan;
 
   // fetch queue
-  logic [3:0][4:0]              queue_entry;
-  logic [3:0][47:0]             queue_address;
-  logic [3:0][5:0]              queue_beats;
-  logic [1:0]                   queue_head;
-  logic [1:0]                   queue_tail;
-  logic [2:0]                   queue_count;
+  logic [1:0][4:0]              queue_entry;
+  logic [1:0][47:0]             queue_address;
+  logic [1:0][5:0]              queue_beats;
+  logic                         queue_head;
+  logic                         queue_tail;
+  logic [1:0]                   queue_count;
   logic                         queue_second;
   logic [5:0]                   head_beats;
   logic [47:0]                  head_address;
@@ -173,16 +195,18 @@ module sme_fetch
   logic [4:0]                   beat_index;
 
   // beat buffer to staging
-  logic [3:0][255:0]            beat_data;
-  logic [3:0][9:0]              beat_address;
-  logic [3:0]                   beat_last;
-  logic [1:0]                   beat_head;
-  logic [1:0]                   beat_tail;
-  logic [2:0]                   beat_count;
+  logic [1:0][255:0]            beat_data;
+  logic [1:0][9:0]              beat_address;
+  logic [1:0]                   beat_last;
+  logic                         beat_head;
+  logic                         beat_tail;
+  logic [1:0]                   beat_count;
   logic                         beat_push;
   logic                         beat_pop;
   logic [4:0]                   beat_entry;
   logic                         error_beat;
+  logic                         error_q;
+  logic [4:0]                   error_entry;
   logic                         error_reported;
   logic [7:0]                   error_context;
 
@@ -191,6 +215,7 @@ module sme_fetch
     for (int e = 0; e < ENTRIES; e++) begin
       free_now[e] = used[e] && !fetching[e] && (&(copied[e] | dead[e])) && !(|(attached[e] & ~dead[e]));
       held_for_other[e] = used[e] && !copied[e][!owner[e]] && !dead[e][!owner[e]];
+      releasable[e] = held_for_other[e] && !fetching[e] && !bad[e] && copied[e][owner[e]] && attached[e] == 2'b00;
       entry_ready[e] = used[e] && !fetching[e] && !bad[e];
       entry_dropped[e] = drop_valid && entry_context[e] == drop_context;
     end
@@ -227,43 +252,33 @@ module sme_fetch
     end
   end
 
-  assign bytes_left = lookup_byte_count[pick_leg] - {lookup_chunk[pick_leg], 10'd0};
   assign request_dropped = drop_valid && drop_context == request_context && drop_legs[lookup_leg];
 
-  // match and first free entry
+  // A chunk has at most one entry that is live for a leg, so the match is
+  // one-hot.
   always_comb begin
-    hit = 1'b0;
+    hit = |match_q;
     hit_entry = '0;
-    free_any = 1'b0;
+    free_any = |free_first_q;
     free_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (match_q[e]) begin
-        hit = 1'b1;
-        hit_entry = 5'(e);
-      end
-      if (free_q[e]) begin
-        free_any = 1'b1;
-        free_entry = 5'(e);
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit_entry = hit_entry | ({5{match_q[e]}} & 5'(e));
+      free_entry = free_entry | ({5{free_first_q[e]}} & 5'(e));
     end
   end
 
-  // released range of this context and leg
+  // first free entry
   always_comb begin
-    record_hit = 1'b0;
-    record_hit_slot = '0;
-    for (int r = 0; r < RECORDS; r++) begin
-      if (record_valid[r] && record_context[r] == request_context && record_leg[r] == lookup_leg) begin
-        record_hit = 1'b1;
-        record_hit_slot = 2'(r);
-      end
+    free_seen = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_first[e] = !used[e] && !free_seen;
+      free_seen = free_seen | !used[e];
     end
   end
 
-  assign queue_full = queue_count == 3'd4;
+  assign queue_full = queue_count == 2'd2;
   assign commit_ok = lookup_state == LOOKUP_COMMIT && lookup_valid[lookup_leg] && !request_dropped;
   assign allocate = commit_ok && !hit && free_any && !queue_full && leg_count[lookup_leg] < 6'(CAP);
-  assign refetch = record_hit && request_chunk < record_limit[record_hit_slot];
 
   always_comb begin
     lookup_done = '0;
@@ -289,7 +304,7 @@ module sme_fetch
     end else begin
       case (lookup_state)
         LOOKUP_IDLE: begin
-          if (pick_valid && !release_want && !release_commit) begin
+          if (pick_valid && !release_want && release_state != RELEASE_CHECK && release_state != RELEASE_COMMIT) begin
             lookup_state <= LOOKUP_MATCH;
             lookup_leg <= pick_leg;
             lookup_turn <= !pick_leg;
@@ -314,85 +329,133 @@ module sme_fetch
       for (int leg = 0; leg < 2; leg++) begin
         if (commit_ok && lookup_leg == leg[0] && !hit && leg_count[leg] >= 6'(CAP) && !copy_pending[leg]) begin
           cap_blocked[leg] <= 1'b1;
-        end else if (leg_count[leg] < 6'(CAP) || copy_pending[leg] || release_still_ok) begin
+        end else if (leg_count[leg] < 6'(CAP) || copy_pending[leg] || release_free) begin
           cap_blocked[leg] <= 1'b0;
         end
       end
     end
   end
 
-  // request fields
+  // Take the request in the idle cycle, and work out the match, the read
+  // and the released range in the next one.
   always_ff @(posedge clk) begin
     if (lookup_state == LOOKUP_IDLE) begin
       request_context <= lookup_context[pick_leg];
       request_chunk <= lookup_chunk[pick_leg];
       request_attach <= lookup_attach[pick_leg];
-      request_address <= lookup_host_address[pick_leg] + {24'd0, lookup_chunk[pick_leg], 10'd0};
-      if (bytes_left[23:10] != '0) begin
-        request_beats <= 6'd32;
-      end else begin
-        request_beats <= 6'((11'(bytes_left[9:0]) + 11'd31) >> 5);
-      end
+      request_host_address <= lookup_host_address[pick_leg];
+      request_byte_count <= lookup_byte_count[pick_leg];
+    end
+    request_address <= request_host_address + {24'd0, request_chunk, 10'd0};
+    if (bytes_left[23:10] != '0) begin
+      request_beats <= 6'd32;
+    end else begin
+      request_beats <= 6'((11'(bytes_left[9:0]) + 11'd31) >> 5);
     end
     for (int e = 0; e < ENTRIES; e++) begin
       match_q[e] <= used[e] && !dead[e][lookup_leg] && entry_context[e] == request_context && entry_chunk[e] == request_chunk;
-      free_q[e] <= !used[e];
+    end
+    free_first_q <= free_first;
+    for (int r = 0; r < RECORDS; r++) begin
+      refetch_record[r] <= record_hit[r] && request_chunk < record_limit[r];
+      record_done[r] <= record_hit[r] && request_chunk + 14'd1 >= record_limit[r];
     end
   end
 
-  // oldest entry that only its owner has copied
-  assign candidate_ok = used[release_index] && !fetching[release_index] && !bad[release_index]
-                     && copied[release_index][owner[release_index]]
-                     && held_for_other[release_index]
-                     && attached[release_index] == 2'b00
-                     && (|record_match_release || record_room);
-  assign candidate_age = stamp_next - stamp[release_index];
+  assign bytes_left = request_byte_count - {request_chunk, 10'd0};
+  assign refetch = |refetch_record;
 
   always_comb begin
-    record_room = !(&record_valid);
     for (int r = 0; r < RECORDS; r++) begin
-      record_match_release[r] = record_valid[r] && record_context[r] == entry_context[release_index]
-                             && record_leg[r] == !owner[release_index];
+      record_hit[r] = record_valid[r] && record_context[r] == request_context && record_leg[r] == lookup_leg;
     end
   end
 
-  assign release_scan = cap_blocked == 2'b11;
-  assign release_done_scan = release_scan && release_index == 5'd31;
-  assign release_want = release_done_scan && (release_found || candidate_ok) && lookup_state == LOOKUP_IDLE;
-
-  // the candidate can have changed since it was scanned
-  assign release_still_ok = release_commit && used[release_entry] && !fetching[release_entry]
-                         && copied[release_entry][owner[release_entry]]
-                         && held_for_other[release_entry] && attached[release_entry] == 2'b00
-                         && (|record_match_release_commit || commit_room);
-
+  // Scan the entries for the oldest one that only its owner has copied,
+  // one entry a cycle through three registered steps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_index <= '0;
+      release_state <= RELEASE_IDLE;
+      scan_count <= '0;
+      scan_valid <= 1'b0;
+      rank_valid <= 1'b0;
       release_found <= 1'b0;
-      release_commit <= 1'b0;
-    end else if (release_commit) begin
-      release_commit <= 1'b0;
-      release_found <= 1'b0;
-      release_index <= '0;
-    end else if (release_scan) begin
-      release_index <= release_index + 5'd1;
-      if (candidate_ok && (!release_found || candidate_age > release_age)) begin
-        release_found <= 1'b1;
-        release_entry <= release_index;
-        release_age <= candidate_age;
-      end
-      if (release_want) begin
-        release_commit <= 1'b1;
-      end
-      if (release_done_scan && !(release_found || candidate_ok)) begin
-        release_found <= 1'b0;
-      end
     end else begin
-      release_index <= '0;
-      release_found <= 1'b0;
+      scan_valid <= release_state == RELEASE_SCAN && scan_count < 6'd32;
+      rank_valid <= scan_valid && scan_ok && (|release_match_scan || !(&record_valid));
+      case (release_state)
+        RELEASE_IDLE: begin
+          scan_count <= '0;
+          release_found <= 1'b0;
+          if (cap_blocked == 2'b11) begin
+            release_state <= RELEASE_SCAN;
+          end
+        end
+        RELEASE_SCAN: begin
+          if (cap_blocked != 2'b11) begin
+            release_state <= RELEASE_IDLE;
+          end else if (scan_count < 6'd34) begin
+            scan_count <= scan_count + 6'd1;
+          end else if (release_want) begin
+            release_state <= RELEASE_CHECK;
+          end else if (!release_found) begin
+            release_state <= RELEASE_IDLE;
+          end
+          if (rank_valid && (!release_found || rank_age > release_age)) begin
+            release_found <= 1'b1;
+          end
+        end
+        RELEASE_CHECK: begin
+          release_state <= RELEASE_COMMIT;
+        end
+        default: begin
+          release_state <= RELEASE_IDLE;
+        end
+      endcase
     end
   end
+
+  assign release_want = release_state == RELEASE_SCAN && scan_count == 6'd34 && release_found
+                     && lookup_state == LOOKUP_IDLE && cap_blocked == 2'b11;
+
+  always_comb begin
+    for (int r = 0; r < RECORDS; r++) begin
+      release_match_scan[r] = record_valid[r] && record_context[r] == scan_context && record_leg[r] == scan_lagging;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_entry <= 5'(scan_count);
+    scan_ok <= releasable[5'(scan_count)];
+    scan_context <= entry_context[5'(scan_count)];
+    scan_lagging <= !owner[5'(scan_count)];
+    scan_stamp <= stamp[5'(scan_count)];
+    rank_entry <= scan_entry;
+    rank_age <= stamp_counter - scan_stamp;
+    if (release_state == RELEASE_SCAN && rank_valid && (!release_found || rank_age > release_age)) begin
+      release_entry <= rank_entry;
+      release_age <= rank_age;
+    end
+  end
+
+  // Check the chosen entry again, since it may have changed while the scan
+  // went on, then release it in the next cycle.
+  always_ff @(posedge clk) begin
+    release_ok <= releasable[release_entry];
+    release_context <= entry_context[release_entry];
+    release_chunk <= entry_chunk[release_entry];
+    release_lagging <= !owner[release_entry];
+    release_room <= !(&record_valid);
+    release_slot <= '0;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      release_match[r] <= record_valid[r] && record_context[r] == entry_context[release_entry] && record_leg[r] == !owner[release_entry];
+      if (!record_valid[r]) begin
+        release_slot <= 2'(r);
+      end
+    end
+  end
+
+  assign release_free = release_state == RELEASE_COMMIT && release_ok && (|release_match || release_room);
 
   // Keep the released range of each context so that its refetch can be
   // counted, and set the leading leg's copied flag on the new entry.
@@ -403,43 +466,21 @@ module sme_fetch
       for (int r = 0; r < RECORDS; r++) begin
         if (drop_valid && record_context[r] == drop_context && drop_legs[record_leg[r]]) begin
           record_valid[r] <= 1'b0;
-        end else if (allocate && refetch && record_hit_slot == 2'(r) && request_chunk + 14'd1 >= record_limit[r]) begin
+        end else if (allocate && refetch_record[r] && record_done[r]) begin
           record_valid[r] <= 1'b0;
+        end else if (release_free && release_match[r] && release_chunk >= record_limit[r]) begin
+          record_limit[r] <= release_chunk + 14'd1;
+        end else if (release_free && !(|release_match) && release_slot == 2'(r)) begin
+          record_valid[r] <= 1'b1;
+          record_context[r] <= release_context;
+          record_leg[r] <= release_lagging;
+          record_limit[r] <= release_chunk + 14'd1;
         end
-      end
-      if (release_still_ok) begin
-        if (|record_match_release_commit) begin
-          for (int r = 0; r < RECORDS; r++) begin
-            if (record_match_release_commit[r] && entry_chunk[release_entry] >= record_limit[r]) begin
-              record_limit[r] <= entry_chunk[release_entry] + 14'd1;
-            end
-          end
-        end else if (commit_room) begin
-          record_valid[commit_slot] <= 1'b1;
-          record_context[commit_slot] <= entry_context[release_entry];
-          record_leg[commit_slot] <= !owner[release_entry];
-          record_limit[commit_slot] <= entry_chunk[release_entry] + 14'd1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    commit_room = 1'b0;
-    commit_slot = '0;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      record_match_release_commit[r] = record_valid[r] && record_context[r] == entry_context[release_entry]
-                                    && record_leg[r] == !owner[release_entry];
-      if (!record_valid[r]) begin
-        commit_room = 1'b1;
-        commit_slot = 2'(r);
       end
     end
   end
 
   // entry table updates
-  assign stamp_next = stamp_counter;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
@@ -454,7 +495,7 @@ module sme_fetch
         stamp_counter <= stamp_counter + 8'd1;
       end
       for (int e = 0; e < ENTRIES; e++) begin
-        if (allocate && free_entry == 5'(e)) begin
+        if (allocate && free_first_q[e]) begin
           used[e] <= 1'b1;
           entry_context[e] <= request_context;
           entry_chunk[e] <= request_chunk;
@@ -465,12 +506,12 @@ module sme_fetch
           copied[e] <= refetch ? (lookup_leg ? 2'b01 : 2'b10) : 2'b00;
           dead[e] <= 2'b00;
           attached[e] <= {lookup_leg && request_attach, !lookup_leg && request_attach};
-        end else if (free_now[e] || (release_still_ok && release_entry == 5'(e))) begin
+        end else if (free_now[e] || (release_free && release_entry == 5'(e))) begin
           used[e] <= 1'b0;
           attached[e] <= 2'b00;
         end else begin
           for (int leg = 0; leg < 2; leg++) begin
-            if (commit_ok && hit && hit_entry == 5'(e) && lookup_leg == leg[0] && request_attach) begin
+            if (commit_ok && match_q[e] && lookup_leg == leg[0] && request_attach) begin
               attached[e][leg] <= 1'b1;
             end else if (detach_valid[leg] && detach_entry[leg] == 5'(e)) begin
               attached[e][leg] <= 1'b0;
@@ -483,7 +524,7 @@ module sme_fetch
           if (beat_pop && beat_last[beat_head] && beat_address[beat_head][9:5] == 5'(e)) begin
             fetching[e] <= 1'b0;
           end
-          if (error_beat && beat_entry == 5'(e)) begin
+          if (error_q && error_entry == 5'(e)) begin
             bad[e] <= 1'b1;
           end
         end
@@ -500,17 +541,17 @@ module sme_fetch
       queue_second <= 1'b0;
     end else begin
       if (allocate) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= !queue_tail;
       end
       if (issue) begin
         if (head_split && !queue_second) begin
           queue_second <= 1'b1;
         end else begin
           queue_second <= 1'b0;
-          queue_head <= queue_head + 2'd1;
+          queue_head <= !queue_head;
         end
       end
-      queue_count <= queue_count + 3'(allocate) - 3'(issue && !(head_split && !queue_second));
+      queue_count <= queue_count + 2'(allocate) - 2'(issue && !(head_split && !queue_second));
     end
   end
 
@@ -621,7 +662,7 @@ module sme_fetch
     if (!rst_n) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= (beat_count + 3'(beat_push) - 3'(beat_pop)) <= 3'd3;
+      axi_rready <= (beat_count + 2'(beat_push) - 2'(beat_pop)) <= 2'd1;
     end
   end
 
@@ -638,16 +679,17 @@ module sme_fetch
       beat_count <= '0;
     end else begin
       if (beat_push) begin
-        beat_tail <= beat_tail + 2'd1;
+        beat_tail <= !beat_tail;
       end
       if (beat_pop) begin
-        beat_head <= beat_head + 2'd1;
+        beat_head <= !beat_head;
       end
-      beat_count <= beat_count + 3'(beat_push) - 3'(beat_pop);
+      beat_count <= beat_count + 2'(beat_push) - 2'(beat_pop);
     end
   end
 
   always_ff @(posedge clk) begin
+    error_entry <= beat_entry;
     if (beat_push) begin
       beat_data[beat_tail] <= axi_rdata;
       beat_address[beat_tail] <= {beat_entry, track_word[track_head] + beat_index};
@@ -662,16 +704,18 @@ module sme_fetch
   // Report a read error once for each context, until the context is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      error_q <= 1'b0;
       read_error_valid <= 1'b0;
       error_reported <= 1'b0;
       error_context <= '0;
     end else begin
+      error_q <= error_beat;
       read_error_valid <= 1'b0;
-      if (error_beat && !bad[beat_entry] && !(error_reported && error_context == entry_context[beat_entry])) begin
+      if (error_q && !bad[error_entry] && !(error_reported && error_context == entry_context[error_entry])) begin
         read_error_valid <= 1'b1;
-        read_error_context <= entry_context[beat_entry];
+        read_error_context <= entry_context[error_entry];
         error_reported <= 1'b1;
-        error_context <= entry_context[beat_entry];
+        error_context <= entry_context[error_entry];
       end else if (drop_valid && drop_context == error_context && drop_legs == 2'b11) begin
         error_reported <= 1'b0;
       end
@@ -681,7 +725,7 @@ module sme_fetch
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n) beat_push |-> track_count != '0)
     else $error("read beat with no burst outstanding");
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_push && beat_count == 3'd4))
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_push && beat_count == 2'd2))
     else $error("read beat buffer overflow");
 `endif
 

@@ -113,9 +113,18 @@ module sme_slot_table (
     end
   end
 
-  assign detach_valid = detach_any;
-  assign detach_entry = entry[detach_slot];
-  assign detach_copied = chunk_end[detach_slot];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detach_valid <= 1'b0;
+    end else begin
+      detach_valid <= detach_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    detach_entry <= entry[detach_slot];
+    detach_copied <= chunk_end[detach_slot];
+  end
 
   // staging word of the last byte
   assign fill_end_word = 5'((11'(fill_offset[9:0]) + fill_length - 11'd1) >> 5);
