@@ -294,13 +294,13 @@ module sme_lane_connection
 
       unique case (state)
         IDLE: begin
-          if (flush) begin
-            arbitrating <= 1'b0;
-          end else if (incoming_pending) begin
-            answer_accept <= incoming_for_us && link_up;
+          if (incoming_pending) begin
+            answer_accept <= incoming_for_us && link_up && !flush;
             answer_bad_destination <= !incoming_for_us;
             remote_address <= incoming_source;
             state <= ANSWER;
+          end else if (flush) begin
+            arbitrating <= 1'b0;
           end else if (link_up && head_valid && !fail_pending) begin
             open_destination <= head_destination;
             if (!arbitrating) begin

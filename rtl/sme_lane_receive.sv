@@ -261,7 +261,7 @@ module sme_lane_receive
   assign check_frame_type = buffer[check_half][0][31:24];
   assign open_frame = check_valid && check_address && check_good && (check_count == 5'd7)
                    && (check_frame_type == FT_OPEN);
-  assign forward = check_valid && !check_address && check_good && !copy_busy && !flush
+  assign forward = check_valid && !check_address && check_good && connected && !copy_busy && !flush
                 && (check_count >= 5'd2) && (check_count <= 5'(BUFFER_WORDS + 1))
                 && ((check_frame_type == FT_XFER_RDY) || (check_frame_type == FT_RESPONSE));
 
