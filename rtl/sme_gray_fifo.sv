@@ -120,7 +120,7 @@ module sme_gray_fifo #(
     end
   end
 
-  // one-hot write select, so no pointer decode sits before the enables
+  // write through a one-hot select
   always_ff @(posedge wr_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (wr_push && wr_select[i]) begin

@@ -189,8 +189,8 @@ module sme_lane
     .clock_out (rx_clk)
   );
 
-  // A receive reset also resets the lane_clk logic, so every frame the
-  // lane holds is reported as aborted.
+  // Reset the lane_clk logic on a receive reset too, because every frame
+  // the lane holds must then be reported as aborted.
   sme_reset_sync u_lane_reset (
     .clk         (lane_clk),
     .rst_async_n (phy_rst_tx_n && phy_rst_rx_n),

@@ -122,8 +122,8 @@ module sme_lane_core
     end
   end
 
-  // Statuses are held one stage after the FIFO, so the FIFO's pointer logic
-  // and the pending queue's never meet in one cycle.
+  // Hold each status one stage after the FIFO to keep the FIFO's pointer
+  // logic and the pending queue's out of one cycle.
   assign status_ready = !held_valid || held_take;
   assign held_take = held_valid && pending_nonempty && !aborting;
 

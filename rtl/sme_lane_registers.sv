@@ -102,8 +102,8 @@ module sme_lane_registers
     endcase
   end
 
-  // Counters are copied round robin, one per handshake, so a read returns
-  // a value at most a few hundred nanoseconds old.
+  // Counters are copied round robin, one per handshake. A read returns a
+  // value up to a few hundred nanoseconds old.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_request <= 1'b0;

@@ -45,8 +45,8 @@ module sme_lane_rx_capture
   assign push_valid = !held_align;
   assign push_data = held;
 
-  // Overflows are counted in a Gray code, so the lane side can take the
-  // difference after a plain synchronizer.
+  // Count overflows in Gray code. The lane side takes the difference after
+  // a plain synchronizer.
   assign overflow_next = overflow_count + 1'b1;
 
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ package sme_link_pkg;
     CMD_DROP
   } tx_command_t;
 
-  // CRC over one dword, most significant bit first, as the interface defines it
+  // CRC over one dword, most significant bit first
   function automatic logic [31:0] crc_serial(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] state;
     logic        feedback;
@@ -30,7 +30,7 @@ package sme_link_pkg;
     return state;
   endfunction
 
-  // scrambler over one dword: key in the low 32 bits, next state above
+  // scrambler key in the low 32 bits, next state above
   function automatic logic [47:0] scramble_serial(input logic [15:0] seed);
     logic [15:0] state;
     logic [31:0] key;

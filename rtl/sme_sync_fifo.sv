@@ -40,7 +40,7 @@ module sme_sync_fifo #(
     end
   end
 
-  // A one-hot write select keeps the pointer decode off the enables
+  // write through a one-hot select
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push && !full && write_select[i]) begin
