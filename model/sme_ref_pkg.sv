@@ -277,7 +277,7 @@ package sme_ref_pkg;
 
   // Host memory contents, a fixed function of the byte address
   function automatic logic [31:0] host_dword(logic [47:0] addr);
-    logic [31:0] x = addr[33:2] ^ {addr[47:34], 18'h0};
+    logic [31:0] x = addr[33:2] ^ {addr[47:34], 18'h0} ^ 32'h2545F491;
     x = x * 32'h9E3779B1;
     x = x ^ (x >> 15);
     x = x * 32'h85EBCA77;

@@ -225,6 +225,7 @@ module sme_tb;
   int        lane_reset_completions;
   bit        hold_for_release;
   bit        release_pending;
+  bit        releasing;
   longint    last_progress_cycle;
   logic [575:0] pt_history[$];
   longint    core_reset_cycles;
@@ -416,6 +417,7 @@ module sme_tb;
       while (release_q.size() == 0)
         #100;
       bc = release_q.pop_front();
+      releasing = 1;
       for (int wait_ns = 0; bc.late_frames_due > 0 && wait_ns < 20000; wait_ns += 100)
         #100;
       if (bc.late_frames_due > 0)
@@ -423,6 +425,7 @@ module sme_tb;
       env.targets[bc.target_a].abort(16'(bc.context_id));
       env.targets[bc.target_b].abort(16'(bc.context_id));
       ring_write(0, 8'h05, {23'h0, 1'b0, 8'(bc.context_id)});
+      releasing = 0;
     end
   end
 
@@ -505,7 +508,7 @@ module sme_tb;
         break;
       end
     end
-    while (release_q.size() > 0 || ring_busy)
+    while (release_q.size() > 0 || releasing || ring_busy)
       #200;
   endtask
 
@@ -735,7 +738,7 @@ module sme_tb;
       env.lanes[n].ack_delay_ns = 800;
     foreach (env.targets[i])
       env.targets[i].max_bursts = 2;
-    set_timeouts(3, 3);
+    set_timeouts(16, 16);
     ring_write(1, 8'h01, 12);
     env.max_outstanding = 12;
     for (int i = 0; i < 36; i++)
@@ -772,7 +775,7 @@ module sme_tb;
       $display("note: the read in the first ring_clk cycle after the ring reset was dropped");
     expect_register(1, 8'h01, 16, "ring reset restores lane registers");
     expect_register(0, 8'h03, 256, "ring reset restores top registers");
-    set_timeouts(3, 3);
+    set_timeouts(16, 16);
 
     // core reset, with a command offered in its first cycle
     #4000;
@@ -798,7 +801,13 @@ module sme_tb;
         env.targets[i].active[k].dead = 1;
     release_pending = 1;
     ring_write(0, 8'h05, 32'h0000_0100);
-    expect_register(0, 8'h06, 32'h0000_0100, "release of every context");
+
+    // commands held since the reset are taken at once, so only the quarantined count is exact
+    ring_read(0, 8'h06, data);
+    if (data[24:16] != 0 || data[8:0] < 9'(256 - env.max_outstanding))
+      env.error($sformatf("after the release of every context, register 06 is %08h", data));
+    else
+      env.note_check("release of every context");
     hold_for_release = 0;
     release_pending = 0;
 
@@ -850,6 +859,7 @@ module sme_tb;
       late_contexts.push_back(env.cmds[i].context_id);
 
     // fill until a new write lands in a context that was quarantined
+    set_timeouts(16, 16);
     env.max_outstanding = 32;
     for (int i = 0; i < 300 && !reused; i++) begin
       c = env.new_cmd(2 + i % 2, 10 + i % 2, 4 * env.rand_gen.range(1, 16));
@@ -896,11 +906,21 @@ module sme_tb;
 
   // run control
 
+  // List what is still open when a run stops early
+  function automatic void dump_outstanding();
+    foreach (env.cmds[i])
+      if (env.cmds[i].taken && !env.cmds[i].completed && !env.cmds[i].lost)
+        $display("open: write %0d context %0d targets %0d/%0d bytes %0d data done %0d/%0d", env.cmds[i].id,
+                 env.cmds[i].context_id, env.cmds[i].target_a, env.cmds[i].target_b, env.cmds[i].count,
+                 env.cmds[i].data_done[0], env.cmds[i].data_done[1]);
+  endfunction
+
   initial begin : watchdog
     real limit_ns = 400000;
     void'($value$plusargs("limit_ns=%f", limit_ns));
     #(limit_ns);
     $display("ERROR %0t: watchdog, the run did not finish", $realtime);
+    dump_outstanding();
     $display("BENCH FAIL");
     $finish;
   end
@@ -912,6 +932,7 @@ module sme_tb;
       #20000;
       if (env.outstanding() > 0 && env.core_cycle - last_progress_cycle > 60000) begin
         $display("ERROR %0t: no command taken or completed for 60,000 core_clk cycles", $realtime);
+        dump_outstanding();
         $display("BENCH FAIL");
         $finish;
       end

@@ -262,7 +262,9 @@ module sme_tb_phy (
         end
       end
       C_CONNECTED: begin
-        if (peer.out_q.size() > 0 && credit > 0 && !done_sent) begin
+        // the return path delays frames as much as ACKs, so a frame never overtakes an earlier ACK
+        if (peer.out_q.size() > 0 && credit > 0 && !done_sent &&
+            peer.out_q[0].queued_ns + cfg.ack_delay_ns <= now) begin
           start_target_frame();
           return tx_frame.pop_front();
         end
@@ -470,6 +472,10 @@ module sme_tb_phy (
       rx_in_frame = 0;
       if ((rx_address && code == P_EOAF) || (!rx_address && code == P_EOF))
         frame_end();
+      else if (code == P_BREAK) begin
+        if (conn != C_IDLE)
+          drop_connection("BREAK inside a frame");
+      end
       else
         env.error($sformatf("lane %0d: primitive %06h inside a frame", lane, code));
       return;

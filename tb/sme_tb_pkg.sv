@@ -86,6 +86,7 @@ package sme_tb_pkg;
   // A frame waiting to go from a target to the initiator
   class out_frame;
     ssp_frame frame;
+    real      queued_ns;
     int       cmd_key;
     bit       late;
     bit       bit_error;
@@ -490,6 +491,7 @@ package sme_tb_pkg;
           o.frame = make_xfer_rdy(t.sas, pick.tag, pick.tptt, pick.next_offset, length);
           o.frame.dst = initiator_sas[23:0];
           o.cmd_key = pick.cmd.id;
+          o.queued_ns = now;
           t.out_q.push_back(o);
         end
       end
@@ -506,6 +508,7 @@ package sme_tb_pkg;
         o.frame.dst = initiator_sas[23:0];
         o.cmd_key = tc.cmd.id;
         o.late = 1;
+        o.queued_ns = now;
         t.out_q.push_back(o);
         tc.state = TC_DONE;
       end
@@ -524,6 +527,7 @@ package sme_tb_pkg;
         o.frame.dst = initiator_sas[23:0];
         o.cmd_key = tc.cmd.id;
         o.late = t.silent_resp;
+        o.queued_ns = now;
         t.out_q.push_back(o);
         tc.state = TC_DONE;
       end
