@@ -10,6 +10,10 @@ const
   CHANNEL: 3;
   -- keep RRDY credit across connections (bad-input check)
   STALE_CREDIT: false;
+  -- send BREAK after a receive reset even with one unanswered
+  DOUBLE_BREAK: false;
+  -- wait for a BREAK reply without a timeout
+  NO_BREAK_TIMEOUT: false;
 
 type
   frame_id: 0..FRAMES - 1;
@@ -217,6 +221,9 @@ begin
     if m.kind = M_OPEN then
       lane.owe_accept := true;
       LaneConnect();
+    elsif m.kind = M_BREAK then
+      cover "lane answers a BREAK outside a connection" true;
+      lane.owe_break := true;
     else
       error "lane got a message it does not expect";
     endif;
@@ -228,6 +235,10 @@ begin
       LaneConnect();
     case M_REJ_RETRY, M_REJ_BLOCKED, M_REJ_PERMANENT:
       LaneRejected(m.kind);
+    case M_BREAK:
+      cover "BREAK ends an OPEN attempt" true;
+      lane.state := L_IDLE;
+      lane.owe_break := true;
     case M_OPEN:
       -- ties go to the target, whose SAS address is the higher
       if m.arg >= lane.awt then
@@ -338,6 +349,8 @@ begin
     if m.kind = M_OPEN then
       target.state := T_ANSWER;
       target.aip_sent := false;
+    elsif m.kind = M_BREAK then
+      target.owe_break := true;
     else
       error "target got a message it does not expect";
     endif;
@@ -460,7 +473,7 @@ end;
 
 -- lane transmit
 
-rule "lane sends BREAK reply"
+rule "lane sends BREAK"
   lane.owe_break & to_target.count < CHANNEL
 ==>
 begin
@@ -570,11 +583,7 @@ begin
   lane.rx_full := false;
 end;
 
--- A lane reset takes the link down, which ends the connection at both ends
--- and loses whatever was on the wire.
-rule "lane reset"
-  lane.resets = 0 & lane.taken > reported
-==>
+procedure LaneReset();
 begin
   ReportTable(S_ABORTED);
   ReportQueue(S_ABORTED);
@@ -586,11 +595,48 @@ begin
   lane.owe_accept := false;
   lane.owe_break := false;
   lane.resets := 1;
+end;
+
+-- A transmit reset takes the link down, which ends the connection at both
+-- ends and loses whatever was on the wire.
+rule "lane transmit reset"
+  lane.resets = 0 & lane.taken > reported
+==>
+begin
+  LaneReset();
   TargetClear();
   target.state := T_IDLE;
   target.owe_break := false;
   Flush(to_target);
   Flush(to_lane);
+end;
+
+-- A receive reset loses what arrives meanwhile, an OPEN or a BREAK of the far
+-- side included, so the lane sends BREAK afterwards unless its own BREAK is
+-- still unanswered. A second BREAK would be taken for a new one.
+rule "lane receive reset"
+  lane.resets = 0 & lane.taken > reported
+==>
+var waiting: boolean;
+var owed: boolean;
+begin
+  waiting := lane.state = L_BREAK_WAIT;
+  owed := lane.owe_break;
+  LaneReset();
+  Flush(to_lane);
+  lane.state := L_BREAK_WAIT;
+  lane.owe_break := owed | !waiting | DOUBLE_BREAK;
+end;
+
+-- The break timeout is longer than any round trip, so it ends the wait only
+-- when no BREAK can still arrive.
+rule "lane break timeout"
+  !NO_BREAK_TIMEOUT & lane.state = L_BREAK_WAIT & !lane.owe_break & !target.owe_break
+  & to_lane.count = 0 & to_target.count = 0
+==>
+begin
+  cover "lane gives up waiting for a BREAK reply" true;
+  lane.state := L_IDLE;
 end;
 
 -- expander and target
@@ -699,6 +745,28 @@ begin
   else
     target.state := T_CLOSING;
   endif;
+end;
+
+-- The OPEN timeout is longer than any round trip, so it fires only when no
+-- answer can still arrive.
+rule "target OPEN timeout"
+  target.state = T_OPENING & to_lane.count = 0 & to_target.count = 0
+  & !lane.owe_accept & !lane.owe_break
+==>
+begin
+  cover "target OPEN times out" true;
+  Send(to_lane, M_BREAK);
+  TargetClear();
+  target.state := T_BREAK_WAIT;
+end;
+
+rule "target break timeout"
+  !NO_BREAK_TIMEOUT & target.state = T_BREAK_WAIT & !lane.owe_break & !target.owe_break
+  & to_lane.count = 0 & to_target.count = 0
+==>
+begin
+  cover "target gives up waiting for a BREAK reply" true;
+  target.state := T_IDLE;
 end;
 
 rule "expander breaks the connection"
