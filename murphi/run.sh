@@ -11,6 +11,8 @@ threads=${MODEL_THREADS:-4}
 jobs=(
   "link|link||pass"
   "link-stale-credit|link|STALE_CREDIT=true|fail:DATA frame sent without credit"
+  "link-double-break|link|DOUBLE_BREAK=true|fail:target got a message it does not expect"
+  "link-no-break-timeout|link|NO_BREAK_TIMEOUT=true|fail:deadlock"
   "progress|dispatch|PART=1|pass"
   "progress-any-cycle|dispatch|PART=1 ANY_CYCLE_START=true|fail:progress SRAM read and write in one cycle"
   "progress-no-bypass|dispatch|PART=1 NO_BYPASS=true|fail:progress update lost"
