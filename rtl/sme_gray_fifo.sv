@@ -2,6 +2,7 @@
 module sme_gray_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,
+  parameter int LAST_BIT = -1,
   localparam int ADDR_BITS = $clog2(DEPTH),
   localparam int PTR_BITS = ADDR_BITS + 1
 ) (
@@ -30,6 +31,8 @@ module sme_gray_fifo #(
   logic                wr_peer_operate;
   logic [PTR_BITS-1:0] wr_binary;
   logic [PTR_BITS-1:0] wr_gray;
+  logic [PTR_BITS-1:0] wr_published;
+  logic                wr_last;
   logic [PTR_BITS-1:0] wr_peer_gray;
   logic [PTR_BITS-1:0] wr_peer_binary;
   logic                wr_full;
@@ -67,7 +70,7 @@ module sme_gray_fifo #(
   sme_sync #(.WIDTH(PTR_BITS + 2)) u_sync_to_read (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
-    .d     ({wr_alive, wr_operate, wr_gray}),
+    .d     ({wr_alive, wr_operate, wr_published}),
     .q     ({rd_peer_alive, rd_peer_operate, rd_peer_gray})
   );
 
@@ -102,12 +105,18 @@ module sme_gray_fifo #(
   assign wr_full = (wr_gray == {~wr_peer_gray[PTR_BITS-1:PTR_BITS-2], wr_peer_gray[PTR_BITS-3:0]});
   assign wr_ready = wr_operate && !wr_full;
   assign wr_push = wr_valid && wr_ready;
+
+  // With LAST_BIT set, the read side sees words only once the word that
+  // carries that flag is written, so a whole frame appears at once.
+  localparam int LAST_INDEX = (LAST_BIT < 0) ? 0 : LAST_BIT;
+  assign wr_last = (LAST_BIT < 0) ? 1'b1 : wr_data[LAST_INDEX];
   assign wr_active = wr_operate;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || !wr_operate_next) begin
       wr_binary <= '0;
       wr_gray <= '0;
+      wr_published <= '0;
       wr_free <= '0;
       wr_select <= DEPTH'(1);
     end else begin
@@ -115,6 +124,9 @@ module sme_gray_fifo #(
         wr_select <= {wr_select[DEPTH-2:0], wr_select[DEPTH-1]};
         wr_binary <= wr_binary + 1'b1;
         wr_gray <= (wr_binary + 1'b1) ^ ((wr_binary + 1'b1) >> 1);
+        if (wr_last) begin
+          wr_published <= (wr_binary + 1'b1) ^ ((wr_binary + 1'b1) >> 1);
+        end
       end
       wr_free <= PTR_BITS'(DEPTH) - (wr_binary + PTR_BITS'(wr_push) - wr_peer_binary);
     end

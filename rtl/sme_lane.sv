@@ -90,9 +90,12 @@ module sme_lane
   logic [DWORD_BITS-1:0] rx_push_data;
   logic                  rx_push_ready;
   logic                  rx_push_active;
-  logic [2:0]            rx_overflow_gray;
+  logic                  rx_snapshot_request;
+  logic                  rx_snapshot_acknowledge;
+  logic [31:0]           rx_snapshot_value;
   logic                  elastic_valid;
   logic [DWORD_BITS-1:0] elastic_dword;
+  logic                  elastic_active;
 
   // lane_clk state
   logic        flush;
@@ -100,7 +103,8 @@ module sme_lane
   logic        lane_ready;
   logic        lane_link_up;
   logic        lane_rate_24g;
-  logic [2:0]  lane_overflow_gray;
+  logic        receive_up;
+  logic        lane_fifo_rst_n;
   logic        lane_idle;
   logic        connected;
   logic        connected_flag;
@@ -145,6 +149,7 @@ module sme_lane
   // ring_clk state
   logic        snapshot_request;
   logic        lane_snapshot_request;
+  logic        ring_rx_snapshot_request;
   logic [2:0]  snapshot_index;
   logic        snapshot_acknowledge;
   logic [31:0] snapshot_value;
@@ -189,11 +194,9 @@ module sme_lane
     .clock_out (rx_clk)
   );
 
-  // Reset the lane_clk logic on a receive reset too, because every frame
-  // the lane holds must then be reported as aborted.
   sme_reset_sync u_lane_reset (
     .clk         (lane_clk),
-    .rst_async_n (phy_rst_tx_n && phy_rst_rx_n),
+    .rst_async_n (phy_rst_tx_n),
     .test_mode   (test_mode),
     .rst_n       (lane_rst_n)
   );
@@ -213,8 +216,17 @@ module sme_lane
     .push_valid    (rx_push_valid),
     .push_data     (rx_push_data),
     .push_ready    (rx_push_ready),
-    .push_active   (rx_push_active),
-    .overflow_gray (rx_overflow_gray)
+    .push_active          (rx_push_active),
+    .snapshot_request     (rx_snapshot_request),
+    .snapshot_acknowledge (rx_snapshot_acknowledge),
+    .snapshot_value       (rx_snapshot_value)
+  );
+
+  sme_sync u_rx_snapshot_sync (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n),
+    .d     (ring_rx_snapshot_request),
+    .q     (rx_snapshot_request)
   );
 
   sme_gray_fifo #(.WIDTH(DWORD_BITS), .DEPTH(8)) u_elastic_buffer (
@@ -230,7 +242,7 @@ module sme_lane
     .rd_valid  (elastic_valid),
     .rd_ready  (1'b1),
     .rd_data   (elastic_dword),
-    .rd_active ()
+    .rd_active (elastic_active)
   );
 
   // core-side crossings
@@ -243,7 +255,7 @@ module sme_lane
     .wr_free   (txf_fifo_free),
     .wr_active (txf_core_active),
     .rd_clk    (lane_clk),
-    .rd_rst_n  (lane_rst_n),
+    .rd_rst_n  (lane_fifo_rst_n),
     .rd_valid  (txf_lane_valid),
     .rd_ready  (txf_lane_ready),
     .rd_data   (txf_lane_data),
@@ -252,7 +264,7 @@ module sme_lane
 
   sme_gray_fifo #(.WIDTH(3), .DEPTH(8)) u_txs_fifo (
     .wr_clk    (lane_clk),
-    .wr_rst_n  (lane_rst_n),
+    .wr_rst_n  (lane_fifo_rst_n),
     .wr_valid  (txs_lane_valid),
     .wr_ready  (txs_lane_ready),
     .wr_data   (txs_lane_code),
@@ -266,9 +278,9 @@ module sme_lane
     .rd_active (txs_core_active)
   );
 
-  sme_gray_fifo #(.WIDTH(34), .DEPTH(32)) u_rxf_fifo (
+  sme_gray_fifo #(.WIDTH(34), .DEPTH(32), .LAST_BIT(32)) u_rxf_fifo (
     .wr_clk    (lane_clk),
-    .wr_rst_n  (lane_rst_n),
+    .wr_rst_n  (lane_fifo_rst_n),
     .wr_valid  (rxf_lane_push),
     .wr_ready  (rxf_lane_ready),
     .wr_data   (rxf_lane_word),
@@ -330,12 +342,18 @@ module sme_lane
     .q     ({lane_link_up, lane_rate_24g, lane_snapshot_request})
   );
 
-  sme_sync #(.WIDTH(3)) u_overflow_sync (
-    .clk   (lane_clk),
-    .rst_n (lane_rst_n),
-    .d     (rx_overflow_gray),
-    .q     (lane_overflow_gray)
-  );
+  // A receive reset or a link drop closes the lane's side of the core-side
+  // FIFOs. The core side then reports every frame the lane holds as
+  // aborted, and the lane ends its connection as for a core reset.
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      receive_up <= 1'b0;
+    end else begin
+      receive_up <= elastic_active && lane_link_up;
+    end
+  end
+
+  assign lane_fifo_rst_n = lane_rst_n && receive_up;
 
   // The core side counts as down until every FIFO to it is up again, and
   // the lane stays not ready until its connection is closed behind that.
@@ -477,7 +495,6 @@ module sme_lane
     .ack_timeout          (timeout_event),
     .invalid_dword        (invalid_dword),
     .crc_error            (crc_error),
-    .overflow_gray        (lane_overflow_gray),
     .snapshot_request     (lane_snapshot_request),
     .snapshot_index       (snapshot_index),
     .snapshot_acknowledge (snapshot_acknowledge),
@@ -499,6 +516,9 @@ module sme_lane
     .snapshot_index       (snapshot_index),
     .snapshot_acknowledge (snapshot_acknowledge),
     .snapshot_value       (snapshot_value),
+    .rx_snapshot_request     (ring_rx_snapshot_request),
+    .rx_snapshot_acknowledge (rx_snapshot_acknowledge),
+    .rx_snapshot_value       (rx_snapshot_value),
     .retry_limit          (retry_limit),
     .ack_timeout          (ack_timeout),
     .idle_limit           (idle_limit),

@@ -55,10 +55,13 @@ module sme_lane_connection
   output logic        timeout_event
 );
 
-  localparam int SLOT_BITS = $clog2(FRAMES_IN_FLIGHT);
-  localparam int COUNT_BITS = $clog2(FRAMES_IN_FLIGHT + 1);
-  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(FRAMES_IN_FLIGHT - 1);
-  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(FRAMES_IN_FLIGHT);
+  // One slot more than FRAMES_IN_FLIGHT, so that many transmitted frames can
+  // await ACK while the next one is sent.
+  localparam int SLOTS = FRAMES_IN_FLIGHT + 1;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(SLOTS - 1);
+  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(SLOTS);
 
   typedef enum logic [3:0] {
     IDLE,
@@ -118,9 +121,9 @@ module sme_lane_connection
   logic [2:0]  fail_code;
 
   // table storage
-  logic [15:0]           slot_stamp [FRAMES_IN_FLIGHT];
-  logic                  slot_answered [FRAMES_IN_FLIGHT];
-  result_t               slot_result [FRAMES_IN_FLIGHT];
+  logic [15:0]           slot_stamp [SLOTS];
+  logic                  slot_answered [SLOTS];
+  result_t               slot_result [SLOTS];
   logic [SLOT_BITS-1:0]  tail_slot;
   logic [SLOT_BITS-1:0]  answer_slot;
   logic [SLOT_BITS-1:0]  retire_slot;
@@ -384,8 +387,8 @@ module sme_lane_connection
             silent_clear <= 1'b1;
             break_next <= IDLE;
             state <= BREAK_SEND;
-          end else if (!link_up || table_timeout) begin
-            timeout_event <= table_timeout;
+          end else if (table_timeout) begin
+            timeout_event <= 1'b1;
             draining <= 1'b1;
             break_next <= DRAIN;
             state <= BREAK_SEND;
@@ -523,7 +526,7 @@ module sme_lane_connection
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < FRAMES_IN_FLIGHT; i++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         slot_answered[i] <= 1'b0;
         slot_result[i] <= RESULT_ACK;
       end

@@ -89,9 +89,10 @@ module sme_lane_core
     end
   end
 
-  // The rest of a frame cut by a lane reset is taken and dropped, so the
-  // lane never sees a frame without its descriptor. A descriptor taken
-  // while the lane is down is still queued and reported as aborted.
+  // Words of a frame cut by a lane reset are taken and dropped up to the
+  // next SOF, so the lane never sees a frame without its descriptor. A
+  // descriptor taken while the lane is down is still queued and reported as
+  // aborted.
   assign word_keep = word_valid && !discard && !aborting;
 
   always_ff @(posedge clk) begin
@@ -106,7 +107,7 @@ module sme_lane_core
       end
       if (aborting && (in_frame || (word_valid && !word_eof))) begin
         discard <= 1'b1;
-      end else if (word_valid && word_eof) begin
+      end else if (txf_valid && txf_ready && txf_sof) begin
         discard <= 1'b0;
       end
     end
@@ -214,9 +215,11 @@ module sme_lane_core
   end
 
   // received frames out through a register slice
+  // The slice empties when the lane side goes down, so rxf_valid stays low
+  // through a lane reset.
   sme_register_slice #(.WIDTH(34)) u_receive_slice (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n && receive_active),
     .in_valid  (receive_valid),
     .in_ready  (receive_ready),
     .in_data   (receive_data),

@@ -10,7 +10,6 @@ module sme_lane_counters (
   input  logic        ack_timeout,
   input  logic        invalid_dword,
   input  logic        crc_error,
-  input  logic [2:0]  overflow_gray,
 
   // snapshot handshake with the ring side
   input  logic        snapshot_request,
@@ -19,47 +18,33 @@ module sme_lane_counters (
   output logic [31:0] snapshot_value
 );
 
-  logic [15:0] count_low [8];
-  logic [15:0] count_high [8];
-  logic [7:0]  carry;
-  logic [7:0]  increment;
-  logic [7:0]  step;
-  logic [2:0]  overflow_binary;
-  logic [2:0]  overflow_seen;
-  logic        overflow_primed;
-  logic        overflow_event;
+  localparam int COUNTERS = 7;
 
-  assign overflow_binary = {overflow_gray[2], overflow_gray[2] ^ overflow_gray[1],
-                            overflow_gray[2] ^ overflow_gray[1] ^ overflow_gray[0]};
+  logic [15:0]         count_low [COUNTERS];
+  logic [15:0]         count_high [COUNTERS];
+  logic [COUNTERS-1:0] carry;
+  logic [COUNTERS-1:0] increment;
+  logic [COUNTERS-1:0] step;
 
-  // A lane_clk cycle in which the Gray count moves counts one overflow. The
-  // receive side can run 100 ppm fast, so a rare second overflow within the
-  // same cycle is missed.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      overflow_seen <= '0;
-      overflow_primed <= 1'b0;
-      overflow_event <= 1'b0;
-    end else begin
-      overflow_seen <= overflow_binary;
-      overflow_primed <= 1'b1;
-      overflow_event <= overflow_primed && (overflow_binary != overflow_seen);
-    end
-  end
-
-  assign increment = {overflow_event, crc_error, invalid_dword, ack_timeout, nak, open_reject, frame_received, frame_sent};
+  assign increment = {crc_error, invalid_dword, ack_timeout, nak, open_reject, frame_received, frame_sent};
 
   // Each count is two halves with a registered carry, which keeps the
   // increment short at lane_clk. A count stops at all ones.
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      step[i] = increment[i] && !((count_high[i] == 16'hFFFF) && (count_low[i] == 16'hFFFF));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
         count_low[i] <= '0;
         count_high[i] <= '0;
       end
       carry <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
         if (step[i]) begin
           count_low[i] <= count_low[i] + 1'b1;
         end
@@ -68,12 +53,6 @@ module sme_lane_counters (
           count_high[i] <= count_high[i] + 1'b1;
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      step[i] = increment[i] && !((count_high[i] == 16'hFFFF) && (count_low[i] == 16'hFFFF));
     end
   end
 

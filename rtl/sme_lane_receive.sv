@@ -199,7 +199,9 @@ module sme_lane_receive
     end else begin
       word_valid <= 1'b0;
       frame_end <= 1'b0;
-      if (class_start) begin
+      if (flush) begin
+        state <= OUTSIDE;
+      end else if (class_start) begin
         state <= class_start_address ? IN_ADDRESS : IN_FRAME;
         descrambler <= SCRAMBLE_SEED;
         word_count <= '0;

@@ -14,11 +14,14 @@ module sme_lane_registers
   input  logic                 connected,
   input  logic                 ready,
 
-  // counter snapshots from lane_clk
+  // counter snapshots from lane_clk and rx_clk
   output logic                 snapshot_request,
   output logic [2:0]           snapshot_index,
   input  logic                 snapshot_acknowledge,
   input  logic [31:0]          snapshot_value,
+  output logic                 rx_snapshot_request,
+  input  logic                 rx_snapshot_acknowledge,
+  input  logic [31:0]          rx_snapshot_value,
 
   // configuration
   output logic [15:0]          retry_limit,
@@ -41,6 +44,7 @@ module sme_lane_registers
   logic [31:0] sas_low_reg;
   logic [3:0]  status;
   logic        acknowledge_seen;
+  logic        rx_acknowledge_seen;
   logic [31:0] counter_shadow [8];
 
   sme_ring_node u_node (
@@ -57,11 +61,11 @@ module sme_lane_registers
     .reg_error   (reg_error)
   );
 
-  sme_sync #(.WIDTH(5)) u_status_sync (
+  sme_sync #(.WIDTH(6)) u_status_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({link_up, rate_24g, connected, ready, snapshot_acknowledge}),
-    .q     ({status, acknowledge_seen})
+    .d     ({link_up, rate_24g, connected, ready, snapshot_acknowledge, rx_snapshot_acknowledge}),
+    .q     ({status, acknowledge_seen, rx_acknowledge_seen})
   );
 
   // writable registers
@@ -102,19 +106,22 @@ module sme_lane_registers
     endcase
   end
 
-  // Counters are copied round robin, one per handshake. A read returns a
-  // value up to a few hundred nanoseconds old.
+  // Counters are copied round robin, one lane counter and the overflow
+  // count per handshake. A read returns a value up to a microsecond old.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_request <= 1'b0;
+      rx_snapshot_request <= 1'b0;
       snapshot_index <= '0;
       for (int i = 0; i < 8; i++) begin
         counter_shadow[i] <= '0;
       end
-    end else if (acknowledge_seen == snapshot_request) begin
+    end else if (acknowledge_seen == snapshot_request && rx_acknowledge_seen == rx_snapshot_request) begin
       counter_shadow[snapshot_index] <= snapshot_value;
-      snapshot_index <= snapshot_index + 1'b1;
+      counter_shadow[7] <= rx_snapshot_value;
+      snapshot_index <= (snapshot_index == 3'd6) ? 3'd0 : snapshot_index + 1'b1;
       snapshot_request <= !snapshot_request;
+      rx_snapshot_request <= !rx_snapshot_request;
     end
   end
 

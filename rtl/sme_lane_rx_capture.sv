@@ -11,7 +11,10 @@ module sme_lane_rx_capture
   input  logic                  push_ready,
   input  logic                  push_active,
 
-  output logic [2:0]            overflow_gray
+  // overflow count snapshot for the ring side
+  input  logic                  snapshot_request,
+  output logic                  snapshot_acknowledge,
+  output logic [31:0]           snapshot_value
 );
 
   localparam logic [DWORD_BITS-1:0] ALIGN_DWORD = {K_PRIM, PRIM_LEAD, P_ALIGN};
@@ -19,8 +22,11 @@ module sme_lane_rx_capture
   logic [DWORD_BITS-1:0] captured;
   logic [DWORD_BITS-1:0] held;
   logic                  held_align;
-  logic [2:0]            overflow_count;
-  logic [2:0]            overflow_next;
+  logic                  overflow;
+  logic [15:0]           overflow_low;
+  logic [15:0]           overflow_high;
+  logic                  overflow_carry;
+  logic                  overflow_step;
 
   // capture at the pins
   always_ff @(posedge clk) begin
@@ -45,17 +51,41 @@ module sme_lane_rx_capture
   assign push_valid = !held_align;
   assign push_data = held;
 
-  // Count overflows in Gray code. The lane side takes the difference after
-  // a plain synchronizer.
-  assign overflow_next = overflow_count + 1'b1;
+  // count elastic buffer overflows, stopping at all ones
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= push_valid && push_active && !push_ready;
+    end
+  end
+
+  assign overflow_step = overflow && !((overflow_high == 16'hFFFF) && (overflow_low == 16'hFFFF));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overflow_count <= '0;
-      overflow_gray <= '0;
-    end else if (push_valid && push_active && !push_ready) begin
-      overflow_count <= overflow_next;
-      overflow_gray <= overflow_next ^ (overflow_next >> 1);
+      overflow_low <= '0;
+      overflow_high <= '0;
+      overflow_carry <= 1'b0;
+    end else begin
+      if (overflow_step) begin
+        overflow_low <= overflow_low + 1'b1;
+      end
+      overflow_carry <= overflow_step && (overflow_low == 16'hFFFF);
+      if (overflow_carry) begin
+        overflow_high <= overflow_high + 1'b1;
+      end
+    end
+  end
+
+  // hold the count for the ring side until its next request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_acknowledge <= 1'b0;
+      snapshot_value <= '0;
+    end else if (snapshot_request != snapshot_acknowledge && !overflow_carry) begin
+      snapshot_acknowledge <= snapshot_request;
+      snapshot_value <= {overflow_high, overflow_low};
     end
   end
 

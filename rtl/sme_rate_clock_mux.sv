@@ -15,6 +15,8 @@ module sme_rate_clock_mux (
   output logic lane_clk
 );
 
+  logic tx24_reset_synced_n;
+  logic tx12_reset_synced_n;
   logic rate_24g_on_24;
   logic enable_12g_on_24;
   logic rate_24g_on_12;
@@ -39,19 +41,25 @@ module sme_rate_clock_mux (
     .clock_out (tx12_root)
   );
 
-  sme_reset_sync u_tx24_reset (
-    .clk         (tx24_root),
-    .rst_async_n (rst_tx_n),
-    .test_mode   (test_mode),
-    .rst_n       (tx24_rst_n)
+  // The legs take the transmit reset through plain synchronizers, so it
+  // asserts a few cycles late. lane_clk then gives the lane logic some reset
+  // edges before both legs stop, and phy_tx_data is left at IDLE.
+  sme_sync u_tx24_reset (
+    .clk   (tx24_root),
+    .rst_n (1'b1),
+    .d     (rst_tx_n),
+    .q     (tx24_reset_synced_n)
   );
 
-  sme_reset_sync u_tx12_reset (
-    .clk         (tx12_root),
-    .rst_async_n (rst_tx_n),
-    .test_mode   (test_mode),
-    .rst_n       (tx12_rst_n)
+  sme_sync u_tx12_reset (
+    .clk   (tx12_root),
+    .rst_n (1'b1),
+    .d     (rst_tx_n),
+    .q     (tx12_reset_synced_n)
   );
+
+  assign tx24_rst_n = test_mode ? rst_tx_n : tx24_reset_synced_n;
+  assign tx12_rst_n = test_mode ? rst_tx_n : tx12_reset_synced_n;
 
   // 24G leg: on when selected and the 12G leg is seen off
   sme_sync u_rate_on_24 (
