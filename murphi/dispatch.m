@@ -505,6 +505,11 @@ ruleset swap_a: boolean; swap_b: boolean do
   end;
 endruleset;
 
+-- Under the even-cycle rule no access is ever one stage behind another, so the
+-- stage-three bypass never fires.
+invariant "stage-three bypass unused"
+  PART != 1 | ANY_CYCLE_START | !(pipe[2].valid & pipe[3].valid);
+
 invariant "one row access between read and write-back"
   PART != 3 | FIRST_PLAN
   | (forall u: unit_t do
