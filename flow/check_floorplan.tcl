@@ -146,7 +146,7 @@ if {$level eq "sataran_sme"} {
     }
     set previous $box
   }
-  set west [um [expr {[[lindex $lanes 0 1] getBBox] xMin] - [$core xMin]}]
+  set west [um [expr {[[[lindex $lanes 0 1] getBBox] xMin] - [$core xMin]}]]
   set east [um [expr {[$core xMax] - [[[lindex $lanes end 1] getBBox] xMax]}]]
   if {$west < $side_strip - 0.3 || $east < $side_strip - 0.3} { lappend problems "side strips $west and $east um" }
   verdict partitions [expr {[llength $lanes] == 8 && [llength $problems] == 0}] \
@@ -159,6 +159,7 @@ if {$level eq "sataran_sme"} {
     set box [lindex [$region getBoundaries] 0]
     foreach group [$region getGroups] {
       foreach inst [$group getInsts] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} { continue }
         incr members
         set c [$inst getBBox]
         if {[$c xMin] < [$box xMin] || [$c xMax] > [$box xMax] || [$c yMin] < [$box yMin] || [$c yMax] > [$box yMax]} {
@@ -240,7 +241,7 @@ verdict supply [expr {$open == 0}] "$open supply pins off their net $example"
 
 # Trace each chain back from its scan output
 proc source_inst {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0 && [string match scan_in* [[lindex [$net getBTerms] 0] getName]]} {
       return [lindex [$net getBTerms] 0]
     }

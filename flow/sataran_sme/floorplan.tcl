@@ -69,29 +69,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set lane_y [expr {$core_margin + $south_strip}]
 set lane_y [expr {ceil($lane_y / $row_height) * $row_height}]
 set lane_x {}
+set lane_step [expr {floor(($lane_width + $channel) / 0.108) * 0.108}]
+set lane_base [expr {ceil(($core_margin + $side_strip) / 0.108) * 0.108}]
 foreach inst $lanes {
   regexp {u_lane([0-7])$} [$inst getName] -> lane
-  set x [expr {$core_margin + $side_strip + $lane * ($lane_width + $channel)}]
-  set x [expr {round($x / 0.108) * 0.108}]
+  set x [expr {$lane_base + $lane * $lane_step}]
   dict set lane_x $lane $x
   place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
 }
 
 # Sort the SRAMs into their roles
-proc pick {pattern pool} {
+proc pick {pattern master pool} {
   set found {}
   foreach inst $pool {
-    if {[string match $pattern [$inst getName]]} { lappend found [list [$inst getName] $inst] }
+    if {[string match $pattern [$inst getName]] && [string match $master [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
   }
   set sorted {}
   foreach item [lsort -dictionary -index 0 $found] { lappend sorted [lindex $item 1] }
   return $sorted
 }
-set staging [pick $staging_pattern $srams]
-set contexts [pick $context_pattern $srams]
-set progress [pick $progress_pattern $srams]
+set staging [pick $staging_pattern fakeram_256x128 $srams]
+set progress [pick $progress_pattern fakeram_256x64 $srams]
+set contexts {}
+foreach inst [pick * fakeram_256x128 $srams] {
+  if {$inst ni $staging} { lappend contexts $inst }
+}
 set frame_buffers {}
-foreach inst [pick $frame_buffer_pattern $srams] {
+foreach inst [pick * fakeram_256x64 $srams] {
+  if {$inst in $progress} { continue }
   set lane -1
   foreach number [regexp -all -inline {\d+} [$inst getName]] {
     if {$number < 8} { set lane $number }
@@ -172,9 +179,6 @@ foreach first $macros {
   }
 }
 
-# Fence the pass-through stages into the channels between lanes 1-2, 3-4 and 5-6
-source flow/sataran_sme/pass_through.tcl
-
 # Place the pins
 source flow/sataran_sme/pins.tcl
 
@@ -187,5 +191,9 @@ source flow/sataran_sme/pdn.tcl
 
 # Swap flops for their scan twins
 source flow/scan_swap.tcl
+
+# Fence the pass-through stages into the channels between lanes 1-2, 3-4 and 5-6
+# The fences come after the swap, which replaces every flop instance.
+source flow/sataran_sme/pass_through.tcl
 
 save_stage floorplan

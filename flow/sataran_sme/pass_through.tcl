@@ -9,7 +9,7 @@ proc driving_flop {net} {
     }
     if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
-    if {[regexp {^DFF} $master]} { return $driver }
+    if {[regexp {^(DFF|SDF)} $master]} { return $driver }
     if {![regexp {^(INV|BUF)} $master]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
@@ -23,7 +23,7 @@ foreach bterm [$block getBTerms] {
   if {![string match {pt_in\[*} [$bterm getName]]} { continue }
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^DFF} [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm D]} {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
       dict set first [$inst getName] $inst
     }
   }

@@ -38,8 +38,8 @@ puts $file ""
 puts $file "PHY pins"
 puts $file "--------"
 puts $file ""
-puts $file "Every lane has this order from west to east. Replace ``n`` by the lane number"
-puts $file "for the top port. The offset is from the lane's first pin."
+puts $file "Every lane has this order from west to east, with ``<n>`` standing for the lane"
+puts $file "number. The offset is from the lane's first pin."
 puts $file ""
 puts $file "===== ============================ ============"
 puts $file "index port                         offset (um)"
@@ -48,7 +48,7 @@ set base [lindex $order 0 0]
 set index 0
 foreach item $order {
   lassign $item x suffix
-  puts $file [format "%-5d %-28s %12.3f" $index "``phyn_$suffix``" [expr {$x - $base}]]
+  puts $file [format "%-5d %-28s %12.3f" $index "``phy<n>_$suffix``" [expr {$x - $base}]]
   incr index
 }
 puts $file "===== ============================ ============"

@@ -15,12 +15,12 @@ set partition_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# SRAM roles by instance name; the progress and frame buffer order follows
-# the sorted names, leg A first and lane 0 first.
-set staging_pattern {*stag*}
-set context_pattern {*context*}
+# SRAM roles by instance name and master. The other 256x128 macros are the
+# contexts and the other 256x64 macros the frame buffers. Progress tables
+# sort leg A first, and a frame buffer's lane is the last number under 8 in
+# its name.
+set staging_pattern {*staging*}
 set progress_pattern {*progress*}
-set frame_buffer_pattern {*frame*}
 
 # pins
 set north_layer M5
