@@ -116,6 +116,7 @@ module sme_lane_connection
   logic [15:0] idle_count;
   logic        head_match;
   logic        head_other;
+  logic        settled;
 
   logic        fail_pending;
   logic [2:0]  fail_code;
@@ -207,12 +208,16 @@ module sme_lane_connection
     end
   end
 
-  // destination of the next frame against the open connection
+  // Destination of the next frame against the open connection. The compare
+  // trails a new remote address by a cycle, so the first cycle of a
+  // connection neither starts a frame nor decides DONE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_match <= 1'b0;
       head_other <= 1'b0;
+      settled <= 1'b0;
     end else begin
+      settled <= (state == CONNECTED);
       head_match <= head_valid && !tx_frame_started && (head_destination == remote_address);
       head_other <= head_valid && !tx_frame_started && (head_destination != remote_address);
     end
@@ -398,7 +403,7 @@ module sme_lane_connection
           end else begin
             unique case (state)
               CONNECTED: begin
-                if (unanswered == '0 && !head_match && !frame_enable && !tx_frame_started
+                if (settled && unanswered == '0 && !head_match && !frame_enable && !tx_frame_started
                     && (idle_count >= idle_limit || head_other || remote_done)) begin
                   state <= DONE_SEND;
                 end
@@ -505,7 +510,7 @@ module sme_lane_connection
     if (!rst_n) begin
       frame_enable <= 1'b0;
     end else begin
-      frame_enable <= (state == CONNECTED) && head_match && link_up && !flush
+      frame_enable <= (state == CONNECTED) && settled && head_match && link_up && !flush
                    && !tx_frame_started && !table_timeout && !rx_break
                    && (credit != '0) && (occupied != FULL_COUNT);
     end
