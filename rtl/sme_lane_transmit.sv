@@ -78,6 +78,9 @@ module sme_lane_transmit
   logic [2:0]  content_index;
   logic [9:0]  align_count;
   logic        align_due;
+  logic [1:0]  extra_count;
+  logic        frame_ready;
+  logic        rrdy_allowed;
   token_t      next_kind;
   logic [35:0] next_word;
   logic        next_restart;
@@ -173,6 +176,12 @@ module sme_lane_transmit
 
   assign align_due = (align_count >= 10'd1016);
 
+  // An RRDY waits for the next gap when this one already holds two extra
+  // dwords and a frame could start. That keeps ALIGN, ACK and RRDY from
+  // all landing between the same two frames.
+  assign frame_ready = frame_enable && head_valid && data_valid && !flush;
+  assign rrdy_allowed = (extra_count < 2'd2) || !frame_ready;
+
   // choose the next dword
   always_comb begin
     next_kind = TOKEN_PRIMITIVE;
@@ -198,7 +207,7 @@ module sme_lane_transmit
           end else if (answer_valid) begin
             next_word = primitive_dword(answer_nak ? P_NAK : P_ACK);
             answer_sent = 1'b1;
-          end else if (rrdy_valid) begin
+          end else if (rrdy_valid && rrdy_allowed) begin
             next_word = primitive_dword(P_RRDY);
             rrdy_sent = 1'b1;
           end else if (command_valid) begin
@@ -234,7 +243,7 @@ module sme_lane_transmit
               default: begin
               end
             endcase
-          end else if (frame_enable && head_valid && data_valid && !flush) begin
+          end else if (frame_ready) begin
             next_word = primitive_dword(P_SOF);
             next_restart = 1'b1;
             header_pop = 1'b1;
@@ -285,16 +294,22 @@ module sme_lane_transmit
       state <= BETWEEN;
       content_index <= '0;
       align_count <= '0;
+      extra_count <= '0;
       frame_sent <= 1'b0;
     end else begin
       frame_sent <= 1'b0;
       align_count <= next_align ? '0 : align_count + 1'b1;
+      if (frame_started) begin
+        extra_count <= '0;
+      end else if ((next_align || answer_sent || rrdy_sent) && extra_count != 2'd3) begin
+        extra_count <= extra_count + 1'b1;
+      end
 
       if (!align_due) begin
         unique case (state)
           BETWEEN: begin
             content_index <= '0;
-            if (!(command_valid && command == CMD_BREAK) && !answer_valid && !rrdy_valid) begin
+            if (!(command_valid && command == CMD_BREAK) && !answer_valid && !(rrdy_valid && rrdy_allowed)) begin
               if (command_valid && command == CMD_OPEN) begin
                 state <= ADDRESS;
               end else if (command_valid && command == CMD_DROP && !flush && head_valid) begin
