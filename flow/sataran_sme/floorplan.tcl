@@ -115,7 +115,6 @@ if {[llength $staging] != 8 || [llength $contexts] != 2 || [llength $progress] !
 set sram_width 16.72
 set tall 84.0
 set short 42.0
-set pin_channel 10.0
 set pair_gap 1.0
 set centre_gap 12.0
 set north_y [expr {$lane_y + $lane_height + $partition_halo + $macro_halo}]
@@ -151,17 +150,21 @@ put [dict get $frame_buffers 3] $fb3_x $north_y MY
 put [dict get $frame_buffers 2] $fb3_x $stacked_y MY
 put [dict get $frame_buffers 4] $fb4_x $north_y R0
 put [dict get $frame_buffers 5] $fb4_x $stacked_y R0
-foreach lane {0 1 6 7} {
-  set x [expr {[dict get $lane_x $lane] + ($lane_width - $sram_width) / 2.0}]
-  put [dict get $frame_buffers $lane] $x $north_y [expr {$lane < 4 ? "MY" : "R0"}]
+# The outer frame buffers sit on the outer edge of their partitions, so the
+# contexts west of centre get room for their pin channels.
+foreach lane {0 1} {
+  put [dict get $frame_buffers $lane] [dict get $lane_x $lane] $north_y MY
+}
+foreach lane {6 7} {
+  put [dict get $frame_buffers $lane] [expr {[dict get $lane_x $lane] + $lane_width - $sram_width}] $north_y R0
 }
 
 # Progress tables above the outer frame buffers, contexts west of centre
-set fb1_x [expr {[dict get $lane_x 1] + ($lane_width - $sram_width) / 2.0}]
-set fb6_x [expr {[dict get $lane_x 6] + ($lane_width - $sram_width) / 2.0}]
+set fb1_x [dict get $lane_x 1]
+set fb6_x [expr {[dict get $lane_x 6] + $lane_width - $sram_width}]
 put [lindex $progress 0] $fb1_x $stacked_y MY
 put [lindex $progress 1] $fb6_x $stacked_y R0
-set context_mid [expr {($fb1_x + $sram_width + $fb3_x) / 2.0}]
+set context_mid [expr {($fb1_x + $sram_width + $pin_channel + $fb3_x) / 2.0}]
 put [lindex $contexts 0] [expr {$context_mid - $centre_gap / 2.0 - $sram_width}] $north_y MY
 put [lindex $contexts 1] [expr {$context_mid + $centre_gap / 2.0}] $north_y R0
 
@@ -177,6 +180,28 @@ foreach first $macros {
       error "floorplan: [$first getName] overlaps [$second getName]"
     }
   }
+}
+
+# Keep the top logic out of the strips and channels
+# Soft blockages keep global placement out of the south strip, the side
+# strips and the four channels without a pass-through stage. These carry the
+# port buffers and clock trunks, and repair buffers may still go there. The
+# placer reads a soft blockage over a fence as full, so the stage channels
+# stay open.
+proc soft_blockage {x1 y1 x2 y2} {
+  global block dbu
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+}
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set lane_top [expr {$lane_y + $lane_height + $partition_halo}]
+soft_blockage $core_left $core_margin $core_right $lane_y
+soft_blockage $core_left $lane_y [dict get $lane_x 0] $lane_top
+soft_blockage [expr {[dict get $lane_x 7] + $lane_width}] $lane_y $core_right $lane_top
+foreach lane {0 2 4 6} {
+  soft_blockage [expr {[dict get $lane_x $lane] + $lane_width}] $lane_y [dict get $lane_x [expr {$lane + 1}]] $lane_top
 }
 
 # Place the pins
@@ -195,5 +220,8 @@ source flow/scan_swap.tcl
 # Fence the pass-through stages into the channels between lanes 1-2, 3-4 and 5-6
 # The fences come after the swap, which replaces every flop instance.
 source flow/sataran_sme/pass_through.tcl
+
+# Guide the lane feeders and the staging arbiter to their SRAMs
+source flow/sataran_sme/guides.tcl
 
 save_stage floorplan

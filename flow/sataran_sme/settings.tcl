@@ -11,6 +11,8 @@ set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
 set macro_halo 2.0
+set lane_guide 12.0
+set pin_channel 14.0
 set partition_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
