@@ -64,7 +64,6 @@ module sme_splitter
   logic [7:0]   sram_address;
   logic [127:0] sram_read_data;
   logic [1:0]   read_pending;
-  logic [1:0]   read_returning;
 
   // Register the command port as it stands and decide a cycle later,
   // because cmd_ready falls in the cycle after a command is taken.
@@ -127,17 +126,17 @@ module sme_splitter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= '0;
-      read_returning <= '0;
       command_read_data_valid <= '0;
     end else begin
       read_pending <= command_read_grant;
-      read_returning <= read_pending;
-      command_read_data_valid <= read_returning;
+      command_read_data_valid <= read_pending;
     end
   end
 
+  // The macro's inputs are not registered here, so its word is valid in
+  // the cycle after the grant only and is taken then.
   always_ff @(posedge clk) begin
-    if (|read_returning) begin
+    if (|read_pending) begin
       command_read_data <= sram_read_data[95:0];
     end
   end
