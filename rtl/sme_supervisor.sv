@@ -110,6 +110,7 @@ module sme_supervisor
   logic [7:0]       job_now_high;
   context_row_t job_new_row;
   logic [1:0]   job_fail;
+  logic [1:0]   job_restart;
   logic         job_write;
   logic         job_finish;
   logic [1:0]   job_drop;
@@ -145,14 +146,15 @@ module sme_supervisor
         || (waiting_response && response != '0 && age > response);
   endfunction
 
-  // Queue failed frames per lane. Statuses come without back-pressure, and
-  // a lane reset reports many frames of one context in a row, so a repeat
-  // of the newest entry is dropped while that entry still waits.
+  // Queue failed frames, and the ACK of each COMMAND frame, which starts
+  // the leg's XFER_RDY timeout. Statuses come without back-pressure, and a
+  // lane reset reports many frames of one context in a row, so a repeat of
+  // the newest entry is dropped while that entry still waits.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_frame
     logic repeated;
 
     assign repeated = last_valid[lane] && last_frame[lane] == txs_data[lane][8:0];
-    assign frame_push[lane] = txs_valid[lane] && txs_data[lane][11:9] != TXS_ACK && !repeated;
+    assign frame_push[lane] = txs_valid[lane] && (txs_data[lane][11:9] != TXS_ACK || txs_data[lane][8]) && !repeated;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -341,11 +343,15 @@ module sme_supervisor
   always_comb begin
     job_new_row = job_row;
     job_fail = '0;
+    job_restart = '0;
     for (int leg = 0; leg < 2; leg++) begin
       case (job_kind)
         JOB_FRAME: begin
           if (job_busy && leg == int'(job_leg)) begin
-            if (job_command && job_row.legs[leg].state == LEG_COMMAND) begin
+            if (job_command && job_row.legs[leg].state == LEG_COMMAND && job_txs_status == TXS_ACK) begin
+              job_restart[leg] = 1'b1;
+            end
+            if (job_command && job_row.legs[leg].state == LEG_COMMAND && job_txs_status != TXS_ACK) begin
               job_fail[leg] = 1'b1;
               job_new_row.legs[leg].state = refusal(job_txs_status) ? LEG_REFUSED : LEG_FAILED;
             end
@@ -375,12 +381,15 @@ module sme_supervisor
       if (!job_fail[leg]) begin
         job_new_row.legs[leg] = job_row.legs[leg];
       end
+      if (job_restart[leg]) begin
+        job_new_row.legs[leg].start_tick = now_tick;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
-      job_write <= job_fail != '0;
+      job_write <= job_fail != '0 || job_restart != '0;
       job_drop <= job_fail;
       job_finish <= job_fail != '0 && row_finished(job_new_row);
     end
