@@ -20,7 +20,7 @@ module sme_context_port
   output logic [REQUESTERS-1:0]          request_grant,
   input  logic [REQUESTERS-1:0]          release_lock,
 
-  // Row read, three cycles after the grant. Busy means that the context's
+  // Row read, four cycles after the grant. Busy means that the context's
   // row was written by the splitter and has not finished since, so the row
   // holds a command of the current reset.
   output logic [REQUESTERS-1:0]          read_valid,
@@ -29,7 +29,9 @@ module sme_context_port
   output logic                           read_busy,
   output context_row_t                   read_row,
 
-  // every write, one cycle after its grant
+  // Every write, two cycles after its grant. A finishing write drops the
+  // work of both legs, which also frees staging entries that were kept for
+  // a leg that ended without copying them.
   input  logic                           finish_ready,
   output logic                           update_valid,
   output logic [7:0]                     update_context,
@@ -54,6 +56,13 @@ module sme_context_port
   context_row_t          sram_write_row;
   context_row_t          sram_read_row;
   logic                  sram_peek;
+  logic [REQUESTERS-1:0] access_grant;
+  logic                  access_write;
+  logic                  access_peek;
+  logic                  access_finish;
+  logic                  access_fresh;
+  logic [1:0]            access_drop;
+  logic [7:0]            access_address;
   logic [REQUESTERS-1:0] read_owner;
   logic [REQUESTERS-1:0] read_owner_out;
   logic                  read_peek_out;
@@ -74,7 +83,10 @@ module sme_context_port
     end
   end
 
-  assign eligible = request_valid & ~locked_by_other & (~request_write | ~request_finish | {REQUESTERS{finish_ready}});
+  // A finishing write also waits for the one in the stage below to be
+  // counted by the merger.
+  assign eligible = request_valid & ~locked_by_other
+                  & (~request_write | ~request_finish | {REQUESTERS{finish_ready && !access_finish}});
   assign write_eligible = eligible & request_write;
   assign read_eligible = eligible & ~request_write;
 
@@ -111,7 +123,41 @@ module sme_context_port
     end
   end
 
-  // register the granted access next to the macro
+  // Register the grant, then the granted access beside the macro. The
+  // wide row mux is driven by the registered grant, so the arbiter does
+  // not reach 128 mux selects in its own cycle. A requester keeps its row
+  // unchanged for the cycle after its write is granted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_grant <= '0;
+      access_write <= 1'b0;
+      access_peek <= 1'b0;
+      access_finish <= 1'b0;
+      access_fresh <= 1'b0;
+      access_drop <= '0;
+    end else begin
+      access_grant <= request_grant;
+      access_write <= |(request_grant & request_write);
+      access_peek <= |(request_grant & request_peek);
+      access_finish <= |(request_grant & request_write & request_finish);
+      access_fresh <= request_grant[PORT_SPLITTER] && request_write[PORT_SPLITTER];
+      access_drop <= '0;
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        if (request_grant[requester] && request_write[requester]) begin
+          access_drop <= request_finish[requester] ? 2'b11 : request_drop[requester];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      if (request_grant[requester]) begin
+        access_address <= request_context[requester];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
@@ -123,26 +169,23 @@ module sme_context_port
       update_fresh <= 1'b0;
       update_drop <= '0;
     end else begin
-      update_fresh <= request_grant[PORT_SPLITTER] && request_write[PORT_SPLITTER];
-      sram_peek <= |(request_grant & request_peek);
-      sram_enable <= |request_grant;
-      sram_write <= |(request_grant & request_write);
-      read_owner <= request_grant & ~request_write;
-      update_valid <= |(request_grant & request_write);
-      update_finish <= |(request_grant & request_write & request_finish);
-      update_drop <= '0;
-      for (int requester = 0; requester < REQUESTERS; requester++) begin
-        if (request_grant[requester] && request_write[requester]) begin
-          update_drop <= request_drop[requester];
-        end
-      end
+      sram_enable <= |access_grant;
+      sram_write <= access_write;
+      read_owner <= access_write ? '0 : access_grant;
+      sram_peek <= access_peek;
+      update_valid <= access_write;
+      update_finish <= access_finish;
+      update_fresh <= access_fresh;
+      update_drop <= access_drop;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (|access_grant) begin
+      sram_address <= access_address;
+    end
     for (int requester = 0; requester < REQUESTERS; requester++) begin
-      if (request_grant[requester]) begin
-        sram_address <= request_context[requester];
+      if (access_grant[requester] && access_write) begin
         sram_write_row <= request_row[requester];
       end
     end
