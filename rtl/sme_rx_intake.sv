@@ -89,13 +89,14 @@ module sme_rx_intake
   logic [LANES-1:0] response_request;
   logic [LANES-1:0] response_grant;
   logic             response_load;
+  logic             response_choice_valid;
+  logic [LANES-1:0] response_choice;
   logic             xfer_rdy_take;
   logic [LANES-1:0] xfer_rdy_choice;
 
-  logic [1:0]       burst_queue_valid;
-  logic [1:0][7:0]  burst_queue_context;
-  logic [1:0]       burst_queue_full;
-  logic [1:0]       burst_queue_pop;
+  logic             burst_valid;
+  logic [8:0]       burst_pick;
+  logic             burst_take;
 
   // current job
   logic         job_burst_done;
@@ -130,9 +131,10 @@ module sme_rx_intake
     );
   end
 
-  // pass RESPONSEs on to the merger
-  assign response_request = event_valid & event_response;
-  assign response_load = !response_valid || response_ready;
+  // Pass RESPONSEs on to the merger. As for XFER_RDYs, the lane is chosen
+  // a cycle before its event is read.
+  assign response_request = event_valid & event_response & ~(response_choice_valid ? response_choice : '0);
+  assign response_load = response_choice_valid && (!response_valid || response_ready);
 
   sme_round_robin #(
     .N (LANES)
@@ -140,22 +142,36 @@ module sme_rx_intake
     .clk     (clk),
     .rst_n   (rst_n),
     .request (response_request),
-    .advance (response_load),
+    .advance (!response_choice_valid),
     .grant   (response_grant)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      response_choice_valid <= 1'b0;
+      response_choice <= '0;
+    end else if (!response_choice_valid) begin
+      response_choice_valid <= |response_grant;
+      response_choice <= response_grant;
+    end else if (response_load) begin
+      response_choice_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       response_valid <= 1'b0;
     end else if (response_load) begin
-      response_valid <= |response_grant;
+      response_valid <= 1'b1;
+    end else if (response_ready) begin
+      response_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (response_load) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (response_grant[lane]) begin
+        if (response_choice[lane]) begin
           response_tag <= event_tag[lane];
           response_leg <= lane >= LANES / 2;
           response_scsi_status <= event_first[lane][7:0];
@@ -167,7 +183,7 @@ module sme_rx_intake
   // Pick an XFER_RDY for the engine. The lane is chosen a cycle before
   // its event is taken, which keeps the arbiter and the event mux apart.
   assign xfer_rdy_request = event_valid & ~event_response;
-  assign xfer_rdy_take = state == IDLE && burst_queue_valid == '0;
+  assign xfer_rdy_take = state == IDLE && !burst_valid;
 
   sme_round_robin #(
     .N (LANES)
@@ -179,41 +195,34 @@ module sme_rx_intake
     .grant   (xfer_rdy_grant)
   );
 
-  assign event_ready = (response_load ? response_grant : '0) | ((state == TAKE) ? xfer_rdy_choice : '0);
+  assign event_ready = (response_load ? response_choice : '0) | ((state == TAKE) ? xfer_rdy_choice : '0);
 
-  // Ends of bursts come without back-pressure. Each follows an XFER_RDY
-  // that this engine accepted, so a few entries per leg are enough.
-  for (genvar leg = 0; leg < 2; leg++) begin : g_burst
-    sme_sync_fifo #(
-      .WIDTH (8),
-      .DEPTH (4)
-    ) u_burst_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .clear     (1'b0),
-      .push      (burst_done_valid[leg]),
-      .push_data (burst_done_context[leg]),
-      .full      (burst_queue_full[leg]),
-      .valid     (burst_queue_valid[leg]),
-      .pop       (burst_queue_pop[leg]),
-      .pop_data  (burst_queue_context[leg])
-    );
-  end
+  // Ends of bursts come without back-pressure and can arrive faster than
+  // they are written back. Each leg of a context has at most one burst in
+  // flight, so a pending bit per leg and context can never overflow.
+  sme_pending_map #(
+    .SIZE (512),
+    .SETS (2)
+  ) u_burst_pending (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .set_valid  (burst_done_valid),
+    .set_index  ({{1'b1, burst_done_context[1]}, {1'b0, burst_done_context[0]}}),
+    .pick_valid (burst_valid),
+    .pick_index (burst_pick),
+    .take       (burst_take)
+  );
 
-  assign burst_queue_pop[0] = state == IDLE && burst_queue_valid[0];
-  assign burst_queue_pop[1] = state == IDLE && !burst_queue_valid[0] && burst_queue_valid[1];
+  assign burst_take = state == IDLE && burst_valid;
 
   // take the next job
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       xfer_rdy_choice <= xfer_rdy_grant;
-      job_burst_done <= |burst_queue_valid;
-      if (burst_queue_valid[0]) begin
-        job_leg <= 1'b0;
-        job_context <= burst_queue_context[0];
-      end else if (burst_queue_valid[1]) begin
-        job_leg <= 1'b1;
-        job_context <= burst_queue_context[1];
+      job_burst_done <= burst_valid;
+      if (burst_valid) begin
+        job_leg <= burst_pick[8];
+        job_context <= burst_pick[7:0];
       end
     end
     if (state == TAKE) begin
@@ -250,7 +259,7 @@ module sme_rx_intake
       unmatched <= 1'b0;
       case (state)
         IDLE: begin
-          if (burst_queue_valid != '0) begin
+          if (burst_valid) begin
             state <= LOCK;
           end else if (xfer_rdy_grant != '0) begin
             state <= TAKE;
@@ -384,10 +393,5 @@ module sme_rx_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((burst_done_valid & burst_queue_full) == '0);
-    end
-  end
 
 endmodule

@@ -1,0 +1,110 @@
+// Pending event map with a lowest-index pick
+module sme_pending_map #(
+  parameter int SIZE = 512,
+  parameter int SETS = 2,
+  localparam int INDEX_BITS = $clog2(SIZE)
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic [SETS-1:0]                  set_valid,
+  input  logic [SETS-1:0][INDEX_BITS-1:0]  set_index,
+
+  output logic                             pick_valid,
+  output logic [INDEX_BITS-1:0]            pick_index,
+  input  logic                             take
+);
+
+  localparam int GROUPS = SIZE / 16;
+  localparam int GROUP_BITS = INDEX_BITS - 4;
+
+  logic [SIZE-1:0]        pending;
+  logic [SIZE-1:0]        set_mask;
+  logic [SIZE-1:0]        take_mask;
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0][3:0] group_index;
+  logic                   take_pending;
+  logic [INDEX_BITS-1:0]  take_index;
+  logic                   take_last;
+
+  // decode the updates
+  always_comb begin
+    set_mask = '0;
+    take_mask = '0;
+    for (int port = 0; port < SETS; port++) begin
+      if (set_valid[port]) begin
+        set_mask[set_index[port]] = 1'b1;
+      end
+    end
+    take_mask[take_index] = take_pending;
+  end
+
+  // Clear a taken entry a cycle later, which keeps the taker's logic off
+  // the wide decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pending <= 1'b0;
+    end else begin
+      take_pending <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      take_index <= pick_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= (pending & ~take_mask) | set_mask;
+    end
+  end
+
+  // find the lowest pending entry in each group of 16
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_any <= '0;
+      group_index <= '0;
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_any[group] <= |pending[group*16 +: 16];
+        group_index[group] <= '0;
+        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+          if (pending[group*16 + bit_index]) begin
+            group_index[group] <= 4'(bit_index);
+          end
+        end
+      end
+    end
+  end
+
+  // Pick the lowest group. A taken entry still shows in the pick for three
+  // cycles, so the pick is withheld for those cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_last <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_index <= '0;
+    end else begin
+      take_last <= take_pending;
+      pick_valid <= (|group_any) && !take && !take_pending && !take_last;
+      for (int group = GROUPS - 1; group >= 0; group--) begin
+        if (group_any[group]) begin
+          pick_index <= {GROUP_BITS'(group), group_index[group]};
+        end
+      end
+    end
+  end
+
+  // an event may not arrive while the same one still waits
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((set_mask & pending & ~take_mask) == '0);
+      assert (!take || pick_valid);
+    end
+  end
+
+endmodule
