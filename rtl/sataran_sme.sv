@@ -273,7 +273,7 @@ module sataran_sme
     .rst_n       (ring_reset_in_core_n)
   );
 
-  // Distribute each reset through exactly two stages: one shared, one at
+  // Distribute each reset through exactly two stages: a common one, one at
   // each destination, so every partition and the top logic leave reset on
   // the same edge. The second stages are separate flops so that each can
   // be placed beside its partition.
