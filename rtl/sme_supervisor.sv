@@ -299,7 +299,7 @@ module sme_supervisor
         end
         WAIT_ROW: begin
           if (row_read_valid && !row_read_peek) begin
-            state <= DIFFERENCE;
+            state <= (job_kind == JOB_TIMEOUT) ? DIFFERENCE : DECIDE;
           end
         end
         DIFFERENCE: begin
