@@ -19,7 +19,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level))
+.PHONY: all ci model bench signoff FORCE views-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level))
 
 all: place-sataran_sme
 
@@ -74,9 +74,16 @@ early-$(1): place-$(1)
 
 endef
 
-# The top waits for the partition's abstract from its placement
+# Partition timing views, one session a corner
+views-sme_lane: place-sme_lane
+	$(call stage,$@,build/sme_lane/views.stamp,build/sme_lane/place.stamp flow/sme_lane/views.tcl $(CONSTRAINTS_sme_lane),\
+	  for corner in slow typical fast; do \
+	    CORNER=$$corner $(call layout,sme_lane,views_$$corner,flow/sme_lane/views.tcl,$(SDC_sme_lane)); \
+	  done)
+
+# The top waits for the partition's abstract and views
 $(eval $(call level_rules,sme_lane,,))
-$(eval $(call level_rules,sataran_sme,place-sme_lane,build/sme_lane/place.stamp))
+$(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp))
 
 # Testbench and models
 BENCH_LIST := tb/bench.f

@@ -156,6 +156,7 @@ if {$level eq "sataran_sme"} {
   set outside 0
   set members 0
   foreach region [$block getRegions] {
+    if {![string match pass_through_* [$region getName]]} { continue }
     set box [lindex [$region getBoundaries] 0]
     foreach group [$region getGroups] {
       foreach inst [$group getInsts] {

@@ -1,0 +1,32 @@
+# Partition timing view of one corner
+
+set corner $::env(CORNER)
+set build_dir build/sme_lane
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 4
+
+# Read one corner only, so that no view takes another corner's delays
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {R L SL} {
+  foreach group [list INVBUF_${vt}VT SIMPLE_${vt}VT AO_${vt}VT OA_${vt}VT SEQ_${vt}VT] {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${suffix}_nldm_2*.lib*] 0]
+  }
+}
+read_db $build_dir/place.odb
+
+# Read the constraints without their driving cells
+# The timing model would count the clock port's driving cell into every arc,
+# which hides hold at the top, so set_driving_cell is skipped here.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the view
+write_timing_model -library_name sme_lane_$corner $build_dir/sme_lane_$corner.lib
+puts "views: wrote sme_lane_$corner.lib"
