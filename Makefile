@@ -19,7 +19,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE views-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level))
+.PHONY: all ci model bench signoff FORCE views-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level))
 
 all: place-sataran_sme
 
@@ -72,6 +72,9 @@ check-$(1): place-$(1)
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early build/$(1)/place.def
 
+design-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench
+
 endef
 
 # Partition timing views, one session a corner
@@ -86,25 +89,25 @@ $(eval $(call level_rules,sme_lane,,))
 $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp))
 
 # Testbench and models
-BENCH_LIST := tb/bench.f
-BENCH_TOP := sataran_sme_tb
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_ARGS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 bench:
 	@mkdir -p build/bench
-	@echo "bench: $(BENCH_TOP)"
-	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),build/bench/bench.log)
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > build/bench/bench.f
+	@echo "bench: $(BENCH_TOP) $(BENCH_ARGS)"
+	@$(call simulate,build/bench/bench.f $(BENCH_ARGS),$(BENCH_TOP),build/bench/bench.log)
 	@tail -n 5 build/bench/bench.log
 
 model:
 	murphi/run.sh
 
 # Continuous integration
+# Every step runs even after another fails, so one run reports all misses.
 ci:
-	@for level in $(LEVELS); do \
-	  echo "ci: sign-off lock, design and bench of $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench; \
-	done
-	$(MAKE) --no-print-directory place-sme_lane early-sme_lane check-sme_lane picture-sme_lane
-	$(MAKE) --no-print-directory place-sataran_sme early-sataran_sme check-sataran_sme picture-sataran_sme
+	$(MAKE) --no-print-directory -k \
+	  $(foreach level,$(LEVELS),design-$(level)) \
+	  place-sme_lane check-sme_lane early-sme_lane picture-sme_lane \
+	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme
 
 # Full sign-off of every level, partition first
 signoff:

@@ -15,6 +15,8 @@ if {$level eq "sataran_sme"} {
 }
 read_def build/$level/place.def
 
-# Draw the placed design
-save_image -resolution 0.5 build/$level/place.png
+# Draw the placed design about 1200 pixels wide
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[$die dx] / 1000.0 / 1200.0}]
+save_image -resolution $resolution build/$level/place.png
 puts "picture: wrote build/$level/place.png"
