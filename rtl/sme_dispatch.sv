@@ -269,10 +269,13 @@ module sme_dispatch #(
     end
   end
 
-  // one new lane job a cycle, XFER_RDY and COMMAND in turn
+  // One new lane job a cycle, XFER_RDY and COMMAND in turn. Nothing of a
+  // context is taken or cut in the cycle that drops it.
   assign xfr_empty = xfr_held && xfr_held_length == '0;
-  assign take_xfr = xfr_held && !xfr_empty && xfr_lane_found && op_ready && (turn || !cmf_held || !cmf_lane_found);
-  assign take_cmf = cmf_held && cmf_lane_found && !(take_xfr && xfr_lane == cmf_lane) && (!turn || !take_xfr);
+  assign take_xfr = xfr_held && !xfr_empty && xfr_lane_found && op_ready && (turn || !cmf_held || !cmf_lane_found)
+                 && !(drop_valid && drop_context == xfr_held_context);
+  assign take_cmf = cmf_held && cmf_lane_found && !(take_xfr && xfr_lane == cmf_lane) && (!turn || !take_xfr)
+                 && !(drop_valid && drop_context == cmf_held_context);
 
   // pick a lane to cut its next frame
   always_comb begin
@@ -315,7 +318,8 @@ module sme_dispatch #(
   );
 
   // a frame copies out its chunk's entry when it reaches the chunk or write end
-  assign fill_valid = cut_valid && mode[cut_lane] == LANE_BURST && !lane_dropped[cut_lane];
+  assign fill_valid = cut_valid && mode[cut_lane] == LANE_BURST && !lane_dropped[cut_lane]
+                   && !(drop_valid && drop_context == lane_context[cut_lane]);
   assign fill_chunk_end = cut_end[9:0] == '0 || cut_end == lane_byte_count[cut_lane];
 
   sme_slot_table u_slots (
@@ -432,7 +436,8 @@ module sme_dispatch #(
 
   // Fields of the frame being sent, or else of the next one, a COMMAND or
   // the next slot in order. A COMMAND keeps its block address in the host
-  // address field of the lane.
+  // address field of the lane. No frame starts in the cycle its context is
+  // dropped, since the drop frees the slot that it would send.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic       half;
@@ -440,8 +445,9 @@ module sme_dispatch #(
       half = (sending[lane] && !send_end[lane]) ? sending_half[lane] : send_next_half[lane];
       slot = {lane[1:0], half};
       send_command[lane] = mode[lane] == LANE_COMMAND;
-      send_valid[lane] = (mode[lane] == LANE_COMMAND && !command_sent[lane])
-                      || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[{lane[1:0], send_next_half[lane]}]);
+      send_valid[lane] = ((mode[lane] == LANE_COMMAND && !command_sent[lane])
+                       || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[{lane[1:0], send_next_half[lane]}]))
+                      && !(drop_valid && drop_context == lane_context[lane]);
       send_context[lane] = lane_context[lane];
       send_offset[lane] = slot_offset[slot];
       send_length[lane] = slot_length[slot];
@@ -494,7 +500,7 @@ module sme_dispatch #(
           lane_dropped[lane] <= 1'b0;
           connected[lane] <= 1'b1;
           connected_target[lane] <= cmf_held_target;
-        end else if (drop_match && !sending[lane]) begin
+        end else if (drop_match && (!sending[lane] || send_end[lane])) begin
           mode[lane] <= LANE_IDLE;
         end else if (drop_match) begin
           lane_dropped[lane] <= 1'b1;

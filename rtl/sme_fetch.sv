@@ -34,6 +34,10 @@ module sme_fetch
   input  logic [7:0]                drop_context,
   input  logic [1:0]                drop_legs,
 
+  // COMMAND frame taken for a new command, per leg
+  input  logic [1:0]                command_valid,
+  input  logic [1:0][7:0]           command_context,
+
   // staging write
   output logic                      write_valid,
   input  logic                      write_ready,
@@ -79,11 +83,14 @@ module sme_fetch
   logic [ENTRIES-1:0]           releasable;
   logic [ENTRIES-1:0]           entry_dropped;
   logic [7:0]                   stamp_counter;
+  logic [255:0][1:0]            leg_dead;
+  logic [1:0]                   request_dead;
+  logic [1:0]                   drop_now;
 
   // cap counts
   logic [1:0][3:0][3:0]         group_count;
   logic [1:0][5:0]              leg_count;
-  logic [1:0]                   cap_blocked;
+  logic [1:0]                   fetch_blocked;
 
   // lookup engine
   typedef enum logic [2:0] {
@@ -254,6 +261,9 @@ module sme_fetch
 
   assign request_dropped = drop_valid && drop_context == request_context && drop_legs[lookup_leg];
 
+  // a drop of the request's context in the cycles before its entry exists
+  assign drop_now = (drop_valid && drop_context == request_context) ? drop_legs : 2'b00;
+
   // A chunk has at most one entry that is live for a leg, so the match is
   // one-hot.
   always_comb begin
@@ -300,7 +310,7 @@ module sme_fetch
       lookup_state <= LOOKUP_IDLE;
       lookup_turn <= 1'b0;
       lookup_leg <= 1'b0;
-      cap_blocked <= '0;
+      fetch_blocked <= '0;
     end else begin
       case (lookup_state)
         LOOKUP_IDLE: begin
@@ -324,13 +334,16 @@ module sme_fetch
         end
       endcase
 
-      // A leg is blocked from a lookup refused by its cap, while it has
-      // nothing else to copy, until its count falls below the cap.
+      // A leg is blocked from a lookup refused by its cap or for want of a
+      // free entry, while it has nothing else to copy, until it could fetch
+      // again. A full staging buffer blocks too, because the two legs' own
+      // entries and those waiting on their owners can fill it below the cap.
       for (int leg = 0; leg < 2; leg++) begin
-        if (commit_ok && lookup_leg == leg[0] && !hit && leg_count[leg] >= 6'(CAP) && !copy_pending[leg]) begin
-          cap_blocked[leg] <= 1'b1;
-        end else if (leg_count[leg] < 6'(CAP) || copy_pending[leg] || release_free) begin
-          cap_blocked[leg] <= 1'b0;
+        if (commit_ok && lookup_leg == leg[0] && !hit && !allocate && !copy_pending[leg]
+            && (leg_count[leg] >= 6'(CAP) || !free_any)) begin
+          fetch_blocked[leg] <= 1'b1;
+        end else if ((leg_count[leg] < 6'(CAP) && !(&used)) || copy_pending[leg] || release_free) begin
+          fetch_blocked[leg] <= 1'b0;
         end
       end
     end
@@ -356,6 +369,7 @@ module sme_fetch
       match_q[e] <= used[e] && !dead[e][lookup_leg] && entry_context[e] == request_context && entry_chunk[e] == request_chunk;
     end
     free_first_q <= free_first;
+    request_dead <= leg_dead[request_context] | drop_now;
     for (int r = 0; r < RECORDS; r++) begin
       refetch_record[r] <= record_hit[r] && request_chunk < record_limit[r];
       record_done[r] <= record_hit[r] && request_chunk + 14'd1 >= record_limit[r];
@@ -387,12 +401,12 @@ module sme_fetch
         RELEASE_IDLE: begin
           scan_count <= '0;
           release_found <= 1'b0;
-          if (cap_blocked == 2'b11) begin
+          if (fetch_blocked == 2'b11) begin
             release_state <= RELEASE_SCAN;
           end
         end
         RELEASE_SCAN: begin
-          if (cap_blocked != 2'b11) begin
+          if (fetch_blocked != 2'b11) begin
             release_state <= RELEASE_IDLE;
           end else if (scan_count < 6'd34) begin
             scan_count <= scan_count + 6'd1;
@@ -416,7 +430,7 @@ module sme_fetch
   end
 
   assign release_want = release_state == RELEASE_SCAN && scan_count == 6'd34 && release_found
-                     && lookup_state == LOOKUP_IDLE && cap_blocked == 2'b11;
+                     && lookup_state == LOOKUP_IDLE && fetch_blocked == 2'b11;
 
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
@@ -480,6 +494,27 @@ module sme_fetch
     end
   end
 
+  // A leg dropped alone stays dead for its context, so that entries
+  // fetched later for the other leg do not wait for it. Dropping both legs
+  // frees the context, and a new COMMAND frame makes its leg live again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leg_dead <= '0;
+    end else begin
+      for (int c = 0; c < 256; c++) begin
+        for (int leg = 0; leg < 2; leg++) begin
+          if (drop_valid && drop_context == 8'(c) && drop_legs == 2'b11) begin
+            leg_dead[c][leg] <= 1'b0;
+          end else if (drop_valid && drop_context == 8'(c) && drop_legs[leg]) begin
+            leg_dead[c][leg] <= 1'b1;
+          end else if (command_valid[leg] && command_context[leg] == 8'(c)) begin
+            leg_dead[c][leg] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // entry table updates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -504,7 +539,7 @@ module sme_fetch
           fetching[e] <= 1'b1;
           bad[e] <= 1'b0;
           copied[e] <= refetch ? (lookup_leg ? 2'b01 : 2'b10) : 2'b00;
-          dead[e] <= 2'b00;
+          dead[e] <= request_dead | drop_now;
           attached[e] <= {lookup_leg && request_attach, !lookup_leg && request_attach};
         end else if (free_now[e] || (release_free && release_entry == 5'(e))) begin
           used[e] <= 1'b0;

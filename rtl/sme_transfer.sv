@@ -214,6 +214,8 @@ module sme_transfer
     .drop_valid          (drop_valid),
     .drop_context        (drop_context),
     .drop_legs           (drop_legs),
+    .command_valid       (cmf_valid & cmf_ready),
+    .command_context     (cmf_context),
     .write_valid         (write_valid),
     .write_ready         (write_ready),
     .write_address       (write_address),
