@@ -1,0 +1,18 @@
+# Top clocks in function
+
+# Clock pins
+create_clock -name core_clk -period 952 [get_ports core_clk]
+create_clock -name tx24_clk -period 1666 [get_ports tx24_clk]
+create_clock -name tx12_clk -period 3333 [get_ports tx12_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name rx_clk_$lane -period $rx_period [get_ports phy${lane}_rx_clk]
+}
+
+# Uncertainty
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 45 [get_clocks tx24_clk]
+set_clock_uncertainty -setup 90 [get_clocks tx12_clk]
+set_clock_uncertainty -setup $rate_uncertainty [get_clocks rx_clk_*]
+set_clock_uncertainty -setup 200 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
