@@ -129,6 +129,11 @@ module sme_dispatch #(
   logic [1:0]       cmf_lane;
   logic             turn;
   logic             take_xfr;
+  logic             xfr_choice;
+  logic [1:0]       xfr_choice_lane;
+  logic             cmf_choice;
+  logic [1:0]       cmf_choice_lane;
+  logic             took;
   logic             take_cmf;
   logic             xfr_empty;
 
@@ -174,6 +179,7 @@ module sme_dispatch #(
   logic [3:0][13:0] last_chunk;
   logic [3:0][13:0] cut_chunk;
   logic [3:0]       prefetch_wanted;
+  logic [3:0]       cut_started;
   logic             prefetch_any;
   logic [1:0]       prefetch_pick;
   logic             lookup_busy;
@@ -272,10 +278,31 @@ module sme_dispatch #(
   // One new lane job a cycle, XFER_RDY and COMMAND in turn. Nothing of a
   // context is taken or cut in the cycle that drops it.
   assign xfr_empty = xfr_held && xfr_held_length == '0;
-  assign take_xfr = xfr_held && !xfr_empty && xfr_lane_found && op_ready && (turn || !cmf_held || !cmf_lane_found)
-                 && !(drop_valid && drop_context == xfr_held_context);
-  assign take_cmf = cmf_held && cmf_lane_found && !(take_xfr && xfr_lane == cmf_lane) && (!turn || !take_xfr)
+  assign take_xfr = xfr_choice && xfr_held && !xfr_empty && op_ready && !took && lane_ready[xfr_choice_lane]
+                 && (turn || !cmf_choice) && !(drop_valid && drop_context == xfr_held_context);
+  assign take_cmf = cmf_choice && cmf_held && !took && lane_ready[cmf_choice_lane]
+                 && !(take_xfr && xfr_choice_lane == cmf_choice_lane) && (!turn || !take_xfr)
                  && !(drop_valid && drop_context == cmf_held_context);
+
+  // The lane choice is registered for timing. It is used only when no job
+  // was taken in the cycle it was made, because only a take makes a free
+  // lane busy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xfr_choice <= 1'b0;
+      cmf_choice <= 1'b0;
+      took <= 1'b0;
+    end else begin
+      xfr_choice <= xfr_held && xfr_lane_found;
+      cmf_choice <= cmf_held && cmf_lane_found;
+      took <= take_xfr || take_cmf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xfr_choice_lane <= xfr_lane;
+    cmf_choice_lane <= cmf_lane;
+  end
 
   // pick a lane to cut its next frame
   always_comb begin
@@ -296,7 +323,7 @@ module sme_dispatch #(
   assign op_valid = take_xfr || cut_any;
   assign op_start = take_xfr;
   assign op_context = take_xfr ? xfr_held_context : lane_context[cut_lane_pick];
-  assign op_lane = take_xfr ? xfr_lane : cut_lane_pick;
+  assign op_lane = take_xfr ? xfr_choice_lane : cut_lane_pick;
 
   sme_progress u_progress (
     .clk         (clk),
@@ -365,11 +392,12 @@ module sme_dispatch #(
   );
 
   // Fetch up to PREFETCH chunks past the last frame cut on each lane, and
-  // only while no slot of the lane waits for a lookup, so that the lane
+  // only once the lane's latest frame has been looked up, so that the lane
   // still fetches in offset order.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       prefetch_wanted[lane] = mode[lane] == LANE_BURST && !lane_dropped[lane]
+                           && cut_started[lane] && !cut_inflight[lane]
                            && prefetch_chunk[lane] <= last_chunk[lane]
                            && prefetch_chunk[lane] <= cut_chunk[lane] + 14'(PREFETCH)
                            && !slot_waiting[2*lane] && !slot_waiting[2*lane+1];
@@ -417,12 +445,14 @@ module sme_dispatch #(
   // prefetch pointers
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (take_xfr && xfr_lane == 2'(lane)) begin
+      if (take_xfr && xfr_choice_lane == 2'(lane)) begin
+        cut_started[lane] <= 1'b0;
         cut_chunk[lane] <= xfr_held_offset[23:10];
         prefetch_chunk[lane] <= xfr_held_offset[23:10] + 14'd1;
         last_chunk[lane] <= xfr_held_last_chunk;
       end else begin
         if (fill_valid && cut_lane == 2'(lane)) begin
+          cut_started[lane] <= 1'b1;
           cut_chunk[lane] <= cut_offset[23:10];
         end
         if (fill_valid && cut_lane == 2'(lane) && cut_offset[23:10] >= prefetch_chunk[lane]) begin
@@ -486,7 +516,7 @@ module sme_dispatch #(
         drop_match = drop_valid && drop_context == lane_context[lane] && mode[lane] != LANE_IDLE;
 
         // new job
-        if (take_xfr && xfr_lane == 2'(lane)) begin
+        if (take_xfr && xfr_choice_lane == 2'(lane)) begin
           mode[lane] <= LANE_BURST;
           cut_done[lane] <= 1'b0;
           fill_half[lane] <= 1'b0;
@@ -494,7 +524,7 @@ module sme_dispatch #(
           lane_dropped[lane] <= 1'b0;
           connected[lane] <= 1'b1;
           connected_target[lane] <= xfr_held_target;
-        end else if (take_cmf && cmf_lane == 2'(lane)) begin
+        end else if (take_cmf && cmf_choice_lane == 2'(lane)) begin
           mode[lane] <= LANE_COMMAND;
           command_sent[lane] <= 1'b0;
           lane_dropped[lane] <= 1'b0;
@@ -514,14 +544,14 @@ module sme_dispatch #(
         end
 
         // cuts
-        if (take_xfr && xfr_lane == 2'(lane)) begin
+        if (take_xfr && xfr_choice_lane == 2'(lane)) begin
           cut_inflight[lane] <= 1'b0;
         end else if (op_valid && op_ready && !take_xfr && cut_lane_pick == 2'(lane)) begin
           cut_inflight[lane] <= 1'b1;
         end else if (cut_valid && cut_lane == 2'(lane)) begin
           cut_inflight[lane] <= 1'b0;
         end
-        if (fill_valid && cut_lane == 2'(lane) && !(take_xfr && xfr_lane == 2'(lane))) begin
+        if (fill_valid && cut_lane == 2'(lane) && !(take_xfr && xfr_choice_lane == 2'(lane))) begin
           fill_half[lane] <= !fill_half[lane];
           cut_done[lane] <= cut_last;
         end
@@ -533,7 +563,7 @@ module sme_dispatch #(
           sending_last[lane] <= mode[lane] == LANE_BURST && slot_burst_last[{lane[1:0], send_next_half[lane]}];
           if (mode[lane] == LANE_COMMAND) begin
             command_sent[lane] <= 1'b1;
-          end else if (!(take_xfr && xfr_lane == 2'(lane))) begin
+          end else if (!(take_xfr && xfr_choice_lane == 2'(lane))) begin
             send_next_half[lane] <= !send_next_half[lane];
           end
         end else if (send_end[lane]) begin
@@ -554,13 +584,13 @@ module sme_dispatch #(
   // A new burst starts at the first slot of its lane.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (take_xfr && xfr_lane == 2'(lane)) begin
+      if (take_xfr && xfr_choice_lane == 2'(lane)) begin
         lane_context[lane] <= xfr_held_context;
         lane_tag[lane] <= xfr_held_tag;
         lane_target_address[lane] <= xfr_held_target_address;
         lane_host_address[lane] <= xfr_held_host_address;
         lane_byte_count[lane] <= xfr_held_byte_count;
-      end else if (take_cmf && cmf_lane == 2'(lane)) begin
+      end else if (take_cmf && cmf_choice_lane == 2'(lane)) begin
         lane_context[lane] <= cmf_held_context;
         lane_target_address[lane] <= cmf_held_target_address;
         lane_host_address[lane] <= {16'h0, cmf_held_block_address};
