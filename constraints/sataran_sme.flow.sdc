@@ -28,13 +28,16 @@ source $constraints/sataran_sme.phy.sdc
 # above the trees, so shift paths see the same trees as in function.
 set_case_analysis 0 [get_ports test_mode]
 
-# Shift enable
+# Shift enable and scan pins
 # scan_en stays free so that its buffer tree is built and the shift enable
-# is timed. It reaches every domain, so it keeps the 900 ps bound of a
-# crossing in place of a budget against one clock.
+# is timed. It and the scan pins reach every domain, so they keep the 900 ps
+# bound of a crossing, and a zero delay against ring_clk leaves no endpoint
+# of theirs unconstrained.
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
 set_max_delay 900 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-
 source $constraints/scan.sdc
 
 source $constraints/sataran_sme.crossings.sdc
