@@ -73,6 +73,10 @@ module sme_transfer
 
   localparam int SLOTS = 16;
 
+  logic                    drop_valid_q;
+  logic [7:0]              drop_context_q;
+  logic [1:0]              drop_legs_q;
+
   // leg interfaces
   logic [1:0]              lookup_valid;
   logic [1:0][7:0]         lookup_context;
@@ -131,6 +135,21 @@ module sme_transfer
   logic [LANES-1:0]        send_start;
   logic [LANES-1:0]        send_end;
 
+  // Register the drop, because its context is compared in every lane,
+  // slot and staging entry in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid_q <= 1'b0;
+    end else begin
+      drop_valid_q <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_context_q <= drop_context;
+    drop_legs_q <= drop_legs;
+  end
+
   // dispatchers, leg A on lanes 0-3 and leg B on lanes 4-7
   for (genvar leg = 0; leg < 2; leg++) begin : g_leg
     sme_dispatch u_dispatch (
@@ -153,8 +172,8 @@ module sme_transfer
       .cmf_target_address  (cmf_target_address[leg]),
       .cmf_block_address   (cmf_block_address[leg]),
       .cmf_byte_count      (cmf_byte_count[leg]),
-      .drop_valid          (drop_valid && drop_legs[leg]),
-      .drop_context        (drop_context),
+      .drop_valid          (drop_valid_q && drop_legs_q[leg]),
+      .drop_context        (drop_context_q),
       .lane_ready          (lane_ready[4*leg +: 4]),
       .lookup_valid        (lookup_valid[leg]),
       .lookup_context      (lookup_context[leg]),
@@ -211,9 +230,9 @@ module sme_transfer
     .detach_copied       (detach_copied),
     .copy_pending        (copy_pending),
     .entry_ready         (entry_ready),
-    .drop_valid          (drop_valid),
-    .drop_context        (drop_context),
-    .drop_legs           (drop_legs),
+    .drop_valid          (drop_valid_q),
+    .drop_context        (drop_context_q),
+    .drop_legs           (drop_legs_q),
     .command_valid       (cmf_valid & cmf_ready),
     .command_context     (cmf_context),
     .write_valid         (write_valid),
