@@ -51,9 +51,11 @@ module sme_dispatch #(
   output logic [7:0]       slot_request,
   output logic [7:0][9:0]  slot_address,
   output logic [7:0]       slot_last,
+  output logic [7:0]       slot_epoch,
   input  logic [7:0]       grant,
   input  logic [3:0]       copy_done,
   input  logic [3:0]       copy_done_half,
+  input  logic [3:0]       copy_done_epoch,
 
   // feeders
   output logic [3:0]       send_valid,
@@ -376,9 +378,11 @@ module sme_dispatch #(
     .slot_request    (slot_request),
     .slot_address    (slot_address),
     .slot_last       (slot_last),
+    .slot_epoch      (slot_epoch),
     .grant           (grant),
     .copy_done       (copy_done),
     .copy_done_half  (copy_done_half),
+    .copy_done_epoch (copy_done_epoch),
     .slot_filled     (slot_filled),
     .slot_offset     (slot_offset),
     .slot_length     (slot_length),

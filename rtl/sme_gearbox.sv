@@ -9,6 +9,7 @@ module sme_gearbox #(
   input  logic         in_half,
   input  logic [4:0]   in_word,
   input  logic         in_last,
+  input  logic         in_epoch,
   input  logic [255:0] in_data,
 
   output logic         write_valid,
@@ -18,7 +19,8 @@ module sme_gearbox #(
 
   output logic         pop,
   output logic         copy_done,
-  output logic         copy_done_half
+  output logic         copy_done_half,
+  output logic         copy_done_epoch
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -27,6 +29,7 @@ module sme_gearbox #(
   logic [DEPTH-1:0]        half;
   logic [DEPTH-1:0][4:0]   word;
   logic [DEPTH-1:0]        last;
+  logic [DEPTH-1:0]        epoch;
   logic [INDEX_BITS-1:0]   head;
   logic [INDEX_BITS-1:0]   tail;
   logic [INDEX_BITS:0]     count;
@@ -40,6 +43,7 @@ module sme_gearbox #(
   assign pop = write_taken && part == 2'd3;
   assign copy_done = pop && last[head];
   assign copy_done_half = half[head];
+  assign copy_done_epoch = epoch[head];
 
   // four writes of 64 bits for each entry
   always_ff @(posedge clk) begin
@@ -68,6 +72,7 @@ module sme_gearbox #(
       half[tail] <= in_half;
       word[tail] <= in_word;
       last[tail] <= in_last;
+      epoch[tail] <= in_epoch;
     end
   end
 

@@ -9,6 +9,7 @@ module sme_slot_arbiter #(
   input  logic [SLOTS-1:0]      slot_request,
   input  logic [SLOTS-1:0][9:0] slot_address,
   input  logic [SLOTS-1:0]      slot_last,
+  input  logic [SLOTS-1:0]      slot_epoch,
 
   input  logic [SLOTS/2-1:0]    gearbox_pop,
 
@@ -16,7 +17,8 @@ module sme_slot_arbiter #(
   output logic                  read_valid,
   output logic [9:0]            read_address,
   output logic [3:0]            read_slot,
-  output logic                  read_last
+  output logic                  read_last,
+  output logic                  read_epoch
 );
 
   localparam int LANE_COUNT = SLOTS / 2;
@@ -39,6 +41,7 @@ module sme_slot_arbiter #(
   logic [9:0]                 address_mux;
   logic [3:0]                 slot_mux;
   logic                       last_mux;
+  logic                       epoch_mux;
 
   // lane credit
   always_comb begin
@@ -99,10 +102,12 @@ module sme_slot_arbiter #(
     address_mux = '0;
     slot_mux = '0;
     last_mux = 1'b0;
+    epoch_mux = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       address_mux = address_mux | ({10{grant[slot]}} & slot_address[slot]);
       slot_mux = slot_mux | ({4{grant[slot]}} & 4'(slot));
       last_mux = last_mux | (grant[slot] & slot_last[slot]);
+      epoch_mux = epoch_mux | (grant[slot] & slot_epoch[slot]);
     end
   end
 
@@ -133,6 +138,7 @@ module sme_slot_arbiter #(
     read_address <= address_mux;
     read_slot <= slot_mux;
     read_last <= last_mux;
+    read_epoch <= epoch_mux;
   end
 
 `ifndef SYNTHESIS

@@ -34,11 +34,13 @@ module sme_slot_table (
   output logic [7:0]       slot_request,
   output logic [7:0][9:0]  slot_address,
   output logic [7:0]       slot_last,
+  output logic [7:0]       slot_epoch,
   input  logic [7:0]       grant,
 
   // lane frame buffer written
   input  logic [3:0]       copy_done,
   input  logic [3:0]       copy_done_half,
+  input  logic [3:0]       copy_done_epoch,
 
   // frame sent by a feeder
   output logic [7:0]       slot_filled,
@@ -134,8 +136,16 @@ module sme_slot_table (
     if (!rst_n) begin
       state <= {8{SLOT_FREE}};
       detach_pending <= '0;
+      slot_epoch <= '0;
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
+        // A dropped frame can still have reads in the gearbox, so each fill
+        // of a slot flips its epoch and the copy done of an older fill is
+        // ignored.
+        if (state[slot] == SLOT_FREE && fill_valid && fill_slot == 3'(slot)) begin
+          slot_epoch[slot] <= !slot_epoch[slot];
+        end
+
         case (state[slot])
           SLOT_FREE: begin
             if (fill_valid && fill_slot == 3'(slot)) begin
@@ -159,7 +169,7 @@ module sme_slot_table (
           SLOT_DRAIN: begin
             if (dropped[slot]) begin
               state[slot] <= SLOT_FREE;
-            end else if (copy_done[slot/2] && copy_done_half[slot/2] == slot[0]) begin
+            end else if (copy_done[slot/2] && copy_done_half[slot/2] == slot[0] && copy_done_epoch[slot/2] == slot_epoch[slot]) begin
               state[slot] <= SLOT_FILLED;
             end
           end
@@ -183,7 +193,8 @@ module sme_slot_table (
         // Hold the entry until the lane buffer has the data, then tell fetch.
         if (dropped[slot]) begin
           detach_pending[slot] <= 1'b0;
-        end else if (state[slot] == SLOT_DRAIN && copy_done[slot/2] && copy_done_half[slot/2] == slot[0]) begin
+        end else if (state[slot] == SLOT_DRAIN && copy_done[slot/2] && copy_done_half[slot/2] == slot[0]
+                     && copy_done_epoch[slot/2] == slot_epoch[slot]) begin
           detach_pending[slot] <= 1'b1;
         end else if (detach_any && detach_slot == 3'(slot)) begin
           detach_pending[slot] <= 1'b0;

@@ -8,6 +8,7 @@ module sme_staging (
   input  logic [9:0]   read_address,
   input  logic [3:0]   read_slot,
   input  logic         read_last,
+  input  logic         read_epoch,
 
   // write from fetch
   input  logic         write_valid,
@@ -20,6 +21,7 @@ module sme_staging (
   output logic [3:0]   west_slot,
   output logic [4:0]   west_word,
   output logic         west_last,
+  output logic         west_epoch,
   output logic [255:0] west_data,
 
   // broadcast to leg B lanes
@@ -27,6 +29,7 @@ module sme_staging (
   output logic [3:0]   east_slot,
   output logic [4:0]   east_word,
   output logic         east_last,
+  output logic         east_epoch,
   output logic [255:0] east_data
 );
 
@@ -41,11 +44,13 @@ module sme_staging (
   logic [3:0]        read1_slot;
   logic [4:0]        read1_word;
   logic              read1_last;
+  logic              read1_epoch;
 
   logic              read2_valid;
   logic [3:0]        read2_slot;
   logic [4:0]        read2_word;
   logic              read2_last;
+  logic              read2_epoch;
   logic [1:0]        read2_bank;
   logic [255:0]      read2_data;
 
@@ -53,11 +58,13 @@ module sme_staging (
   logic [3:0]        west1_slot;
   logic [4:0]        west1_word;
   logic              west1_last;
+  logic              west1_epoch;
   logic [255:0]      west1_data;
   logic              east1_valid;
   logic [3:0]        east1_slot;
   logic [4:0]        east1_word;
   logic              east1_last;
+  logic              east1_epoch;
   logic [255:0]      east1_data;
 
   // Words of an entry rotate over the banks, so the bank is the low two
@@ -124,9 +131,11 @@ module sme_staging (
     read1_slot <= read_slot;
     read1_word <= read_address[4:0];
     read1_last <= read_last;
+    read1_epoch <= read_epoch;
     read2_slot <= read1_slot;
     read2_word <= read1_word;
     read2_last <= read1_last;
+    read2_epoch <= read1_epoch;
     read2_bank <= read1_word[1:0];
   end
 
@@ -138,18 +147,22 @@ module sme_staging (
     west1_slot <= read2_slot;
     west1_word <= read2_word;
     west1_last <= read2_last;
+    west1_epoch <= read2_epoch;
     west1_data <= read2_data;
     east1_slot <= read2_slot;
     east1_word <= read2_word;
     east1_last <= read2_last;
+    east1_epoch <= read2_epoch;
     east1_data <= read2_data;
     west_slot <= west1_slot;
     west_word <= west1_word;
     west_last <= west1_last;
+    west_epoch <= west1_epoch;
     west_data <= west1_data;
     east_slot <= east1_slot;
     east_word <= east1_word;
     east_last <= east1_last;
+    east_epoch <= east1_epoch;
     east_data <= east1_data;
   end
 

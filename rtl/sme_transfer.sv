@@ -97,11 +97,13 @@ module sme_transfer
   logic [SLOTS-1:0]        slot_request;
   logic [SLOTS-1:0][9:0]   slot_address;
   logic [SLOTS-1:0]        slot_last;
+  logic [SLOTS-1:0]        slot_epoch;
   logic [SLOTS-1:0]        grant;
   logic                    read_valid;
   logic [9:0]              read_address;
   logic [3:0]              read_slot;
   logic                    read_last;
+  logic                    read_epoch;
 
   // staging write and broadcast
   logic                    write_valid;
@@ -112,12 +114,14 @@ module sme_transfer
   logic [1:0][3:0]         bus_slot;
   logic [1:0][4:0]         bus_word;
   logic [1:0]              bus_last;
+  logic [1:0]              bus_epoch;
   logic [1:0][255:0]       bus_data;
 
   // lanes
   logic [LANES-1:0]        gearbox_pop;
   logic [LANES-1:0]        copy_done;
   logic [LANES-1:0]        copy_done_half;
+  logic [LANES-1:0]        copy_done_epoch;
   logic [LANES-1:0]        gearbox_valid;
   logic [LANES-1:0]        gearbox_ready;
   logic [LANES-1:0][7:0]   gearbox_address;
@@ -192,9 +196,11 @@ module sme_transfer
       .slot_request        (slot_request[8*leg +: 8]),
       .slot_address        (slot_address[8*leg +: 8]),
       .slot_last           (slot_last[8*leg +: 8]),
+      .slot_epoch          (slot_epoch[8*leg +: 8]),
       .grant               (grant[8*leg +: 8]),
       .copy_done           (copy_done[4*leg +: 4]),
       .copy_done_half      (copy_done_half[4*leg +: 4]),
+      .copy_done_epoch     (copy_done_epoch[4*leg +: 4]),
       .send_valid          (send_valid[4*leg +: 4]),
       .send_command        (send_command[4*leg +: 4]),
       .send_context        (send_context[4*leg +: 4]),
@@ -263,12 +269,14 @@ module sme_transfer
     .slot_request (slot_request),
     .slot_address (slot_address),
     .slot_last    (slot_last),
+    .slot_epoch   (slot_epoch),
     .gearbox_pop  (gearbox_pop),
     .grant_q      (grant),
     .read_valid   (read_valid),
     .read_address (read_address),
     .read_slot    (read_slot),
-    .read_last    (read_last)
+    .read_last    (read_last),
+    .read_epoch   (read_epoch)
   );
 
   sme_staging u_staging (
@@ -278,6 +286,7 @@ module sme_transfer
     .read_address  (read_address),
     .read_slot     (read_slot),
     .read_last     (read_last),
+    .read_epoch    (read_epoch),
     .write_valid   (write_valid),
     .write_ready   (write_ready),
     .write_address (write_address),
@@ -286,11 +295,13 @@ module sme_transfer
     .west_slot     (bus_slot[0]),
     .west_word     (bus_word[0]),
     .west_last     (bus_last[0]),
+    .west_epoch    (bus_epoch[0]),
     .west_data     (bus_data[0]),
     .east_valid    (bus_valid[1]),
     .east_slot     (bus_slot[1]),
     .east_word     (bus_word[1]),
     .east_last     (bus_last[1]),
+    .east_epoch    (bus_epoch[1]),
     .east_data     (bus_data[1])
   );
 
@@ -305,6 +316,7 @@ module sme_transfer
       .in_half        (bus_slot[LEG][0]),
       .in_word        (bus_word[LEG]),
       .in_last        (bus_last[LEG]),
+      .in_epoch       (bus_epoch[LEG]),
       .in_data        (bus_data[LEG]),
       .write_valid    (gearbox_valid[lane]),
       .write_ready    (gearbox_ready[lane]),
@@ -312,7 +324,8 @@ module sme_transfer
       .write_data     (gearbox_data[lane]),
       .pop            (gearbox_pop[lane]),
       .copy_done      (copy_done[lane]),
-      .copy_done_half (copy_done_half[lane])
+      .copy_done_half (copy_done_half[lane]),
+      .copy_done_epoch (copy_done_epoch[lane])
     );
 
     sme_feeder u_feeder (
