@@ -522,10 +522,14 @@ module sme_tb;
     expect_register(lane + 1, addr, expected, what);
   endtask
 
-  task automatic hold_reset(ref logic pin, input real ns);
-    pin = 0;
+  task automatic hold_lane_reset(input int lane, input bit receive, input real ns);
+    if (receive)
+      phy_rst_rx_n[lane] = 0;
+    else
+      phy_rst_tx_n[lane] = 0;
     #(ns);
-    pin = 1;
+    phy_rst_rx_n[lane] = 1;
+    phy_rst_tx_n[lane] = 1;
   endtask
 
   // Tests
@@ -748,13 +752,13 @@ module sme_tb;
     #4000;
     $display("%0t: lane 2 transmit reset", $realtime);
     allow_lane_reset(0);
-    hold_reset(phy_rst_tx_n[2], 300);
+    hold_lane_reset(2, 0, 300);
 
     // lane 5 receive reset
     #4000;
     $display("%0t: lane 5 receive reset", $realtime);
     allow_lane_reset(1);
-    hold_reset(phy_rst_rx_n[5], 300);
+    hold_lane_reset(5, 1, 300);
 
     // ring reset, then a read in its first cycle
     #4000;
