@@ -666,6 +666,8 @@ module sme_tb;
     env.targets[0].burst_bytes = 6240;
     env.targets[8].sector = 520;
     env.targets[8].burst_bytes = 6240;
+    env.targets[0].serial = 1;
+    env.targets[8].serial = 1;
     env.targets[8].lifo = 1;
     env.targets[8].xfer_delay_ns = 2000;
     env.max_outstanding = 2;

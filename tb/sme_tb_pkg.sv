@@ -130,6 +130,7 @@ package sme_tb_pkg;
     int          sector;
     int          max_bursts = 1;
     bit          lifo;
+    bit          serial;
     bit          wait_partner;
     real         xfer_delay_ns = 30;
     real         resp_delay_ns = 30;
@@ -478,6 +479,24 @@ package sme_tb_pkg;
             continue;
           if (pick == null || t.lifo)
             pick = tc;
+        end
+
+        // a serial target finishes the write it started, or else takes the newest (lifo) or oldest
+        if (t.serial) begin
+          target_cmd started = null;
+          target_cmd chosen = null;
+          foreach (t.active[i]) begin
+            target_cmd tc = t.active[i];
+            if (tc.dead || tc.failed || tc.state == TC_RESPOND || tc.state == TC_DONE)
+              continue;
+            if (tc.next_offset > 0 || tc.state == TC_BURST)
+              started = tc;
+            if (chosen == null || t.lifo)
+              chosen = tc;
+          end
+          if (started != null)
+            chosen = started;
+          pick = chosen != null && chosen.state == TC_WAIT_GRANT && chosen.ready_ns <= now ? chosen : null;
         end
         if (pick != null) begin
           int remaining = int'(pick.cmd.count) - pick.next_offset;
