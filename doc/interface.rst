@@ -171,7 +171,7 @@ AIP                            00000A   arbitration in progress
 OPEN_ACCEPT                    00000B
 DONE, CLOSE                    00000C/D end of a connection
 BREAK                          00000E   abandon the connection at once
-OPEN_REJECT (RETRY)            000101   retry
+OPEN_REJECT (RETRY)            000101   retry, arbitration wait time restarts
 OPEN_REJECT (PATHWAY BLOCKED)  000102   retry, arbitration wait time keeps counting
 OPEN_REJECT (NO DESTINATION)   000181   permanent
 OPEN_REJECT (BAD DESTINATION)  000182   permanent
@@ -253,14 +253,87 @@ A lane opens a connection with an OPEN address frame. The far side answers
 with any number of AIPs, then OPEN_ACCEPT or OPEN_REJECT. Inside a connection
 each side sends a frame only against an RRDY that it has received in that
 connection, and answers every frame that it receives with ACK (good CRC) or
-NAK (bad CRC), in order. A side sends DONE when it has nothing more to send
-and all its frames are answered. A side that has sent and received DONE sends
-CLOSE, and the connection ends when CLOSE has been sent and received. BREAK
-ends it at once.
+NAK (bad CRC), in order. RRDY credit is cleared whenever a connection ends,
+by CLOSE, BREAK or a reset. A side sends DONE when it has nothing more to
+send and all its frames are answered. A side that has sent and received DONE
+sends CLOSE, and the connection ends when CLOSE has been sent and received.
+BREAK ends it at once.
+
+Opening
+~~~~~~~
+
+Both retry kinds of OPEN_REJECT count as one rejection each, and so does an
+OPEN that gets no answer within the connection timeout (see Timeouts). The
+lane waits 128 lane_clk cycles after a rejection before it sends the next
+OPEN.
+
+The OPEN retry limit (lane register 0x01) counts rejections, so at its reset
+value of 16 the lane gives up at the sixteenth. The count and the arbitration
+wait time restart when a connection opens and when the lane gives up. When
+the lane gives up, or receives a permanent reject kind, every frame queued for
+that destination is reported RETRIES_EXHAUSTED or REJECT_PERMANENT, in the
+order taken. A BREAK that arrives while the lane waits for an answer ends the
+attempt without counting a rejection, and the lane answers it and opens
+again.
 
 If a lane that has sent OPEN receives an OPEN, the one with the longer
 arbitration wait time wins, then the one with the higher source SAS address.
-The loser drops its own OPEN and answers the winner's.
+The loser drops its own OPEN and answers the winner's. A lost collision is
+not a rejection and does not count toward the limit. When the winner is the
+lane's own destination, the lane sends its queued frames in the winner's
+connection.
+
+The lane accepts every OPEN to its own SAS address (lane registers 0x04 and
+0x05). It answers an OPEN to another address with OPEN_REJECT (BAD
+DESTINATION), and an OPEN that arrives while its core side is in reset with
+OPEN_REJECT (RETRY). An OPEN that arrives during a connection is ignored.
+
+Closing
+~~~~~~~
+
+The lane sends DONE only when its ACK/NAK table is empty, no frame is queued
+for the destination and it owes no answer, and then only after the idle time
+in lane register 0x03. After its own DONE it keeps granting RRDY and
+answering frames until it receives DONE. A side grants no RRDY once it has
+received DONE, and an RRDY that crossed the DONE and arrives after CLOSE has
+been sent is dropped. Frames that are not yet sent when a connection ends
+stay queued and go out in a new connection.
+
+Timeouts
+~~~~~~~~
+
+Every wait of the lane uses the connection timeout in lane register 0x02, in
+units of 16 lane_clk cycles.
+
+=============== ================================= ===================================================
+wait            starts at                         when it runs out
+=============== ================================= ===================================================
+ACK or NAK      the SOF of each frame sent        every frame in the ACK/NAK table is reported
+                                                  ACK_TIMEOUT, oldest first, the lane sends BREAK,
+                                                  and counter 0x0C counts one timeout
+answer to OPEN  the OPEN, and again at each AIP   the lane sends BREAK
+DONE            the lane's own DONE               the lane sends BREAK
+CLOSE           the lane's own CLOSE              the lane sends BREAK
+BREAK reply     the lane's own BREAK              the lane is idle and may open again
+=============== ================================= ===================================================
+
+Set the connection timeout longer than the longest round trip through the
+expanders to the target. The expanders and targets must also end an
+unanswered OPEN with BREAK and stop waiting for a BREAK reply, each after a
+time longer than that round trip, or a lost BREAK can hang both ends.
+
+BREAK
+~~~~~
+
+A side that has sent BREAK drops everything that it receives up to a BREAK.
+A side that receives BREAK without having sent one answers with BREAK in any
+state, idle included. Two BREAKs that cross count as each other's reply. Each
+end keeps at most one BREAK unanswered, so after a receive reset or a link
+drop the lane sends BREAK unless its own BREAK is still unanswered.
+
+A BREAK received in a connection reports every frame in the ACK/NAK table
+ACK_TIMEOUT, oldest first, as an ACK/NAK timeout does, but counter 0x0C does
+not count it.
 
 Partition core side
 -------------------
@@ -270,33 +343,42 @@ the descriptor ``{23'h0, command, context[7:0]}``. Words 1 and 2 are the
 destination SAS address, high then low. The SSP header and payload follow,
 the last word with ``txf_eof``. The partition adds SOF, CRC, scrambling and
 EOF, opens a connection to the destination unless one is open to it, and
-closes one that is open to another destination first.
+closes one that is open to another destination first. If the words of a frame
+stop arriving before its ``txf_eof``, the lane sends ALIGNs inside the frame
+until the next word arrives.
 
 ``txs_*`` reports each frame taken on ``txf_*`` exactly once, in the order
-taken, with one of these statuses:
+taken, with one of these statuses. The one exception is a core reset, which
+drops the frames taken before it without a report (see Resets).
 
 ==== ===================== =====================================================
 code name                  meaning
 ==== ===================== =====================================================
 0    ACK                   the frame was ACKed
 1    NAK                   the frame was NAKed
-2    ACK_TIMEOUT           no ACK or NAK in time; the connection was broken
+2    ACK_TIMEOUT           no ACK or NAK in time, or a BREAK ended the connection first
 3    REJECT_PERMANENT      OPEN was rejected with a permanent kind
 4    RETRIES_EXHAUSTED     OPEN was retried up to the limit
-5    ABORTED               a transmit, receive or core reset dropped the frame
+5    ABORTED               a transmit or receive reset of the lane, or a link drop,
+                           dropped the frame
 ==== ===================== =====================================================
 
-``rxf_*`` carries each received XFER_RDY and RESPONSE frame with a good CRC:
-header and payload, without CRC. The lane sends RRDY only while its receive
-FIFO can take a whole frame.
+``rxf_*`` carries each XFER_RDY and RESPONSE frame that the lane receives
+with a good CRC inside a connection, as its header and payload without the
+CRC. At most 8 words of a frame are forwarded, which is a whole XFER_RDY. The
+lane answers every other frame with ACK or NAK and drops it. A frame enters
+the receive FIFO whole, and ``rxf_valid`` rises for it only when all of it is
+there. The lane keeps at most one RRDY outstanding, and it sends RRDY only
+while its receive FIFO can take a whole frame.
 
 Write flow
 ----------
 
 ``cmd_ready`` is high only while a context is free, both legs' COMMAND queues
-have room and the core is out of reset. The command taken gets any free
+have room and the core is out of reset. The splitter takes at most one
+command in about six core_clk cycles. The command taken gets any free
 context, and the completion names it. Which free context is taken is not
-specified.
+specified (the design takes the lowest-numbered).
 
 The block then sends one COMMAND frame on each leg to the target that the
 command names for it, from the target table (registers 0x10 to 0x2F of node
@@ -341,18 +423,25 @@ that has failed or ended no longer holds it.
 
 The fetch keeps staging from being filled by one leg. A leg's count is the
 number of entries fetched for that leg's XFER_RDYs that the other leg must
-still copy, whether the leg itself has copied them or not. The fetch starts a
-chunk for a leg only while that leg's count is below 16 and a staging entry
-is free. Chunks of one leg are fetched in offset order, and the order between
-the legs is free.
+still copy, whether the leg itself has copied them or not. An entry fetched
+for one leg and copied first by the other therefore counts against neither
+leg. The fetch starts a chunk for a leg only while that leg's count is below
+16 and a staging entry is free.
+
+Chunks of one leg are fetched in offset order, and the order between the legs
+is free. A fetch never overtakes an earlier chunk of its leg that is not yet
+in staging or on its way, because fetch-ahead out of offset order can fill
+staging with chunks that neither leg can copy yet.
 
 A leg is blocked when it needs a chunk that is not in staging or on its way,
-cannot fetch it, and has nothing else to copy. When both legs are blocked at
-once, the fetch releases, for each leg, the oldest entry that counts against
-that leg and that the leg has already copied, and gives the freed entries to
-the blocked legs' chunks. A released chunk is fetched again when the other
-leg needs it. This is the only case in which a chunk is read twice, and
-register 0x07 of node 0 counts each second read.
+cannot fetch it for any reason (its count at 16 or no free entry), and has
+nothing else to copy. When both legs are blocked at once, the fetch releases,
+for each leg, the oldest entry by fetch order that counts against that leg
+and that the leg has already copied. It releases at most one entry for each
+leg at a time and gives the freed entries to the blocked legs' chunks. A
+released chunk is fetched again when the other leg needs it. This is the only
+case in which a chunk is read twice, and register 0x07 of node 0 counts each
+second read.
 
 AXI reads
 ---------
@@ -377,10 +466,10 @@ Throughput
 Every lane starts a DATA frame of a burst within 268 lane_clk cycles of the
 start of the burst's previous frame, at both rates, with all eight lanes
 sending at once. This holds when each target gives RRDY credit ahead of the
-lane, ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268 lane_clk cycles, and
-the AXI memory returns the first beat of a burst within 200 core_clk cycles
-and then one beat a cycle. The testbench's workload prints the longest such
-interval as ``FIGURE lane_frame_cycles N``.
+lane, ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268 lane_clk cycles of
+its SOF, and the AXI memory returns the first beat of a burst within 200
+core_clk cycles and then one beat a cycle. The testbench's workload prints the
+longest such interval as ``FIGURE lane_frame_cycles N``.
 
 Register ring
 -------------
@@ -432,7 +521,7 @@ address kind reset             register
 ======= ==== ================= ===============================================
 0x00    RO                     identity {16'h4C41, 13'h0, lane_id}
 0x01    RW   16                OPEN retry limit
-0x02    RW   1024              ACK/NAK timeout, in units of 16 lane_clk cycles
+0x02    RW   1024              connection timeout, in units of 16 lane_clk cycles
 0x03    RW   64                idle lane_clk cycles before DONE
 0x04    RW   32'h50000000      initiator SAS address, high
 0x05    RW   32'h00000001      initiator SAS address, low
@@ -451,6 +540,8 @@ Counters saturate at 32'hFFFFFFFF and clear on their domain's reset.
 The lane counters 0x08 to 0x0E count on lane_clk and clear on the lane's
 transmit reset, and counter 0x0F counts on rx_clk and clears on its receive
 reset. The counters of node 0 count on core_clk and clear on the core reset.
+The lane's ring node copies its counters in turn into registers on ring_clk,
+so a read of a lane counter returns a value up to about 1 us old.
 A read of a write-only register returns 0, and a write to a read-only
 register is ignored, both without the error flag.
 
@@ -460,6 +551,10 @@ every node handles words in the order they arrive. Responses leave
 register returns the written value. Change the SAS addresses, timeouts and
 retry limit only while no command is in flight. A change under traffic applies
 from a cycle that is not specified.
+
+The ring has no flow control, and a ring reset loses the words on it. Retry a
+request whose response has not left ``ring_out`` within 32 ring_clk cycles of
+the request entering ``ring_in``.
 
 Contexts
 --------
@@ -484,7 +579,8 @@ Firmware releases contexts by writing register 0x05 of node 0. A write with
 ``all`` set releases every quarantined context, and otherwise the write
 releases the named context if it is quarantined and has no effect on a free
 or busy one. A read of register 0x06 that enters the ring after the release's
-response has left ``ring_out`` shows the release.
+response has left ``ring_out`` shows the release. A release written while the
+core domain is in reset is lost, so write it after the core reset has ended.
 
 Leg failures
 ------------
@@ -498,10 +594,11 @@ leg status             event
 2 NAK                  a DATA or COMMAND frame of the leg reported NAK
 3 ACK_TIMEOUT          a frame of the leg reported ACK_TIMEOUT
 4 XFER_RDY_TIMEOUT     no accepted XFER_RDY within the XFER_RDY timeout after the
-                       COMMAND frame, or the last DATA frame of a burst that does
-                       not end the write, was handed to its lane
+                       ACK of the leg's COMMAND frame, or after the last DATA
+                       frame of a burst that does not end the write is taken by
+                       its lane
 5 RESPONSE_TIMEOUT     no accepted RESPONSE within the RESPONSE timeout after the
-                       last DATA frame of the write was handed to its lane
+                       last DATA frame of the write is taken by its lane
 6 RETRIES_EXHAUSTED    a frame of the leg reported RETRIES_EXHAUSTED
 7 REJECT_PERMANENT     a frame of the leg reported REJECT_PERMANENT
 8 LANE_RESET           a frame of the leg reported ABORTED
@@ -509,10 +606,10 @@ leg status             event
                        live leg
 ====================== ===========================================================
 
-The timeouts are registers 0x03 and 0x04 of node 0, in ticks of 1,024
-core_clk cycles. A leg times out no earlier than the register's number of
-ticks after its start and no later than two ticks after that. A register
-value of 0 turns its timeout off. Frames of a failed leg that are not yet
+The timeouts are registers 0x03 and 0x04 of node 0, in ticks of 1,024 core_clk
+cycles. A leg times out no earlier than the register's number of ticks after
+its start and no later than two ticks after that. A register value of 0, or of
+65,536 or more, turns its timeout off. Frames of a failed leg that are not yet
 handed to a lane are dropped, frames already in a lane are sent and their
 status is ignored, and staging stops waiting for the leg.
 
@@ -570,10 +667,13 @@ reset alone                  effect
 core                         ``rst_core_n``. Every core_clk register of the top and of the
                              partitions' core side is reset. Commands in flight are lost and get
                              no completion, and staging, the progress tables and the slots are
-                             emptied. Every lane ends an open connection with BREAK, clears its
-                             ACK/NAK table and drops the frames it holds before ``lst_ready``
-                             rises again. All contexts are quarantined. The AXI read bookkeeping
-                             is kept, as described below. The ring registers keep their values.
+                             emptied. Every lane sends BREAK if it is in a connection or opening
+                             one, clears its ACK/NAK table and drops every frame taken on
+                             ``txf_*`` before the reset, with no report on ``txs_*``. Only then
+                             do ``lst_ready`` and ``txf_ready`` rise, about 19 core_clk cycles
+                             after the reset ends. All contexts are quarantined. The AXI read
+                             bookkeeping is kept, as described below. The ring registers keep
+                             their values.
 ring                         ``rst_ring_n``. The ring node and registers of the top and of every
                              partition return to their reset values, and words on the ring are
                              lost. Traffic goes on with the reset values from the cycle they
@@ -581,15 +681,18 @@ ring                         ``rst_ring_n``. The ring node and registers of the 
                              it. Counters keep their values.
 lane n transmit              ``phy<n>_rst_tx_n``. The lane_clk registers of partition n are
                              reset, its connection is dropped without CLOSE, and
-                             ``phy<n>_tx_data`` sends IDLE. Every frame the lane holds, in its
-                             FIFO, on the link or awaiting ACK, is reported ABORTED once on
-                             ``txs_*``. The lane's counters 0x08 to 0x0E clear. Other lanes are
-                             not affected.
+                             ``phy<n>_tx_data`` holds IDLE, with no ALIGN, until the reset ends.
+                             The partition's core side reports every frame the lane holds, in
+                             its FIFO, on the link or awaiting ACK, ABORTED once on ``txs_*``,
+                             in the order taken. The lane's counters 0x08 to 0x0E clear. Other
+                             lanes are not affected.
 lane n receive               ``phy<n>_rst_rx_n``. The rx_clk registers of partition n and its
                              elastic buffer are reset, and a frame being received is dropped. The
-                             lane ends an open connection with BREAK and reports every frame it
-                             holds ABORTED, as for a transmit reset. Counter 0x0F clears. Other
-                             lanes are not affected.
+                             lane_clk registers are not reset, but the lane's side of the
+                             core-side FIFOs is closed. The lane reports every frame it holds
+                             ABORTED, as for a transmit reset, and sends BREAK as described
+                             under Connections. Counter 0x0F clears. Other lanes are not
+                             affected.
 ============================ ====================================================================
 
 The power-on reset does what the core and ring resets do, and it also frees
@@ -612,12 +715,16 @@ crossing FIFO stays closed until both of its sides are out of reset.
 ======================== =====================================================================
 port                     held low
 ======================== =====================================================================
-``cmd_ready``            during the core reset, and while no context is free
+``cmd_ready``            during the core reset, while no context is free, and while either
+                         leg's COMMAND queue is full
 ``cpl_valid``            during the core reset
 ``axi_arvalid``          during the core reset, except for an address already offered
 ``axi_rready``           during the core reset
-``ring_out[47]`` (valid) during the ring reset. Words arriving on ``ring_in`` are dropped.
-``txf_ready``            during the core reset and the lane's transmit or receive reset
+``ring_out[47]`` (valid) during the ring reset. Words arriving on ``ring_in`` meanwhile are
+                         dropped. Every word that arrives after the reset has ended is
+                         handled, the first one included.
+``txf_ready``            during the core reset and the lane's transmit or receive reset, and
+                         after a core reset until ``lst_ready`` rises
 ``txs_valid``            during the core reset. Frames aborted by a lane reset are reported.
 ``rxf_valid``            during the core reset and the lane's transmit or receive reset
 ``lst_ready``            during any of those resets, while the link is down, and until a lane
@@ -629,16 +736,26 @@ last reset pin that holds it rises, unless another condition in the table
 still holds it. A transfer offered in the first cycle after a reset pin rises
 waits for its ready and is then taken whole. The pass-through has no reset,
 so ``pt_out`` follows ``pt_in`` three cycles later through every reset and is
-unknown for the first three cycles after power is applied.
+unknown for the first three cycles after power is applied. At power-on,
+``phy<n>_tx_data`` may be dword 0 rather than IDLE until lane_clk has run for
+about six cycles. After a transmit reset alone it is IDLE throughout.
 
 A frame can be cut on ``txf_*`` when the lane resets in the middle of it.
 After the reset the partition takes and discards ``txf_*`` words up to the
-next ``txf_sof``, and it reports the cut frame ABORTED once. ``rxf_valid``
-rises for a frame only when the whole frame is in the partition's receive
-FIFO, so a reset never leaves part of a frame on ``rxf_*``.
+next ``txf_sof``, and it reports the cut frame ABORTED once.
 
-A lane whose ``phy_link_up`` falls behaves as for a receive reset, and it
-reports its held frames ABORTED, which fails their legs with LANE_RESET.
+A frame can also be cut on ``rxf_*``. Frames enter the receive FIFO whole, but
+``rxf_valid`` is held low from the start of a lane reset, and the FIFO is
+emptied, so a frame that the top is part-way through reading stops there. The
+top discards a frame that has no ``rxf_eof`` before the next ``rxf_sof``.
+
+A lane whose ``phy_link_up`` falls acts on its core side as for a receive
+reset. It reports its held frames ABORTED, which fails their legs with
+LANE_RESET, and its counters 0x08 to 0x0E keep their values.
+
+The lane keeps nothing of its connection through a transmit reset. The design
+assumes that the link goes down with the transmit reset, which ends the
+connection at the far end too and leaves nothing on the link.
 
 Rate switch
 -----------
