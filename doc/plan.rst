@@ -100,13 +100,19 @@ link transmit                  lane_clk           OPEN address frames, SSP frame
                                                   scrambling and CRC, RRDY, ACK, NAK, ALIGN
 connection control             lane_clk           OPEN, arbitration wait time, OPEN_REJECT
                                                   retries, RRDY credit, the ACK/NAK table of
-                                                  ``FRAMES_IN_FLIGHT`` entries and its
-                                                  timeout, DONE and CLOSE
+                                                  ``FRAMES_IN_FLIGHT`` + 1 slots, the
+                                                  connection timeouts, DONE and CLOSE
 core interface                 core_clk           ``txf_*``, ``txs_*`` and ``rxf_*``, each
                                                   through a Gray-pointer FIFO to or from
                                                   lane_clk
 ring node                      ring_clk           lane registers and counters
 ============================== ================== =============================================
+
+The ACK/NAK table has ``FRAMES_IN_FLIGHT`` + 1 slots, so that
+``FRAMES_IN_FLIGHT`` sent frames can await their answers while the next frame
+goes out. The frame descriptors stay in the core interface, which also
+reports the frames that a lane reset aborts while the lane_clk registers are
+held, so each slot on lane_clk is small.
 
 Memories
 --------
@@ -138,13 +144,16 @@ and start times, and the first RESPONSE status. The arbiter on its port holds
 off every other access to a row from the read of a read-modify-write until
 its write-back, so updates by the three units never interleave on one row.
 
-The progress pipeline starts an access only on even cycles. It reads the
-entry in its first stage, on an even cycle, and writes it back in its fourth,
-on an odd cycle, so a read and a write never fall in one cycle. A second
-access to the same context while the first is in flight takes the newer
-value from a bypass at stages two to four. Each leg needs about ten accesses
-in the 469 core_clk cycles (447 ns) in which each of its lanes sends one
-frame, so starting only on even cycles costs no throughput.
+The progress pipeline starts an access only on even cycles. It reads the entry
+in its first stage, on an even cycle, and writes it back in its fourth, on an
+odd cycle, so a read and a write never fall in one cycle. An access offered on
+an odd cycle waits one cycle. The read data arrives in stage two, where it is
+compared with the accesses in stages three and four and replaced by the value
+of the youngest older access to the same context. Because accesses start
+only on even cycles, only stage four can hold such an access, and the design
+needs only the bypass from stage four. Each leg needs about ten accesses in the 469
+core_clk cycles (447 ns) in which each of its lanes sends one frame, so
+starting only on even cycles costs no throughput.
 
 Clocks and modes
 ----------------
@@ -227,6 +236,13 @@ reset. The interface description gives what each reset alone does at the
 ports. A core reset while the ring reset is also asserted is a power-on
 reset, and it is the only one that clears the AXI read bookkeeping and frees
 every context.
+
+A transmit reset also stops lane_clk. The rate mux stops it two to three
+cycles after the reset reaches the lane_clk registers, which leaves them
+enough edges for their synchronous reset, and starts it again about five
+cycles after the reset ends. A receive reset or a link drop leaves the
+lane_clk registers running. It closes the lane's side of the core-side FIFOs,
+and the core interface reports the held frames.
 
 Interfaces and budgets
 ----------------------
@@ -469,10 +485,16 @@ is busy 55% of the time. One grant every four cycles fills a lane's gearbox
 at 8.4 GB/s, more than three times what the lane sends.
 
 A frame awaits ACK for the round trip through the expanders and the target.
-At 16 frames in flight a lane covers 16 x 447 ns = 7.2 us of ACK delay at 24G
+At 20 frames in flight a lane covers 20 x 447 ns = 8.9 us of ACK delay at 24G
 before it stalls. Staging holds fetch-ahead and the skew between the legs
 only, because an entry is freed once both legs have copied it into their
 lane buffers, not when their frames are ACKed.
+
+The release of staging entries counts a leg as blocked whenever it cannot
+fetch, a full staging buffer included, so it does not rely on the size of
+staging. The fetch model passes with staging smaller than twice the cap. A
+release that waited for both caps alone would need at least twice the cap,
+which 32 entries and a cap of 16 meet exactly, with no margin.
 
 Verification
 ------------
@@ -532,12 +554,19 @@ Sizing
 
 ``FRAMES_IN_FLIGHT`` is the number of transmitted frames that a lane can hold
 awaiting ACK or NAK. It is a constant of ``sme_pkg``, planned at 16, and may
-be set from 4 to 20. Each step changes the ACK/NAK table and its tags in
-every partition. At 4 the partition shrinks by about a third, and full rate
-holds only behind one expander (4 x 447 ns = 1.8 us of ACK delay).
+be set from 4 to 20. At 4, full rate holds only behind one expander
+(4 x 447 ns = 1.8 us of ACK delay).
 
 The value is set once, after the first synthesis, to the setting in the range
 that brings the partition nearest 34,000 cells. If the partition is more than
 34,000 cells at 4, the value stays at 4 and the excess is recorded against
-the cell estimate. The first synthesis has not been run, so the value in
-``sme_pkg`` is still the planned 16.
+the cell estimate.
+
+Each step of the parameter adds one slot to the ACK/NAK table of every
+partition. A slot costs little, because the frame descriptors stay on the
+core side, so the partition is far below 34,000 cells even at 16, and the
+estimate that 4 saves about a third of it does not apply. The rule therefore
+sets ``FRAMES_IN_FLIGHT`` to 20, the top of the range. The top's own logic
+comes to more than the 22,000 cells planned. The cell counts that synthesis
+measures for both levels are kept in the run records, not here, and the
+floorplan sizes are recomputed from them.
