@@ -2,7 +2,7 @@
 package sme_pkg;
 
   // sizing
-  localparam int FRAMES_IN_FLIGHT = 16;
+  localparam int FRAMES_IN_FLIGHT = 20;
   localparam int LANES = 8;
   localparam int CONTEXTS = 256;
   localparam int LANE_SCAN_CHAINS = 8;
