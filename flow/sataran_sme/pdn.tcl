@@ -6,8 +6,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Rails, M5 to M7 straps and the M8-M9 mesh over the core
-define_pdn_grid -name core
+# Rails, M5 to M7 straps and the M8-M9 mesh over the core, whose M9 straps
+# are the pins that the bumps land on
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
@@ -71,6 +72,7 @@ for {set row 0} {$row < $bump_rows} {incr row} {
 }
 set file [open $build_dir/power_sources.toml w]
 puts $file "# Bumps of $bump_pad um at a $bump_pitch um pitch for each rail, as feed points on the M9 straps"
+puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   puts $file "sources.$net_name = \[[join [dict get $feeds $net_name] {, }]\]"
 }
