@@ -27,13 +27,14 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Shift enable and scan pins
 # scan_en stays free so that its buffer tree is built and the shift enable
-# is timed. It and the scan pins reach every domain, so they keep the 900 ps
-# bound of a crossing, and a zero delay against ring_clk leaves no endpoint
-# of theirs unconstrained.
+# is timed. It and the scan pins reach every domain, so they keep a crossing
+# bound, and a zero delay against ring_clk leaves no endpoint of theirs
+# unconstrained. scan_en gets 600 ps here, because the top's own path to
+# this pin shares its 900 ps.
 set outside [at_mean_arrival ring_clk]
 set_input_delay {*}$outside 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside 0 [get_ports scan_out*]
-set_max_delay 900 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay 600 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 source $constraints/scan.sdc
 
