@@ -204,6 +204,7 @@ set top_layer [expr {$level eq "sme_lane" ? "M5" : "M7"}]
 set high {}
 if {[lindex [split $signal_layers -] 1] ne $top_layer} { lappend high "signal layers $signal_layers" }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
