@@ -203,6 +203,7 @@ module sme_tb;
       .rate_24g (phy_rate_24g[n]),
       .rst_tx_n (phy_rst_tx_n[n]),
       .rst_rx_n (phy_rst_rx_n[n]),
+      .link_up  (phy_link_up[n]),
       .rx_clk   (phy_rx_clk[n]),
       .rx_data  (phy_rx_data[n]),
       .tx_data  (phy_tx_data[n])
@@ -224,6 +225,8 @@ module sme_tb;
   int        completions;
   int        lane_reset_completions;
   bit        hold_for_release;
+  int        next_context = -1;
+  int        single_releases[3] = '{255, 170, 85};
   bit        release_pending;
   bit        releasing;
   longint    last_progress_cycle;
@@ -259,6 +262,9 @@ module sme_tb;
       env.error($sformatf("write %0d: completion names context %0d, the targets saw %0d", bc.id,
                           c.context_id, bc.context_id));
     bc.context_id = int'(c.context_id);
+    if (bc.expected_context >= 0 && bc.expected_context != int'(c.context_id))
+      env.error($sformatf("write %0d: completion names context %0d, but only context %0d was free", bc.id,
+                          c.context_id, bc.expected_context));
     ticks = (first_cycle - bc.taken_cycle) / 1024;
     if (c.elapsed != 12'hFFF && (longint'(c.elapsed) > ticks + 1 || longint'(c.elapsed) + 1 < ticks))
       env.error($sformatf("write %0d: elapsed %0d ticks, measured %0d", bc.id, c.elapsed, ticks));
@@ -282,6 +288,8 @@ module sme_tb;
 
       if (cmd_taken) begin
         offered.taken = 1;
+        offered.expected_context = next_context;
+        next_context = -1;
         offered.taken_cycle = env.core_cycle;
         last_progress_cycle = env.core_cycle;
         cmd_valid = 0;
@@ -580,6 +588,11 @@ module sme_tb;
       env.targets[i].max_bursts = 2;
       env.targets[8 + i].max_bursts = 2;
     end
+    // a timeout above 16 bits must act as the longest one, not as its low half
+    for (int n = 0; n < 8; n++) begin
+      ring_write(n + 1, 8'h02, 32'h0080_0000);
+      expect_register(n + 1, 8'h02, 32'h0080_0000, "lane register reads back its write");
+    end
     env.max_outstanding = 8;
     for (int i = 0; i < 8; i++)
       issue(env.new_cmd(i % 4, 8 + i % 4, 4096 + 1024 * (i % 3)));
@@ -699,14 +712,45 @@ module sme_tb;
     wait_all(200000);
   endtask
 
+  // Leave the link up only on the lanes in the mask, and wait until each reports its state
+  task automatic set_links(input logic [7:0] up);
+    logic [31:0] data;
+    for (int n = 0; n < 8; n++)
+      phy_link_up[n] = up[n];
+    #400;
+    for (int n = 0; n < 8; n++) begin
+      for (int tries = 0; tries < 20; tries++) begin
+        ring_read(n + 1, 8'h06, data);
+        if (data[0] === up[n] && data[3] === up[n])
+          break;
+        #200;
+      end
+      if (data[0] !== up[n] || data[3] !== up[n])
+        env.error($sformatf("lane %0d status %08h with the link %s", n, data, up[n] ? "up" : "down"));
+      else
+        env.note_check("lane status follows the link");
+    end
+  endtask
+
   task automatic test_single_lane();
-    $display("CHECK R10: one busy lane at a time");
+    $display("CHECK R10: one busy lane at a time, then each lane pair alone with the other links down");
     env.targets[8].wait_partner = 1;
     env.max_outstanding = 1;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 2; i++)
       issue(env.new_cmd(0, 8, 8192 + 512 * i));
     wait_all(100000);
     $display("single lane: longest DATA frame interval %0d lane_clk cycles", env.lane_frame_cycles);
+
+    // every frame must take the one ready lane of its leg
+    env.targets[8].wait_partner = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("%0t: links up on lanes %0d and %0d only", $realtime, k, 4 + k);
+      set_links(8'(8'h11 << k));
+      issue(env.new_cmd(k, 8 + k, 2048 + 4 * k));
+      issue(env.new_cmd((k + 1) % 4, 8 + (k + 2) % 4, 1024 + 36));
+      wait_all(40000);
+    end
+    set_links(8'hFF);
   endtask
 
   task automatic test_backpressure();
@@ -806,6 +850,22 @@ module sme_tb;
       foreach (env.targets[i].active[k])
         env.targets[i].active[k].dead = 1;
     release_pending = 1;
+
+    // release one context at a time while completions are held, so each command must take it
+    env.cpl_ready_percent = 0;
+    while (issue_q.size() < 3)
+      issue(env.new_cmd(issue_q.size(), 8 + issue_q.size(), 2048));
+    foreach (single_releases[j]) begin
+      next_context = single_releases[j];
+      ring_write(0, 8'h05, single_releases[j]);
+      for (int wait_ns = 0; next_context >= 0 && wait_ns < 3000; wait_ns += 50)
+        #50;
+      if (next_context >= 0)
+        env.error($sformatf("no command took context %0d after its release", single_releases[j]));
+      next_context = -1;
+    end
+    expect_register(0, 8'h06, {7'h0, 9'(256 - $size(single_releases)), 16'h0}, "contexts released one at a time");
+    env.cpl_ready_percent = 100;
     ring_write(0, 8'h05, 32'h0000_0100);
 
     // commands held since the reset are taken at once, so only the quarantined count is exact
@@ -821,6 +881,30 @@ module sme_tb;
     $display("completions with LANE_RESET: %0d", lane_reset_completions);
     if (lane_reset_completions == 0)
       $display("note: no write held a frame on a reset lane");
+
+    // each lane alone, idle: a transmit reset clears counters 08 to 0E, a receive reset clears 0F
+    for (int n = 0; n < 8; n++) begin
+      ring_read(n + 1, 8'h08, data);
+      $display("%0t: lane %0d transmit and receive resets, %0d frames sent before", $realtime, n, data);
+      hold_lane_reset(n, 0, 250);
+      wait_lane_ready(n);
+      for (int addr = 8'h08; addr <= 8'h0E; addr++)
+        expect_register(n + 1, addr, 0, "transmit reset clears the lane counters");
+      hold_lane_reset(n, 1, 250);
+      wait_lane_ready(n);
+      expect_register(n + 1, 8'h0F, 0, "receive reset clears the elastic buffer counter");
+    end
+  endtask
+
+  task automatic wait_lane_ready(input int n);
+    logic [31:0] data;
+    for (int tries = 0; tries < 20; tries++) begin
+      ring_read(n + 1, 8'h06, data);
+      if (data[0] === 1'b1)
+        return;
+      #100;
+    end
+    env.error($sformatf("lane %0d not ready after its reset, status %08h", n, data));
   endtask
 
   task automatic test_axi_error();

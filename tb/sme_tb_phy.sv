@@ -7,6 +7,7 @@ module sme_tb_phy (
   input  logic        rate_24g,
   input  logic        rst_tx_n,
   input  logic        rst_rx_n,
+  input  logic        link_up,
   output logic        rx_clk,
   output logic [35:0] rx_data,
   input  logic [35:0] tx_data
@@ -149,7 +150,7 @@ module sme_tb_phy (
   endfunction
 
   function automatic void check_reset();
-    bit in_reset = !rst_tx_n || !rst_rx_n;
+    bit in_reset = !rst_tx_n || !rst_rx_n || !link_up;
     if (in_reset && !was_reset) begin
       if (conn != C_IDLE)
         drop_connection("lane reset");
@@ -280,7 +281,7 @@ module sme_tb_phy (
         end
       end
       default: begin
-        if (rst_tx_n && rst_rx_n && (!rx_in_frame || collide_now || first_access)) begin
+        if (rst_tx_n && rst_rx_n && link_up && (!rx_in_frame || collide_now || first_access)) begin
           if (try_open()) begin
             collide_now = 0;
             first_access = 0;
@@ -435,7 +436,7 @@ module sme_tb_phy (
     if (reset_cycles > 0)
       settle_cycles = 16;
     reset_cycles = 0;
-    if (!rst_rx_n)
+    if (!rst_rx_n || !link_up)
       return;
 
     // the synchronizer releases the transmitter a few cycles after the pin

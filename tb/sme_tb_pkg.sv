@@ -46,6 +46,7 @@ package sme_tb_pkg;
   class bench_cmd extends write_cmd;
     int      id;
     int      context_id = -1;
+    int      expected_context = -1;
     bit      taken;
     bit      completed;
     bit      lost;
@@ -364,6 +365,9 @@ package sme_tb_pkg;
         if (c.context_id >= 0 && c.context_id != f.tag[7:0])
           error($sformatf("write %0d: context %0d on one leg, %0d on the other", c.id, c.context_id, f.tag[7:0]));
         c.context_id = f.tag[7:0];
+        if (c.expected_context >= 0 && c.expected_context != int'(f.tag[7:0]))
+          error($sformatf("write %0d: COMMAND in context %0d, but only context %0d was free", c.id, f.tag[7:0],
+                          c.expected_context));
         tc = t.find(f.tag);
         if (tc != null) begin
           error($sformatf("target %0d: context %0d reused while write %0d is still open", t.index,
