@@ -42,6 +42,14 @@ set_false_path -hold -from $ends(ring_clk) -to $ends(lane_clk)
 set_max_delay 900 -ignore_clock_latency -from $ends(lane_clk) -to $ends(ring_clk)
 set_false_path -hold -from $ends(lane_clk) -to $ends(ring_clk)
 
+# Receive counters
+# The receive side's counter snapshot comes back to ring_clk through a
+# request and acknowledge pair, like the lane counters.
+set_max_delay 900 -ignore_clock_latency -from $ends(ring_clk) -to $ends(rx_clk)
+set_false_path -hold -from $ends(ring_clk) -to $ends(rx_clk)
+set_max_delay 900 -ignore_clock_latency -from $ends(rx_clk) -to $ends(ring_clk)
+set_false_path -hold -from $ends(rx_clk) -to $ends(ring_clk)
+
 # Rate mux enables
 # Each leg's enable is synchronized into the other leg, and the 24G enable is
 # reported to core_clk and the ring through synchronizers.
