@@ -643,6 +643,7 @@ module sataran_sme
     .clk                (core_clock),
     .rst_n              (core_rst_n),
     .rst_both_n         (both_rst_n),
+    .scan_en            (scan_en),
     .xfr_valid          (xfr_valid),
     .xfr_ready          (xfr_ready),
     .xfr_context        (xfr_context),

@@ -4,6 +4,7 @@ module sme_feeder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic [23:0] initiator_hash,
 
@@ -38,8 +39,6 @@ module sme_feeder
   output logic        txf_eof
 );
 
-  localparam int FIFO_DEPTH = 2;
-
   logic              active;
   logic [3:0]        header_index;
   logic [8:0]        payload_index;
@@ -51,10 +50,9 @@ module sme_feeder
   logic              read_issue;
   logic              read_valid;
   logic [63:0]       read_data;
-  logic [FIFO_DEPTH-1:0][63:0] fifo;
-  logic [1:0]        fifo_head;
-  logic [1:0]        fifo_tail;
-  logic [1:0]        fifo_count;
+  logic [63:0]       fifo_word;
+  logic              fifo_full;
+  logic              fifo_clk;
   logic              head_upper;
 
   logic              load;
@@ -100,8 +98,8 @@ module sme_feeder
         if (send_command) begin
           word = payload_index[0] ? {8'h00, send_byte_count} : send_block_address;
         end else begin
-          word = head_upper ? fifo[fifo_head][63:32] : fifo[fifo_head][31:0];
-          word_available = active && fifo_count != '0;
+          word = head_upper ? fifo_word[63:32] : fifo_word[31:0];
+          word_available = active && fifo_full;
           payload_pop = head_upper || word_last;
         end
       end
@@ -155,8 +153,9 @@ module sme_feeder
   end
 
   // Payload reads take the frame buffer port first, and the gearbox
-  // writes in the other cycles.
-  assign read_issue = active && !send_command && reads_left != '0 && (fifo_count + 2'(read_valid)) < 2'(FIFO_DEPTH);
+  // writes in the other cycles. A read is issued as the held word is popped,
+  // so one word of 64 bits keeps up with the lane.
+  assign read_issue = active && !send_command && reads_left != '0 && !read_valid && (!fifo_full || pop);
   assign gearbox_ready = !read_issue;
 
   sram_256x64 u_buffer (
@@ -172,9 +171,7 @@ module sme_feeder
     if (!rst_n) begin
       reads_left <= '0;
       read_valid <= 1'b0;
-      fifo_head <= '0;
-      fifo_tail <= '0;
-      fifo_count <= '0;
+      fifo_full <= 1'b0;
     end else begin
       if (send_start) begin
         reads_left <= send_command ? 8'd0 : 8'((last_dword >> 1) - (first_dword >> 1) + 9'd1);
@@ -183,25 +180,31 @@ module sme_feeder
       end
       read_valid <= read_issue;
       if (read_valid) begin
-        fifo_tail <= fifo_tail == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_tail + 2'd1;
+        fifo_full <= 1'b1;
+      end else if (pop) begin
+        fifo_full <= 1'b0;
       end
-      if (pop) begin
-        fifo_head <= fifo_head == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_head + 2'd1;
-      end
-      fifo_count <= fifo_count + 2'(read_valid) - 2'(pop);
     end
   end
 
-  // The FIFO entries are the registers beside the frame buffer.
   always_ff @(posedge clk) begin
     if (send_start) begin
       read_pointer <= send_offset[9:3];
     end else if (read_issue) begin
       read_pointer <= read_pointer + 7'd1;
     end
-    if (read_valid) begin
-      fifo[fifo_tail] <= read_data;
-    end
+  end
+
+  // The read register beside the frame buffer loads only with read data.
+  sme_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    fifo_word <= read_data;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Staging read grant over the frame slots
 module sme_slot_arbiter #(
   parameter int SLOTS = 16,
-  parameter int GEARBOX_DEPTH = 2
+  parameter int GEARBOX_DEPTH = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -6,6 +6,7 @@ module sme_transfer
   input  logic                      rst_n,
   // power-on: core and ring resets asserted together
   input  logic                      rst_both_n,
+  input  logic                      scan_en,
 
   // XFER_RDY accepted by the top, one stream per leg
   input  logic [1:0]                xfr_valid,
@@ -312,6 +313,7 @@ module sme_transfer
     sme_gearbox u_gearbox (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_enable    (scan_en),
       .in_valid       (bus_valid[LEG] && bus_slot[LEG][2:1] == 2'(lane % 4)),
       .in_half        (bus_slot[LEG][0]),
       .in_word        (bus_word[LEG]),
@@ -331,6 +333,7 @@ module sme_transfer
     sme_feeder u_feeder (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .test_enable         (scan_en),
       .initiator_hash      (initiator_hash),
       .send_valid          (send_valid[lane]),
       .send_command        (send_command[lane]),
