@@ -47,24 +47,27 @@ stages fenced before the scan swap              -825            trial
 stages fenced after the swap                    -1,171          trial
 soft blockages over strips and channels         -649            trial
 lane and arbiter guides, outer buffers moved    -548            trial
-same flow                                       -554 to -882    full top
+same flow, five runs as the RTL changed         -554 to -1,097  full top
 =============================================== =============== ============
 
-The last row moves with the RTL, which changed between runs. The worst top
+The last row moves with the RTL and the partition size, which changed between runs. The worst top
 paths now run from the context port's SRAM address register into the fetch
 request registers, and through the one-cycle staging grant, each with chains
 of small buffers that repair placed along long wires. Placement without
 timing weights was tried once and missed core_clk by 2,584 ps, and placement
-that leaves the netlist alone missed by 1,144 ps, so both were dropped.
+that leaves the netlist alone missed by 1,144 ps, so both were dropped. A
+fence that also held both slot tables beside the arbiter moved the worst
+path to the slot table to fetch path and missed by 966 ps, so it was
+dropped too.
 
 ============== =========== ======= ====== ====== ============= ===========
 level          synthesized placed  scan   taps   core (um)     utilization
 ============== =========== ======= ====== ====== ============= ===========
-partition      22,336      23,431  6,032  1,019  54.9 x 91.5   67.9%
-top, own cells 99,401      175,814 27,013 17,114 556.6 x 229.0 61.9%
+partition      22,294      23,372  6,032  1,019  54.9 x 91.5   68.0%
+top, own cells 99,401      173,741 27,013 17,114 556.6 x 229.0 61.9%
 ============== =========== ======= ====== ====== ============= ===========
 
-The top placement holds 76,595 buffers that timing-driven placement and
+The top placement holds 74,519 buffers that timing-driven placement and
 repair added, which is most of the growth from synthesis.
 
 Not checked
