@@ -164,12 +164,10 @@ module sataran_sme
   logic [1:0][47:0] xfr_host_address;
   logic [1:0][23:0] xfr_byte_count;
   logic [1:0][3:0]  xfr_target;
-  logic [1:0][63:0] xfr_target_address;
   logic [1:0]       cmf_valid;
   logic [1:0]       cmf_ready;
   logic [1:0][7:0]  cmf_context;
   logic [1:0][3:0]  cmf_target;
-  logic [1:0][63:0] cmf_target_address;
   logic [1:0][31:0] cmf_block_address;
   logic [1:0][23:0] cmf_byte_count;
   logic             read_error_valid;
@@ -298,6 +296,7 @@ module sataran_sme
     ) u_txf_slice (
       .clk       (core_clock),
       .rst_n     (core_rst_n),
+      .test_enable (scan_en),
       .in_valid  (txf_valid[lane]),
       .in_ready  (txf_ready[lane]),
       .in_data   ({txf_sof[lane], txf_eof[lane], txf_data[lane]}),
@@ -311,6 +310,7 @@ module sataran_sme
     ) u_rxf_slice (
       .clk       (core_clock),
       .rst_n     (core_rst_n),
+      .test_enable (scan_en),
       .in_valid  (lane_rxf_valid[lane]),
       .in_ready  (lane_rxf_ready[lane]),
       .in_data   ({lane_rxf_sof[lane], lane_rxf_eof[lane], lane_rxf_data[lane]}),
@@ -653,12 +653,11 @@ module sataran_sme
     .xfr_host_address   (xfr_host_address),
     .xfr_byte_count     (xfr_byte_count),
     .xfr_target         (xfr_target),
-    .xfr_target_address (xfr_target_address),
     .cmf_valid          (cmf_valid),
     .cmf_ready          (cmf_ready),
     .cmf_context        (cmf_context),
     .cmf_target         (cmf_target),
-    .cmf_target_address (cmf_target_address),
+    .target_address     (target_address),
     .cmf_block_address  (cmf_block_address),
     .cmf_byte_count     (cmf_byte_count),
     .drop_valid         (update_valid && update_drop != '0),
@@ -764,7 +763,6 @@ module sataran_sme
     .clk                     (core_clock),
     .rst_n                   (core_rst_n),
     .now_tick                (now_tick),
-    .target_address          (target_address),
     .cmd_valid               (cmd_valid),
     .cmd_ready               (cmd_ready),
     .cmd_data                (cmd_data),
@@ -784,7 +782,6 @@ module sataran_sme
     .cmf_ready               (cmf_ready),
     .cmf_context             (cmf_context),
     .cmf_target              (cmf_target),
-    .cmf_target_address      (cmf_target_address),
     .cmf_block_address       (cmf_block_address),
     .cmf_byte_count          (cmf_byte_count)
   );
@@ -799,8 +796,8 @@ module sataran_sme
   sme_rx_intake u_rx_intake (
     .clk                     (core_clock),
     .rst_n                   (core_rst_n),
+    .test_enable             (scan_en),
     .now_tick                (now_tick),
-    .target_address          (target_address),
     .rxf_valid               (rxf_valid),
     .rxf_ready               (rxf_ready),
     .rxf_data                (rxf_data),
@@ -833,7 +830,6 @@ module sataran_sme
     .xfr_host_address        (xfr_host_address),
     .xfr_byte_count          (xfr_byte_count),
     .xfr_target              (xfr_target),
-    .xfr_target_address      (xfr_target_address),
     .response_valid          (response_valid),
     .response_ready          (response_ready),
     .response_tag            (response_tag),
@@ -848,6 +844,7 @@ module sataran_sme
   sme_merger u_merger (
     .clk                     (core_clock),
     .rst_n                   (core_rst_n),
+    .test_enable             (scan_en),
     .now_tick                (now_tick),
     .response_valid          (response_valid),
     .response_ready          (response_ready),
@@ -889,6 +886,7 @@ module sataran_sme
   sme_supervisor u_supervisor (
     .clk                (core_clock),
     .rst_n              (core_rst_n),
+    .test_enable             (scan_en),
     .now_tick           (now_tick),
     .xfer_rdy_timeout   (xfer_rdy_timeout),
     .response_timeout   (response_timeout),

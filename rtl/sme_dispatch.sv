@@ -4,6 +4,7 @@ module sme_dispatch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // XFER_RDY of this leg
   input  logic             xfr_valid,
@@ -15,16 +16,16 @@ module sme_dispatch #(
   input  logic [47:0]      xfr_host_address,
   input  logic [23:0]      xfr_byte_count,
   input  logic [3:0]       xfr_target,
-  input  logic [63:0]      xfr_target_address,
 
   // COMMAND frames of this leg
   input  logic             cmf_valid,
   output logic             cmf_ready,
   input  logic [7:0]       cmf_context,
   input  logic [3:0]       cmf_target,
-  input  logic [63:0]      cmf_target_address,
   input  logic [31:0]      cmf_block_address,
   input  logic [23:0]      cmf_byte_count,
+
+  input  logic [15:0][63:0] target_address,
 
   input  logic             drop_valid,
   input  logic [7:0]       drop_context,
@@ -90,11 +91,9 @@ module sme_dispatch #(
   logic [47:0] xfr_held_host_address;
   logic [23:0] xfr_held_byte_count;
   logic [3:0]  xfr_held_target;
-  logic [63:0] xfr_held_target_address;
   logic        cmf_held;
   logic [7:0]  cmf_held_context;
   logic [3:0]  cmf_held_target;
-  logic [63:0] cmf_held_target_address;
   logic [31:0] cmf_held_block_address;
   logic [23:0] cmf_held_byte_count;
 
@@ -211,24 +210,39 @@ module sme_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (xfr_valid && xfr_ready) begin
-      xfr_held_context <= xfr_context;
-      xfr_held_offset <= xfr_offset;
-      xfr_held_length <= xfr_length;
-      xfr_held_tag <= xfr_transfer_tag;
-      xfr_held_host_address <= xfr_host_address;
-      xfr_held_byte_count <= xfr_byte_count;
-      xfr_held_target <= xfr_target;
-      xfr_held_target_address <= xfr_target_address;
-    end
-    if (cmf_valid && cmf_ready) begin
-      cmf_held_context <= cmf_context;
-      cmf_held_target <= cmf_target;
-      cmf_held_target_address <= cmf_target_address;
-      cmf_held_block_address <= cmf_block_address;
-      cmf_held_byte_count <= cmf_byte_count;
-    end
+  // held words load on gated clocks
+  logic xfr_held_clk;
+  logic cmf_held_clk;
+
+  sme_clock_gate u_xfr_gate (
+    .clk         (clk),
+    .enable      (xfr_valid && xfr_ready),
+    .test_enable (test_enable),
+    .gated_clk   (xfr_held_clk)
+  );
+
+  sme_clock_gate u_cmf_gate (
+    .clk         (clk),
+    .enable      (cmf_valid && cmf_ready),
+    .test_enable (test_enable),
+    .gated_clk   (cmf_held_clk)
+  );
+
+  always_ff @(posedge xfr_held_clk) begin
+    xfr_held_context <= xfr_context;
+    xfr_held_offset <= xfr_offset;
+    xfr_held_length <= xfr_length;
+    xfr_held_tag <= xfr_transfer_tag;
+    xfr_held_host_address <= xfr_host_address;
+    xfr_held_byte_count <= xfr_byte_count;
+    xfr_held_target <= xfr_target;
+  end
+
+  always_ff @(posedge cmf_held_clk) begin
+    cmf_held_context <= cmf_context;
+    cmf_held_target <= cmf_target;
+    cmf_held_block_address <= cmf_block_address;
+    cmf_held_byte_count <= cmf_byte_count;
   end
 
   // A burst goes to the lane last used for its target, and waits for it
@@ -585,18 +599,31 @@ module sme_dispatch #(
     end
   end
 
-  // A new burst starts at the first slot of its lane.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (take_xfr && xfr_choice_lane == 2'(lane)) begin
+  // A new burst starts at the first slot of its lane. Each lane record
+  // loads on its own gated clock, and a COMMAND leaves the tag unused.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_record
+    logic take_burst;
+    logic record_clk;
+
+    assign take_burst = take_xfr && xfr_choice_lane == 2'(lane);
+
+    sme_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (take_burst || (take_cmf && cmf_choice_lane == 2'(lane))),
+      .test_enable (test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      lane_tag[lane] <= xfr_held_tag;
+      if (take_burst) begin
         lane_context[lane] <= xfr_held_context;
-        lane_tag[lane] <= xfr_held_tag;
-        lane_target_address[lane] <= xfr_held_target_address;
+        lane_target_address[lane] <= target_address[xfr_held_target];
         lane_host_address[lane] <= xfr_held_host_address;
         lane_byte_count[lane] <= xfr_held_byte_count;
-      end else if (take_cmf && cmf_choice_lane == 2'(lane)) begin
+      end else begin
         lane_context[lane] <= cmf_held_context;
-        lane_target_address[lane] <= cmf_held_target_address;
+        lane_target_address[lane] <= target_address[cmf_held_target];
         lane_host_address[lane] <= {16'h0, cmf_held_block_address};
         lane_byte_count[lane] <= cmf_held_byte_count;
       end

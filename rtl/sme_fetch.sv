@@ -7,6 +7,7 @@ module sme_fetch
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic                      rst_both_n,
 
   // entry lookup, one per leg
@@ -532,10 +533,6 @@ module sme_fetch
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocate && free_first_q[e]) begin
           used[e] <= 1'b1;
-          entry_context[e] <= request_context;
-          entry_chunk[e] <= request_chunk;
-          owner[e] <= lookup_leg;
-          stamp[e] <= stamp_counter;
           fetching[e] <= 1'b1;
           bad[e] <= 1'b0;
           copied[e] <= refetch ? (lookup_leg ? 2'b01 : 2'b10) : 2'b00;
@@ -725,10 +722,42 @@ module sme_fetch
 
   always_ff @(posedge clk) begin
     error_entry <= beat_entry;
-    if (beat_push) begin
-      beat_data[beat_tail] <= axi_rdata;
-      beat_address[beat_tail] <= {beat_entry, track_word[track_head] + beat_index};
-      beat_last[beat_tail] <= axi_rlast && track_entry_last[track_head];
+  end
+
+  // Each beat buffer entry loads on its own gated clock.
+  for (genvar b = 0; b < 2; b++) begin : g_beat
+    logic beat_clk;
+
+    sme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_push && beat_tail == b[0]),
+      .test_enable (test_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_data[b] <= axi_rdata;
+      beat_address[b] <= {beat_entry, track_word[track_head] + beat_index};
+      beat_last[b] <= axi_rlast && track_entry_last[track_head];
+    end
+  end
+
+  // The tag of each staging entry loads on its own gated clock.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    sme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate && free_first_q[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_context[e] <= request_context;
+      entry_chunk[e] <= request_chunk;
+      owner[e] <= lookup_leg;
+      stamp[e] <= stamp_counter;
     end
   end
 

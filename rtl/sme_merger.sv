@@ -5,6 +5,7 @@ module sme_merger
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   input  logic [15:0]   now_tick,
 
   // RESPONSEs from the rx intake
@@ -213,6 +214,7 @@ module sme_merger
   ) u_finish_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (test_enable),
     .clear     (1'b0),
     .push      (update_finish),
     .push_data (finish_push_entry),

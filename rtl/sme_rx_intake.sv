@@ -5,8 +5,8 @@ module sme_rx_intake
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic [15:0]                now_tick,
-  input  logic [15:0][63:0]          target_address,
 
   // received frames of every lane
   input  logic [LANES-1:0]           rxf_valid,
@@ -49,7 +49,6 @@ module sme_rx_intake
   output logic [1:0][47:0]           xfr_host_address,
   output logic [1:0][23:0]           xfr_byte_count,
   output logic [1:0][3:0]            xfr_target,
-  output logic [1:0][63:0]           xfr_target_address,
 
   // RESPONSEs for the merger
   output logic                       response_valid,
@@ -116,6 +115,7 @@ module sme_rx_intake
     sme_rx_parser u_parser (
       .clk                (clk),
       .rst_n              (rst_n),
+      .test_enable        (test_enable),
       .rxf_valid          (rxf_valid[lane]),
       .rxf_ready          (rxf_ready[lane]),
       .rxf_data           (rxf_data[lane]),
@@ -388,7 +388,6 @@ module sme_rx_intake
         xfr_host_address[leg] <= job_command[CMD_HOST_ADDRESS_LSB +: 48];
         xfr_byte_count[leg] <= job_command[CMD_BYTE_COUNT_LSB +: 24];
         xfr_target[leg] <= leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
-        xfr_target_address[leg] <= target_address[leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4]];
       end
     end
   end

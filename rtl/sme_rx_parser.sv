@@ -4,6 +4,7 @@ module sme_rx_parser
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        rxf_valid,
   output logic        rxf_ready,
@@ -24,19 +25,19 @@ module sme_rx_parser
   logic [3:0]  word_index;
   logic        frame_xfer_rdy;
   logic        frame_response;
-  logic [15:0] tag;
-  logic [15:0] transfer_tag;
-  logic [31:0] first_payload;
   logic        word_taken;
-  logic        event_hold;
   logic [3:0]  index;
   logic        xfer_rdy_complete;
   logic        response_complete;
+  logic        tag_clk;
+  logic        first_clk;
+  logic        second_clk;
 
-  // The slot holds one frame, so words stop only while it is full.
+  // Words stop while an event is held, so the captured fields are the event.
   assign rxf_ready = !event_valid;
   assign word_taken = rxf_valid && rxf_ready;
   assign index = rxf_sof ? 4'd0 : word_index;
+  assign event_response = frame_response;
 
   // count words within the frame
   always_ff @(posedge clk) begin
@@ -53,19 +54,44 @@ module sme_rx_parser
 
   // keep the header fields
   always_ff @(posedge clk) begin
-    if (word_taken) begin
-      if (index == 4'd0) begin
-        frame_xfer_rdy <= rxf_data[31:24] == FT_XFER_RDY;
-        frame_response <= rxf_data[31:24] == FT_RESPONSE;
-      end
-      if (index == 4'd4) begin
-        tag <= rxf_data[31:16];
-        transfer_tag <= rxf_data[15:0];
-      end
-      if (index == 4'd6) begin
-        first_payload <= rxf_data;
-      end
+    if (word_taken && index == 4'd0) begin
+      frame_xfer_rdy <= rxf_data[31:24] == FT_XFER_RDY;
+      frame_response <= rxf_data[31:24] == FT_RESPONSE;
     end
+  end
+
+  sme_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (word_taken && index == 4'd4),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  sme_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (word_taken && index == 4'd6),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  sme_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (word_taken && index == 4'd7),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    event_tag <= rxf_data[31:16];
+    event_transfer_tag <= rxf_data[15:0];
+  end
+
+  always_ff @(posedge first_clk) begin
+    event_first <= rxf_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    event_second <= rxf_data;
   end
 
   // Frames of another type or length are dropped here.
@@ -74,30 +100,13 @@ module sme_rx_parser
   assign response_complete = word_taken && rxf_eof && !rxf_sof && frame_response
                              && word_index == 4'(HEADER_DWORDS + RESPONSE_PAYLOAD_DWORDS - 1);
 
-  // event_hold is a copy of event_valid that drives only the wide load
-  // enable below, so the arbiters see a lightly loaded flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-      event_hold <= 1'b0;
     end else if (xfer_rdy_complete || response_complete) begin
       event_valid <= 1'b1;
-      event_hold <= 1'b1;
     end else if (event_ready) begin
       event_valid <= 1'b0;
-      event_hold <= 1'b0;
-    end
-  end
-
-  // The slot follows the frame while it is empty and holds once the
-  // frame ends, so the wide load enable comes straight from a flop.
-  always_ff @(posedge clk) begin
-    if (!event_hold) begin
-      event_response <= frame_response;
-      event_tag <= tag;
-      event_transfer_tag <= transfer_tag;
-      event_first <= frame_response ? rxf_data : first_payload;
-      event_second <= rxf_data;
     end
   end
 

@@ -6,7 +6,6 @@ module sme_splitter
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [15:0]          now_tick,
-  input  logic [15:0][63:0]    target_address,
 
   // firmware command queue
   input  logic                 cmd_valid,
@@ -36,7 +35,6 @@ module sme_splitter
   input  logic [1:0]           cmf_ready,
   output logic [1:0][7:0]      cmf_context,
   output logic [1:0][3:0]      cmf_target,
-  output logic [1:0][63:0]     cmf_target_address,
   output logic [1:0][31:0]     cmf_block_address,
   output logic [1:0][23:0]     cmf_byte_count
 );
@@ -193,8 +191,6 @@ module sme_splitter
       end
       cmf_target[0] <= target_a;
       cmf_target[1] <= target_b;
-      cmf_target_address[0] <= target_address[target_a];
-      cmf_target_address[1] <= target_address[target_b];
     end
   end
 

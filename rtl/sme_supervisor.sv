@@ -5,6 +5,7 @@ module sme_supervisor
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic          test_enable,
 
   // timer ticks of 1,024 cycles
   output logic [15:0]            now_tick,
@@ -178,6 +179,7 @@ module sme_supervisor
     ) u_frame_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_enable (test_enable),
       .clear     (1'b0),
       .push      (frame_push[lane]),
       .push_data (txs_data[lane]),
@@ -213,6 +215,7 @@ module sme_supervisor
   ) u_error_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (test_enable),
     .clear     (1'b0),
     .push      (error_push),
     .push_data (read_error_context),

@@ -6,6 +6,7 @@ module sme_sync_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -40,12 +41,19 @@ module sme_sync_fifo #(
     end
   end
 
-  // write through a one-hot select
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && !full && write_select[i]) begin
-        memory[i] <= push_data;
-      end
+  // write each entry on its own gated clock, chosen by a one-hot select
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    sme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && !full && write_select[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[i] <= push_data;
     end
   end
 

@@ -18,14 +18,12 @@ module sme_transfer
   input  logic [1:0][47:0]          xfr_host_address,
   input  logic [1:0][23:0]          xfr_byte_count,
   input  logic [1:0][3:0]           xfr_target,
-  input  logic [1:0][63:0]          xfr_target_address,
 
   // COMMAND frames to send, one queue per leg
   input  logic [1:0]                cmf_valid,
   output logic [1:0]                cmf_ready,
   input  logic [1:0][7:0]           cmf_context,
   input  logic [1:0][3:0]           cmf_target,
-  input  logic [1:0][63:0]          cmf_target_address,
   input  logic [1:0][31:0]          cmf_block_address,
   input  logic [1:0][23:0]          cmf_byte_count,
 
@@ -33,6 +31,9 @@ module sme_transfer
   input  logic                      drop_valid,
   input  logic [7:0]                drop_context,
   input  logic [1:0]                drop_legs,
+
+  // target table, read as a lane takes a job
+  input  logic [15:0][63:0]         target_address,
 
   // initiator address for the hashed source field
   input  logic [23:0]               initiator_hash,
@@ -160,6 +161,7 @@ module sme_transfer
     sme_dispatch u_dispatch (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .test_enable         (scan_en),
       .xfr_valid           (xfr_valid[leg]),
       .xfr_ready           (xfr_ready[leg]),
       .xfr_context         (xfr_context[leg]),
@@ -169,12 +171,11 @@ module sme_transfer
       .xfr_host_address    (xfr_host_address[leg]),
       .xfr_byte_count      (xfr_byte_count[leg]),
       .xfr_target          (xfr_target[leg]),
-      .xfr_target_address  (xfr_target_address[leg]),
       .cmf_valid           (cmf_valid[leg]),
       .cmf_ready           (cmf_ready[leg]),
       .cmf_context         (cmf_context[leg]),
       .cmf_target          (cmf_target[leg]),
-      .cmf_target_address  (cmf_target_address[leg]),
+      .target_address      (target_address),
       .cmf_block_address   (cmf_block_address[leg]),
       .cmf_byte_count      (cmf_byte_count[leg]),
       .drop_valid          (drop_valid_q && drop_legs_q[leg]),
@@ -222,6 +223,7 @@ module sme_transfer
   sme_fetch u_fetch (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (scan_en),
     .rst_both_n          (rst_both_n),
     .lookup_valid        (lookup_valid),
     .lookup_context      (lookup_context),
