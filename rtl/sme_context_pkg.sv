@@ -26,10 +26,13 @@ package sme_context_pkg;
     leg_state_t  state;
   } leg_row_t;
 
-  // run-time half of a context, one 128-bit word
+  // Run-time half of a context, one 128-bit word. The context start is kept
+  // to 15 bits, and old_context marks a context whose age has passed the
+  // 4,095 ticks that the completion can show, so the age never wraps.
   typedef struct packed {
     leg_row_t [1:0] legs;
-    logic [15:0]    start_tick;
+    logic           old_context;
+    logic [14:0]    start_tick;
   } context_row_t;
 
   // requesters of the run-time port

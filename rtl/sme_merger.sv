@@ -78,7 +78,8 @@ module sme_merger
   typedef struct packed {
     logic [7:0]  context_index;
     logic        quarantine;
-    logic [15:0] start_tick;
+    logic        old_context;
+    logic [14:0] start_tick;
     logic [3:0]  status_b;
     logic [3:0]  status_a;
     logic [7:0]  scsi_b;
@@ -201,6 +202,7 @@ module sme_merger
   always_comb begin
     finish_push_entry.context_index = update_context;
     finish_push_entry.quarantine = row_quarantines(update_row);
+    finish_push_entry.old_context = update_row.old_context;
     finish_push_entry.start_tick = update_row.start_tick;
     finish_push_entry.status_a = update_row.legs[0].status;
     finish_push_entry.status_b = update_row.legs[1].status;
@@ -283,7 +285,7 @@ module sme_merger
     end
     if (completion_state == COMPLETION_WAIT) begin
       completion_tag <= command_read_data[CMD_FIRMWARE_TAG_LSB +: 16];
-      completion_elapsed <= local_tick - completion_entry.start_tick;
+      completion_elapsed <= {completion_entry.old_context, local_tick[14:0] - completion_entry.start_tick};
       completion_status <= (completion_entry.status_a > completion_entry.status_b) ? completion_entry.status_a
                                                                                    : completion_entry.status_b;
     end

@@ -143,7 +143,7 @@ module sme_splitter
   // XFER_RDY always finds its leg waiting.
   always_comb begin
     row_request_row = '0;
-    row_request_row.start_tick = now_tick;
+    row_request_row.start_tick = now_tick[14:0];
     for (int leg = 0; leg < 2; leg++) begin
       row_request_row.legs[leg].state = LEG_COMMAND;
       row_request_row.legs[leg].start_tick = now_tick;

@@ -109,6 +109,9 @@ module sme_supervisor
   logic [1:0][15:0] job_age;
   logic [1:0][8:0]  job_age_low;
   logic [7:0]       job_now_high;
+  logic             job_old;
+  logic             peek_low_old;
+  logic             peek_old;
   context_row_t job_new_row;
   logic [1:0]   job_fail;
   logic [1:0]   job_restart;
@@ -135,6 +138,15 @@ module sme_supervisor
     xfer_rdy_limit <= (xfer_rdy_timeout[31:16] != '0) ? 16'hFFFF : xfer_rdy_timeout[15:0];
     response_limit <= (response_timeout[31:16] != '0) ? 16'hFFFF : response_timeout[15:0];
   end
+
+  // A context in use is marked old once its age passes 4,095 ticks. The
+  // scan reaches every row many times in that span, long before the 15-bit
+  // age could wrap.
+  function automatic logic context_old(context_row_t row);
+    logic [14:0] age;
+    age = now_tick[14:0] - row.start_tick;
+    return !row.old_context && age[14:12] != '0;
+  endfunction
 
   function automatic logic leg_timed_out(leg_state_t leg_state, logic [15:0] age, logic [15:0] xfer_rdy, logic [15:0] response);
     logic waiting_xfer_rdy;
@@ -340,11 +352,15 @@ module sme_supervisor
         job_age[leg] <= {job_now_high - job_row.legs[leg].start_tick[15:8] - 8'(job_age_low[leg][8]), job_age_low[leg][7:0]};
       end
     end
+    if (state == DIFFERENCE) begin
+      job_old <= context_old(job_row);
+    end
   end
 
   // fail the legs that the job names
   always_comb begin
     job_new_row = job_row;
+    job_new_row.old_context = job_row.old_context || (job_kind == JOB_TIMEOUT && job_busy && job_old);
     job_fail = '0;
     job_restart = '0;
     for (int leg = 0; leg < 2; leg++) begin
@@ -392,7 +408,7 @@ module sme_supervisor
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
-      job_write <= job_fail != '0 || job_restart != '0;
+      job_write <= job_fail != '0 || job_restart != '0 || job_new_row.old_context != job_row.old_context;
       job_drop <= job_fail;
       job_finish <= job_fail != '0 && row_finished(job_new_row);
     end
@@ -446,6 +462,7 @@ module sme_supervisor
   always_ff @(posedge clk) begin
     if (row_read_valid && row_read_peek) begin
       peek_low_context <= row_read_context;
+      peek_low_old <= context_old(row_read);
       peek_now_high <= now_tick[15:8];
       for (int leg = 0; leg < 2; leg++) begin
         peek_low_state[leg] <= row_read.legs[leg].state;
@@ -455,6 +472,7 @@ module sme_supervisor
     end
     if (peek_low_valid) begin
       peek_context <= peek_low_context;
+      peek_old <= peek_low_old;
       for (int leg = 0; leg < 2; leg++) begin
         peek_state[leg] <= peek_low_state[leg];
         peek_age[leg] <= {peek_now_high - peek_start_high[leg] - 8'(peek_age_low[leg][8]), peek_age_low[leg][7:0]};
@@ -469,7 +487,7 @@ module sme_supervisor
     end else if (state == IDLE && !error_valid && frame_waiting == '0 && candidate_valid) begin
       candidate_valid <= 1'b0;
     end else if (peek_valid && !candidate_valid
-                 && (leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
+                 && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
                   || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit))) begin
       candidate_valid <= 1'b1;
       candidate_context <= peek_context;
