@@ -151,8 +151,6 @@ module sme_fetch
   logic                         scan_valid;
   logic [4:0]                   scan_entry;
   logic                         scan_ok;
-  logic [7:0]                   scan_context;
-  logic                         scan_lagging;
   logic [7:0]                   scan_stamp;
   logic                         rank_valid;
   logic [4:0]                   rank_entry;
@@ -169,7 +167,7 @@ module sme_fetch
   logic [7:0]                   release_context;
   logic                         release_lagging;
   logic                         release_free;
-  logic [RECORDS-1:0]           release_match_scan;
+  logic                         release_untracked;
 
   // fetch queue
   logic [1:0][4:0]              queue_entry;
@@ -303,7 +301,7 @@ module sme_fetch
   end
 
   assign lookup_entry = hit ? hit_entry : free_entry;
-  assign double_fetch = allocate && refetch;
+  assign double_fetch = (allocate && refetch) || release_untracked;
 
   // lookup sequence
   always_ff @(posedge clk) begin
@@ -397,7 +395,7 @@ module sme_fetch
       release_found <= 1'b0;
     end else begin
       scan_valid <= release_state == RELEASE_SCAN && scan_count < 6'd32;
-      rank_valid <= scan_valid && scan_ok && (|release_match_scan || !(&record_valid));
+      rank_valid <= scan_valid && scan_ok;
       case (release_state)
         RELEASE_IDLE: begin
           scan_count <= '0;
@@ -433,17 +431,9 @@ module sme_fetch
   assign release_want = release_state == RELEASE_SCAN && scan_count == 6'd34 && release_found
                      && lookup_state == LOOKUP_IDLE && fetch_blocked == 2'b11;
 
-  always_comb begin
-    for (int r = 0; r < RECORDS; r++) begin
-      release_match_scan[r] = record_valid[r] && record_context[r] == scan_context && record_leg[r] == scan_lagging;
-    end
-  end
-
   always_ff @(posedge clk) begin
     scan_entry <= 5'(scan_count);
     scan_ok <= releasable[5'(scan_count)];
-    scan_context <= entry_context[5'(scan_count)];
-    scan_lagging <= !owner[5'(scan_count)];
     scan_stamp <= stamp[5'(scan_count)];
     rank_entry <= scan_entry;
     rank_age <= stamp_counter - scan_stamp;
@@ -470,7 +460,11 @@ module sme_fetch
     end
   end
 
-  assign release_free = release_state == RELEASE_COMMIT && release_ok && (|release_match || release_room);
+  // A full range table never stops a release. The entry is then released
+  // untracked and its second read is counted at once, and the refetched
+  // entry waits for the leading leg to end instead of for its copy.
+  assign release_free = release_state == RELEASE_COMMIT && release_ok;
+  assign release_untracked = release_free && !(|release_match) && !release_room;
 
   // Keep the released range of each context so that its refetch can be
   // counted, and set the leading leg's copied flag on the new entry.
