@@ -270,11 +270,54 @@ module sme_tb;
       env.error($sformatf("write %0d: elapsed %0d ticks, measured %0d", bc.id, c.elapsed, ticks));
     if (c.leg_status[0] == ST_LANE_RESET || c.leg_status[1] == ST_LANE_RESET)
       lane_reset_completions++;
+    check_timeout_window(bc, c, first_cycle);
     env.note_check("completion");
     if (bc.quarantines())
       release_q.push_back(bc);
     if (completions % 50 == 0)
       $display("%0t: %0d completions", $realtime, completions);
+  endfunction
+
+  // A timed-out leg ends between its register's ticks and two ticks more after its start
+  function automatic void check_timeout_window(bench_cmd bc, completion c, longint first_cycle);
+    longint latest = -1;
+    bit bounded = 1;
+    if (bc.timeout_epoch != env.timeout_epoch)
+      return;
+    for (int leg = 0; leg < 2; leg++) begin
+      int s = c.leg_status[leg];
+      longint ticks;
+      if (s == ST_XFER_RDY_TIMEOUT || s == ST_RESPONSE_TIMEOUT) begin
+        ticks = s == ST_XFER_RDY_TIMEOUT ? env.xfer_ticks : env.response_ticks;
+        if (ticks == 0) begin
+          env.error($sformatf("write %0d: leg %s timed out with its timeout off", bc.id, leg ? "B" : "A"));
+          continue;
+        end
+        if (first_cycle - bc.taken_cycle < ticks * 1024)
+          env.error($sformatf("write %0d: leg %s status %0d after %0d cycles, under %0d ticks", bc.id,
+                              leg ? "B" : "A", s, first_cycle - bc.taken_cycle, ticks));
+        else
+          env.note_check("timeout no earlier than its ticks");
+        if (bc.leg_start_cycle[leg] < 0)
+          bounded = 0;
+        else if (bc.leg_start_cycle[leg] + (ticks + 2) * 1024 > latest)
+          latest = bc.leg_start_cycle[leg] + (ticks + 2) * 1024;
+      end else if (s <= ST_CHECK_CONDITION && bc.response_acked_cycle[leg] >= 0) begin
+        if (bc.response_acked_cycle[leg] > latest)
+          latest = bc.response_acked_cycle[leg];
+      end else
+        bounded = 0;
+    end
+    if (!bounded || latest < 0 || (c.leg_status[0] != ST_XFER_RDY_TIMEOUT && c.leg_status[0] != ST_RESPONSE_TIMEOUT &&
+                                   c.leg_status[1] != ST_XFER_RDY_TIMEOUT && c.leg_status[1] != ST_RESPONSE_TIMEOUT))
+      return;
+
+    // allow one more tick for the completion to be built behind other row accesses
+    if (first_cycle > latest + 1024)
+      env.error($sformatf("write %0d: completion %0d cycles after the latest timeout deadline", bc.id,
+                          first_cycle - latest));
+    else
+      env.note_check("timeout no later than two ticks after its ticks");
   endfunction
 
   // core_clk side of the firmware: commands, completions and the pass-through
@@ -289,6 +332,7 @@ module sme_tb;
       if (cmd_taken) begin
         offered.taken = 1;
         offered.expected_context = next_context;
+        offered.timeout_epoch = env.timeout_epoch;
         next_context = -1;
         offered.taken_cycle = env.core_cycle;
         last_progress_cycle = env.core_cycle;
@@ -498,8 +542,12 @@ module sme_tb;
   endtask
 
   task automatic set_timeouts(input int xfer_ticks, input int response_ticks);
+    env.timeout_epoch++;
     ring_write(0, 8'h03, xfer_ticks);
     ring_write(0, 8'h04, response_ticks);
+    env.xfer_ticks = xfer_ticks;
+    env.response_ticks = response_ticks;
+    env.timeout_epoch++;
   endtask
 
   task automatic issue(bench_cmd c);
@@ -630,9 +678,12 @@ module sme_tb;
     for (int n = 4; n < 8; n++)
       ring_write(n + 1, 8'h01, 4);
     env.max_outstanding = 12;
+    // with four OPENs allowed on leg B, a narrow port busy on another lane can exhaust any of its targets
     for (int i = 0; i < 24; i++) begin
       int b = i % 6 == 5 ? 12 : 8 + i % 4;
-      issue(env.new_cmd(i % 4, b, 1024 * (2 + i % 5)));
+      bench_cmd c = env.new_cmd(i % 4, b, 1024 * (2 + i % 5));
+      c.allow_status(1, ST_RETRIES_EXHAUSTED);
+      issue(c);
     end
     wait_all(150000);
     $display("collisions: initiator lost %0d, initiator won %0d", env.collisions_won, env.collisions_lost);
@@ -675,6 +726,7 @@ module sme_tb;
   task automatic test_crossed();
     logic [31:0] doubles;
     $display("CHECK R2 R8: crossed XFER_RDY order, 520-byte sectors, fetch-ahead cap, crossed RESPONSE order");
+    $display("CHECK R3: a 32-tick XFER_RDY timeout ends its leg within two ticks");
     env.targets[0].sector = 520;
     env.targets[0].burst_bytes = 6240;
     env.targets[8].sector = 520;
@@ -683,11 +735,15 @@ module sme_tb;
     env.targets[8].serial = 1;
     env.targets[8].lifo = 1;
     env.targets[8].xfer_delay_ns = 2000;
-    env.max_outstanding = 2;
+
+    // alongside, one write whose leg B target never asks for data, with a timeout of 32 ticks
+    env.targets[9].silent_xfer = 1;
+    set_timeouts(32, 256);
+    env.max_outstanding = 3;
+    issue(env.new_cmd(1, 9, 1024));
     issue(env.new_cmd(0, 8, 20480));
     issue(env.new_cmd(0, 8, 18720));
     issue(env.new_cmd(0, 8, 17000));
-    issue(env.new_cmd(0, 8, 19240));
     wait_all(150000);
     ring_read(0, 8'h07, doubles);
     $display("double fetches %0d", doubles);
@@ -814,6 +870,9 @@ module sme_tb;
     ring_busy = 1;
     @(negedge ring_clk);
     rst_ring_n = 0;
+    env.timeout_epoch++;
+    env.xfer_ticks = 256;
+    env.response_ticks = 256;
     #300;
     @(negedge ring_clk);
     rst_ring_n = 1;

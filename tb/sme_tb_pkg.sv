@@ -47,6 +47,9 @@ package sme_tb_pkg;
     int      id;
     int      context_id = -1;
     int      expected_context = -1;
+    int      timeout_epoch;
+    longint  leg_start_cycle[2] = '{-1, -1};
+    longint  response_acked_cycle[2] = '{-1, -1};
     bit      taken;
     bit      completed;
     bit      lost;
@@ -54,6 +57,7 @@ package sme_tb_pkg;
     longint  offered_cycle = -1;
     fault_e  fault[2];
     bit      command_frame_failed[2];
+    bit      command_received[2];
     bit      data_done[2];
     int      bad_chunk = -1;
     int      late_frames_due;
@@ -74,7 +78,7 @@ package sme_tb_pkg;
         int s = result.leg_status[leg];
         if (s <= ST_CHECK_CONDITION)
           continue;
-        if (s == ST_REJECT_PERMANENT || s == ST_RETRIES_EXHAUSTED)
+        if ((s == ST_REJECT_PERMANENT || s == ST_RETRIES_EXHAUSTED) && !command_received[leg])
           continue;
         if (s == ST_NAK && command_frame_failed[leg])
           continue;
@@ -238,6 +242,11 @@ package sme_tb_pkg;
     logic [47:0]  axi_error_beats[$];
     int           axi_error_beats_sent;
 
+    // node 0 timeouts in ticks, and a count of their changes
+    int           xfer_ticks = 256;
+    int           response_ticks = 256;
+    int           timeout_epoch;
+
     // firmware
     int           cmd_gap_max;
     int           cpl_ready_percent = 100;
@@ -379,6 +388,8 @@ package sme_tb_pkg;
           c.command_frame_failed[leg] = 1;
           return 1;
         end
+        c.leg_start_cycle[leg] = core_cycle;
+        c.command_received[leg] = 1;
         tc = new();
         tc.cmd = c;
         tc.leg = leg;
@@ -444,6 +455,7 @@ package sme_tb_pkg;
         end
         tc.next_offset = int'(f.offset) + bytes;
         if (tc.next_offset >= tc.burst_end) begin
+          c.leg_start_cycle[leg] = core_cycle;
           t.bursts_open--;
           tc.burst_lane = -1;
           if (tc.next_offset >= int'(c.count)) begin
@@ -565,6 +577,7 @@ package sme_tb_pkg;
         late_frames_sent++;
       end
       if (o.frame.ftype == FT_RESPONSE && !o.late) begin
+        c.response_acked_cycle[t.leg] = core_cycle;
         tc = t.find(o.frame.tag);
         if (tc != null && tc.cmd == c)
           t.retire(tc);
