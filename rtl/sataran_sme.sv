@@ -692,6 +692,7 @@ module sataran_sme
   sme_control_registers u_registers (
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_n),
+    .test_enable        (scan_en),
     .ring_in            (ring_in),
     .ring_out           (ring[0]),
     .core_clk           (core_clock),

@@ -4,6 +4,7 @@ module sme_control_registers
 (
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,
+  input  logic                 test_enable,
   input  logic [RING_BITS-1:0] ring_in,
   output logic [RING_BITS-1:0] ring_out,
 
@@ -93,26 +94,50 @@ module sme_control_registers
       initiator_address <= {ADDRESS_HIGH_RESET, INITIATOR_LOW_RESET};
       xfer_rdy_timeout_ring <= TIMEOUT_RESET;
       response_timeout_ring <= TIMEOUT_RESET;
-      for (int target = 0; target < 16; target++) begin
-        target_address[target] <= {ADDRESS_HIGH_RESET, TARGET_LOW_RESET + 32'(target)};
-      end
     end else if (reg_write) begin
       case (reg_address)
         8'h01: initiator_address[63:32] <= reg_wdata;
         8'h02: initiator_address[31:0] <= reg_wdata;
         8'h03: xfer_rdy_timeout_ring <= reg_wdata;
         8'h04: response_timeout_ring <= reg_wdata;
-        default: begin
-          for (int target = 0; target < 16; target++) begin
-            if (reg_address == 8'(8'h10 + 2 * target)) begin
-              target_address[target][63:32] <= reg_wdata;
-            end
-            if (reg_address == 8'(8'h11 + 2 * target)) begin
-              target_address[target][31:0] <= reg_wdata;
-            end
-          end
-        end
+        default: ;
       endcase
+    end
+  end
+
+  // The target table loads each word on its own gated clock, for a write or
+  // the ring reset. The reset words differ only in their low four bits, so
+  // one shared multiplexer serves every word.
+  logic [31:0] table_high_data;
+  logic [27:0] table_low_data;
+
+  assign table_high_data = ring_rst_n ? reg_wdata : ADDRESS_HIGH_RESET;
+  assign table_low_data = ring_rst_n ? reg_wdata[31:4] : TARGET_LOW_RESET[31:4];
+
+  for (genvar target = 0; target < 16; target++) begin : g_target
+    logic high_clk;
+    logic low_clk;
+
+    sme_clock_gate u_high_gate (
+      .clk         (ring_clk),
+      .enable      (!ring_rst_n || (reg_write && reg_address == 8'(8'h10 + 2 * target))),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
+    sme_clock_gate u_low_gate (
+      .clk         (ring_clk),
+      .enable      (!ring_rst_n || (reg_write && reg_address == 8'(8'h11 + 2 * target))),
+      .test_enable (test_enable),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      target_address[target][63:32] <= table_high_data;
+    end
+
+    always_ff @(posedge low_clk) begin
+      target_address[target][31:0] <= {table_low_data, ring_rst_n ? reg_wdata[3:0] : 4'(target)};
     end
   end
 
