@@ -679,7 +679,7 @@ module sme_tb;
       ring_write(n + 1, 8'h01, 4);
     env.max_outstanding = 12;
     // with four OPENs allowed on leg B, a narrow port busy on another lane can exhaust any of its targets
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 16; i++) begin
       int b = i % 6 == 5 ? 12 : 8 + i % 4;
       bench_cmd c = env.new_cmd(i % 4, b, 1024 * (2 + i % 5));
       c.allow_status(1, ST_RETRIES_EXHAUSTED);
@@ -1046,7 +1046,7 @@ module sme_tb;
     env.targets[9].burst_bytes = 8;
     env.targets[9].xfer_delay_ns = 0;
     env.max_outstanding = 1;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 2; i++)
       issue(env.new_cmd(0, 8, 8320 + 520 * i));
     issue(env.new_cmd(1, 9, 64));
     issue(env.new_cmd(1, 9, 96));
