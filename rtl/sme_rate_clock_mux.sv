@@ -25,6 +25,8 @@ module sme_rate_clock_mux (
   logic enable_12g_function;
   logic gated_24g;
   logic gated_12g;
+  logic [1:0] settled_24;
+  logic [1:0] settled_12;
 
   // test muxes at the roots
   sme_clock_mux u_tx24_test_mux (
@@ -76,11 +78,22 @@ module sme_rate_clock_mux (
     .q     (enable_12g_on_24)
   );
 
+  // The synchronizers read 12G until the pin's value has passed them, so a
+  // leg stays off for that long after its reset. Otherwise the 12G leg can
+  // start beside a running 24G leg at power-on and cut a short pulse.
+  always_ff @(posedge tx24_root) begin
+    if (!tx24_rst_n) begin
+      settled_24 <= 2'b00;
+    end else begin
+      settled_24 <= {settled_24[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge tx24_root) begin
     if (!tx24_rst_n) begin
       enable_24g <= 1'b0;
     end else begin
-      enable_24g <= rate_24g_on_24 && !enable_12g_on_24;
+      enable_24g <= settled_24[1] && rate_24g_on_24 && !enable_12g_on_24;
     end
   end
 
@@ -99,11 +112,20 @@ module sme_rate_clock_mux (
     .q     (enable_24g_on_12)
   );
 
+  // hold the leg off until its synchronizers settle
+  always_ff @(posedge tx12_root) begin
+    if (!tx12_rst_n) begin
+      settled_12 <= 2'b00;
+    end else begin
+      settled_12 <= {settled_12[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge tx12_root) begin
     if (!tx12_rst_n) begin
       enable_12g <= 1'b0;
     end else begin
-      enable_12g <= !rate_24g_on_12 && !enable_24g_on_12;
+      enable_12g <= settled_12[1] && !rate_24g_on_12 && !enable_24g_on_12;
     end
   end
 

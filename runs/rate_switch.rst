@@ -44,43 +44,43 @@ leg to fail.
 Result
 ------
 
-The run fails. Every rate switch is clean, but at power-on every lane gives
-one short low pulse, 12 ns after the transmit reset ends::
+The first run on the RTL failed. Every rate switch was clean, but at power-on
+every lane gave one short low pulse, 12 ns after the transmit reset ended::
 
     250.0 ns: power-on reset released
     ERROR 262.0 ns: lane 0: lane_clk  low pulse of 278 ps
-    ...
     lane 0: start-up 833/278  24G 833/833  12G 1667/1666  switching 833/833  pause 9914 ps
     FIGURE rate_switch_short_pulses 8
     RATE SWITCH FAIL
 
-The edge trace of lane 0 shows the cause. lane_clk starts on tx24_clk at
-259.263 ns, then at 262.040 ns it rises with tx12_clk 278 ps after tx24_clk
-fell, runs one and a half tx12_clk cycles, and returns to tx24_clk after a
-3,885 ps low. The rate pin stays at 24G throughout, so the rate mux briefly
-selects its tx12 leg as it leaves reset. The same bench with the mux replaced
-by a plain one shows no start-up pulse, which places the fault in the rate
-mux's start-up sequence. The fault is listed in ``signoff/pending`` under
-``rate_switch`` until the rate mux is fixed.
+lane_clk started on tx24_clk at 259.263 ns, then rose with tx12_clk 278 ps
+after tx24_clk fell, ran one and a half tx12_clk cycles and returned to
+tx24_clk. The rate synchronizers of each leg read 12G from their reset value
+until the pin's value has passed them, so the 12G leg, which leaves reset
+later on its slower clock, saw "12G selected, 24G leg off" and started beside
+the running 24G leg. Each leg is now held off for the two cycles that its
+synchronizers need after its reset. The second run passes::
 
-Figures from seed 1 (143.6 us simulated, about 90 s to run):
+    lane 0: start-up 833/833  24G 833/833  12G 1667/1666  switching 833/833  pause 9914 ps
+    FIGURE rate_switch_short_pulses 0
+    RATE SWITCH PASS
 
-============================================ =========================
-figure                                       value
-============================================ =========================
-shortest pulse at 24G, high and low          833 ps, 833 ps (all lanes)
-shortest pulse at 12G, high and low          1,666 ps or 1,667 ps
-shortest pulse inside a switch               833 ps (all lanes)
-shortest pulse at start-up                   278 ps low (all lanes)
-longest pause in a switch                    9.2 to 12.2 ns
-writes issued and completed                  92
-writes with both legs GOOD                   79
-legs failed, all on a switching lane         8 LANE_RESET, 3 XFER_RDY_TIMEOUT, 2 RESPONSE_TIMEOUT
-gaps left by a switching lane                4 (writes 17, 26, 45 and 49)
-DATA frames checked on the wire              1,365
-DATA frames checked by the targets           1,347
-errors on the seven other lanes              0
-============================================ =========================
+Figures from seed 1:
+
+============================================ ================= =================
+figure                                       first run         after the fix
+============================================ ================= =================
+shortest pulse at start-up                   278 ps low        833 ps
+shortest pulse at 24G, high and low          833 ps, 833 ps    833 ps, 833 ps
+shortest pulse at 12G, high and low          1,666 ps          1,666 ps
+shortest pulse inside a switch               833 ps            833 ps
+longest pause in a switch                    9.2 to 12.2 ns    9.2 to 12.1 ns
+writes issued and completed                  92                92
+writes with both legs GOOD                   79                79
+gaps left by a switching lane                4                 3
+DATA frames checked on the wire              1,365             1,399
+errors on the seven other lanes              0                 0
+============================================ ================= =================
 
 Bad input
 ---------
