@@ -27,8 +27,9 @@ module sme_dispatch #(
 
   input  logic [15:0][63:0] target_address,
 
-  input  logic             drop_valid,
-  input  logic [7:0]       drop_context,
+  // drop of this leg, registered again here
+  input  logic             drop_in_valid,
+  input  logic [7:0]       drop_in_context,
 
   input  logic [3:0]       lane_ready,
 
@@ -81,6 +82,9 @@ module sme_dispatch #(
     LANE_BURST,
     LANE_COMMAND
   } lane_mode_t;
+
+  logic        drop_valid;
+  logic [7:0]  drop_context;
 
   // held XFER_RDY and COMMAND
   logic        xfr_held;
@@ -187,6 +191,20 @@ module sme_dispatch #(
   logic             lookup_prefetch;
   logic [1:0]       prefetch_lane;
   logic [13:0]      xfr_held_last_chunk;
+
+  // Take the drop a cycle after the data path boundary, so that every
+  // compare against it starts from a register beside this leg.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= drop_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_context <= drop_in_context;
+  end
 
   // hold one XFER_RDY and one COMMAND
   assign xfr_ready = !xfr_held;
@@ -450,7 +468,11 @@ module sme_dispatch #(
     end
   end
 
-  assign lookup_valid = lookup_busy && (lookup_prefetch ? prefetch_wanted[prefetch_lane] : slot_lookup_valid);
+  // A lookup is withdrawn in the cycle its context is dropped, because
+  // fetch commits only a lookup that was still offered the cycle before.
+  assign lookup_valid = lookup_busy && (lookup_prefetch ? prefetch_wanted[prefetch_lane]
+                                                          && !(drop_valid && drop_context == lane_context[prefetch_lane])
+                                                        : slot_lookup_valid);
   assign lookup_attach = !lookup_prefetch;
   assign lookup_context = lookup_prefetch ? lane_context[prefetch_lane] : slot_lookup_context;
   assign lookup_chunk = lookup_prefetch ? prefetch_chunk[prefetch_lane] : slot_lookup_chunk;

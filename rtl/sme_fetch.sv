@@ -31,9 +31,10 @@ module sme_fetch
 
   output logic [31:0]               entry_ready,
 
-  input  logic                      drop_valid,
-  input  logic [7:0]                drop_context,
-  input  logic [1:0]                drop_legs,
+  // drop, registered again here
+  input  logic                      drop_in_valid,
+  input  logic [7:0]                drop_in_context,
+  input  logic [1:0]                drop_in_legs,
 
   // COMMAND frame taken for a new command, per leg
   input  logic [1:0]                command_valid,
@@ -67,6 +68,25 @@ module sme_fetch
 
   localparam int ENTRIES = 32;
   localparam int RECORDS = 4;
+
+  // inputs registered beside the fetch
+  logic                         drop_valid;
+  logic [7:0]                   drop_context;
+  logic [1:0]                   drop_legs;
+  logic [1:0]                   lookup_valid_q;
+  logic [1:0][7:0]              lookup_context_q;
+  logic [1:0][13:0]             lookup_chunk_q;
+  logic [1:0][47:0]             lookup_host_address_q;
+  logic [1:0][23:0]             lookup_byte_count_q;
+  logic [1:0]                   lookup_attach_q;
+  logic [1:0]                   detach_valid_q;
+  logic [1:0][4:0]              detach_entry_q;
+  logic [1:0]                   detach_copied_q;
+  logic [1:0]                   copy_pending_q;
+  logic [1:0]                   command_valid_q;
+  logic [1:0][7:0]              command_context_q;
+  logic [1:0]                   answer_done;
+  logic [1:0]                   answer_blocked;
 
   // entry table
   logic [ENTRIES-1:0]           used;
@@ -216,13 +236,53 @@ module sme_fetch
   logic                         error_reported;
   logic [7:0]                   error_context;
 
+  // Register every interface to the dispatchers on this side. A dispatcher
+  // keeps a lookup offered until it sees the answer, or drops it in the
+  // cycle its context is dropped, and the commit checks that the lookup was
+  // still offered in the cycle before, so a withdrawn lookup is never
+  // committed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+      lookup_valid_q <= '0;
+      detach_valid_q <= '0;
+      copy_pending_q <= '0;
+      command_valid_q <= '0;
+      lookup_done <= '0;
+      lookup_blocked <= '0;
+      entry_ready <= '0;
+    end else begin
+      drop_valid <= drop_in_valid;
+      lookup_valid_q <= lookup_valid;
+      detach_valid_q <= detach_valid;
+      copy_pending_q <= copy_pending;
+      command_valid_q <= command_valid;
+      lookup_done <= answer_done;
+      lookup_blocked <= answer_blocked;
+      entry_ready <= used & ~fetching & ~bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_context <= drop_in_context;
+    drop_legs <= drop_in_legs;
+    lookup_context_q <= lookup_context;
+    lookup_chunk_q <= lookup_chunk;
+    lookup_host_address_q <= lookup_host_address;
+    lookup_byte_count_q <= lookup_byte_count;
+    lookup_attach_q <= lookup_attach;
+    detach_entry_q <= detach_entry;
+    detach_copied_q <= detach_copied;
+    command_context_q <= command_context;
+    lookup_entry <= hit ? hit_entry : free_entry;
+  end
+
   // entry conditions
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       free_now[e] = used[e] && !fetching[e] && (&(copied[e] | dead[e])) && !(|(attached[e] & ~dead[e]));
       held_for_other[e] = used[e] && !copied[e][!owner[e]] && !dead[e][!owner[e]];
       releasable[e] = held_for_other[e] && !fetching[e] && !bad[e] && copied[e][owner[e]] && attached[e] == 2'b00;
-      entry_ready[e] = used[e] && !fetching[e] && !bad[e];
       entry_dropped[e] = drop_valid && entry_context[e] == drop_context;
     end
   end
@@ -250,11 +310,11 @@ module sme_fetch
 
   // choose a leg, alternating
   always_comb begin
-    pick_valid = |lookup_valid;
-    if (lookup_valid[0] && lookup_valid[1]) begin
+    pick_valid = |lookup_valid_q;
+    if (lookup_valid_q[0] && lookup_valid_q[1]) begin
       pick_leg = lookup_turn;
     end else begin
-      pick_leg = lookup_valid[1];
+      pick_leg = lookup_valid_q[1];
     end
   end
 
@@ -286,21 +346,20 @@ module sme_fetch
   end
 
   assign queue_full = queue_count == 2'd2;
-  assign commit_ok = lookup_state == LOOKUP_COMMIT && lookup_valid[lookup_leg] && !request_dropped;
+  assign commit_ok = lookup_state == LOOKUP_COMMIT && lookup_valid_q[lookup_leg] && !request_dropped;
   assign allocate = commit_ok && !hit && free_any && !queue_full && leg_count[lookup_leg] < 6'(CAP);
 
   always_comb begin
-    lookup_done = '0;
-    lookup_blocked = '0;
+    answer_done = '0;
+    answer_blocked = '0;
     if (commit_ok && (hit || allocate)) begin
-      lookup_done[lookup_leg] = 1'b1;
+      answer_done[lookup_leg] = 1'b1;
     end
     if (commit_ok && !(hit || allocate)) begin
-      lookup_blocked[lookup_leg] = 1'b1;
+      answer_blocked[lookup_leg] = 1'b1;
     end
   end
 
-  assign lookup_entry = hit ? hit_entry : free_entry;
   assign double_fetch = (allocate && refetch) || release_untracked;
 
   // lookup sequence
@@ -338,10 +397,10 @@ module sme_fetch
       // again. A full staging buffer blocks too, because the two legs' own
       // entries and those waiting on their owners can fill it below the cap.
       for (int leg = 0; leg < 2; leg++) begin
-        if (commit_ok && lookup_leg == leg[0] && !hit && !allocate && !copy_pending[leg]
+        if (commit_ok && lookup_leg == leg[0] && !hit && !allocate && !copy_pending_q[leg]
             && (leg_count[leg] >= 6'(CAP) || !free_any)) begin
           fetch_blocked[leg] <= 1'b1;
-        end else if ((leg_count[leg] < 6'(CAP) && !(&used)) || copy_pending[leg] || release_free) begin
+        end else if ((leg_count[leg] < 6'(CAP) && !(&used)) || copy_pending_q[leg] || release_free) begin
           fetch_blocked[leg] <= 1'b0;
         end
       end
@@ -352,11 +411,11 @@ module sme_fetch
   // and the released range in the next one.
   always_ff @(posedge clk) begin
     if (lookup_state == LOOKUP_IDLE) begin
-      request_context <= lookup_context[pick_leg];
-      request_chunk <= lookup_chunk[pick_leg];
-      request_attach <= lookup_attach[pick_leg];
-      request_host_address <= lookup_host_address[pick_leg];
-      request_byte_count <= lookup_byte_count[pick_leg];
+      request_context <= lookup_context_q[pick_leg];
+      request_chunk <= lookup_chunk_q[pick_leg];
+      request_attach <= lookup_attach_q[pick_leg];
+      request_host_address <= lookup_host_address_q[pick_leg];
+      request_byte_count <= lookup_byte_count_q[pick_leg];
     end
     request_address <= request_host_address + {24'd0, request_chunk, 10'd0};
     if (bytes_left[23:10] != '0) begin
@@ -502,7 +561,7 @@ module sme_fetch
             leg_dead[c][leg] <= 1'b0;
           end else if (drop_valid && drop_context == 8'(c) && drop_legs[leg]) begin
             leg_dead[c][leg] <= 1'b1;
-          end else if (command_valid[leg] && command_context[leg] == 8'(c)) begin
+          end else if (command_valid_q[leg] && command_context_q[leg] == 8'(c)) begin
             leg_dead[c][leg] <= 1'b0;
           end
         end
@@ -539,9 +598,9 @@ module sme_fetch
           for (int leg = 0; leg < 2; leg++) begin
             if (commit_ok && match_q[e] && lookup_leg == leg[0] && request_attach) begin
               attached[e][leg] <= 1'b1;
-            end else if (detach_valid[leg] && detach_entry[leg] == 5'(e)) begin
+            end else if (detach_valid_q[leg] && detach_entry_q[leg] == 5'(e)) begin
               attached[e][leg] <= 1'b0;
-              copied[e][leg] <= copied[e][leg] | detach_copied[leg];
+              copied[e][leg] <= copied[e][leg] | detach_copied_q[leg];
             end
             if (entry_dropped[e] && drop_legs[leg]) begin
               dead[e][leg] <= 1'b1;

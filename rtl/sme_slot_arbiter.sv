@@ -28,6 +28,9 @@ module sme_slot_arbiter #(
   logic [LANE_COUNT-1:0][2:0] lane_occupancy;
   logic [LANE_COUNT-1:0]      lane_open;
   logic [SLOTS-1:0]           request_q;
+  logic [SLOTS-1:0][9:0]      address_q;
+  logic [SLOTS-1:0]           last_q;
+  logic [SLOTS-1:0]           epoch_q;
   logic [SLOTS-1:0]           request;
   logic [SLOTS-1:0]           priority_mask_q;
   logic [SLOTS-1:0]           upper_request;
@@ -76,6 +79,16 @@ module sme_slot_arbiter #(
     end
   end
 
+  // Register each slot's address beside the arbiter in the same cycle as its
+  // request. A granted slot's address moves on one cycle after the grant,
+  // and the credit masks its lane for longer than that, so the registered
+  // address is always current when the slot is granted.
+  always_ff @(posedge clk) begin
+    address_q <= slot_address;
+    last_q <= slot_last;
+    epoch_q <= slot_epoch;
+  end
+
   // The registered request of a lane granted last cycle is stale, so mask it.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -104,10 +117,10 @@ module sme_slot_arbiter #(
     last_mux = 1'b0;
     epoch_mux = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      address_mux = address_mux | ({10{grant[slot]}} & slot_address[slot]);
+      address_mux = address_mux | ({10{grant[slot]}} & address_q[slot]);
       slot_mux = slot_mux | ({4{grant[slot]}} & 4'(slot));
-      last_mux = last_mux | (grant[slot] & slot_last[slot]);
-      epoch_mux = epoch_mux | (grant[slot] & slot_epoch[slot]);
+      last_mux = last_mux | (grant[slot] & last_q[slot]);
+      epoch_mux = epoch_mux | (grant[slot] & epoch_q[slot]);
     end
   end
 
@@ -142,6 +155,13 @@ module sme_slot_arbiter #(
   end
 
 `ifndef SYNTHESIS
+  // a slot that still requests is granted at its current address
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_address_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     grant[slot] && slot_request[slot] |-> address_q[slot] == slot_address[slot])
+      else $error("slot %0d granted at a stale address", slot);
+  end
+
   // at most one grant for each lane in any four cycles
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_check
     logic [2:0] recent_grants;

@@ -80,18 +80,28 @@ module sme_slot_table (
   logic [2:0]        detach_slot;
   logic              detach_any;
   logic [4:0]        fill_end_word;
+  logic [7:0]        entry_ready_q;
 
   // frame fields for the feeders
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       slot_free[slot] = state[slot] == SLOT_FREE;
       slot_filled[slot] = state[slot] == SLOT_FILLED;
-      slot_request[slot] = state[slot] == SLOT_COPY && entry_ready[entry[slot]];
+      slot_request[slot] = state[slot] == SLOT_COPY && entry_ready_q[slot];
       slot_address[slot] = {entry[slot], word_next[slot]};
       slot_last[slot] = word_next[slot] == word_last[slot];
       dropped[slot] = drop_valid && slot_context[slot] == drop_context;
       slot_waiting[slot] = state[slot] == SLOT_LOOKUP;
       lookup_wanted[slot] = state[slot] == SLOT_LOOKUP && !(state[slot ^ 1] == SLOT_LOOKUP && sibling_older[slot]);
+    end
+  end
+
+  // Register each slot's staging entry state, since the entry table is far
+  // away. Only a slot already copying takes it, so the entry of a new
+  // lookup is never judged by the entry that the slot held before.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      entry_ready_q[slot] <= state[slot] == SLOT_COPY && entry_ready[entry[slot]];
     end
   end
 

@@ -141,8 +141,9 @@ module sme_transfer
   logic [LANES-1:0]        send_start;
   logic [LANES-1:0]        send_end;
 
-  // Register the drop, because its context is compared in every lane,
-  // slot and staging entry in one cycle.
+  // Register the drop midway between the context port and the units that
+  // act on it. Each unit registers it once more beside itself, so a drop
+  // takes effect two cycles after the context port writes the row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_valid_q <= 1'b0;
@@ -178,8 +179,8 @@ module sme_transfer
       .target_address      (target_address),
       .cmf_block_address   (cmf_block_address[leg]),
       .cmf_byte_count      (cmf_byte_count[leg]),
-      .drop_valid          (drop_valid_q && drop_legs_q[leg]),
-      .drop_context        (drop_context_q),
+      .drop_in_valid       (drop_valid_q && drop_legs_q[leg]),
+      .drop_in_context     (drop_context_q),
       .lane_ready          (lane_ready[4*leg +: 4]),
       .lookup_valid        (lookup_valid[leg]),
       .lookup_context      (lookup_context[leg]),
@@ -239,9 +240,9 @@ module sme_transfer
     .detach_copied       (detach_copied),
     .copy_pending        (copy_pending),
     .entry_ready         (entry_ready),
-    .drop_valid          (drop_valid_q),
-    .drop_context        (drop_context_q),
-    .drop_legs           (drop_legs_q),
+    .drop_in_valid       (drop_valid_q),
+    .drop_in_context     (drop_context_q),
+    .drop_in_legs        (drop_legs_q),
     .command_valid       (cmf_valid & cmf_ready),
     .command_context     (cmf_context),
     .write_valid         (write_valid),
