@@ -106,6 +106,8 @@ module sme_dispatch #(
   logic [3:0][7:0]  lane_context;
   logic [3:0][15:0] lane_tag;
   logic [3:0][63:0] lane_target_address;
+  logic [63:0]      xfr_target_address;
+  logic [63:0]      cmf_target_address;
   logic [3:0][47:0] lane_host_address;
   logic [3:0][23:0] lane_byte_count;
   logic [3:0]       cut_done;
@@ -621,6 +623,14 @@ module sme_dispatch #(
     end
   end
 
+  // Look up the held targets a cycle ahead, beside the target table. A job
+  // is taken no earlier than the cycle after its words are held, because
+  // the lane choice is registered, so the addresses are always current.
+  always_ff @(posedge clk) begin
+    xfr_target_address <= target_address[xfr_held_target];
+    cmf_target_address <= target_address[cmf_held_target];
+  end
+
   // A new burst starts at the first slot of its lane. Each lane record
   // loads on its own gated clock, and a COMMAND leaves the tag unused.
   for (genvar lane = 0; lane < 4; lane++) begin : g_record
@@ -640,12 +650,12 @@ module sme_dispatch #(
       lane_tag[lane] <= xfr_held_tag;
       if (take_burst) begin
         lane_context[lane] <= xfr_held_context;
-        lane_target_address[lane] <= target_address[xfr_held_target];
+        lane_target_address[lane] <= xfr_target_address;
         lane_host_address[lane] <= xfr_held_host_address;
         lane_byte_count[lane] <= xfr_held_byte_count;
       end else begin
         lane_context[lane] <= cmf_held_context;
-        lane_target_address[lane] <= target_address[cmf_held_target];
+        lane_target_address[lane] <= cmf_target_address;
         lane_host_address[lane] <= {16'h0, cmf_held_block_address};
         lane_byte_count[lane] <= cmf_held_byte_count;
       end

@@ -364,10 +364,15 @@ module sme_rx_intake
   assign command_read_context = job_context;
 
   // hand accepted XFER_RDYs to the transfer logic
+  // The words load while the leg's slot is empty and the write waits for
+  // its grant, so the grant of the context port drives only the valid and
+  // not the enables of the whole word.
   for (genvar leg = 0; leg < 2; leg++) begin : g_transfer
     logic load;
+    logic fill;
 
-    assign load = state == WRITE && job_write && !job_burst_done && job_leg == leg && row_request_grant;
+    assign fill = state == WRITE && job_write && !job_burst_done && job_leg == leg && !xfr_valid[leg];
+    assign load = fill && row_request_grant;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -380,7 +385,7 @@ module sme_rx_intake
     end
 
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (fill) begin
         xfr_context[leg] <= job_context;
         xfr_offset[leg] <= job_offset[23:0];
         xfr_length[leg] <= job_length[23:0];

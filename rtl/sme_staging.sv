@@ -51,7 +51,6 @@ module sme_staging (
   logic [4:0]        read2_word;
   logic              read2_last;
   logic              read2_epoch;
-  logic [1:0]        read2_bank;
   logic [255:0]      read2_data;
 
   logic              west1_valid;
@@ -102,9 +101,13 @@ module sme_staging (
       .rdata (bank_data[bank][255:128])
     );
 
-    // register read data beside the bank
+    // Register read data beside the bank, zero unless the bank was read, so
+    // the broadcast can OR the four banks without a select that spans them.
+    logic bank_read_q;
+
     always_ff @(posedge clk) begin
-      bank_data_q[bank] <= bank_data[bank];
+      bank_read_q <= bank_read[bank];
+      bank_data_q[bank] <= bank_read_q ? bank_data[bank] : '0;
     end
   end
 
@@ -136,10 +139,9 @@ module sme_staging (
     read2_word <= read1_word;
     read2_last <= read1_last;
     read2_epoch <= read1_epoch;
-    read2_bank <= read1_word[1:0];
   end
 
-  assign read2_data = bank_data_q[read2_bank];
+  assign read2_data = bank_data_q[0] | bank_data_q[1] | bank_data_q[2] | bank_data_q[3];
 
   // Broadcast stages carry data without enables, qualified by the valids,
   // to save a hold mux on every bit.
