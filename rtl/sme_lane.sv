@@ -298,6 +298,7 @@ module sme_lane
   sme_lane_core u_core (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .txf_valid      (txf_valid),
     .txf_ready      (txf_ready),
     .txf_data       (txf_data),
@@ -422,6 +423,7 @@ module sme_lane
   sme_lane_transmit u_transmit (
     .clk                (lane_clk),
     .rst_n              (lane_rst_n),
+    .test_enable        (scan_en),
     .flush              (flush),
     .rate_24g           (lane_rate_24g),
     .sas_address        (sas_address),
@@ -451,6 +453,7 @@ module sme_lane
   sme_lane_receive u_receive (
     .clk                       (lane_clk),
     .rst_n                     (lane_rst_n),
+    .test_enable               (scan_en),
     .flush                     (flush),
     .connected                 (connected),
     .in_valid                  (elastic_valid),

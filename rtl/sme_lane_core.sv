@@ -6,6 +6,7 @@ module sme_lane_core
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   // frame words from the top
   input  logic                     txf_valid,
@@ -145,15 +146,16 @@ module sme_lane_core
   assign pending_pop = pending_nonempty && (aborting || held_valid);
 
   sme_sync_fifo #(.WIDTH(9), .DEPTH(PENDING_DEPTH)) u_pending (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (1'b0),
-    .push      (pending_push),
-    .push_data (word_data[8:0]),
-    .full      (pending_full),
-    .pop       (pending_pop),
-    .valid     (pending_valid),
-    .pop_data  (pending_head)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (1'b0),
+    .push        (pending_push),
+    .push_data   (word_data[8:0]),
+    .full        (pending_full),
+    .pop         (pending_pop),
+    .valid       (pending_valid),
+    .pop_data    (pending_head)
   );
 
   // The count and its non-empty flag stand in for the queue's own flags on
@@ -218,14 +220,15 @@ module sme_lane_core
   // The slice empties when the lane side goes down, so rxf_valid stays low
   // through a lane reset.
   sme_register_slice #(.WIDTH(34)) u_receive_slice (
-    .clk       (clk),
-    .rst_n     (rst_n && receive_active),
-    .in_valid  (receive_valid),
-    .in_ready  (receive_ready),
-    .in_data   (receive_data),
-    .out_valid (rxf_valid),
-    .out_ready (rxf_ready),
-    .out_data  ({rxf_sof, rxf_eof, rxf_data})
+    .clk         (clk),
+    .rst_n       (rst_n && receive_active),
+    .test_enable (test_enable),
+    .in_valid    (receive_valid),
+    .in_ready    (receive_ready),
+    .in_data     (receive_data),
+    .out_valid   (rxf_valid),
+    .out_ready   (rxf_ready),
+    .out_data    ({rxf_sof, rxf_eof, rxf_data})
   );
 
 endmodule

@@ -5,6 +5,7 @@ module sme_lane_receive
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  flush,
   input  logic                  connected,
 
@@ -314,15 +315,16 @@ module sme_lane_receive
   assign answer_push = check_valid && !check_address && connected;
 
   sme_sync_fifo #(.WIDTH(1), .DEPTH(4)) u_answers (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (!connected),
-    .push      (answer_push),
-    .push_data (!check_good),
-    .full      (answer_full),
-    .pop       (answer_sent),
-    .valid     (answer_valid),
-    .pop_data  (answer_nak)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (!connected),
+    .push        (answer_push),
+    .push_data   (!check_good),
+    .full        (answer_full),
+    .pop         (answer_sent),
+    .valid       (answer_valid),
+    .pop_data    (answer_nak)
   );
 
   // One RRDY at a time, and only while the core-side FIFO can take this

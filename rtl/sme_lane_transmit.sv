@@ -5,6 +5,7 @@ module sme_lane_transmit
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  flush,
   input  logic                  rate_24g,
   input  logic [63:0]           sas_address,
@@ -139,27 +140,29 @@ module sme_lane_transmit
   end
 
   sme_sync_fifo #(.WIDTH(64), .DEPTH(2)) u_header_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (flush),
-    .push      (header_push),
-    .push_data ({destination_high, fifo_word}),
-    .full      (header_full),
-    .pop       (header_pop),
-    .valid     (head_valid),
-    .pop_data  (head_destination)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (flush),
+    .push        (header_push),
+    .push_data   ({destination_high, fifo_word}),
+    .full        (header_full),
+    .pop         (header_pop),
+    .valid       (head_valid),
+    .pop_data    (head_destination)
   );
 
   sme_sync_fifo #(.WIDTH(33), .DEPTH(8)) u_data_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (flush),
-    .push      (data_push),
-    .push_data ({fifo_eof, fifo_word}),
-    .full      (data_full),
-    .pop       (data_pop),
-    .valid     (data_valid),
-    .pop_data  ({data_eof, data_word})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (flush),
+    .push        (data_push),
+    .push_data   ({fifo_eof, fifo_word}),
+    .full        (data_full),
+    .pop         (data_pop),
+    .valid       (data_valid),
+    .pop_data    ({data_eof, data_word})
   );
 
   // OPEN address frame content
