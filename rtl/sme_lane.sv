@@ -153,6 +153,12 @@ module sme_lane
   logic [2:0]  snapshot_index;
   logic        snapshot_acknowledge;
   logic [31:0] snapshot_value;
+  logic [15:0] retry_limit_ring;
+  logic [15:0] ack_timeout_ring;
+  logic [15:0] idle_limit_ring;
+  logic [63:0] sas_address_ring;
+
+  // lane_clk copies of the settings
   logic [15:0] retry_limit;
   logic [15:0] ack_timeout;
   logic [15:0] idle_limit;
@@ -522,11 +528,21 @@ module sme_lane
     .rx_snapshot_request     (ring_rx_snapshot_request),
     .rx_snapshot_acknowledge (rx_snapshot_acknowledge),
     .rx_snapshot_value       (rx_snapshot_value),
-    .retry_limit          (retry_limit),
-    .ack_timeout          (ack_timeout),
-    .idle_limit           (idle_limit),
-    .sas_address          (sas_address)
+    .retry_limit          (retry_limit_ring),
+    .ack_timeout          (ack_timeout_ring),
+    .idle_limit           (idle_limit_ring),
+    .sas_address          (sas_address_ring)
   );
+
+  // Copy the ring settings into lane_clk flops before any use. They change
+  // only while the lane is idle, so one stage is enough, and the 64-bit
+  // address compares then start from local flops.
+  always_ff @(posedge lane_clk) begin
+    retry_limit <= retry_limit_ring;
+    ack_timeout <= ack_timeout_ring;
+    idle_limit <= idle_limit_ring;
+    sas_address <= sas_address_ring;
+  end
 
   // Scan outputs come from one flop in each chain's domain until the chains
   // are stitched in the layout.

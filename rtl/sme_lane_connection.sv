@@ -104,7 +104,14 @@ module sme_lane_connection
   logic [63:0] incoming_source;
   logic [15:0] incoming_wait_time;
   logic        incoming_for_us;
+  logic [1:0]  incoming_age;
+  logic        incoming_judged;
+  logic [3:0]  source_greater;
+  logic [3:0]  source_equal;
+  logic        wait_greater;
+  logic        wait_equal;
   logic        incoming_wins;
+  logic [15:0] sent_wait_time;
   logic        answer_accept;
   logic        answer_bad_destination;
 
@@ -187,25 +194,46 @@ module sme_lane_connection
 
   // Incoming OPENs are latched because one can arrive while our own OPEN is
   // still going out, and the collision is judged only after it has gone.
-  assign incoming_wins = (incoming_wait_time > wait_time)
-                      || ((incoming_wait_time == wait_time) && (incoming_source > sas_address));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       incoming_pending <= 1'b0;
       incoming_source <= '0;
       incoming_wait_time <= '0;
       incoming_for_us <= 1'b0;
+      incoming_age <= '0;
     end else begin
       if (rx_open) begin
         incoming_pending <= 1'b1;
         incoming_source <= rx_open_source;
         incoming_wait_time <= rx_open_wait_time;
         incoming_for_us <= (rx_open_destination == sas_address);
-      end else if (state == IDLE || state == BACKOFF || state == OPEN_WAIT || connected) begin
+        incoming_age <= '0;
+      end else if (state == IDLE || state == BACKOFF || (state == OPEN_WAIT && incoming_judged) || connected) begin
         incoming_pending <= 1'b0;
+      end else if (incoming_pending && !incoming_judged) begin
+        incoming_age <= incoming_age + 1'b1;
       end
     end
+  end
+
+  // The collision is judged against the wait time that our OPEN carried,
+  // as the far end judges it. The compare takes two stages, 16-bit pieces
+  // first, because a flat 64-bit magnitude compare does not fit a lane_clk
+  // cycle.
+  assign incoming_judged = (incoming_age == 2'd2);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      source_greater[i] <= incoming_source[16*i +: 16] > sas_address[16*i +: 16];
+      source_equal[i] <= incoming_source[16*i +: 16] == sas_address[16*i +: 16];
+    end
+    wait_greater <= incoming_wait_time > sent_wait_time;
+    wait_equal <= incoming_wait_time == sent_wait_time;
+    incoming_wins <= wait_greater
+                  || (wait_equal && (source_greater[3]
+                  || (source_equal[3] && source_greater[2])
+                  || (source_equal[3] && source_equal[2] && source_greater[1])
+                  || (source_equal[3] && source_equal[2] && source_equal[1] && source_greater[0])));
   end
 
   // Destination of the next frame against the open connection. The compare
@@ -272,6 +300,7 @@ module sme_lane_connection
       answer_accept <= 1'b0;
       answer_bad_destination <= 1'b0;
       open_destination <= '0;
+      sent_wait_time <= '0;
       fail_pending <= 1'b0;
       fail_code <= TXS_ABORTED;
       draining <= 1'b0;
@@ -311,6 +340,7 @@ module sme_lane_connection
             arbitrating <= 1'b0;
           end else if (link_up && head_valid && !fail_pending) begin
             open_destination <= head_destination;
+            sent_wait_time <= wait_time;
             if (!arbitrating) begin
               arbitrating <= 1'b1;
               retries <= '0;
@@ -331,7 +361,7 @@ module sme_lane_connection
             arbitrating <= 1'b0;
             break_next <= IDLE;
             state <= BREAK_SEND;
-          end else if (incoming_pending && incoming_wins) begin
+          end else if (incoming_pending && incoming_judged && incoming_wins) begin
             answer_accept <= incoming_for_us;
             answer_bad_destination <= !incoming_for_us;
             remote_address <= incoming_source;
@@ -483,7 +513,7 @@ module sme_lane_connection
     endcase
   end
 
-  assign open_wait_time = wait_time;
+  assign open_wait_time = sent_wait_time;
   assign open_pathway_count = pathway_count;
   assign connected = (state == CONNECTED) || (state == DONE_SEND) || (state == DONE_WAIT)
                   || (state == CLOSE_SEND) || (state == CLOSE_WAIT);
