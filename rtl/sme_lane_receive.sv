@@ -200,7 +200,10 @@ module sme_lane_receive
     end else begin
       word_valid <= 1'b0;
       frame_end <= 1'b0;
-      if (flush) begin
+
+      // A flush drops an SSP frame but keeps address frames, because an OPEN
+      // that arrives while the core side is down must still be answered.
+      if (flush && state == IN_FRAME) begin
         state <= OUTSIDE;
       end else if (class_start) begin
         state <= class_start_address ? IN_ADDRESS : IN_FRAME;
