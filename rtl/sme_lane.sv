@@ -521,6 +521,8 @@ module sme_lane
     .rate_24g             (enable_24g),
     .connected            (connected_flag),
     .ready                (lane_ready),
+    .tx_reset_n           (phy_rst_tx_n),
+    .rx_reset_n           (phy_rst_rx_n),
     .snapshot_request     (snapshot_request),
     .snapshot_index       (snapshot_index),
     .snapshot_acknowledge (snapshot_acknowledge),

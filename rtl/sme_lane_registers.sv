@@ -13,6 +13,8 @@ module sme_lane_registers
   input  logic                 rate_24g,
   input  logic                 connected,
   input  logic                 ready,
+  input  logic                 tx_reset_n,
+  input  logic                 rx_reset_n,
 
   // counter snapshots from lane_clk and rx_clk
   output logic                 snapshot_request,
@@ -45,6 +47,8 @@ module sme_lane_registers
   logic [3:0]  status;
   logic        acknowledge_seen;
   logic        rx_acknowledge_seen;
+  logic        tx_running;
+  logic        rx_running;
   logic [31:0] counter_shadow [8];
 
   sme_ring_node u_node (
@@ -66,6 +70,13 @@ module sme_lane_registers
     .rst_n (rst_n),
     .d     ({link_up, rate_24g, connected, ready, snapshot_acknowledge, rx_snapshot_acknowledge}),
     .q     ({status, acknowledge_seen, rx_acknowledge_seen})
+  );
+
+  sme_sync #(.WIDTH(2)) u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({tx_reset_n, rx_reset_n}),
+    .q     ({tx_running, rx_running})
   );
 
   // writable registers
@@ -108,6 +119,8 @@ module sme_lane_registers
 
   // Counters are copied round robin, one lane counter and the overflow
   // count per handshake. A read returns a value up to a microsecond old.
+  // The copies clear while the lane's own reset pin is low, so a read after
+  // a lane reset never shows counts from before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_request <= 1'b0;
@@ -116,12 +129,22 @@ module sme_lane_registers
       for (int i = 0; i < 8; i++) begin
         counter_shadow[i] <= '0;
       end
-    end else if (acknowledge_seen == snapshot_request && rx_acknowledge_seen == rx_snapshot_request) begin
-      counter_shadow[snapshot_index] <= snapshot_value;
-      counter_shadow[7] <= rx_snapshot_value;
-      snapshot_index <= (snapshot_index == 3'd6) ? 3'd0 : snapshot_index + 1'b1;
-      snapshot_request <= !snapshot_request;
-      rx_snapshot_request <= !rx_snapshot_request;
+    end else begin
+      if (acknowledge_seen == snapshot_request && rx_acknowledge_seen == rx_snapshot_request) begin
+        counter_shadow[snapshot_index] <= snapshot_value;
+        counter_shadow[7] <= rx_snapshot_value;
+        snapshot_index <= (snapshot_index == 3'd6) ? 3'd0 : snapshot_index + 1'b1;
+        snapshot_request <= !snapshot_request;
+        rx_snapshot_request <= !rx_snapshot_request;
+      end
+      if (!tx_running) begin
+        for (int i = 0; i < 7; i++) begin
+          counter_shadow[i] <= '0;
+        end
+      end
+      if (!rx_running) begin
+        counter_shadow[7] <= '0;
+      end
     end
   end
 
