@@ -720,9 +720,12 @@ port                     held low
 ``cpl_valid``            during the core reset
 ``axi_arvalid``          during the core reset, except for an address already offered
 ``axi_rready``           during the core reset
-``ring_out[47]`` (valid) during the ring reset. Words arriving on ``ring_in`` meanwhile are
-                         dropped. Every word that arrives after the reset has ended is
-                         handled, the first one included.
+``ring_out[47]`` (valid) during the ring reset, which ends five ring_clk cycles after
+                         ``rst_ring_n`` rises, once the reset has passed its synchronizer and
+                         the stages that release every node in the same cycle. Words
+                         arriving on ``ring_in`` before then are dropped. Every word that
+                         arrives after the reset has ended is handled, the first one
+                         included.
 ``txf_ready``            during the core reset and the lane's transmit or receive reset, and
                          after a core reset until ``lst_ready`` rises
 ``txs_valid``            during the core reset. Frames aborted by a lane reset are reported.
