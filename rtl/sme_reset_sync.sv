@@ -19,8 +19,23 @@ module sme_reset_sync #(
     end
   end
 
+  logic test_mode_n;
+
   // In test mode the pin drives the domain reset directly, because these
-  // flops stay out of the scan chains.
-  assign rst_n = test_mode ? rst_async_n : stage[STAGES-1];
+  // flops stay out of the scan chains. Kit cells keep the bypass a mux of
+  // its own, so synthesis cannot fold the pin into the registers' reset logic
+  // and the functional mode holds it off by case analysis.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage[STAGES-1]),
+    .A2 (test_mode_n),
+    .B1 (rst_async_n),
+    .B2 (test_mode),
+    .Y  (rst_n)
+  );
 
 endmodule
