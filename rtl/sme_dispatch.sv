@@ -106,8 +106,6 @@ module sme_dispatch #(
   logic [3:0][7:0]  lane_context;
   logic [3:0][15:0] lane_tag;
   logic [3:0][63:0] lane_target_address;
-  logic [63:0]      xfr_target_address;
-  logic [63:0]      cmf_target_address;
   logic [3:0][47:0] lane_host_address;
   logic [3:0][23:0] lane_byte_count;
   logic [3:0]       cut_done;
@@ -388,6 +386,7 @@ module sme_dispatch #(
   sme_slot_table u_slots (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .fill_valid      (fill_valid),
     .fill_slot       ({cut_lane, fill_half[cut_lane]}),
     .fill_context    (cut_context),
@@ -623,14 +622,6 @@ module sme_dispatch #(
     end
   end
 
-  // Look up the held targets a cycle ahead, beside the target table. A job
-  // is taken no earlier than the cycle after its words are held, because
-  // the lane choice is registered, so the addresses are always current.
-  always_ff @(posedge clk) begin
-    xfr_target_address <= target_address[xfr_held_target];
-    cmf_target_address <= target_address[cmf_held_target];
-  end
-
   // A new burst starts at the first slot of its lane. Each lane record
   // loads on its own gated clock, and a COMMAND leaves the tag unused.
   for (genvar lane = 0; lane < 4; lane++) begin : g_record
@@ -650,15 +641,76 @@ module sme_dispatch #(
       lane_tag[lane] <= xfr_held_tag;
       if (take_burst) begin
         lane_context[lane] <= xfr_held_context;
-        lane_target_address[lane] <= xfr_target_address;
         lane_host_address[lane] <= xfr_held_host_address;
         lane_byte_count[lane] <= xfr_held_byte_count;
       end else begin
         lane_context[lane] <= cmf_held_context;
-        lane_target_address[lane] <= cmf_target_address;
         lane_host_address[lane] <= {16'h0, cmf_held_block_address};
         lane_byte_count[lane] <= cmf_held_byte_count;
       end
+    end
+  end
+
+  // The SAS address of a new job's target is copied from the table after
+  // the take, one lane a cycle, through one table multiplexer per leg.
+  // COMMAND lanes go first because the feeder can read the address in the
+  // third cycle after their take, and a pair of takes comes at most every
+  // other cycle.
+  logic [3:0] target_pending;
+  logic       target_load;
+  logic [1:0] target_lane;
+  logic [3:0] target_index;
+
+  always_comb begin
+    target_load = 1'b0;
+    target_lane = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (target_pending[lane]) begin
+        target_load = 1'b1;
+        target_lane = 2'(lane);
+      end
+    end
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (target_pending[lane] && mode[lane] == LANE_COMMAND) begin
+        target_lane = 2'(lane);
+      end
+    end
+    target_index = connected_target[target_lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_pending <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if ((take_xfr && xfr_choice_lane == 2'(lane)) || (take_cmf && cmf_choice_lane == 2'(lane))) begin
+          target_pending[lane] <= 1'b1;
+        end else if (target_load && target_lane == 2'(lane)) begin
+          target_pending[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // a lane's address is in place before its feeder starts
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((target_pending & sending) == '0);
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_target
+    logic target_clk;
+
+    sme_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (target_load && target_lane == 2'(lane)),
+      .test_enable (test_enable),
+      .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge target_clk) begin
+      lane_target_address[lane] <= target_address[target_index];
     end
   end
 

@@ -2,6 +2,7 @@
 module sme_slot_table (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // frame cut by the progress pipeline
   input  logic             fill_valid,
@@ -213,17 +214,32 @@ module sme_slot_table (
     end
   end
 
-  // frame fields
+  // Each slot's frame fields load on its own gated clock.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_fields
+    logic fields_clk;
+
+    sme_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (state[slot] == SLOT_FREE && fill_valid && fill_slot == 3'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      slot_context[slot] <= fill_context;
+      slot_offset[slot] <= fill_offset;
+      slot_length[slot] <= fill_length;
+      slot_burst_last[slot] <= fill_burst_last;
+      chunk_end[slot] <= fill_chunk_end;
+      word_last[slot] <= fill_end_word;
+    end
+  end
+
+  // word pointers and entries
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 8; slot++) begin
       if (state[slot] == SLOT_FREE && fill_valid && fill_slot == 3'(slot)) begin
-        slot_context[slot] <= fill_context;
-        slot_offset[slot] <= fill_offset;
-        slot_length[slot] <= fill_length;
-        slot_burst_last[slot] <= fill_burst_last;
-        chunk_end[slot] <= fill_chunk_end;
         word_next[slot] <= fill_offset[9:5];
-        word_last[slot] <= fill_end_word;
       end else if (state[slot] == SLOT_COPY && grant[slot]) begin
         word_next[slot] <= word_next[slot] + 5'd1;
       end
