@@ -311,13 +311,30 @@ module sme_rx_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == WAIT_COMMAND && command_read_data_valid) begin
-      job_command <= command_read_data[79:0];
-    end
-    if (state == SUM) begin
-      job_end <= {1'b0, job_offset} + {1'b0, job_length};
-    end
+  // The command word and the burst end load on gated clocks.
+  logic command_clk;
+  logic sum_clk;
+
+  sme_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (state == WAIT_COMMAND && command_read_data_valid),
+    .test_enable (test_enable),
+    .gated_clk   (command_clk)
+  );
+
+  sme_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (state == SUM),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    job_command <= command_read_data[79:0];
+  end
+
+  always_ff @(posedge sum_clk) begin
+    job_end <= {1'b0, job_offset} + {1'b0, job_length};
   end
 
   // keep the row and decide its update
@@ -370,6 +387,7 @@ module sme_rx_intake
   for (genvar leg = 0; leg < 2; leg++) begin : g_transfer
     logic load;
     logic fill;
+    logic load_clk;
 
     assign fill = state == WRITE && job_write && !job_burst_done && job_leg == leg && !xfr_valid[leg];
     assign load = fill && row_request_grant;
@@ -384,16 +402,21 @@ module sme_rx_intake
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fill) begin
-        xfr_context[leg] <= job_context;
-        xfr_offset[leg] <= job_offset[23:0];
-        xfr_length[leg] <= job_length[23:0];
-        xfr_transfer_tag[leg] <= job_transfer_tag;
-        xfr_host_address[leg] <= job_command[CMD_HOST_ADDRESS_LSB +: 48];
-        xfr_byte_count[leg] <= job_command[CMD_BYTE_COUNT_LSB +: 24];
-        xfr_target[leg] <= leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
-      end
+    sme_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (fill),
+      .test_enable (test_enable),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      xfr_context[leg] <= job_context;
+      xfr_offset[leg] <= job_offset[23:0];
+      xfr_length[leg] <= job_length[23:0];
+      xfr_transfer_tag[leg] <= job_transfer_tag;
+      xfr_host_address[leg] <= job_command[CMD_HOST_ADDRESS_LSB +: 48];
+      xfr_byte_count[leg] <= job_command[CMD_BYTE_COUNT_LSB +: 24];
+      xfr_target[leg] <= leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
     end
   end
 
