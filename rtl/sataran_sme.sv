@@ -737,6 +737,7 @@ module sataran_sme
   sme_context_port u_context_port (
     .clk                (core_clock),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .request_valid      (row_request_valid),
     .request_write      (row_request_write),
     .request_peek       (row_request_peek),

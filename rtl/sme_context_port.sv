@@ -6,6 +6,7 @@ module sme_context_port
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
 
   // A read takes the row's lock, a write with the lock held returns it.
   // The splitter writes fresh rows without a lock and waits while another
@@ -184,8 +185,29 @@ module sme_context_port
     if (|access_grant) begin
       sram_address <= access_address;
     end
+  end
+
+  // The write row and the read register load on gated clocks.
+  logic write_row_clk;
+  logic read_row_clk;
+
+  sme_clock_gate u_write_row_gate (
+    .clk         (clk),
+    .enable      (access_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_row_clk)
+  );
+
+  sme_clock_gate u_read_row_gate (
+    .clk         (clk),
+    .enable      (|read_owner_out),
+    .test_enable (test_enable),
+    .gated_clk   (read_row_clk)
+  );
+
+  always_ff @(posedge write_row_clk) begin
     for (int requester = 0; requester < REQUESTERS; requester++) begin
-      if (access_grant[requester] && access_write) begin
+      if (access_grant[requester]) begin
         sram_write_row <= request_row[requester];
       end
     end
@@ -234,11 +256,14 @@ module sme_context_port
       read_busy_out <= busy_map[sram_address];
     end
     if (|read_owner_out) begin
-      read_row <= sram_read_row;
       read_peek <= read_peek_out;
       read_context <= read_context_out;
       read_busy <= read_busy_out;
     end
+  end
+
+  always_ff @(posedge read_row_clk) begin
+    read_row <= sram_read_row;
   end
 
   // lock protocol
