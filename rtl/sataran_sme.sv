@@ -764,6 +764,7 @@ module sataran_sme
   sme_splitter u_splitter (
     .clk                     (core_clock),
     .rst_n                   (core_rst_n),
+    .test_enable             (scan_en),
     .now_tick                (now_tick),
     .cmd_valid               (cmd_valid),
     .cmd_ready               (cmd_ready),

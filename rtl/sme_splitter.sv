@@ -5,6 +5,7 @@ module sme_splitter
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [15:0]          now_tick,
 
   // firmware command queue
@@ -86,14 +87,21 @@ module sme_splitter
 
   // The pick can move to a lower context freed meanwhile, which is still a
   // free one, so the context is bound here and not at the handshake.
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      context_index <= pick_context;
-      block_address <= cmd_data_in[CMD_BLOCK_ADDRESS_LSB +: 32];
-      byte_count <= cmd_data_in[CMD_BYTE_COUNT_LSB +: 24];
-      target_a <= cmd_data_in[CMD_TARGET_A_LSB +: 4];
-      target_b <= cmd_data_in[CMD_TARGET_B_LSB +: 4];
-    end
+  logic bind_clk;
+
+  sme_clock_gate u_bind_gate (
+    .clk         (clk),
+    .enable      (accepted),
+    .test_enable (test_enable),
+    .gated_clk   (bind_clk)
+  );
+
+  always_ff @(posedge bind_clk) begin
+    context_index <= pick_context;
+    block_address <= cmd_data_in[CMD_BLOCK_ADDRESS_LSB +: 32];
+    byte_count <= cmd_data_in[CMD_BYTE_COUNT_LSB +: 24];
+    target_a <= cmd_data_in[CMD_TARGET_A_LSB +: 4];
+    target_b <= cmd_data_in[CMD_TARGET_B_LSB +: 4];
   end
 
   // command half: the splitter's write wins, then the intake's read
@@ -133,10 +141,17 @@ module sme_splitter
 
   // The macro's inputs are not registered here, so its word is valid in
   // the cycle after the grant only and is taken then.
-  always_ff @(posedge clk) begin
-    if (|read_pending) begin
-      command_read_data <= sram_read_data[95:0];
-    end
+  logic read_clk;
+
+  sme_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (|read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    command_read_data <= sram_read_data[95:0];
   end
 
   // Write the run-time half before the COMMAND frames leave, so a quick
@@ -181,17 +196,16 @@ module sme_splitter
     end
   end
 
-  // frame fields
-  always_ff @(posedge clk) begin
-    if (state == ROW) begin
-      for (int leg = 0; leg < 2; leg++) begin
-        cmf_context[leg] <= context_index;
-        cmf_block_address[leg] <= block_address;
-        cmf_byte_count[leg] <= byte_count;
-      end
-      cmf_target[0] <= target_a;
-      cmf_target[1] <= target_b;
+  // The bound fields stay until both COMMAND frames are taken, because no
+  // command is accepted before the splitter is idle again.
+  always_comb begin
+    for (int leg = 0; leg < 2; leg++) begin
+      cmf_context[leg] = context_index;
+      cmf_block_address[leg] = block_address;
+      cmf_byte_count[leg] = byte_count;
     end
+    cmf_target[0] = target_a;
+    cmf_target[1] = target_b;
   end
 
   always_ff @(posedge clk) begin
