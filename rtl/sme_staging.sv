@@ -144,7 +144,16 @@ module sme_staging (
   assign read2_data = bank_data_q[0] | bank_data_q[1] | bank_data_q[2] | bank_data_q[3];
 
   // Broadcast stages carry data without enables, qualified by the valids,
-  // to save a hold mux on every bit.
+  // to save a hold mux on every bit. The second stage holds the complement,
+  // because every flop of the kit's scan set has only a QN output and
+  // synthesis keeps each register's polarity. Each hop of the chain then
+  // needs no inverter.
+  logic [255:0] west_data_n;
+  logic [255:0] east_data_n;
+
+  assign west_data = ~west_data_n;
+  assign east_data = ~east_data_n;
+
   always_ff @(posedge clk) begin
     west1_slot <= read2_slot;
     west1_word <= read2_word;
@@ -160,12 +169,12 @@ module sme_staging (
     west_word <= west1_word;
     west_last <= west1_last;
     west_epoch <= west1_epoch;
-    west_data <= west1_data;
+    west_data_n <= ~west1_data;
     east_slot <= east1_slot;
     east_word <= east1_word;
     east_last <= east1_last;
     east_epoch <= east1_epoch;
-    east_data <= east1_data;
+    east_data_n <= ~east1_data;
   end
 
 endmodule
