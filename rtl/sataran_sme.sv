@@ -239,7 +239,7 @@ module sataran_sme
   logic                       scan_ring_end;
 
   logic [PT_BITS-1:0] pass_first;
-  logic [PT_BITS-1:0] pass_second;
+  logic [PT_BITS-1:0] pass_second_n;
 
   // core clock root: test_mode shifts the core domain on ring_clk
   sme_clock_mux u_core_clock_mux (
@@ -914,7 +914,10 @@ module sataran_sme
     .read_error_counted (read_error_counted)
   );
 
-  // pass-through, one instance per stage so each can sit in its channel
+  // Pass-through, one instance per stage so each can sit in its channel.
+  // The middle stage holds the complement. The scan flops have only a QN
+  // output and synthesis keeps each register's polarity, so the stages then
+  // need no inverters between them.
   sme_pass_stage #(
     .WIDTH (PT_BITS)
   ) u_pass_stage0 (
@@ -927,15 +930,15 @@ module sataran_sme
     .WIDTH (PT_BITS)
   ) u_pass_stage1 (
     .clk      (core_clock),
-    .data_in  (pass_first),
-    .data_out (pass_second)
+    .data_in  (~pass_first),
+    .data_out (pass_second_n)
   );
 
   sme_pass_stage #(
     .WIDTH (PT_BITS)
   ) u_pass_stage2 (
     .clk      (core_clock),
-    .data_in  (pass_second),
+    .data_in  (~pass_second_n),
     .data_out (pt_out)
   );
 
