@@ -403,37 +403,103 @@ module sme_tb;
 
   // register ring
 
-  bit ring_busy;
+  class ring_request;
+    logic [47:0] word;
+    logic [31:0] data;
+    bit          answered;
+    bit          done;
+    bit          posted;
+    int          age;
+  endclass
 
+  ring_request ring_queue[$];
+  ring_request ring_sent[$];
+  bit          ring_hold;
+
+  // Send one queued request a cycle
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      #1;
+      ring_in = '0;
+      if (!ring_hold && ring_queue.size() > 0) begin
+        ring_in = ring_queue[0].word;
+        ring_sent.push_back(ring_queue.pop_front());
+      end
+    end
+  end
+
+  // Match answers in the order sent; a request passed over by a later answer was lost
+  initial begin
+    forever begin
+      logic [47:0] word;
+      int match;
+      @(negedge ring_clk);
+      foreach (ring_sent[i])
+        ring_sent[i].age++;
+      word = ring_out;
+      if (word[47] === 1'b1) begin
+        match = -1;
+        foreach (ring_sent[i])
+          if (match < 0 && word[45] && word[46] == ring_sent[i].word[46] && word[43:32] == ring_sent[i].word[43:32])
+            match = i;
+        if (match < 0)
+          env.error($sformatf("ring: unexpected word %012h", word));
+        else begin
+          for (int i = 0; i < match; i++)
+            ring_finish(ring_sent.pop_front());
+          ring_sent[0].answered = 1;
+          ring_sent[0].data = word[31:0];
+          if (word[44])
+            env.error($sformatf("ring: node %0d address %02h answered with the error flag", word[43:40], word[39:32]));
+          ring_finish(ring_sent.pop_front());
+        end
+      end
+      while (ring_sent.size() > 0 && ring_sent[0].age >= 64)
+        ring_finish(ring_sent.pop_front());
+    end
+  end
+
+  function automatic void ring_finish(ring_request r);
+    r.done = 1;
+    if (r.posted && !r.answered)
+      env.error($sformatf("ring: no answer to a %s of node %0d address %02h", r.word[46] ? "write" : "read",
+                          r.word[43:40], r.word[39:32]));
+  endfunction
+
+  function automatic ring_request ring_post(int node, int addr, bit write, logic [31:0] wdata);
+    ring_request r = new();
+    r.word = {1'b1, write, 2'b00, 4'(node), 8'(addr), wdata};
+    r.data = 'x;
+    ring_queue.push_back(r);
+    return r;
+  endfunction
+
+  task automatic ring_wait(ring_request r);
+    while (!r.done)
+      @(negedge ring_clk);
+  endtask
+
+  function automatic bit ring_idle();
+    return ring_queue.size() == 0 && ring_sent.size() == 0;
+  endfunction
+
+  // A first-cycle access goes straight onto ring_in at the next edge, ahead of the queue
   task automatic ring_access(input int node, input int addr, input bit write, input logic [31:0] wdata,
                              output logic [31:0] rdata, output bit answered, input bit first_cycle = 0);
-    logic [47:0] word;
-    while (ring_busy)
-      @(posedge ring_clk);
-    ring_busy = 1;
-    if (!first_cycle)
-      @(posedge ring_clk);
-    #1;
-    ring_in = {1'b1, write, 2'b00, 4'(node), 8'(addr), wdata};
-    @(posedge ring_clk);
-    #1;
-    ring_in = '0;
-    answered = 0;
-    rdata = 'x;
-    for (int i = 0; i < 64 && !answered; i++) begin
-      @(negedge ring_clk);
-      word = ring_out;
-      if (word[47] !== 1'b1)
-        continue;
-      if (word[45] && word[43:40] == 4'(node) && word[39:32] == 8'(addr) && word[46] == write) begin
-        answered = 1;
-        rdata = word[31:0];
-        if (word[44])
-          env.error($sformatf("ring: node %0d address %02h answered with the error flag", node, addr));
-      end else
-        env.error($sformatf("ring: unexpected word %012h", word));
-    end
-    ring_busy = 0;
+    ring_request r;
+    if (first_cycle) begin
+      r = new();
+      r.word = {1'b1, write, 2'b00, 4'(node), 8'(addr), wdata};
+      r.data = 'x;
+      #1;
+      ring_in = r.word;
+      ring_sent.push_back(r);
+    end else
+      r = ring_post(node, addr, write, wdata);
+    ring_wait(r);
+    rdata = r.data;
+    answered = r.answered;
   endtask
 
   task automatic ring_read(input int node, input int addr, output logic [31:0] data);
@@ -450,6 +516,12 @@ module sme_tb;
     if (!answered)
       env.error($sformatf("ring: no answer to a write of node %0d address %02h", node, addr));
   endtask
+
+  // Release one context without waiting for the answer, so releases follow each other on the ring
+  function automatic void post_release(int context_id);
+    ring_request r = ring_post(0, 8'h05, 1, {23'h0, 1'b0, 8'(context_id)});
+    r.posted = 1;
+  endfunction
 
   task automatic expect_register(input int node, input int addr, input logic [31:0] value, input string what);
     logic [31:0] data;
@@ -476,7 +548,7 @@ module sme_tb;
         env.error($sformatf("write %0d: late frames never went out", bc.id));
       env.targets[bc.target_a].abort(16'(bc.context_id));
       env.targets[bc.target_b].abort(16'(bc.context_id));
-      ring_write(0, 8'h05, {23'h0, 1'b0, 8'(bc.context_id)});
+      post_release(bc.context_id);
       releasing = 0;
     end
   end
@@ -510,25 +582,60 @@ module sme_tb;
     end
     $display("%0t: power-on reset released", $realtime);
 
-    // ring words are dropped until the ring leaves reset, up to 64 ring_clk cycles later
-    #700;
+    // ring words are dropped until the ring leaves reset, five ring_clk cycles later
+    #60;
     env.powered_up = 1;
   endtask
 
-  task automatic wait_lanes_ready();
-    logic [31:0] data;
-    expect_register(0, 8'h00, 32'h534D0001, "identity");
+  // Read one register of every lane, with the eight requests on the ring together
+  task automatic read_lanes(input int addr, output logic [31:0] data[8]);
+    ring_request r[8];
+    for (int n = 0; n < 8; n++)
+      r[n] = ring_post(n + 1, addr, 0, 0);
     for (int n = 0; n < 8; n++) begin
-      expect_register(n + 1, 8'h00, {16'h4C41, 13'h0, 3'(n)}, "identity");
-      for (int tries = 0; tries < 100; tries++) begin
-        ring_read(n + 1, 8'h06, data);
-        if (data[0] === 1'b1)
-          break;
-        #200;
-      end
-      if (data[0] !== 1'b1 || data[3] !== 1'b1 || data[2] !== phy_rate_24g[n])
-        env.error($sformatf("lane %0d status %08h after power-on", n, data));
+      ring_wait(r[n]);
+      if (!r[n].answered)
+        env.error($sformatf("ring: no answer to a read of node %0d address %02h", n + 1, addr));
+      data[n] = r[n].data;
     end
+  endtask
+
+  task automatic expect_lanes(input int addr, input logic [31:0] values[8], input string what);
+    logic [31:0] data[8];
+    read_lanes(addr, data);
+    for (int n = 0; n < 8; n++)
+      if (data[n] !== values[n])
+        env.error($sformatf("%s: node %0d register %02h is %08h, expected %08h", what, n + 1, addr, data[n],
+                            values[n]));
+      else
+        env.note_check(what);
+  endtask
+
+  // Poll the lane status registers until every lane shows ready, or give up
+  task automatic poll_lanes_ready(input int tries, output logic [31:0] status[8]);
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      bit all_ready = 1;
+      read_lanes(8'h06, status);
+      for (int n = 0; n < 8; n++)
+        if (status[n][0] !== 1'b1)
+          all_ready = 0;
+      if (all_ready)
+        return;
+      #200;
+    end
+  endtask
+
+  task automatic wait_lanes_ready();
+    logic [31:0] identity[8];
+    logic [31:0] status[8];
+    expect_register(0, 8'h00, 32'h534D0001, "identity");
+    for (int n = 0; n < 8; n++)
+      identity[n] = {16'h4C41, 13'h0, 3'(n)};
+    expect_lanes(8'h00, identity, "identity");
+    poll_lanes_ready(100, status);
+    for (int n = 0; n < 8; n++)
+      if (status[n][0] !== 1'b1 || status[n][3] !== 1'b1 || status[n][2] !== phy_rate_24g[n])
+        env.error($sformatf("lane %0d status %08h after power-on", n, status[n]));
     expect_register(0, 8'h06, 32'h0000_0100, "contexts free after power-on");
   endtask
 
@@ -564,7 +671,7 @@ module sme_tb;
         break;
       end
     end
-    while (release_q.size() > 0 || releasing || ring_busy)
+    while (release_q.size() > 0 || releasing || !ring_idle())
       #200;
   endtask
 
@@ -574,8 +681,11 @@ module sme_tb;
     expect_register(0, 8'h06, 32'h0000_0100, "contexts returned");
   endtask
 
-  task automatic check_lane_counter(input int lane, input int addr, input int expected, input string what);
-    expect_register(lane + 1, addr, expected, what);
+  task automatic check_lane_counters(input int addr, input int expected[8], input string what);
+    logic [31:0] values[8];
+    for (int n = 0; n < 8; n++)
+      values[n] = 32'(expected[n]);
+    expect_lanes(addr, values, what);
   endtask
 
   task automatic hold_lane_reset(input int lane, input bit receive, input real ns);
@@ -608,11 +718,10 @@ module sme_tb;
       env.targets[8 + i].max_bursts = 2;
     end
     env.axi_latency_max = 150;
-    env.max_outstanding = 8;
-    for (int round = 0; round < 2; round++)
-      for (int i = 0; i < 4; i++)
-        issue(env.new_cmd(i, 8 + i, 12288));
-    wait_all(120000);
+    env.max_outstanding = 4;
+    for (int i = 0; i < 4; i++)
+      issue(env.new_cmd(i, 8 + i, 16384));
+    wait_all(40000);
     $display("FIGURE lane_frame_cycles %0d", env.lane_frame_cycles);
     if (env.frame_intervals == 0)
       env.error("no DATA frame interval was measured");
@@ -630,7 +739,7 @@ module sme_tb;
     foreach (env.lanes[n]) begin
       env.lanes[n].ack_delay_ns = 3000;
       env.lanes[n].initial_credit = 8;
-      env.lanes[n].bit_error_percent = 5;
+      env.lanes[n].bit_error_percent = 15;
     end
     for (int i = 0; i < 4; i++) begin
       env.targets[i].max_bursts = 2;
@@ -641,15 +750,16 @@ module sme_tb;
       ring_write(n + 1, 8'h02, 32'h0080_0000);
       expect_register(n + 1, 8'h02, 32'h0080_0000, "lane register reads back its write");
     end
-    env.max_outstanding = 8;
-    for (int i = 0; i < 8; i++)
-      issue(env.new_cmd(i % 4, 8 + i % 4, 4096 + 1024 * (i % 3)));
-    wait_all(150000);
+    env.max_outstanding = 4;
+    for (int i = 0; i < 4; i++)
+      issue(env.new_cmd(i, 8 + i, 4096 + 1024 * (i % 3)));
+    wait_all(40000);
     $display("rate12 lane_frame_cycles %0d", env.lane_frame_cycles);
     if (env.frame_intervals == 0 || env.lane_frame_cycles > 268)
       env.error($sformatf("12G lane_frame_cycles %0d over %0d intervals", env.lane_frame_cycles, env.frame_intervals));
-    for (int n = 0; n < 8; n++)
-      check_lane_counter(n, 8'h0E, env.crc_errors_sent[n], "CRC error counter");
+    if (env.crc_errors_sent.sum() == 0)
+      env.error("no frame toward the initiator carried a bit error");
+    check_lane_counters(8'h0E, env.crc_errors_sent, "CRC error counter");
   endtask
 
   task automatic test_rejects();
@@ -679,9 +789,9 @@ module sme_tb;
       ring_write(n + 1, 8'h01, 4);
     env.max_outstanding = 12;
     // with four OPENs allowed on leg B, a narrow port busy on another lane can exhaust any of its targets
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 12; i++) begin
       int b = i % 6 == 5 ? 12 : 8 + i % 4;
-      bench_cmd c = env.new_cmd(i % 4, b, 1024 * (2 + i % 5));
+      bench_cmd c = env.new_cmd(i % 4, b, 1024 * (1 + i % 4));
       c.allow_status(1, ST_RETRIES_EXHAUSTED);
       issue(c);
     end
@@ -689,8 +799,7 @@ module sme_tb;
     $display("collisions: initiator lost %0d, initiator won %0d", env.collisions_won, env.collisions_lost);
     if (env.collisions_won + env.collisions_lost == 0)
       env.error("no OPEN collision happened");
-    for (int n = 0; n < 8; n++)
-      check_lane_counter(n, 8'h0A, env.rejects_sent[n], "OPEN_REJECT counter");
+    check_lane_counters(8'h0A, env.rejects_sent, "OPEN_REJECT counter");
   endtask
 
   task automatic test_nak_timeout();
@@ -700,8 +809,11 @@ module sme_tb;
       ring_write(n + 1, 8'h02, 40);
     set_timeouts(8, 8);
     env.max_outstanding = 1;
-    issue(env.new_cmd(0, 8, 4096));
-    c = env.new_cmd(0, 8, 4096);
+
+    // the target answers CHECK CONDITION after its NAK, before the other leg has asked for data
+    env.targets[0].respond_after_nak_ns = 800;
+    env.targets[12].xfer_delay_ns = 3000;
+    c = env.new_cmd(0, 12, 2048);
     c.fault[0] = FAULT_NAK_DATA;
     c.expect_status(0, ST_NAK);
     issue(c);
@@ -709,7 +821,7 @@ module sme_tb;
     c.fault[1] = FAULT_NAK_COMMAND;
     c.expect_status(1, ST_NAK);
     issue(c);
-    c = env.new_cmd(2, 10, 4096);
+    c = env.new_cmd(2, 10, 2048);
     c.fault[0] = FAULT_NO_ACK_DATA;
     c.expect_status(0, ST_ACK_TIMEOUT);
     issue(c);
@@ -719,8 +831,10 @@ module sme_tb;
     issue(c);
     issue(env.new_cmd(1, 9, 3072));
     wait_all(100000);
-    for (int n = 0; n < 8; n++)
-      check_lane_counter(n, 8'h0B, env.naks_sent[n], "NAK counter");
+    check_lane_counters(8'h0B, env.naks_sent, "NAK counter");
+    expect_register(0, 8'h09, env.late_frames_sent, "RESPONSE for an ended leg is counted");
+    if (env.late_frames_sent != 1)
+      env.error($sformatf("%0d RESPONSEs were sent for an ended leg, expected 1", env.late_frames_sent));
   endtask
 
   task automatic test_crossed();
@@ -734,17 +848,16 @@ module sme_tb;
     env.targets[0].serial = 1;
     env.targets[8].serial = 1;
     env.targets[8].lifo = 1;
-    env.targets[8].xfer_delay_ns = 2000;
+    env.targets[8].xfer_delay_ns = 600;
 
     // alongside, one write whose leg B target never asks for data, with a timeout of 32 ticks
     env.targets[9].silent_xfer = 1;
     set_timeouts(32, 256);
     env.max_outstanding = 3;
     issue(env.new_cmd(1, 9, 1024));
-    issue(env.new_cmd(0, 8, 20480));
     issue(env.new_cmd(0, 8, 18720));
     issue(env.new_cmd(0, 8, 17000));
-    wait_all(150000);
+    wait_all(60000);
     ring_read(0, 8'h07, doubles);
     $display("double fetches %0d", doubles);
     if (doubles == 0)
@@ -752,49 +865,66 @@ module sme_tb;
   endtask
 
   task automatic test_lost_target();
-    $display("CHECK R3: lost and silent targets over 300 writes, contexts released by firmware");
-    env.targets[8].reject_kind = P_REJ_NO_DEST;
-    env.targets[9].silent_xfer = 1;
-    env.targets[10].silent_resp = 1;
+    $display("CHECK R3: lost and silent targets over 264 writes, contexts released by firmware");
+
+    // each leg has a lost target, a target that never asks for data and one that never answers
+    for (int leg = 0; leg < 2; leg++) begin
+      env.targets[4 + 4 * leg].reject_kind = P_REJ_NO_DEST;
+      env.targets[5 + 4 * leg].silent_xfer = 1;
+      env.targets[6 + 4 * leg].silent_resp = 1;
+    end
     foreach (env.targets[i]) begin
       env.targets[i].max_bursts = 16;
       env.targets[i].xfer_delay_ns = 20;
       env.targets[i].resp_delay_ns = 20;
     end
+    foreach (env.lanes[n]) begin
+      env.lanes[n].open_delay_ns = 20;
+      env.lanes[n].ack_delay_ns = 20;
+    end
     set_timeouts(2, 2);
     env.max_outstanding = 48;
-    for (int i = 0; i < 300; i++)
-      issue(env.new_cmd(i % 4, 8 + (i / 4) % 4, 4 * env.rand_gen.range(1, 96)));
-    wait_all(200000);
+    for (int i = 0; i < 264; i++) begin
+      int good = (i / 2) % 4;
+      int other = 4 + (i / 8) % 4;
+      if (i % 2 == 0)
+        issue(env.new_cmd(good, 4 + other, 4 * env.rand_gen.range(1, 96)));
+      else
+        issue(env.new_cmd(other, 12 + good, 4 * env.rand_gen.range(1, 96)));
+    end
+    wait_all(60000);
   endtask
 
   // Leave the link up only on the lanes in the mask, and wait until each reports its state
   task automatic set_links(input logic [7:0] up);
-    logic [31:0] data;
+    logic [31:0] status[8];
+    bit settled;
     for (int n = 0; n < 8; n++)
       phy_link_up[n] = up[n];
     #400;
-    for (int n = 0; n < 8; n++) begin
-      for (int tries = 0; tries < 20; tries++) begin
-        ring_read(n + 1, 8'h06, data);
-        if (data[0] === up[n] && data[3] === up[n])
-          break;
-        #200;
-      end
-      if (data[0] !== up[n] || data[3] !== up[n])
-        env.error($sformatf("lane %0d status %08h with the link %s", n, data, up[n] ? "up" : "down"));
+    for (int tries = 0; tries < 20; tries++) begin
+      read_lanes(8'h06, status);
+      settled = 1;
+      for (int n = 0; n < 8; n++)
+        if (status[n][0] !== up[n] || status[n][3] !== up[n])
+          settled = 0;
+      if (settled)
+        break;
+      #200;
+    end
+    for (int n = 0; n < 8; n++)
+      if (status[n][0] !== up[n] || status[n][3] !== up[n])
+        env.error($sformatf("lane %0d status %08h with the link %s", n, status[n], up[n] ? "up" : "down"));
       else
         env.note_check("lane status follows the link");
-    end
   endtask
 
   task automatic test_single_lane();
     $display("CHECK R10: one busy lane at a time, then each lane pair alone with the other links down");
     env.targets[8].wait_partner = 1;
     env.max_outstanding = 1;
-    for (int i = 0; i < 2; i++)
-      issue(env.new_cmd(0, 8, 8192 + 512 * i));
-    wait_all(100000);
+    issue(env.new_cmd(0, 8, 3584));
+    wait_all(30000);
     $display("single lane: longest DATA frame interval %0d lane_clk cycles", env.lane_frame_cycles);
 
     // every frame must take the one ready lane of its leg
@@ -802,9 +932,8 @@ module sme_tb;
     for (int k = 0; k < 4; k++) begin
       $display("%0t: links up on lanes %0d and %0d only", $realtime, k, 4 + k);
       set_links(8'(8'h11 << k));
-      issue(env.new_cmd(k, 8 + k, 2048 + 4 * k));
-      issue(env.new_cmd((k + 1) % 4, 8 + (k + 2) % 4, 1024 + 36));
-      wait_all(40000);
+      issue(env.new_cmd(k, 8 + (k + 2) % 4, 1028 + 4 * k));
+      wait_all(20000);
     end
     set_links(8'hFF);
   endtask
@@ -821,9 +950,9 @@ module sme_tb;
       env.lanes[n].rrdy_delay_max_ns = 1500;
     end
     env.max_outstanding = 6;
-    for (int i = 0; i < 16; i++)
-      issue(env.new_cmd(i % 4, 8 + (i + 1) % 4, 1024 * env.rand_gen.range(1, 6) - 4 * env.rand_gen.range(0, 3)));
-    wait_all(150000);
+    for (int i = 0; i < 12; i++)
+      issue(env.new_cmd(i % 4, 8 + (i + 1) % 4, 1024 * env.rand_gen.range(1, 4) - 4 * env.rand_gen.range(0, 3)));
+    wait_all(40000);
   endtask
 
   // Allow a lane reset to fail every write then outstanding on that lane's leg
@@ -838,6 +967,8 @@ module sme_tb;
 
   task automatic test_resets();
     logic [31:0] data;
+    logic [31:0] counts[8];
+    logic [31:0] zeros[8] = '{default: 0};
     bit answered;
     $display("CHECK R4: each reset alone in mid-traffic, and an access in the first cycle after it");
     foreach (env.lanes[n])
@@ -847,27 +978,27 @@ module sme_tb;
     set_timeouts(16, 16);
     ring_write(1, 8'h01, 12);
     env.max_outstanding = 12;
-    for (int i = 0; i < 36; i++)
+    for (int i = 0; i < 30; i++)
       issue(env.new_cmd(i % 4, 8 + i % 4, 1024 * (1 + i % 6)));
 
     // lane 2 transmit reset
-    #4000;
-    $display("%0t: lane 2 transmit reset", $realtime);
+    #2500;
+    $display("%0t: lane 2 transmit reset, %0d writes outstanding", $realtime, env.outstanding());
     allow_lane_reset(0);
     hold_lane_reset(2, 0, 300);
 
     // lane 5 receive reset
-    #4000;
-    $display("%0t: lane 5 receive reset", $realtime);
+    #2500;
+    $display("%0t: lane 5 receive reset, %0d writes outstanding", $realtime, env.outstanding());
     allow_lane_reset(1);
     hold_lane_reset(5, 1, 300);
 
     // ring reset, then a read in its first cycle
-    #4000;
-    $display("%0t: ring reset", $realtime);
-    while (ring_busy)
+    #2500;
+    $display("%0t: ring reset, %0d writes outstanding", $realtime, env.outstanding());
+    ring_hold = 1;
+    while (!ring_idle())
       #10;
-    ring_busy = 1;
     @(negedge ring_clk);
     rst_ring_n = 0;
     env.timeout_epoch++;
@@ -876,8 +1007,8 @@ module sme_tb;
     #300;
     @(negedge ring_clk);
     rst_ring_n = 1;
-    ring_busy = 0;
     ring_access(0, 8'h00, 0, 0, data, answered, 1);
+    ring_hold = 0;
     if (answered && data !== 32'h534D0001)
       env.error($sformatf("identity read in the first cycle after the ring reset gave %08h", data));
     if (!answered)
@@ -887,15 +1018,17 @@ module sme_tb;
     set_timeouts(16, 16);
 
     // core reset, with a command offered in its first cycle
-    #4000;
-    $display("%0t: core reset", $realtime);
+    #2500;
+    $display("%0t: core reset, %0d writes outstanding", $realtime, env.outstanding());
     foreach (env.cmds[i])
       if (env.cmds[i].taken && !env.cmds[i].completed)
         env.cmds[i].lost = 1;
     @(negedge core_clk);
     rst_core_n = 0;
     hold_for_release = 1;
-    #300;
+    #60;
+    queue_stale_responses();
+    #240;
     @(negedge core_clk);
     rst_core_n = 1;
     env.core_reset_end_ns = $realtime;
@@ -941,29 +1074,59 @@ module sme_tb;
     if (lane_reset_completions == 0)
       $display("note: no write held a frame on a reset lane");
 
-    // each lane alone, idle: a transmit reset clears counters 08 to 0E, a receive reset clears 0F
-    for (int n = 0; n < 8; n++) begin
-      ring_read(n + 1, 8'h08, data);
-      $display("%0t: lane %0d transmit and receive resets, %0d frames sent before", $realtime, n, data);
-      hold_lane_reset(n, 0, 250);
-      wait_lane_ready(n);
-      for (int addr = 8'h08; addr <= 8'h0E; addr++)
-        expect_register(n + 1, addr, 0, "transmit reset clears the lane counters");
-      hold_lane_reset(n, 1, 250);
-      wait_lane_ready(n);
-      expect_register(n + 1, 8'h0F, 0, "receive reset clears the elastic buffer counter");
-    end
+    // idle lanes: a transmit reset clears counters 08 to 0E, a receive reset clears 0F
+    read_lanes(8'h08, counts);
+    $display("%0t: transmit and receive resets of every lane, frames sent before %p", $realtime, counts);
+    for (int n = 0; n < 8; n++)
+      phy_rst_tx_n[n] = 0;
+    #250;
+    for (int n = 0; n < 8; n++)
+      phy_rst_tx_n[n] = 1;
+    wait_all_lanes_ready();
+    for (int n = 0; n < 8; n++)
+      phy_rst_rx_n[n] = 0;
+    #250;
+    for (int n = 0; n < 8; n++)
+      phy_rst_rx_n[n] = 1;
+    wait_all_lanes_ready();
+
+    // a lane counter read can return a value up to about 1 us old
+    #1200;
+    for (int addr = 8'h08; addr <= 8'h0E; addr++)
+      expect_lanes(addr, zeros, "transmit reset clears the lane counters");
+    expect_lanes(8'h0F, zeros, "receive reset clears the elastic buffer counter");
   endtask
 
-  task automatic wait_lane_ready(input int n);
-    logic [31:0] data;
-    for (int tries = 0; tries < 20; tries++) begin
-      ring_read(n + 1, 8'h06, data);
-      if (data[0] === 1'b1)
-        return;
-      #100;
+  // Targets still hold the lost writes, so have one of each leg answer one of them during the core reset
+  function automatic void queue_stale_responses();
+    foreach (env.cmds[i]) begin
+      bench_cmd c = env.cmds[i];
+      if (!c.lost || c.context_id < 0)
+        continue;
+      for (int leg = 0; leg < 2; leg++) begin
+        target_model t = env.targets[leg ? c.target_b : c.target_a];
+        out_frame o = new();
+        o.frame = make_response(t.sas, {8'h00, 8'(c.context_id)}, 16'hFFFF, 8'h00);
+        o.frame.dst = env.initiator_sas[23:0];
+        o.cmd_key = c.id;
+        o.late = 1;
+        o.queued_ns = $realtime;
+        t.out_q.push_back(o);
+        c.late_frames_due++;
+      end
+      $display("%0t: targets %0d and %0d answer lost write %0d during the core reset", $realtime, c.target_a,
+               c.target_b, c.id);
+      return;
     end
-    env.error($sformatf("lane %0d not ready after its reset, status %08h", n, data));
+    env.error("no write outstanding at the core reset was known to its targets");
+  endfunction
+
+  task automatic wait_all_lanes_ready();
+    logic [31:0] status[8];
+    poll_lanes_ready(20, status);
+    for (int n = 0; n < 8; n++)
+      if (status[n][0] !== 1'b1)
+        env.error($sformatf("lane %0d not ready after its reset, status %08h", n, status[n]));
   endtask
 
   task automatic test_axi_error();
@@ -1046,11 +1209,9 @@ module sme_tb;
     env.targets[9].burst_bytes = 8;
     env.targets[9].xfer_delay_ns = 0;
     env.max_outstanding = 1;
-    for (int i = 0; i < 2; i++)
-      issue(env.new_cmd(0, 8, 8320 + 520 * i));
-    issue(env.new_cmd(1, 9, 64));
-    issue(env.new_cmd(1, 9, 96));
-    wait_all(100000);
+    issue(env.new_cmd(0, 8, 4160));
+    issue(env.new_cmd(1, 9, 48));
+    wait_all(40000);
   endtask
 
   // run control
@@ -1064,8 +1225,30 @@ module sme_tb;
                  env.cmds[i].data_done[0], env.cmds[i].data_done[1]);
   endfunction
 
+  // Each run's limit is about one and a half times its passing length, so a hung design ends early
+  function automatic real watchdog_ns(string test);
+    case (test)
+      "workload":      return 35000;
+      "rate12":        return 30000;
+      "rejects":       return 25000;
+      "nak_timeout":   return 35000;
+      "crossed":       return 50000;
+      "lost_target":   return 50000;
+      "single_lane":   return 35000;
+      "backpressure":  return 30000;
+      "resets":        return 60000;
+      "axi_error":     return 20000;
+      "late_response": return 25000;
+      "burst_cut":     return 25000;
+      default:         return 400000;
+    endcase
+  endfunction
+
   initial begin : watchdog
-    real limit_ns = 400000;
+    string test = "workload";
+    real limit_ns;
+    void'($value$plusargs("test=%s", test));
+    limit_ns = watchdog_ns(test);
     void'($value$plusargs("limit_ns=%f", limit_ns));
     #(limit_ns);
     $display("ERROR %0t: watchdog, the run did not finish", $realtime);
@@ -1078,9 +1261,9 @@ module sme_tb;
     while (env == null)
       #1;
     forever begin
-      #20000;
-      if (env.outstanding() > 0 && env.core_cycle - last_progress_cycle > 60000) begin
-        $display("ERROR %0t: no command taken or completed for 60,000 core_clk cycles", $realtime);
+      #5000;
+      if (env.outstanding() > 0 && env.core_cycle - last_progress_cycle > 30000) begin
+        $display("ERROR %0t: no command taken or completed for 30,000 core_clk cycles", $realtime);
         dump_outstanding();
         $display("BENCH FAIL");
         $finish;

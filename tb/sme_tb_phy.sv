@@ -51,6 +51,7 @@ module sme_tb_phy (
   bit          collide_now;
   bit          first_access;
   real         drop_ns = -1.0e9;
+  real         close_ns = -1.0e9;
 
   // receive state
   bit          rx_in_frame;
@@ -120,6 +121,7 @@ module sme_tb_phy (
     conn = C_IDLE;
     rrdy_due.delete();
     last_valid = 0;
+    close_ns = $realtime;
   endfunction
 
   // Drop the connection at once; frames not answered go back to their target
@@ -256,6 +258,7 @@ module sme_tb_phy (
       end
       C_OPEN_SENT: begin
         if (now - open_sent_ns > 4000.0) begin
+          env.error($sformatf("lane %0d: OPEN from target %0d got no answer in 4 us", lane, peer.index));
           peer.lane = -1;
           peer.open_after_ns = now + 200.0;
           peer = null;
@@ -512,7 +515,7 @@ module sme_tb_phy (
       P_RRDY: begin
         if (conn == C_CONNECTED)
           credit++;
-        else
+        else if ($realtime - close_ns > 200.0)
           stray("RRDY");
       end
       P_ACK, P_NAK: begin

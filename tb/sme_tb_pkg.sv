@@ -110,6 +110,7 @@ package sme_tb_pkg;
     bit          failed;
     bit          dead;
     real         ready_ns;
+    real         stray_response_ns = -1;
     int          data_frames;
   endclass
 
@@ -139,6 +140,7 @@ package sme_tb_pkg;
     bit          wait_partner;
     real         xfer_delay_ns = 30;
     real         resp_delay_ns = 30;
+    real         respond_after_nak_ns;
     bit          eager;
 
     // state
@@ -447,6 +449,10 @@ package sme_tb_pkg;
         tc.data_frames++;
         if (c.fault[leg] == FAULT_NAK_DATA && tc.data_frames == 1) begin
           tc.failed = 1;
+          if (t.respond_after_nak_ns > 0) begin
+            tc.stray_response_ns = $realtime + t.respond_after_nak_ns;
+            c.late_frames_due++;
+          end
           return 1;
         end
         if (c.fault[leg] == FAULT_NO_ACK_DATA && tc.data_frames == 1) begin
@@ -546,6 +552,21 @@ package sme_tb_pkg;
         o.queued_ns = now;
         t.out_q.push_back(o);
         tc.state = TC_DONE;
+      end
+
+      // CHECK CONDITION for a write whose DATA frame the target refused, after its leg has ended
+      foreach (t.active[i]) begin
+        target_cmd tc = t.active[i];
+        if (tc.dead || tc.stray_response_ns < 0 || now < tc.stray_response_ns)
+          continue;
+        o = new();
+        o.frame = make_response(t.sas, tc.tag, tc.tptt, 8'h02);
+        o.frame.dst = initiator_sas[23:0];
+        o.cmd_key = tc.cmd.id;
+        o.late = 1;
+        o.queued_ns = now;
+        t.out_q.push_back(o);
+        tc.stray_response_ns = -1;
       end
 
       // RESPONSE, on time or late
