@@ -125,12 +125,20 @@ module sme_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      txf_data <= word;
-      txf_sof <= word_first;
-      txf_eof <= word_last;
-    end
+  // The outgoing word loads on its own gated clock.
+  logic word_clk;
+
+  sme_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    txf_data <= word;
+    txf_sof <= word_first;
+    txf_eof <= word_last;
   end
 
   always_ff @(posedge clk) begin
