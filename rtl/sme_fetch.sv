@@ -640,11 +640,21 @@ module sme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      queue_entry[queue_tail] <= free_entry;
-      queue_address[queue_tail] <= request_address;
-      queue_beats[queue_tail] <= request_beats;
+  // Each fetch queue entry loads on its own gated clock.
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    logic queue_clk;
+
+    sme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate && queue_tail == q[0]),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_entry[q] <= free_entry;
+      queue_address[q] <= request_address;
+      queue_beats[q] <= request_beats;
     end
   end
 
@@ -690,11 +700,18 @@ module sme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      axi_araddr <= burst_first_word == '0 ? head_address : {head_address[47:12] + 36'd1, 12'd0};
-      axi_arlen <= 8'(burst_beats - 6'd1);
-    end
+  logic issue_clk;
+
+  sme_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    axi_araddr <= burst_first_word == '0 ? head_address : {head_address[47:12] + 36'd1, 12'd0};
+    axi_arlen <= 8'(burst_beats - 6'd1);
   end
 
   // burst tracking
@@ -718,11 +735,21 @@ module sme_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      track_entry[track_tail] <= queue_entry[queue_head];
-      track_word[track_tail] <= burst_first_word;
-      track_entry_last[track_tail] <= burst_entry_last;
+  // Each burst record loads on its own gated clock.
+  for (genvar t = 0; t < 8; t++) begin : g_track
+    logic track_clk;
+
+    sme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue && track_tail == 3'(t)),
+      .test_enable (test_enable),
+      .gated_clk   (track_clk)
+    );
+
+    always_ff @(posedge track_clk) begin
+      track_entry[t] <= queue_entry[queue_head];
+      track_word[t] <= burst_first_word;
+      track_entry_last[t] <= burst_entry_last;
     end
   end
 
