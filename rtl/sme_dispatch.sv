@@ -490,7 +490,6 @@ module sme_dispatch #(
         cut_started[lane] <= 1'b0;
         cut_chunk[lane] <= xfr_held_offset[23:10];
         prefetch_chunk[lane] <= xfr_held_offset[23:10] + 14'd1;
-        last_chunk[lane] <= xfr_held_last_chunk;
       end else begin
         if (fill_valid && cut_lane == 2'(lane)) begin
           cut_started[lane] <= 1'b1;
@@ -623,7 +622,8 @@ module sme_dispatch #(
   end
 
   // A new burst starts at the first slot of its lane. Each lane record
-  // loads on its own gated clock, and a COMMAND leaves the tag unused.
+  // loads on its own gated clock, and a COMMAND leaves the tag and the last
+  // chunk unused.
   for (genvar lane = 0; lane < 4; lane++) begin : g_record
     logic take_burst;
     logic record_clk;
@@ -639,6 +639,7 @@ module sme_dispatch #(
 
     always_ff @(posedge record_clk) begin
       lane_tag[lane] <= xfr_held_tag;
+      last_chunk[lane] <= xfr_held_last_chunk;
       if (take_burst) begin
         lane_context[lane] <= xfr_held_context;
         lane_host_address[lane] <= xfr_held_host_address;
