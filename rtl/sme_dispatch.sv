@@ -389,7 +389,7 @@ module sme_dispatch #(
     .test_enable     (test_enable),
     .fill_valid      (fill_valid),
     .fill_slot       ({cut_lane, fill_half[cut_lane]}),
-    .fill_context    (cut_context),
+    .lane_context    (lane_context),
     .fill_offset     (cut_offset),
     .fill_length     (cut_length),
     .fill_burst_last (cut_last),

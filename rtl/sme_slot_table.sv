@@ -4,10 +4,13 @@ module sme_slot_table (
   input  logic             rst_n,
   input  logic             test_enable,
 
+  // A lane takes a new job only with both of its slots free, so the lane's
+  // context is the context of every slot in use.
+  input  logic [3:0][7:0]  lane_context,
+
   // frame cut by the progress pipeline
   input  logic             fill_valid,
   input  logic [2:0]       fill_slot,
-  input  logic [7:0]       fill_context,
   input  logic [23:0]      fill_offset,
   input  logic [10:0]      fill_length,
   input  logic             fill_burst_last,
@@ -73,7 +76,6 @@ module sme_slot_table (
   logic [7:0]        chunk_end;
   logic [7:0]        detach_pending;
   logic [7:0]        dropped;
-  logic [7:0][7:0]   slot_context;
   logic              lookup_active;
   logic [2:0]        scan_slot;
   logic [7:0]        lookup_wanted;
@@ -91,7 +93,7 @@ module sme_slot_table (
       slot_request[slot] = state[slot] == SLOT_COPY && entry_ready_q[slot];
       slot_address[slot] = {entry[slot], word_next[slot]};
       slot_last[slot] = word_next[slot] == word_last[slot];
-      dropped[slot] = drop_valid && slot_context[slot] == drop_context;
+      dropped[slot] = drop_valid && lane_context[slot/2] == drop_context;
       slot_waiting[slot] = state[slot] == SLOT_LOOKUP;
       lookup_wanted[slot] = state[slot] == SLOT_LOOKUP && !(state[slot ^ 1] == SLOT_LOOKUP && sibling_older[slot]);
     end
@@ -226,7 +228,6 @@ module sme_slot_table (
     );
 
     always_ff @(posedge fields_clk) begin
-      slot_context[slot] <= fill_context;
       slot_offset[slot] <= fill_offset;
       slot_length[slot] <= fill_length;
       slot_burst_last[slot] <= fill_burst_last;
@@ -281,7 +282,7 @@ module sme_slot_table (
   end
 
   assign lookup_valid = lookup_active && state[lookup_slot] == SLOT_LOOKUP && !dropped[lookup_slot];
-  assign lookup_context = slot_context[lookup_slot];
+  assign lookup_context = lane_context[lookup_slot[2:1]];
   assign lookup_chunk = slot_offset[lookup_slot][23:10];
 
 endmodule
