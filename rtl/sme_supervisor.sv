@@ -179,10 +179,17 @@ module sme_supervisor
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (frame_push[lane]) begin
-        last_frame[lane] <= txs_data[lane][8:0];
-      end
+    logic last_clk;
+
+    sme_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (frame_push[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+      last_frame[lane] <= txs_data[lane][8:0];
     end
 
     sme_sync_fifo #(
