@@ -81,18 +81,29 @@ module sme_rx_parser
     .gated_clk   (second_clk)
   );
 
+  // The fields hold the complement of the boundary word. Every scan flop of
+  // the kit has only a QN output and synthesis keeps each register's
+  // polarity, so the hop from the boundary slice then needs no inverters.
+  logic [31:0] event_tag_n;
+  logic [31:0] event_first_n;
+  logic [31:0] event_second_n;
+
   always_ff @(posedge tag_clk) begin
-    event_tag <= rxf_data[31:16];
-    event_transfer_tag <= rxf_data[15:0];
+    event_tag_n <= ~rxf_data;
   end
 
   always_ff @(posedge first_clk) begin
-    event_first <= rxf_data;
+    event_first_n <= ~rxf_data;
   end
 
   always_ff @(posedge second_clk) begin
-    event_second <= rxf_data;
+    event_second_n <= ~rxf_data;
   end
+
+  assign event_tag = ~event_tag_n[31:16];
+  assign event_transfer_tag = ~event_tag_n[15:0];
+  assign event_first = ~event_first_n;
+  assign event_second = ~event_second_n;
 
   // Frames of another type or length are dropped here.
   assign xfer_rdy_complete = word_taken && rxf_eof && !rxf_sof && frame_xfer_rdy
