@@ -2,6 +2,9 @@
 
 set level $::env(LEVEL)
 set build_dir build/$level
+set lane_dir build/sme_lane
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+if {[info exists ::env(LANE_DIR)]} { set lane_dir $::env(LANE_DIR) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/settings.tcl
 
@@ -13,7 +16,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 if {$level eq "sataran_sme"} {
-  read_lef build/sme_lane/sme_lane.lef
+  read_lef $lane_dir/sme_lane.lef
 }
 foreach vt {R L SL} {
   foreach group [list INVBUF_${vt}VT SIMPLE_${vt}VT AO_${vt}VT OA_${vt}VT SEQ_${vt}VT] {
@@ -23,7 +26,7 @@ foreach vt {R L SL} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 if {$level eq "sataran_sme"} {
-  read_liberty build/sme_lane/sme_lane_slow.lib
+  read_liberty $lane_dir/sme_lane_slow.lib
 }
 set def_file $build_dir/place.def
 if {[info exists ::env(CHECK_DEF)]} { set def_file $::env(CHECK_DEF) }

@@ -2,6 +2,10 @@
 
 set level $::env(LEVEL)
 set build_dir build/$level
+set lane_dir build/sme_lane
+# Let a trial run stand in another folder, on its own netlist and partition views
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+if {[info exists ::env(LANE_DIR)]} { set lane_dir $::env(LANE_DIR) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 
@@ -13,7 +17,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 if {$level eq "sataran_sme"} {
-  read_lef build/sme_lane/sme_lane.lef
+  read_lef $lane_dir/sme_lane.lef
 }
 
 # Read the slow corner
@@ -24,8 +28,8 @@ foreach vt {R L SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$level eq "sataran_sme" && [file exists build/sme_lane/sme_lane_slow.lib]} {
-  read_liberty build/sme_lane/sme_lane_slow.lib
+if {$level eq "sataran_sme" && [file exists $lane_dir/sme_lane_slow.lib]} {
+  read_liberty $lane_dir/sme_lane_slow.lib
 }
 
 # Keep repair off the cells that crowd pins and off SLVT
