@@ -5,7 +5,9 @@ source flow/$level/settings.tcl
 load_stage floorplan
 
 # Place once for the scan order
-global_placement -timing_driven -density $place_density -random_seed 1
+# This pass only orders the chains, so its timing repairs stay virtual. Kept,
+# they were repaired again by the second pass, which cannot drop them.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
 source flow/scan_stitch.tcl
 
 # Place again with the chains and repair
