@@ -133,6 +133,18 @@ dict for {clock insts} $domains {
   for {set piece 0} {$piece < $pieces} {incr piece} {
     set chain [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
     if {[llength $chain] == 0} { continue }
+    set index [lindex $chain_ports $port_index]
+    incr port_index
+
+    # End the chain at whichever end lies nearer its scan output pin
+    set pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [[lindex $chain 0] getLocation] head_x head_y
+    lassign [[lindex $chain end] getLocation] tail_x tail_y
+    if {abs($head_x - $pin_x) + abs($head_y - $pin_y) < abs($tail_x - $pin_x) + abs($tail_y - $pin_y)} {
+      set chain [lreverse $chain]
+    }
     set last [expr {[llength $chain] - 1}]
     for {set swap $last} {$swap >= 0 && [first_sync_stage [lindex $chain $swap]]} {incr swap -1} { }
     if {$swap < 0} { error "scan stitch: chain of $clock holds only synchronizer stages" }
@@ -141,8 +153,6 @@ dict for {clock insts} $domains {
       set chain [lreplace $chain $swap $swap]
       lappend chain $moved
     }
-    set index [lindex $chain_ports $port_index]
-    incr port_index
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set in_net [$scan_in getNet]

@@ -46,10 +46,37 @@ set core_clk_x [expr {round(($centre - $vertical_track_offset) / $vertical_track
 place_pin -pin_name core_clk -layer $north_layer -location [list $core_clk_x $die_top] -pin_size $pin_size_vertical
 set_io_pin_constraint -pin_names [get_ports {axi_* tx24_clk tx12_clk rst_core_n}] \
   -region top:[format %.2f-%.2f $staging_left $staging_right]
+
+# Scan ports of each partition's chains straight above that partition
+# The chains carry the 900 ps crossing bound outside shift, and from the east
+# pins the western partitions were over 450 um away.
+set lane_scan_ports {}
+foreach inst $lanes {
+  regexp {u_lane([0-7])$} [$inst getName] -> lane
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+    foreach bterm [[$iterm getNet] getBTerms] { lappend ports [$bterm getName] }
+  }
+  if {[llength $ports] != 16} {
+    error "pins: lane $lane reaches [llength $ports] scan ports, expected 16"
+  }
+  lappend lane_scan_ports {*}$ports
+  set x [dict get $lane_x $lane]
+  set_io_pin_constraint -pin_names [get_ports $ports] -region top:[format %.2f-%.2f $x [expr {$x + $lane_width}]]
+}
+
+# Shift enable at the north centre, beside core_clk, so that its tree reaches both ends of the row
+place_pin -pin_name scan_en -layer $north_layer -location [list [expr {$core_clk_x + 2 * $vertical_track * 10}] $die_top] \
+  -pin_size $pin_size_vertical
+
 set east_start [expr {$staging_right + 5.0}]
 set east_end [expr {$die_right - 5.0}]
-set_io_pin_constraint -pin_names [get_ports {ring_* rst_ring_n test_mode scan_*}] \
-  -region top:[format %.2f-%.2f $east_start $east_end]
+set east_ports {}
+foreach port [get_ports {ring_* rst_ring_n test_mode scan_in* scan_out*}] {
+  if {[get_full_name $port] ni $lane_scan_ports} { lappend east_ports $port }
+}
+set_io_pin_constraint -pin_names $east_ports -region top:[format %.2f-%.2f $east_start $east_end]
 place_pins -hor_layers M4 -ver_layers $north_layer -min_distance 2 -min_distance_in_tracks
 
 # Write the PHY and pass-through pin order for integration
