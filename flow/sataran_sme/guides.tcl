@@ -52,3 +52,41 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Keep the staging arbiter between the two middle banks
 fence staging_arbiter [list [expr {$centre - $centre_gap / 2.0}] $north_y [expr {$centre + $centre_gap / 2.0}] [expr {$north_y + $tall}]] \
   [members {^u_transfer\.u_arbiter\.}]
+
+# Spread the staging read broadcast along its way to the lane buffers
+# Left free, both register stages of each side sat beside the banks, so the
+# last segment ran about 300 um to the lane 0 and lane 7 gearboxes. The first
+# stage goes above the outer staging pair and the second above the frame
+# buffer of lane 1 or lane 6, which leaves segments of about 150 um or less.
+proc stage_box {x_centre y_bottom members} {
+  global lane_guide row_height
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set height [expr {ceil(2.0 * $area / $lane_guide / $row_height) * $row_height}]
+  return [list [expr {$x_centre - $lane_guide / 2.0}] $y_bottom [expr {$x_centre + $lane_guide / 2.0}] [expr {$y_bottom + $height}]]
+}
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+proc top_y {inst} {
+  return [microns [[$inst getBBox] yMax]]
+}
+set above_staging [expr {[top_y [lindex $staging 0]] + $macro_halo}]
+foreach side {west east} outer_bank [list [lrange $staging 0 1] [lrange $staging 6 7]] near_lane {1 6} {
+  set first [members [format {^u_transfer\.u_staging\.%s1_data} $side]]
+  set second [members [format {^u_transfer\.u_staging\.%s_data} $side]]
+  if {[llength $first] != 256 || [llength $second] != 256} {
+    error "guides: found [llength $first] and [llength $second] $side read stage flops, expected 256 each"
+  }
+  set x [expr {([centre_x [lindex $outer_bank 0]] + [centre_x [lindex $outer_bank 1]]) / 2.0}]
+  fence ${side}_read_first [stage_box $x $above_staging $first] $first
+  set buffer [dict get $frame_buffers $near_lane]
+  set guide [lindex [[$block findRegion lane_$near_lane] getBoundaries] 0]
+  set x [microns [expr {([$guide xMin] + [$guide xMax]) / 2}]]
+  fence ${side}_read_second [stage_box $x [expr {[top_y $buffer] + $macro_halo}] $second] $second
+}
+
