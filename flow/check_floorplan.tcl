@@ -175,6 +175,24 @@ if {$level eq "sataran_sme"} {
   verdict pass_through [expr {$members == 3 * 576 && $outside == 0}] "$members stage flops fenced, $outside outside their channel"
 }
 
+# Check that the sign-off feed points are those that the power grid wrote
+if {$level eq "sataran_sme"} {
+  proc feed_lines {path} {
+    set lines {}
+    if {![file exists $path]} { return $lines }
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^sources\.\w+\s*=} $line]} { lappend lines [regsub -all {\s+} $line {}] }
+    }
+    close $file
+    return [lsort $lines]
+  }
+  set written [feed_lines $build_dir/power_sources.toml]
+  set configured [feed_lines signoff/$level.power.toml]
+  verdict power_sources [expr {[llength $written] > 0 && $written eq $configured}] \
+    "[llength $written] rails written, [expr {$written eq $configured ? "same as" : "differ from"}] signoff/$level.power.toml[expr {$written eq $configured ? "" : ", which an older floorplan wrote"}]"
+}
+
 # Check pin sides and PHY order
 set wrong {}
 set phy {}

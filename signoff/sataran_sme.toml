@@ -1,5 +1,7 @@
 # Sataran-SME top level
-include = "signoff/sataran_sme.limits.toml"
+# The power table holds the bump array of the floorplan, as feed points on
+# the M9 straps, and the floorplan rewrites it whenever the outline changes.
+include = ["signoff/sataran_sme.limits.toml", "signoff/sataran_sme.power.toml"]
 design = "design.json"
 
 # Where the flow leaves this level and the partition's views; another build
@@ -38,12 +40,6 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Bump array of the floorplan: 16 um bumps at a 50 um pitch for each rail,
-# as feed points on the M9 straps. The floorplan writes this table beside the
-# layout, and it is copied here whenever the outline changes.
-[power]
-sources.VDD = [["M9", 20.360, 16.640], ["M9", 63.560, 16.640], ["M9", 74.360, 16.640], ["M9", 117.560, 16.640], ["M9", 160.760, 16.640], ["M9", 171.560, 16.640], ["M9", 214.760, 16.640], ["M9", 225.560, 16.640], ["M9", 268.760, 16.640], ["M9", 311.960, 16.640], ["M9", 322.760, 16.640], ["M9", 365.960, 16.640], ["M9", 419.960, 16.640], ["M9", 463.160, 16.640], ["M9", 473.960, 16.640], ["M9", 517.160, 16.640], ["M9", 20.360, 66.640], ["M9", 63.560, 66.640], ["M9", 74.360, 66.640], ["M9", 117.560, 66.640], ["M9", 160.760, 66.640], ["M9", 171.560, 66.640], ["M9", 214.760, 66.640], ["M9", 225.560, 66.640], ["M9", 268.760, 66.640], ["M9", 311.960, 66.640], ["M9", 322.760, 66.640], ["M9", 365.960, 66.640], ["M9", 419.960, 66.640], ["M9", 463.160, 66.640], ["M9", 473.960, 66.640], ["M9", 517.160, 66.640], ["M9", 20.360, 116.640], ["M9", 63.560, 116.640], ["M9", 74.360, 116.640], ["M9", 117.560, 116.640], ["M9", 160.760, 116.640], ["M9", 171.560, 116.640], ["M9", 214.760, 116.640], ["M9", 225.560, 116.640], ["M9", 268.760, 116.640], ["M9", 311.960, 116.640], ["M9", 322.760, 116.640], ["M9", 365.960, 116.640], ["M9", 419.960, 116.640], ["M9", 463.160, 116.640], ["M9", 473.960, 116.640], ["M9", 517.160, 116.640], ["M9", 20.360, 166.640], ["M9", 63.560, 166.640], ["M9", 74.360, 166.640], ["M9", 117.560, 166.640], ["M9", 160.760, 166.640], ["M9", 171.560, 166.640], ["M9", 214.760, 166.640], ["M9", 225.560, 166.640], ["M9", 268.760, 166.640], ["M9", 311.960, 166.640], ["M9", 322.760, 166.640], ["M9", 365.960, 166.640], ["M9", 419.960, 166.640], ["M9", 463.160, 166.640], ["M9", 473.960, 166.640], ["M9", 517.160, 166.640], ["M9", 20.360, 216.640], ["M9", 63.560, 216.640], ["M9", 74.360, 216.640], ["M9", 117.560, 216.640], ["M9", 160.760, 216.640], ["M9", 171.560, 216.640], ["M9", 214.760, 216.640], ["M9", 225.560, 216.640], ["M9", 268.760, 216.640], ["M9", 311.960, 216.640], ["M9", 322.760, 216.640], ["M9", 365.960, 216.640], ["M9", 419.960, 216.640], ["M9", 463.160, 216.640], ["M9", 473.960, 216.640], ["M9", 517.160, 216.640]]
-sources.VSS = [["M9", 36.560, 16.640], ["M9", 47.360, 16.640], ["M9", 90.560, 16.640], ["M9", 144.560, 16.640], ["M9", 187.760, 16.640], ["M9", 198.560, 16.640], ["M9", 241.760, 16.640], ["M9", 295.760, 16.640], ["M9", 338.960, 16.640], ["M9", 349.760, 16.640], ["M9", 392.960, 16.640], ["M9", 436.160, 16.640], ["M9", 446.960, 16.640], ["M9", 490.160, 16.640], ["M9", 500.960, 16.640], ["M9", 544.160, 16.640], ["M9", 36.560, 66.640], ["M9", 47.360, 66.640], ["M9", 90.560, 66.640], ["M9", 144.560, 66.640], ["M9", 187.760, 66.640], ["M9", 198.560, 66.640], ["M9", 241.760, 66.640], ["M9", 295.760, 66.640], ["M9", 338.960, 66.640], ["M9", 349.760, 66.640], ["M9", 392.960, 66.640], ["M9", 436.160, 66.640], ["M9", 446.960, 66.640], ["M9", 490.160, 66.640], ["M9", 500.960, 66.640], ["M9", 544.160, 66.640], ["M9", 36.560, 116.640], ["M9", 47.360, 116.640], ["M9", 90.560, 116.640], ["M9", 144.560, 116.640], ["M9", 187.760, 116.640], ["M9", 198.560, 116.640], ["M9", 241.760, 116.640], ["M9", 295.760, 116.640], ["M9", 338.960, 116.640], ["M9", 349.760, 116.640], ["M9", 392.960, 116.640], ["M9", 436.160, 116.640], ["M9", 446.960, 116.640], ["M9", 490.160, 116.640], ["M9", 500.960, 116.640], ["M9", 544.160, 116.640], ["M9", 36.560, 166.640], ["M9", 47.360, 166.640], ["M9", 90.560, 166.640], ["M9", 144.560, 166.640], ["M9", 187.760, 166.640], ["M9", 198.560, 166.640], ["M9", 241.760, 166.640], ["M9", 295.760, 166.640], ["M9", 338.960, 166.640], ["M9", 349.760, 166.640], ["M9", 392.960, 166.640], ["M9", 436.160, 166.640], ["M9", 446.960, 166.640], ["M9", 490.160, 166.640], ["M9", 500.960, 166.640], ["M9", 544.160, 166.640], ["M9", 36.560, 216.640], ["M9", 47.360, 216.640], ["M9", 90.560, 216.640], ["M9", 144.560, 216.640], ["M9", 187.760, 216.640], ["M9", 198.560, 216.640], ["M9", 241.760, 216.640], ["M9", 295.760, 216.640], ["M9", 338.960, 216.640], ["M9", 349.760, 216.640], ["M9", 392.960, 216.640], ["M9", 436.160, 216.640], ["M9", 446.960, 216.640], ["M9", 490.160, 216.640], ["M9", 500.960, 216.640], ["M9", 544.160, 216.640]]
 
 # SRAMs with the project's own models, since the kit's model ORs writes
 [[macro]]

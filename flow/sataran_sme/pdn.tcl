@@ -70,13 +70,20 @@ for {set row 0} {$row < $bump_rows} {incr row} {
     }
   }
 }
-set file [open $build_dir/power_sources.toml w]
-puts $file "# Bumps of $bump_pad um at a $bump_pitch um pitch for each rail, as feed points on the M9 straps"
-puts $file "\[power\]"
-foreach net_name {VDD VSS} {
-  puts $file "sources.$net_name = \[[join [dict get $feeds $net_name] {, }]\]"
+# The sign-off configuration includes the copy in signoff/, which only a
+# build in the level's own folder rewrites, so trial folders leave it alone.
+set tables [list $build_dir/power_sources.toml]
+if {$build_dir eq "build/$level"} { lappend tables signoff/$level.power.toml }
+foreach path $tables {
+  set file [open $path w]
+  puts $file "# Bumps of $bump_pad um at a $bump_pitch um pitch for each rail, as feed points on the M9 straps."
+  puts $file "# flow/sataran_sme/pdn.tcl writes this file with the floorplan; do not edit it."
+  puts $file "\[power\]"
+  foreach net_name {VDD VSS} {
+    puts $file "sources.$net_name = \[[join [dict get $feeds $net_name] {, }]\]"
+  }
+  close $file
 }
-close $file
 puts "power grid: $bumps bumps, [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS feed points"
 if {[llength [dict get $feeds VDD]] == 0 || [llength [dict get $feeds VSS]] == 0} {
   error "power grid: no M9 strap lies under a bump"
