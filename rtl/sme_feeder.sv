@@ -125,8 +125,14 @@ module sme_feeder
     end
   end
 
-  // The outgoing word loads on its own gated clock.
-  logic word_clk;
+  // The outgoing word loads on its own gated clock and holds the
+  // complement. Every scan flop of the kit has only a QN output and
+  // synthesis keeps each register's polarity, so the hop into the boundary
+  // slice then needs no inverters.
+  logic        word_clk;
+  logic [31:0] txf_data_n;
+
+  assign txf_data = ~txf_data_n;
 
   sme_clock_gate u_word_gate (
     .clk         (clk),
@@ -136,7 +142,7 @@ module sme_feeder
   );
 
   always_ff @(posedge word_clk) begin
-    txf_data <= word;
+    txf_data_n <= ~word;
     txf_sof <= word_first;
     txf_eof <= word_last;
   end
