@@ -409,15 +409,24 @@ module sme_rx_intake
       .gated_clk   (load_clk)
     );
 
+    // The words hold the complement. Every scan flop of the kit has only a
+    // QN output and synthesis keeps each register's polarity, so the hops
+    // from the command word and into the dispatcher then need no inverters.
+    logic [47:0] host_address_n;
+    logic [23:0] byte_count_n;
+
     always_ff @(posedge load_clk) begin
       xfr_context[leg] <= job_context;
       xfr_offset[leg] <= job_offset[23:0];
       xfr_length[leg] <= job_length[23:0];
       xfr_transfer_tag[leg] <= job_transfer_tag;
-      xfr_host_address[leg] <= job_command[CMD_HOST_ADDRESS_LSB +: 48];
-      xfr_byte_count[leg] <= job_command[CMD_BYTE_COUNT_LSB +: 24];
+      host_address_n <= ~job_command[CMD_HOST_ADDRESS_LSB +: 48];
+      byte_count_n <= ~job_command[CMD_BYTE_COUNT_LSB +: 24];
       xfr_target[leg] <= leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
     end
+
+    assign xfr_host_address[leg] = ~host_address_n;
+    assign xfr_byte_count[leg] = ~byte_count_n;
   end
 
 
