@@ -15,8 +15,15 @@ if {$level eq "sataran_sme"} {
 }
 read_def build/$level/place.def
 
-# Draw the placed design about 1200 pixels wide
+# Draw the top 1200 pixels wide and the partition 480, without the supply
+# mesh that would hide the macros and fences
+set width [expr {$level eq "sataran_sme" ? 1200.0 : 480.0}]
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / 1000.0 / 1200.0}]
-save_image -resolution $resolution build/$level/place.png
-puts "picture: wrote build/$level/place.png"
+set resolution [expr {[$die dx] / 1000.0 / $width}]
+# Cell names and pins only clutter the partition's picture at this scale.
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {$level eq "sme_lane"} {
+  lappend options -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false}
+}
+save_image {*}$options -resolution $resolution build/$level/place.png
+puts "picture: flow/picture.tcl generated build/$level/place.png from build/$level/place.def"
