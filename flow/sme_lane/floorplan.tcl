@@ -33,8 +33,11 @@ set pitch [expr {($die_width - 2 * $pin_edge_gap) / [llength $phy_pins]}]
 set pitch [expr {floor($pitch / $pin_track) * $pin_track}]
 set x [expr {($die_width - $pitch * ([llength $phy_pins] - 1)) / 2.0}]
 set x [expr {round($x / $pin_track) * $pin_track + $pin_track_offset}]
+# Each pin's centre stands half its length above the edge, so that the whole
+# shape lies inside the die.
+set y [expr {[lindex $pin_size 1] / 2.0}]
 foreach pin $phy_pins {
-  place_pin -pin_name $pin -layer $pin_layer -location [list $x 0] -pin_size $pin_size
+  place_pin -pin_name $pin -layer $pin_layer -location [list $x $y] -pin_size $pin_size
   set x [expr {$x + $pitch}]
 }
 
