@@ -19,7 +19,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE views-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level))
+.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level))
 
 all: place-sataran_sme
 
@@ -77,9 +77,39 @@ design-$(1):
 
 endef
 
+# Partition clock tree, routing and routed views
+LANE_FLOW := flow/sme_lane/corners.tcl flow/sme_lane/settings.tcl $(CONSTRAINTS_sme_lane) $(TOOL_INPUTS)
+
+cts-sme_lane: place-sme_lane
+	$(call stage,$@,build/sme_lane/cts.stamp,build/sme_lane/place.stamp flow/sme_lane/cts.tcl flow/sme_lane/shift_repair.tcl $(LANE_FLOW),\
+	  $(call layout,sme_lane,cts,flow/sme_lane/cts.tcl,$(SDC_sme_lane)); \
+	  $(call layout,sme_lane,shift_repair,flow/sme_lane/shift_repair.tcl,$(SDC_sme_lane)))
+	@grep -h "^cts: " build/sme_lane/cts.log | tail -n 2 | sed 's/^cts: /$@: func24 /'
+	@grep -h "^shift_repair: " build/sme_lane/shift_repair.log | tail -n 2 | sed 's/^shift_repair: /$@: shift /'
+
+route-sme_lane: cts-sme_lane
+	$(call stage,$@,build/sme_lane/route.stamp,build/sme_lane/cts.stamp flow/sme_lane/global_route.tcl flow/sme_lane/antenna.tcl flow/sme_lane/detail_route.tcl $(LANE_FLOW),\
+	  $(call layout,sme_lane,global_route,flow/sme_lane/global_route.tcl,$(SDC_sme_lane)); \
+	  $(call layout,sme_lane,antenna,flow/sme_lane/antenna.tcl,$(SDC_sme_lane)); \
+	  $(call layout,sme_lane,detail_route,flow/sme_lane/detail_route.tcl,$(SDC_sme_lane)))
+	@grep -h "^route: \|^detail_route: " build/sme_lane/detail_route.log | sed 's/^[a-z_]*: /$@: /'
+
+final-sme_lane: route-sme_lane
+	$(call stage,$@,build/sme_lane/final.stamp,build/sme_lane/route.stamp flow/sme_lane/fill.tcl flow/sme_lane/final.tcl flow/stream.py $(LANE_FLOW),\
+	  $(call layout,sme_lane,fill,flow/sme_lane/fill.tcl,$(SDC_sme_lane)); \
+	  $(call layout,sme_lane,final,flow/sme_lane/final.tcl,$(SDC_sme_lane)); \
+	  LEVEL=sme_lane klayout -zz -r flow/stream.py > build/sme_lane/stream.log 2>&1 || { tail -n 20 build/sme_lane/stream.log; exit 1; })
+	@grep -h "^final: \|^stream: wrote" build/sme_lane/final.log build/sme_lane/stream.log | sed 's/^[a-z]*: /$@: /'
+
+# Routed partition picture for the run record
+route-picture-sme_lane: final-sme_lane
+	@PICTURE=runs/sme_lane_route.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/sme_lane/route_picture.tcl \
+	  > build/sme_lane/route_picture.log 2>&1 || { tail -n 20 build/sme_lane/route_picture.log; exit 1; }
+	@grep -h "^picture: " build/sme_lane/route_picture.log
+
 # Partition timing views, one session a corner
-views-sme_lane: place-sme_lane
-	$(call stage,$@,build/sme_lane/views.stamp,build/sme_lane/place.stamp flow/sme_lane/views.tcl $(CONSTRAINTS_sme_lane),\
+views-sme_lane: final-sme_lane
+	$(call stage,$@,build/sme_lane/views.stamp,build/sme_lane/final.stamp flow/sme_lane/views.tcl $(CONSTRAINTS_sme_lane),\
 	  for corner in slow typical fast; do \
 	    CORNER=$$corner $(call layout,sme_lane,views_$$corner,flow/sme_lane/views.tcl,$(SDC_sme_lane)); \
 	  done)

@@ -39,3 +39,27 @@ set place_density 0.72
 
 # scan
 set sync_first_stage {*stage\[0\]*}
+
+# clock tree
+set port_buffer BUFx4_ASAP7_75t_R
+set cts_max_skew 40
+set cts_cluster_size 32
+
+# repair after the tree and after global routing
+# Hold keeps 10 ps in hand because flat timing of the top sees the
+# partition's hold a few picoseconds worse than it is alone.
+set setup_margin 40
+set hold_margin 10
+set shift_sdc constraints/sme_lane.shift.sdc
+
+# global routing
+# The first global route filled at most 30% of any layer with no overflow,
+# so no layer is derated.
+set layer_adjustments {}
+
+# detailed routing
+set bottom_routing_layer M2
+set top_routing_layer M5
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -16,16 +16,17 @@ foreach vt {R L SL} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${suffix}_nldm_2*.lib*] 0]
   }
 }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # Read the constraints without their driving cells
 # The timing model would count the clock port's driving cell into every arc,
 # which hides hold at the top, so set_driving_cell is skipped here.
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 # Write the view
 write_timing_model -library_name sme_lane_$corner $build_dir/sme_lane_$corner.lib

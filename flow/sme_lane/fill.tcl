@@ -1,0 +1,13 @@
+# Lane partition fill
+
+source flow/sme_lane/corners.tcl
+source flow/sme_lane/settings.tcl
+load_stage route
+
+# Fill every gap in the rows
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to the wires around them.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage fill
