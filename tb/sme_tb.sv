@@ -1312,6 +1312,8 @@ module sme_tb;
     endcase
 
     check_contexts_returned();
+    $display("far side answered %0d BREAKs of the lanes and sent %0d of its own", env.breaks_answered.sum(),
+             env.breaks_sent.sum());
     foreach (env.checks_run[name])
       $display("checked %s: %0d times", name, env.checks_run[name]);
     $display("%0t: %0d writes, %0d completions, %0d errors", $realtime, env.cmds.size(), completions, env.errors);

@@ -53,6 +53,13 @@ module sme_tb_phy (
   real         drop_ns = -1.0e9;
   real         close_ns = -1.0e9;
 
+  // BREAK state
+  bit          break_due;
+  bit          break_own;
+  bit          break_waiting;
+  real         break_sent_ns;
+  string       break_why;
+
   // receive state
   bit          rx_in_frame;
   bit          rx_address;
@@ -158,10 +165,38 @@ module sme_tb_phy (
         drop_connection("lane reset");
       rx_in_frame = 0;
       align_seen = 0;
+      break_due = 0;
+      break_waiting = 0;
     end
     if (!in_reset && was_reset)
       first_access = 1;
     was_reset = in_reset;
+  endfunction
+
+  // Abandon whatever is under way and send BREAK at the next dword
+  function automatic void start_break(bit own, string why);
+    if (conn != C_IDLE)
+      drop_connection(why);
+    tx_frame.delete();
+    tx_meta = null;
+    rx_in_frame = 0;
+    break_due = 1;
+    break_own = own;
+    break_why = why;
+  endfunction
+
+  function automatic dword_t send_break();
+    break_due = 0;
+    if (break_own) begin
+      break_waiting = 1;
+      break_sent_ns = $realtime;
+      env.breaks_sent[lane]++;
+      env.log($sformatf("lane %0d: far side sends BREAK, %s", lane, break_why));
+    end else begin
+      env.breaks_answered[lane]++;
+      env.log($sformatf("lane %0d: far side answers BREAK", lane));
+    end
+    return prim(P_BREAK);
   endfunction
 
   // Claim a target of this leg that has frames for the initiator and send its OPEN
@@ -222,6 +257,18 @@ module sme_tb_phy (
       return prim(P_ALIGN);
     end
 
+    if (break_due)
+      return send_break();
+
+    // send nothing but IDLE until the reply, or until the wait runs out
+    if (break_waiting) begin
+      if (now - break_sent_ns <= cfg.break_timeout_ns)
+        return prim(P_IDLE);
+      break_waiting = 0;
+      env.error($sformatf("lane %0d: no BREAK in answer to the far side's BREAK (%s) within %0.0f ns", lane,
+                          break_why, cfg.break_timeout_ns));
+    end
+
     if (tx_frame.size() > 0)
       return tx_frame.pop_front();
     tx_meta = null;
@@ -257,12 +304,12 @@ module sme_tb_phy (
         end
       end
       C_OPEN_SENT: begin
-        if (now - open_sent_ns > 4000.0) begin
-          env.error($sformatf("lane %0d: OPEN from target %0d got no answer in 4 us", lane, peer.index));
-          peer.lane = -1;
+        if (now - open_sent_ns > cfg.open_timeout_ns) begin
+          env.error($sformatf("lane %0d: OPEN from target %0d got no answer in %0.0f ns", lane, peer.index,
+                              cfg.open_timeout_ns));
           peer.open_after_ns = now + 200.0;
-          peer = null;
-          conn = C_IDLE;
+          start_break(1, "OPEN unanswered");
+          return send_break();
         end
       end
       C_CONNECTED: begin
@@ -439,8 +486,18 @@ module sme_tb_phy (
     if (reset_cycles > 0)
       settle_cycles = 16;
     reset_cycles = 0;
-    if (!rst_rx_n || !link_up)
+    if (!link_up)
       return;
+
+    // A receive reset leaves the lane's transmitter running, so a BREAK it sends then is answered, although
+    // its own receiver may miss the answer.
+    if (!rst_rx_n) begin
+      if (dw === prim(P_BREAK) && !break_waiting && !break_due) begin
+        env.log($sformatf("lane %0d: BREAK from the lane during its receive reset", lane));
+        start_break(0, "BREAK");
+      end
+      return;
+    end
 
     // the synchronizer releases the transmitter a few cycles after the pin
     if (settle_cycles > 0) begin
@@ -464,6 +521,26 @@ module sme_tb_phy (
       return;
     end
 
+    // after its own BREAK the far side drops everything up to a BREAK
+    if (break_waiting) begin
+      if (is_prim(dw) && code == P_BREAK) begin
+        break_waiting = 0;
+        env.note_check("lane answers the far side's BREAK");
+        env.log($sformatf("lane %0d: BREAK reply after %0.1f ns", lane, $realtime - break_sent_ns));
+      end
+      return;
+    end
+
+    // answer a BREAK in any state; one of its own still to go out counts as the answer
+    if (is_prim(dw) && code == P_BREAK) begin
+      env.log($sformatf("lane %0d: BREAK from the lane", lane));
+      if (break_due)
+        break_own = 0;
+      else
+        start_break(0, "BREAK");
+      return;
+    end
+
     if (rx_in_frame) begin
       if (is_data(dw)) begin
         rx_words.push_back(dw[31:0]);
@@ -476,10 +553,6 @@ module sme_tb_phy (
       rx_in_frame = 0;
       if ((rx_address && code == P_EOAF) || (!rx_address && code == P_EOF))
         frame_end();
-      else if (code == P_BREAK) begin
-        if (conn != C_IDLE)
-          drop_connection("BREAK inside a frame");
-      end
       else
         env.error($sformatf("lane %0d: primitive %06h inside a frame", lane, code));
       return;
@@ -546,10 +619,6 @@ module sme_tb_phy (
             end_connection();
         end else
           stray("CLOSE");
-      end
-      P_BREAK: begin
-        if (conn != C_IDLE)
-          drop_connection("BREAK");
       end
       P_OPEN_ACCEPT: begin
         if (conn == C_OPEN_SENT)

@@ -211,6 +211,10 @@ package sme_tb_pkg;
     real rrdy_delay_max_ns;
     int  bit_error_percent;
     bit  collide;
+
+    // far-side waits for an OPEN answer and for a BREAK reply
+    real open_timeout_ns = 4000;
+    real break_timeout_ns = 500;
   endclass
 
   class bench_env;
@@ -264,6 +268,8 @@ package sme_tb_pkg;
     int           naks_sent[8];
     int           crc_errors_sent[8];
     int           late_frames_sent;
+    int           breaks_answered[8];
+    int           breaks_sent[8];
 
     function new(int seed, string test);
       rand_gen = new(seed);
