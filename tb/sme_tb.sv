@@ -783,10 +783,16 @@ module sme_tb;
     foreach (env.lanes[n]) begin
       env.lanes[n].collide = 1;
       env.lanes[n].open_delay_ns = 120;
+      env.lanes[n].open_break_percent = 10;
+      env.lanes[n].idle_break_ns = 3000;
     end
     program_targets();
     for (int n = 4; n < 8; n++)
       ring_write(n + 1, 8'h01, 4);
+
+    // An OPEN dropped during an unanswered BREAK probe costs the lane its connection timeout, so keep it short.
+    for (int n = 0; n < 8; n++)
+      ring_write(n + 1, 8'h02, 60);
     env.max_outstanding = 12;
     // with four OPENs allowed on leg B, a narrow port busy on another lane can exhaust any of its targets
     for (int i = 0; i < 12; i++) begin
@@ -800,6 +806,18 @@ module sme_tb;
     if (env.collisions_won + env.collisions_lost == 0)
       env.error("no OPEN collision happened");
     check_lane_counters(8'h0A, env.rejects_sent, "OPEN_REJECT counter");
+
+    // BREAKs of the far side's own, in place of an OPEN answer and while idle
+    if (env.break_check) begin
+      string counts = "";
+      foreach (env.breaks_sent[n])
+        counts = {counts, $sformatf(" %0d", env.breaks_sent[n])};
+      $display("far-side BREAKs of its own, lanes 0 to 7:%s", counts);
+      if (env.break_missed)
+        $display("note: the far side stopped its BREAK probes at the first one left unanswered");
+      else if (!env.checks_run.exists("lane answers the far side's BREAK"))
+        env.error("the lane answered no BREAK of the far side's own");
+    end
   endtask
 
   task automatic test_nak_timeout();
@@ -1277,11 +1295,14 @@ module sme_tb;
     void'($value$plusargs("seed=%d", seed));
     env = new(seed, test_name);
     env.trace = $test$plusargs("trace");
+    void'($value$plusargs("break_answer=%d", env.break_check));
     env.core_period_ns = core_period_ns;
     env.drive_ns = 0.1 * core_period_ns;
     env.sample_ns = 0.75 * core_period_ns;
     attach_targets();
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
+    if (!env.break_check)
+      $display("note: +break_answer=0, so the far side sends no BREAK of its own to test the lane's answer");
 
     if (known_answer_check() != 0)
       env.error("CRC or scrambler known answers do not match");

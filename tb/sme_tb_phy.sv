@@ -59,6 +59,8 @@ module sme_tb_phy (
   bit          break_waiting;
   real         break_sent_ns;
   string       break_why;
+  real         idle_break_next_ns;
+  bench_random probe_rand;
 
   // receive state
   bit          rx_in_frame;
@@ -265,8 +267,12 @@ module sme_tb_phy (
       if (now - break_sent_ns <= cfg.break_timeout_ns)
         return prim(P_IDLE);
       break_waiting = 0;
-      env.error($sformatf("lane %0d: no BREAK in answer to the far side's BREAK (%s) within %0.0f ns", lane,
-                          break_why, cfg.break_timeout_ns));
+      if (env.break_check) begin
+        env.error($sformatf("lane %0d: no BREAK in answer to the far side's BREAK (%s) within %0.0f ns", lane,
+                            break_why, cfg.break_timeout_ns));
+        env.break_missed = 1;
+      end else
+        env.log($sformatf("lane %0d: BREAK reply wait ran out", lane));
     end
 
     if (tx_frame.size() > 0)
@@ -294,6 +300,10 @@ module sme_tb_phy (
           return prim(P_AIP);
         end
         if (aips_left == 0 && now >= answer_due_ns) begin
+          if (answer_code == P_BREAK) begin
+            start_break(1, "in place of an OPEN answer");
+            return send_break();
+          end
           if (answer_code == P_OPEN_ACCEPT) begin
             start_connection();
             return prim(P_OPEN_ACCEPT);
@@ -336,6 +346,16 @@ module sme_tb_phy (
             collide_now = 0;
             first_access = 0;
             return tx_frame.pop_front();
+          end
+          if (env.break_check && !env.break_missed && cfg.idle_break_ns > 0 && !rx_in_frame) begin
+            if (idle_break_next_ns > 0 && now >= idle_break_next_ns) begin
+              idle_break_next_ns = now + cfg.idle_break_ns * (0.5 + 0.01 * probe_rand.range(0, 100));
+              start_break(1, "while idle");
+              collide_now = 0;
+              return send_break();
+            end
+            if (idle_break_next_ns == 0)
+              idle_break_next_ns = now + cfg.idle_break_ns * (0.5 + 0.01 * probe_rand.range(0, 100));
           end
         end
         collide_now = 0;
@@ -386,6 +406,9 @@ module sme_tb_phy (
       t.lane = lane;
       peer = t;
     end
+    if (env.break_check && !env.break_missed && cfg.open_break_percent > 0 &&
+        probe_rand.chance(cfg.open_break_percent))
+      code = P_BREAK;
     conn = C_OPEN_RECEIVED;
     env.log($sformatf("lane %0d: OPEN to %016h awt %0d, answer %06h", lane, o.dst, o.awt, code));
     answer_code = code;
@@ -654,6 +677,7 @@ module sme_tb_phy (
     while (env == null)
       #1;
     leg = lane < 4 ? 0 : 1;
+    probe_rand = new(17 * lane + 5);
     cfg = env.lanes[lane];
   end
 

@@ -215,6 +215,10 @@ package sme_tb_pkg;
     // far-side waits for an OPEN answer and for a BREAK reply
     real open_timeout_ns = 4000;
     real break_timeout_ns = 500;
+
+    // BREAKs of the far side's own, to see that the lane answers them
+    int  open_break_percent;
+    real idle_break_ns;
   endclass
 
   class bench_env;
@@ -270,6 +274,10 @@ package sme_tb_pkg;
     int           late_frames_sent;
     int           breaks_answered[8];
     int           breaks_sent[8];
+
+    // the lane must answer every BREAK of the far side's own
+    bit           break_check = 1;
+    bit           break_missed;
 
     function new(int seed, string test);
       rand_gen = new(seed);
