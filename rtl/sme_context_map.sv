@@ -42,9 +42,8 @@ module sme_context_map
   logic                release_pending_all;
   logic [7:0]          release_pending_context;
 
-  logic [GROUPS-1:0]      group_any;
-  logic [GROUPS-1:0][3:0] group_index;
-  logic                   take_last;
+  logic [3:0]             group_pick;
+  logic [15:0]            group_bits;
 
   logic       count_take;
   logic       count_free;
@@ -115,37 +114,33 @@ module sme_context_map
     end
   end
 
-  // find the lowest free context in each group of 16
+  // choose the lowest group of 16 with a free context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_any <= '0;
-      group_index <= '0;
+      group_pick <= '0;
     end else begin
-      for (int group = 0; group < GROUPS; group++) begin
-        group_any[group] <= |free_map[group*16 +: 16];
-        group_index[group] <= '0;
-        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-          if (free_map[group*16 + bit_index]) begin
-            group_index[group] <= 4'(bit_index);
-          end
+      for (int group = GROUPS - 1; group >= 0; group--) begin
+        if (|free_map[group*16 +: 16]) begin
+          group_pick <= 4'(group);
         end
       end
     end
   end
 
-  // Pick the lowest group. The two stages still see a taken context for
-  // two cycles, so the pick is withheld for those cycles.
+  // Pick the lowest free context of that group from the map as it stands,
+  // so a taken context is gone from the next pick. A group that has just
+  // emptied gives no pick until the group choice catches up.
+  assign group_bits = free_map[group_pick*16 +: 16];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_last <= 1'b0;
       pick_valid <= 1'b0;
       pick_context <= '0;
     end else begin
-      take_last <= take;
-      pick_valid <= (|group_any) && !take && !take_last;
-      for (int group = GROUPS - 1; group >= 0; group--) begin
-        if (group_any[group]) begin
-          pick_context <= {4'(group), group_index[group]};
+      pick_valid <= (|group_bits) && !take;
+      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+        if (group_bits[bit_index]) begin
+          pick_context <= {group_pick, 4'(bit_index)};
         end
       end
     end
