@@ -51,10 +51,14 @@ set cts_cluster_size 32
 set setup_margin 40
 set hold_margin 10
 set shift_sdc constraints/sme_lane.shift.sdc
+# Shift hold aims at 60 ps at placement, because the delay chain that
+# balances the tx roots against lane_clk grew by that much once routed, and
+# no later stage repairs shift again.
+set shift_hold_margin 60
 
 # global routing
-# The first global route filled at most 30% of any layer with no overflow,
-# so no layer is derated.
+# The first global route filled at most a third of any layer with no
+# overflow, so no layer is derated.
 set layer_adjustments {}
 
 # detailed routing

@@ -20,7 +20,7 @@ report_corners shift_repair
 # down the cells of functional paths that have slack only here. Setup repair
 # may therefore only size up and add buffers.
 repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 
