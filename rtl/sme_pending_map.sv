@@ -21,11 +21,10 @@ module sme_pending_map #(
   logic [SIZE-1:0]        pending;
   logic [SIZE-1:0]        set_mask;
   logic [SIZE-1:0]        take_mask;
-  logic [GROUPS-1:0]      group_any;
-  logic [GROUPS-1:0][3:0] group_index;
+  logic [GROUP_BITS-1:0]  group_pick;
+  logic [15:0]            group_bits;
   logic                   take_pending;
   logic [INDEX_BITS-1:0]  take_index;
-  logic                   take_last;
 
   // decode the updates
   always_comb begin
@@ -63,37 +62,34 @@ module sme_pending_map #(
     end
   end
 
-  // find the lowest pending entry in each group of 16
+  // choose the lowest group of 16 with a pending entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_any <= '0;
-      group_index <= '0;
+      group_pick <= '0;
     end else begin
-      for (int group = 0; group < GROUPS; group++) begin
-        group_any[group] <= |pending[group*16 +: 16];
-        group_index[group] <= '0;
-        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-          if (pending[group*16 + bit_index]) begin
-            group_index[group] <= 4'(bit_index);
-          end
+      for (int group = GROUPS - 1; group >= 0; group--) begin
+        if (|pending[group*16 +: 16]) begin
+          group_pick <= GROUP_BITS'(group);
         end
       end
     end
   end
 
-  // Pick the lowest group. A taken entry still shows in the pick for three
-  // cycles, so the pick is withheld for those cycles.
+  // Pick the lowest entry of that group from the map as it stands. A taken
+  // entry still shows in the map for two cycles, so the pick is withheld
+  // for those cycles. A group that has just emptied gives no pick until the
+  // group choice catches up.
+  assign group_bits = pending[group_pick*16 +: 16];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_last <= 1'b0;
       pick_valid <= 1'b0;
       pick_index <= '0;
     end else begin
-      take_last <= take_pending;
-      pick_valid <= (|group_any) && !take && !take_pending && !take_last;
-      for (int group = GROUPS - 1; group >= 0; group--) begin
-        if (group_any[group]) begin
-          pick_index <= {GROUP_BITS'(group), group_index[group]};
+      pick_valid <= (|group_bits) && !take && !take_pending;
+      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+        if (group_bits[bit_index]) begin
+          pick_index <= {group_pick, 4'(bit_index)};
         end
       end
     end
