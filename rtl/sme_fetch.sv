@@ -36,10 +36,6 @@ module sme_fetch
   input  logic [7:0]                drop_in_context,
   input  logic [1:0]                drop_in_legs,
 
-  // COMMAND frame taken for a new command, per leg
-  input  logic [1:0]                command_valid,
-  input  logic [1:0][7:0]           command_context,
-
   // staging write
   output logic                      write_valid,
   input  logic                      write_ready,
@@ -83,8 +79,6 @@ module sme_fetch
   logic [1:0][4:0]              detach_entry_q;
   logic [1:0]                   detach_copied_q;
   logic [1:0]                   copy_pending_q;
-  logic [1:0]                   command_valid_q;
-  logic [1:0][7:0]              command_context_q;
   logic [1:0]                   answer_done;
   logic [1:0]                   answer_blocked;
 
@@ -104,7 +98,7 @@ module sme_fetch
   logic [ENTRIES-1:0]           releasable;
   logic [ENTRIES-1:0]           entry_dropped;
   logic [7:0]                   stamp_counter;
-  logic [255:0][1:0]            leg_dead;
+  logic [255:0]                 one_leg_dead;
   logic [1:0]                   request_dead;
   logic [1:0]                   drop_now;
 
@@ -247,7 +241,6 @@ module sme_fetch
       lookup_valid_q <= '0;
       detach_valid_q <= '0;
       copy_pending_q <= '0;
-      command_valid_q <= '0;
       lookup_done <= '0;
       lookup_blocked <= '0;
       entry_ready <= '0;
@@ -256,7 +249,6 @@ module sme_fetch
       lookup_valid_q <= lookup_valid;
       detach_valid_q <= detach_valid;
       copy_pending_q <= copy_pending;
-      command_valid_q <= command_valid;
       lookup_done <= answer_done;
       lookup_blocked <= answer_blocked;
       entry_ready <= used & ~fetching & ~bad;
@@ -273,7 +265,6 @@ module sme_fetch
     lookup_attach_q <= lookup_attach;
     detach_entry_q <= detach_entry;
     detach_copied_q <= detach_copied;
-    command_context_q <= command_context;
     lookup_entry <= hit ? hit_entry : free_entry;
   end
 
@@ -427,7 +418,7 @@ module sme_fetch
       match_q[e] <= used[e] && !dead[e][lookup_leg] && entry_context[e] == request_context && entry_chunk[e] == request_chunk;
     end
     free_first_q <= free_first;
-    request_dead <= leg_dead[request_context] | drop_now;
+    request_dead <= (one_leg_dead[request_context] ? {!lookup_leg, lookup_leg} : 2'b00) | drop_now;
     for (int r = 0; r < RECORDS; r++) begin
       refetch_record[r] <= record_hit[r] && request_chunk < record_limit[r];
       record_done[r] <= record_hit[r] && request_chunk + 14'd1 >= record_limit[r];
@@ -549,23 +540,16 @@ module sme_fetch
   end
 
   // A leg dropped alone stays dead for its context, so that entries
-  // fetched later for the other leg do not wait for it. Dropping both legs
-  // frees the context, and a new COMMAND frame makes its leg live again.
+  // fetched later for the other leg do not wait for it. One bit for each
+  // context is enough, because a leg that has been dropped makes no further
+  // lookups for the context, so the dead leg is the one not looking up.
+  // Every context ends with a drop of both legs, which clears its bit
+  // before the context can be used again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      leg_dead <= '0;
-    end else begin
-      for (int c = 0; c < 256; c++) begin
-        for (int leg = 0; leg < 2; leg++) begin
-          if (drop_valid && drop_context == 8'(c) && drop_legs == 2'b11) begin
-            leg_dead[c][leg] <= 1'b0;
-          end else if (drop_valid && drop_context == 8'(c) && drop_legs[leg]) begin
-            leg_dead[c][leg] <= 1'b1;
-          end else if (command_valid_q[leg] && command_context_q[leg] == 8'(c)) begin
-            leg_dead[c][leg] <= 1'b0;
-          end
-        end
-      end
+      one_leg_dead <= '0;
+    end else if (drop_valid) begin
+      one_leg_dead[drop_context] <= drop_legs != 2'b11;
     end
   end
 

@@ -243,8 +243,6 @@ module sme_transfer
     .drop_in_valid       (drop_valid_q),
     .drop_in_context     (drop_context_q),
     .drop_in_legs        (drop_legs_q),
-    .command_valid       (cmf_valid & cmf_ready),
-    .command_context     (cmf_context),
     .write_valid         (write_valid),
     .write_ready         (write_ready),
     .write_address       (write_address),
