@@ -237,7 +237,8 @@ writes back 1 where 2 is due.
 Decisions for the specification
 -------------------------------
 
-The models needed these rules, which the specification does not yet state.
+The models needed these rules. Each was then written into the interface
+description or the plan, where the design follows it.
 
 Link protocol:
 
@@ -282,8 +283,7 @@ Dispatcher:
 12. The progress pipeline's bypass feeds stage two, where the read data
     arrives, from the youngest older access to the same context in stages
     three and four. Under the even-cycle rule only stage four can hold such an
-    access, so the specification should name the stage-four path alone or
-    state where its compare takes place. An access offered on an odd cycle
+    access, so the plan names the stage-four path alone. An access offered on an odd cycle
     waits one cycle.
 13. A leg counts as blocked when it cannot fetch for any reason, a full
     staging buffer included. If the release were to wait for the caps alone,
