@@ -16,7 +16,7 @@ module sme_sync_fifo #(
   output logic [WIDTH-1:0] pop_data
 );
 
-  logic [WIDTH-1:0]   memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
   logic [ADDR_BITS:0] write_pointer;
   logic [ADDR_BITS:0] read_pointer;
   logic [DEPTH-1:0]   write_select;
@@ -45,6 +45,10 @@ module sme_sync_fifo #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
+    // Keep each entry in a register of its own, because a memory written on
+    // several clocks cannot be mapped to flops.
+    logic [WIDTH-1:0] word;
+
     sme_clock_gate u_gate (
       .clk         (clk),
       .enable      (push && !full && write_select[i]),
@@ -53,8 +57,10 @@ module sme_sync_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      memory[i] <= push_data;
+      word <= push_data;
     end
+
+    assign memory[i] = word;
   end
 
 endmodule
