@@ -8,7 +8,7 @@ counts, the pass-through, clock insertion and skew, the one-cycle grant, SRAM
 clock-to-output with its derate, the Gray-pointer bound, staging bandwidth,
 the IR-drop split and the sign-off capacity. The budgets close, by arithmetic
 only. Every fault that they could show is listed below with its failing case.
-A second review of the fixed plan gave the cases S1 to S5. The plan and the
+A second review of the fixed plan gave the cases S1 to S6. The plan and the
 interface description carry every fix.
 
 A serious finding breaks data, ordering or progress, or misses a sign-off
@@ -116,6 +116,19 @@ S5   serious  The dispatcher, supervisor and       The row arbiter holds off eve
               context row by read-modify-write,    update until its write-back.
               and two updates interleave so that
               one is lost.
+S6   serious  A reset of one domain cleared that   A reset or stopped side keeps its        RTL assertion in every     open
+              side's Gray pointers in the cycle    pointers until it sees the far side's    bench run that each Gray
+              its alive bit fell. With rst_core_n  operate bit low, clears them, and raises pointer changes in at most
+              alone asserted while lane 0          alive a cycle later. The operate bits    one bit a cycle while the
+              transmits, the lane side of the txf  cross without a reset, pointers move     far side may operate,
+              FIFO, still operating, samples a     only while the far side is seen          resets
+              write pointer that drops several     operating, and the receive FIFO
+              bits at once before it sees the      publishes a count of whole frames. A
+              reset. Every single-domain reset did reset reaches another domain only
+              the same to the FIFOs it touches,    through these handshakes.
+              and the receive FIFO moved its
+              pointer by a whole frame in normal
+              traffic.
 ==== ======== ==================================== ======================================== ========================== ======
 
 Status

@@ -712,6 +712,12 @@ that ID.
 No port takes or offers a transfer while the logic behind it is in reset. A
 crossing FIFO stays closed until both of its sides are out of reset.
 
+A reset reaches another clock domain only through the handshake of a
+crossing FIFO, whose synchronizers carry both its assertion and its release.
+A side that is reset or stopped keeps its Gray pointers until it sees that
+the far side has stopped operating, and only then clears them, so a pointer
+never changes in more than one bit while the far side may sample it.
+
 ======================== =====================================================================
 port                     held low
 ======================== =====================================================================
