@@ -237,10 +237,12 @@ ports. A core reset while the ring reset is also asserted is a power-on
 reset, and it is the only one that clears the AXI read bookkeeping and frees
 every context.
 
-A transmit reset also stops lane_clk. The rate mux stops it two to three
-cycles after the reset reaches the lane_clk registers, which leaves them
-enough edges for their synchronous reset, and starts it again about five
-cycles after the reset ends. A receive reset or a link drop leaves the
+During a transmit reset the rate mux runs lane_clk from tx24_clk, once it
+sees the 12G leg off, whatever the rate pin selects. The lane_clk registers
+then get edges for their synchronous reset even at power-on, when neither
+leg's enable flop has a known state. About five cycles after the reset ends,
+the mux selects the leg that the rate pin asks for, through the same
+handover as a rate switch. A receive reset or a link drop leaves the
 lane_clk registers running. It closes the lane's side of the core-side FIFOs,
 and the core interface reports the held frames.
 

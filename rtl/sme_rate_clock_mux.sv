@@ -43,9 +43,7 @@ module sme_rate_clock_mux (
     .clock_out (tx12_root)
   );
 
-  // The legs take the transmit reset through plain synchronizers, so it
-  // asserts a few cycles late. lane_clk then gives the lane logic some reset
-  // edges before both legs stop, and phy_tx_data is left at IDLE.
+  // The legs take the transmit reset through plain synchronizers.
   sme_sync u_tx24_reset (
     .clk   (tx24_root),
     .rst_n (1'b1),
@@ -71,9 +69,11 @@ module sme_rate_clock_mux (
     .q     (rate_24g_on_24)
   );
 
+  // The enable synchronizers have no reset, so each leg sees the other's
+  // real state through a reset as well.
   sme_sync u_enable_12g_on_24 (
     .clk   (tx24_root),
-    .rst_n (tx24_rst_n),
+    .rst_n (1'b1),
     .d     (enable_12g),
     .q     (enable_12g_on_24)
   );
@@ -89,11 +89,14 @@ module sme_rate_clock_mux (
     end
   end
 
+  // The 24G leg runs through a transmit reset once the 12G leg is seen off,
+  // so the lane logic gets edges for its synchronous reset even when no leg
+  // ran at power-on. It keeps its state until the synchronizers settle.
   always_ff @(posedge tx24_root) begin
     if (!tx24_rst_n) begin
-      enable_24g <= 1'b0;
-    end else begin
-      enable_24g <= settled_24[1] && rate_24g_on_24 && !enable_12g_on_24;
+      enable_24g <= !enable_12g_on_24;
+    end else if (settled_24[1]) begin
+      enable_24g <= rate_24g_on_24 && !enable_12g_on_24;
     end
   end
 
@@ -107,7 +110,7 @@ module sme_rate_clock_mux (
 
   sme_sync u_enable_24g_on_12 (
     .clk   (tx12_root),
-    .rst_n (tx12_rst_n),
+    .rst_n (1'b1),
     .d     (enable_24g),
     .q     (enable_24g_on_12)
   );
