@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 include tools/tools.mk
+include tools/checks.mk
 
 LEVELS := sme_lane sataran_sme
 DESIGN_sme_lane := designs/sme_lane.json
@@ -19,7 +20,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level))
+.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
 
 all: place-sataran_sme
 
@@ -131,13 +132,59 @@ bench:
 model:
 	murphi/run.sh
 
+# Netlist checks
+# The last netlist of each level is the one that equivalence and the scan
+# shift judge: the partition's routed netlist, and the top's placed one until
+# the top routes.
+design_clocks = $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(1)"))["clocks"]))')
+CLOCKS_sme_lane = $(call design_clocks,$(DESIGN_sme_lane))
+CLOCKS_sataran_sme = $(call design_clocks,$(DESIGN_sataran_sme))
+NETLIST_sme_lane := build/sme_lane/final.v
+NETLIST_sataran_sme := build/sataran_sme/place.v
+LAST_STAGE_sme_lane := final-sme_lane
+LAST_STAGE_sataran_sme := netlist-sataran_sme
+
+netlist-sataran_sme: place-sataran_sme
+	$(call stage,$@,build/sataran_sme/netlist.stamp,build/sataran_sme/place.stamp tests/scan/placed_netlist.tcl $(COMMON_FLOW) $(TOOL_INPUTS),\
+	  $(call layout,sataran_sme,placed_netlist,tests/scan/placed_netlist.tcl,$(SDC_sataran_sme)))
+
+scan-sme_lane: final-sme_lane
+	tests/scan/run.sh sme_lane
+
+scan-sataran_sme: netlist-sataran_sme final-sme_lane
+	tests/scan/run.sh sataran_sme
+
+# Four-state reset check, RTL first, then the synthesized netlist
+xcheck-sme_lane: synth-sme_lane
+	tests/four_state/run.sh sme_lane
+	tests/four_state/run.sh sme_lane --netlist
+
+xcheck-sataran_sme: synth-sataran_sme synth-sme_lane
+	tests/four_state/run.sh sataran_sme
+	tests/four_state/run.sh sataran_sme --netlist
+
+# Equivalence of the last netlist to the RTL
+# EQUIV_NETLIST and EQUIV_DIR let another netlist stand in.
+define equiv_rule
+equiv-$(1): $$(LAST_STAGE_$(1)) synth-$(1)
+	@$$(call equivalence,$(1),$$(or $$(EQUIV_NETLIST),$$(NETLIST_$(1))),$$(or $$(EQUIV_DIR),build/equiv/$(1)),$$(BLACKBOXES_$(1)),$$(CLOCKS_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
+
+# Each check on an input that it must reject
+expect-failures: final-sme_lane
+	tests/scan/expect_failures.sh
+	tests/four_state/expect_failure.sh
+	tests/equivalence/expect_failure.sh
+
 # Continuous integration
 # Every step runs even after another fails, so one run reports all misses.
 ci:
 	$(MAKE) --no-print-directory -k \
 	  $(foreach level,$(LEVELS),design-$(level)) \
 	  place-sme_lane check-sme_lane early-sme_lane picture-sme_lane \
-	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme
+	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme \
+	  equiv-sme_lane equiv-sataran_sme
 
 # Full sign-off of every level, partition first
 signoff:
