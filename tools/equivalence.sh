@@ -72,7 +72,7 @@ if count != 1:
 open(target, "w").write(text)
 PY
 
-# Take x of the RTL as free where the reference says it has some
+# Let unknown values of the RTL take any value where the reference has some
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
   golden_x=dont_care
