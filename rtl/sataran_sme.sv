@@ -271,16 +271,16 @@ module sataran_sme
     .rst_n       (ring_reset_in_core_n)
   );
 
-  // Distribute each reset through exactly two stages: a common one, one at
-  // each destination, so every partition and the top logic leave reset on
-  // the same edge. The second stages are separate flops so that each can
-  // be placed beside its partition.
+  // Distribute each reset through exactly two stages, so every partition and
+  // the top logic leave reset on the same edge. The top logic takes a common
+  // stage and one of its own. Each partition's core reset takes one stage
+  // here, placed beside it, and one inside the partition.
   always_ff @(posedge core_clock) begin
     core_reset_first_n <= core_reset_synced_n;
     both_reset_first_n <= core_reset_synced_n || ring_reset_in_core_n;
     core_rst_n <= core_reset_first_n;
     both_rst_n <= both_reset_first_n;
-    lane_core_rst_n <= {LANES{core_reset_first_n}};
+    lane_core_rst_n <= {LANES{core_reset_synced_n}};
   end
 
   always_ff @(posedge ring_clk) begin

@@ -45,6 +45,7 @@ module sme_lane
 );
 
   // clocks and resets
+  logic        core_reset_n;
   logic        lane_clk;
   logic        lane_rst_n;
   logic        rx_clk;
@@ -177,6 +178,12 @@ module sme_lane
   logic        scan_lane_second;
   logic        scan_lane_third;
 
+  // The top sends the core reset one stage early, and this flop takes the
+  // port to a single load so that its hold buffers delay no other path.
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   // rate clock mux and lane_clk
   sme_rate_clock_mux u_rate_clock_mux (
     .tx24_clk   (tx24_clk),
@@ -254,7 +261,7 @@ module sme_lane
   // core-side crossings
   sme_gray_fifo #(.WIDTH(34), .DEPTH(16)) u_txf_fifo (
     .wr_clk    (core_clk),
-    .wr_rst_n  (core_rst_n),
+    .wr_rst_n  (core_reset_n),
     .wr_valid  (txf_fifo_valid),
     .wr_ready  (txf_fifo_ready),
     .wr_data   (txf_fifo_data),
@@ -277,7 +284,7 @@ module sme_lane
     .wr_free   (),
     .wr_active (txs_lane_active),
     .rd_clk    (core_clk),
-    .rd_rst_n  (core_rst_n),
+    .rd_rst_n  (core_reset_n),
     .rd_valid  (txs_core_valid),
     .rd_ready  (txs_core_ready),
     .rd_data   (txs_core_code),
@@ -293,7 +300,7 @@ module sme_lane
     .wr_free   (rxf_lane_free),
     .wr_active (rxf_lane_active),
     .rd_clk    (core_clk),
-    .rd_rst_n  (core_rst_n),
+    .rd_rst_n  (core_reset_n),
     .rd_valid  (rxf_core_valid),
     .rd_ready  (rxf_core_ready),
     .rd_data   (rxf_core_data),
@@ -303,7 +310,7 @@ module sme_lane
   // core interface
   sme_lane_core u_core (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .test_enable    (scan_en),
     .txf_valid      (txf_valid),
     .txf_ready      (txf_ready),
@@ -336,7 +343,7 @@ module sme_lane
 
   sme_sync #(.WIDTH(3)) u_core_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_reset_n),
     .d     ({lane_ready, phy_link_up, enable_24g}),
     .q     ({core_lane_ready, lst_link_up, lst_rate_24g})
   );
@@ -552,7 +559,7 @@ module sme_lane
                      scan_ring, scan_rx, scan_lane, scan_core};
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       scan_core <= 1'b0;
     end else if (scan_en) begin
       scan_core <= scan_in[0];
