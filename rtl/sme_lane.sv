@@ -388,6 +388,7 @@ module sme_lane
     .rst_n                     (lane_rst_n),
     .link_up                   (lane_link_up),
     .flush                     (flush),
+    .receive_up                (receive_up),
     .sas_address               (sas_address),
     .retry_limit               (retry_limit),
     .ack_timeout               (ack_timeout),

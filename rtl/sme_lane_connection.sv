@@ -7,6 +7,7 @@ module sme_lane_connection
   input  logic        rst_n,
   input  logic        link_up,
   input  logic        flush,
+  input  logic        receive_up,
 
   // configuration, quasi-static
   input  logic [63:0] sas_address,
@@ -75,6 +76,7 @@ module sme_lane_connection
     CLOSE_SEND,
     CLOSE_WAIT,
     BREAK_SEND,
+    BREAK_WAIT,
     DRAIN,
     DROP
   } state_t;
@@ -87,6 +89,12 @@ module sme_lane_connection
 
   state_t      state;
   state_t      break_next;
+  logic        break_heard;
+  logic        break_seen;
+  logic        break_answered;
+  logic        break_owed;
+  logic        receive_seen;
+  logic        receive_lost;
   logic [63:0] remote_address;
   logic        remote_done;
   logic        remote_close;
@@ -183,7 +191,8 @@ module sme_lane_connection
       state_ticks <= '0;
       state_timeout <= 1'b0;
     end else begin
-      if (tx_command_done || rx_aip || (state != OPEN_WAIT && state != DONE_WAIT && state != CLOSE_WAIT)) begin
+      if (tx_command_done || (rx_aip && state != BREAK_WAIT)
+          || (state != OPEN_WAIT && state != DONE_WAIT && state != CLOSE_WAIT && state != BREAK_WAIT)) begin
         state_ticks <= '0;
       end else if (tick && state_ticks != 16'hFFFF) begin
         state_ticks <= state_ticks + 1'b1;
@@ -208,7 +217,8 @@ module sme_lane_connection
         incoming_wait_time <= rx_open_wait_time;
         incoming_for_us <= (rx_open_destination == sas_address);
         incoming_age <= '0;
-      end else if (state == IDLE || state == BACKOFF || (state == OPEN_WAIT && incoming_judged) || connected) begin
+      end else if (state == IDLE || state == BACKOFF || (state == OPEN_WAIT && incoming_judged) || connected
+                   || state == BREAK_SEND || state == BREAK_WAIT) begin
         incoming_pending <= 1'b0;
       end else if (incoming_pending && !incoming_judged) begin
         incoming_age <= incoming_age + 1'b1;
@@ -286,11 +296,31 @@ module sme_lane_connection
 
   assign command_busy = tx_command_valid && !tx_command_done;
 
+  // A received BREAK is kept until a state that can answer it takes it, so
+  // one that arrives while an OPEN or a drop is going out is not lost.
+  assign break_seen = (rx_break || break_heard) && receive_up;
+
+  // A receive reset or link drop after the receive side first came up owes
+  // the far end a BREAK. It goes out only once the receive side is up
+  // again, because a reply that arrives before then is lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receive_seen <= 1'b0;
+    end else if (receive_up) begin
+      receive_seen <= 1'b1;
+    end
+  end
+
+  assign receive_lost = receive_seen && !receive_up;
+
   // connection state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       break_next <= IDLE;
+      break_heard <= 1'b0;
+      break_answered <= 1'b0;
+      break_owed <= 1'b0;
       remote_address <= '0;
       remote_done <= 1'b0;
       remote_close <= 1'b0;
@@ -316,6 +346,14 @@ module sme_lane_connection
       if (rx_close) begin
         remote_close <= 1'b1;
       end
+      if (rx_break) begin
+        break_heard <= 1'b1;
+      end
+
+      // Only the lane's own BREAK still unanswered stands in for the one owed.
+      if (receive_lost && state != BREAK_WAIT) begin
+        break_owed <= 1'b1;
+      end
 
       if (fail_pending && status_ready && occupied == '0) begin
         fail_pending <= 1'b0;
@@ -331,7 +369,16 @@ module sme_lane_connection
 
       unique case (state)
         IDLE: begin
-          if (incoming_pending) begin
+          if (break_owed || receive_lost) begin
+            arbitrating <= 1'b0;
+            break_next <= IDLE;
+            state <= BREAK_SEND;
+          end else if (break_seen) begin
+            break_heard <= 1'b0;
+            break_answered <= 1'b1;
+            break_next <= IDLE;
+            state <= BREAK_SEND;
+          end else if (incoming_pending) begin
             answer_accept <= incoming_for_us && link_up && !flush;
             answer_bad_destination <= !incoming_for_us;
             remote_address <= incoming_source;
@@ -359,6 +406,13 @@ module sme_lane_connection
         OPEN_WAIT: begin
           if (flush || !link_up) begin
             arbitrating <= 1'b0;
+            break_heard <= 1'b0;
+            break_answered <= break_seen;
+            break_next <= IDLE;
+            state <= BREAK_SEND;
+          end else if (break_seen) begin
+            break_heard <= 1'b0;
+            break_answered <= 1'b1;
             break_next <= IDLE;
             state <= BREAK_SEND;
           end else if (incoming_pending && incoming_judged && incoming_wins) begin
@@ -376,7 +430,7 @@ module sme_lane_connection
             fail_pending <= 1'b1;
             fail_code <= TXS_REJECT_PERMANENT;
             state <= DROP;
-          end else if (rx_open_reject || rx_break || state_timeout) begin
+          end else if (rx_open_reject || state_timeout) begin
             if (retries_spent) begin
               fail_pending <= 1'b1;
               fail_code <= TXS_RETRIES_EXHAUSTED;
@@ -399,6 +453,11 @@ module sme_lane_connection
           if (flush) begin
             arbitrating <= 1'b0;
             state <= IDLE;
+          end else if (break_seen) begin
+            break_heard <= 1'b0;
+            break_answered <= 1'b1;
+            break_next <= IDLE;
+            state <= BREAK_SEND;
           end else if (incoming_pending) begin
             answer_accept <= incoming_for_us && link_up;
             answer_bad_destination <= !incoming_for_us;
@@ -420,16 +479,21 @@ module sme_lane_connection
         CONNECTED, DONE_SEND, DONE_WAIT, CLOSE_SEND, CLOSE_WAIT: begin
           if (flush) begin
             silent_clear <= 1'b1;
+            break_heard <= 1'b0;
+            break_answered <= break_seen;
             break_next <= IDLE;
+            state <= BREAK_SEND;
+          end else if (break_seen) begin
+            draining <= 1'b1;
+            break_heard <= 1'b0;
+            break_answered <= 1'b1;
+            break_next <= DRAIN;
             state <= BREAK_SEND;
           end else if (table_timeout) begin
             timeout_event <= 1'b1;
             draining <= 1'b1;
             break_next <= DRAIN;
             state <= BREAK_SEND;
-          end else if (rx_break) begin
-            draining <= 1'b1;
-            state <= DRAIN;
           end else begin
             unique case (state)
               CONNECTED: begin
@@ -468,8 +532,26 @@ module sme_lane_connection
           end
         end
 
+        // A BREAK that answers one, or that crosses one from the far end,
+        // needs no reply.
         BREAK_SEND: begin
+          if (break_seen) begin
+            break_heard <= 1'b0;
+            break_answered <= 1'b1;
+          end
           if (tx_command_done) begin
+            break_answered <= 1'b0;
+            break_owed <= 1'b0;
+            state <= (break_answered || break_seen) ? break_next : BREAK_WAIT;
+          end
+        end
+
+        // wait for the reply, dropping everything else
+        BREAK_WAIT: begin
+          if (break_seen) begin
+            break_heard <= 1'b0;
+            state <= break_next;
+          end else if (state_timeout) begin
             state <= break_next;
           end
         end
@@ -487,6 +569,13 @@ module sme_lane_connection
           end
         end
       endcase
+
+      // Drop BREAKs heard before the receive side was lost. The BREAK owed
+      // after the loss takes their place, and it waits for its reply.
+      if (!receive_up) begin
+        break_heard <= 1'b0;
+        break_answered <= 1'b0;
+      end
     end
   end
 
@@ -507,7 +596,7 @@ module sme_lane_connection
       end
       DONE_SEND: tx_command = CMD_DONE;
       CLOSE_SEND: tx_command = CMD_CLOSE;
-      BREAK_SEND: tx_command = CMD_BREAK;
+      BREAK_SEND: tx_command_valid = receive_up;
       DROP: tx_command = CMD_DROP;
       default: tx_command_valid = 1'b0;
     endcase
@@ -541,7 +630,7 @@ module sme_lane_connection
       frame_enable <= 1'b0;
     end else begin
       frame_enable <= (state == CONNECTED) && settled && head_match && link_up && !flush
-                   && !tx_frame_started && !table_timeout && !rx_break
+                   && !tx_frame_started && !table_timeout && !break_seen
                    && (credit != '0) && (occupied != FULL_COUNT);
     end
   end
