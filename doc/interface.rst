@@ -331,6 +331,12 @@ state, idle included. Two BREAKs that cross count as each other's reply. Each
 end keeps at most one BREAK unanswered, so after a receive reset or a link
 drop the lane sends BREAK unless its own BREAK is still unanswered.
 
+The lane sends that BREAK only once its receive side is up again, because a
+reply that arrives before then is lost. A BREAK that the lane still owed the
+far end as a reply goes out then as its own, and the lane waits for the reply.
+The first link-up after power-on or a transmit reset is not a drop, so no
+BREAK follows it.
+
 A BREAK received in a connection reports every frame in the ACK/NAK table
 ACK_TIMEOUT, oldest first, as an ACK/NAK timeout does, but counter 0x0C does
 not count it.
@@ -731,7 +737,9 @@ port                     held low
 ``txs_valid``            during the core reset. Frames aborted by a lane reset are reported.
 ``rxf_valid``            during the core reset and the lane's transmit or receive reset
 ``lst_ready``            during any of those resets, while the link is down, and until a lane
-                         has ended its connection and cleared its ACK/NAK table
+                         has ended its connection and cleared its ACK/NAK table. A lane that
+                         sends BREAK after a reset or a link drop has ended its connection
+                         when the reply arrives or the BREAK reply wait runs out.
 ======================== =====================================================================
 
 Each held signal rises no later than 64 cycles of its own clock after the
