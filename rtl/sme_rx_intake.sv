@@ -366,10 +366,12 @@ module sme_rx_intake
     end
   end
 
-  // An XFER_RDY is written back only when its leg's slot is empty, since
-  // the row write and the hand-over to the transfer logic are one step.
-  assign row_request_valid = state == LOCK
-                          || (state == WRITE && job_write && (job_burst_done || !xfr_valid[job_leg]));
+  // The row write and the hand-over of an XFER_RDY to the transfer logic
+  // are one step, so the job waits for its leg's slot to empty. It waits
+  // before it takes the row's lock, because the slot can stay full for
+  // hundreds of cycles and a held lock stalls the supervisor's scan too.
+  assign row_request_valid = (state == LOCK && (job_burst_done || !xfr_valid[job_leg]))
+                          || (state == WRITE && job_write);
   assign row_request_write = state == WRITE;
   assign row_request_peek = 1'b0;
   assign row_request_context = job_context;

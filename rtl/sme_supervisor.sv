@@ -96,7 +96,10 @@ module sme_supervisor
   logic [7:0] peek_context;
   leg_state_t [1:0] peek_state;
   logic [1:0][15:0] peek_age;
+  logic       candidate_push;
+  logic       candidate_full;
   logic       candidate_valid;
+  logic       candidate_pop;
   logic [7:0] candidate_context;
 
   job_kind_t    job_kind;
@@ -430,7 +433,7 @@ module sme_supervisor
   end
 
   // Scan every row with peeks, at most one every other cycle, which takes
-  // well under a tick for all 256. A peek that finds a late leg names a
+  // well under a tick for all 256. A peek that finds a late leg queues a
   // candidate, and the job then checks it again under the row's lock.
   assign scan_issue = state inside {IDLE, TAKE, WAIT_ROW, DIFFERENCE, AGE, DECIDE} && !scan_wait && !candidate_valid;
 
@@ -487,24 +490,36 @@ module sme_supervisor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      candidate_valid <= 1'b0;
-      candidate_context <= '0;
-    end else if (state == IDLE && !error_valid && frame_waiting == '0 && candidate_valid) begin
-      candidate_valid <= 1'b0;
-    end else if (peek_valid && !candidate_valid
-                 && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
-                  || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit))) begin
-      candidate_valid <= 1'b1;
-      candidate_context <= peek_context;
-    end
-  end
+  // The scan stops while a candidate waits, but up to three peeks are
+  // still on their way then. Queue every late row they find, because the
+  // scan has passed those rows and would reach them again only a whole
+  // scan later.
+  assign candidate_push = peek_valid
+                       && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
+                        || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit));
+  assign candidate_pop = state == IDLE && !error_valid && frame_waiting == '0;
+
+  sme_sync_fifo #(
+    .WIDTH (8),
+    .DEPTH (4)
+  ) u_candidate_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_enable (test_enable),
+    .clear     (1'b0),
+    .push      (candidate_push),
+    .push_data (peek_context),
+    .full      (candidate_full),
+    .valid     (candidate_valid),
+    .pop       (candidate_pop),
+    .pop_data  (candidate_context)
+  );
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((frame_push & frame_full) == '0);
       assert (!error_push || !error_full);
+      assert (!candidate_push || !candidate_full);
     end
   end
 
