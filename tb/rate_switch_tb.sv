@@ -734,17 +734,50 @@ module rate_switch_tb;
     join_none
   endtask
 
-  // Require that every lane other than the one switching carried DATA frames meanwhile
+  // burst that each lane was part-way through when the phase began
+  target_cmd phase_burst[8];
+  int        phase_burst_offset[8];
+
+  // Note each lane's burst under way, as its target sees it
+  function automatic void note_bursts();
+    for (int n = 0; n < 8; n++)
+      phase_burst[n] = null;
+    foreach (env.targets[i])
+      foreach (env.targets[i].active[j]) begin
+        target_cmd tc = env.targets[i].active[j];
+        if (tc.state == TC_BURST && tc.burst_lane >= 0 && !tc.failed && !tc.dead) begin
+          phase_burst[tc.burst_lane] = tc;
+          phase_burst_offset[tc.burst_lane] = tc.next_offset;
+        end
+      end
+  endfunction
+
+  // Fail a lane other than the one switching that stopped inside a burst. A lane with no burst
+  // may stay idle for a whole phase, because a target's COMMAND frames and bursts wait for the
+  // lane connected to it, and cmd_ready stays low while either leg's COMMAND queue is full.
   function automatic void check_phase(int switched, string what);
     string counts = "";
+    string idle = "";
     for (int n = 0; n < 8; n++) begin
+      target_cmd tc = phase_burst[n];
       counts = {counts, $sformatf(" %0d", data_frames_phase[n])};
-      if (n != switched && data_frames_phase[n] == 0)
-        env.error($sformatf("lane %0d carried no DATA frame while lane %0d %s", n, switched, what));
+      if (n == switched)
+        continue;
+      if (tc != null && !tc.failed && !tc.dead) begin
+        if (tc.state == TC_BURST && tc.burst_lane == n && tc.next_offset == phase_burst_offset[n])
+          env.error($sformatf("lane %0d stopped at offset %0d of write %0d while lane %0d %s", n,
+                              tc.next_offset, tc.cmd.id, switched, what));
+        else
+          env.note_check("burst under way kept going");
+      end else if (data_frames_phase[n] == 0)
+        idle = {idle, $sformatf(" %0d", n)};
     end
     $display("%0t: DATA frames per lane while lane %0d %s:%s", $realtime, switched, what, counts);
+    if (idle != "")
+      $display("%0t: idle with no burst under way: lane%s", $realtime, idle);
     for (int n = 0; n < 8; n++)
       data_frames_phase[n] = 0;
+    note_bursts();
   endfunction
 
   // run control
