@@ -26,14 +26,18 @@ lane_clk pulses                every high and low pulse is 833 ps or longer, fro
 switch pause                   lane_clk stops no longer than 17 tx12_clk cycles in a switch
 new rate                       lane register 0x06 shows ready, link up and the new rate, and
                                lane_clk runs at that rate
-other lanes                    every lane that is not switching carries DATA frames in each
-                               phase, and every DATA frame on it follows the previous one of
-                               its burst on the wire and at the target, with the right data
+other lanes                    a burst under way on a lane that is not switching moves on
+                               within each phase, and every DATA frame on such a lane follows
+                               the previous one of its burst on the wire and at the target,
+                               with the right data
 writes                         a leg may fail only with LANE_RESET while it was in flight
                                during a switch of a lane of its leg, or with an ACK, XFER_RDY
                                or RESPONSE timeout if it also had a frame on that lane. Every
                                other leg completes GOOD, and every context returns
 ============================== ==============================================================
+
+A lane that has no burst may stay idle through a phase, and the bench lists
+such lanes. A write that never completes fails the drain at the end.
 
 A leg whose burst was cut by the link drop can have its remaining frames sent
 after the link returns, with a gap in offset. The interface description
@@ -82,6 +86,72 @@ DATA frames checked on the wire              1,365             1,399
 errors on the seven other lanes              0                 0
 ============================================ ================= =================
 
+Seed 4
+------
+
+On a5eb218 seeds 1, 2 and 3 passed and seed 4 failed, with every lane_clk
+pulse clean::
+
+    ERROR 61652.5 ns: lane 4 carried no DATA frame while lane 3 switched to 12G
+    61652.5 ns: DATA frames per lane while lane 3 switched to 12G: 7 11 4 4 0 11 12 6
+    RATE SWITCH FAIL
+
+Lane 4 had not stalled. Through the whole phase, from 54.6 to 61.7 us, it was
+ready and idle, and leg B's dispatcher held no burst or COMMAND frame for it.
+The dispatcher had lane 4 connected to target 8 and lanes 5 to 7 to targets 9
+to 11, so only a write to target 8 could use lane 4, and target 8 had none.
+Its previous write ended with a RESPONSE at 54.2 us, and its next one (write
+39, to targets 3 and 8) was taken at 60.5 us, so its first DATA frame went
+out at 62.1 us, after the phase had ended.
+
+The design took no write from 52.4 to 56.7 us or from 56.7 to 60.5 us,
+although ``cmd_valid`` was high. First the leg B COMMAND frame of context 0
+waited for lane 5, which was sending two bursts (4,096 and 3,604 bytes) to its
+target (9). Then the leg A COMMAND frame of context 2 waited for lane 3,
+which was sending a 4 KiB burst to its target (1) at 12G. The interface description (Write flow,
+and Requests that meet) requires both. A COMMAND frame goes on the lane
+connected to its target and only between bursts, and ``cmd_ready`` stays low
+while either leg's COMMAND queue is full. No write for lane 4 could therefore
+enter the design in that window. The bench asked for DATA frames on every
+lane in every phase, which is more than the requirement that no frame is lost
+or reordered on the other lanes.
+
+The bench was corrected, and the design is unchanged. At the start of each
+phase the bench notes the burst that each lane is part-way through, as the
+target models see it, and it fails the phase if such a burst on a lane other
+than the switching one is still at the same offset at the end. Lost and
+reordered frames are caught as before, by the offset checks on the wire and at
+the targets and by the completion check, which lets a leg fail only when the
+switching lane can explain it. With the change, seed 4 reports the lane as
+idle and passes::
+
+    61652.5 ns: DATA frames per lane while lane 3 switched to 12G: 7 11 4 4 0 11 12 6
+    61652.5 ns: idle with no burst under way: lane 4
+    checked burst under way kept going: 45 times
+    RATE SWITCH PASS
+
+Seeds 1 to 6, before (a5eb218) and after (fc54cae) the bench change, with the
+figures of the second run:
+
+==== ======== ======= ============ ========= ================ ============= ===========
+seed before   after   writes       both legs DATA frames      bursts        idle lanes
+                      completed    GOOD      checked at the   followed
+                                             targets          across phases
+==== ======== ======= ============ ========= ================ ============= ===========
+1    pass     pass    89 of 89     76        1,442            45            none
+2    pass     pass    85 of 85     68        1,378            27            none
+3    pass     pass    95 of 95     81        1,360            43            none
+4    fail     pass    92 of 92     78        1,440            45            lane 4 once
+5    pass     pass    90 of 90     77        1,339            30            none
+6    pass     pass    96 of 96     85        1,438            41            none
+==== ======== ======= ============ ========= ================ ============= ===========
+
+No seed had a short pulse or a gap on a lane that was not switching.
+
+Note that a 4 KiB burst at 12G held the command port for about 4 us in seed 4,
+because the COMMAND queue of each leg holds one frame. The specification
+allows this. A deeper queue would let writes to other targets in meanwhile.
+
 Bad input
 ---------
 
@@ -91,10 +161,21 @@ should, with seven short pulses in the switches of lanes 0 to 4 (from 265 to
 796 ps). The glitches also upset the other lanes, which left a leg B with an
 XFER_RDY_TIMEOUT that no switch explains and some lanes without DATA frames.
 
+For the burst check, a copy of the bench holds the feeder of lane 6 off
+(``send_valid`` forced low) from the first moment after 70 us at which lane 6
+is inside a burst. Seed 4, cut at 120 us with ``+limit_ns``, then fails as it
+should. Lane 0 stopped as well, which was not traced further::
+
+    70050.0 ns: FAULT lane 6 feeder held off
+    ERROR 82952.5 ns: lane 0 stopped at offset 5120 of write 44 while lane 4 switched back to 24G
+    ERROR 82952.5 ns: lane 6 stopped at offset 6144 of write 40 while lane 4 switched back to 24G
+    RATE SWITCH FAIL
+
 Not run
 -------
 
 The final netlists were not run, because no routed netlist exists yet. The
-script takes one with ``--files``, ``--netlist`` and ``--probe``. Only seed 1
-was run. A rate change with the link kept up, and a transmit reset alone
+script takes one with ``--files``, ``--netlist`` and ``--probe``. Seeds 1 to 6
+were run. The main testbench was not run again for the bench change, because
+neither the design nor its files changed. A rate change with the link kept up, and a transmit reset alone
 after power-on (which also restarts lane_clk), were not tried.
