@@ -71,6 +71,37 @@ module sme_tb_axi (
     end
   endfunction
 
+  // Find the write whose host range holds this address
+  function automatic bench_cmd write_at(logic [47:0] address);
+    foreach (env.cmds[i])
+      if (address >= env.cmds[i].addr && address < env.cmds[i].addr + 48'(env.cmds[i].count))
+        return env.cmds[i];
+    return null;
+  endfunction
+
+  // A burst reads one chunk, or its part on one side of a 4 KiB boundary, and whole beats past the end
+  function automatic void check_read_range(logic [47:0] address, int beats);
+    bench_cmd c = write_at(address);
+    int offset;
+    int chunk_end;
+    if (c == null) begin
+      env.error($sformatf("AXI burst at %012h reads no write's data", address));
+      return;
+    end
+    offset = int'(address - c.addr);
+    chunk_end = (offset / 1024 + 1) * 1024;
+    if (chunk_end > int'(c.count))
+      chunk_end = int'(c.count);
+    if (offset % 1024 != 0 && address[11:0] != 0)
+      env.error($sformatf("AXI burst at %012h starts at offset %0d of write %0d, inside a chunk", address, offset,
+                          c.id));
+    else if (offset + 32 * beats > (chunk_end + 31) / 32 * 32)
+      env.error($sformatf("AXI burst at %012h of %0d beats reads past byte %0d of write %0d", address, beats,
+                          chunk_end, c.id));
+    else
+      env.note_check("AXI burst within its chunk");
+  endfunction
+
   initial begin
     arready = 0;
     rvalid = 0;
@@ -146,6 +177,8 @@ module sme_tb_axi (
           env.error($sformatf("AXI burst at %012h of %0d beats crosses 4 KiB", araddr, arlen + 1));
         if (ar_held && ar_last != {arlen, arid, araddr})
           env.error("AXI address changed while waiting for arready");
+        if (!ar_held)
+          check_read_range(araddr, int'(arlen) + 1);
         if (reset_cycles > 2 && !ar_held)
           env.error("axi_arvalid rose during the core reset");
         ar_last = {arlen, arid, araddr};
