@@ -167,6 +167,11 @@ dict for {clock insts} $domains {
       $si connect $previous
       set previous [output_net $inst]
     }
+
+    # Move the scan output to the chain end
+    # The port's old net still feeds the hold loop of the RTL's placeholder
+    # flop, so it is renamed. Under the port's name the written netlist would
+    # drive the port from both the placeholder and the chain end.
     set old_net [$scan_out getNet]
     if {$old_net ne "NULL"} {
       $scan_out disconnect
@@ -177,6 +182,9 @@ dict for {clock insts} $domains {
       if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
         foreach iterm [$old_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
         odb::dbNet_destroy $old_net
+      } elseif {[$old_net getName] eq [$scan_out getName]} {
+        $old_net rename "scan_placeholder_$index"
+        puts "scan stitch: net [$scan_out getName] renamed scan_placeholder_$index"
       }
     }
     $scan_out connect $previous
@@ -190,3 +198,11 @@ set file [open $build_dir/scan_chains.tsv w]
 puts $file "chain\tclock\tflops\tfirst\tlast"
 foreach line $report { puts $file [join $line "\t"] }
 close $file
+
+# Stop on a net that carries a port's name but no longer reaches that port
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    error "scan stitch: net [$bterm getName] is apart from its port"
+  }
+}

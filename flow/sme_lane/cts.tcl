@@ -4,21 +4,6 @@ source flow/sme_lane/corners.tcl
 source flow/sme_lane/settings.tcl
 load_stage place
 
-# Rename nets that carry a port's name but no longer reach that port
-# The scan stitch moves each scan output port off its flop and leaves the old
-# net, still named after the port, on the flop's other loads. Written out as
-# Verilog, that net would drive the port a second time.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$bterm getNet] ne $net} {
-    set held "held_[regsub -all {[][]} $name _]"
-    $net rename $held
-    puts "cts: renamed net $name to $held"
-  }
-}
-
 # Buffer every port
 # The repair skips ports under case analysis and the clock pins, so each
 # input still without a buffer of its own gets one here.
