@@ -1,0 +1,169 @@
+Lane partition sign-off
+=======================
+
+This run took the routed lane partition of ``runs/sme_lane_route.rst``
+through the whole sign-off for the first time and fixed the flow where a
+check failed. You rebuild the layout and its views with
+``make final-sme_lane`` and ``make views-sme_lane``, and repeat the run with
+``signoff run signoff/sme_lane.toml -j 4``. The run on the final layout was
+made with ``--record``, so its figures now stand in ``runs/signoff.csv``.
+
+Two whole runs were made. The first read the layout of the route record, in
+which the clock tree stage renamed the scan output nets. It was stopped in
+gate-level simulation once every check but ``drc``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``mutants`` and ``record`` had given its
+verdict, because the cause of the simulation failures was known by then.
+The second run read the layout rebuilt with the fixed scan stitch.
+
+Scan outputs and crossings
+--------------------------
+
+The RTL drives each ``scan_out`` bit from a placeholder flop in the chain's
+domain. The scan stitch moves the port to the end of its chain, but the
+placeholder's old output net, still named after the port, keeps its load in
+the placeholder's own hold loop. Written out as Verilog, that net drove the
+port a second time::
+
+    fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
+
+The same merged nets joined each chain end to another domain's placeholder,
+which gave the crossings that the first trial reported. Chain 2 ends on
+``scan_lane_second`` and the RTL's ``scan_out[2]`` is ``scan_rx``, so the
+merged net ran from a lane_clk flop into an rx_clk flop. Chain 0 ends on
+``u_rxf_fifo.memory[19][11]`` and the RTL's ``scan_out[0]`` is
+``scan_core``::
+
+    fail unlisted/func24: 4 crossings with no [[crossing]] entry: scan_lane_second (tx24_clk) to scan_rx (rx_clk), ...
+    fail qualified/*.memory: in mode func12, scan_core takes u_rxf_fifo.memory with no select, enable or clock gate ...
+
+The placeholders reach one another only through those nets. In function
+each one holds its reset value, and no chain ends on a synchronizer's first
+stage (the stitch moves such a flop away from the chain end).
+
+The clock tree stage had renamed the nets as a stopgap. The stitch now
+renames the old net to ``scan_placeholder_N`` where it moves the port, and
+stops on any net that still carries a port's name without reaching that
+port. That check was run on the placed database of the route record, where
+it stopped as intended::
+
+    scan stitch: net scan_out[0] is apart from its port
+
+The rebuilt netlist equals the earlier one but for these eight net names,
+and every later stage gave the same slack to the picosecond. Both whole runs
+pass ``structure``, ``crossings`` and ``equiv``.
+
+Shift hold
+----------
+
+The shift hold repair aims at 60 ps at placement. The miss of the first
+sign-off (``scan_in[5]`` into ``scan_tx12``, -33.8 ps at SS) is gone, and the
+worst shift hold path is now ``scan_in[3]`` into the ``scan_ring``
+placeholder. Both enter the placeholder's D input, which the flop ignores
+while ``scan_en`` is high, but the path is repaired rather than excepted.
+
+Gate-level simulation
+---------------------
+
+The settle loop with no delay that stopped the earlier trial at 0 ns did not
+occur in either whole run, whose netlists drive each scan output once. Every
+run from the random starts still fails, on the synthesized and on the final
+netlist alike. The RTL of the level above, built the same way
+(``--x-initial unique`` with ``+verilator+rand+reset+2``), fails from the
+same starts in the same way, so the cause lies in the RTL and the bench and
+not in the netlist:
+
+* Seeds 2 and 3 and the start from all ones stop at 0 ns on the top's own
+  assertions, before any reset has acted::
+
+      [0.0 ns] %Error: sme_slot_arbiter.sv:178: Assertion failed in sme_tb.dut.u_transfer.u_arbiter.g_check[0]: lane 0 credit over the gearbox depth
+      [0.0 ns] %Error: sme_gearbox.sv:79: Assertion failed in sme_tb.dut.u_transfer.g_lane[0].u_gearbox: gearbox overflow
+
+* From seed 1, two lanes show their power-up ``phy_tx_data`` for six cycles
+  after ``phy_rst_tx_n`` rises. Both rate mux gates can start off, and their
+  enables are then held low through the reset, so ``lane_clk`` never runs
+  while the lane's synchronous resets are asserted::
+
+      ERROR 250.1 ns: lane 0: invalid dword d854e5da7 from the initiator
+      ...
+      ERROR 258.4 ns: lane 2: invalid dword fac583ecf from the initiator
+
+* The bench's command loop keeps ``cmd_taken``, ``cmd_gap`` and other
+  state in variables without an initial value. From a random start it
+  offered no command, while ``cmd_ready`` was high from 5 us on::
+
+      ERROR 30001.0 ns: no command taken or completed for 30,000 core_clk cycles
+
+From zeros the workload passes on the final netlist, which is the run that
+gives the activity for ``power``.
+
+Timing views
+------------
+
+``make views-sme_lane`` writes each corner's view in a router session of its
+own, from the routed database without the driving cells. The views differ
+as they should. The clock-to-output of ``rxf_valid`` at the smallest load
+reads 350 ps in the slow view, 237 ps in the typical one and 172 ps in the
+fast one.
+
+Results
+-------
+
+======================= ====================================== ======================================
+check                   first trial (route record)             final run
+======================= ====================================== ======================================
+structure               8 scan outputs with two drivers        pass
+crossings               4 unlisted, 1 unqualified memory       pass
+equiv                   not judged                             pass
+slack, shift hold       -33.8 ps (SS), -15.9 ps (FF)           +41.0 ps (SS), +14.0 ps (FF)
+slack, func modes       met at SS, TT and FF                   setup +32.7 ps (SS), hold +15.4 ps (FF)
+gatesim                 stopped at 0 ns, loop with no delay    24 of 24 items fail, as the RTL does
+power                   no activity                            6.30 mW over 20.05 us
+ir                      no power figure                        0.11%, limit 0.75%
+clocks                  not judged                             pass, skew 20 ps, latency 339 ps
+drc                     not judged                             pass, 36 of 60 windows
+rtl                     cannot read the RTL                    cannot read the RTL
+bench                   not judged                             rejects run fails
+======================= ====================================== ======================================
+
+What remains open
+-----------------
+
+The final run ended as follows::
+
+    SIGNOFF FAIL sme_lane (not signed off): 19 passed; failed: drc; open: bench, coverage, mutants, gatesim, rtl; ...
+    fail pending/*: nothing fails under the pending row sme_lane:drc: remove the row
+    note: 18428 markers lie in 11 rules that stock blocks break too, and are not judged
+
+The deck found no marker beyond a stock block's, so ``drc`` failed only on
+its own pending row, which had been written before the deck ever ran. The
+row is removed, so every failure of the run now stands in
+``signoff/pending``. The deck ran on 36 of the die's 60 windows. A run of
+``drc`` alone on another draw of 36 windows (``--seed 2``, after the row was
+removed) passed as well, but the two draws need not cover every window::
+
+    PASS  drc          3 of 3 items passed, 900 s
+            note: 18573 markers lie in 11 rules that stock blocks break too, and are not judged
+
+The rows left in ``signoff/pending`` are these:
+
+==================== ==========================================================
+item                 cause
+==================== ==========================================================
+gatesim              the power-up behaviour of the RTL and the bench, above
+rtl                  the check cannot read the FIFO storage (``$mem_v2``) until
+                     the FIFO is written so that no memory is inferred
+bench (rejects)      the lane answers no BREAK that a target sends while idle,
+                     whose fix changes the lane's connection control
+coverage, mutants    both need every run to pass, so the rejects run holds them
+==================== ==========================================================
+
+The gate-level failures need three changes outside the layout. The rate
+mux must give the lane logic clock edges during a reset from power-up, the
+top's assertions must wait for the first reset, and the bench's command
+state must start at known values. None of them is made here.
+
+Not checked here: flat timing of the partition inside the top, the
+specification's insertion delay and skew limits (lane_clk 760 ps from the
+top pin, rx_clk 380 ps, 60 ps of skew in each mode), which no script of the
+project measures yet, and a scan shift simulation through every chain. The
+views were written and compared between corners but not read at the top.
