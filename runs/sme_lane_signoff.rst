@@ -144,7 +144,7 @@ removed) passed as well, but the two draws need not cover every window::
     PASS  drc          3 of 3 items passed, 900 s
             note: 18573 markers lie in 11 rules that stock blocks break too, and are not judged
 
-The rows left in ``signoff/pending`` are these:
+The run left these rows in ``signoff/pending``:
 
 ==================== ==========================================================
 item                 cause
@@ -160,10 +160,27 @@ coverage, mutants    both need every run to pass, so the rejects run holds them
 The gate-level failures need three changes outside the layout. The rate
 mux must give the lane logic clock edges during a reset from power-up, the
 top's assertions must wait for the first reset, and the bench's command
-state must start at known values. None of them is made here.
+state must start at known values.
 
-Not checked here: flat timing of the partition inside the top, the
+Since this run, the rate mux runs lane_clk from tx24_clk through a transmit
+reset, the lane answers BREAK in any state, and the FIFO storage infers no
+memory. On that RTL the rejects run and coverage pass (a run of ``design``,
+``bench`` and ``coverage`` alone), so their rows are dropped. A run of
+``mutants`` alone then caught 22 of 30 mutants, short of the 26 needed, and
+its row now names the survivors. The RTL built with random starts as above
+still stops at 0 ns, now on assertions in ``sme_gray_fifo`` and
+``sme_lane_core``. The layout has not been rebuilt from that RTL, so the
+figures of this record belong to the earlier one, and the next whole run
+starts from ``make final-sme_lane``.
+
+The scan shift simulation of ``tests/scan/run.sh`` shifts every chain of
+the final netlist, whose scan outputs now come from the chain ends alone::
+
+    scan: 8 chains, longest 1347 flops, 1436 shift cycles
+    SCAN PASS: sme_lane, 8 chains
+
+Not checked here: flat timing of the partition inside the top, and the
 specification's insertion delay and skew limits (lane_clk 760 ps from the
 top pin, rx_clk 380 ps, 60 ps of skew in each mode), which no script of the
-project measures yet, and a scan shift simulation through every chain. The
-views were written and compared between corners but not read at the top.
+project measures yet. The views were written and compared between corners
+but not read at the top.
