@@ -2,6 +2,9 @@
 
 set die_top [lindex $die 3]
 set die_right [lindex $die 2]
+# Each pin placed by location stands half its length inside the edge, so
+# that the whole shape lies inside the die.
+set inset 0.15
 
 # PHY pins straight below each partition pin, in lane order
 foreach inst $lanes {
@@ -15,7 +18,7 @@ foreach inst $lanes {
     }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $port -layer M3 -location [list $x 0] -pin_size {0.018 0.3}
+    place_pin -pin_name $port -layer M3 -location [list $x $inset] -pin_size {0.018 0.3}
   }
 }
 
@@ -32,8 +35,8 @@ if {$pitch < 2 * $side_track} {
 set y [expr {($span_bottom + $span_top - $pitch * ($count - 1)) / 2.0}]
 set y [expr {round(($y - $side_track_offset) / $side_track) * $side_track + $side_track_offset}]
 for {set bit 0} {$bit < $count} {incr bit} {
-  place_pin -pin_name "pt_in\[$bit\]" -layer $side_layer -location [list 0 $y] -pin_size $pin_size_side
-  place_pin -pin_name "pt_out\[$bit\]" -layer $side_layer -location [list $die_right $y] -pin_size $pin_size_side
+  place_pin -pin_name "pt_in\[$bit\]" -layer $side_layer -location [list $inset $y] -pin_size $pin_size_side
+  place_pin -pin_name "pt_out\[$bit\]" -layer $side_layer -location [list [expr {$die_right - $inset}] $y] -pin_size $pin_size_side
   set y [expr {$y + $pitch}]
 }
 
@@ -43,7 +46,7 @@ set west_start [expr {$context_mid + 40.0}]
 set_io_pin_constraint -pin_names [get_ports {cmd_* cpl_*}] \
   -region top:[format %.2f-%.2f $west_end $west_start]
 set core_clk_x [expr {round(($centre - $vertical_track_offset) / $vertical_track) * $vertical_track + $vertical_track_offset}]
-place_pin -pin_name core_clk -layer $north_layer -location [list $core_clk_x $die_top] -pin_size $pin_size_vertical
+place_pin -pin_name core_clk -layer $north_layer -location [list $core_clk_x [expr {$die_top - $inset}]] -pin_size $pin_size_vertical
 set_io_pin_constraint -pin_names [get_ports {axi_* tx24_clk tx12_clk rst_core_n}] \
   -region top:[format %.2f-%.2f $staging_left $staging_right]
 
@@ -67,7 +70,7 @@ foreach inst $lanes {
 }
 
 # Shift enable at the north centre, beside core_clk, so that its tree reaches both ends of the row
-place_pin -pin_name scan_en -layer $north_layer -location [list [expr {$core_clk_x + 2 * $vertical_track * 10}] $die_top] \
+place_pin -pin_name scan_en -layer $north_layer -location [list [expr {$core_clk_x + 2 * $vertical_track * 10}] [expr {$die_top - $inset}]] \
   -pin_size $pin_size_vertical
 
 set east_start [expr {$staging_right + 5.0}]
