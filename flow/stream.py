@@ -34,9 +34,13 @@ top = layout.top_cell()
 # Fill the cells from the kit's layouts and the blocks' own
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 cell_gds += [path for path in os.environ.get("EXTRA_GDS", "").split() if path]
+# A block's GDS holds the kit cells again, so a cell that is already filled
+# keeps its first layout rather than taking a second copy of every shape.
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cell_gds:
     print(f"stream: merging {path}")
-    layout.read(path)
+    layout.read(path, merge)
 
 # Drop the library cells that the design does not use
 for cell in list(layout.top_cells()):
