@@ -125,8 +125,19 @@ if {$north_y + $tall > $north_top || $north_y + 2 * $short + 2 * $macro_halo > $
   error "floorplan: north strip of $north_strip um is too low for the SRAMs"
 }
 set centre [expr {$core_margin + $core_width / 2.0}]
+# SRAM pins are 24 nm squares on M4 at the macro edge, which the router
+# reaches only where an M5 track crosses an M4 track inside the pin. Placed
+# on the site grid alone, no SRAM pin had an access point (DRT-0073), so
+# each SRAM moves by the fraction of a micron that centres its pins there.
 proc put {inst x y orient} {
-  set x [expr {round($x / 0.054) * 0.054}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  set outline [$inst getBBox]
+  set x [expr {[$outline xMin] / double($::dbu) + round(($pin_x - 0.012) / 0.048) * 0.048 + 0.012 - $pin_x}]
+  set y [expr {[$outline yMin] / double($::dbu) + round(($pin_y - 0.012) / 0.048) * 0.048 + 0.012 - $pin_y}]
+  $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
