@@ -20,7 +20,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
+.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
 
 all: place-sataran_sme
 
@@ -51,12 +51,12 @@ synth-$(1): FORCE
 
 floorplan-$(1): synth-$(1) $(2)
 	$$(call stage,$$@,build/$(1)/floorplan.stamp,build/$(1)/synth.stamp $(3) $$(CONSTRAINTS_$(1)) \
-	  $$(COMMON_FLOW) $$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl $$(TOOL_INPUTS),\
+	  $$(COMMON_FLOW) $$(filter-out $$(LATE_FLOW_$(1)),$$(wildcard flow/$(1)/*.tcl)) flow/scan_swap.tcl $$(TOOL_INPUTS),\
 	  $$(call layout,$(1),floorplan,flow/$(1)/floorplan.tcl,$$(SDC_$(1))))
 
 place-$(1): floorplan-$(1)
 	$$(call stage,$$@,build/$(1)/place.stamp,build/$(1)/floorplan.stamp $$(CONSTRAINTS_$(1)) $$(COMMON_FLOW) \
-	  flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/*.tcl) $$(TOOL_INPUTS),\
+	  flow/place.tcl flow/scan_stitch.tcl $$(filter-out $$(LATE_FLOW_$(1)),$$(wildcard flow/$(1)/*.tcl)) $$(TOOL_INPUTS),\
 	  $$(call layout,$(1),place,flow/place.tcl,$$(SDC_$(1))))
 	@grep -h "^place: worst" build/$(1)/place.log | sed 's/^place: /$$@: /'
 
@@ -118,6 +118,46 @@ views-sme_lane: final-sme_lane
 # The top waits for the partition's abstract and views
 $(eval $(call level_rules,sme_lane,,))
 $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp))
+
+# Top clock trees, routing and final views
+# The partition's views may come from another build (LANE_DIR), and the
+# top's stages after placement stay out of its floorplan and placement stamps.
+LANE_DIR ?= build/sme_lane
+export LANE_DIR
+LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
+  global_route.tcl antenna.tcl detail_route.tcl fill.tcl final.tcl route_picture.tcl)
+TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sataran_sme/clock_report.tcl \
+  $(LANE_DIR)/sme_lane.lef $(LANE_DIR)/sme_lane_slow.lib $(LANE_DIR)/sme_lane_fast.lib $(CONSTRAINTS_sataran_sme) $(TOOL_INPUTS)
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
+
+cts-sataran_sme: place-sataran_sme
+	$(call stage,$@,build/sataran_sme/cts.stamp,build/sataran_sme/place.stamp flow/sataran_sme/cts.tcl flow/sataran_sme/shift_repair.tcl $(TOP_FLOW),\
+	  $(call layout,sataran_sme,cts,flow/sataran_sme/cts.tcl,$(SDC_sataran_sme)); \
+	  $(call layout,sataran_sme,shift_repair,flow/sataran_sme/shift_repair.tcl,$(SDC_sataran_sme)))
+	@grep -h "^cts: \(slow\|fast\) " build/sataran_sme/cts.log | tail -n 2 | sed 's/^cts: /$@: func24 /'
+	@grep -h "^shift_repair: \(slow\|fast\) " build/sataran_sme/shift_repair.log | tail -n 2 | sed 's/^shift_repair: /$@: shift /'
+
+route-sataran_sme: cts-sataran_sme
+	$(call stage,$@,build/sataran_sme/route.stamp,build/sataran_sme/cts.stamp flow/sataran_sme/global_route.tcl flow/sataran_sme/antenna.tcl flow/sataran_sme/detail_route.tcl $(TOP_FLOW),\
+	  $(call layout,sataran_sme,global_route,flow/sataran_sme/global_route.tcl,$(SDC_sataran_sme)); \
+	  $(call layout,sataran_sme,antenna,flow/sataran_sme/antenna.tcl,$(SDC_sataran_sme)); \
+	  $(call layout,sataran_sme,detail_route,flow/sataran_sme/detail_route.tcl,$(SDC_sataran_sme)))
+	@grep -h "^global_route: \(overflow\|slow\|fast\) " build/sataran_sme/global_route.log | tail -n 3 | sed 's/^global_route: /$@: global /'
+	@grep -h "^route: \|^detail_route: " build/sataran_sme/detail_route.log | sed 's/^[a-z_]*: /$@: /'
+
+final-sataran_sme: route-sataran_sme
+	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
+	  $(call layout,sataran_sme,fill,flow/sataran_sme/fill.tcl,$(SDC_sataran_sme)); \
+	  $(call layout,sataran_sme,final,flow/sataran_sme/final.tcl,$(SDC_sataran_sme)); \
+	  LEVEL=sataran_sme EXTRA_LEFS="$(TOP_LEFS)" EXTRA_GDS=$(LANE_DIR)/final.gds klayout -zz -r flow/stream.py \
+	    > build/sataran_sme/stream.log 2>&1 || { tail -n 20 build/sataran_sme/stream.log; exit 1; })
+	@grep -h "^final: \|^stream: wrote" build/sataran_sme/final.log build/sataran_sme/stream.log | sed 's/^[a-z]*: /$@: /'
+
+# Routed top picture for the run record
+route-picture-sataran_sme: final-sataran_sme
+	@PICTURE=runs/sataran_sme_route.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/sataran_sme/route_picture.tcl \
+	  > build/sataran_sme/route_picture.log 2>&1 || { tail -n 20 build/sataran_sme/route_picture.log; exit 1; }
+	@grep -h "^picture: " build/sataran_sme/route_picture.log
 
 # Testbench and models
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')

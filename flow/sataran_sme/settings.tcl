@@ -55,3 +55,35 @@ set place_density 0.65
 
 # scan
 set sync_first_stage {*stage\[0\]*}
+
+# clock tree
+# Clock wires are estimated on M5, whose resistance is well under the
+# platform's mean for clock wires.
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_estimate_layer M5
+set cts_max_skew 40
+set cts_cluster_size 32
+
+# repair after the tree and after global routing
+# Setup repair waits for the logic. With core_clk several hundred ps short
+# at placement, it resized most of the top, added buffers that crowd the
+# routing and took most of the run time, for no met path.
+set repair_setup 0
+set setup_margin 20
+set hold_margin 10
+set shift_sdc constraints/sataran_sme.shift.sdc
+set shift_hold_margin 30
+
+# global routing
+set layer_adjustments {}
+set congestion_iterations 50
+
+# detailed routing
+# Routing stops after twenty minutes with its violations left, so that a
+# layout that cannot close still reaches its reports.
+set bottom_routing_layer M2
+set top_routing_layer M7
+set route_time_limit 1200
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,13 @@
+# Top level fill
+
+source flow/sataran_sme/corners.tcl
+source flow/sataran_sme/settings.tcl
+load_stage route
+
+# Fill every gap in the rows
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to the wires around them.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage fill
