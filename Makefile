@@ -146,4 +146,69 @@ signoff:
 	  signoff run signoff/$$level.toml; \
 	done
 
+# Targets that sign-off does not measure
+# These read what the flow and sign-off left and build nothing, so a missing
+# input fails the measurement instead of starting a layout run.
+MEASURE := build/measure
+MEASURE_THREADS := 4
+TOP_STAGE = $(lastword place $(if $(wildcard build/sataran_sme/cts.def),cts) $(if $(wildcard build/sataran_sme/final.def),final))
+TOP_LAYOUT = build/sataran_sme/$(TOP_STAGE).def
+FLAT_NETLIST = $(if $(filter final,$(TOP_STAGE)),build/sataran_sme/final.v,$(MEASURE)/sataran_sme.v)
+FLAT_SPEF = $(if $(filter final,$(TOP_STAGE)),build/sataran_sme/final.spef,$(MEASURE)/sataran_sme.spef)
+FLAT_MODES := func24 func12 shift
+FLAT_CORNERS := slow fast
+LANE_SIGNOFF := build/signoff/sme_lane
+TOP_SIGNOFF := build/signoff/sataran_sme
+
+# Run one measurement, keep its log and print its figures
+# $(call measure_run,log,command)
+measure_run = $(2) 2>&1 | tee $(1) | { grep --line-buffered "^measure:" || true; }
+
+.PHONY: measure measure-sme_lane measure-sataran_sme measure-flat measure-tests
+
+measure: measure-sme_lane measure-sataran_sme measure-flat
+
+measure-sme_lane:
+	@mkdir -p $(MEASURE)
+	@$(call measure_run,$(MEASURE)/sme_lane_area.log,\
+	  LEVEL=sme_lane SYNTH_NETLIST=build/sme_lane/synth.v LAYOUT_DEF=build/sme_lane/final.def \
+	  openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit flow/measure/area.tcl)
+
+measure-sataran_sme:
+	@mkdir -p $(MEASURE)
+	@$(call measure_run,$(MEASURE)/sataran_sme_area.log,\
+	  LEVEL=sataran_sme SYNTH_NETLIST=build/sataran_sme/synth.v LAYOUT_DEF=$(TOP_LAYOUT) \
+	  LANE_LEF=build/sme_lane/sme_lane.lef LANE_NETLIST=build/sme_lane/final.v \
+	  openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit flow/measure/area.tcl)
+
+# Flat timing of every mode and corner, one session each, then the IR drop
+# of both levels from the last sign-off run of each. Every session runs even
+# after another fails, so one run reports all misses. Before the top is
+# routed, its wires are estimated from its latest placed DEF.
+measure-flat:
+	@mkdir -p $(MEASURE)
+	@failed=0; \
+	echo "measure-flat: top from $(TOP_LAYOUT)"; \
+	if [ "$(TOP_STAGE)" != final ]; then \
+	  ( $(call measure_run,$(MEASURE)/top_parasitics.log,\
+	    LAYOUT_DEF=$(TOP_LAYOUT) LANE_LEF=build/sme_lane/sme_lane.lef NETLIST=$(FLAT_NETLIST) SPEF=$(FLAT_SPEF) \
+	    openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit flow/measure/top_parasitics.tcl) ) || failed=1; \
+	fi; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    ( $(call measure_run,$(MEASURE)/flat_$${mode}_$${corner}.log,\
+	      TOP_STAGE=$(TOP_STAGE) MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_NETLIST) TOP_SPEF=$(FLAT_SPEF) \
+	      LANE_NETLIST=build/sme_lane/final.v LANE_SPEF=build/sme_lane/final.spef \
+	      sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit flow/measure/flat.tcl) ) || failed=1; \
+	  done; \
+	done; \
+	( $(call measure_run,$(MEASURE)/ir.log,\
+	  LANE_REPORT=$(LANE_SIGNOFF)/report.json TOP_REPORT=$(TOP_SIGNOFF)/report.json \
+	  tclsh flow/measure/ir.tcl) ) || failed=1; \
+	exit $$failed
+
+# Each measurement on bad inputs, which must fail
+measure-tests:
+	tests/measure/run.sh
+
 FORCE:
