@@ -13,20 +13,20 @@ proc clock_sinks {clock {prefix ""}} {
 }
 
 # Read the late rising arrival of one clock at each pin that it reaches
-# all_registers also lists registers behind a test mux that case analysis
-# holds, which the clock never reaches in this mode, so those are passed
-# over. An empty list fails the figure.
+# Each arrival is a pair {time pin}. all_registers also lists registers
+# behind a test mux that case analysis holds, which the clock never reaches
+# in this mode, so those are passed over. An empty list fails the figure.
 proc late_arrivals {clock pins} {
-  set times {}
+  set arrivals {}
   set head "($clock ^) r "
   foreach pin $pins {
     with_output_to_variable text [list report_arrival $pin]
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      lappend times $late
+      lappend arrivals [list $late [get_full_name $pin]]
     }
   }
-  return $times
+  return [lsort -real -index 0 $arrivals]
 }
 
 # Take the worst of one figure over the lanes, and judge it
@@ -50,10 +50,10 @@ proc judge_lanes {figure figures key} {
   judge $figure [lindex $worst 1] ps max $key "worst of [llength $figures] lanes, lane [lindex $worst 0]"
 }
 
-# Give the spread of a list of arrivals, or nothing for an empty list
-proc spread {times} {
-  if {[llength $times] == 0} { return "" }
-  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+# Give the spread of a sorted list of arrivals, or nothing for an empty list
+proc spread {arrivals} {
+  if {[llength $arrivals] == 0} { return "" }
+  expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}
 }
 
 # Remove the OCV derates for the skew figures

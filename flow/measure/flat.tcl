@@ -92,8 +92,16 @@ if {!$top_tree} {
     foreach {port clock top_clock} [list core_clk core_clk core_clk ring_clk ring_clk ring_clk \
         tx24_clk tx24_clk tx24_clk tx12_clk tx12_clk tx12_clk phy_rx_clk rx_clk rx_clk_$number] {
       if {$mode eq "shift" && $port ni {core_clk ring_clk}} { continue }
+      # Take the period of a primary clock
+      # The top's core_clk in shift is a generated clock, which has no
+      # period of its own until the clocks are propagated.
+      if {$mode eq "shift"} { set top_clock ring_clk }
       set name [lane_clock_name $clock $lane]
       set period [get_property [get_clocks $top_clock] period]
+      if {$period <= 0} {
+        puts "measure: FAIL, no period for $name from $top_clock"
+        exit 1
+      }
       set loads [clock_pin_loads $lane $port]
       create_partition_clock clock $name -period $period $loads
       set_assigned_transition -rise -fall 0 $loads
@@ -236,27 +244,21 @@ if {$mode ne "shift"} {
     if {[llength $core_late] == [llength $sram_late] || [llength $sram_pins] == 0 || [llength $sram_late] < [llength $sram_pins]} {
       refuse "$session core_clk insertion" "[llength $sram_late] of [llength $sram_pins] SRAMs and [expr {[llength $core_late] - [llength $sram_late]}] registers reached"
     } else {
-      judge "$session core_clk insertion" [tcl::mathfunc::max {*}$core_late] ps max core_clk_insertion_ps \
-        "[llength $core_late] sinks, [llength $sram_pins] of them SRAMs"
+      judge "$session core_clk insertion" [lindex $core_late end 0] ps max core_clk_insertion_ps \
+        "[llength $core_late] sinks, [llength $sram_pins] of them SRAMs, latest [lindex $core_late end 1]"
     }
 
-    # Add the path from the top pin to the rate mux output
-    # Arrivals of a generated clock start at its own pin, so the late
-    # arrival at the mux output is added to every lane sink.
+    # Take each lane's latest sink from the top pin
+    # A generated clock's arrival at a sink already counts the path from its
+    # master's pin through the trunk and both muxes.
     set insertion {}
     set rx_insertion {}
     foreach lane $lanes {
       set number [string index $lane end]
-      set lane_clock [lane_clock_name lane_clk $lane]
-      set source [late_arrivals $lane_clock [get_pins $lane/u_rate_clock_mux.u_lane_clock.u_or/Y]]
-      set times [late_arrivals $lane_clock $lane_sinks($lane)]
-      if {[llength $source] == 1 && [llength $times] > 0} {
-        lappend insertion [list $number [expr {[lindex $source 0] + [tcl::mathfunc::max {*}$times]}]]
-      } else {
-        lappend insertion [list $number ""]
-      }
+      set times [late_arrivals [lane_clock_name lane_clk $lane] $lane_sinks($lane)]
+      lappend insertion [list $number [expr {[llength $times] ? [lindex $times end 0] : ""}]]
       set times [late_arrivals [lane_clock_name rx_clk $lane] $rx_sinks($lane)]
-      lappend rx_insertion [list $number [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]]
+      lappend rx_insertion [list $number [expr {[llength $times] ? [lindex $times end 0] : ""}]]
     }
     judge_lanes "$session lane_clk insertion" $insertion lane_clk_insertion_ps
     judge_lanes "$session rx_clk insertion" $rx_insertion rx_clk_insertion_ps
@@ -273,7 +275,8 @@ if {$mode ne "shift"} {
     if {[llength $core_nominal] == 0} {
       refuse "$session core_clk skew" "no sink reached"
     } else {
-      judge "$session core_clk skew" [spread $core_nominal] ps max core_clk_skew_ps "[llength $core_nominal] sinks"
+      judge "$session core_clk skew" [spread $core_nominal] ps max core_clk_skew_ps \
+        "[llength $core_nominal] sinks, [lindex $core_nominal 0 1] to [lindex $core_nominal end 1]"
     }
   }
   set lane_skew {}
