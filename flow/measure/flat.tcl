@@ -44,10 +44,7 @@ foreach lane $lanes {
 }
 puts "measure: read parasitics of the top and of [llength $lanes] partitions"
 
-# Read the top constraints
 set top_tree [expr {$::env(TOP_STAGE) ne "place"}]
-set ::clock_tree_built $top_tree
-read_sdc $top_sdc
 
 # Name each partition clock of one copy
 # With a top tree the partition's pins take the top clocks. A top that is
@@ -83,66 +80,103 @@ proc clock_pin_loads {lane port} {
   return $loads
 }
 
-# Give each partition clock pin its own clock on a placed top
-# The edge at the pin is ideal, with no slew from the top's unbuffered net.
-set setup_uncertainty [dict create core_clk 30 ring_clk 200 tx24_clk 45 tx12_clk 90 rx_clk $rate_uncertainty]
-if {!$top_tree} {
-  foreach lane $lanes {
-    set number [string index $lane end]
-    foreach {port clock top_clock} [list core_clk core_clk core_clk ring_clk ring_clk ring_clk \
-        tx24_clk tx24_clk tx24_clk tx12_clk tx12_clk tx12_clk phy_rx_clk rx_clk rx_clk_$number] {
-      if {$mode eq "shift" && $port ni {core_clk ring_clk}} { continue }
-      # Take the period of a primary clock
-      # The top's core_clk in shift is a generated clock, which has no
-      # period of its own until the clocks are propagated.
-      if {$mode eq "shift"} { set top_clock ring_clk }
-      set name [lane_clock_name $clock $lane]
-      set period [get_property [get_clocks $top_clock] period]
-      if {$period <= 0} {
-        puts "measure: FAIL, no period for $name from $top_clock"
-        exit 1
+# Create every partition clock once the top clocks it needs exist
+# Port budgets take a reference register of their clock while the top
+# constraints are read, so the partition clocks must exist by then, or the
+# reference can be a register that a partition clock later takes over.
+proc add_partition_clocks {} {
+  global mode top_tree lanes rate_uncertainty partition_clocks_added
+  if {$partition_clocks_added} { return }
+  set needed [expr {$mode eq "shift" ? {ring_clk core_clk} : {core_clk ring_clk tx24_clk tx12_clk}}]
+  if {$mode ne "shift"} {
+    foreach lane $lanes { lappend needed rx_clk_[string index $lane end] }
+  }
+  set defined [lmap clock [all_clocks] { get_name $clock }]
+  foreach clock $needed {
+    if {$clock ni $defined} { return }
+  }
+  set partition_clocks_added 1
+
+  # Give each partition clock pin its own clock on a placed top
+  # The edge at the pin is ideal, with no slew from the top's unbuffered net.
+  set setup_uncertainty [dict create core_clk 30 ring_clk 200 tx24_clk 45 tx12_clk 90 rx_clk $rate_uncertainty]
+  if {!$top_tree} {
+    foreach lane $lanes {
+      set number [string index $lane end]
+      foreach {port clock top_clock} [list core_clk core_clk core_clk ring_clk ring_clk ring_clk \
+          tx24_clk tx24_clk tx24_clk tx12_clk tx12_clk tx12_clk phy_rx_clk rx_clk rx_clk_$number] {
+        if {$mode eq "shift" && $port ni {core_clk ring_clk}} { continue }
+        # Take the period of a primary clock
+        # The top's core_clk in shift is a generated clock, which has no
+        # period of its own until the clocks are propagated.
+        if {$mode eq "shift"} { set top_clock ring_clk }
+        set name [lane_clock_name $clock $lane]
+        set period [get_property [get_clocks $top_clock] period]
+        if {$period <= 0} {
+          puts "measure: FAIL, no period for $name from $top_clock"
+          exit 1
+        }
+        set loads [clock_pin_loads $lane $port]
+        create_partition_clock clock $name -period $period $loads
+        set_assigned_transition -rise -fall 0 $loads
+        set_clock_uncertainty -setup [expr {$mode eq "shift" ? 200 : [dict get $setup_uncertainty $clock]}] [get_clocks $name]
+        set_clock_uncertainty -hold 8 [get_clocks $name]
       }
-      set loads [clock_pin_loads $lane $port]
-      create_partition_clock clock $name -period $period $loads
-      set_assigned_transition -rise -fall 0 $loads
-      set_clock_uncertainty -setup [expr {$mode eq "shift" ? 200 : [dict get $setup_uncertainty $clock]}] [get_clocks $name]
+    }
+  }
+
+  # Add the clocks that the partition creates inside itself
+  # These are the lane partition constraints' own clocks, made once for each
+  # copy under the copy's lane number. In shift, test_mode selects ring_clk at
+  # every root and the rate mux takes its tx24 leg.
+  foreach lane $lanes {
+    set mux $lane/u_rate_clock_mux.u_lane_clock.u_or/Y
+    if {$mode eq "shift"} {
+      if {$top_tree} {
+        set source [get_ports ring_clk]
+        set master ring_clk
+      } else {
+        set source [lindex [clock_pin_loads $lane ring_clk] 0]
+        set master [lane_clock_name ring_clk $lane]
+      }
+      foreach {clock root} {tx24_clk u_rate_clock_mux.u_tx24_test_mux.u_mux tx12_clk u_rate_clock_mux.u_tx12_test_mux.u_mux rx_clk u_rx_test_mux.u_mux} {
+        create_partition_clock generated_clock [lane_clock_name $clock $lane] -source $source -master_clock $master \
+          -combinational [get_pins $lane/$root/Y]
+      }
+      create_partition_clock generated_clock [lane_clock_name lane_clk $lane] -source [get_pins $lane/u_rate_clock_mux.u_tx24_test_mux.u_mux/Y] \
+        -master_clock [lane_clock_name tx24_clk $lane] -combinational [get_pins $mux]
+    } else {
+      set rate [expr {$mode eq "func24" ? "tx24_clk" : "tx12_clk"}]
+      set source [expr {$top_tree ? [get_ports $rate] : [lindex [clock_pin_loads $lane $rate] 0]}]
+      create_partition_clock generated_clock [lane_clock_name lane_clk $lane] -source $source \
+        -master_clock [lane_clock_name $rate $lane] -combinational [get_pins $mux]
+    }
+    foreach clock [list lane_clk tx24_clk tx12_clk rx_clk] {
+      set name [lane_clock_name $clock $lane]
+      if {$clock ne "lane_clk" && $mode ne "shift"} { continue }
+      set_clock_uncertainty -setup [expr {$mode eq "shift" ? 200 : $rate_uncertainty}] [get_clocks $name]
       set_clock_uncertainty -hold 8 [get_clocks $name]
     }
   }
 }
 
-# Add the clocks that the partition creates inside itself
-# These are the lane partition constraints' own clocks, made once for each
-# copy under the copy's lane number. In shift, test_mode selects ring_clk at
-# every root and the rate mux takes its tx24 leg.
-foreach lane $lanes {
-  set mux $lane/u_rate_clock_mux.u_lane_clock.u_or/Y
-  if {$mode eq "shift"} {
-    if {$top_tree} {
-      set source [get_ports ring_clk]
-      set master ring_clk
-    } else {
-      set source [lindex [clock_pin_loads $lane ring_clk] 0]
-      set master [lane_clock_name ring_clk $lane]
-    }
-    foreach {clock root} {tx24_clk u_rate_clock_mux.u_tx24_test_mux.u_mux tx12_clk u_rate_clock_mux.u_tx12_test_mux.u_mux rx_clk u_rx_test_mux.u_mux} {
-      create_partition_clock generated_clock [lane_clock_name $clock $lane] -source $source -master_clock $master \
-        -combinational [get_pins $lane/$root/Y]
-    }
-    create_partition_clock generated_clock [lane_clock_name lane_clk $lane] -source [get_pins $lane/u_rate_clock_mux.u_tx24_test_mux.u_mux/Y] \
-      -master_clock [lane_clock_name tx24_clk $lane] -combinational [get_pins $mux]
-  } else {
-    set rate [expr {$mode eq "func24" ? "tx24_clk" : "tx12_clk"}]
-    set source [expr {$top_tree ? [get_ports $rate] : [lindex [clock_pin_loads $lane $rate] 0]}]
-    create_partition_clock generated_clock [lane_clock_name lane_clk $lane] -source $source \
-      -master_clock [lane_clock_name $rate $lane] -combinational [get_pins $mux]
-  }
-  foreach clock [list lane_clk tx24_clk tx12_clk rx_clk] {
-    set name [lane_clock_name $clock $lane]
-    if {$clock ne "lane_clk" && $mode ne "shift"} { continue }
-    set_clock_uncertainty -setup [expr {$mode eq "shift" ? 200 : $rate_uncertainty}] [get_clocks $name]
-    set_clock_uncertainty -hold 8 [get_clocks $name]
-  }
+# Read the top constraints, adding the partition clocks on the way
+set partition_clocks_added 0
+rename create_clock create_top_clock
+rename create_generated_clock create_top_generated_clock
+proc create_clock {args} {
+  create_top_clock {*}$args
+  add_partition_clocks
+}
+proc create_generated_clock {args} {
+  create_top_generated_clock {*}$args
+  add_partition_clocks
+}
+set ::clock_tree_built $top_tree
+read_sdc $top_sdc
+if {!$partition_clocks_added} {
+  puts "measure: FAIL, $top_sdc does not create every clock that the partitions need"
+  exit 1
 }
 
 # Propagate every clock with a tree below it
