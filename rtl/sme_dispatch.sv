@@ -183,6 +183,9 @@ module sme_dispatch #(
   logic [3:0][13:0] prefetch_chunk;
   logic [3:0][13:0] last_chunk;
   logic [3:0][13:0] cut_chunk;
+  logic [3:0][13:0] prefetch_chunk_next;
+  logic [3:0][13:0] cut_chunk_next;
+  logic [3:0]       prefetch_window;
   logic [3:0]       prefetch_wanted;
   logic [3:0]       cut_started;
   logic             prefetch_any;
@@ -434,9 +437,7 @@ module sme_dispatch #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       prefetch_wanted[lane] = mode[lane] == LANE_BURST && !lane_dropped[lane]
-                           && cut_started[lane] && !cut_inflight[lane]
-                           && prefetch_chunk[lane] <= last_chunk[lane]
-                           && prefetch_chunk[lane] <= cut_chunk[lane] + 14'(PREFETCH)
+                           && cut_started[lane] && !cut_inflight[lane] && prefetch_window[lane]
                            && !slot_waiting[2*lane] && !slot_waiting[2*lane+1];
     end
     prefetch_any = 1'b0;
@@ -483,22 +484,43 @@ module sme_dispatch #(
   assign slot_lookup_blocked = lookup_busy && !lookup_prefetch && lookup_blocked;
   assign xfr_held_last_chunk = 14'((xfr_held_offset + xfr_held_length - 24'd1) >> 10);
 
-  // prefetch pointers
+  // prefetch pointers between takes
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      cut_chunk_next[lane] = cut_chunk[lane];
+      prefetch_chunk_next[lane] = prefetch_chunk[lane];
+      if (fill_valid && cut_lane == 2'(lane)) begin
+        cut_chunk_next[lane] = cut_offset[23:10];
+      end
+      if (fill_valid && cut_lane == 2'(lane) && cut_offset[23:10] >= prefetch_chunk[lane]) begin
+        prefetch_chunk_next[lane] = cut_offset[23:10] + 14'd1;
+      end else if (lookup_busy && lookup_prefetch && prefetch_lane == 2'(lane) && lookup_done) begin
+        prefetch_chunk_next[lane] = prefetch_chunk[lane] + 14'd1;
+      end
+    end
+  end
+
+  // Compare the new pointers before they are stored, so that the lookup
+  // offered to fetch starts from a flag and not from two adders. A take
+  // clears the flag, which is unused until the lane's first cut, and the
+  // compare never waits for the held XFER_RDY.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
+      if ((take_xfr && xfr_choice_lane == 2'(lane)) || (take_cmf && cmf_choice_lane == 2'(lane))) begin
+        prefetch_window[lane] <= 1'b0;
+      end else begin
+        prefetch_window[lane] <= prefetch_chunk_next[lane] <= last_chunk[lane]
+                              && prefetch_chunk_next[lane] <= cut_chunk_next[lane] + 14'(PREFETCH);
+      end
       if (take_xfr && xfr_choice_lane == 2'(lane)) begin
         cut_started[lane] <= 1'b0;
         cut_chunk[lane] <= xfr_held_offset[23:10];
         prefetch_chunk[lane] <= xfr_held_offset[23:10] + 14'd1;
       end else begin
+        cut_chunk[lane] <= cut_chunk_next[lane];
+        prefetch_chunk[lane] <= prefetch_chunk_next[lane];
         if (fill_valid && cut_lane == 2'(lane)) begin
           cut_started[lane] <= 1'b1;
-          cut_chunk[lane] <= cut_offset[23:10];
-        end
-        if (fill_valid && cut_lane == 2'(lane) && cut_offset[23:10] >= prefetch_chunk[lane]) begin
-          prefetch_chunk[lane] <= cut_offset[23:10] + 14'd1;
-        end else if (lookup_busy && lookup_prefetch && prefetch_lane == 2'(lane) && lookup_done) begin
-          prefetch_chunk[lane] <= prefetch_chunk[lane] + 14'd1;
         end
       end
     end
@@ -517,7 +539,7 @@ module sme_dispatch #(
       send_command[lane] = mode[lane] == LANE_COMMAND;
       send_valid[lane] = ((mode[lane] == LANE_COMMAND && !command_sent[lane])
                        || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[{lane[1:0], send_next_half[lane]}]))
-                      && !(drop_valid && drop_context == lane_context[lane]);
+                      && !(drop_valid && drop_context == lane_context[lane]) && !target_pending[lane];
       send_context[lane] = lane_context[lane];
       send_offset[lane] = slot_offset[slot];
       send_length[lane] = slot_length[slot];
@@ -653,14 +675,22 @@ module sme_dispatch #(
   end
 
   // The SAS address of a new job's target is copied from the table after
-  // the take, one lane a cycle, through one table multiplexer per leg.
-  // COMMAND lanes go first because the feeder can read the address in the
-  // third cycle after their take, and a pair of takes comes at most every
-  // other cycle.
-  logic [3:0] target_pending;
-  logic       target_load;
-  logic [1:0] target_lane;
-  logic [3:0] target_index;
+  // the take, one lane a cycle, through one table multiplexer per leg, in
+  // three registered steps: choose the lane, read the table word, load the
+  // lane record. The table sits far from the lane records, so each step
+  // gets a cycle of its own. A lane starts no frame until its copy is
+  // chosen, and the feeder reads the address from the second cycle after
+  // its start, when the copy has landed. COMMAND lanes are chosen first.
+  logic [3:0]  target_pending;
+  logic        target_load;
+  logic [1:0]  target_lane;
+  logic [3:0]  target_index;
+  logic        target_read_valid;
+  logic [1:0]  target_read_lane;
+  logic [3:0]  target_read_index;
+  logic        target_word_valid;
+  logic [1:0]  target_word_lane;
+  logic [63:0] target_word;
 
   always_comb begin
     target_load = 1'b0;
@@ -682,6 +712,8 @@ module sme_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target_pending <= '0;
+      target_read_valid <= 1'b0;
+      target_word_valid <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if ((take_xfr && xfr_choice_lane == 2'(lane)) || (take_cmf && cmf_choice_lane == 2'(lane))) begin
@@ -690,10 +722,32 @@ module sme_dispatch #(
           target_pending[lane] <= 1'b0;
         end
       end
+      target_read_valid <= target_load;
+      target_word_valid <= target_read_valid;
     end
   end
 
-  // a lane's address is in place before its feeder starts
+  always_ff @(posedge clk) begin
+    target_read_lane <= target_lane;
+    target_read_index <= target_index;
+    target_word_lane <= target_read_lane;
+  end
+
+  // read the table word on its own gated clock
+  logic target_word_clk;
+
+  sme_clock_gate u_target_word_gate (
+    .clk         (clk),
+    .enable      (target_read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (target_word_clk)
+  );
+
+  always_ff @(posedge target_word_clk) begin
+    target_word <= target_address[target_read_index];
+  end
+
+  // a lane's copy is chosen before its feeder starts
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((target_pending & sending) == '0);
@@ -705,13 +759,13 @@ module sme_dispatch #(
 
     sme_clock_gate u_target_gate (
       .clk         (clk),
-      .enable      (target_load && target_lane == 2'(lane)),
+      .enable      (target_word_valid && target_word_lane == 2'(lane)),
       .test_enable (test_enable),
       .gated_clk   (target_clk)
     );
 
     always_ff @(posedge target_clk) begin
-      lane_target_address[lane] <= target_address[target_index];
+      lane_target_address[lane] <= target_word;
     end
   end
 
