@@ -41,7 +41,7 @@ module sme_feeder
 
   logic              active;
   logic [3:0]        header_index;
-  logic [8:0]        payload_index;
+  logic [8:0]        payload_left;
   logic [8:0]        payload_dwords;
 
   // payload prefetch
@@ -64,6 +64,7 @@ module sme_feeder
   logic              pop;
   logic [8:0]        first_dword;
   logic [8:0]        last_dword;
+  logic              frame_command;
 
   assign load = !txf_valid || txf_ready;
   assign payload_dwords = send_command ? 9'd2 : 9'(send_length[10:2]);
@@ -84,19 +85,19 @@ module sme_feeder
     word_available = active;
     payload_pop = 1'b0;
     case (header_index)
-      4'd0: word = {23'h0, send_command, send_context};
+      4'd0: word = {23'h0, frame_command, send_context};
       4'd1: word = send_target_address[63:32];
       4'd2: word = send_target_address[31:0];
-      4'd3: word = {send_command ? FT_COMMAND : FT_DATA, send_target_address[23:0]};
+      4'd3: word = {frame_command ? FT_COMMAND : FT_DATA, send_target_address[23:0]};
       4'd4: word = {8'h00, initiator_hash};
       4'd5: word = 32'h0;
       4'd6: word = 32'h0;
-      4'd7: word = {8'h00, send_context, send_command ? 16'hFFFF : send_tag};
-      4'd8: word = send_command ? 32'h0 : {8'h00, send_offset};
+      4'd7: word = {8'h00, send_context, frame_command ? 16'hFFFF : send_tag};
+      4'd8: word = frame_command ? 32'h0 : {8'h00, send_offset};
       default: begin
-        word_last = payload_index == payload_dwords - 9'd1;
-        if (send_command) begin
-          word = payload_index[0] ? {8'h00, send_byte_count} : send_block_address;
+        word_last = payload_left == 9'd1;
+        if (frame_command) begin
+          word = payload_left[0] ? {8'h00, send_byte_count} : send_block_address;
         end else begin
           word = head_upper ? fifo_word[63:32] : fifo_word[31:0];
           word_available = active && fifo_full;
@@ -147,20 +148,29 @@ module sme_feeder
     txf_eof <= word_last;
   end
 
+  // Hold the frame's kind from its start, and count the payload down, so
+  // the payload steps and the frame buffer reads depend on no dispatcher
+  // field.
+  always_ff @(posedge clk) begin
+    if (send_start) begin
+      frame_command <= send_command;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send_start) begin
       header_index <= '0;
-      payload_index <= '0;
+      payload_left <= payload_dwords;
       head_upper <= send_offset[2];
     end else if (load && word_available) begin
       if (header_index != 4'd9) begin
         header_index <= header_index + 4'd1;
       end else begin
-        payload_index <= payload_index + 9'd1;
+        payload_left <= payload_left - 9'd1;
       end
       if (payload_pop) begin
         head_upper <= 1'b0;
-      end else if (header_index == 4'd9 && !send_command) begin
+      end else if (header_index == 4'd9 && !frame_command) begin
         head_upper <= 1'b1;
       end
     end
@@ -169,7 +179,7 @@ module sme_feeder
   // Payload reads take the frame buffer port first, and the gearbox
   // writes in the other cycles. A read is issued as the held word is popped,
   // so one word of 64 bits keeps up with the lane.
-  assign read_issue = active && !send_command && reads_left != '0 && !read_valid && (!fifo_full || pop);
+  assign read_issue = active && !frame_command && reads_left != '0 && !read_valid && (!fifo_full || pop);
   assign gearbox_ready = !read_issue;
 
   sram_256x64 u_buffer (
