@@ -178,14 +178,20 @@ module sme_context_map
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // misuse of the maps
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!take || (pick_valid && free_map[pick_context]));
       assert (!free_valid || (!free_map[free_context] && !quarantine_map[free_context]));
       assert (!quarantine_valid || (!free_map[quarantine_context] && !quarantine_map[quarantine_context]));
       assert (!(free_valid && quarantine_valid && free_context == quarantine_context));
     end
   end
+`endif
 
 endmodule

@@ -266,9 +266,14 @@ module sme_context_port
     read_row <= sram_read_row;
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // lock protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int requester = 0; requester < REQUESTERS; requester++) begin
         assert (!(request_grant[requester] && !request_write[requester] && !request_peek[requester])
                 || !lock_valid[requester]);
@@ -280,5 +285,6 @@ module sme_context_port
       assert (!request_grant[PORT_SPLITTER] || (request_write[PORT_SPLITTER] && !request_finish[PORT_SPLITTER]));
     end
   end
+`endif
 
 endmodule

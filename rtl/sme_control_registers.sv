@@ -248,10 +248,16 @@ module sme_control_registers
     .destination_data  (status_ring)
   );
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge ring_clk) if (!ring_rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (ring_rst_n && checks_on) begin
       assert (!(release_write && release_active) || release_write_ready);
     end
   end
+`endif
 
 endmodule

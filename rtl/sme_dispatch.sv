@@ -747,12 +747,18 @@ module sme_dispatch #(
     target_word <= target_address[target_read_index];
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // a lane's copy is chosen before its feeder starts
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((target_pending & sending) == '0);
     end
   end
+`endif
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_target
     logic target_clk;

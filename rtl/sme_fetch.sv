@@ -851,9 +851,13 @@ module sme_fetch
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) beat_push |-> track_count != '0)
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) beat_push |-> track_count != '0)
     else $error("read beat with no burst outstanding");
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_push && beat_count == 2'd2))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(beat_push && beat_count == 2'd2))
     else $error("read beat buffer overflow");
 `endif
 

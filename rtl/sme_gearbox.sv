@@ -75,7 +75,11 @@ module sme_gearbox (
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !full)
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) in_valid |-> !full)
     else $error("gearbox overflow");
 `endif
 

@@ -244,16 +244,24 @@ module sme_gray_fifo #(
   assign wr_published_change = wr_published_next ^ wr_published;
   assign rd_gray_change = rd_gray_next ^ rd_gray;
 
+`ifndef SYNTHESIS
+  // checks wait for each side's first reset
+  logic wr_checks_on = 1'b0;
+  logic rd_checks_on = 1'b0;
+  always_ff @(posedge wr_clk) if (!wr_rst_n) wr_checks_on <= 1'b1;
+  always_ff @(posedge rd_clk) if (!rd_rst_n) rd_checks_on <= 1'b1;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_alive || wr_peer_operate) begin
+    if (wr_checks_on && (wr_alive || wr_peer_operate)) begin
       assert ((wr_published_change & (wr_published_change - 1'b1)) == '0);
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_alive || rd_peer_operate) begin
+    if (rd_checks_on && (rd_alive || rd_peer_operate)) begin
       assert ((rd_gray_change & (rd_gray_change - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

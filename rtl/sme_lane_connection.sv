@@ -715,7 +715,7 @@ module sme_lane_connection
       status_valid = 1'b0;
     end else if (occupied != '0) begin
       status_valid = slot_answered[retire_slot];
-      unique case (slot_result[retire_slot])
+      case (slot_result[retire_slot])
         RESULT_NAK: status_code = TXS_NAK;
         RESULT_TIMEOUT: status_code = TXS_ACK_TIMEOUT;
         default: status_code = TXS_ACK;

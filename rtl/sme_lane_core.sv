@@ -117,12 +117,18 @@ module sme_lane_core
   assign fifo_valid = word_keep;
   assign fifo_data = {word_sof, word_eof, word_data};
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // the free-space margin never lets a kept word meet a full FIFO
   always_ff @(posedge clk) begin
-    if (rst_n && word_keep && fifo_active) begin
+    if (rst_n && checks_on && word_keep && fifo_active) begin
       assert (fifo_ready);
     end
   end
+`endif
 
   // Hold each status one stage after the FIFO to keep the FIFO's pointer
   // logic and the pending queue's out of one cycle.
@@ -168,7 +174,9 @@ module sme_lane_core
       pending_count <= pending_count + PENDING_BITS'(pending_push) - PENDING_BITS'(pending_pop);
       pending_nonempty <= pending_push || (pending_count > PENDING_BITS'(1))
                        || ((pending_count == PENDING_BITS'(1)) && !pending_pop);
-      assert (pending_valid == pending_nonempty);
+`ifndef SYNTHESIS
+      if (checks_on) assert (pending_valid == pending_nonempty);
+`endif
     end
   end
 

@@ -323,10 +323,16 @@ module sme_merger
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!update_finish || !finish_full);
     end
   end
+`endif
 
 endmodule

@@ -95,12 +95,18 @@ module sme_pending_map #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // an event may not arrive while the same one still waits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((set_mask & pending & ~take_mask) == '0);
       assert (!take || pick_valid);
     end
   end
+`endif
 
 endmodule

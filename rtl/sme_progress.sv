@@ -184,7 +184,11 @@ module sme_progress (
   assign cut_last = s4_fits;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) !(s1_valid && s4_valid))
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(s1_valid && s4_valid))
     else $error("progress table read and write in one cycle");
 `endif
 

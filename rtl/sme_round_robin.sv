@@ -35,10 +35,16 @@ module sme_round_robin #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((grant & (grant - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

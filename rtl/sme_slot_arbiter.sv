@@ -155,9 +155,13 @@ module sme_slot_arbiter #(
   end
 
 `ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // a slot that still requests is granted at its current address
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_address_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                      grant[slot] && slot_request[slot] |-> address_q[slot] == slot_address[slot])
       else $error("slot %0d granted at a stale address", slot);
   end
@@ -172,9 +176,9 @@ module sme_slot_arbiter #(
         recent_grants <= {recent_grants[1:0], lane_granted[lane]};
       end
     end
-    assert property (@(posedge clk) disable iff (!rst_n) lane_granted[lane] |-> !(|recent_grants))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) lane_granted[lane] |-> !(|recent_grants))
       else $error("lane %0d granted twice within four cycles", lane);
-    assert property (@(posedge clk) disable iff (!rst_n) lane_occupancy[lane] <= 3'(GEARBOX_DEPTH))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) lane_occupancy[lane] <= 3'(GEARBOX_DEPTH))
       else $error("lane %0d credit over the gearbox depth", lane);
   end
 `endif

@@ -208,10 +208,16 @@ module sme_splitter
     cmf_target[1] = target_b;
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!accepted || (state == IDLE && pick_valid));
     end
   end
+`endif
 
 endmodule

@@ -515,12 +515,18 @@ module sme_supervisor
     .pop_data  (candidate_context)
   );
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((frame_push & frame_full) == '0);
       assert (!error_push || !error_full);
       assert (!candidate_push || !candidate_full);
     end
   end
+`endif
 
 endmodule
