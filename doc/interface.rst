@@ -718,6 +718,13 @@ that ID.
 No port takes or offers a transfer while the logic behind it is in reset. A
 crossing FIFO stays closed until both of its sides are out of reset.
 
+A reset takes hold at the ports no later than the third edge of the port's
+own clock after its pin falls, since the reset is registered on its way to
+the far registers. Until then a port may still offer what it held, and a
+transfer taken then counts as taken. Before that edge after power-up, a
+port's valid may hold any value, so the system around the block holds its
+own side of each port in reset for those cycles as well.
+
 A reset reaches another clock domain only through the handshake of a
 crossing FIFO, whose synchronizers carry both its assertion and its release.
 A side that is reset or stopped keeps its Gray pointers until it sees that
