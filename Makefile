@@ -71,10 +71,10 @@ check-$(1): place-$(1)
 	@grep -E "^check" build/$(1)/check_floorplan.log
 
 early-$(1): place-$(1)
-	signoff run signoff/$(1).toml --early build/$(1)/place.def
+	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/ci/$(1)_early
 
 design-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/ci/$(1)_design
 
 endef
 
@@ -173,16 +173,15 @@ model:
 	murphi/run.sh
 
 # Netlist checks
-# The last netlist of each level is the one that equivalence and the scan
-# shift judge: the partition's routed netlist, and the top's placed one until
-# the top routes.
+# Equivalence judges the routed netlist of each level. The top's scan shift
+# reads its placed netlist, whose chains the later stages keep.
 design_clocks = $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(1)"))["clocks"]))')
 CLOCKS_sme_lane = $(call design_clocks,$(DESIGN_sme_lane))
 CLOCKS_sataran_sme = $(call design_clocks,$(DESIGN_sataran_sme))
 NETLIST_sme_lane := build/sme_lane/final.v
-NETLIST_sataran_sme := build/sataran_sme/place.v
+NETLIST_sataran_sme := build/sataran_sme/final.v
 LAST_STAGE_sme_lane := final-sme_lane
-LAST_STAGE_sataran_sme := netlist-sataran_sme
+LAST_STAGE_sataran_sme := final-sataran_sme
 
 netlist-sataran_sme: place-sataran_sme
 	$(call stage,$@,build/sataran_sme/netlist.stamp,build/sataran_sme/place.stamp tests/scan/placed_netlist.tcl $(COMMON_FLOW) $(TOOL_INPUTS),\
@@ -219,11 +218,23 @@ expect-failures: final-sme_lane
 
 # Continuous integration
 # Every step runs even after another fails, so one run reports all misses.
+# The routed checks fail on a router violation, an unrouted net or negative
+# slack that signoff/pending does not list.
+ROUTED_CHECKS := routing,antenna,slack
+define routed_rule
+routed-$(1): $$(ROUTED_STAGE_$(1))
+	signoff run signoff/$(1).toml --only $$(ROUTED_CHECKS) --out build/ci/$(1)_routed
+endef
+ROUTED_STAGE_sme_lane := final-sme_lane
+ROUTED_STAGE_sataran_sme := final-sataran_sme
+$(foreach level,$(LEVELS),$(eval $(call routed_rule,$(level))))
+.PHONY: $(foreach level,$(LEVELS),routed-$(level))
+
 ci:
 	$(MAKE) --no-print-directory -k \
 	  $(foreach level,$(LEVELS),design-$(level)) \
-	  place-sme_lane check-sme_lane early-sme_lane picture-sme_lane \
-	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme \
+	  place-sme_lane check-sme_lane early-sme_lane picture-sme_lane routed-sme_lane \
+	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme routed-sataran_sme \
 	  equiv-sme_lane equiv-sataran_sme
 
 # Full sign-off of every level, partition first
