@@ -231,15 +231,15 @@ module rate_switch_tb;
 `endif
 
   // pulse figures, indexed [lane][mode][level]
-  longint last_edge_ps[8];
+  longint last_edge_ps[8] = '{default: 0};
   logic   last_level[8];
-  longint shortest_ps[8][4][2];
-  longint pulses[8][4];
-  longint longest_pause_ps[8];
-  longint latest_high_ps[8];
-  bit     switching[8];
-  bit     exposed[8];
-  int     short_pulses;
+  longint shortest_ps[8][4][2] = '{default: 0};
+  longint pulses[8][4] = '{default: 0};
+  longint longest_pause_ps[8] = '{default: 0};
+  longint latest_high_ps[8] = '{default: 0};
+  bit     switching[8] = '{default: 0};
+  bit     exposed[8] = '{default: 0};
+  int     short_pulses = 0;
 
   initial
     for (int n = 0; n < 8; n++) begin
@@ -291,19 +291,19 @@ module rate_switch_tb;
   end
 
   // wire monitors, decoding SSP frames in both directions of every lane (index 2 * lane + to_target)
-  bit          in_frame[16];
-  bit          address_frame[16];
-  bit          header_seen[16];
+  bit          in_frame[16] = '{default: 0};
+  bit          address_frame[16] = '{default: 0};
+  bit          header_seen[16] = '{default: 0};
   logic [31:0] frame_words[16][$];
   bench_cmd    context_write[256];
   logic [7:0]  wire_lanes[int];
   logic [7:0]  exposed_lanes[int];
-  int          data_frames[8];
-  int          data_frames_phase[8];
-  int          frames_seen[8];
+  int          data_frames[8] = '{default: 0};
+  int          data_frames_phase[8] = '{default: 0};
+  int          frames_seen[8] = '{default: 0};
   int          next_offset[int];
-  int          order_checked;
-  int          switching_gaps;
+  int          order_checked = 0;
+  int          switching_gaps = 0;
   bit          gap_legs[int];
 
   function automatic void note_use(bench_cmd c, int lane);
@@ -437,18 +437,18 @@ module rate_switch_tb;
   int        seed = 1;
   bench_cmd  issue_q[$];
   bench_cmd  release_q[$];
-  bench_cmd  offered;
-  bit        cmd_taken;
-  bit        cpl_taken;
-  bit        cpl_seen;
-  logic [63:0] cpl_held;
-  longint    cpl_first_cycle;
-  int        completions;
-  int        good_writes;
+  bench_cmd  offered = null;
+  bit        cmd_taken = 0;
+  bit        cpl_taken = 0;
+  bit        cpl_seen = 0;
+  logic [63:0] cpl_held = '0;
+  longint    cpl_first_cycle = 0;
+  int        completions = 0;
+  int        good_writes = 0;
   int        failed_legs[int];
-  int        queued_aborts;
-  bit        releasing;
-  longint    last_progress_cycle;
+  int        queued_aborts = 0;
+  bit        releasing = 0;
+  longint    last_progress_cycle = 0;
 
   function automatic bit leg_exempt(int key, int leg, int status, output bit on_wire);
     logic [7:0] exposed = exposed_lanes.exists(key) ? exposed_lanes[key] : 8'h0;
@@ -558,7 +558,7 @@ module rate_switch_tb;
   end
 
   // register ring
-  bit ring_busy;
+  bit ring_busy = 0;
 
   task automatic ring_access(input int node, input int addr, input bit write, input logic [31:0] wdata,
                              output logic [31:0] rdata, output bit answered);
@@ -634,8 +634,8 @@ module rate_switch_tb;
   end
 
   // traffic
-  bit traffic_on;
-  int writes_issued;
+  bit traffic_on = 0;
+  int writes_issued = 0;
 
   // Keep the firmware queue full while traffic runs, pairing every leg-A target with each leg-B one in turn
   initial begin
@@ -736,7 +736,7 @@ module rate_switch_tb;
 
   // burst that each lane was part-way through when the phase began
   target_cmd phase_burst[8];
-  int        phase_burst_offset[8];
+  int        phase_burst_offset[8] = '{default: 0};
 
   // Note each lane's burst under way, as its target sees it
   function automatic void note_bursts();

@@ -211,27 +211,28 @@ module sme_tb;
   end
 
   // firmware state
+  // Every variable has a start value, because gate-level runs begin from random ones.
   string     test_name = "workload";
   int        seed = 1;
   bench_cmd  issue_q[$];
   bench_cmd  release_q[$];
-  bench_cmd  offered;
-  bit        cmd_taken;
-  bit        cpl_taken;
-  bit        cpl_seen;
-  logic [63:0] cpl_held;
-  longint    cpl_first_cycle;
-  int        cmd_gap;
-  int        completions;
-  int        lane_reset_completions;
-  bit        hold_for_release;
+  bench_cmd  offered = null;
+  bit        cmd_taken = 0;
+  bit        cpl_taken = 0;
+  bit        cpl_seen = 0;
+  logic [63:0] cpl_held = '0;
+  longint    cpl_first_cycle = 0;
+  int        cmd_gap = 0;
+  int        completions = 0;
+  int        lane_reset_completions = 0;
+  bit        hold_for_release = 0;
   int        next_context = -1;
   int        single_releases[3] = '{255, 170, 85};
-  bit        release_pending;
-  bit        releasing;
-  longint    last_progress_cycle;
+  bit        release_pending = 0;
+  bit        releasing = 0;
+  longint    last_progress_cycle = 0;
   logic [575:0] pt_history[$];
-  longint    core_reset_cycles;
+  longint    core_reset_cycles = 0;
 
   // Check one completion against the write it names
   function automatic void complete(logic [63:0] data, longint first_cycle);
@@ -404,17 +405,19 @@ module sme_tb;
   // register ring
 
   class ring_request;
-    logic [47:0] word;
-    logic [31:0] data;
-    bit          answered;
-    bit          done;
-    bit          posted;
-    int          age;
+    logic [47:0] word = '0;
+    logic [31:0] data = '0;
+    bit          answered = 0;
+    bit          done = 0;
+    bit          posted = 0;
+    int          age = 0;
   endclass
 
   ring_request ring_queue[$];
   ring_request ring_sent[$];
-  bit          ring_hold;
+  bit          ring_hold = 0;
+  int          ring_reset_cycles = 0;
+  bit          ring_reset_held = 0;
 
   // Send one queued request a cycle
   initial begin
@@ -437,8 +440,13 @@ module sme_tb;
       @(negedge ring_clk);
       foreach (ring_sent[i])
         ring_sent[i].age++;
+
+      // ring_out is undefined until the ring reset has held for three edges after power-up
+      ring_reset_cycles = rst_ring_n ? 0 : ring_reset_cycles + 1;
+      if (ring_reset_cycles > 2)
+        ring_reset_held = 1;
       word = ring_out;
-      if (word[47] === 1'b1) begin
+      if (word[47] === 1'b1 && ring_reset_held) begin
         match = -1;
         foreach (ring_sent[i])
           if (match < 0 && word[45] && word[46] == ring_sent[i].word[46] && word[43:32] == ring_sent[i].word[43:32])
@@ -1171,7 +1179,7 @@ module sme_tb;
     bench_cmd c;
     int late_contexts[$];
     logic [31:0] count;
-    bit reused;
+    bit reused = 0;
     $display("CHECK R3 R8: late XFER_RDY and RESPONSE after a timeout, and a new command in that context");
     env.targets[0].silent_xfer = 1;
     env.targets[0].late_ns = 6000;

@@ -31,13 +31,14 @@ module sme_tb_axi (
 
   burst_t      queue[16][$];
   int          current = -1;
-  bit          ar_taken;
-  bit          r_taken;
-  bit          ar_held;
-  logic [59:0] ar_last;
-  longint      reset_cycles;
-  int          beats_returned;
-  int          bursts_accepted;
+  bit          ar_taken = 0;
+  bit          r_taken = 0;
+  bit          ar_held = 0;
+  logic [59:0] ar_last = '0;
+  longint      reset_cycles = 0;
+  bit          reset_held = 0;
+  int          beats_returned = 0;
+  int          bursts_accepted = 0;
 
   function automatic logic [255:0] beat_data(logic [47:0] addr, bit junk);
     logic [255:0] d;
@@ -157,7 +158,7 @@ module sme_tb_axi (
           foreach (queue[id][k])
             queue[id][k].stale = 1;
 
-      arready = env.rand_gen.chance(env.ar_ready_percent);
+      arready = env.rand_gen.chance(env.ar_ready_percent) && reset_held;
       if (!rvalid)
         choose_beat();
 
@@ -167,8 +168,12 @@ module sme_tb_axi (
       else
         reset_cycles = 0;
 
+      // The ports are undefined until the reset has held for three edges after power-up.
+      if (reset_cycles > 2)
+        reset_held = 1;
+
       // address channel checks
-      if (arvalid === 1'b1) begin
+      if (arvalid === 1'b1 && reset_held) begin
         if (araddr[4:0] != 0)
           env.error($sformatf("AXI address %012h is not 32-byte aligned", araddr));
         if (arlen > 31)
@@ -191,7 +196,7 @@ module sme_tb_axi (
         ar_held = ar_held && !rst_core_n;
       end
 
-      if (rvalid && rready === 1'b1) begin
+      if (rvalid && rready === 1'b1 && reset_held) begin
         if (reset_cycles > 2)
           env.error("axi_rready high during the core reset");
         r_taken = 1;

@@ -21,68 +21,68 @@ module sme_tb_phy (
   localparam int C_OPEN_RECEIVED = 2;
   localparam int C_CONNECTED     = 3;
 
-  int          conn;
-  int          leg;
-  target_model peer;
-  lane_config  cfg;
+  int          conn = 0;
+  int          leg = 0;
+  target_model peer = null;
+  lane_config  cfg = null;
 
   // transmit state
   dword_t      tx_frame[$];
-  out_frame    tx_meta;
+  out_frame    tx_meta = null;
   dword_t      prim_q[$];
   dword_t      ack_q[$];
   real         ack_due[$];
   real         rrdy_due[$];
   out_frame    awaiting_ack[$];
-  int          credit;
-  int          granted;
-  bit          done_sent;
-  bit          done_received;
-  bit          close_sent;
-  bit          close_received;
-  bit          ack_blocked;
-  int          align_gap;
+  int          credit = 0;
+  int          granted = 0;
+  bit          done_sent = 0;
+  bit          done_received = 0;
+  bit          close_sent = 0;
+  bit          close_received = 0;
+  bit          ack_blocked = 0;
+  int          align_gap = 0;
   int          align_next = 300;
-  real         open_sent_ns;
-  real         answer_due_ns;
-  real         aip_due_ns;
-  int          aips_left;
-  logic [23:0] answer_code;
-  bit          collide_now;
-  bit          first_access;
+  real         open_sent_ns = 0.0;
+  real         answer_due_ns = 0.0;
+  real         aip_due_ns = 0.0;
+  int          aips_left = 0;
+  logic [23:0] answer_code = '0;
+  bit          collide_now = 0;
+  bit          first_access = 0;
   real         drop_ns = -1.0e9;
   real         close_ns = -1.0e9;
 
   // BREAK state
-  bit          break_due;
-  bit          break_own;
-  bit          break_waiting;
-  real         break_sent_ns;
-  string       break_why;
-  real         idle_break_next_ns;
-  bench_random probe_rand;
+  bit          break_due = 0;
+  bit          break_own = 0;
+  bit          break_waiting = 0;
+  real         break_sent_ns = 0.0;
+  string       break_why = "";
+  real         idle_break_next_ns = 0.0;
+  bench_random probe_rand = null;
 
   // receive state
-  bit          rx_in_frame;
-  bit          rx_address;
+  bit          rx_in_frame = 0;
+  bit          rx_address = 0;
   logic [31:0] rx_words[$];
-  int          rx_since_align;
-  bit          align_seen;
-  longint      lane_cycles;
-  longint      sof_cycle;
-  bit          was_reset;
-  int          reset_cycles;
-  int          settle_cycles;
-  int          awaiting_initiator;
-  logic [15:0] last_tag;
-  logic [15:0] last_tptt;
-  int          last_end;
-  longint      last_sof;
-  bit          last_valid;
+  int          rx_since_align = 0;
+  bit          align_seen = 0;
+  longint      lane_cycles = 0;
+  longint      sof_cycle = 0;
+  bit          was_reset = 0;
+  int          reset_cycles = 0;
+  int          settle_cycles = 0;
+  int          awaiting_initiator = 0;
+  logic [15:0] last_tag = '0;
+  logic [15:0] last_tptt = '0;
+  int          last_end = 0;
+  longint      last_sof = 0;
+  bit          last_valid = 0;
 
   // recovered clock: 100 ppm fast plus a triangular down-spread of up to 0.5 %
-  real rx_next_ns;
-  real rx_period_ns;
+  real rx_next_ns = 0.0;
+  real rx_period_ns = 0.0;
 
   function automatic real spread(real now);
     real phase = (now + 1700.0 * lane) / 12000.0;

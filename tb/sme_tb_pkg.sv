@@ -44,24 +44,24 @@ package sme_tb_pkg;
 
   // One write as the firmware and the targets see it
   class bench_cmd extends write_cmd;
-    int      id;
+    int      id = 0;
     int      context_id = -1;
     int      expected_context = -1;
-    int      timeout_epoch;
+    int      timeout_epoch = 0;
     longint  leg_start_cycle[2] = '{-1, -1};
     longint  response_acked_cycle[2] = '{-1, -1};
-    bit      taken;
-    bit      completed;
-    bit      lost;
-    longint  taken_cycle;
+    bit      taken = 0;
+    bit      completed = 0;
+    bit      lost = 0;
+    longint  taken_cycle = 0;
     longint  offered_cycle = -1;
-    fault_e  fault[2];
-    bit      command_frame_failed[2];
-    bit      command_received[2];
-    bit      data_done[2];
+    fault_e  fault[2] = '{default: FAULT_NONE};
+    bit      command_frame_failed[2] = '{default: 0};
+    bit      command_received[2] = '{default: 0};
+    bit      data_done[2] = '{default: 0};
     int      bad_chunk = -1;
-    int      late_frames_due;
-    bit      outcome_open;
+    int      late_frames_due = 0;
+    bit      outcome_open = 0;
     completion result;
 
     function void expect_status(int leg, int status);
@@ -91,27 +91,27 @@ package sme_tb_pkg;
   // A frame waiting to go from a target to the initiator
   class out_frame;
     ssp_frame frame;
-    real      queued_ns;
-    int       cmd_key;
-    bit       late;
-    bit       bit_error;
+    real      queued_ns = 0.0;
+    int       cmd_key = 0;
+    bit       late = 0;
+    bit       bit_error = 0;
   endclass
 
   // A command as one target holds it
   class target_cmd;
     bench_cmd    cmd;
-    int          leg;
-    logic [15:0] tag;
-    logic [15:0] tptt;
-    int          next_offset;
-    int          burst_end;
+    int          leg = 0;
+    logic [15:0] tag = '0;
+    logic [15:0] tptt = '0;
+    int          next_offset = 0;
+    int          burst_end = 0;
     int          burst_lane = -1;
-    int          state;
-    bit          failed;
-    bit          dead;
-    real         ready_ns;
+    int          state = 0;
+    bit          failed = 0;
+    bit          dead = 0;
+    real         ready_ns = 0.0;
     real         stray_response_ns = -1;
-    int          data_frames;
+    int          data_frames = 0;
   endclass
 
   localparam int TC_WAIT_GRANT = 0;
@@ -120,38 +120,38 @@ package sme_tb_pkg;
   localparam int TC_DONE       = 3;
 
   class target_model;
-    int          index;
+    int          index = 0;
     int          leg = -1;
-    logic [63:0] sas;
-    logic [15:0] awt;
+    logic [63:0] sas = '0;
+    logic [15:0] awt = '0;
 
     // behaviour
-    logic [23:0] reject_kind;
-    int          reject_percent;
-    bit          silent_xfer;
-    bit          silent_resp;
-    real         late_ns;
-    logic [7:0]  scsi_status;
+    logic [23:0] reject_kind = '0;
+    int          reject_percent = 0;
+    bit          silent_xfer = 0;
+    bit          silent_resp = 0;
+    real         late_ns = 0.0;
+    logic [7:0]  scsi_status = '0;
     int          burst_bytes = 1 << 30;
-    int          sector;
+    int          sector = 0;
     int          max_bursts = 1;
-    bit          lifo;
-    bit          serial;
-    bit          wait_partner;
+    bit          lifo = 0;
+    bit          serial = 0;
+    bit          wait_partner = 0;
     real         xfer_delay_ns = 30;
     real         resp_delay_ns = 30;
-    real         respond_after_nak_ns;
-    bit          eager;
+    real         respond_after_nak_ns = 0.0;
+    bit          eager = 0;
 
     // state
     target_cmd   active[$];
     out_frame    out_q[$];
     int          lane = -1;
-    real         open_after_ns;
-    int          bursts_open;
-    int          next_tptt;
-    int          frames_received;
-    int          rejects_sent;
+    real         open_after_ns = 0.0;
+    int          bursts_open = 0;
+    int          next_tptt = 0;
+    int          frames_received = 0;
+    int          rejects_sent = 0;
 
     function new(int index);
       this.index = index;
@@ -207,24 +207,24 @@ package sme_tb_pkg;
     real open_delay_ns = 80;
     int  aip_count = 1;
     int  initial_credit = 4;
-    int  rrdy_delay_percent;
-    real rrdy_delay_max_ns;
-    int  bit_error_percent;
-    bit  collide;
+    int  rrdy_delay_percent = 0;
+    real rrdy_delay_max_ns = 0.0;
+    int  bit_error_percent = 0;
+    bit  collide = 0;
 
     // far-side waits for an OPEN answer and for a BREAK reply
     real open_timeout_ns = 4000;
     real break_timeout_ns = 500;
 
     // BREAKs of the far side's own, to see that the lane answers them
-    int  open_break_percent;
-    real idle_break_ns;
+    int  open_break_percent = 0;
+    real idle_break_ns = 0.0;
   endclass
 
   class bench_env;
     bench_random  rand_gen;
     string        test;
-    int           errors;
+    int           errors = 0;
     int           checks_run[string];
 
     target_model  targets[16];
@@ -240,8 +240,8 @@ package sme_tb_pkg;
     real          core_period_ns = 0.952;
     real          drive_ns = 0.1;
     real          sample_ns = 0.7;
-    longint       core_cycle;
-    bit           powered_up;
+    longint       core_cycle = 0;
+    bit           powered_up = 0;
     real          core_reset_end_ns = -1;
 
     // AXI memory
@@ -250,34 +250,34 @@ package sme_tb_pkg;
     int           axi_latency_min = 20;
     int           axi_latency_max = 120;
     logic [47:0]  axi_error_beats[$];
-    int           axi_error_beats_sent;
+    int           axi_error_beats_sent = 0;
 
     // node 0 timeouts in ticks, and a count of their changes
     int           xfer_ticks = 256;
     int           response_ticks = 256;
-    int           timeout_epoch;
+    int           timeout_epoch = 0;
 
     // firmware
-    int           cmd_gap_max;
+    int           cmd_gap_max = 0;
     int           cpl_ready_percent = 100;
     int           max_outstanding = 64;
 
     // figures
-    int           lane_frame_cycles;
-    int           frame_intervals;
-    int           awaiting_ack_max[8];
-    int           collisions_won;
-    int           collisions_lost;
-    int           rejects_sent[8];
-    int           naks_sent[8];
-    int           crc_errors_sent[8];
-    int           late_frames_sent;
-    int           breaks_answered[8];
-    int           breaks_sent[8];
+    int           lane_frame_cycles = 0;
+    int           frame_intervals = 0;
+    int           awaiting_ack_max[8] = '{default: 0};
+    int           collisions_won = 0;
+    int           collisions_lost = 0;
+    int           rejects_sent[8] = '{default: 0};
+    int           naks_sent[8] = '{default: 0};
+    int           crc_errors_sent[8] = '{default: 0};
+    int           late_frames_sent = 0;
+    int           breaks_answered[8] = '{default: 0};
+    int           breaks_sent[8] = '{default: 0};
 
     // the lane must answer every BREAK of the far side's own
     bit           break_check = 1;
-    bit           break_missed;
+    bit           break_missed = 0;
 
     function new(int seed, string test);
       rand_gen = new(seed);
@@ -293,7 +293,7 @@ package sme_tb_pkg;
       $display("ERROR %0t: %s", $realtime, what);
     endfunction
 
-    bit           trace;
+    bit           trace = 0;
 
     function void log(string what);
       if (trace)
