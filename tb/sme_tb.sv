@@ -45,8 +45,8 @@ module sme_tb;
   end
 
   // ports
-  logic          rst_core_n = 0;
-  logic          rst_ring_n = 0;
+  logic          rst_core_n = 1;
+  logic          rst_ring_n = 1;
   logic          cmd_valid = 0;
   logic          cmd_ready;
   logic [127:0]  cmd_data = '0;
@@ -84,8 +84,8 @@ module sme_tb;
     for (int n = 0; n < 8; n++) begin
       phy_rate_24g[n] = 1;
       phy_link_up[n] = 1;
-      phy_rst_tx_n[n] = 0;
-      phy_rst_rx_n[n] = 0;
+      phy_rst_tx_n[n] = 1;
+      phy_rst_rx_n[n] = 1;
     end
 
   sataran_sme dut (
@@ -574,7 +574,9 @@ module sme_tb;
 
   // reset and set-up steps
 
+  // The pins fall just after time 0, so that the reset synchronizers assert at once as they would at power-up.
   task automatic power_on();
+    #0.1;
     rst_core_n = 0;
     rst_ring_n = 0;
     for (int n = 0; n < 8; n++) begin
