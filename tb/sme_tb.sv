@@ -330,6 +330,12 @@ module sme_tb;
       env.core_cycle++;
       #(env.drive_ns);
 
+      // count the edges since the core reset pin fell, since a reset takes hold at the third
+      if (!rst_core_n)
+        core_reset_cycles++;
+      else
+        core_reset_cycles = 0;
+
       if (cmd_taken) begin
         offered.taken = 1;
         offered.expected_context = next_context;
@@ -363,10 +369,6 @@ module sme_tb;
       pt_history.push_back(pt_in);
 
       #(env.sample_ns - env.drive_ns);
-      if (!rst_core_n)
-        core_reset_cycles++;
-      else
-        core_reset_cycles = 0;
 
       // pass-through, three stages and no reset
       if (pt_history.size() > 4) begin
@@ -418,6 +420,7 @@ module sme_tb;
   bit          ring_hold = 0;
   int          ring_reset_cycles = 0;
   bit          ring_reset_held = 0;
+  ring_request power_on_reads[$];
 
   // Send one queued request a cycle
   initial begin
@@ -592,6 +595,11 @@ module sme_tb;
     end
     $display("%0t: power-on reset released", $realtime);
 
+    // Read lane 0's overflow counter in every ring cycle from the release on. Those that arrive before the ring
+    // reset ends are dropped, and every one after it must read zero.
+    for (int i = 0; i < 16; i++)
+      power_on_reads.push_back(ring_post(1, 8'h0F, 0, 0));
+
     // ring words are dropped until the ring leaves reset, five ring_clk cycles later
     #60;
     env.powered_up = 1;
@@ -638,6 +646,19 @@ module sme_tb;
   task automatic wait_lanes_ready();
     logic [31:0] identity[8];
     logic [31:0] status[8];
+    int answered = 0;
+    foreach (power_on_reads[i]) begin
+      ring_wait(power_on_reads[i]);
+      if (power_on_reads[i].answered) begin
+        answered++;
+        if (power_on_reads[i].data !== 32'h0)
+          env.error($sformatf("lane 0 counter 0F read %08h just after the power-on reset", power_on_reads[i].data));
+        else
+          env.note_check("counter zero just after the power-on reset");
+      end
+    end
+    if (answered == 0)
+      env.error("no read of lane 0 counter 0F was answered in the first cycles after the power-on reset");
     expect_register(0, 8'h00, 32'h534D0001, "identity");
     for (int n = 0; n < 8; n++)
       identity[n] = {16'h4C41, 13'h0, 3'(n)};
@@ -832,6 +853,8 @@ module sme_tb;
 
   task automatic test_nak_timeout();
     bench_cmd c;
+    logic [31:0] timeouts[8];
+    longint timeout_total = 0;
     $display("CHECK R1: NAK and ACK/NAK timeout on DATA and COMMAND frames");
     for (int n = 0; n < 8; n++)
       ring_write(n + 1, 8'h02, 40);
@@ -860,6 +883,15 @@ module sme_tb;
     issue(env.new_cmd(1, 9, 3072));
     wait_all(100000);
     check_lane_counters(8'h0B, env.naks_sent, "NAK counter");
+
+    // each of the two writes that lost an ACK costs its lane one ACK/NAK timeout
+    read_lanes(8'h0C, timeouts);
+    foreach (timeouts[n])
+      timeout_total += timeouts[n];
+    if (timeout_total != 2)
+      env.error($sformatf("ACK/NAK timeout counters %p, expected 2 over all lanes", timeouts));
+    else
+      env.note_check("ACK/NAK timeout counter");
     expect_register(0, 8'h09, env.late_frames_sent, "RESPONSE for an ended leg is counted");
     if (env.late_frames_sent != 1)
       env.error($sformatf("%0d RESPONSEs were sent for an ended leg, expected 1", env.late_frames_sent));
@@ -996,6 +1028,7 @@ module sme_tb;
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] counts[8];
+    logic [31:0] status[8];
     logic [31:0] zeros[8] = '{default: 0};
     bit answered;
     $display("CHECK R4: each reset alone in mid-traffic, and an access in the first cycle after it");
@@ -1111,12 +1144,25 @@ module sme_tb;
     for (int n = 0; n < 8; n++)
       phy_rst_tx_n[n] = 1;
     wait_all_lanes_ready();
+
+    // The far side holds back its reply to each lane's BREAK, and no lane may show ready before the reply.
+    foreach (env.lanes[n])
+      env.lanes[n].break_reply_delay_ns = 3000;
     for (int n = 0; n < 8; n++)
       phy_rst_rx_n[n] = 0;
     #250;
     for (int n = 0; n < 8; n++)
       phy_rst_rx_n[n] = 1;
+    #1500;
+    read_lanes(8'h06, status);
+    for (int n = 0; n < 8; n++)
+      if (status[n][0] !== 1'b0 || status[n][3] !== 1'b1)
+        env.error($sformatf("lane %0d status %08h while its BREAK awaits the reply", n, status[n]));
+      else
+        env.note_check("lane not ready until its BREAK is answered");
     wait_all_lanes_ready();
+    foreach (env.lanes[n])
+      env.lanes[n].break_reply_delay_ns = 0;
 
     // a lane counter read can return a value up to about 1 us old
     #1200;

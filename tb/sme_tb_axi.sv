@@ -116,6 +116,12 @@ module sme_tb_axi (
       @(posedge core_clk);
       #(env.drive_ns);
 
+      // count the edges since the core reset pin fell, since a reset takes hold at the third
+      if (!rst_core_n)
+        reset_cycles++;
+      else
+        reset_cycles = 0;
+
       // power-on reset forgets every read
       if (!rst_core_n && !rst_ring_n) begin
         foreach (queue[id])
@@ -163,10 +169,6 @@ module sme_tb_axi (
         choose_beat();
 
       #(env.sample_ns - env.drive_ns);
-      if (!rst_core_n)
-        reset_cycles++;
-      else
-        reset_cycles = 0;
 
       // The ports are undefined until the reset has held for three edges after power-up.
       if (reset_cycles > 2)

@@ -55,6 +55,7 @@ module sme_tb_phy (
 
   // BREAK state
   bit          break_due = 0;
+  real         break_due_ns = 0.0;
   bit          break_own = 0;
   bit          break_waiting = 0;
   real         break_sent_ns = 0.0;
@@ -183,6 +184,7 @@ module sme_tb_phy (
     tx_meta = null;
     rx_in_frame = 0;
     break_due = 1;
+    break_due_ns = $realtime + (own ? 0.0 : cfg.break_reply_delay_ns);
     break_own = own;
     break_why = why;
   endfunction
@@ -259,8 +261,9 @@ module sme_tb_phy (
       return prim(P_ALIGN);
     end
 
+    // a reply held back by the far side goes out when due, and nothing but IDLE before it
     if (break_due)
-      return send_break();
+      return $realtime >= break_due_ns ? send_break() : prim(P_IDLE);
 
     // send nothing but IDLE until the reply, or until the wait runs out
     if (break_waiting) begin

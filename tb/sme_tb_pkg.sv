@@ -212,9 +212,10 @@ package sme_tb_pkg;
     int  bit_error_percent = 0;
     bit  collide = 0;
 
-    // far-side waits for an OPEN answer and for a BREAK reply
+    // far-side waits for an OPEN answer and for a BREAK reply, and the delay of its own BREAK reply
     real open_timeout_ns = 4000;
     real break_timeout_ns = 500;
+    real break_reply_delay_ns = 0.0;
 
     // BREAKs of the far side's own, to see that the lane answers them
     int  open_break_percent = 0;
