@@ -299,6 +299,16 @@ module sme_tb;
                               leg ? "B" : "A", s, first_cycle - bc.taken_cycle, ticks));
         else
           env.note_check("timeout no earlier than its ticks");
+
+        // an XFER_RDY timeout counts from the ACK of the leg's COMMAND frame
+        if (s == ST_XFER_RDY_TIMEOUT && bc.command_ack_cycle[leg] >= 0) begin
+          if (first_cycle - bc.command_ack_cycle[leg] < ticks * 1024)
+            env.error($sformatf("write %0d: leg %s XFER_RDY timeout %0d cycles after its COMMAND's ACK, under %0d ticks",
+                                bc.id, leg ? "B" : "A", first_cycle - bc.command_ack_cycle[leg], ticks));
+          else
+            env.note_check($sformatf("leg %s XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK",
+                                     leg ? "B" : "A"));
+        end
         if (bc.leg_start_cycle[leg] < 0)
           bounded = 0;
         else if (bc.leg_start_cycle[leg] + (ticks + 2) * 1024 > latest)
@@ -980,6 +990,7 @@ module sme_tb;
   endtask
 
   task automatic test_single_lane();
+    real command_ack_ns = 1500;
     $display("CHECK R10: one busy lane at a time, then each lane pair alone with the other links down");
     env.targets[8].wait_partner = 1;
     env.max_outstanding = 1;
@@ -995,6 +1006,25 @@ module sme_tb;
       issue(env.new_cmd(k, 8 + (k + 2) % 4, 1028 + 4 * k));
       wait_all(20000);
     end
+
+    // More COMMAND frames than the lane holds descriptors go back to back on lane 0, each ACKed late, to targets that
+    // never ask for data. Leg B times out early, so each completion shows when leg A's timeout ran out. The ACK comes
+    // inside the two-tick timeout by default, and +command_ack_ns can set it longer than the timeout.
+    void'($value$plusargs("command_ack_ns=%f", command_ack_ns));
+    $display("%0t: 34 COMMAND frames on lane 0, ACKed %0.0f ns late, each XFER_RDY timeout from its ACK", $realtime,
+             command_ack_ns);
+    set_links(8'h11);
+    env.lanes[0].ack_delay_ns = command_ack_ns;
+    env.targets[5].silent_xfer = 1;
+    env.targets[13].silent_xfer = 1;
+    set_timeouts(2, 2);
+    env.max_outstanding = 40;
+    for (int i = 0; i < 34; i++)
+      issue(env.new_cmd(5, 13, 1024));
+    wait_all(30000);
+    if (!env.checks_run.exists("leg A XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK") ||
+        env.checks_run["leg A XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK"] < 34)
+      env.error("fewer than 34 leg A timeouts were timed from their COMMAND's ACK");
     set_links(8'hFF);
   endtask
 
@@ -1030,6 +1060,8 @@ module sme_tb;
     logic [31:0] counts[8];
     logic [31:0] status[8];
     logic [31:0] zeros[8] = '{default: 0};
+    logic [31:0] lane_resets[5] = '{32'd16, 32'd1024, 32'd64, 32'h5000_0000, 32'h0000_0001};
+    ring_request reset_reads[16];
     bit answered;
     $display("CHECK R4: each reset alone in mid-traffic, and an access in the first cycle after it");
     foreach (env.lanes[n])
@@ -1075,6 +1107,22 @@ module sme_tb;
     if (!answered)
       $display("note: the read in the first ring_clk cycle after the ring reset was dropped");
     expect_register(1, 8'h01, 16, "ring reset restores lane registers");
+
+    // every writable register of every lane, read in two successive ring_clk cycles
+    foreach (lane_resets[k]) begin
+      for (int n = 0; n < 8; n++) begin
+        reset_reads[2 * n] = ring_post(n + 1, 8'h01 + k, 0, 0);
+        reset_reads[2 * n + 1] = ring_post(n + 1, 8'h01 + k, 0, 0);
+      end
+      foreach (reset_reads[i]) begin
+        ring_wait(reset_reads[i]);
+        if (!reset_reads[i].answered || reset_reads[i].data !== lane_resets[k])
+          env.error($sformatf("ring reset restores lane registers: node %0d register %02h read %08h, expected %08h",
+                              i / 2 + 1, 8'h01 + k, reset_reads[i].data, lane_resets[k]));
+        else
+          env.note_check("ring reset restores lane registers");
+      end
+    end
     expect_register(0, 8'h03, 256, "ring reset restores top registers");
     set_timeouts(16, 16);
 
@@ -1308,7 +1356,7 @@ module sme_tb;
       "nak_timeout":   return 35000;
       "crossed":       return 50000;
       "lost_target":   return 50000;
-      "single_lane":   return 35000;
+      "single_lane":   return 50000;
       "backpressure":  return 30000;
       "resets":        return 60000;
       "axi_error":     return 20000;

@@ -423,6 +423,7 @@ module sme_tb_phy (
   function automatic void handle_ssp(word_q_t words);
     ssp_frame f = new();
     int answer;
+    bench_cmd command = null;
     if (!crc_good(words)) begin
       env.error($sformatf("lane %0d: frame from the initiator with a bad CRC", lane));
       answer = 1;
@@ -432,6 +433,8 @@ module sme_tb_phy (
       env.note_check("CRC of every frame");
       env.log($sformatf("lane %0d: target %0d receives %s", lane, peer.index, f.describe()));
       answer = env.target_receive(peer, lane, f);
+      if (f.ftype == FT_COMMAND && env.by_lba.exists(int'(f.payload[0])))
+        command = env.by_lba[int'(f.payload[0])];
 
       // interval between DATA frames of one burst
       if (f.ftype == FT_DATA) begin
@@ -454,6 +457,10 @@ module sme_tb_phy (
     if (!ack_blocked) begin
       ack_q.push_back(prim(answer == 1 ? P_NAK : P_ACK));
       ack_due.push_back($realtime + cfg.ack_delay_ns);
+
+      // the ACK leaves no earlier than this core_clk cycle
+      if (command != null && answer == 0)
+        command.command_ack_cycle[leg] = env.core_cycle + longint'($floor(cfg.ack_delay_ns / env.core_period_ns));
       if (answer == 1)
         env.naks_sent[lane]++;
     end

@@ -50,6 +50,7 @@ package sme_tb_pkg;
     int      timeout_epoch = 0;
     longint  leg_start_cycle[2] = '{-1, -1};
     longint  response_acked_cycle[2] = '{-1, -1};
+    longint  command_ack_cycle[2] = '{-1, -1};
     bit      taken = 0;
     bit      completed = 0;
     bit      lost = 0;
