@@ -45,8 +45,8 @@ module sme_tb;
   end
 
   // ports
-  logic          rst_core_n = 0;
-  logic          rst_ring_n = 0;
+  logic          rst_core_n = 1;
+  logic          rst_ring_n = 1;
   logic          cmd_valid = 0;
   logic          cmd_ready;
   logic [127:0]  cmd_data = '0;
@@ -84,8 +84,8 @@ module sme_tb;
     for (int n = 0; n < 8; n++) begin
       phy_rate_24g[n] = 1;
       phy_link_up[n] = 1;
-      phy_rst_tx_n[n] = 0;
-      phy_rst_rx_n[n] = 0;
+      phy_rst_tx_n[n] = 1;
+      phy_rst_rx_n[n] = 1;
     end
 
   sataran_sme dut (
@@ -211,27 +211,28 @@ module sme_tb;
   end
 
   // firmware state
+  // Every variable has a start value, because gate-level runs begin from random ones.
   string     test_name = "workload";
   int        seed = 1;
   bench_cmd  issue_q[$];
   bench_cmd  release_q[$];
-  bench_cmd  offered;
-  bit        cmd_taken;
-  bit        cpl_taken;
-  bit        cpl_seen;
-  logic [63:0] cpl_held;
-  longint    cpl_first_cycle;
-  int        cmd_gap;
-  int        completions;
-  int        lane_reset_completions;
-  bit        hold_for_release;
+  bench_cmd  offered = null;
+  bit        cmd_taken = 0;
+  bit        cpl_taken = 0;
+  bit        cpl_seen = 0;
+  logic [63:0] cpl_held = '0;
+  longint    cpl_first_cycle = 0;
+  int        cmd_gap = 0;
+  int        completions = 0;
+  int        lane_reset_completions = 0;
+  bit        hold_for_release = 0;
   int        next_context = -1;
   int        single_releases[3] = '{255, 170, 85};
-  bit        release_pending;
-  bit        releasing;
-  longint    last_progress_cycle;
+  bit        release_pending = 0;
+  bit        releasing = 0;
+  longint    last_progress_cycle = 0;
   logic [575:0] pt_history[$];
-  longint    core_reset_cycles;
+  longint    core_reset_cycles = 0;
 
   // Check one completion against the write it names
   function automatic void complete(logic [63:0] data, longint first_cycle);
@@ -298,6 +299,16 @@ module sme_tb;
                               leg ? "B" : "A", s, first_cycle - bc.taken_cycle, ticks));
         else
           env.note_check("timeout no earlier than its ticks");
+
+        // an XFER_RDY timeout counts from the ACK of the leg's COMMAND frame
+        if (s == ST_XFER_RDY_TIMEOUT && bc.command_ack_cycle[leg] >= 0) begin
+          if (first_cycle - bc.command_ack_cycle[leg] < ticks * 1024)
+            env.error($sformatf("write %0d: leg %s XFER_RDY timeout %0d cycles after its COMMAND's ACK, under %0d ticks",
+                                bc.id, leg ? "B" : "A", first_cycle - bc.command_ack_cycle[leg], ticks));
+          else
+            env.note_check($sformatf("leg %s XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK",
+                                     leg ? "B" : "A"));
+        end
         if (bc.leg_start_cycle[leg] < 0)
           bounded = 0;
         else if (bc.leg_start_cycle[leg] + (ticks + 2) * 1024 > latest)
@@ -328,6 +339,12 @@ module sme_tb;
       @(posedge core_clk);
       env.core_cycle++;
       #(env.drive_ns);
+
+      // count the edges since the core reset pin fell, since a reset takes hold at the third
+      if (!rst_core_n)
+        core_reset_cycles++;
+      else
+        core_reset_cycles = 0;
 
       if (cmd_taken) begin
         offered.taken = 1;
@@ -362,10 +379,6 @@ module sme_tb;
       pt_history.push_back(pt_in);
 
       #(env.sample_ns - env.drive_ns);
-      if (!rst_core_n)
-        core_reset_cycles++;
-      else
-        core_reset_cycles = 0;
 
       // pass-through, three stages and no reset
       if (pt_history.size() > 4) begin
@@ -404,17 +417,20 @@ module sme_tb;
   // register ring
 
   class ring_request;
-    logic [47:0] word;
-    logic [31:0] data;
-    bit          answered;
-    bit          done;
-    bit          posted;
-    int          age;
+    logic [47:0] word = '0;
+    logic [31:0] data = '0;
+    bit          answered = 0;
+    bit          done = 0;
+    bit          posted = 0;
+    int          age = 0;
   endclass
 
   ring_request ring_queue[$];
   ring_request ring_sent[$];
-  bit          ring_hold;
+  bit          ring_hold = 0;
+  int          ring_reset_cycles = 0;
+  bit          ring_reset_held = 0;
+  ring_request power_on_reads[$];
 
   // Send one queued request a cycle
   initial begin
@@ -437,8 +453,13 @@ module sme_tb;
       @(negedge ring_clk);
       foreach (ring_sent[i])
         ring_sent[i].age++;
+
+      // ring_out is undefined until the ring reset has held for three edges after power-up
+      ring_reset_cycles = rst_ring_n ? 0 : ring_reset_cycles + 1;
+      if (ring_reset_cycles > 2)
+        ring_reset_held = 1;
       word = ring_out;
-      if (word[47] === 1'b1) begin
+      if (word[47] === 1'b1 && ring_reset_held) begin
         match = -1;
         foreach (ring_sent[i])
           if (match < 0 && word[45] && word[46] == ring_sent[i].word[46] && word[43:32] == ring_sent[i].word[43:32])
@@ -566,7 +587,9 @@ module sme_tb;
 
   // reset and set-up steps
 
+  // The pins fall just after time 0, so that the reset synchronizers assert at once as they would at power-up.
   task automatic power_on();
+    #0.1;
     rst_core_n = 0;
     rst_ring_n = 0;
     for (int n = 0; n < 8; n++) begin
@@ -581,6 +604,11 @@ module sme_tb;
       phy_rst_rx_n[n] = 1;
     end
     $display("%0t: power-on reset released", $realtime);
+
+    // Read lane 0's overflow counter in every ring cycle from the release on. Those that arrive before the ring
+    // reset ends are dropped, and every one after it must read zero.
+    for (int i = 0; i < 16; i++)
+      power_on_reads.push_back(ring_post(1, 8'h0F, 0, 0));
 
     // ring words are dropped until the ring leaves reset, five ring_clk cycles later
     #60;
@@ -628,6 +656,19 @@ module sme_tb;
   task automatic wait_lanes_ready();
     logic [31:0] identity[8];
     logic [31:0] status[8];
+    int answered = 0;
+    foreach (power_on_reads[i]) begin
+      ring_wait(power_on_reads[i]);
+      if (power_on_reads[i].answered) begin
+        answered++;
+        if (power_on_reads[i].data !== 32'h0)
+          env.error($sformatf("lane 0 counter 0F read %08h just after the power-on reset", power_on_reads[i].data));
+        else
+          env.note_check("counter zero just after the power-on reset");
+      end
+    end
+    if (answered == 0)
+      env.error("no read of lane 0 counter 0F was answered in the first cycles after the power-on reset");
     expect_register(0, 8'h00, 32'h534D0001, "identity");
     for (int n = 0; n < 8; n++)
       identity[n] = {16'h4C41, 13'h0, 3'(n)};
@@ -822,6 +863,8 @@ module sme_tb;
 
   task automatic test_nak_timeout();
     bench_cmd c;
+    logic [31:0] timeouts[8];
+    longint timeout_total = 0;
     $display("CHECK R1: NAK and ACK/NAK timeout on DATA and COMMAND frames");
     for (int n = 0; n < 8; n++)
       ring_write(n + 1, 8'h02, 40);
@@ -850,6 +893,15 @@ module sme_tb;
     issue(env.new_cmd(1, 9, 3072));
     wait_all(100000);
     check_lane_counters(8'h0B, env.naks_sent, "NAK counter");
+
+    // each of the two writes that lost an ACK costs its lane one ACK/NAK timeout
+    read_lanes(8'h0C, timeouts);
+    foreach (timeouts[n])
+      timeout_total += timeouts[n];
+    if (timeout_total != 2)
+      env.error($sformatf("ACK/NAK timeout counters %p, expected 2 over all lanes", timeouts));
+    else
+      env.note_check("ACK/NAK timeout counter");
     expect_register(0, 8'h09, env.late_frames_sent, "RESPONSE for an ended leg is counted");
     if (env.late_frames_sent != 1)
       env.error($sformatf("%0d RESPONSEs were sent for an ended leg, expected 1", env.late_frames_sent));
@@ -938,6 +990,7 @@ module sme_tb;
   endtask
 
   task automatic test_single_lane();
+    real command_ack_ns = 1500;
     $display("CHECK R10: one busy lane at a time, then each lane pair alone with the other links down");
     env.targets[8].wait_partner = 1;
     env.max_outstanding = 1;
@@ -953,6 +1006,25 @@ module sme_tb;
       issue(env.new_cmd(k, 8 + (k + 2) % 4, 1028 + 4 * k));
       wait_all(20000);
     end
+
+    // More COMMAND frames than the lane holds descriptors go back to back on lane 0, each ACKed late, to targets that
+    // never ask for data. Leg B times out early, so each completion shows when leg A's timeout ran out. The ACK comes
+    // inside the two-tick timeout by default, and +command_ack_ns can set it longer than the timeout.
+    void'($value$plusargs("command_ack_ns=%f", command_ack_ns));
+    $display("%0t: 34 COMMAND frames on lane 0, ACKed %0.0f ns late, each XFER_RDY timeout from its ACK", $realtime,
+             command_ack_ns);
+    set_links(8'h11);
+    env.lanes[0].ack_delay_ns = command_ack_ns;
+    env.targets[5].silent_xfer = 1;
+    env.targets[13].silent_xfer = 1;
+    set_timeouts(2, 2);
+    env.max_outstanding = 40;
+    for (int i = 0; i < 34; i++)
+      issue(env.new_cmd(5, 13, 1024));
+    wait_all(30000);
+    if (!env.checks_run.exists("leg A XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK") ||
+        env.checks_run["leg A XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK"] < 34)
+      env.error("fewer than 34 leg A timeouts were timed from their COMMAND's ACK");
     set_links(8'hFF);
   endtask
 
@@ -986,7 +1058,10 @@ module sme_tb;
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] counts[8];
+    logic [31:0] status[8];
     logic [31:0] zeros[8] = '{default: 0};
+    logic [31:0] lane_resets[5] = '{32'd16, 32'd1024, 32'd64, 32'h5000_0000, 32'h0000_0001};
+    ring_request reset_reads[16];
     bit answered;
     $display("CHECK R4: each reset alone in mid-traffic, and an access in the first cycle after it");
     foreach (env.lanes[n])
@@ -1032,6 +1107,22 @@ module sme_tb;
     if (!answered)
       $display("note: the read in the first ring_clk cycle after the ring reset was dropped");
     expect_register(1, 8'h01, 16, "ring reset restores lane registers");
+
+    // every writable register of every lane, read in two successive ring_clk cycles
+    foreach (lane_resets[k]) begin
+      for (int n = 0; n < 8; n++) begin
+        reset_reads[2 * n] = ring_post(n + 1, 8'h01 + k, 0, 0);
+        reset_reads[2 * n + 1] = ring_post(n + 1, 8'h01 + k, 0, 0);
+      end
+      foreach (reset_reads[i]) begin
+        ring_wait(reset_reads[i]);
+        if (!reset_reads[i].answered || reset_reads[i].data !== lane_resets[k])
+          env.error($sformatf("ring reset restores lane registers: node %0d register %02h read %08h, expected %08h",
+                              i / 2 + 1, 8'h01 + k, reset_reads[i].data, lane_resets[k]));
+        else
+          env.note_check("ring reset restores lane registers");
+      end
+    end
     expect_register(0, 8'h03, 256, "ring reset restores top registers");
     set_timeouts(16, 16);
 
@@ -1101,12 +1192,25 @@ module sme_tb;
     for (int n = 0; n < 8; n++)
       phy_rst_tx_n[n] = 1;
     wait_all_lanes_ready();
+
+    // The far side holds back its reply to each lane's BREAK, and no lane may show ready before the reply.
+    foreach (env.lanes[n])
+      env.lanes[n].break_reply_delay_ns = 3000;
     for (int n = 0; n < 8; n++)
       phy_rst_rx_n[n] = 0;
     #250;
     for (int n = 0; n < 8; n++)
       phy_rst_rx_n[n] = 1;
+    #1500;
+    read_lanes(8'h06, status);
+    for (int n = 0; n < 8; n++)
+      if (status[n][0] !== 1'b0 || status[n][3] !== 1'b1)
+        env.error($sformatf("lane %0d status %08h while its BREAK awaits the reply", n, status[n]));
+      else
+        env.note_check("lane not ready until its BREAK is answered");
     wait_all_lanes_ready();
+    foreach (env.lanes[n])
+      env.lanes[n].break_reply_delay_ns = 0;
 
     // a lane counter read can return a value up to about 1 us old
     #1200;
@@ -1171,7 +1275,7 @@ module sme_tb;
     bench_cmd c;
     int late_contexts[$];
     logic [31:0] count;
-    bit reused;
+    bit reused = 0;
     $display("CHECK R3 R8: late XFER_RDY and RESPONSE after a timeout, and a new command in that context");
     env.targets[0].silent_xfer = 1;
     env.targets[0].late_ns = 6000;
@@ -1252,7 +1356,7 @@ module sme_tb;
       "nak_timeout":   return 35000;
       "crossed":       return 50000;
       "lost_target":   return 50000;
-      "single_lane":   return 35000;
+      "single_lane":   return 50000;
       "backpressure":  return 30000;
       "resets":        return 60000;
       "axi_error":     return 20000;

@@ -21,68 +21,69 @@ module sme_tb_phy (
   localparam int C_OPEN_RECEIVED = 2;
   localparam int C_CONNECTED     = 3;
 
-  int          conn;
-  int          leg;
-  target_model peer;
-  lane_config  cfg;
+  int          conn = 0;
+  int          leg = 0;
+  target_model peer = null;
+  lane_config  cfg = null;
 
   // transmit state
   dword_t      tx_frame[$];
-  out_frame    tx_meta;
+  out_frame    tx_meta = null;
   dword_t      prim_q[$];
   dword_t      ack_q[$];
   real         ack_due[$];
   real         rrdy_due[$];
   out_frame    awaiting_ack[$];
-  int          credit;
-  int          granted;
-  bit          done_sent;
-  bit          done_received;
-  bit          close_sent;
-  bit          close_received;
-  bit          ack_blocked;
-  int          align_gap;
+  int          credit = 0;
+  int          granted = 0;
+  bit          done_sent = 0;
+  bit          done_received = 0;
+  bit          close_sent = 0;
+  bit          close_received = 0;
+  bit          ack_blocked = 0;
+  int          align_gap = 0;
   int          align_next = 300;
-  real         open_sent_ns;
-  real         answer_due_ns;
-  real         aip_due_ns;
-  int          aips_left;
-  logic [23:0] answer_code;
-  bit          collide_now;
-  bit          first_access;
+  real         open_sent_ns = 0.0;
+  real         answer_due_ns = 0.0;
+  real         aip_due_ns = 0.0;
+  int          aips_left = 0;
+  logic [23:0] answer_code = '0;
+  bit          collide_now = 0;
+  bit          first_access = 0;
   real         drop_ns = -1.0e9;
   real         close_ns = -1.0e9;
 
   // BREAK state
-  bit          break_due;
-  bit          break_own;
-  bit          break_waiting;
-  real         break_sent_ns;
-  string       break_why;
-  real         idle_break_next_ns;
-  bench_random probe_rand;
+  bit          break_due = 0;
+  real         break_due_ns = 0.0;
+  bit          break_own = 0;
+  bit          break_waiting = 0;
+  real         break_sent_ns = 0.0;
+  string       break_why = "";
+  real         idle_break_next_ns = 0.0;
+  bench_random probe_rand = null;
 
   // receive state
-  bit          rx_in_frame;
-  bit          rx_address;
+  bit          rx_in_frame = 0;
+  bit          rx_address = 0;
   logic [31:0] rx_words[$];
-  int          rx_since_align;
-  bit          align_seen;
-  longint      lane_cycles;
-  longint      sof_cycle;
-  bit          was_reset;
-  int          reset_cycles;
-  int          settle_cycles;
-  int          awaiting_initiator;
-  logic [15:0] last_tag;
-  logic [15:0] last_tptt;
-  int          last_end;
-  longint      last_sof;
-  bit          last_valid;
+  int          rx_since_align = 0;
+  bit          align_seen = 0;
+  longint      lane_cycles = 0;
+  longint      sof_cycle = 0;
+  bit          was_reset = 0;
+  int          reset_cycles = 0;
+  int          settle_cycles = 0;
+  int          awaiting_initiator = 0;
+  logic [15:0] last_tag = '0;
+  logic [15:0] last_tptt = '0;
+  int          last_end = 0;
+  longint      last_sof = 0;
+  bit          last_valid = 0;
 
   // recovered clock: 100 ppm fast plus a triangular down-spread of up to 0.5 %
-  real rx_next_ns;
-  real rx_period_ns;
+  real rx_next_ns = 0.0;
+  real rx_period_ns = 0.0;
 
   function automatic real spread(real now);
     real phase = (now + 1700.0 * lane) / 12000.0;
@@ -183,6 +184,7 @@ module sme_tb_phy (
     tx_meta = null;
     rx_in_frame = 0;
     break_due = 1;
+    break_due_ns = $realtime + (own ? 0.0 : cfg.break_reply_delay_ns);
     break_own = own;
     break_why = why;
   endfunction
@@ -259,8 +261,9 @@ module sme_tb_phy (
       return prim(P_ALIGN);
     end
 
+    // a reply held back by the far side goes out when due, and nothing but IDLE before it
     if (break_due)
-      return send_break();
+      return $realtime >= break_due_ns ? send_break() : prim(P_IDLE);
 
     // send nothing but IDLE until the reply, or until the wait runs out
     if (break_waiting) begin
@@ -420,6 +423,7 @@ module sme_tb_phy (
   function automatic void handle_ssp(word_q_t words);
     ssp_frame f = new();
     int answer;
+    bench_cmd command = null;
     if (!crc_good(words)) begin
       env.error($sformatf("lane %0d: frame from the initiator with a bad CRC", lane));
       answer = 1;
@@ -429,6 +433,8 @@ module sme_tb_phy (
       env.note_check("CRC of every frame");
       env.log($sformatf("lane %0d: target %0d receives %s", lane, peer.index, f.describe()));
       answer = env.target_receive(peer, lane, f);
+      if (f.ftype == FT_COMMAND && env.by_lba.exists(int'(f.payload[0])))
+        command = env.by_lba[int'(f.payload[0])];
 
       // interval between DATA frames of one burst
       if (f.ftype == FT_DATA) begin
@@ -451,6 +457,10 @@ module sme_tb_phy (
     if (!ack_blocked) begin
       ack_q.push_back(prim(answer == 1 ? P_NAK : P_ACK));
       ack_due.push_back($realtime + cfg.ack_delay_ns);
+
+      // the ACK leaves no earlier than this core_clk cycle
+      if (command != null && answer == 0)
+        command.command_ack_cycle[leg] = env.core_cycle + longint'($floor(cfg.ack_delay_ns / env.core_period_ns));
       if (answer == 1)
         env.naks_sent[lane]++;
     end
