@@ -25,6 +25,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC  a
 12    sme_lane   20,237   placement -838       -86,282      \-   \-       \-   3,901      ``top_placement_buffers.rst``
 13    sme_lane   20,736   placement 171        0            \-   \-       \-   3,892      ``top_placement_buffers.rst``
 14    sataran    68,560   placement -643       -180,503     \-   \-       \-   81,815     ``top_placement_buffers.rst``
+15    sme_lane   20,948   final     14         0            19   0        0    4,693      ``sme_lane_signoff.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ==== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -46,4 +47,6 @@ run   flow
 12    flow of run 6 on the same netlist
 13    flow of run 6 on the partition RTL that met its bounded paths
 14    flow of run 6 on the top RTL that followed, with the views of run 13
+15    partition through clock tree, routing, GDS and views on ``0e22aca``; hold and
+      slack from the flow at FF and SS; area is the sign-off's cell area
 ===== =========================================================================

@@ -184,3 +184,65 @@ specification's insertion delay and skew limits (lane_clk 760 ps from the
 top pin, rx_clk 380 ps, 60 ps of skew in each mode), which no script of the
 project measures yet. The views were written and compared between corners
 but not read at the top.
+
+Whole run on the routed partition of 0e22aca
+--------------------------------------------
+
+The partition was rebuilt from synthesis on ``0e22aca`` (``make
+views-sme_lane``, which holds off the RTL's assertions until the first
+reset and otherwise synthesizes the same logic) and signed off with
+``signoff run signoff/sme_lane.toml -j 4``. The layout's own figures:
+synthesis 20,948 cells, 28,240 placed cells, no global-route overflow, no
+router violation, flow slack +13.9 ps setup at SS and +19.1 ps hold at FF.
+
+::
+
+    SIGNOFF FAIL sme_lane (not signed off): 23 passed; failed: rtl, record; open: mutants, gatesim; ...
+    FAIL  rtl          6 of 7 items passed, 3014 s
+            fail pending/*: nothing fails under the pending row sme_lane:rtl: remove the row
+    OPEN  mutants      1 of 2 items passed, 4755 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside)
+    OPEN  gatesim      0 of 24 items passed, 3538 s
+    FAIL  record       13 of 16 items passed, 0 s
+            fail power_mw: 6.9733, recorded as 6.2988 (within 0.126)
+
+``rtl`` failed only on its own pending row, now removed: the check read the
+RTL this time and proved the final netlist equal to it (56 of 18,747
+compare points rest on 20,000 random cycles). ``record`` compares with the
+first run's figures, which this layout no longer has; the run was made
+without ``--record``. Every run of ``gatesim`` failed on the bench side, as
+the first run's did: its AXI, ring and command models judged the ports from
+the first edge of the power-on reset.
+
+============ ===================================================================
+check        figure
+============ ===================================================================
+slack        setup +18.96 ps (func24 and func12, SS), +191.1 ps (shift, SS);
+             hold +16.68 ps (FF), 54 of 54 items
+coverage     lines 94.1%, branches 91.6%
+power        6.97 mW over 20.05 us of the workload
+ir           0.18% (1.27 mV), the partition's share is 0.75%
+drc          0 markers beyond the stock blocks' 15,382
+clocks       48 of 48 items
+mutants      22 of 30 (26 needed); control logic 16 of 20 (80%, 70% needed)
+============ ===================================================================
+
+Gate-level simulation with the bench of 7bb5e81
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench now gives every variable a start value, drops its reset pins just
+after time 0 and counts the edges of each reset from the drive point. A run
+of ``bench`` and ``gatesim`` alone
+(``--only bench,gatesim --out build/so_lane_gatesim``) then gave::
+
+    OPEN  gatesim      20 of 24 items passed, 1183 s
+            fail synth/test=rate12: fails from seed3: ... no frame toward the initiator carried a bit error
+            fail synth/test=lost_target: fails from seed1, seed3: ... write 69 completion 0030000477181045: leg B status 4, allowed mask 0001
+            (and the same two on the final netlist)
+
+The RTL built the same way (Verilator, ``--x-initial unique``,
+``+verilator+rand+reset+2``) fails the same runs from the same seeds and
+passes them from zeros. With the SRAM models started from zeros and
+everything else random, ``lost_target`` still fails, so the cause is a
+register or bench variable without a start value, not an SRAM word. It is
+not yet found, and ``signoff/pending`` keeps the row.
