@@ -20,7 +20,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
+.PHONY: all ci model bench signoff families-sataran_sme FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
 
 all: place-sataran_sme
 
@@ -231,6 +231,13 @@ signoff:
 	@for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml; \
+	done
+
+# Failing core_clk path families of the placed top in each mode
+families-sataran_sme: place-sataran_sme
+	@for mode in func24 func12 shift; do \
+	  MODE=$$mode $(call layout,sataran_sme,families_$$mode,flow/measure/place_families.tcl,$(SDC_sataran_sme)); \
+	  grep -h "^families: $$mode worst" build/sataran_sme/families_$$mode.log; \
 	done
 
 # Targets that sign-off does not measure
