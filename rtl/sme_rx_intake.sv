@@ -108,6 +108,7 @@ module sme_rx_intake
   logic         job_busy;
   logic [79:0]  job_command;
   logic [32:0]  job_end;
+  logic [16:0]  job_end_low;
   logic         job_write;
 
   // parse each lane
@@ -333,8 +334,17 @@ module sme_rx_intake
     job_command <= command_read_data[79:0];
   end
 
+  // Add the burst's low half while the row is locked and the high half in
+  // SUM. A job reaches SUM only through LOCK, after TAKE has loaded the
+  // offset and length, and one 33-bit add in SUM missed the cycle once placed.
+  always_ff @(posedge clk) begin
+    if (state == LOCK) begin
+      job_end_low <= {1'b0, job_offset[15:0]} + {1'b0, job_length[15:0]};
+    end
+  end
+
   always_ff @(posedge sum_clk) begin
-    job_end <= {1'b0, job_offset} + {1'b0, job_length};
+    job_end <= {{1'b0, job_offset[31:16]} + {1'b0, job_length[31:16]} + 17'(job_end_low[16]), job_end_low[15:0]};
   end
 
   // keep the row and decide its update
@@ -431,5 +441,11 @@ module sme_rx_intake
     assign xfr_byte_count[leg] = ~byte_count_n;
   end
 
+`ifndef SYNTHESIS
+  // the two-step burst end equals the whole sum when it is decided
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state == DECIDE && !job_burst_done |-> job_end == {1'b0, job_offset} + {1'b0, job_length})
+    else $error("burst end %0h differs from offset %0h plus length %0h", job_end, job_offset, job_length);
+`endif
 
 endmodule
