@@ -178,6 +178,7 @@ module sataran_sme
 
   // registers
   logic [63:0]       initiator_address;
+  logic [LANES-1:0][23:0] initiator_hash;
   logic [15:0][63:0] target_address;
   logic [31:0]       xfer_rdy_timeout;
   logic [31:0]       response_timeout;
@@ -332,6 +333,20 @@ module sataran_sme
     always_ff @(posedge core_clock) begin
       txs_data[lane] <= lane_txs_data[lane];
     end
+  end
+
+  // Copy the initiator hash into each lane's feeder on ring_clk
+  // The register node's word reached the feeders across the whole strip
+  // inside the 900 ps crossing bound. A copy beside each feeder keeps the
+  // long wire on ring_clk, and the crossing stays within the lane's guide.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_initiator
+    logic [23:0] copy;
+
+    always_ff @(posedge ring_clk) begin
+      copy <= initiator_address[23:0];
+    end
+
+    assign initiator_hash[lane] = copy;
   end
 
   // partitions, lanes 0 to 7 on the register ring after node 0
@@ -663,7 +678,7 @@ module sataran_sme
     .drop_valid         (update_valid && update_drop != '0),
     .drop_context       (update_context),
     .drop_legs          (update_drop),
-    .initiator_hash     (initiator_address[23:0]),
+    .initiator_hash     (initiator_hash),
     .read_error_valid   (read_error_valid),
     .read_error_context (read_error_context),
     .burst_done_valid   (burst_done_valid),

@@ -35,8 +35,8 @@ module sme_transfer
   // target table, read as a lane takes a job
   input  logic [15:0][63:0]         target_address,
 
-  // initiator address for the hashed source field
-  input  logic [23:0]               initiator_hash,
+  // initiator address for the hashed source field, one copy for each lane
+  input  logic [LANES-1:0][23:0]    initiator_hash,
 
   // AXI read error seen for a context
   output logic                      read_error_valid,
@@ -335,7 +335,7 @@ module sme_transfer
       .clk                 (clk),
       .rst_n               (rst_n),
       .test_enable         (scan_en),
-      .initiator_hash      (initiator_hash),
+      .initiator_hash      (initiator_hash[lane]),
       .send_valid          (send_valid[lane]),
       .send_command        (send_command[lane]),
       .send_context        (send_context[lane]),
