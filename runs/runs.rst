@@ -25,6 +25,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC  a
 12    sme_lane   20,237   placement -838       -86,282      \-   \-       \-   3,901      ``top_placement_buffers.rst``
 13    sme_lane   20,736   placement 171        0            \-   \-       \-   3,892      ``top_placement_buffers.rst``
 14    sataran    68,560   placement -643       -180,503     \-   \-       \-   81,815     ``top_placement_buffers.rst``
+15    sataran    65,872   placement -391       -313,328     \-   \-       \-   82,631     ``top_rtl_paths.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ==== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -46,4 +47,7 @@ run   flow
 12    flow of run 6 on the same netlist
 13    flow of run 6 on the partition RTL that met its bounded paths
 14    flow of run 6 on the top RTL that followed, with the views of run 13
+15    repeater columns in the side strips and channels and guides along the data
+      flow, on the top RTL with per-lane initiator copies and the two-step burst
+      end (seed 1 of three)
 ===== =========================================================================

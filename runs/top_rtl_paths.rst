@@ -381,3 +381,235 @@ intermediate and dropped rows rest on seed 1 alone. SRAM timing rests on
 typical-only views, so the figures of the command half and staging paths
 are estimates. No equivalence, scan shift or four-state run was made on the
 new RTL.
+
+Guides along the data flow
+--------------------------
+
+These runs placed the top on the checkout of the merged ``toptiming``
+branch, with the abstract and timing views of that checkout's routed
+partition, and compared core_clk at the slow corner in each mode, with
+ideal clocks and placement parasitics. Every figure comes from
+``make families-sataran_sme`` (``flow/measure/place_families.tcl``), which
+reads the placed DEF with a mode's constraints and groups the failing
+core_clk endpoints by register name. Seed 1 is the flow's own. Seeds 2 and 3
+were placed from the same floorplan by copies of ``flow/place.tcl`` with
+both ``-random_seed`` values changed, each in a folder of its own
+(``BUILD_DIR``), so the flow itself still places with seed 1. func24 and
+func12 differ only in the PHY and recovered clocks, so their core_clk
+figures are equal in every run, and they are given once.
+``runs/top_place_families.txt`` holds every family of the final runs, for
+each seed and mode, as the script printed them.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+The pass-through was the largest family on every seed (281 to 375 failing
+endpoints, -26 to -39 ns). Its bits cross two partitions between the pins
+and each stage, and the soft blockages over the side strips and the four
+channels without a stage left the placer no room for repeaters there.
+Repair chained BUFx2 cells up the west strip, along the north strip and
+back down the stage's channel::
+
+    pt_in[173] -> (3, 87) (8, 143) (42, 145) (98, 146) (130, 139) (136, 106)
+      (142, 8) (144, 55) (137, 106) (140, 8) -> u_pass_stage0.data_out[173] (141, 17)
+    16 buffers, 604 um for 141 um, slack -572 ps (seed 1)
+
+Each of these blockages now leaves a column of a fifth of its width open
+down its middle. Opened in full, the strips and channels took in 2,471 to
+4,269 cells of the north strip's logic, among them the common core reset
+stage, in the channel between lanes 2 and 3. With the columns about 450
+cells of glue logic stand there besides the repeaters.
+
+The supervisor stood from x = 50 to 440 um, with its eight frame queues at
+the east end and its job registers beside the context port at the west end.
+The frame status of lanes 0 to 3 crossed up to 435 um to the queues
+(``txs_data``, -170 to -470 ps), and the job load from the queues missed by
+up to 402 ps. The supervisor and the register node now have a guide each
+above the staging banks, and each lane's ``txs_*`` register a guide of its
+own halfway between the lane's pins and the supervisor.
+
+The register node's ``initiator_address`` crosses from ring_clk into all
+eight feeders within the 900 ps crossing bound, which no position of the
+node meets for both ends of the strip (-434 ps at 142 endpoints on seed 2,
+in shift as well). Each lane now copies the low 24 bits on ring_clk into a
+register in its lane guide, so the crossing stays beside the feeder.
+
+The intake's burst end was one 33-bit add of 30 to 32 logic levels, which
+missed by 38 to 270 ps wherever the intake stood. It is now added in two
+halves, the low one in LOCK, and an assertion compares the result with the
+whole sum in DECIDE.
+
+The command half's read register stood beside its loads, up to 280 um from
+the macro (-262 to -499 ps from ``rd_out``). It now has a guide at the
+macro's pins. The intake and the splitter, which use that macro and the
+context port, have guides above the context SRAMs, and each lane's receive
+slice stands halfway between the lane's pins and the intake. The context
+port and map have guides beside the context SRAMs, and each transmit slice
+at its lane's pins.
+
+Results
+~~~~~~~
+
+Core_clk at placement, worst slack in ps, TNS in ns and failing endpoints:
+
+================================ ====== ================================ ==============================
+layout                           seed   func24 and func12                shift
+================================ ====== ================================ ==============================
+before (12c8573)                 1      -572, -56.9, 510                 -27, -0.0, 1
+                                 2      -578, -263.8, 2,375              -434, -17.8, 89
+                                 3      -520, -40.4, 457                 -104, -0.4, 8
+repeater columns, guides and     1      -379, -52.1, 615                 -271, -0.3, 2
+both RTL changes (65c67fc)       2      -642, -34.4, 432                 met
+                                 3      -615, -45.2, 558                 -316, -0.5, 3
+================================ ====== ================================ ==============================
+
+TNS fell on seeds 1 and 2, by 8% and 87%, and rose by 12% on seed 3, and
+the median went from -56.9 to -45.2 ns. The worst slack did not improve: the median went from -572 to
+-615 ps, and the failing endpoints rose on seeds 1 and 3. The goal of
+-48 ps is not met in func24 or func12. In shift, where a cycle is 10 ns, the
+only misses left are asynchronous paths from ``rst_core_n`` within their
+900 ps bound.
+
+The families that the changes aim at moved as follows over seeds 1 to 3, as
+worst slack in ps and failing endpoints:
+
+================================ ================================ ================================
+family                           before                           after
+================================ ================================ ================================
+pass-through, all three stages   -520 to -578, 281 to 375         -100 to -174, 13 to 21
+``txs_data`` and the job load    -170 to -470, 16 to 20           met; frame queue writes -49, 8
+receive slices                   -314 to -503, 20 to 58           -22 to -33, 1
+command half read register       -262 to -499, 6 to 11            met
+initiator hash crossing          -27 to -434, 3 to 142            met (``txf_data_n`` -1, 1)
+intake burst end                 -38 to -130, 3 to 6              met (low half -8, 2)
+================================ ================================ ================================
+
+What remains
+~~~~~~~~~~~~
+
+Every failing core_clk family of the final runs in func24 and func12 falls
+in one of the groups below. Worst slack is in ps and endpoints are counted
+per seed, for seeds 1, 2 and 3. ``runs/top_place_families.txt`` names each
+family's worst path.
+
+============================================= ================ ============ ===========================================
+families                                      worst            endpoints    cause
+============================================= ================ ============ ===========================================
+legs' held words: ``xfr_held_*``,             -379, -540,      34, 53, 55   wire only. The intake and the splitter
+``cmf_held_*``, and from them                 -565                          stand at the west end and leg B at the
+``lane_host_address``, ``lane_byte_count``                                  east end, about 330 um apart, and each
+                                                                            held word was placed at one end, at times
+                                                                            leg A's at the east end. Guides halfway
+                                                                            were tried and dropped (below).
+target copy: ``lane_target_address``,         -365, -642,      93, 71, 62   the target word is read from the node's
+``target_word``, ``target_read_index``        -175                          table at the centre through a 16-way
+                                                                            select and copied into leg A's records
+                                                                            at the west end, about 270 um away
+receive words of the far lanes:               -178, -148,      11, 8, 12    lane 7 is 480 um from the intake, and
+``u_parser.frame_*``, ``event_*``,            -615                          each half of that wire ends in a
+``word_index``, ``u_rxf_slice``,                                            register; the second half also decodes
+``rxf_ready``                                                               the word (2 to 7 logic levels)
+fetch lookup: ``u_fetch.lookup_*``,           -304, -321,      31, 25, 45   leg A's slot tables stand about 200 um
+``request_*``, ``lookup_busy``,               -599                          from the centre and the fetch 130 to
+``prefetch_lane``                                                           280 um east of it, with 3 to 9 logic
+                                                                            levels on the way
+one-cycle staging grant:                      -379, -156,      58, 26, 16   10 to 14 logic levels of the masked
+``u_arbiter.read_*``, ``grant_q``,            -215                          priority and address select, fixed at one
+``priority_mask_q``, ``request_q``,                                         cycle. The arbiter's guide is full, so
+``lane_occupancy``                                                          repair buffers stand outside it (446 um
+                                                                            of path for 16 um).
+supervisor and context port: ``peek_*``,      -324, -217,      69, 38, 134  10 to 13 logic levels of the age and
+``job_old``, ``job_row``, ``state``,          -352                          timeout compares, and 150 um from the
+``scan_*``, ``sram_write_row``,                                             supervisor's guide to the context port
+``access_*``, frame queue writes
+staging data: ``west1_data``, ``east1_data``, -282, -313,      67, 71, 54   the banks' output registers and the west
+``bank_data_q``, gearbox ``word``, bank       -276                          word have no guide, and were placed up to
+``wd_in``, ``ce_in``, ``addr_in``, ``we_in``                                200 um from the banks, one in a repeater
+                                                                            column; the fetch writes the banks from
+                                                                            150 to 220 um away
+dispatcher internals: ``u_slots.*``,          -303, -180,      91, 70, 115  each dispatcher spreads over about 230 um
+``u_progress.*``, ``prefetch_*``,             -302                          between its progress table and the
+``cut_*``, ``sending*``, ``mode``,                                          centre, with 5 to 18 logic levels
+``drop_context``, ``done_context``
+feeders: ``reads_left``, ``payload_left``,    -152, -145, -85  50, 8, 16    leg A's drop and the staging broadcast
+``head_upper``, ``header_index``, gearbox                                   reach the lane guides from 100 to 400 um
+``epoch``, ``u_lane3/txf_data``
+intake internals: ``u_burst_pending.*``,      -84, -162, -90   81, 20, 20   12 logic levels of the pending map's
+``job_*``, ``state``, ``xfr_valid``                                         pick, and leg A's burst reports into the
+                                                                            map
+context map, merger and splitter control      -121, -45, -92   14, 10, 9    4 to 8 logic levels and the guides' repair
+                                                                            buffers outside them
+partition resets: ``u_lane0/core_rst_n``,     -230, met, -204  2, 0, 1      one common stage drives the eight
+``lane_core_rst_n``                                                         partitions' reset flops across the strip
+pass-through: ``pt_out``, stages 1 and 2      -174, -168,      13, 21, 17   wire only, over two partitions, with one
+                                              -100                          repeater column between them
+fetch records: ``record_*``,                  -4, -39, -33     1, 11, 2     wire from the legs' reports
+``track_count``, ``outstanding``
+============================================= ================ ============ ===========================================
+
+In shift, ``lane_core_rst_n`` misses by 271 and 316 ps on seeds 1 and 3
+(2 and 3 endpoints), and ``both_reset_first_n`` by 39 ps on seed 3. In
+shift the reset synchronizers pass ``rst_core_n`` straight through, so the
+path runs from the north pin through the synchronizer's bypass to the
+partition reset flops at the west end within the 900 ps bound of an
+asynchronous input.
+
+Changes tried and dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row is core_clk in func24, as worst slack in ps, TNS in ns and
+failing endpoints. Rows with one seed were stopped once that seed showed
+the fault.
+
+======================================== ======= ==================================== =============================================
+layout                                   seeds   result                               why it was dropped
+======================================== ======= ==================================== =============================================
+supervisor, node, status and command     1 to 3  -500, -62.6, 643; -596, -78.1, 846;  the supervisor's families went, but the
+read guides only                                 -618, -62.3, 614                     intake spread over 370 um and its job
+                                                                                      registers missed by up to 402 ps
+side strips and channels open in full    1       -587, -59.0, 602 and                 the pass-through families went, but 2,471 to
+(without and with the port and map               -678, -253.4, 1,969                  4,269 cells of the north strip moved into the
+guides)                                                                               channels, the common core reset stage among
+                                                                                      them
+partial blockage of 20%, soft as well    1       -400, -33.8, 470                     the placer honoured it, but OpenROAD's DEF
+                                                                                      reader refuses SOFT and PARTIAL together
+                                                                                      (DEFPARS-6543), so the picture, the floorplan
+                                                                                      check and sign-off cannot read the layout
+partial blockage of 20% alone            none    placement stopped                    the detailed placer takes it as hard and
+                                                                                      fails the end caps under it (DPL-0033)
+supervisor, node and status guides with  1       -1,310, -597.6, 3,657                the intake spread from x = 38 to 470 um, and
+the columns and both RTL changes, intake                                              its job registers missed by 1,310 ps
+left free
+intake, supervisor and node together     1       -544, -117.1, 1,227                  leg A's burst reports into the intake's
+above the staging banks                                                               pending map failed 345 endpoints (-38.8 ns)
+core reset stages in guides at the       1, 2    -596, -41.9, 592;                    the common stage's loads failed 560
+centre and beside each partition                 -605, -136.5, 1,243                  endpoints on seed 2 (context map, -65 ns)
+held XFER_RDY, COMMAND and target words  1       -760, -72.1, 687                     leg A's slot tables and lookup moved east,
+of each leg halfway to the leg                                                        and its lookup missed by 760 ps
+======================================== ======= ==================================== =============================================
+
+Of the dropped rows only the first has seeds 2 and 3. The first kept the
+strips and channels blocked in full and the second opened them in full.
+The others held them by a partial blockage that was soft as well, which
+placed much as the repeater columns do but cannot be read back.
+
+Not checked
+~~~~~~~~~~~
+
+Only placement was run, with ideal clocks and placement parasitics, and
+without clock trees, routing or hold. The routing of the top was not run
+from this placement, so the repeater columns' effect on the clock trunks in
+the channels is not known. Seeds 4 and 5 were not placed. In the flow
+constraints the bound of ``scan_en`` misses by 391 ps at seed 1 (117 ps
+before), on registers that stand in the repeater columns. It is no path in
+the three modes, where case analysis holds ``scan_en``. The bench passed its
+12 runs on each RTL change (``lane_frame_cycles`` 266) and the four-state
+check passed on RTL and netlist. Equivalence and the scan shift simulation
+were not run on the new netlist. The size check gives 65,743 cells (at most
+66,000).
+
+Internal latency
+~~~~~~~~~~~~~~~~
+
+No port's behaviour and no internal latency changed. The feeders see a
+write to the initiator address one ring_clk cycle later than before.
