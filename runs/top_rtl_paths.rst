@@ -604,9 +604,13 @@ constraints the bound of ``scan_en`` misses by 391 ps at seed 1 (117 ps
 before), on registers that stand in the repeater columns. It is no path in
 the three modes, where case analysis holds ``scan_en``. The bench passed its
 12 runs on each RTL change (``lane_frame_cycles`` 266) and the four-state
-check passed on RTL and netlist. Equivalence and the scan shift simulation
-were not run on the new netlist. The size check gives 65,743 cells (at most
-66,000).
+check passed on RTL and netlist. The placed netlist of seed 1, placed
+again from the committed scripts with the same figures, is equivalent to
+the RTL (``make equiv-sataran_sme``). The floorplan check passes all but
+its power sources item, which fails on the base checkout as well, because
+the committed power table is older than what the floorplan writes. The
+scan shift simulation was not run. The size check gives 65,743 cells (at
+most 66,000).
 
 Internal latency
 ~~~~~~~~~~~~~~~~
