@@ -398,7 +398,7 @@ both ``-random_seed`` values changed, each in a folder of its own
 func12 differ only in the PHY and recovered clocks, so their core_clk
 figures are equal in every run, and they are given once.
 ``runs/top_place_families.txt`` holds every family of the final runs, for
-each seed and mode, as the script printed them.
+each seed (1 to 4) and mode, as the script printed them.
 
 Causes and fixes
 ~~~~~~~~~~~~~~~~
@@ -461,10 +461,12 @@ before (12c8573)                 1      -572, -56.9, 510                 -27, -0
 repeater columns, guides and     1      -379, -52.1, 615                 -271, -0.3, 2
 both RTL changes (65c67fc)       2      -642, -34.4, 432                 met
                                  3      -615, -45.2, 558                 -316, -0.5, 3
+                                 4      -359, -48.5, 554                 -89, -0.1, 1
 ================================ ====== ================================ ==============================
 
-TNS fell on seeds 1 and 2, by 8% and 87%, and rose by 12% on seed 3, and
-the median went from -56.9 to -45.2 ns. The worst slack did not improve: the median went from -572 to
+Seed 4 was placed afterwards (``tools/place_seeds.sh``), and only for the
+final layout. Over seeds 1 to 3, TNS fell on seeds 1 and 2, by 8% and 87%,
+and rose by 12% on seed 3, and the median went from -56.9 to -45.2 ns. The worst slack did not improve: the median went from -572 to
 -615 ps, and the failing endpoints rose on seeds 1 and 3. The goal of
 -48 ps is not met in func24 or func12. In shift, where a cycle is 10 ns, the
 only misses left are asynchronous paths from ``rst_core_n`` within their
@@ -544,15 +546,19 @@ partition resets: ``u_lane0/core_rst_n``,     -230, met, -204  2, 0, 1      one 
 pass-through: ``pt_out``, stages 1 and 2      -174, -168,      13, 21, 17   wire only, over two partitions, with one
                                               -100                          repeater column between them
 fetch records: ``record_*``,                  -4, -39, -33     1, 11, 2     wire from the legs' reports
-``track_count``, ``outstanding``
+``track_count``, ``outstanding``,
+the transfer's ``drop_*_q``
 ============================================= ================ ============ ===========================================
 
+Seed 4 fails in the same groups (worst -359 ps, in the fetch lookup), and
+in one family more, the transfer's ``drop_legs_q`` by 0.2 ps.
+
 In shift, ``lane_core_rst_n`` misses by 271 and 316 ps on seeds 1 and 3
-(2 and 3 endpoints), and ``both_reset_first_n`` by 39 ps on seed 3. In
-shift the reset synchronizers pass ``rst_core_n`` straight through, so the
-path runs from the north pin through the synchronizer's bypass to the
-partition reset flops at the west end within the 900 ps bound of an
-asynchronous input.
+(2 and 3 endpoints), and ``both_reset_first_n`` by 39 and 89 ps on seeds 3
+and 4. In shift the reset synchronizers pass ``rst_core_n`` and
+``rst_ring_n`` straight through, so these paths run from the north pins
+through the synchronizers' bypass to reset flops at the west end, within
+the 900 ps bound of an asynchronous input.
 
 Changes tried and dropped
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,7 +605,8 @@ Not checked
 Only placement was run, with ideal clocks and placement parasitics, and
 without clock trees, routing or hold. The routing of the top was not run
 from this placement, so the repeater columns' effect on the clock trunks in
-the channels is not known. Seeds 4 and 5 were not placed. In the flow
+the channels is not known. Seed 4 was placed for the final layout alone,
+and seed 5 not at all. In the flow
 constraints the bound of ``scan_en`` misses by 391 ps at seed 1 (117 ps
 before), on registers that stand in the repeater columns. It is no path in
 the three modes, where case analysis holds ``scan_en``. The bench passed its
