@@ -26,6 +26,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC  a
 13    sme_lane   20,736   placement 171        0            \-   \-       \-   3,892      ``top_placement_buffers.rst``
 14    sataran    68,560   placement -643       -180,503     \-   \-       \-   81,815     ``top_placement_buffers.rst``
 15    sme_lane   20,948   final     14         0            19   0        0    4,693      ``sme_lane_signoff.rst``
+16    sataran    65,872   placement -391       -313,328     \-   \-       \-   82,631     ``top_rtl_paths.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ==== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -49,4 +50,7 @@ run   flow
 14    flow of run 6 on the top RTL that followed, with the views of run 13
 15    partition through clock tree, routing, GDS and views on ``0e22aca``; hold and
       slack from the flow at FF and SS; area is the sign-off's cell area
+16    repeater columns in the side strips and channels and guides along the data
+      flow, on the top RTL with per-lane initiator copies and the two-step burst
+      end (seed 1 of three)
 ===== =========================================================================
