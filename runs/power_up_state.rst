@@ -34,8 +34,8 @@ dword behind it, then goes out one rx_clk cycle earlier than from a zero
 start.
 
 The first difference inside the design is on lane 0, whose elastic buffer
-drops the first ALIGN at 500.354 ns instead of 502.021 ns. The ALIGN and
-write handshakes of every crossing are identical before that. From there the
+drops the first ALIGN at 500.354 ns instead of 502.021 ns. Of the design's
+signals that agree once the reset has ended, none differs earlier. From there the
 frames reach the targets at other times, and the bench's one random generator
 (``rand_gen``) is drawn in another order by the ALIGN gaps, the AXI ready and
 valid draws and the reject and bit-error draws. The commands of the run stay
@@ -70,7 +70,7 @@ extra call at time 0 only on the lanes that a plusarg names.
 runs                                       result
 ========================================== ============================================
 twelve bench runs, committed bench, zero   all pass, lane_frame_cycles 266 (workload
-start                                      and rate12)
+start                                      and rate12), logs equal to copy B's
 the same, seeds 1, 2 and 3 and all ones    seed 1: lost_target fails (38 errors).
                                            Seed 3: lost_target (57) and rate12 (1)
                                            fail. Seed 2 and all ones pass
