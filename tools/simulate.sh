@@ -9,11 +9,13 @@ while [ $# -gt 0 ]; do
     # Netlists run without timing, from the cells' functions alone
     --netlist) options+=(-nospecify); shift ;;
     --no-assertions) options+=(--no-assert); shift ;;
+    # Sequential cells start from values drawn from the seed instead of X
+    --random-start) options+=(-initreg "random:$2"); shift 2 ;;
     *) break ;;
   esac
 done
 if [ $# -lt 3 ]; then
-  echo "usage: tools/simulate.sh [--netlist] [--no-assertions] FILE_LIST TOP LOG [PLUSARGS...]"
+  echo "usage: tools/simulate.sh [--netlist] [--no-assertions] [--random-start SEED] FILE_LIST TOP LOG [PLUSARGS...]"
   exit 2
 fi
 file_list=$1
