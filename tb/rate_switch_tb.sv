@@ -233,8 +233,8 @@ module rate_switch_tb;
   // pulse figures, indexed [lane][mode][level]
   longint last_edge_ps[8] = '{default: 0};
   logic   last_level[8];
-  longint shortest_ps[8][4][2] = '{default: 0};
-  longint pulses[8][4] = '{default: 0};
+  longint shortest_ps[8][4][2];
+  longint pulses[8][4];
   longint longest_pause_ps[8] = '{default: 0};
   longint latest_high_ps[8] = '{default: 0};
   bit     switching[8] = '{default: 0};
@@ -248,6 +248,7 @@ module rate_switch_tb;
       for (int m = 0; m < 4; m++) begin
         shortest_ps[n][m][0] = -1;
         shortest_ps[n][m][1] = -1;
+        pulses[n][m] = 0;
       end
     end
 
@@ -761,15 +762,19 @@ module rate_switch_tb;
   // Fail a lane other than the one switching that stopped inside a burst. A lane with no burst
   // may stay idle for a whole phase, because a target's COMMAND frames and bursts wait for the
   // lane connected to it, and cmd_ready stays low while either leg's COMMAND queue is full.
+  // A burst that its own lane's link drop cut may stop for good, because its leg fails, so it is
+  // not followed in later phases.
   function automatic void check_phase(int switched, string what);
     string counts = "";
     string idle = "";
+    if (switched >= 0 && phase_burst[switched] != null)
+      phase_burst[switched].cut_by_switch = 1;
     for (int n = 0; n < 8; n++) begin
       target_cmd tc = phase_burst[n];
       counts = {counts, $sformatf(" %0d", data_frames_phase[n])};
       if (n == switched)
         continue;
-      if (tc != null && !tc.failed && !tc.dead) begin
+      if (tc != null && !tc.failed && !tc.dead && !tc.cut_by_switch) begin
         if (tc.state == TC_BURST && tc.burst_lane == n && tc.next_offset == phase_burst_offset[n])
           env.error($sformatf("lane %0d stopped at offset %0d of write %0d while lane %0d %s", n,
                               tc.next_offset, tc.cmd.id, switched, what));

@@ -113,6 +113,7 @@ package sme_tb_pkg;
     real         ready_ns = 0.0;
     real         stray_response_ns = -1;
     int          data_frames = 0;
+    bit          cut_by_switch = 0;
   endclass
 
   localparam int TC_WAIT_GRANT = 0;
