@@ -1400,6 +1400,7 @@ module sme_tb;
     env = new(seed, test_name);
     env.trace = $test$plusargs("trace");
     void'($value$plusargs("break_answer=%d", env.break_check));
+    env.backoff_check = $test$plusargs("backoff_check");
     env.core_period_ns = core_period_ns;
     env.drive_ns = 0.1 * core_period_ns;
     env.sample_ns = 0.75 * core_period_ns;

@@ -51,6 +51,7 @@ module sme_tb_phy (
   bit          collide_now = 0;
   bit          first_access = 0;
   real         drop_ns = -1.0e9;
+  real         reject_sent_ns = -1.0;
   real         close_ns = -1.0e9;
 
   // BREAK state
@@ -170,6 +171,7 @@ module sme_tb_phy (
       align_seen = 0;
       break_due = 0;
       break_waiting = 0;
+      reject_sent_ns = -1.0;
     end
     if (!in_reset && was_reset)
       first_access = 1;
@@ -237,7 +239,8 @@ module sme_tb_phy (
     tx_meta = o;
     env.log($sformatf("lane %0d: target %0d sends %s", lane, peer.index, o.frame.describe()));
     o.bit_error = 0;
-    if (cfg.bit_error_percent > 0 && env.rand_gen.chance(cfg.bit_error_percent)) begin
+    // the first frame of a lane always carries its error, so a run never depends on the draw for one
+    if (cfg.bit_error_percent > 0 && (env.crc_errors_sent[lane] == 0 || env.rand_gen.chance(cfg.bit_error_percent))) begin
       position = env.rand_gen.range(1, tx_frame.size() - 2);
       bit_index = env.rand_gen.range(0, 31);
       tx_frame[position] = tx_frame[position] ^ (36'd1 << bit_index);
@@ -313,6 +316,7 @@ module sme_tb_phy (
           end
           conn = C_IDLE;
           env.rejects_sent[lane]++;
+          reject_sent_ns = now;
           return prim(answer_code);
         end
       end
@@ -496,6 +500,20 @@ module sme_tb_phy (
     handle_ssp(words);
   endfunction
 
+  // The lane waits 128 lane_clk cycles after a rejection before its next OPEN, and the reject's own trip only adds to
+  // that, so the next OPEN starts here no sooner. A nanosecond is allowed for the rounding of times in functions.
+  function automatic void check_backoff();
+    real shortest_ns = 128.0 * (rate_24g ? 1.6665 : 3.333) - 1.0;
+    if (reject_sent_ns < 0)
+      return;
+    if (env.backoff_check && $realtime - reject_sent_ns < shortest_ns)
+      env.error($sformatf("lane %0d: OPEN %0.1f ns after an OPEN_REJECT, under 128 lane_clk cycles", lane,
+                          $realtime - reject_sent_ns));
+    else if (env.backoff_check)
+      env.note_check("128 lane_clk cycles between a rejection and the next OPEN");
+    reject_sent_ns = -1.0;
+  endfunction
+
   // A primitive outside a connection is allowed only just after a drop
   function automatic void stray(string name);
     if ($realtime - drop_ns > 3000.0)
@@ -602,6 +620,7 @@ module sme_tb_phy (
         rx_in_frame = 1;
         rx_address = 1;
         rx_words.delete();
+        check_backoff();
         if (cfg.collide && conn == C_IDLE)
           collide_now = 1;
       end
