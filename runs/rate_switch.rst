@@ -171,11 +171,76 @@ should. Lane 0 stopped as well, which was not traced further::
     ERROR 82952.5 ns: lane 6 stopped at offset 6144 of write 40 while lane 4 switched back to 24G
     RATE SWITCH FAIL
 
+Partition netlist
+-----------------
+
+The partition's final netlist (``build/sme_lane/final.v`` of the lane
+snapshot, built from the RTL of ``12c8573``) then took the place of
+``rtl/sme_lane.sv`` in all eight lanes, with the top's RTL around it. The
+netlist has no net named ``lane_clk``, so the probe is the output of the rate
+mux's OR cell, ``_06212_``::
+
+    tests/rate_switch.sh --files LIST --netlist --probe 'dut.u_lane%d._06212_' --seed N
+
+A Verilator build of that design had not finished after 48 minutes and 16 GB,
+so ``--netlist`` now runs the file list in the project's simulator, with the
+kit cell models of every threshold flavour and every kit flop starting from a
+value drawn from the seed. The RTL registers of the top start unknown. The
+bench also stopped following a burst that its own lane's link drop had cut
+(on ``103d9ef``), because seed 2 flagged one in the next phase, on the RTL as
+well as on the netlist. That leg had failed, so the rest of its burst was
+never due.
+
+Seed 1 passes. Seeds 2 and 3 fail, each only in the first 5 ns after
+power-up, before the transmit reset has reached the rate mux::
+
+    ERROR 2.1 ns: lane 0: lane_clk low pulse of 200 ps
+    ERROR 2.1 ns: lane 3: lane_clk low pulse of 200 ps
+    ERROR 4.4 ns: lane 0: lane_clk low pulse of 632 ps
+    lane 0: start-up 833/200  24G 833/833  12G 1667/1666  switching 833/833  pause 9914 ps  (177491 pulses)
+    FIGURE rate_switch_short_pulses 3
+    RATE SWITCH FAIL
+
+Both legs' enable flops start at 1 in those lanes, so lane_clk is the OR of
+tx24_clk and tx12_clk until the reset, which reaches the enables through
+plain two-stage synchronizers, turns one leg off (200 ps is the gap between
+tx24_clk falling at 1.866 ns and tx12_clk rising at 2.066 ns). The RTL runs
+start from zeros and never show it. The interface description (Rate switch)
+gives no exception for power-up, so this is left to the RTL: either the
+enables take the transmit reset at once, or the description exempts the
+cycles before the reset takes hold.
+
+=========================================== ============== ============== ==============
+figure                                      seed 1         seed 2         seed 3
+=========================================== ============== ============== ==============
+result                                      pass           fail           fail
+short pulses, all at start-up               0              3 (lanes 0, 3) 2 (lane 1)
+shortest pulse at start-up, high and low    833, 833 ps    833, 200 ps    833, 200 ps
+shortest pulse at 24G, high and low         833, 833 ps    833, 833 ps    833, 833 ps
+shortest pulse at 12G, high and low         1,667, 1,666   1,667, 1,666   1,667, 1,666
+shortest pulse inside a switch              833, 833 ps    833, 833 ps    833, 833 ps
+longest pause in a switch                   12.5 ns        12.5 ns        12.5 ns
+writes completed                            93 of 93       90 of 90       92 of 92
+writes with both legs GOOD                  79             77             80
+DATA frames checked on the wire             1,505          1,418          1,436
+gaps left by a switching lane               0              0              0
+frames lost or reordered on other lanes     0              0              0
+=========================================== ============== ============== ==============
+
+For a bad input, a copy of the netlist with the rate mux's OR cell replaced
+by an AND cell leaves lane_clk stopped. Seed 1 fails as it should, with
+invalid dwords on every lane from the release of the reset and the
+watchdog at 600 us.
+
+The netlist seeds run in about two minutes each. On the RTL, as before with
+Verilator and from zeros, seeds 1 and 3 pass on ``103d9ef``, and seed 2
+passed on the bench just before the burst change, which only stops
+following cut bursts.
+
 Not run
 -------
 
-The final netlists were not run, because no routed netlist exists yet. The
-script takes one with ``--files``, ``--netlist`` and ``--probe``. Seeds 1 to 6
-were run. The main testbench was not run again for the bench change, because
-neither the design nor its files changed. A rate change with the link kept up, and a transmit reset alone
-after power-on (which also restarts lane_clk), were not tried.
+The top's final netlist does not exist yet, so the top still runs as RTL
+around the partition netlist. A rate change with the link kept up, and a
+transmit reset alone after power-on (which also restarts lane_clk), were not
+tried.
