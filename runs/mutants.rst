@@ -1,0 +1,157 @@
+Mutant runs
+===========
+
+The sign-off command's ``mutants`` check draws 30 mutants over all modules of
+a level and 20 more in the control logic, and it needs 26 of the 30 and 14 of
+the 20 caught. It runs the twelve bench runs against each mutant, from a start
+of all ones wherever the unmutated run passes from there and from zeros
+otherwise. You repeat a level's run with::
+
+    signoff run signoff/sme_lane.toml --only mutants --out build/so_mut_lane
+    signoff run signoff/sataran_sme.toml --only mutants --out build/so_mut_top
+
+Each run below is a run of ``mutants`` alone, with ``-j 4``, on the commit
+named. The RTL is that of main at ``2c82cd1``, whose lane RTL differs from
+``12c8573`` only in assertions.
+
+Bench changes
+-------------
+
+The first lane run (``so_mut_lane0``, the bench of main) used the start of
+zeros for every run, because from all ones the AXI monitor flagged
+``axi_arvalid`` at the third core_clk edge of the power-on reset. The reset
+pins were low from time 0, so the reset synchronizers saw no falling edge
+and asserted one edge late. The bench now drops the pins 0.1 ns after time
+0, counts reset edges at the drive point, and judges each port from the
+third edge of its clock in reset. Every lane run then passes from all ones
+(eleven of the twelve top runs already did on ``25962cb``), and a register
+that a mutant leaves out of its reset keeps its ones. That is how lane
+mutant 25 fails, whose ACK/NAK timeout counter has a high half that no reset
+clears::
+
+    ERROR 17122.5 ns: ACK/NAK timeout counters '{'hffff0000, 'hffff0000, 'hffff0001, ...}, expected 2 over all lanes
+
+The other changes are directed checks inside the existing runs.
+
+============== ================================================================ ==================
+run            check added                                                      lane mutant caught
+============== ================================================================ ==================
+nak_timeout    the two writes that lost an ACK count two ACK/NAK timeouts       25, also seen by
+               over all lanes (counter 0x0C)                                    resets
+resets         after the receive resets of every lane, the far side answers     28
+               each lane's BREAK 3 us late, and no lane may show ready before
+               the reply
+resets         after the ring reset, every writable lane register reads its     1
+               reset value in two successive ring_clk cycles
+single_lane    34 COMMAND frames back to back on lane 0, ACKed 1.5 us late,     14
+               to targets that never ask for data. Every XFER_RDY timeout must
+               end at least its ticks after the ACK of its COMMAND frame
+============== ================================================================ ==================
+
+Mutants 1 and 14 were caught in the first lane run and survived the second.
+Their effects (an idle limit that flips between 64 and 65,535 every ring
+cycle, and one lost descriptor every 32 frames) showed only when the
+traffic happened to meet them, so each now has a check of its own.
+
+Results
+-------
+
+===== ============ ========= ============== ================= =============================
+level run          commit    all, of 30     control, of 20    survivors of the 30
+===== ============ ========= ============== ================= =============================
+lane  so_mut_lane0 12c8573   22             16                2 5 18 20 21 25 26 28
+lane  so_mut_lane1 5e2363d   22             15                1 2 5 14 18 20 21 26
+lane  so_mut_lane2 7730c5b   **24**         15                2 5 18 20 21 26
+top   so_mut_top0  25962cb   25             15                5 7 15 19 29
+top   so_mut_top1  7730c5b   **25**         17                5 7 15 19 29
+===== ============ ========= ============== ================= =============================
+
+Neither level reaches 26. The control draws pass at both levels. Each
+remaining survivor of the partition changes nothing that the ports can show,
+and those of the top either change nothing or need more than the bench can
+run.
+
+================ ====================================================================
+survivor         why no run fails
+================ ====================================================================
+lane 2           ``held_take`` ignores an empty descriptor queue. The lane reports a
+                 status only for a frame whose descriptor is queued, so the queue is
+                 never empty when a status waits.
+lane 5           ``incoming_age`` also counts in BREAK_SEND. ``incoming_pending`` is
+                 still cleared there and every new OPEN restarts the age, so the age
+                 is never read after such a count.
+lane 18          the 12G gate ignores ``test_mode``. In test mode both roots carry
+                 ring_clk, so the second gate ORs ring_clk with itself. Only the skew
+                 between the two gates differs, which zero-delay simulation cannot show.
+lane 20          the received dword register loses its reset. Its valid flag keeps
+                 the reset, and the dword is used only in the cycle of that flag or
+                 through registers that the flag qualifies.
+lane 21          ``answer_bad_destination`` flips on a flush in BACKOFF. Only ANSWER
+                 reads it, and every way into ANSWER writes it first.
+lane 26          the receive snapshot's reset value has bit 17 set. The ring side
+                 toggles both snapshot requests together and forces its copy to zero
+                 while a receive reset is held, so after the reset the receive side
+                 always answers with a fresh count and the reset value is never copied.
+top 5            the OPEN address word's first arm also matches index 1. The later
+                 arm wins wherever both match, so every word is unchanged.
+top 7            the word count skips its BREAK branch. A BREAK is never a data dword,
+                 so the next branch leaves the count as the BREAK branch does.
+top 15           bit 22 of the progress offset is stuck at 0. It needs a burst at an
+                 offset of 4 MiB or more, and a leg reaches one only after sending
+                 4 MiB: about 1.8 ms on one lane at 24G, or at least 125 us of AXI
+                 reads, against 247 us for all twelve runs together.
+top 19           the lane counter snapshot's acknowledge loses its reset. It keeps
+                 answering through a transmit reset while the snapshot value holds
+                 zero, so a copy lags by one handshake at most, well inside the 1 us
+                 that the interface description (Register ring) allows a counter read.
+top 29           one stage is taken out of a lane status synchronizer, so the status
+                 bits reach the ring a ring_clk cycle sooner. The interface
+                 description gives no delay for them.
+================ ====================================================================
+
+Design issues
+-------------
+
+Two checks written for these runs show a difference between the RTL and the
+interface description. Each has a plusarg that turns it on, and the twelve
+runs leave it off so that the bench, coverage and mutant checks still run.
+
+The interface description (Leg failures) starts the XFER_RDY timeout at the
+ACK of the leg's COMMAND frame. The RTL times a leg in its COMMAND state from
+the cycle its command was taken, so a leg whose COMMAND frame is ACKed later
+than the timeout fails as the ACK arrives, or before it. The single_lane run
+ACKs its 34 COMMAND frames 1.5 us late, inside the two-tick timeout, where
+the two agree. With ``+command_ack_ns=3000`` it fails on ``7730c5b``::
+
+    15862.5 ns: 34 COMMAND frames on lane 0, ACKed 3000 ns late, each XFER_RDY timeout from its ACK
+    ERROR 19892.6 ns: write 5: leg A XFER_RDY timeout 109 cycles after its COMMAND's ACK, under 2 ticks
+    ERROR 20332.4 ns: write 26: leg A XFER_RDY timeout -2630 cycles after its COMMAND's ACK, under 2 ticks
+    27402.5 ns: 39 writes, 39 completions, 35 errors
+
+The interface description (Opening) has the lane wait 128 lane_clk cycles
+after a rejection before its next OPEN. The RTL leaves BACKOFF at the next
+tick of a free-running 128-cycle prescaler, so the wait is anywhere from 1
+to 128 cycles. With ``+backoff_check`` the far side times the gap from each
+OPEN_REJECT that it sends to the next OPEN that it receives on that lane,
+which can only be longer than the lane's own wait. On ``7b96b94`` the rejects
+and lost_target runs fail with it::
+
+    ERROR 3175.6 ns: lane 4: OPEN 34.8 ns after an OPEN_REJECT, under 128 lane_clk cycles
+    ERROR 3245.6 ns: lane 1: OPEN 97.7 ns after an OPEN_REJECT, under 128 lane_clk cycles
+
+Bench time
+----------
+
+The ``bench`` check of the top on ``7730c5b`` (``so_bench``) passes all
+twelve runs, with ``bench_lane_frame_cycles`` 266, in 80 s of simulator time.
+The same check on main (``2c82cd1``) took 81 s on the loaded machine, so the
+new checks cost about as much as the run-to-run spread. Both are twice the
+40 s that the bench aims at.
+
+Not checked
+-----------
+
+The runs cover the RTL only. The control draw was not redrawn with another
+``--seed``. Lane mutants 2, 5, 20, 21 and 26 and top mutants 5 and 7 were
+reasoned from the RTL, not proved, because the check's proof did not decide
+them within its minute.
