@@ -61,12 +61,15 @@ level run          commit    all, of 30     control, of 20    survivors of the 3
 ===== ============ ========= ============== ================= =============================
 lane  so_mut_lane0 12c8573   22             16                2 5 18 20 21 25 26 28
 lane  so_mut_lane1 5e2363d   22             15                1 2 5 14 18 20 21 26
-lane  so_mut_lane2 7730c5b   **24**         15                2 5 18 20 21 26
+lane  so_mut_lane2 7730c5b   24             15                2 5 18 20 21 26
+lane  so_mut_lane3 7b96b94   **24**         15                2 5 18 20 21 26
 top   so_mut_top0  25962cb   25             15                5 7 15 19 29
-top   so_mut_top1  7730c5b   **25**         17                5 7 15 19 29
+top   so_mut_top1  7730c5b   25             17                5 7 15 19 29
+top   so_mut_top2  7b96b94   **25**         17                5 7 15 19 29
 ===== ============ ========= ============== ================= =============================
 
-Neither level reaches 26. The control draws pass at both levels. Each
+Neither level reaches 26, and the last runs of both levels ran all twelve
+bench runs from all ones. The control draws pass at both levels. Each
 remaining survivor of the partition changes nothing that the ports can show,
 and those of the top either change nothing or need more than the bench can
 run.
@@ -142,8 +145,9 @@ and lost_target runs fail with it::
 Bench time
 ----------
 
-The ``bench`` check of the top on ``7730c5b`` (``so_bench``) passes all
-twelve runs, with ``bench_lane_frame_cycles`` 266, in 80 s of simulator time.
+The ``bench`` check of the top passes all twelve runs, with
+``bench_lane_frame_cycles`` 266, in 80 s of simulator time on ``7730c5b``
+(``so_bench``) and again on ``7b96b94`` (``so_bench2``).
 The same check on main (``2c82cd1``) took 81 s on the loaded machine, so the
 new checks cost about as much as the run-to-run spread. Both are twice the
 40 s that the bench aims at.
