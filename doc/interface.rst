@@ -793,9 +793,10 @@ during the switch. ``lst_rate_24g`` and bit 2 of lane register 0x06 show the
 new rate once lane_clk runs on it.
 
 The bound holds from the first transmit reset on. After power-up the mux's
-enable registers may hold any value until the transmit reset reaches them,
-two tx24_clk edges after ``phy<n>_rst_tx_n`` first falls, and until then
-lane_clk may carry short pulses. The lane logic is held in reset through
+enable registers may hold any value until the transmit reset reaches them
+through its synchronizer, by the third edge of each leg's clock (tx24_clk
+and tx12_clk, about 10 ns) after ``phy<n>_rst_tx_n`` first falls, and until
+then lane_clk may carry short pulses. The lane logic is held in reset through
 that time, as the transmit reset stays low for at least 200 ns.
 
 If the rate changes while the lane carries traffic, the lane's frames may
