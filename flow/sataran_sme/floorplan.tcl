@@ -194,15 +194,9 @@ foreach first $macros {
 }
 
 # Keep the top logic out of the strips and channels
-# Soft blockages keep global placement out of the south strip, which carries
-# the port buffers and clock trunks, and out of the side strips and the four
-# channels without a pass-through stage, all but a column a fifth as wide
-# down the middle of each. The pass-through's repeaters can stand nowhere
-# else between the partitions. With the strips and channels blocked in full,
-# the placer chained them through the north and south strips, and a bit ran
-# up to 600 um for 140. Opened in full, they took in thousands of the north
-# strip's cells. A partial blockage is no substitute: the detailed placer
-# takes it as hard, and soft as well it makes DEF that OpenROAD refuses. The
+# Soft blockages keep global placement out of the south strip, the side
+# strips and the four channels without a pass-through stage. These carry the
+# port buffers and clock trunks, and repair buffers may still go there. The
 # placer reads a soft blockage over a fence as full, so the stage channels
 # stay open.
 proc soft_blockage {x1 y1 x2 y2} {
@@ -211,20 +205,14 @@ proc soft_blockage {x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   $blockage setSoft
 }
-proc repeater_column {x1 y1 x2 y2} {
-  set open [expr {0.2 * ($x2 - $x1)}]
-  set middle [expr {($x1 + $x2) / 2.0}]
-  soft_blockage $x1 $y1 [expr {$middle - $open / 2.0}] $y2
-  soft_blockage [expr {$middle + $open / 2.0}] $y1 $x2 $y2
-}
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set lane_top [expr {$lane_y + $lane_height + $partition_halo}]
 soft_blockage $core_left $core_margin $core_right $lane_y
-repeater_column $core_left $lane_y [dict get $lane_x 0] $lane_top
-repeater_column [expr {[dict get $lane_x 7] + $lane_width}] $lane_y $core_right $lane_top
+soft_blockage $core_left $lane_y [dict get $lane_x 0] $lane_top
+soft_blockage [expr {[dict get $lane_x 7] + $lane_width}] $lane_y $core_right $lane_top
 foreach lane {0 2 4 6} {
-  repeater_column [expr {[dict get $lane_x $lane] + $lane_width}] $lane_y [dict get $lane_x [expr {$lane + 1}]] $lane_top
+  soft_blockage [expr {[dict get $lane_x $lane] + $lane_width}] $lane_y [dict get $lane_x [expr {$lane + 1}]] $lane_top
 }
 
 # Place the pins
