@@ -63,6 +63,11 @@ set port_buffer BUFx4_ASAP7_75t_R
 set clock_estimate_layer M5
 set cts_max_skew 40
 set cts_cluster_size 32
+# The tree is built of LVT buffers. With the RVT buffers that the builder
+# picks by itself, the latest top register saw the core_clk edge 791 ps after
+# the pin at the slow corner, against the 650 ps insertion limit.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # repair after the tree and after global routing
 # Setup repair waits for the logic. With core_clk several hundred ps short
