@@ -153,17 +153,19 @@ foreach {low high} $staging bank {0 1 2 3} {
 }
 set staging_right [expr {$staging_left + $staging_width}]
 
-# Frame buffers: lanes 3 and 4 beside the staging banks, lane 2 above lane 3,
-# the rest over their partitions; pins face the centre
-# Stacked above lane 4, the lane 5 buffer left only M6 for the east-west
-# wires over 84 of the strip's 112 um at that column, and global routing
-# overflowed there more than anywhere else. It stands in the bottom row
-# beside lane 4, one gearbox guide away.
+# Frame buffers: lanes 3 and 4 beside the staging banks, lane 2 right above
+# lane 3, the rest over their partitions; pins face the centre
+# The band above the 84 um SRAMs carries the east-west wires of the strip.
+# The lane 2 and lane 5 buffers first stood at the top of the strip above
+# lanes 3 and 4 and cut that band, where global routing overflowed most.
+# The lane 2 buffer now sits right on top of lane 3's, under the band, and
+# the lane 5 buffer stands in the bottom row one gearbox guide east of
+# lane 4's.
 set fb3_x [expr {$staging_left - $pin_channel - $sram_width}]
 set fb4_x [expr {$staging_right + $pin_channel}]
 set fb5_x [expr {$fb4_x + $sram_width + 2 * $macro_halo + $lane_guide}]
 put [dict get $frame_buffers 3] $fb3_x $north_y MY
-put [dict get $frame_buffers 2] $fb3_x $stacked_y MY
+put [dict get $frame_buffers 2] $fb3_x [expr {$north_y + $short + 2 * $macro_halo}] MY
 put [dict get $frame_buffers 4] $fb4_x $north_y R0
 put [dict get $frame_buffers 5] $fb5_x $north_y R0
 # The outer frame buffers sit on the outer edge of their partitions, so the
