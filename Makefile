@@ -20,7 +20,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
+.PHONY: all ci model bench signoff FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme congestion-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
 
 all: place-sataran_sme
 
@@ -125,7 +125,7 @@ $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp)
 LANE_DIR ?= build/sme_lane
 export LANE_DIR
 LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
-  global_route.tcl antenna.tcl detail_route.tcl fill.tcl final.tcl route_picture.tcl)
+  global_route.tcl antenna.tcl detail_route.tcl fill.tcl final.tcl route_picture.tcl congestion.tcl)
 TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sataran_sme/clock_report.tcl \
   $(LANE_DIR)/sme_lane.lef $(LANE_DIR)/sme_lane_slow.lib $(LANE_DIR)/sme_lane_fast.lib $(CONSTRAINTS_sataran_sme) $(TOOL_INPUTS)
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
@@ -152,6 +152,13 @@ final-sataran_sme: route-sataran_sme
 	  LEVEL=sataran_sme EXTRA_LEFS="$(TOP_LEFS)" EXTRA_GDS=$(LANE_DIR)/final.gds klayout -zz -r flow/stream.py \
 	    > build/sataran_sme/stream.log 2>&1 || { tail -n 20 build/sataran_sme/stream.log; exit 1; })
 	@grep -h "^final: \|^stream: wrote" build/sataran_sme/final.log build/sataran_sme/stream.log | sed 's/^[a-z]*: /$@: /'
+
+# Congestion of the placed top after a few rounds of global routing
+congestion-sataran_sme: place-sataran_sme
+	@$(call layout,sataran_sme,congestion,flow/sataran_sme/congestion.tcl,$(SDC_sataran_sme))
+	@python3 flow/sataran_sme/congestion_picture.py build/sataran_sme/place.def build/sataran_sme/congestion_place.rpt \
+	  build/sataran_sme/congestion.png
+	@grep -h "GRT-9011\|^congestion" build/sataran_sme/congestion.log
 
 # Routed top picture for the run record
 route-picture-sataran_sme: final-sataran_sme
