@@ -47,11 +47,17 @@ if {[dict size $first] != 576 || [dict size $middle] != 576 || [dict size $last]
 }
 
 # Fence each stage into its channel
+# The first stage leaves a strip on its west side for the input drivers and
+# their hold buffers, since fences close their rows to other cells.
 foreach stage {1 2 3} flops [list $first $middle $last] left_lane {1 3 5} {
   set x1 [expr {[dict get $lane_x $left_lane] + $lane_width + $partition_halo}]
   set x2 [expr {[dict get $lane_x [expr {$left_lane + 1}]] - $partition_halo}]
   set y1 $lane_y
   set y2 [expr {$lane_y + $lane_height}]
+  if {$stage == 1} {
+    soft_blockage $x1 $y1 [expr {$x1 + $pass_hold_strip}] $y2
+    set x1 [expr {$x1 + $pass_hold_strip}]
+  }
   set region [odb::dbRegion_create $block pass_through_$stage]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -183,14 +189,17 @@ for {set bit 0} {$bit < 576} {incr bit} {
   }
 
   # Place a driver beside each stage and a repeater in each plain channel
-  # The scan stitch still has to join the flop outputs, so only the nets
-  # between the drivers, repeaters and ports are kept.
+  # The scan stitch still has to join the flop outputs, and hold repair the
+  # first stage to its driver, so those nets stay free.
   set cells {}
-  set repeater [buffer_load [$first_flop findITerm D] pass_repeat_0_$bit]
+  set driver [buffer_load [$first_flop findITerm D] pass_drive_0_$bit]
+  fix_near $driver [expr {[lindex [stage_channel 1] 0] - $pass_hold_strip}] [lindex [stage_channel 1] 0] $y
+  set free_nets [list [[$driver findITerm Y] getNet]]
+  set repeater [buffer_load [$driver findITerm A] pass_repeat_0_$bit]
   fix_near $repeater {*}[plain_channel 0] $y
   set port_buffer_cell [buffer_load [$repeater findITerm A] pass_in_$bit]
   fix_near $port_buffer_cell {*}$west_strip $y
-  lappend cells $repeater $port_buffer_cell
+  lappend cells $driver $repeater $port_buffer_cell
   foreach flop [list $middle_flop $last_flop] stage {1 2} left_lane {2 4} {
     set repeater [buffer_load [$flop findITerm D] pass_repeat_${left_lane}_$bit]
     fix_near $repeater {*}[plain_channel $left_lane] $y
@@ -219,7 +228,7 @@ for {set bit 0} {$bit < 576} {incr bit} {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal] && [regexp {^SDF} [[[$other getInst] getMaster] getName]]} { set from_flop 1 }
       }
-      if {!$from_flop} { $net setDoNotTouch 1 }
+      if {!$from_flop && $net ni $free_nets} { $net setDoNotTouch 1 }
     }
     $inst setDoNotTouch 1
   }
