@@ -178,9 +178,11 @@ foreach lane {6 7} {
 }
 
 # Progress tables above the outer frame buffers, contexts west of centre
+# Leg A's table faces west. Facing east, its pins met the logic above the
+# contexts, and global routing left its last overflow at that pin edge.
 set fb1_x [dict get $lane_x 1]
 set fb6_x [expr {[dict get $lane_x 6] + $lane_width - $sram_width}]
-put [lindex $progress 0] $fb1_x $stacked_y MY
+put [lindex $progress 0] $fb1_x $stacked_y R0
 put [lindex $progress 1] $fb6_x $stacked_y R0
 set context_mid [expr {($fb1_x + $sram_width + $pin_channel + $fb3_x) / 2.0}]
 put [lindex $contexts 0] [expr {$context_mid - $centre_gap / 2.0 - $sram_width}] $north_y MY
