@@ -63,7 +63,8 @@ set_wire_rc -clock -layer $clock_estimate_layer
 # are balanced to every pin. Skew is capped for every clock, because the
 # builder spends it on setup otherwise and the port registers must stay near
 # the mean arrival.
-clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers
+clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
+  -distance_between_buffers $cts_buffer_distance
 report_cts
 
 # Hang each SRAM on the nearest leaf of the register tree

@@ -67,6 +67,10 @@ set cts_cluster_size 32
 # The tree is built of LVT buffers. With the RVT buffers that the builder
 # picks by itself, the latest top register saw the core_clk edge 791 ps after
 # the pin at the slow corner, against the 650 ps insertion limit.
+# No clock net may span more than 100 um. Left free, two trunk nets carried
+# about 75 fF each, and after global routing each put over 220 ps on its
+# branch, which read as a hold miss of 362 ps at the fast corner.
+set cts_buffer_distance 100
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
