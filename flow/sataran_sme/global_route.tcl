@@ -41,9 +41,10 @@ if {[catch {global_route -congestion_report_file $build_dir/congestion.rpt \
 report_overflow global_route $build_dir/congestion.rpt
 
 # Repair timing on the global routes
+# Slew and load were repaired on the placement estimate after the tree. Here
+# repair_design ran for over ten minutes on the top, twice, without ending.
 estimate_parasitics -global_routing
 report_corners global_route
-repair_design
 if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -within_reach
 }
