@@ -8,27 +8,42 @@ cells, the SRAMs and the partitions' footprints. A dash marks a figure of a
 stage that the run did not reach. Hold is first timed behind the clock tree,
 overflow after global routing and DRC after detailed routing.
 
-===== ========== ======== ========= ========== ============ ==== ======== ==== ========== ===============================
-run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC  area (um2) record
-===== ========== ======== ========= ========== ============ ==== ======== ==== ========== ===============================
-1     sme_lane   22,294   placement -801       -81,892      \-   \-       \-   3,990      ``first_placement.rst``
-2     sataran    99,401   placement -1,097     -1,479,239   \-   \-       \-   88,623     ``first_placement.rst``
-3     sataran    99,401   placement -1,286     -3,811,431   \-   \-       \-   83,767     ``top_placement_buffers.rst``
-4     sataran    99,401   placement -812       -915,025     \-   \-       \-   88,141     ``top_placement_buffers.rst``
-5     sataran    99,401   placement -861       -361,210     \-   \-       \-   88,202     ``top_placement_buffers.rst``
-6     sataran    99,401   placement -745       -705,772     \-   \-       \-   88,294     ``top_placement_buffers.rst``
-7     sataran    76,280   placement -762       -1,442,827   \-   \-       \-   84,156     ``top_placement_buffers.rst``
-8     sataran    76,280   placement -791       -73,534      \-   \-       \-   83,058     ``top_placement_buffers.rst``
-9     sataran    76,280   placement -1,199     -125,886     \-   \-       \-   83,821     ``top_placement_buffers.rst``
-10    sataran    76,280   placement -1,051     -852,815     \-   \-       \-   84,543     ``top_placement_buffers.rst``
-11    sme_lane   20,237   placement -835       -86,626      \-   \-       \-   3,898      ``top_placement_buffers.rst``
-12    sme_lane   20,237   placement -838       -86,282      \-   \-       \-   3,901      ``top_placement_buffers.rst``
-13    sme_lane   20,736   placement 171        0            \-   \-       \-   3,892      ``top_placement_buffers.rst``
-14    sataran    68,560   placement -643       -180,503     \-   \-       \-   81,815     ``top_placement_buffers.rst``
-===== ========== ======== ========= ========== ============ ==== ======== ==== ========== ===============================
+===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
+run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC    area (um2) record
+===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
+1     sme_lane   22,294   placement -801       -81,892      \-   \-       \-     3,990      ``first_placement.rst``
+2     sataran    99,401   placement -1,097     -1,479,239   \-   \-       \-     88,623     ``first_placement.rst``
+3     sataran    99,401   placement -1,286     -3,811,431   \-   \-       \-     83,767     ``top_placement_buffers.rst``
+4     sataran    99,401   placement -812       -915,025     \-   \-       \-     88,141     ``top_placement_buffers.rst``
+5     sataran    99,401   placement -861       -361,210     \-   \-       \-     88,202     ``top_placement_buffers.rst``
+6     sataran    99,401   placement -745       -705,772     \-   \-       \-     88,294     ``top_placement_buffers.rst``
+7     sataran    76,280   placement -762       -1,442,827   \-   \-       \-     84,156     ``top_placement_buffers.rst``
+8     sataran    76,280   placement -791       -73,534      \-   \-       \-     83,058     ``top_placement_buffers.rst``
+9     sataran    76,280   placement -1,199     -125,886     \-   \-       \-     83,821     ``top_placement_buffers.rst``
+10    sataran    76,280   placement -1,051     -852,815     \-   \-       \-     84,543     ``top_placement_buffers.rst``
+11    sme_lane   20,237   placement -835       -86,626      \-   \-       \-     3,898      ``top_placement_buffers.rst``
+12    sme_lane   20,237   placement -838       -86,282      \-   \-       \-     3,901      ``top_placement_buffers.rst``
+13    sme_lane   20,736   placement 171        0            \-   \-       \-     3,892      ``top_placement_buffers.rst``
+14    sataran    68,560   placement -643       -180,503     \-   \-       \-     81,815     ``top_placement_buffers.rst``
+15    sataran    65,131   placement -572       \-           \-   26,340   \-     81,441     ``sataran_sme_route.rst``
+16    sataran    65,131   tree      -1,115     -12,436,851  -30  16,193   \-     80,843     ``sataran_sme_route.rst``
+17    sataran    65,131   tree      -1,273     -16,352,274  -26  25       \-     80,435     ``sataran_sme_route.rst``
+18    sataran    65,131   global    -1,117     -12,649,778  -4   15       \-     80,435     ``sataran_sme_route.rst``
+19    sataran    65,131   placement -401       -78,396      \-   1,519    \-     80,453     ``sataran_sme_route.rst``
+20    sataran    65,131   global    -846       -8,088,102   -30  8        \-     80,474     ``sataran_sme_route.rst``
+21    sataran    65,131   global    -920       -8,143,988   1    63       \-     80,486     ``sataran_sme_route.rst``
+22    sataran    65,131   global    -1,059     -9,089,998   3    1        \-     80,487     ``sataran_sme_route.rst``
+23    sataran    65,131   detailed  -1,062     -9,192,418   2    1        48,910 80,487     ``sataran_sme_route.rst``
+===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
-the level. The runs differ as follows:
+the level. From run 16 on, WNS and TNS are those of the func24 flow
+constraints at the slow corner after the clock tree and its repair, with
+propagated clocks, and hold is the worst at the fast corner there. The
+overflow of runs 15 to 17 and 19 comes from the five-round congestion trial
+on the placed top, and that of the other top runs from the full global
+route after the tree. The TNS of run 15 was not kept. The runs differ as
+follows:
 
 ===== =========================================================================
 run   flow
@@ -46,4 +61,13 @@ run   flow
 12    flow of run 6 on the same netlist
 13    flow of run 6 on the partition RTL that met its bounded paths
 14    flow of run 6 on the top RTL that followed, with the views of run 13
+15    flow of ``12c8573`` on its own top netlist and partition
+16    as 15, with pass-through repeaters and port buffers fixed by the floorplan
+17    as 16, with the lane 5 frame buffer beside lane 4's
+18    as 17, with a clock tree of LVT buffers
+19    as 18, with the lane 2 buffer above lane 1 and leg A's table above lane 0 (dropped)
+20    as 18, with the lane 2 buffer right on top of lane 3's
+21    as 20, with a hold strip for the first pass-through stage and leg A's table lowered (dropped)
+22    as 20, with the hold strip and leg A's table facing west
+23    as 22, with no clock net over 100 um and no slew repair on the global routes
 ===== =========================================================================

@@ -1,0 +1,187 @@
+Routing the top
+===============
+
+These runs took ``sataran_sme`` from placement through the clock trees and
+global routing, to find where and why global routing overflowed, and then
+on to detailed routing. Every run places the 65,131-cell top netlist
+synthesized from ``12c8573``, with the routed lane partition and its views
+from the same commit. The run numbers are those of ``runs.rst``.
+
+You repeat the congestion trial of a placement with
+``make congestion-sataran_sme``. It routes a copy of the placed top with five
+rounds of congestion repair instead of fifty, takes under a minute, and
+ranked every change below the same way as the full route after the clock
+tree did.
+
+Where global routing overflowed
+-------------------------------
+
+On the floorplan of ``12c8573`` (run 15) the trial left 26,340 tracks of
+overflow, most of it horizontal::
+
+    [WARNING GRT-9012] 28% of the die asks for more than detailed routing can fill, up to 304% near (132.2, 98.0) um.
+    Total         15627277       5030674           32.19%            20 / 25 / 26340
+
+.. image:: sataran_sme_congestion.png
+
+The map shows each crowded gcell of that trial over the macro outlines,
+horizontal shortfall in orange to red and vertical in cyan. It was drawn by
+``flow/sataran_sme/congestion_picture.py`` from the trial's report and the
+placed DEF of run 15. Following the nets of the crowded gcells back to their
+cells gave three causes.
+
+The pass-through bus. A stage stands about 137 um from the next, over
+partitions that have no rows. Placement repair buffered these wires, and
+the buffers were legalized into the north strip, so a bit ran from its
+west pin up into the strip, down the stage 1 channel and up again::
+
+    pt_in[347] -> (5.3, 113.1) -> (137.0, 96.4) -> (133.9, 110.2) -> u_pass_stage0 (137.0, 49.4)
+    u_pass_stage0 -> (131.9, 109.3) -> (137.0, 39.1) -> (135.1, 130.9) -> (169.2, 148.2)
+                  -> (230.1, 104.0) -> u_pass_stage1 (273.5, 95.3)
+
+That crowded the top of lanes 1 and 2, the stage 1 channel and the context
+SRAMs beside it.
+
+The frame buffers of lanes 2 and 5 stood at the top of the strip, above
+those of lanes 3 and 4. Over an SRAM only M6 runs east-west, so at these two
+columns 84 um of the strip's 112 um had one horizontal layer, and the band
+above the 84 um SRAMs, which carries the strip's east-west wires, was cut
+twice. Once the pass-through was mended, the lane 5 buffer had 6,245 of the
+16,193 tracks of overflow over it.
+
+The leg A progress table stood at the top of the strip facing east, and its
+pin edge kept the last 8 tracks of overflow after the lane 2 buffer moved.
+The router named the area around it::
+
+    [INFO GRT-1286] Routing has little room in the area from (94.6, 184.1) to (157.9, 220.3) um:
+    3676 nets must cross its edge, and at these settings the router counts 4310 tracks across it.
+
+Fixes
+-----
+
+* The floorplan gives every pass-through bit a port buffer in each side
+  strip, a repeater in each plain channel (between lanes 0 and 1, 2 and 3,
+  4 and 5, and 6 and 7) and a driver beside each stage, all fixed at the
+  height of the bit's pins, and keeps repair off the nets between them.
+  The first stage keeps a 3 um strip on the west side of its channel for
+  its input drivers and their hold buffers. Without it the pass-through
+  inputs, which have no minimum input delay, missed hold by 29.5 ps at the
+  fast corner, because the fence closes its rows to the hold buffers.
+* The lane 5 frame buffer stands in the bottom row beside lane 4's, with its
+  gearbox guide between them, and the lane 2 frame buffer right on top of
+  lane 3's, under the band.
+* The leg A progress table faces west.
+* The clock trees are built of LVT buffers, and no clock net may span more
+  than 100 um. With the RVT buffers that the tree builder picked, core_clk
+  reached the latest top register 791 ps after its pin at the slow corner,
+  over the 650 ps limit, and hold repair added 10,370 buffers (6,484 with
+  LVT). With the span free, two trunk nets carried about 75 fF each, and
+  after global routing each put over 220 ps on its branch, which read as
+  a hold miss of 362 ps at the fast corner (run 22). With the 100 um span
+  the same placement read -31.7 ps there before repair.
+
+Two trials were dropped. With the lane 2 buffer above lane 1 and the leg A
+table above lane 0 (run 19) the trial gave 1,519 tracks, because the leg A
+logic then reached its table over the lane 1 and lane 2 buffers. With the
+leg A table lowered onto lane 1's buffer (run 21) the full route left
+63 tracks, in the 15 um column between its pins and the context SRAM.
+
+========================================= ========= ============= ===================
+floorplan (run)                           trial     full route    fast hold after
+                                          overflow  overflow      the tree
+========================================= ========= ============= ===================
+``12c8573`` (15)                          26,340    \-            \-
+pass-through repeaters (16)               16,193    \-            -29.9 ps
+and the lane 5 buffer moved (17, 18)      25        15            -26.0 / -4.3 ps
+and the lane 2 buffer lowered (20)        0         8             -29.5 ps
+and the first stage strip, leg A west (22) 10       1             +2.6 ps
+and the 100 um clock span (23)            10        1             +2.4 ps
+========================================= ========= ============= ===================
+
+Runs 17 and 18 share one placement, with the RVT and the LVT tree. The
+trial of run 22 left its 10 tracks in the fence of the first east staging
+read stage, which a full route clears. Each full route is the one of the
+global routing stage after the clock tree and the shift repair.
+
+Last run
+--------
+
+Run 23 is the flow at ``0754cf9``: the floorplan of run 22, the tree with
+no clock net over 100 um, hold repair on the global routes without the slew
+and load repair, which had run for over ten minutes twice without ending,
+then the antenna check, detailed routing, fill, the final database and the
+GDS. Detailed routing started on global routes with 2 tracks of overflow on
+2 gcells (one at the east edge of the leg A table, one at the pin edge of
+staging bank 3), since no time was left for another round of floorplan.
+
+====================================== ==================================
+figure                                 run 23
+====================================== ==================================
+trial overflow on the placed top       10 tracks
+global routing after the tree          1 track, 2 after hold repair
+antenna check on the global routes     0 nets
+router violations left                 48,910
+WNS / TNS, func24 slow, routed         -1,253.5 ps / -9,383,929 ps
+hold, func24, routed                   +47.5 ps slow, +9.7 ps fast
+hold after the tree, shift             +45.9 ps slow, +18.2 ps fast
+core_clk, latest top register          641 ps (limit 650)
+core_clk, all registers                549 to 641 ps
+lane_clk, latest register, 24G / 12G   635 / 677 ps (limit 760)
+slew / capacitance violations          215 / 3
+====================================== ==================================
+
+The clock figures are late arrivals at the slow corner after the tree, with
+derates and placement parasitics, and count the partitions' registers
+through the insertion delays of their views. The routed timing comes from
+the router's own extraction with the flow constraints.
+
+Detailed routing stopped at its 20 minute limit with 48,910 violations, and
+the count was still falling. Of those the report locates, 29,294 lie over
+SRAMs and 74% of those on M6, the only east-west layer there. The worst
+are over staging bank 3 (13,679 over its two SRAMs), the lane 1 frame
+buffer and the leg A table above it (9,540), and the runtime context
+(2,950)::
+
+    [INFO DRT-9984] Why: it was stopped (159368 to 63965 in 16 passes). Cure: more time, while the
+    count falls; else fewer wires over blocks (most over u_transfer.u_staging.g_bank\[3\].u_low.u_macro)
+
+Global routing counts every M6 track over the SRAMs as usable and filled
+them up to 8 or 9 wires a gcell. The likely reasons that detailed routing
+cannot use them that fully are the vias between the SRAM grid's M5 straps
+and the core's M6 straps, and the end-of-line rules (10,761 end-of-line
+keep-out violations on all layers). This was not tried. The next steps are
+a global routing adjustment on M6 over the north strip, or fewer M6 straps
+over the SRAMs, judged at global routing, and then a longer detailed route.
+
+The final stage wrote the database, DEF and netlist, but extraction then
+refused the layout, so no SPEF was written and the stage stopped before the
+GDS::
+
+    [ERROR RCX-0577] 7730 faults of the layout; no parasitics are kept.
+
+The constraints of each mode (``final_func24.sdc``, ``final_func12.sdc``
+and ``final_shift.sdc``, by ``flow/sataran_sme/final_sdc.tcl`` of
+``6643e59``) and the GDS were then written from that database by the
+stage's own steps, run one by one. The GDS holds 222 cells below
+``sataran_sme``: the kit cells, the partition from its own GDS, and the
+SRAMs as the empty abstracts that the stream step allows for them. It has
+not been through DRC or LVS.
+
+.. image:: sataran_sme_route.png
+
+The picture of the routed top (``flow/sataran_sme/route_picture.tcl`` on
+the final DEF of run 23, the supply mesh left out) was drawn the same way,
+since ``make route-picture-sataran_sme`` waits for the final stage.
+
+Not checked
+-----------
+
+The routed setup slack belongs to the logic and was not worked on here.
+The 215 slew and 3 capacitance violations stand with the slew and load
+repair on the global routes left out. Among them, the test_mode net, held
+by case analysis, reaches the partitions with a slew of up to 1,656 ps, and
+no repair buffered it. No sign-off run,
+flat timing or clock measurement across the hierarchy (``make
+measure-flat``) was made on this layout. The rx_clk trees were not reported
+by the flow. Every figure rests on the SRAMs' typical-only views and is an
+estimate.
