@@ -149,9 +149,13 @@ Global routing counts every M6 track over the SRAMs as usable and filled
 them up to 8 or 9 wires a gcell. The likely reasons that detailed routing
 cannot use them that fully are the vias between the SRAM grid's M5 straps
 and the core's M6 straps, and the end-of-line rules (10,761 end-of-line
-keep-out violations on all layers). This was not tried. The next steps are
-a global routing adjustment on M6 over the north strip, or fewer M6 straps
-over the SRAMs, judged at global routing, and then a longer detailed route.
+keep-out violations on all layers). One check was made at global routing:
+with M6 derated by 25% over the whole die, the full global route of run 23's
+database overflowed by 2,171 tracks, all on M6, so the strip has no
+east-west capacity to spare for such a margin. The next steps are fewer
+wires over the SRAMs (the bank 3 and lane 1 columns first) or fewer M6
+straps over them, judged at global routing, and then a longer detailed
+route.
 
 The final stage wrote the database, DEF and netlist, but extraction then
 refused the layout, so no SPEF was written and the stage stopped before the
