@@ -17,10 +17,9 @@ Where global routing overflowed
 -------------------------------
 
 On the floorplan of ``12c8573`` (run 15) the trial left 26,340 tracks of
-overflow, most of it horizontal::
-
-    [WARNING GRT-9012] 28% of the die asks for more than detailed routing can fill, up to 304% near (132.2, 98.0) um.
-    Total         15627277       5030674           32.19%            20 / 25 / 26340
+overflow, most of it horizontal. The router found 28% of the die asking for
+more than detailed routing can fill, and its tightest gcell, at 304%, at
+(132.2, 98.0) um, the north-east corner of lane 1.
 
 .. image:: sataran_sme_congestion.png
 
@@ -51,10 +50,8 @@ twice. Once the pass-through was mended, the lane 5 buffer had 6,245 of the
 
 The leg A progress table stood at the top of the strip facing east, and its
 pin edge kept the last 8 tracks of overflow after the lane 2 buffer moved.
-The router named the area around it::
-
-    [INFO GRT-1286] Routing has little room in the area from (94.6, 184.1) to (157.9, 220.3) um:
-    3676 nets must cross its edge, and at these settings the router counts 4310 tracks across it.
+The router named the area from (94.6, 184.1) to (157.9, 220.3) um around
+it, where 3,676 nets had to cross an edge of 4,310 tracks.
 
 Fixes
 -----
@@ -140,10 +137,8 @@ the count was still falling. Of those the report locates, 29,294 lie over
 SRAMs and 74% of those on M6, the only east-west layer there. The worst
 are over staging bank 3 (13,679 over its two SRAMs), the lane 1 frame
 buffer and the leg A table above it (9,540), and the runtime context
-(2,950)::
-
-    [INFO DRT-9984] Why: it was stopped (159368 to 63965 in 16 passes). Cure: more time, while the
-    count falls; else fewer wires over blocks (most over u_transfer.u_staging.g_bank\[3\].u_low.u_macro)
+(2,950). The router's own diagnosis named the same block first, the low
+SRAM of staging bank 3, and asked for more time or fewer wires over blocks.
 
 Global routing counts every M6 track over the SRAMs as usable and filled
 them up to 8 or 9 wires a gcell. The likely reasons that detailed routing
@@ -158,10 +153,8 @@ straps over them, judged at global routing, and then a longer detailed
 route.
 
 The final stage wrote the database, DEF and netlist, but extraction then
-refused the layout, so no SPEF was written and the stage stopped before the
-GDS::
-
-    [ERROR RCX-0577] 7730 faults of the layout; no parasitics are kept.
+refused the layout for its 7,730 shorts and other faults, so no SPEF was
+written and the stage stopped before the GDS.
 
 The constraints of each mode (``final_func24.sdc``, ``final_func12.sdc``
 and ``final_shift.sdc``, by ``flow/sataran_sme/final_sdc.tcl`` of
