@@ -153,14 +153,21 @@ foreach {low high} $staging bank {0 1 2 3} {
 }
 set staging_right [expr {$staging_left + $staging_width}]
 
-# Frame buffers: lanes 3 and 4 beside the staging banks, lanes 2 and 5 above
-# them, the rest over their partitions; pins face the centre
+# Frame buffers: lanes 3 and 4 beside the staging banks, lane 2 right above
+# lane 3, the rest over their partitions; pins face the centre
+# The band above the 84 um SRAMs carries the east-west wires of the strip.
+# The lane 2 and lane 5 buffers first stood at the top of the strip above
+# lanes 3 and 4 and cut that band, where global routing overflowed most.
+# The lane 2 buffer now sits right on top of lane 3's, under the band, and
+# the lane 5 buffer stands in the bottom row one gearbox guide east of
+# lane 4's.
 set fb3_x [expr {$staging_left - $pin_channel - $sram_width}]
 set fb4_x [expr {$staging_right + $pin_channel}]
+set fb5_x [expr {$fb4_x + $sram_width + 2 * $macro_halo + $lane_guide}]
 put [dict get $frame_buffers 3] $fb3_x $north_y MY
-put [dict get $frame_buffers 2] $fb3_x $stacked_y MY
+put [dict get $frame_buffers 2] $fb3_x [expr {$north_y + $short + 2 * $macro_halo}] MY
 put [dict get $frame_buffers 4] $fb4_x $north_y R0
-put [dict get $frame_buffers 5] $fb4_x $stacked_y R0
+put [dict get $frame_buffers 5] $fb5_x $north_y R0
 # The outer frame buffers sit on the outer edge of their partitions, so the
 # contexts west of centre get room for their pin channels.
 foreach lane {0 1} {
@@ -171,9 +178,11 @@ foreach lane {6 7} {
 }
 
 # Progress tables above the outer frame buffers, contexts west of centre
+# Leg A's table faces west. Facing east, its pins met the logic above the
+# contexts, and global routing left its last overflow at that pin edge.
 set fb1_x [dict get $lane_x 1]
 set fb6_x [expr {[dict get $lane_x 6] + $lane_width - $sram_width}]
-put [lindex $progress 0] $fb1_x $stacked_y MY
+put [lindex $progress 0] $fb1_x $stacked_y R0
 put [lindex $progress 1] $fb6_x $stacked_y R0
 set context_mid [expr {($fb1_x + $sram_width + $pin_channel + $fb3_x) / 2.0}]
 put [lindex $contexts 0] [expr {$context_mid - $centre_gap / 2.0 - $sram_width}] $north_y MY

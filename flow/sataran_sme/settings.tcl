@@ -14,6 +14,7 @@ set macro_halo 2.0
 set lane_guide 12.0
 set pin_channel 14.0
 set partition_halo 1.0
+set pass_hold_strip 3.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -63,6 +64,15 @@ set port_buffer BUFx4_ASAP7_75t_R
 set clock_estimate_layer M5
 set cts_max_skew 40
 set cts_cluster_size 32
+# The tree is built of LVT buffers. With the RVT buffers that the builder
+# picks by itself, the latest top register saw the core_clk edge 791 ps after
+# the pin at the slow corner, against the 650 ps insertion limit.
+# No clock net may span more than 100 um. Left free, two trunk nets carried
+# about 75 fF each, and after global routing each put over 220 ps on its
+# branch, which read as a hold miss of 362 ps at the fast corner.
+set cts_buffer_distance 100
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # repair after the tree and after global routing
 # Setup repair waits for the logic. With core_clk several hundred ps short
