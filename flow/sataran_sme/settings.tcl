@@ -89,11 +89,13 @@ set layer_adjustments {}
 set congestion_iterations 50
 
 # detailed routing
-# Routing stops after twenty minutes with its violations left, so that a
-# layout that cannot close still reaches its reports.
+# Routing stops after an hour with its violations left, so that a layout
+# that cannot close still reaches its reports. At twenty minutes the count
+# was still falling (159,368 to 48,910 violations), mostly on M6 over the
+# SRAMs.
 set bottom_routing_layer M2
 set top_routing_layer M7
-set route_time_limit 1200
+set route_time_limit 3600
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
