@@ -13,7 +13,14 @@ write_verilog $build_dir/final.v
 puts "final: wrote final.odb, final.def and final.v"
 
 # Extract and report timing at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extraction refuses a layout with shorts. The stage then leaves no SPEF, so
+# that every later step that needs one fails, and still lets the GDS be
+# written for the sign-off run, which judges the routing itself.
+file delete -force $build_dir/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "final: no SPEF, extraction refused the layout: $message"
+  exit 0
+}
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_corners final
