@@ -619,6 +619,16 @@ its start and no later than two ticks after that. A register value of 0, or of
 handed to a lane are dropped, frames already in a lane are sent and their
 status is ignored, and staging stops waiting for the leg.
 
+The XFER_RDY timeout after the COMMAND frame starts when the lane reports
+that frame ACK on ``txs_*``, shortly after the ACK arrives on the link and
+once the status has crossed into core_clk. Until then the leg has no timeout,
+because the COMMAND frame ends with a status on ``txs_*`` and every status
+other than ACK fails the leg as shown above. A COMMAND frame waits in its
+queue while no lane of its leg is ready, so a leg whose four lanes stay down
+does not fail until one of them comes up. An XFER_RDY that is accepted before
+the ACK is reported starts its burst as usual, and the ACK then starts no
+timeout.
+
 Requests that meet
 ------------------
 

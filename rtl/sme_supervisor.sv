@@ -151,10 +151,12 @@ module sme_supervisor
     return !row.old_context && age[14:12] != '0;
   endfunction
 
+  // A leg in LEG_COMMAND is not timed. Its COMMAND frame ends in a status
+  // on txs_*, and only an ACK starts the XFER_RDY timeout.
   function automatic logic leg_timed_out(leg_state_t leg_state, logic [15:0] age, logic [15:0] xfer_rdy, logic [15:0] response);
     logic waiting_xfer_rdy;
     logic waiting_response;
-    waiting_xfer_rdy = leg_state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY};
+    waiting_xfer_rdy = leg_state == LEG_WAIT_XFER_RDY;
     waiting_response = leg_state == LEG_WAIT_RESPONSE;
     // A stamp is taken anywhere within its tick, so the age must exceed
     // the limit for a full limit of ticks to have passed.
@@ -411,6 +413,7 @@ module sme_supervisor
         job_new_row.legs[leg] = job_row.legs[leg];
       end
       if (job_restart[leg]) begin
+        job_new_row.legs[leg].state = LEG_WAIT_XFER_RDY;
         job_new_row.legs[leg].start_tick = now_tick;
       end
     end
