@@ -264,8 +264,9 @@ Opening
 
 Both retry kinds of OPEN_REJECT count as one rejection each, and so does an
 OPEN that gets no answer within the connection timeout (see Timeouts). The
-lane waits 128 lane_clk cycles after a rejection before it sends the next
-OPEN.
+lane sends no OPEN for 128 lane_clk cycles after a rejection, or after an
+OPEN_REJECT of a permanent kind. It still answers an OPEN or a BREAK that
+arrives during that wait.
 
 The OPEN retry limit (lane register 0x01) counts rejections, so at its reset
 value of 16 the lane gives up at the sixteenth. The count and the arbitration

@@ -105,6 +105,7 @@ module sme_lane_connection
   logic        retries_spent;
   logic [6:0]  wait_prescale;
   logic        wait_tick;
+  logic [6:0]  backoff_count;
   logic [15:0] wait_time;
   logic [7:0]  pathway_count;
 
@@ -336,9 +337,17 @@ module sme_lane_connection
       draining <= 1'b0;
       silent_clear <= 1'b0;
       timeout_event <= 1'b0;
+      backoff_count <= '0;
     end else begin
       timeout_event <= 1'b0;
       silent_clear <= 1'b0;
+
+      // The wait after a rejection has its own count, because the shared
+      // prescaler can tick as soon as a cycle after the rejection. No OPEN
+      // goes out until it ends, even after an answer or a BREAK in between.
+      if (backoff_count != '0) begin
+        backoff_count <= backoff_count - 1'b1;
+      end
 
       if (rx_done) begin
         remote_done <= 1'b1;
@@ -385,7 +394,7 @@ module sme_lane_connection
             state <= ANSWER;
           end else if (flush) begin
             arbitrating <= 1'b0;
-          end else if (link_up && head_valid && !fail_pending) begin
+          end else if (link_up && head_valid && !fail_pending && backoff_count == '0) begin
             open_destination <= head_destination;
             sent_wait_time <= wait_time;
             if (!arbitrating) begin
@@ -429,8 +438,10 @@ module sme_lane_connection
           end else if (rx_open_reject && rx_reject_permanent) begin
             fail_pending <= 1'b1;
             fail_code <= TXS_REJECT_PERMANENT;
+            backoff_count <= 7'h7F;
             state <= DROP;
           end else if (rx_open_reject || state_timeout) begin
+            backoff_count <= 7'h7F;
             if (retries_spent) begin
               fail_pending <= 1'b1;
               fail_code <= TXS_RETRIES_EXHAUSTED;
@@ -463,7 +474,7 @@ module sme_lane_connection
             answer_bad_destination <= !incoming_for_us;
             remote_address <= incoming_source;
             state <= ANSWER;
-          end else if (wait_tick) begin
+          end else if (backoff_count == '0) begin
             state <= IDLE;
           end
         end
