@@ -142,6 +142,62 @@ and lost_target runs fail with it::
     ERROR 3175.6 ns: lane 4: OPEN 34.8 ns after an OPEN_REJECT, under 128 lane_clk cycles
     ERROR 3245.6 ns: lane 1: OPEN 97.7 ns after an OPEN_REJECT, under 128 lane_clk cycles
 
+Both differences are fixed in the RTL on ``9531422``, each in a commit of its
+own. The bench is that of ``7b96b94`` throughout, built with Verilator 5 as
+the ``bench`` check builds it and run by hand with the plusargs shown.
+
+The leg supervisor no longer times a leg in its COMMAND state. The ACK of the
+COMMAND frame, which already reached the supervisor from ``txs_*`` to stamp
+the leg, now also moves the leg to its XFER_RDY wait, and only that state is
+timed (``5c7ece5``). The interface description (Leg failures) now says that
+the timer starts when the ACK is reported on ``txs_*``, and that a COMMAND
+frame not yet ACKed ends its leg by its own status. With
+``+command_ack_ns=3000`` the 34 checks from the ACK now pass, but the run
+still fails on the bench's own upper bound::
+
+    ERROR 22715.3 ns: write 5: completion 2129 cycles after the latest timeout deadline
+
+That bound counts from the COMMAND frame's arrival at the target, not from
+its ACK. With the ACK 3,150 cycles late and a two-tick timeout, no leg can
+both time out two ticks after the ACK and complete within five ticks of the
+arrival, so the run can pass only once the bench counts its upper bound from
+the ACK as well. At ``+command_ack_ns=1600``, where both bounds can hold,
+the run fails before the fix and passes after it.
+
+The connection control now counts the 128 cycles after every OPEN_REJECT,
+permanent kinds included, and after an OPEN that got no answer, on a counter
+of its own (``9531422``). No OPEN goes out until the count ends, even after
+an incoming OPEN or a BREAK was answered in the meantime. The rejects run
+with ``+backoff_check`` passes. The lost_target run has no back-off error
+left, but 36 legs to healthy or silent-response targets now end in
+XFER_RDY_TIMEOUT or RESPONSE_TIMEOUT. That run sets two-tick timeouts with up
+to 48 writes in flight, and main's RTL already fails it in the same way from
+``+seed=3``, ``4`` and ``5``. The exact wait adds about 64 lane_clk cycles to
+each rejection on average, which is enough to tip seed 1 as well. The
+timeouts are followed by six DATA frames with a wrong transfer tag, one
+silent-response leg that ends GOOD and one context left quarantined, which
+point at the handling of stale frames in the receive path.
+
+========================================== ========== ========== ==================================
+run                                        before     after      note on the run after
+========================================== ========== ========== ==================================
+single_lane ``+command_ack_ns=3000``       35 errors  34 errors  all on the bench's upper bound
+single_lane ``+command_ack_ns=1600``       3 errors   pass
+rejects ``+backoff_check``                 19 errors  pass
+lost_target ``+backoff_check``             107 errors 52 errors  no back-off error, 36 leg timeouts
+lost_target ``+seed=3``, ``4``, ``5``      22, 19, 34 62, 8, 21  leg timeouts in both columns
+twelve bench runs                          12 pass    11 pass    lost_target fails, cycles 266
+========================================== ========== ========== ==================================
+
+The before column is main's RTL (``042f677``), and its twelve runs are those
+recorded above. The twelve runs after are ``so_bench``. With the supervisor
+fix alone the twelve runs pass (``so_bench_supervisor``,
+``bench_lane_frame_cycles`` 266). The top
+synthesizes to 65,173 cells against 65,872 before and passes the ``size``
+check, and the partition to 21,146 against 20,948. The four-state checks of
+both levels pass on RTL and netlist. The mutant and coverage checks and the
+partition's layout were not rerun on the new RTL.
+
 Bench time
 ----------
 
