@@ -626,7 +626,7 @@ once the status has crossed into core_clk. Until then the leg has no timeout,
 because the COMMAND frame ends with a status on ``txs_*`` and every status
 other than ACK fails the leg as shown above. A COMMAND frame waits in its
 queue while no lane of its leg is ready, so a leg whose four lanes stay down
-does not fail until one of them comes up. An XFER_RDY that is accepted before
+gets no status, and no timeout, until one of them comes up. An XFER_RDY that is accepted before
 the ACK is reported starts its burst as usual, and the ACK then starts no
 timeout.
 
