@@ -168,7 +168,9 @@ The connection control now counts the 128 cycles after every OPEN_REJECT,
 permanent kinds included, and after an OPEN that got no answer, on a counter
 of its own (``9531422``). No OPEN goes out until the count ends, even after
 an incoming OPEN or a BREAK was answered in the meantime. The rejects run
-with ``+backoff_check`` passes. The lost_target run has no back-off error
+with ``+backoff_check`` passes, from ``+seed=2`` and ``3`` as well, and
+lost_target shows no back-off error from those seeds either (130 and 139
+gaps checked). The lost_target run has no back-off error
 left, but 36 legs to healthy or silent-response targets now end in
 XFER_RDY_TIMEOUT or RESPONSE_TIMEOUT. That run sets two-tick timeouts with up
 to 48 writes in flight, and main's RTL already fails it in the same way from
