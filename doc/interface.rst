@@ -264,8 +264,9 @@ Opening
 
 Both retry kinds of OPEN_REJECT count as one rejection each, and so does an
 OPEN that gets no answer within the connection timeout (see Timeouts). The
-lane waits 128 lane_clk cycles after a rejection before it sends the next
-OPEN.
+lane sends no OPEN for 128 lane_clk cycles after a rejection, or after an
+OPEN_REJECT of a permanent kind. It still answers an OPEN or a BREAK that
+arrives during that wait.
 
 The OPEN retry limit (lane register 0x01) counts rejections, so at its reset
 value of 16 the lane gives up at the sixteenth. The count and the arbitration
@@ -618,6 +619,16 @@ its start and no later than two ticks after that. A register value of 0, or of
 65,536 or more, turns its timeout off. Frames of a failed leg that are not yet
 handed to a lane are dropped, frames already in a lane are sent and their
 status is ignored, and staging stops waiting for the leg.
+
+The XFER_RDY timeout after the COMMAND frame starts when the lane reports
+that frame ACK on ``txs_*``, shortly after the ACK arrives on the link and
+once the status has crossed into core_clk. Until then the leg has no timeout,
+because the COMMAND frame ends with a status on ``txs_*`` and every status
+other than ACK fails the leg as shown above. A COMMAND frame waits in its
+queue while no lane of its leg is ready, so a leg whose four lanes stay down
+gets no status, and no timeout, until one of them comes up. An XFER_RDY that is accepted before
+the ACK is reported starts its burst as usual, and the ACK then starts no
+timeout.
 
 Requests that meet
 ------------------
