@@ -198,6 +198,12 @@ module sataran_sme
   logic [8:0] free_count;
   logic [8:0] quarantine_count;
 
+  // receive path held nothing, for the release barrier
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_empty;
+  logic             xfer_rdy_idle;
+  logic             response_idle;
+
   // run-time row port
   logic [PORT_REQUESTERS-1:0]         row_request_valid;
   logic [PORT_REQUESTERS-1:0]         row_request_write;
@@ -745,9 +751,15 @@ module sataran_sme
     .release_ready      (release_ready),
     .release_all        (release_all),
     .release_context    (release_context),
+    .lane_empty         (lane_empty),
+    .intake_idle        (xfer_rdy_idle),
+    .response_idle      (response_idle),
     .free_count         (free_count),
     .quarantine_count   (quarantine_count)
   );
+
+  // A lane is empty when neither its partition nor the top holds a frame.
+  assign lane_empty = ~lane_rxf_valid & lane_idle;
 
   sme_context_port u_context_port (
     .clk                (core_clock),
@@ -853,7 +865,10 @@ module sataran_sme
     .response_tag            (response_tag),
     .response_leg            (response_leg),
     .response_scsi_status    (response_scsi_status),
-    .unmatched               (unmatched[0])
+    .unmatched               (unmatched[0]),
+    .lane_idle               (lane_idle),
+    .xfer_rdy_idle           (xfer_rdy_idle),
+    .response_idle           (response_idle)
   );
 
   assign row_request_finish[PORT_INTAKE] = 1'b0;
@@ -968,5 +983,104 @@ module sataran_sme
   end
 
   assign scan_out[TOP_SCAN_CHAINS-1:0] = {scan_ring_end, scan_core_end};
+
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge core_clock) if (!core_rst_n) checks_on <= 1'b1;
+
+  // A received frame is taken only for a command whose context was taken
+  // before the frame was written whole into its lane's receive FIFO. The
+  // time of that write follows the frame across the boundary, through the
+  // parser and on to the intake's job or the merger. A lane whose FIFO
+  // closes loses the frames in it.
+  realtime context_taken [CONTEXTS];
+  realtime lane_arrivals [LANES][$];
+  realtime top_arrivals [LANES][$];
+  realtime event_arrived [LANES];
+  realtime xfer_rdy_arrived;
+  realtime response_arrived;
+  realtime merger_arrived;
+  logic [1:0] xfr_valid_before;
+
+  logic [LANES-1:0] lane_fifo_clock;
+  logic [LANES-1:0] lane_frame_written;
+  logic [LANES-1:0] lane_fifo_open;
+
+  assign lane_fifo_clock = {u_lane7.u_rxf_fifo.wr_clk, u_lane6.u_rxf_fifo.wr_clk, u_lane5.u_rxf_fifo.wr_clk,
+                            u_lane4.u_rxf_fifo.wr_clk, u_lane3.u_rxf_fifo.wr_clk, u_lane2.u_rxf_fifo.wr_clk,
+                            u_lane1.u_rxf_fifo.wr_clk, u_lane0.u_rxf_fifo.wr_clk};
+  assign lane_frame_written = {u_lane7.u_rxf_fifo.wr_push && u_lane7.u_rxf_fifo.wr_last,
+                               u_lane6.u_rxf_fifo.wr_push && u_lane6.u_rxf_fifo.wr_last,
+                               u_lane5.u_rxf_fifo.wr_push && u_lane5.u_rxf_fifo.wr_last,
+                               u_lane4.u_rxf_fifo.wr_push && u_lane4.u_rxf_fifo.wr_last,
+                               u_lane3.u_rxf_fifo.wr_push && u_lane3.u_rxf_fifo.wr_last,
+                               u_lane2.u_rxf_fifo.wr_push && u_lane2.u_rxf_fifo.wr_last,
+                               u_lane1.u_rxf_fifo.wr_push && u_lane1.u_rxf_fifo.wr_last,
+                               u_lane0.u_rxf_fifo.wr_push && u_lane0.u_rxf_fifo.wr_last};
+  assign lane_fifo_open = {u_lane7.u_rxf_fifo.rd_active, u_lane6.u_rxf_fifo.rd_active, u_lane5.u_rxf_fifo.rd_active,
+                           u_lane4.u_rxf_fifo.rd_active, u_lane3.u_rxf_fifo.rd_active, u_lane2.u_rxf_fifo.rd_active,
+                           u_lane1.u_rxf_fifo.rd_active, u_lane0.u_rxf_fifo.rd_active};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_arrival
+    always @(posedge lane_fifo_clock[lane]) begin
+      if (lane_frame_written[lane] === 1'b1) begin
+        lane_arrivals[lane].push_back($realtime);
+      end
+    end
+
+    always @(negedge lane_fifo_open[lane]) begin
+      lane_arrivals[lane].delete();
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    xfr_valid_before <= xfr_valid;
+    if (!core_rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_arrivals[lane].delete();
+      end
+    end else begin
+      if (take) begin
+        context_taken[pick_context] <= $realtime;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_rxf_valid[lane] && lane_rxf_ready[lane] && lane_rxf_eof[lane] && lane_arrivals[lane].size() != 0) begin
+          top_arrivals[lane].push_back(lane_arrivals[lane].pop_front());
+        end
+        if (rxf_valid[lane] && rxf_ready[lane] && rxf_eof[lane] && top_arrivals[lane].size() != 0) begin
+          event_arrived[lane] <= top_arrivals[lane].pop_front();
+        end
+        if (u_rx_intake.event_ready[lane]) begin
+          if (u_rx_intake.event_response[lane]) begin
+            response_arrived <= event_arrived[lane];
+          end else begin
+            xfer_rdy_arrived <= event_arrived[lane];
+          end
+        end
+      end
+      if (response_valid && response_ready) begin
+        merger_arrived <= response_arrived;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (core_rst_n && checks_on) begin
+      for (int leg = 0; leg < 2; leg++) begin
+        if (xfr_valid[leg] && !xfr_valid_before[leg]) begin
+          assert (xfer_rdy_arrived > context_taken[xfr_context[leg]])
+            else $error("XFER_RDY taken for context %0d arrived at %0t, before the context was taken at %0t",
+                        xfr_context[leg], xfer_rdy_arrived, context_taken[xfr_context[leg]]);
+        end
+      end
+      if (row_request_valid[PORT_MERGER] && row_request_write[PORT_MERGER] && row_request_grant[PORT_MERGER]) begin
+        assert (merger_arrived > context_taken[row_request_context[PORT_MERGER]])
+          else $error("RESPONSE taken for context %0d arrived at %0t, before the context was taken at %0t",
+                      row_request_context[PORT_MERGER], merger_arrived, context_taken[row_request_context[PORT_MERGER]]);
+      end
+    end
+  end
+`endif
 
 endmodule

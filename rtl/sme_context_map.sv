@@ -24,11 +24,20 @@ module sme_context_map
   input  logic       release_all,
   input  logic [7:0] release_context,
 
+  // receive path, for the release barrier
+  input  logic [LANES-1:0] lane_empty,
+  input  logic       intake_idle,
+  input  logic       response_idle,
+
   output logic [8:0] free_count,
   output logic [8:0] quarantine_count
 );
 
   localparam int GROUPS = CONTEXTS / 16;
+
+  // A frame takes well under 256 core_clk cycles from the PHY pins to the
+  // top's receive slice, so the barrier looks at the lanes only after that.
+  localparam int SETTLE_BITS = 8;
 
   logic [CONTEXTS-1:0] free_map;
   logic [CONTEXTS-1:0] quarantine_map;
@@ -52,6 +61,13 @@ module sme_context_map
   logic       count_release_all;
 
   logic power_on;
+
+  logic                   pick_ready;
+  logic                   barrier_start;
+  logic [SETTLE_BITS-1:0] barrier_settle;
+  logic [LANES-1:0]       barrier_lanes;
+  logic                   barrier_intake;
+  logic                   barrier_response;
 
   // Remember a power-on until the core reset ends, because the ring reset
   // may end first. Every context then starts free, and after a core reset
@@ -114,6 +130,44 @@ module sme_context_map
     end
   end
 
+  // Release barrier. Frames of a released context's old command can still
+  // wait in the receive path, so nothing is allocated until every frame that
+  // was there at the release has been taken or dropped. Each lane counts as
+  // drained once it is seen empty after the settle time, and then the intake
+  // and the merger must each finish the job they hold.
+  assign barrier_start = release_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      barrier_settle <= '0;
+      barrier_lanes <= '0;
+      barrier_intake <= 1'b0;
+      barrier_response <= 1'b0;
+    end else if (barrier_start) begin
+      barrier_settle <= '1;
+      barrier_lanes <= '1;
+      barrier_intake <= 1'b1;
+      barrier_response <= 1'b1;
+    end else begin
+      if (barrier_settle != '0) begin
+        barrier_settle <= barrier_settle - 1'b1;
+      end else begin
+        barrier_lanes <= barrier_lanes & ~lane_empty;
+      end
+      if (barrier_lanes == '0 && intake_idle) begin
+        barrier_intake <= 1'b0;
+      end
+      if (barrier_lanes == '0 && response_idle) begin
+        barrier_response <= 1'b0;
+      end
+    end
+  end
+
+  // The barrier holds the pick from the cycle the release reaches the maps,
+  // because a command handed over before then binds the pick of the maps
+  // without the release.
+  assign pick_valid = pick_ready && !barrier_start && !barrier_intake && !barrier_response;
+
   // choose the lowest group of 16 with a free context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,10 +188,10 @@ module sme_context_map
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
+      pick_ready <= 1'b0;
       pick_context <= '0;
     end else begin
-      pick_valid <= (|group_bits) && !take;
+      pick_ready <= (|group_bits) && !take;
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
         if (group_bits[bit_index]) begin
           pick_context <= {group_pick, 4'(bit_index)};
@@ -186,7 +240,7 @@ module sme_context_map
   // misuse of the maps
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert (!take || (pick_valid && free_map[pick_context]));
+      assert (!take || (pick_ready && free_map[pick_context]));
       assert (!free_valid || (!free_map[free_context] && !quarantine_map[free_context]));
       assert (!quarantine_valid || (!free_map[quarantine_context] && !quarantine_map[quarantine_context]));
       assert (!(free_valid && quarantine_valid && free_context == quarantine_context));

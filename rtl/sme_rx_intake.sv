@@ -58,7 +58,12 @@ module sme_rx_intake
   output logic [7:0]                 response_scsi_status,
 
   // XFER_RDY or end of burst that names no waiting leg
-  output logic                       unmatched
+  output logic                       unmatched,
+
+  // nothing held, for the release barrier
+  output logic [LANES-1:0]           lane_idle,
+  output logic                       xfer_rdy_idle,
+  output logic                       response_idle
 );
 
   typedef enum logic [3:0] {
@@ -131,6 +136,13 @@ module sme_rx_intake
       .event_second       (event_second[lane])
     );
   end
+
+  // Report where received frames are still held. A lane's frame is out of
+  // its parser once its event is taken, and then it is in the XFER_RDY job
+  // or on its way through the merger.
+  assign lane_idle = ~rxf_valid & ~event_valid;
+  assign xfer_rdy_idle = state == IDLE;
+  assign response_idle = !response_valid && response_ready;
 
   // Pass RESPONSEs on to the merger. As for XFER_RDYs, the lane is chosen
   // a cycle before its event is read.
