@@ -193,6 +193,7 @@ module sataran_sme
   logic       take;
   logic       free_valid;
   logic [7:0] free_context;
+  logic       free_drain;
   logic       quarantine_valid;
   logic [7:0] quarantine_context;
   logic [8:0] free_count;
@@ -745,6 +746,7 @@ module sataran_sme
     .take               (take),
     .free_valid         (free_valid),
     .free_context       (free_context),
+    .free_drain         (free_drain),
     .quarantine_valid   (quarantine_valid),
     .quarantine_context (quarantine_context),
     .release_valid      (release_valid),
@@ -910,6 +912,7 @@ module sataran_sme
     .cpl_data                (cpl_data),
     .free_valid              (free_valid),
     .free_context            (free_context),
+    .free_drain              (free_drain),
     .quarantine_valid        (quarantine_valid),
     .quarantine_context      (quarantine_context),
     .unmatched               (unmatched[1])

@@ -15,6 +15,7 @@ module sme_context_map
   // completion taken
   input  logic       free_valid,
   input  logic [7:0] free_context,
+  input  logic       free_drain,
   input  logic       quarantine_valid,
   input  logic [7:0] quarantine_context,
 
@@ -35,9 +36,12 @@ module sme_context_map
 
   localparam int GROUPS = CONTEXTS / 16;
 
-  // A frame takes well under 256 core_clk cycles from the PHY pins to the
-  // top's receive slice, so the barrier looks at the lanes only after that.
-  localparam int SETTLE_BITS = 8;
+  // A frame written whole into a lane's receive FIFO shows at the partition
+  // port within a few cycles, so the barrier looks at the lanes only after
+  // 15 cycles. A longer wait would also cover frames still on their way from
+  // the PHY pins, but a command taken after the release would then show in
+  // register 0x06 later than firmware expects.
+  localparam int SETTLE_BITS = 4;
 
   logic [CONTEXTS-1:0] free_map;
   logic [CONTEXTS-1:0] quarantine_map;
@@ -134,8 +138,9 @@ module sme_context_map
   // wait in the receive path, so nothing is allocated until every frame that
   // was there at the release has been taken or dropped. Each lane counts as
   // drained once it is seen empty after the settle time, and then the intake
-  // and the merger must each finish the job they hold.
-  assign barrier_start = release_pending;
+  // and the merger must each finish the job they hold. A free whose command
+  // was cut short by a RESPONSE drains the same way.
+  assign barrier_start = release_pending || free_drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

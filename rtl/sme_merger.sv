@@ -50,6 +50,7 @@ module sme_merger
   // context map, once a completion is taken
   output logic          free_valid,
   output logic [7:0]    free_context,
+  output logic          free_drain,
   output logic          quarantine_valid,
   output logic [7:0]    quarantine_context,
 
@@ -78,6 +79,7 @@ module sme_merger
   typedef struct packed {
     logic [7:0]  context_index;
     logic        quarantine;
+    logic        cut_short;
     logic        old_context;
     logic [14:0] start_tick;
     logic [3:0]  status_b;
@@ -202,6 +204,12 @@ module sme_merger
   always_comb begin
     finish_push_entry.context_index = update_context;
     finish_push_entry.quarantine = row_quarantines(update_row);
+    finish_push_entry.cut_short = 1'b0;
+    for (int leg = 0; leg < 2; leg++) begin
+      if (update_row.legs[leg].state == LEG_DONE && !update_row.legs[leg].final_burst) begin
+        finish_push_entry.cut_short = 1'b1;
+      end
+    end
     finish_push_entry.old_context = update_row.old_context;
     finish_push_entry.start_tick = update_row.start_tick;
     finish_push_entry.status_a = update_row.legs[0].status;
@@ -305,13 +313,18 @@ module sme_merger
     end
   end
 
-  // free or quarantine the context once firmware has its completion
+  // Free or quarantine the context once firmware has its completion. A leg
+  // that got its RESPONSE before its last XFER_RDY was accepted may still
+  // have an XFER_RDY on another lane, so that free drains the receive path
+  // like a release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
+      free_drain <= 1'b0;
       quarantine_valid <= 1'b0;
     end else begin
       free_valid <= completion_taken && !completion_entry.quarantine;
+      free_drain <= completion_taken && !completion_entry.quarantine && completion_entry.cut_short;
       quarantine_valid <= completion_taken && completion_entry.quarantine;
     end
   end
