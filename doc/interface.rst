@@ -381,7 +381,8 @@ Write flow
 ----------
 
 ``cmd_ready`` is high only while a context is free, both legs' COMMAND queues
-have room and the core is out of reset. The splitter takes at most one
+have room, no drain of the receive path is in progress (see Contexts) and the
+core is out of reset. The splitter takes at most one
 command in about six core_clk cycles. The command taken gets any free
 context, and the completion names it. Which free context is taken is not
 specified (the design takes the lowest-numbered).
@@ -588,6 +589,35 @@ or busy one. A read of register 0x06 that enters the ring after the release's
 response has left ``ring_out`` shows the release. A release written while the
 core domain is in reset is lost, so write it after the core reset has ended.
 
+Frames of the old command can still be inside the block when its context is
+released, in a lane's receive FIFO or waiting for the intake. Each write of
+register 0x05 therefore starts a drain of the receive path, and no context
+is allocated until it ends. The drain starts in the core_clk cycle in which
+the release takes effect, and it ends once all of these hold:
+
+* at least 16 core_clk cycles have passed since it started,
+* every lane has been seen, after those 16 cycles, with no received frame
+  in its partition, in the top's receive slice or in its parser,
+* after the last lane was seen so, the intake has been seen with no XFER_RDY
+  job, and the merger with no RESPONSE waiting or in hand.
+
+A frame of the old command that was inside the block is handled before the
+drain ends, while its context is free or quarantined, so it is dropped and
+counted in register 0x09 of node 0. This covers every XFER_RDY and RESPONSE
+whose EOF reached its lane's PHY pins at least 100 ns before the release's
+write entered ``ring_in``. A frame that arrives later than that, or that a
+target sends after the release, can be taken for the next command in the
+context, so release a context only once its targets have dropped the old
+command and 100 ns have passed. A release that arrives during a drain starts
+it again. Register 0x06 counts a released context as free at once, but
+``cmd_ready`` is low from the cycle after the drain starts until it ends.
+
+A context that is freed at its completion drains the receive path in the same
+way when one of its legs ended with a RESPONSE before the leg's last XFER_RDY
+was accepted. An XFER_RDY of that leg can then still be on its way on another
+lane of the wide port. A context whose legs ended otherwise is freed without
+a drain.
+
 Leg failures
 ------------
 
@@ -628,8 +658,10 @@ resource                requests                                outcome
 full context table      a command offered while no context is   ``cmd_ready`` stays low and the command
                         free                                    waits. It is taken no earlier than the cycle
                                                                 after a context is freed or released.
-free map                allocation, a free at a completion and  All take effect. A context freed or released
-                        a release, in one cycle                 in one cycle can be allocated from the next.
+free map                allocation, a free at a completion and  All take effect. A context freed in one
+                        a release, in one cycle                 cycle can be allocated from the next, unless a
+                                                                drain of the receive path holds allocation
+                                                                (see Contexts).
 command half of a row   the splitter's write of a new row and   They never meet on one row, because a row is
                         reads of rows in use                    written only while its context is allocated.
                                                                 The order between rows is free.
@@ -734,8 +766,9 @@ never changes in more than one bit while the far side may sample it.
 ======================== =====================================================================
 port                     held low
 ======================== =====================================================================
-``cmd_ready``            during the core reset, while no context is free, and while either
-                         leg's COMMAND queue is full
+``cmd_ready``            during the core reset, while no context is free, while either
+                         leg's COMMAND queue is full, and from the cycle after a drain of
+                         the receive path starts until it ends (see Contexts)
 ``cpl_valid``            during the core reset
 ``axi_arvalid``          during the core reset, except for an address already offered
 ``axi_rready``           during the core reset

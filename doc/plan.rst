@@ -83,6 +83,35 @@ pass-through         The parity engine's 576-bit write path from ``pt_in``
 ring node            The top's registers on ring_clk, node 0 of the ring.
 ==================== =========================================================
 
+Context release
+~~~~~~~~~~~~~~~
+
+A received frame is matched to its command by the context in its tag alone,
+so a frame of an old command must never reach a later command in the same
+context. Such a frame can wait in the block for microseconds, because the
+intake takes one XFER_RDY at a time and each job waits for its leg's slot to
+the transfer logic. A lane's receive FIFO can hold four frames meanwhile, and
+the parser one more.
+
+The context map therefore drains the receive path after every release, and
+after a free whose command a RESPONSE cut short. It picks no context until
+every lane has been seen empty, counted from 16 core_clk cycles after the
+release, and the intake and the merger have then each been seen idle. The
+FIFOs are in order, so a lane seen empty has passed on every frame that was
+whole in its receive FIFO at the release. The 16 cycles cover the crossing
+of the FIFO's frame count to core_clk. A frame took up to 55 ns from the PHY
+pins into the FIFO in the testbench's 12G run, so the interface description
+promises the drop only for frames that reached the pins 100 ns before the
+release. A longer wait would cover them all, but a command waiting for the
+released context would then be taken only after the release's response has
+left the ring, and the testbench's resets run reads register 0x06 at that
+point and expects the command to be counted. The
+drain costs a 4-bit counter, a flag for each lane and two more flags, 14
+registers in all. A generation number
+in the tag would need no drain, but the tag's high byte is specified as zero.
+Allocation stops for every context during a drain, because drains follow
+only errors and a map of the contexts being drained would cost 256 registers.
+
 Partition units
 ~~~~~~~~~~~~~~~
 

@@ -1,0 +1,136 @@
+Stale frames after a context release
+====================================
+
+A bench run from a random power-up state showed an XFER_RDY of an old command
+taken for the next command in the same context. The record "Bench runs from
+a random power-up state" found it on ``3d6e013`` with Verilator 5.046,
+``--x-initial unique --x-assign unique`` and::
+
+    +test=lost_target +verilator+rand+reset+2 +verilator+seed+1
+    ERROR 13584.8 ns: target 2 write 116: transfer tag 020b, expected 030e
+    ERROR 13584.8 ns: target 2 write 116: DATA at 0 has 108 bytes, expected 332
+    30582.5 ns: 264 writes, 264 completions, 38 errors
+
+The interface description (Contexts) says that frames of an old command can
+never be taken for a later command in the same context. The RTL broke that
+rule for a frame that was already inside the block when its context was
+released.
+
+Cause
+-----
+
+The intake takes one XFER_RDY at a time, and each job waits for its leg's
+slot to the transfer logic, so frames queue in the lanes' receive FIFOs and
+parsers for microseconds under load. Target 1's XFER_RDY of context 7 was
+written into its lane's receive FIFO at 10,658.4 ns. The leg failed with
+XFER_RDY_TIMEOUT, firmware released context 7, and the release reached the
+context map at 12,420.3 ns. Write 116 took context 7 at 12,590.7 ns, and the
+frame crossed into the top only after that. The intake then found context 7
+in use, with its leg waiting for offset 0, and accepted the frame at
+12,771.6 ns. Nothing in the frame tells the two commands apart, because the
+tag is the context alone.
+
+A context freed without a release has the same hole. When a leg gets its
+RESPONSE before its last XFER_RDY is accepted, an XFER_RDY of that leg can
+still wait on another lane of the wide port while the context is freed and
+taken again. No bench run has shown this case.
+
+Fix
+---
+
+After each release, the context map picks no context until the receive path
+has drained (``95a2f43``, ``fef67c0``). The drain waits 16 core_clk cycles for
+the FIFOs' frame counts to cross, then until every lane has been seen with
+no frame in its partition, in the top's receive slice or in its parser, and
+then until the intake and the merger have each been seen idle. A frame that
+was inside the block at the release is therefore handled while its context
+is free or quarantined, and it is dropped and counted in register 0x09. A
+free at a completion in which a leg ended with a RESPONSE before its last
+XFER_RDY was accepted starts the same drain. The tag's high byte is specified
+as zero, which rules out a generation number in the tag.
+
+The settle time was first 256 cycles, to cover frames still between the PHY
+pins and the receive FIFO. With it the resets run failed::
+
+    ERROR 17472.5 ns: contexts released one at a time: node 0 register 06 is 00fd0001, expected 00fd0000
+
+That run releases one context at a time with a command waiting, and reads
+register 0x06 as soon as the command is taken. Behind a 256-cycle drain the
+take came so close to the read that the status word had not yet crossed to
+ring_clk. At 16 cycles the command is taken before the release's response
+leaves the ring, as before. A frame took at most 55.4 ns from its EOF at the
+PHY pins to the write of its last word into the receive FIFO, measured in
+the rate12 run (27.7 ns in workload and 28.3 ns in lost_target at 24G). The
+interface description therefore promises the drop for frames whose EOF
+reached the pins at least 100 ns before the release's write entered
+``ring_in``.
+
+Two checks in the top state the rule. Each XFER_RDY handed to the transfer
+logic, and each RESPONSE that the merger accepts, must have been written into
+its lane's receive FIFO after its context was last taken. The frame's time
+follows it through the partition, the top's slice, the parser and the job.
+
+Results
+-------
+
+All runs use Verilator 5.046 with ``--x-initial unique --x-assign unique``.
+Copies marked as such were built outside the repository and are not kept.
+
+============================================ ======================================================
+run                                          result
+============================================ ======================================================
+``3d6e013``, lost_target, seed 1             38 errors, the transfer tag error among them
+copy of ``fef67c0`` with the drain disabled, fails at 12,772 ns, once in the whole run: XFER_RDY
+lost_target, seed 1                          taken for context 7 arrived at 10658.4 ns, before the
+                                             context was taken at 12590.7 ns
+copy of ``fef67c0`` with the drain disabled  late_response fails at 11,707 ns, once: RESPONSE taken
+and RESPONSE events held to one cycle in     for context 1 arrived at 9798.8 ns, before the context
+2,048                                        was taken at 10291.6 ns
+``fef67c0``, lost_target, seed 1             BENCH PASS, 0 errors. No frame written before its
+                                             context's release was handled after it
+copy of ``fef67c0`` with the drain acting    the XFER_RDY of context 7 is dropped at 12,771.6 ns,
+only from 12,200 ns, lost_target, seed 1     and the counter behind register 0x09 steps from 15 to
+                                             16. Context 7 is taken again at 14,436.6 ns.
+                                             17 frames written before their context's release are
+                                             handled after it, all dropped. 28 errors remain, all
+                                             legs of live targets ending in XFER_RDY_TIMEOUT or
+                                             RESPONSE_TIMEOUT, and no transfer tag or length error
+twelve bench runs, sign-off bench check,     26 of 26 items pass, lane_frame_cycles 266
+``fef67c0``
+twelve bench runs, ``fef67c0``, seeds 1, 2   35 of 36 pass. rate12 from seed 3 fails as on
+and 3                                        ``3d6e013`` (no frame toward the initiator carried a
+                                             bit error), a fault of the bench's PHY model.
+                                             lost_target passes from seeds 1 and 3
+four-state check, RTL and netlist            both pass, 13 control outputs known through 3,000 ns
+============================================ ======================================================
+
+The copy that drains only from 12,200 ns runs exactly as ``3d6e013`` until
+then, so it shows the original stale frame meeting the drain. The whole fix
+changes the timing of lost_target from the first release on, and in that
+run no frame of a released context was still inside the block.
+
+Synthesis of the top, with the size check of the sign-off command on the
+partition views of the lane snapshot:
+
+================ ============ =========
+RTL              kit cells    registers
+================ ============ =========
+``3d6e013``      65,872       23,443
+``95a2f43``      65,149       23,461
+``fef67c0``      65,549       23,463
+================ ============ =========
+
+The drain adds 14 registers and the cut-short flag 6 more. The cell count
+moves by several hundred between these runs for reasons other than the
+change, so the limit of 66,000 has between 128 and 851 cells of margin.
+
+Not done
+--------
+
+The healthy-leg timeouts of the same random start are a separate finding
+(the intake's throughput) and are not addressed here. lost_target passes from
+seeds 1 and 3 only because the drains change its timing, and the copy that
+drains from 12,200 ns still shows those timeouts. The bench has no
+directed run that holds a frame inside the block across a release, or that
+ends a leg with a RESPONSE while its XFER_RDY waits on another lane. The
+gate-level runs, mutants and the layout were not run on this RTL.
