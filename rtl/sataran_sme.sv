@@ -199,7 +199,7 @@ module sataran_sme
   logic [8:0] free_count;
   logic [8:0] quarantine_count;
 
-  // receive path held nothing, for the release barrier
+  // receive path held nothing, for the drain after a release
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] lane_empty;
   logic             xfer_rdy_idle;

@@ -25,7 +25,7 @@ module sme_context_map
   input  logic       release_all,
   input  logic [7:0] release_context,
 
-  // receive path, for the release barrier
+  // receive path held nothing, for the drain
   input  logic [LANES-1:0] lane_empty,
   input  logic       intake_idle,
   input  logic       response_idle,
@@ -37,10 +37,11 @@ module sme_context_map
   localparam int GROUPS = CONTEXTS / 16;
 
   // A frame written whole into a lane's receive FIFO shows at the partition
-  // port within a few cycles, so the barrier looks at the lanes only after
-  // 15 cycles. A longer wait would also cover frames still on their way from
-  // the PHY pins, but a command taken after the release would then show in
-  // register 0x06 later than firmware expects.
+  // port within a few cycles, so the drain looks at the lanes from 16 cycles
+  // after its start. A longer wait would also cover frames still on their
+  // way from the PHY pins, but a command waiting for a released context
+  // would then be counted in register 0x06 only after the release's response
+  // has left the ring.
   localparam int SETTLE_BITS = 4;
 
   logic [CONTEXTS-1:0] free_map;
@@ -67,11 +68,11 @@ module sme_context_map
   logic power_on;
 
   logic                   pick_ready;
-  logic                   barrier_start;
-  logic [SETTLE_BITS-1:0] barrier_settle;
-  logic [LANES-1:0]       barrier_lanes;
-  logic                   barrier_intake;
-  logic                   barrier_response;
+  logic                   drain_start;
+  logic [SETTLE_BITS-1:0] drain_settle;
+  logic [LANES-1:0]       drain_lanes;
+  logic                   drain_intake;
+  logic                   drain_response;
 
   // Remember a power-on until the core reset ends, because the ring reset
   // may end first. Every context then starts free, and after a core reset
@@ -134,44 +135,44 @@ module sme_context_map
     end
   end
 
-  // Release barrier. Frames of a released context's old command can still
-  // wait in the receive path, so nothing is allocated until every frame that
-  // was there at the release has been taken or dropped. Each lane counts as
-  // drained once it is seen empty after the settle time, and then the intake
-  // and the merger must each finish the job they hold. A free whose command
-  // was cut short by a RESPONSE drains the same way.
-  assign barrier_start = release_pending || free_drain;
+  // Frames of a released context's old command can still wait in the
+  // receive path, so nothing is allocated until every frame that was there
+  // at the release has been taken or dropped. Each lane counts as drained
+  // once it is seen empty after the settle time, and then the intake and the
+  // merger must each finish the job they hold. A free whose command was cut
+  // short by a RESPONSE drains the same way.
+  assign drain_start = release_pending || free_drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      barrier_settle <= '0;
-      barrier_lanes <= '0;
-      barrier_intake <= 1'b0;
-      barrier_response <= 1'b0;
-    end else if (barrier_start) begin
-      barrier_settle <= '1;
-      barrier_lanes <= '1;
-      barrier_intake <= 1'b1;
-      barrier_response <= 1'b1;
+      drain_settle <= '0;
+      drain_lanes <= '0;
+      drain_intake <= 1'b0;
+      drain_response <= 1'b0;
+    end else if (drain_start) begin
+      drain_settle <= '1;
+      drain_lanes <= '1;
+      drain_intake <= 1'b1;
+      drain_response <= 1'b1;
     end else begin
-      if (barrier_settle != '0) begin
-        barrier_settle <= barrier_settle - 1'b1;
+      if (drain_settle != '0) begin
+        drain_settle <= drain_settle - 1'b1;
       end else begin
-        barrier_lanes <= barrier_lanes & ~lane_empty;
+        drain_lanes <= drain_lanes & ~lane_empty;
       end
-      if (barrier_lanes == '0 && intake_idle) begin
-        barrier_intake <= 1'b0;
+      if (drain_lanes == '0 && intake_idle) begin
+        drain_intake <= 1'b0;
       end
-      if (barrier_lanes == '0 && response_idle) begin
-        barrier_response <= 1'b0;
+      if (drain_lanes == '0 && response_idle) begin
+        drain_response <= 1'b0;
       end
     end
   end
 
-  // The barrier holds the pick from the cycle the release reaches the maps,
+  // The drain holds the pick from the cycle the release reaches the maps,
   // because a command handed over before then binds the pick of the maps
   // without the release.
-  assign pick_valid = pick_ready && !barrier_start && !barrier_intake && !barrier_response;
+  assign pick_valid = pick_ready && !drain_start && !drain_intake && !drain_response;
 
   // choose the lowest group of 16 with a free context
   always_ff @(posedge clk) begin

@@ -60,7 +60,7 @@ module sme_rx_intake
   // XFER_RDY or end of burst that names no waiting leg
   output logic                       unmatched,
 
-  // nothing held, for the release barrier
+  // nothing held, for the drain after a release
   output logic [LANES-1:0]           lane_idle,
   output logic                       xfer_rdy_idle,
   output logic                       response_idle
