@@ -80,7 +80,7 @@ Copies marked as such were built outside the repository and are not kept.
 run                                          result
 ============================================ ======================================================
 ``3d6e013``, lost_target, seed 1             38 errors, the transfer tag error among them
-copy of ``fef67c0`` with the drain disabled, fails at 12,772 ns, once in the whole run: XFER_RDY
+copy of ``95a2f43`` with the drain disabled, fails at 12,772 ns, once in the whole run: XFER_RDY
 lost_target, seed 1                          taken for context 7 arrived at 10658.4 ns, before the
                                              context was taken at 12590.7 ns
 copy of ``fef67c0`` with the drain disabled  late_response fails at 11,707 ns, once: RESPONSE taken
@@ -95,13 +95,14 @@ only from 12,200 ns, lost_target, seed 1     and the counter behind register 0x0
                                              handled after it, all dropped. 28 errors remain, all
                                              legs of live targets ending in XFER_RDY_TIMEOUT or
                                              RESPONSE_TIMEOUT, and no transfer tag or length error
-twelve bench runs, sign-off bench check,     26 of 26 items pass, lane_frame_cycles 266
-``fef67c0``
+twelve bench runs, sign-off bench check,     26 of 26 items pass, lane_frame_cycles 266, on both
+``fef67c0`` and ``c0beab4``
 twelve bench runs, ``fef67c0``, seeds 1, 2   35 of 36 pass. rate12 from seed 3 fails as on
 and 3                                        ``3d6e013`` (no frame toward the initiator carried a
                                              bit error), a fault of the bench's PHY model.
                                              lost_target passes from seeds 1 and 3
-four-state check, RTL and netlist            both pass, 13 control outputs known through 3,000 ns
+four-state check, RTL and netlist,           both pass, 13 control outputs known through 3,000 ns
+``c0beab4``
 ============================================ ======================================================
 
 The copy that drains only from 12,200 ns runs exactly as ``3d6e013`` until
@@ -109,8 +110,8 @@ then, so it shows the original stale frame meeting the drain. The whole fix
 changes the timing of lost_target from the first release on, and in that
 run no frame of a released context was still inside the block.
 
-Synthesis of the top, with the size check of the sign-off command on the
-partition views of the lane snapshot:
+Synthesis of the top, with the size check of the sign-off command, which
+took the partition's views from a copy of the partition build of ``3d6e013``:
 
 ================ ============ =========
 RTL              kit cells    registers
@@ -118,6 +119,7 @@ RTL              kit cells    registers
 ``3d6e013``      65,872       23,443
 ``95a2f43``      65,149       23,461
 ``fef67c0``      65,549       23,463
+``c0beab4``      65,549       23,463
 ================ ============ =========
 
 The drain adds 14 registers and the cut-short flag 6 more. The cell count
