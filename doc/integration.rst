@@ -56,7 +56,10 @@ inside. Hold a reset low for at least 200 ns with its clocks running. Assert
 ``rst_core_n`` and ``rst_ring_n`` together at power-on. A core reset alone
 leaves every context quarantined until firmware releases it through register
 0x05 of node 0, because the targets may still hold commands that the block
-was carrying. Reset the AXI interconnect only with the power-on reset. The
+was carrying. Release a context only once its targets have dropped the old
+command. After each release the block takes no command until frames already
+inside it have been dropped, as the interface description (section Contexts)
+states. Reset the AXI interconnect only with the power-on reset. The
 block counts the read beats it is still owed across a core reset alone and
 discards them afterwards.
 
