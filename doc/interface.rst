@@ -611,6 +611,9 @@ context, so release a context only once its targets have dropped the old
 command and 100 ns have passed. A release that arrives during a drain starts
 it again. Register 0x06 counts a released context as free at once, but
 ``cmd_ready`` is low from the cycle after the drain starts until it ends.
+Keep taking completions meanwhile. Once five completions wait to be taken,
+a RESPONSE that ends another command waits in the merger, and the drain
+waits for it.
 
 A context that is freed at its completion drains the receive path in the same
 way when one of its legs ended with a RESPONSE before the leg's last XFER_RDY
