@@ -126,6 +126,16 @@ The drain adds 14 registers and the cut-short flag 6 more. The cell count
 moves by several hundred between these runs for reasons other than the
 change, so the limit of 66,000 has between 128 and 851 cells of margin.
 
+Limits
+------
+
+A drain holds allocation for every context, not only the released one, and
+it has no upper bound. It lasts until each lane has been seen empty, so a
+lane that keeps receiving frames, or a merger held by untaken completions,
+prolongs it. Each write of register 0x05 restarts it, even one that releases
+nothing. Frames that reach the PHY pins less than 100 ns before the release
+are not covered.
+
 Not done
 --------
 
