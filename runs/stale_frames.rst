@@ -73,8 +73,9 @@ follows it through the partition, the top's slice, the parser and the job.
 Results
 -------
 
-All runs use Verilator 5.046 with ``--x-initial unique --x-assign unique``.
-Copies marked as such were built outside the repository and are not kept.
+All runs use Verilator 5.046 with ``--x-initial unique --x-assign unique``,
+and the sign-off bench check starts from zeros. Copies marked as such were
+built outside the repository and are not kept.
 
 ============================================ ======================================================
 run                                          result
@@ -123,8 +124,9 @@ RTL              kit cells    registers
 ================ ============ =========
 
 The drain adds 14 registers and the cut-short flag 6 more. The cell count
-moves by several hundred between these runs for reasons other than the
-change, so the limit of 66,000 has between 128 and 851 cells of margin.
+moves by several hundred between runs for reasons other than the change, as
+``95a2f43`` shows with 18 more registers and 723 fewer cells than
+``3d6e013``. ``c0beab4`` is 451 cells below the limit of 66,000.
 
 Limits
 ------
