@@ -15,6 +15,7 @@ module sme_context_map
   // completion taken
   input  logic       free_valid,
   input  logic [7:0] free_context,
+  input  logic       free_drain,
   input  logic       quarantine_valid,
   input  logic [7:0] quarantine_context,
 
@@ -24,11 +25,24 @@ module sme_context_map
   input  logic       release_all,
   input  logic [7:0] release_context,
 
+  // receive path held nothing, for the drain
+  input  logic [LANES-1:0] lane_empty,
+  input  logic       intake_idle,
+  input  logic       response_idle,
+
   output logic [8:0] free_count,
   output logic [8:0] quarantine_count
 );
 
   localparam int GROUPS = CONTEXTS / 16;
+
+  // A frame written whole into a lane's receive FIFO shows at the partition
+  // port within a few cycles, so the drain looks at the lanes from 16 cycles
+  // after its start. A longer wait would also cover frames still on their
+  // way from the PHY pins, but a command waiting for a released context
+  // would then be counted in register 0x06 only after the release's response
+  // has left the ring.
+  localparam int SETTLE_BITS = 4;
 
   logic [CONTEXTS-1:0] free_map;
   logic [CONTEXTS-1:0] quarantine_map;
@@ -52,6 +66,13 @@ module sme_context_map
   logic       count_release_all;
 
   logic power_on;
+
+  logic                   pick_ready;
+  logic                   drain_start;
+  logic [SETTLE_BITS-1:0] drain_settle;
+  logic [LANES-1:0]       drain_lanes;
+  logic                   drain_intake;
+  logic                   drain_response;
 
   // Remember a power-on until the core reset ends, because the ring reset
   // may end first. Every context then starts free, and after a core reset
@@ -114,6 +135,45 @@ module sme_context_map
     end
   end
 
+  // Frames of a released context's old command can still wait in the
+  // receive path, so nothing is allocated until every frame that was there
+  // at the release has been taken or dropped. Each lane counts as drained
+  // once it is seen empty after the settle time, and then the intake and the
+  // merger must each finish the job they hold. A free whose command was cut
+  // short by a RESPONSE drains the same way.
+  assign drain_start = release_pending || free_drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_settle <= '0;
+      drain_lanes <= '0;
+      drain_intake <= 1'b0;
+      drain_response <= 1'b0;
+    end else if (drain_start) begin
+      drain_settle <= '1;
+      drain_lanes <= '1;
+      drain_intake <= 1'b1;
+      drain_response <= 1'b1;
+    end else begin
+      if (drain_settle != '0) begin
+        drain_settle <= drain_settle - 1'b1;
+      end else begin
+        drain_lanes <= drain_lanes & ~lane_empty;
+      end
+      if (drain_lanes == '0 && intake_idle) begin
+        drain_intake <= 1'b0;
+      end
+      if (drain_lanes == '0 && response_idle) begin
+        drain_response <= 1'b0;
+      end
+    end
+  end
+
+  // The drain holds the pick from the cycle the release reaches the maps,
+  // because a command handed over before then binds the pick of the maps
+  // without the release.
+  assign pick_valid = pick_ready && !drain_start && !drain_intake && !drain_response;
+
   // choose the lowest group of 16 with a free context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,10 +194,10 @@ module sme_context_map
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
+      pick_ready <= 1'b0;
       pick_context <= '0;
     end else begin
-      pick_valid <= (|group_bits) && !take;
+      pick_ready <= (|group_bits) && !take;
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
         if (group_bits[bit_index]) begin
           pick_context <= {group_pick, 4'(bit_index)};
@@ -186,7 +246,7 @@ module sme_context_map
   // misuse of the maps
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert (!take || (pick_valid && free_map[pick_context]));
+      assert (!take || (pick_ready && free_map[pick_context]));
       assert (!free_valid || (!free_map[free_context] && !quarantine_map[free_context]));
       assert (!quarantine_valid || (!free_map[quarantine_context] && !quarantine_map[quarantine_context]));
       assert (!(free_valid && quarantine_valid && free_context == quarantine_context));
