@@ -89,12 +89,17 @@ R11  minor    With lane_clk at its 760 ps limit,   The tx trunks are balanced to
               then miss at the top by the trunk                                             corners
               delay.
 S1   serious  A RESPONSE or XFER_RDY of a command  The timed-out leg fails at once, without late_response, resets      open
-              whose leg timed out arrives after    waiting for its frame, and the           (core reset alone)
-              its context was reused, and it is    completion carries its error status. The
-              taken for the next command in that   context is then quarantined until
-              context.                             firmware releases it with register 0x05
-                                                   of node 0, and every context starts
-                                                   quarantined after a core reset alone.
+              whose leg timed out arrives after    waiting for its frame, and the           (core reset alone),
+              its context was reused, and it is    completion carries its error status. The lost_target, RTL
+              taken for the next command in that   context is then quarantined until        assertions that a taken
+              context.                             firmware releases it with register 0x05  XFER_RDY or RESPONSE
+                                                   of node 0, and every context starts      arrived after its
+                                                   quarantined after a core reset alone.    context was taken
+                                                   After each release, no context is
+                                                   allocated until the receive path has
+                                                   drained, so a frame already inside the
+                                                   block is dropped (found in a
+                                                   lost_target run with shifted traffic).
 S2   serious  Fetch-ahead for one leg fills        The cap counts every entry fetched for   fetch, fetch-first-plan,   open
               staging before that leg reaches its  one leg's XFER_RDYs that the other leg   crossed
               cap, because the cap counts only     has not copied, sent or not.
