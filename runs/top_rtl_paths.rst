@@ -624,3 +624,33 @@ Internal latency
 
 No port's behaviour and no internal latency changed. The feeders see a
 write to the initiator address one ring_clk cycle later than before.
+
+Routing floorplan, guides taken out, and reset stages for each unit
+-------------------------------------------------------------------
+
+With the routing floorplan of ``runs/sataran_sme_route.rst`` and the
+data-flow guides of the section above together, global routing of the top
+after the clock tree overflowed by 72,457 tracks in 10,937 gcells, nearly
+all horizontal in the north strip between x = 100 and 400 um, where the
+guides packed the supervisor, node, intake and splitter into the band above
+the SRAMs that carries the strip's east-west wires on M6. The guides and the
+repeater columns were taken out again (``b1c2f5e``, ``73f6697``). On
+``73f6697`` the placed top reads -564 ps on core_clk (flow constraints,
+seed 1), the five-round congestion trial ends at 774 tracks, and the full
+global route after the clock tree at 0.
+
+After the clock tree, the worst core_clk paths of an earlier routing run
+(run 25) started at the top logic's single second reset stage, which drives
+every top register across the die through chains of small repair buffers
+(-954 ps at global routing, ``core_rst_n`` to ``u_transfer.u_fetch.drop_valid``).
+A trial on a branch gave each top unit, and each lane's gearbox, feeder and
+boundary slices, a first and second stage of its own, still two stages
+after the synchronizer, and guided each stage towards its loads. After the
+clock tree every core reset stage then met timing (worst +48 ps, against
+-52 ps for the common stage measured the same way), the partition stages
+went from -299 to +215 ps, and ``rst_core_n`` in shift from -309 to +90 ps.
+It was not kept: once the reset was split, synthesis stopped mapping any
+register to a flop with a synchronous reset (3,881 such flops became 6) and
+built the resets into the logic, and the size check rose from 65,743 to
+66,818 cells, over the limit of 66,000. The next attempt needs the split
+reset mapped as a synchronous reset again.
