@@ -8,7 +8,8 @@ module sme_tb_phy (
   input  logic        rst_tx_n,
   input  logic        rst_rx_n,
   input  logic        link_up,
-  output logic        rx_clk,
+  // Start low, because a fall at time 0 would send one extra dword
+  output logic        rx_clk = 1'b0,
   output logic [35:0] rx_data,
   input  logic [35:0] tx_data
 );
@@ -93,7 +94,6 @@ module sme_tb_phy (
   endfunction
 
   initial begin
-    rx_clk = 0;
     rx_data = prim(P_IDLE);
     rx_next_ns = 0.3 + 0.137 * lane;
     forever begin
