@@ -240,6 +240,9 @@ module rate_switch_tb;
   bit     switching[8] = '{default: 0};
   bit     exposed[8] = '{default: 0};
   int     short_pulses = 0;
+  longint judged_from_ps[8] = '{default: -1};
+  longint unjudged_pulses[8] = '{default: 0};
+  longint unjudged_shortest_ps[8] = '{default: -1};
 
   initial
     for (int n = 0; n < 8; n++) begin
@@ -259,13 +262,18 @@ module rate_switch_tb;
     int mode = env == null || !env.powered_up ? MODE_START :
                switching[n] ? MODE_SWITCH : phy_rate_24g[n] ? MODE_24G : MODE_12G;
     int ended = level === 1'b1 ? 0 : 1;
+    bit judged = judged_from_ps[n] >= 0 && now > judged_from_ps[n];
     if (level !== 1'b0 && level !== 1'b1) begin
       if (env != null && env.powered_up)
         env.error($sformatf("lane %0d: lane_clk is %b", n, level));
       last_level[n] = 1'bx;
       return;
     end
-    if (last_level[n] === (level ^ 1'b1) && last_edge_ps[n] >= 0) begin
+    if (last_level[n] === (level ^ 1'b1) && last_edge_ps[n] >= 0 && !judged) begin
+      unjudged_pulses[n]++;
+      if (unjudged_shortest_ps[n] < 0 || width < unjudged_shortest_ps[n])
+        unjudged_shortest_ps[n] = width;
+    end else if (last_level[n] === (level ^ 1'b1) && last_edge_ps[n] >= 0) begin
       pulses[n][mode]++;
       if (shortest_ps[n][mode][ended] < 0 || width < shortest_ps[n][mode][ended])
         shortest_ps[n][mode][ended] = width;
@@ -284,6 +292,31 @@ module rate_switch_tb;
     last_level[n] = level;
     last_edge_ps[n] = now;
   endfunction
+
+  // Judge each lane's pulses once both legs have had three edges since its transmit reset first fell. The enables may
+  // start at any value and reach their reset only then, so shorter pulses before that point are allowed.
+  longint tx24_third_ps[8] = '{default: -1};
+  longint tx12_third_ps[8] = '{default: -1};
+
+  for (genvar n = 0; n < 8; n++) begin : g_judged
+    initial begin
+      @(negedge phy_rst_tx_n[n]);
+      repeat (3) @(posedge tx24_clk);
+      tx24_third_ps[n] = longint'($realtime * 1000.0);
+    end
+
+    initial begin
+      @(negedge phy_rst_tx_n[n]);
+      repeat (3) @(posedge tx12_clk);
+      tx12_third_ps[n] = longint'($realtime * 1000.0);
+    end
+
+    always @(tx24_third_ps[n] or tx12_third_ps[n])
+      if (tx24_third_ps[n] >= 0 && tx12_third_ps[n] >= 0 && judged_from_ps[n] < 0) begin
+        judged_from_ps[n] = tx24_third_ps[n] > tx12_third_ps[n] ? tx24_third_ps[n] : tx12_third_ps[n];
+        $display("%0t: lane %0d: lane_clk pulses judged from %0d ps", $realtime, n, judged_from_ps[n]);
+      end
+  end
 
   // Pass the time in from the process, because Verilator truncates $realtime to whole nanoseconds inside a function
   for (genvar n = 0; n < 8; n++) begin : g_pulse
@@ -887,7 +920,12 @@ module rate_switch_tb;
                pulse_text(shortest_ps[n][MODE_SWITCH][1]), pulse_text(shortest_ps[n][MODE_SWITCH][0]),
                longest_pause_ps[n], pulses[n][MODE_START] + pulses[n][MODE_24G] + pulses[n][MODE_12G] +
                pulses[n][MODE_SWITCH]);
+    for (int n = 0; n < 8; n++)
+      $display("lane %0d: %0d pulses before %0d ps, where the transmit reset has reached the enables, shortest %s ps", n,
+               unjudged_pulses[n], judged_from_ps[n], pulse_text(unjudged_shortest_ps[n]));
     for (int n = 0; n < 8; n++) begin
+      if (judged_from_ps[n] < 0)
+        env.error($sformatf("lane %0d: the transmit reset never fell", n));
       for (int m = 0; m < 3; m++)
         if (shortest_ps[n][m][0] < 0 || shortest_ps[n][m][1] < 0)
           env.error($sformatf("lane %0d: no lane_clk pulse measured in mode %0d", n, m));
