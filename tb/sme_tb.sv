@@ -288,6 +288,7 @@ module sme_tb;
     for (int leg = 0; leg < 2; leg++) begin
       int s = c.leg_status[leg];
       longint ticks;
+      longint start;
       if (s == ST_XFER_RDY_TIMEOUT || s == ST_RESPONSE_TIMEOUT) begin
         ticks = s == ST_XFER_RDY_TIMEOUT ? env.xfer_ticks : env.response_ticks;
         if (ticks == 0) begin
@@ -309,10 +310,14 @@ module sme_tb;
             env.note_check($sformatf("leg %s XFER_RDY timeout no earlier than its ticks after the COMMAND's ACK",
                                      leg ? "B" : "A"));
         end
+        // a first XFER_RDY timeout starts at the ACK, which can come well after the target took the COMMAND
+        start = bc.leg_start_cycle[leg];
+        if (s == ST_XFER_RDY_TIMEOUT && bc.command_ack_cycle[leg] > start)
+          start = bc.command_ack_cycle[leg];
         if (bc.leg_start_cycle[leg] < 0)
           bounded = 0;
-        else if (bc.leg_start_cycle[leg] + (ticks + 2) * 1024 > latest)
-          latest = bc.leg_start_cycle[leg] + (ticks + 2) * 1024;
+        else if (start + (ticks + 2) * 1024 > latest)
+          latest = start + (ticks + 2) * 1024;
       end else if (s <= ST_CHECK_CONDITION && bc.response_acked_cycle[leg] >= 0) begin
         if (bc.response_acked_cycle[leg] > latest)
           latest = bc.response_acked_cycle[leg];
@@ -990,7 +995,7 @@ module sme_tb;
   endtask
 
   task automatic test_single_lane();
-    real command_ack_ns = 1500;
+    real command_ack_ns = 3000;
     $display("CHECK R10: one busy lane at a time, then each lane pair alone with the other links down");
     env.targets[8].wait_partner = 1;
     env.max_outstanding = 1;
@@ -1009,7 +1014,7 @@ module sme_tb;
 
     // More COMMAND frames than the lane holds descriptors go back to back on lane 0, each ACKed late, to targets that
     // never ask for data. Leg B times out early, so each completion shows when leg A's timeout ran out. The ACK comes
-    // inside the two-tick timeout by default, and +command_ack_ns can set it longer than the timeout.
+    // later than two ticks from the command's intake, so a timeout started at the intake instead of the ACK fails.
     void'($value$plusargs("command_ack_ns=%f", command_ack_ns));
     $display("%0t: 34 COMMAND frames on lane 0, ACKed %0.0f ns late, each XFER_RDY timeout from its ACK", $realtime,
              command_ack_ns);
@@ -1400,7 +1405,6 @@ module sme_tb;
     env = new(seed, test_name);
     env.trace = $test$plusargs("trace");
     void'($value$plusargs("break_answer=%d", env.break_check));
-    env.backoff_check = $test$plusargs("backoff_check");
     env.core_period_ns = core_period_ns;
     env.drive_ns = 0.1 * core_period_ns;
     env.sample_ns = 0.75 * core_period_ns;

@@ -281,9 +281,8 @@ package sme_tb_pkg;
     // the lane must answer every BREAK of the far side's own
     bit           break_check = 1;
 
-    // the lane must wait 128 lane_clk cycles after a rejection, which the RTL does not yet do, so +backoff_check
-    // turns the check on
-    bit           backoff_check = 0;
+    // the lane must wait 128 lane_clk cycles after a rejection
+    bit           backoff_check = 1;
     bit           break_missed = 0;
 
     function new(int seed, string test);
