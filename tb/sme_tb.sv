@@ -1281,6 +1281,10 @@ module sme_tb;
     int late_contexts[$];
     logic [31:0] count;
     bit reused = 0;
+    int holders[4] = '{1, 2, 4, 5};
+    int late_before;
+    bench_cmd stale;
+    bench_cmd fresh;
     $display("CHECK R3 R8: late XFER_RDY and RESPONSE after a timeout, and a new command in that context");
     env.targets[0].silent_xfer = 1;
     env.targets[0].late_ns = 6000;
@@ -1321,6 +1325,47 @@ module sme_tb;
           end
     if (!env.checks_run.exists("new command in a released context"))
       env.error("no new write was given a released context");
+
+    // A late XFER_RDY reaches a failed leg while AXI reads are held, so the other XFER_RDYs keep the intake busy.
+    // Firmware releases the context and a new write to another target takes it before the reads resume.
+    $display("%0t: CHECK: a late XFER_RDY still queued when its context is released and taken again", $realtime);
+    env.targets[0].late_ns = 4500;
+    env.targets[8].silent_xfer = 1;
+    env.targets[9].silent_resp = 0;
+    env.targets[9].late_ns = 0;
+    foreach (holders[i]) begin
+      env.targets[holders[i]].max_bursts = 2;
+      env.targets[8 + holders[i]].max_bursts = 2;
+    end
+    set_timeouts(2, 16);
+    env.max_outstanding = 16;
+    late_before = env.late_frames_sent;
+    env.ar_ready_percent = 0;
+    stale = env.new_cmd(0, 8, 1024);
+    issue(stale);
+    for (int i = 0; i < 8; i++)
+      issue(env.new_cmd(holders[i % 4], 8 + holders[i % 4], 2048));
+
+    // wait for the failed write's release, then offer the new write at once
+    while (!stale.completed || stale.late_frames_due > 0 || release_q.size() > 0 || releasing || !ring_idle())
+      #10;
+    $display("%0t: write %0d in context %0d released after its late XFER_RDY", $realtime, stale.id,
+             stale.context_id);
+    fresh = env.new_cmd(3, 11, 2048);
+    issue(fresh);
+    while (!fresh.taken)
+      #10;
+    #300;
+    env.ar_ready_percent = 100;
+    wait_all(60000);
+    if (fresh.context_id != stale.context_id)
+      env.error($sformatf("write %0d took context %0d, not the released context %0d", fresh.id, fresh.context_id,
+                          stale.context_id));
+    else
+      env.note_check("new write in the released context of a late XFER_RDY");
+    expect_register(0, 8'h09, env.late_frames_sent, "late XFER_RDY of a released context counted");
+    if (env.late_frames_sent != late_before + 1)
+      env.error($sformatf("%0d late frames sent in the last phase, expected 1", env.late_frames_sent - late_before));
   endtask
 
   task automatic test_burst_cut();
@@ -1365,7 +1410,7 @@ module sme_tb;
       "backpressure":  return 30000;
       "resets":        return 60000;
       "axi_error":     return 20000;
-      "late_response": return 25000;
+      "late_response": return 40000;
       "burst_cut":     return 25000;
       default:         return 400000;
     endcase
