@@ -857,6 +857,9 @@ module rate_switch_tb;
     void'($value$plusargs("seed=%d", seed));
     env = new(seed, "rate_switch");
     env.trace = $test$plusargs("trace");
+
+    // Leave the wait after a rejection to the main bench, so this run is judged on the switch alone
+    env.backoff_check = 0;
     env.core_period_ns = 0.952;
     env.drive_ns = 0.1 * 0.952;
     env.sample_ns = 0.75 * 0.952;
