@@ -295,28 +295,34 @@ module rate_switch_tb;
 
   // Judge each lane's pulses once both legs have had three edges since its transmit reset first fell. The enables may
   // start at any value and reach their reset only then, so shorter pulses before that point are allowed.
-  longint tx24_third_ps[8] = '{default: -1};
-  longint tx12_third_ps[8] = '{default: -1};
+  bit     reset_fell[8] = '{default: 0};
+  int     leg_edges[8][2] = '{default: '{default: 0}};
+  longint leg_third_ps[8][2] = '{default: '{default: -1}};
 
-  for (genvar n = 0; n < 8; n++) begin : g_judged
-    initial begin
-      @(negedge phy_rst_tx_n[n]);
-      repeat (3) @(posedge tx24_clk);
-      tx24_third_ps[n] = longint'($realtime * 1000.0);
-    end
-
-    initial begin
-      @(negedge phy_rst_tx_n[n]);
-      repeat (3) @(posedge tx12_clk);
-      tx12_third_ps[n] = longint'($realtime * 1000.0);
-    end
-
-    always @(tx24_third_ps[n] or tx12_third_ps[n])
-      if (tx24_third_ps[n] >= 0 && tx12_third_ps[n] >= 0 && judged_from_ps[n] < 0) begin
-        judged_from_ps[n] = tx24_third_ps[n] > tx12_third_ps[n] ? tx24_third_ps[n] : tx12_third_ps[n];
+  function automatic void leg_clock_edge(int leg, real now_ns);
+    for (int n = 0; n < 8; n++) begin
+      if (!reset_fell[n] || leg_edges[n][leg] >= 3)
+        continue;
+      leg_edges[n][leg]++;
+      if (leg_edges[n][leg] == 3)
+        leg_third_ps[n][leg] = longint'(now_ns * 1000.0);
+      if (leg_third_ps[n][0] >= 0 && leg_third_ps[n][1] >= 0) begin
+        judged_from_ps[n] = leg_third_ps[n][0] > leg_third_ps[n][1] ? leg_third_ps[n][0] : leg_third_ps[n][1];
         $display("%0t: lane %0d: lane_clk pulses judged from %0d ps", $realtime, n, judged_from_ps[n]);
       end
+    end
+  endfunction
+
+  for (genvar n = 0; n < 8; n++) begin : g_judged
+    always @(negedge phy_rst_tx_n[n])
+      reset_fell[n] = 1;
   end
+
+  always @(posedge tx24_clk)
+    leg_clock_edge(0, $realtime);
+
+  always @(posedge tx12_clk)
+    leg_clock_edge(1, $realtime);
 
   // Pass the time in from the process, because Verilator truncates $realtime to whole nanoseconds inside a function
   for (genvar n = 0; n < 8; n++) begin : g_pulse
