@@ -142,6 +142,32 @@ and lost_target runs fail with it::
     ERROR 3175.6 ns: lane 4: OPEN 34.8 ns after an OPEN_REJECT, under 128 lane_clk cycles
     ERROR 3245.6 ns: lane 1: OPEN 97.7 ns after an OPEN_REJECT, under 128 lane_clk cycles
 
+Since ``46d3865`` both checks are on in the twelve runs. single_lane ACKs
+its COMMAND frames 3 us late, and every run times the wait after each
+OPEN_REJECT. The RTL is being corrected for both, and until then single_lane,
+rejects and lost_target fail on it and stand in ``tb/pending``. The check of
+the latest timeout deadline also starts a first XFER_RDY timeout at the ACK
+now, because at a 3 us ACK delay it flagged six timeouts that ended in time.
+
+A third difference is shown by a phase of late_response added in
+``3e427fb``. The interface description (Contexts) drops every frame of a
+quarantined context and never takes it for a later command. While AXI reads
+are held, eight writes keep the receive intake busy, a silent target sends
+its XFER_RDY after its leg has failed, firmware releases the context, and a
+write to another target takes it. The RTL hands the old XFER_RDY to the new
+write, so its target receives DATA under the old transfer tag::
+
+    19432.5 ns: write 19 in context 0 released after its late XFER_RDY
+    ERROR 22542.8 ns: target 3 write 28: transfer tag 0101, expected 0408
+    ERROR 25242.5 ns: late XFER_RDY of a released context counted: node 0 register 09 is 00000007, expected 00000003
+
+Two of the eight writes also lose leg A to an XFER_RDY timeout while their
+XFER_RDYs wait in the intake, which is the fault seen in lost_target from
+random starts before ``abfb4c5``.
+
+While these runs fail, the mutant check has no passing run to compare with,
+so its results above stand for the bench of ``7b96b94`` only.
+
 Bench time
 ----------
 
@@ -151,6 +177,35 @@ The ``bench`` check of the top passes all twelve runs, with
 The same check on main (``2c82cd1``) took 81 s on the loaded machine, so the
 new checks cost about as much as the run-to-run spread. Both are twice the
 40 s that the bench aims at.
+
+On the bench of ``3e427fb`` the check (``so_bench``, ``-j 4``) reports 57 s,
+but that sum leaves out the four failing runs, which end in ``$error`` before
+Verilator prints its time. Each run's CPU time, with the four failing runs
+repeated from the check's own binary and command lines under ``time``:
+
+=============== ========== ======================================
+run             CPU (s)    note
+=============== ========== ======================================
+workload        9.1
+rate12          4.2
+rejects         5.8        fails (back-off)
+nak_timeout     7.4
+crossed         13.7
+lost_target     10.5       fails (back-off)
+single_lane     12.0       fails (timeout before the ACK)
+backpressure    5.5
+resets          9.1
+axi_error       2.4
+late_response   8.8        fails (late XFER_RDY taken, back-off)
+burst_cut       5.3
+all twelve      93.9
+=============== ========== ======================================
+
+The bench is therefore over twice its 40 s aim. The late XFER_RDY phase adds
+about 11 us to late_response (14.9 to 25.8 us), and the 3 us ACKs add 3 us to
+single_lane. Nothing was trimmed, because no run was shown to be redundant
+here. Such a proof needs the coverage and mutant checks run without each
+candidate, and those cannot judge while four runs fail.
 
 Not checked
 -----------

@@ -80,6 +80,37 @@ On ``7b96b94`` 46 of the 48 runs pass, and the two that fail are
 Two more differences from the interface description came up while the
 checks were written. They are described in Mutant runs (Design issues).
 
+Recovered clock at time 0
+-------------------------
+
+Power-up state (the record of that investigation) traced the remaining
+lost_target failures to the PHY model. Its ``rx_clk`` had no start value,
+so from a random start of 1 the assignment of 0 at time 0 was a falling
+edge, and the model sent one extra dword on that lane. Since ``abfb4c5``
+the port is declared as ``output logic rx_clk = 1'b0``, which sets it
+before any process runs, and the initial assignment is gone.
+
+The twelve runs were then built with Verilator 5 as above (RVT cell models,
+``--x-initial unique --x-assign unique``) and run from five starts: zeros,
+``+verilator+rand+reset+2`` with ``+verilator+seed+1`` to ``3``, and
+``+verilator+rand+reset+1``.
+
+=============== ==================== ==============================================
+bench           runs                 result
+=============== ==================== ==============================================
+``7b96b94``     12 runs, 5 starts    lost_target fails from seeds 1 and 3
+``abfb4c5``     12 runs, 5 starts    all 60 pass, and each of the 48 logs from a
+                                     random start equals the zero-start log line
+                                     for line, apart from Verilator's closing lines
+=============== ==================== ==============================================
+
+lane_frame_cycles stays at 266 from every start. The random start therefore
+changes nothing in these runs once the bench itself starts from defined
+values, and lost_target from seeds 1 and 3 passes. The XFER_RDY waits in the
+receive intake that the section above describes are still in the RTL. They
+are now shown on purpose by the late XFER_RDY phase of late_response (Mutant
+runs, Design issues).
+
 Not run
 -------
 

@@ -237,6 +237,66 @@ Verilator and from zeros, seeds 1 and 3 pass on ``103d9ef``, and seed 2
 passed on the bench just before the burst change, which only stops
 following cut bursts.
 
+Judging from the transmit reset
+-------------------------------
+
+The interface description (Rate switch) now lets lane_clk carry short pulses
+after power-up until the transmit reset has reached the mux's enables, which
+happens by the third edge of each leg's clock after ``phy<n>_rst_tx_n``
+first falls. Since ``d914a6b`` the bench judges each lane's pulses from the
+later of those two edges. It counts the pulses before that point apart and
+prints the shortest of them, and every pulse that ends after it is judged
+against 833 ps as before. With the reset falling at 0.1 ns, the point is the
+third tx12_clk edge at 8,732 ps on every lane. A first version read that time
+inside a process waiting on the clocks, which Verilator gave as 8,000 ps.
+Since ``fdc1933`` the clock processes pass their time in, and the RTL and
+netlist runs print the same point. The rate-switch run also leaves the new
+back-off check of the main bench off (``6a3fef5``), so it is judged on the
+switch alone.
+
+The partition's final netlist (``final.v`` of the lane snapshot taken from
+main at ``0e22aca``, whose lane RTL differs from main only in assertions)
+was run in all eight lanes as before, with the probe ``_06212_`` and seeds 1
+to 3, and the RTL from zeros with the same seeds. All runs are of the bench
+at ``fdc1933``.
+
+=========================================== ========= ========= ========= ========= ========= =========
+figure                                      RTL 1     RTL 2     RTL 3     netlist 1 netlist 2 netlist 3
+=========================================== ========= ========= ========= ========= ========= =========
+result                                      pass      pass      pass      fail      pass      pass
+short pulses judged                         0         0         0         0         0         0
+shortest pulse before 8,732 ps              833 ps    833 ps    833 ps    833 ps    200 ps    200 ps
+lanes with a pulse under 833 ps before it   none      none      none      none      0, 3      1
+longest pause in a switch                   12.5 ns   12.1 ns   11.4 ns   12.5 ns   10.8 ns   12.5 ns
+writes completed                            98 of 98  92 of 92  98 of 98  95 of 95  94 of 94  103 of 103
+writes with both legs GOOD                  78        77        80        79        79        89
+DATA frames checked on the wire             1,516     1,481     1,518     1,373     1,392     1,538
+gaps left by a switching lane               0         0         0         0         0         0
+=========================================== ========= ========= ========= ========= ========= =========
+
+In every run the shortest pulse is 833 ps at 24G and inside a switch and
+1,666 ps at 12G. The start-up pulses of netlist seeds 2 and 3 are those that failed the
+earlier netlist of ``12c8573`` (200 ps, the gap between tx24_clk falling at
+1.866 ns and tx12_clk rising at 2.066 ns). They now end before the judging
+point and are allowed.
+
+Netlist seed 1 fails for reasons other than the clock. Three legs that had
+no frame on a switching lane end with XFER_RDY_TIMEOUT, and a target sees a
+new COMMAND in a context whose earlier write it still holds::
+
+    ERROR 47801.1 ns: target 3: context 1 reused while write 23 is still open
+    ERROR 101731.3 ns: write 63 completion 014000004409103f: leg A status 4, allowed mask 0001
+    RATE SWITCH FAIL
+
+The timeouts look like the XFER_RDY waits in the receive intake that the
+bench records describe (Bench runs from a random start, Mutant runs). The
+reused context was not traced further. The PHY model's recovered clock now
+starts low (``abfb4c5``), which changes the traffic of a four-state netlist
+run, so this seed's traffic differs from that of the earlier record.
+
+The RTL seeds take 198 to 204 s of CPU time each in Verilator, and the
+netlist seeds 85 to 115 s in the simulator with one thread.
+
 Not run
 -------
 
