@@ -102,6 +102,11 @@ bench           runs                 result
 ``abfb4c5``     12 runs, 5 starts    all 60 pass, and each of the 48 logs from a
                                      random start equals the zero-start log line
                                      for line, apart from Verilator's closing lines
+``fdc1933``     12 runs, 5 starts    each of the 48 logs from a random start equals
+                                     the zero-start log. rejects, lost_target,
+                                     single_lane and late_response fail from every
+                                     start with the same errors (19, 107, 17 and 7),
+                                     the new checks of Mutant runs (Design issues)
 =============== ==================== ==============================================
 
 lane_frame_cycles stays at 266 from every start. The random start therefore

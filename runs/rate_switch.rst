@@ -294,6 +294,16 @@ reused context was not traced further. The PHY model's recovered clock now
 starts low (``abfb4c5``), which changes the traffic of a four-state netlist
 run, so this seed's traffic differs from that of the earlier record.
 
+For a bad input, the plain multiplexer copy of the rate mux described above
+(Bad input) was run again on the bench of ``fdc1933``, seed 1, cut at 30 us
+with ``+limit_ns``. It fails, with short pulses judged well after the point::
+
+    ERROR 10152.7 ns: lane 0: lane_clk high pulse of 747 ps
+    ERROR 17252.5 ns: lane 0: lane_clk  low pulse of 492 ps
+    RATE SWITCH FAIL
+
+The pulse at 10.15 us comes before lane 0's first switch and was not traced.
+
 The RTL seeds take 198 to 204 s of CPU time each in Verilator, and the
 netlist seeds 85 to 115 s in the simulator with one thread.
 
