@@ -240,6 +240,9 @@ module rate_switch_tb;
   bit     switching[8] = '{default: 0};
   bit     exposed[8] = '{default: 0};
   int     short_pulses = 0;
+  longint judged_from_ps[8] = '{default: -1};
+  longint unjudged_pulses[8] = '{default: 0};
+  longint unjudged_shortest_ps[8] = '{default: -1};
 
   initial
     for (int n = 0; n < 8; n++) begin
@@ -259,13 +262,18 @@ module rate_switch_tb;
     int mode = env == null || !env.powered_up ? MODE_START :
                switching[n] ? MODE_SWITCH : phy_rate_24g[n] ? MODE_24G : MODE_12G;
     int ended = level === 1'b1 ? 0 : 1;
+    bit judged = judged_from_ps[n] >= 0 && now > judged_from_ps[n];
     if (level !== 1'b0 && level !== 1'b1) begin
       if (env != null && env.powered_up)
         env.error($sformatf("lane %0d: lane_clk is %b", n, level));
       last_level[n] = 1'bx;
       return;
     end
-    if (last_level[n] === (level ^ 1'b1) && last_edge_ps[n] >= 0) begin
+    if (last_level[n] === (level ^ 1'b1) && last_edge_ps[n] >= 0 && !judged) begin
+      unjudged_pulses[n]++;
+      if (unjudged_shortest_ps[n] < 0 || width < unjudged_shortest_ps[n])
+        unjudged_shortest_ps[n] = width;
+    end else if (last_level[n] === (level ^ 1'b1) && last_edge_ps[n] >= 0) begin
       pulses[n][mode]++;
       if (shortest_ps[n][mode][ended] < 0 || width < shortest_ps[n][mode][ended])
         shortest_ps[n][mode][ended] = width;
@@ -284,6 +292,37 @@ module rate_switch_tb;
     last_level[n] = level;
     last_edge_ps[n] = now;
   endfunction
+
+  // Judge each lane's pulses once both legs have had three edges since its transmit reset first fell. The enables may
+  // start at any value and reach their reset only then, so shorter pulses before that point are allowed.
+  bit     reset_fell[8] = '{default: 0};
+  int     leg_edges[8][2] = '{default: '{default: 0}};
+  longint leg_third_ps[8][2] = '{default: '{default: -1}};
+
+  function automatic void leg_clock_edge(int leg, real now_ns);
+    for (int n = 0; n < 8; n++) begin
+      if (!reset_fell[n] || leg_edges[n][leg] >= 3)
+        continue;
+      leg_edges[n][leg]++;
+      if (leg_edges[n][leg] == 3)
+        leg_third_ps[n][leg] = longint'(now_ns * 1000.0);
+      if (leg_third_ps[n][0] >= 0 && leg_third_ps[n][1] >= 0) begin
+        judged_from_ps[n] = leg_third_ps[n][0] > leg_third_ps[n][1] ? leg_third_ps[n][0] : leg_third_ps[n][1];
+        $display("%0t: lane %0d: lane_clk pulses judged from %0d ps", $realtime, n, judged_from_ps[n]);
+      end
+    end
+  endfunction
+
+  for (genvar n = 0; n < 8; n++) begin : g_judged
+    always @(negedge phy_rst_tx_n[n])
+      reset_fell[n] = 1;
+  end
+
+  always @(posedge tx24_clk)
+    leg_clock_edge(0, $realtime);
+
+  always @(posedge tx12_clk)
+    leg_clock_edge(1, $realtime);
 
   // Pass the time in from the process, because Verilator truncates $realtime to whole nanoseconds inside a function
   for (genvar n = 0; n < 8; n++) begin : g_pulse
@@ -824,6 +863,9 @@ module rate_switch_tb;
     void'($value$plusargs("seed=%d", seed));
     env = new(seed, "rate_switch");
     env.trace = $test$plusargs("trace");
+
+    // Leave the wait after a rejection to the main bench, so this run is judged on the switch alone
+    env.backoff_check = 0;
     env.core_period_ns = 0.952;
     env.drive_ns = 0.1 * 0.952;
     env.sample_ns = 0.75 * 0.952;
@@ -887,7 +929,12 @@ module rate_switch_tb;
                pulse_text(shortest_ps[n][MODE_SWITCH][1]), pulse_text(shortest_ps[n][MODE_SWITCH][0]),
                longest_pause_ps[n], pulses[n][MODE_START] + pulses[n][MODE_24G] + pulses[n][MODE_12G] +
                pulses[n][MODE_SWITCH]);
+    for (int n = 0; n < 8; n++)
+      $display("lane %0d: %0d pulses before %0d ps, where the transmit reset has reached the enables, shortest %s ps", n,
+               unjudged_pulses[n], judged_from_ps[n], pulse_text(unjudged_shortest_ps[n]));
     for (int n = 0; n < 8; n++) begin
+      if (judged_from_ps[n] < 0)
+        env.error($sformatf("lane %0d: the transmit reset never fell", n));
       for (int m = 0; m < 3; m++)
         if (shortest_ps[n][m][0] < 0 || shortest_ps[n][m][1] < 0)
           env.error($sformatf("lane %0d: no lane_clk pulse measured in mode %0d", n, m));
