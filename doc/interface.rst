@@ -616,6 +616,12 @@ Keep taking completions meanwhile. Once five completions wait to be taken,
 a RESPONSE that ends another command waits in the merger, and the drain
 waits for it.
 
+Keep answering AXI reads during a drain as well. The intake takes one
+XFER_RDY at a time and holds it until the transfer logic of its leg can take
+it, which can wait until the data of an earlier burst has been read and sent.
+While the reads are held, the frames queued behind that XFER_RDY stay in the
+lanes, and the drain does not end.
+
 A context that is freed at its completion drains the receive path in the same
 way when one of its legs ended with a RESPONSE before the leg's last XFER_RDY
 was accepted. An XFER_RDY of that leg can then still be on its way on another
