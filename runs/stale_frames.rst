@@ -148,3 +148,102 @@ drains from 12,200 ns still shows those timeouts. The bench has no
 directed run that holds a frame inside the block across a release, or that
 ends a leg with a RESPONSE while its XFER_RDY waits on another lane. The
 gate-level runs, mutants and the layout were not run on this RTL.
+
+Hang of late_response behind the drain
+======================================
+
+On ``ea90fe9`` and ``c1e2225`` the sign-off bench check (``so_bench``,
+Verilator 5.046, from zeros) passes 25 of 26 items, and late_response ends at
+its watchdog::
+
+    14282.5 ns: CHECK: a late XFER_RDY still queued when its context is released and taken again
+    ERROR 18001.0 ns: write 27 completion 004000044408101b: leg A status 4, allowed mask 0001
+    19422.5 ns: write 19 in context 0 released after its late XFER_RDY
+    ERROR 40000.0 ns: watchdog, the run did not finish
+
+Cause
+-----
+
+The run was repeated from the check's command line with a monitor of the
+context map, the intake and the AXI read address, built outside the
+repository. Nothing moves after 19,347 ns, and the waits form a cycle:
+
+* The bench holds ``axi_arready`` low from 14,282.5 ns and raises it only
+  once the new write of the phase (targets 3 and 11) has been taken.
+* That write waits for ``cmd_ready``, which is low because the drain that
+  started with the release at 19,320.4 ns has not ended. Its lane mask stays
+  at ``01000110``, so lanes 1, 2 and 6 are never seen empty. The merger is
+  idle throughout, so completions are not the cause.
+* Lane 2 holds the late XFER_RDY of context 0, which target 0 sent at
+  19,232.0 ns, before the release. Lanes 1 and 6 hold XFER_RDYs of live
+  writes.
+* The intake has held the XFER_RDY of context 5, leg B, since 15,433.3 ns,
+  waiting for that leg's slot to the transfer logic. Both legs' slots are
+  full, because the dispatchers' held XFER_RDYs wait for lanes whose bursts
+  wait for data, and the data waits for the AXI reads that the bench holds.
+
+The drain works as the interface description (Contexts) states. No context
+can be allocated while a frame that was inside at the release is still
+queued, so a new write cannot take context 0 while the late XFER_RDY waits
+in lane 2. The phase asks for exactly that before it lets the reads go on,
+and it has no bound on the wait. The hang is therefore on the bench side, in
+``test_late_response``: ``env.ar_ready_percent = 0`` stays in force across
+``while (!fresh.taken) #10;``. The phase was written against RTL without the
+drain, on which the write was taken at once with the stale frame.
+
+A bench copy outside the repository let the reads go on 2 us after the new
+write was offered, and it confirms that the RTL then finishes the drain. The
+first slot empties at 23,270.2 ns, the late XFER_RDY of context 0 is dropped
+at 23,377.8 ns with its context free, and the drain ends at 23,380.6 ns.
+The new write takes context 0, and its own XFER_RDYs are accepted at
+23,725.3 ns and 23,869.0 ns. The copy still fails, on the faults that follow.
+
+================================================ ============================================================
+run                                              result
+================================================ ============================================================
+``c1e2225``, sign-off bench check, 12 runs       25 of 26 items. late_response ends at the 40,000 ns
+                                                 watchdog, 7 writes open
+copy of the bench on ``c1e2225``, reads          run finishes at 26,232.5 ns, 29 writes, 29 completions,
+resumed 2 us after the new write is offered      4 errors: writes 24, 26 and 27 end in XFER_RDY_TIMEOUT,
+                                                 and register 0x09 reads 7 where the bench expects 3
+================================================ ============================================================
+
+Healthy legs in XFER_RDY_TIMEOUT
+--------------------------------
+
+Write 27 (context 8, targets 5 and 13) is a healthy write. Target 5 received
+its COMMAND at 15,555.6 ns and sent its XFER_RDY at 15,646.3 ns, on lane 2.
+That XFER_RDY waited behind the intake's held job, and both legs timed out
+after the two ticks of that phase (1.95 to 2.92 us at 0.952 ns). In the copy
+that resumes the reads, writes 24 and 26 fail in the same way, and the frames
+of their failed legs are dropped and counted, which explains the count of 7
+in register 0x09.
+
+This is the intake's limit of one XFER_RDY at a time, held until its leg's
+slot to the transfer logic empties. It is not a throughput matter here. The
+job does not take the usual 250 to 470 ns, but as long as AXI reads of other
+writes are held (7.8 us in the copy), and meanwhile no XFER_RDY of either leg
+is accepted. The interface description defines status 4 as "the target asked
+for no data in time", which these legs break. The leg failure table counts
+the timeout up to an accepted XFER_RDY and holds to the letter, but it gives
+no bound on the time from a frame's arrival to its acceptance.
+
+Changes
+-------
+
+No RTL was changed. A bound on the drain would let a frame that was inside
+at the release be taken for the next command, and the merger is not involved.
+A fix that keeps the drain's guarantee needs an intake that can drop frames
+of contexts not in use while a job waits for its slot, which is a redesign of
+the intake. The interface description (Contexts) now says that a drain can
+wait for AXI reads, and the integration guide says that neither completions
+nor AXI reads may wait for a command taken after a release.
+
+Not done
+--------
+
+The bench was not changed, so late_response still fails and stays on the
+pending list. The phase needs a bound on its hold of the reads, or the reads
+resumed before the new write is taken, and it still fails on the healthy-leg
+timeouts above until the intake is changed. The four-state check and the
+size check were not rerun, because the RTL is unchanged.
