@@ -203,6 +203,8 @@ run                                              result
 ================================================ ============================================================
 ``c1e2225``, sign-off bench check, 12 runs       25 of 26 items. late_response ends at the 40,000 ns
                                                  watchdog, 7 writes open
+``98893ac`` (documents only), same check,        the same 25 of 26 items and the same late_response
+``so_bench2``                                    lines
 copy of the bench on ``c1e2225``, reads          run finishes at 26,232.5 ns, 29 writes, 29 completions,
 resumed 2 us after the new write is offered      4 errors: writes 24, 26 and 27 end in XFER_RDY_TIMEOUT,
                                                  and register 0x09 reads 7 where the bench expects 3
