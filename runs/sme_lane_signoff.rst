@@ -246,3 +246,40 @@ passes them from zeros. With the SRAM models started from zeros and
 everything else random, ``lost_target`` still fails, so the cause is a
 register or bench variable without a start value, not an SRAM word. It is
 not yet found, and ``signoff/pending`` keeps the row.
+
+Whole run on the partition with the 128-cycle back-off
+------------------------------------------------------
+
+The connection control's OPEN back-off changed the partition RTL
+(``9531422``), so the partition was rebuilt from synthesis on ``384f7b8``
+(``make views-sme_lane`` in a checkout of its own) and run whole again with
+``signoff run signoff/sme_lane.toml -j 4``. That checkout's bench predates
+the PHY model's power-up fix and the receive drain, so only the layout,
+logic and timing checks speak for the partition here::
+
+    SIGNOFF FAIL sme_lane (not signed off): 21 passed; failed: coverage, mutants, record; open: bench, gatesim; ...
+    OPEN  bench        18 of 19 items passed, 2791 s
+            fail run/test=lost_target: ... write 54 completion 0030000404261036: leg B status 4, allowed mask 0020
+    OPEN  gatesim      22 of 24 items passed, 3400 s
+            fail synth/test=lost_target: fails from seed1, seed2, seed3, ones ...
+    FAIL  record       14 of 16 items passed, 0 s
+            fail power_mw: 6.9015, recorded as 6.2988 (within 0.126)
+
+``lost_target`` failed on that checkout's RTL in the same way on the RTL
+and on both netlists, and coverage and mutants need every run to pass. On
+the RTL of ``ea90fe9`` and later that run passes. The layout's figures:
+
+============ ===================================================================
+check        figure
+============ ===================================================================
+cells        21,146 synthesized, 28,349 placed, cell area 4,669.9 um2
+slack        setup +35.6 ps (SS), +204.0 ps in shift (SS); hold +19.3 ps (FF);
+             54 of 54 items
+routing      0 router violations, 0 deck markers beyond the stock blocks'
+power, ir    6.90 mW over the workload, 0.165% drop
+equiv, rtl   pass (final netlist to synthesis and to the RTL)
+============ ===================================================================
+
+The flow's own report of the routed partition reads -29.1 ps at SS; that
+path is the flow constraints' 600 ps bound on ``scan_en``, which the
+sign-off modes hold by case analysis.
