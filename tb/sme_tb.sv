@@ -568,13 +568,20 @@ module sme_tb;
         #100;
       bc = release_q.pop_front();
       releasing = 1;
-      for (int wait_ns = 0; bc.late_frames_due > 0 && wait_ns < 20000; wait_ns += 100)
+      for (int wait_ns = 0; (bc.late_frames_due > 0 || bc.release_held) && wait_ns < 20000; wait_ns += 100)
         #100;
       if (bc.late_frames_due > 0)
         env.error($sformatf("write %0d: late frames never went out", bc.id));
+      if (bc.release_held)
+        env.error($sformatf("write %0d: release still held after 20 us", bc.id));
+
+      // A frame whose EOF came less than 100 ns before the release may be taken for the next command.
+      while ($realtime < bc.last_frame_acked_ns + 100)
+        #10;
       env.targets[bc.target_a].abort(16'(bc.context_id));
       env.targets[bc.target_b].abort(16'(bc.context_id));
       post_release(bc.context_id);
+      bc.released_ns = $realtime;
       releasing = 0;
     end
   end
@@ -1285,6 +1292,15 @@ module sme_tb;
     int late_before;
     bench_cmd stale;
     bench_cmd fresh;
+    longint drain_end_cycle = -1;
+    int first_id;
+    int waited;
+    int unanswered;
+    int unconfirmed;
+    logic [31:0] stray_base;
+    logic [31:0] before_release;
+    logic [31:0] drain_end;
+    logic [31:0] expected_count;
     $display("CHECK R3 R8: late XFER_RDY and RESPONSE after a timeout, and a new command in that context");
     env.targets[0].silent_xfer = 1;
     env.targets[0].late_ns = 6000;
@@ -1327,8 +1343,9 @@ module sme_tb;
       env.error("no new write was given a released context");
 
     // A late XFER_RDY reaches a failed leg while AXI reads are held, so the other XFER_RDYs keep the intake busy.
-    // Firmware releases the context and a new write to another target takes it before the reads resume.
+    // Firmware releases the context with that frame still queued, then lets the reads go and offers a new write.
     $display("%0t: CHECK: a late XFER_RDY still queued when its context is released and taken again", $realtime);
+    ring_read(0, 8'h09, stray_base);
     env.targets[0].late_ns = 4500;
     env.targets[8].silent_xfer = 1;
     env.targets[9].silent_resp = 0;
@@ -1342,28 +1359,117 @@ module sme_tb;
     late_before = env.late_frames_sent;
     env.ar_ready_percent = 0;
     stale = env.new_cmd(0, 8, 1024);
+    stale.release_held = 1;
+    first_id = stale.id;
     issue(stale);
     for (int i = 0; i < 8; i++)
       issue(env.new_cmd(holders[i % 4], 8 + holders[i % 4], 2048));
 
-    // wait for the failed write's release, then offer the new write at once
-    while (!stale.completed || stale.late_frames_due > 0 || release_q.size() > 0 || releasing || !ring_idle())
+    // wait for the failed write's completion and for its late XFER_RDY to be taken in by a lane
+    for (waited = 0; (!stale.completed || stale.late_frames_due > 0) && waited < 20000; waited += 10)
       #10;
-    $display("%0t: write %0d in context %0d released after its late XFER_RDY", $realtime, stale.id,
-             stale.context_id);
+    if (!stale.completed || stale.late_frames_due > 0) begin
+      env.error($sformatf("write %0d: no completion or no late XFER_RDY within 20 us, so the phase ends here",
+                          stale.id));
+      env.ar_ready_percent = 100;
+      stale.release_held = 0;
+      wait_all(60000);
+      return;
+    end
+    $display("%0t: write %0d in context %0d failed, and its late XFER_RDY was ACKed at %0.1f ns", $realtime,
+             stale.id, stale.context_id, stale.last_frame_acked_ns);
+
+    // The count before the release may hold the dropped XFER_RDYs of failed legs, but not the late one.
+    #100;
+    ring_read(0, 8'h09, before_release);
+    unanswered = 0;
+    foreach (env.cmds[k])
+      if (env.cmds[k].id >= first_id)
+        unanswered += env.cmds[k].xfer_rdys_unanswered();
+    if (before_release > stray_base + 32'(unanswered))
+      env.error($sformatf("late XFER_RDY dropped before the release: register 09 grew by %0d, %s %0d",
+                          before_release - stray_base, "while the XFER_RDYs without DATA are", unanswered));
+    else
+      env.note_check("late XFER_RDY not yet counted at the release");
+
+    // release the context while the reads are still held
+    stale.release_held = 0;
+    for (waited = 0; (stale.released_ns < 0 || !ring_idle()) && waited < 5000; waited += 10)
+      #10;
+    if (stale.released_ns < 0 || !ring_idle())
+      env.error($sformatf("write %0d: release of context %0d not answered within 5 us", stale.id, stale.context_id));
+    $display("%0t: context %0d released", $realtime, stale.context_id);
+    @(posedge core_clk);
+    #(env.sample_ns);
+    if (cmd_ready !== 1'b0)
+      env.error("cmd_ready high after the release while the late XFER_RDY waits behind the held reads");
+    else
+      env.note_check("cmd_ready low during the drain");
+
+    // offer the new write and let the reads go in the same cycle
     fresh = env.new_cmd(3, 11, 2048);
     issue(fresh);
-    while (!fresh.taken)
-      #10;
-    #300;
     env.ar_ready_percent = 100;
+    waited = 0;
+    while (cmd_ready !== 1'b1 && waited < 20000) begin
+      @(posedge core_clk);
+      #(env.sample_ns);
+      waited++;
+    end
+    if (cmd_ready !== 1'b1)
+      env.error("the drain after the release did not end within 20,000 core_clk cycles of the reads resuming");
+    else begin
+      drain_end_cycle = env.core_cycle;
+      $display("%0t: drain ended, %0d core_clk cycles after the reads resumed", $realtime, waited);
+      ring_read(0, 8'h09, drain_end);
+      if (drain_end <= before_release)
+        env.error($sformatf("late XFER_RDY not counted by the end of the drain: register 09 grew by %0d, %s %0d",
+                            drain_end - stray_base, "as before the release,", before_release - stray_base));
+      else
+        env.note_check("late XFER_RDY counted by the end of the drain");
+    end
+
+    // the new write may only be taken once the drain has ended
+    for (waited = 0; !fresh.taken && waited < 20000; waited += 10)
+      #10;
+    if (!fresh.taken)
+      env.error($sformatf("write %0d not taken within 20 us of the reads resuming", fresh.id));
+    else if (fresh.taken_cycle <= drain_end_cycle)
+      env.error($sformatf("write %0d taken in cycle %0d, before the drain ended in cycle %0d", fresh.id,
+                          fresh.taken_cycle, drain_end_cycle));
+    else
+      env.note_check("new write taken after the drain");
     wait_all(60000);
     if (fresh.context_id != stale.context_id)
       env.error($sformatf("write %0d took context %0d, not the released context %0d", fresh.id, fresh.context_id,
                           stale.context_id));
     else
       env.note_check("new write in the released context of a late XFER_RDY");
-    expect_register(0, 8'h09, env.late_frames_sent, "late XFER_RDY of a released context counted");
+
+    // every late XFER_RDY and every XFER_RDY that no DATA answered was dropped and counted
+    unanswered = 0;
+    unconfirmed = 0;
+    foreach (env.cmds[k])
+      if (env.cmds[k].id >= first_id) begin
+        unanswered += env.cmds[k].xfer_rdys_unanswered();
+        unconfirmed += env.cmds[k].frames_unconfirmed;
+        if (env.cmds[k].xfer_rdys_unanswered() > 0 && env.cmds[k].completed)
+          $display("write %0d: %0d XFER_RDYs without DATA, leg statuses %0d and %0d", env.cmds[k].id,
+                   env.cmds[k].xfer_rdys_unanswered(), env.cmds[k].result.leg_status[0],
+                   env.cmds[k].result.leg_status[1]);
+      end
+    ring_read(0, 8'h09, count);
+    $display("register 09 counted %0d in the phase, late XFER_RDYs %0d, XFER_RDYs without DATA %0d, unconfirmed %0d",
+             count - stray_base, env.late_frames_sent - late_before, unanswered, unconfirmed);
+    expected_count = stray_base + 32'(env.late_frames_sent - late_before + unanswered);
+    if (count < expected_count)
+      env.error($sformatf("dropped frames of the phase: register 09 counted %0d, expected at least %0d",
+                          count - stray_base, expected_count - stray_base));
+    else if (unconfirmed == 0 && count != expected_count)
+      env.error($sformatf("dropped frames of the phase: register 09 counted %0d, expected %0d", count - stray_base,
+                          expected_count - stray_base));
+    else
+      env.note_check("dropped frames of the phase counted");
     if (env.late_frames_sent != late_before + 1)
       env.error($sformatf("%0d late frames sent in the last phase, expected 1", env.late_frames_sent - late_before));
   endtask

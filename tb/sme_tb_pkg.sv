@@ -63,6 +63,12 @@ package sme_tb_pkg;
     int      bad_chunk = -1;
     int      late_frames_due = 0;
     bit      outcome_open = 0;
+    bit      release_held = 0;
+    real     released_ns = -1;
+    real     last_frame_acked_ns = -1;
+    int      xfer_rdys_acked[2] = '{0, 0};
+    int      bursts_with_data[2] = '{0, 0};
+    int      frames_unconfirmed = 0;
     completion result;
 
     function void expect_status(int leg, int status);
@@ -71,6 +77,11 @@ package sme_tb_pkg;
 
     function void allow_status(int leg, int status);
       allowed[leg] |= 16'(1 << status);
+    endfunction
+
+    // XFER_RDYs that the initiator took in but never answered with DATA, so it must have dropped them
+    function int xfer_rdys_unanswered();
+      return xfer_rdys_acked[0] - bursts_with_data[0] + xfer_rdys_acked[1] - bursts_with_data[1];
     endfunction
 
     // The context stays quarantined unless each leg ended with a RESPONSE or lost its COMMAND frame
@@ -114,6 +125,7 @@ package sme_tb_pkg;
     real         stray_response_ns = -1;
     int          data_frames = 0;
     bit          cut_by_switch = 0;
+    bit          burst_data_seen = 0;
   endclass
 
   localparam int TC_WAIT_GRANT = 0;
@@ -467,6 +479,10 @@ package sme_tb_pkg;
           end
         note_check("data and offset order");
         tc.data_frames++;
+        if (!tc.burst_data_seen) begin
+          tc.burst_data_seen = 1;
+          c.bursts_with_data[leg]++;
+        end
         if (c.fault[leg] == FAULT_NAK_DATA && tc.data_frames == 1) begin
           tc.failed = 1;
           if (t.respond_after_nak_ns > 0) begin
@@ -547,6 +563,7 @@ package sme_tb_pkg;
             length = length / t.sector * t.sector;
           pick.burst_end = pick.next_offset + length;
           pick.state = TC_BURST;
+          pick.burst_data_seen = 0;
           t.bursts_open++;
           o = new();
           o.frame = make_xfer_rdy(t.sas, pick.tag, pick.tptt, pick.next_offset, length);
@@ -613,10 +630,12 @@ package sme_tb_pkg;
     function void target_frame_acked(target_model t, out_frame o);
       bench_cmd c = cmds[o.cmd_key];
       target_cmd tc;
+      c.last_frame_acked_ns = $realtime;
       if (o.late) begin
         c.late_frames_due--;
         late_frames_sent++;
-      end
+      end else if (o.frame.ftype == FT_XFER_RDY)
+        c.xfer_rdys_acked[t.leg]++;
       if (o.frame.ftype == FT_RESPONSE && !o.late) begin
         c.response_acked_cycle[t.leg] = core_cycle;
         tc = t.find(o.frame.tag);
@@ -639,6 +658,7 @@ package sme_tb_pkg;
       end
       // The initiator may or may not hold this XFER_RDY, and resending it could repeat a burst
       c.allow_status(t.leg, ST_XFER_RDY_TIMEOUT);
+      c.frames_unconfirmed++;
     endfunction
   endclass
 
