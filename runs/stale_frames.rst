@@ -249,3 +249,63 @@ pending list. The phase needs a bound on its hold of the reads, or the reads
 resumed before the new write is taken, and it still fails on the healthy-leg
 timeouts above until the intake is changed. The four-state check and the
 size check were not rerun, because the RTL is unchanged.
+
+Stale-frame phase with the reads resumed
+========================================
+
+Since ``d7ae2cc`` the phase follows the interface description (Contexts). The
+reads stay held until the context is released, so the late XFER_RDY is still
+queued at the release, and they resume in the cycle in which the new write is
+offered. Every wait of the phase has a limit that reports an error. The
+release of the failed write is held until the bench has read register 0x09,
+and every release now waits 100 ns after the last frame of its write was
+ACKed. The phase checks the following:
+
+* register 0x09 has not grown by more than the XFER_RDYs that no DATA
+  answered when the context is released, so the late XFER_RDY is not yet
+  counted,
+* ``cmd_ready`` is low after the release has been answered,
+* when ``cmd_ready`` rises, register 0x09 has grown since the release, and
+  the new write is taken only after that cycle and in the released context,
+* at the end register 0x09 has counted exactly the late XFER_RDY and every
+  ACKed XFER_RDY that no DATA answered, or at least that many if the bench
+  could not tell whether the block held one of them.
+
+The targets' check of the transfer tag on every DATA frame covers the new
+write. A copy of the bench outside the repository saw the new checks fail
+once each. With the reads resumed before the late XFER_RDY arrived, three
+errors said that it was counted before the release, that ``cmd_ready`` was
+high after it, and that the count did not grow in the drain. With one ACKed
+XFER_RDY left out of the tally, the count check reported 5 against 4.
+
+The sign-off bench check on ``d7ae2cc`` (``so_bench``, ``-j 4``) passes 25
+of 26 items, as on ``3d38139`` before the change (``so_base``, the same RTL
+and bench as ``c1e2225``). The eleven other runs pass, with
+``bench_lane_frame_cycles`` 266. late_response now finishes, and its last
+phase starts 200 ns later than before because of the 100 ns wait before
+earlier releases::
+
+    19572.5 ns: write 19 in context 0 failed, and its late XFER_RDY was ACKed at 19567.4 ns
+    19932.5 ns: context 0 released
+    21539.2 ns: drain ended, 1687 core_clk cycles after the reads resumed
+    register 09 counted 5 in the phase, late XFER_RDYs 1, XFER_RDYs without DATA 4, unconfirmed 0
+    24342.5 ns: 29 writes, 29 completions, 2 errors
+
+=========================================== ================================ ====================================
+item                                        ``3d38139`` (``so_base``)        ``d7ae2cc`` (``so_bench``)
+=========================================== ================================ ====================================
+end of late_response                        watchdog at 40,000 ns            finished at 24,342.5 ns
+writes completed                            21 of 29, the new write not      29 of 29
+                                            taken
+errors                                      2 (write 27 and the watchdog)    2 (writes 26 and 27)
+register 0x09 in the phase                  not read                         5, as expected
+=========================================== ================================ ====================================
+
+The two errors that remain are of the RTL kind described above. Writes 26
+(targets 4 and 12) and 27 (targets 5 and 13) end with both legs in
+XFER_RDY_TIMEOUT at 18,000 ns and 18,009.6 ns. A repeat of the run with
+``+trace`` from the same build shows that target 4 took its COMMAND at
+15,627.3 ns and sent its XFER_RDY at 15,722.3 ns, and each of the four
+XFER_RDYs was ACKed by its lane and later dropped and counted. The reads were
+held from 14,482.5 ns to 19,932.5 ns, and the intake's one job waited for
+them. The gate-level runs and the mutant check were not run on this bench.
