@@ -308,4 +308,19 @@ XFER_RDY_TIMEOUT at 18,000 ns and 18,009.6 ns. A repeat of the run with
 15,627.3 ns and sent its XFER_RDY at 15,722.3 ns, and each of the four
 XFER_RDYs was ACKed by its lane and later dropped and counted. The reads were
 held from 14,482.5 ns to 19,932.5 ns, and the intake's one job waited for
-them. The gate-level runs and the mutant check were not run on this bench.
+them.
+
+The same build was run for late_response alone from seeds 2 to 5
+(``+seed=N``, the check's command line otherwise). Seeds 2, 4 and 5 end with
+the same two errors. Seed 3 adds write 25, whose leg B (target 10, XFER_RDY
+sent at 15,326.5 ns) timed out while the reads were held. The error is
+reported at 22,783.8 ns, with the completion after leg A's RESPONSE. The
+phase's own checks pass on every seed, and register 0x09 counts 5, or 6 on
+seed 3, as the bench expects.
+
+The gate-level runs and the mutant check were not run on this bench. A frame
+that is on the link but not yet ACKed when its write's context is released
+is not guarded by the bench, because the 100 ns wait counts from the last
+ACK. The check that the late XFER_RDY is still queued at the release is a
+bound on register 0x09, so it cannot tell the late frame from an unanswered
+XFER_RDY of a failed leg that is dropped in its place.
