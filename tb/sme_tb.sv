@@ -575,11 +575,17 @@ module sme_tb;
       if (bc.release_held)
         env.error($sformatf("write %0d: release still held after 20 us", bc.id));
 
-      // A frame whose EOF came less than 100 ns before the release may be taken for the next command.
-      while ($realtime < bc.last_frame_acked_ns + 100)
-        #10;
       env.targets[bc.target_a].abort(16'(bc.context_id));
       env.targets[bc.target_b].abort(16'(bc.context_id));
+
+      // A frame whose EOF came less than 100 ns before the release may be taken for the next command.
+      for (int wait_ns = 0; bc.frames_on_link > 0 && wait_ns < 20000; wait_ns += 10)
+        #10;
+      if (bc.frames_on_link > 0)
+        env.error($sformatf("write %0d: %0d frames still unanswered on the link after 20 us", bc.id,
+                            bc.frames_on_link));
+      while ($realtime < bc.last_frame_acked_ns + 100)
+        #10;
       post_release(bc.context_id);
       bc.released_ns = $realtime;
       releasing = 0;

@@ -140,13 +140,16 @@ module sme_tb_phy (
     env.log($sformatf("lane %0d: dropped, %s", lane, why));
     if (tx_frame.size() > 0 && tx_meta != null) begin
       void'(awaiting_ack.pop_back());
+      env.cmds[tx_meta.cmd_key].frames_on_link--;
       env.target_requeue(peer, tx_meta);
     end
     tx_frame.delete();
     tx_meta = null;
     if (peer != null) begin
-      foreach (awaiting_ack[i])
+      foreach (awaiting_ack[i]) begin
+        env.cmds[awaiting_ack[i].cmd_key].frames_on_link--;
         env.target_frame_unconfirmed(peer, awaiting_ack[i]);
+      end
       peer.lane = -1;
       peer.open_after_ns = $realtime + 100.0;
     end
@@ -249,6 +252,7 @@ module sme_tb_phy (
     end
     credit--;
     awaiting_ack.push_back(o);
+    env.cmds[o.cmd_key].frames_on_link++;
   endfunction
 
   // Next dword toward the initiator
@@ -648,6 +652,7 @@ module sme_tb_phy (
           stray(code == P_ACK ? "ACK" : "NAK");
         else begin
           out_frame o = awaiting_ack.pop_front();
+          env.cmds[o.cmd_key].frames_on_link--;
           if (code == P_ACK && o.bit_error)
             env.error($sformatf("lane %0d: initiator ACKed a frame with a CRC error", lane));
           if (code == P_NAK && !o.bit_error)

@@ -69,6 +69,7 @@ package sme_tb_pkg;
     int      xfer_rdys_acked[2] = '{0, 0};
     int      bursts_with_data[2] = '{0, 0};
     int      frames_unconfirmed = 0;
+    int      frames_on_link = 0;
     completion result;
 
     function void expect_status(int leg, int status);
