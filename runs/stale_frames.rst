@@ -318,9 +318,15 @@ reported at 22,783.8 ns, with the completion after leg A's RESPONSE. The
 phase's own checks pass on every seed, and register 0x09 counts 5, or 6 on
 seed 3, as the bench expects.
 
-The gate-level runs and the mutant check were not run on this bench. A frame
-that is on the link but not yet ACKed when its write's context is released
-is not guarded by the bench, because the 100 ns wait counts from the last
-ACK. The check that the late XFER_RDY is still queued at the release is a
+Since ``6706df3`` a release also aborts the write at its targets first and
+waits until no frame of the write is unanswered on the link, so that a frame
+still on its way is not taken for the next command. A copy of the bench that
+left the late frames' ACKs out of that tally reported ``write 0: 1 frames
+still unanswered on the link after 20 us``. The bench check on ``6706df3``
+(``so_bench2``) gives the same 25 of 26 items, the same late_response lines
+and ``bench_lane_frame_cycles`` 266.
+
+The gate-level runs and the mutant check were not run on this bench. The
+check that the late XFER_RDY is still queued at the release is a
 bound on register 0x09, so it cannot tell the late frame from an unanswered
 XFER_RDY of a failed leg that is dropped in its place.
