@@ -97,6 +97,8 @@ module sme_rx_intake
   logic [LANES-1:0] response_choice;
   logic             xfer_rdy_take;
   logic [LANES-1:0] xfer_rdy_choice;
+  logic [LANES-1:0] lane_waiting;
+  logic [LANES-1:0] lane_slot_full;
 
   logic             burst_valid;
   logic [8:0]       burst_pick;
@@ -115,6 +117,9 @@ module sme_rx_intake
   logic [32:0]  job_end;
   logic [16:0]  job_end_low;
   logic         job_write;
+  logic         job_slot_full;
+  logic         xfer_rdy_done;
+  logic         xfer_rdy_wait;
 
   // parse each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -195,7 +200,10 @@ module sme_rx_intake
 
   // Pick an XFER_RDY for the engine. The lane is chosen a cycle before
   // its event is taken, which keeps the arbiter and the event mux apart.
-  assign xfer_rdy_request = event_valid & ~event_response;
+  // A lane whose XFER_RDY waits for its leg's slot sits out until that
+  // slot empties, and its frame stays at the head of the lane to keep the
+  // lane's frames in order.
+  assign xfer_rdy_request = event_valid & ~event_response & ~lane_waiting;
   assign xfer_rdy_take = state == IDLE && !burst_valid;
 
   sme_round_robin #(
@@ -208,7 +216,7 @@ module sme_rx_intake
     .grant   (xfer_rdy_grant)
   );
 
-  assign event_ready = (response_load ? response_choice : '0) | ((state == TAKE) ? xfer_rdy_choice : '0);
+  assign event_ready = (response_load ? response_choice : '0) | (xfer_rdy_done ? xfer_rdy_choice : '0);
 
   // Ends of bursts come without back-pressure and can arrive faster than
   // they are written back. Each leg of a context has at most one burst in
@@ -316,7 +324,7 @@ module sme_rx_intake
           if (!job_write) begin
             state <= IDLE;
             unmatched <= !job_burst_done;
-          end else if (row_request_grant) begin
+          end else if (job_slot_full || row_request_grant) begin
             state <= IDLE;
           end
         end
@@ -389,17 +397,36 @@ module sme_rx_intake
   end
 
   // The row write and the hand-over of an XFER_RDY to the transfer logic
-  // are one step, so the job waits for its leg's slot to empty. It waits
-  // before it takes the row's lock, because the slot can stay full for
-  // hundreds of cycles and a held lock stalls the supervisor's scan too.
-  assign row_request_valid = (state == LOCK && (job_burst_done || !xfr_valid[job_leg]))
-                          || (state == WRITE && job_write);
+  // are one step. When the leg's slot is still full at the write, the job
+  // gives the row back unchanged and leaves its XFER_RDY in the lane,
+  // because the slot can stay full for microseconds while AXI reads are
+  // held, and a job that waited would stop both legs and the drain.
+  assign job_slot_full = !job_burst_done && xfr_valid[job_leg];
+  assign row_request_valid = state == LOCK || (state == WRITE && job_write && !job_slot_full);
   assign row_request_write = state == WRITE;
   assign row_request_peek = 1'b0;
   assign row_request_context = job_context;
   assign row_request_row = job_row;
   assign row_request_drop = '0;
-  assign row_release = state == WRITE && !job_write;
+  assign row_release = state == WRITE && (!job_write || job_slot_full);
+
+  // The lane's event is taken when its XFER_RDY is dropped or handed over.
+  assign xfer_rdy_done = (state == TAKE && tag_invalid)
+                      || (state == WRITE && !job_burst_done && (!job_write || row_request_grant));
+  assign xfer_rdy_wait = state == WRITE && job_write && job_slot_full;
+
+  // mark lanes that wait for a full slot
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_waiting
+    assign lane_slot_full[lane] = xfr_valid[lane >= LANES / 2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_waiting <= '0;
+    end else begin
+      lane_waiting <= (lane_waiting | (xfer_rdy_wait ? xfer_rdy_choice : '0)) & lane_slot_full;
+    end
+  end
 
   assign command_read_valid = state == READ_COMMAND;
   assign command_read_context = job_context;
@@ -454,10 +481,46 @@ module sme_rx_intake
   end
 
 `ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // the two-step burst end equals the whole sum when it is decided
   assert property (@(posedge clk) disable iff (!rst_n)
                    state == DECIDE && !job_burst_done |-> job_end == {1'b0, job_offset} + {1'b0, job_length})
     else $error("burst end %0h differs from offset %0h plus length %0h", job_end, job_offset, job_length);
+
+  // An XFER_RDY at the head of its lane waits only for its own leg's slot.
+  // Otherwise it is dropped, handed over or set waiting within 1,024
+  // cycles, one tick of the leg timeouts and far above eight jobs of about
+  // 20 cycles each.
+  int unsigned head_wait [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n || !event_valid[lane] || event_response[lane] || event_ready[lane]
+          || (lane_waiting[lane] && lane_slot_full[lane])) begin
+        head_wait[lane] <= 0;
+      end else begin
+        head_wait[lane] <= head_wait[lane] + 1;
+      end
+      if (rst_n && checks_on) begin
+        assert (head_wait[lane] < 1024)
+          else $error("XFER_RDY at the head of lane %0d waits 1,024 cycles while its leg's slot is not the cause",
+                      lane);
+      end
+    end
+  end
+
+  // a waiting lane keeps its XFER_RDY at its head
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!lane_waiting[lane] || (event_valid[lane] && !event_response[lane]))
+          else $error("lane %0d waits for a slot with no XFER_RDY at its head", lane);
+      end
+    end
+  end
 `endif
 
 endmodule
