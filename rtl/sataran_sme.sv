@@ -995,13 +995,14 @@ module sataran_sme
   // A received frame is taken only for a command whose context was taken
   // before the frame was written whole into its lane's receive FIFO. The
   // time of that write follows the frame across the boundary, through the
-  // parser and on to the intake's job or the merger. A lane whose FIFO
-  // closes loses the frames in it.
+  // parser and on to the intake's job, its held XFER_RDYs or the merger. A
+  // lane whose FIFO closes loses the frames in it.
   realtime context_taken [CONTEXTS];
   realtime lane_arrivals [LANES][$];
   realtime top_arrivals [LANES][$];
   realtime event_arrived [LANES];
-  realtime xfer_rdy_arrived;
+  realtime held_arrived [2];
+  realtime slot_arrived [2];
   realtime response_arrived;
   realtime merger_arrived;
   logic [1:0] xfr_valid_before;
@@ -1058,8 +1059,20 @@ module sataran_sme
           if (u_rx_intake.event_response[lane]) begin
             response_arrived <= event_arrived[lane];
           end else begin
-            xfer_rdy_arrived <= event_arrived[lane];
+            for (int leg = 0; leg < 2; leg++) begin
+              if (u_rx_intake.held_load[leg]) begin
+                held_arrived[leg] <= event_arrived[lane];
+              end
+              if (u_rx_intake.xfr_load[leg]) begin
+                slot_arrived[leg] <= event_arrived[lane];
+              end
+            end
           end
+        end
+      end
+      for (int leg = 0; leg < 2; leg++) begin
+        if (u_rx_intake.xfr_load[leg] && u_rx_intake.job_from_held) begin
+          slot_arrived[leg] <= held_arrived[leg];
         end
       end
       if (response_valid && response_ready) begin
@@ -1072,9 +1085,9 @@ module sataran_sme
     if (core_rst_n && checks_on) begin
       for (int leg = 0; leg < 2; leg++) begin
         if (xfr_valid[leg] && !xfr_valid_before[leg]) begin
-          assert (xfer_rdy_arrived > context_taken[xfr_context[leg]])
+          assert (slot_arrived[leg] > context_taken[xfr_context[leg]])
             else $error("XFER_RDY taken for context %0d arrived at %0t, before the context was taken at %0t",
-                        xfr_context[leg], xfer_rdy_arrived, context_taken[xfr_context[leg]]);
+                        xfr_context[leg], slot_arrived[leg], context_taken[xfr_context[leg]]);
         end
       end
       if (row_request_valid[PORT_MERGER] && row_request_write[PORT_MERGER] && row_request_grant[PORT_MERGER]) begin

@@ -99,6 +99,8 @@ module sme_rx_intake
   logic [LANES-1:0] xfer_rdy_choice;
   logic [LANES-1:0] lane_waiting;
   logic [LANES-1:0] lane_slot_full;
+  logic             tick_seen;
+  logic             tick_edge;
 
   logic             burst_valid;
   logic [8:0]       burst_pick;
@@ -117,9 +119,21 @@ module sme_rx_intake
   logic [32:0]  job_end;
   logic [16:0]  job_end_low;
   logic         job_write;
-  logic         job_slot_full;
+  logic         job_held;
+  logic         job_from_held;
   logic         xfer_rdy_done;
   logic         xfer_rdy_wait;
+
+  // one XFER_RDY of each leg held out of its lane for a full slot
+  logic [1:0]        held_valid;
+  logic [1:0]        held_waiting;
+  logic [1:0]        held_ready;
+  logic [1:0]        held_load;
+  logic [1:0]        xfr_load;
+  logic [1:0][7:0]   held_context;
+  logic [1:0][15:0]  held_transfer_tag;
+  logic [1:0][23:0]  held_offset;
+  logic [1:0][23:0]  held_length;
 
   // parse each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -146,7 +160,7 @@ module sme_rx_intake
   // its parser once its event is taken, and then it is in the XFER_RDY job
   // or on its way through the merger.
   assign lane_idle = ~rxf_valid & ~event_valid;
-  assign xfer_rdy_idle = state == IDLE;
+  assign xfer_rdy_idle = state == IDLE && held_valid == '0;
   assign response_idle = !response_valid && response_ready;
 
   // Pass RESPONSEs on to the merger. As for XFER_RDYs, the lane is chosen
@@ -204,7 +218,7 @@ module sme_rx_intake
   // slot empties, and its frame stays at the head of the lane to keep the
   // lane's frames in order.
   assign xfer_rdy_request = event_valid & ~event_response & ~lane_waiting;
-  assign xfer_rdy_take = state == IDLE && !burst_valid;
+  assign xfer_rdy_take = state == IDLE && !burst_valid && held_ready == '0;
 
   sme_round_robin #(
     .N (LANES)
@@ -236,26 +250,54 @@ module sme_rx_intake
 
   assign burst_take = state == IDLE && burst_valid;
 
-  // take the next job
+  // Take the next job. Ends of bursts go first and held XFER_RDYs next,
+  // so that a held XFER_RDY gets its slot before any lane of its leg.
+  logic [1:0]  held_choice;
+  logic        take_leg;
+  logic [7:0]  take_context;
+  logic [15:0] take_transfer_tag;
+  logic [31:0] take_offset;
+  logic [31:0] take_length;
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      xfer_rdy_choice <= xfer_rdy_grant;
+      xfer_rdy_choice <= held_ready != '0 ? '0 : xfer_rdy_grant;
+      held_choice <= held_ready[0] ? 2'b01 : held_ready;
       job_burst_done <= burst_valid;
+      job_from_held <= !burst_valid && held_ready != '0;
       if (burst_valid) begin
         job_leg <= burst_pick[8];
         job_context <= burst_pick[7:0];
       end
     end
     if (state == TAKE) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (xfer_rdy_choice[lane]) begin
-          job_leg <= lane >= LANES / 2;
-          job_context <= event_tag[lane][7:0];
-          job_transfer_tag <= event_transfer_tag[lane];
-          job_offset <= event_first[lane];
-          job_length <= event_second[lane];
-        end
-      end
+      job_leg <= take_leg;
+      job_context <= take_context;
+      job_transfer_tag <= take_transfer_tag;
+      job_offset <= take_offset;
+      job_length <= take_length;
+    end
+  end
+
+  // one AND-OR over the lanes and the held XFER_RDYs
+  always_comb begin
+    take_leg = held_choice[1];
+    take_context = '0;
+    take_transfer_tag = '0;
+    take_offset = '0;
+    take_length = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      take_leg |= xfer_rdy_choice[lane] && lane >= LANES / 2;
+      take_context |= xfer_rdy_choice[lane] ? event_tag[lane][7:0] : '0;
+      take_transfer_tag |= xfer_rdy_choice[lane] ? event_transfer_tag[lane] : '0;
+      take_offset |= xfer_rdy_choice[lane] ? event_first[lane] : '0;
+      take_length |= xfer_rdy_choice[lane] ? event_second[lane] : '0;
+    end
+    for (int leg = 0; leg < 2; leg++) begin
+      take_context |= held_choice[leg] ? held_context[leg] : '0;
+      take_transfer_tag |= held_choice[leg] ? held_transfer_tag[leg] : '0;
+      take_offset |= held_choice[leg] ? {8'h00, held_offset[leg]} : '0;
+      take_length |= held_choice[leg] ? {8'h00, held_length[leg]} : '0;
     end
   end
 
@@ -282,7 +324,7 @@ module sme_rx_intake
         IDLE: begin
           if (burst_valid) begin
             state <= LOCK;
-          end else if (xfer_rdy_grant != '0) begin
+          end else if (held_ready != '0 || xfer_rdy_grant != '0) begin
             state <= TAKE;
           end
         end
@@ -324,7 +366,7 @@ module sme_rx_intake
           if (!job_write) begin
             state <= IDLE;
             unmatched <= !job_burst_done;
-          end else if (job_slot_full || row_request_grant) begin
+          end else if (row_request_grant) begin
             state <= IDLE;
           end
         end
@@ -369,6 +411,7 @@ module sme_rx_intake
 
   // keep the row and decide its update
   leg_row_t job_leg_row;
+  logic     slot_taken;
   logic     job_offset_expected;
   logic     job_range_valid;
 
@@ -388,40 +431,114 @@ module sme_rx_intake
       end else begin
         job_write <= job_busy && job_leg_row.state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY}
                      && job_offset_expected && job_range_valid;
-        job_row.legs[job_leg].state <= LEG_DATA;
-        job_row.legs[job_leg].next_offset <= job_end[23:0];
-        job_row.legs[job_leg].final_burst <= job_end[23:0] == job_command[CMD_BYTE_COUNT_LSB +: 24];
+        if (!slot_taken) begin
+          job_row.legs[job_leg].state <= LEG_DATA;
+          job_row.legs[job_leg].next_offset <= job_end[23:0];
+          job_row.legs[job_leg].final_burst <= job_end[23:0] == job_command[CMD_BYTE_COUNT_LSB +: 24];
+        end
       end
       job_row.legs[job_leg].start_tick <= now_tick;
     end
   end
 
+  // Only the intake fills a slot, so a slot found empty here stays empty
+  // until the job's write. An XFER_RDY from a lane also queues behind its
+  // leg's held one.
+  assign slot_taken = xfr_valid[job_leg] || (held_valid[job_leg] && !job_from_held);
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      job_held <= !job_burst_done && slot_taken;
+    end
+  end
+
   // The row write and the hand-over of an XFER_RDY to the transfer logic
-  // are one step. When the leg's slot is still full at the write, the job
-  // gives the row back unchanged and leaves its XFER_RDY in the lane,
-  // because the slot can stay full for microseconds while AXI reads are
-  // held, and a job that waited would stop both legs and the drain.
-  assign job_slot_full = !job_burst_done && xfr_valid[job_leg];
-  assign row_request_valid = state == LOCK || (state == WRITE && job_write && !job_slot_full);
+  // are one step. When the leg's slot is full, the job writes back only a
+  // new start time for the leg and leaves its XFER_RDY in the lane. The
+  // slot can stay full for microseconds while AXI reads are held, and a
+  // job that waited for it would stop both legs and the drain.
+  assign row_request_valid = state == LOCK || (state == WRITE && job_write);
   assign row_request_write = state == WRITE;
   assign row_request_peek = 1'b0;
   assign row_request_context = job_context;
   assign row_request_row = job_row;
   assign row_request_drop = '0;
-  assign row_release = state == WRITE && (!job_write || job_slot_full);
+  assign row_release = state == WRITE && !job_write;
 
-  // The lane's event is taken when its XFER_RDY is dropped or handed over.
-  assign xfer_rdy_done = (state == TAKE && tag_invalid)
-                      || (state == WRITE && !job_burst_done && (!job_write || row_request_grant));
-  assign xfer_rdy_wait = state == WRITE && job_write && job_slot_full;
+  // The lane's event is taken when its XFER_RDY is dropped, handed over or
+  // held. The held XFER_RDY of a leg is the first one found waiting, and
+  // later ones wait in their lanes.
+  logic job_wrote;
+  logic job_finished;
+
+  assign job_wrote = state == WRITE && job_write && row_request_grant && !job_burst_done;
+  assign job_finished = (state == WRITE && !job_write && !job_burst_done) || (job_wrote && !job_held);
+  assign xfer_rdy_done = !job_from_held && ((state == TAKE && tag_invalid) || job_finished
+                                            || (job_wrote && !held_valid[job_leg]));
+  assign xfer_rdy_wait = !job_from_held && job_wrote && job_held && held_valid[job_leg];
+
+  for (genvar leg = 0; leg < 2; leg++) begin : g_held
+    logic held_clk;
+
+    assign held_load[leg] = !job_from_held && job_wrote && job_held && !held_valid[leg] && job_leg == leg;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[leg] <= 1'b0;
+        held_waiting[leg] <= 1'b0;
+      end else begin
+        if (held_load[leg]) begin
+          held_valid[leg] <= 1'b1;
+        end else if (job_from_held && job_finished && job_leg == leg) begin
+          held_valid[leg] <= 1'b0;
+        end
+        if (tick_edge) begin
+          held_waiting[leg] <= 1'b0;
+        end else begin
+          held_waiting[leg] <= (held_waiting[leg] || held_load[leg] || (job_from_held && job_wrote && job_held && job_leg == leg))
+                               && xfr_valid[leg];
+        end
+      end
+    end
+
+    assign held_ready[leg] = held_valid[leg] && !held_waiting[leg];
+
+    sme_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_load[leg]),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_context[leg] <= job_context;
+      held_transfer_tag[leg] <= job_transfer_tag;
+      held_offset[leg] <= job_offset[23:0];
+      held_length[leg] <= job_length[23:0];
+    end
+  end
 
   // mark lanes that wait for a full slot
   for (genvar lane = 0; lane < LANES; lane++) begin : g_waiting
     assign lane_slot_full[lane] = xfr_valid[lane >= LANES / 2];
   end
 
+  // A waiting lane is also tried again at each tick, which restarts its
+  // leg's XFER_RDY timeout while the slot stays full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tick_seen <= 1'b0;
+    end else begin
+      tick_seen <= now_tick[0];
+    end
+  end
+
+  assign tick_edge = tick_seen != now_tick[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_waiting <= '0;
+    end else if (tick_edge) begin
       lane_waiting <= '0;
     end else begin
       lane_waiting <= (lane_waiting | (xfer_rdy_wait ? xfer_rdy_choice : '0)) & lane_slot_full;
@@ -440,8 +557,9 @@ module sme_rx_intake
     logic fill;
     logic load_clk;
 
-    assign fill = state == WRITE && job_write && !job_burst_done && job_leg == leg && !xfr_valid[leg];
+    assign fill = state == WRITE && job_write && !job_burst_done && !job_held && job_leg == leg && !xfr_valid[leg];
     assign load = fill && row_request_grant;
+    assign xfr_load[leg] = load;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -508,6 +626,23 @@ module sme_rx_intake
         assert (head_wait[lane] < 1024)
           else $error("XFER_RDY at the head of lane %0d waits 1,024 cycles while its leg's slot is not the cause",
                       lane);
+      end
+    end
+  end
+
+  // a held XFER_RDY also waits only for its leg's slot
+  int unsigned held_wait [2];
+
+  always_ff @(posedge clk) begin
+    for (int leg = 0; leg < 2; leg++) begin
+      if (!rst_n || !held_valid[leg] || (held_waiting[leg] && xfr_valid[leg])) begin
+        held_wait[leg] <= 0;
+      end else begin
+        held_wait[leg] <= held_wait[leg] + 1;
+      end
+      if (rst_n && checks_on) begin
+        assert (held_wait[leg] < 1024)
+          else $error("held XFER_RDY of leg %0d waits 1,024 cycles while its slot is not the cause", leg);
       end
     end
   end
