@@ -157,8 +157,8 @@ module sme_rx_intake
   end
 
   // Report where received frames are still held. A lane's frame is out of
-  // its parser once its event is taken, and then it is in the XFER_RDY job
-  // or on its way through the merger.
+  // its parser once its event is taken, and then it is in the XFER_RDY job,
+  // in a held register or on its way through the merger.
   assign lane_idle = ~rxf_valid & ~event_valid;
   assign xfer_rdy_idle = state == IDLE && held_valid == '0;
   assign response_idle = !response_valid && response_ready;
@@ -215,8 +215,8 @@ module sme_rx_intake
   // Pick an XFER_RDY for the engine. The lane is chosen a cycle before
   // its event is taken, which keeps the arbiter and the event mux apart.
   // A lane whose XFER_RDY waits for its leg's slot sits out until that
-  // slot empties, and its frame stays at the head of the lane to keep the
-  // lane's frames in order.
+  // slot empties or the next tick, and its frame stays at the head of the
+  // lane to keep the lane's frames in order.
   assign xfer_rdy_request = event_valid & ~event_response & ~lane_waiting;
   assign xfer_rdy_take = state == IDLE && !burst_valid && held_ready == '0;
 
