@@ -405,6 +405,20 @@ DATA frames in offset order, all on one lane of the leg, with the target port
 transfer tag of that XFER_RDY. The next XFER_RDY of the leg may go to another
 lane.
 
+An accepted XFER_RDY waits in the transfer logic of its leg until a lane of
+the leg is free for its burst, and the transfer logic of a leg holds two at
+most. While it is full, an XFER_RDY that the leg would accept waits inside the
+block and is not yet accepted. It is tried again when the transfer logic takes
+the next one and at every tick (1,024 core_clk cycles), and each try restarts
+the leg's XFER_RDY timeout. With an XFER_RDY timeout of two ticks or more, a
+leg therefore does not fail while such an XFER_RDY waits, however long the AXI
+reads of earlier bursts are held. The wait never depends on the other leg, and
+frames at the head of every other lane are handled meanwhile. Frames of one
+lane are handled in the order they arrive. The block holds the first waiting
+XFER_RDY of each leg aside, so the frames behind it move on, but a second
+waiting XFER_RDY of the same leg stays at the head of its lane, and the frames
+behind that one wait with it.
+
 A RESPONSE accepted for a live leg ends that leg, even when data is still
 due, and its SCSI status gives the leg status 0 (GOOD) or 1
 (CHECK_CONDITION). Frames of the leg that are not yet handed to a lane are
@@ -600,7 +614,7 @@ the release takes effect, and it ends once all of these hold:
 * every lane has been seen, after those 16 cycles, with no received frame
   in its partition, in the top's receive slice or in its parser,
 * after the last lane was seen so, the intake has been seen with no XFER_RDY
-  job, and the merger with no RESPONSE waiting or in hand.
+  in hand or held aside, and the merger with no RESPONSE waiting or in hand.
 
 A frame of the old command that was inside the block is handled before the
 drain ends, while its context is free or quarantined, so it is dropped and
@@ -616,11 +630,11 @@ Keep taking completions meanwhile. Once five completions wait to be taken,
 a RESPONSE that ends another command waits in the merger, and the drain
 waits for it.
 
-Keep answering AXI reads during a drain as well. The intake takes one
-XFER_RDY at a time and holds it until the transfer logic of its leg can take
-it, which can wait until the data of an earlier burst has been read and sent.
-While the reads are held, the frames queued behind that XFER_RDY stay in the
-lanes, and the drain does not end.
+Keep answering AXI reads during a drain as well. An XFER_RDY that waits for
+the transfer logic of its leg (see Write flow) stays inside the block until
+the data of an earlier burst has been read and sent. While the reads are
+held, that XFER_RDY and the frames behind it in its lane stay in the block,
+and the drain does not end.
 
 A context that is freed at its completion drains the receive path in the same
 way when one of its legs ended with a RESPONSE before the leg's last XFER_RDY
@@ -654,10 +668,12 @@ leg status             event
 
 The timeouts are registers 0x03 and 0x04 of node 0, in ticks of 1,024 core_clk
 cycles. A leg times out no earlier than the register's number of ticks after
-its start and no later than two ticks after that. A register value of 0, or of
-65,536 or more, turns its timeout off. Frames of a failed leg that are not yet
-handed to a lane are dropped, frames already in a lane are sent and their
-status is ignored, and staging stops waiting for the leg.
+its start and no later than two ticks after that. An XFER_RDY that waits for
+the transfer logic of its leg restarts the XFER_RDY timeout at every tick (see
+Write flow). A register value of 0, or of 65,536 or more, turns its timeout
+off. Frames of a failed leg that are not yet handed to a lane are dropped,
+frames already in a lane are sent and their status is ignored, and staging
+stops waiting for the leg.
 
 The XFER_RDY timeout after the COMMAND frame starts when the lane reports
 that frame ACK on ``txs_*``, shortly after the ACK arrives on the link and

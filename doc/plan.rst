@@ -88,10 +88,10 @@ Context release
 
 A received frame is matched to its command by the context in its tag alone,
 so a frame of an old command must never reach a later command in the same
-context. Such a frame can wait in the block for microseconds, because the
-intake takes one XFER_RDY at a time and each job waits for its leg's slot to
-the transfer logic. A lane's receive FIFO can hold four frames meanwhile, and
-the parser one more.
+context. Such a frame can wait in the block for microseconds, behind an
+XFER_RDY that waits for its leg's slot to the transfer logic (see Receive
+intake). A lane's receive FIFO can hold four frames meanwhile, and the parser
+one more.
 
 The context map therefore drains the receive path after every release, and
 after a free whose command a RESPONSE cut short. It picks no context until
@@ -111,6 +111,35 @@ registers in all. A generation number
 in the tag would need no drain, but the tag's high byte is specified as zero.
 Allocation stops for every context during a drain, because drains follow
 only errors and a map of the contexts being drained would cost 256 registers.
+
+Receive intake
+~~~~~~~~~~~~~~
+
+Each lane's parser holds one decoded XFER_RDY or RESPONSE. RESPONSEs go
+straight to the merger. The intake handles XFER_RDYs and ends of bursts one
+job at a time. A job locks the context row, reads the command half, checks
+the XFER_RDY against the leg's row and writes the row back. It is handed to
+its leg's slot in the same cycle as that write, and each leg has one slot,
+which stays full until the dispatcher has given the previous burst a lane.
+
+A job never waits for a full slot, because that wait can last as long as AXI
+reads are held, and it would stop the other leg and the drain after a
+release. When the slot is full, the job writes back only a new start tick
+for the leg and parks the XFER_RDY:
+
+* The first parked XFER_RDY of a leg moves into that leg's held register,
+  which frees its lane.
+* Any further one stays at the head of its lane, and the lane is skipped
+  until the slot empties.
+
+A parked XFER_RDY is tried again when its slot empties, the held one ahead
+of the lanes, and at every tick of the supervisor's timer, so its leg's
+XFER_RDY timeout keeps restarting. A lane holds its frames in order, so a
+RESPONSE behind a parked XFER_RDY in the same lane waits too. A second held
+register per leg would move one more, but the top has no room for it under
+the 66,000-cell limit. The two held registers of 72 bits (context, transfer
+tag, 24-bit offset and length) and the eight lane flags cost about 150
+registers and 210 cells in all.
 
 Partition units
 ~~~~~~~~~~~~~~~
