@@ -228,7 +228,9 @@ writes are held (7.8 us in the copy), and meanwhile no XFER_RDY of either leg
 is accepted. The interface description defines status 4 as "the target asked
 for no data in time", which these legs break. The leg failure table counts
 the timeout up to an accepted XFER_RDY and holds to the letter, but it gives
-no bound on the time from a frame's arrival to its acceptance.
+no bound on the time from a frame's arrival to its acceptance. The record
+"Receive intake waits" gives the fix of ``9a07401``, after which these legs
+no longer time out.
 
 Changes
 -------
