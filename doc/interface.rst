@@ -406,18 +406,19 @@ transfer tag of that XFER_RDY. The next XFER_RDY of the leg may go to another
 lane.
 
 An accepted XFER_RDY waits in the transfer logic of its leg until a lane of
-the leg is free for its burst, and the transfer logic of a leg holds two at
-most. While it is full, an XFER_RDY that the leg would accept waits inside the
-block and is not yet accepted. It is tried again when the transfer logic takes
-the next one and at every tick (1,024 core_clk cycles), and each try restarts
-the leg's XFER_RDY timeout. With an XFER_RDY timeout of two ticks or more, a
-leg therefore does not fail while such an XFER_RDY waits, however long the AXI
-reads of earlier bursts are held. The wait never depends on the other leg, and
-frames at the head of every other lane are handled meanwhile. Frames of one
-lane are handled in the order they arrive. The block holds the first waiting
-XFER_RDY of each leg aside, so the frames behind it move on, but a second
-waiting XFER_RDY of the same leg stays at the head of its lane, and the frames
-behind that one wait with it.
+the leg is free for its burst, and at most two XFER_RDYs of a leg wait there.
+While both places are taken, an XFER_RDY that the leg would accept waits
+inside the block and is not yet accepted. It is tried again when the transfer
+logic takes the next one and at every tick (1,024 core_clk cycles), and each
+try restarts the leg's XFER_RDY timeout. With an XFER_RDY timeout of two ticks
+or more, a leg therefore does not fail while such an XFER_RDY waits, however
+long the AXI reads of earlier bursts are held. The wait never depends on the
+other leg, and frames at the head of every other lane are handled meanwhile.
+Frames of one lane are handled in the order they arrive. The block holds the
+first waiting XFER_RDY of each leg aside, so the frames behind it move on, but
+a second waiting XFER_RDY of the same leg stays at the head of its lane. The
+frames behind that one wait with it and are not tried, so a RESPONSE or a
+further XFER_RDY among them can still time out.
 
 A RESPONSE accepted for a live leg ends that leg, even when data is still
 due, and its SCSI status gives the leg status 0 (GOOD) or 1
