@@ -119,8 +119,9 @@ Each lane's parser holds one decoded XFER_RDY or RESPONSE. RESPONSEs go
 straight to the merger. The intake handles XFER_RDYs and ends of bursts one
 job at a time. A job locks the context row, reads the command half, checks
 the XFER_RDY against the leg's row and writes the row back. It is handed to
-its leg's slot in the same cycle as that write, and each leg has one slot,
-which stays full until the dispatcher has given the previous burst a lane.
+its leg's slot in the same cycle as that write. Each leg has one slot, which
+stays full until the dispatcher takes its XFER_RDY, and the dispatcher takes
+one only after it has found a lane for the one it holds.
 
 A job never waits for a full slot, because that wait can last as long as AXI
 reads are held, and it would stop the other leg and the drain after a
@@ -130,16 +131,18 @@ for the leg and parks the XFER_RDY:
 * The first parked XFER_RDY of a leg moves into that leg's held register,
   which frees its lane.
 * Any further one stays at the head of its lane, and the lane is skipped
-  until the slot empties.
+  until the slot empties or the next tick.
 
 A parked XFER_RDY is tried again when its slot empties, the held one ahead
 of the lanes, and at every tick of the supervisor's timer, so its leg's
 XFER_RDY timeout keeps restarting. A lane holds its frames in order, so a
-RESPONSE behind a parked XFER_RDY in the same lane waits too. A second held
-register per leg would move one more, but the top has no room for it under
-the 66,000-cell limit. The two held registers of 72 bits (context, transfer
-tag, 24-bit offset and length) and the eight lane flags cost about 150
-registers and 210 cells in all.
+RESPONSE behind an XFER_RDY parked at the head of its lane waits too. The two
+held registers of 72 bits (context, transfer tag, 24-bit offset and length),
+the eight lane flags and their control cost about 160 registers and 210
+cells, measured on ``9a07401`` in the record "Receive intake waits". A
+second held register per leg would move one more frame out of its lane, but
+it would cost about as much again, and the top has 430 cells left under its
+limit of 66,000.
 
 Partition units
 ~~~~~~~~~~~~~~~
