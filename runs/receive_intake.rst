@@ -25,10 +25,11 @@ job also kept the drain after a release from ending.
 
 Two faults remained once the intake stopped waiting with a job in hand, and
 the fix covers both. An XFER_RDY that waits for its own leg's slot is not
-accepted, so its leg still timed out while the reads were held. And a frame
-behind a waiting XFER_RDY in the same lane waits with it. A copy of the
-intake that only skipped such lanes (built outside the repository, with a
-monitor of the intake's jobs) ended write 27 in XFER_RDY_TIMEOUT on leg B.
+accepted, so on ``95e4d5c``, which only skips such lanes, write 27 still
+timed out on leg A while the reads were held. And a frame behind a waiting
+XFER_RDY in the same lane waits with it. A copy that also restarted the
+timeout, but had no held registers (built outside the repository, with a
+monitor of the intake's jobs), ended write 27 in XFER_RDY_TIMEOUT on leg B.
 Target 13's XFER_RDY for that leg queued in lane 6 behind the XFER_RDY of
 write 24 (context 5), which had waited at the lane's head since 15,443.8 ns.
 The slot emptied at 22,981.8 ns, and the XFER_RDY of write 27 reached the
@@ -104,6 +105,11 @@ runs from random starts, seeds 1, 2, 3
 ``3d38139``, the same                   33 of 36 pass. late_response fails from every start, with
                                         writes 24 and 27 in XFER_RDY_TIMEOUT
 ======================================= ==================================================================
+
+The sign-off bench check and the size check were repeated on ``22f3b45``,
+whose RTL differs from ``9a07401`` only in comments, with the same results
+(``so_bench_final``, ``so_size_final``: 25 of 26 items, lane_frame_cycles
+266, 65,570 kit cells).
 
 The rest of the late_response failure in the sign-off check is the bench
 fault that the stale-frame record gives. The phase holds the AXI reads until
