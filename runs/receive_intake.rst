@@ -133,6 +133,19 @@ in the copy of the bench's late_response, which stops at the first error:
 
     [15716.0 ns] %Error: sme_rx_intake.sv:655: Assertion failed in sme_tb.dut.u_rx_intake.unnamedblk7: lane 2 waits for a slot with no XFER_RDY at its head
 
+The arrival check of the top was seen to fire through a held register on a
+copy that parks every XFER_RDY found with its slot full, hands held ones
+over unchecked, and ends the drain without waiting for the held registers.
+The late XFER_RDY of context 0 left lane 2 for the held register, so the
+drain ended and the new write took context 0 before the XFER_RDY was handed
+over::
+
+    [23121.0 ns] %Error: sataran_sme.sv:1089: Assertion failed in sme_tb.dut.unnamedblk5: XFER_RDY taken for context 0 arrived at 19276.7 ns, before the context was taken at 23074.1 ns
+
+The same copy with the drain intact sent the stale burst while context 0 was
+still free, which the check allows and the bench reports as "DATA for no
+open write".
+
 Synthesis of the top, with the size check of the sign-off command on
 ``3d38139`` and ``9a07401`` (``so_size``), which took the partition's views
 from the partition build of main. ``95e4d5c`` was synthesized only.
@@ -170,5 +183,4 @@ Not done
 The bench was not changed, so late_response still fails the sign-off check.
 The gate-level runs, mutants, equivalence and the layout were not run on
 this RTL. The bench has no directed run that parks two XFER_RDYs of one leg
-in one lane with a RESPONSE behind them, and the arrival check in the top
-was not seen to fire on its new path through the held registers.
+in one lane with a RESPONSE behind them.
