@@ -136,9 +136,10 @@ in the copy of the bench's late_response, which stops at the first error:
 The arrival check of the top was seen to fire through a held register on a
 copy that parks every XFER_RDY found with its slot full, hands held ones
 over unchecked, and ends the drain without waiting for the held registers.
-The late XFER_RDY of context 0 left lane 2 for the held register, so the
-drain ended and the new write took context 0 before the XFER_RDY was handed
-over::
+The late XFER_RDY of context 0 was written into its lane's FIFO before the
+release, and it was handed over after the drain had seen every lane empty
+and the intake idle, so it was waiting in a held register when the new write
+took context 0::
 
     [23121.0 ns] %Error: sataran_sme.sv:1089: Assertion failed in sme_tb.dut.unnamedblk5: XFER_RDY taken for context 0 arrived at 19276.7 ns, before the context was taken at 23074.1 ns
 
