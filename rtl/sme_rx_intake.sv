@@ -454,9 +454,9 @@ module sme_rx_intake
 
   // The row write and the hand-over of an XFER_RDY to the transfer logic
   // are one step. When the leg's slot is full, the job writes back only a
-  // new start time for the leg and leaves its XFER_RDY in the lane. The
-  // slot can stay full for microseconds while AXI reads are held, and a
-  // job that waited for it would stop both legs and the drain.
+  // new start time for the leg and parks its XFER_RDY. The slot can stay
+  // full for microseconds while AXI reads are held, and a job that waited
+  // for it would stop both legs and the drain.
   assign row_request_valid = state == LOCK || (state == WRITE && job_write);
   assign row_request_write = state == WRITE;
   assign row_request_peek = 1'b0;
