@@ -106,10 +106,11 @@ runs from random starts, seeds 1, 2, 3
                                         writes 24 and 27 in XFER_RDY_TIMEOUT
 ======================================= ==================================================================
 
-The sign-off bench check and the size check were repeated on ``22f3b45``,
-whose RTL differs from ``9a07401`` only in comments, with the same results
-(``so_bench_final``, ``so_size_final``: 25 of 26 items, lane_frame_cycles
-266, 65,570 kit cells).
+The sign-off bench check and the size check were repeated on ``22f3b45``
+and on ``9876bb4``, whose RTL differs from ``9a07401`` only in comments, with
+the same results (``so_bench_final``, ``so_size_final``, ``so_bench_head``,
+``so_size_head``: 25 of 26 items, lane_frame_cycles 266, 65,570 kit cells).
+The four-state check also passes on ``9876bb4``, RTL and netlist.
 
 The rest of the late_response failure in the sign-off check is the bench
 fault that the stale-frame record gives. The phase holds the AXI reads until
