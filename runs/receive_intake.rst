@@ -50,18 +50,18 @@ full, and then writes back only a new start tick for the leg:
 * the first parked XFER_RDY of each leg moves into that leg's held
   register, which frees its lane,
 * a further one stays at the head of its lane, and the lane is skipped until
-  the slot empties.
+  the slot empties or the next tick.
 
 A parked XFER_RDY is tried again when its slot empties, the held one ahead
 of the lanes, and at every tick, so each try restarts the leg's XFER_RDY
 timeout. The lane's event is taken only when its XFER_RDY is dropped, handed
 over or held, which keeps the frames of a lane in order. The drain now also
 waits until both held registers are empty. Ends of bursts are no longer
-written back late behind a job that waits for its slot. The interface description (Write
-flow, Contexts, Leg failures) gives the wait and the timeout restart, and
-the plan (Receive intake) the design.
+written back late behind a job that waits for its slot. The interface
+description (Write flow, Contexts, Leg failures) gives the wait and the
+timeout restart, and the plan (Receive intake) the design.
 
-Two assertions in the intake state the rule. An XFER_RDY at the head of a
+Three assertions in the intake state the rule. An XFER_RDY at the head of a
 lane, and a held XFER_RDY, must be dropped, handed over or parked within
 1,024 cycles unless it is parked while its own leg's slot is full. A lane
 marked waiting must still hold an XFER_RDY at its head. The arrival check in
@@ -74,12 +74,13 @@ eight lanes and the two held registers brought it to 65,570.
 Results
 -------
 
-Every run below uses Verilator 5.046 with ``--x-initial unique
---x-assign unique`` and starts from zeros, except the random starts
-(``+verilator+rand+reset+2 +verilator+seed+N``). The copies of the bench were built
-outside the repository and are not kept. In the copy of the bench, the
-stale-frame phase of late_response lets the AXI reads go 2 us after the new
-write is offered, or 300 ns after it is taken if that comes first.
+Every run below uses Verilator 5.046 with ``--x-initial unique --x-assign
+unique`` and starts from zeros, except the random starts
+(``+verilator+rand+reset+2 +verilator+seed+N``). The copies of the bench
+were built outside the repository and are not kept. In the copy of the
+bench, the stale-frame phase of late_response lets the AXI reads go 2 us
+after the new write is offered, or 300 ns after it is taken if that comes
+first.
 
 ======================================= ==================================================================
 run                                     result
@@ -171,10 +172,11 @@ frame behind it in that lane waits until the leg's slot empties. This
 includes RESPONSEs, which the old intake let pass while its job waited, and
 a RESPONSE timeout of another command can then expire. It also includes a
 third XFER_RDY of the leg, whose timeout is not restarted. A further held
-register per leg would cover one more frame, but the top has no room for it.
+register per leg would cover one more frame, but it would cost about as much
+again as the first, with 430 cells left under the limit.
 
 With an XFER_RDY timeout of one tick, a leg can still time out between a
-tick and the try that follows it. The bench sets two ticks or more.
+tick and the try that follows it. Every bench run sets two ticks or more.
 
 While AXI reads are held, parked XFER_RDYs stay in the block, so a drain
 after a release still waits for the reads.
