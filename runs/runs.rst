@@ -36,6 +36,8 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 23    sataran    65,131   global    -920       -8,143,988   1    63       \-     80,486     ``sataran_sme_route.rst``
 24    sataran    65,131   global    -1,059     -9,089,998   3    1        \-     80,487     ``sataran_sme_route.rst``
 25    sataran    65,131   detailed  -1,062     -9,192,418   2    1        48,910 80,487     ``sataran_sme_route.rst``
+26    sme_lane   21,146   final     -29        -29          19   0        0      4,670      ``sme_lane_signoff.rst``
+27    sataran    65,201   detailed  -563       -6,232,143   5    0        5,969  84,043     ``sataran_sme_route.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -77,4 +79,8 @@ run   flow
 23    as 22, with a hold strip for the first pass-through stage and leg A's table lowered (dropped)
 24    as 22, with the hold strip and leg A's table facing west
 25    as 24, with no clock net over 100 um and no slew repair on the global routes
+26    partition of run 15 rebuilt on ``384f7b8`` (128-cycle back-off); its WNS is the flow's
+      600 ps bound on ``scan_en``, which sign-off holds by case analysis (setup +35.6 ps)
+27    flow of run 25 on ``73f6697``: guides and repeater columns out, an hour of detailed
+      routing; WNS and TNS from the router's extraction after routing
 ===== =========================================================================

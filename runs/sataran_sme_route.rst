@@ -182,3 +182,42 @@ flat timing or clock measurement across the hierarchy (``make
 measure-flat``) was made on this layout. The rx_clk trees were not reported
 by the flow. Every figure rests on the SRAMs' typical-only views and is an
 estimate.
+
+Run 27: the routing floorplan on the merged RTL
+-----------------------------------------------
+
+The routing floorplan of run 25, together with the top RTL of the placement
+work (per-lane initiator copies, the two-step burst end) and the fixed
+XFER_RDY timeout start, was placed, given its trees and routed on
+``73f6697``, with an hour for detailed routing (``make final-sataran_sme``,
+eight threads). The data-flow guides and the repeater columns of the
+placement work were taken out first: with them the full global route
+overflowed by 72,457 tracks in the north strip (``runs/top_rtl_paths.rst``).
+
+====================================== ==================================
+figure                                 run 27
+====================================== ==================================
+placement, core_clk (flow, SS)         -564 ps
+congestion trial, five rounds          774 tracks
+global route after the tree            0 tracks of overflow
+after the tree, func24 (flow)          -1,124 ps SS setup, +1.3 ps FF hold
+detailed routing, one hour             5,969 violations (from 48,910)
+routed, router's extraction            -562.5 ps SS setup, +5.4 ps FF hold
+design area                            84,043 um2, 70% of the core
+====================================== ==================================
+
+The count fell in every pass (13,211 after the fifth iteration, 2,252 in
+the seventh) when the hour ran out. The final stage wrote the database,
+netlist, per-mode constraints and the merged GDS (230 cells below
+``sataran_sme``), but extraction refused the layout with its shorts::
+
+    [ERROR RCX-0577] 998 faults of the layout; no parasitics are kept.
+    final: no SPEF, extraction refused the layout: RCX-0577
+
+A whole sign-off run was started on this layout from a checkout of
+``73f6697``. While it ran, a later build in the same folder re-synthesized
+the top from a newer RTL and overwrote the synthesized netlist that the run
+reads, so its results are not taken as a sign-off of this layout. Its layout
+checks read only the routed DEF and GDS; among them ``lvs`` found 363 shorts
+and 82 opens, and the timing checks could not read the extracted parasitics
+(``STA-1670``, a syntax error in the SPEF of the shorted layout).
