@@ -69,7 +69,28 @@ report_cts
 
 # Hang each SRAM on the nearest leaf of the register tree
 # A leaf is a net from a tree buffer to core_clk register clock pins. Gated
-# leaves are left out, so that an SRAM never waits for a clock gate.
+# leaves are left out, so that an SRAM never waits for a clock gate: a leaf
+# counts only if the chain of tree buffers above it reaches the clock root
+# without passing a clock gate.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 1 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 0 }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return 1 }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return 0 }
+    set net $input
+  }
+  return 0
+}
 set leaves {}
 foreach cell [all_registers -clock core_clk -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -82,6 +103,7 @@ foreach cell [all_registers -clock core_clk -cells] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { continue }
+  if {![ungated_leaf $net]} { continue }
   set box [$driver getBBox]
   dict set leaves $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
