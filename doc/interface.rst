@@ -55,6 +55,8 @@ port                     dir   clock        use
 The AXI master always reads 32-byte beats as INCR bursts, so ARSIZE is 5 and
 ARBURST is 1. The integrator ties those inputs of the interconnect. Read
 responses may return out of order between IDs and in order within one ID.
+The fetch issues every read on ID 0 (``axi_arid`` is tied low), so its beats
+return in order, and it does not read ``axi_rid``.
 
 Partition ports
 ---------------

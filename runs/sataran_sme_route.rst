@@ -221,3 +221,18 @@ reads, so its results are not taken as a sign-off of this layout. Its layout
 checks read only the routed DEF and GDS; among them ``lvs`` found 363 shorts
 and 82 opens, and the timing checks could not read the extracted parasitics
 (``STA-1670``, a syntax error in the SPEF of the shorted layout).
+
+The layout of run 27 is not functional. In the sign-off run's gate-level
+simulation the workload failed on its final netlist from every start (a
+watchdog at 35 us), and equivalence found 9 of the 20 SRAM clock pins apart
+from the synthesized netlist::
+
+    fail macros: 9 of 3292 macro inputs differ from the synthesised netlist: u_transfer.u_staging.g_bank[2].u_low.u_macro/clk, ...
+
+The tree stage takes the SRAM clock pins off core_clk before the trees are
+built and hangs each on the nearest ungated register leaf afterwards, but it
+judged a leaf by its own driver only, so nine SRAMs went onto leaves below
+clock gates (``clknet_leaf_10__026151_`` under the ``GCLK`` of an ICG) and
+stopped whenever their gate's unit was idle. The stage now follows each
+leaf's chain of tree buffers up to the root and leaves out any that passes a
+clock gate (``a69227c``). Run 27 was made before that fix.

@@ -65,6 +65,17 @@ stage = "layout"
 reason = "the floorplan swaps every flop for its scan twin and placement stitches the chains"
 
 # Asynchronous inputs
+# One AXI read ID
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[*]"]
+reason = "the fetch issues every read on ID 0, so its beats return in order; the interface description says so"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[*]"]
+reason = "with every read on ID 0 the beats need no ID to be matched to their read"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
@@ -95,8 +106,8 @@ reason = "release queue words and mailbox words, held until the handshake that q
 
 [[crossing]]
 scheme = "static"
-from = ["u_registers.initiator_address", "u_registers.target_address"]
-reason = "ring registers that firmware writes only while no command uses them"
+from = ["g_initiator[*].copy", "u_registers.target_address"]
+reason = "ring registers that firmware writes only while no command uses them; each lane's copy of the initiator address follows its register one ring_clk cycle later"
 
 # Scan ports
 [[crossing]]
