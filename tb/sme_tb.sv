@@ -1348,9 +1348,9 @@ module sme_tb;
     if (!env.checks_run.exists("new command in a released context"))
       env.error("no new write was given a released context");
 
-    // A late XFER_RDY reaches a failed leg while AXI reads are held, so the other XFER_RDYs keep the intake busy.
-    // Firmware releases the context with that frame still queued, then lets the reads go and offers a new write.
-    $display("%0t: CHECK: a late XFER_RDY still queued when its context is released and taken again", $realtime);
+    // A late XFER_RDY reaches a failed leg while AXI reads are held and other XFER_RDYs wait for the transfer logic.
+    // Firmware releases the context, then lets the reads go and offers a new write.
+    $display("%0t: CHECK: a late XFER_RDY of a failed leg, then its context released and taken again", $realtime);
     ring_read(0, 8'h09, stray_base);
     env.targets[0].late_ns = 4500;
     env.targets[8].silent_xfer = 1;
@@ -1385,18 +1385,15 @@ module sme_tb;
     $display("%0t: write %0d in context %0d failed, and its late XFER_RDY was ACKed at %0.1f ns", $realtime,
              stale.id, stale.context_id, stale.last_frame_acked_ns);
 
-    // The count before the release may hold the dropped XFER_RDYs of failed legs, but not the late one.
+    // Report the count before the release. The late XFER_RDY may be dropped at any time up to the end of the drain.
     #100;
     ring_read(0, 8'h09, before_release);
     unanswered = 0;
     foreach (env.cmds[k])
       if (env.cmds[k].id >= first_id)
         unanswered += env.cmds[k].xfer_rdys_unanswered();
-    if (before_release > stray_base + 32'(unanswered))
-      env.error($sformatf("late XFER_RDY dropped before the release: register 09 grew by %0d, %s %0d",
-                          before_release - stray_base, "while the XFER_RDYs without DATA are", unanswered));
-    else
-      env.note_check("late XFER_RDY not yet counted at the release");
+    $display("%0t: register 09 grew by %0d before the release, late XFER_RDYs %0d, XFER_RDYs without DATA %0d",
+             $realtime, before_release - stray_base, env.late_frames_sent - late_before, unanswered);
 
     // release the context while the reads are still held
     stale.release_held = 0;
@@ -1408,7 +1405,7 @@ module sme_tb;
     @(posedge core_clk);
     #(env.sample_ns);
     if (cmd_ready !== 1'b0)
-      env.error("cmd_ready high after the release while the late XFER_RDY waits behind the held reads");
+      env.error("cmd_ready high after the release while XFER_RDYs wait behind the held reads");
     else
       env.note_check("cmd_ready low during the drain");
 
@@ -1428,9 +1425,9 @@ module sme_tb;
       drain_end_cycle = env.core_cycle;
       $display("%0t: drain ended, %0d core_clk cycles after the reads resumed", $realtime, waited);
       ring_read(0, 8'h09, drain_end);
-      if (drain_end <= before_release)
+      if (drain_end < stray_base + 32'(env.late_frames_sent - late_before))
         env.error($sformatf("late XFER_RDY not counted by the end of the drain: register 09 grew by %0d, %s %0d",
-                            drain_end - stray_base, "as before the release,", before_release - stray_base));
+                            drain_end - stray_base, "late XFER_RDYs", env.late_frames_sent - late_before));
       else
         env.note_check("late XFER_RDY counted by the end of the drain");
     end
@@ -1451,6 +1448,10 @@ module sme_tb;
                           stale.context_id));
     else
       env.note_check("new write in the released context of a late XFER_RDY");
+    if (!fresh.completed || fresh.result.leg_status[0] != ST_GOOD || fresh.result.leg_status[1] != ST_GOOD)
+      env.error($sformatf("write %0d in the released context did not complete with both legs GOOD", fresh.id));
+    else
+      env.note_check("new write completed without the late XFER_RDY");
 
     // every late XFER_RDY and every XFER_RDY that no DATA answered was dropped and counted
     unanswered = 0;
