@@ -1368,8 +1368,15 @@ module sme_tb;
     stale.release_held = 1;
     first_id = stale.id;
     issue(stale);
-    for (int i = 0; i < 8; i++)
-      issue(env.new_cmd(holders[i % 4], 8 + holders[i % 4], 2048));
+    // Give each holder three writes, so XFER_RDYs of leg A park at the heads of its lanes and the late one waits
+    // behind them until the reads resume. A holder grants two bursts at a time, and frames behind a parked
+    // XFER_RDY are not tried, so any holder leg may end in XFER_RDY_TIMEOUT while the reads are held.
+    for (int i = 0; i < 12; i++) begin
+      c = env.new_cmd(holders[i % 4], 8 + holders[i % 4], 2048);
+      c.allow_status(0, ST_XFER_RDY_TIMEOUT);
+      c.allow_status(1, ST_XFER_RDY_TIMEOUT);
+      issue(c);
+    end
 
     // wait for the failed write's completion and for its late XFER_RDY to be taken in by a lane
     for (waited = 0; (!stale.completed || stale.late_frames_due > 0) && waited < 20000; waited += 10)
@@ -1394,6 +1401,10 @@ module sme_tb;
         unanswered += env.cmds[k].xfer_rdys_unanswered();
     $display("%0t: register 09 grew by %0d before the release, late XFER_RDYs %0d, XFER_RDYs without DATA %0d",
              $realtime, before_release - stray_base, env.late_frames_sent - late_before, unanswered);
+    if (before_release < stray_base + 32'(env.late_frames_sent - late_before))
+      env.note_check("late XFER_RDY still inside the block at the release");
+    else
+      $display("%0t: the late XFER_RDY was dropped before the release, so the drain does not meet it", $realtime);
 
     // release the context while the reads are still held
     stale.release_held = 0;
