@@ -332,3 +332,144 @@ The gate-level runs and the mutant check were not run on this bench. The
 check that the late XFER_RDY is still queued at the release is a
 bound on register 0x09, so it cannot tell the late frame from an unanswered
 XFER_RDY of a failed leg that is dropped in its place.
+
+Stale frame dropped before the release
+======================================
+
+On ``9f9b55b`` and later, the receive intake parks an XFER_RDY that waits for
+its leg's transfer logic instead of holding a job (record "Receive intake
+waits"). The sign-off bench check on ``6efde96`` (``so_base``, Verilator
+5.046, from zeros) then passed 25 of 26 items, with one error in
+late_response::
+
+    19572.5 ns: write 19 in context 0 failed, and its late XFER_RDY was ACKed at 19567.4 ns
+    19912.5 ns: context 0 released
+    ERROR 21542.5 ns: late XFER_RDY not counted by the end of the drain: register 09 grew by 1, as before the release, 1
+    register 09 counted 1 in the phase, late XFER_RDYs 1, XFER_RDYs without DATA 0, unconfirmed 0
+
+Cause
+-----
+
+The phase counted one frame in all, and no XFER_RDY was left without DATA,
+so the one count was the late XFER_RDY. It had been counted by the read of
+register 0x09 at 19,772.5 ns, 205 ns after its lane ACKed it and 140 ns
+before the release. Its leg had failed, so the intake dropped it as soon as
+it reached the head of its lane, and nothing in that lane waited for the
+transfer logic. The phase no longer created its case, a stale frame still
+inside the block at the release, and its drain-end check asked for a count
+that had already happened.
+
+The interface description (Contexts) promises that such frames "are dropped
+and counted in register 0x09 of node 0, and they can never be taken for a
+later command in the same context", and that a frame inside the block at the
+release is handled before the drain ends. It does not say when a frame of a
+quarantined context is dropped.
+
+Change
+------
+
+The checks of the phase now follow the interface description (``fcade35``):
+
+* the check that register 0x09 has not counted the late XFER_RDY at the
+  release is dropped, and the count is printed instead,
+* when ``cmd_ready`` rises after the release, register 0x09 must have
+  counted at least the late XFER_RDYs of the phase (only reported since
+  ``03552d7``, see below),
+* the new write in the released context must complete with both legs GOOD,
+* kept: ``cmd_ready`` low after the release has been answered, the new
+  write taken after the drain and in the released context, and the exact
+  count at the end.
+
+To create the case again (``bf72ef7``), each of the four holder targets gets
+three writes instead of two. While the reads are held, XFER_RDYs of leg A
+park at the heads of its lanes and the late XFER_RDY waits behind them. A
+holder grants two bursts at a time, so its third write gets no XFER_RDY
+while the reads are held, and frames behind a parked XFER_RDY are not tried.
+The interface description (Write flow) allows both to end in
+XFER_RDY_TIMEOUT, so every holder leg now allows that status. Before the
+change all holder legs had to end GOOD. The phase notes when the late
+XFER_RDY is still inside the block at the release.
+
+Results
+-------
+
+Copies of the bench and RTL were built outside the repository with the
+sign-off check's Verilator command and run as
+``+verilator+seed+1 +test=late_response +period_ns=0.952``.
+
+=============================================== ============================================================
+run                                             result
+=============================================== ============================================================
+``6efde96``, sign-off bench check (``so_base``) 25 of 26 items, late_response fails as above
+copy of ``fcade35``                             BENCH PASS, 29 writes, 0 errors. Register 0x09 grew by 1
+                                                before the release (the late XFER_RDY), and by 1 in all
+copy of ``fcade35``, intake that never counts   3 errors: the stray counter of the first phase, the
+a dropped XFER_RDY                              drain-end check (grew by 0, late XFER_RDYs 1), and the
+                                                final count
+copy of ``fcade35``, target 11 answering the    1 error: write 28 in the released context did not complete
+new write with CHECK CONDITION                  with both legs GOOD
+copy of ``bf72ef7``                             BENCH PASS, 33 writes, 0 errors. Register 0x09 grew by 0
+                                                before the release, the drain ended at 21,479.3 ns, and
+                                                the phase counted 3: the late XFER_RDY and the XFER_RDYs
+                                                without DATA of writes 24 and 28
+``bf72ef7``, sign-off bench check               26 of 27 items, 12 of 12 runs pass, lane_frame_cycles 266.
+(``so_bench``)                                  The failing item is the pending row of late_response,
+                                                which nothing fails under any more
+seeds 2 to 4 of ``bf72ef7``, copy               seeds 2 and 4 pass, seed 3 fails the drain-end check (see
+                                                below). The case is created on seeds 3 and 4
+``03552d7``, sign-off bench check               12 of 12 runs pass, lane_frame_cycles 266. late_response as
+(``so_bench2``)                                 on ``bf72ef7``, with register 0x09 at 1 at the end of the
+                                                drain
+seeds 1 to 4 of ``03552d7``, copy               BENCH PASS on each, 33 writes, 0 errors. The case is created
+                                                on seeds 1, 3 and 4
+copy of ``bf72ef7`` without the drain in the    2 errors: ``cmd_ready`` high 1.2 ns after the release was
+context map (allocation never held)             answered, and register 0x09 had not counted the late
+                                                XFER_RDY when the new write could be taken
+=============================================== ============================================================
+
+The same bench from seeds 2 to 4 (``+seed=N``) created the case on seeds 3
+and 4 only, and seed 3 failed the drain-end check::
+
+    19172.5 ns: write 19 in context 0 failed, and its late XFER_RDY was ACKed at 19167.5 ns
+    19622.5 ns: context 0 released
+    21195.6 ns: drain ended, 1651 core_clk cycles after the reads resumed
+    ERROR 21292.5 ns: late XFER_RDY not counted by the end of the drain: register 09 grew by 0, late XFER_RDYs 1
+    register 09 counted 1 in the phase, late XFER_RDYs 1, XFER_RDYs without DATA 0, unconfirmed 0
+
+A copy with a monitor of the intake's count pulse and of ``cmd_ready``
+showed the drop at 21,186.3 ns and ``cmd_ready`` rising at 21,194.9 ns, so
+the frame was handled before the drain ended as promised, and the ring read
+that followed did not yet show the count. The interface description gives no
+time by which a count shows in register 0x09 (it gives one only for a release
+in register 0x06). The drain-end read is therefore only reported since
+``03552d7``, and the late XFER_RDY is checked by the exact count at the end of
+the phase and by the new write's completion.
+
+In the copy without the drain, the late XFER_RDY was still dropped after the
+new write had taken context 0, and no target saw a wrong transfer tag, so
+only the two checks above caught the early allocation. Since ``03552d7`` the
+second one is only reported, so the ``cmd_ready`` check alone catches such a
+fault in this phase. The copy that never counts a dropped XFER_RDY is still
+caught there by the final count.
+
+A copy of ``fcade35`` with three writes per holder, at most 24 writes
+outstanding and no allowance for XFER_RDY_TIMEOUT ended with 5 errors, all
+holder legs in XFER_RDY_TIMEOUT (writes 29, 30 and 31 on leg A from
+18,016 ns, writes 24 and 28 after the reads resumed), and the late XFER_RDY
+was still inside the block at the release. Four writes per holder gave 9
+such errors and the same case.
+
+Not done
+--------
+
+Whether the late XFER_RDY is still inside the block at the release depends
+on the timing of the run, and seed 2 drops it before the release. The phase
+only reports this, because the interface description does not say when such
+a frame is dropped. A run that drops it early does not exercise the case,
+which is then covered only by the two arrival checks in the top: each
+XFER_RDY handed to the transfer logic, and each RESPONSE that the merger
+accepts, must have been written into its lane's receive FIFO after its
+context was last taken. The count in register
+0x09 has no specified read time, so the bench cannot tell from it whether
+the late XFER_RDY was counted before the new write was taken. The mutant
+check and the gate-level runs were not run on this bench.
