@@ -420,6 +420,8 @@ seeds 2 to 4 of ``bf72ef7``, copy               seeds 2 and 4 pass, seed 3 fails
 ``03552d7``, sign-off bench check               12 of 12 runs pass, lane_frame_cycles 266. late_response as
 (``so_bench2``)                                 on ``bf72ef7``, with register 0x09 at 1 at the end of the
                                                 drain
+``c3256a3``, sign-off bench check with the      26 of 26 items, lane_frame_cycles 266
+pending row removed (``so_bench3``)
 seeds 1 to 4 of ``03552d7``, copy               BENCH PASS on each, 33 writes, 0 errors. The case is created
                                                 on seeds 1, 3 and 4
 copy of ``bf72ef7`` without the drain in the    2 errors: ``cmd_ready`` high 1.2 ns after the release was
