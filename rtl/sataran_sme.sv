@@ -993,12 +993,12 @@ module sataran_sme
   always_ff @(posedge core_clock) if (!core_rst_n) checks_on <= 1'b1;
 
   // A received frame is taken only for a command whose context was taken
-  // before the frame was written whole into its lane's receive FIFO. The
-  // time of that write follows the frame across the boundary, through the
-  // parser and on to the intake's job, its held XFER_RDYs or the merger. A
-  // lane whose FIFO closes loses the frames in it.
+  // before the frame left its partition whole. The time it left follows the
+  // frame through the top's receive slice and parser to the intake's job, its
+  // held XFER_RDYs or the merger. The stamp is taken at the partition's port
+  // so that the check runs with a partition netlist as well; a frame that
+  // waits inside the partition across a release is left to the bench.
   realtime context_taken [CONTEXTS];
-  realtime lane_arrivals [LANES][$];
   realtime top_arrivals [LANES][$];
   realtime event_arrived [LANES];
   realtime held_arrived [2];
@@ -1006,37 +1006,6 @@ module sataran_sme
   realtime response_arrived;
   realtime merger_arrived;
   logic [1:0] xfr_valid_before;
-
-  logic [LANES-1:0] lane_fifo_clock;
-  logic [LANES-1:0] lane_frame_written;
-  logic [LANES-1:0] lane_fifo_open;
-
-  assign lane_fifo_clock = {u_lane7.u_rxf_fifo.wr_clk, u_lane6.u_rxf_fifo.wr_clk, u_lane5.u_rxf_fifo.wr_clk,
-                            u_lane4.u_rxf_fifo.wr_clk, u_lane3.u_rxf_fifo.wr_clk, u_lane2.u_rxf_fifo.wr_clk,
-                            u_lane1.u_rxf_fifo.wr_clk, u_lane0.u_rxf_fifo.wr_clk};
-  assign lane_frame_written = {u_lane7.u_rxf_fifo.wr_push && u_lane7.u_rxf_fifo.wr_last,
-                               u_lane6.u_rxf_fifo.wr_push && u_lane6.u_rxf_fifo.wr_last,
-                               u_lane5.u_rxf_fifo.wr_push && u_lane5.u_rxf_fifo.wr_last,
-                               u_lane4.u_rxf_fifo.wr_push && u_lane4.u_rxf_fifo.wr_last,
-                               u_lane3.u_rxf_fifo.wr_push && u_lane3.u_rxf_fifo.wr_last,
-                               u_lane2.u_rxf_fifo.wr_push && u_lane2.u_rxf_fifo.wr_last,
-                               u_lane1.u_rxf_fifo.wr_push && u_lane1.u_rxf_fifo.wr_last,
-                               u_lane0.u_rxf_fifo.wr_push && u_lane0.u_rxf_fifo.wr_last};
-  assign lane_fifo_open = {u_lane7.u_rxf_fifo.rd_active, u_lane6.u_rxf_fifo.rd_active, u_lane5.u_rxf_fifo.rd_active,
-                           u_lane4.u_rxf_fifo.rd_active, u_lane3.u_rxf_fifo.rd_active, u_lane2.u_rxf_fifo.rd_active,
-                           u_lane1.u_rxf_fifo.rd_active, u_lane0.u_rxf_fifo.rd_active};
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_arrival
-    always @(posedge lane_fifo_clock[lane]) begin
-      if (lane_frame_written[lane] === 1'b1) begin
-        lane_arrivals[lane].push_back($realtime);
-      end
-    end
-
-    always @(negedge lane_fifo_open[lane]) begin
-      lane_arrivals[lane].delete();
-    end
-  end
 
   always_ff @(posedge core_clock) begin
     xfr_valid_before <= xfr_valid;
@@ -1049,8 +1018,8 @@ module sataran_sme
         context_taken[pick_context] <= $realtime;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_rxf_valid[lane] && lane_rxf_ready[lane] && lane_rxf_eof[lane] && lane_arrivals[lane].size() != 0) begin
-          top_arrivals[lane].push_back(lane_arrivals[lane].pop_front());
+        if (lane_rxf_valid[lane] && lane_rxf_ready[lane] && lane_rxf_eof[lane]) begin
+          top_arrivals[lane].push_back($realtime);
         end
         if (rxf_valid[lane] && rxf_ready[lane] && rxf_eof[lane] && top_arrivals[lane].size() != 0) begin
           event_arrived[lane] <= top_arrivals[lane].pop_front();
