@@ -38,6 +38,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 25    sataran    65,131   detailed  -1,062     -9,192,418   2    1        48,910 80,487     ``sataran_sme_route.rst``
 26    sme_lane   21,146   final     -29        -29          19   0        0      4,670      ``sme_lane_signoff.rst``
 27    sataran    65,201   detailed  -563       -6,232,143   5    0        5,969  84,043     ``sataran_sme_route.rst``
+28    sataran    \-       global    -1,292     -11,316,092  1    77       \-     82,044     ``sataran_sme_route.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -83,4 +84,6 @@ run   flow
       600 ps bound on ``scan_en``, which sign-off holds by case analysis (setup +35.6 ps)
 27    flow of run 25 on ``73f6697``: guides and repeater columns out, an hour of detailed
       routing; WNS and TNS from the router's extraction after routing
+28    flow of run 27 on ``a69227c`` (frozen RTL, SRAMs on ungated leaves only); WNS, TNS and
+      hold after the tree; global routing stopped with overflow (GRT-0232)
 ===== =========================================================================

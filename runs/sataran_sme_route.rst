@@ -236,3 +236,24 @@ clock gates (``clknet_leaf_10__026151_`` under the ``GCLK`` of an ICG) and
 stopped whenever their gate's unit was idle. The stage now follows each
 leaf's chain of tree buffers up to the root and leaves out any that passes a
 clock gate (``a69227c``). Run 27 was made before that fix.
+
+Run 28: the frozen RTL with the fixed SRAM clocks
+-------------------------------------------------
+
+The same flow on ``a69227c`` (the RTL of the freeze, and the tree stage that
+hangs the SRAMs only on ungated leaves) placed the top at -604 ps on
+core_clk and built the trees with all 20 SRAMs on leaves of the ungated
+core_clk tree (668 ungated leaves, -1,292 ps SS setup and +1.4 ps FF hold
+after the tree, flow constraints). Global routing did not converge::
+
+    global_route: overflow 77 tracks in 43 reported gcells
+    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 14440. ...
+    [WARNING GRT-9012] 26% of the die asks for more than detailed routing can fill, up to 156% near (172.1, 196.1) um.
+    [ERROR GRT-0232] Routing congestion too high.
+
+The first route after the tree kept 77 tracks of overflow, and the route
+after hold repair stopped with the error above, so the run ends at global
+routing and no detailed routing, GDS or sign-off followed. The netlist
+differs from run 27 in the receive drain and the new receive intake, and
+the congestion sits again in the north strip near x = 172 um. The cause was
+not traced further in this pass.
