@@ -247,9 +247,11 @@ core_clk tree (668 ungated leaves, -1,292 ps SS setup and +1.4 ps FF hold
 after the tree, flow constraints). Global routing did not converge::
 
     global_route: overflow 77 tracks in 43 reported gcells
-    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 14440. ...
-    [WARNING GRT-9012] 26% of the die asks for more than detailed routing can fill, up to 156% near (172.1, 196.1) um.
     [ERROR GRT-0232] Routing congestion too high.
+
+The router's own note put a quarter of the die above what detailed routing
+can fill, up to 156% near (172, 196) um, and the incremental route after
+repair left an overflow of 14,440 before it stopped.
 
 The first route after the tree kept 77 tracks of overflow, and the route
 after hold repair stopped with the error above, so the run ends at global
