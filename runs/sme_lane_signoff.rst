@@ -283,3 +283,21 @@ equiv, rtl   pass (final netlist to synthesis and to the RTL)
 The flow's own report of the routed partition reads -29.1 ps at SS; that
 path is the flow constraints' 600 ps bound on ``scan_en``, which the
 sign-off modes hold by case analysis.
+
+Gate-level simulation on the frozen RTL
+---------------------------------------
+
+With the bench of ``c3256a3`` and the partition rebuilt from the frozen RTL
+(the same partition RTL as ``384f7b8``), a run of ``gatesim`` alone
+(``--only gatesim --out build/so_lane_gatesim2`` on ``a9764a5``) passed all
+24 runs, twelve on the synthesized and twelve on the final netlist, from
+seeds 1 to 3 and from all ones::
+
+    FAIL  gatesim      24 of 25 items passed, 755 s
+            fail pending/*: nothing fails under the pending row sme_lane:gatesim: remove the row
+
+The row is removed. A run of ``mutants`` alone on ``2e17d09`` caught 24 of
+30, with the six survivors that ``signoff/pending`` lists, and coverage read
+94.5% of lines and 91.9% of branches (``so_mut_lane``). No whole run of the
+partition has been made since, so ``record`` still holds the first run's
+figures.
