@@ -57,16 +57,21 @@ fence staging_arbiter [list [expr {$centre - $centre_gap / 2.0}] $north_y [expr 
 # Left free, both register stages of each side sat beside the banks, so the
 # last segment ran about 300 um to the lane 0 and lane 7 gearboxes. The first
 # stage goes above the outer staging pair and the second above the frame
-# buffer of lane 1 or lane 6, which leaves segments of about 150 um or less.
+# buffer of the lane nearest the centre (3 or 4), so every bit runs outward and
+# the last segment is about 150 um. With the second stage above lane 1 or
+# lane 6, the bus ran out past the inner lanes and back, so twice the bus
+# crossed the strip there, and routing overflowed at the stage boxes. The
+# boxes are twice a lane guide wide, which halves the edge that the bus
+# crosses into each of them.
 proc stage_box {x_centre y_bottom members} {
-  global lane_guide row_height
+  global stage_width row_height
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set height [expr {ceil(2.0 * $area / $lane_guide / $row_height) * $row_height}]
-  return [list [expr {$x_centre - $lane_guide / 2.0}] $y_bottom [expr {$x_centre + $lane_guide / 2.0}] [expr {$y_bottom + $height}]]
+  set height [expr {ceil(2.0 * $area / $stage_width / $row_height) * $row_height}]
+  return [list [expr {$x_centre - $stage_width / 2.0}] $y_bottom [expr {$x_centre + $stage_width / 2.0}] [expr {$y_bottom + $height}]]
 }
 proc centre_x {inst} {
   set box [$inst getBBox]
@@ -75,18 +80,34 @@ proc centre_x {inst} {
 proc top_y {inst} {
   return [microns [[$inst getBBox] yMax]]
 }
+# Find the lowest height above every SRAM under a column
+proc clear_above {x1 x2} {
+  global srams macro_halo
+  set y 0.0
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] + $macro_halo <= $x1 || [microns [$box xMin]] - $macro_halo >= $x2} { continue }
+    set y [expr {max($y, [top_y $inst] + $macro_halo)}]
+  }
+  return $y
+}
 set above_staging [expr {[top_y [lindex $staging 0]] + $macro_halo}]
-foreach side {west east} outer_bank [list [lrange $staging 0 1] [lrange $staging 6 7]] near_lane {1 6} {
+foreach side {west east} outer_bank [list [lrange $staging 0 1] [lrange $staging 6 7]] near_lane {3 4} {
   set first [members [format {^u_transfer\.u_staging\.%s1_data} $side]]
   set second [members [format {^u_transfer\.u_staging\.%s_data} $side]]
   if {[llength $first] != 256 || [llength $second] != 256} {
     error "guides: found [llength $first] and [llength $second] $side read stage flops, expected 256 each"
   }
+  set x [centre_x [dict get $frame_buffers $near_lane]]
+  set y [clear_above [expr {$x - $stage_width / 2.0}] [expr {$x + $stage_width / 2.0}]]
+  set second_box [stage_box $x $y $second]
+  # Keep the first stage 1 um clear of the second on the centre side
   set x [expr {([centre_x [lindex $outer_bank 0]] + [centre_x [lindex $outer_bank 1]]) / 2.0}]
+  if {$side eq "west"} {
+    set x [expr {max($x, [lindex $second_box 2] + 1.0 + $stage_width / 2.0)}]
+  } else {
+    set x [expr {min($x, [lindex $second_box 0] - 1.0 - $stage_width / 2.0)}]
+  }
   fence ${side}_read_first [stage_box $x $above_staging $first] $first
-  set buffer [dict get $frame_buffers $near_lane]
-  set guide [lindex [[$block findRegion lane_$near_lane] getBoundaries] 0]
-  set x [microns [expr {([$guide xMin] + [$guide xMax]) / 2}]]
-  fence ${side}_read_second [stage_box $x [expr {[top_y $buffer] + $macro_halo}] $second] $second
+  fence ${side}_read_second $second_box $second
 }
-

@@ -12,6 +12,7 @@ set site_width 0.054
 set row_height 0.27
 set macro_halo 2.0
 set lane_guide 12.0
+set stage_width 24.0
 set pin_channel 14.0
 set partition_halo 1.0
 set pass_hold_strip 3.0
