@@ -6,7 +6,10 @@ load_stage antenna
 constrain_built_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route on the guides
+# Route on the guides with eight threads
+# The top's detailed route is most of the flow's time. The count is fixed so
+# that every run routes alike.
+set_thread_count 8
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_routing_layer \
   -top_routing_layer $top_routing_layer -droute_time_limit $route_time_limit -verbose 1
 

@@ -53,8 +53,11 @@ detailed_placement
 check_placement -verbose
 
 # Route the repaired cells again
+# As above, overflow left here goes on to detailed routing.
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt} message]} {
+  puts "global_route: $message"
+}
 report_overflow global_route $build_dir/congestion.rpt
 
 # Report timing at both corners
