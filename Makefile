@@ -6,6 +6,8 @@ include tools/tools.mk
 include tools/checks.mk
 
 LEVELS := sme_lane sataran_sme
+# Cores given to each check run of the sign-off command
+CHECK_CORES := 4
 DESIGN_sme_lane := designs/sme_lane.json
 DESIGN_sataran_sme := design.json
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
@@ -71,10 +73,10 @@ check-$(1): place-$(1)
 	@grep -E "^check" build/$(1)/check_floorplan.log
 
 early-$(1): place-$(1)
-	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/ci/$(1)_early
+	signoff run signoff/$(1).toml -j $(CHECK_CORES) --early build/$(1)/place.def --out build/ci/$(1)_early
 
 design-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/ci/$(1)_design
+	signoff run signoff/$(1).toml -j $(CHECK_CORES) --only lock,design,bench,mutants --out build/ci/$(1)_design
 
 endef
 
@@ -233,15 +235,18 @@ expect-failures: final-sme_lane
 ROUTED_CHECKS := routing,antenna,slack
 define routed_rule
 routed-$(1): $$(ROUTED_STAGE_$(1))
-	signoff run signoff/$(1).toml --only $$(ROUTED_CHECKS) --out build/ci/$(1)_routed
+	signoff run signoff/$(1).toml -j $(CHECK_CORES) --only $$(ROUTED_CHECKS) --out build/ci/$(1)_routed
 endef
 ROUTED_STAGE_sme_lane := final-sme_lane
 ROUTED_STAGE_sataran_sme := final-sataran_sme
 $(foreach level,$(LEVELS),$(eval $(call routed_rule,$(level))))
 .PHONY: $(foreach level,$(LEVELS),routed-$(level))
 
+# The bench and mutant runs of both levels go beside the layout, three jobs
+# at a time, which with four cores a check and eight for the top's detailed
+# route keeps within the machine's fifteen.
 ci:
-	$(MAKE) --no-print-directory -k \
+	$(MAKE) --no-print-directory -k -j 3 \
 	  $(foreach level,$(LEVELS),design-$(level)) \
 	  place-sme_lane check-sme_lane early-sme_lane picture-sme_lane routed-sme_lane \
 	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme routed-sataran_sme \
