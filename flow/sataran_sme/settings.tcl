@@ -83,7 +83,10 @@ set repair_setup 0
 set setup_margin 20
 set hold_margin 10
 set shift_sdc constraints/sataran_sme.shift.sdc
-set shift_hold_margin 30
+# Shift hold repair aims at the functional margin. Most scan links land
+# between 10 and 30 ps of hold slack after the tree, and a 30 ps aim put a
+# buffer on 18,000 of them.
+set shift_hold_margin 10
 
 # global routing
 set layer_adjustments {}

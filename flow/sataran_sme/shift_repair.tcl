@@ -17,8 +17,12 @@ report_corners shift_repair
 # Repair without giving back slack
 # Shift runs at 100 MHz, so a repair that also recovers area would size
 # down the cells of functional paths that have slack only here. Setup repair
-# may therefore only size up and add buffers.
-repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal
+# may therefore only size up and add buffers, and swaps no threshold
+# voltage. With swaps allowed, the repair of 39 crossing bounds to the
+# partitions moved 13,470 cells to LVT, and the faster flops then needed
+# 17,089 hold buffers on the scan links.
+repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal \
+  -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
