@@ -28,6 +28,14 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
+# Give the rate mux output its 12G clock as well
+# The constraints carry the 24G clock alone. With both, the view has the
+# transmit arcs of both PLL pins, and the top stops the clock that its mode
+# leaves unselected at the partitions' pins.
+create_generated_clock -name lane_clk_12 -add -source [get_ports tx12_clk] -master_clock tx12_clk -combinational \
+  [get_pins u_rate_clock_mux.u_lane_clock.u_or/Y]
+set_clock_groups -physically_exclusive -group lane_clk -group lane_clk_12
+
 # Write the view
 write_timing_model -library_name sme_lane_$corner $build_dir/sme_lane_$corner.lib
 puts "views: wrote sme_lane_$corner.lib"
