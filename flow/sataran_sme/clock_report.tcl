@@ -53,6 +53,12 @@ proc report_partition_clocks {stage} {
     set inside {}
     for {set lane 0} {$lane < 8} {incr lane} {
       set pin [get_pins u_lane$lane/$clock_name]
+      # Read a pin where the mode stops the clock at the driver of its net
+      if {[get_property $pin arrival_max_rise] < -1e20} {
+        set net [get_nets -of_objects $pin]
+        set pin [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$pin eq ""} { set pin [get_ports -of_objects $net] }
+      }
       set arrival [get_property $pin arrival_max_rise]
       set insertion [view_insertion $clock_name [get_property $pin slew_max_rise]]
       set total [expr {$arrival + $insertion}]
