@@ -143,7 +143,7 @@ report_partition_clocks cts
 # period, since such a miss belongs to the logic.
 repair_design
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -within_reach
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -within_reach
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -76,10 +76,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_A
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # repair after the tree and after global routing
-# Setup repair waits for the logic. With core_clk several hundred ps short
-# at placement, it resized most of the top, added buffers that crowd the
-# routing and took most of the run time, for no met path.
-set repair_setup 0
+# Setup repair works on the worst fifth of the failing ends. Left off, a
+# mux select that placement repair had strung through twenty small buffers
+# kept a lane buffer's write data 961 ps short, and the repair of the
+# placed top of run 29 took 95 s for 70 um2. Over all failing ends it
+# resized most of the top for no met path.
+set repair_setup 1
+set setup_repair_tns 20
 set setup_margin 20
 set hold_margin 10
 set shift_sdc constraints/sataran_sme.shift.sdc
