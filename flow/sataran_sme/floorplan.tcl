@@ -142,9 +142,14 @@ proc put {inst x y orient} {
 }
 
 # Staging banks: four pairs back to back about the centre
+# The lane 3 and lane 4 buffers face a staging bank across their channels,
+# so two pin edges and a gearbox share each of them, and those channels are
+# wider. The contexts leave no room to widen lane 3's to the west, so the
+# banks stand east of the centre by the difference.
 set pair_width [expr {2 * $sram_width + $pair_gap}]
 set staging_width [expr {4 * $pair_width + 2 * $pin_channel + $centre_gap}]
-set staging_left [expr {$centre - $staging_width / 2.0}]
+set staging_centre [expr {$centre + $buffer_channel - $pin_channel}]
+set staging_left [expr {$staging_centre - $staging_width / 2.0}]
 set x $staging_left
 foreach {low high} $staging bank {0 1 2 3} {
   put $low $x $north_y R0
@@ -161,8 +166,8 @@ set staging_right [expr {$staging_left + $staging_width}]
 # The lane 2 buffer now sits right on top of lane 3's, under the band, and
 # the lane 5 buffer stands in the bottom row one gearbox guide east of
 # lane 4's.
-set fb3_x [expr {$staging_left - $pin_channel - $sram_width}]
-set fb4_x [expr {$staging_right + $pin_channel}]
+set fb3_x [expr {$staging_left - $buffer_channel - $sram_width}]
+set fb4_x [expr {$staging_right + $buffer_channel}]
 set fb5_x [expr {$fb4_x + $sram_width + 2 * $macro_halo + $lane_guide}]
 put [dict get $frame_buffers 3] $fb3_x $north_y MY
 put [dict get $frame_buffers 2] $fb3_x [expr {$north_y + $short + 2 * $macro_halo}] MY

@@ -50,7 +50,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # Keep the staging arbiter between the two middle banks
-fence staging_arbiter [list [expr {$centre - $centre_gap / 2.0}] $north_y [expr {$centre + $centre_gap / 2.0}] [expr {$north_y + $tall}]] \
+fence staging_arbiter [list [expr {$staging_centre - $centre_gap / 2.0}] $north_y [expr {$staging_centre + $centre_gap / 2.0}] [expr {$north_y + $tall}]] \
   [members {^u_transfer\.u_arbiter\.}]
 
 # Spread the staging read broadcast along its way to the lane buffers

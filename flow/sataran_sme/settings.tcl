@@ -14,6 +14,7 @@ set macro_halo 2.0
 set lane_guide 12.0
 set stage_width 24.0
 set pin_channel 14.0
+set buffer_channel 20.0
 set partition_halo 1.0
 set pass_hold_strip 3.0
 set tap_cell TAPCELL_ASAP7_75t_R
