@@ -259,3 +259,62 @@ routing and no detailed routing, GDS or sign-off followed. The netlist
 differs from run 27 in the receive drain and the new receive intake, and
 the congestion sits again in the north strip near x = 172 um. The cause was
 not traced further in this pass.
+
+Run 29: the staging read stages
+-------------------------------
+
+Run 28's overflow sat at the two fenced boxes of the staging read
+broadcast. The second stage of each side stood above the lane 1 or lane 6
+buffer, so its 256-bit bus ran from the first stage out past the inner
+lanes and back to them, and the strip between carried the bus twice. Each
+box was 12 um wide and 16 um tall, and the bus entered and left it over one
+16 um edge; the tightest gcells lay in a column along the east edge of the
+east first stage. The second stage now stands above the lane 3 or lane 4
+buffer, so every bit runs outward, and both boxes are 24 um wide and half
+as tall (``4d296a6``). Five-round congestion trials of the placed top on
+the frozen RTL:
+
+================================= ============ ============ ===============
+trial on the placed top           edges short  tracks over  core_clk WNS,
+                                               115%         placed
+================================= ============ ============ ===============
+stages above lanes 1 and 6        392          33,414       -604 ps
+stages above lanes 3 and 4        4            20,123       -413 ps
+and the lane 4 channel 6 um wider 0            14,355       -548 ps
+================================= ============ ============ ===============
+
+Run 29 took the middle row through the tree, global routing (1 track of
+overflow) and detailed routing on eight threads. The violations fell from
+58,747 to 1,144 in nine iterations and then stayed near 1,100 (1,151,
+then 1,094 in the tenth); the run was stopped at 44 minutes. Of the last
+1,151, 799 lay in the channel between the lane 2 and lane 3 buffers and
+staging bank 0 and at its top corner, under both west stage boxes, and
+about 300 in the channel between staging bank 3 and the lane 4 buffer.
+Each of those channels holds a gearbox guide between two SRAM pin edges,
+and in the west corner the placement had put 1,122 of its repair buffers
+of the west bus into 24 x 25 um.
+
+Run 30: shift repair
+--------------------
+
+The tree stage of run 29 added 28,552 hold buffers in all, 17,089 of them
+in the shift repair. Its setup repair, aimed at 39 crossing bounds from
+the ring node into the partitions' reset and ring pins, moved 13,470 cells
+to LVT and upsized 6,597 more, and the hold repair then put a buffer on
+most scan links to reach the 30 ps shift margin. Most links end between 10
+and 30 ps of hold slack after the tree, with or without the swaps. On the
+tree of run 29:
+
+====================================== =========== =========== ===========
+shift repair                           resized     shift hold  slow WNS on
+                                                   buffers     global routes
+====================================== =========== =========== ===========
+swaps allowed, 30 ps hold margin       20,067      17,236      -976 ps
+no swaps, 30 ps                        1,704       18,270      \-
+no threshold swaps, 10 ps (run 30)     1,704       632         -632 ps
+====================================== =========== =========== ===========
+
+Run 30 went on to global routing with no overflow in either round. Its
+route after hold repair still added 8,753 hold buffers at 1,907 ends,
+which was not traced in this pass. The shift setup miss of -219 ps on the
+partitions' ring pins stands (``signoff/pending``).
