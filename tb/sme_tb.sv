@@ -1018,15 +1018,15 @@ module sme_tb;
 
     // every frame must take the one ready lane of its leg
     env.targets[8].wait_partner = 0;
-    env.targets[14].burst_bytes = 1040;
+
+    // Leg B's second burst is one short frame from the middle of a staging word. It takes the lane buffer half that
+    // still holds the first chunk's word there, so it must not start before its own word is written.
+    for (int i = 8; i < 12; i++)
+      env.targets[i].burst_bytes = 1040;
     for (int k = 0; k < 4; k++) begin
       $display("%0t: links up on lanes %0d and %0d only", $realtime, k, 4 + k);
       set_links(8'(8'h11 << k));
-      issue(env.new_cmd(k, 8 + (k + 2) % 4, 1028 + 4 * k));
-
-      // Then a write in two bursts on leg B. The second is one short frame from the middle of a staging word, and the
-      // lane buffer half that it takes still holds the first chunk's word there, so the frame must wait for its own.
-      issue(env.new_cmd(k, 14, 1056));
+      issue(env.new_cmd(k, 8 + (k + 2) % 4, 1044 + 4 * k));
       wait_all(20000);
     end
 
