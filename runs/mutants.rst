@@ -34,24 +34,50 @@ clears::
 The other changes are directed checks inside the existing runs.
 
 ============== ================================================================ ==================
-run            check added                                                      lane mutant caught
+run            check added                                                      mutant caught
 ============== ================================================================ ==================
-nak_timeout    the two writes that lost an ACK count two ACK/NAK timeouts       25, also seen by
-               over all lanes (counter 0x0C)                                    resets
-resets         after the receive resets of every lane, the far side answers     28
+nak_timeout    the two writes that lost an ACK count two ACK/NAK timeouts       lane 25, also seen
+               over all lanes (counter 0x0C)                                    by resets
+resets         after the receive resets of every lane, the far side answers     lane 28
                each lane's BREAK 3 us late, and no lane may show ready before
                the reply
-resets         after the ring reset, every writable lane register reads its     1
+resets         after the ring reset, every writable lane register reads its     lane 1
                reset value in two successive ring_clk cycles
-single_lane    34 COMMAND frames back to back on lane 0, ACKed 1.5 us late,     14
+single_lane    34 COMMAND frames back to back on lane 0, ACKed 1.5 us late,     lane 14
                to targets that never ask for data. Every XFER_RDY timeout must
                end at least its ticks after the ACK of its COMMAND frame
+single_lane    the leg B target of each lane pair splits its write after        top 26 (frozen RTL)
+               1,040 bytes, so the second burst is one frame of 4 to 16 bytes
+               at offset 1040, in the middle of a staging word
 ============== ================================================================ ==================
 
 Mutants 1 and 14 were caught in the first lane run and survived the second.
 Their effects (an idle limit that flips between 64 and 65,535 every ring
 cycle, and one lost descriptor every 32 frames) showed only when the
 traffic happened to meet them, so each now has a check of its own.
+
+Top mutant 26 of the frozen RTL inverts the copy-done flag that lane 6's
+gearbox returns to leg B's slot table (``sme_gearbox.sv`` line 40). A slot
+in its drain state then counts its frame as written as soon as the gearbox
+holds any word of the slot's half and fill, and the feeder can start the
+frame before the four 64-bit writes of the last staging word are done. The
+interface description (Requests that meet, lane frame buffers) has the
+feeder start a DATA frame only when its whole payload is in the buffer.
+
+Only the feeder's first read, one cycle after the start, can overtake the
+gearbox, so the frame must be one staging word long with its payload in the
+upper half of that word. Each burst's first frame takes buffer half 0, so
+the old contents at that place differ from the new word only when the
+burst before it on the lane had two frames. The split pair writes of
+single_lane meet all of this on every lane, and on lane 6 the mutated
+netlist sends the first chunk's dword in place of the second's::
+
+    ERROR 14604.4 ns: target 8 write 3: data at offset 1040 is fa1ecc75, expected fbabf0d0
+
+The pair writes now carry 1,044 to 1,056 bytes in place of 1,028 to 1,040,
+and the extra XFER_RDY on each pair takes single_lane from 27.6 us to
+29.2 us of simulated time. A separate two-burst write after each pair write
+showed the same error at 2 us a pair, so the split was kept instead.
 
 Results
 -------
@@ -97,12 +123,15 @@ lane 26          the receive snapshot's reset value has bit 17 set. The ring sid
                  always answers with a fresh count and the reset value is never copied.
 top 5            the OPEN address word's first arm also matches index 1. The later
                  arm wins wherever both match, so every word is unchanged.
-top 7            the word count skips its BREAK branch. A BREAK is never a data dword,
-                 so the next branch leaves the count as the BREAK branch does.
-top 15           bit 22 of the progress offset is stuck at 0. It needs a burst at an
-                 offset of 4 MiB or more, and a leg reaches one only after sending
-                 4 MiB: about 1.8 ms on one lane at 24G, or at least 125 us of AXI
-                 reads, against 247 us for all twelve runs together.
+top 8            the word count skips its BREAK branch (top 7 before the frozen RTL).
+                 A BREAK is never a data dword, so the next branch leaves the count
+                 as the BREAK branch does.
+top 15           bit 22 of leg A's progress offset is stuck at 0. It needs a burst at
+                 an offset of 4 MiB or more. The intake accepts an XFER_RDY only at
+                 the end of the leg's previous range (interface description, Write
+                 flow) and drops any other before the progress table, so such a
+                 burst follows 4 MiB of DATA handed to one lane at a time: about
+                 1.8 ms at 24G, against 247 us for all twelve runs together.
 top 19           the lane counter snapshot's acknowledge loses its reset. It keeps
                  answering through a transmit reset while the snapshot value holds
                  zero, so a copy lags by one handshake at most, well inside the 1 us
@@ -180,7 +209,7 @@ timeouts are followed by six DATA frames with a wrong transfer tag, one
 silent-response leg that ends GOOD and one context left quarantined, which
 point at the handling of stale frames in the receive path.
 
-========================================== ========== ========== ===========================
+========================================== ========== ========== ==================================
 run                                        before     after      note on the run after
 ========================================== ========== ========== ==================================
 single_lane ``+command_ack_ns=3000``       35 errors  34 errors  all on the bench's upper bound
@@ -199,7 +228,7 @@ synthesizes to 65,173 cells against 65,872 before and passes the ``size``
 check, and the partition to 21,146 against 20,948. The four-state checks of
 both levels pass on RTL and netlist. The mutant and coverage checks and the
 partition's layout were not rerun on the new RTL.
-=======
+
 Since ``46d3865`` both checks are on in the twelve runs. single_lane ACKs
 its COMMAND frames 3 us late, and every run times the wait after each
 OPEN_REJECT. The RTL is being corrected for both, and until then single_lane,
