@@ -11,8 +11,10 @@ otherwise. You repeat a level's run with::
     signoff run signoff/sataran_sme.toml --only mutants --out build/so_mut_top
 
 Each run below is a run of ``mutants`` alone, with ``-j 4``, on the commit
-named. The RTL is that of main at ``2c82cd1``, whose lane RTL differs from
-``12c8573`` only in assertions.
+named, except ``so_mut_top`` on ``10be225``, which also ran the bench and
+coverage checks. Up to ``7b96b94`` the RTL is that of main at ``2c82cd1``,
+whose lane RTL differs from ``12c8573`` only in assertions. From ``10be225``
+on it is the frozen RTL, with a draw of its own.
 
 Bench changes
 -------------
@@ -88,17 +90,28 @@ level run          commit    all, of 30     control, of 20    survivors of the 3
 lane  so_mut_lane0 12c8573   22             16                2 5 18 20 21 25 26 28
 lane  so_mut_lane1 5e2363d   22             15                1 2 5 14 18 20 21 26
 lane  so_mut_lane2 7730c5b   24             15                2 5 18 20 21 26
-lane  so_mut_lane3 7b96b94   **24**         15                2 5 18 20 21 26
+lane  so_mut_lane3 7b96b94   24             15                2 5 18 20 21 26
 top   so_mut_top0  25962cb   25             15                5 7 15 19 29
 top   so_mut_top1  7730c5b   25             17                5 7 15 19 29
-top   so_mut_top2  7b96b94   **25**         17                5 7 15 19 29
+top   so_mut_top2  7b96b94   25             17                5 7 15 19 29
+top   so_mut_top   10be225   24             16                5 8 15 19 26 29
+lane  so_mut_lane2 2e17d09   24             14                2 5 18 20 21 26
+top   so_mut_top   1a70fb1   **25**         16                5 8 15 19 29
+lane  so_mut_lane  1a70fb1   **24**         14                2 5 18 20 21 26
 ===== ============ ========= ============== ================= =============================
 
-Neither level reaches 26, and the last runs of both levels ran all twelve
-bench runs from all ones. The control draws pass at both levels. Each
-remaining survivor of the partition changes nothing that the ports can show,
-and those of the top either change nothing or need more than the bench can
-run.
+On the frozen RTL the top's draw holds top 8 in place of 7 and the new top
+26. The split pair writes of single_lane catch top 26 in the runs on
+``1a70fb1`` (1,428 s for the top and 1,358 s for the partition), and they
+change no other verdict. Those runs used the start of all ones for every
+bench run. The control survivors are top 90, 91, 100 and 109 and lane 93,
+95, 100, 103, 105 and 109, as on ``10be225`` and ``2e17d09``, so both
+control draws still pass, the partition's at the bar of 14.
+
+Neither level reaches 26. Each remaining survivor of the partition changes
+nothing that the ports can show, and those of the top either change nothing
+or need more traffic than the bench can run, so no further check was added
+for them.
 
 ================ ====================================================================
 survivor         why no run fails
@@ -121,8 +134,12 @@ lane 26          the receive snapshot's reset value has bit 17 set. The ring sid
                  toggles both snapshot requests together and forces its copy to zero
                  while a receive reset is held, so after the reset the receive side
                  always answers with a fresh count and the reset value is never copied.
-top 5            the OPEN address word's first arm also matches index 1. The later
-                 arm wins wherever both match, so every word is unchanged.
+                 After a ring reset the first handshake does complete against reset
+                 values, but the ring side's copy of the receive reset also starts
+                 held, so that copy is forced to zero too.
+top 5            the OPEN address word's first arm also matches index 1. The netlist
+                 that the check simulates tests the arms in turn and the later arm
+                 wins wherever both match, so every word is unchanged.
 top 8            the word count skips its BREAK branch (top 7 before the frozen RTL).
                  A BREAK is never a data dword, so the next branch leaves the count
                  as the BREAK branch does.
@@ -131,14 +148,15 @@ top 15           bit 22 of leg A's progress offset is stuck at 0. It needs a bur
                  the end of the leg's previous range (interface description, Write
                  flow) and drops any other before the progress table, so such a
                  burst follows 4 MiB of DATA handed to one lane at a time: about
-                 1.8 ms at 24G, against 247 us for all twelve runs together.
+                 1.8 ms at 24G, against 266 us for all twelve runs together.
 top 19           the lane counter snapshot's acknowledge loses its reset. It keeps
                  answering through a transmit reset while the snapshot value holds
                  zero, so a copy lags by one handshake at most, well inside the 1 us
                  that the interface description (Register ring) allows a counter read.
 top 29           one stage is taken out of a lane status synchronizer, so the status
-                 bits reach the ring a ring_clk cycle sooner. The interface
-                 description gives no delay for them.
+                 bits and the counter handshake's acknowledge reach the ring a
+                 ring_clk cycle sooner. The interface description gives no delay for
+                 them, and the counter value is held before its acknowledge toggles.
 ================ ====================================================================
 
 Design issues
@@ -294,10 +312,21 @@ single_lane. Nothing was trimmed, because no run was shown to be redundant
 here. Such a proof needs the coverage and mutant checks run without each
 candidate, and those cannot judge while four runs fail.
 
+On ``1a70fb1`` the twelve runs pass in the ``bench`` check of both levels
+(``so_bench_top`` and ``so_bench_lane``, ``-j 4``), which report 106 s and
+108 s on a machine with a load near 11. The runs simulate 265.9 us in all
+against 264.3 us on the bench of ``c3256a3``, and the 1.6 us comes from
+single_lane's split pair writes.
+
 Not checked
 -----------
 
 The runs cover the RTL only. The control draw was not redrawn with another
-``--seed``. Lane mutants 2, 5, 20, 21 and 26 and top mutants 5 and 7 were
-reasoned from the RTL, not proved, because the check's proof did not decide
-them within its minute.
+``--seed``. Lane mutants 2, 5, 20, 21 and 26 were reasoned from the RTL, not
+proved, because the check's proof did not decide them within its minute. On
+the frozen RTL the top's check tried no proof, since the design is too large
+for it, so top mutants 5, 8, 19 and 29 are reasoned from the RTL and the
+simulated netlist only. The new split was seen to fail on mutant 26 both on
+the check's mutated netlist and on an RTL copy with the same inversion,
+outside the repository. The coverage and gate-level checks were not rerun on
+the new bench.
