@@ -163,8 +163,9 @@ Design issues
 -------------
 
 Two checks written for these runs show a difference between the RTL and the
-interface description. Each has a plusarg that turns it on, and the twelve
-runs leave it off so that the bench, coverage and mutant checks still run.
+interface description. Each was first written behind a plusarg, so that
+the bench, coverage and mutant checks still ran, and both are on in the
+twelve runs since ``46d3865`` (below).
 
 The interface description (Leg failures) starts the XFER_RDY timeout at the
 ACK of the leg's COMMAND frame. The RTL times a leg in its COMMAND state from
