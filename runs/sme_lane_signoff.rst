@@ -301,3 +301,31 @@ The row is removed. A run of ``mutants`` alone on ``2e17d09`` caught 24 of
 94.5% of lines and 91.9% of branches (``so_mut_lane``). No whole run of the
 partition has been made since, so ``record`` still holds the first run's
 figures.
+
+Whole run on the frozen RTL
+---------------------------
+
+A whole run with ``--record`` (``signoff run signoff/sme_lane.toml --record
+-j 4``) read the partition rebuilt from ``f536195``, whose partition RTL is
+the frozen one, with the bench of that commit. It ended::
+
+    SIGNOFF OPEN sme_lane (not signed off): 25 passed; open: mutants
+
+======================================= =========================================
+figure                                  whole run on ``f536195``
+======================================= =========================================
+setup slack, all modes and corners      +35.6 ps (func24 and func12, SS)
+hold slack, all modes and corners       +19.3 ps (FF)
+router violations, deck markers judged  0, 0
+static IR drop                          0.165% (1.15 mV)
+workload power                          6.90 mW
+core_clk latency and skew               0.352 ns, 0.021 ns
+coverage, lines and branches            94.5%, 91.9%
+gate-level runs                         24 of 24
+mutants, all and control                24 of 30 (26 needed), 14 of 20
+======================================= =========================================
+
+The mutant check proved one of the six survivors equivalent and set one
+aside, and the others are argued in ``runs/mutants.rst``. Its figures stand
+in ``runs/signoff.csv``. The partition's GDS of this run is the one that the
+top merges, with the same content but for the file's date fields.
