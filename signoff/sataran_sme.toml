@@ -3,6 +3,9 @@
 # the M9 straps, and the floorplan rewrites it whenever the outline changes.
 include = ["signoff/sataran_sme.limits.toml", "signoff/sataran_sme.power.toml"]
 design = "design.json"
+# The top holds about eight times the partition's cells, so every tool gets
+# three times its usual time.
+patience = 3
 
 # Where the flow leaves this level and the partition's views; another build
 # may stand in with -D top_build=FOLDER or -D lane_views=FOLDER
