@@ -39,6 +39,9 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 26    sme_lane   21,146   final     -29        -29          19   0        0      4,670      ``sme_lane_signoff.rst``
 27    sataran    65,201   detailed  -563       -6,232,143   5    0        5,969  84,043     ``sataran_sme_route.rst``
 28    sataran    \-       global    -1,292     -11,316,092  1    77       \-     82,044     ``sataran_sme_route.rst``
+29    sataran    65,570   detailed  -622       -7,404,442   2    1        1,094  \-         ``sataran_sme_route.rst``
+30    sataran    65,570   global    -632       -9,320,625   2    0        \-     \-         ``sataran_sme_route.rst``
+31    sataran    65,570   final     -622       -5,796,848   2    0        0      82,923     ``sataran_sme_route.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -86,4 +89,11 @@ run   flow
       routing; WNS and TNS from the router's extraction after routing
 28    flow of run 27 on ``a69227c`` (frozen RTL, SRAMs on ungated leaves only); WNS, TNS and
       hold after the tree; global routing stopped with overflow (GRT-0232)
+29    as 28 with the second staging read stages above the lane 3 and lane 4 buffers (``28606bd``);
+      detailed routing stopped by hand at 44 minutes, not converging
+30    the tree of run 29 with shift repair free of threshold swaps and a 10 ps shift hold margin,
+      to global routing; WNS and TNS on the global routes
+31    as 30 with setup repair on the worst fifth of failing ends, both-rate partition views,
+      the lane 3 and lane 4 channels at 20 um and the banks 6 um east (``227207a``);
+      WNS, TNS and hold after the tree; area after routing
 ===== =========================================================================

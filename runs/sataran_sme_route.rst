@@ -318,3 +318,48 @@ Run 30 went on to global routing with no overflow in either round. Its
 route after hold repair still added 8,753 hold buffers at 1,907 ends,
 which was not traced in this pass. The shift setup miss of -219 ps on the
 partitions' ring pins stands (``signoff/pending``).
+
+Run 31: wider buffer channels, routed clean
+-------------------------------------------
+
+Run 31 is ``make final-sataran_sme`` on ``227207a``, on eight threads in
+detailed routing. It carries three changes beside the shift repair of
+run 30. The channels between the lane 3 buffer and staging bank 0 and
+between bank 3 and the lane 4 buffer are 20 um wide instead of 14, with the
+banks and their arbiter 6 um east of the centre, so the lane 3 buffer and
+the contexts keep their places and the west read stages stand 21 um apart
+above the lane 3 channel. Setup repair works after the tree and on the
+global routes, on the worst fifth of the failing ends: with the partition
+views of both rates, the placed top had put a mux select of the lane 3
+gearbox through twenty small buffers, 961 ps short. The partition's views
+now carry the transmit arcs of both PLL pins, and each functional mode of
+the top stops the unselected PLL clock at the partitions' pins.
+
+====================================== ==================================
+figure                                 run 31
+====================================== ==================================
+placement, core_clk (flow, SS)         -366 ps
+after the tree, func24 (flow)          -622 ps SS setup, +1.8 ps FF hold
+after the tree, shift (flow)           -326 ps SS setup, +10.0 ps FF hold
+hold buffers: tree, shift, routes      6,532, 174, 7,367
+global routing, both rounds            0 tracks of overflow
+detailed routing                       0 violations after 14 minutes
+routed, router's extraction            -576 ps SS setup, -0.3 ps FF hold
+core_clk, latest top register          626 ps (limit 650)
+lane_clk, latest register, 24G / 12G   645 / 690 ps (limit 760)
+design area                            82,923 um2, 69% of the core
+====================================== ==================================
+
+The violations fell from 44,444 after the first iteration to 193 after the
+sixth and to none after the sixteenth. The final stage wrote the extracted
+parasitics, the constraints of each mode and the GDS (242 cells below
+``sataran_sme``). The routed netlist is equivalent to the RTL
+(``make equiv-sataran_sme``, four threads). The clock figures are the final
+stage's, at the slow corner, with the partitions counted through the
+insertion delays of their views; the tx12_clk pins are read at the drivers
+of their nets, since the flow's constraints stop that clock at them.
+
+.. image:: sataran_sme_route.png
+
+The picture of the routed top was drawn by
+``flow/sataran_sme/route_picture.tcl`` from the final DEF of run 31.
