@@ -307,10 +307,41 @@ The pulse at 10.15 us comes before lane 0's first switch and was not traced.
 The RTL seeds take 198 to 204 s of CPU time each in Verilator, and the
 netlist seeds 85 to 115 s in the simulator with one thread.
 
+Final netlists
+--------------
+
+The routed top of run 31 (``227207a``) gave the first final netlist of the
+top. Its ``final.v`` and the partition's ``final.v`` took the place of the
+whole RTL, with the SRAM models, and the probe became ``_06219_``, the
+output of the rate mux's OR cell in that partition netlist::
+
+    tests/rate_switch.sh --files LIST --netlist --probe 'dut.u_lane%d._06219_' --seed N
+
+Seeds 1 to 3 of both final netlists pass, and so does seed 1 of the top's
+RTL around the partition's final netlist, the run that failed on the older
+netlist above. All runs are of the bench of ``b035d54``.
+
+=========================================== ========= ========= ========= ==============
+figure                                      final 1   final 2   final 3   partition 1
+=========================================== ========= ========= ========= ==============
+result                                      pass      pass      pass      pass
+short pulses judged                         0         0         0         0
+shortest pulse before 8,732 ps              200 ps    833 ps    200 ps    200 ps
+writes completed                            97 of 97  97 of 97  90 of 90  97 of 97
+writes with both legs GOOD                  85        84        75        85
+legs failed on a switching lane             12        13        15        12
+DATA frames checked on the wire             1,427     1,484     1,362     1,427
+gaps left by a switching lane               0         0         0         0
+=========================================== ========= ========= ========= ==============
+
+In every run the shortest pulse is 833 ps at 24G and inside a switch and
+1,666 ps at 12G. The partition run gives the same figures as the final
+run of its seed, as it should, since the top's routed netlist is
+equivalent to its RTL and the two start from the same register values.
+Each seed took about four minutes in the simulator with one thread.
+
 Not run
 -------
 
-The top's final netlist does not exist yet, so the top still runs as RTL
-around the partition netlist. A rate change with the link kept up, and a
-transmit reset alone after power-on (which also restarts lane_clk), were not
-tried.
+A rate change with the link kept up, and a transmit reset alone after
+power-on (which also restarts lane_clk), were not tried.

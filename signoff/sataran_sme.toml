@@ -118,9 +118,3 @@ scheme = "other"
 from = ["scan_in"]
 reason = "scan data, used only in shift, where ring_clk clocks every domain"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["shift"]
-reason = "chain ends, read on ring_clk, which also clocks every domain in shift"
