@@ -337,7 +337,7 @@ gaps left by a switching lane               0         0         0         0
 In every run the shortest pulse is 833 ps at 24G and inside a switch and
 1,666 ps at 12G. The partition run gives the same figures as the final
 run of its seed, as it should, since the top's routed netlist is
-equivalent to its RTL and the two start from the same register values.
+equivalent to its RTL and the bench's traffic follows its seed.
 Each seed took about four minutes in the simulator with one thread.
 
 Not run
