@@ -448,7 +448,8 @@ north strip, east       leg B progress, data fetch, the top ring node and the sc
                         pins
 above each partition    that lane's frame buffer, gearbox and feeder, at the bottom  8 x 256x64
                         of the strip, with lanes 3 and 4 just outside the staging
-                        banks
+                        banks, across channels of 20 um that hold their gearboxes
+                        beside the banks' pin edges
 channels 1-2, 3-4, 5-6  the three pass-through register stages                       none
 ======================= ============================================================ ===========================
 
@@ -523,7 +524,8 @@ SRAM inputs            Setup is 50 ps, 55 ps derated, from a register next to th
                        (estimate).
 staging read bus       Up to about 300 um from the centre to the buffers of lanes 0 and 7.
                        The read data is broadcast west and east with two register stages
-                       each way, so no segment is longer than about 100 um.
+                       each way, the second above the lane 3 or lane 4 buffer, so the bus
+                       runs outward only and no segment is longer than about 150 um.
 pass-through           About 156 um per stage, with 492 ps for each end segment.
 Gray-coded pointers    900 ps maximum delay between core_clk or rx_clk and lane_clk in
                        both functional modes. 900 ps is below the shortest period on either
