@@ -83,17 +83,17 @@ logic then reached its table over the lane 1 and lane 2 buffers. With the
 leg A table lowered onto lane 1's buffer (run 23) the full route left
 63 tracks, in the 15 um column between its pins and the context SRAM.
 
-========================================= ========= ============= ===================
-floorplan (run)                           trial     full route    fast hold after
-                                          overflow  overflow      the tree
-========================================= ========= ============= ===================
-``12c8573`` (15)                          26,340    \-            \-
-pass-through repeaters (16)               16,193    \-            -29.9 ps
-and the lane 5 buffer moved (17, 18)      25        15            -26.0 / -4.3 ps
-and the lane 2 buffer lowered (20)        0         8             -29.5 ps
-and the first stage strip, leg A west (22) 10       1             +2.6 ps
-and the 100 um clock span (23)            10        1             +2.4 ps
-========================================= ========= ============= ===================
+=========================================== ========= ============= ===================
+floorplan (run)                             trial     full route    fast hold after
+                                            overflow  overflow      the tree
+=========================================== ========= ============= ===================
+``12c8573`` (15)                            26,340    \-            \-
+pass-through repeaters (16)                 16,193    \-            -29.9 ps
+and the lane 5 buffer moved (17, 18)        25        15            -26.0 / -4.3 ps
+and the lane 2 buffer lowered (20)          0         8             -29.5 ps
+and the first stage strip, leg A west (22)  10        1             +2.6 ps
+and the 100 um clock span (23)              10        1             +2.4 ps
+=========================================== ========= ============= ===================
 
 Runs 19 and 20 share one placement, with the RVT and the LVT tree. The
 trial of run 24 left its 10 tracks in the fence of the first east staging
