@@ -37,7 +37,18 @@ electrical            open     36 pins over the slew limit at SS, worst u_lane0/
 slack                 open     setup -514 ps at SS in func24 and func12, -428 ps in shift;
                                hold met everywhere (+3.6 ps at FF)
 drc                   pass     no judged marker on 258 of 1,288 windows
+routing               \-       71 markers in the strip west of x = 88 um when the run was
+                               last read; the other strips had not been checked
+clocks, sdc,          \-       no verdict yet when this record was written
+constrained,
+exceptions, levels,
+goals, record
 ===================== ======== ===============================================================
+
+The run's constraint audits of func12 and shift at SS were still running
+after 90 minutes when this record was written, and the checks behind them
+had not started. A run of routing, clocks, levels and goals alone was
+started beside it (``--only ... --out build/so_top_rest``).
 
 Each of structure, equiv, lvs, gatesim, rtl, power, parasitics, corners and
 drc failed only on its stale row in ``signoff/pending``, written for the
