@@ -37,18 +37,24 @@ electrical            open     36 pins over the slew limit at SS, worst u_lane0/
 slack                 open     setup -514 ps at SS in func24 and func12, -428 ps in shift;
                                hold met everywhere (+3.6 ps at FF)
 drc                   pass     no judged marker on 258 of 1,288 windows
-routing               \-       71 markers in the strip west of x = 88 um when the run was
-                               last read; the other strips had not been checked
-clocks, sdc,          \-       no verdict yet when this record was written
+routing               \-       markers in the two western strips checked (71 west of x = 88 um,
+                               26 from 88 to 182 um); the other strips had not been checked
+clocks, sdc,          \-       no verdict when the session ended
 constrained,
 exceptions, levels,
 goals, record
 ===================== ======== ===============================================================
 
-The run's constraint audits of func12 and shift at SS were still running
-after 90 minutes when this record was written, and the checks behind them
-had not started. A run of routing, clocks, levels and goals alone was
-started beside it (``--only ... --out build/so_top_rest``).
+The run had not ended when the session ended. Its constraint audits at SS
+ran two modes at a time: shift took 130 minutes (23:35 to 01:44), func12,
+started with it, was still running then, and func24 started at 01:44. The
+checks behind them wait for them. A run of routing, clocks, levels and
+goals alone, started beside it (``--only ... --out build/so_top_rest``),
+had reached the same audits. The router's own check of the final database
+found no marker in the box from 40 to 70 um and 100 to 222 um, where the
+sign-off's first strip has most of its markers; the sign-off reads the
+layout back from its DEF and checks every layer, and the difference was
+not traced.
 
 Each of structure, equiv, lvs, gatesim, rtl, power, parasitics, corners and
 drc failed only on its stale row in ``signoff/pending``, written for the
