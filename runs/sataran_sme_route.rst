@@ -209,10 +209,8 @@ design area                            84,043 um2, 70% of the core
 The count fell in every pass (13,211 after the fifth iteration, 2,252 in
 the seventh) when the hour ran out. The final stage wrote the database,
 netlist, per-mode constraints and the merged GDS (230 cells below
-``sataran_sme``), but extraction refused the layout with its shorts::
-
-    [ERROR RCX-0577] 998 faults of the layout; no parasitics are kept.
-    final: no SPEF, extraction refused the layout: RCX-0577
+``sataran_sme``), but extraction refused the layout for its 998 faults,
+the shorts among them, and kept no parasitics, so no SPEF was written.
 
 A whole sign-off run was started on this layout from a checkout of
 ``73f6697``. While it ran, a later build in the same folder re-synthesized
