@@ -361,3 +361,7 @@ of their nets, since the flow's constraints stop that clock at them.
 
 The picture of the routed top was drawn by
 ``flow/sataran_sme/route_picture.tcl`` from the final DEF of run 31.
+
+A clean checkout of ``6f4a76d`` rebuilt both levels through ``.ci/run``
+and gave the same tree figures, no router violation and a final DEF equal
+byte for byte to that of run 31.
