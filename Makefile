@@ -127,7 +127,7 @@ $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp)
 LANE_DIR ?= build/sme_lane
 export LANE_DIR
 LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
-  global_route.tcl antenna.tcl detail_route.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl)
+  global_route.tcl antenna.tcl detail_route.tcl eco.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl)
 TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sataran_sme/clock_report.tcl \
   $(LANE_DIR)/sme_lane.lef $(LANE_DIR)/sme_lane_slow.lib $(LANE_DIR)/sme_lane_fast.lib $(CONSTRAINTS_sataran_sme) $(TOOL_INPUTS)
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
@@ -148,7 +148,8 @@ route-sataran_sme: cts-sataran_sme
 	@grep -h "^route: \|^detail_route: " build/sataran_sme/detail_route.log | sed 's/^[a-z_]*: /$@: /'
 
 final-sataran_sme: route-sataran_sme
-	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/sataran_sme/final_sdc.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
+	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/eco.tcl flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/sataran_sme/final_sdc.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
+	  $(call layout,sataran_sme,eco,flow/sataran_sme/eco.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,fill,flow/sataran_sme/fill.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,final,flow/sataran_sme/final.tcl,$(SDC_sataran_sme)); \
 	  for mode in func24 func12 shift; do \
@@ -156,6 +157,7 @@ final-sataran_sme: route-sataran_sme
 	  done; \
 	  LEVEL=sataran_sme EXTRA_LEFS="$(TOP_LEFS)" EXTRA_GDS=$(LANE_DIR)/final.gds klayout -zz -r flow/stream.py \
 	    > build/sataran_sme/stream.log 2>&1 || { tail -n 20 build/sataran_sme/stream.log; exit 1; })
+	@grep -h "^eco: " build/sataran_sme/eco.log | sed 's/^eco: /$@: eco /'
 	@grep -h "^final: \|^stream: wrote" build/sataran_sme/final.log build/sataran_sme/final_*.log build/sataran_sme/stream.log | sed 's/^[a-z]*: /$@: /'
 
 # Congestion of the placed top after a few rounds of global routing

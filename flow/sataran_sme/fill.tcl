@@ -2,7 +2,7 @@
 
 source flow/sataran_sme/corners.tcl
 source flow/sataran_sme/settings.tcl
-load_stage route
+load_stage eco
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break the
