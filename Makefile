@@ -22,7 +22,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
+.PHONY: all ci model bench signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
 
 all: place-sataran_sme
 
@@ -127,7 +127,8 @@ $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp)
 LANE_DIR ?= build/sme_lane
 export LANE_DIR
 LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
-  global_route.tcl antenna.tcl detail_route.tcl eco.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl)
+  global_route.tcl antenna.tcl detail_route.tcl eco.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
+  abstract.tcl views.tcl)
 TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sataran_sme/clock_report.tcl \
   $(LANE_DIR)/sme_lane.lef $(LANE_DIR)/sme_lane_slow.lib $(LANE_DIR)/sme_lane_fast.lib $(CONSTRAINTS_sataran_sme) $(TOOL_INPUTS)
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
@@ -159,6 +160,18 @@ final-sataran_sme: route-sataran_sme
 	    > build/sataran_sme/stream.log 2>&1 || { tail -n 20 build/sataran_sme/stream.log; exit 1; })
 	@grep -h "^eco: " build/sataran_sme/eco.log | sed 's/^eco: /$@: eco /'
 	@grep -h "^final: \|^stream: wrote" build/sataran_sme/final.log build/sataran_sme/final_*.log build/sataran_sme/stream.log | sed 's/^[a-z]*: /$@: /'
+
+# Top hand-off views: the abstract and a timing view of each mode and corner,
+# one session each
+views-sataran_sme: final-sataran_sme
+	$(call stage,$@,build/sataran_sme/views.stamp,build/sataran_sme/final.stamp flow/sataran_sme/abstract.tcl flow/sataran_sme/views.tcl $(CONSTRAINTS_sataran_sme),\
+	  $(call layout,sataran_sme,abstract,flow/sataran_sme/abstract.tcl,$(SDC_sataran_sme)); \
+	  for mode in func24 func12 shift; do \
+	    for corner in slow typical fast; do \
+	      MODE=$$mode CORNER=$$corner $(call layout,sataran_sme,views_$${mode}_$$corner,flow/sataran_sme/views.tcl,$(SDC_sataran_sme)); \
+	    done; \
+	  done)
+	@grep -h "^abstract: \|^views: " build/sataran_sme/abstract.log build/sataran_sme/views_*.log | sed 's/^[a-z]*: /$@: /'
 
 # Congestion of the placed top after a few rounds of global routing
 congestion-sataran_sme: place-sataran_sme
