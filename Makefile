@@ -247,10 +247,14 @@ expect-failures: final-sme_lane
 # Every step runs even after another fails, so one run reports all misses.
 # The routed checks fail on a router violation, an unrouted net or negative
 # slack that signoff/pending does not list.
+# The top's routed checks come last, once its detailed route has ended, so
+# they take eight cores.
 ROUTED_CHECKS := routing,antenna,slack
+ROUTED_CORES_sme_lane := $(CHECK_CORES)
+ROUTED_CORES_sataran_sme := 8
 define routed_rule
 routed-$(1): $$(ROUTED_STAGE_$(1))
-	signoff run signoff/$(1).toml -j $(CHECK_CORES) --only $$(ROUTED_CHECKS) --out build/ci/$(1)_routed
+	signoff run signoff/$(1).toml -j $$(ROUTED_CORES_$(1)) --only $$(ROUTED_CHECKS) --out build/ci/$(1)_routed
 endef
 ROUTED_STAGE_sme_lane := final-sme_lane
 ROUTED_STAGE_sataran_sme := final-sataran_sme
@@ -259,7 +263,7 @@ $(foreach level,$(LEVELS),$(eval $(call routed_rule,$(level))))
 
 # The bench and mutant runs of both levels go beside the layout, three jobs
 # at a time, which with four cores a check and eight for the top's detailed
-# route keeps within the machine's fifteen.
+# route or its routed checks keeps within the machine's fifteen.
 ci:
 	$(MAKE) --no-print-directory -k -j 3 \
 	  $(foreach level,$(LEVELS),design-$(level)) \
