@@ -42,6 +42,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 29    sataran    65,570   detailed  -622       -7,404,442   2    1        1,094  \-         ``sataran_sme_route.rst``
 30    sataran    65,570   global    -632       -9,320,625   2    0        \-     \-         ``sataran_sme_route.rst``
 31    sataran    65,570   final     -622       -5,796,848   2    0        0      82,923     ``sataran_sme_route.rst``
+32    sataran    65,570   final     -622       -5,796,848   2    0        0      82,930     ``sataran_sme_eco.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -96,4 +97,6 @@ run   flow
 31    as 30 with setup repair on the worst fifth of failing ends, both-rate partition views,
       the lane 3 and lane 4 channels at 20 um and the banks 6 um east (``227207a``);
       WNS, TNS and hold after the tree; area after routing
+32    run 31 with the repair of slew on the routed database; WNS, TNS and hold after the
+      tree, as in run 31; area after the repair
 ===== =========================================================================
