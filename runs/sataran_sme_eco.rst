@@ -49,11 +49,16 @@ Three other ways were tried first and dropped. A slew margin of 20% on the
 placement estimate added 13,928 buffers, the global route estimate 37,838,
 and the repair run after an extraction 12,638, all for slews that the
 extracted wires do not show. Asking the repair to buffer the port's net
-while it stays under case analysis changed nothing. The stage takes about
-15 minutes.
+while it stays under case analysis changed nothing. The stage took about
+15 minutes on the loaded machine.
 
 Results
 -------
+
+.. image:: sataran_sme_route.png
+   :width: 600
+   :alt: routed top of run 32, written by make route-picture-sataran_sme
+
 
 The figures before are the whole run of run 31 on ``11c05bb``; the figures
 after are a run of ``electrical``, ``slack`` and ``routing`` alone
@@ -73,7 +78,17 @@ standard cell and macro area            82,923 um2            82,930 um2
 ======================================= ===================== =====================
 
 The electrical check of run 32 failed only on its row in
-``signoff/pending``, written for run 31, and that row is removed.
+``signoff/pending``, written for run 31, and that row is removed. The
+routing check passed (6 of 6 items, 4,775 s), and ``make
+equiv-sataran_sme`` proved the routed netlist of run 32 equivalent to the
+RTL.
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 3200 s
+            fail pending/*: nothing fails under the pending row sataran_sme:electrical: remove the row
+    OPEN  slack        55 of 63 items passed, 3208 s
+    PASS  routing      6 of 6 items passed, 4775 s
 
 Not checked
 -----------
