@@ -272,11 +272,18 @@ ci:
 	  equiv-sme_lane equiv-sataran_sme
 
 # Full sign-off of every level, partition first
-signoff:
-	@for level in $(LEVELS); do \
+# Every level is built to GDS first, the routed repair and the hand-off views
+# included. Each step runs even after another fails, so one run reports all
+# misses, and the target fails if any did.
+signoff: views-sme_lane views-sataran_sme
+	@failed=0; \
+	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml; \
-	done
+	  signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory -k scan-sme_lane scan-sataran_sme xcheck-sme_lane xcheck-sataran_sme \
+	  measure-sme_lane measure-sataran_sme measure-flat || failed=1; \
+	exit $$failed
 
 # Failing core_clk path families of the placed top in each mode
 families-sataran_sme: place-sataran_sme
