@@ -15,8 +15,10 @@ RTL_sme_lane = $(filter rtl/%,$(call design_files,$(DESIGN_sme_lane)))
 RTL_sataran_sme = $(filter rtl/%,$(call design_files,$(DESIGN_sataran_sme)))
 SDC_sme_lane := constraints/sme_lane.flow.sdc
 SDC_sataran_sme := constraints/sataran_sme.flow.sdc
-CONSTRAINTS_sme_lane = $(wildcard constraints/sme_lane.*.sdc constraints/variation.sdc)
-CONSTRAINTS_sataran_sme = $(wildcard constraints/sataran_sme.*.sdc constraints/variation.sdc)
+# Files that both levels source
+SHARED_CONSTRAINTS := constraints/variation.sdc constraints/registers.sdc constraints/scan.sdc
+CONSTRAINTS_sme_lane = $(wildcard constraints/sme_lane.*.sdc) $(SHARED_CONSTRAINTS)
+CONSTRAINTS_sataran_sme = $(wildcard constraints/sataran_sme.*.sdc) $(SHARED_CONSTRAINTS)
 BLACKBOXES_sme_lane := fakeram_256x128 fakeram_256x64
 BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
