@@ -233,6 +233,7 @@ module sme_tb;
   longint    last_progress_cycle = 0;
   logic [575:0] pt_history[$];
   longint    core_reset_cycles = 0;
+  real       receive_release_ns = 0.0;
 
   // Check one completion against the write it names
   function automatic void complete(logic [63:0] data, longint first_cycle);
@@ -1222,6 +1223,11 @@ module sme_tb;
     for (int n = 0; n < 8; n++)
       phy_rst_rx_n[n] = 0;
     #250;
+
+    // Release every lane 5 ns after one ring_clk edge, so that the counter copies of all lanes start in step.
+    @(posedge ring_clk);
+    receive_release_ns = $realtime;
+    #5;
     for (int n = 0; n < 8; n++)
       phy_rst_rx_n[n] = 1;
     #1500;
@@ -1240,6 +1246,50 @@ module sme_tb;
     for (int addr = 8'h08; addr <= 8'h0E; addr++)
       expect_lanes(addr, zeros, "transmit reset clears the lane counters");
     expect_lanes(8'h0F, zeros, "receive reset clears the elastic buffer counter");
+    overflow_reads_across_receive_reset();
+  endtask
+
+  // A copy of a lane counter to ring_clk takes a few ring cycles, and a receive reset can fall in the middle of one.
+  // The receive resets of lanes 0, 1 and 2 fall 5, 15 and 25 ns after an edge that is a multiple of three ring cycles
+  // from the common release above, and each lane's counter 0F is read in every ring cycle around the fall. The count
+  // is zero before the reset and cleared by it.
+  task automatic overflow_reads_across_receive_reset();
+    int answered;
+    for (int n = 0; n < 3; n++) begin
+      ring_request reads[16];
+      answered = 0;
+
+      // wait for an edge a multiple of three cycles after the release
+      do
+        @(posedge ring_clk);
+      while (int'(($realtime - receive_release_ns) / 10.0) % 3 != 0);
+
+      // read every ring cycle, with the reset falling in the eleventh
+      foreach (reads[i])
+        reads[i] = ring_post(n + 1, 8'h0F, 0, 0);
+      #(105 + 10 * n);
+      fork
+        hold_lane_reset(n, 1, 250);
+      join_none
+
+      // check each read
+      foreach (reads[i]) begin
+        ring_wait(reads[i]);
+        if (!reads[i].answered)
+          continue;
+        answered++;
+        if (reads[i].data !== 32'h0)
+          env.error($sformatf("lane %0d counter 0F read %08h around a receive reset that fell %0d ns after a ring_clk edge",
+                              n, reads[i].data, 5 + 10 * n));
+        else
+          env.note_check("counter 0F across a receive reset");
+      end
+      if (answered != $size(reads))
+        env.error($sformatf("lane %0d: %0d of %0d reads of counter 0F answered around its receive reset", n, answered,
+                            $size(reads)));
+    end
+    #300;
+    wait_all_lanes_ready();
   endtask
 
   // Targets still hold the lost writes, so have one of each leg answer one of them during the core reset
