@@ -593,7 +593,9 @@ lost_target        a lost target and a silent target over more than 256
 single_lane        one busy lane alone, with an assertion on gearbox overflow
 backpressure       back-pressure on every port that has a ready
 resets             each reset alone in mid-traffic, with an access in the
-                   first cycle after it ends
+                   first cycle after it ends, and a lane counter read in
+                   every ring cycle across receive resets that fall at three
+                   phases of ring_clk
 axi_error          AXI error responses on chosen beats
 late_response      a RESPONSE and an XFER_RDY that arrive after their leg
                    timed out, and a new command in the same context

@@ -51,6 +51,9 @@ single_lane    34 COMMAND frames back to back on lane 0, ACKed 1.5 us late,     
 single_lane    the leg B target of each lane pair splits its write after        top 26 (frozen RTL)
                1,040 bytes, so the second burst is one frame of 4 to 16 bytes
                at offset 1040, in the middle of a staging word
+resets         receive resets of lanes 0, 1 and 2 that fall at three phases     lane 26 (frozen RTL)
+               of ring_clk, with counter 0x0F read in every ring cycle around
+               each fall. Every read must be zero
 ============== ================================================================ ==================
 
 Mutants 1 and 14 were caught in the first lane run and survived the second.
@@ -80,6 +83,64 @@ The pair writes now carry 1,044 to 1,056 bytes in place of 1,028 to 1,040,
 and the extra XFER_RDY on each pair takes single_lane from 27.6 us to
 29.2 us of simulated time. A separate two-burst write after each pair write
 showed the same error at 2 us a pair, so the split was kept instead.
+
+Counter reads across a receive reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface description (Register ring) lets a lane counter read return a
+value up to about 1 us old, and counter 0x0F clears on the lane's receive
+reset. No elastic buffer overflows in the resets run, so every read of 0x0F
+there must return zero. A lane copies each counter to ring_clk in a
+handshake of three ring_clk cycles at 24G. When a receive reset falls after the
+receive side has acknowledged a copy but before the ring side has seen that
+acknowledge, the ring side takes the snapshot register after the reset has
+already cleared it, and holds that value for one ring_clk cycle until the
+reset reaches its own copy. Lane mutant 26 shows its reset value in that
+cycle, so the earlier reasoning that the reset value is never copied was
+wrong.
+
+The resets run now releases the receive resets of all eight lanes 5 ns after
+a ring_clk edge, so that every lane's copies run in step. It then resets
+lanes 0, 1 and 2 again, 5, 15 and 25 ns after an edge that lies a multiple of
+three cycles later, and reads the lane's counter 0x0F in 16 successive ring
+cycles around each fall. On an RTL copy outside the repository with the
+snapshot's reset value at 32'h00020000, the run fails on lanes 1 and 2::
+
+    ERROR 34272.5 ns: lane 1 counter 0F read 00020000 around a receive reset that fell 15 ns after a ring_clk edge
+    ERROR 34532.5 ns: lane 2 counter 0F read 00020000 around a receive reset that fell 25 ns after a ring_clk edge
+
+On the frozen RTL the run passes from zeros and from all ones, with all 48
+reads zero, and it simulates 35.7 us against 34.4 us before.
+
+Second look at the other survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top mutant 5 changes nothing in the netlist that the check simulates
+(``mutants/mutated.v`` of ``so_mut_top`` on ``1a70fb1``). The mutant's select
+bit enters only the term of the first arm, and the mux for index 1 lies
+outside that term, so index 1 still sends the high half of the destination.
+The bench already checks every field of every OPEN it receives. An RTL copy
+that sends dword 0 in place of dword 1 fails workload at once::
+
+    ERROR 1621.2 ns: lane 0: OPEN to 8101001800000100, which is no target of this leg
+
+Top mutant 8 changes nothing in the same netlist either. The word count holds on the
+BREAK term and otherwise takes the data branch, which a BREAK never meets.
+
+Top mutant 15 stays out of reach. The interface description (Frames, Write
+flow) has a target ask for the write in offset order without gaps, with
+each XFER_RDY only after the last DATA frame of the one before, and the block
+accepts an XFER_RDY only at the end of the leg's previous range. An XFER_RDY
+at 4 MiB therefore follows 4 MiB of DATA on the link, which is 1,048,576
+dwords or about 1.75 ms of lane_clk at 24G, whichever lanes carry the bursts.
+The twelve runs simulate about 270 us together.
+
+Lane mutant 21 changes the flag only on the way from BACKOFF to IDLE, and
+every way into ANSWER writes it again, so an OPEN with a bad destination
+gets the same answer during and after a flush. Lane mutant 2 takes a held
+status without a queued descriptor. Every status belongs to a frame that was
+taken on ``txf_*`` and queued before it was sent, so this needs a status that
+the interface description (Partition core side) does not allow.
 
 Results
 -------
