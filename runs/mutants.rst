@@ -179,7 +179,8 @@ survivor         why no run fails
 ================ ====================================================================
 lane 2           ``held_take`` ignores an empty descriptor queue. The lane reports a
                  status only for a frame whose descriptor is queued, so the queue is
-                 never empty when a status waits.
+                 never empty when a status waits. (The stale status under Design
+                 issues is the exception, and there the mutant is right.)
 lane 5           ``incoming_age`` also counts in BREAK_SEND. ``incoming_pending`` is
                  still cleared there and every new OPEN restarts the age, so the age
                  is never read after such a count.
@@ -334,6 +335,38 @@ random starts before ``abfb4c5``.
 
 While these runs fail, the mutant check has no passing run to compare with,
 so its results above stand for the bench of ``7b96b94`` only.
+
+A fourth difference came from lane mutant 2, which lets the core side drop a
+status for which no descriptor is queued. Such a status exists in the frozen
+RTL. When a lane's receive reset falls within about 2 ns after it has taken
+a permanent OPEN_REJECT, the frame is reported ABORTED as the interface
+description (Resets) asks, but the lane keeps the REJECT_PERMANENT that it
+had not yet reported and sends it once the core side is up again. The core
+side holds it until the next frame is taken and then reports it for that
+frame, before the frame's own OPEN is answered. From then on, each frame
+can get the status of the one before it.
+
+``tb/lane_reject_reset_tb.sv`` shows this on the partition alone. It queues
+one frame at a time, answers its OPEN with OPEN_REJECT (NO DESTINATION), and
+drops the receive reset 0 to 12.4 ns after the reject in 32 trials of 0.4 ns
+steps. It checks that every frame gets one status, in order, that the status
+is REJECT_PERMANENT or ABORTED, and that none comes before the frame's OPEN
+was rejected. You run it in the simulator with the files of ``design.json``,
+the kit's cell models and the bench, with ``lane_reject_reset_tb`` as the top.
+On the frozen RTL (``08c2335``) trials 15 to 19, at 6.0 to 7.6 ns, each leave
+such a status::
+
+    ERROR 39617.0 ns: frame 16 reported 3 before its OPEN was answered
+    ERROR 42071.3 ns: frame 17 reported 3 before its OPEN was answered
+    32 frames, 32 statuses, 4 errors
+
+An RTL copy with ``held_take`` as lane mutant 2 makes it, outside the
+repository, reports frames 16 to 19 ABORTED and passes. In the top, the
+frame that takes the stale status can belong to another write, whose leg
+then fails with REJECT_PERMANENT. The RTL is frozen, so the issue stands in
+``signoff/pending`` as ``stale_status``. It is also why lane mutant 2 cannot
+be caught by a bench that passes on the frozen RTL, since the mutant changes
+the design only where the frozen RTL breaks the interface description.
 
 Bench time
 ----------
