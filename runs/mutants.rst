@@ -145,21 +145,22 @@ the interface description (Partition core side) does not allow.
 Results
 -------
 
-===== ============ ========= ============== ================= =============================
-level run          commit    all, of 30     control, of 20    survivors of the 30
-===== ============ ========= ============== ================= =============================
-lane  so_mut_lane0 12c8573   22             16                2 5 18 20 21 25 26 28
-lane  so_mut_lane1 5e2363d   22             15                1 2 5 14 18 20 21 26
-lane  so_mut_lane2 7730c5b   24             15                2 5 18 20 21 26
-lane  so_mut_lane3 7b96b94   24             15                2 5 18 20 21 26
-top   so_mut_top0  25962cb   25             15                5 7 15 19 29
-top   so_mut_top1  7730c5b   25             17                5 7 15 19 29
-top   so_mut_top2  7b96b94   25             17                5 7 15 19 29
-top   so_mut_top   10be225   24             16                5 8 15 19 26 29
-lane  so_mut_lane2 2e17d09   24             14                2 5 18 20 21 26
-top   so_mut_top   1a70fb1   **25**         16                5 8 15 19 29
-lane  so_mut_lane  1a70fb1   **24**         14                2 5 18 20 21 26
-===== ============ ========= ============== ================= =============================
+===== ================== ========= ============== ================= =============================
+level run                commit    all, of 30     control, of 20    survivors of the 30
+===== ================== ========= ============== ================= =============================
+lane  so_mut_lane0       12c8573   22             16                2 5 18 20 21 25 26 28
+lane  so_mut_lane1       5e2363d   22             15                1 2 5 14 18 20 21 26
+lane  so_mut_lane2       7730c5b   24             15                2 5 18 20 21 26
+lane  so_mut_lane3       7b96b94   24             15                2 5 18 20 21 26
+top   so_mut_top0        25962cb   25             15                5 7 15 19 29
+top   so_mut_top1        7730c5b   25             17                5 7 15 19 29
+top   so_mut_top2        7b96b94   25             17                5 7 15 19 29
+top   so_mut_top         10be225   24             16                5 8 15 19 26 29
+lane  so_mut_lane2       2e17d09   24             14                2 5 18 20 21 26
+top   so_mut_top         1a70fb1   25             16                5 8 15 19 29
+lane  so_mut_lane        1a70fb1   **24**         14                2 5 18 20 21 26
+top   so_mut_sataran_sme 1196ad7   **25**         16                5 8 15 19 29
+===== ================== ========= ============== ================= =============================
 
 On the frozen RTL the top's draw holds top 8 in place of 7 and the new top
 26. The split pair writes of single_lane catch top 26 in the runs on
