@@ -110,7 +110,13 @@ snapshot's reset value at 32'h00020000, the run fails on lanes 1 and 2::
     ERROR 34532.5 ns: lane 2 counter 0F read 00020000 around a receive reset that fell 25 ns after a ring_clk edge
 
 On the frozen RTL the run passes from zeros and from all ones, with all 48
-reads zero, and it simulates 35.7 us against 34.4 us before.
+reads zero, and it simulates 35.7 us against 34.4 us before. The same two
+lines come from the netlist that the check mutated on ``1a70fb1`` with
+mutant 26 switched on, and the partition's mutant run on ``1196ad7`` counts
+mutant 26 as caught by the resets run. The ``bench`` check on ``46d8f57``
+passes all twelve runs at both levels (``so_bench`` and ``so_bench_lane``,
+``-j 4``), in 91 s and 94 s of simulator time on a machine with a load near
+10, with ``bench_lane_frame_cycles`` 266.
 
 Second look at the other survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,8 +164,9 @@ top   so_mut_top2        7b96b94   25             17                5 7 15 19 29
 top   so_mut_top         10be225   24             16                5 8 15 19 26 29
 lane  so_mut_lane2       2e17d09   24             14                2 5 18 20 21 26
 top   so_mut_top         1a70fb1   25             16                5 8 15 19 29
-lane  so_mut_lane        1a70fb1   **24**         14                2 5 18 20 21 26
+lane  so_mut_lane        1a70fb1   24             14                2 5 18 20 21 26
 top   so_mut_sataran_sme 1196ad7   **25**         16                5 8 15 19 29
+lane  so_mut_sme_lane    1196ad7   **25**         14                2 5 18 20 21
 ===== ================== ========= ============== ================= =============================
 
 On the frozen RTL the top's draw holds top 8 in place of 7 and the new top
@@ -170,10 +177,16 @@ bench run. The control survivors are top 90, 91, 100 and 109 and lane 93,
 95, 100, 103, 105 and 109, as on ``10be225`` and ``2e17d09``, so both
 control draws still pass, the partition's at the bar of 14.
 
+The runs on ``1196ad7`` (the bench of ``46d8f57``, 1,092 s for the top and
+1,179 s for the partition) add the counter reads of the resets run. They
+catch lane 26 in the resets run and change no other verdict, and the
+control survivors are the same as on ``1a70fb1``. The partition's control
+draw still passes at the bar of 14.
+
 Neither level reaches 26. Each remaining survivor of the partition changes
-nothing that the ports can show, and those of the top either change nothing
-or need more traffic than the bench can run, so no further check was added
-for them.
+nothing that the ports can show while the frozen RTL meets the interface
+description, and those of the top either change nothing or need more
+traffic than the bench can run, so no further check was added for them.
 
 ================ ====================================================================
 survivor         why no run fails
@@ -193,16 +206,10 @@ lane 20          the received dword register loses its reset. Its valid flag kee
                  through registers that the flag qualifies.
 lane 21          ``answer_bad_destination`` flips on a flush in BACKOFF. Only ANSWER
                  reads it, and every way into ANSWER writes it first.
-lane 26          the receive snapshot's reset value has bit 17 set. The ring side
-                 toggles both snapshot requests together and forces its copy to zero
-                 while a receive reset is held, so after the reset the receive side
-                 always answers with a fresh count and the reset value is never copied.
-                 After a ring reset the first handshake does complete against reset
-                 values, but the ring side's copy of the receive reset also starts
-                 held, so that copy is forced to zero too.
 top 5            the OPEN address word's first arm also matches index 1. The netlist
                  that the check simulates tests the arms in turn and the later arm
-                 wins wherever both match, so every word is unchanged.
+                 wins wherever both match, so every word is unchanged. The bench
+                 checks every field of every OPEN (above).
 top 8            the word count skips its BREAK branch (top 7 before the frozen RTL).
                  A BREAK is never a data dword, so the next branch leaves the count
                  as the BREAK branch does.
@@ -210,8 +217,8 @@ top 15           bit 22 of leg A's progress offset is stuck at 0. It needs a bur
                  an offset of 4 MiB or more. The intake accepts an XFER_RDY only at
                  the end of the leg's previous range (interface description, Write
                  flow) and drops any other before the progress table, so such a
-                 burst follows 4 MiB of DATA handed to one lane at a time: about
-                 1.8 ms at 24G, against 266 us for all twelve runs together.
+                 burst follows 4 MiB of DATA on the link: about 1.75 ms at 24G,
+                 against about 270 us for all twelve runs together.
 top 19           the lane counter snapshot's acknowledge loses its reset. It keeps
                  answering through a transmit reset while the snapshot value holds
                  zero, so a copy lags by one handshake at most, well inside the 1 us
@@ -418,11 +425,13 @@ Not checked
 -----------
 
 The runs cover the RTL only. The control draw was not redrawn with another
-``--seed``. Lane mutants 2, 5, 20, 21 and 26 were reasoned from the RTL, not
-proved, because the check's proof did not decide them within its minute. On
+``--seed``. Lane mutants 2, 5, 20 and 21 were reasoned from the RTL, not
+proved, because the check's proof did not decide them within its minute,
+and lane 18 from the RTL of the clock mux. On
 the frozen RTL the top's check tried no proof, since the design is too large
 for it, so top mutants 5, 8, 19 and 29 are reasoned from the RTL and the
 simulated netlist only. The new split was seen to fail on mutant 26 both on
 the check's mutated netlist and on an RTL copy with the same inversion,
 outside the repository. The coverage and gate-level checks were not rerun on
-the new bench.
+the new bench, and the lane status bench runs outside the sign-off command,
+by hand.
