@@ -106,8 +106,8 @@ three cycles later, and reads the lane's counter 0x0F in 16 successive ring
 cycles around each fall. On an RTL copy outside the repository with the
 snapshot's reset value at 32'h00020000, the run fails on lanes 1 and 2::
 
-    ERROR 34272.5 ns: lane 1 counter 0F read 00020000 around a receive reset that fell 15 ns after a ring_clk edge
-    ERROR 34532.5 ns: lane 2 counter 0F read 00020000 around a receive reset that fell 25 ns after a ring_clk edge
+    ERROR 34272.5 ns: lane 1 counter 0F read 00020000 around a receive reset 15 ns after a ring_clk edge
+    ERROR 34532.5 ns: lane 2 counter 0F read 00020000 around a receive reset 25 ns after a ring_clk edge
 
 On the frozen RTL the run passes from zeros and from all ones, with all 48
 reads zero, and it simulates 35.7 us against 34.4 us before. The same two

@@ -1264,7 +1264,7 @@ module sme_tb;
         @(posedge ring_clk);
       while (int'(($realtime - receive_release_ns) / 10.0) % 3 != 0);
 
-      // read every ring cycle, with the reset falling in the eleventh
+      // read in 16 successive ring cycles, the reset falling after the first ten
       foreach (reads[i])
         reads[i] = ring_post(n + 1, 8'h0F, 0, 0);
       #(105 + 10 * n);
@@ -1279,8 +1279,8 @@ module sme_tb;
           continue;
         answered++;
         if (reads[i].data !== 32'h0)
-          env.error($sformatf("lane %0d counter 0F read %08h around a receive reset that fell %0d ns after a ring_clk edge",
-                              n, reads[i].data, 5 + 10 * n));
+          env.error($sformatf("lane %0d counter 0F read %08h around a receive reset %0d ns after a ring_clk edge", n,
+                              reads[i].data, 5 + 10 * n));
         else
           env.note_check("counter 0F across a receive reset");
       end
