@@ -111,8 +111,8 @@ snapshot's reset value at 32'h00020000, the run fails on lanes 1 and 2::
 
 On the frozen RTL the run passes from zeros and from all ones, with all 48
 reads zero, and it simulates 35.7 us against 34.4 us before. The same two
-lines come from the netlist that the check mutated on ``1a70fb1`` with
-mutant 26 switched on, and the partition's mutant run on ``1196ad7`` counts
+errors, at the same times, come from the netlist that the check mutated on
+``1a70fb1`` with mutant 26 switched on, and the partition's mutant run on ``1196ad7`` counts
 mutant 26 as caught by the resets run. The ``bench`` check on ``46d8f57``
 passes all twelve runs at both levels (``so_bench`` and ``so_bench_lane``,
 ``-j 4``), in 91 s and 94 s of simulator time on a machine with a load near
