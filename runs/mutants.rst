@@ -116,7 +116,8 @@ errors, at the same times, come from the netlist that the check mutated on
 mutant 26 as caught by the resets run. The ``bench`` check on ``46d8f57``
 passes all twelve runs at both levels (``so_bench`` and ``so_bench_lane``,
 ``-j 4``), in 91 s and 94 s of simulator time on a machine with a load near
-10, with ``bench_lane_frame_cycles`` 266.
+10, with ``bench_lane_frame_cycles`` 266. It passes again on ``3716b07``
+(``so_bench_final`` and ``so_bench_lane_final``) in 86 s and 114 s.
 
 Second look at the other survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
