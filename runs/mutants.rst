@@ -51,6 +51,9 @@ single_lane    34 COMMAND frames back to back on lane 0, ACKed 1.5 us late,     
 single_lane    the leg B target of each lane pair splits its write after        top 26 (frozen RTL)
                1,040 bytes, so the second burst is one frame of 4 to 16 bytes
                at offset 1040, in the middle of a staging word
+resets         receive resets of lanes 0, 1 and 2 that fall at three phases     lane 26 (frozen RTL)
+               of ring_clk, with counter 0x0F read in every ring cycle around
+               each fall. Every read must be zero
 ============== ================================================================ ==================
 
 Mutants 1 and 14 were caught in the first lane run and survived the second.
@@ -81,24 +84,91 @@ and the extra XFER_RDY on each pair takes single_lane from 27.6 us to
 29.2 us of simulated time. A separate two-burst write after each pair write
 showed the same error at 2 us a pair, so the split was kept instead.
 
+Counter reads across a receive reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface description (Register ring) lets a lane counter read return a
+value up to about 1 us old, and counter 0x0F clears on the lane's receive
+reset. No elastic buffer overflows in the resets run, so every read of 0x0F
+there must return zero. A lane copies each counter to ring_clk in a
+handshake of three ring_clk cycles at 24G. When a receive reset falls after the
+receive side has acknowledged a copy but before the ring side has seen that
+acknowledge, the ring side takes the snapshot register after the reset has
+already cleared it, and holds that value for one ring_clk cycle until the
+reset reaches its own copy. Lane mutant 26 shows its reset value in that
+cycle, so the earlier reasoning that the reset value is never copied was
+wrong.
+
+The resets run now releases the receive resets of all eight lanes 5 ns after
+a ring_clk edge, so that every lane's copies run in step. It then resets
+lanes 0, 1 and 2 again, 5, 15 and 25 ns after an edge that lies a multiple of
+three cycles later, and reads the lane's counter 0x0F in 16 successive ring
+cycles around each fall. On an RTL copy outside the repository with the
+snapshot's reset value at 32'h00020000, the run fails on lanes 1 and 2::
+
+    ERROR 34272.5 ns: lane 1 counter 0F read 00020000 around a receive reset 15 ns after a ring_clk edge
+    ERROR 34532.5 ns: lane 2 counter 0F read 00020000 around a receive reset 25 ns after a ring_clk edge
+
+On the frozen RTL the run passes from zeros and from all ones, with all 48
+reads zero, and it simulates 35.7 us against 34.4 us before. The same two
+errors, at the same times, come from the netlist that the check mutated on
+``1a70fb1`` with mutant 26 switched on, and the partition's mutant run on ``1196ad7`` counts
+mutant 26 as caught by the resets run. The ``bench`` check on ``46d8f57``
+passes all twelve runs at both levels (``so_bench`` and ``so_bench_lane``,
+``-j 4``), in 91 s and 94 s of simulator time on a machine with a load near
+10, with ``bench_lane_frame_cycles`` 266. It passes again on ``3716b07``
+(``so_bench_final`` and ``so_bench_lane_final``) in 86 s and 114 s.
+
+Second look at the other survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top mutant 5 changes nothing in the netlist that the check simulates
+(``mutants/mutated.v`` of ``so_mut_top`` on ``1a70fb1``). The mutant's select
+bit enters only the term of the first arm, and the mux for index 1 lies
+outside that term, so index 1 still sends the high half of the destination.
+The bench already checks every field of every OPEN it receives. An RTL copy
+that sends dword 0 in place of dword 1 fails workload at once::
+
+    ERROR 1621.2 ns: lane 0: OPEN to 8101001800000100, which is no target of this leg
+
+Top mutant 8 changes nothing in the same netlist either. The word count holds on the
+BREAK term and otherwise takes the data branch, which a BREAK never meets.
+
+Top mutant 15 stays out of reach. The interface description (Frames, Write
+flow) has a target ask for the write in offset order without gaps, with
+each XFER_RDY only after the last DATA frame of the one before, and the block
+accepts an XFER_RDY only at the end of the leg's previous range. An XFER_RDY
+at 4 MiB therefore follows 4 MiB of DATA on the link, which is 1,048,576
+dwords or about 1.75 ms of lane_clk at 24G, whichever lanes carry the bursts.
+The twelve runs simulate about 270 us together.
+
+Lane mutant 21 changes the flag only on the way from BACKOFF to IDLE, and
+every way into ANSWER writes it again, so an OPEN with a bad destination
+gets the same answer during and after a flush. Lane mutant 2 takes a held
+status without a queued descriptor. Every status belongs to a frame that was
+taken on ``txf_*`` and queued before it was sent, so this needs a status that
+the interface description (Partition core side) does not allow.
+
 Results
 -------
 
-===== ============ ========= ============== ================= =============================
-level run          commit    all, of 30     control, of 20    survivors of the 30
-===== ============ ========= ============== ================= =============================
-lane  so_mut_lane0 12c8573   22             16                2 5 18 20 21 25 26 28
-lane  so_mut_lane1 5e2363d   22             15                1 2 5 14 18 20 21 26
-lane  so_mut_lane2 7730c5b   24             15                2 5 18 20 21 26
-lane  so_mut_lane3 7b96b94   24             15                2 5 18 20 21 26
-top   so_mut_top0  25962cb   25             15                5 7 15 19 29
-top   so_mut_top1  7730c5b   25             17                5 7 15 19 29
-top   so_mut_top2  7b96b94   25             17                5 7 15 19 29
-top   so_mut_top   10be225   24             16                5 8 15 19 26 29
-lane  so_mut_lane2 2e17d09   24             14                2 5 18 20 21 26
-top   so_mut_top   1a70fb1   **25**         16                5 8 15 19 29
-lane  so_mut_lane  1a70fb1   **24**         14                2 5 18 20 21 26
-===== ============ ========= ============== ================= =============================
+===== ================== ========= ============== ================= =============================
+level run                commit    all, of 30     control, of 20    survivors of the 30
+===== ================== ========= ============== ================= =============================
+lane  so_mut_lane0       12c8573   22             16                2 5 18 20 21 25 26 28
+lane  so_mut_lane1       5e2363d   22             15                1 2 5 14 18 20 21 26
+lane  so_mut_lane2       7730c5b   24             15                2 5 18 20 21 26
+lane  so_mut_lane3       7b96b94   24             15                2 5 18 20 21 26
+top   so_mut_top0        25962cb   25             15                5 7 15 19 29
+top   so_mut_top1        7730c5b   25             17                5 7 15 19 29
+top   so_mut_top2        7b96b94   25             17                5 7 15 19 29
+top   so_mut_top         10be225   24             16                5 8 15 19 26 29
+lane  so_mut_lane2       2e17d09   24             14                2 5 18 20 21 26
+top   so_mut_top         1a70fb1   25             16                5 8 15 19 29
+lane  so_mut_lane        1a70fb1   24             14                2 5 18 20 21 26
+top   so_mut_sataran_sme 1196ad7   **25**         16                5 8 15 19 29
+lane  so_mut_sme_lane    1196ad7   **25**         14                2 5 18 20 21
+===== ================== ========= ============== ================= =============================
 
 On the frozen RTL the top's draw holds top 8 in place of 7 and the new top
 26. The split pair writes of single_lane catch top 26 in the runs on
@@ -108,17 +178,24 @@ bench run. The control survivors are top 90, 91, 100 and 109 and lane 93,
 95, 100, 103, 105 and 109, as on ``10be225`` and ``2e17d09``, so both
 control draws still pass, the partition's at the bar of 14.
 
+The runs on ``1196ad7`` (the bench of ``46d8f57``, 1,092 s for the top and
+1,179 s for the partition) add the counter reads of the resets run. They
+catch lane 26 in the resets run and change no other verdict, and the
+control survivors are the same as on ``1a70fb1``. The partition's control
+draw still passes at the bar of 14.
+
 Neither level reaches 26. Each remaining survivor of the partition changes
-nothing that the ports can show, and those of the top either change nothing
-or need more traffic than the bench can run, so no further check was added
-for them.
+nothing that the ports can show while the frozen RTL meets the interface
+description, and those of the top either change nothing or need more
+traffic than the bench can run, so no further check was added for them.
 
 ================ ====================================================================
 survivor         why no run fails
 ================ ====================================================================
 lane 2           ``held_take`` ignores an empty descriptor queue. The lane reports a
                  status only for a frame whose descriptor is queued, so the queue is
-                 never empty when a status waits.
+                 never empty when a status waits. (The stale status under Design
+                 issues is the exception, and there the mutant is right.)
 lane 5           ``incoming_age`` also counts in BREAK_SEND. ``incoming_pending`` is
                  still cleared there and every new OPEN restarts the age, so the age
                  is never read after such a count.
@@ -130,16 +207,10 @@ lane 20          the received dword register loses its reset. Its valid flag kee
                  through registers that the flag qualifies.
 lane 21          ``answer_bad_destination`` flips on a flush in BACKOFF. Only ANSWER
                  reads it, and every way into ANSWER writes it first.
-lane 26          the receive snapshot's reset value has bit 17 set. The ring side
-                 toggles both snapshot requests together and forces its copy to zero
-                 while a receive reset is held, so after the reset the receive side
-                 always answers with a fresh count and the reset value is never copied.
-                 After a ring reset the first handshake does complete against reset
-                 values, but the ring side's copy of the receive reset also starts
-                 held, so that copy is forced to zero too.
 top 5            the OPEN address word's first arm also matches index 1. The netlist
                  that the check simulates tests the arms in turn and the later arm
-                 wins wherever both match, so every word is unchanged.
+                 wins wherever both match, so every word is unchanged. The bench
+                 checks every field of every OPEN (above).
 top 8            the word count skips its BREAK branch (top 7 before the frozen RTL).
                  A BREAK is never a data dword, so the next branch leaves the count
                  as the BREAK branch does.
@@ -147,8 +218,8 @@ top 15           bit 22 of leg A's progress offset is stuck at 0. It needs a bur
                  an offset of 4 MiB or more. The intake accepts an XFER_RDY only at
                  the end of the leg's previous range (interface description, Write
                  flow) and drops any other before the progress table, so such a
-                 burst follows 4 MiB of DATA handed to one lane at a time: about
-                 1.8 ms at 24G, against 266 us for all twelve runs together.
+                 burst follows 4 MiB of DATA on the link: about 1.75 ms at 24G,
+                 against about 270 us for all twelve runs together.
 top 19           the lane counter snapshot's acknowledge loses its reset. It keeps
                  answering through a transmit reset while the snapshot value holds
                  zero, so a copy lags by one handshake at most, well inside the 1 us
@@ -274,6 +345,38 @@ random starts before ``abfb4c5``.
 While these runs fail, the mutant check has no passing run to compare with,
 so its results above stand for the bench of ``7b96b94`` only.
 
+A fourth difference came from lane mutant 2, which lets the core side drop a
+status for which no descriptor is queued. Such a status exists in the frozen
+RTL. When a lane's receive reset falls within about 2 ns after it has taken
+a permanent OPEN_REJECT, the frame is reported ABORTED as the interface
+description (Resets) asks, but the lane keeps the REJECT_PERMANENT that it
+had not yet reported and sends it once the core side is up again. The core
+side holds it until the next frame is taken and then reports it for that
+frame, before the frame's own OPEN is answered. From then on, each frame
+can get the status of the one before it.
+
+``tb/lane_reject_reset_tb.sv`` shows this on the partition alone. It queues
+one frame at a time, answers its OPEN with OPEN_REJECT (NO DESTINATION), and
+drops the receive reset 0 to 12.4 ns after the reject in 32 trials of 0.4 ns
+steps. It checks that every frame gets one status, in order, that the status
+is REJECT_PERMANENT or ABORTED, and that none comes before the frame's OPEN
+was rejected. You run it in the simulator with the files of ``design.json``,
+the kit's cell models and the bench, with ``lane_reject_reset_tb`` as the top.
+On the frozen RTL (``08c2335``) trials 15 to 19, at 6.0 to 7.6 ns, each leave
+such a status::
+
+    ERROR 39617.0 ns: frame 16 reported 3 before its OPEN was answered
+    ERROR 42071.3 ns: frame 17 reported 3 before its OPEN was answered
+    32 frames, 32 statuses, 4 errors
+
+An RTL copy with ``held_take`` as lane mutant 2 makes it, outside the
+repository, reports frames 16 to 19 ABORTED and passes. In the top, the
+frame that takes the stale status can belong to another write, whose leg
+then fails with REJECT_PERMANENT. The RTL is frozen, so the issue stands in
+``signoff/pending`` as ``stale_status``. It is also why lane mutant 2 cannot
+be caught by a bench that passes on the frozen RTL, since the mutant changes
+the design only where the frozen RTL breaks the interface description.
+
 Bench time
 ----------
 
@@ -323,11 +426,13 @@ Not checked
 -----------
 
 The runs cover the RTL only. The control draw was not redrawn with another
-``--seed``. Lane mutants 2, 5, 20, 21 and 26 were reasoned from the RTL, not
-proved, because the check's proof did not decide them within its minute. On
+``--seed``. Lane mutants 2, 5, 20 and 21 were reasoned from the RTL, not
+proved, because the check's proof did not decide them within its minute,
+and lane 18 from the RTL of the clock mux. On
 the frozen RTL the top's check tried no proof, since the design is too large
 for it, so top mutants 5, 8, 19 and 29 are reasoned from the RTL and the
 simulated netlist only. The new split was seen to fail on mutant 26 both on
 the check's mutated netlist and on an RTL copy with the same inversion,
 outside the repository. The coverage and gate-level checks were not rerun on
-the new bench.
+the new bench, and the lane status bench runs outside the sign-off command,
+by hand.
