@@ -130,7 +130,7 @@ LANE_DIR ?= build/sme_lane
 export LANE_DIR
 LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
   global_route.tcl antenna.tcl detail_route.tcl eco.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
-  abstract.tcl views.tcl)
+  handoff_abstract.tcl views.tcl)
 TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sataran_sme/clock_report.tcl \
   $(LANE_DIR)/sme_lane.lef $(LANE_DIR)/sme_lane_slow.lib $(LANE_DIR)/sme_lane_fast.lib $(CONSTRAINTS_sataran_sme) $(TOOL_INPUTS)
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
@@ -166,8 +166,8 @@ final-sataran_sme: route-sataran_sme
 # Top hand-off views: the abstract and a timing view of each mode and corner,
 # one session each
 views-sataran_sme: final-sataran_sme
-	$(call stage,$@,build/sataran_sme/views.stamp,build/sataran_sme/final.stamp flow/sataran_sme/abstract.tcl flow/sataran_sme/views.tcl $(CONSTRAINTS_sataran_sme),\
-	  $(call layout,sataran_sme,abstract,flow/sataran_sme/abstract.tcl,$(SDC_sataran_sme)); \
+	$(call stage,$@,build/sataran_sme/views.stamp,build/sataran_sme/final.stamp flow/sataran_sme/handoff_abstract.tcl flow/sataran_sme/views.tcl $(CONSTRAINTS_sataran_sme),\
+	  $(call layout,sataran_sme,abstract,flow/sataran_sme/handoff_abstract.tcl,$(SDC_sataran_sme)); \
 	  for mode in func24 func12 shift; do \
 	    for corner in slow typical fast; do \
 	      MODE=$$mode CORNER=$$corner $(call layout,sataran_sme,views_$${mode}_$$corner,flow/sataran_sme/views.tcl,$(SDC_sataran_sme)); \
