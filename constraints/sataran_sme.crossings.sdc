@@ -13,6 +13,21 @@ set_false_path -hold -from $asynchronous
 # own budgets, the scan pins in shift among them.
 source [file join [file dirname [info script]] registers.sdc]
 
+# Leave the partitions out of the register lists
+# A partition's pins belong to several clocks, which its timing view keeps
+# apart, but the lists give the whole partition to one of them. In shift
+# that put the ring-to-core bound on the partitions' ring-domain pins and
+# took away their hold check, so each pin is timed by its view's own clock.
+foreach name [array names ends] {
+  set kept {}
+  foreach cell $ends($name) {
+    if {[get_property $cell ref_name] ne "sme_lane"} {
+      lappend kept $cell
+    }
+  }
+  set ends($name) $kept
+}
+
 # Ring node and core registers
 # The ring node's registers cross to core_clk and the core counters back to
 # ring_clk through synchronizers and held words. They keep a 900 ps maximum
