@@ -16,7 +16,10 @@ layout = LEVEL=$(1) SDC_FILE=$(4) laypnr -threads $(LAYOUT_THREADS) -no_init -ex
   > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; exit 1; }
 
 # Simulation: $(call simulate,file list,top,log)
-simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) > $(3) 2>&1 \
+# The unit and precision are those of the sign-off's bench. Without them the
+# simulator's 1ns/1ns default rounds the testbench's half periods to zero.
+# The build takes every core unless it is capped as well.
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }
 
 # Stamp inputs that stand for the tools themselves
