@@ -190,13 +190,34 @@ route-picture-sataran_sme: final-sataran_sme
 
 # Testbench and models
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_ARGS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# Logic models of the library cells inside the clock and reset wrappers
+SIM_CELLS := tb/cells/sme_sim_cells.sv
+# Each run gets the first clock's period last, as in the sign-off's bench check
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Run every plusargs entry of design.json once, each to a log of its own.
+# A run passes when the simulator exits cleanly and its last line is
+# BENCH PASS, because the watchdog prints BENCH FAIL and then ends normally.
 bench:
 	@mkdir -p build/bench
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > build/bench/bench.f
-	@echo "bench: $(BENCH_TOP) $(BENCH_ARGS)"
-	@$(call simulate,build/bench/bench.f $(BENCH_ARGS),$(BENCH_TOP),build/bench/bench.log)
-	@tail -n 5 build/bench/bench.log
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["$(SIM_CELLS)"]))' > build/bench/bench.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench/runs.txt
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=build/bench/$$name.log; \
+	  start=$$SECONDS; \
+	  if ( $(call simulate,build/bench/bench.f $$plusargs +period_ns=$(BENCH_PERIOD),$(BENCH_TOP),$$log) ) < /dev/null \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); \
+	    echo "bench: $$name passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "bench: $$name FAILED in $$((SECONDS - start)) s, see $$log"; \
+	  fi; \
+	done < build/bench/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 model:
 	murphi/run.sh
