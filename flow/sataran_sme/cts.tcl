@@ -139,11 +139,9 @@ foreach corner {slow fast} {
 report_partition_clocks cts
 
 # Repair setup, then hold at both corners
-# Setup repair leaves alone a clock that misses by more than a tenth of its
-# period, since such a miss belongs to the logic.
 repair_design
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -within_reach
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -46,7 +46,7 @@ report_overflow global_route $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_corners global_route
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -within_reach
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

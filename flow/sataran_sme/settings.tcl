@@ -81,7 +81,9 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_A
 # mux select that placement repair had strung through twenty small buffers
 # kept a lane buffer's write data 961 ps short, and the repair of the
 # placed top of run 29 took 95 s for 70 um2. Over all failing ends it
-# resized most of the top for no met path.
+# resized most of the top for no met path. Core_clk misses by more than a
+# tenth of its period, and a repair limited to clocks within that reach left
+# it unrepaired (-561 ps on the routed top of run 33, -286 ps with it).
 set repair_setup 1
 set setup_repair_tns 20
 set setup_margin 20
