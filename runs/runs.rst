@@ -43,6 +43,11 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 30    sataran    65,570   global    -632       -9,320,625   2    0        \-     \-         ``sataran_sme_route.rst``
 31    sataran    65,570   final     -622       -5,796,848   2    0        0      82,923     ``sataran_sme_route.rst``
 32    sataran    65,570   final     -622       -5,796,848   2    0        0      82,930     ``sataran_sme_eco.rst``
+33    sataran    65,570   final     -622       -5,796,848   2    0        0      82,931     ``sataran_sme_repair.rst``
+34    sataran    65,570   final     -451       -3,727,028   7    0        0      83,491     ``sataran_sme_repair.rst``
+35    sataran    65,570   detailed  -508       -5,788,826   7    1        41     \-         ``sataran_sme_repair.rst``
+36    sataran    65,570   detailed  -414       -4,414,989   3    0        0      \-         ``sataran_sme_repair.rst``
+37    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -99,4 +104,10 @@ run   flow
       WNS, TNS and hold after the tree; area after routing
 32    run 31 with the repair of slew on the routed database; WNS, TNS and hold after the
       tree, as in run 31; area after the repair
+33    flow of run 32 on ``d3eb6ae``: the partitions out of the top's register lists
+34    as 33, with setup repair on core_clk after the tree and on the global routes (``75f0f89``);
+      area after the routed-design repair
+35    as 34, with setup repair at placement as well (dropped)
+36    as 34, with setup repair over every failing end (dropped)
+37    as 34, with a setup and hold repair round on the extracted wires (not kept)
 ===== =========================================================================

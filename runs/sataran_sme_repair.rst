@@ -1,0 +1,95 @@
+Top repair after the tree
+=========================
+
+Runs 33 and 34 change the top's constraints and its timing repair, and
+keep its RTL, floorplan and placement scripts. You rebuild each with
+``make views-sataran_sme`` from the commit named in its row. Slack below
+is from the sign-off's slack check (``signoff run ... --only
+slack,electrical,routing``) unless the flow is named.
+
+Shift: partitions out of the register lists (run 33)
+----------------------------------------------------
+
+In shift, the register lists of ``constraints/registers.sdc`` gave each
+partition to core_clk, the clock that lists the fewest registers. The
+ring-to-core crossing bound of 900 ps then reached the partitions'
+ring-domain pins, whose view puts a 655 ps setup arc at ``ring_rst_n``,
+and the same lists took away the hold check of those pins. The top's
+crossing constraints now take the partitions out of every list after it is
+built, so that each partition pin is timed by its own clock in the view.
+
+A timing session on the routed top of run 32 with and without the change
+read the same worst slack, total and unconstrained endpoints in func24 and
+func12 at both corners, and shift setup went from -441.5 ps to +94.3 ps.
+The top was then rebuilt from synthesis on ``d3eb6ae``.
+
+Core_clk: repair after the tree (run 34)
+----------------------------------------
+
+The setup repair after the tree and on the global routes was limited to
+clocks that miss by less than a tenth of their period. Core_clk missed by
+more, so it was never repaired after placement, and only the other clocks
+were. The limit is gone (``75f0f89``). The repair still works on the worst
+fifth of the failing ends.
+
+===================================== ========== ========== ==========
+flow figure, func24, SS               run 33     run 34     change
+===================================== ========== ========== ==========
+after the tree, WNS                   -622.1 ps  -450.8 ps  +171.3 ps
+after the tree, TNS                   -5,797 ns  -3,727 ns
+after detailed routing, WNS           -561.0 ps  -285.8 ps  +275.2 ps
+after detailed routing, TNS           -5,223 ns  -2,764 ns
+router violations                     0          0
+===================================== ========== ========== ==========
+
+Sign-off slack
+--------------
+
+==================================== ================== ================== ==================
+item                                 run 32             run 33             run 34
+==================================== ================== ================== ==================
+setup, func24 and func12, SS         -519 ps, 434 ends  -510 ps, 401 ends  -160 ps, 43 ends
+setup, func24 and func12, TT         -115 ps            -104 ps            met
+output setup (scan_out), SS          -178 ps            -165 ps            -69 ps
+setup, shift, SS                     -428 ps            met                met
+hold, func24 and func12, FF          +3.6 ps            +8.5 ps            -0.03 ps (1 end)
+hold, shift, TT and FF               met                met                -3.6 ps, -11.5 ps
+electrical (slew, load)              pass               pass               pass
+routing                              pass               pass               see below
+==================================== ================== ================== ==================
+
+Run 34's worst paths::
+
+    fail setup/func24/SS: -0.15968 ns (at least 0), u_transfer.u_arbiter.grant_q[2]$_SDFF_PP0_/QN
+         to u_transfer.u_arbiter.read_address[7]$_DFF_P_/D; 43 of 50687 endpoints miss, by 1.748 ns in all
+    fail output_setup/func24/SS: -0.068504 ns (at least 0), u_lane3/scan_out[0] to scan_out[32]; 3 of 1108 endpoints miss
+    fail hold/func24/FF: -2.6e-05 ns (at least 0), u_transfer.g_leg[0].u_dispatch.target_word[41]$_DFF_P_/QN
+         to u_registers.u_timeout_crossing.destination_data[14]$_SDFFE_PP0P_/SI; 1 of 50570 endpoints miss
+    fail hold/shift/FF: -0.011469 ns (at least 0), scan_in[5] to scan_core_end[5]$_DFF_P_/D; 9 of 50287 endpoints miss
+
+The worst core_clk path is the staging arbiter's grant to its read address:
+fourteen levels of logic and a string of six buffers, with its capturing
+flop clocked 73 ps before the launching one. The supervisor's candidate
+queue clock gate enables follow at -145 ps.
+
+Trials
+------
+
+Three more runs from run 33's placement were judged after detailed
+routing and not kept:
+
+===== ================================================ ============ ========== ===================
+run   change on top of run 34                          routed WNS   router     kept
+                                                       (flow, SS)   violations
+===== ================================================ ============ ========== ===================
+35    setup repair at placement as well                -374.8 ps    41         no
+36    setup repair over every failing end              -387.8 ps    0          no
+37    a setup and hold repair round on the extracted   -287.5 ps    0          no
+      wires after routing (sizing and buffering only)
+===== ================================================ ============ ========== ===================
+
+Run 35 met the placed core_clk bound far better (-111.7 ps against
+-365.8 ps), but after the tree it read -508.1 ps and routing left 41
+violations and one overflowing gcell. In run 37 setup was unchanged (the
+sign-off's func24 constraints read -169.2 ps, as in run 34), and the hold
+round added about 4,900 cells for +12 ps of hold.
