@@ -55,7 +55,7 @@ setup, shift, SS                     -428 ps            met                met
 hold, func24 and func12, FF          +3.6 ps            +8.5 ps            -0.03 ps (1 end)
 hold, shift, TT and FF               met                met                -3.6 ps, -11.5 ps
 electrical (slew, load)              pass               pass               pass
-routing                              pass               pass               see below
+routing                              pass               pass               pass
 ==================================== ================== ================== ==================
 
 Run 34's worst paths::
