@@ -5,64 +5,7 @@ source flow/sataran_sme/settings.tcl
 load_stage route
 constrain_built_tree
 
-# Note the master of every routed cell
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Legalize and route the cells that a round added or resized
-# Every other cell is locked in legalization, so the wires of untouched nets
-# stay valid, and only the nets on changed cells are routed again.
-proc route_changes {round} {
-  global block masters build_dir bottom_routing_layer top_routing_layer route_time_limit
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-
-  set touched [dict create]
-  foreach inst $changed {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-      dict set touched [$net getName] $net
-    }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "eco: round $round changed [llength $changed] cells and routes [dict size $touched] nets again"
-
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-  set_thread_count 8
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_routing_layer \
-    -top_routing_layer $top_routing_layer -droute_time_limit $route_time_limit -verbose 1
-  set_thread_count 4
-
-  set violations 0
-  set file [open $build_dir/eco_drc.rpt]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr violations }
-  }
-  close $file
-  puts "eco: round $round left $violations router violations"
-}
+source flow/sataran_sme/eco_route.tcl
 
 # Buffer slew and load, the test_mode net too
 # The flow holds test_mode by case analysis, so every earlier repair left
@@ -108,6 +51,15 @@ proc slew_violators {report} {
   return $violators
 }
 
+# Hold clock pins to a tighter slew
+# Sign-off holds every clock pin to 60 ps at the typical corner, which
+# Liberty's limit does not. The tree's slews at SS are about 1.39 times
+# those at TT (94 ps against 67 ps at a staging bank flop of run 32), so
+# 78 ps at SS keeps them under it. The rounds below give each leaf buffer
+# over it the next stronger cell, or, at full strength, a buffer for its
+# far pins.
+set_max_transition 78 -clock_path [all_clocks]
+
 # Mend the slews that the extracted wires show
 # Routed slews came out up to 45% over the placement estimate, on nets that
 # repair_design had passed. Each round resizes the drivers that can grow,
@@ -120,6 +72,7 @@ for {set round 2} {$round <= 6} {incr round} {
   if {[llength $violators] == 0} { break }
   set resize [dict create]
   set split [dict create]
+  set clock_split [dict create]
   foreach name $violators {
     set pin [get_pins $name]
     set loads {}
@@ -132,6 +85,8 @@ for {set round 2} {$round <= 6} {incr round} {
     set master [stronger_cell [get_property $cell ref_name]]
     if {$master ne ""} {
       dict set resize [get_full_name $cell] $master
+    } elseif {[llength $loads] > 0 && [get_property [get_pins [lindex $loads 0]] is_clock]} {
+      dict lappend clock_split [get_full_name $pin] {*}$loads
     } elseif {[llength $loads] > 0} {
       dict lappend split [get_full_name $pin] {*}$loads
     }
@@ -149,7 +104,24 @@ for {set round 2} {$round <= 6} {incr round} {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $loads] -location [list $x $y] \
       -buffer_name eco_slew -net_name eco_slew
   }
-  puts "eco: round $round found [llength $violators] pins over the slew limit, resized [dict size $resize] drivers and split [dict size $split] wires"
+
+  # Give the far clock pins of a leaf at full strength a buffer of their own
+  # It stands at their centre and is a tree buffer, so that they gain about
+  # one buffer's delay, which the hold stages after this one allow for.
+  dict for {driver loads} $clock_split {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set load_xy [lrange [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] 1 2]
+      set x [expr {$x + [lindex $load_xy 0]}]
+      set y [expr {$y + [lindex $load_xy 1]}]
+    }
+    set x [expr {$x / [llength $loads] / $dbu}]
+    set y [expr {$y / [llength $loads] / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name eco_clock -net_name eco_clock
+  }
+  puts "eco: round $round found [llength $violators] pins over the slew limit, resized [dict size $resize] drivers, split [dict size $split] wires and [dict size $clock_split] clock leaves"
   route_changes $round
 }
 
