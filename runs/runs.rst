@@ -48,6 +48,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 35    sataran    65,570   detailed  -508       -5,788,826   7    1        41     \-         ``sataran_sme_repair.rst``
 36    sataran    65,570   detailed  -414       -4,414,989   3    0        0      \-         ``sataran_sme_repair.rst``
 37    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
+38    sataran    65,570   final     -451       -3,727,028   7    0        0      83,739     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -110,4 +111,5 @@ run   flow
 35    as 34, with setup repair at placement as well (dropped)
 36    as 34, with setup repair over every failing end (dropped)
 37    as 34, with a setup and hold repair round on the extracted wires (not kept)
+38    as 34, with hold stages on the extracted wires and clock pins held to 78 ps at SS (``32efe27``)
 ===== =========================================================================

@@ -93,3 +93,43 @@ Run 35 met the placed core_clk bound far better (-111.7 ps against
 violations and one overflowing gcell. In run 37 setup was unchanged (the
 sign-off's func24 constraints read -169.2 ps, as in run 34), and the hold
 round added about 4,900 cells for +12 ps of hold.
+
+Hold and clock slew on the extracted wires (run 38)
+---------------------------------------------------
+
+Run 34 left hold 0.03 ps short at FF in function and up to 11.5 ps short
+on the scan input links in shift, and the whole run on run 32 found 39
+clock pins over the sign-off's 60 ps at TT. The routed-design repair
+(``32efe27``) now gains two stages, each a hold repair on the extracted
+wires under one mode's constraints (the flow constraints, then shift)
+with a 5 ps aim, and its slew rounds hold clock pins to 78 ps at SS. The
+slew at SS is about 1.39 times that at TT on this tree.
+
+The clock pins over the limit sat on one leaf, ``clknet_leaf_423__026300_``,
+whose BUFx16f drives 33 register clock pins around (343, 192) um and the
+clock pins of two staging SRAMs near y = 104 um, hung there after the tree
+was built. The driver could grow no further, so the repair gave the slow
+register pins a tree buffer at their centre::
+
+    eco: round 2 found 167 pins over the slew limit, resized 10 drivers, split 0 wires and 1 clock leaves
+    eco: round 4 found 3 pins over the slew limit, resized 1 drivers, split 1 wires and 0 clock leaves
+    eco: round eco_hold_func changed 2966 cells and routes 5416 nets again
+    eco: round eco_hold_shift changed 612 cells and routes 1167 nets again
+    eco_hold_shift: fast worst setup slack 476.7 ps, total 0 ps, worst hold slack 5.1 ps, total 0 ps
+
+===================================== ================== ==================
+sign-off item                         run 34             run 38
+===================================== ================== ==================
+setup, func24 and func12, SS          -160 ps, 43 ends   -193 ps, 46 ends
+output setup (scan_out), SS           -69 ps             -70 ps
+hold, every mode and corner           -11.5 ps (shift)   met
+electrical                            pass               pass
+worst clock pin slew at SS (flow)     94 ps              53 ps
+===================================== ================== ==================
+
+Setup lost 34 ps because the staging arbiter's grant register is one of
+the pins that moved behind the new buffer: its clock now arrives 600.9 ps
+after the edge instead of 567.4 ps, at the start of the worst path. The
+sign-off's clocks check, which waits for its constraint audits, had not
+ended on run 38 when this record was written, so the clock slew at TT is
+known only from the flow's SS figure.
