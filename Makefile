@@ -24,7 +24,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures
+.PHONY: all ci model bench signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
 
 all: place-sataran_sme
 
@@ -265,9 +265,16 @@ equiv-$(1): $$(LAST_STAGE_$(1)) synth-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 
+# Scan links of the top stay within ring_clk or core_clk, which the hold
+# false path between those clocks relies on in shift
+scan-domains-sataran_sme: final-sataran_sme final-sme_lane
+	tests/scan/chain_domains.sh --mode func24
+	tests/scan/chain_domains.sh --mode shift
+
 # Each check on an input that it must reject
-expect-failures: final-sme_lane
+expect-failures: final-sme_lane final-sataran_sme
 	tests/scan/expect_failures.sh
+	tests/scan/chain_domains_expect_failure.sh
 	tests/four_state/expect_failure.sh
 	tests/equivalence/expect_failure.sh
 
