@@ -83,8 +83,12 @@ clock, since core_clk is then generated from ring_clk. It removes no hold
 check that shift needs: with scan_en held at 1 every flop takes its scan
 input, and the scan chains are stitched within one clock domain
 (``flow/scan_stitch.tcl``), so no scan link runs from a ring_clk register
-to a core_clk register. This is an argument from the stitch, not a proof
-or an assertion, and it is listed as open.
+to a core_clk register. A later check, ``make scan-domains-sataran_sme``,
+traces every scan input of the two register lists back to its source on
+the layout of run 38 and finds none of the 23,618 links between the two
+clocks, with every scan enable on ``scan_en``. The 26 listed registers
+that have no scan input, six reset synchronizer flops and the 20 SRAMs,
+are covered by reading alone, so the item stays open.
 
 Not checked
 -----------
