@@ -49,6 +49,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 36    sataran    65,570   detailed  -414       -4,414,989   3    0        0      \-         ``sataran_sme_repair.rst``
 37    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
 38    sataran    65,570   final     -451       -3,727,028   7    0        0      83,739     ``sataran_sme_repair.rst``
+39    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -112,4 +113,6 @@ run   flow
 36    as 34, with setup repair over every failing end (dropped)
 37    as 34, with a setup and hold repair round on the extracted wires (not kept)
 38    as 34, with hold stages on the extracted wires and clock pins held to 78 ps at SS (``32efe27``)
+39    as 38, with the SRAM clock pins of the slow leaf behind the new buffer in place of its
+      slow register pins (not kept)
 ===== =========================================================================

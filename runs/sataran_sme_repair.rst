@@ -133,3 +133,10 @@ after the edge instead of 567.4 ps, at the start of the worst path. The
 sign-off's clocks check, which waits for its constraint audits, had not
 ended on run 38 when this record was written, so the clock slew at TT is
 known only from the flow's SS figure.
+
+Run 39 moved the two SRAM clock pins of that leaf, instead of its slow
+register pins, behind a buffer beside the leaf's driver. Its worst clock
+pin read 48 ps at SS by the flow, hold was met in every mode and corner at
+sign-off, and setup read -193 ps at SS (45 endpoints) from the same grant
+register, whose clock therefore comes late for another reason that was not
+traced. It was not kept, since it gained nothing over run 38.
