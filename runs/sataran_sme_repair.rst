@@ -127,9 +127,11 @@ electrical                            pass               pass
 worst clock pin slew at SS (flow)     94 ps              53 ps
 ===================================== ================== ==================
 
-Setup lost 34 ps because the staging arbiter's grant register is one of
-the pins that moved behind the new buffer: its clock now arrives 600.9 ps
-after the edge instead of 567.4 ps, at the start of the worst path. The
+Setup lost 34 ps at the start of the worst path: the staging arbiter's
+grant register now sees its clock 600.9 ps after the edge instead of
+567.4 ps. Run 39 below shows that the new buffer is not the cause. The
+larger leaf buffers load the nets above them and could delay their sibling
+leaves, but this was not traced. The
 sign-off's clocks check, which waits for its constraint audits, had not
 ended on run 38 when this record was written, so the clock slew at TT is
 known only from the flow's SS figure.
@@ -138,5 +140,4 @@ Run 39 moved the two SRAM clock pins of that leaf, instead of its slow
 register pins, behind a buffer beside the leaf's driver. Its worst clock
 pin read 48 ps at SS by the flow, hold was met in every mode and corner at
 sign-off, and setup read -193 ps at SS (45 endpoints) from the same grant
-register, whose clock therefore comes late for another reason that was not
-traced. It was not kept, since it gained nothing over run 38.
+register, whose clock came 599.6 ps after the edge. It was not kept, since it gained nothing over run 38.
