@@ -129,9 +129,15 @@ worst clock pin slew at SS (flow)     94 ps              53 ps
 
 Setup lost 34 ps at the start of the worst path: the staging arbiter's
 grant register now sees its clock 600.9 ps after the edge instead of
-567.4 ps. Run 39 below shows that the new buffer is not the cause. The
-larger leaf buffers load the nets above them and could delay their sibling
-leaves, but this was not traced. The
+567.4 ps. The expanded clock path shows why. A slew round split the tree
+net from ``clkbuf_leaf_37__026300_`` to ``clkbuf_12_2_0__026300_`` with a
+data buffer (``eco_slew266814``, BUFx12f_ASAP7_75t_R, 51 ps), because the
+round keeps only register clock pins from being split and that load is a
+tree buffer's input. The fix, not yet run, is to split no net whose signal
+type is CLOCK and to resize its driver or give it a tree buffer instead::
+
+    run 34  clkbuf_leaf_37__026300_/Y   409.9   clkbuf_12_2_0__026300_/Y  484.4
+    run 38  clkbuf_leaf_37__026300_/Y   412.5   eco_slew266814/Y          463.5   clkbuf_12_2_0__026300_/Y  518.0 The
 sign-off's clocks check, which waits for its constraint audits, had not
 ended on run 38 when this record was written, so the clock slew at TT is
 known only from the flow's SS figure.
@@ -140,4 +146,5 @@ Run 39 moved the two SRAM clock pins of that leaf, instead of its slow
 register pins, behind a buffer beside the leaf's driver. Its worst clock
 pin read 48 ps at SS by the flow, hold was met in every mode and corner at
 sign-off, and setup read -193 ps at SS (45 endpoints) from the same grant
-register, whose clock came 599.6 ps after the edge. It was not kept, since it gained nothing over run 38.
+register, whose clock came 599.6 ps after the edge, since the data buffer
+on the tree net above it stayed. It was not kept, since it gained nothing over run 38.
