@@ -57,7 +57,8 @@ proc slew_violators {report} {
 # those at TT (94 ps against 67 ps at a staging bank flop of run 32), so
 # 78 ps at SS keeps them under it. The rounds below give each leaf buffer
 # over it the next stronger cell, or, at full strength, a buffer for its
-# far pins.
+# far pins. A wire split with a data buffer is kept off every clock net,
+# since one on a tree net delays every register below it.
 set_max_transition 78 -clock_path [all_clocks]
 
 # Mend the slews that the extracted wires show
@@ -87,7 +88,7 @@ for {set round 2} {$round <= 6} {incr round} {
       dict set resize [get_full_name $cell] $master
     } elseif {[llength $loads] > 0 && [get_property [get_pins [lindex $loads 0]] is_clock]} {
       dict lappend clock_split [get_full_name $pin] {*}$loads
-    } elseif {[llength $loads] > 0} {
+    } elseif {[llength $loads] > 0 && [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getSigType] ne "CLOCK"} {
       dict lappend split [get_full_name $pin] {*}$loads
     }
   }
