@@ -50,6 +50,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 37    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
 38    sataran    65,570   final     -451       -3,727,028   7    0        0      83,739     ``sataran_sme_repair.rst``
 39    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
+40    sataran    65,570   final     -451       -3,727,028   7    0        0      83,776     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -115,4 +116,5 @@ run   flow
 38    as 34, with hold stages on the extracted wires and clock pins held to 78 ps at SS (``32efe27``)
 39    as 38, with the SRAM clock pins of the slow leaf behind the new buffer in place of its
       slow register pins (not kept)
+40    as 38, with no data buffer on a clock net in the slew rounds (``3aacb38``)
 ===== =========================================================================

@@ -133,8 +133,7 @@ grant register now sees its clock 600.9 ps after the edge instead of
 net from ``clkbuf_leaf_37__026300_`` to ``clkbuf_12_2_0__026300_`` with a
 data buffer (``eco_slew266814``, BUFx12f_ASAP7_75t_R, 51 ps), because the
 round keeps only register clock pins from being split and that load is a
-tree buffer's input. The fix, not yet run, is to split no net whose signal
-type is CLOCK and to resize its driver or give it a tree buffer instead::
+tree buffer's input. Run 40 below splits no net whose signal type is CLOCK::
 
     run 34  clkbuf_leaf_37__026300_/Y   409.9   clkbuf_12_2_0__026300_/Y  484.4
     run 38  clkbuf_leaf_37__026300_/Y   412.5   eco_slew266814/Y          463.5   clkbuf_12_2_0__026300_/Y  518.0 The
@@ -148,3 +147,22 @@ pin read 48 ps at SS by the flow, hold was met in every mode and corner at
 sign-off, and setup read -193 ps at SS (45 endpoints) from the same grant
 register, whose clock came 599.6 ps after the edge, since the data buffer
 on the tree net above it stayed. It was not kept, since it gained nothing over run 38.
+
+Run 40 (``3aacb38``) keeps the slew rounds' data buffers off every clock
+net. The three tree buffer inputs that stay over 78 ps (98 ps at
+``clkbuf_12_2_0__026300_/A``) are not register clock pins and sit far
+under Liberty's limit. The sign-off was not run on it. A timing session of
+the routed top with the sign-off's constraints, the flow's extraction and
+both corners, of the kind that read -169 ps on run 34 where the sign-off
+read -160 ps, gives:
+
+===================================== ==================
+item, timing session                  run 40
+===================================== ==================
+setup, func24, SS                     -181.4 ps
+setup, func24, FF                     +174.8 ps
+hold, func24, SS and FF               +17.5 ps, +6.5 ps
+setup, shift, SS and FF               +147.6 ps, +476.8 ps
+hold, shift, SS and FF                +17.5 ps, +6.5 ps
+worst register clock pin slew, SS     52.5 ps
+===================================== ==================
