@@ -151,10 +151,17 @@ on the tree net above it stayed. It was not kept, since it gained nothing over r
 Run 40 (``3aacb38``) keeps the slew rounds' data buffers off every clock
 net. The three tree buffer inputs that stay over 78 ps (98 ps at
 ``clkbuf_12_2_0__026300_/A``) are not register clock pins and sit far
-under Liberty's limit. The sign-off was not run on it. A timing session of
-the routed top with the sign-off's constraints, the flow's extraction and
-both corners, of the kind that read -169 ps on run 34 where the sign-off
-read -160 ps, gives:
+under Liberty's limit. The sign-off's slack and electrical checks on run
+40 read setup -172 ps at SS in func24 and func12 (45 endpoints, 1.82 ns in
+all), met at TT, output setup -68 ps, shift setup met, hold met in every
+mode and corner, and electrical passing::
+
+    fail setup/func24/SS: -0.17223 ns (at least 0), u_transfer.u_arbiter.grant_q[2]$_SDFF_PP0_/QN
+         to u_transfer.u_arbiter.read_address[7]$_DFF_P_/D; 45 of 50687 endpoints miss, by 1.817 ns in all
+    fail output_setup/func24/SS: -0.067994 ns (at least 0), u_lane3/scan_out[0] to scan_out[32]; 3 of 1108 endpoints miss
+
+A timing session of the routed top with the sign-off's constraints, the
+flow's extraction and both corners gives:
 
 ===================================== ==================
 item, timing session                  run 40
