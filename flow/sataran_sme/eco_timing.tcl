@@ -1,0 +1,289 @@
+# Top level setup repair of the routed design by clock skew and port wires
+
+source flow/sataran_sme/corners.tcl
+source flow/sataran_sme/settings.tcl
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/sataran_sme.func24.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source flow/sataran_sme/eco_route.tcl
+
+# A delayed register clock stays 5 ps inside the latest top register arrival,
+# and keeps 10 ps of setup slack on the paths that it starts.
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_arrival_margin 5
+set skew_setup_margin 10
+set skew_least_miss 5
+set skew_step 20
+set skew_chain_limit 6
+set skew_move_rounds 8
+set port_buffer_spacing 60
+set port_wire_buffer BUFx12f_ASAP7_75t_L
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners eco_timing_before
+
+# List the register clock pins below a clock gate's output, through buffers
+proc gated_sinks {gate_output} {
+  set sinks {}
+  set front [list $gate_output]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach pin $front {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          lappend sinks $load
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc worst_output_slack {cells} {
+  set worst 1e9
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# Find the span of the top's own core_clk register arrivals
+# A delayed register stays inside it, so the tree's insertion delay and skew
+# at the slow corner keep their figures.
+set arrivals {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[regexp {^(sme_lane|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > -1e20} { lappend arrivals $arrival }
+}
+set arrivals [lsort -real $arrivals]
+set skew_ceiling [expr {[lindex $arrivals end] - $skew_arrival_margin}]
+puts [format "eco_timing: core_clk register arrivals %.1f to %.1f ps at the slow corner over %d pins, ceiling %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $skew_ceiling]
+
+# Keep the mean arrival on registers that time against ports
+proc on_port_path {cell endpoint} {
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $endpoint -corner slow]] > 0} { return 1 }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength [find_timing_paths -from $outputs -to [all_outputs] -corner slow]] > 0} { return 1 }
+  return 0
+}
+
+# Delay the clock of each failing core_clk endpoint
+# A chain of small tree buffers beside the register takes the miss, up to
+# the setup slack of the paths that the register starts (or, at a clock
+# gate, that its registers start) and to the ceiling above. The hold stages
+# after this one repair the hold that the later edge takes away.
+set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max -$skew_least_miss -to [get_clocks core_clk] -corner slow]
+set dbu [$block getDbUnitsPerMicron]
+set delayed 0
+global_route -start_incremental
+foreach path_end $failing {
+  set endpoint [get_property $path_end endpoint]
+  if {[get_property $endpoint is_port]} { continue }
+  set cell [get_cells -of_objects $endpoint]
+  set name [get_full_name $cell]
+  set ref [get_property $cell ref_name]
+  if {[regexp {^(sme_lane|fakeram)} $ref] || [on_port_path $cell $endpoint]} { continue }
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+  if {[llength $clock_pin] != 1} { continue }
+
+  if {[string match ICG* $ref]} {
+    set sinks [gated_sinks [get_pins -of_objects $cell -filter "direction == output"]]
+  } else {
+    set sinks [list $clock_pin]
+  }
+  set latest 0.0
+  foreach sink $sinks { set latest [expr {max($latest, [get_property $sink arrival_max_rise])}] }
+  set slack [get_property $endpoint slack_max]
+  set room [expr {min($skew_ceiling - $latest, [worst_output_slack [get_cells -of_objects $sinks]] - $skew_setup_margin)}]
+  set wanted [expr {min(-$slack + $skew_setup_margin, $room)}]
+  if {$wanted < $skew_least_miss} {
+    puts [format "eco_timing: %s misses by %.1f ps, room %.1f ps, left alone" $name [expr {-$slack}] $room]
+    continue
+  }
+
+  set start [get_property $clock_pin arrival_max_rise]
+  set target [expr {$start + $wanted}]
+  set xy [lrange [[sta::sta_to_db_pin $clock_pin] getAvgXY] 1 2]
+  set location [list [expr {[lindex $xy 0] / double($dbu)}] [expr {[lindex $xy 1] / double($dbu)}]]
+  set count 0
+  while {[get_property $clock_pin arrival_max_rise] < $target - $skew_step / 2.0 && $count < $skew_chain_limit} {
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location $location \
+      -buffer_name eco_skew -net_name eco_skew
+    incr count
+  }
+  incr delayed
+  puts [format "eco_timing: %s misses by %.1f ps, room %.1f ps, clock %.1f -> %.1f ps by %d buffers, slack now %.1f ps" \
+    $name [expr {-$slack}] $room $start [get_property $clock_pin arrival_max_rise] $count [get_property $endpoint slack_max]]
+}
+puts "eco_timing: delayed the clock of $delayed registers and clock gates"
+
+# Find the tree nets above a register clock pin, through buffers
+# Each entry is a net and the arrival at the input pin of the buffer that it
+# drives, nearest first.
+proc nets_above {clock_pin} {
+  set above {}
+  set net [get_nets -of_objects $clock_pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { break }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} { break }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set net [get_nets -of_objects $input]
+    lappend above [list $net [get_property $input arrival_max_rise]]
+  }
+  return $above
+}
+
+# Move the start of each path that still fails to an earlier tree net
+# The register's clock pin joins a net higher up the same branch, which
+# saves the delay of the buffers between, as far as its own setup slack and
+# the earliest register arrival allow.
+set skew_floor [expr {[lindex $arrivals 0] + $skew_arrival_margin}]
+set moved [dict create]
+set rerouted [dict create]
+set judged [dict create]
+for {set round 1} {$round <= $skew_move_rounds} {incr round} {
+  set moves [dict size $moved]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max -$skew_least_miss -to [get_clocks core_clk] -corner slow] {
+    set endpoint [get_property $path_end endpoint]
+    set start_pin [get_property $path_end startpoint]
+    if {[get_property $start_pin is_port]} { continue }
+    set cell [get_cells -of_objects $start_pin]
+    set name [get_full_name $cell]
+    if {[dict exists $judged $name] || [regexp {^(sme_lane|fakeram|ICG)} [get_property $cell ref_name]]} { continue }
+    dict set judged $name 1
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pin] != 1 || [on_port_path $cell $endpoint]} { continue }
+    set miss [expr {-[get_property $endpoint slack_max]}]
+    set own_slack 1e9
+    foreach input [get_pins -of_objects $cell -filter "direction == input && !is_clock"] {
+      set slack [get_property $input slack_max]
+      if {$slack ne "" && $slack < $own_slack} { set own_slack $slack }
+    }
+    set start [get_property $clock_pin arrival_max_rise]
+    set choice ""
+    foreach item [nets_above $clock_pin] {
+      lassign $item net arrival
+      set gain [expr {$start - $arrival}]
+      if {$arrival < $skew_floor || $gain > $own_slack - $skew_setup_margin} { break }
+      set choice $net
+      if {$gain >= $miss + $skew_setup_margin} { break }
+    }
+    if {$choice eq ""} {
+      puts [format "eco_timing: %s starts a path that misses by %.1f ps, own slack %.1f ps, left alone" $name $miss $own_slack]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set old_net [$iterm getNet]
+    dict set rerouted [$old_net getName] $old_net
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $choice]
+    dict set moved $name 1
+    dict unset masters $name
+    puts [format "eco_timing: %s starts a path that misses by %.1f ps, own slack %.1f ps, clock %.1f -> %.1f ps on %s, slack now %.1f ps" \
+      $name $miss $own_slack $start [get_property $clock_pin arrival_max_rise] [get_full_name $choice] [get_property $endpoint slack_max]]
+  }
+  if {[dict size $moved] == $moves} { break }
+}
+puts "eco_timing: moved the clock of [dict size $moved] registers to earlier tree nets"
+foreach net [dict values $rerouted] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# Rebuild the wire of each output port that misses its bound
+# Repair strung the scan outputs of the partitions through up to eight
+# buffers that wander over the top (273 ps for 120 um on run 40). The chain
+# between the driver and the port's own buffer is taken out, and new
+# buffers stand evenly on the straight line between them.
+proc buffer_chain {port} {
+  set chain {}
+  set pin [get_ports $port]
+  set net [get_nets -of_objects $pin]
+  set output_buffer ""
+  while {1} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    if {[llength $loads] + [llength [get_ports -quiet -of_objects $net]] != 1} { return "" }
+    set cell [get_cells -of_objects $drivers]
+    if {![string match BUF* [get_property $cell ref_name]]} { return [list $output_buffer $chain $drivers] }
+    if {$output_buffer eq ""} {
+      set output_buffer $cell
+    } else {
+      lappend chain $cell
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+
+set rebuilt 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max -$skew_least_miss -to [all_outputs] -corner slow] {
+  set port [get_full_name [get_property $path_end endpoint]]
+  set found [buffer_chain $port]
+  if {$found eq ""} {
+    puts "eco_timing: output $port is not a single buffer chain, left alone"
+    continue
+  }
+  lassign $found output_buffer chain driver
+  if {[llength $chain] == 0} { continue }
+  set slack [get_property $path_end slack]
+  set driver_term [sta::sta_to_db_pin $driver]
+  set input_pin [get_pins -of_objects $output_buffer -filter "direction == input"]
+  set input_term [sta::sta_to_db_pin $input_pin]
+  set input_net [$input_term getNet]
+  set old_nets {}
+  foreach cell $chain {
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne $input_net && [$net getSigType] ni {POWER GROUND}} { lappend old_nets $net }
+    }
+  }
+  $driver_term disconnect
+  foreach cell $chain { odb::dbInst_destroy [sta::sta_to_db_inst $cell] }
+  foreach net [lsort -unique $old_nets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  $driver_term connect $input_net
+  if {[$input_net getWire] ne "NULL"} { odb::dbWire_destroy [$input_net getWire] }
+
+  lassign [lrange [$driver_term getAvgXY] 1 2] x0 y0
+  lassign [lrange [$input_term getAvgXY] 1 2] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $port_buffer_spacing)) - 1)}]
+  set load $input_pin
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [expr {($x0 + ($x1 - $x0) * $fraction) / double($dbu)}]
+    set y [expr {($y0 + ($y1 - $y0) * $fraction) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $port_wire_buffer -load_pins $load -location [list $x $y] \
+      -buffer_name eco_port -net_name eco_port]
+    set load [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+  }
+  incr rebuilt
+  puts [format "eco_timing: output %s missed by %.1f ps through %d buffers over %.0f um, now %d buffers, slack %.1f ps" \
+    $port [expr {-$slack}] [llength $chain] $length $count [get_property [get_ports $port] slack_max]]
+}
+puts "eco_timing: rebuilt the wires of $rebuilt outputs"
+
+route_changes timing
+
+# Report the design
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners eco_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage eco_timing
