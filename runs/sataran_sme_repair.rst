@@ -173,3 +173,84 @@ setup, shift, SS and FF               +147.6 ps, +476.8 ps
 hold, shift, SS and FF                +17.5 ps, +6.5 ps
 worst register clock pin slew, SS     52.5 ps
 ===================================== ==================
+
+Clock skew and scan output wires (run 41)
+-----------------------------------------
+
+After run 40 the failing core_clk paths fell into two kinds. Most ends had
+a few hundred ps of setup slack on the paths that their registers start,
+and their clocks arrived early in the tree's span: the read address of the
+slot arbiter took its edge at 568 ps at SS against 580 ps at the grant
+register that starts its path, and the candidate queue's clock gates at
+481 ps. The three scan outputs that missed their 900 ps bound ran through
+seven or eight buffers that repair had strung back and forth over 250 um
+of the top, for a straight distance of 120 um.
+
+A new stage after the routed-design repair
+(``flow/sataran_sme/eco_timing.tcl``, ``38f35be``) works on both, on the
+extracted wires with the func24 constraints:
+
+* Each failing core_clk register or clock gate whose paths do not reach a
+  port gets a chain of BUFx2 tree buffers beside its clock pin. The delay
+  is what the miss needs, up to the setup slack of the paths that the
+  register starts (at a clock gate, that its registers start) less 10 ps,
+  and up to 5 ps below the latest top register arrival, so that the
+  tree's insertion delay and skew keep their figures.
+* The start registers of paths that still fail then join an earlier net
+  of their own branch, as far as their own setup slack allows and no
+  earlier than 5 ps after the earliest top register arrival.
+* Each failing output whose wire is a single chain of buffers loses the
+  chain, and gets one buffer every 60 um on the straight line from its
+  driver to its port buffer.
+
+The hold stages that follow repair the hold that the later edges take
+away. The stage delayed 36 registers and clock gates, moved five grant
+registers of the arbiter and one feeder register up their branch, and
+rebuilt three scan output wires, with 63 cells changed and no router violation. The delays are
+chosen on unrouted new nets, so a few came out a little past the ceiling
+once routed: the latest top register arrival rose from 621.0 to 623.8 ps
+at SS.
+
+A timing session of the routed top with the func24 constraints and the
+router's extraction:
+
+===================================== ================== ==================
+item, timing session                  run 40             run 41
+===================================== ================== ==================
+setup, func24, SS                     -181.4 ps          -123.1 ps
+total negative slack, SS              -2.36 ns           -1.21 ns
+failing endpoints, SS                 60                 42
+scan outputs, SS                      -68.3 ps           met
+hold, func24, SS and FF               +17.5 ps, +6.5 ps  +17.5 ps, +5.9 ps
+top register arrivals, SS             522.3 to 621.0 ps  522.9 to 623.8 ps
+===================================== ================== ==================
+
+The worst paths left are the arbiter's read address (-123 ps, its capture
+clock at the ceiling and the grant registers that start its worst paths
+as early as the earliest register arrival allows), the candidate queue's clock gate enables (-93 ps),
+the fetch lookup (-79 ps), which is mostly wire across the die, and the
+feeder's read count of lane 3 (-66 ps).
+
+Two trials after run 41 were not kept:
+
+* Run 42 changed the RTL of the two worst paths, on a branch off
+  ``38f35be``: the slot arbiter registered each request already masked by
+  the lanes granted in the same cycle (the mask that it had applied behind
+  the register one cycle later), and the leg supervisor registered each
+  peeked leg's timeout verdict in place of its age. All twelve bench runs
+  passed, and with either change undone in part 12 and 4 of them failed.
+  The top was rebuilt from synthesis. Both families left the worst paths,
+  but the new placement spread others: at global routing, timed with the
+  func24 constraints, the worst slack went from -179 ps (run 40) to
+  -206 ps and the total from -3.8 ns to -10.1 ns, with one overflowing
+  gcell. After the clock skew stage the routed top read -125 ps, -2.58 ns
+  and 81 failing ends (run 41: -123 ps, -1.21 ns, 42), led by the fetch's
+  outstanding-read count, which times against the AXI ports and so keeps
+  its clock. The RTL stays frozen.
+* Run 43 raised the stage's ceiling from the latest top register arrival to
+  the specification's limits (insertion 650 ps, skew 120 ps from the
+  earliest arrival, each less 5 ps) on the routed database of run 40.
+  After the hold stages, a timing session like the one above read -106.6 ps
+  and -0.96 ns (run 41: -123.1 ps and -1.21 ns), still led by the
+  arbiter's read address and the candidate queue. It was not taken to
+  GDS, since the whole sign-off of run 41 was already under way.
