@@ -9,8 +9,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/sataran_sme/eco_route.tcl
 
-# A delayed register clock stays 5 ps inside the latest top register arrival,
-# and keeps 10 ps of setup slack on the paths that it starts.
+# A delayed register clock stays 5 ps inside the specification's core_clk
+# insertion delay (650 ps) and skew (120 ps from the earliest top register
+# arrival), and keeps 10 ps of setup slack on the paths that it starts.
 set skew_buffer BUFx2_ASAP7_75t_L
 set skew_arrival_margin 5
 set skew_setup_margin 10
@@ -57,8 +58,9 @@ proc worst_output_slack {cells} {
 }
 
 # Find the span of the top's own core_clk register arrivals
-# A delayed register stays inside it, so the tree's insertion delay and skew
-# at the slow corner keep their figures.
+# A delayed register stays below the ceiling that the earliest of them and
+# the specification's limits set, so that the tree's insertion delay and skew
+# at the slow corner stay inside those limits.
 set arrivals {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   if {[regexp {^(sme_lane|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
@@ -66,7 +68,9 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   if {$arrival ne "" && $arrival > -1e20} { lappend arrivals $arrival }
 }
 set arrivals [lsort -real $arrivals]
-set skew_ceiling [expr {[lindex $arrivals end] - $skew_arrival_margin}]
+set core_insertion_limit 650
+set core_skew_limit 120
+set skew_ceiling [expr {min($core_insertion_limit, [lindex $arrivals 0] + $core_skew_limit) - $skew_arrival_margin}]
 puts [format "eco_timing: core_clk register arrivals %.1f to %.1f ps at the slow corner over %d pins, ceiling %.1f ps" \
   [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $skew_ceiling]
 
