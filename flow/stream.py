@@ -55,5 +55,10 @@ if missing:
     print(f"stream: no layout for {len(missing)} cells, such as {missing[:5]}")
     sys.exit(1)
 
-layout.write(f"{build_dir}/final.gds")
+# Write no date into the library and cell headers, so that two builds of
+# one layout give the same GDS
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(f"{build_dir}/final.gds", save)
 print(f"stream: wrote {build_dir}/final.gds with {len(top.called_cells())} cells below {top.name}")
