@@ -51,6 +51,10 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 38    sataran    65,570   final     -451       -3,727,028   7    0        0      83,739     ``sataran_sme_repair.rst``
 39    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
 40    sataran    65,570   final     -451       -3,727,028   7    0        0      83,776     ``sataran_sme_repair.rst``
+41    sataran    65,570   final     -451       -3,727,028   7    0        0      83,791     ``sataran_sme_repair.rst``
+42    sataran    66,084   final     -603       -8,106,119   15   1        0      84,832     ``sataran_sme_repair.rst``
+43    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
+44    sataran    65,570   final     -451       -3,727,028   7    0        0      83,793     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -117,4 +121,12 @@ run   flow
 39    as 38, with the SRAM clock pins of the slow leaf behind the new buffer in place of its
       slow register pins (not kept)
 40    as 38, with no data buffer on a clock net in the slew rounds (``3aacb38``)
+41    as 40, with a clock skew stage and straight scan output wires after the routed-design
+      repair (``38f35be``)
+42    flow of run 41 on an RTL change of the slot arbiter and the leg supervisor, from
+      synthesis (not kept)
+43    as 41, with the skew stage bounded by the specification's core_clk insertion and skew,
+      on run 40's routed database (not taken to GDS)
+44    the flow of run 43 to GDS, from an empty build folder (``6ab1637``); every stage up to
+      the routed database gave run 40's figures
 ===== =========================================================================

@@ -254,3 +254,45 @@ Two trials after run 41 were not kept:
   and -0.96 ns (run 41: -123.1 ps and -1.21 ns), still led by the
   arbiter's read address and the candidate queue. It was not taken to
   GDS, since the whole sign-off of run 41 was already under way.
+
+Skew ceiling from the clock limits (run 44)
+-------------------------------------------
+
+Run 44 takes the ceiling of run 43 to GDS (``6ab1637``). The skew stage
+now delays a register clock up to the smaller of the core_clk insertion
+limit (650 ps) and the earliest top register arrival plus the skew limit
+(120 ps), less 5 ps each, where run 41 stopped at the latest arrival less
+5 ps. The layout was built from an empty build folder, and every stage up
+to the routed-design repair gave the figures of run 40.
+
+The stage delayed 36 registers and clock gates, as many as in run 41, by
+up to four buffers, and moved five grant registers of the arbiter and one
+feeder register to earlier tree nets. The log reads::
+
+    eco_timing: core_clk register arrivals 522.3 to 621.0 ps at the slow corner over 21973 pins, ceiling 637.3 ps
+    eco_timing: u_transfer.u_arbiter.read_address[7]$_DFF_P_ misses by 181.3 ps, room 68.9 ps, clock 568.4 -> 634.0 ps by 3 buffers, slack now -132.7 ps
+    eco_timing: slow worst setup slack -106.5 ps, total -944 ps, worst hold slack -59.0 ps, total -329 ps
+
+The hold stages then met hold again (+17.4 ps at SS, +5.9 ps at FF in
+func24 and in shift). Once routed, the latest top register arrival came
+out at 644.1 ps, 6.8 ps past the ceiling, so the 5 ps margin is too small
+for wires that are chosen before they are routed.
+
+===================================== ================== ==================
+item                                  run 41             run 44
+===================================== ================== ==================
+setup, func24, SS, timing session     -123.1 ps          -106.5 ps
+total negative slack, SS              -1.21 ns           -0.94 ns
+hold, func24, SS and FF               +17.5 ps, +5.9 ps  +17.4 ps, +5.9 ps
+worst clock pin slew, SS              \-                 77.9 ps
+flat setup, func24, SS                -122.9 ps          -106.4 ps
+flat core_clk insertion, SS           624.3 ps           644.6 ps
+flat core_clk skew, SS                96.1 ps            115.9 ps
+area                                  83,791 um2         83,793 um2
+===================================== ================== ==================
+
+The flat figures are those of ``make measure-flat`` (func24 at SS) on each
+run. Both clock figures stay inside the specification's 650 ps and
+120 ps, with 5.4 ps and 4.1 ps to spare. The worst clock pin slew was read
+by a timing session on the final database outside the flow. Its figure
+lies under the 78 ps bound that the routed-design repair holds at SS.
