@@ -107,8 +107,7 @@ for {set round 2} {$round <= 6} {incr round} {
   }
 
   # Give the far clock pins of a leaf at full strength a buffer of their own
-  # It stands at their centre and is a tree buffer, so that they gain about
-  # one buffer's delay, which the hold stages after this one allow for.
+  # It stands at their centre and is a tree buffer.
   dict for {driver loads} $clock_split {
     set x 0.0
     set y 0.0
@@ -119,8 +118,22 @@ for {set round 2} {$round <= 6} {incr round} {
     }
     set x [expr {$x / [llength $loads] / $dbu}]
     set y [expr {$y / [llength $loads] / $dbu}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
-      -buffer_name eco_clock -net_name eco_clock
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name eco_clock -net_name eco_clock]
+
+    # Feed the new buffer from the leaf buffer's input
+    # Behind the leaf, each round that splits the new buffer again adds a stage
+    # (three of them, 62 ps, on one leaf of run 45). Beside it the far pins keep
+    # the leaf's stage count. Behind a clock gate or an inverter they stay behind.
+    set leaf [get_cells -of_objects [get_pins $driver]]
+    if {[regexp {^BUF} [get_property $leaf ref_name]]} {
+      set leaf_input [sta::sta_to_db_pin [get_pins -of_objects $leaf -filter "direction == input"]]
+      set buffer_input [sta::sta_to_db_pin [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]
+      set leaf_net [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect [$leaf_input getNet]
+      if {[$leaf_net getWire] ne "NULL"} { odb::dbWire_destroy [$leaf_net getWire] }
+    }
   }
   puts "eco: round $round found [llength $violators] pins over the slew limit, resized [dict size $resize] drivers, split [dict size $split] wires and [dict size $clock_split] clock leaves"
   route_changes $round
