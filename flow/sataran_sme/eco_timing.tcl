@@ -82,6 +82,21 @@ proc on_port_path {cell endpoint} {
   return 0
 }
 
+# Undo the last skew buffer above a clock pin
+proc remove_skew_buffer {clock_pin} {
+  set term [sta::sta_to_db_pin $clock_pin]
+  set lower [$term getNet]
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
+  set upper NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set upper [$iterm getNet] }
+  }
+  $term disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $lower
+  $term connect $upper
+}
+
 # Delay the clock of each failing core_clk endpoint
 # A chain of small tree buffers beside the register takes the miss, up to
 # the setup slack of the paths that the register starts (or, at a clock
@@ -126,6 +141,19 @@ foreach path_end $failing {
     insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location $location \
       -buffer_name eco_skew -net_name eco_skew
     incr count
+
+    # Take back a buffer that passes the room
+    # The loop stops within half a step of the target, so the last buffer can
+    # overshoot it by that much, and the routed wires add a few ps more.
+    if {[get_property $clock_pin arrival_max_rise] - $start > $room} {
+      remove_skew_buffer $clock_pin
+      incr count -1
+      break
+    }
+  }
+  if {$count == 0} {
+    puts [format "eco_timing: %s misses by %.1f ps, room %.1f ps, no buffer fits" $name [expr {-$slack}] $room]
+    continue
   }
   incr delayed
   puts [format "eco_timing: %s misses by %.1f ps, room %.1f ps, clock %.1f -> %.1f ps by %d buffers, slack now %.1f ps" \
