@@ -364,7 +364,9 @@ module sme_lane_connection
         break_owed <= 1'b1;
       end
 
-      if (fail_pending && status_ready && occupied == '0) begin
+      // A flush drops a failed frame's status with the table, because the
+      // core side reports that frame aborted or drops it itself.
+      if (flush || (fail_pending && status_ready && occupied == '0)) begin
         fail_pending <= 1'b0;
       end
 
