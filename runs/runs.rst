@@ -55,6 +55,9 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 42    sataran    66,084   final     -603       -8,106,119   15   1        0      84,832     ``sataran_sme_repair.rst``
 43    sataran    65,570   final     -451       -3,727,028   7    0        0      \-         ``sataran_sme_repair.rst``
 44    sataran    65,570   final     -451       -3,727,028   7    0        0      83,793     ``sataran_sme_repair.rst``
+45    sme_lane   21,028   final     +32        0            10   0        0      4,766      ``sataran_sme_repair.rst``
+45    sataran    65,570   final     -506       -3,604,460   3    0        0      84,316     ``sataran_sme_repair.rst``
+46    sataran    65,570   final     -506       -3,604,460   3    0        0      84,306     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -129,4 +132,8 @@ run   flow
       on run 40's routed database (not taken to GDS)
 44    the flow of run 43 to GDS, from an empty build folder (``6ab1637``); every stage up to
       the routed database gave run 40's figures
+45    both levels from synthesis on the partition RTL without the stale status
+      (``c0f6078``), with the flow of run 44
+46    as 45, with a split clock leaf fed beside its leaf buffer and no skew buffer past
+      its room (``6dc8293``)
 ===== =========================================================================

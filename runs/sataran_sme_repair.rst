@@ -296,3 +296,47 @@ run. Both clock figures stay inside the specification's 650 ps and
 120 ps, with 5.4 ps and 4.1 ps to spare. The worst clock pin slew was read
 by a timing session on the final database outside the flow. Its figure
 lies under the 78 ps bound that the routed-design repair holds at SS.
+
+The partition fix of the stale status (runs 45 and 46)
+-------------------------------------------------------
+
+Runs 45 and 46 build both levels on the partition RTL that no longer keeps
+a failed frame's status through a flush (``runs/stale_status.rst``). The
+partition synthesized to 21,028 cells (21,146 before) and routed with
++22.4 ps setup and +17.7 ps hold by the flow. The top's synthesis is
+unchanged, but the partition's new timing views moved its placement: core_clk
+read -682.6 ps at placement (run 44: -365.8 ps) and -506.3 ps after the tree
+(-450.8 ps), with hold met.
+
+In run 45 the routed-design repair hung a chain of three buffers below one
+full-strength leaf of 32 arbiter clock pins, one for each round in which the
+buffer of the round before was over the slew bound again. The 24 pins behind
+it arrived 62 ps later than at the leaf, at 671.5 ps at SS, which is past
+the 650 ps insertion limit before the skew stage had added anything. The
+repair now feeds such a buffer from the leaf buffer's input, beside the leaf
+(``c04fb1d``), and run 46 reads 551.2 to 608.4 ps over the top's registers
+before the skew stage.
+
+The skew stage of run 46 then brought its registers to 664.9 ps, because it
+added buffers while a clock pin was more than half a step short of its
+target and could pass the ceiling by that half step, before the routed wires
+added their share. It now takes back a buffer that passes the room
+(``6dc8293``). The run was repeated from the routed-design repair, and the
+table gives that repeat.
+
+===================================== ================== ==================
+item                                  run 44             run 46
+===================================== ================== ==================
+setup, flow constraints, SS, final    -286.0 ps          -341.2 ps
+setup, func24, SS, after skew stage   -106.5 ps          -114.1 ps
+total negative slack, SS              -0.94 ns           -1.68 ns
+hold after the hold stages, SS, FF    +17.4 ps, +5.9 ps  +22.5 ps, +5.3 ps
+top register arrivals, SS             522.4 to 644.1 ps  550.9 to 646.0 ps
+router violations                     0                  0
+area                                  83,793 um2         84,306 um2
+===================================== ================== ==================
+
+The worst ends of run 46 after the skew stage are the candidate queue's clock
+gate enables (-112 ps), whose room is held by the setup slack of the paths
+their registers start, and the feeder's read count of lane 3. No whole
+sign-off run has judged run 46.
