@@ -136,8 +136,9 @@ round keeps only register clock pins from being split and that load is a
 tree buffer's input. Run 40 below splits no net whose signal type is CLOCK::
 
     run 34  clkbuf_leaf_37__026300_/Y   409.9   clkbuf_12_2_0__026300_/Y  484.4
-    run 38  clkbuf_leaf_37__026300_/Y   412.5   eco_slew266814/Y          463.5   clkbuf_12_2_0__026300_/Y  518.0 The
-sign-off's clocks check, which waits for its constraint audits, had not
+    run 38  clkbuf_leaf_37__026300_/Y   412.5   eco_slew266814/Y          463.5   clkbuf_12_2_0__026300_/Y  518.0
+
+The sign-off's clocks check, which waits for its constraint audits, had not
 ended on run 38 when this record was written, so the clock slew at TT is
 known only from the flow's SS figure.
 

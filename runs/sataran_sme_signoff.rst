@@ -1,6 +1,97 @@
 Top sign-off
 ============
 
+Run 44
+------
+
+The whole sign-off of the top ran to its end on the layout of run 44
+(``runs/sataran_sme_repair.rst``), with the partition's views of the same
+build. It was made with ``signoff run signoff/sataran_sme.toml -j 10
+--record`` from a checkout of ``edc4eb6``, in a folder of its own that held
+a copy of that build, and no build ran in that folder while it ran. The run
+took 2 hours 27 minutes, of which the three constraint audits took about 55
+minutes each, two side by side and the third after them.
+
+Verdict: ``SIGNOFF FAIL`` with 24 checks passed. The one check that failed
+without a pending row is clocks, on the slew at 32 register clock pins at
+TT. Its row had been taken out before the run, because the routed-design
+repair holds every clock pin to 78 ps at SS (77.9 ps at the worst, read in
+a timing session of the final database) and the slews of run 32 had scaled
+by 1.39 from TT to SS. At the pass-through stage's clock pins the two
+corners differ by less. A slew that is mostly wire would do that, since one
+set of RC rules serves both corners, but this was not traced further. The
+row is back in ``signoff/pending``. Open: slack, ir, levels and mutants.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, size            pass     65,487 cells against 66,000, buffers and ties aside
+structure, design     pass
+bench                 pass     12 runs (54 s), lane_frame_cycles 266
+coverage              pass     lines 97.3%, branches 95.3%
+gatesim               pass     24 of 24 runs, synthesized and final netlists, four starts each
+equiv, rtl            pass
+placement, grid       pass
+power                 pass     173.7 mW at TT on the workload in func24
+crossings             pass     11 of 11 items
+drc                   pass     no judged marker on 258 of 1,288 windows
+lvs, routing          pass     0 opens, 0 shorts, 0 router rule violations
+electrical            pass     every mode and corner
+parasitics, corners   pass
+macros                pass
+sdc, constrained      pass
+exceptions            pass     18 exceptions, each with its reason and matching paths
+goals                 pass     lane_frame_cycles 266 against 268
+record                n/a      14 figures written to ``runs/signoff.csv``, not compared
+slack                 open     setup -97.3 ps at SS in func24 and func12 (31 of 50,687
+                               endpoints, -0.81 ns in all); met at TT; output setup, shift
+                               setup and hold met in every mode and corner
+clocks                fail     clock pin slew 65.2 ps at TT against 60 ps (32 pins); tree and
+                               port skew pass in every mode and corner
+ir                    open     VDD 2.36% and VSS 2.41% against the top's 2.25%
+levels                open     no passing run of the partition has judged this build's GDS
+mutants               open     25 of 30 (26 needed), the same five survivors as before
+===================== ======== ===============================================================
+
+Excerpts::
+
+    fail setup/func24/SS: -0.097264 ns (at least 0), u_transfer.u_arbiter.grant_q[2]$_SDFF_PP0_/QN
+         to u_transfer.u_arbiter.read_address[7]$_DFF_P_/D; 31 of 50687 endpoints miss, by 0.809 ns in all
+    pass setup/func24/TT: 0.093228 ns (at least 0), axi_arready to u_transfer.u_fetch.outstanding[8]$_DFF_P_/D
+    pass output_setup/func24/SS: 0.050264 ns (at least 0), u_lane5/scan_out[0] to scan_out[48]
+    pass hold/func24/FF: 0.004705 ns (at least 0), g_boundary[5].u_rxf_slice.out_data[28]$_DFF_P_/QN
+         to u_rx_intake.g_lane[5].u_parser.event_tag_n[28]$_DFF_P_/D
+    pass setup/shift/SS: 0.15827 ns (at least 0), rst_core_n to lane_core_rst_n[0]$_DFF_P_/D
+    fail slew/func24/TT: 65.189 ps (at most 60), u_pass_stage1.data_out[265]$_DFF_P_/CLK; 32 of 23624 pins over
+    pass port_skew/func24/SS/core_clk: 0.02481 ns (at most 0.0476), u_transfer.u_fetch.axi_rready$_SDFF_PP0_/CLK
+         at 0.4986, mean 0.5234; 0 of 1979 port registers over
+    fail drop/VDD: 2.3634 % (at most 2.25), 16.5 mV at g_boundary[5].u_txf_slice.out_data[6]$_DFF_P_ (417.447, 101.79)
+    fail drop/VSS: 2.4056 % (at most 2.25), 16.8 mV at clkbuf_leaf_415__026300_ (417.15, 101.52)
+    fail sme_lane: no run of its own has judged this GDS
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    figures: bench_lane_frame_cycles=266 synth_cells=65570 power_mw=173.73 period_ns=0.952
+             setup_slack_ns=-0.097264 hold_slack_ns=0.004705 exceptions=18 excepted_endpoints=3980
+
+The setup miss is the one that the timing session of the flow showed
+(-106.5 ps there, with the router's extraction). The IR drop's worst point
+moved from the core clock root in the north strip (run 32) to the boundary
+slices and a clock leaf above lane 5. With the partition's 0.154% and
+0.165% from a run of its ir check alone on the partition of run 44, the
+two levels add to 2.52% on VDD and 2.57% on VSS, inside the 3% of the
+specification.
+
+Not checked in run 44
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM timing and power figures rest on typical-only views and are
+estimates. The drc deck ran on a sample of windows. The partition is timed
+by its views, not flat; ``make measure-flat`` on the same layout gives the
+flat figures (``runs/sataran_sme_repair.rst``). Run 46, the layout that
+the later commits build, has not been judged.
+
+Run 32
+------
+
 The whole sign-off of the top ran to its end on the layout of run 32
 (``runs/sataran_sme_eco.rst``), with the partition's views of the same
 build. It was made with ``signoff run signoff/sataran_sme.toml -j 10
@@ -17,8 +108,8 @@ because a pending row written before any verdict had nothing left to
 cover (sdc, constrained, exceptions, goals, record), and those rows are now
 removed. Five are open: slack, clocks, ir, levels and mutants.
 
-Results
--------
+Results of run 32
+~~~~~~~~~~~~~~~~~
 
 ===================== ======== ===============================================================
 check                 verdict  figure or first failing item
@@ -64,8 +155,8 @@ Excerpts::
     figures: power_mw=167.4 period_ns=0.952 setup_slack_ns=-0.51905 hold_slack_ns=0.003629
              exceptions=18 excepted_endpoints=4092 wire_length_um=2.4171e+06
 
-What followed
--------------
+What followed run 32
+~~~~~~~~~~~~~~~~~~~~
 
 The shift setup miss and most of the core_clk setup miss were taken up in
 runs 33 and 34 (``runs/sataran_sme_repair.rst``), whose slack, electrical
@@ -90,8 +181,8 @@ clocks, with every scan enable on ``scan_en``. The 26 listed registers
 that have no scan input, six reset synchronizer flops and the 20 SRAMs,
 are covered by reading alone, so the item stays open.
 
-Not checked
------------
+Not checked in run 32
+~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM timing and power figures rest on typical-only views and are
 estimates. The drc deck ran on a sample of windows. Flat timing across the
