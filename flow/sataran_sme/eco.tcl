@@ -68,7 +68,7 @@ set_max_transition 78 -clock_path [all_clocks]
 # partition pin, a buffer half way along its wire. A larger cell loads the
 # net before it, so the rounds go on until no pin is over.
 set dbu [$block getDbUnitsPerMicron]
-for {set round 2} {$round <= 6} {incr round} {
+for {set round 2} {$round <= 10} {incr round} {
   set violators [slew_violators $build_dir/eco_slew_$round.rpt]
   if {[llength $violators] == 0} { break }
   set resize [dict create]

@@ -97,6 +97,36 @@ proc remove_skew_buffer {clock_pin} {
   $term connect $upper
 }
 
+# Bring each partition's core_clk registers up to the top's mean arrival
+# The tree builder reaches each partition pin early by the insertion delay in
+# its view, but only within its skew bound, and a partition can sit up to
+# 40 ps before the top's registers (38 ps at lanes 6 and 7 of run 46). Its
+# registers then set the skew across the hierarchy. A chain of tree buffers
+# before the pin takes such a lane back to within half a step of the mean.
+source flow/sataran_sme/clock_report.tcl
+set partition_buffer BUFx4_ASAP7_75t_L
+set arrival_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set dbu [$block getDbUnitsPerMicron]
+global_route -start_incremental
+for {set lane 0} {$lane < 8} {incr lane} {
+  set pin [get_pins u_lane$lane/core_clk]
+  set start [expr {[get_property $pin arrival_max_rise] + [view_insertion core_clk [get_property $pin slew_max_rise]]}]
+  set registers $start
+  set xy [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+  set location [list [expr {[lindex $xy 0] / double($dbu)}] [expr {[lindex $xy 1] / double($dbu)}]]
+  set count 0
+  while {$registers < $arrival_mean - $skew_step / 2.0 && $count < $skew_chain_limit} {
+    insert_buffer -buffer_cell $partition_buffer -load_pins $pin -location $location \
+      -buffer_name eco_lane_clock -net_name eco_lane_clock
+    incr count
+    set registers [expr {[get_property $pin arrival_max_rise] + [view_insertion core_clk [get_property $pin slew_max_rise]]}]
+  }
+  if {$count > 0} {
+    puts [format "eco_timing: u_lane%d core_clk registers %.1f -> %.1f ps by %d buffers, top mean %.1f ps" \
+      $lane $start $registers $count $arrival_mean]
+  }
+}
+
 # Delay the clock of each failing core_clk endpoint
 # A chain of small tree buffers beside the register takes the miss, up to
 # the setup slack of the paths that the register starts (or, at a clock
@@ -106,7 +136,6 @@ set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
   -slack_max -$skew_least_miss -to [get_clocks core_clk] -corner slow]
 set dbu [$block getDbUnitsPerMicron]
 set delayed 0
-global_route -start_incremental
 foreach path_end $failing {
   set endpoint [get_property $path_end endpoint]
   if {[get_property $endpoint is_port]} { continue }
