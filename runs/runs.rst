@@ -58,6 +58,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 45    sme_lane   21,028   final     +32        0            10   0        0      4,766      ``sataran_sme_repair.rst``
 45    sataran    65,570   final     -506       -3,604,460   3    0        0      84,316     ``sataran_sme_repair.rst``
 46    sataran    65,570   final     -506       -3,604,460   3    0        0      84,306     ``sataran_sme_repair.rst``
+47    sataran    65,570   final     -506       -3,604,460   3    0        0      84,318     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -136,4 +137,6 @@ run   flow
       (``c0f6078``), with the flow of run 44
 46    as 45, with a split clock leaf fed beside its leaf buffer and no skew buffer past
       its room (``6dc8293``)
+47    as 46, with early partitions brought up to the top's mean core_clk arrival and ten
+      slew rounds in the routed-design repair (``bc93c5a``)
 ===== =========================================================================

@@ -339,5 +339,51 @@ area                                  83,793 um2         84,306 um2
 
 The worst ends of run 46 after the skew stage are the candidate queue's clock
 gate enables (-112 ps), whose room is held by the setup slack of the paths
-their registers start, and the feeder's read count of lane 3. No whole
-sign-off run has judged run 46.
+their registers start, and the feeder's read count of lane 3.
+
+``make measure-flat`` on run 46 read -110.5 ps setup at SS and a core_clk
+skew of 125.4 ps against the specification's 120 ps, from a register of
+lane 6 to one that the skew stage had delayed to 646 ps. The partition of
+the fixed RTL has a faster internal tree (198 ps against 253 ps), and the
+top's tree reached lanes 2 and 4 to 7 26 to 38 ps before the mean of the
+top's registers, inside the tree builder's 40 ps skew bound. The skew
+stage bounds the skew from the top's own registers only. A timing session
+outside the flow also read 238 clock pins over 70 ps at SS, the worst at
+126 ps, where the routed-design repair holds 78 ps. Its slew rounds had
+found 58 pins over the bound at the sixth and last round.
+
+Balanced partitions (run 47)
+----------------------------
+
+Run 47 (``bc93c5a``) repeats run 46 from the routed-design repair. The
+skew stage first puts a tree buffer or two before the core_clk pin of each
+partition whose registers arrive more than half a step before the top's
+mean, and the slew rounds go on to ten::
+
+    eco_timing: u_lane6 core_clk registers 527.5 -> 580.4 ps by 2 buffers, top mean 565.7 ps
+    eco_timing: u_lane7 core_clk registers 528.0 -> 581.1 ps by 2 buffers, top mean 565.7 ps
+
+===================================== ================== ==================
+item                                  run 46             run 47
+===================================== ================== ==================
+setup, func24, SS, after skew stage   -114.1 ps          -113.6 ps
+partition registers from top mean     -38.5 to -4.3 ps   -6.7 to +17.5 ps
+hold after the hold stages, SS, FF    +22.5 ps, +5.3 ps  +22.5 ps, +5.1 ps
+flat setup, func24, SS                -110.5 ps          -110.1 ps
+flat total negative slack, SS         -1.56 ns           -2.08 ns
+flat core_clk insertion, SS           646.6 ps           646.6 ps
+flat core_clk skew, SS                125.4 ps           94.9 ps
+pins over the slew bound, last round  58 (sixth)         30 (tenth)
+===================================== ================== ==================
+
+The flat figures are those of ``make measure-flat`` (func24 at SS). The
+slew rounds stop at 30 pins that they can no longer change. The worst are
+eleven register clock pins of lane 3's feeder at 131 ps at SS. Their leaf
+buffer, a BUFx16f added by an earlier round, stands about 50 um north of
+them, and the same net also carries seven registers of lane 2's feeder
+25 um further north and the clock pin of lane 3's frame buffer SRAM, 90 um
+away, which the tree stage hangs on the nearest ungated leaf. Two tree
+buffer inputs on one port clock net (``clkbuf_4_0_0_port_net257471`` and
+``clkbuf_4_1_0_port_net257471``) read 97 ps. At 131 ps at SS the feeder
+pins are likely far over the sign-off's 60 ps at TT, but no run has
+checked them there. No whole sign-off run has judged run 46 or run 47.
