@@ -329,3 +329,41 @@ The mutant check proved one of the six survivors equivalent and set one
 aside, and the others are argued in ``runs/mutants.rst``. Its figures stand
 in ``runs/signoff.csv``. The partition's GDS of this run is the one that the
 top merges, with the same content but for the file's date fields.
+
+Whole run on the partition of run 47
+------------------------------------
+
+The partition RTL changed after the freeze at ``c0f6078``, which clears a
+lane's failed-frame status on a flush (``runs/stale_status.rst``). Its
+layout, built from synthesis in runs 45 to 47 (``runs/runs.rst``), took a
+whole run with ``signoff run signoff/sme_lane.toml -j 8 --record`` from a
+checkout of ``2a2b2a1``, in a folder of its own that held a copy of that
+build. It took 19 minutes and ended ``SIGNOFF OPEN``: 25 checks passed and
+only the mutant score is open.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+size                  pass     21,028 cells
+bench                 pass     12 runs, lane_frame_cycles 266
+coverage              pass     lines 94.5%, branches 91.9%
+gatesim               pass     24 of 24 runs
+slack                 pass     setup +24.8 ps at SS, hold +16.6 ps at FF, every mode
+clocks                pass     worst clock pin slew 31.2 ps at TT
+ir                    pass     VDD 0.156%, VSS 0.166% against 0.75%
+drc, lvs, routing     pass
+equiv, rtl            pass
+mutants               open     25 of 30 (26 needed); control 14 of 20 passes
+===================== ======== ===============================================================
+
+Excerpts::
+
+    pass setup/func24/SS: 0.024845 ns (at least 0), rxf_ready to u_core.u_receive_slice.u_skid_gate.u_icg/ENA
+    pass hold/func24/FF: 0.016619 ns (at least 0), txf_data[22] to u_core.word_data[22]$_DFF_P_/D
+    pass slew/func24/TT: 31.235 ps (at most 60), u_rx_capture.captured[9]$_DFF_P_/CLK; 0 of 6216 pins over
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    figures: bench_lane_frame_cycles=266 synth_cells=21028 power_mw=7.1681 setup_slack_ns=0.024845 hold_slack_ns=0.016619
+
+The survivors are the five of the runs before the fix (2, 5, 18, 20, 21).
+The top's levels check needs a passing partition run, which this is not.
+The top of run 47 has had no whole run.
