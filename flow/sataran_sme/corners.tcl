@@ -21,8 +21,12 @@ read_lef $lane_dir/sme_lane.lef
 # The SRAMs have a typical view only, which stands in at both corners with
 # the derate of the constraints. The partition's view of each corner carries
 # its own clock insertion delays, which the tree builder balances against.
-define_corners slow fast
-foreach {corner suffix} {slow SS fast FF} {
+# A stage that sets typical_corner also reads TT, for the clock pin slews
+# that sign-off judges there.
+set corner_suffixes {slow SS fast FF}
+if {[info exists typical_corner]} { lappend corner_suffixes typical TT }
+define_corners {*}[dict keys $corner_suffixes]
+foreach {corner suffix} $corner_suffixes {
   foreach vt {R L SL} {
     foreach group [list INVBUF_${vt}VT SIMPLE_${vt}VT AO_${vt}VT OA_${vt}VT SEQ_${vt}VT] {
       read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${suffix}_nldm_2*.lib*] 0]

@@ -1,5 +1,6 @@
 # Top level repair of the routed design
 
+set typical_corner 1
 source flow/sataran_sme/corners.tcl
 source flow/sataran_sme/settings.tcl
 load_stage route
@@ -33,33 +34,47 @@ proc stronger_cell {master} {
   return ""
 }
 
-# List the pins over their slew limit on the extracted wires
-proc slew_violators {report} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  sta::redirect_file_begin $report
-  report_check_types -max_slew -violators
-  sta::redirect_file_end
-  set violators {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend violators $name
-    }
-  }
-  close $file
-  return $violators
-}
-
 # Hold clock pins to a tighter slew
 # Sign-off holds every clock pin to 60 ps at the typical corner, which
 # Liberty's limit does not. The tree's slews at SS are about 1.39 times
-# those at TT (94 ps against 67 ps at a staging bank flop of run 32), so
-# 78 ps at SS keeps them under it. The rounds below give each leaf buffer
-# over it the next stronger cell, or, at full strength, a buffer for its
-# far pins. A wire split with a data buffer is kept off every clock net,
-# since one on a tree net delays every register below it.
-set_max_transition 78 -clock_path [all_clocks]
+# those at TT where the buffer sets them (94 ps against 67 ps at a staging
+# bank flop of run 32), but only 1.04 times on a long leaf, whose wire sets
+# them (68.6 ps against 65.8 ps on the first pass-through stage of run 47).
+# The clock paths are therefore held to 78 ps at SS, and the register and
+# SRAM clock pins to 57 ps at TT, which leaves 3 ps for the sign-off
+# extraction. Held at TT too, the tree's own buffer inputs drew split after
+# split up the tree, and insertion rose to 879 ps. The rounds below give each leaf
+# buffer over either the next stronger cell, or, at full strength, a buffer
+# for its far pins. A wire split with a data buffer is kept off every clock
+# net, since one on a tree net delays every register below it.
+set clock_slew_slow 78
+set clock_slew_typical 57
+
+# List the pins over their slew limit on the extracted wires
+proc slew_violators {report} {
+  global platform clock_slew_slow clock_slew_typical
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  sta::redirect_file_begin $report
+  set_max_transition $clock_slew_slow -clock_path [all_clocks]
+  report_check_types -max_slew -violators -corner slow
+  sta::redirect_file_end
+  sta::redirect_file_begin $report.typical
+  set_max_transition $clock_slew_typical -clock_path [all_clocks]
+  report_check_types -max_slew -violators -corner typical
+  set_max_transition $clock_slew_slow -clock_path [all_clocks]
+  sta::redirect_file_end
+  set violators {}
+  foreach {file_name sinks_only} [list $report 0 $report.typical 1] {
+    set file [open $file_name]
+    while {[gets $file line] >= 0} {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { continue }
+      if {$sinks_only && ![get_property [get_pins $name] is_clock]} { continue }
+      if {[lsearch -exact $violators $name] < 0} { lappend violators $name }
+    }
+    close $file
+  }
+  return $violators
+}
 
 # Mend the slews that the extracted wires show
 # Routed slews came out up to 45% over the placement estimate, on nets that
@@ -87,10 +102,16 @@ for {set round 2} {$round <= 10} {incr round} {
     if {$master ne ""} {
       dict set resize [get_full_name $cell] $master
     } elseif {[llength $loads] > 0 && [get_property [get_pins [lindex $loads 0]] is_clock]} {
-      dict lappend clock_split [get_full_name $pin] {*}$loads
+      set group [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getInst] getGroup]
+      set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+      dict lappend clock_split [list [get_full_name $pin] $group_name] {*}$loads
     } elseif {[llength $loads] > 0 && [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getSigType] ne "CLOCK"} {
       dict lappend split [get_full_name $pin] {*}$loads
     }
+  }
+  if {[dict size $resize] + [dict size $split] + [dict size $clock_split] == 0} {
+    puts "eco: round $round found [llength $violators] pins over the slew limit and nothing to change"
+    break
   }
 
   global_route -start_incremental
@@ -107,8 +128,12 @@ for {set round 2} {$round <= 10} {incr round} {
   }
 
   # Give the far clock pins of a leaf at full strength a buffer of their own
-  # It stands at their centre and is a tree buffer.
-  dict for {driver loads} $clock_split {
+  # It stands at their centre and is a tree buffer. Pins inside a logic guide
+  # get a buffer of their own that joins the guide, since a guide closes its
+  # rows to every other cell. Left outside, the buffer for lane 3's feeder
+  # stood 50 um north of its registers (119.6 ps at TT on run 50).
+  dict for {key loads} $clock_split {
+    lassign $key driver group_name
     set x 0.0
     set y 0.0
     foreach load $loads {
@@ -120,6 +145,9 @@ for {set round 2} {$round <= 10} {incr round} {
     set y [expr {$y / [llength $loads] / $dbu}]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
       -buffer_name eco_clock -net_name eco_clock]
+    if {$group_name ne ""} {
+      [$block findGroup $group_name] addInst [sta::sta_to_db_inst [get_cells $buffer]]
+    }
 
     # Feed the new buffer from the leaf buffer's input
     # Behind the leaf, each round that splits the new buffer again adds a stage
