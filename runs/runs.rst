@@ -59,6 +59,10 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 45    sataran    65,570   final     -506       -3,604,460   3    0        0      84,316     ``sataran_sme_repair.rst``
 46    sataran    65,570   final     -506       -3,604,460   3    0        0      84,306     ``sataran_sme_repair.rst``
 47    sataran    65,570   final     -506       -3,604,460   3    0        0      84,318     ``sataran_sme_repair.rst``
+48    sataran    65,570   final     -506       -3,604,460   3    0        0      \-         ``sataran_sme_repair.rst``
+49    sataran    65,570   final     -342       -4,046,579   10   0        25     \-         ``sataran_sme_repair.rst``
+50    sataran    65,570   final     -506       -3,604,460   3    0        0      \-         ``sataran_sme_repair.rst``
+51    sataran    65,570   final     -506       -3,604,460   3    0        0      84,319     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -139,4 +143,9 @@ run   flow
       its room (``6dc8293``)
 47    as 46, with early partitions brought up to the top's mean core_clk arrival and ten
       slew rounds in the routed-design repair (``bc93c5a``)
+48    as 47, with every clock path pin also held to 57 ps at TT in the slew rounds (not kept)
+49    as 48 with only register and SRAM clock pins held at TT, and logic guides that also
+      hold the gates between their own registers, from the floorplan (not kept)
+50    as 47 with the slew rounds of run 49, from the routed-design repair (not kept)
+51    as 50, with a split clock buffer joining the logic guide of its registers (``71a60ee``)
 ===== =========================================================================

@@ -387,3 +387,81 @@ buffer inputs on one port clock net (``clkbuf_4_0_0_port_net257471`` and
 ``clkbuf_4_1_0_port_net257471``) read 97 ps. At 131 ps at SS the feeder
 pins are likely far over the sign-off's 60 ps at TT, but no run has
 checked them there. No whole sign-off run has judged run 46 or run 47.
+
+Runs 48 to 51: clock pin slew at TT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run on run 44 failed its clocks check on the first pass-through
+stage, whose clock pins read 65.2 ps at TT against the 60 ps limit while
+the slew rounds held them under 78 ps at SS. Read with one corner loaded,
+as the sign-off reads them, run 47's final database gives the same picture::
+
+    probe: typical worst clock pin slew 65.8 ps at u_pass_stage1.data_out[265]$_DFF_P_/CLK, 65 of 47597 pins over 60 ps
+    probe: slow worst clock pin slew 77.9 ps at u_transfer.g_lane[7].u_feeder.read_pointer[4]$_DFF_P_/CLK, ...
+
+The pass-through leaf is a BUFx16f at the south end of 33 registers that
+span 50 um of the channel, so its wire sets the slew, and SS reads only 1.04
+times TT there (68.6 ps against 65.8 ps). The 1.39 ratio that the 78 ps
+bound assumed holds only where a buffer sets the slew. The repair session
+now reads the typical corner too, and holds clock pins to 57 ps there.
+(With both corners in one session, the lane 3 feeder pins of run 47 had
+read 131 ps at SS. With one corner loaded they were under 78 ps, so that
+figure in the run 47 section did not stand.)
+
+Run 48 held every clock path pin to 57 ps at TT, tree buffer inputs too.
+Each split of a tree buffer input hung a new buffer on the net above it,
+which then went over in turn, and the splits climbed the tree::
+
+    eco_clock283768/A                      78.00  275.66 -197.66 (VIOLATED)
+    eco_timing: core_clk register arrivals 755.3 to 879.0 ps at the slow corner over 21973 pins, ceiling 645.0 ps
+
+Run 49 held only register and SRAM clock pins at TT, and tried a second
+change from the floorplan. The logic guides of the lane feeders and the
+staging arbiter held only their named cells, which are registers, and a
+guide closes its rows to every other cell. The arbiter's address mux was
+therefore placed around the middle staging banks, and its worst path ran
+from the guide 100 um south and back (``_090044_`` at (237, 112) um, between
+``grant_q[2]`` and ``read_address[7]`` at x = 283 um). The guides now also
+took every gate that lies both behind and ahead of their registers (the
+arbiter 289 to 694 cells, each lane about 500 to 800). The arbiter path was
+met after the skew stage, and the failing ends fell, but the hold stage's
+routing left 25 violations at the north end of the arbiter guide (284 to
+289 um, 194 to 197 um), and extraction refused the layout:
+
+===================================== ================== ==================
+item                                  run 47             run 49
+===================================== ================== ==================
+core_clk setup at placement, SS       -682.6 ps          -427.1 ps
+setup after the skew stage, SS        -113.6 ps          -140.7 ps
+total after the skew stage, SS        -1.48 ns           -0.50 ns
+router violations after hold stages   0                  25
+===================================== ================== ==================
+
+The guide change is not in the flow. Its worst path after the skew stage
+starts at ``g_boundary[6].u_rxf_slice.skid_valid``, which no run before had
+shown.
+
+Run 50 put run 49's slew rounds on run 47's routed database. It left the
+11 clock pins of lane 3's feeder at 119.6 ps at TT. Their split buffer,
+inserted at the pins' centre, could not stand in lane 3's guide and was
+legalized to (184.9, 195.3) um, 50 um north of them. Run 51 gives the pins
+of each guide a split buffer of their own that joins the guide::
+
+    eco: round 10 found 14 pins over the slew limit and nothing to change
+    probe: typical worst clock pin slew 57.0 ps at u_transfer.u_staging.bank_data_q[248]$_SDFF_PP0_/CLK, 0 of 47597 pins over 60 ps
+    probe: slow worst clock pin slew 76.0 ps at u_transfer.u_staging.east1_data[10]$_DFF_P_/CLK, 649 of 47597 pins over 60 ps
+
+The 14 pins left are tree buffer inputs, which the rounds leave alone. The
+probe reads each corner in a session of its own, with the final SPEF.
+
+===================================== ================== ==================
+item                                  run 47             run 51
+===================================== ================== ==================
+worst clock pin slew, TT (probe)      65.8 ps            57.0 ps
+worst clock pin slew, SS (probe)      77.9 ps            76.0 ps
+setup after the skew stage, SS        -113.6 ps          -113.7 ps
+core_clk register arrivals, SS        522.3 to 621.0 ps  546.1 to 606.2 ps
+hold after the hold stages, SS, FF    +22.5 ps, +5.1 ps  +22.5 ps, +5.3 ps
+area                                  84,318 um2         84,319 um2
+router violations                     0                  0
+===================================== ================== ==================
