@@ -19,6 +19,20 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# Give each input that lost its port buffer a new one
+# Setup repair after the tree may remove port buffers with the others. On
+# run 51 it left ring_in[36], ring_in[44] and ring_in[45] driving logic
+# directly, which sign-off's electrical check fails.
+set port_buffers 0
+foreach port [all_inputs] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} { continue }
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} { continue }
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "eco: buffered $port_buffers inputs again"
 route_changes 1
 
 # Give a driver the next stronger cell of its kind
