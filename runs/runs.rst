@@ -63,6 +63,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 49    sataran    65,570   final     -342       -4,046,579   10   0        25     \-         ``sataran_sme_repair.rst``
 50    sataran    65,570   final     -506       -3,604,460   3    0        0      \-         ``sataran_sme_repair.rst``
 51    sataran    65,570   final     -506       -3,604,460   3    0        0      84,319     ``sataran_sme_repair.rst``
+52    sataran    65,570   final     -506       -3,604,460   3    0        0      84,320     ``sataran_sme_repair.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -148,4 +149,6 @@ run   flow
       hold the gates between their own registers, from the floorplan (not kept)
 50    as 47 with the slew rounds of run 49, from the routed-design repair (not kept)
 51    as 50, with a split clock buffer joining the logic guide of its registers (``71a60ee``)
+52    as 51, with a port buffer again on each input that setup repair left without one,
+      from the routed-design repair (``8ca34ba``)
 ===== =========================================================================

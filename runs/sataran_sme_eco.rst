@@ -59,6 +59,9 @@ Results
    :width: 600
    :alt: routed top of run 32, written by make route-picture-sataran_sme
 
+The picture file now holds the routed top of run 51, which replaced the
+one of run 32.
+
 
 The figures before are the whole run of run 31 on ``11c05bb``; the figures
 after are a run of ``electrical``, ``slack`` and ``routing`` alone

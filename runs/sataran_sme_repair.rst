@@ -465,3 +465,25 @@ hold after the hold stages, SS, FF    +22.5 ps, +5.1 ps  +22.5 ps, +5.3 ps
 area                                  84,318 um2         84,319 um2
 router violations                     0                  0
 ===================================== ================== ==================
+
+Run 52: port buffers
+~~~~~~~~~~~~~~~~~~~~
+
+The whole run on run 51 failed its electrical check on three inputs that
+reach logic without a buffer::
+
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: ring_in[36], ring_in[44], ring_in[45]
+
+The tree stage buffers every input, and its setup repair then removes
+buffers, these three among them. In the build of run 47 each of the three
+still reached a single buffer after that repair. In the build of runs 48 to
+51, where the tree stage was rebuilt from the same inputs, it did not, and
+the stage's log differs (497 input buffers inserted against 572), while
+the slack figures that the stage reports are the same. This was not traced
+further. Run 52 buffers each such input again in the routed-design repair::
+
+    eco: buffered 4 inputs again
+
+Run 52 reads -111.4 ps at SS after the skew stage, hold +22.5 ps at SS and
++5.4 ps at FF after the hold stages, 0 router violations, and 57.1 ps at
+the worst clock pin at TT with one corner loaded.

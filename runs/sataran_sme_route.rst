@@ -360,7 +360,8 @@ of their nets, since the flow's constraints stop that clock at them.
 .. image:: sataran_sme_route.png
 
 The picture of the routed top was drawn by
-``flow/sataran_sme/route_picture.tcl`` from the final DEF of run 31.
+``flow/sataran_sme/route_picture.tcl`` from the final DEF of run 31. The
+file now holds the picture of run 51, which replaced it.
 
 A clean checkout of ``6f4a76d`` rebuilt both levels through ``.ci/run``
 and gave the same tree figures, no router violation and a final DEF equal

@@ -1,6 +1,102 @@
 Top sign-off
 ============
 
+Run 51
+------
+
+The whole sign-off of the top ran to its end on the layout of run 51
+(``runs/sataran_sme_repair.rst``), the first whole run on the RTL that
+clears a lane's failed-frame status on a flush (``c0f6078``), with the
+partition of run 47. It was made with ``signoff run signoff/sataran_sme.toml
+-j 10 --record`` from a checkout of ``44f4c7d``, in a folder of its own that
+held a copy of that build. It took 2 hours 26 minutes.
+
+Verdict: ``SIGNOFF FAIL`` with 24 checks passed. Clocks now passes, with
+the worst clock pin at 56.5 ps at TT. The one check that failed without a
+pending row is electrical, on three inputs that reach logic with no buffer.
+Setup repair after the tree had removed their port buffers. Run 52
+(``8ca34ba``) buffers them again, and a run of the electrical check alone on
+run 52 passed (``signoff run signoff/sataran_sme.toml --only electrical``,
+19 of 19 items). Open: slack, ir, levels and mutants.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, size            pass     65,487 cells against 66,000, buffers and ties aside
+structure, design     pass
+bench                 pass     12 runs (50 s), lane_frame_cycles 266
+coverage              pass     lines 97.3%, branches 95.3%
+gatesim               pass     24 of 24 runs
+equiv, rtl            pass
+placement, grid       pass
+power                 pass     174.9 mW at TT on the workload in func24
+crossings             pass     11 of 11 items
+drc                   pass     no judged marker on 258 of 1,288 windows
+lvs, routing          pass     0 opens, 0 shorts, 0 router rule violations
+parasitics, corners   pass
+macros                pass
+sdc, constrained      pass
+exceptions            pass     18 exceptions
+clocks                pass     clock pin slew 56.5 ps at TT (60 ps); tree and port skew pass
+goals                 pass     lane_frame_cycles 266 against 268
+record                n/a      14 figures written to ``runs/signoff.csv``, not compared
+electrical            fail     3 inputs with no port buffer (ring_in[36], [44], [45]);
+                               passes on run 52
+slack                 open     setup -106.9 ps at SS in func24 and func12 (47 of 50,687
+                               endpoints, -1.80 ns in all); met at TT (+57.4 ps); output
+                               setup, shift setup and hold met in every mode and corner
+ir                    open     VDD 2.81% and VSS 3.23% against the top's 2.25%
+levels                open     no passing run of the partition has judged this build's GDS
+mutants               open     25 of 30 (26 needed), the same five survivors as before
+===================== ======== ===============================================================
+
+Excerpts::
+
+    fail setup/func24/SS: -0.10694 ns (at least 0), core_rst_n$_DFF_P_/QN to
+         u_rx_intake.u_burst_pending.pending[314]$_SDFF_PP0_/D; 47 of 50687 endpoints miss, by 1.801 ns in all
+    pass setup/func24/TT: 0.057417 ns (at least 0), axi_arready to u_transfer.u_fetch.u_issue_gate.u_icg/ENA
+    pass hold/func24/FF: 0.004691 ns (at least 0), u_transfer.u_arbiter.request_q[13]$_SDFF_PP0_/QN
+         to u_transfer.u_arbiter.address_q[98]$_DFF_P_/SI
+    pass slew/func24/TT: 56.451 ps (at most 60), u_pass_stage2.data_out[276]$_DFF_P_/CLK; 0 of 23624 pins over
+    pass port_skew/func24/SS/core_clk: 0.017573 ns (at most 0.0476), u_splitter.cmd_ready$_SDFF_PP0_/CLK
+         at 0.5471, mean 0.5296; 0 of 1979 port registers over
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: ring_in[36], ring_in[44], ring_in[45]
+    fail drop/VDD: 2.8057 % (at most 2.25), 19.6 mV at clkbuf_8_7_0__026300_ (274.374, 101.79)
+    fail drop/VSS: 3.2321 % (at most 2.25), 22.6 mV at clkbuf_leaf_5__026300_ (274.347, 101.52)
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL sataran_sme (not signed off): 24 passed; failed: electrical; open: mutants, ir, slack, levels
+
+The worst setup path is now the synchronous reset fanout from
+``core_rst_n`` to a wide pending register, which the flow's own session
+also shows (-116.4 ps on run 50). The arbiter's read-address path of run
+44 is no longer among the worst.
+
+The IR drop rose. Its hot spot moved from the north mouth of the lane 5 to
+lane 6 channel (runs 44 and 47) to that of the lane 3 to lane 4 channel,
+where the tree of runs 48 to 52 put core_clk tree buffers side by side at
+the partition edge. The rows of a channel stop 2 um short of the
+partitions, so their rails reach one M5 strap pair, and the cells at their
+far end draw through up to 4.8 um of M1 and M2 rail. With the partition's
+0.156% and 0.166% from its whole run on run 47, the two levels add to
+2.96% on VDD and 3.40% on VSS (``flow/measure/ir.tcl``), so VSS is over the
+specification's 3%. No run has tried a fix yet. Straps that reach the ends
+of the channel rows, or rows that reach the straps, are the next step.
+
+``make measure-flat`` on run 51 (every partition flat) reads setup
+-109.8 ps at SS in func24 and func12, hold met (+22.5 ps at SS, +5.3 ps at
+FF), shift hold -272.8 ps at SS and -181.7 ps at FF at lane 7's PHY
+transmit ports, core_clk insertion 646.8 ps and skew 95.0 ps, lane_clk
+639.7 ps (24G), 688.0 ps (12G) and 31.1 ps, and rx_clk 330.7 ps and 9.8 ps,
+all at SS.
+
+.. image:: sataran_sme_route.png
+   :width: 600
+   :alt: routed top of run 51, written by make route-picture-sataran_sme
+
+The picture of the routed top of run 51 was drawn by ``make
+route-picture-sataran_sme``. It replaces the pictures of earlier runs under
+the same name, which the records of runs 31 and 32 show too.
+
 Run 44
 ------
 
