@@ -24,7 +24,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
+.PHONY: all ci model bench lane-benches signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
 
 all: place-sataran_sme
 
@@ -225,6 +225,10 @@ bench:
 	done < build/bench/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Partition testbenches, tb/lane_*_tb.sv, each on one sme_lane
+lane-benches:
+	tests/lane/run.sh
 
 model:
 	murphi/run.sh
