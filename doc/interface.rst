@@ -157,6 +157,12 @@ code name                    cause
 Dwords and primitives
 ---------------------
 
+The dword format, primitive codes, address frame, SSP header, payloads,
+hashed address and scrambling on this page are the block's own. They follow
+SAS in outline but not in detail (the scrambler, for example, puts the first
+bit of each key in bit 31, where SAS puts it in bit 0), so the PHY and the far
+side must use them as given here.
+
 A dword is ``{k[3:0], d[31:0]}``. Data dwords have ``k`` = 0. A primitive has
 ``k`` = 4'b1000, ``d[31:24]`` = 8'hBC and its code in ``d[23:0]``:
 
@@ -197,9 +203,10 @@ frame is SOF, six header dwords, the payload, one CRC dword and EOF. Content,
 header, payload and CRC are scrambled. The CRC covers the content or header
 and payload before scrambling.
 
-CRC: ``crc = CRC_SEED``, then for each dword ``d``, for bit ``i`` from 31 down
-to 0, ``fb = crc[31] ^ d[i]``, ``crc = crc << 1``, and if ``fb`` then
-``crc ^= CRC_POLY`` (32'h04C11DB7). The CRC dword sent is ``~crc``.
+CRC: ``crc = CRC_SEED`` (32'hFFFFFFFF), then for each dword ``d``, for bit
+``i`` from 31 down to 0, ``fb = crc[31] ^ d[i]``, ``crc = crc << 1``, and if
+``fb`` then ``crc ^= CRC_POLY`` (32'h04C11DB7). The CRC dword sent is
+``~crc``.
 
 Scrambling: the state ``s`` is 16'hFFFF at each SOF or SOAF. For each scrambled
 dword, for bit ``i`` from 31 down to 0, ``key[i] = s[15]``, ``s = s << 1`` (16
@@ -213,7 +220,7 @@ dword  content
 ====== =================================================================
 0      {8'h81, 8'h01 from the initiator or 8'h00 from a target, 8'h00, rate: 8'h18 at 24G, 8'h0C at 12G}
 1, 2   destination SAS address, high then low
-3, 4   source SAS address, high then low
+3, 4   source SAS address, high then low, the lane's own (lane registers 0x04 and 0x05)
 5      {arbitration wait time[15:0] in 128-cycle units, pathway blocked count[7:0], 8'h00}
 ====== =================================================================
 
@@ -230,17 +237,20 @@ dword  content
 5      data offset in bytes
 ====== =================================================================
 
-The hashed address is the low 24 bits of the SAS address. The tag is
-``{8'h00, context}``. A COMMAND frame has transfer tag 16'hFFFF and offset 0.
+A hashed address is the low 24 bits of a SAS address. The hashed destination
+comes from the target's entry in the target table, and the hashed source from
+the initiator SAS address in registers 0x01 and 0x02 of node 0 (bits [23:0]
+of register 0x02). The tag is ``{8'h00, context}``. A COMMAND frame has
+transfer tag 16'hFFFF and offset 0.
 
-========== ============ ===========================================================
-frame      payload      content
-========== ============ ===========================================================
-COMMAND    2 dwords     logical block address, byte count
-XFER_RDY   2 dwords     requested offset, requested length, both in bytes, multiples of 4
-DATA       1 to 256     write data, first byte in bits [7:0] of the first dword
-RESPONSE   1 dword      {24'h0, SCSI status}
-========== ============ ===========================================================
+========== ===== ============ ===========================================================
+frame      type  payload      content
+========== ===== ============ ===========================================================
+DATA       8'h01 1 to 256     write data, first byte in bits [7:0] of the first dword
+XFER_RDY   8'h05 2 dwords     requested offset, requested length, both in bytes, multiples of 4
+COMMAND    8'h06 2 dwords     logical block address, byte count
+RESPONSE   8'h07 1 dword      {24'h0, SCSI status}
+========== ===== ============ ===========================================================
 
 A target's XFER_RDYs for one command ask for the write in increasing offset
 order, without gaps, one at a time: the next comes only after the last DATA
