@@ -301,12 +301,22 @@ The lane accepts every OPEN to its own SAS address (lane registers 0x04 and
 DESTINATION), and an OPEN that arrives while its core side is in reset with
 OPEN_REJECT (RETRY). An OPEN that arrives during a connection is ignored.
 
+A core reset reaches a lane when its core-side FIFOs close. A lane that is
+opening or in a connection then sends BREAK (see Resets) and drops an OPEN
+as described under BREAK. An idle lane that took an OPEN just before the
+reset reached it answers OPEN_ACCEPT and then sends BREAK. A lane that is
+waiting out a rejection drops an OPEN taken in the cycle before the reset
+reaches it, with no answer, and the far side's own timeout ends that attempt.
+
 Closing
 ~~~~~~~
 
-The lane sends DONE only when its ACK/NAK table is empty, no frame is queued
-for the destination and it owes no answer, and then only after the idle time
-in lane register 0x03. After its own DONE it keeps granting RRDY and
+The lane sends DONE once every frame it has sent is answered and no frame is
+queued for the destination. It sends any ACK or NAK that it owes first. If
+the far side has already sent DONE, or the next queued frame is for another
+destination, DONE goes out at once. Otherwise the lane first waits the idle
+time in lane register 0x03, in lane_clk cycles counted from when both
+conditions last became true. After its own DONE it keeps granting RRDY and
 answering frames until it receives DONE. A side grants no RRDY once it has
 received DONE, and an RRDY that crossed the DONE and arrives after CLOSE has
 been sent is dropped. Frames that are not yet sent when a connection ends
@@ -315,7 +325,7 @@ stay queued and go out in a new connection.
 Timeouts
 ~~~~~~~~
 
-Every wait of the lane uses the connection timeout in lane register 0x02, in
+The waits in the table use the connection timeout in lane register 0x02, in
 units of 16 lane_clk cycles.
 
 =============== ================================= ===================================================
@@ -329,6 +339,9 @@ DONE            the lane's own DONE               the lane sends BREAK
 CLOSE           the lane's own CLOSE              the lane sends BREAK
 BREAK reply     the lane's own BREAK              the lane is idle and may open again
 =============== ================================= ===================================================
+
+A wait for RRDY credit has no timeout, so the far side must grant credit or
+end the connection with BREAK.
 
 Set the connection timeout longer than the longest round trip through the
 expanders to the target. The expanders and targets must also end an
@@ -349,6 +362,14 @@ reply that arrives before then is lost. A BREAK that the lane still owed the
 far end as a reply goes out then as its own, and the lane waits for the reply.
 The first link-up after power-on or a transmit reset is not a drop, so no
 BREAK follows it.
+
+An OPEN that reaches the lane while it sends BREAK or waits for the reply is
+dropped, because the BREAK also ends the far side's attempt. When the reply
+comes right behind the OPEN's EOAF, with at most one dword between them, the
+lane may still answer that OPEN after the exchange, with OPEN_ACCEPT, or with
+OPEN_REJECT (RETRY) while its core side is in reset. A far side must therefore
+ignore an OPEN_REJECT, and answer an OPEN_ACCEPT with BREAK, when it has no
+OPEN of its own outstanding.
 
 A BREAK received in a connection reports every frame in the ACK/NAK table
 ACK_TIMEOUT, oldest first, as an ACK/NAK timeout does, but counter 0x0C does
@@ -570,6 +591,19 @@ address kind reset             register
 0x0E    RO   0                 frames received with a CRC error
 0x0F    RO   0                 elastic buffer overflows
 ======= ==== ================= ===============================================
+
+Counter 0x08 counts the SSP frames that the lane sends, each at its EOF, and
+no address frames. A frame that is cut short and ended early (see Resets)
+counts too. The lane ends a frame that it is sending before it sends BREAK,
+so a BREAK never cuts one.
+
+Counters 0x09 and 0x0E count received frames at their EOF or EOAF, in a
+connection or not, and also while the lane's own BREAK waits for its reply.
+Counter 0x09 counts SSP frames whatever their CRC. Counter 0x0E counts SSP
+and address frames whose CRC does not match or that hold fewer than two
+dwords between their delimiters. Neither counts a frame that a BREAK, SOF or
+SOAF cuts, or an SSP frame that arrives in part or whole while the lane's
+core-side FIFOs are closed (see Resets).
 
 Counters saturate at 32'hFFFFFFFF and clear on their domain's reset.
 The lane counters 0x08 to 0x0E count on lane_clk and clear on the lane's
@@ -881,6 +915,8 @@ and tx12_clk, about 10 ns) after ``phy<n>_rst_tx_n`` first falls, and until
 then lane_clk may carry short pulses. The lane logic is held in reset through
 that time, as the transmit reset stays low for at least 200 ns.
 
-If the rate changes while the lane carries traffic, the lane's frames may
-fail with LANE_RESET or its link may drop. No other lane loses or reorders a
-frame.
+While a switch leaves rx_clk and lane_clk at different rates, or lane_clk
+pauses, the elastic buffer can overflow, and counter 0x0F counts each dword
+that it loses. If the rate changes while the lane carries traffic, the
+lane's frames may fail with LANE_RESET or its link may drop. No other lane
+loses or reorders a frame.
