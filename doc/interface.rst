@@ -459,9 +459,15 @@ due, and its SCSI status gives the leg status 0 (GOOD) or 1
 dropped. When both legs have ended, the completion is offered and
 ``cpl_valid`` stays high until ``cpl_ready`` takes it. Its status is the
 higher of the two leg statuses, and a leg that got no RESPONSE reports SCSI
-status 0. Elapsed time counts from the cycle the command was taken to the
-cycle the completion is first offered. Completions of different contexts
-come in any order.
+status 0. Completions of different contexts come in any order.
+
+Elapsed time counts the ticks of a free-running timer of 1,024 core_clk
+cycles that begin from the fourth cycle after the command is taken to the
+third cycle before its completion is first offered. It is therefore the
+distance between the taking and the offer divided by 1,024, rounded down or
+up, or one less when that distance is at most five cycles above a multiple of
+1,024. The count starts later if another unit holds the new context's row at
+that time.
 
 A received frame that no live leg accepts is dropped and counted in register
 0x09 of node 0.
@@ -506,8 +512,8 @@ A chunk is read as one burst of up to 32 beats from the command's host
 address plus the chunk's offset. Where the chunk crosses a 4 KiB boundary of
 the host address, it is split there into two bursts. The fetch reads whole
 beats, so it can read up to 28 bytes past the end of a write. Those bytes are
-never sent. The master may have up to 32 chunks outstanding and uses the IDs
-in any way, and it may hold ``axi_rready`` low at any time.
+never sent. The master may have up to eight bursts outstanding, and it may
+hold ``axi_rready`` low at any time.
 
 A beat whose ``axi_rresp`` is not OKAY (0) marks its entry bad. The remaining
 beats of the entry are still taken. A bad entry is never sent, and every live
@@ -522,10 +528,14 @@ Throughput
 Every lane starts a DATA frame of a burst within 268 lane_clk cycles of the
 start of the burst's previous frame, at both rates, with all eight lanes
 sending at once. This holds when each target gives RRDY credit ahead of the
-lane, ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268 lane_clk cycles of
-its SOF, and the AXI memory returns the first beat of a burst within 200
-core_clk cycles and then one beat a cycle. The testbench's workload prints the
-longest such interval as ``FIGURE lane_frame_cycles N``.
+lane and ACKs every frame within ``FRAMES_IN_FLIGHT`` x 268 lane_clk cycles of
+its SOF, when the two legs' XFER_RDYs for each chunk arrive within about
+1.8 us of each other at 24G or 3.6 us at 12G, and when the AXI memory returns
+the first beat of a burst within 200 core_clk cycles and then one beat a
+cycle. That skew is the time that a leg's four lanes take to send 16 chunks,
+the most by which the fetch lets one leg run ahead of the other. The
+testbench's workload prints the longest such interval as
+``FIGURE lane_frame_cycles N``.
 
 Register ring
 -------------
@@ -638,7 +648,9 @@ quarantined. This covers every leg timeout, a NAK or ACK/NAK timeout on a
 DATA frame, a lane reset, a link drop and an AXI read error, after which the
 target can still send XFER_RDY or RESPONSE frames for the old command. Those
 frames are dropped and counted in register 0x09 of node 0, and they can never
-be taken for a later command in the same context.
+be taken for a later command in the same context. A read of register 0x06
+that enters ``ring_in`` 100 ns or more after ``cpl_ready`` takes the
+completion shows the context freed or quarantined.
 
 A core reset without the ring reset quarantines all 256 contexts, because
 commands from before the reset may still be open at the targets.
@@ -823,12 +835,11 @@ forgotten.
 
 The AXI read bookkeeping survives a core reset alone, so that data for reads
 issued before the reset is never taken for new ones. The fetch counts the
-beats still due on each ID. An address that was offered on ``axi_ar*`` and not
-yet taken when the reset arrived stays offered, unchanged, until
-``axi_arready`` takes it, and its beats are counted too. After the reset,
-beats on an ID whose count is not zero are taken and discarded. New reads
-may be issued on any ID at once, because their beats follow the old ones on
-that ID.
+read beats still due. An address that was offered on ``axi_ar*`` and not yet
+taken when the reset arrived stays offered, unchanged, until ``axi_arready``
+takes it, and its beats are counted too. After the reset the fetch takes and
+discards that many beats, and it issues no new address until they have all
+arrived.
 
 No port takes or offers a transfer while the logic behind it is in reset. A
 crossing FIFO stays closed until both of its sides are out of reset.
@@ -853,7 +864,9 @@ port                     held low
                          leg's COMMAND queue is full, and from the cycle after a drain of
                          the receive path starts until it ends (see Contexts)
 ``cpl_valid``            during the core reset
-``axi_arvalid``          during the core reset, except for an address already offered
+``axi_arvalid``          during the core reset, except for an address already offered,
+                         which a core reset alone leaves offered until ``axi_arready``
+                         takes it. The power-on reset withdraws it.
 ``axi_rready``           during the core reset
 ``ring_out[47]`` (valid) during the ring reset, which ends five ring_clk cycles after
                          ``rst_ring_n`` rises, once the reset has passed its synchronizer and
