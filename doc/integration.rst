@@ -93,6 +93,22 @@ two functional modes.
 Hand-off views
 --------------
 
-The make targets that write the block's views (GDS, LEF, Liberty for each
-corner, netlist, SPEF and SDC for each mode) need the routed levels, which are
-not built yet. The README says which views exist at its commit.
+``make views-sataran_sme`` builds both levels to the routed top and writes
+the block's views to ``build/sataran_sme/``:
+
+========================================= ==============================================
+file                                      view
+========================================= ==============================================
+``final.gds``                             layout, with the partitions merged in
+``sataran_sme.lef``                       abstract
+``sataran_sme_<mode>_<corner>.lib``       timing model for each mode (``func24``,
+                                          ``func12``, ``shift``) and corner (``slow``,
+                                          ``typical``, ``fast``)
+``final.v``                               netlist
+``final.spef``                            parasitics
+``final_<mode>.sdc``                      constraints for each mode
+========================================= ==============================================
+
+The SRAMs are empty cells in the GDS, because the kit has no layout for
+them. The README gives the run that these views come from and its sign-off
+state.
