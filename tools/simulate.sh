@@ -24,5 +24,5 @@ log=$3
 shift 3
 
 # Run four-state, in nanoseconds where a file sets no unit
-poppy sim -f "$file_list" --top "$top" --seed 1 --threads "${SIM_THREADS:-4}" \
+poppy sim -f "$file_list" --top "$top" --seed 1 --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" \
   --timescale 1ns/1ps "${options[@]}" "$@" > "$log" 2>&1
