@@ -439,6 +439,7 @@ module sme_lane
     .rst_n              (lane_rst_n),
     .test_enable        (scan_en),
     .flush              (flush),
+    .receive_up         (receive_up),
     .rate_24g           (lane_rate_24g),
     .sas_address        (sas_address),
     .fifo_valid         (txf_lane_valid),

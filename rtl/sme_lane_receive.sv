@@ -109,6 +109,7 @@ module sme_lane_receive
   // answers and credit
   logic         answer_push;
   logic         answer_full;
+  logic         answer_queued;
   logic         rrdy_outstanding;
 
   // register the dword
@@ -314,21 +315,24 @@ module sme_lane_receive
   assign rxf_push = copy_busy && rxf_ready;
   assign rxf_word = {copy_index == '0, copy_index == copy_last, buffer[copy_half][copy_index]};
 
-  // ACK or NAK every frame of the connection, in order
-  assign answer_push = check_valid && !check_address && connected;
+  // ACK or NAK every frame of the connection, in order. A flush drops the
+  // frames that these answers are for, so the answers go with them.
+  assign answer_push = check_valid && !check_address && connected && !flush;
 
   sme_sync_fifo #(.WIDTH(1), .DEPTH(4)) u_answers (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .clear       (!connected),
+    .clear       (!connected || flush),
     .push        (answer_push),
     .push_data   (!check_good),
     .full        (answer_full),
     .pop         (answer_sent),
-    .valid       (answer_valid),
+    .valid       (answer_queued),
     .pop_data    (answer_nak)
   );
+
+  assign answer_valid = answer_queued && !flush;
 
   // One RRDY at a time, and only while the core-side FIFO can take this
   // frame and one still being copied.

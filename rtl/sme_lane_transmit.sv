@@ -7,6 +7,7 @@ module sme_lane_transmit
   input  logic                  rst_n,
   input  logic                  test_enable,
   input  logic                  flush,
+  input  logic                  receive_up,
   input  logic                  rate_24g,
   input  logic [63:0]           sas_address,
 
@@ -54,7 +55,8 @@ module sme_lane_transmit
   typedef enum logic [1:0] {
     TOKEN_PRIMITIVE,
     TOKEN_DATA,
-    TOKEN_CRC
+    TOKEN_CRC,
+    TOKEN_CUT_CRC
   } token_t;
 
   // loader
@@ -254,8 +256,17 @@ module sme_lane_transmit
           end
         end
 
+        // A flush cuts the frame. While the receive side is up, the BREAK
+        // that the flush starts ends it. Otherwise that BREAK has to wait,
+        // so the frame ends at once with a CRC dword that cannot match,
+        // which the far side NAKs.
         FRAME: begin
-          if (data_valid && !flush) begin
+          if (flush && command_valid && command == CMD_BREAK) begin
+            next_word = primitive_dword(P_BREAK);
+            command_done = 1'b1;
+          end else if (flush && !receive_up) begin
+            next_kind = TOKEN_CUT_CRC;
+          end else if (data_valid && !flush) begin
             next_kind = TOKEN_DATA;
             next_word = {K_DATA, data_word};
             data_pop = 1'b1;
@@ -323,9 +334,11 @@ module sme_lane_transmit
             end
           end
           FRAME: begin
-            if (flush) begin
+            if (flush && command_valid && command == CMD_BREAK) begin
               state <= BETWEEN;
-            end else if (data_valid && data_eof) begin
+            end else if (flush && !receive_up) begin
+              state <= FRAME_EOF;
+            end else if (data_valid && data_eof && !flush) begin
               state <= FRAME_CRC;
             end
           end
@@ -382,6 +395,10 @@ module sme_lane_transmit
           scrambler <= scramble_next(scrambler);
           phy_tx_data <= {K_DATA, ~crc ^ scramble_key(scrambler)};
         end
+        TOKEN_CUT_CRC: begin
+          scrambler <= scramble_next(scrambler);
+          phy_tx_data <= {K_DATA, crc ^ scramble_key(scrambler)};
+        end
         default: begin
           if (token_restart) begin
             crc <= CRC_SEED;
@@ -392,5 +409,30 @@ module sme_lane_transmit
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  // only ALIGN inside a frame on the wire, which BREAK may end
+  logic wire_in_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wire_in_frame <= 1'b0;
+    end else if (phy_tx_data == primitive_dword(P_SOF) || phy_tx_data == primitive_dword(P_SOAF)) begin
+      wire_in_frame <= 1'b1;
+    end else if (phy_tx_data == primitive_dword(P_EOF) || phy_tx_data == primitive_dword(P_EOAF)
+                 || phy_tx_data == primitive_dword(P_BREAK)) begin
+      wire_in_frame <= 1'b0;
+    end
+    if (rst_n && checks_on && wire_in_frame && phy_tx_data[35:32] != K_DATA) begin
+      assert (phy_tx_data == primitive_dword(P_ALIGN) || phy_tx_data == primitive_dword(P_EOF)
+              || phy_tx_data == primitive_dword(P_EOAF) || phy_tx_data == primitive_dword(P_BREAK))
+        else $error("primitive %09h inside a frame on the wire", phy_tx_data);
+    end
+  end
+`endif
 
 endmodule
