@@ -111,6 +111,7 @@ module sme_lane_receive
   logic         answer_full;
   logic         answer_queued;
   logic         rrdy_outstanding;
+  logic         done_received;
 
   // register the dword
   always_ff @(posedge clk) begin
@@ -335,19 +336,23 @@ module sme_lane_receive
   assign answer_valid = answer_queued && !flush;
 
   // One RRDY at a time, and only while the core-side FIFO can take this
-  // frame and one still being copied.
+  // frame and one still being copied. A DONE from the far side withdraws
+  // an RRDY that has not gone out yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rrdy_outstanding <= 1'b0;
       rrdy_valid <= 1'b0;
+      done_received <= 1'b0;
     end else begin
       if (!connected || (check_valid && !check_address)) begin
         rrdy_outstanding <= 1'b0;
       end else if (rrdy_sent) begin
         rrdy_outstanding <= 1'b1;
       end
+      done_received <= connected && (done_received || rx_done);
       rrdy_valid <= connected && !rrdy_outstanding && !rrdy_sent && !answer_full && !flush
-                 && (rxf_free >= CREDIT_SPACE);
+                 && (rxf_free >= CREDIT_SPACE) && !done_received && !rx_done
+                 && !(class_primitive && class_code == P_DONE);
     end
   end
 
