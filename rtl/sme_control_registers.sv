@@ -157,9 +157,11 @@ module sme_control_registers
       8'h08: reg_rdata = status_ring.read_errors;
       8'h09: reg_rdata = status_ring.unmatched_frames;
       default: begin
+        // Target i sits at 0x10 + 2i, so address bits 4:1 are i with its
+        // top bit inverted.
         if (reg_address >= 8'h10 && reg_address <= 8'h2F) begin
-          reg_rdata = reg_address[0] ? target_address[reg_address[4:1]][31:0]
-                                     : target_address[reg_address[4:1]][63:32];
+          reg_rdata = reg_address[0] ? target_address[{~reg_address[4], reg_address[3:1]}][31:0]
+                                     : target_address[{~reg_address[4], reg_address[3:1]}][63:32];
         end else begin
           reg_error = 1'b1;
         end
