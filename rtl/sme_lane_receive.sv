@@ -105,6 +105,7 @@ module sme_lane_receive
   logic         copy_half;
   logic [2:0]   copy_index;
   logic [2:0]   copy_last;
+  logic [2:0]   check_last;
 
   // answers and credit
   logic         answer_push;
@@ -270,8 +271,11 @@ module sme_lane_receive
   assign open_frame = check_valid && check_address && check_good && (check_count == 5'd7)
                    && (check_frame_type == FT_OPEN);
   assign forward = check_valid && !check_address && check_good && connected && !copy_busy && !flush
-                && (check_count >= 5'd2) && (check_count <= 5'(BUFFER_WORDS + 1))
+                && (check_count >= 5'd2)
                 && ((check_frame_type == FT_XFER_RDY) || (check_frame_type == FT_RESPONSE));
+
+  // A longer frame is cut to the words that the buffer holds.
+  assign check_last = (check_count > 5'(BUFFER_WORDS + 1)) ? 3'(BUFFER_WORDS - 1) : 3'(check_count - 5'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,7 +308,7 @@ module sme_lane_receive
       copy_busy <= 1'b1;
       copy_half <= check_half;
       copy_index <= '0;
-      copy_last <= 3'(check_count - 5'd2);
+      copy_last <= check_last;
     end else if (copy_busy && rxf_ready) begin
       copy_index <= copy_index + 1'b1;
       if (copy_index == copy_last) begin

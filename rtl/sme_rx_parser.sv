@@ -23,12 +23,12 @@ module sme_rx_parser
 );
 
   logic [3:0]  word_index;
-  logic        frame_xfer_rdy;
   logic        frame_response;
   logic        word_taken;
   logic [3:0]  index;
-  logic        xfer_rdy_complete;
-  logic        response_complete;
+  logic        frame_end;
+  logic        frame_short;
+  logic        event_short;
   logic        tag_clk;
   logic        first_clk;
   logic        second_clk;
@@ -55,7 +55,6 @@ module sme_rx_parser
   // keep the header fields
   always_ff @(posedge clk) begin
     if (word_taken && index == 4'd0) begin
-      frame_xfer_rdy <= rxf_data[31:24] == FT_XFER_RDY;
       frame_response <= rxf_data[31:24] == FT_RESPONSE;
     end
   end
@@ -100,21 +99,29 @@ module sme_rx_parser
     event_second_n <= ~rxf_data;
   end
 
-  assign event_tag = ~event_tag_n[31:16];
+  assign event_tag = {~event_tag_n[31] || event_short, ~event_tag_n[30:16]};
   assign event_transfer_tag = ~event_tag_n[15:0];
   assign event_first = ~event_first_n;
   assign event_second = ~event_second_n;
 
-  // Frames of another type or length are dropped here.
-  assign xfer_rdy_complete = word_taken && rxf_eof && !rxf_sof && frame_xfer_rdy
-                             && word_index == 4'(HEADER_DWORDS + XFER_RDY_PAYLOAD_DWORDS - 1);
-  assign response_complete = word_taken && rxf_eof && !rxf_sof && frame_response
-                             && word_index == 4'(HEADER_DWORDS + RESPONSE_PAYLOAD_DWORDS - 1);
+  // The lane forwards only XFER_RDY and RESPONSE frames, cut to their first
+  // eight words, and each one is taken by its header and first payload
+  // dwords. A frame too short for its type still gives an event, with a tag
+  // that names no context, so the intake or the merger drops and counts it.
+  assign frame_end = word_taken && rxf_eof;
+  assign frame_short = index < 4'(HEADER_DWORDS + RESPONSE_PAYLOAD_DWORDS - 1)
+                    || (index < 4'(HEADER_DWORDS + XFER_RDY_PAYLOAD_DWORDS - 1) && !frame_response);
+
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      event_short <= frame_short;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-    end else if (xfer_rdy_complete || response_complete) begin
+    end else if (frame_end) begin
       event_valid <= 1'b1;
     end else if (event_ready) begin
       event_valid <= 1'b0;
