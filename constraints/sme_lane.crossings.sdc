@@ -34,9 +34,11 @@ set_max_delay 900 -ignore_clock_latency -from $ends(lane_clk) -to $ends(rx_clk)
 set_false_path -hold -from $ends(lane_clk) -to $ends(rx_clk)
 
 # Lane registers
-# The ring node's settings reach lane_clk and the counter snapshots come back
-# through a request and acknowledge pair, so the settings are read only while
-# they are still.
+# The ring node's settings reach lane_clk through synchronizers, and the lane
+# loads its copy only when two successive samples agree. The 900 ps bound
+# keeps every bit of one change within a lane_clk period, which that rule
+# needs. The counter snapshots come back through a request and acknowledge
+# pair.
 set_max_delay 900 -ignore_clock_latency -from $ends(ring_clk) -to $ends(lane_clk)
 set_false_path -hold -from $ends(ring_clk) -to $ends(lane_clk)
 set_max_delay 900 -ignore_clock_latency -from $ends(lane_clk) -to $ends(ring_clk)

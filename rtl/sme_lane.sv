@@ -545,14 +545,36 @@ module sme_lane
     .sas_address          (sas_address_ring)
   );
 
-  // Copy the ring settings into lane_clk flops before any use. They change
-  // only while the lane is idle, so one stage is enough, and the 64-bit
-  // address compares then start from local flops.
+  // Carry the ring settings into lane_clk as whole words. A ring write or
+  // ring reset can change them under traffic, so every bit passes a
+  // synchronizer and the copy loads only when two successive samples agree.
+  // The settings change at most once a ring_clk cycle, and the 900 ps bound
+  // keeps the bits of one change within a lane_clk period, so no two
+  // successive samples both fall inside a change.
+  logic [111:0] settings_synced;
+  logic [111:0] settings_previous;
+  logic         settings_clk;
+
+  sme_sync #(.WIDTH(112)) u_settings_sync (
+    .clk   (lane_clk),
+    .rst_n (1'b1),
+    .d     ({retry_limit_ring, ack_timeout_ring, idle_limit_ring, sas_address_ring}),
+    .q     (settings_synced)
+  );
+
   always_ff @(posedge lane_clk) begin
-    retry_limit <= retry_limit_ring;
-    ack_timeout <= ack_timeout_ring;
-    idle_limit <= idle_limit_ring;
-    sas_address <= sas_address_ring;
+    settings_previous <= settings_synced;
+  end
+
+  sme_clock_gate u_settings_gate (
+    .clk         (lane_clk),
+    .enable      (settings_synced == settings_previous),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    {retry_limit, ack_timeout, idle_limit, sas_address} <= settings_previous;
   end
 
   // Scan outputs come from one flop in each chain's domain until the chains

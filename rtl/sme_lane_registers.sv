@@ -148,8 +148,7 @@ module sme_lane_registers
     end
   end
 
-  // The lane reads these flops without synchronizers. They are
-  // quasi-static, because firmware changes them only while the lane is idle.
+  // saturate the settings for the lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_limit <= 16'd16;

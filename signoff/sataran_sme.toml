@@ -83,7 +83,7 @@ reason = "with every read on ID 0 the beats need no ID to be matched to their re
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func24", "func12"]
-reason = "core and ring resets, asserted at once and released by the top's reset synchronizers"
+reason = "core and ring resets, each asserted alone at any time while the other domains run, and released by the top's reset synchronizers"
 
 [[crossing]]
 scheme = "other"

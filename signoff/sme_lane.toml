@@ -135,7 +135,7 @@ reason = "PHY status pins, each taken by two-stage synchronizers in the domains 
 scheme = "reset"
 from = ["phy_rst_tx_n", "phy_rst_rx_n"]
 modes = ["func24", "func12"]
-reason = "PHY resets, asserted at once and released by a reset synchronizer in each domain"
+reason = "PHY resets, each asserted alone at any time while the other domains run, and released by a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "other"
@@ -173,9 +173,9 @@ reason = "counter snapshot and its index, held from the request toggle until its
 
 # Lane settings
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_registers.retry_limit", "u_registers.ack_timeout", "u_registers.idle_limit", "u_registers.sas_high_reg", "u_registers.sas_low_reg"]
-reason = "ring registers that firmware changes only while the lane is idle"
+reason = "lane settings, which a ring write or ring reset can change under traffic; each bit passes a two-stage synchronizer, and the lane_clk copy loads only when two successive samples agree, so it holds the old or the new word"
 
 # Scan ports
 [[crossing]]
