@@ -105,11 +105,14 @@ module sme_lane_receive
   logic         copy_half;
   logic [2:0]   copy_index;
   logic [2:0]   copy_last;
+  logic [2:0]   check_last;
 
   // answers and credit
   logic         answer_push;
   logic         answer_full;
+  logic         answer_queued;
   logic         rrdy_outstanding;
+  logic         done_received;
 
   // register the dword
   always_ff @(posedge clk) begin
@@ -268,8 +271,11 @@ module sme_lane_receive
   assign open_frame = check_valid && check_address && check_good && (check_count == 5'd7)
                    && (check_frame_type == FT_OPEN);
   assign forward = check_valid && !check_address && check_good && connected && !copy_busy && !flush
-                && (check_count >= 5'd2) && (check_count <= 5'(BUFFER_WORDS + 1))
+                && (check_count >= 5'd2)
                 && ((check_frame_type == FT_XFER_RDY) || (check_frame_type == FT_RESPONSE));
+
+  // A longer frame is cut to the words that the buffer holds.
+  assign check_last = (check_count > 5'(BUFFER_WORDS + 1)) ? 3'(BUFFER_WORDS - 1) : 3'(check_count - 5'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,7 +308,7 @@ module sme_lane_receive
       copy_busy <= 1'b1;
       copy_half <= check_half;
       copy_index <= '0;
-      copy_last <= 3'(check_count - 5'd2);
+      copy_last <= check_last;
     end else if (copy_busy && rxf_ready) begin
       copy_index <= copy_index + 1'b1;
       if (copy_index == copy_last) begin
@@ -314,36 +320,43 @@ module sme_lane_receive
   assign rxf_push = copy_busy && rxf_ready;
   assign rxf_word = {copy_index == '0, copy_index == copy_last, buffer[copy_half][copy_index]};
 
-  // ACK or NAK every frame of the connection, in order
-  assign answer_push = check_valid && !check_address && connected;
+  // ACK or NAK every frame of the connection, in order. A flush drops the
+  // frames that these answers are for, so the answers go with them.
+  assign answer_push = check_valid && !check_address && connected && !flush;
 
   sme_sync_fifo #(.WIDTH(1), .DEPTH(4)) u_answers (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .clear       (!connected),
+    .clear       (!connected || flush),
     .push        (answer_push),
     .push_data   (!check_good),
     .full        (answer_full),
     .pop         (answer_sent),
-    .valid       (answer_valid),
+    .valid       (answer_queued),
     .pop_data    (answer_nak)
   );
 
+  assign answer_valid = answer_queued && !flush;
+
   // One RRDY at a time, and only while the core-side FIFO can take this
-  // frame and one still being copied.
+  // frame and one still being copied. A DONE from the far side withdraws
+  // an RRDY that has not gone out yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rrdy_outstanding <= 1'b0;
       rrdy_valid <= 1'b0;
+      done_received <= 1'b0;
     end else begin
       if (!connected || (check_valid && !check_address)) begin
         rrdy_outstanding <= 1'b0;
       end else if (rrdy_sent) begin
         rrdy_outstanding <= 1'b1;
       end
+      done_received <= connected && (done_received || rx_done);
       rrdy_valid <= connected && !rrdy_outstanding && !rrdy_sent && !answer_full && !flush
-                 && (rxf_free >= CREDIT_SPACE);
+                 && (rxf_free >= CREDIT_SPACE) && !done_received && !rx_done
+                 && !(class_primitive && class_code == P_DONE);
     end
   end
 
