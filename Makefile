@@ -283,6 +283,7 @@ expect-failures: final-sme_lane final-sataran_sme
 	tests/scan/chain_domains_expect_failure.sh
 	tests/four_state/expect_failure.sh
 	tests/equivalence/expect_failure.sh
+	tests/lane/expect_failure.sh
 
 # Continuous integration
 # Every step runs even after another fails, so one run reports all misses.
@@ -307,7 +308,7 @@ $(foreach level,$(LEVELS),$(eval $(call routed_rule,$(level))))
 # route or its routed checks keeps within the machine's fifteen.
 ci:
 	$(MAKE) --no-print-directory -k -j 3 \
-	  $(foreach level,$(LEVELS),design-$(level)) \
+	  $(foreach level,$(LEVELS),design-$(level)) lane-benches \
 	  place-sme_lane check-sme_lane early-sme_lane picture-sme_lane routed-sme_lane \
 	  place-sataran_sme check-sataran_sme early-sataran_sme picture-sataran_sme routed-sataran_sme \
 	  equiv-sme_lane equiv-sataran_sme
