@@ -193,7 +193,12 @@ counts it and drops it.
 
 Every transmitter sends one ALIGN at least once in each 1,024 dwords, at any
 point, inside frames too. Receivers delete ALIGNs before anything else sees
-them. Other primitives go only between frames.
+them. Other primitives go only between frames, except BREAK, which can also
+end one. When a receive reset or a link drop closes the lane's core side
+while it sends a frame, the lane ends that frame at once with one more data
+dword, the running CRC without its final inversion, which never matches, and
+then EOF, so the far side NAKs it. A core reset ends such a frame with the
+BREAK that the lane then sends (see Resets).
 
 Frames
 ------
@@ -405,8 +410,11 @@ code name                  meaning
 
 ``rxf_*`` carries each XFER_RDY and RESPONSE frame that the lane receives
 with a good CRC inside a connection, as its header and payload without the
-CRC. At most 8 words of a frame are forwarded, which is a whole XFER_RDY. The
-lane answers every other frame with ACK or NAK and drops it. A frame enters
+CRC. Of a longer frame only the first 8 words are forwarded, which hold a
+whole XFER_RDY. The top takes an XFER_RDY by its header and first two payload
+dwords and a RESPONSE by its header and first payload dword, and ignores the
+rest. A frame too short to hold those dwords is dropped and counted in
+register 0x09 of node 0. The lane answers every other frame with ACK or NAK and drops it. A frame enters
 the receive FIFO whole, and ``rxf_valid`` rises for it only when all of it is
 there. The lane keeps at most one RRDY outstanding, and it sends RRDY only
 while its receive FIFO can take a whole frame.
@@ -603,9 +611,9 @@ address kind reset             register
 ======= ==== ================= ===============================================
 
 Counter 0x08 counts the SSP frames that the lane sends, each at its EOF, and
-no address frames. A frame that is cut short and ended early (see Resets)
-counts too. The lane ends a frame that it is sending before it sends BREAK,
-so a BREAK never cuts one.
+no address frames. A frame that a receive reset or a link drop cuts short
+and ends with EOF (see Dwords and primitives) counts too. A frame that a core
+reset cuts with BREAK has no EOF and is not counted.
 
 Counters 0x09 and 0x0E count received frames at their EOF or EOAF, in a
 connection or not, and also while the lane's own BREAK waits for its reply.
@@ -629,7 +637,9 @@ every node handles words in the order they arrive. Responses leave
 ``ring_out`` in the same order, and a read that follows a write to the same
 register returns the written value. Change the SAS addresses, timeouts and
 retry limit only while no command is in flight. A change under traffic applies
-from a cycle that is not specified.
+from a cycle that is not specified. Each lane setting (lane registers 0x01 to
+0x05) reaches the lane as a whole word, so every lane_clk cycle uses either
+its old or its new value, after a write or a ring reset alike.
 
 The ring has no flow control, and a ring reset loses the words on it. Retry a
 request whose response has not left ``ring_out`` within 32 ring_clk cycles of
@@ -824,7 +834,10 @@ lane n receive               ``phy<n>_rst_rx_n``. The rx_clk registers of partit
                              lane_clk registers are not reset, but the lane's side of the
                              core-side FIFOs is closed. The lane reports every frame it holds
                              ABORTED, as for a transmit reset, and sends BREAK as described
-                             under Connections. Counter 0x0F clears. Other lanes are not
+                             under Connections. A frame that the lane is sending is ended as
+                             described under Dwords and primitives, and the lane sends no ACK
+                             or NAK for frames that it had received and not yet answered.
+                             Counter 0x0F clears. Other lanes are not
                              affected.
 ============================ ====================================================================
 
