@@ -219,16 +219,16 @@
     "plusargs": [
       "+test=workload",
       "+test=rate12",
-      "+test=rejects",
-      "+test=nak_timeout",
+      "+test=rejects,connected_target",
+      "+test=nak_timeout,target_table",
       "+test=crossed",
       "+test=lost_target",
       "+test=single_lane",
-      "+test=backpressure",
+      "+test=backpressure,held_xfer_rdys",
       "+test=resets",
-      "+test=axi_error",
-      "+test=late_response",
-      "+test=burst_cut"
+      "+test=axi_error,ended_leg",
+      "+test=late_response,long_frames",
+      "+test=burst_cut,credit_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1563,6 +1563,306 @@ module sme_tb;
     wait_all(40000);
   endtask
 
+  // Post a batch of reads of node 0 together and compare each with its expected value
+  task automatic expect_node0(input int addresses[$], input logic [31:0] values[$], input string what);
+    ring_request reads[$];
+    int mismatches = 0;
+    foreach (addresses[i])
+      reads.push_back(ring_post(0, addresses[i], 0, 0));
+    foreach (reads[i]) begin
+      ring_wait(reads[i]);
+      if (reads[i].answered && reads[i].data === values[i]) begin
+        env.note_check(what);
+        continue;
+      end
+
+      // name the first few, then count the rest
+      mismatches++;
+      if (mismatches <= 4)
+        env.error($sformatf("%s: node 0 register %02h is %08h, expected %08h", what, addresses[i], reads[i].data,
+                            values[i]));
+    end
+    if (mismatches > 4)
+      env.error($sformatf("%s: %0d of %0d registers differ", what, mismatches, reads.size()));
+  endtask
+
+  task automatic test_target_table();
+    int addresses[$];
+    logic [31:0] values[$];
+    $display("CHECK: the target table reads back its reset values and every write at the written address");
+
+    // the two accesses from power-on
+    expect_register(0, 8'h11, 32'h0000_0100, "target 0 low word after power-on");
+    ring_write(0, 8'h12, 32'h1234_5678);
+    expect_register(0, 8'h12, 32'h1234_5678, "target 1 high word reads back its write");
+
+    // reset values of every other word
+    for (int i = 0; i < 16; i++) begin
+      if (i != 1) begin
+        addresses.push_back(8'h10 + 2 * i);
+        values.push_back(32'h5000_0000);
+      end
+      addresses.push_back(8'h11 + 2 * i);
+      values.push_back(32'h0000_0100 + 32'(i));
+    end
+    expect_node0(addresses, values, "target table reset values");
+
+    // a value of its own in every word, written together and read back together
+    addresses.delete();
+    values.delete();
+    for (int i = 0; i < 32; i++) begin
+      ring_request r = ring_post(0, 8'h10 + i, 1, 32'h7A00_0000 + 32'(i) * 32'h0001_0203);
+      r.posted = 1;
+      addresses.push_back(8'h10 + i);
+      values.push_back(32'h7A00_0000 + 32'(i) * 32'h0001_0203);
+    end
+    expect_node0(addresses, values, "target table reads back every write");
+  endtask
+
+  task automatic test_long_frames();
+    bench_cmd long_xfer;
+    bench_cmd long_responses;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int dropped = 0;
+    $display("CHECK: an XFER_RDY of three payload dwords and RESPONSEs of two and six are taken or counted");
+    set_timeouts(8, 8);
+    env.targets[0].extra_xfer_dwords = 1;
+    env.targets[1].extra_response_dwords = 1;
+    env.targets[9].extra_response_dwords = 5;
+    ring_read(0, 8'h09, count_before);
+
+    // both writes at once, each allowed the timeout that a dropped frame leads to
+    long_xfer = env.new_cmd(0, 8, 2048);
+    long_xfer.allow_status(0, ST_XFER_RDY_TIMEOUT);
+    long_responses = env.new_cmd(1, 9, 2048);
+    long_responses.allow_status(0, ST_RESPONSE_TIMEOUT);
+    long_responses.allow_status(1, ST_RESPONSE_TIMEOUT);
+    issue(long_xfer);
+    issue(long_responses);
+    wait_all(30000);
+
+    // a frame that was not taken must be counted as dropped
+    ring_read(0, 8'h09, count_after);
+    if (!long_xfer.completed || !long_responses.completed)
+      return;
+    report_long_frame("XFER_RDY of three payload dwords", long_xfer.result.leg_status[0], ST_XFER_RDY_TIMEOUT, dropped);
+    report_long_frame("RESPONSE of two payload dwords", long_responses.result.leg_status[0], ST_RESPONSE_TIMEOUT,
+                      dropped);
+    report_long_frame("RESPONSE of six payload dwords", long_responses.result.leg_status[1], ST_RESPONSE_TIMEOUT,
+                      dropped);
+    if (count_after - count_before != 32'(dropped))
+      env.error($sformatf("long frames: %0d dropped, but register 09 counted %0d", dropped,
+                          count_after - count_before));
+    else
+      env.note_check("dropped long frames counted");
+  endtask
+
+  function automatic void report_long_frame(string frame, int status, int timeout_status, ref int dropped);
+    if (status == timeout_status) begin
+      dropped++;
+      $display("%0t: %s dropped, leg status %0d", $realtime, frame, status);
+    end else
+      $display("%0t: %s taken, leg status %0d", $realtime, frame, status);
+  endfunction
+
+  task automatic test_connected_target();
+    bench_cmd c;
+    logic [31:0] status;
+    int waited;
+    $display("CHECK: a COMMAND goes on the lane that its target has already connected");
+    env.stop_on_error = 1;
+    env.targets[7].leg = 1;
+    for (int n = 0; n < 8; n++)
+      ring_write(n + 1, 8'h03, 60000);
+
+    // target 7 opens lane 6 with nothing to send and keeps the connection
+    env.targets[7].keep_connection = 1;
+    env.targets[7].open_lane = 6;
+    env.targets[7].open_empty = 1;
+    for (waited = 0; env.targets[7].connected_ns < 0 && waited < 3000; waited += 10)
+      #10;
+    if (env.targets[7].connected_ns < 0) begin
+      env.error("target 7 could not connect to lane 6");
+      return;
+    end
+    #500;
+    ring_read(7, 8'h06, status);
+    if (status[1] !== 1'b1)
+      env.error($sformatf("lane 6 status %08h does not show the connection of target 7", status));
+    $display("%0t: target 7 connected to lane 6 at %0.1f ns, lane status %08h", $realtime,
+             env.targets[7].connected_ns, status);
+
+    // a write whose leg B names target 7
+    c = env.new_cmd(0, 7, 2048);
+    issue(c);
+    wait_all(20000);
+    if (c.command_lane[1] != 6)
+      env.error($sformatf("write %0d: COMMAND for target 7 on lane %0d, not on lane 6 that target 7 holds", c.id,
+                          c.command_lane[1]));
+    else
+      env.note_check("COMMAND on the lane that its target connected");
+  endtask
+
+  // Every chunk of a write that completed GOOD was read at least once
+  function automatic void check_chunks_read(bench_cmd c);
+    for (int chunk = 0; chunk < (int'(c.count) + 1023) / 1024; chunk++)
+      if (!c.chunk_reads.exists(chunk))
+        env.error($sformatf("write %0d in context %0d completed with no read of its chunk %0d", c.id, c.context_id,
+                            chunk));
+      else
+        env.note_check("every chunk of a write read");
+  endfunction
+
+  // A chunk read more than once is counted in register 0x07 of node 0
+  task automatic check_double_reads(input int first_id, input logic [31:0] count_before);
+    int repeats = 0;
+    logic [31:0] count;
+    foreach (env.cmds[k])
+      if (env.cmds[k].id >= first_id)
+        foreach (env.cmds[k].chunk_reads[chunk])
+          repeats += env.cmds[k].chunk_reads[chunk] - 1;
+    ring_read(0, 8'h07, count);
+    if (count - count_before != 32'(repeats))
+      env.error($sformatf("%0d chunks read a second time, but register 07 counted %0d", repeats, count - count_before));
+    else
+      env.note_check("second reads counted");
+  endtask
+
+  task automatic wait_completed(bench_cmd c, input int limit_ns);
+    for (int waited = 0; !c.completed && waited < limit_ns; waited += 10)
+      #10;
+    if (!c.completed)
+      env.error($sformatf("write %0d not completed within %0d ns", c.id, limit_ns));
+  endtask
+
+  task automatic test_ended_leg();
+    bench_cmd first;
+    bench_cmd second;
+    bench_cmd ended;
+    bench_cmd reuse;
+    bench_cmd failed;
+    real start_ns;
+    logic [31:0] doubles;
+    $display("CHECK: no read or DATA of a write after its RESPONSE, and the next write in its context sends its own");
+    env.stop_on_error = 1;
+    env.late_read_check = 1;
+    env.targets[4].leg = 1;
+    env.targets[0].max_bursts = 3;
+    env.targets[4].max_bursts = 3;
+    foreach (env.lanes[n])
+      env.lanes[n].ack_delay_ns = 10;
+    env.axi_latency_max = 60;
+    set_timeouts(0, 0);
+    ring_read(0, 8'h07, doubles);
+
+    // Two writes fill each leg's lane and transfer logic while the reads are held. The third asks for its data
+    // behind them and then ends by its RESPONSE, before any of its data can be read.
+    first = env.new_cmd(0, 4, 8192);
+    second = env.new_cmd(0, 4, 8192);
+    ended = env.new_cmd(0, 4, 600);
+    ended.xfer_delay_ns = '{1100, 1100};
+    ended.response_after_ns = '{3100, 3100};
+    ended.no_late_data = 1;
+    start_ns = $realtime;
+    env.r_hold_from_ns = start_ns;
+    env.r_hold_until_ns = start_ns + 5340;
+    issue(first);
+    issue(second);
+    issue(ended);
+    wait_completed(ended, 8000);
+    $display("%0t: write %0d ended by its RESPONSEs in context %0d, reads held until %0.1f ns", $realtime, ended.id,
+             ended.context_id, env.r_hold_until_ns);
+
+    // the next write takes the context of the one that ended
+    reuse = env.new_cmd(0, 4, 600);
+    issue(reuse);
+    wait_all(30000);
+    if (reuse.context_id != ended.context_id)
+      $display("note: write %0d took context %0d, not context %0d of write %0d", reuse.id, reuse.context_id,
+               ended.context_id, ended.id);
+    if (reuse.completed && reuse.result.status == ST_GOOD)
+      check_chunks_read(reuse);
+    check_double_reads(first.id, doubles);
+
+    // A read error fails a write while its XFER_RDY of leg B waits behind two bursts, so that XFER_RDY must never
+    // be carried out. Leg A asks for the other writes' data only after the failure.
+    $display("%0t: CHECK: no read or DATA after a read error, and the next write in the context sends its own",
+             $realtime);
+    ring_read(0, 8'h07, doubles);
+    first = env.new_cmd(0, 4, 4096);
+    first.xfer_delay_ns[0] = 4000;
+    second = env.new_cmd(0, 4, 4096);
+    second.xfer_delay_ns[0] = 4000;
+    failed = env.new_cmd(0, 4, 2048);
+    env.plan_read_error(failed, 0);
+    failed.no_late_data = 1;
+    start_ns = $realtime;
+    env.r_hold_from_ns = start_ns;
+    env.r_hold_until_ns = start_ns + 3000;
+    issue(first);
+    issue(second);
+    issue(failed);
+    wait_completed(failed, 8000);
+    for (int waited = 0; (failed.released_ns < 0 || !ring_idle()) && waited < 5000; waited += 10)
+      #10;
+    $display("%0t: write %0d failed in context %0d and its context was released", $realtime, failed.id,
+             failed.context_id);
+    reuse = env.new_cmd(0, 4, 1024);
+    issue(reuse);
+    wait_all(30000);
+    if (reuse.context_id != failed.context_id)
+      $display("note: write %0d took context %0d, not context %0d of write %0d", reuse.id, reuse.context_id,
+               failed.context_id, failed.id);
+    if (reuse.completed && reuse.result.status == ST_GOOD)
+      check_chunks_read(reuse);
+    check_double_reads(first.id, doubles);
+  endtask
+
+  task automatic test_credit_stall();
+    int bytes = 2048;
+    void'($value$plusargs("write_bytes=%d", bytes));
+    $display("CHECK: twelve writes of %0d bytes, random XFER_RDYs, targets that close at once, and no lane BREAK",
+             bytes);
+    env.stop_on_error = 1;
+    env.lane_break_error = 1;
+    env.targets[1].leg = 1;
+    foreach (env.lanes[n]) begin
+      env.lanes[n].ack_delay_ns = 30;
+      env.lanes[n].initial_credit = 8;
+    end
+    for (int i = 0; i < 2; i++) begin
+      env.targets[i].burst_bytes = 2048;
+      env.targets[i].random_bursts = 1;
+      env.targets[i].max_bursts = 12;
+      env.targets[i].done_when_idle = 1;
+      env.targets[i].open_lane = 4 * i;
+    end
+    env.axi_latency_max = 60;
+    env.max_outstanding = 12;
+    for (int i = 0; i < 12; i++)
+      issue(env.new_cmd(0, 1, bytes));
+    wait_all(100000);
+  endtask
+
+  task automatic test_held_xfer_rdys();
+    $display("CHECK: XFER_RDYs sent together once every COMMAND is ACKed outlast 20 us of held reads, timeout 2 ticks");
+    env.stop_on_error = 1;
+    env.targets[1].leg = 1;
+    for (int i = 0; i < 2; i++) begin
+      env.targets[i].max_bursts = 16;
+      env.targets[i].xfer_delay_ns = 0;
+      env.targets[i].hold_xfer_commands = 14;
+    end
+    set_timeouts(2, 256);
+    env.max_outstanding = 7;
+    env.r_hold_from_ns = $realtime;
+    env.r_hold_until_ns = $realtime + 20000;
+    for (int i = 0; i < 7; i++)
+      issue(env.new_cmd(0, 1, 2048));
+    wait_all(35000);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -1589,15 +1889,36 @@ module sme_tb;
       "axi_error":     return 20000;
       "late_response": return 40000;
       "burst_cut":     return 25000;
+      "target_table":  return 15000;
+      "long_frames":   return 30000;
+      "connected_target": return 15000;
+      "ended_leg":     return 60000;
+      "credit_stall":  return 110000;
+      "held_xfer_rdys": return 45000;
       default:         return 400000;
     endcase
   endfunction
 
+  // Split +test=first,second into the tests that one run takes in turn
+  function automatic void split_tests(string list, ref string tests[$]);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin : watchdog
-    string test = "workload";
+    string list;
+    string tests[$];
     real limit_ns;
-    void'($value$plusargs("test=%s", test));
-    limit_ns = watchdog_ns(test);
+    list = "workload";
+    limit_ns = 0;
+    void'($value$plusargs("test=%s", list));
+    split_tests(list, tests);
+    foreach (tests[k])
+      limit_ns += watchdog_ns(tests[k]);
     void'($value$plusargs("limit_ns=%f", limit_ns));
     #(limit_ns);
     $display("ERROR %0t: watchdog, the run did not finish", $realtime);
@@ -1620,18 +1941,57 @@ module sme_tb;
     end
   end
 
-  initial begin : main
-    $timeformat(-9, 1, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    env = new(seed, test_name);
+  // A test that sets stop_on_error ends the run at its first error, unless +keep_going asks for the rest
+  initial begin : error_stop
+    bit keep_going;
+    keep_going = $test$plusargs("keep_going");
+    while (env == null)
+      #1;
+    forever begin
+      #100;
+      if (env.stop_on_error && env.errors > 0 && !keep_going) begin
+        $display("ERROR %0t: the run stops at its first error", $realtime);
+        dump_outstanding();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Hold every reset pin low while the link models drop what they hold, then empty the firmware's queues
+  task automatic power_down();
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    for (int n = 0; n < 8; n++) begin
+      phy_rst_tx_n[n] = 0;
+      phy_rst_rx_n[n] = 0;
+      phy_link_up[n] = 1;
+    end
+    #50;
+    issue_q.delete();
+    release_q.delete();
+    ring_queue.delete();
+    ring_sent.delete();
+    power_on_reads.delete();
+    completions = 0;
+    lane_reset_completions = 0;
+    hold_for_release = 0;
+    release_pending = 0;
+    next_context = -1;
+  endtask
+
+  // Fresh models for one test, carrying the cycle count over from the test before
+  task automatic start_test(string test);
+    longint cycle = env == null ? 0 : env.core_cycle;
+    env = new(seed, test);
+    env.core_cycle = cycle;
     env.trace = $test$plusargs("trace");
     void'($value$plusargs("break_answer=%d", env.break_check));
     env.core_period_ns = core_period_ns;
     env.drive_ns = 0.1 * core_period_ns;
     env.sample_ns = 0.75 * core_period_ns;
     attach_targets();
-    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test, seed, core_period_ns);
     if (!env.break_check)
       $display("note: +break_answer=0, so the far side sends no BREAK of its own to test the lane's answer");
 
@@ -1641,26 +2001,33 @@ module sme_tb;
       $display("CRC %08h %08h and scrambler %08h %08h %08h match their known answers",
                KAT_CRC_ZERO, KAT_CRC_PAIR, KAT_KEY0, KAT_KEY1, KAT_KEY2);
 
-    if (test_name == "rate12")
-      for (int n = 0; n < 8; n++)
-        phy_rate_24g[n] = 0;
+    for (int n = 0; n < 8; n++)
+      phy_rate_24g[n] = test != "rate12";
     power_on();
     wait_lanes_ready();
+  endtask
 
-    case (test_name)
-      "workload":      test_workload();
-      "rate12":        test_rate12();
-      "rejects":       test_rejects();
-      "nak_timeout":   test_nak_timeout();
-      "crossed":       test_crossed();
-      "lost_target":   test_lost_target();
-      "single_lane":   test_single_lane();
-      "backpressure":  test_backpressure();
-      "resets":        test_resets();
-      "axi_error":     test_axi_error();
-      "late_response": test_late_response();
-      "burst_cut":     test_burst_cut();
-      default:         env.error($sformatf("unknown test %s", test_name));
+  task automatic run_test(string test);
+    case (test)
+      "workload":         test_workload();
+      "rate12":           test_rate12();
+      "rejects":          test_rejects();
+      "nak_timeout":      test_nak_timeout();
+      "crossed":          test_crossed();
+      "lost_target":      test_lost_target();
+      "single_lane":      test_single_lane();
+      "backpressure":     test_backpressure();
+      "resets":           test_resets();
+      "axi_error":        test_axi_error();
+      "late_response":    test_late_response();
+      "burst_cut":        test_burst_cut();
+      "target_table":     test_target_table();
+      "long_frames":      test_long_frames();
+      "connected_target": test_connected_target();
+      "ended_leg":        test_ended_leg();
+      "credit_stall":     test_credit_stall();
+      "held_xfer_rdys":   test_held_xfer_rdys();
+      default:            env.error($sformatf("unknown test %s", test));
     endcase
 
     check_contexts_returned();
@@ -1669,9 +2036,28 @@ module sme_tb;
     foreach (env.checks_run[name])
       $display("checked %s: %0d times", name, env.checks_run[name]);
     $display("%0t: %0d writes, %0d completions, %0d errors", $realtime, env.cmds.size(), completions, env.errors);
-    if (env.errors > 0) begin
+  endtask
+
+  initial begin : main
+    string tests[$];
+    int errors;
+    errors = 0;
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_tests(test_name, tests);
+    foreach (tests[k]) begin
+      if (k > 0) begin
+        power_down();
+        errors += env.errors;
+      end
+      start_test(tests[k]);
+      run_test(tests[k]);
+    end
+    errors += env.errors;
+    if (errors > 0) begin
       $display("BENCH FAIL");
-      $error("%0d errors", env.errors);
+      $error("%0d errors", errors);
     end else
       $display("BENCH PASS");
     $finish;

@@ -50,6 +50,10 @@ module sme_tb_axi (
   // Offer the head beat of the chosen ID, or pick an ID whose burst is due
   function automatic void choose_beat();
     int ready_ids[$];
+    if ($realtime >= env.r_hold_from_ns && $realtime < env.r_hold_until_ns) begin
+      rvalid = 0;
+      return;
+    end
     if (current < 0) begin
       for (int id = 0; id < 16; id++)
         if (queue[id].size() > 0 && queue[id][0].ready_cycle <= env.core_cycle)
@@ -101,6 +105,22 @@ module sme_tb_axi (
                           chunk_end, c.id));
     else
       env.note_check("AXI burst within its chunk");
+  endfunction
+
+  // Count each read of a chunk's start, and refuse a read of a write that has completed
+  function automatic void record_read(logic [47:0] address);
+    bench_cmd c = write_at(address);
+    int offset;
+    if (c == null)
+      return;
+    offset = int'(address - c.addr);
+    if (offset % 1024 == 0)
+      c.chunk_reads[offset / 1024]++;
+    if (env.late_read_check && c.completed)
+      env.error($sformatf("AXI read at %012h, offset %0d of write %0d, after the write completed", address, offset,
+                          c.id));
+    else if (env.late_read_check)
+      env.note_check("no read of a completed write");
   endfunction
 
   initial begin
@@ -184,8 +204,10 @@ module sme_tb_axi (
           env.error($sformatf("AXI burst at %012h of %0d beats crosses 4 KiB", araddr, arlen + 1));
         if (ar_held && ar_last != {arlen, arid, araddr})
           env.error("AXI address changed while waiting for arready");
-        if (!ar_held)
+        if (!ar_held) begin
           check_read_range(araddr, int'(arlen) + 1);
+          record_read(araddr);
+        end
         if (reset_cycles > 2 && !ar_held)
           env.error("axi_arvalid rose during the core reset");
         ar_last = {arlen, arid, araddr};

@@ -42,6 +42,7 @@ module sme_tb_phy (
   bit          close_sent = 0;
   bit          close_received = 0;
   bit          ack_blocked = 0;
+  int          done_wait = -1;
   int          align_gap = 0;
   int          align_next = 300;
   real         open_sent_ns = 0.0;
@@ -118,6 +119,8 @@ module sme_tb_phy (
     close_sent = 0;
     close_received = 0;
     ack_blocked = 0;
+    done_wait = -1;
+    peer.connected_ns = $realtime;
     for (int i = 0; i < cfg.initial_credit; i++)
       rrdy_due.push_back($realtime);
   endfunction
@@ -213,7 +216,9 @@ module sme_tb_phy (
     open_frame o;
     foreach (env.targets[i]) begin
       target_model t = env.targets[i];
-      if (t.leg != leg || t.lane != -1 || t.out_q.size() == 0 || t.open_after_ns > $realtime)
+      if (t.leg != leg || t.lane != -1 || t.open_after_ns > $realtime)
+        continue;
+      if (t.open_lane >= 0 && t.open_lane != lane || t.out_q.size() == 0 && !t.open_empty)
         continue;
       t.lane = lane;
       peer = t;
@@ -258,6 +263,7 @@ module sme_tb_phy (
   // Next dword toward the initiator
   function automatic dword_t next_dword();
     real now = $realtime;
+    cfg = env.lanes[lane];
     check_reset();
 
     // clock compensation, also inside frames
@@ -340,10 +346,26 @@ module sme_tb_phy (
           start_target_frame();
           return tx_frame.pop_front();
         end
-        if (done_received && !done_sent && awaiting_ack.size() == 0 && ack_q.size() == 0) begin
+        if (done_received && !done_sent && awaiting_ack.size() == 0 && ack_q.size() == 0 && !peer.keep_connection &&
+            !(peer.done_when_idle && peer.out_q.size() > 0)) begin
           done_sent = 1;
           return prim(P_DONE);
         end
+
+        // An eager target closes one or two dwords after its last frame is answered, without waiting for DONE.
+        if (peer.done_when_idle && !done_sent && peer.out_q.size() == 0 && awaiting_ack.size() == 0 &&
+            ack_q.size() == 0) begin
+          if (done_wait < 0)
+            done_wait = env.rand_gen.range(0, 1);
+          else if (done_wait > 0)
+            done_wait--;
+          else begin
+            done_sent = 1;
+            done_wait = -1;
+            return prim(P_DONE);
+          end
+        end else
+          done_wait = -1;
         if (done_sent && done_received && !close_sent) begin
           close_sent = 1;
           if (close_received)
@@ -412,6 +434,9 @@ module sme_tb_phy (
     end else if (t.lane != -1) begin
       code = P_REJ_RETRY;
       env.note_check("narrow port rejects a second connection");
+      if (t.keep_connection)
+        env.error($sformatf("lane %0d: OPEN to target %0d, which holds its connection on lane %0d", lane, t.index,
+                            t.lane));
     end else begin
       code = P_OPEN_ACCEPT;
       t.lane = lane;
@@ -527,6 +552,7 @@ module sme_tb_phy (
   function automatic void receive(dword_t dw);
     logic [23:0] code = dw[23:0];
     lane_cycles++;
+    cfg = env.lanes[lane];
     check_reset();
 
     // a lane in transmit reset sends IDLE, and it may take a few cycles to get there
@@ -589,6 +615,8 @@ module sme_tb_phy (
     // answer a BREAK in any state; one of its own still to go out counts as the answer
     if (is_prim(dw) && code == P_BREAK) begin
       env.log($sformatf("lane %0d: BREAK from the lane", lane));
+      if (env.lane_break_error)
+        env.error($sformatf("lane %0d sent BREAK, so one of its waits ran out", lane));
       if (break_due)
         break_own = 0;
       else

@@ -72,6 +72,13 @@ package sme_tb_pkg;
     int      frames_on_link = 0;
     completion result;
 
+    // target timing of this write alone, and its checks
+    real     xfer_delay_ns[2] = '{-1, -1};
+    real     response_after_ns[2] = '{-1, -1};
+    bit      no_late_data = 0;
+    int      command_lane[2] = '{-1, -1};
+    int      chunk_reads[int];
+
     function void expect_status(int leg, int status);
       allowed[leg] = 16'(1 << status);
     endfunction
@@ -127,6 +134,7 @@ package sme_tb_pkg;
     int          data_frames = 0;
     bit          cut_by_switch = 0;
     bit          burst_data_seen = 0;
+    real         early_response_ns = -1;
   endclass
 
   localparam int TC_WAIT_GRANT = 0;
@@ -157,6 +165,16 @@ package sme_tb_pkg;
     real         resp_delay_ns = 30;
     real         respond_after_nak_ns = 0.0;
     bit          eager = 0;
+    bit          random_bursts = 0;
+    int          hold_xfer_commands = 0;
+    int          extra_xfer_dwords = 0;
+    int          extra_response_dwords = 0;
+
+    // connections that the target opens or closes itself
+    bit          done_when_idle = 0;
+    int          open_lane = -1;
+    bit          open_empty = 0;
+    bit          keep_connection = 0;
 
     // state
     target_cmd   active[$];
@@ -167,6 +185,8 @@ package sme_tb_pkg;
     int          next_tptt = 0;
     int          frames_received = 0;
     int          rejects_sent = 0;
+    real         connected_ns = -1;
+    bench_cmd    tptt_owner[int];
 
     function new(int index);
       this.index = index;
@@ -298,6 +318,19 @@ package sme_tb_pkg;
     bit           backoff_check = 1;
     bit           break_missed = 0;
 
+    // checks of some runs only
+    bit           late_read_check = 0;
+    bit           lane_break_error = 0;
+    bit           stop_on_error = 0;
+
+    // read data withheld between these times
+    real          r_hold_from_ns = -1;
+    real          r_hold_until_ns = -1;
+
+    // COMMAND frames ACKed by the targets, and when the last ACK leaves
+    int           commands_acked = 0;
+    real          last_command_ack_ns = 0.0;
+
     function new(int seed, string test);
       rand_gen = new(seed);
       this.test = test;
@@ -379,6 +412,12 @@ package sme_tb_pkg;
       return 0;
     endfunction
 
+    // Payload dwords past the documented ones carry a pattern, so that a parser that reads them shows it
+    function void pad_payload(ssp_frame f, int dwords);
+      for (int i = 0; i < dwords; i++)
+        f.payload.push_back(32'hA5C3_0F00 + 32'(i));
+    endfunction
+
     // Target side: a frame from the initiator arrived on a lane; returns 0 ACK, 1 NAK, 2 no answer
     function int target_receive(target_model t, int lane, ssp_frame f);
       target_cmd tc;
@@ -425,25 +464,39 @@ package sme_tb_pkg;
         end
         c.leg_start_cycle[leg] = core_cycle;
         c.command_received[leg] = 1;
+        c.command_lane[leg] = lane;
         tc = new();
         tc.cmd = c;
         tc.leg = leg;
         tc.tag = f.tag;
         tc.tptt = 16'(t.next_tptt++);
-        tc.ready_ns = $realtime + t.xfer_delay_ns;
+        tc.ready_ns = $realtime + (c.xfer_delay_ns[leg] >= 0 ? c.xfer_delay_ns[leg] : t.xfer_delay_ns);
+        if (c.response_after_ns[leg] >= 0)
+          tc.early_response_ns = $realtime + c.response_after_ns[leg];
         tc.state = TC_WAIT_GRANT;
         t.active.push_back(tc);
+        t.tptt_owner[int'(tc.tptt)] = c;
         if (t.silent_xfer && t.late_ns > 0)
           c.late_frames_due++;
         if (c.fault[leg] == FAULT_NO_ACK_COMMAND) begin
           tc.failed = 1;
           return 2;
         end
+        commands_acked++;
+        last_command_ack_ns = $realtime + lanes[lane].ack_delay_ns;
         return 0;
       end
 
       if (f.ftype == FT_DATA) begin
         int bytes = f.payload.size() * 4;
+        if (t.tptt_owner.exists(int'(f.tptt))) begin
+          c = t.tptt_owner[int'(f.tptt)];
+          if (c.no_late_data && (c.completed || c.response_acked_cycle[leg] >= 0)) begin
+            error($sformatf("target %0d lane %0d: DATA at offset %0d of write %0d, tag %04h, after its leg ended",
+                            t.index, lane, f.offset, c.id, f.tptt));
+            return 0;
+          end
+        end
         tc = t.find(f.tag);
         if (tc == null) begin
           error($sformatf("target %0d lane %0d: DATA for no open write, %s", t.index, lane, f.describe()));
@@ -524,11 +577,33 @@ package sme_tb_pkg;
       real now = $realtime;
       target_cmd pick;
       out_frame o;
+      bit held;
       if (t.leg < 0)
         return;
 
+      // send a RESPONSE that the write asks for ahead of its data
+      foreach (t.active[i]) begin
+        target_cmd tc = t.active[i];
+        if (tc.dead || tc.failed || tc.state == TC_DONE || tc.early_response_ns < 0 || now < tc.early_response_ns)
+          continue;
+        if (tc.state == TC_BURST)
+          t.bursts_open--;
+        o = new();
+        o.frame = make_response(t.sas, tc.tag, tc.tptt, t.scsi_status);
+        o.frame.dst = initiator_sas[23:0];
+        pad_payload(o.frame, t.extra_response_dwords);
+        o.cmd_key = tc.cmd.id;
+        o.queued_ns = now;
+        t.out_q.push_back(o);
+        tc.state = TC_DONE;
+        tc.early_response_ns = -1;
+      end
+
+      // hold XFER_RDYs until every COMMAND frame is ACKed
+      held = t.hold_xfer_commands > 0 && (commands_acked < t.hold_xfer_commands || now < last_command_ack_ns);
+
       // grant the next burst
-      if (t.bursts_open < t.max_bursts && !t.silent_xfer) begin
+      if (t.bursts_open < t.max_bursts && !t.silent_xfer && !held) begin
         pick = null;
         foreach (t.active[i]) begin
           target_cmd tc = t.active[i];
@@ -562,6 +637,8 @@ package sme_tb_pkg;
           int length = remaining < t.burst_bytes ? remaining : t.burst_bytes;
           if (t.sector > 0 && length < remaining && length >= t.sector)
             length = length / t.sector * t.sector;
+          if (t.random_bursts)
+            length = 4 * rand_gen.range(1, length / 4);
           pick.burst_end = pick.next_offset + length;
           pick.state = TC_BURST;
           pick.burst_data_seen = 0;
@@ -569,6 +646,7 @@ package sme_tb_pkg;
           o = new();
           o.frame = make_xfer_rdy(t.sas, pick.tag, pick.tptt, pick.next_offset, length);
           o.frame.dst = initiator_sas[23:0];
+          pad_payload(o.frame, t.extra_xfer_dwords);
           o.cmd_key = pick.cmd.id;
           o.queued_ns = now;
           t.out_q.push_back(o);
@@ -619,6 +697,7 @@ package sme_tb_pkg;
         o = new();
         o.frame = make_response(t.sas, tc.tag, tc.tptt, t.scsi_status);
         o.frame.dst = initiator_sas[23:0];
+        pad_payload(o.frame, t.extra_response_dwords);
         o.cmd_key = tc.cmd.id;
         o.late = t.silent_resp;
         o.queued_ns = now;
