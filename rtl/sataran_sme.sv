@@ -155,12 +155,15 @@ module sataran_sme
   logic [LANES:0][RING_BITS-1:0] ring;
 
   // transfer logic
+  logic [1:0]       store_valid;
+  logic [1:0]       store_ready;
+  logic [7:0]       store_context;
+  logic [23:0]      store_offset;
+  logic [23:0]      store_length;
+  logic [15:0]      store_transfer_tag;
   logic [1:0]       xfr_valid;
   logic [1:0]       xfr_ready;
   logic [1:0][7:0]  xfr_context;
-  logic [1:0][23:0] xfr_offset;
-  logic [1:0][23:0] xfr_length;
-  logic [1:0][15:0] xfr_transfer_tag;
   logic [1:0][47:0] xfr_host_address;
   logic [1:0][23:0] xfr_byte_count;
   logic [1:0][3:0]  xfr_target;
@@ -173,6 +176,7 @@ module sataran_sme
   logic             read_error_valid;
   logic [7:0]       read_error_context;
   logic [1:0]       burst_done_valid;
+  logic [1:0]       burst_done_ready;
   logic [1:0][7:0]  burst_done_context;
   logic             double_fetch;
 
@@ -666,12 +670,15 @@ module sataran_sme
     .rst_n              (core_rst_n),
     .rst_both_n         (both_rst_n),
     .scan_en            (scan_en),
+    .store_valid        (store_valid),
+    .store_ready        (store_ready),
+    .store_context      (store_context),
+    .store_offset       (store_offset),
+    .store_length       (store_length),
+    .store_transfer_tag (store_transfer_tag),
     .xfr_valid          (xfr_valid),
     .xfr_ready          (xfr_ready),
     .xfr_context        (xfr_context),
-    .xfr_offset         (xfr_offset),
-    .xfr_length         (xfr_length),
-    .xfr_transfer_tag   (xfr_transfer_tag),
     .xfr_host_address   (xfr_host_address),
     .xfr_byte_count     (xfr_byte_count),
     .xfr_target         (xfr_target),
@@ -689,6 +696,7 @@ module sataran_sme
     .read_error_valid   (read_error_valid),
     .read_error_context (read_error_context),
     .burst_done_valid   (burst_done_valid),
+    .burst_done_ready   (burst_done_ready),
     .burst_done_context (burst_done_context),
     .double_fetch       (double_fetch),
     .lane_ready         (lane_ready),
@@ -836,6 +844,7 @@ module sataran_sme
     .rxf_sof                 (rxf_sof),
     .rxf_eof                 (rxf_eof),
     .burst_done_valid        (burst_done_valid),
+    .burst_done_ready        (burst_done_ready),
     .burst_done_context      (burst_done_context),
     .row_request_valid       (row_request_valid[PORT_INTAKE]),
     .row_request_write       (row_request_write[PORT_INTAKE]),
@@ -853,12 +862,15 @@ module sataran_sme
     .command_read_context    (command_read_context[0]),
     .command_read_data_valid (command_read_data_valid[0]),
     .command_read_data       (command_read_data),
+    .store_valid             (store_valid),
+    .store_ready             (store_ready),
+    .store_context           (store_context),
+    .store_offset            (store_offset),
+    .store_length            (store_length),
+    .store_transfer_tag      (store_transfer_tag),
     .xfr_valid               (xfr_valid),
     .xfr_ready               (xfr_ready),
     .xfr_context             (xfr_context),
-    .xfr_offset              (xfr_offset),
-    .xfr_length              (xfr_length),
-    .xfr_transfer_tag        (xfr_transfer_tag),
     .xfr_host_address        (xfr_host_address),
     .xfr_byte_count          (xfr_byte_count),
     .xfr_target              (xfr_target),
@@ -994,14 +1006,15 @@ module sataran_sme
 
   // A received frame is taken only for a command whose context was taken
   // before the frame left its partition whole. The time it left follows the
-  // frame through the top's receive slice and parser to the intake's job, its
-  // held XFER_RDYs or the merger. The stamp is taken at the partition's port
-  // so that the check runs with a partition netlist as well; a frame that
-  // waits inside the partition across a release is left to the bench.
+  // frame through the top's receive slice and parser to the intake's job,
+  // the parked XFER_RDYs or the merger. The stamp is taken at the partition's
+  // port so that the check runs with a partition netlist as well; a frame
+  // that waits inside the partition across a release is left to the bench.
   realtime context_taken [CONTEXTS];
   realtime top_arrivals [LANES][$];
   realtime event_arrived [LANES];
-  realtime held_arrived [2];
+  realtime job_arrived;
+  realtime parked_arrived [2][CONTEXTS];
   realtime slot_arrived [2];
   realtime response_arrived;
   realtime merger_arrived;
@@ -1028,20 +1041,16 @@ module sataran_sme
           if (u_rx_intake.event_response[lane]) begin
             response_arrived <= event_arrived[lane];
           end else begin
-            for (int leg = 0; leg < 2; leg++) begin
-              if (u_rx_intake.held_load[leg]) begin
-                held_arrived[leg] <= event_arrived[lane];
-              end
-              if (u_rx_intake.xfr_load[leg]) begin
-                slot_arrived[leg] <= event_arrived[lane];
-              end
-            end
+            job_arrived <= event_arrived[lane];
           end
         end
       end
       for (int leg = 0; leg < 2; leg++) begin
-        if (u_rx_intake.xfr_load[leg] && u_rx_intake.job_from_held) begin
-          slot_arrived[leg] <= held_arrived[leg];
+        if (u_rx_intake.park_set[leg]) begin
+          parked_arrived[leg][u_rx_intake.job_context] <= job_arrived;
+        end
+        if (u_rx_intake.xfr_load[leg]) begin
+          slot_arrived[leg] <= parked_arrived[leg][u_rx_intake.job_context];
         end
       end
       if (response_valid && response_ready) begin

@@ -6,13 +6,18 @@ module sme_dispatch #(
   input  logic             rst_n,
   input  logic             test_enable,
 
-  // XFER_RDY of this leg
+  // accepted XFER_RDY of this leg, for its progress entry
+  input  logic             store_valid,
+  output logic             store_ready,
+  input  logic [7:0]       store_context,
+  input  logic [23:0]      store_offset,
+  input  logic [23:0]      store_length,
+  input  logic [15:0]      store_transfer_tag,
+
+  // burst of this leg, its XFER_RDY already stored
   input  logic             xfr_valid,
   output logic             xfr_ready,
   input  logic [7:0]       xfr_context,
-  input  logic [23:0]      xfr_offset,
-  input  logic [23:0]      xfr_length,
-  input  logic [15:0]      xfr_transfer_tag,
   input  logic [47:0]      xfr_host_address,
   input  logic [23:0]      xfr_byte_count,
   input  logic [3:0]       xfr_target,
@@ -74,6 +79,7 @@ module sme_dispatch #(
   input  logic [3:0]       send_end,
 
   output logic             burst_done_valid,
+  input  logic             burst_done_ready,
   output logic [7:0]       burst_done_context
 );
 
@@ -89,9 +95,6 @@ module sme_dispatch #(
   // held XFER_RDY and COMMAND
   logic        xfr_held;
   logic [7:0]  xfr_held_context;
-  logic [23:0] xfr_held_offset;
-  logic [23:0] xfr_held_length;
-  logic [15:0] xfr_held_tag;
   logic [47:0] xfr_held_host_address;
   logic [23:0] xfr_held_byte_count;
   logic [3:0]  xfr_held_target;
@@ -121,10 +124,7 @@ module sme_dispatch #(
   logic [3:0][3:0]  connected_target;
   logic [3:0]       done_pending;
   logic [3:0][7:0]  done_context;
-  logic             empty_done;
-  logic             burst_done_lane_valid;
   logic [1:0]       burst_done_lane;
-  logic [7:0]       empty_done_context;
 
   // lane choice
   logic [3:0]       lane_free;
@@ -140,18 +140,21 @@ module sme_dispatch #(
   logic [1:0]       cmf_choice_lane;
   logic             took;
   logic             take_cmf;
-  logic             xfr_empty;
 
   // progress operations
   logic             op_ready;
   logic             op_valid;
   logic             op_start;
+  logic             cut_go;
   logic [7:0]       op_context;
   logic [1:0]       op_lane;
   logic [3:0]       cut_wanted;
   logic             cut_any;
   logic [1:0]       cut_lane_pick;
   logic [1:0]       cut_pointer;
+  logic             start_valid;
+  logic [15:0]      start_tag;
+  logic [13:0]      start_last_chunk;
   logic             cut_valid;
   logic [1:0]       cut_lane;
   logic [7:0]       cut_context;
@@ -193,7 +196,6 @@ module sme_dispatch #(
   logic             lookup_busy;
   logic             lookup_prefetch;
   logic [1:0]       prefetch_lane;
-  logic [13:0]      xfr_held_last_chunk;
 
   // Take the drop a cycle after the data path boundary, so that every
   // compare against it starts from a register beside this leg.
@@ -220,7 +222,7 @@ module sme_dispatch #(
     end else begin
       if (xfr_valid && xfr_ready) begin
         xfr_held <= 1'b1;
-      end else if (take_xfr || xfr_empty || (drop_valid && drop_context == xfr_held_context)) begin
+      end else if (take_xfr || (drop_valid && drop_context == xfr_held_context)) begin
         xfr_held <= 1'b0;
       end
       if (cmf_valid && cmf_ready) begin
@@ -251,9 +253,6 @@ module sme_dispatch #(
 
   always_ff @(posedge xfr_held_clk) begin
     xfr_held_context <= xfr_context;
-    xfr_held_offset <= xfr_offset;
-    xfr_held_length <= xfr_length;
-    xfr_held_tag <= xfr_transfer_tag;
     xfr_held_host_address <= xfr_host_address;
     xfr_held_byte_count <= xfr_byte_count;
     xfr_held_target <= xfr_target;
@@ -313,9 +312,11 @@ module sme_dispatch #(
   end
 
   // One new lane job a cycle, XFER_RDY and COMMAND in turn. Nothing of a
-  // context is taken or cut in the cycle that drops it.
-  assign xfr_empty = xfr_held && xfr_held_length == '0;
-  assign take_xfr = xfr_choice && xfr_held && !xfr_empty && op_ready && !took && lane_ready[xfr_choice_lane]
+  // context is taken or cut in the cycle that drops it. A lane whose last
+  // burst end is not yet taken by the intake takes no burst, so that it
+  // never holds two.
+  assign take_xfr = xfr_choice && xfr_held && op_ready && !took && lane_ready[xfr_choice_lane]
+                 && !done_pending[xfr_choice_lane]
                  && (turn || !cmf_choice) && !(drop_valid && drop_context == xfr_held_context);
   assign take_cmf = cmf_choice && cmf_held && !took && lane_ready[cmf_choice_lane]
                  && !(take_xfr && xfr_choice_lane == cmf_choice_lane) && (!turn || !take_xfr)
@@ -357,28 +358,37 @@ module sme_dispatch #(
     end
   end
 
-  assign op_valid = take_xfr || cut_any;
+  // Takes go first, then stores, then cuts. A store comes from the intake,
+  // so it is kept off the take and its wide fanout.
+  assign store_ready = op_ready && !take_xfr;
+  assign cut_go = cut_any && op_ready && !take_xfr && !store_valid;
+  assign op_valid = take_xfr || store_valid || cut_any;
   assign op_start = take_xfr;
-  assign op_context = take_xfr ? xfr_held_context : lane_context[cut_lane_pick];
+  assign op_context = take_xfr ? xfr_held_context : store_valid ? store_context : lane_context[cut_lane_pick];
   assign op_lane = take_xfr ? xfr_choice_lane : cut_lane_pick;
 
   sme_progress u_progress (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .op_ready    (op_ready),
-    .op_valid    (op_valid),
-    .op_start    (op_start),
-    .op_context  (op_context),
-    .op_lane     (op_lane),
-    .op_offset   (xfr_held_offset),
-    .op_length   (xfr_held_length),
-    .cut_valid   (cut_valid),
-    .cut_lane    (cut_lane),
-    .cut_context (cut_context),
-    .cut_offset  (cut_offset),
-    .cut_length  (cut_length),
-    .cut_end     (cut_end),
-    .cut_last    (cut_last)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .op_ready         (op_ready),
+    .op_valid         (op_valid),
+    .op_store         (store_valid && !take_xfr),
+    .op_start         (op_start),
+    .op_context       (op_context),
+    .op_lane          (op_lane),
+    .op_offset        (store_offset),
+    .op_length        (store_length),
+    .op_tag           (store_transfer_tag),
+    .start_valid      (start_valid),
+    .start_tag        (start_tag),
+    .start_last_chunk (start_last_chunk),
+    .cut_valid        (cut_valid),
+    .cut_lane         (cut_lane),
+    .cut_context      (cut_context),
+    .cut_offset       (cut_offset),
+    .cut_length       (cut_length),
+    .cut_end          (cut_end),
+    .cut_last         (cut_last)
   );
 
   // a frame copies out its chunk's entry when it reaches the chunk or write end
@@ -482,14 +492,17 @@ module sme_dispatch #(
   assign lookup_byte_count = lane_byte_count[lookup_prefetch ? prefetch_lane : lookup_slot[2:1]];
   assign slot_lookup_done = lookup_busy && !lookup_prefetch && lookup_done;
   assign slot_lookup_blocked = lookup_busy && !lookup_prefetch && lookup_blocked;
-  assign xfr_held_last_chunk = 14'((xfr_held_offset + xfr_held_length - 24'd1) >> 10);
 
-  // prefetch pointers between takes
+  // Prefetch pointers, set when a burst's first offset is read back and
+  // moved on by its frames and lookups
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       cut_chunk_next[lane] = cut_chunk[lane];
       prefetch_chunk_next[lane] = prefetch_chunk[lane];
-      if (fill_valid && cut_lane == 2'(lane)) begin
+      if (start_valid && cut_lane == 2'(lane)) begin
+        cut_chunk_next[lane] = cut_offset[23:10];
+        prefetch_chunk_next[lane] = cut_offset[23:10] + 14'd1;
+      end else if (fill_valid && cut_lane == 2'(lane)) begin
         cut_chunk_next[lane] = cut_offset[23:10];
       end
       if (fill_valid && cut_lane == 2'(lane) && cut_offset[23:10] >= prefetch_chunk[lane]) begin
@@ -514,15 +527,11 @@ module sme_dispatch #(
       end
       if (take_xfr && xfr_choice_lane == 2'(lane)) begin
         cut_started[lane] <= 1'b0;
-        cut_chunk[lane] <= xfr_held_offset[23:10];
-        prefetch_chunk[lane] <= xfr_held_offset[23:10] + 14'd1;
-      end else begin
-        cut_chunk[lane] <= cut_chunk_next[lane];
-        prefetch_chunk[lane] <= prefetch_chunk_next[lane];
-        if (fill_valid && cut_lane == 2'(lane)) begin
-          cut_started[lane] <= 1'b1;
-        end
+      end else if (fill_valid && cut_lane == 2'(lane)) begin
+        cut_started[lane] <= 1'b1;
       end
+      cut_chunk[lane] <= cut_chunk_next[lane];
+      prefetch_chunk[lane] <= prefetch_chunk_next[lane];
     end
   end
 
@@ -570,7 +579,7 @@ module sme_dispatch #(
       if (take_xfr || take_cmf) begin
         turn <= !turn;
       end
-      if (op_valid && op_ready && !take_xfr) begin
+      if (cut_go) begin
         cut_pointer <= cut_lane_pick + 2'd1;
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -608,7 +617,7 @@ module sme_dispatch #(
         // cuts
         if (take_xfr && xfr_choice_lane == 2'(lane)) begin
           cut_inflight[lane] <= 1'b0;
-        end else if (op_valid && op_ready && !take_xfr && cut_lane_pick == 2'(lane)) begin
+        end else if (cut_go && cut_lane_pick == 2'(lane)) begin
           cut_inflight[lane] <= 1'b1;
         end else if (cut_valid && cut_lane == 2'(lane)) begin
           cut_inflight[lane] <= 1'b0;
@@ -636,7 +645,7 @@ module sme_dispatch #(
         if (send_end[lane] && sending_last[lane] && !lane_dropped[lane] && !drop_match) begin
           done_pending[lane] <= 1'b1;
           done_context[lane] <= lane_context[lane];
-        end else if (burst_done_lane_valid && !empty_done && burst_done_lane == 2'(lane)) begin
+        end else if (burst_done_valid && burst_done_lane == 2'(lane)) begin
           done_pending[lane] <= 1'b0;
         end
       end
@@ -644,11 +653,13 @@ module sme_dispatch #(
   end
 
   // A new burst starts at the first slot of its lane. Each lane record
-  // loads on its own gated clock, and a COMMAND leaves the tag and the last
-  // chunk unused.
+  // loads on its own gated clock. The transfer tag and last chunk follow
+  // from the progress entry four cycles after the take, before the burst's
+  // first frame is cut.
   for (genvar lane = 0; lane < 4; lane++) begin : g_record
     logic take_burst;
     logic record_clk;
+    logic start_clk;
 
     assign take_burst = take_xfr && xfr_choice_lane == 2'(lane);
 
@@ -659,9 +670,19 @@ module sme_dispatch #(
       .gated_clk   (record_clk)
     );
 
+    sme_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (start_valid && cut_lane == 2'(lane)),
+      .test_enable (test_enable),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      lane_tag[lane] <= start_tag;
+      last_chunk[lane] <= start_last_chunk;
+    end
+
     always_ff @(posedge record_clk) begin
-      lane_tag[lane] <= xfr_held_tag;
-      last_chunk[lane] <= xfr_held_last_chunk;
       if (take_burst) begin
         lane_context[lane] <= xfr_held_context;
         lane_host_address[lane] <= xfr_held_host_address;
@@ -775,29 +796,18 @@ module sme_dispatch #(
     end
   end
 
-  // burst done, one a cycle
+  // hand burst ends to the intake, one at a time
   always_comb begin
-    burst_done_lane_valid = 1'b0;
     burst_done_lane = '0;
     for (int lane = 3; lane >= 0; lane--) begin
       if (done_pending[lane]) begin
-        burst_done_lane_valid = 1'b1;
         burst_done_lane = 2'(lane);
       end
     end
   end
 
-  // An XFER_RDY of no bytes is done at once.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      empty_done <= 1'b0;
-    end else begin
-      empty_done <= xfr_empty;
-      empty_done_context <= xfr_held_context;
-    end
-  end
+  assign burst_done_valid = burst_done_ready && done_pending != '0;
 
-  assign burst_done_valid = burst_done_lane_valid || empty_done;
-  assign burst_done_context = empty_done ? empty_done_context : done_context[burst_done_lane];
+  assign burst_done_context = done_context[burst_done_lane];
 
 endmodule

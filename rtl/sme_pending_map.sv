@@ -54,6 +54,7 @@ module sme_pending_map #(
     end
   end
 
+  // A set of an entry that still waits merges with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
@@ -100,10 +101,9 @@ module sme_pending_map #(
   logic checks_on = 1'b0;
   always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
 
-  // an event may not arrive while the same one still waits
+  // a take follows a pick
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert ((set_mask & pending & ~take_mask) == '0);
       assert (!take || pick_valid);
     end
   end

@@ -17,6 +17,7 @@ module sme_rx_intake
 
   // last DATA frame of a burst handed to its lane
   input  logic [1:0]                 burst_done_valid,
+  output logic [1:0]                 burst_done_ready,
   input  logic [1:0][7:0]            burst_done_context,
 
   // run-time row
@@ -39,13 +40,18 @@ module sme_rx_intake
   input  logic                       command_read_data_valid,
   input  logic [95:0]                command_read_data,
 
-  // accepted XFER_RDYs
+  // accepted XFER_RDYs, kept in their leg's progress table
+  output logic [1:0]                 store_valid,
+  input  logic [1:0]                 store_ready,
+  output logic [7:0]                 store_context,
+  output logic [23:0]                store_offset,
+  output logic [23:0]                store_length,
+  output logic [15:0]                store_transfer_tag,
+
+  // bursts handed to the transfer logic
   output logic [1:0]                 xfr_valid,
   input  logic [1:0]                 xfr_ready,
   output logic [1:0][7:0]            xfr_context,
-  output logic [1:0][23:0]           xfr_offset,
-  output logic [1:0][23:0]           xfr_length,
-  output logic [1:0][15:0]           xfr_transfer_tag,
   output logic [1:0][47:0]           xfr_host_address,
   output logic [1:0][23:0]           xfr_byte_count,
   output logic [1:0][3:0]            xfr_target,
@@ -75,6 +81,7 @@ module sme_rx_intake
     WAIT_COMMAND,
     SUM,
     DECIDE,
+    STORE,
     WRITE
   } state_t;
 
@@ -97,17 +104,24 @@ module sme_rx_intake
   logic [LANES-1:0] response_choice;
   logic             xfer_rdy_take;
   logic [LANES-1:0] xfer_rdy_choice;
-  logic [LANES-1:0] lane_waiting;
-  logic [LANES-1:0] lane_slot_full;
-  logic             tick_seen;
-  logic             tick_edge;
 
-  logic             burst_valid;
-  logic [8:0]       burst_pick;
-  logic             burst_take;
+  // burst ends and parked XFER_RDYs
+  logic [1:0]       burst_held;
+  logic [1:0][7:0]  burst_held_context;
+  logic             burst_any;
+  logic             burst_leg;
+  logic             burst_turn;
+  logic [1:0]       park_set;
+  logic [1:0]       park_valid;
+  logic [1:0][7:0]  park_context;
+  logic [1:0]       park_take;
+  logic [1:0]       dispatch_ready;
+  logic             dispatch_any;
+  logic             dispatch_leg;
 
   // current job
   logic         job_burst_done;
+  logic         job_dispatch;
   logic         job_leg;
   logic [7:0]   job_context;
   logic [15:0]  job_transfer_tag;
@@ -119,21 +133,14 @@ module sme_rx_intake
   logic [32:0]  job_end;
   logic [16:0]  job_end_low;
   logic         job_write;
-  logic         job_held;
-  logic         job_from_held;
-  logic         xfer_rdy_done;
-  logic         xfer_rdy_wait;
-
-  // one XFER_RDY of each leg held out of its lane for a full slot
-  logic [1:0]        held_valid;
-  logic [1:0]        held_waiting;
-  logic [1:0]        held_ready;
-  logic [1:0]        held_load;
-  logic [1:0]        xfr_load;
-  logic [1:0][7:0]   held_context;
-  logic [1:0][15:0]  held_transfer_tag;
-  logic [1:0][23:0]  held_offset;
-  logic [1:0][23:0]  held_length;
+  logic         job_live;
+  logic         job_wrote;
+  logic [1:0]   xfr_load;
+  logic         take_leg;
+  logic [7:0]   take_context;
+  logic [15:0]  take_transfer_tag;
+  logic [31:0]  take_offset;
+  logic [31:0]  take_length;
 
   // parse each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -156,11 +163,11 @@ module sme_rx_intake
     );
   end
 
-  // Report where received frames are still held. A lane's frame is out of
-  // its parser once its event is taken, and then it is in the XFER_RDY job,
-  // in a held register or on its way through the merger.
+  // Report where received frames are still held. A lane's XFER_RDY is out
+  // of its parser once its job takes it, and a RESPONSE once the merger
+  // has it.
   assign lane_idle = ~rxf_valid & ~event_valid;
-  assign xfer_rdy_idle = state == IDLE && held_valid == '0;
+  assign xfer_rdy_idle = state == IDLE;
   assign response_idle = !response_valid && response_ready;
 
   // Pass RESPONSEs on to the merger. As for XFER_RDYs, the lane is chosen
@@ -214,11 +221,8 @@ module sme_rx_intake
 
   // Pick an XFER_RDY for the engine. The lane is chosen a cycle before
   // its event is taken, which keeps the arbiter and the event mux apart.
-  // A lane whose XFER_RDY waits for its leg's slot sits out until that
-  // slot empties or the next tick, and its frame stays at the head of the
-  // lane to keep the lane's frames in order.
-  assign xfer_rdy_request = event_valid & ~event_response & ~lane_waiting;
-  assign xfer_rdy_take = state == IDLE && !burst_valid && held_ready == '0;
+  assign xfer_rdy_request = event_valid & ~event_response;
+  assign xfer_rdy_take = state == IDLE && !burst_any && !dispatch_any;
 
   sme_round_robin #(
     .N (LANES)
@@ -230,44 +234,83 @@ module sme_rx_intake
     .grant   (xfer_rdy_grant)
   );
 
-  assign event_ready = (response_load ? response_choice : '0) | (xfer_rdy_done ? xfer_rdy_choice : '0);
+  // The lane's event is taken with its fields, so the lane moves on while
+  // the job checks the XFER_RDY.
+  assign event_ready = (response_load ? response_choice : '0) | (state == TAKE ? xfer_rdy_choice : '0);
 
-  // Ends of bursts come without back-pressure and can arrive faster than
-  // they are written back. Each leg of a context has at most one burst in
-  // flight, so a pending bit per leg and context can never overflow.
-  sme_pending_map #(
-    .SIZE (512),
-    .SETS (2)
-  ) u_burst_pending (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .set_valid  (burst_done_valid),
-    .set_index  ({{1'b1, burst_done_context[1]}, {1'b0, burst_done_context[0]}}),
-    .pick_valid (burst_valid),
-    .pick_index (burst_pick),
-    .take       (burst_take)
-  );
-
-  assign burst_take = state == IDLE && burst_valid;
-
-  // Take the next job. Ends of bursts go first and held XFER_RDYs next,
-  // so that a held XFER_RDY gets its slot before any lane of its leg.
-  logic [1:0]  held_choice;
-  logic        take_leg;
-  logic [7:0]  take_context;
-  logic [15:0] take_transfer_tag;
-  logic [31:0] take_offset;
-  logic [31:0] take_length;
+  // Hold one burst end of each leg, and take them from both legs in turn.
+  // The ready is a register, so the dispatcher's offer does not come back
+  // to it in the same cycle.
+  assign burst_done_ready = ~burst_held;
+  assign burst_any = burst_held != '0;
+  assign burst_leg = (burst_held == 2'b11) ? burst_turn : burst_held[1];
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_held <= '0;
+      burst_turn <= 1'b0;
+    end else begin
+      for (int leg = 0; leg < 2; leg++) begin
+        if (burst_done_valid[leg]) begin
+          burst_held[leg] <= 1'b1;
+        end else if (state == IDLE && burst_any && burst_leg == leg[0]) begin
+          burst_held[leg] <= 1'b0;
+        end
+      end
+      if (state == IDLE && burst_any) begin
+        burst_turn <= !burst_leg;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int leg = 0; leg < 2; leg++) begin
+      if (burst_done_valid[leg]) begin
+        burst_held_context[leg] <= burst_done_context[leg];
+      end
+    end
+  end
+
+  // Every accepted XFER_RDY parks its context in a map of its leg, since
+  // a target keeps at most one XFER_RDY of a command outstanding. A parked
+  // XFER_RDY goes to the transfer logic once its leg's slot is empty. A
+  // drop leaves the context in the map, and the dispatch job then finds
+  // the leg no longer in LEG_DATA. An XFER_RDY accepted for a later
+  // command in the context shares the entry, which the job then serves.
+  for (genvar leg = 0; leg < 2; leg++) begin : g_park
+    sme_pending_map #(
+      .SIZE (CONTEXTS),
+      .SETS (1)
+    ) u_parked (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .set_valid  (park_set[leg]),
+      .set_index  (job_context),
+      .pick_valid (park_valid[leg]),
+      .pick_index (park_context[leg]),
+      .take       (park_take[leg])
+    );
+
+    assign park_set[leg] = job_wrote && !job_burst_done && job_leg == leg;
+    assign dispatch_ready[leg] = park_valid[leg] && !xfr_valid[leg];
+    assign park_take[leg] = state == IDLE && !burst_any && dispatch_leg == leg && dispatch_ready[leg];
+  end
+
+  assign dispatch_any = dispatch_ready != '0;
+  assign dispatch_leg = !dispatch_ready[0];
+
+  // Take the next job: burst ends first, then parked XFER_RDYs, then lanes.
+  always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      xfer_rdy_choice <= held_ready != '0 ? '0 : xfer_rdy_grant;
-      held_choice <= held_ready[0] ? 2'b01 : held_ready;
-      job_burst_done <= burst_valid;
-      job_from_held <= !burst_valid && held_ready != '0;
-      if (burst_valid) begin
-        job_leg <= burst_pick[8];
-        job_context <= burst_pick[7:0];
+      xfer_rdy_choice <= (burst_any || dispatch_any) ? '0 : xfer_rdy_grant;
+      job_burst_done <= burst_any;
+      job_dispatch <= !burst_any && dispatch_any;
+      if (burst_any) begin
+        job_leg <= burst_leg;
+        job_context <= burst_held_context[burst_leg];
+      end else if (dispatch_any) begin
+        job_leg <= dispatch_leg;
+        job_context <= park_context[dispatch_leg];
       end
     end
     if (state == TAKE) begin
@@ -279,9 +322,9 @@ module sme_rx_intake
     end
   end
 
-  // one AND-OR over the lanes and the held XFER_RDYs
+  // one AND-OR over the lanes
   always_comb begin
-    take_leg = held_choice[1];
+    take_leg = 1'b0;
     take_context = '0;
     take_transfer_tag = '0;
     take_offset = '0;
@@ -292,12 +335,6 @@ module sme_rx_intake
       take_transfer_tag |= xfer_rdy_choice[lane] ? event_transfer_tag[lane] : '0;
       take_offset |= xfer_rdy_choice[lane] ? event_first[lane] : '0;
       take_length |= xfer_rdy_choice[lane] ? event_second[lane] : '0;
-    end
-    for (int leg = 0; leg < 2; leg++) begin
-      take_context |= held_choice[leg] ? held_context[leg] : '0;
-      take_transfer_tag |= held_choice[leg] ? held_transfer_tag[leg] : '0;
-      take_offset |= held_choice[leg] ? {8'h00, held_offset[leg]} : '0;
-      take_length |= held_choice[leg] ? {8'h00, held_length[leg]} : '0;
     end
   end
 
@@ -322,9 +359,9 @@ module sme_rx_intake
       unmatched <= 1'b0;
       case (state)
         IDLE: begin
-          if (burst_valid) begin
+          if (burst_any || dispatch_any) begin
             state <= LOCK;
-          end else if (held_ready != '0 || xfer_rdy_grant != '0) begin
+          end else if (xfer_rdy_grant != '0) begin
             state <= TAKE;
           end
         end
@@ -360,12 +397,17 @@ module sme_rx_intake
           state <= DECIDE;
         end
         DECIDE: begin
-          state <= WRITE;
+          state <= (job_burst_done || job_dispatch) ? WRITE : STORE;
+        end
+        STORE: begin
+          if (!job_write || store_ready[job_leg]) begin
+            state <= WRITE;
+          end
         end
         default: begin
           if (!job_write) begin
             state <= IDLE;
-            unmatched <= !job_burst_done;
+            unmatched <= !job_burst_done && !job_dispatch;
           end else if (row_request_grant) begin
             state <= IDLE;
           end
@@ -411,7 +453,6 @@ module sme_rx_intake
 
   // keep the row and decide its update
   leg_row_t job_leg_row;
-  logic     slot_taken;
   logic     job_offset_expected;
   logic     job_range_valid;
 
@@ -419,44 +460,39 @@ module sme_rx_intake
   assign job_offset_expected = job_offset == {8'h00, job_leg_row.next_offset};
   assign job_range_valid = job_length != '0 && job_end <= {9'h000, job_command[CMD_BYTE_COUNT_LSB +: 24]};
 
+  // A dispatch job writes nothing back, and it hands its XFER_RDY on only
+  // while the leg is still in LEG_DATA.
   always_ff @(posedge clk) begin
     if (state == WAIT_ROW && row_read_valid) begin
       job_row <= row_read;
       job_busy <= row_read_busy;
     end
     if (state == DECIDE) begin
+      job_live <= job_busy && job_leg_row.state == LEG_DATA;
       if (job_burst_done) begin
         job_write <= job_busy && job_leg_row.state == LEG_DATA;
         job_row.legs[job_leg].state <= job_leg_row.final_burst ? LEG_WAIT_RESPONSE : LEG_WAIT_XFER_RDY;
+      end else if (job_dispatch) begin
+        job_write <= 1'b0;
       end else begin
         job_write <= job_busy && job_leg_row.state inside {LEG_COMMAND, LEG_WAIT_XFER_RDY}
                      && job_offset_expected && job_range_valid;
-        if (!slot_taken) begin
-          job_row.legs[job_leg].state <= LEG_DATA;
-          job_row.legs[job_leg].next_offset <= job_end[23:0];
-          job_row.legs[job_leg].final_burst <= job_end[23:0] == job_command[CMD_BYTE_COUNT_LSB +: 24];
-        end
+        job_row.legs[job_leg].state <= LEG_DATA;
+        job_row.legs[job_leg].next_offset <= job_end[23:0];
+        job_row.legs[job_leg].final_burst <= job_end[23:0] == job_command[CMD_BYTE_COUNT_LSB +: 24];
       end
       job_row.legs[job_leg].start_tick <= now_tick;
     end
   end
 
-  // Only the intake fills a slot, so a slot found empty here stays empty
-  // until the job's write. An XFER_RDY from a lane also queues behind its
-  // leg's held one.
-  assign slot_taken = xfr_valid[job_leg] || (held_valid[job_leg] && !job_from_held);
+  // The accepted XFER_RDY is stored in its leg's progress table while the
+  // row is locked, and parked when the row write is granted.
+  assign store_valid = (state == STORE && job_write) ? {job_leg, !job_leg} : 2'b00;
+  assign store_context = job_context;
+  assign store_offset = job_offset[23:0];
+  assign store_length = job_length[23:0];
+  assign store_transfer_tag = job_transfer_tag;
 
-  always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
-      job_held <= !job_burst_done && slot_taken;
-    end
-  end
-
-  // The row write and the hand-over of an XFER_RDY to the transfer logic
-  // are one step. When the leg's slot is full, the job writes back only a
-  // new start time for the leg and parks its XFER_RDY. The slot can stay
-  // full for microseconds while AXI reads are held, and a job that waited
-  // for it would stop both legs and the drain.
   assign row_request_valid = state == LOCK || (state == WRITE && job_write);
   assign row_request_write = state == WRITE;
   assign row_request_peek = 1'b0;
@@ -465,100 +501,17 @@ module sme_rx_intake
   assign row_request_drop = '0;
   assign row_release = state == WRITE && !job_write;
 
-  // The lane's event is taken when its XFER_RDY is dropped, handed over or
-  // held. The held XFER_RDY of a leg is the first one found waiting, and
-  // later ones wait in their lanes.
-  logic job_wrote;
-  logic job_finished;
-
-  assign job_wrote = state == WRITE && job_write && row_request_grant && !job_burst_done;
-  assign job_finished = (state == WRITE && !job_write && !job_burst_done) || (job_wrote && !job_held);
-  assign xfer_rdy_done = !job_from_held && ((state == TAKE && tag_invalid) || job_finished
-                                            || (job_wrote && !held_valid[job_leg]));
-  assign xfer_rdy_wait = !job_from_held && job_wrote && job_held && held_valid[job_leg];
-
-  for (genvar leg = 0; leg < 2; leg++) begin : g_held
-    logic held_clk;
-
-    assign held_load[leg] = !job_from_held && job_wrote && job_held && !held_valid[leg] && job_leg == leg;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        held_valid[leg] <= 1'b0;
-        held_waiting[leg] <= 1'b0;
-      end else begin
-        if (held_load[leg]) begin
-          held_valid[leg] <= 1'b1;
-        end else if (job_from_held && job_finished && job_leg == leg) begin
-          held_valid[leg] <= 1'b0;
-        end
-        if (tick_edge) begin
-          held_waiting[leg] <= 1'b0;
-        end else begin
-          held_waiting[leg] <= (held_waiting[leg] || held_load[leg] || (job_from_held && job_wrote && job_held && job_leg == leg))
-                               && xfr_valid[leg];
-        end
-      end
-    end
-
-    assign held_ready[leg] = held_valid[leg] && !held_waiting[leg];
-
-    sme_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (held_load[leg]),
-      .test_enable (test_enable),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      held_context[leg] <= job_context;
-      held_transfer_tag[leg] <= job_transfer_tag;
-      held_offset[leg] <= job_offset[23:0];
-      held_length[leg] <= job_length[23:0];
-    end
-  end
-
-  // mark lanes that wait for a full slot
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_waiting
-    assign lane_slot_full[lane] = xfr_valid[lane >= LANES / 2];
-  end
-
-  // A waiting lane is also tried again at each tick, which restarts its
-  // leg's XFER_RDY timeout while the slot stays full.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tick_seen <= 1'b0;
-    end else begin
-      tick_seen <= now_tick[0];
-    end
-  end
-
-  assign tick_edge = tick_seen != now_tick[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_waiting <= '0;
-    end else if (tick_edge) begin
-      lane_waiting <= '0;
-    end else begin
-      lane_waiting <= (lane_waiting | (xfer_rdy_wait ? xfer_rdy_choice : '0)) & lane_slot_full;
-    end
-  end
+  assign job_wrote = state == WRITE && job_write && row_request_grant;
 
   assign command_read_valid = state == READ_COMMAND;
   assign command_read_context = job_context;
 
-  // hand accepted XFER_RDYs to the transfer logic
-  // The words load while the leg's slot is empty and the write waits for
-  // its grant, so the grant of the context port drives only the valid and
-  // not the enables of the whole word.
+  // hand a dispatched burst to the transfer logic
   for (genvar leg = 0; leg < 2; leg++) begin : g_transfer
     logic load;
-    logic fill;
     logic load_clk;
 
-    assign fill = state == WRITE && job_write && !job_burst_done && !job_held && job_leg == leg && !xfr_valid[leg];
-    assign load = fill && row_request_grant;
+    assign load = state == WRITE && job_dispatch && job_live && job_leg == leg;
     assign xfr_load[leg] = load;
 
     always_ff @(posedge clk) begin
@@ -573,7 +526,7 @@ module sme_rx_intake
 
     sme_clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (fill),
+      .enable      (load),
       .test_enable (test_enable),
       .gated_clk   (load_clk)
     );
@@ -586,9 +539,6 @@ module sme_rx_intake
 
     always_ff @(posedge load_clk) begin
       xfr_context[leg] <= job_context;
-      xfr_offset[leg] <= job_offset[23:0];
-      xfr_length[leg] <= job_length[23:0];
-      xfr_transfer_tag[leg] <= job_transfer_tag;
       host_address_n <= ~job_command[CMD_HOST_ADDRESS_LSB +: 48];
       byte_count_n <= ~job_command[CMD_BYTE_COUNT_LSB +: 24];
       xfr_target[leg] <= leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
@@ -605,54 +555,24 @@ module sme_rx_intake
 
   // the two-step burst end equals the whole sum when it is decided
   assert property (@(posedge clk) disable iff (!rst_n)
-                   state == DECIDE && !job_burst_done |-> job_end == {1'b0, job_offset} + {1'b0, job_length})
+                   state == DECIDE && !job_burst_done && !job_dispatch
+                   |-> job_end == {1'b0, job_offset} + {1'b0, job_length})
     else $error("burst end %0h differs from offset %0h plus length %0h", job_end, job_offset, job_length);
 
-  // An XFER_RDY at the head of its lane waits only for its own leg's slot.
-  // Otherwise it is dropped, handed over or set waiting within 1,024
-  // cycles, one tick of the leg timeouts and far above eight jobs of about
-  // 20 cycles each.
+  // An XFER_RDY at the head of its lane is taken within 1,024 cycles, one
+  // tick of the leg timeouts and far above the jobs that can go first.
   int unsigned head_wait [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n || !event_valid[lane] || event_response[lane] || event_ready[lane]
-          || (lane_waiting[lane] && lane_slot_full[lane])) begin
+      if (!rst_n || !event_valid[lane] || event_response[lane] || event_ready[lane]) begin
         head_wait[lane] <= 0;
       end else begin
         head_wait[lane] <= head_wait[lane] + 1;
       end
       if (rst_n && checks_on) begin
         assert (head_wait[lane] < 1024)
-          else $error("XFER_RDY at the head of lane %0d waits 1,024 cycles while its leg's slot is not the cause",
-                      lane);
-      end
-    end
-  end
-
-  // a held XFER_RDY also waits only for its leg's slot
-  int unsigned held_wait [2];
-
-  always_ff @(posedge clk) begin
-    for (int leg = 0; leg < 2; leg++) begin
-      if (!rst_n || !held_valid[leg] || (held_waiting[leg] && xfr_valid[leg])) begin
-        held_wait[leg] <= 0;
-      end else begin
-        held_wait[leg] <= held_wait[leg] + 1;
-      end
-      if (rst_n && checks_on) begin
-        assert (held_wait[leg] < 1024)
-          else $error("held XFER_RDY of leg %0d waits 1,024 cycles while its slot is not the cause", leg);
-      end
-    end
-  end
-
-  // a waiting lane keeps its XFER_RDY at its head
-  always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        assert (!lane_waiting[lane] || (event_valid[lane] && !event_response[lane]))
-          else $error("lane %0d waits for a slot with no XFER_RDY at its head", lane);
+          else $error("XFER_RDY at the head of lane %0d waits 1,024 cycles", lane);
       end
     end
   end

@@ -8,13 +8,18 @@ module sme_transfer
   input  logic                      rst_both_n,
   input  logic                      scan_en,
 
-  // XFER_RDY accepted by the top, one stream per leg
+  // XFER_RDY accepted by the top, for its leg's progress table
+  input  logic [1:0]                store_valid,
+  output logic [1:0]                store_ready,
+  input  logic [7:0]                store_context,
+  input  logic [23:0]               store_offset,
+  input  logic [23:0]               store_length,
+  input  logic [15:0]               store_transfer_tag,
+
+  // bursts whose XFER_RDY is stored, one stream per leg
   input  logic [1:0]                xfr_valid,
   output logic [1:0]                xfr_ready,
   input  logic [1:0][7:0]           xfr_context,
-  input  logic [1:0][23:0]          xfr_offset,
-  input  logic [1:0][23:0]          xfr_length,
-  input  logic [1:0][15:0]          xfr_transfer_tag,
   input  logic [1:0][47:0]          xfr_host_address,
   input  logic [1:0][23:0]          xfr_byte_count,
   input  logic [1:0][3:0]           xfr_target,
@@ -44,6 +49,7 @@ module sme_transfer
 
   // last DATA frame of a burst handed to its lane
   output logic [1:0]                burst_done_valid,
+  input  logic [1:0]                burst_done_ready,
   output logic [1:0][7:0]           burst_done_context,
 
   // one pulse per double fetch
@@ -163,12 +169,15 @@ module sme_transfer
       .clk                 (clk),
       .rst_n               (rst_n),
       .test_enable         (scan_en),
+      .store_valid         (store_valid[leg]),
+      .store_ready         (store_ready[leg]),
+      .store_context       (store_context),
+      .store_offset        (store_offset),
+      .store_length        (store_length),
+      .store_transfer_tag  (store_transfer_tag),
       .xfr_valid           (xfr_valid[leg]),
       .xfr_ready           (xfr_ready[leg]),
       .xfr_context         (xfr_context[leg]),
-      .xfr_offset          (xfr_offset[leg]),
-      .xfr_length          (xfr_length[leg]),
-      .xfr_transfer_tag    (xfr_transfer_tag[leg]),
       .xfr_host_address    (xfr_host_address[leg]),
       .xfr_byte_count      (xfr_byte_count[leg]),
       .xfr_target          (xfr_target[leg]),
@@ -217,6 +226,7 @@ module sme_transfer
       .send_start          (send_start[4*leg +: 4]),
       .send_end            (send_end[4*leg +: 4]),
       .burst_done_valid    (burst_done_valid[leg]),
+      .burst_done_ready    (burst_done_ready[leg]),
       .burst_done_context  (burst_done_context[leg])
     );
   end
