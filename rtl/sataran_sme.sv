@@ -846,6 +846,9 @@ module sataran_sme
     .burst_done_valid        (burst_done_valid),
     .burst_done_ready        (burst_done_ready),
     .burst_done_context      (burst_done_context),
+    .drop_valid              (update_valid && update_drop != '0),
+    .drop_context            (update_context),
+    .drop_legs               (update_drop),
     .row_request_valid       (row_request_valid[PORT_INTAKE]),
     .row_request_write       (row_request_write[PORT_INTAKE]),
     .row_request_peek        (row_request_peek[PORT_INTAKE]),
@@ -1073,6 +1076,30 @@ module sataran_sme
           else $error("RESPONSE taken for context %0d arrived at %0t, before the context was taken at %0t",
                       row_request_context[PORT_MERGER], merger_arrived, context_taken[row_request_context[PORT_MERGER]]);
       end
+    end
+  end
+
+  // A leg is live for the fetch from its command's take until the fetch
+  // sees the leg's drop. No staging entry is fetched for a leg that is not
+  // live, unless the entry is marked dead for it from the start.
+  logic [1:0] fetch_live [CONTEXTS];
+  logic [1:0] allocate_dead;
+
+  assign allocate_dead = u_transfer.u_fetch.request_dead | u_transfer.u_fetch.drop_now;
+
+  always_ff @(posedge core_clock) begin
+    if (take) begin
+      fetch_live[pick_context] <= 2'b11;
+    end
+    if (u_transfer.u_fetch.drop_valid) begin
+      fetch_live[u_transfer.u_fetch.drop_context] <= fetch_live[u_transfer.u_fetch.drop_context]
+                                                     & ~u_transfer.u_fetch.drop_legs;
+    end
+    if (core_rst_n && checks_on && u_transfer.u_fetch.allocate) begin
+      assert (fetch_live[u_transfer.u_fetch.request_context][u_transfer.u_fetch.lookup_leg]
+              || allocate_dead[u_transfer.u_fetch.lookup_leg])
+        else $error("staging entry fetched for context %0d leg %0d after the leg was dropped",
+                    u_transfer.u_fetch.request_context, u_transfer.u_fetch.lookup_leg);
     end
   end
 `endif

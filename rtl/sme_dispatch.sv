@@ -342,10 +342,11 @@ module sme_dispatch #(
     cmf_choice_lane <= cmf_lane;
   end
 
-  // pick a lane to cut its next frame
+  // Pick a lane to cut its next frame. A dropped lane cuts nothing more
+  // while it finishes the frame it is sending.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      cut_wanted[lane] = mode[lane] == LANE_BURST && !cut_done[lane] && !cut_inflight[lane]
+      cut_wanted[lane] = mode[lane] == LANE_BURST && !lane_dropped[lane] && !cut_done[lane] && !cut_inflight[lane]
                       && slot_free[{lane[1:0], fill_half[lane]}];
     end
     cut_any = 1'b0;
@@ -777,6 +778,27 @@ module sme_dispatch #(
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert ((target_pending & sending) == '0);
+    end
+  end
+
+  // A leg is live from its COMMAND frame's take here until its drop, and
+  // no burst is taken for a leg that is not live.
+  logic [255:0] leg_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leg_live <= '0;
+    end else begin
+      if (cmf_valid && cmf_ready) begin
+        leg_live[cmf_context] <= 1'b1;
+      end
+      if (drop_valid) begin
+        leg_live[drop_context] <= 1'b0;
+      end
+      if (checks_on) begin
+        assert (!take_xfr || leg_live[xfr_held_context])
+          else $error("burst taken for context %0d after its leg was dropped", xfr_held_context);
+      end
     end
   end
 `endif

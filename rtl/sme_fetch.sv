@@ -199,6 +199,7 @@ module sme_fetch
   logic [4:0]                   burst_first_word;
   logic                         burst_entry_last;
   logic                         issue;
+  logic                         skip;
 
   // outstanding beats survive a core reset
   logic [8:0]                   outstanding;
@@ -593,6 +594,9 @@ module sme_fetch
           if (beat_pop && beat_last[beat_head] && beat_address[beat_head][9:5] == 5'(e)) begin
             fetching[e] <= 1'b0;
           end
+          if (skip && queue_entry[queue_head] == 5'(e)) begin
+            fetching[e] <= 1'b0;
+          end
           if (error_q && error_entry == 5'(e)) begin
             bad[e] <= 1'b1;
           end
@@ -620,7 +624,10 @@ module sme_fetch
           queue_head <= !queue_head;
         end
       end
-      queue_count <= queue_count + 2'(allocate) - 2'(issue && !(head_split && !queue_second));
+      if (skip) begin
+        queue_head <= !queue_head;
+      end
+      queue_count <= queue_count + 2'(allocate) - 2'(issue && !(head_split && !queue_second)) - 2'(skip);
     end
   end
 
@@ -664,9 +671,14 @@ module sme_fetch
     end
   end
 
+  // Drop a queued read that no live leg needs any more, unless its first
+  // half is already issued. A read can wait in the queue for as long as the
+  // memory holds its data.
+  assign skip = rst_n && queue_count != '0 && !queue_second && dead[queue_entry[queue_head]] == 2'b11;
+
   // Hold new addresses while beats of reads issued before a core reset are
   // still returning, because their IDs and entries are gone.
-  assign issue = rst_n && queue_count != '0 && (!axi_arvalid || axi_arready)
+  assign issue = rst_n && queue_count != '0 && !skip && (!axi_arvalid || axi_arready)
               && orphan == '0 && track_count < 4'd8
               && outstanding + 9'(burst_beats) <= 9'(MAX_OUTSTANDING_BEATS);
 

@@ -20,6 +20,11 @@ module sme_rx_intake
   output logic [1:0]                 burst_done_ready,
   input  logic [1:0][7:0]            burst_done_context,
 
+  // legs dropped by a row write
+  input  logic                       drop_valid,
+  input  logic [7:0]                 drop_context,
+  input  logic [1:0]                 drop_legs,
+
   // run-time row
   output logic                       row_request_valid,
   output logic                       row_request_write,
@@ -506,12 +511,18 @@ module sme_rx_intake
   assign command_read_valid = state == READ_COMMAND;
   assign command_read_context = job_context;
 
-  // hand a dispatched burst to the transfer logic
+  // Hand a dispatched burst to the transfer logic. The row stays locked
+  // until this cycle, so a later drop of the leg finds the burst in its
+  // slot and empties it. The drop reaches the dispatcher two cycles after
+  // it reaches the slot, so a burst that leaves the slot first still meets
+  // the drop there.
   for (genvar leg = 0; leg < 2; leg++) begin : g_transfer
     logic load;
+    logic dropped;
     logic load_clk;
 
     assign load = state == WRITE && job_dispatch && job_live && job_leg == leg;
+    assign dropped = drop_valid && drop_legs[leg] && drop_context == xfr_context[leg];
     assign xfr_load[leg] = load;
 
     always_ff @(posedge clk) begin
@@ -519,7 +530,7 @@ module sme_rx_intake
         xfr_valid[leg] <= 1'b0;
       end else if (load) begin
         xfr_valid[leg] <= 1'b1;
-      end else if (xfr_ready[leg]) begin
+      end else if (xfr_ready[leg] || dropped) begin
         xfr_valid[leg] <= 1'b0;
       end
     end
