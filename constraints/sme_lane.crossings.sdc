@@ -16,7 +16,8 @@ source [file join [file dirname [info script]] registers.sdc]
 # Frame FIFOs
 # The txf, txs and rxf FIFOs pass Gray pointers, their reset handshakes and
 # the words those pointers qualify between core_clk and lane_clk. lane_ready
-# goes to core_clk through a synchronizer. A false path would let one
+# goes to core_clk through a synchronizer, and the far address of the open
+# connection through a mailbox. A false path would let one
 # pointer bit arrive late, so each crossing keeps a 900 ps maximum delay
 # below the shorter period and drops only its hold check (Timing Exceptions,
 # section 8.4 Max delay and min delay).

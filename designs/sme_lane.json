@@ -16,6 +16,7 @@
     "rtl/sme_lane_registers.sv",
     "rtl/sme_lane_rx_capture.sv",
     "rtl/sme_lane_transmit.sv",
+    "rtl/sme_mailbox.sv",
     "rtl/sme_rate_clock_mux.sv",
     "rtl/sme_register_slice.sv",
     "rtl/sme_reset_sync.sv",

@@ -136,6 +136,7 @@ module sataran_sme
   logic [LANES-1:0]       lane_rxf_sof;
   logic [LANES-1:0]       lane_rxf_eof;
   logic [LANES-1:0]       lane_lst_ready;
+  logic [LANES-1:0]       lane_lst_target_connected;
 
   // lane boundary, top side
   logic [LANES-1:0]       txf_valid;
@@ -151,6 +152,8 @@ module sataran_sme
   logic [LANES-1:0]       rxf_sof;
   logic [LANES-1:0]       rxf_eof;
   logic [LANES-1:0]       lane_ready;
+  logic [LANES-1:0]       lane_target_connected;
+  logic [1:0][63:0]       target_query;
 
   logic [LANES:0][RING_BITS-1:0] ring;
 
@@ -331,9 +334,11 @@ module sataran_sme
       if (!core_rst_n) begin
         txs_valid[lane] <= 1'b0;
         lane_ready[lane] <= 1'b0;
+        lane_target_connected[lane] <= 1'b0;
       end else begin
         txs_valid[lane] <= lane_txs_valid[lane];
         lane_ready[lane] <= lane_lst_ready[lane];
+        lane_target_connected[lane] <= lane_lst_target_connected[lane];
       end
     end
 
@@ -387,6 +392,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[0]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[0]),
+    .lst_target_connected (lane_lst_target_connected[0]),
     .ring_in      (ring[0]),
     .ring_out     (ring[1]),
     .test_mode    (test_mode),
@@ -425,6 +432,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[1]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[0]),
+    .lst_target_connected (lane_lst_target_connected[1]),
     .ring_in      (ring[1]),
     .ring_out     (ring[2]),
     .test_mode    (test_mode),
@@ -463,6 +472,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[2]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[0]),
+    .lst_target_connected (lane_lst_target_connected[2]),
     .ring_in      (ring[2]),
     .ring_out     (ring[3]),
     .test_mode    (test_mode),
@@ -501,6 +512,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[3]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[0]),
+    .lst_target_connected (lane_lst_target_connected[3]),
     .ring_in      (ring[3]),
     .ring_out     (ring[4]),
     .test_mode    (test_mode),
@@ -539,6 +552,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[4]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[1]),
+    .lst_target_connected (lane_lst_target_connected[4]),
     .ring_in      (ring[4]),
     .ring_out     (ring[5]),
     .test_mode    (test_mode),
@@ -577,6 +592,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[5]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[1]),
+    .lst_target_connected (lane_lst_target_connected[5]),
     .ring_in      (ring[5]),
     .ring_out     (ring[6]),
     .test_mode    (test_mode),
@@ -615,6 +632,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[6]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[1]),
+    .lst_target_connected (lane_lst_target_connected[6]),
     .ring_in      (ring[6]),
     .ring_out     (ring[7]),
     .test_mode    (test_mode),
@@ -653,6 +672,8 @@ module sataran_sme
     .lst_ready    (lane_lst_ready[7]),
     .lst_link_up  (),
     .lst_rate_24g (),
+    .lst_target   (target_query[1]),
+    .lst_target_connected (lane_lst_target_connected[7]),
     .ring_in      (ring[7]),
     .ring_out     (ring[8]),
     .test_mode    (test_mode),
@@ -692,6 +713,8 @@ module sataran_sme
     .burst_done_context (burst_done_context),
     .double_fetch       (double_fetch),
     .lane_ready         (lane_ready),
+    .target_query       (target_query),
+    .lane_target_connected (lane_target_connected),
     .txf_valid          (txf_valid),
     .txf_ready          (txf_ready),
     .txf_data           (txf_data),

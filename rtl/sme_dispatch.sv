@@ -33,6 +33,10 @@ module sme_dispatch #(
 
   input  logic [3:0]       lane_ready,
 
+  // target query to the lanes and their answer, three edges after it loads
+  output logic [63:0]      target_query,
+  input  logic [3:0]       lane_target_connected,
+
   // staging entry lookup
   output logic             lookup_valid,
   output logic [7:0]       lookup_context,
@@ -141,6 +145,19 @@ module sme_dispatch #(
   logic             took;
   logic             take_cmf;
   logic             xfr_empty;
+  logic [3:0]       connected_free;
+  logic             xfr_answered;
+  logic             cmf_answered;
+
+  // target query
+  logic             query_command;
+  logic [3:0]       query_wanted;
+  logic             query_stale;
+  logic             query_read;
+  logic [3:0]       query_index;
+  logic [2:0]       query_age;
+  logic             query_settled;
+  logic             query_found;
 
   // progress operations
   logic             op_ready;
@@ -266,8 +283,9 @@ module sme_dispatch #(
     cmf_held_byte_count <= cmf_byte_count;
   end
 
-  // A burst goes to the lane last used for its target, and waits for it
-  // while it is busy, so that one target never sees two connections.
+  // A job goes to the lane that reports a connection to its target, or else
+  // to the lane last used for it, and waits while that lane is busy, so that
+  // one target never sees two connections.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_free[lane] = mode[lane] == LANE_IDLE && lane_ready[lane] && !cut_inflight[lane]
@@ -310,7 +328,35 @@ module sme_dispatch #(
         cmf_lane = 2'(lane);
       end
     end
+
+    // a lane that reports a connection to the target comes before both
+    if (lane_target_connected != '0) begin
+      xfr_lane_found = connected_free != '0;
+      cmf_lane_found = connected_free != '0;
+      for (int lane = 3; lane >= 0; lane--) begin
+        if (connected_free[lane]) begin
+          xfr_lane = 2'(lane);
+          cmf_lane = 2'(lane);
+        end
+      end
+    end
+
+    // nothing without the answer for the job's own target
+    xfr_lane_found = xfr_lane_found && xfr_answered;
+    cmf_lane_found = cmf_lane_found && cmf_answered;
   end
+
+  // The query holds the target of one held job at a time. It turns to the
+  // other job once the answer finds no lane for this one, so a job that
+  // waits for a busy lane never holds back the other.
+  assign connected_free = lane_target_connected & lane_free;
+  assign query_settled = query_age[2];
+  assign xfr_answered = query_settled && query_index == xfr_held_target;
+  assign cmf_answered = query_settled && query_index == cmf_held_target;
+  assign query_found = query_command ? cmf_lane_found : xfr_lane_found;
+  assign query_wanted = query_command ? cmf_held_target : xfr_held_target;
+  assign query_stale = (query_command ? cmf_held : xfr_held && !xfr_empty)
+                    && (query_wanted != query_index || query_age == '0) && !query_read && !target_read_valid;
 
   // One new lane job a cycle, XFER_RDY and COMMAND in turn. Nothing of a
   // context is taken or cut in the cycle that drops it.
@@ -706,7 +752,7 @@ module sme_dispatch #(
         target_lane = 2'(lane);
       end
     end
-    target_index = connected_target[target_lane];
+    target_index = target_load ? connected_target[target_lane] : query_wanted;
   end
 
   always_ff @(posedge clk) begin
@@ -733,18 +779,50 @@ module sme_dispatch #(
     target_word_lane <= target_read_lane;
   end
 
-  // read the table word on its own gated clock
+  // Read the table word on its own gated clock. The word is also the query
+  // to the partitions, and the query reads the table in cycles that no lane
+  // copy takes.
   logic target_word_clk;
 
   sme_clock_gate u_target_word_gate (
     .clk         (clk),
-    .enable      (target_read_valid),
+    .enable      (target_read_valid || query_read),
     .test_enable (test_enable),
     .gated_clk   (target_word_clk)
   );
 
   always_ff @(posedge target_word_clk) begin
     target_word <= target_address[target_read_index];
+  end
+
+  assign target_query = target_word;
+
+  // Count the edges since the table word loaded. The answer reaches the lane
+  // choice on the fourth, through the partition's input and output
+  // registers and the top's boundary register, and the count stays at zero
+  // until the first load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_command <= 1'b0;
+      query_read <= 1'b0;
+      query_index <= '0;
+      query_age <= '0;
+    end else begin
+      query_read <= query_stale && !target_load;
+      if (query_read || target_read_valid) begin
+        query_index <= target_read_index;
+        query_age <= 3'd1;
+      end else if (query_age != '0 && !query_settled) begin
+        query_age <= query_age + 3'd1;
+      end
+      if (!xfr_held || xfr_empty) begin
+        query_command <= 1'b1;
+      end else if (!cmf_held) begin
+        query_command <= 1'b0;
+      end else if (query_settled && query_index == query_wanted && !query_found) begin
+        query_command <= !query_command;
+      end
+    end
   end
 
 `ifndef SYNTHESIS
@@ -756,6 +834,13 @@ module sme_dispatch #(
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert ((target_pending & sending) == '0);
+    end
+  end
+
+  // the query index names the table word just loaded
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && query_age == 3'd1) begin
+      assert (target_word == target_address[query_index]);
     end
   end
 `endif

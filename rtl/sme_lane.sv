@@ -34,6 +34,8 @@ module sme_lane
   output logic                  lst_ready,
   output logic                  lst_link_up,
   output logic                  lst_rate_24g,
+  input  logic [63:0]           lst_target,
+  output logic                  lst_target_connected,
 
   input  logic [RING_BITS-1:0]  ring_in,
   output logic [RING_BITS-1:0]  ring_out,
@@ -109,6 +111,8 @@ module sme_lane
   logic        lane_idle;
   logic        connected;
   logic        connected_flag;
+  logic        remote_open;
+  logic [63:0] remote_address;
 
   logic        head_valid;
   logic [63:0] head_destination;
@@ -167,6 +171,9 @@ module sme_lane
 
   // core_clk state
   logic        core_lane_ready;
+  logic        core_remote_open;
+  logic [63:0] core_remote_address;
+  logic [63:0] target;
 
   // scan placeholders, one per chain
   logic        scan_core;
@@ -348,6 +355,32 @@ module sme_lane
     .q     ({core_lane_ready, lst_link_up, lst_rate_24g})
   );
 
+  // far side of the open connection on core_clk
+  sme_mailbox #(
+    .WIDTH (65)
+  ) u_remote_mailbox (
+    .source_clk        (lane_clk),
+    .source_rst_n      (lane_rst_n),
+    .source_data       ({remote_open, remote_address}),
+    .destination_clk   (core_clk),
+    .destination_rst_n (core_reset_n),
+    .destination_data  ({core_remote_open, core_remote_address})
+  );
+
+  // Compare the registered query with the far address, so the answer to a
+  // new lst_target comes out on the second core_clk edge after it.
+  always_ff @(posedge core_clk) begin
+    target <= lst_target;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      lst_target_connected <= 1'b0;
+    end else begin
+      lst_target_connected <= core_remote_open && core_lane_ready && core_remote_address == target;
+    end
+  end
+
   // lane_clk synchronizers
   sme_sync #(.WIDTH(3)) u_lane_sync (
     .clk   (lane_clk),
@@ -430,7 +463,9 @@ module sme_lane
     .status_ready              (txs_lane_ready),
     .connected                 (connected),
     .idle                      (lane_idle),
-    .timeout_event             (timeout_event)
+    .timeout_event             (timeout_event),
+    .remote_open               (remote_open),
+    .remote_address            (remote_address)
   );
 
   // link transmit

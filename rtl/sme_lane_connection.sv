@@ -53,7 +53,11 @@ module sme_lane_connection
 
   output logic        connected,
   output logic        idle,
-  output logic        timeout_event
+  output logic        timeout_event,
+
+  // far side of the open connection, while frames may still go to it
+  output logic        remote_open,
+  output logic [63:0] remote_address
 );
 
   // One slot more than FRAMES_IN_FLIGHT, so that many transmitted frames can
@@ -95,7 +99,6 @@ module sme_lane_connection
   logic        break_owed;
   logic        receive_seen;
   logic        receive_lost;
-  logic [63:0] remote_address;
   logic        remote_done;
   logic        remote_close;
   logic [7:0]  credit;
@@ -620,6 +623,16 @@ module sme_lane_connection
   assign connected = (state == CONNECTED) || (state == DONE_SEND) || (state == DONE_WAIT)
                   || (state == CLOSE_SEND) || (state == CLOSE_WAIT);
   assign idle = (state == IDLE) && (occupied == '0) && !fail_pending && !command_busy;
+
+  // The connection takes frames until either side sends DONE, CLOSE or BREAK.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remote_open <= 1'b0;
+    end else begin
+      remote_open <= state == CONNECTED && !remote_done && !remote_close && !break_seen
+                  && !table_timeout && !flush;
+    end
+  end
 
   // RRDY credit of this connection
   always_ff @(posedge clk) begin

@@ -52,6 +52,10 @@ module sme_transfer
   // lane state
   input  logic [LANES-1:0]          lane_ready,
 
+  // each leg's target query to its lanes, and the lanes connected to it
+  output logic [1:0][63:0]          target_query,
+  input  logic [LANES-1:0]          lane_target_connected,
+
   // frame words to each lane
   output logic [LANES-1:0]          txf_valid,
   input  logic [LANES-1:0]          txf_ready,
@@ -182,6 +186,8 @@ module sme_transfer
       .drop_in_valid       (drop_valid_q && drop_legs_q[leg]),
       .drop_in_context     (drop_context_q),
       .lane_ready          (lane_ready[4*leg +: 4]),
+      .target_query        (target_query[leg]),
+      .lane_target_connected (lane_target_connected[4*leg +: 4]),
       .lookup_valid        (lookup_valid[leg]),
       .lookup_context      (lookup_context[leg]),
       .lookup_chunk        (lookup_chunk[leg]),

@@ -64,6 +64,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "lst_*"
 modes = ["func24", "func12"]
+input_ns = [0.0, 0.476]
 output_ns = [0.0, 0.476]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -170,6 +171,17 @@ reason = "single-bit status, the rate mux enables and the handshakes of the coun
 scheme = "qualified"
 from = ["u_counters.snapshot_value", "u_rx_capture.snapshot_value", "u_registers.snapshot_index"]
 reason = "counter snapshot and its index, held from the request toggle until its acknowledge returns"
+
+# Far side of the open connection
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_remote_mailbox.request", "u_remote_mailbox.acknowledge"]
+reason = "handshake of the mailbox that carries the far address and its open flag to core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_remote_mailbox.hold"]
+reason = "far address and open flag, held from the request toggle until its acknowledge returns"
 
 # Lane settings
 [[crossing]]
