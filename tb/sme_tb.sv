@@ -233,6 +233,7 @@ module sme_tb;
   longint    last_progress_cycle = 0;
   logic [575:0] pt_history[$];
   longint    core_reset_cycles = 0;
+  logic      reset_at_edge;
   real       receive_release_ns = 0.0;
 
   // Check one completion against the write it names
@@ -344,10 +345,13 @@ module sme_tb;
     forever begin
       @(posedge core_clk);
       env.core_cycle++;
+      reset_at_edge = !rst_core_n;
       #(env.drive_ns);
 
       // count the edges since the core reset pin fell, since a reset takes hold at the third
-      if (!rst_core_n)
+      // The pin is read at the edge itself, because a pin that falls between the edge and
+      // the drive time has not yet been seen by that edge.
+      if (reset_at_edge)
         core_reset_cycles++;
       else
         core_reset_cycles = 0;
@@ -396,7 +400,7 @@ module sme_tb;
       end
 
       if (core_reset_cycles > 2 && (cmd_ready === 1'b1 || cpl_valid === 1'b1))
-        env.error("cmd_ready or cpl_valid high during the core reset");
+        env.error($sformatf("cmd_ready or cpl_valid high during the core reset (%b %b, cycle %0d)", cmd_ready, cpl_valid, core_reset_cycles));
 
       if (cmd_valid && cmd_ready === 1'b1 && rst_core_n) begin
         if (hold_for_release && !release_pending)
@@ -1468,12 +1472,14 @@ module sme_tb;
     if (stale.released_ns < 0 || !ring_idle())
       env.error($sformatf("write %0d: release of context %0d not answered within 5 us", stale.id, stale.context_id));
     $display("%0t: context %0d released", $realtime, stale.context_id);
-    @(posedge core_clk);
-    #(env.sample_ns);
-    if (cmd_ready !== 1'b0)
-      env.error("cmd_ready high after the release while XFER_RDYs wait behind the held reads");
+    // XFER_RDYs never wait in a lane behind held reads, so the drain ends
+    // while the reads are still held
+    for (waited = 0; cmd_ready !== 1'b1 && waited < 2000; waited += 10)
+      #10;
+    if (cmd_ready !== 1'b1)
+      env.error("cmd_ready still low 2 us after the release while the reads are held");
     else
-      env.note_check("cmd_ready low during the drain");
+      env.note_check("drain ended with the reads held");
 
     // offer the new write and let the reads go in the same cycle
     fresh = env.new_cmd(3, 11, 2048);
