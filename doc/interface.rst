@@ -96,6 +96,8 @@ port                     dir   clock        use
 ``lst_ready``            out   core_clk     lane can take frames
 ``lst_link_up``          out   core_clk     synchronized ``phy_link_up``
 ``lst_rate_24g``         out   core_clk     rate that lane_clk runs at
+``lst_target[63:0]``     in    core_clk     SAS address that the top asks about
+``lst_target_connected`` out   core_clk     lane connected to ``lst_target``
 ``ring_in[47:0]``        in    ring_clk
 ``ring_out[47:0]``       out   ring_clk
 ``test_mode``            in    static
@@ -103,6 +105,17 @@ port                     dir   clock        use
 ``scan_in[7:0]``         in    ring_clk
 ``scan_out[7:0]``        out   ring_clk
 ======================== ===== ============ =====================================
+
+``lst_target_connected`` is high while the lane holds a connection to the SAS
+address on ``lst_target`` in which it may still send a frame, whichever side
+opened it. The far side's address is the source address of the far side's
+OPEN, or the destination address of the lane's own. The signal falls when
+the lane sends DONE, receives DONE, CLOSE or BREAK, or times out an ACK or
+NAK, and it is low while the lane is not ready. The partition registers
+``lst_target`` and gives its answer on the second core_clk edge after it
+changes. A connection that opens or ends crosses from lane_clk first, so it
+reaches ``lst_target_connected`` up to about seven core_clk and four lane_clk
+cycles later.
 
 Write command
 -------------
@@ -414,7 +427,8 @@ CRC. Of a longer frame only the first 8 words are forwarded, which hold a
 whole XFER_RDY. The top takes an XFER_RDY by its header and first two payload
 dwords and a RESPONSE by its header and first payload dword, and ignores the
 rest. A frame too short to hold those dwords is dropped and counted in
-register 0x09 of node 0. The lane answers every other frame with ACK or NAK and drops it. A frame enters
+register 0x09 of node 0. The lane answers every frame of a connection with
+ACK or NAK, and drops the frames that it does not forward. A frame enters
 the receive FIFO whole, and ``rxf_valid`` rises for it only when all of it is
 there. The lane keeps at most one RRDY outstanding, and it sends RRDY only
 while its receive FIFO can take a whole frame.
@@ -431,9 +445,24 @@ specified (the design takes the lowest-numbered).
 
 The block then sends one COMMAND frame on each leg to the target that the
 command names for it, from the target table (registers 0x10 to 0x2F of node
-0). The frame goes on a lane of the leg that is ready, the lane already
-connected to that target if there is one. Leg A is lanes 0 to 3 and leg B
-lanes 4 to 7.
+0). Leg A is lanes 0 to 3 and leg B lanes 4 to 7. A lane of the leg is idle
+when every COMMAND frame and burst given to it has been passed whole to the
+partition, and free when it is idle and ready. The frame goes on the first
+lane that these rules give:
+
+1. A free lane that reports a connection to the target on
+   ``lst_target_connected``, the lowest-numbered first. The frame waits while
+   every lane that reports one is busy.
+2. A lane whose last frame was for the target, unless the lane has since been
+   not ready while idle. The frame waits while that lane is busy.
+3. The lowest-numbered free lane that has taken no frame since the core reset
+   or since it was last not ready while idle, and otherwise the
+   lowest-numbered free lane.
+
+The lane for each burst is chosen by the same rules. A connection that the
+far side opens less than about 16 core_clk cycles at 24G, or 23 at 12G, before
+the frame is given to a lane can be missed, and one that ended in that time
+can still count.
 
 A leg is live from the cycle its command is taken until it gets its RESPONSE
 or fails. A received XFER_RDY or RESPONSE belongs to the leg of the lane that
@@ -446,20 +475,11 @@ DATA frames in offset order, all on one lane of the leg, with the target port
 transfer tag of that XFER_RDY. The next XFER_RDY of the leg may go to another
 lane.
 
-An accepted XFER_RDY waits in the transfer logic of its leg until a lane of
-the leg is free for its burst, and at most two XFER_RDYs of a leg wait there.
-While both places are taken, an XFER_RDY that the leg would accept waits
-inside the block and is not yet accepted. It is tried again when the transfer
-logic takes the next one and at every tick (1,024 core_clk cycles), and each
-try restarts the leg's XFER_RDY timeout. With an XFER_RDY timeout of two ticks
-or more, a leg therefore does not fail while such an XFER_RDY waits, however
-long the AXI reads of earlier bursts are held. The wait never depends on the
-other leg, and frames at the head of every other lane are handled meanwhile.
-Frames of one lane are handled in the order they arrive. The block holds the
-first waiting XFER_RDY of each leg aside, so the frames behind it move on, but
-a second waiting XFER_RDY of the same leg stays at the head of its lane. The
-frames behind that one wait with it and are not tried, so a RESPONSE or a
-further XFER_RDY among them can still time out.
+Frames of one lane are handled in the order they arrive. Each XFER_RDY is
+accepted or dropped without waiting for the transfer logic, however long the
+AXI reads of earlier bursts are held, so it never holds up the frames behind
+it. An accepted XFER_RDY then waits in the transfer logic of its leg until a
+lane is free for its burst, and it is not timed while it waits.
 
 A RESPONSE accepted for a live leg ends that leg, even when data is still
 due, and its SCSI status gives the leg status 0 (GOOD) or 1
@@ -489,7 +509,11 @@ entry holds one chunk. A leg needs a chunk when one of its accepted XFER_RDYs
 covers any byte of it. A chunk is fetched when the first leg needs it, and is
 said to be fetched for that leg. It is freed once every live leg of its
 context has copied its part of the chunk into a lane frame buffer, so a leg
-that has failed or ended no longer holds it.
+that has failed or ended no longer holds it. No chunk is fetched for a leg
+that has failed or ended. A read that is still queued when every leg of its
+context has failed or ended is not issued, and its entry is freed. A read
+already issued is completed, with the second burst of a split one, and its
+entry is freed when the last beat arrives.
 
 The fetch keeps staging from being filled by one leg. A leg's count is the
 number of entries fetched for that leg's XFER_RDYs that the other leg must
@@ -682,8 +706,8 @@ the release takes effect, and it ends once all of these hold:
 * at least 16 core_clk cycles have passed since it started,
 * every lane has been seen, after those 16 cycles, with no received frame
   in its partition, in the top's receive slice or in its parser,
-* after the last lane was seen so, the intake has been seen with no XFER_RDY
-  in hand or held aside, and the merger with no RESPONSE waiting or in hand.
+* after the last lane was seen so, the intake has been seen with no job in
+  progress, and the merger with no RESPONSE waiting or in hand.
 
 A frame of the old command that was inside the block is handled before the
 drain ends, while its context is free or quarantined, so it is dropped and
@@ -698,12 +722,6 @@ it again. Register 0x06 counts a released context as free at once, but
 Keep taking completions meanwhile. Once five completions wait to be taken,
 a RESPONSE that ends another command waits in the merger, and the drain
 waits for it.
-
-Keep answering AXI reads during a drain as well. An XFER_RDY that waits for
-the transfer logic of its leg (see Write flow) stays inside the block until
-the data of an earlier burst has been read and sent. While the reads are
-held, that XFER_RDY and the frames behind it in its lane stay in the block,
-and the drain does not end.
 
 A context that is freed at its completion drains the receive path in the same
 way when one of its legs ended with a RESPONSE before the leg's last XFER_RDY
@@ -737,12 +755,10 @@ leg status             event
 
 The timeouts are registers 0x03 and 0x04 of node 0, in ticks of 1,024 core_clk
 cycles. A leg times out no earlier than the register's number of ticks after
-its start and no later than two ticks after that. An XFER_RDY that waits for
-the transfer logic of its leg restarts the XFER_RDY timeout at every tick (see
-Write flow). A register value of 0, or of 65,536 or more, turns its timeout
-off. Frames of a failed leg that are not yet handed to a lane are dropped,
-frames already in a lane are sent and their status is ignored, and staging
-stops waiting for the leg.
+its start and no later than two ticks after that. A register value of 0, or
+of 65,536 or more, turns its timeout off. Frames of a failed leg that are not
+yet handed to a lane are dropped, frames already in a lane are sent and their
+status is ignored, and staging stops waiting for the leg.
 
 The XFER_RDY timeout after the COMMAND frame starts when the lane reports
 that frame ACK on ``txs_*``, shortly after the ACK arrives on the link and
@@ -770,8 +786,8 @@ free map                allocation, a free at a completion and  All take effect.
 command half of a row   the splitter's write of a new row and   They never meet on one row, because a row is
                         reads of rows in use                    written only while its context is allocated.
                                                                 The order between rows is free.
-run-time half of a row  dispatcher, supervisor, merger and the  One access a cycle, in a free order. A
-                        splitter's initial write                read-modify-write holds off every other access
+run-time half of a row  receive intake, supervisor, merger and  One access a cycle, in a free order. A
+                        the splitter's initial write            read-modify-write holds off every other access
                                                                 to its row from the read to the write-back, so
                                                                 the result is that of some serial order of
                                                                 whole updates.
@@ -794,6 +810,9 @@ one chunk               XFER_RDYs of both legs that need it in  The chunk is fet
                                                                 and no second read is counted.
 one lane                COMMAND frames and the DATA frames of   COMMAND frames go only between bursts. The
                         bursts of the same leg                  order between them is free.
+a leg's transfer logic  accepted XFER_RDYs of several contexts  Each burst starts once a lane is free for it,
+                        that wait for a lane                    in a free order (the design starts the
+                                                                lowest-numbered context first).
 ======================= ======================================= ==============================================
 
 Resets
