@@ -54,13 +54,17 @@ staging buffer       32 entries of 1 KiB in four banks of 256 bits. A bank is
                      two 256x128 SRAMs side by side and serves one read or
                      one write a cycle. An entry is freed once both live legs
                      have copied it into their lane frame buffers.
-lane dispatcher      One per leg. It takes each XFER_RDY, keeps offset,
-                     remaining bytes and retries in the leg's progress table,
-                     and gives the burst to one lane of the leg, the lane
-                     already connected to that target if there is one. It
-                     cuts the burst into 1 KiB DATA frames over 16 frame
-                     slots, two for each lane buffer, and grants one staging
-                     read a cycle among the slots by round robin.
+receive intake       Parses the XFER_RDY and RESPONSE frames of every lane,
+                     checks each XFER_RDY against its context row, stores an
+                     accepted one in the leg's progress table and hands its
+                     burst to the leg's dispatcher (see Receive intake).
+lane dispatcher      One per leg. It gives each COMMAND frame and burst to a
+                     lane of the leg by the rule of the interface description
+                     (section Write flow), keeps offset and remaining bytes in the
+                     leg's progress table, and cuts the burst into 1 KiB DATA
+                     frames over 16 frame slots, two for each lane buffer. It
+                     grants one staging read a cycle among the slots by
+                     round robin.
 lane credit          At most one grant every four cycles for each lane, and
                      only with a free gearbox entry, counting grants still in
                      flight. Each lane buffer is written through a 256-to-64
@@ -88,10 +92,9 @@ Context release
 
 A received frame is matched to its command by the context in its tag alone,
 so a frame of an old command must never reach a later command in the same
-context. Such a frame can wait in the block for microseconds, behind an
-XFER_RDY that waits for its leg's slot to the transfer logic (see Receive
-intake). A lane's receive FIFO can hold four frames meanwhile, and the parser
-one more.
+context. At a release such a frame can still be in a lane's receive FIFO,
+which holds up to four frames, in the parser, in the intake or in the
+merger. A RESPONSE waits in the merger while completions are not taken.
 
 The context map therefore drains the receive path after every release, and
 after a free whose command a RESPONSE cut short. It picks no context until
@@ -116,33 +119,44 @@ Receive intake
 ~~~~~~~~~~~~~~
 
 Each lane's parser holds one decoded XFER_RDY or RESPONSE. RESPONSEs go
-straight to the merger. The intake handles XFER_RDYs and ends of bursts one
-job at a time. A job locks the context row, reads the command half, checks
-the XFER_RDY against the leg's row and writes the row back. It is handed to
-its leg's slot in the same cycle as that write. Each leg has one slot, which
-stays full until the dispatcher takes its XFER_RDY, and the dispatcher takes
-one only after it has found a lane for the one it holds.
+straight to the merger. The intake runs one job at a time, and every job
+locks its context row from the read to the write-back. Burst ends go first,
+then dispatches of accepted XFER_RDYs, then XFER_RDYs from the lanes in
+round robin.
 
-A job never waits for a full slot, because that wait can last as long as AXI
-reads are held, and it would stop the other leg and the drain after a
-release. When the slot is full, the job writes back only a new start tick
-for the leg and parks the XFER_RDY:
+An XFER_RDY job reads the command half and checks the XFER_RDY against the
+leg's row. An accepted XFER_RDY is written into the leg's progress entry
+(offset, length and transfer tag) while the row is locked, the row goes back
+with the leg in LEG_DATA, and the context is marked in a 256-bit map of the
+leg. One place for each context and leg is enough, because a target keeps at
+most one XFER_RDY of a command outstanding and the leg accepts the next only
+after the previous burst's last frame is handed to a lane. Every XFER_RDY
+therefore leaves its lane as soon as the intake reaches it, so a waiting
+burst never stops a lane's RRDY credit or the frames behind it, and a
+release's drain never waits for AXI reads.
 
-* The first parked XFER_RDY of a leg moves into that leg's held register,
-  which frees its lane.
-* Any further one stays at the head of its lane, and the lane is skipped
-  until the slot empties or the next tick.
+A dispatch job runs while the leg's slot to the dispatcher is empty. It takes
+the lowest context in the leg's map, reads the command half and loads the
+slot with the host address, byte count and target if the leg is still in
+LEG_DATA, and it writes nothing back. The dispatcher holds one burst and
+takes the next from the slot once it has found a lane for the one it holds.
+It reads the offset, length and tag back from the progress entry when the
+lane takes the burst. The map gives no bound on the wait of a high
+context's burst under sustained load of lower ones, and such a burst never
+times out, because a leg in LEG_DATA is not timed.
 
-A parked XFER_RDY is tried again when its slot empties, the held one ahead
-of the lanes, and at every tick of the supervisor's timer, so its leg's
-XFER_RDY timeout keeps restarting. A lane holds its frames in order, so a
-RESPONSE behind an XFER_RDY parked at the head of its lane waits too. The two
-held registers of 72 bits (context, transfer tag, 24-bit offset and length),
-the eight lane flags and their control cost about 160 registers and 210
-cells, measured on ``9a07401`` in the record "Receive intake waits". A
-second held register per leg would move one more frame out of its lane, but
-it would cost about as much again, and the top has 430 cells left under its
-limit of 66,000.
+The dispatcher passes each burst end to the intake once the lane has taken
+the burst's last frame, and that lane takes no new burst until the intake
+has it. The intake holds one for each leg. Its job moves the leg to
+LEG_WAIT_XFER_RDY or LEG_WAIT_RESPONSE and starts the leg's timeout.
+
+A drop of a leg empties the leg's slot when the slot holds that context. The
+drop reaches the slot two cycles before the dispatcher, and a dispatch job
+keeps its row locked until the slot loads, so a dropped XFER_RDY is cleared
+either in the slot or in the dispatcher's held register. The context stays
+in the map, and its dispatch job later finds the leg no longer in LEG_DATA.
+A lane that is sending a frame of a dropped leg finishes that frame and cuts
+no more, and the fetch issues no queued read whose every leg is dropped.
 
 Partition units
 ~~~~~~~~~~~~~~~
@@ -190,18 +204,20 @@ memory             macros        organisation                   users
 ================== ============= ============================== ==============================
 contexts           2 x 256x128   256 rows of 256 bits, a        the splitter writes the
                                  command half and a run-time    command half, and the
-                                 half                           dispatcher, supervisor and
+                                 half                           intake, supervisor and
                                                                 merger share one arbitrated
                                                                 port to the run-time half
-progress           2 x 256x64    one per leg, 256 entries of    the dispatcher, by
-                                 offset, remaining and retries  read-modify-write
+progress           2 x 256x64    one per leg, 256 entries of    the dispatcher, which stores
+                                 offset, remaining bytes and    each accepted XFER_RDY and
+                                 transfer tag                   cuts frames by
+                                                                read-modify-write
 staging            8 x 256x128   four banks of 256 x 256 bits   fetch writes, dispatcher reads
 lane frame buffers 8 x 256x64    one per lane, two 1 KiB        gearbox writes, feeder reads
                                  payloads, no headers
 ================== ============= ============================== ==============================
 
-The run-time half holds each leg's target port transfer tag, the leg states
-and start times, and the first RESPONSE status. The arbiter on its port holds
+The run-time half holds each leg's state, next offset, start time, status and
+SCSI status, and the context's start time. The arbiter on its port holds
 off every other access to a row from the read of a read-modify-write until
 its write-back, so updates by the three units never interleave on one row.
 
@@ -212,9 +228,13 @@ an odd cycle waits one cycle. The read data arrives in stage two, where it is
 compared with the accesses in stages three and four and replaced by the value
 of the youngest older access to the same context. Because accesses start
 only on even cycles, only stage four can hold such an access, and the design
-needs only the bypass from stage four. Each leg needs about ten accesses in the 469
-core_clk cycles (447 ns) in which each of its lanes sends one frame, so
-starting only on even cycles costs no throughput.
+needs only the bypass from stage four. A store of an accepted XFER_RDY writes
+the entry in stage one in place of the read and goes no further. No access to
+its context is in the pipeline then, because the leg has no burst of that
+context. Each leg needs at most about twelve accesses in the 469 core_clk
+cycles (447 ns) in which each of its lanes sends one frame (a cut for each
+frame, and a store and a start for each burst of 1 KiB), so starting only on
+even cycles costs no throughput.
 
 Clocks and modes
 ----------------
@@ -457,7 +477,7 @@ Pins and layers
 ~~~~~~~~~~~~~~~
 
 Each partition has its clock, reset, core-side, ring and scan pins on its
-north edge (about 210 pins on 66 um) and its PHY pins on its south edge (77
+north edge (about 275 pins on 66 um) and its PHY pins on its south edge (77
 pins), in lane order. The partitions route on M1 to M5 and keep their supply
 on M5. The top routes on M1 to M7, and M8 and M9 carry only its power mesh.
 The pass-through crosses the partitions on M6 and M7, with its long runs on
@@ -598,10 +618,62 @@ resets             each reset alone in mid-traffic, with an access in the
                    phases of ring_clk
 axi_error          AXI error responses on chosen beats
 late_response      a RESPONSE and an XFER_RDY that arrive after their leg
-                   timed out, and a new command in the same context
+                   timed out, and a new command in the same context. A
+                   release's drain must end while AXI reads are held.
 burst_cut          one burst cut back to back so the progress pipeline sees
                    accesses to one context on successive even cycles
+connected_target   a target that opens lane 6 and keeps the connection, with
+                   an idle time of 60,000 cycles on every lane. The COMMAND
+                   frame of a write to that target must go on lane 6.
+target_table       node 0 register 0x11 after power-on, then every word of the
+                   target table at reset and read back after a write
+held_xfer_rdys     seven writes whose targets hold their XFER_RDYs until every
+                   COMMAND frame is ACKed, with AXI data held for 20 us and an
+                   XFER_RDY timeout of two ticks. Every write must complete
+                   GOOD.
+ended_leg          an XFER_RDY still in the transfer logic when its write ends
+                   by early RESPONSEs, and again by a read error. No AXI read
+                   or DATA frame of the write may follow, a chunk read twice
+                   must be counted, and the next write in the context must
+                   send its own data.
+long_frames        an XFER_RDY with three payload dwords and RESPONSEs with two
+                   and six, each taken or counted in register 0x09
+credit_stall       twelve writes of 2 KiB in random XFER_RDYs, targets
+                   that keep eight RRDYs granted and send DONE as soon as they
+                   are idle. Any BREAK from a lane fails the run.
 ================== ===========================================================
+
+The bench has twelve runs. Each of the last six tests follows another in
+the same run, from a power-on reset of its own: connected_target after
+rejects, target_table after nak_timeout, held_xfer_rdys after backpressure,
+ended_leg after axi_error, long_frames after late_response and credit_stall
+after burst_cut.
+
+The partition benches (``tb/lane_*_tb.sv``), run by ``make lane-benches``,
+drive one partition from models of its core side and of the far side:
+
+==================== =========================================================
+bench                what it drives and checks
+==================== =========================================================
+lane_cut_frame       a receive reset or link drop at six points of the lane's
+                     DATA frame, with and without a far-side frame awaiting
+                     its ACK. The frame must end with EOF within 1 us and be
+                     reported ABORTED, with no primitive but ALIGN inside it,
+                     and no ACK or NAK may answer the frame that the reset
+                     dropped.
+lane_done_rrdy       DONE from the far side while the lane's receive FIFO is
+                     empty, full, or has just had a frame answered. No RRDY
+                     may leave the lane after DONE has reached it.
+lane_ring_reset      a ring reset while frames await ACK and while an OPEN
+                     awaits its answer, with one lane_clk edge forced to see
+                     a mix of old and new setting bits, as the crossing's
+                     skew can give in silicon. Written and reset settings
+                     must each apply, and no ACK_TIMEOUT, RETRIES_EXHAUSTED
+                     or BREAK may come without a cause on the link.
+lane_reject_reset    a receive reset 0 to 12.4 ns after a permanent
+                     OPEN_REJECT, in 32 steps. Every frame must get one
+                     status, in order, and only after its OPEN is answered.
+==================== =========================================================
 
 The rate-switch test is a testbench of its own. It switches each lane between
 rates under traffic while the other lanes run. It passes only if no lane_clk
