@@ -59,10 +59,10 @@ leaves every context quarantined until firmware releases it through register
 was carrying. Release a context only once its targets have dropped the old
 command. After each release the block takes no command until frames already
 inside it have been dropped, as the interface description (section Contexts)
-states. That can need completions to be taken and AXI reads to be answered,
-so hold neither until a command is taken. Reset the AXI interconnect only with the power-on reset. The
-block counts the read beats it is still owed across a core reset alone and
-discards them afterwards.
+states. That can need completions to be taken, so do not hold them until a
+command is taken. Reset the AXI interconnect only with the power-on reset.
+The block counts the read beats it is still owed across a core reset alone
+and discards them afterwards.
 
 AXI
 ---

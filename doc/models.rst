@@ -140,7 +140,9 @@ The dispatcher model leaves out the second leg's progress SRAM, which is the
 same and separate, the 16 frame slots and their round robin, AXI latency and
 errors, bursts that start or end inside a chunk, leg failures (after which
 only the live leg counts), more than one row, and the splitter's initial
-write of the run-time half.
+write of the run-time half. It also leaves out the store of an accepted
+XFER_RDY, which writes its progress entry in stage one while no access to
+that context is in the pipeline.
 
 Results
 -------
