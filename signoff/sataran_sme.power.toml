@@ -1,5 +1,5 @@
 # Bumps of 16.0 um at a 50.0 um pitch for each rail, as feed points on the M9 straps.
 # flow/sataran_sme/pdn.tcl writes this file with the floorplan; do not edit it.
 [power]
-sources.VDD = [["M9", 9.560, 10.430], ["M9", 20.360, 10.430], ["M9", 63.560, 10.430], ["M9", 117.560, 10.430], ["M9", 160.760, 10.430], ["M9", 171.560, 10.430], ["M9", 214.760, 10.430], ["M9", 257.960, 10.430], ["M9", 268.760, 10.430], ["M9", 311.960, 10.430], ["M9", 322.760, 10.430], ["M9", 365.960, 10.430], ["M9", 409.160, 10.430], ["M9", 419.960, 10.430], ["M9", 463.160, 10.430], ["M9", 517.160, 10.430], ["M9", 9.560, 60.430], ["M9", 20.360, 60.430], ["M9", 63.560, 60.430], ["M9", 117.560, 60.430], ["M9", 160.760, 60.430], ["M9", 171.560, 60.430], ["M9", 214.760, 60.430], ["M9", 257.960, 60.430], ["M9", 268.760, 60.430], ["M9", 311.960, 60.430], ["M9", 322.760, 60.430], ["M9", 365.960, 60.430], ["M9", 409.160, 60.430], ["M9", 419.960, 60.430], ["M9", 463.160, 60.430], ["M9", 517.160, 60.430], ["M9", 9.560, 110.430], ["M9", 20.360, 110.430], ["M9", 63.560, 110.430], ["M9", 117.560, 110.430], ["M9", 160.760, 110.430], ["M9", 171.560, 110.430], ["M9", 214.760, 110.430], ["M9", 257.960, 110.430], ["M9", 268.760, 110.430], ["M9", 311.960, 110.430], ["M9", 322.760, 110.430], ["M9", 365.960, 110.430], ["M9", 409.160, 110.430], ["M9", 419.960, 110.430], ["M9", 463.160, 110.430], ["M9", 517.160, 110.430], ["M9", 9.560, 160.430], ["M9", 20.360, 160.430], ["M9", 63.560, 160.430], ["M9", 117.560, 160.430], ["M9", 160.760, 160.430], ["M9", 171.560, 160.430], ["M9", 214.760, 160.430], ["M9", 257.960, 160.430], ["M9", 268.760, 160.430], ["M9", 311.960, 160.430], ["M9", 322.760, 160.430], ["M9", 365.960, 160.430], ["M9", 409.160, 160.430], ["M9", 419.960, 160.430], ["M9", 463.160, 160.430], ["M9", 517.160, 160.430], ["M9", 9.560, 210.430], ["M9", 20.360, 210.430], ["M9", 63.560, 210.430], ["M9", 117.560, 210.430], ["M9", 160.760, 210.430], ["M9", 171.560, 210.430], ["M9", 214.760, 210.430], ["M9", 257.960, 210.430], ["M9", 268.760, 210.430], ["M9", 311.960, 210.430], ["M9", 322.760, 210.430], ["M9", 365.960, 210.430], ["M9", 409.160, 210.430], ["M9", 419.960, 210.430], ["M9", 463.160, 210.430], ["M9", 517.160, 210.430]]
-sources.VSS = [["M9", 36.560, 10.430], ["M9", 47.360, 10.430], ["M9", 90.560, 10.430], ["M9", 133.760, 10.430], ["M9", 144.560, 10.430], ["M9", 187.760, 10.430], ["M9", 241.760, 10.430], ["M9", 284.960, 10.430], ["M9", 295.760, 10.430], ["M9", 338.960, 10.430], ["M9", 392.960, 10.430], ["M9", 436.160, 10.430], ["M9", 446.960, 10.430], ["M9", 490.160, 10.430], ["M9", 533.360, 10.430], ["M9", 544.160, 10.430], ["M9", 36.560, 60.430], ["M9", 47.360, 60.430], ["M9", 90.560, 60.430], ["M9", 133.760, 60.430], ["M9", 144.560, 60.430], ["M9", 187.760, 60.430], ["M9", 241.760, 60.430], ["M9", 284.960, 60.430], ["M9", 295.760, 60.430], ["M9", 338.960, 60.430], ["M9", 392.960, 60.430], ["M9", 436.160, 60.430], ["M9", 446.960, 60.430], ["M9", 490.160, 60.430], ["M9", 533.360, 60.430], ["M9", 544.160, 60.430], ["M9", 36.560, 110.430], ["M9", 47.360, 110.430], ["M9", 90.560, 110.430], ["M9", 133.760, 110.430], ["M9", 144.560, 110.430], ["M9", 187.760, 110.430], ["M9", 241.760, 110.430], ["M9", 284.960, 110.430], ["M9", 295.760, 110.430], ["M9", 338.960, 110.430], ["M9", 392.960, 110.430], ["M9", 436.160, 110.430], ["M9", 446.960, 110.430], ["M9", 490.160, 110.430], ["M9", 533.360, 110.430], ["M9", 544.160, 110.430], ["M9", 36.560, 160.430], ["M9", 47.360, 160.430], ["M9", 90.560, 160.430], ["M9", 133.760, 160.430], ["M9", 144.560, 160.430], ["M9", 187.760, 160.430], ["M9", 241.760, 160.430], ["M9", 284.960, 160.430], ["M9", 295.760, 160.430], ["M9", 338.960, 160.430], ["M9", 392.960, 160.430], ["M9", 436.160, 160.430], ["M9", 446.960, 160.430], ["M9", 490.160, 160.430], ["M9", 533.360, 160.430], ["M9", 544.160, 160.430], ["M9", 36.560, 210.430], ["M9", 47.360, 210.430], ["M9", 90.560, 210.430], ["M9", 133.760, 210.430], ["M9", 144.560, 210.430], ["M9", 187.760, 210.430], ["M9", 241.760, 210.430], ["M9", 284.960, 210.430], ["M9", 295.760, 210.430], ["M9", 338.960, 210.430], ["M9", 392.960, 210.430], ["M9", 436.160, 210.430], ["M9", 446.960, 210.430], ["M9", 490.160, 210.430], ["M9", 533.360, 210.430], ["M9", 544.160, 210.430]]
+sources.VDD = [["M9", 20.360, 11.375], ["M9", 74.360, 11.375], ["M9", 117.560, 11.375], ["M9", 128.360, 11.375], ["M9", 171.560, 11.375], ["M9", 214.760, 11.375], ["M9", 225.560, 11.375], ["M9", 268.760, 11.375], ["M9", 279.560, 11.375], ["M9", 322.760, 11.375], ["M9", 365.960, 11.375], ["M9", 376.760, 11.375], ["M9", 419.960, 11.375], ["M9", 473.960, 11.375], ["M9", 517.160, 11.375], ["M9", 527.960, 11.375], ["M9", 20.360, 61.375], ["M9", 74.360, 61.375], ["M9", 117.560, 61.375], ["M9", 128.360, 61.375], ["M9", 171.560, 61.375], ["M9", 214.760, 61.375], ["M9", 225.560, 61.375], ["M9", 268.760, 61.375], ["M9", 279.560, 61.375], ["M9", 322.760, 61.375], ["M9", 365.960, 61.375], ["M9", 376.760, 61.375], ["M9", 419.960, 61.375], ["M9", 473.960, 61.375], ["M9", 517.160, 61.375], ["M9", 527.960, 61.375], ["M9", 20.360, 111.375], ["M9", 74.360, 111.375], ["M9", 117.560, 111.375], ["M9", 128.360, 111.375], ["M9", 171.560, 111.375], ["M9", 214.760, 111.375], ["M9", 225.560, 111.375], ["M9", 268.760, 111.375], ["M9", 279.560, 111.375], ["M9", 322.760, 111.375], ["M9", 365.960, 111.375], ["M9", 376.760, 111.375], ["M9", 419.960, 111.375], ["M9", 473.960, 111.375], ["M9", 517.160, 111.375], ["M9", 527.960, 111.375], ["M9", 20.360, 161.375], ["M9", 74.360, 161.375], ["M9", 117.560, 161.375], ["M9", 128.360, 161.375], ["M9", 171.560, 161.375], ["M9", 214.760, 161.375], ["M9", 225.560, 161.375], ["M9", 268.760, 161.375], ["M9", 279.560, 161.375], ["M9", 322.760, 161.375], ["M9", 365.960, 161.375], ["M9", 376.760, 161.375], ["M9", 419.960, 161.375], ["M9", 473.960, 161.375], ["M9", 517.160, 161.375], ["M9", 527.960, 161.375], ["M9", 20.360, 211.375], ["M9", 74.360, 211.375], ["M9", 117.560, 211.375], ["M9", 128.360, 211.375], ["M9", 171.560, 211.375], ["M9", 214.760, 211.375], ["M9", 225.560, 211.375], ["M9", 268.760, 211.375], ["M9", 279.560, 211.375], ["M9", 322.760, 211.375], ["M9", 365.960, 211.375], ["M9", 376.760, 211.375], ["M9", 419.960, 211.375], ["M9", 473.960, 211.375], ["M9", 517.160, 211.375], ["M9", 527.960, 211.375]]
+sources.VSS = [["M9", 47.360, 11.375], ["M9", 90.560, 11.375], ["M9", 101.360, 11.375], ["M9", 144.560, 11.375], ["M9", 155.360, 11.375], ["M9", 198.560, 11.375], ["M9", 241.760, 11.375], ["M9", 252.560, 11.375], ["M9", 295.760, 11.375], ["M9", 349.760, 11.375], ["M9", 392.960, 11.375], ["M9", 403.760, 11.375], ["M9", 446.960, 11.375], ["M9", 490.160, 11.375], ["M9", 500.960, 11.375], ["M9", 544.160, 11.375], ["M9", 554.960, 11.375], ["M9", 47.360, 61.375], ["M9", 90.560, 61.375], ["M9", 101.360, 61.375], ["M9", 144.560, 61.375], ["M9", 155.360, 61.375], ["M9", 198.560, 61.375], ["M9", 241.760, 61.375], ["M9", 252.560, 61.375], ["M9", 295.760, 61.375], ["M9", 349.760, 61.375], ["M9", 392.960, 61.375], ["M9", 403.760, 61.375], ["M9", 446.960, 61.375], ["M9", 490.160, 61.375], ["M9", 500.960, 61.375], ["M9", 544.160, 61.375], ["M9", 554.960, 61.375], ["M9", 47.360, 111.375], ["M9", 90.560, 111.375], ["M9", 101.360, 111.375], ["M9", 144.560, 111.375], ["M9", 155.360, 111.375], ["M9", 198.560, 111.375], ["M9", 241.760, 111.375], ["M9", 252.560, 111.375], ["M9", 295.760, 111.375], ["M9", 349.760, 111.375], ["M9", 392.960, 111.375], ["M9", 403.760, 111.375], ["M9", 446.960, 111.375], ["M9", 490.160, 111.375], ["M9", 500.960, 111.375], ["M9", 544.160, 111.375], ["M9", 554.960, 111.375], ["M9", 47.360, 161.375], ["M9", 90.560, 161.375], ["M9", 101.360, 161.375], ["M9", 144.560, 161.375], ["M9", 155.360, 161.375], ["M9", 198.560, 161.375], ["M9", 241.760, 161.375], ["M9", 252.560, 161.375], ["M9", 295.760, 161.375], ["M9", 349.760, 161.375], ["M9", 392.960, 161.375], ["M9", 403.760, 161.375], ["M9", 446.960, 161.375], ["M9", 490.160, 161.375], ["M9", 500.960, 161.375], ["M9", 544.160, 161.375], ["M9", 554.960, 161.375], ["M9", 47.360, 211.375], ["M9", 90.560, 211.375], ["M9", 101.360, 211.375], ["M9", 144.560, 211.375], ["M9", 155.360, 211.375], ["M9", 198.560, 211.375], ["M9", 241.760, 211.375], ["M9", 252.560, 211.375], ["M9", 295.760, 211.375], ["M9", 349.760, 211.375], ["M9", 392.960, 211.375], ["M9", 403.760, 211.375], ["M9", 446.960, 211.375], ["M9", 490.160, 211.375], ["M9", 500.960, 211.375], ["M9", 544.160, 211.375], ["M9", 554.960, 211.375]]

@@ -1427,9 +1427,9 @@ module sme_tb;
     stale.release_held = 1;
     first_id = stale.id;
     issue(stale);
-    // Give each holder three writes, so XFER_RDYs of leg A park at the heads of its lanes and the late one waits
-    // behind them until the reads resume. A holder grants two bursts at a time, and frames behind a parked
-    // XFER_RDY are not tried, so any holder leg may end in XFER_RDY_TIMEOUT while the reads are held.
+    // Give each holder three writes, so that XFER_RDYs of leg A wait in the block while the reads are held and
+    // the late one arrives among them. A holder grants two bursts at a time. A holder leg may still end in
+    // XFER_RDY_TIMEOUT while the reads are held, which the interface description allows.
     for (int i = 0; i < 12; i++) begin
       c = env.new_cmd(holders[i % 4], 8 + holders[i % 4], 2048);
       c.allow_status(0, ST_XFER_RDY_TIMEOUT);
