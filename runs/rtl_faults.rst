@@ -78,10 +78,10 @@ After the mends
 
 On ``1632b23``, ``make bench`` passes twelve of twelve runs (``FIGURE
 lane_frame_cycles 266``) and ``make lane-benches`` four of four. Synthesis of
-the top gives 64,050 cells before layout, against 65,570 on ``d482342``,
-because the XFER_RDYs that waited in registers now wait in the progress
-SRAM; the partition grows from 21,028 to about 21,900 cells, most of it the
-112 synchronized setting bits.
+the top gives 64,752 cells, against 65,570 on ``d482342``, because the
+XFER_RDYs that waited in registers now wait in the progress SRAM; the
+partition grows from 21,028 to 22,342 cells, most of it the 112 synchronized
+setting bits and the far side's address crossing to core_clk.
 
 Not covered
 -----------
