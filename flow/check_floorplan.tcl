@@ -304,7 +304,7 @@ foreach index $chain_ports {
   }
   incr seen $length
   if {$node eq "" || [$node getName] ne "scan_in\[$index\]"} { lappend problems "chain $index broken" }
-  if {$last ne "" && [string match $sync_first_stage [$last getName]]} { lappend problems "chain $index ends on [$last getName]" }
+  if {$last ne "" && [string match $sync_first_stage [string map {\\ ""} [$last getName]]]} { lappend problems "chain $index ends on [$last getName]" }
   set functional [lsearch -all -inline -not [dict keys $clocks] ring_clk]
   if {[llength $functional] > 1 && ![string match *lane_clk* $functional]} {
     lappend problems "chain $index spans [join $functional {, }]"

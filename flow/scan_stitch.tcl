@@ -98,7 +98,8 @@ proc serpentine {insts band} {
 # A first synchronizer stage is named so, or reads another domain's flop straight
 proc first_sync_stage {inst} {
   global domain_of sync_first_stage
-  if {[string match $sync_first_stage [$inst getName]]} { return 1 }
+  # Names keep the backslashes that escape their brackets
+  if {[string match $sync_first_stage [string map {\\ ""} [$inst getName]]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   foreach iterm [$net getITerms] {
