@@ -9,7 +9,12 @@ clock-to-output with its derate, the Gray-pointer bound, staging bandwidth,
 the IR-drop split and the sign-off capacity. The budgets close, by arithmetic
 only. Every fault that they could show is listed below with its failing case.
 A second review of the fixed plan gave the cases S1 to S6. The plan and the
-interface description carry every fix.
+interface description carry every fix up to S6. Three later changes were
+reviewed in the same way: the receive intake that stores every accepted
+XFER_RDY in its progress entry and marks it in a map of the leg, the lane
+choice by the partition's connection report, and the lane settings that cross
+from ring_clk as whole words. They gave S7 to S10, whose fixes are not yet
+made.
 
 A serious finding breaks data, ordering or progress, or misses a sign-off
 target. A minor one is a gap in the plan with a local fix. The test column
@@ -134,16 +139,76 @@ S6   serious  A reset of one domain cleared that   A reset or stopped side keeps
               and the receive FIFO moved its
               pointer by a whole frame in normal
               traffic.
+S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready while it      none yet                   open
+              (targets 0 and 8) while its reads    holds a COMMAND frame or burst fails
+              are held, and its link then drops    that leg with LANE_RESET, as for its
+              for good. No frame of the burst is   aborted frames, and becomes idle. Rule 2
+              in the partition, so nothing is      then passes over a lane that has been
+              reported ABORTED, txf_ready stays    not ready at all since its last frame,
+              low and the lane stays busy. Leg A   busy or idle.
+              is in LEG_DATA and is not timed.
+              Write 1 also names target 0, and its
+              COMMAND frame waits for lane 0 under
+              rule 2 of the lane choice in the
+              leg's COMMAND queue, which holds one
+              frame, so cmd_ready stays low. Write
+              2 (targets 1 and 10) is still not
+              taken 22 us after the drop in an RTL
+              run.
+S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame or burst that waits for  none yet. The workload run open
+              sends on lanes 0 and 4. Write 1      a busy lane moves into a place of that   gives each target a single
+              names the same targets, and its      lane, one for each lane, so the leg's    write.
+              COMMAND frame waits under rule 2 of  queue and cmd_ready go on. The interface
+              the lane choice while lane 0 is      description then states the wait at the
+              busy. The leg's COMMAND queue holds  lane and not at the leg.
+              one frame and its dispatcher one
+              burst, and cmd_ready needs room in
+              both legs' queues. Write 2 (targets
+              1 and 9, 1 KiB) is therefore taken
+              27,300 core_clk cycles after it is
+              offered, while lanes 1 to 3 and 5 to
+              7 are idle (RTL run). A burst that
+              waits for a busy lane holds every
+              later burst of its leg in the same
+              way.
+S9   minor    A drop leaves the context marked in  A drop also clears the context in the    none yet                   open
+              the leg's map, and each such mark    dropped leg's map, so the map holds only
+              later costs a dispatch job of about  live legs and each mark loads the slot.
+              ten cycles, ahead of every lane's    A later command in the context marks it
+              XFER_RDY. 200 writes whose leg A     again when its XFER_RDY is accepted.
+              XFER_RDYs wait while reads are held,
+              each then ended by an early
+              RESPONSE, leave 200 marks, about
+              2,000 cycles in which no lane
+              XFER_RDY is taken. With an XFER_RDY
+              timeout of one or two ticks, a leg
+              whose target answered in time fails
+              with XFER_RDY_TIMEOUT, and the
+              intake's 1,024-cycle assertion
+              fails.
+S10  none     Lane settings from ring_clk. The     None needed.                             lane_ring_reset            \-
+              bits of one change arrive within
+              900 ps plus the skew of both trees,
+              under the lane_clk periods of 1,666
+              and 3,333 ps, so two agreeing
+              samples are never a mix, and a value
+              lasts a ring_clk cycle (10 ns), at
+              least two samples at 12G. A write
+              and a ring reset under traffic, a
+              lower limit loaded in mid-count, a
+              lane_clk pause in a rate switch and
+              a transmit reset alone were worked
+              through. None failed.
 ==== ======== ==================================== ======================================== ========================== ======
 
 Status
 ------
 
-Every finding is open. A finding is closed only when every run in its test
-column passes, the bench and timing runs in a sign-off run and the model runs
-under ``make model``, and its status here changes then. The model runs have
-been made on the models alone, and no model result has yet been compared with
-the RTL. The S1 fix is applied more widely than its failing case: a context is
+Every finding is open, and S10 records a change in which no case failed. A
+finding is closed only when every run in its test column passes, the bench
+and timing runs in a sign-off run and the model runs under ``make model``, and
+its status here changes then. The model runs have been made on the models
+alone, and no model result has yet been compared with the RTL. The S1 fix is applied more widely than its failing case: a context is
 quarantined whenever a leg ends without a RESPONSE after its COMMAND frame may
 have reached the target, as the interface description states under Contexts.
 
