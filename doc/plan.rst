@@ -153,8 +153,12 @@ LEG_WAIT_XFER_RDY or LEG_WAIT_RESPONSE and starts the leg's timeout.
 A drop of a leg empties the leg's slot when the slot holds that context. The
 drop reaches the slot two cycles before the dispatcher, and a dispatch job
 keeps its row locked until the slot loads, so a dropped XFER_RDY is cleared
-either in the slot or in the dispatcher's held register. The context stays
-in the map, and its dispatch job later finds the leg no longer in LEG_DATA.
+either in the slot or in the dispatcher's held register. The drop also
+clears the context from the leg's map, so the map holds only live legs and
+no dispatch job of a dead leg delays the lanes' XFER_RDYs. The drop reaches
+the map two cycles after the row write that ends the leg, so an entry taken
+in those cycles gives a dispatch job that finds the leg no longer in
+LEG_DATA and loads nothing.
 A lane that is sending a frame of a dropped leg finishes that frame and cuts
 no more, and the fetch issues no queued read whose every leg is dropped.
 

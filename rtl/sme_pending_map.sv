@@ -12,7 +12,10 @@ module sme_pending_map #(
 
   output logic                             pick_valid,
   output logic [INDEX_BITS-1:0]            pick_index,
-  input  logic                             take
+  input  logic                             take,
+
+  input  logic                             clear_valid,
+  input  logic [INDEX_BITS-1:0]            clear_index
 );
 
   localparam int GROUPS = SIZE / 16;
@@ -20,37 +23,55 @@ module sme_pending_map #(
 
   logic [SIZE-1:0]        pending;
   logic [SIZE-1:0]        set_mask;
-  logic [SIZE-1:0]        take_mask;
+  logic [SIZE-1:0]        remove_mask;
   logic [GROUP_BITS-1:0]  group_pick;
   logic [15:0]            group_bits;
-  logic                   take_pending;
-  logic [INDEX_BITS-1:0]  take_index;
+  logic                   pick_found;
+  logic                   clear_kept;
+  logic                   remove_pending;
+  logic [INDEX_BITS-1:0]  remove_index;
 
   // decode the updates
   always_comb begin
     set_mask = '0;
-    take_mask = '0;
+    remove_mask = '0;
     for (int port = 0; port < SETS; port++) begin
       if (set_valid[port]) begin
         set_mask[set_index[port]] = 1'b1;
       end
     end
-    take_mask[take_index] = take_pending;
+    remove_mask[remove_index] = remove_pending;
   end
 
-  // Clear a taken entry a cycle later, which keeps the taker's logic off
-  // the wide decode.
+  // A set wins over a clear of the same entry in the same cycle, because a
+  // lost entry is never served, while a kept one costs only a pick that its
+  // taker discards.
+  always_comb begin
+    clear_kept = clear_valid;
+    for (int port = 0; port < SETS; port++) begin
+      if (set_valid[port] && set_index[port] == clear_index) begin
+        clear_kept = 1'b0;
+      end
+    end
+  end
+
+  // Remove a taken or cleared entry a cycle later, which keeps the logic of
+  // the taker and the clearer off the wide decode. No pick is offered in
+  // the cycle of a clear, so a take never meets one and both share the
+  // decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_pending <= 1'b0;
+      remove_pending <= 1'b0;
     end else begin
-      take_pending <= take;
+      remove_pending <= take || clear_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      take_index <= pick_index;
+      remove_index <= pick_index;
+    end else if (clear_valid) begin
+      remove_index <= clear_index;
     end
   end
 
@@ -59,7 +80,7 @@ module sme_pending_map #(
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~take_mask) | set_mask;
+      pending <= (pending & ~remove_mask) | set_mask;
     end
   end
 
@@ -77,17 +98,18 @@ module sme_pending_map #(
   end
 
   // Pick the lowest entry of that group from the map as it stands. A taken
-  // entry still shows in the map for two cycles, so the pick is withheld
-  // for those cycles. A group that has just emptied gives no pick until the
-  // group choice catches up.
+  // or cleared entry still shows in the map for two cycles, so the pick is
+  // withheld for those cycles. A group that has just emptied gives no pick
+  // until the group choice catches up.
   assign group_bits = pending[group_pick*16 +: 16];
+  assign pick_valid = pick_found && !clear_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
+      pick_found <= 1'b0;
       pick_index <= '0;
     end else begin
-      pick_valid <= (|group_bits) && !take && !take_pending;
+      pick_found <= (|group_bits) && !take && !clear_valid && !remove_pending;
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
         if (group_bits[bit_index]) begin
           pick_index <= {group_pick, 4'(bit_index)};

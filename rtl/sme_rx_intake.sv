@@ -279,21 +279,24 @@ module sme_rx_intake
   // Every accepted XFER_RDY parks its context in a map of its leg, since
   // a target keeps at most one XFER_RDY of a command outstanding. A parked
   // XFER_RDY goes to the transfer logic once its leg's slot is empty. A
-  // drop leaves the context in the map, and the dispatch job then finds
-  // the leg no longer in LEG_DATA. An XFER_RDY accepted for a later
-  // command in the context shares the entry, which the job then serves.
+  // drop of the leg clears the context from the map, so no stale entry
+  // delays the lanes' XFER_RDYs. The drop reaches the map two cycles after
+  // the row write that ends the leg, so the dispatch job still checks that
+  // the leg is in LEG_DATA.
   for (genvar leg = 0; leg < 2; leg++) begin : g_park
     sme_pending_map #(
       .SIZE (CONTEXTS),
       .SETS (1)
     ) u_parked (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .set_valid  (park_set[leg]),
-      .set_index  (job_context),
-      .pick_valid (park_valid[leg]),
-      .pick_index (park_context[leg]),
-      .take       (park_take[leg])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .set_valid   (park_set[leg]),
+      .set_index   (job_context),
+      .pick_valid  (park_valid[leg]),
+      .pick_index  (park_context[leg]),
+      .take        (park_take[leg]),
+      .clear_valid (drop_valid && drop_legs[leg]),
+      .clear_index (drop_context)
     );
 
     assign park_set[leg] = job_wrote && !job_burst_done && job_leg == leg;
