@@ -218,7 +218,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rate12",
+      "+test=rate12,dropped_marks",
       "+test=rejects,connected_target",
       "+test=nak_timeout,target_table",
       "+test=crossed",

@@ -641,13 +641,19 @@ long_frames        an XFER_RDY with three payload dwords and RESPONSEs with two
 credit_stall       twelve writes of 2 KiB in random XFER_RDYs, targets
                    that keep eight RRDYs granted and send DONE as soon as they
                    are idle. Any BREAK from a lane fails the run.
+dropped_marks      200 writes whose XFER_RDYs on both legs are ACKed while
+                   five earlier writes fill each leg's transfer logic with
+                   their AXI data held. Each is then ended by early RESPONSEs
+                   before any of its data is sent. Once the reads resume,
+                   twelve new writes follow at an XFER_RDY timeout of one
+                   tick, and every one must complete GOOD.
 ================== ===========================================================
 
-The bench has twelve runs. Each of the last six tests follows another in
+The bench has twelve runs. Each of the last seven tests follows another in
 the same run, from a power-on reset of its own: connected_target after
 rejects, target_table after nak_timeout, held_xfer_rdys after backpressure,
-ended_leg after axi_error, long_frames after late_response and credit_stall
-after burst_cut.
+ended_leg after axi_error, long_frames after late_response, credit_stall
+after burst_cut and dropped_marks after rate12.
 
 The partition benches (``tb/lane_*_tb.sv``), run by ``make lane-benches``,
 drive one partition from models of its core side and of the far side:

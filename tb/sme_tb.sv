@@ -1869,6 +1869,157 @@ module sme_tb;
     wait_all(35000);
   endtask
 
+  task automatic test_dropped_marks();
+    bench_cmd holders[$];
+    bench_cmd ended[$];
+    bench_cmd c;
+    ring_request idle_writes[8];
+    int contexts[int];
+    int pending;
+    int waited;
+    int count = 200;
+    int gap = 40;
+    void'($value$plusargs("dropped_writes=%d", count));
+    void'($value$plusargs("command_gap=%d", gap));
+    $display("CHECK: %0d writes end by early RESPONSEs with their XFER_RDYs ACKed but not served, then new writes",
+             count);
+    $display("CHECK: at an XFER_RDY timeout of one tick, with targets that answer at once, all complete GOOD");
+    env.stop_on_error = 1;
+    foreach (env.targets[i]) begin
+      env.targets[i].xfer_delay_ns = 0;
+      env.targets[i].max_bursts = 80;
+    end
+    env.max_outstanding = 256;
+
+    // Keep every connection open, so that COMMAND frames to one target follow each other on its lane
+    for (int n = 0; n < 8; n++)
+      idle_writes[n] = ring_post(n + 1, 8'h03, 1, 60000);
+    foreach (idle_writes[n]) begin
+      ring_wait(idle_writes[n]);
+      if (!idle_writes[n].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 03", n + 1));
+    end
+
+    // Five holder writes on targets 0 and 8 send their COMMAND frames first and their XFER_RDYs together, while
+    // the read data is held. Their bursts then fill each leg's lane, transfer logic and slot, so that no later
+    // burst is taken from the leg's map until the reads resume.
+    env.r_hold_from_ns = $realtime;
+    env.r_hold_until_ns = 1.0e9;
+    env.targets[0].hold_xfer_commands = 10;
+    env.targets[8].hold_xfer_commands = 10;
+    for (int i = 0; i < 5; i++) begin
+      c = env.new_cmd(0, 8, 64);
+      holders.push_back(c);
+      issue(c);
+    end
+    for (waited = 0; waited < 5000; waited += 10) begin
+      #10;
+      pending = 0;
+      foreach (holders[k])
+        if (holders[k].xfer_rdys_acked[0] == 0 || holders[k].xfer_rdys_acked[1] == 0)
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d holder writes still without both XFER_RDYs after 5 us", pending));
+      return;
+    end
+    #500;
+    $display("%0t: %0d holder writes wait for their read data", $realtime, holders.size());
+
+    // Offer these writes up to 40 cycles apart. Offered back to back, they make an assertion in the supervisor fail
+    // before any write ends, a separate case that +command_gap=0 repeats.
+    env.cmd_gap_max = gap;
+    for (int i = 0; i < count; i++) begin
+      c = env.new_cmd(1 + i % 3, 9 + i % 3, 4 * env.rand_gen.range(1, 64));
+      c.response_after_ns = '{1.0e9, 1.0e9};
+      c.no_late_data = 1;
+      ended.push_back(c);
+      issue(c);
+    end
+    for (waited = 0; waited < 20000; waited += 100) begin
+      #100;
+      pending = 0;
+      foreach (ended[k])
+        if (!ended[k].taken || ended[k].xfer_rdys_acked[0] == 0 || ended[k].xfer_rdys_acked[1] == 0)
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d of %0d writes not taken or without both XFER_RDYs after 20 us", pending,
+                          ended.size()));
+      return;
+    end
+    #500;
+
+    // end each of them by RESPONSEs on both legs
+    $display("%0t: %0d writes hold XFER_RDYs on both legs, each now ended by two RESPONSEs", $realtime,
+             ended.size());
+    foreach (ended[k])
+      for (int leg = 0; leg < 2; leg++) begin
+        target_cmd tc = env.targets[leg ? ended[k].target_b : ended[k].target_a].find(16'(ended[k].context_id));
+        if (tc == null)
+          env.error($sformatf("write %0d: target of leg %s holds no command in context %0d", ended[k].id,
+                              leg ? "B" : "A", ended[k].context_id));
+        else
+          tc.early_response_ns = $realtime;
+      end
+    for (waited = 0; waited < 10000; waited += 100) begin
+      #100;
+      pending = 0;
+      foreach (ended[k])
+        if (!ended[k].completed)
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d of %0d writes not completed 10 us after their RESPONSEs", pending, ended.size()));
+      return;
+    end
+
+    // Each write must have had a context of its own and sent no DATA, so each leg ended with its XFER_RDY unserved.
+    foreach (ended[k]) begin
+      contexts[ended[k].context_id] = 1;
+      if (ended[k].bursts_with_data[0] + ended[k].bursts_with_data[1] > 0)
+        env.error($sformatf("write %0d: DATA sent before its RESPONSEs", ended[k].id));
+    end
+    if (contexts.num() != ended.size())
+      env.error($sformatf("the %0d ended writes used only %0d contexts", ended.size(), contexts.num()));
+    else
+      env.note_check("ended writes in contexts of their own");
+    $display("%0t: %0d writes ended in %0d contexts, none sent DATA", $realtime, ended.size(), contexts.num());
+
+    // let the reads go at a timeout of one tick
+    set_timeouts(1, 16);
+    env.cmd_gap_max = 0;
+    env.r_hold_until_ns = $realtime;
+    $display("%0t: XFER_RDY timeout one tick, reads resume", $realtime);
+
+    // The last holder burst has left the leg's transfer logic once its data reaches the target.
+    for (waited = 0; waited < 5000; waited += 10) begin
+      #10;
+      pending = 0;
+      foreach (holders[k])
+        if (!holders[k].data_done[0] || !holders[k].data_done[1])
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d holder writes still without all their data 5 us after the reads resumed", pending));
+      return;
+    end
+
+    // new writes whose targets answer at once
+    $display("%0t: holder data sent, 12 new writes", $realtime);
+    for (int i = 0; i < 12; i++)
+      issue(env.new_cmd(1 + i % 3, 9 + i % 3, 512));
+    wait_all(15000);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -1901,6 +2052,7 @@ module sme_tb;
       "ended_leg":     return 60000;
       "credit_stall":  return 110000;
       "held_xfer_rdys": return 45000;
+      "dropped_marks": return 25000;
       default:         return 400000;
     endcase
   endfunction
@@ -2033,6 +2185,7 @@ module sme_tb;
       "ended_leg":        test_ended_leg();
       "credit_stall":     test_credit_stall();
       "held_xfer_rdys":   test_held_xfer_rdys();
+      "dropped_marks":    test_dropped_marks();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
