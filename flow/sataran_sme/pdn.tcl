@@ -12,6 +12,42 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
+
+# Add an M5 strap pair at each row end that lies far from the regular pairs
+# Rows beside the partitions and SRAMs end wherever the keep-out falls, up
+# to 5 um of 18 nm rail from the last strap. The core_clk buffers at the
+# channel mouths drew their current over that rail, which put the worst
+# static drop there. Pairs closer than a micron and a half share one.
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set first_pair [expr {$core_left + 1.0}]
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_ends [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
+}
+set row_feeds {}
+foreach span [dict keys $row_ends] {
+  lassign $span left right
+  set low [expr {int(ceil(($left - $first_pair) / $m5_pitch))}]
+  set high [expr {int(floor(($right - $first_pair) / $m5_pitch))}]
+  if {$high < $low} {
+    lappend row_feeds [expr {($left + $right) / 2.0}]
+    continue
+  }
+  if {$first_pair + $low * $m5_pitch - $left > $rail_reach} { lappend row_feeds [expr {$left + 1.0}] }
+  if {$right - $first_pair - $high * $m5_pitch > $rail_reach} { lappend row_feeds [expr {$right - 1.0}] }
+}
+set feed_pairs {}
+foreach x [lsort -real $row_feeds] {
+  if {[llength $feed_pairs] && $x - [lindex $feed_pairs end] < 1.5} { continue }
+  lappend feed_pairs $x
+}
+foreach x $feed_pairs {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset [format %.3f [expr {$x - $core_left}]] -number_of_straps 1
+}
+puts "power grid: [llength $feed_pairs] M5 pairs added at row ends, x = [join [lmap x $feed_pairs {format %.2f $x}] {, }] um"
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
@@ -25,7 +61,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply pins
-define_pdn_grid -name sram -macro -cells {fakeram_.*} -halo $macro_halo
+# The grid's halo stays inside the rows' keep-out, so the regular straps
+# still cross the first rail beside each SRAM.
+define_pdn_grid -name sram -macro -cells {fakeram_.*} -halo $sram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

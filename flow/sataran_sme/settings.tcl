@@ -52,6 +52,12 @@ set mesh_width 1.6
 set mesh_pitch 10.8
 set bump_pitch 50.0
 set bump_pad 16.0
+# The SRAM grid's halo is half a micron inside the rows' keep-out. At the
+# full 2 um, the first rail above each 42 um SRAM lay on the halo's edge and
+# got no via up over 27 um.
+set sram_grid_halo 1.5
+# Longest M2 rail from a row end to its nearest strap before a pair is added
+set rail_reach 3.0
 
 # placement
 set place_density 0.65
