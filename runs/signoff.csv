@@ -14,16 +14,16 @@ sataran_sme,synth_cells,65570
 sataran_sme,timed_endpoints,154728
 sataran_sme,wire_length_um,2.31142e+06
 sme_lane,bench_lane_frame_cycles,266
-sme_lane,cell_area_um2,4736.39
-sme_lane,core_area_um2,4903.84
-sme_lane,die_area_um2,5220.98
-sme_lane,excepted_endpoints,10286
+sme_lane,cell_area_um2,5024.46
+sme_lane,core_area_um2,5236.38
+sme_lane,die_area_um2,5563.9
+sme_lane,excepted_endpoints,10828
 sme_lane,exceptions,39
-sme_lane,hold_slack_ns,0.016619
+sme_lane,hold_slack_ns,0.012715
 sme_lane,max_delays_ns,0.9
 sme_lane,period_ns,0.952
-sme_lane,power_mw,7.16814
-sme_lane,setup_slack_ns,0.024845
-sme_lane,synth_cells,21028
-sme_lane,timed_endpoints,37890
-sme_lane,wire_length_um,131334
+sme_lane,power_mw,7.31955
+sme_lane,setup_slack_ns,0.098405
+sme_lane,synth_cells,22342
+sme_lane,timed_endpoints,41130
+sme_lane,wire_length_um,144803

@@ -367,3 +367,67 @@ Excerpts::
 The survivors are the five of the runs before the fix (2, 5, 18, 20, 21).
 The top's levels check needs a passing partition run, which this is not.
 The top of run 47 has had no whole run.
+
+Whole runs on the partition of the mended RTL
+---------------------------------------------
+
+The RTL faults of ``runs/rtl_faults.rst`` changed the partition: a frame cut
+by a receive reset is ended on the wire, no RRDY follows a received DONE,
+longer frames are forwarded in part, the lane settings cross as whole words
+and the partition reports a connection to the address that the top asks
+about. It grew from 21,028 to 22,342 synthesized cells and its outline from
+56.4 x 92.6 um to 57.5 x 94.5 um.
+
+The first whole run, on run 53 (``signoff run signoff/sme_lane.toml -j 4
+--record`` from a checkout of ``1632b23``), ended ``SIGNOFF FAIL`` with 23
+checks passed. It failed two checks that the flow and the constraints had
+left open::
+
+    fail synchroniser/lane_ready: u_registers.snapshot_request to u_lane_sync.stage[0][0]: stage 1 of 2 (u_lane_sync.stage[0][0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[2], u_lane_sync.stage[1][0]
+    fail read/func24: constraints/sme_lane.ports.sdc:13, constraints/sme_lane.ports.sdc:14: set_input_delay not allowed on output port 'lst_target_connected'
+
+The scan stitch matched first synchronizer stages by name, but the names in
+the database keep the backslashes that escape their brackets, so the
+pattern never matched and chain 2 ended on a first stage. The stitch and the
+floorplan check now remove the escapes before matching (``d5e9745``); the
+check failed on the run 53 partition (``chain 2 ends on
+u_lane_sync.stage\[0\]\[0\]$_SDFF_PP0_``) and passes on the rebuilt one. The
+port list ``lst_target*`` also matched the output ``lst_target_connected``;
+it now names ``lst_target[*]`` (``64bcf4c``), and a run of ``sdc`` alone on
+the rebuilt partition passed 36 of 36.
+
+The second whole run, on run 54 (``-j 6 --record`` from a checkout of
+``11a527e``, in a folder of its own that held a copy of the build), ended
+``SIGNOFF OPEN`` in 28 minutes: 25 checks passed and only the mutant score
+is open.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+size                  pass     22,340 cells
+bench                 pass     12 runs, lane_frame_cycles 266, 95 s of simulation
+coverage              pass     lines 94.9%, branches 92.8%
+gatesim               pass     24 of 24 runs
+slack                 pass     setup +98.4 ps at SS, hold +12.7 ps at FF, every mode
+clocks                pass     worst clock pin slew 28.4 ps at TT
+crossings, sdc        pass     17 of 17, 36 of 36
+ir                    pass     VDD 0.143%, VSS 0.172% against 0.75%
+drc, lvs, routing     pass
+equiv, rtl            pass
+mutants               open     24 of 30 (26 needed); control 16 of 20 passes
+===================== ======== ===============================================================
+
+Excerpts::
+
+    pass setup/func24/SS: 0.098405 ns (at least 0), txf_valid to u_core.discard$_DFFE_PP_/D
+    pass hold/func24/FF: 0.012715 ns (at least 0), u_connection.slot_stamp[2][3]$_DFFE_PP_/QN to u_connection.slot_stamp[4][7]$_DFFE_PP_/SI
+    pass drop/VSS: 0.172 % (at most 0.75), 1.2 mV at clkbuf_leaf_142__06758_ (56.376, 9.72)
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN sme_lane (not signed off): 25 passed; open: mutants
+
+Five survivors are those of the earlier runs (2, 5, 19, 21 and 22 in this
+draw). The sixth, 17, inverts the acknowledge of the new mailbox that brings
+the far side's address to core_clk; ``signoff/pending`` has the reading of
+each. The bench's runs take 95 s of simulation against the 40 s that keeps
+gatesim and mutants short, after the seven new tests. The top's levels
+check needs a passing partition run, which this is not.
