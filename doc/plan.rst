@@ -519,7 +519,15 @@ floorplan. Each partition carries its own grid up to M5, and the top drops
 via stacks from M8 to the partition's M5 straps between the pass-through
 tracks. The static IR-drop limit of 3% per rail is shared as 0.75% inside a
 partition and 2.25% in the top, because the drops of the two levels add at
-every partition cell. For the IR analysis each ``fakeram_256x128`` counts
+every partition cell.
+
+The top's cells draw their current along 18 nm M1 and M2 rails to M5 strap
+pairs at a 5.4 um pitch. Where a row ends beside a partition, an SRAM or
+the core edge more than 3 um from the nearest pair, the grid adds a pair
+one micron inside the row end, so no cell lies more than about 3 um of rail
+from a strap. The clock trunk's buffers at the channel mouths depend on
+this. The SRAM grid's halo is 1.5 um, inside the rows' 2 um keep-out, so
+the first rail beside each SRAM also reaches its straps. For the IR analysis each ``fakeram_256x128`` counts
 4 mW and each ``fakeram_256x64`` counts 2.5 mW, 65 mW for all 20. Those
 figures rest on the SRAMs' typical-only models, so the IR results are
 estimates.
