@@ -64,6 +64,8 @@ module sme_fetch
 
   localparam int ENTRIES = 32;
   localparam int RECORDS = 4;
+  localparam int BEAT_SLOTS = 3;
+  localparam int CHUNK_BEATS = 32;
 
   // inputs registered beside the fetch
   logic                         drop_valid;
@@ -187,13 +189,16 @@ module sme_fetch
   logic [1:0][4:0]              queue_entry;
   logic [1:0][47:0]             queue_address;
   logic [1:0][5:0]              queue_beats;
+  logic [1:0]                   queue_split;
+  logic [1:0][5:0]              queue_first_beats;
+  logic [1:0][5:0]              queue_second_beats;
   logic                         queue_head;
   logic                         queue_tail;
   logic [1:0]                   queue_count;
   logic                         queue_second;
-  logic [5:0]                   head_beats;
+  logic [7:0]                   request_boundary;
+  logic                         request_split;
   logic [47:0]                  head_address;
-  logic [7:0]                   beats_to_boundary;
   logic                         head_split;
   logic [5:0]                   burst_beats;
   logic [4:0]                   burst_first_word;
@@ -204,7 +209,11 @@ module sme_fetch
   // outstanding beats survive a core reset
   logic [8:0]                   outstanding;
   logic [8:0]                   orphan;
-  logic                         beat_taken;
+
+  // read data channel, registered at the port
+  logic                         read_taken;
+  logic                         read_last;
+  logic [1:0]                   read_response;
 
   // burst tracking, in AR order
   logic [7:0][4:0]              track_entry;
@@ -214,15 +223,19 @@ module sme_fetch
   logic [2:0]                   track_tail;
   logic [3:0]                   track_count;
   logic [4:0]                   beat_index;
+  logic                         track_done;
 
-  // beat buffer to staging
-  logic [1:0][255:0]            beat_data;
-  logic [1:0][9:0]              beat_address;
-  logic [1:0]                   beat_last;
-  logic                         beat_head;
-  logic                         beat_tail;
+  // beat buffer to staging, with one-hot head and tail
+  logic [BEAT_SLOTS-1:0][255:0] beat_data;
+  logic [BEAT_SLOTS-1:0][9:0]   beat_address;
+  logic [BEAT_SLOTS-1:0]        beat_last;
+  logic [BEAT_SLOTS-1:0]        beat_head;
+  logic [BEAT_SLOTS-1:0]        beat_tail;
+  logic [BEAT_SLOTS-1:0]        beat_fill;
   logic [1:0]                   beat_count;
+  logic [2:0]                   beat_level;
   logic                         beat_push;
+  logic                         write_last;
   logic                         beat_pop;
   logic [4:0]                   beat_entry;
   logic                         error_beat;
@@ -591,7 +604,7 @@ module sme_fetch
               dead[e][leg] <= 1'b1;
             end
           end
-          if (beat_pop && beat_last[beat_head] && beat_address[beat_head][9:5] == 5'(e)) begin
+          if (beat_pop && write_last && write_address[9:5] == 5'(e)) begin
             fetching[e] <= 1'b0;
           end
           if (skip && queue_entry[queue_head] == 5'(e)) begin
@@ -631,6 +644,10 @@ module sme_fetch
     end
   end
 
+  // Find the split at a 4 KiB address boundary as the read is queued.
+  assign request_boundary = 8'd128 - {1'b0, request_address[11:5]};
+  assign request_split = {2'b00, request_beats} > request_boundary;
+
   // Each fetch queue entry loads on its own gated clock.
   for (genvar q = 0; q < 2; q++) begin : g_queue
     logic queue_clk;
@@ -646,27 +663,28 @@ module sme_fetch
       queue_entry[q] <= free_entry;
       queue_address[q] <= request_address;
       queue_beats[q] <= request_beats;
+      queue_split[q] <= request_split;
+      queue_first_beats[q] <= 6'(request_boundary);
+      queue_second_beats[q] <= request_beats - 6'(request_boundary);
     end
   end
 
-  // split at 4 KiB address boundaries
-  assign head_beats = queue_beats[queue_head];
+  // bursts of the head read
   assign head_address = queue_address[queue_head];
-  assign beats_to_boundary = 8'd128 - {1'b0, head_address[11:5]};
-  assign head_split = {2'b00, head_beats} > beats_to_boundary;
+  assign head_split = queue_split[queue_head];
 
   always_comb begin
     if (!head_split) begin
-      burst_beats = head_beats;
+      burst_beats = queue_beats[queue_head];
       burst_first_word = '0;
       burst_entry_last = 1'b1;
     end else if (!queue_second) begin
-      burst_beats = 6'(beats_to_boundary);
+      burst_beats = queue_first_beats[queue_head];
       burst_first_word = '0;
       burst_entry_last = 1'b0;
     end else begin
-      burst_beats = head_beats - 6'(beats_to_boundary);
-      burst_first_word = 5'(beats_to_boundary);
+      burst_beats = queue_second_beats[queue_head];
+      burst_first_word = 5'(queue_first_beats[queue_head]);
       burst_entry_last = 1'b1;
     end
   end
@@ -677,10 +695,15 @@ module sme_fetch
   assign skip = rst_n && queue_count != '0 && !queue_second && dead[queue_entry[queue_head]] == 2'b11;
 
   // Hold new addresses while beats of reads issued before a core reset are
-  // still returning, because their IDs and entries are gone.
-  assign issue = rst_n && queue_count != '0 && !skip && (!axi_arvalid || axi_arready)
+  // still returning, because their IDs and entries are gone. A new address
+  // waits until the one offered is taken, so that axi_arready reaches no
+  // count, and the address channel idles a cycle between addresses. The
+  // beat limit leaves room for a whole chunk, which keeps the burst's
+  // length off the issue. Eight bursts never pass 256 beats, so at that
+  // limit the burst count alone decides.
+  assign issue = rst_n && queue_count != '0 && !skip && !axi_arvalid
               && orphan == '0 && track_count < 4'd8
-              && outstanding + 9'(burst_beats) <= 9'(MAX_OUTSTANDING_BEATS);
+              && outstanding <= 9'(MAX_OUTSTANDING_BEATS - CHUNK_BEATS);
 
   assign axi_arid = '0;
 
@@ -721,13 +744,13 @@ module sme_fetch
       if (issue) begin
         track_tail <= track_tail + 3'd1;
       end
-      if (beat_push && axi_rlast) begin
+      if (track_done) begin
         track_head <= track_head + 3'd1;
         beat_index <= '0;
       end else if (beat_push) begin
         beat_index <= beat_index + 5'd1;
       end
-      track_count <= track_count + 4'(issue) - 4'(beat_push && axi_rlast);
+      track_count <= track_count + 4'(issue) - 4'(track_done);
     end
   end
 
@@ -749,48 +772,76 @@ module sme_fetch
     end
   end
 
+  // Register the read handshake and the beat's flags at the port, so the
+  // input budget covers one gate. Every count below sees a beat a cycle
+  // after it is taken. Only the power-on reset clears the taken flag,
+  // because a beat taken as a core reset arrives must still leave the count
+  // of beats due.
+  always_ff @(posedge clk) begin
+    if (!rst_both_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= axi_rvalid && axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_last <= axi_rlast;
+    read_response <= axi_rresp;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_both_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + (issue ? 9'(burst_beats) : 9'd0) - 9'(beat_taken);
+      outstanding <= outstanding + (issue ? 9'(burst_beats) : 9'd0) - 9'(read_taken);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       orphan <= outstanding;
-    end else if (beat_taken && orphan != '0) begin
+    end else if (read_taken && orphan != '0) begin
       orphan <= orphan - 9'd1;
     end
   end
 
-  // accept beats
+  // Offer to take a beat only while a slot stays free for it. The beat of
+  // this cycle is known only in the next, so it counts as taken whenever
+  // axi_rready is high, and the third slot keeps one beat a cycle. The
+  // staging write, which comes late from the banks, only selects.
+  assign beat_level = 3'(beat_count) + 3'(beat_push) + 3'(axi_rready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= (beat_count + 2'(beat_push) - 2'(beat_pop)) <= 2'd1;
+      axi_rready <= beat_pop ? beat_level <= 3'd3 : beat_level <= 3'd2;
     end
   end
 
-  assign beat_taken = axi_rvalid && axi_rready;
-  assign beat_push = beat_taken && orphan == '0;
+  assign beat_push = read_taken && orphan == '0;
+  assign track_done = beat_push && read_last;
   assign beat_entry = track_entry[track_head];
-  assign error_beat = beat_push && axi_rresp != 2'b00;
+  assign error_beat = beat_push && read_response != 2'b00;
   assign beat_pop = write_valid && write_ready;
+
+  // A taken beat's data lands in the slot after the last committed one and
+  // is committed there a cycle later. An orphan beat is never committed, so
+  // the next beat overwrites it.
+  assign beat_fill = beat_push ? {beat_tail[BEAT_SLOTS-2:0], beat_tail[BEAT_SLOTS-1]} : beat_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_head <= '0;
-      beat_tail <= '0;
+      beat_head <= BEAT_SLOTS'(1);
+      beat_tail <= BEAT_SLOTS'(1);
       beat_count <= '0;
     end else begin
       if (beat_push) begin
-        beat_tail <= !beat_tail;
+        beat_tail <= {beat_tail[BEAT_SLOTS-2:0], beat_tail[BEAT_SLOTS-1]};
       end
       if (beat_pop) begin
-        beat_head <= !beat_head;
+        beat_head <= {beat_head[BEAT_SLOTS-2:0], beat_head[BEAT_SLOTS-1]};
       end
       beat_count <= beat_count + 2'(beat_push) - 2'(beat_pop);
     end
@@ -800,21 +851,33 @@ module sme_fetch
     error_entry <= beat_entry;
   end
 
-  // Each beat buffer entry loads on its own gated clock.
-  for (genvar b = 0; b < 2; b++) begin : g_beat
-    logic beat_clk;
+  // Each beat slot loads its data and its tag on gated clocks of their own.
+  // The data clock runs only while beats are due.
+  for (genvar b = 0; b < BEAT_SLOTS; b++) begin : g_beat
+    logic data_clk;
+    logic tag_clk;
 
-    sme_clock_gate u_gate (
+    sme_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (beat_push && beat_tail == b[0]),
+      .enable      (axi_rready && outstanding != '0 && beat_fill[b]),
       .test_enable (test_enable),
-      .gated_clk   (beat_clk)
+      .gated_clk   (data_clk)
     );
 
-    always_ff @(posedge beat_clk) begin
+    sme_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (beat_push && beat_tail[b]),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       beat_data[b] <= axi_rdata;
+    end
+
+    always_ff @(posedge tag_clk) begin
       beat_address[b] <= {beat_entry, track_word[track_head] + beat_index};
-      beat_last[b] <= axi_rlast && track_entry_last[track_head];
+      beat_last[b] <= read_last && track_entry_last[track_head];
     end
   end
 
@@ -837,9 +900,19 @@ module sme_fetch
     end
   end
 
+  // head of the beat buffer
   assign write_valid = beat_count != '0;
-  assign write_address = beat_address[beat_head];
-  assign write_data = beat_data[beat_head];
+
+  always_comb begin
+    write_address = '0;
+    write_data = '0;
+    write_last = 1'b0;
+    for (int b = 0; b < BEAT_SLOTS; b++) begin
+      write_address |= beat_head[b] ? beat_address[b] : '0;
+      write_data |= beat_head[b] ? beat_data[b] : '0;
+      write_last |= beat_head[b] && beat_last[b];
+    end
+  end
 
   // Report a read error once for each context, until the context is dropped.
   always_ff @(posedge clk) begin
@@ -869,7 +942,7 @@ module sme_fetch
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) beat_push |-> track_count != '0)
     else $error("read beat with no burst outstanding");
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(beat_push && beat_count == 2'd2))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(beat_push && beat_count == 2'd3))
     else $error("read beat buffer overflow");
 `endif
 
