@@ -96,6 +96,8 @@ module sme_supervisor
   logic [7:0] peek_context;
   leg_state_t [1:0] peek_state;
   logic [1:0][15:0] peek_age;
+  logic       late_valid;
+  logic [7:0] late_context;
   logic       candidate_push;
   logic       candidate_full;
   logic       candidate_valid;
@@ -493,13 +495,28 @@ module sme_supervisor
     end
   end
 
+  // Compare the ages with the limits in a cycle of their own, so that the
+  // candidate queue sees only registered flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= peek_valid
+                 && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
+                  || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_context <= peek_context;
+  end
+
   // The scan stops while a candidate waits, but up to three peeks are
-  // still on their way then. Queue every late row they find, because the
-  // scan has passed those rows and would reach them again only a whole
+  // still on their way then, the compare stage included, because peeks
+  // are at least two cycles apart. Queue every late row they find, because
+  // the scan has passed those rows and would reach them again only a whole
   // scan later.
-  assign candidate_push = peek_valid
-                       && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
-                        || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit));
+  assign candidate_push = late_valid;
   assign candidate_pop = state == IDLE && !error_valid && frame_waiting == '0;
 
   sme_sync_fifo #(
@@ -511,7 +528,7 @@ module sme_supervisor
     .test_enable (test_enable),
     .clear     (1'b0),
     .push      (candidate_push),
-    .push_data (peek_context),
+    .push_data (late_context),
     .full      (candidate_full),
     .valid     (candidate_valid),
     .pop       (candidate_pop),
