@@ -117,6 +117,7 @@ module sme_rx_intake
   logic             burst_leg;
   logic             burst_turn;
   logic [1:0]       park_set;
+  logic             park_due;
   logic [1:0]       park_valid;
   logic [1:0][7:0]  park_context;
   logic [1:0]       park_take;
@@ -139,7 +140,6 @@ module sme_rx_intake
   logic [16:0]  job_end_low;
   logic         job_write;
   logic         job_live;
-  logic         job_wrote;
   logic [1:0]   xfr_load;
   logic         take_leg;
   logic [7:0]   take_context;
@@ -283,6 +283,20 @@ module sme_rx_intake
   // delays the lanes' XFER_RDYs. The drop reaches the map two cycles after
   // the row write that ends the leg, so the dispatch job still checks that
   // the leg is in LEG_DATA.
+  //
+  // The context is parked in the first IDLE cycle after its row write, from
+  // registers alone, so that the row port's grant stays off the map's
+  // decode. The job's context and leg still hold in that cycle. A drop of
+  // the leg needs a later row write, after a read under the lock, so the
+  // set still reaches the map before the drop's clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_due <= 1'b0;
+    end else begin
+      park_due <= state == WRITE && job_write && !job_burst_done;
+    end
+  end
+
   for (genvar leg = 0; leg < 2; leg++) begin : g_park
     sme_pending_map #(
       .SIZE (CONTEXTS),
@@ -299,7 +313,7 @@ module sme_rx_intake
       .clear_index (drop_context)
     );
 
-    assign park_set[leg] = job_wrote && !job_burst_done && job_leg == leg;
+    assign park_set[leg] = state == IDLE && park_due && job_leg == leg;
     assign dispatch_ready[leg] = park_valid[leg] && !xfr_valid[leg];
     assign park_take[leg] = state == IDLE && !burst_any && dispatch_leg == leg && dispatch_ready[leg];
   end
@@ -494,7 +508,7 @@ module sme_rx_intake
   end
 
   // The accepted XFER_RDY is stored in its leg's progress table while the
-  // row is locked, and parked when the row write is granted.
+  // row is locked, and parked in the cycle after its row write is granted.
   assign store_valid = (state == STORE && job_write) ? {job_leg, !job_leg} : 2'b00;
   assign store_context = job_context;
   assign store_offset = job_offset[23:0];
@@ -508,8 +522,6 @@ module sme_rx_intake
   assign row_request_row = job_row;
   assign row_request_drop = '0;
   assign row_release = state == WRITE && !job_write;
-
-  assign job_wrote = state == WRITE && job_write && row_request_grant;
 
   assign command_read_valid = state == READ_COMMAND;
   assign command_read_context = job_context;
