@@ -545,7 +545,9 @@ address plus the chunk's offset. Where the chunk crosses a 4 KiB boundary of
 the host address, it is split there into two bursts. The fetch reads whole
 beats, so it can read up to 28 bytes past the end of a write. Those bytes are
 never sent. The master may have up to eight bursts outstanding, and it may
-hold ``axi_rready`` low at any time.
+hold ``axi_rready`` low at any time. It offers a new address no sooner than
+the cycle after the previous one is taken, so ``axi_arvalid`` is low for at
+least one cycle between addresses.
 
 A beat whose ``axi_rresp`` is not OKAY (0) marks its entry bad. The remaining
 beats of the entry are still taken. A bad entry is never sent, and every live
