@@ -64,6 +64,13 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 50    sataran    65,570   final     -506       -3,604,460   3    0        0      \-         ``sataran_sme_repair.rst``
 51    sataran    65,570   final     -506       -3,604,460   3    0        0      84,319     ``sataran_sme_repair.rst``
 52    sataran    65,570   final     -506       -3,604,460   3    0        0      84,320     ``sataran_sme_repair.rst``
+53    sme_lane   22,342   final     -46        \-           10   0        0      4,937      ``sme_lane_signoff.rst``
+53    sataran    64,780   final     -376       -5,143,946   5    1        0      87,097     ``sataran_sme_mended.rst``
+54    sme_lane   22,342   final     -18        \-           10   0        0      5,055      ``sme_lane_signoff.rst``
+54    sataran    64,941   detailed  -491       -6,803,712   4    0        5,169  \-         ``sataran_sme_mended.rst``
+55    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_mended.rst``
+56    sataran    65,570   final     -410       -3,714,666   2    1        0      84,473     ``sataran_sme_power_grid.rst``
+57    sataran    65,634   detailed  \-         \-           \-   \-       \-     \-         ``sataran_sme_mended.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -151,4 +158,14 @@ run   flow
 51    as 50, with a split clock buffer joining the logic guide of its registers (``71a60ee``)
 52    as 51, with a port buffer again on each input that setup repair left without one,
       from the routed-design repair (``8ca34ba``)
+53    both levels from synthesis on the RTL with the eight top-level faults mended
+      (``1632b23``), with the flow of run 52
+54    as 53, with the partition's scan chains kept off synchronizer stages, a dropped leg's
+      park mark cleared and the top's row-end strap pairs (``f0f0e36``); stopped in the
+      routed-design repair after detailed routing had stopped at 5,169 violations
+55    as 54 on the top, with the fetch, supervisor and intake setup paths registered
+      (``a843600``); the partition of run 54
+56    flow of run 52 with the row-end strap pairs and the SRAM grid's 1.5 um halo, on the RTL
+      of ``d482342`` (the grid trial)
+57    as 55 without the row-end strap pairs; stopped in detailed routing once run 55 had routed
 ===== =========================================================================
