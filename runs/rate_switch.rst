@@ -345,3 +345,29 @@ Not run
 
 A rate change with the link kept up, and a transmit reset alone after
 power-on (which also restarts lane_clk), were not tried.
+
+The mended RTL
+--------------
+
+The partition RTL changed with the faults of ``runs/rtl_faults.rst``, so the
+test ran again on ``a843600``: the RTL with seeds 1 to 3, and the
+partition's final netlist of run 54 in all eight lanes, with the top's RTL
+around it and the probe on the rate mux's OR cell output (``_06758_`` in
+that netlist), seeds 1 to 3::
+
+    tests/rate_switch.sh --seed N
+    tests/rate_switch.sh --files LIST --netlist --probe 'dut.u_lane%d._06758_' --seed N
+
+All six runs pass, with no lane_clk pulse under 833 ps and every write
+completed:
+
+=========================================== ========= ========= ========= ========= ========= =========
+figure                                      RTL 1     RTL 2     RTL 3     netlist 1 netlist 2 netlist 3
+=========================================== ========= ========= ========= ========= ========= =========
+result                                      pass      pass      pass      pass      pass      pass
+short pulses judged                         0         0         0         0         0         0
+DATA frames checked on the wire             1,381     1,352     1,481     1,504     1,391     1,520
+writes completed (netlist)                  \-        \-        \-        96 of 96  89 of 89  98 of 98
+=========================================== ========= ========= ========= ========= ========= =========
+
+The top's final netlist of run 55 was not run in this test.
