@@ -367,7 +367,7 @@ figure                                      RTL 1     RTL 2     RTL 3     netlis
 result                                      pass      pass      pass      pass      pass      pass
 short pulses judged                         0         0         0         0         0         0
 DATA frames checked on the wire             1,381     1,352     1,481     1,504     1,391     1,520
-writes completed (netlist)                  \-        \-        \-        96 of 96  89 of 89  98 of 98
+writes completed                            91/91     86/86     100/100   96/96     89/89     98/98
 =========================================== ========= ========= ========= ========= ========= =========
 
 The top's final netlist of run 55 was not run in this test.
