@@ -21,8 +21,8 @@ own power-on reset, since the sign-off's bench allows twelve runs.
     reading and sending data of an ended write                                              nothing more, and a queued read whose
                                                                                             legs have all ended is not issued
 2   XFER_RDYs that the transfer logic cannot     ``credit_stall`` (run ``burst_cut``) and   every XFER_RDY is taken out of its lane
-    take stop the lanes until a DONE timeout,    ``held_xfer_rdys`` (run ``backpressure``)  at once into its leg's progress row and
-    or time out although the target sent them                                              a 256-bit map of waiting contexts per leg
+    take stop the lanes until a DONE timeout,    ``held_xfer_rdys`` (run                    at once into its leg's progress row and
+    or time out although the target sent them    ``backpressure``)                          a 256-bit map of waiting contexts per leg
 3   a receive reset that cuts the lane's own     ``tb/lane_cut_frame_tb.sv``                the frame is ended with a CRC dword that
     frame leaves IDLE and ACK inside it                                                     cannot match and EOF; the answer queue is
                                                                                             cleared on the flush
