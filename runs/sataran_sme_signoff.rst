@@ -1,6 +1,76 @@
 Top sign-off
 ============
 
+Run 55
+------
+
+Run 55 (``runs/sataran_sme_mended.rst``) is the first layout of the top on
+the RTL with the eight top-level faults mended. Its checks ran with
+``signoff run signoff/sataran_sme.toml -j 11 --only`` and every check but
+coverage, mutants and gate-level simulation, from a checkout of
+``473f43e`` in a folder of its own that held a copy of the build and the
+partition's whole run on run 54 (``runs/sme_lane_signoff.rst``), so that
+each partition counts with its own power and the levels check finds its
+run. The three function checks left out repeat the bench many times, and
+with the new tests they would not have ended within the session; they
+passed on run 51 and on the partition's run 54, on the RTL before and
+after the mends. So this is not a whole run, and its verdict is ``SIGNOFF
+PARTIAL``.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, size            pass     the top's own cells within 66,000
+structure, design     pass
+bench                 pass     12 runs with 26 tests (83 s), lane_frame_cycles 266
+equiv, rtl            pass
+placement, grid       pass
+macros                pass     15 of 15 items
+power                 pass     232 mW in func24 on the workload, each partition at 7.32 mW
+crossings             pass     11 of 11 items
+drc                   pass     no judged marker on 267 of 1,334 windows
+lvs                   pass
+parasitics, corners   pass
+electrical            pass     19 of 19 items, one buffer at each input
+slack                 open     setup -17.2 ps at SS in func24 and func12, 6 of 50,857
+                               endpoints, -40.3 ps in all; hold, shift and output setup met
+ir                    open     VDD 2.50%, VSS 2.47% against 2.25%
+LATE_ROWS
+===================== ======== ===============================================================
+
+The setup misses are four paths of the top, each the routed-design
+repair's last misses::
+
+    fail setup/func24/SS: -0.01718 ns (at least 0), u_rx_intake.job_end[4]$_DFF_P_/QN to u_rx_intake.job_write$_DFFE_PP_/D; 6 of 50857 endpoints miss, by 0.04027 ns in all
+    u_transfer.u_arbiter.grant_q[1]$_SDFF_PP0_ to u_transfer.u_arbiter.read_address[6]$_DFF_P_              -13.7 ps
+    u_transfer.g_leg[1].u_dispatch.u_progress.s3_entry[0]$_DFF_P_ to s4_offset_all[22]$_DFF_P_              -6.3 ps
+    u_transfer.g_leg[0].u_dispatch.drop_context[6]$_DFF_P_ to lane_byte_count[55] and [58]                  -1.7 ps
+
+The repair reported the first one as a register whose clock it could not
+delay ("misses by 14.1 ps, room 15.1 ps, no buffer fits") and the arbiter's
+as starting at a register whose own slack it kept. Against run 51, on the
+RTL before the mends, setup went from -106.9 ps on 47 endpoints to
+-17.2 ps on 6.
+
+The IR drop counts each partition at the 7.32 mW of its own run. The worst
+VDD point is again a core_clk tree buffer at a channel mouth, clkbuf_leaf_786
+at (422.0, 104.5) um between lanes 5 and 6, and the worst VSS point the lane
+0 frame buffer SRAM::
+
+    fail drop/VDD: 2.5 % (at most 2.25), 17.5 mV at clkbuf_leaf_786__026124_ (422.01, 104.49)
+    fail drop/VSS: 2.4714 % (at most 2.25), 17.3 mV at u_transfer.g_lane[0].u_feeder.u_buffer.u_macro (18.64, 127.968)
+
+With the partition's 0.143% and 0.172% the two levels add to 2.64% on both
+rails, inside the specification's 3%, by hand.
+
+``make measure`` on run 55 gave utilization 67.88% and 61.98%, the widest
+plain channel 11.99 um and an SLVT share of 0.00%, and ``make measure-flat``
+gave setup -23.9 ps at SS with hold met in function, core_clk insertion
+645.0 ps and skew 124.5 ps against 120 ps (from a pass-through stage to a
+register whose clock the repair delayed), lane_clk 629.0 ps and 15.3 ps,
+rx_clk 335.8 ps and 9.2 ps, and shift hold -331.8 ps at SS at the PHY
+transmit ports (``flat_timing`` in ``signoff/pending``).
+
 Run 51
 ------
 
