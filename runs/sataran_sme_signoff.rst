@@ -35,7 +35,11 @@ electrical            pass     19 of 19 items, one buffer at each input
 slack                 open     setup -17.2 ps at SS in func24 and func12, 6 of 50,857
                                endpoints, -40.3 ps in all; hold, shift and output setup met
 ir                    open     VDD 2.50%, VSS 2.47% against 2.25%
-LATE_ROWS
+clocks, exceptions    pass     24 of 24, 3 of 3
+sdc, constrained      pass     43 of 43, 26 of 26
+routing, goals        pass
+levels                open     the partition's run on run 54 predates three top RTL files
+                               (sme_fetch, sme_rx_intake, sme_supervisor) in its bench
 ===================== ======== ===============================================================
 
 The setup misses are four paths of the top, each the routed-design
