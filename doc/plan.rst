@@ -636,7 +636,11 @@ burst_cut          one burst cut back to back so the progress pipeline sees
                    accesses to one context on successive even cycles
 connected_target   a target that opens lane 6 and keeps the connection, with
                    an idle time of 60,000 cycles on every lane. The COMMAND
-                   frame of a write to that target must go on lane 6.
+                   frame of a write to that target must go on lane 6. A
+                   leg A target then does the same on lane 0, after lane 0
+                   has carried that write's other leg, so that lane 0 is no
+                   longer the first free lane. The COMMAND frame of a write
+                   to it must go on lane 0.
 target_table       node 0 register 0x11 after power-on, then every word of the
                    target table at reset and read back after a write
 held_xfer_rdys     seven writes whose targets hold their XFER_RDYs until every

@@ -1672,32 +1672,42 @@ module sme_tb;
       $display("%0t: %s taken, leg status %0d", $realtime, frame, status);
   endfunction
 
-  task automatic test_connected_target();
-    bench_cmd c;
+  // Let a target open the lane with nothing to send and hold the connection, then check the lane status
+  task automatic hold_far_connection(input int target, input int lane, output bit connected);
     logic [31:0] status;
     int waited;
-    $display("CHECK: a COMMAND goes on the lane that its target has already connected");
+    env.targets[target].keep_connection = 1;
+    env.targets[target].open_lane = lane;
+    env.targets[target].open_empty = 1;
+    for (waited = 0; env.targets[target].connected_ns < 0 && waited < 3000; waited += 10)
+      #10;
+    connected = env.targets[target].connected_ns >= 0;
+    if (!connected) begin
+      env.error($sformatf("target %0d could not connect to lane %0d", target, lane));
+      return;
+    end
+    #500;
+    ring_read(lane + 1, 8'h06, status);
+    if (status[1] !== 1'b1)
+      env.error($sformatf("lane %0d status %08h does not show the connection of target %0d", lane, status, target));
+    $display("%0t: target %0d connected to lane %0d at %0.1f ns, lane status %08h", $realtime, target, lane,
+             env.targets[target].connected_ns, status);
+  endtask
+
+  task automatic test_connected_target();
+    bench_cmd c;
+    bit connected;
+    int waited;
+    $display("CHECK: a COMMAND goes on the lane that its target has already connected, on lanes 6 and 0");
     env.stop_on_error = 1;
     env.targets[7].leg = 1;
     for (int n = 0; n < 8; n++)
       ring_write(n + 1, 8'h03, 60000);
 
     // target 7 opens lane 6 with nothing to send and keeps the connection
-    env.targets[7].keep_connection = 1;
-    env.targets[7].open_lane = 6;
-    env.targets[7].open_empty = 1;
-    for (waited = 0; env.targets[7].connected_ns < 0 && waited < 3000; waited += 10)
-      #10;
-    if (env.targets[7].connected_ns < 0) begin
-      env.error("target 7 could not connect to lane 6");
+    hold_far_connection(7, 6, connected);
+    if (!connected)
       return;
-    end
-    #500;
-    ring_read(7, 8'h06, status);
-    if (status[1] !== 1'b1)
-      env.error($sformatf("lane 6 status %08h does not show the connection of target 7", status));
-    $display("%0t: target 7 connected to lane 6 at %0.1f ns, lane status %08h", $realtime,
-             env.targets[7].connected_ns, status);
 
     // a write whose leg B names target 7
     c = env.new_cmd(0, 7, 2048);
@@ -1706,6 +1716,38 @@ module sme_tb;
     if (c.command_lane[1] != 6)
       env.error($sformatf("write %0d: COMMAND for target 7 on lane %0d, not on lane 6 that target 7 holds", c.id,
                           c.command_lane[1]));
+    else
+      env.note_check("COMMAND on the lane that its target connected");
+
+    // That write's leg A took lane 0, the first lane of a fresh leg, so lane 0 is no longer the choice for a new
+    // target. Only the connection that target 2 opens below can bring the next leg A COMMAND back to it.
+    if (c.command_lane[0] != 0) begin
+      env.error($sformatf("write %0d: leg A COMMAND on lane %0d after the reset, not on lane 0", c.id,
+                          c.command_lane[0]));
+      return;
+    end
+
+    // close target 0's connection on lane 0 from the far side
+    env.targets[0].done_when_idle = 1;
+    for (waited = 0; env.targets[0].lane >= 0 && waited < 3000; waited += 10)
+      #10;
+    if (env.targets[0].lane >= 0) begin
+      env.error("target 0 did not close its connection on lane 0 within 3 us");
+      return;
+    end
+
+    // target 2 opens lane 0 and keeps the connection, then a write names target 2 for leg A
+    hold_far_connection(2, 0, connected);
+    if (!connected)
+      return;
+    c = env.new_cmd(2, 8, 2048);
+    issue(c);
+    wait_all(20000);
+    if (c.command_lane[0] < 0)
+      env.error($sformatf("write %0d: COMMAND for target 2 never reached it on lane 0, which target 2 holds", c.id));
+    else if (c.command_lane[0] != 0)
+      env.error($sformatf("write %0d: COMMAND for target 2 on lane %0d, not on lane 0 that target 2 holds", c.id,
+                          c.command_lane[0]));
     else
       env.note_check("COMMAND on the lane that its target connected");
   endtask
