@@ -22,7 +22,7 @@ sme_lane,exceptions,39
 sme_lane,hold_slack_ns,0.012715
 sme_lane,max_delays_ns,0.9
 sme_lane,period_ns,0.952
-sme_lane,power_mw,7.31955
+sme_lane,power_mw,7.31953
 sme_lane,setup_slack_ns,0.098405
 sme_lane,synth_cells,22342
 sme_lane,timed_endpoints,41130

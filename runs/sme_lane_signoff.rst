@@ -431,3 +431,31 @@ the far side's address to core_clk; ``signoff/pending`` has the reading of
 each. The bench's runs take 95 s of simulation against the 40 s that keeps
 gatesim and mutants short, after the seven new tests. The top's levels
 check needs a passing partition run, which this is not.
+
+Whole run on the bench with the lane 0 connection test
+------------------------------------------------------
+
+The connected_target test now also holds a far-side connection on lane 0,
+the partition instance in which the sign-off draws its mutants
+(``9bd0b56``). Survivor 17 inverts the reset value of the acknowledge in the
+mailbox that brings the far side's address to core_clk. With that change
+made by hand on lane 0 the test still passed, because the mailbox resends
+without pause and its handshake recovers within one round trip after reset.
+With lane 0's far-side address held at its reset value instead, the test
+failed (``lane 1: OPEN to target 2, which holds its connection on lane 0``).
+
+The partition of run 54 was then run whole again with ``-j 6 --record``
+from a checkout of ``86ad6ab``, in 31 minutes. It ended ``SIGNOFF OPEN`` with
+25 checks passed and the same mutant score and survivors as before::
+
+    pass setup/func24/SS: 0.098405 ns (at least 0), txf_valid to u_core.discard$_DFFE_PP_/D
+    pass hold/func24/FF: 0.012715 ns (at least 0), u_connection.slot_stamp[2][3]$_DFFE_PP_/QN to u_connection.slot_stamp[4][7]$_DFFE_PP_/SI
+    pass lines: 95.03 % (at least 90), 1109 of 1167 covered
+    pass branches: 92.789 % (at least 90), 489 of 527 covered
+    pass drop/VSS: 0.172 % (at most 0.75), 1.2 mV at clkbuf_leaf_142__06758_ (56.376, 9.72)
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    pass control: 75 % (at least 70), 15 of 20 caught (3 others proved equivalent)
+    SIGNOFF OPEN sme_lane (not signed off): 25 passed; open: mutants
+
+The bench's twelve runs took 81 s, against the 40 s that keeps gatesim and
+mutants short.
