@@ -9,11 +9,14 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/sataran_sme/eco_route.tcl
 
-# A delayed register clock stays 5 ps inside the specification's core_clk
+# A delayed register clock stays 12 ps inside the specification's core_clk
 # insertion delay (650 ps) and skew (120 ps from the earliest top register
-# arrival), and keeps 10 ps of setup slack on the paths that it starts.
+# arrival), and keeps 10 ps of setup slack on the paths that it starts. The
+# margin covers the later stages: on run 55 the flat timing of the final
+# layout read the latest register 16 ps after this stage's estimate, and
+# the skew 124.5 ps.
 set skew_buffer BUFx2_ASAP7_75t_L
-set skew_arrival_margin 5
+set skew_arrival_margin 12
 set skew_setup_margin 10
 set skew_least_miss 5
 set skew_step 20
@@ -342,6 +345,20 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
 puts "eco_timing: rebuilt the wires of $rebuilt outputs"
 
 route_changes timing
+
+# Size the cells of the paths that still miss
+# Skew leaves the paths whose registers have no room (job_write had 15 ps
+# on run 55, below one skew buffer). Sizing, threshold swaps and buffers on
+# the extracted wires change only new or resized cells, whose nets are
+# routed again. Moves, pin swaps, clones and buffer removal are left out,
+# since they would change nets on cells that keep their master.
+set eco_setup_margin 10
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners eco_timing_skew
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer} -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+route_changes sizing
 
 # Report the design
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
