@@ -88,3 +88,57 @@ lane-choice query sent as eight bytes on nine wires per partition instead
 of 64 bits. It met the bench's connected_target test, but the longer
 answer time took away the OPEN collisions that the rejects run counts on,
 so that run failed, and run 55 routed without it.
+
+Run 59
+------
+
+Run 59 is run 55 from its routed database, with two changes to the
+routed-design repair (``flow/sataran_sme/eco_timing.tcl``, ``e1462cd``).
+Run 55 had left six endpoints short at SS, whose registers had no room for
+a skew buffer (``u_rx_intake.job_write misses by 14.1 ps, room 15.1 ps, no
+buffer fits``), and its delayed clocks had pushed the flat core_clk skew to
+124.5 ps.
+
+* After the skew stage the repair now sizes the paths that still miss, on
+  the extracted wires: sizing, threshold swaps and buffers only, with no
+  cell moves, pin swaps, clones or buffer removal, since those change nets
+  on cells that keep their master and whose wires the repair does not route
+  again. It aims 10 ps past zero.
+* A delayed register clock now stays 12 ps inside the core_clk insertion
+  and skew limits, against 5 ps. On run 55 the flat timing of the final
+  layout read the latest register 16 ps after the repair's estimate.
+
+A trial of the sizing alone on run 55's repaired database took setup at SS
+from -23.1 ps to +7.4 ps after routing the 337 changed nets, with no router
+violation. In run 59 the tighter ceiling left more for it to do::
+
+    eco_timing: core_clk register arrivals 513.9 to 579.3 ps at the slow corner over 21789 pins, ceiling 621.9 ps
+    eco_timing_skew: slow worst setup slack -31.5 ps, total -425 ps, worst hold slack -9.7 ps, total -29 ps
+    [INFO RSZ-0051] Resized 140 instances: 81 up, 0 up match, 44 down, 15 VT
+    eco: round sizing left 0 router violations
+    eco_timing: slow worst setup slack 7.0 ps, total 0 ps, worst hold slack -9.6 ps, total -28 ps
+
+The hold stages then repaired hold in function and shift (+20.0 ps at SS,
++5.9 ps at FF in the flow session). The sign-off's slack check alone
+(``signoff run signoff/sataran_sme.toml --only slack``) passed 63 of its 64
+items; the 64th failed only because the pending row for setup no longer
+covered a miss, and that row was then removed::
+
+    setup/func24/SS : 0.012256 ns (at least 0), u_rx_intake.job_end[4]$_DFF_P_/QN to u_rx_intake.job_write$_DFFE_PP_/D
+    hold/func24/FF : 0.005769 ns (at least 0), u_transfer.u_arbiter.grant_q[13]$_SDFF_PP0_/QN to u_transfer.u_arbiter.address_q[136]$_DFF_P_/SI
+
+``make measure-flat`` on run 59, with every partition flat:
+
+=================================== ============================ ============================
+item (SS unless named)              run 55                       run 59
+=================================== ============================ ============================
+setup, func24 and func12            -23.9 ps (TNS -136.9 ps)     +6.17 ps
+hold, func24                        +20.1 ps, +6.1 ps at FF      +19.9 ps, met at FF
+core_clk insertion                  645.0 ps                     628.5 ps
+core_clk skew (limit 120 ps)        124.5 ps                     108.7 ps
+hold in shift at the PHY transmit   -331.8 ps                    -332.4 ps
+ports (lane 3)
+=================================== ============================ ============================
+
+The shift hold at the PHY transmit ports is unchanged: the partitions clock
+their PHY registers from ring_clk in shift, which their views do not carry.
