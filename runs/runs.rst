@@ -71,6 +71,9 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 55    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_mended.rst``
 56    sataran    65,570   final     -410       -3,714,666   2    1        0      84,473     ``sataran_sme_power_grid.rst``
 57    sataran    65,634   detailed  \-         \-           \-   \-       \-     \-         ``sataran_sme_mended.rst``
+58    sataran    65,634   detailed  -465       -3,704,821   11   2        25,748 \-         ``sataran_sme_power_grid.rst``
+59    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_mended.rst``
+60    sataran    65,634   final     -451       -5,593,176   5    1        0      \-         ``sataran_sme_power_grid.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -168,4 +171,10 @@ run   flow
 56    flow of run 52 with the row-end strap pairs and the SRAM grid's 1.5 um halo, on the RTL
       of ``d482342`` (the grid trial)
 57    as 55 without the row-end strap pairs; stopped in detailed routing once run 55 had routed
+58    as 55 with M5 straps at 2.7 um over every SRAM and strap pairs at row ends 2.5 um
+      from a strap; stopped in detailed routing at 25,748 violations, mostly on M6
+59    run 55 from its routed database, with a sizing round and a 12 ps clock margin in the
+      routed-design repair (``e1462cd``)
+60    as 59 from the floorplan, with M5 straps at 2.7 um over the 256x64 SRAMs alone and
+      strap pairs at row ends 2.8 um from a strap (not kept)
 ===== =========================================================================
