@@ -122,3 +122,51 @@ on run 47, whose power (7.168 mW) this build's partition repeats.
 ``flow/measure/ir.tcl`` did not run, since this build holds no partition
 report with an ir check. The IR figures rest on the SRAMs' typical-only
 models and are estimates.
+
+Runs 58 and 60
+--------------
+
+Run 55, with each partition at its own 7.32 mW, failed the top's share on
+both rails in the ir check: VDD 2.50% at a cluster of core_clk tree buffers
+at the west row end of the lane 5 to lane 6 channel mouth (422.0, 104.5 um),
+and VSS 2.47% at the lane 0 frame buffer. Every channel mouth's west row
+end lies 2.84 um from its nearest strap, just inside the 3 um
+``rail_reach``, so none of them had a pair of its own.
+
+Run 58 took ``rail_reach`` to 2.5 um (26 pairs, against 17) and put the
+SRAM grid's M5 straps at 2.7 um over every SRAM, the what-if of run 56.
+Global routing left 2 tracks of overflow, but the first pass of detailed
+routing left 254,975 violations against 43,539 on run 55, and the seventh
+still 25,748, most on M6 over the 256x128 SRAMs of the context port and
+the staging buffer, where the doubled M5 to M6 vias took the tracks. It was
+stopped there.
+
+Run 60 kept the core pitch over the 256x128 SRAMs, put the 2.7 um straps
+over the 256x64 SRAMs alone (frame buffers and progress tables, the worst
+SRAM points of run 55), and took ``rail_reach`` to 2.8 um, which adds a
+pair at each channel mouth's west row end (24 pairs). It routed with no
+violation after 33 passes. The ir check alone (``--only ir``, partitions at
+7.32 mW each):
+
+================================ =========================== ===========================
+item                             run 55                      run 60
+================================ =========================== ===========================
+VDD, worst                       2.50%, tree buffer at the   1.93%, lane 5 frame buffer
+                                 lane 5 to 6 channel mouth
+VSS, worst                       2.47%, lane 0 frame buffer  2.28%, tree buffer at
+                                                             (292.4, 192.8) um
+lane 0 frame buffer, VSS         2.47%                       2.11%
+leg A progress table, VSS        2.44%                       2.04%
+================================ =========================== ===========================
+
+::
+
+    fail drop/VSS: 2.2779 % (at most 2.25), 15.9 mV at clkbuf_leaf_271__026124_ (292.356, 192.78)
+    drop/VDD 1.9283 % (at most 2.25), 13.5 mV at u_transfer.g_lane[5].u_feeder.u_buffer.u_macro (440.984, 128.352)
+
+VSS still misses by 0.03%, at a cluster of tree buffers in the row above
+the gap between staging banks 1 and 2, where run 55 read 2.12%. Run 60 is
+not kept: the new straps moved the placement, and the routed-design repair
+left setup at -136.4 ps at SS (the context map's release_pending_context
+registers missed by up to 248 ps before it, with no room for skew). The
+grid change stays on a branch for a run that also closes that path.
