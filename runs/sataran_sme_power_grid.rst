@@ -169,7 +169,6 @@ the gap between staging banks 1 and 2, where run 55 read 2.12%. Run 60 is
 not kept: the new straps moved the placement, and the routed-design repair
 left setup at -136.4 ps at SS (the context map's release_pending_context
 registers missed by up to 248 ps before it, with no room for skew, on a path
-from release_pending through 25 repair buffers, about 690 ps of wire and
-buffer delay). The
-flow on this commit keeps the grid of run 55; the change above is for a later
-run that also closes that path.
+from release_pending through 24 repair buffers, 982 ps from its clock pin
+to the D pin). The flow on this commit keeps the grid of run 55; the change
+above is for a later run that also closes that path.
