@@ -129,7 +129,7 @@ $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp)
 LANE_DIR ?= build/sme_lane
 export LANE_DIR
 LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
-  global_route.tcl antenna.tcl detail_route.tcl eco.tcl eco_timing.tcl eco_route.tcl eco_hold.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
+  global_route.tcl antenna.tcl detail_route.tcl eco.tcl eco_timing.tcl eco_route.tcl eco_hold.tcl eco_grid.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
   handoff_abstract.tcl views.tcl)
 # Shift constraints, for the hold repair of the routed top in shift
 shift_sdc_sataran_sme := constraints/sataran_sme.shift.sdc
@@ -153,11 +153,12 @@ route-sataran_sme: cts-sataran_sme
 	@grep -h "^route: \|^detail_route: " build/sataran_sme/detail_route.log | sed 's/^[a-z_]*: /$@: /'
 
 final-sataran_sme: route-sataran_sme
-	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/eco.tcl flow/sataran_sme/eco_timing.tcl flow/sataran_sme/eco_route.tcl flow/sataran_sme/eco_hold.tcl flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/sataran_sme/final_sdc.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
+	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/eco.tcl flow/sataran_sme/eco_timing.tcl flow/sataran_sme/eco_route.tcl flow/sataran_sme/eco_hold.tcl flow/sataran_sme/eco_grid.tcl flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/sataran_sme/final_sdc.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
 	  $(call layout,sataran_sme,eco,flow/sataran_sme/eco.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,eco_timing,flow/sataran_sme/eco_timing.tcl,$(SDC_sataran_sme)); \
 	  ECO_INPUT=eco_timing ECO_OUTPUT=eco_hold_func $(call layout,sataran_sme,eco_hold_func,flow/sataran_sme/eco_hold.tcl,$(SDC_sataran_sme)); \
 	  ECO_INPUT=eco_hold_func ECO_OUTPUT=eco_hold_shift $(call layout,sataran_sme,eco_hold_shift,flow/sataran_sme/eco_hold.tcl,$(shift_sdc_sataran_sme)); \
+	  $(call layout,sataran_sme,eco_grid,flow/sataran_sme/eco_grid.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,fill,flow/sataran_sme/fill.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,final,flow/sataran_sme/final.tcl,$(SDC_sataran_sme)); \
 	  for mode in func24 func12 shift; do \
@@ -168,6 +169,7 @@ final-sataran_sme: route-sataran_sme
 	@grep -h "^eco: " build/sataran_sme/eco.log | sed 's/^eco: /$@: eco /'
 	@grep -h "^eco_timing: \(slow\|fast\|delayed\|moved\|rebuilt\)" build/sataran_sme/eco_timing.log | sed 's/^/$@: /'
 	@grep -h "^eco_hold_[a-z]*: " build/sataran_sme/eco_hold_func.log build/sataran_sme/eco_hold_shift.log | sed 's/^/$@: /'
+	@grep -h "^eco_grid: " build/sataran_sme/eco_grid.log | sed 's/^/$@: /'
 	@grep -h "^final: \|^stream: wrote" build/sataran_sme/final.log build/sataran_sme/final_*.log build/sataran_sme/stream.log | sed 's/^[a-z]*: /$@: /'
 
 # Top hand-off views: the abstract and a timing view of each mode and corner,

@@ -2,7 +2,7 @@
 
 source flow/sataran_sme/corners.tcl
 source flow/sataran_sme/settings.tcl
-load_stage eco_hold_shift
+load_stage eco_grid
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break the
