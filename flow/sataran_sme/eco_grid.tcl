@@ -22,8 +22,9 @@ add_pdn_connect -grid sram_extra -layers {M4 M5}
 add_pdn_connect -grid sram_extra -layers {M5 M6}
 
 # Add a strap pair one micron inside the west row end of each channel mouth
-# These row ends lie 2.84 um from the nearest regular pair, and the tree
-# buffers that crowd there read the worst VDD drop.
+# These row ends of the floorplan lie 2.84 um from the nearest regular pair,
+# and the tree buffers that crowd there read the worst VDD drop.
+set channel_mouth_row_ends {70.52 140.72 210.92 281.12 351.32 421.52 491.72 561.92}
 define_pdn_grid -name mouths -pins {}
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 foreach x $channel_mouth_row_ends {

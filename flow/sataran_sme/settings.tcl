@@ -56,10 +56,6 @@ set bump_pad 16.0
 # full 2 um, the first rail above each 42 um SRAM lay on the halo's edge and
 # got no via up over 27 um.
 set sram_grid_halo 1.5
-# West row ends of the eight channel mouths in the floorplan, in um, which
-# lie 2.84 um from their nearest strap pair and get a pair of their own in
-# the routed-design repair
-set channel_mouth_row_ends {70.52 140.72 210.92 281.12 351.32 421.52 491.72 561.92}
 # Longest M2 rail from a row end to its nearest strap before a pair is added
 set rail_reach 3.0
 
