@@ -172,3 +172,54 @@ registers missed by up to 248 ps before it, with no room for skew, on a path
 from release_pending through 24 repair buffers, 982 ps from its clock pin
 to the D pin). The flow on this commit keeps the grid of run 55; the change
 above is for a later run that also closes that path.
+
+Run 61
+------
+
+Run 61 is run 59 with the additions of run 60's grid made on the routed
+database, as a stage of the routed-design repair after the hold stages
+(``flow/sataran_sme/eco_grid.tcl``). The stage keeps the routed grid as an
+existing grid and adds two grids to it:
+
+* on each 256x64 SRAM (frame buffers and progress tables), an M5 strap
+  pair halfway between the SRAM grid's pairs, tied to the SRAM's M4 supply
+  pins and to the M6 straps;
+* at the west row end of each of the eight channel mouths, one M5 pair
+  one micron inside the row end, tied to the M2 rails and the M6 straps.
+
+The 256x128 SRAMs in the centre keep their grid, since on run 58 the same
+straps there, added before placement, stopped the router. The router then
+cleared the wires that the new straps cut: 7,988 violations in its first
+pass and none after the twelfth. The grid generator made no via at 42
+crossings, all on the row of M4 supply pins 4.2 um above the bottom edge of
+the frame buffers (y = 132.6 um and 133.0 um), and every other crossing got
+its via. Setup and hold in the flow session stayed as on run 59 (+6.7 ps
+at SS, hold +20.0 ps at SS and +6.0 ps at FF).
+
+The sign-off checks ir, slack, drc and routing ran on run 61 (``signoff run
+signoff/sataran_sme.toml --only ir,slack,drc,routing``), with each partition
+at its own 7.32 mW. Slack passed 63 of 63 items and the ir check failed only
+its pending row, which covered no miss any more::
+
+    drop/VDD: 1.965 %, at clkbuf_leaf_787__026124_ (427.5, 104.5)
+    drop/VSS: 2.125 %, at u_transfer.g_lane[0].u_feeder.u_buffer.u_macro (18.6, 128.0)
+
+======================== ====================== ======================
+rail (limit 2.25%)       run 59                 run 61
+======================== ====================== ======================
+VDD                      2.50%, channel mouth   1.97%, channel mouth
+                         tree buffer            tree buffer
+VSS                      2.47%, lane 0 frame    2.13%, lane 0 frame
+                         buffer                 buffer
+======================== ====================== ======================
+
+The drc check (on 267 of the die's 1,334 windows, as it draws them) and
+the routing check passed in the same run. ``flow/measure/ir.tcl`` on this
+report and on the partition's whole-run report adds the two levels::
+
+    measure: VDD drop of both levels 2.11 %, limit <= 3 % (partition 0.143%, top 1.965%): PASS
+    measure: VSS drop of both levels 2.30 %, limit <= 3 % (partition 0.172%, top 2.125%): PASS
+
+No whole sign-off run has been made on run 61. The stage's layout in this
+record was made by the stage's commands in a session of their own on run
+59's repaired database; <<SAMEDEF>>

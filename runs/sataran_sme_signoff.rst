@@ -357,3 +357,49 @@ Not checked in run 32
 The SRAM timing and power figures rest on typical-only views and are
 estimates. The drc deck ran on a sample of windows. Flat timing across the
 hierarchy was not part of this run (``make measure-flat`` measures it).
+
+Run 59
+------
+
+The whole sign-off of the top ran on run 59 (``runs/sataran_sme_mended.rst``),
+the first whole run on the mended RTL, with the partition of run 54 and the
+partition's whole run from ``86ad6ab`` beside it. It was made with ``signoff
+run signoff/sataran_sme.toml -j 10 --record`` from a checkout of
+``51c190c``, in a folder of its own that held a copy of the build. It took
+2 hours 31 minutes, of which the three constraint audits took most of the
+last 1 hour 50 minutes.
+
+Verdict: ``SIGNOFF OPEN`` with 27 checks passed. The two open checks both
+have their rows in ``signoff/pending``: ir (the top's share) and levels (the
+partition's whole run is open on its mutant score)::
+
+    pass setup/func24/SS: 0.012256 ns (at least 0), u_rx_intake.job_end[4]$_DFF_P_/QN to u_rx_intake.job_write$_DFFE_PP_/D
+    pass hold/func24/FF: 0.005769 ns (at least 0), u_transfer.u_arbiter.grant_q[13]$_SDFF_PP0_/QN to u_transfer.u_arbiter.address_q[136]$_DFF_P_/SI
+    pass all: 90 % (at least 85), 27 of 30 caught
+    pass control: 80 % (at least 70), 16 of 20 caught
+    pass slew/func24/TT: 55.262 ps (at most 60), u_transfer.u_staging.west_data_n[28]$_DFF_P_/CLK; 0 of 23440 pins over
+    fail drop/VDD: 2.5 % (at most 2.25), 17.5 mV at clkbuf_leaf_786__026124_ (422.01, 104.49)
+    fail drop/VSS: 2.4714 % (at most 2.25), 17.3 mV at u_transfer.g_lane[0].u_feeder.u_buffer.u_macro (18.64, 127.968)
+    fail sme_lane: build/signoff/sme_lane/report.json says OPEN
+    SIGNOFF OPEN sataran_sme (not signed off): 27 passed; open: ir, levels
+
+==================== ======== ==================================================
+check                verdict  figure
+==================== ======== ==================================================
+size                 pass     65,520 cells (66,000 at most)
+bench, gatesim       pass     12 runs, lane_frame_cycles 266; 24 of 24 runs
+coverage             pass     lines 97.4%, branches 95.6%
+mutants              pass     27 of 30 all, 16 of 20 control
+slack                pass     +12.3 ps setup at SS, +5.8 ps hold at FF, all modes
+clocks               pass     worst clock pin slew 55.3 ps at TT
+electrical           pass     0 pins over, 0 ports without a buffer
+equiv, rtl, lvs, drc pass
+crossings, sdc       pass     11 of 11, 43 of 43
+power                pass     231.8 mW (func24, TT, workload)
+ir                   open     VDD 2.50%, VSS 2.47% against 2.25%
+levels               open     the partition's run is SIGNOFF OPEN
+==================== ======== ==================================================
+
+The top's IR share is closed on run 61 by a grid stage on the routed
+database (``runs/sataran_sme_power_grid.rst``), which has had the ir check
+but no whole run.
