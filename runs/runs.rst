@@ -74,6 +74,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 58    sataran    65,634   detailed  -465       -3,704,821   11   2        25,748 \-         ``sataran_sme_power_grid.rst``
 59    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_mended.rst``
 60    sataran    65,634   final     -451       -5,593,176   5    1        0      \-         ``sataran_sme_power_grid.rst``
+61    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_power_grid.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -177,4 +178,6 @@ run   flow
       routed-design repair (``e1462cd``)
 60    as 59 from the floorplan, with M5 straps at 2.7 um over the 256x64 SRAMs alone and
       strap pairs at row ends 2.8 um from a strap (not kept)
+61    run 59 with M5 strap pairs added on the 256x64 SRAMs and at the channel mouths by a
+      stage of the routed-design repair (``eebfdcd``)
 ===== =========================================================================

@@ -220,6 +220,12 @@ report and on the partition's whole-run report adds the two levels::
     measure: VDD drop of both levels 2.11 %, limit <= 3 % (partition 0.143%, top 1.965%): PASS
     measure: VSS drop of both levels 2.30 %, limit <= 3 % (partition 0.172%, top 2.125%): PASS
 
-No whole sign-off run has been made on run 61. The stage's layout in this
-record was made by the stage's commands in a session of their own on run
-59's repaired database; <<SAMEDEF>>
+No whole sign-off run has been made on run 61. The figures above come from the
+stage's commands run in a session of their own on run 59's repaired
+database. ``make final-sataran_sme`` with the committed stage gives the same
+netlist but routes some of the cut wires differently, so the checks ran
+again on that build: ir (VDD 1.965%, VSS 2.125%, failing only its pending
+row), slack (63 of 63 items), drc, lvs and electrical (19 of 19 items)
+passed. The routing check on that build had not ended when this record was
+written; on the first build it passed 6 of 6 items, and the flow's router
+left no violation on either.
