@@ -225,7 +225,5 @@ stage's commands run in a session of their own on run 59's repaired
 database. ``make final-sataran_sme`` with the committed stage gives the same
 netlist but routes some of the cut wires differently, so the checks ran
 again on that build: ir (VDD 1.965%, VSS 2.125%, failing only its pending
-row), slack (63 of 63 items), drc, lvs and electrical (19 of 19 items)
-passed. The routing check on that build had not ended when this record was
-written; on the first build it passed 6 of 6 items, and the flow's router
-left no violation on either.
+row), slack (63 of 63 items), drc, routing (6 of 6 items), lvs and
+electrical (19 of 19 items) passed.
