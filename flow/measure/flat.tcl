@@ -179,6 +179,25 @@ if {!$partition_clocks_added} {
   exit 1
 }
 
+# Let every clock gate pass its clock in shift
+# Shift holds test_mode at 1, and with it the test enable (SE) of every
+# integrated clock gate. OpenSTA passes no rising edge through a gate whose
+# SE is held at 1, so every register behind a gate, lane_clk's rate mux
+# among them, would be timed with no clock latency above the gate or not at
+# all. The gate passes its clock whenever SE is 1, so here SE is taken to 0
+# on every gate and each gate's own enable is left to the design.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates] == 0} {
+    puts "measure: FAIL, no clock gate found in $top_netlist or $lane_netlist"
+    exit 1
+  }
+  foreach gate $gates {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+  }
+  puts "measure: took the test enable of [llength $gates] clock gates to 0 in shift"
+}
+
 # Propagate every clock with a tree below it
 if {$top_tree} {
   set_propagated_clock [all_clocks]
