@@ -78,7 +78,7 @@ early-$(1): place-$(1)
 	signoff run signoff/$(1).toml -j $(CHECK_CORES) --early build/$(1)/place.def --out build/ci/$(1)_early
 
 design-$(1):
-	signoff run signoff/$(1).toml -j $(CHECK_CORES) --only lock,design,bench,mutants --out build/ci/$(1)_design
+	signoff run signoff/$(1).toml -j $(CHECK_CORES) --only lock,design,bench,coverage,mutants --out build/ci/$(1)_design
 
 endef
 
