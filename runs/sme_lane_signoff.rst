@@ -459,3 +459,27 @@ from a checkout of ``86ad6ab``, in 31 minutes. It ended ``SIGNOFF OPEN`` with
 
 The bench's twelve runs took 81 s, against the 40 s that keeps gatesim and
 mutants short.
+
+Two trials on the mutant score, not kept
+----------------------------------------
+
+Both trials ran ``signoff run signoff/sme_lane.toml --only mutants -j 4``
+from a checkout of ``97660eb`` with one change to the configuration, each in
+an output folder of its own, and neither change was committed.
+
+The first listed three of the partition benches (``lane_cut_frame_tb``,
+``lane_done_rrdy_tb`` and ``lane_reject_reset_tb``) as extra benches of the
+partition, so that each mutant also ran against a bench that drives the
+partition's own ports. The fourth, ``lane_ring_reset_tb``, does not build
+there, because it forces registers inside the partition, whose hierarchy
+the mutant netlist does not keep. The score stayed at 24 of 30, with the
+same six survivors::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The second set ``patience = 10``, to give the check's equivalence proofs
+more time on survivors 2, 5, 21 and 22, whose proofs ran out of time in
+every run. The proof logs show the same 13 s processor limit on each as
+without the setting, and the score and survivors did not change. The
+setting is described as multiplying every tool's time-out, so this reading
+is listed as a possible fault of the command, not traced further.
