@@ -179,5 +179,6 @@ run   flow
 60    as 59 from the floorplan, with M5 straps at 2.7 um over the 256x64 SRAMs alone and
       strap pairs at row ends 2.8 um from a strap (not kept)
 61    run 59 with M5 strap pairs added on the 256x64 SRAMs and at the channel mouths by a
-      stage of the routed-design repair (``eebfdcd``)
+      stage of the routed-design repair (``eebfdcd``); its whole sign-off is open on levels
+      alone (``sataran_sme_signoff.rst``)
 ===== =========================================================================

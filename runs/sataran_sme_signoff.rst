@@ -401,5 +401,51 @@ levels               open     the partition's run is SIGNOFF OPEN
 ==================== ======== ==================================================
 
 The top's IR share is closed on run 61 by a grid stage on the routed
-database (``runs/sataran_sme_power_grid.rst``), which has had the ir check
-but no whole run.
+database (``runs/sataran_sme_power_grid.rst``).
+
+Run 61
+------
+
+The whole sign-off of the top ran on run 61, run 59 with the routed-design
+grid stage (``runs/sataran_sme_power_grid.rst``), as built by ``make`` from
+``08a92b5``. It was made with ``signoff run signoff/sataran_sme.toml -j 10
+--record`` from a checkout of ``97660eb``, which differs from ``08a92b5``
+only in documents, with the partition's whole run from ``86ad6ab`` beside
+it. It took 2 hours 55 minutes: the three constraint audits ran one after
+another from 21:20 to 23:05, and the routing check ended last.
+
+Verdict: ``SIGNOFF OPEN`` with 28 checks passed. Only levels is open, on its
+row in ``signoff/pending``, because the partition's whole run is open on its
+mutant score::
+
+    pass setup/func24/SS: 0.012004 ns (at least 0), u_rx_intake.job_end[4]$_DFF_P_/QN to u_rx_intake.job_write$_DFFE_PP_/D
+    pass hold/func24/FF: 0.005768 ns (at least 0), u_transfer.u_arbiter.grant_q[13]$_SDFF_PP0_/QN to u_transfer.u_arbiter.address_q[136]$_DFF_P_/SI
+    pass drop/VDD: 1.965 % (at most 2.25), 13.8 mV at clkbuf_leaf_62__026124_ (427.518, 104.49)
+    pass drop/VSS: 2.1253 % (at most 2.25), 14.9 mV at u_transfer.g_lane[0].u_feeder.u_buffer.u_macro (18.64, 127.968)
+    pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    pass slew/func24/TT: 55.262 ps (at most 60), u_transfer.u_staging.west_data_n[28]$_DFF_P_/CLK; 0 of 23440 pins over
+    fail sme_lane: build/signoff/sme_lane/report.json says OPEN
+    SIGNOFF OPEN sataran_sme (not signed off): 28 passed; open: levels
+
+==================== ======== ==================================================
+check                verdict  figure
+==================== ======== ==================================================
+size                 pass     65,520 cells (66,000 at most)
+bench, gatesim       pass     12 runs, lane_frame_cycles 266; 24 of 24 runs
+coverage             pass     lines 97.4%, branches 95.6%
+mutants              pass     27 of 30 all, 16 of 20 control
+slack                pass     +12.0 ps setup at SS, +5.8 ps hold at FF, all modes
+clocks               pass     worst clock pin slew 55.3 ps at TT
+electrical           pass     0 pins over
+ir                   pass     VDD 1.97%, VSS 2.13% (2.25% at most)
+equiv, rtl, lvs, drc pass
+routing              pass     6 of 6
+crossings, sdc       pass     11 of 11, 43 of 43
+power                pass     231.9 mW (func24, TT, workload)
+levels               open     the partition's run is SIGNOFF OPEN
+==================== ======== ==================================================
+
+Against run 59, the grid stage cost 0.25 ps of setup and left hold, clock
+slew and power as they were. ``make measure-flat`` on the same build, with
+the flat shift measurement of ``565e884`` (``runs/flat_shift_hold.rst``),
+is recorded in the README.

@@ -5,14 +5,14 @@ sataran_sme,core_area_um2,123719
 sataran_sme,die_area_um2,127127
 sataran_sme,excepted_endpoints,3980
 sataran_sme,exceptions,18
-sataran_sme,hold_slack_ns,0.005769
+sataran_sme,hold_slack_ns,0.005768
 sataran_sme,max_delays_ns,0.9
 sataran_sme,period_ns,0.952
-sataran_sme,power_mw,231.844
-sataran_sme,setup_slack_ns,0.012256
+sataran_sme,power_mw,231.869
+sataran_sme,setup_slack_ns,0.012004
 sataran_sme,synth_cells,65606
 sataran_sme,timed_endpoints,155238
-sataran_sme,wire_length_um,2.36353e+06
+sataran_sme,wire_length_um,2.36414e+06
 sme_lane,bench_lane_frame_cycles,266
 sme_lane,cell_area_um2,5024.46
 sme_lane,core_area_um2,5236.38
