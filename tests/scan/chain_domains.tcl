@@ -186,7 +186,7 @@ foreach clock $domains {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
     if {[$inst findITerm SI] eq "NULL"} {
-      lappend unscanned [list $clock $name [[$inst getMaster] getName]]
+      lappend unscanned [list $clock $cell]
       continue
     }
 
@@ -229,10 +229,105 @@ foreach clock $domains {
   incr total_links $links
 }
 
-# List the listed registers that no chain passes through
-foreach item $unscanned {
-  lassign $item clock name master
-  note "$clock $name ($master) has no scan input and is not checked"
+# Name a pin as the layout does
+proc pin_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Let every clock gate pass its clock
+# The static timer passes no rising edge through an integrated clock gate
+# whose test enable (SE) is held at 1, as in shift, so the registers behind
+# it would launch no path at all. The gate passes its clock whenever SE is 1,
+# so SE is taken to 0 on every such gate and its own enable is left as it is.
+set enables {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -quiet -of_objects $gate -filter "lib_pin_name == SE"]
+  if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend enables $enable
+  }
+}
+if {[llength $enables] > 0} {
+  suppress_message STA 1521
+  set_case_analysis 0 $enables
+}
+note "took the test enable of [llength $enables] clock gates to 0 ([elapsed])"
+
+# Check the listed registers without a scan input
+# The hold false path between the lists would drop the hold check of any
+# path from the other list into these registers, so every such path fails.
+# The crossings keep a maximum delay, so the paths are searched for setup,
+# and -unconstrained keeps those that no check covers.
+set reached 0
+set unqueried 0
+set checked 0
+foreach clock $domains {
+  set other [lindex $domains [expr {1 - [lsearch -exact $domains $clock]}]]
+  note "checking the $clock registers without a scan input"
+
+  # Collect their data and control inputs
+  array unset element_of
+  array unset pins_of
+  set pins {}
+  set elements {}
+  foreach item $unscanned {
+    lassign $item item_clock cell
+    if {$item_clock ne $clock} { continue }
+    set name [[sta::sta_to_db_inst $cell] getName]
+    lappend elements $name
+    set pins_of($name) 0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} { continue }
+      lappend pins $pin
+      set element_of([get_full_name $pin]) $name
+      incr pins_of($name)
+    }
+  }
+  if {[llength $elements] == 0} {
+    note "$clock: no registers without a scan input ([elapsed])"
+    continue
+  }
+
+  # Find which pins any path reaches
+  # A register that no path reaches gives the search nothing to find, so it
+  # counts as not queried rather than as clean.
+  array unset reaches
+  array unset pin_reached
+  if {[llength $pins] > 0} {
+    foreach path_end [find_timing_paths -path_delay max -unconstrained -to $pins \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+      set end_pin [get_full_name [$path_end pin]]
+      set pin_reached($end_pin) 1
+      set reaches($element_of($end_pin)) 1
+    }
+  }
+  foreach name $elements {
+    if {$pins_of($name) == 0} {
+      note "$name has no input pins to query: FAIL"
+      incr unqueried
+    } elseif {![info exists reaches($name)]} {
+      note "no path reaches any of the $pins_of($name) inputs of $name: FAIL"
+      incr unqueried
+    }
+  }
+
+  # Search for paths from the other list
+  array unset hit
+  set paths 0
+  if {[llength $pins] > 0} {
+    foreach path_end [find_timing_paths -path_delay max -unconstrained -from $ends($other) -to $pins \
+                        -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      set end_pin [get_full_name [$path_end pin]]
+      set source [pin_name [[[$path_end path] start_path] pin]]
+      note "path from $other $source to $clock [pin_name [$path_end pin]]: FAIL"
+      set hit($element_of($end_pin)) 1
+      incr paths
+    }
+  }
+  set count [array size hit]
+  incr reached $count
+  incr checked [llength $elements]
+  note "$clock: [llength $elements] registers without a scan input, [llength $pins] input pins, [array size pin_reached] of them on a path, $count registers reached from $other by $paths paths ([elapsed])"
 }
 
 # Count the scan flops outside both lists
@@ -243,13 +338,13 @@ foreach inst [$block getInsts] {
 note "$outside scan flops of the layout are in neither list"
 
 # Report the verdict
-set faults [expr {$crossings + $untraced + $enable_faults}]
+set faults [expr {$crossings + $untraced + $enable_faults + $reached + $unqueried}]
 if {$total_links == 0} {
   puts "CHAIN DOMAINS FAIL: no scan link was checked"
   exit 1
 }
 if {$faults > 0} {
-  puts "CHAIN DOMAINS FAIL: $crossings links between ring_clk and core_clk, $untraced scan inputs not traced, $enable_faults scan enables not from scan_en, in $total_links links in $mode ([elapsed])"
+  puts "CHAIN DOMAINS FAIL: $crossings links between ring_clk and core_clk, $untraced scan inputs not traced, $enable_faults scan enables not from scan_en, $reached unscanned registers reached from the other list, $unqueried not queried, in $total_links links and $checked unscanned registers in $mode ([elapsed])"
   exit 1
 }
-puts "CHAIN DOMAINS PASS: $total_links scan links in $mode, none between ring_clk and core_clk ([elapsed])"
+puts "CHAIN DOMAINS PASS: $total_links scan links in $mode, none between ring_clk and core_clk, and $checked unscanned registers, none reached from the other list ([elapsed])"

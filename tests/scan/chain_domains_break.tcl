@@ -79,5 +79,14 @@ move_pin $chain_end(2,last) SI [add_cell NAND2xp33_ASAP7_75t_R broken_gate [list
 # Drive one scan enable from test_mode
 move_pin $chain_end(3,first) SE [[$block findBTerm test_mode] getNet]
 
+# Feed an SRAM address from a ring_clk flop
+set memories {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} { lappend memories [$inst getName] }
+}
+if {[llength $memories] == 0} { error "break: no SRAM in the layout" }
+set memory [$block findInst [lindex [lsort $memories] 0]]
+move_pin $memory {addr_in[0]} [output_net $chain_end(7,first)]
+
 write_db $broken
 puts "break: wrote $broken"
