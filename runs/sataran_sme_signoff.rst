@@ -349,7 +349,22 @@ traces every scan input of the two register lists back to its source on
 the layout of run 38 and finds none of the 23,618 links between the two
 clocks, with every scan enable on ``scan_en``. The 26 listed registers
 that have no scan input, six reset synchronizer flops and the 20 SRAMs,
-are covered by reading alone, so the item stays open.
+were covered by reading alone until ``682e361``. The check now also asks
+the static timer for every path from the other list into any input of
+these 26 (2,132 pins, 2,126 of them on some path), and lets every clock
+gate pass its clock in shift as the flat measurement does
+(``runs/flat_shift_hold.rst``). On run 61 it found none in func24 or
+shift::
+
+    CHAIN DOMAINS PASS: 23434 scan links in func24, none between ring_clk and core_clk, and 26 unscanned registers, none reached from the other list (98 s)
+    CHAIN DOMAINS PASS: 23434 scan links in shift, none between ring_clk and core_clk, and 26 unscanned registers, none reached from the other list (123 s)
+
+On a copy of the layout with one SRAM address pin fed from a ring_clk
+flop, beside the five broken scan links, it fails with that path named in
+both modes (``tests/scan/chain_domains_expect_failure.sh``). The six pins
+on no path are the tied D and set inputs of the reset synchronizers. The
+hold false path therefore removes no hold check that shift needs, and the
+item is closed.
 
 Not checked in run 32
 ~~~~~~~~~~~~~~~~~~~~~
