@@ -1175,9 +1175,14 @@ module sme_tb;
         env.cmds[i].lost = 1;
     #1000;
     expect_register(0, 8'h06, 32'h0100_0000, "core reset quarantines every context");
+
+    // drop open target commands with their bursts
     foreach (env.targets[i])
-      foreach (env.targets[i].active[k])
+      foreach (env.targets[i].active[k]) begin
+        if (env.targets[i].active[k].state == TC_BURST && !env.targets[i].active[k].dead)
+          env.targets[i].bursts_open--;
         env.targets[i].active[k].dead = 1;
+      end
     release_pending = 1;
 
     // release one context at a time while completions are held, so each command must take it
