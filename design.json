@@ -228,7 +228,8 @@
       "+test=resets",
       "+test=axi_error,ended_leg",
       "+test=late_response,long_frames",
-      "+test=burst_cut,credit_stall"
+      "+test=burst_cut,credit_stall",
+      "+test=lost_link_burst,busy_target_intake,parked_burst_bound"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2067,6 +2067,292 @@ module sme_tb;
     wait_all(15000);
   endtask
 
+  // Targets that ACK within 20 lane_clk cycles and grant eight RRDYs, and reads that start within 60 cycles
+  task automatic set_prompt_targets();
+    foreach (env.lanes[n]) begin
+      env.lanes[n].ack_delay_ns = 30;
+      env.lanes[n].initial_credit = 8;
+    end
+    env.axi_latency_max = 60;
+  endtask
+
+  // Report the writes of a list that have not completed, and return their number
+  function automatic int report_open(bench_cmd list[$], string what);
+    int open = 0;
+    foreach (list[i])
+      if (!list[i].completed) begin
+        open++;
+        env.error($sformatf("%s: write %0d (targets %0d and %0d) %s", what, list[i].id, list[i].target_a,
+                            list[i].target_b, list[i].taken ? "taken but not completed" : "never taken"));
+      end
+    return open;
+  endfunction
+
+  task automatic test_lost_link_burst();
+    bench_cmd first;
+    bench_cmd later[$];
+    bench_cmd all[$];
+    int waited;
+    $display("CHECK: lane 0 loses its link for good while it holds a burst, and its leg and cmd_* go on");
+    set_prompt_targets();
+    env.link_down_check = 1;
+    env.targets[0].max_bursts = 2;
+
+    // hold the read data until after the link falls
+    env.r_hold_from_ns = $realtime;
+    env.r_hold_until_ns = 1.0e9;
+    first = env.new_cmd(0, 8, 8192);
+    first.allow_status(0, ST_LANE_RESET);
+    issue(first);
+    for (waited = 0; (first.xfer_rdys_acked[0] == 0 || first.xfer_rdys_acked[1] == 0) && waited < 5000; waited += 10)
+      #10;
+    if (first.xfer_rdys_acked[0] == 0 || first.xfer_rdys_acked[1] == 0) begin
+      env.error($sformatf("write %0d: XFER_RDYs of both legs not taken within 5 us", first.id));
+      return;
+    end
+    $display("%0t: write %0d has both XFER_RDYs, COMMAND frames on lanes %0d and %0d, read data held", $realtime,
+             first.id, first.command_lane[0], first.command_lane[1]);
+
+    // drop lane 0 for the rest of the case
+    #1500;
+    phy_link_up[0] = 0;
+    $display("%0t: link of lane 0 down", $realtime);
+
+    // let the reads go and offer two more writes
+    #500;
+    env.r_hold_until_ns = $realtime;
+    later.push_back(env.new_cmd(0, 8, 4096));
+    later.push_back(env.new_cmd(1, 10, 1024));
+    foreach (later[i])
+      issue(later[i]);
+    all = later;
+    all.push_front(first);
+    $display("%0t: read data resumes, writes %0d and %0d offered", $realtime, later[0].id, later[1].id);
+
+    // every write must end within 20 us, well inside the bench's own stall limit
+    for (waited = 0; waited < 20000; waited += 10) begin
+      #10;
+      if (first.completed && later[0].completed && later[1].completed)
+        break;
+    end
+    if (report_open(all, "20 us after the read data resumed with lane 0 down") > 0) begin
+      $display("%0t: cmd_ready %b, the case stops here", $realtime, cmd_ready);
+      return;
+    end
+    $display("%0t: write %0d ended with leg A status %0d, writes %0d and %0d completed", $realtime, first.id,
+             first.result.leg_status[0], later[0].id, later[1].id);
+
+    // leg A frames for target 0 now go on lanes 1 to 3
+    if (later[0].command_lane[0] < 1 || later[0].command_lane[0] > 3)
+      env.error($sformatf("write %0d: leg A COMMAND on lane %0d, not on lanes 1 to 3", later[0].id,
+                          later[0].command_lane[0]));
+    else
+      env.note_check("COMMAND for a target of a lost lane on a live lane");
+    wait_all(5000);
+  endtask
+
+  task automatic test_busy_target_intake();
+    bench_cmd long_write;
+    bench_cmd follower;
+    bench_cmd short_writes[$];
+    bench_cmd extra;
+    bench_cmd pair[$];
+    longint offered_cycle;
+    longint limit_cycles;
+    int waited;
+    bit prompt = 1;
+    bit ordered = 1;
+    $display("CHECK: writes to free lanes are taken while a command waits for the lanes of a running burst");
+    set_prompt_targets();
+    for (int i = 0; i < 8; i++) begin
+      env.targets[i].leg = i < 4 ? 0 : 1;
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].max_bursts = 2;
+    end
+
+    // a 64 KiB write on lanes 0 and 4, then a write to the same targets
+    long_write = env.new_cmd(0, 4, 65536);
+    issue(long_write);
+    for (waited = 0; !long_write.taken && waited < 2000; waited += 10)
+      #10;
+    if (!long_write.taken) begin
+      env.error($sformatf("write %0d not taken within 2 us", long_write.id));
+      return;
+    end
+    #1600;
+    follower = env.new_cmd(0, 4, 4096);
+    issue(follower);
+    #200;
+
+    // three short writes whose targets have free lanes
+    for (int t = 1; t < 4; t++) begin
+      short_writes.push_back(env.new_cmd(t, 4 + t, 1024));
+      issue(short_writes[t - 1]);
+    end
+    offered_cycle = env.core_cycle;
+    limit_cycles = longint'(3000.0 / env.core_period_ns);
+    $display("%0t: writes %0d to %0d offered, write %0d %s", $realtime, short_writes[0].id, short_writes[2].id,
+             follower.id, follower.taken ? "taken" : "not taken");
+    for (waited = 0; waited < 3000; waited += 10) begin
+      #10;
+      if (short_writes[0].taken && short_writes[1].taken && short_writes[2].taken)
+        break;
+    end
+    foreach (short_writes[i])
+      if (!short_writes[i].taken || short_writes[i].taken_cycle - offered_cycle > limit_cycles) begin
+        env.error($sformatf("write %0d to targets %0d and %0d not taken within 3 us of being offered",
+                            short_writes[i].id, short_writes[i].target_a, short_writes[i].target_b));
+        prompt = 0;
+      end else
+        env.note_check("write to free lanes taken within 3 us");
+    if (!prompt) begin
+      $display("%0t: cmd_ready %b, write %0d data done %0d/%0d, the case stops here", $realtime, cmd_ready,
+               long_write.id, long_write.data_done[0], long_write.data_done[1]);
+      return;
+    end
+
+    // the short writes complete while the long burst still runs
+    for (waited = 0; waited < 10000; waited += 10) begin
+      #10;
+      if (short_writes[0].completed && short_writes[1].completed && short_writes[2].completed)
+        break;
+      if (long_write.data_done[0] || long_write.data_done[1])
+        break;
+    end
+    if (report_open(short_writes, $sformatf("while write %0d's burst runs", long_write.id)) > 0)
+      return;
+    $display("%0t: writes %0d to %0d completed, write %0d still sending", $realtime, short_writes[0].id,
+             short_writes[2].id, long_write.id);
+    env.note_check("short writes completed during the long burst");
+
+    // The follower's COMMANDs wait for lanes 0 and 4, so it completes after the long write. Meanwhile a short
+    // write to free lanes is offered every 6 us, which keeps the bench's stall limit from ending the run.
+    for (waited = 0; waited < 40000 && !(long_write.completed && follower.completed); waited += 100) begin
+      #100;
+      if (follower.completed && !long_write.completed && ordered) begin
+        env.error($sformatf("write %0d completed before write %0d, whose burst held its lanes", follower.id,
+                            long_write.id));
+        ordered = 0;
+      end
+
+      // check the last short write, then offer the next
+      if (waited % 6000 != 0 || long_write.data_done[0] || long_write.data_done[1])
+        continue;
+      extra = short_writes[short_writes.size() - 1];
+      if (!extra.taken || extra.taken_cycle - offered_cycle > limit_cycles) begin
+        env.error($sformatf("write %0d to targets %0d and %0d not taken within 3 us of being offered", extra.id,
+                            extra.target_a, extra.target_b));
+        return;
+      end
+      env.note_check("write to free lanes taken within 3 us");
+      short_writes.push_back(env.new_cmd(1 + waited / 6000 % 3, 5 + waited / 6000 % 3, 1024));
+      issue(short_writes[short_writes.size() - 1]);
+      offered_cycle = env.core_cycle;
+    end
+    pair.push_back(long_write);
+    pair.push_back(follower);
+    if (report_open(pair, "40 us after the first short writes completed") > 0)
+      return;
+    if (ordered)
+      env.note_check("write behind a running burst completes after it");
+    wait_all(5000);
+  endtask
+
+  task automatic test_parked_burst_bound();
+    int sizes[7] = '{16, 32, 48, 64, 16, 32, 48};
+    bench_cmd background[$];
+    bench_cmd parked;
+    int mark[2] = '{-1, -1};
+    int went_ahead[2] = '{-1, -1};
+    int ahead;
+    int waited;
+    bit stopped = 0;
+    $display("CHECK: a 1 KiB write parked behind seven writes of 1 KiB bursts starts within 12 DATA frames");
+    set_prompt_targets();
+    env.targets[4].leg = 1;
+    foreach (env.targets[i]) begin
+      env.targets[i].burst_bytes = 1024;
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].max_bursts = 8;
+    end
+    env.max_outstanding = 8;
+    foreach (sizes[i]) begin
+      background.push_back(env.new_cmd(0, 4, 1024 * sizes[i]));
+      issue(background[i]);
+    end
+    for (waited = 0; !background[0].taken && waited < 2000; waited += 10)
+      #10;
+    if (!background[0].taken) begin
+      env.error($sformatf("write %0d not taken within 2 us", background[0].id));
+      return;
+    end
+
+    // Replace each background write as it completes, so the block always holds seven of them.
+    for (waited = 0; waited < 40000; waited += 10) begin
+      #10;
+      foreach (background[i])
+        if (background[i].completed) begin
+          background[i] = env.new_cmd(0, 4, 1024 * env.rand_gen.range(16, 64));
+          issue(background[i]);
+        end
+
+      // the parked write follows 3.2 us after the first
+      if (parked == null && waited >= 3200) begin
+        parked = env.new_cmd(0, 4, 1024);
+        issue(parked);
+        $display("%0t: write %0d offered behind seven writes", $realtime, parked.id);
+        continue;
+      end
+      if (parked == null)
+        continue;
+
+      // count the DATA frames of other writes that each target gets after the parked XFER_RDY is ACKed
+      for (int leg = 0; leg < 2; leg++) begin
+        target_model t = env.targets[leg ? 4 : 0];
+        if (mark[leg] < 0 && parked.xfer_rdys_acked[leg] > 0) begin
+          mark[leg] = t.data_frames;
+          $display("%0t: leg %s XFER_RDY of write %0d in context %0d taken", $realtime, leg ? "B" : "A", parked.id,
+                   parked.context_id);
+        end
+        if (mark[leg] < 0 || went_ahead[leg] >= 0)
+          continue;
+        ahead = t.data_frames - mark[leg];
+        if (parked.bursts_with_data[leg] > 0) begin
+          went_ahead[leg] = ahead - 1;
+          continue;
+        end
+        if (ahead > 12) begin
+          env.error($sformatf("write %0d: %0d DATA frames of other writes on leg %s after its XFER_RDY",
+                              parked.id, ahead, leg ? "B" : "A"));
+          stopped = 1;
+        end
+      end
+      if (stopped || parked.completed)
+        break;
+      if (parked.taken && (env.core_cycle - parked.taken_cycle) * env.core_period_ns > 15000) begin
+        env.error($sformatf("write %0d not completed within 15 us of being taken", parked.id));
+        stopped = 1;
+        break;
+      end
+    end
+    if (stopped || parked == null || !parked.completed) begin
+      if (!stopped)
+        env.error("the parked write did not complete within 40 us");
+      $display("%0t: %0d writes completed, the case stops here", $realtime, completions);
+      return;
+    end
+    for (int leg = 0; leg < 2; leg++)
+      $display("leg %s: %0d DATA frames of other writes went ahead of write %0d", leg ? "B" : "A", went_ahead[leg],
+               parked.id);
+    env.note_check("parked burst started within 12 DATA frames");
+
+    // end the background writes between their bursts
+    $display("%0t: write %0d completed, background writes end by RESPONSEs", $realtime, parked.id);
+    env.targets[0].wind_down = 1;
+    env.targets[4].wind_down = 1;
+    wait_all(20000);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -2100,6 +2386,9 @@ module sme_tb;
       "credit_stall":  return 110000;
       "held_xfer_rdys": return 45000;
       "dropped_marks": return 25000;
+      "lost_link_burst": return 30000;
+      "busy_target_intake": return 50000;
+      "parked_burst_bound": return 25000;
       default:         return 400000;
     endcase
   endfunction
@@ -2173,6 +2462,10 @@ module sme_tb;
       phy_link_up[n] = 1;
     end
     #50;
+
+    // withdraw a command that the last test left offered
+    cmd_valid = 0;
+    cmd_taken = 0;
     issue_q.delete();
     release_q.delete();
     ring_queue.delete();
@@ -2233,6 +2526,9 @@ module sme_tb;
       "credit_stall":     test_credit_stall();
       "held_xfer_rdys":   test_held_xfer_rdys();
       "dropped_marks":    test_dropped_marks();
+      "lost_link_burst":  test_lost_link_burst();
+      "busy_target_intake": test_busy_target_intake();
+      "parked_burst_bound": test_parked_burst_bound();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 

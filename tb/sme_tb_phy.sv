@@ -77,6 +77,7 @@ module sme_tb_phy (
   bit          was_reset = 0;
   int          reset_cycles = 0;
   int          settle_cycles = 0;
+  int          link_down_cycles = 0;
   int          awaiting_initiator = 0;
   logic [15:0] last_tag = '0;
   logic [15:0] last_tptt = '0;
@@ -567,8 +568,16 @@ module sme_tb_phy (
     if (reset_cycles > 0)
       settle_cycles = 16;
     reset_cycles = 0;
-    if (!link_up)
+
+    // The lane sees the fall through a synchronizer, so a frame may still start in the first few cycles.
+    if (!link_up) begin
+      link_down_cycles++;
+      if (env.link_down_check && link_down_cycles > 16 && is_prim(dw) && (code == P_SOF || code == P_SOAF))
+        env.error($sformatf("lane %0d: %s sent %0d cycles after its link fell", lane, code == P_SOF ? "SOF" : "OPEN",
+                            link_down_cycles));
       return;
+    end
+    link_down_cycles = 0;
 
     // A receive reset leaves the lane's transmitter running, so a BREAK it sends then is answered, although
     // its own receiver may miss the answer.

@@ -170,6 +170,9 @@ package sme_tb_pkg;
     int          extra_xfer_dwords = 0;
     int          extra_response_dwords = 0;
 
+    // end each write between bursts with its RESPONSE and grant no more bursts
+    bit          wind_down = 0;
+
     // connections that the target opens or closes itself
     bit          done_when_idle = 0;
     int          open_lane = -1;
@@ -184,6 +187,7 @@ package sme_tb_pkg;
     int          bursts_open = 0;
     int          next_tptt = 0;
     int          frames_received = 0;
+    int          data_frames = 0;
     int          rejects_sent = 0;
     real         connected_ns = -1;
     bench_cmd    tptt_owner[int];
@@ -320,6 +324,7 @@ package sme_tb_pkg;
 
     // checks of some runs only
     bit           late_read_check = 0;
+    bit           link_down_check = 0;
     bit           lane_break_error = 0;
     bit           stop_on_error = 0;
 
@@ -489,6 +494,7 @@ package sme_tb_pkg;
 
       if (f.ftype == FT_DATA) begin
         int bytes = f.payload.size() * 4;
+        t.data_frames++;
         if (t.tptt_owner.exists(int'(f.tptt))) begin
           c = t.tptt_owner[int'(f.tptt)];
           if (c.no_late_data && (c.completed || c.response_acked_cycle[leg] >= 0)) begin
@@ -599,11 +605,19 @@ package sme_tb_pkg;
         tc.early_response_ns = -1;
       end
 
+      // answer each write that has no burst open
+      if (t.wind_down)
+        foreach (t.active[i]) begin
+          target_cmd tc = t.active[i];
+          if (!tc.dead && !tc.failed && tc.state == TC_WAIT_GRANT && tc.early_response_ns < 0)
+            tc.early_response_ns = now;
+        end
+
       // hold XFER_RDYs until every COMMAND frame is ACKed
       held = t.hold_xfer_commands > 0 && (commands_acked < t.hold_xfer_commands || now < last_command_ack_ns);
 
       // grant the next burst
-      if (t.bursts_open < t.max_bursts && !t.silent_xfer && !held) begin
+      if (t.bursts_open < t.max_bursts && !t.silent_xfer && !held && !t.wind_down) begin
         pick = null;
         foreach (t.active[i]) begin
           target_cmd tc = t.active[i];
