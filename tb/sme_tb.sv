@@ -2266,6 +2266,7 @@ module sme_tb;
     int went_ahead[2] = '{-1, -1};
     int ahead;
     int waited;
+    longint accepted_cycle = -1;
     bit stopped = 0;
     $display("CHECK: a 1 KiB write parked behind seven writes of 1 KiB bursts starts within 12 DATA frames");
     set_prompt_targets();
@@ -2329,8 +2330,15 @@ module sme_tb;
       end
       if (stopped || parked.completed)
         break;
-      if (parked.taken && (env.core_cycle - parked.taken_cycle) * env.core_period_ns > 15000) begin
-        env.error($sformatf("write %0d not completed within 15 us of being taken", parked.id));
+
+      // Count from the later XFER_RDY of the two legs, because the targets choose when to grant them. Each
+      // leg then carries at most 12 DATA frames of other writes and its own, one 1 KiB burst per connection
+      // to the narrow target port. At about 0.8 us a burst (OPEN, the 447 ns frame, the next XFER_RDY and
+      // CLOSE) that is 10.4 us, and 15 us leaves room for the RESPONSE.
+      if (accepted_cycle < 0 && mark[0] >= 0 && mark[1] >= 0)
+        accepted_cycle = env.core_cycle;
+      if (accepted_cycle >= 0 && (env.core_cycle - accepted_cycle) * env.core_period_ns > 15000) begin
+        env.error($sformatf("write %0d not completed within 15 us of its XFER_RDYs", parked.id));
         stopped = 1;
         break;
       end
@@ -2388,7 +2396,7 @@ module sme_tb;
       "dropped_marks": return 25000;
       "lost_link_burst": return 30000;
       "busy_target_intake": return 50000;
-      "parked_burst_bound": return 25000;
+      "parked_burst_bound": return 40000;
       default:         return 400000;
     endcase
   endfunction
