@@ -170,6 +170,15 @@ module sataran_sme
   logic [1:0][47:0] xfr_host_address;
   logic [1:0][23:0] xfr_byte_count;
   logic [1:0][3:0]  xfr_target;
+  logic [1:0]       xfr_command;
+  logic [1:0]       repark_valid;
+  logic [1:0]       repark_busy;
+  logic [1:0][7:0]  repark_context;
+  logic [1:0]       abort_valid;
+  logic [1:0]       abort_taken;
+  logic [1:0]       abort_command;
+  logic [1:0][7:0]  abort_context;
+  logic [LANES-1:0] abort_insert;
   logic [1:0]       cmf_valid;
   logic [1:0]       cmf_ready;
   logic [1:0][7:0]  cmf_context;
@@ -240,6 +249,7 @@ module sataran_sme
   logic [1:0][7:0] command_read_context;
   logic [1:0]      command_read_data_valid;
   logic [95:0]     command_read_data;
+  logic            command_read_block;
 
   logic [15:0] now_tick;
   logic        response_valid;
@@ -334,20 +344,37 @@ module sataran_sme
       .out_data  ({rxf_sof[lane], rxf_eof[lane], rxf_data[lane]})
     );
 
+    // Report the job of a leg's lost lane as an aborted frame on the leg's
+    // first lane, in a cycle that carries no status of that lane's own, and
+    // hold the report taken until the dispatcher withdraws it.
+    if (lane % 4 == 0) begin : g_abort
+      assign abort_insert[lane] = abort_valid[lane / 4] && !abort_taken[lane / 4] && !lane_txs_valid[lane];
+
+      always_ff @(posedge core_clock) begin
+        if (!core_rst_n) begin
+          abort_taken[lane / 4] <= 1'b0;
+        end else begin
+          abort_taken[lane / 4] <= abort_valid[lane / 4] && (abort_taken[lane / 4] || abort_insert[lane]);
+        end
+      end
+    end else begin : g_no_abort
+      assign abort_insert[lane] = 1'b0;
+    end
+
     always_ff @(posedge core_clock) begin
       if (!core_rst_n) begin
         txs_valid[lane] <= 1'b0;
         lane_ready[lane] <= 1'b0;
         lane_target_connected[lane] <= 1'b0;
       end else begin
-        txs_valid[lane] <= lane_txs_valid[lane];
+        txs_valid[lane] <= lane_txs_valid[lane] || abort_insert[lane];
         lane_ready[lane] <= lane_lst_ready[lane];
         lane_target_connected[lane] <= lane_lst_target_connected[lane];
       end
     end
 
     always_ff @(posedge core_clock) begin
-      txs_data[lane] <= lane_txs_data[lane];
+      txs_data[lane] <= abort_insert[lane] ? {TXS_ABORTED, abort_command[lane / 4], abort_context[lane / 4]} : lane_txs_data[lane];
     end
   end
 
@@ -699,10 +726,14 @@ module sataran_sme
     .store_transfer_tag (store_transfer_tag),
     .xfr_valid          (xfr_valid),
     .xfr_ready          (xfr_ready),
+    .xfr_command        (xfr_command),
     .xfr_context        (xfr_context),
     .xfr_host_address   (xfr_host_address),
     .xfr_byte_count     (xfr_byte_count),
     .xfr_target         (xfr_target),
+    .repark_valid       (repark_valid),
+    .repark_busy        (repark_busy),
+    .repark_context     (repark_context),
     .cmf_valid          (cmf_valid),
     .cmf_ready          (cmf_ready),
     .cmf_context        (cmf_context),
@@ -721,6 +752,10 @@ module sataran_sme
     .burst_done_context (burst_done_context),
     .double_fetch       (double_fetch),
     .lane_ready         (lane_ready),
+    .abort_valid        (abort_valid),
+    .abort_taken        (abort_taken),
+    .abort_command      (abort_command),
+    .abort_context      (abort_context),
     .target_query       (target_query),
     .lane_target_connected (lane_target_connected),
     .txf_valid          (txf_valid),
@@ -836,6 +871,7 @@ module sataran_sme
     .command_read_grant      (command_read_grant),
     .command_read_context    (command_read_context),
     .command_read_data_valid (command_read_data_valid),
+    .command_read_block      (command_read_block),
     .command_read_data       (command_read_data),
     .row_request_valid       (row_request_valid[PORT_SPLITTER]),
     .row_request_context     (row_request_context[PORT_SPLITTER]),
@@ -887,6 +923,7 @@ module sataran_sme
     .command_read_grant      (command_read_grant[0]),
     .command_read_context    (command_read_context[0]),
     .command_read_data_valid (command_read_data_valid[0]),
+    .command_read_block      (command_read_block),
     .command_read_data       (command_read_data),
     .store_valid             (store_valid),
     .store_ready             (store_ready),
@@ -896,10 +933,14 @@ module sataran_sme
     .store_transfer_tag      (store_transfer_tag),
     .xfr_valid               (xfr_valid),
     .xfr_ready               (xfr_ready),
+    .xfr_command             (xfr_command),
     .xfr_context             (xfr_context),
     .xfr_host_address        (xfr_host_address),
     .xfr_byte_count          (xfr_byte_count),
     .xfr_target              (xfr_target),
+    .repark_valid            (repark_valid),
+    .repark_busy             (repark_busy),
+    .repark_context          (repark_context),
     .response_valid          (response_valid),
     .response_ready          (response_ready),
     .response_tag            (response_tag),
@@ -1074,6 +1115,10 @@ module sataran_sme
       for (int leg = 0; leg < 2; leg++) begin
         if (u_rx_intake.park_set[leg]) begin
           parked_arrived[leg][u_rx_intake.job_context] <= job_arrived;
+        end
+        if (u_rx_intake.repark_set[leg]
+            && parked_arrived[leg][u_rx_intake.repark_held_context[leg]] < context_taken[u_rx_intake.repark_held_context[leg]]) begin
+          parked_arrived[leg][u_rx_intake.repark_held_context[leg]] <= $realtime;
         end
         if (u_rx_intake.xfr_load[leg]) begin
           slot_arrived[leg] <= parked_arrived[leg][u_rx_intake.job_context];

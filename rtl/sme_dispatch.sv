@@ -14,13 +14,20 @@ module sme_dispatch #(
   input  logic [23:0]      store_length,
   input  logic [15:0]      store_transfer_tag,
 
-  // burst of this leg, its XFER_RDY already stored
+  // burst of this leg, its XFER_RDY already stored, or a COMMAND frame
+  // that waited for its lane, with its block address as the host address
   input  logic             xfr_valid,
   output logic             xfr_ready,
+  input  logic             xfr_command,
   input  logic [7:0]       xfr_context,
   input  logic [47:0]      xfr_host_address,
   input  logic [23:0]      xfr_byte_count,
   input  logic [3:0]       xfr_target,
+
+  // job handed back to the intake's map while its lane is busy
+  output logic             repark_valid,
+  input  logic             repark_busy,
+  output logic [7:0]       repark_context,
 
   // COMMAND frames of this leg
   input  logic             cmf_valid,
@@ -37,6 +44,12 @@ module sme_dispatch #(
   input  logic [7:0]       drop_in_context,
 
   input  logic [3:0]       lane_ready,
+
+  // job of a lane that lost its link, reported as an aborted frame
+  output logic             abort_valid,
+  input  logic             abort_taken,
+  output logic             abort_command,
+  output logic [7:0]       abort_context,
 
   // target query to the lanes and their answer, three edges after it loads
   output logic [63:0]      target_query,
@@ -98,6 +111,7 @@ module sme_dispatch #(
 
   // held XFER_RDY and COMMAND
   logic        xfr_held;
+  logic        xfr_held_command;
   logic [7:0]  xfr_held_context;
   logic [47:0] xfr_held_host_address;
   logic [23:0] xfr_held_byte_count;
@@ -147,6 +161,24 @@ module sme_dispatch #(
   logic [3:0]       connected_free;
   logic             xfr_answered;
   logic             cmf_answered;
+  logic             xfr_lane_busy;
+  logic             cmf_lane_busy;
+  logic             start_burst;
+
+  // jobs that wait for a busy lane
+  logic             xfr_stalled;
+  logic             cmf_stalled;
+  logic [5:0]       stall_wait;
+  logic             repark_pending;
+  logic             xfr_repark;
+  logic             cmf_repark;
+  logic             xfr_repark_due;
+  logic             cmf_repark_due;
+  logic             repark_dropped;
+  logic [3:0]       lane_lost;
+  logic             abort_go;
+  logic [1:0]       abort_pick;
+  logic [1:0]       abort_lane;
 
   // target query
   logic             query_command;
@@ -239,12 +271,12 @@ module sme_dispatch #(
     end else begin
       if (xfr_valid && xfr_ready) begin
         xfr_held <= 1'b1;
-      end else if (take_xfr || (drop_valid && drop_context == xfr_held_context)) begin
+      end else if (take_xfr || xfr_repark || (drop_valid && drop_context == xfr_held_context)) begin
         xfr_held <= 1'b0;
       end
       if (cmf_valid && cmf_ready) begin
         cmf_held <= 1'b1;
-      end else if (take_cmf || (drop_valid && drop_context == cmf_held_context)) begin
+      end else if (take_cmf || cmf_repark || (drop_valid && drop_context == cmf_held_context)) begin
         cmf_held <= 1'b0;
       end
     end
@@ -269,6 +301,7 @@ module sme_dispatch #(
   );
 
   always_ff @(posedge xfr_held_clk) begin
+    xfr_held_command <= xfr_command;
     xfr_held_context <= xfr_context;
     xfr_held_host_address <= xfr_host_address;
     xfr_held_byte_count <= xfr_byte_count;
@@ -288,7 +321,42 @@ module sme_dispatch #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_free[lane] = mode[lane] == LANE_IDLE && lane_ready[lane] && !cut_inflight[lane]
+                     && !(abort_valid && abort_lane == 2'(lane))
                      && slot_free[2*lane] && slot_free[2*lane+1];
+    end
+  end
+
+  // A lane that loses its link while it holds a job fails that job with
+  // an aborted frame, one lane at a time. The lane sends nothing more for
+  // it and goes idle once the report is taken, or at the leg's drop. The
+  // report reads the lane record, which takes no new job meanwhile.
+  always_comb begin
+    abort_pick = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      lane_lost[lane] = mode[lane] != LANE_IDLE && !lane_ready[lane] && !lane_dropped[lane];
+      if (lane_lost[lane]) begin
+        abort_pick = 2'(lane);
+      end
+    end
+  end
+
+  assign abort_go = lane_lost != '0 && !abort_valid && !abort_taken;
+  assign abort_command = mode[abort_lane] == LANE_COMMAND;
+  assign abort_context = lane_context[abort_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_valid <= 1'b0;
+    end else if (abort_go) begin
+      abort_valid <= 1'b1;
+    end else if (abort_taken) begin
+      abort_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_go) begin
+      abort_lane <= abort_pick;
     end
   end
 
@@ -297,6 +365,8 @@ module sme_dispatch #(
     xfr_lane = '0;
     cmf_lane_found = 1'b0;
     cmf_lane = '0;
+    xfr_lane_busy = 1'b0;
+    cmf_lane_busy = 1'b0;
 
     // any free lane, unconnected ones first
     for (int lane = 3; lane >= 0; lane--) begin
@@ -321,10 +391,12 @@ module sme_dispatch #(
       if (connected[lane] && connected_target[lane] == xfr_held_target) begin
         xfr_lane_found = lane_free[lane];
         xfr_lane = 2'(lane);
+        xfr_lane_busy = !lane_free[lane];
       end
       if (connected[lane] && connected_target[lane] == cmf_held_target) begin
         cmf_lane_found = lane_free[lane];
         cmf_lane = 2'(lane);
+        cmf_lane_busy = !lane_free[lane];
       end
     end
 
@@ -332,6 +404,8 @@ module sme_dispatch #(
     if (lane_target_connected != '0) begin
       xfr_lane_found = connected_free != '0;
       cmf_lane_found = connected_free != '0;
+      xfr_lane_busy = connected_free == '0;
+      cmf_lane_busy = connected_free == '0;
       for (int lane = 3; lane >= 0; lane--) begin
         if (connected_free[lane]) begin
           xfr_lane = 2'(lane);
@@ -388,6 +462,63 @@ module sme_dispatch #(
     cmf_choice_lane <= cmf_lane;
   end
 
+  // A job that waits for the busy lane of its target goes back to the
+  // intake's map after 64 cycles while another lane is free, so that it
+  // never holds the jobs behind it. A COMMAND always goes back then, since
+  // the next write waits behind it in the splitter. A burst goes back only
+  // for a job of another target behind it, which keeps the waiting bursts
+  // of one lane in the map's order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xfr_stalled <= 1'b0;
+      cmf_stalled <= 1'b0;
+    end else begin
+      if (!xfr_held) begin
+        xfr_stalled <= 1'b0;
+      end else if (xfr_answered) begin
+        xfr_stalled <= xfr_lane_busy;
+      end
+      if (!cmf_held) begin
+        cmf_stalled <= 1'b0;
+      end else if (cmf_answered) begin
+        cmf_stalled <= cmf_lane_busy;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(xfr_stalled || cmf_stalled)) begin
+      stall_wait <= '0;
+    end else if (stall_wait != '1) begin
+      stall_wait <= stall_wait + 6'd1;
+    end
+  end
+
+  // No job goes back once its drop has reached the intake's map, which
+  // the intake sees only from the cycle it takes the job on.
+  assign repark_dropped = (drop_in_valid && drop_in_context == (xfr_repark_due ? xfr_held_context : cmf_held_context))
+                       || (drop_valid && drop_context == (xfr_repark_due ? xfr_held_context : cmf_held_context));
+
+  assign xfr_repark_due = xfr_held && xfr_stalled && stall_wait == '1 && !xfr_choice && lane_free != '0
+                       && xfr_valid && xfr_target != xfr_held_target;
+  assign cmf_repark_due = cmf_held && cmf_stalled && stall_wait == '1 && !cmf_choice && lane_free != '0;
+  assign xfr_repark = xfr_repark_due && !repark_dropped && !repark_pending && !repark_busy;
+  assign cmf_repark = cmf_repark_due && !xfr_repark_due && !repark_dropped && !repark_pending && !repark_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repark_pending <= 1'b0;
+    end else begin
+      repark_pending <= xfr_repark || cmf_repark;
+    end
+  end
+
+  assign repark_valid = repark_pending && !(drop_in_valid && drop_in_context == repark_context);
+
+  always_ff @(posedge clk) begin
+    repark_context <= xfr_repark_due ? xfr_held_context : cmf_held_context;
+  end
+
   // Pick a lane to cut its next frame. A dropped lane cuts nothing more
   // while it finishes the frame it is sending.
   always_comb begin
@@ -407,19 +538,20 @@ module sme_dispatch #(
 
   // Takes go first, then stores, then cuts. A store comes from the intake,
   // so it is kept off the take and its wide fanout.
-  assign store_ready = op_ready && !take_xfr;
-  assign cut_go = cut_any && op_ready && !take_xfr && !store_valid;
-  assign op_valid = take_xfr || store_valid || cut_any;
-  assign op_start = take_xfr;
-  assign op_context = take_xfr ? xfr_held_context : store_valid ? store_context : lane_context[cut_lane_pick];
-  assign op_lane = take_xfr ? xfr_choice_lane : cut_lane_pick;
+  assign start_burst = take_xfr && !xfr_held_command;
+  assign store_ready = op_ready && !start_burst;
+  assign cut_go = cut_any && op_ready && !start_burst && !store_valid;
+  assign op_valid = start_burst || store_valid || cut_any;
+  assign op_start = start_burst;
+  assign op_context = start_burst ? xfr_held_context : store_valid ? store_context : lane_context[cut_lane_pick];
+  assign op_lane = start_burst ? xfr_choice_lane : cut_lane_pick;
 
   sme_progress u_progress (
     .clk              (clk),
     .rst_n            (rst_n),
     .op_ready         (op_ready),
     .op_valid         (op_valid),
-    .op_store         (store_valid && !take_xfr),
+    .op_store         (store_valid && !start_burst),
     .op_start         (op_start),
     .op_context       (op_context),
     .op_lane          (op_lane),
@@ -593,7 +725,7 @@ module sme_dispatch #(
       half = (sending[lane] && !send_end[lane]) ? sending_half[lane] : send_next_half[lane];
       slot = {lane[1:0], half};
       send_command[lane] = mode[lane] == LANE_COMMAND;
-      send_valid[lane] = ((mode[lane] == LANE_COMMAND && !command_sent[lane])
+      send_valid[lane] = ((mode[lane] == LANE_COMMAND && !command_sent[lane] && !lane_dropped[lane])
                        || (mode[lane] == LANE_BURST && !lane_dropped[lane] && slot_filled[{lane[1:0], send_next_half[lane]}]))
                       && !(drop_valid && drop_context == lane_context[lane]) && !target_pending[lane];
       send_context[lane] = lane_context[lane];
@@ -635,7 +767,8 @@ module sme_dispatch #(
 
         // new job
         if (take_xfr && xfr_choice_lane == 2'(lane)) begin
-          mode[lane] <= LANE_BURST;
+          mode[lane] <= xfr_held_command ? LANE_COMMAND : LANE_BURST;
+          command_sent[lane] <= 1'b0;
           cut_done[lane] <= 1'b0;
           fill_half[lane] <= 1'b0;
           send_next_half[lane] <= 1'b0;
@@ -654,10 +787,15 @@ module sme_dispatch #(
           lane_dropped[lane] <= 1'b1;
         end else if (send_end[lane] && (lane_dropped[lane] || mode[lane] == LANE_COMMAND || sending_last[lane])) begin
           mode[lane] <= LANE_IDLE;
+        end else if (abort_go && abort_pick == 2'(lane)) begin
+          lane_dropped[lane] <= 1'b1;
+        end else if (lane_dropped[lane] && abort_taken && abort_lane == 2'(lane) && !sending[lane]) begin
+          mode[lane] <= LANE_IDLE;
         end
 
-        // A lane that is not ready has lost its connection.
-        if (!lane_ready[lane] && mode[lane] == LANE_IDLE) begin
+        // A lane that is not ready has lost its connection, and its target
+        // goes to another lane.
+        if (!lane_ready[lane]) begin
           connected[lane] <= 1'b0;
         end
 

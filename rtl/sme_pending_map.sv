@@ -1,4 +1,4 @@
-// Pending event map with a lowest-index pick
+// Pending event map with a round-robin pick
 module sme_pending_map #(
   parameter int SIZE = 512,
   parameter int SETS = 2,
@@ -25,6 +25,12 @@ module sme_pending_map #(
   logic [SIZE-1:0]        set_mask;
   logic [SIZE-1:0]        remove_mask;
   logic [GROUP_BITS-1:0]  group_pick;
+  logic                   group_after;
+  logic [INDEX_BITS-1:0]  last_index;
+  logic [GROUPS-1:0]      group_pending;
+  logic [GROUPS-1:0]      group_later;
+  logic                   last_group_done;
+  logic [15:0]            bits_after;
   logic [15:0]            group_bits;
   logic                   pick_found;
   logic                   clear_kept;
@@ -84,24 +90,66 @@ module sme_pending_map #(
     end
   end
 
-  // choose the lowest group of 16 with a pending entry
+  // Serve the entries in turn from the last one taken, so that every
+  // pending entry is picked within one pass of the map, however often the
+  // lower entries are set again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_index <= '1;
+    end else if (take) begin
+      last_index <= pick_index;
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_pending[group] = |pending[group*16 +: 16];
+      group_later[group] = group_pending[group]
+                        && (GROUP_BITS'(group) > last_index[INDEX_BITS-1:4]
+                            || (GROUP_BITS'(group) == last_index[INDEX_BITS-1:4] && !last_group_done));
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      bits_after[bit_index] = 4'(bit_index) > last_index[3:0];
+    end
+  end
+
+  // Choose the first group from the last one's group on, else the lowest.
+  // The last one's group is tried first, masked to the entries after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_pick <= '0;
+      group_after <= 1'b0;
     end else begin
+      group_after <= 1'b0;
       for (int group = GROUPS - 1; group >= 0; group--) begin
-        if (|pending[group*16 +: 16]) begin
+        if (group_pending[group]) begin
           group_pick <= GROUP_BITS'(group);
+        end
+      end
+      for (int group = GROUPS - 1; group >= 0; group--) begin
+        if (group_later[group]) begin
+          group_pick <= GROUP_BITS'(group);
+          group_after <= GROUP_BITS'(group) == last_index[INDEX_BITS-1:4];
         end
       end
     end
   end
 
-  // Pick the lowest entry of that group from the map as it stands. A taken
+  // A last one's group with no entry after it is passed over until the
+  // next take.
+  always_ff @(posedge clk) begin
+    if (!rst_n || take) begin
+      last_group_done <= 1'b0;
+    end else if (group_after && group_bits == '0) begin
+      last_group_done <= 1'b1;
+    end
+  end
+
+  // Pick the first entry of that group from the map as it stands. A taken
   // or cleared entry still shows in the map for two cycles, so the pick is
   // withheld for those cycles. A group that has just emptied gives no pick
   // until the group choice catches up.
-  assign group_bits = pending[group_pick*16 +: 16];
+  assign group_bits = pending[group_pick*16 +: 16] & (group_after ? bits_after : '1);
   assign pick_valid = pick_found && !clear_valid;
 
   always_ff @(posedge clk) begin

@@ -43,6 +43,7 @@ module sme_rx_intake
   input  logic                       command_read_grant,
   output logic [7:0]                 command_read_context,
   input  logic                       command_read_data_valid,
+  output logic                       command_read_block,
   input  logic [95:0]                command_read_data,
 
   // accepted XFER_RDYs, kept in their leg's progress table
@@ -53,13 +54,19 @@ module sme_rx_intake
   output logic [23:0]                store_length,
   output logic [15:0]                store_transfer_tag,
 
-  // bursts handed to the transfer logic
+  // bursts handed to the transfer logic, and COMMAND frames that waited
   output logic [1:0]                 xfr_valid,
   input  logic [1:0]                 xfr_ready,
+  output logic [1:0]                 xfr_command,
   output logic [1:0][7:0]            xfr_context,
   output logic [1:0][47:0]           xfr_host_address,
   output logic [1:0][23:0]           xfr_byte_count,
   output logic [1:0][3:0]            xfr_target,
+
+  // jobs handed back while their lane is busy
+  input  logic [1:0]                 repark_valid,
+  output logic [1:0]                 repark_busy,
+  input  logic [1:0][7:0]            repark_context,
 
   // RESPONSEs for the merger
   output logic                       response_valid,
@@ -117,6 +124,12 @@ module sme_rx_intake
   logic             burst_leg;
   logic             burst_turn;
   logic [1:0]       park_set;
+  logic [1:0]       repark_set;
+  logic [1:0]       repark_held;
+  logic [1:0][7:0]  repark_held_context;
+  logic             lanes_turn;
+  logic             dispatch_go;
+  logic             dispatch_turn;
   logic             park_due;
   logic [1:0]       park_valid;
   logic [1:0][7:0]  park_context;
@@ -136,6 +149,7 @@ module sme_rx_intake
   context_row_t job_row;
   logic         job_busy;
   logic [79:0]  job_command;
+  logic         job_sends_command;
   logic [32:0]  job_end;
   logic [16:0]  job_end_low;
   logic         job_write;
@@ -227,7 +241,7 @@ module sme_rx_intake
   // Pick an XFER_RDY for the engine. The lane is chosen a cycle before
   // its event is taken, which keeps the arbiter and the event mux apart.
   assign xfer_rdy_request = event_valid & ~event_response;
-  assign xfer_rdy_take = state == IDLE && !burst_any && !dispatch_any;
+  assign xfer_rdy_take = state == IDLE && !burst_any && !dispatch_go;
 
   sme_round_robin #(
     .N (LANES)
@@ -304,8 +318,8 @@ module sme_rx_intake
     ) u_parked (
       .clk         (clk),
       .rst_n       (rst_n),
-      .set_valid   (park_set[leg]),
-      .set_index   (job_context),
+      .set_valid   (park_set[leg] || repark_set[leg]),
+      .set_index   (park_set[leg] ? job_context : repark_held_context[leg]),
       .pick_valid  (park_valid[leg]),
       .pick_index  (park_context[leg]),
       .take        (park_take[leg]),
@@ -315,22 +329,64 @@ module sme_rx_intake
 
     assign park_set[leg] = state == IDLE && park_due && job_leg == leg;
     assign dispatch_ready[leg] = park_valid[leg] && !xfr_valid[leg];
-    assign park_take[leg] = state == IDLE && !burst_any && dispatch_leg == leg && dispatch_ready[leg];
+    assign park_take[leg] = state == IDLE && !burst_any && dispatch_go && dispatch_leg == leg && dispatch_ready[leg];
+
+    // Hold a job handed back until the map's set is free. A drop of its
+    // leg as it arrives or while it waits discards it, since the map has
+    // cleared the context by then.
+    logic repark_dropped;
+
+    assign repark_dropped = drop_valid && drop_legs[leg] && drop_context == repark_held_context[leg];
+    assign repark_set[leg] = repark_held[leg] && !park_set[leg] && !repark_dropped;
+    assign repark_busy[leg] = repark_held[leg];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        repark_held[leg] <= 1'b0;
+      end else if (repark_valid[leg]) begin
+        repark_held[leg] <= !(drop_valid && drop_legs[leg] && drop_context == repark_context[leg]);
+      end else if (repark_set[leg] || repark_dropped) begin
+        repark_held[leg] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (repark_valid[leg]) begin
+        repark_held_context[leg] <= repark_context[leg];
+      end
+    end
   end
 
+  // Jobs handed back can keep the map busy while their lanes are, so the
+  // map and the lanes' XFER_RDYs take turns, and so do the two legs.
   assign dispatch_any = dispatch_ready != '0;
-  assign dispatch_leg = !dispatch_ready[0];
+  assign dispatch_go = dispatch_any && !(lanes_turn && xfer_rdy_grant != '0);
+  assign dispatch_leg = (dispatch_ready == 2'b11) ? dispatch_turn : dispatch_ready[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_turn <= 1'b0;
+      dispatch_turn <= 1'b0;
+    end else if (state == IDLE && !burst_any) begin
+      if (dispatch_go) begin
+        lanes_turn <= 1'b1;
+        dispatch_turn <= !dispatch_leg;
+      end else if (xfer_rdy_grant != '0) begin
+        lanes_turn <= 1'b0;
+      end
+    end
+  end
 
   // Take the next job: burst ends first, then parked XFER_RDYs, then lanes.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      xfer_rdy_choice <= (burst_any || dispatch_any) ? '0 : xfer_rdy_grant;
+      xfer_rdy_choice <= (burst_any || dispatch_go) ? '0 : xfer_rdy_grant;
       job_burst_done <= burst_any;
-      job_dispatch <= !burst_any && dispatch_any;
+      job_dispatch <= !burst_any && dispatch_go;
       if (burst_any) begin
         job_leg <= burst_leg;
         job_context <= burst_held_context[burst_leg];
-      end else if (dispatch_any) begin
+      end else if (dispatch_go) begin
         job_leg <= dispatch_leg;
         job_context <= park_context[dispatch_leg];
       end
@@ -381,7 +437,7 @@ module sme_rx_intake
       unmatched <= 1'b0;
       case (state)
         IDLE: begin
-          if (burst_any || dispatch_any) begin
+          if (burst_any || dispatch_go) begin
             state <= LOCK;
           end else if (xfer_rdy_grant != '0) begin
             state <= TAKE;
@@ -482,15 +538,17 @@ module sme_rx_intake
   assign job_offset_expected = job_offset == {8'h00, job_leg_row.next_offset};
   assign job_range_valid = job_length != '0 && job_end <= {9'h000, job_command[CMD_BYTE_COUNT_LSB +: 24]};
 
-  // A dispatch job writes nothing back, and it hands its XFER_RDY on only
-  // while the leg is still in LEG_DATA.
+  // A dispatch job writes nothing back. It hands its XFER_RDY on only while
+  // the leg is still in LEG_DATA, and a COMMAND frame that waited for its
+  // lane only while the leg is still in LEG_COMMAND.
   always_ff @(posedge clk) begin
     if (state == WAIT_ROW && row_read_valid) begin
       job_row <= row_read;
       job_busy <= row_read_busy;
     end
     if (state == DECIDE) begin
-      job_live <= job_busy && job_leg_row.state == LEG_DATA;
+      job_live <= job_busy && job_leg_row.state inside {LEG_DATA, LEG_COMMAND};
+      job_sends_command <= job_leg_row.state == LEG_COMMAND;
       if (job_burst_done) begin
         job_write <= job_busy && job_leg_row.state == LEG_DATA;
         job_row.legs[job_leg].state <= job_leg_row.final_burst ? LEG_WAIT_RESPONSE : LEG_WAIT_XFER_RDY;
@@ -524,6 +582,7 @@ module sme_rx_intake
   assign row_release = state == WRITE && !job_write;
 
   assign command_read_valid = state == READ_COMMAND;
+  assign command_read_block = job_dispatch && job_row.legs[job_leg].state == LEG_COMMAND;
   assign command_read_context = job_context;
 
   // Hand a dispatched burst to the transfer logic. The row stays locked
@@ -564,6 +623,7 @@ module sme_rx_intake
     logic [23:0] byte_count_n;
 
     always_ff @(posedge load_clk) begin
+      xfr_command[leg] <= job_sends_command;
       xfr_context[leg] <= job_context;
       host_address_n <= ~job_command[CMD_HOST_ADDRESS_LSB +: 48];
       byte_count_n <= ~job_command[CMD_BYTE_COUNT_LSB +: 24];

@@ -23,6 +23,7 @@ module sme_splitter
   output logic [1:0]           command_read_grant,
   input  logic [1:0][7:0]      command_read_context,
   output logic [1:0]           command_read_data_valid,
+  input  logic                 command_read_block,
   output logic [95:0]          command_read_data,
 
   // run-time half, written once per command
@@ -63,6 +64,7 @@ module sme_splitter
   logic [7:0]   sram_address;
   logic [127:0] sram_read_data;
   logic [1:0]   read_pending;
+  logic         read_block;
 
   // Register the command port as it stands and decide a cycle later,
   // because cmd_ready falls in the cycle after a command is taken.
@@ -139,6 +141,10 @@ module sme_splitter
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_block <= command_read_grant[0] && command_read_block;
+  end
+
   // The macro's inputs are not registered here, so its word is valid in
   // the cycle after the grant only and is taken then.
   logic read_clk;
@@ -150,8 +156,12 @@ module sme_splitter
     .gated_clk   (read_clk)
   );
 
+  // A COMMAND frame that waited for its lane takes its block address in
+  // place of the host address.
   always_ff @(posedge read_clk) begin
-    command_read_data <= sram_read_data[95:0];
+    command_read_data[95:48] <= sram_read_data[95:48];
+    command_read_data[47:0] <= read_block ? {16'h0000, sram_read_data[CMD_BLOCK_ADDRESS_LSB +: 32]}
+                                          : sram_read_data[47:0];
   end
 
   // Write the run-time half before the COMMAND frames leave, so a quick

@@ -19,10 +19,16 @@ module sme_transfer
   // bursts whose XFER_RDY is stored, one stream per leg
   input  logic [1:0]                xfr_valid,
   output logic [1:0]                xfr_ready,
+  input  logic [1:0]                xfr_command,
   input  logic [1:0][7:0]           xfr_context,
   input  logic [1:0][47:0]          xfr_host_address,
   input  logic [1:0][23:0]          xfr_byte_count,
   input  logic [1:0][3:0]           xfr_target,
+
+  // jobs handed back to the intake while their lane is busy
+  output logic [1:0]                repark_valid,
+  input  logic [1:0]                repark_busy,
+  output logic [1:0][7:0]           repark_context,
 
   // COMMAND frames to send, one queue per leg
   input  logic [1:0]                cmf_valid,
@@ -57,6 +63,12 @@ module sme_transfer
 
   // lane state
   input  logic [LANES-1:0]          lane_ready,
+
+  // jobs of lanes that lost their link, reported as aborted frames
+  output logic [1:0]                abort_valid,
+  input  logic [1:0]                abort_taken,
+  output logic [1:0]                abort_command,
+  output logic [1:0][7:0]           abort_context,
 
   // each leg's target query to its lanes, and the lanes connected to it
   output logic [1:0][63:0]          target_query,
@@ -181,10 +193,14 @@ module sme_transfer
       .store_transfer_tag  (store_transfer_tag),
       .xfr_valid           (xfr_valid[leg]),
       .xfr_ready           (xfr_ready[leg]),
+      .xfr_command         (xfr_command[leg]),
       .xfr_context         (xfr_context[leg]),
       .xfr_host_address    (xfr_host_address[leg]),
       .xfr_byte_count      (xfr_byte_count[leg]),
       .xfr_target          (xfr_target[leg]),
+      .repark_valid        (repark_valid[leg]),
+      .repark_busy         (repark_busy[leg]),
+      .repark_context      (repark_context[leg]),
       .cmf_valid           (cmf_valid[leg]),
       .cmf_ready           (cmf_ready[leg]),
       .cmf_context         (cmf_context[leg]),
@@ -195,6 +211,10 @@ module sme_transfer
       .drop_in_valid       (drop_valid_q && drop_legs_q[leg]),
       .drop_in_context     (drop_context_q),
       .lane_ready          (lane_ready[4*leg +: 4]),
+      .abort_valid         (abort_valid[leg]),
+      .abort_taken         (abort_taken[leg]),
+      .abort_command       (abort_command[leg]),
+      .abort_context       (abort_context[leg]),
       .target_query        (target_query[leg]),
       .lane_target_connected (lane_target_connected[4*leg +: 4]),
       .lookup_valid        (lookup_valid[leg]),
