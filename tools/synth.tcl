@@ -46,7 +46,9 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
-synthesize -effort medium -stages $out_dir/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+puts "synthesis: effort $effort"
+synthesize -effort $effort -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/synth.v

@@ -4,8 +4,15 @@ SYNTH_THREADS := 4
 LAYOUT_THREADS := 4
 SIM_THREADS := 4
 
+# Synthesis effort of each level
+# The top builds at high effort: at medium its netlist came out at 66,611
+# logic cells, over the size limit of 66,000, and the result of a build
+# varies by some 2% with any change of the text.
+SYNTH_EFFORT_sme_lane := medium
+SYNTH_EFFORT_sataran_sme := high
+
 # Synthesis: $(call synthesize,top,output folder,sdc,file list,black boxes)
-synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" \
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" \
   > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
 
 # Cell count, timing estimate and threshold mix of a synthesis log
