@@ -217,19 +217,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,lost_link_burst",
       "+test=rate12,dropped_marks",
       "+test=rejects,connected_target",
       "+test=nak_timeout,target_table",
-      "+test=crossed",
+      "+test=crossed,busy_target_intake,parked_burst_bound",
       "+test=lost_target",
       "+test=single_lane",
       "+test=backpressure,held_xfer_rdys",
       "+test=resets",
       "+test=axi_error,ended_leg",
       "+test=late_response,long_frames",
-      "+test=burst_cut,credit_stall",
-      "+test=lost_link_burst,busy_target_intake,parked_burst_bound"
+      "+test=burst_cut,credit_stall"
     ]
   },
   "spec": "doc/plan.rst",
