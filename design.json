@@ -220,7 +220,7 @@
       "+test=workload,lost_link_burst",
       "+test=rate12,dropped_marks",
       "+test=rejects,connected_target",
-      "+test=nak_timeout,target_table",
+      "+test=nak_timeout,target_table,parked_burst_groups",
       "+test=crossed,busy_target_intake,parked_burst_bound",
       "+test=lost_target",
       "+test=single_lane",

@@ -2093,16 +2093,22 @@ module sme_tb;
     bench_cmd later[$];
     bench_cmd all[$];
     int waited;
-    $display("CHECK: lane 0 loses its link for good while it holds a burst, and its leg and cmd_* go on");
+    $display("CHECK: lanes 0 and 4 lose their links for good while they hold bursts, and both legs and cmd_* go on");
     set_prompt_targets();
     env.link_down_check = 1;
     env.targets[0].max_bursts = 2;
+    env.targets[8].max_bursts = 2;
 
-    // hold the read data until after the link falls
+    // Keep each target's XFER_RDY on the lane of its COMMAND, so that both bursts sit on the lanes to be lost
+    env.targets[0].open_lane = 0;
+    env.targets[8].open_lane = 4;
+
+    // hold the read data until after the links fall
     env.r_hold_from_ns = $realtime;
     env.r_hold_until_ns = 1.0e9;
     first = env.new_cmd(0, 8, 8192);
-    first.allow_status(0, ST_LANE_RESET);
+    first.expect_status(0, ST_LANE_RESET);
+    first.expect_status(1, ST_LANE_RESET);
     issue(first);
     for (waited = 0; (first.xfer_rdys_acked[0] == 0 || first.xfer_rdys_acked[1] == 0) && waited < 5000; waited += 10)
       #10;
@@ -2113,13 +2119,25 @@ module sme_tb;
     $display("%0t: write %0d has both XFER_RDYs, COMMAND frames on lanes %0d and %0d, read data held", $realtime,
              first.id, first.command_lane[0], first.command_lane[1]);
 
-    // drop lane 0 for the rest of the case
+    // the first frame after power-on goes on the lowest lane of each leg
+    if (first.command_lane[0] != 0 || first.command_lane[1] != 4) begin
+      env.error($sformatf("write %0d: COMMAND frames on lanes %0d and %0d, not on lanes 0 and 4", first.id,
+                          first.command_lane[0], first.command_lane[1]));
+      return;
+    end
+
+    // drop lane 0, then lane 4, for the rest of the case
     #1500;
     phy_link_up[0] = 0;
     $display("%0t: link of lane 0 down", $realtime);
+    #250;
+    phy_link_up[4] = 0;
+    $display("%0t: link of lane 4 down", $realtime);
+    env.targets[0].open_lane = -1;
+    env.targets[8].open_lane = -1;
 
     // let the reads go and offer two more writes
-    #500;
+    #250;
     env.r_hold_until_ns = $realtime;
     later.push_back(env.new_cmd(0, 8, 4096));
     later.push_back(env.new_cmd(1, 10, 1024));
@@ -2135,17 +2153,30 @@ module sme_tb;
       if (first.completed && later[0].completed && later[1].completed)
         break;
     end
-    if (report_open(all, "20 us after the read data resumed with lane 0 down") > 0) begin
+    if (report_open(all, "20 us after the read data resumed with lanes 0 and 4 down") > 0) begin
       $display("%0t: cmd_ready %b, the case stops here", $realtime, cmd_ready);
       return;
     end
-    $display("%0t: write %0d ended with leg A status %0d, writes %0d and %0d completed", $realtime, first.id,
-             first.result.leg_status[0], later[0].id, later[1].id);
+    $display("%0t: write %0d ended with leg statuses %0d and %0d, writes %0d and %0d completed", $realtime,
+             first.id, first.result.leg_status[0], first.result.leg_status[1], later[0].id, later[1].id);
 
-    // leg A frames for target 0 now go on lanes 1 to 3
+    // each lost burst fails its own leg
+    for (int leg = 0; leg < 2; leg++)
+      if (first.result.leg_status[leg] != ST_LANE_RESET)
+        env.error($sformatf("write %0d: leg %s status %0d, expected %0d (LANE_RESET)", first.id, leg ? "B" : "A",
+                            first.result.leg_status[leg], ST_LANE_RESET));
+      else
+        env.note_check($sformatf("leg %s of a burst on a lost lane ends LANE_RESET", leg ? "B" : "A"));
+
+    // frames for targets 0 and 8 now go on the live lanes of each leg
     if (later[0].command_lane[0] < 1 || later[0].command_lane[0] > 3)
       env.error($sformatf("write %0d: leg A COMMAND on lane %0d, not on lanes 1 to 3", later[0].id,
                           later[0].command_lane[0]));
+    else
+      env.note_check("COMMAND for a target of a lost lane on a live lane");
+    if (later[0].command_lane[1] < 5 || later[0].command_lane[1] > 7)
+      env.error($sformatf("write %0d: leg B COMMAND on lane %0d, not on lanes 5 to 7", later[0].id,
+                          later[0].command_lane[1]));
     else
       env.note_check("COMMAND for a target of a lost lane on a live lane");
     wait_all(5000);
@@ -2361,6 +2392,159 @@ module sme_tb;
     wait_all(20000);
   endtask
 
+  task automatic test_parked_burst_groups();
+    int sizes[7] = '{16, 32, 48, 64, 16, 32, 48};
+    int holder_targets[6] = '{1, 2, 3, 9, 10, 11};
+    bench_cmd parked[2];
+    bench_cmd c;
+    bit released[2] = '{0, 0};
+    int seen[2] = '{0, 0};
+    string order[2] = '{"", ""};
+    int mark[2][2] = '{'{-1, -1}, '{-1, -1}};
+    int went_ahead[2][2] = '{'{-1, -1}, '{-1, -1}};
+    longint accepted_cycle[2] = '{-1, -1};
+    int ahead;
+    int waited;
+    bit stopped = 0;
+    $display("CHECK: writes in contexts 16 and 17 start within 12 DATA frames of writes parked in contexts 0 to 6");
+    set_prompt_targets();
+    env.targets[4].leg = 1;
+    for (int i = 0; i <= 4; i += 4) begin
+      env.targets[i].burst_bytes = 1024;
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].max_bursts = 9;
+    end
+
+    // seven writes of 1 KiB bursts in contexts 0 to 6
+    foreach (sizes[i])
+      issue(env.new_cmd(0, 4, 1024 * sizes[i]));
+
+    // nine writes in contexts 7 to 15 whose targets send no XFER_RDY until the end of the case
+    foreach (holder_targets[i]) begin
+      env.targets[holder_targets[i]].silent_xfer = 1;
+      env.targets[holder_targets[i]].max_bursts = 3;
+    end
+    for (int i = 0; i < 9; i++) begin
+      c = env.new_cmd(1 + i % 3, 9 + i % 3, 1024);
+      c.expect_status(0, ST_GOOD);
+      c.expect_status(1, ST_GOOD);
+      issue(c);
+    end
+
+    // the two parked writes, whose XFER_RDYs the targets hold until released below
+    foreach (parked[i]) begin
+      parked[i] = env.new_cmd(0, 4, 1024);
+      parked[i].xfer_delay_ns = '{1.0e6, 1.0e6};
+      issue(parked[i]);
+    end
+    for (waited = 0; !(parked[1].command_received[0] && parked[1].command_received[1]) && waited < 5000; waited += 10)
+      #10;
+    if (!(parked[0].command_received[0] && parked[0].command_received[1] && parked[1].command_received[0] &&
+          parked[1].command_received[1])) begin
+      env.error($sformatf("writes %0d and %0d: COMMAND frames not received within 5 us", parked[0].id, parked[1].id));
+      return;
+    end
+    foreach (parked[i])
+      if (parked[i].context_id != 16 + i) begin
+        env.error($sformatf("write %0d in context %0d, so contexts 0 to 15 were not all in use", parked[i].id,
+                            parked[i].context_id));
+        return;
+      end
+    $display("%0t: writes %0d and %0d in contexts 16 and 17, contexts 0 to 15 in use", $realtime, parked[0].id,
+             parked[1].id);
+
+    for (waited = 0; waited < 40000; waited += 10) begin
+      #10;
+
+      // note the context of each DATA frame that the two targets receive
+      for (int leg = 0; leg < 2; leg++) begin
+        target_model t = env.targets[leg ? 4 : 0];
+        bit arrived = t.data_frames != seen[leg];
+        seen[leg] = t.data_frames;
+        if (arrived && released[leg])
+          order[leg] = {order[leg], $sformatf(" %0d", t.last_data_context)};
+
+        // Release both XFER_RDYs of the leg when a DATA frame of context 6 arrives. They are then taken just
+        // after the leg has started context 0 again, where an order that goes back to the low group after
+        // context 16 puts the most frames ahead of context 17.
+        if (!released[leg] && arrived && t.last_data_context == 6) begin
+          foreach (t.active[j])
+            if (t.active[j].cmd == parked[0] || t.active[j].cmd == parked[1])
+              t.active[j].ready_ns = $realtime;
+          released[leg] = 1;
+          $display("%0t: leg %s XFER_RDYs of writes %0d and %0d released after a DATA frame of context 6",
+                   $realtime, leg ? "B" : "A", parked[0].id, parked[1].id);
+        end
+      end
+
+      if (!(released[0] && released[1]) && waited >= 15000) begin
+        env.error($sformatf("no DATA frame of context 6 on leg %s within 15 us", released[0] ? "B" : "A"));
+        stopped = 1;
+        break;
+      end
+
+      // count the DATA frames of other writes that each target gets after each parked XFER_RDY is ACKed
+      foreach (parked[i])
+        for (int leg = 0; leg < 2; leg++) begin
+          target_model t = env.targets[leg ? 4 : 0];
+          if (mark[i][leg] < 0 && parked[i].xfer_rdys_acked[leg] > 0) begin
+            mark[i][leg] = t.data_frames;
+            $display("%0t: leg %s XFER_RDY of write %0d in context %0d taken", $realtime, leg ? "B" : "A",
+                     parked[i].id, parked[i].context_id);
+          end
+          if (mark[i][leg] < 0 || went_ahead[i][leg] >= 0)
+            continue;
+          ahead = t.data_frames - mark[i][leg];
+          if (parked[i].bursts_with_data[leg] > 0) begin
+            went_ahead[i][leg] = ahead - 1;
+            continue;
+          end
+          if (ahead > 12) begin
+            env.error($sformatf("write %0d: %0d DATA frames of other writes on leg %s after its XFER_RDY",
+                                parked[i].id, ahead, leg ? "B" : "A"));
+            stopped = 1;
+          end
+        end
+      if (stopped)
+        break;
+
+      // time each parked write from the later of its two XFER_RDYs
+      foreach (parked[i]) begin
+        if (accepted_cycle[i] < 0 && mark[i][0] >= 0 && mark[i][1] >= 0)
+          accepted_cycle[i] = env.core_cycle;
+        if (!parked[i].completed && accepted_cycle[i] >= 0 &&
+            (env.core_cycle - accepted_cycle[i]) * env.core_period_ns > 15000) begin
+          env.error($sformatf("write %0d not completed within 15 us of its XFER_RDYs", parked[i].id));
+          stopped = 1;
+        end
+      end
+      if (stopped || parked[0].completed && parked[1].completed)
+        break;
+    end
+    for (int leg = 0; leg < 2; leg++)
+      $display("leg %s: DATA frames from the release on, by context:%s", leg ? "B" : "A", order[leg]);
+    if (stopped || !parked[0].completed || !parked[1].completed) begin
+      if (!stopped)
+        env.error("the parked writes did not complete within 40 us");
+      $display("%0t: %0d writes completed, the case stops here", $realtime, completions);
+      return;
+    end
+    foreach (parked[i])
+      for (int leg = 0; leg < 2; leg++)
+        $display("FIGURE frames_ahead context %0d leg %s %0d", parked[i].context_id, leg ? "B" : "A",
+                 went_ahead[i][leg]);
+    env.note_check("parked burst in a higher group started within 12 DATA frames");
+
+    // end the churn between its bursts and let the held writes go
+    $display("%0t: writes %0d and %0d completed, churn ends by RESPONSEs, held writes go on", $realtime,
+             parked[0].id, parked[1].id);
+    env.targets[0].wind_down = 1;
+    env.targets[4].wind_down = 1;
+    foreach (holder_targets[i])
+      env.targets[holder_targets[i]].silent_xfer = 0;
+    wait_all(20000);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -2397,6 +2581,7 @@ module sme_tb;
       "lost_link_burst": return 30000;
       "busy_target_intake": return 50000;
       "parked_burst_bound": return 40000;
+      "parked_burst_groups": return 40000;
       default:         return 400000;
     endcase
   endfunction
@@ -2537,6 +2722,7 @@ module sme_tb;
       "lost_link_burst":  test_lost_link_burst();
       "busy_target_intake": test_busy_target_intake();
       "parked_burst_bound": test_parked_burst_bound();
+      "parked_burst_groups": test_parked_burst_groups();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 

@@ -188,6 +188,7 @@ package sme_tb_pkg;
     int          next_tptt = 0;
     int          frames_received = 0;
     int          data_frames = 0;
+    int          last_data_context = -1;
     int          rejects_sent = 0;
     real         connected_ns = -1;
     bench_cmd    tptt_owner[int];
@@ -495,6 +496,7 @@ package sme_tb_pkg;
       if (f.ftype == FT_DATA) begin
         int bytes = f.payload.size() * 4;
         t.data_frames++;
+        t.last_data_context = f.tag[7:0];
         if (t.tptt_owner.exists(int'(f.tptt))) begin
           c = t.tptt_owner[int'(f.tptt)];
           if (c.no_late_data && (c.completed || c.response_acked_cycle[leg] >= 0)) begin
