@@ -13,8 +13,8 @@ interface description carry every fix up to S6. Three later changes were
 reviewed in the same way: the receive intake that stores every accepted
 XFER_RDY in its progress entry and marks it in a map of the leg, the lane
 choice by the partition's connection report, and the lane settings that cross
-from ring_clk as whole words. They gave S7 to S10. S9 is fixed; S7 and S8
-are not yet.
+from ring_clk as whole words. They gave S7 to S10. S7, S8 and S9 are fixed,
+and S10 needs no fix.
 
 A serious finding breaks data, ordering or progress, or misses a sign-off
 target. A minor one is a gap in the plan with a local fix. The test column
@@ -139,8 +139,8 @@ S6   serious  A reset of one domain cleared that   A reset or stopped side keeps
               and the receive FIFO moved its
               pointer by a whole frame in normal
               traffic.
-S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready while it      none yet                   open
-              (targets 0 and 8) while its reads    holds a COMMAND frame or burst fails
+S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready while it      lost_link_burst (run       closed
+              (targets 0 and 8) while its reads    holds a COMMAND frame or burst fails     workload)
               are held, and its link then drops    that leg with LANE_RESET, as for its
               for good. No frame of the burst is   aborted frames, and becomes idle. Rule 2
               in the partition, so nothing is      then passes over a lane that has been
@@ -155,12 +155,12 @@ S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready wh
               2 (targets 1 and 10) is still not
               taken 22 us after the drop in an RTL
               run.
-S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame or burst that waits for  none yet. The workload run open
-              sends on lanes 0 and 4. Write 1      a busy lane moves into a place of that   gives each target a single
-              names the same targets, and its      lane, one for each lane, so the leg's    write.
-              COMMAND frame waits under rule 2 of  queue and cmd_ready go on. The interface
-              the lane choice while lane 0 is      description then states the wait at the
-              busy. The leg's COMMAND queue holds  lane and not at the leg.
+S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame or burst that waits for  busy_target_intake (run    closed
+              sends on lanes 0 and 4. Write 1      a busy lane goes back to the leg's map   crossed)
+              names the same targets, and its      of parked contexts after 64 cycles
+              COMMAND frame waits under rule 2 of  while another lane is free, so the
+              the lane choice while lane 0 is      leg's queue and cmd_ready go on. The
+              busy. The leg's COMMAND queue holds  interface description states the wait.
               one frame and its dispatcher one
               burst, and cmd_ready needs room in
               both legs' queues. Write 2 (targets

@@ -454,12 +454,19 @@ lane that these rules give:
    ``lst_target_connected``, the lowest-numbered first. The frame waits while
    every lane that reports one is busy.
 2. A lane whose last frame was for the target, unless the lane has since been
-   not ready while idle. The frame waits while that lane is busy.
+   not ready. The frame waits while that lane is busy.
 3. The lowest-numbered free lane that has taken no frame since the core reset
-   or since it was last not ready while idle, and otherwise the
-   lowest-numbered free lane.
+   or since it was last not ready, and otherwise the lowest-numbered free
+   lane.
 
-The lane for each burst is chosen by the same rules. A connection that the
+The lane for each burst is chosen by the same rules. A COMMAND frame that
+has waited about 64 core_clk cycles for a busy lane while another lane of
+the leg is free makes room in the leg's COMMAND queue and waits among the
+leg's bursts, so ``cmd_ready`` and the commands for other targets go on. A
+burst that waits in the same way lets a burst or COMMAND frame of the leg for
+another target go first. A lane that is not ready while it holds a COMMAND
+frame or burst that it has not passed whole to the partition fails that leg
+with LANE_RESET, as for its aborted frames. A connection that the
 far side opens less than about 16 core_clk cycles at 24G, or 23 at 12G, before
 the frame is given to a lane can be missed, and one that ended in that time
 can still count.
@@ -479,7 +486,10 @@ Frames of one lane are handled in the order they arrive. Each XFER_RDY is
 accepted or dropped without waiting for the transfer logic, however long the
 AXI reads of earlier bursts are held, so it never holds up the frames behind
 it. An accepted XFER_RDY then waits in the transfer logic of its leg until a
-lane is free for its burst, and it is not timed while it waits.
+lane is free for its burst, and it is not timed while it waits. Bursts that
+wait in one leg are taken in turn by context number, counting on from the
+context taken last, so bursts that wait for one lane start with at most one
+burst of each other waiting context between them.
 
 A RESPONSE accepted for a live leg ends that leg, even when data is still
 due, and its SCSI status gives the leg status 0 (GOOD) or 1
@@ -750,7 +760,9 @@ leg status             event
                        last DATA frame of the write is taken by its lane
 6 RETRIES_EXHAUSTED    a frame of the leg reported RETRIES_EXHAUSTED
 7 REJECT_PERMANENT     a frame of the leg reported REJECT_PERMANENT
-8 LANE_RESET           a frame of the leg reported ABORTED
+8 LANE_RESET           a frame of the leg reported ABORTED, or the lane that held
+                       the leg's COMMAND frame or burst was not ready before it
+                       passed the job whole to the partition
 9 READ_ERROR           an AXI error response on a chunk of the write, for every
                        live leg
 ====================== ===========================================================
@@ -813,8 +825,10 @@ one chunk               XFER_RDYs of both legs that need it in  The chunk is fet
 one lane                COMMAND frames and the DATA frames of   COMMAND frames go only between bursts. The
                         bursts of the same leg                  order between them is free.
 a leg's transfer logic  accepted XFER_RDYs of several contexts  Each burst starts once a lane is free for it,
-                        that wait for a lane                    in a free order (the design starts the
-                                                                lowest-numbered context first).
+                        that wait for a lane                    in a free order that serves each waiting
+                                                                burst in bounded time (the design takes them in
+                                                                turn by context number, from the one taken
+                                                                last).
 ======================= ======================================= ==============================================
 
 Resets

@@ -136,14 +136,35 @@ burst never stops a lane's RRDY credit or the frames behind it, and a
 release's drain never waits for AXI reads.
 
 A dispatch job runs while the leg's slot to the dispatcher is empty. It takes
-the lowest context in the leg's map, reads the command half and loads the
+the next context in the leg's map, counting on from the context it took
+last, so every marked context is taken within one pass of the map however
+often lower ones are marked again. It reads the command half and loads the
 slot with the host address, byte count and target if the leg is still in
 LEG_DATA, and it writes nothing back. The dispatcher holds one burst and
 takes the next from the slot once it has found a lane for the one it holds.
 It reads the offset, length and tag back from the progress entry when the
-lane takes the burst. The map gives no bound on the wait of a high
-context's burst under sustained load of lower ones, and such a burst never
-times out, because a leg in LEG_DATA is not timed.
+lane takes the burst. Dispatch jobs and the lanes' XFER_RDYs take the intake
+in turn, and so do the two legs' dispatch jobs.
+
+A COMMAND frame or burst that waits 64 cycles for the busy lane of its
+target, while another lane of the leg is free, goes back to the leg's map,
+so that the jobs behind it go on. A COMMAND frame always goes back then,
+because the next command waits behind it in the splitter. A burst goes back
+only when the slot holds a job for another target, so the bursts that wait
+for one lane keep the map's order. A dispatch job that finds the leg still in
+LEG_COMMAND loads the slot with that COMMAND frame, and the splitter then
+returns the block address in place of the host address. The intake holds one
+job handed back for each leg until the map's set port is free, and a drop
+that reaches the map first discards it, on either side.
+
+A lane that is not ready while it holds a COMMAND frame or burst has lost
+its link or is in a reset, so none of the job can reach the partition. The
+dispatcher reports the job as an ABORTED frame of its context, on the status
+port of the leg's first lane in a cycle that carries no status of that
+lane, which fails the leg with LANE_RESET. The lane sends nothing more for
+it and becomes idle, and a lane that is not ready is no longer taken as
+connected to its target, so later frames for the target go to live
+lanes.
 
 The dispatcher passes each burst end to the intake once the lane has taken
 the burst's last frame, and that lane takes no new burst until the intake
