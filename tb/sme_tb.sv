@@ -2531,8 +2531,8 @@ module sme_tb;
     end
     foreach (parked[i])
       for (int leg = 0; leg < 2; leg++)
-        $display("FIGURE frames_ahead context %0d leg %s %0d", parked[i].context_id, leg ? "B" : "A",
-                 went_ahead[i][leg]);
+        $display("leg %s: %0d DATA frames of other writes went ahead of write %0d in context %0d", leg ? "B" : "A",
+                 went_ahead[i][leg], parked[i].id, parked[i].context_id);
     env.note_check("parked burst in a higher group started within 12 DATA frames");
 
     // end the churn between its bursts and let the held writes go
