@@ -2392,11 +2392,29 @@ module sme_tb;
     wait_all(20000);
   endtask
 
-  task automatic test_parked_burst_groups();
+  // A holder keeps its context in use, because its targets send no XFER_RDY until they wind down. The reset
+  // timeouts of 256 ticks, about 250 us, outlast the case.
+  function automatic bench_cmd new_holder(int index);
+    bench_cmd c = env.new_cmd(1 + index % 3, 9 + index % 3, 1024);
+    c.expect_status(0, ST_GOOD);
+    c.expect_status(1, ST_GOOD);
+    return c;
+  endfunction
+
+  function automatic bit commands_received(bench_cmd list[$]);
+    foreach (list[i])
+      if (!list[i].command_received[0] || !list[i].command_received[1])
+        return 0;
+    return 1;
+  endfunction
+
+  // Park two writes in contexts base + 16 and base + 17 behind a churn in contexts base to base + 6. Every
+  // other context up to base + 15 is held, and the holders stay for the next placement.
+  task automatic park_bursts(input int base, ref bench_cmd holders[$], output bit passed);
     int sizes[7] = '{16, 32, 48, 64, 16, 32, 48};
-    int holder_targets[6] = '{1, 2, 3, 9, 10, 11};
+    bench_cmd churn[7];
     bench_cmd parked[2];
-    bench_cmd c;
+    bench_cmd placed[$];
     bit released[2] = '{0, 0};
     int seen[2] = '{0, 0};
     string order[2] = '{"", ""};
@@ -2406,52 +2424,57 @@ module sme_tb;
     int ahead;
     int waited;
     bit stopped = 0;
-    $display("CHECK: writes in contexts 16 and 17 start within 12 DATA frames of writes parked in contexts 0 to 6");
-    set_prompt_targets();
-    env.targets[4].leg = 1;
-    for (int i = 0; i <= 4; i += 4) begin
-      env.targets[i].burst_bytes = 1024;
-      env.targets[i].xfer_delay_ns = 10;
-      env.targets[i].max_bursts = 9;
+    passed = 0;
+    $display("CHECK: writes in contexts %0d and %0d start within 12 DATA frames of writes parked in contexts %0d to %0d",
+             base + 16, base + 17, base, base + 6);
+    expect_register(0, 8'h06, 32'(256 - holders.size()), "contexts held between placements");
+    env.targets[0].data_lanes = '0;
+    env.targets[4].data_lanes = '0;
+
+    // fill the free contexts below the churn
+    while (holders.size() < base) begin
+      holders.push_back(new_holder(holders.size()));
+      issue(holders[$]);
     end
 
-    // seven writes of 1 KiB bursts in contexts 0 to 6
-    foreach (sizes[i])
-      issue(env.new_cmd(0, 4, 1024 * sizes[i]));
-
-    // nine writes in contexts 7 to 15 whose targets send no XFER_RDY until the end of the case
-    foreach (holder_targets[i]) begin
-      env.targets[holder_targets[i]].silent_xfer = 1;
-      env.targets[holder_targets[i]].max_bursts = 3;
+    // churn of 1 KiB bursts, nine more holders, then the two parked writes with their XFER_RDYs held
+    foreach (churn[i]) begin
+      churn[i] = env.new_cmd(0, 4, 1024 * sizes[i]);
+      placed.push_back(churn[i]);
+      issue(churn[i]);
     end
     for (int i = 0; i < 9; i++) begin
-      c = env.new_cmd(1 + i % 3, 9 + i % 3, 1024);
-      c.expect_status(0, ST_GOOD);
-      c.expect_status(1, ST_GOOD);
-      issue(c);
+      holders.push_back(new_holder(holders.size()));
+      issue(holders[$]);
     end
-
-    // the two parked writes, whose XFER_RDYs the targets hold until released below
     foreach (parked[i]) begin
       parked[i] = env.new_cmd(0, 4, 1024);
       parked[i].xfer_delay_ns = '{1.0e6, 1.0e6};
+      placed.push_back(parked[i]);
       issue(parked[i]);
     end
-    for (waited = 0; !(parked[1].command_received[0] && parked[1].command_received[1]) && waited < 5000; waited += 10)
+    for (waited = 0; !commands_received(placed) && waited < 10000; waited += 10)
       #10;
-    if (!(parked[0].command_received[0] && parked[0].command_received[1] && parked[1].command_received[0] &&
-          parked[1].command_received[1])) begin
-      env.error($sformatf("writes %0d and %0d: COMMAND frames not received within 5 us", parked[0].id, parked[1].id));
+    if (!commands_received(placed)) begin
+      env.error("COMMAND frames of the churn and parked writes not all received within 10 us");
       return;
     end
-    foreach (parked[i])
-      if (parked[i].context_id != 16 + i) begin
-        env.error($sformatf("write %0d in context %0d, so contexts 0 to 15 were not all in use", parked[i].id,
-                            parked[i].context_id));
+
+    // check the placement, which rests on the lowest free context being taken
+    foreach (churn[i])
+      if (churn[i].context_id != base + i) begin
+        env.error($sformatf("churn write %0d in context %0d, expected %0d", churn[i].id, churn[i].context_id,
+                            base + i));
         return;
       end
-    $display("%0t: writes %0d and %0d in contexts 16 and 17, contexts 0 to 15 in use", $realtime, parked[0].id,
-             parked[1].id);
+    foreach (parked[i])
+      if (parked[i].context_id != base + 16 + i) begin
+        env.error($sformatf("write %0d in context %0d, so contexts 0 to %0d were not all in use", parked[i].id,
+                            parked[i].context_id, base + 15));
+        return;
+      end
+    $display("%0t: writes %0d and %0d in contexts %0d and %0d, contexts 0 to %0d in use", $realtime, parked[0].id,
+             parked[1].id, base + 16, base + 17, base + 15);
 
     for (waited = 0; waited < 40000; waited += 10) begin
       #10;
@@ -2464,21 +2487,21 @@ module sme_tb;
         if (arrived && released[leg])
           order[leg] = {order[leg], $sformatf(" %0d", t.last_data_context)};
 
-        // Release both XFER_RDYs of the leg when a DATA frame of context 6 arrives. They are then taken just
-        // after the leg has started context 0 again, where an order that goes back to the low group after
-        // context 16 puts the most frames ahead of context 17.
-        if (!released[leg] && arrived && t.last_data_context == 6) begin
+        // Release both XFER_RDYs of the leg when a DATA frame of the last churn context arrives. They are then
+        // taken just after the leg has started the churn's first context again, where an order that goes back
+        // to the churn's group after the first parked write puts the most frames ahead of the second.
+        if (!released[leg] && arrived && t.last_data_context == base + 6) begin
           foreach (t.active[j])
             if (t.active[j].cmd == parked[0] || t.active[j].cmd == parked[1])
               t.active[j].ready_ns = $realtime;
           released[leg] = 1;
-          $display("%0t: leg %s XFER_RDYs of writes %0d and %0d released after a DATA frame of context 6",
-                   $realtime, leg ? "B" : "A", parked[0].id, parked[1].id);
+          $display("%0t: leg %s XFER_RDYs of writes %0d and %0d released after a DATA frame of context %0d",
+                   $realtime, leg ? "B" : "A", parked[0].id, parked[1].id, base + 6);
         end
       end
 
       if (!(released[0] && released[1]) && waited >= 15000) begin
-        env.error($sformatf("no DATA frame of context 6 on leg %s within 15 us", released[0] ? "B" : "A"));
+        env.error($sformatf("no DATA frame of context %0d on leg %s within 15 us", base + 6, released[0] ? "B" : "A"));
         stopped = 1;
         break;
       end
@@ -2533,15 +2556,80 @@ module sme_tb;
       for (int leg = 0; leg < 2; leg++)
         $display("leg %s: %0d DATA frames of other writes went ahead of write %0d in context %0d", leg ? "B" : "A",
                  went_ahead[i][leg], parked[i].id, parked[i].context_id);
-    env.note_check("parked burst in a higher group started within 12 DATA frames");
 
-    // end the churn between its bursts and let the held writes go
-    $display("%0t: writes %0d and %0d completed, churn ends by RESPONSEs, held writes go on", $realtime,
-             parked[0].id, parked[1].id);
+    // The bound means something only while every burst of the leg waits for the same lane.
+    for (int leg = 0; leg < 2; leg++) begin
+      logic [7:0] lanes = env.targets[leg ? 4 : 0].data_lanes;
+      if ($countones(lanes) != 1) begin
+        env.error($sformatf("leg %s: churn and parked bursts went on lanes %08b", leg ? "B" : "A", lanes));
+        return;
+      end
+      $display("leg %s: churn and parked bursts all on lane %0d", leg ? "B" : "A", $clog2(lanes));
+    end
+    env.note_check("parked burst in a higher group started within 12 DATA frames");
+    passed = 1;
+  endtask
+
+  task automatic test_parked_burst_groups();
+    int bases[3] = '{0, 112, 144};
+    int holder_targets[6] = '{1, 2, 3, 9, 10, 11};
+    bench_cmd holders[$];
+    bit passed;
+    int waited;
+    set_prompt_targets();
+    env.targets[4].leg = 1;
+
+    // Offer the writes up to 40 cycles apart, because over a hundred of them offered back to back make the
+    // supervisor's candidate queue assertion fail, as in dropped_marks.
+    env.max_outstanding = 256;
+    env.cmd_gap_max = 40;
+    for (int i = 0; i <= 4; i += 4) begin
+      env.targets[i].burst_bytes = 1024;
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].max_bursts = 9;
+    end
+    foreach (holder_targets[i]) begin
+      env.targets[holder_targets[i]].silent_xfer = 1;
+      env.targets[holder_targets[i]].max_bursts = 3;
+    end
+
+    // the boundary of groups 0 and 1, then groups 7 and 8, then groups 9 and 10
+    foreach (bases[k]) begin
+      if (k > 0) begin
+
+        // end the churn between its bursts, and meanwhile hold all but seven of the free contexts below the next
+        // churn, because seven are free only once the churn has ended
+        $display("%0t: churn ends by RESPONSEs", $realtime);
+        env.targets[0].wind_down = 1;
+        env.targets[4].wind_down = 1;
+        while (holders.size() < bases[k] - 7) begin
+          holders.push_back(new_holder(holders.size()));
+          issue(holders[$]);
+        end
+        for (waited = 0; (issue_q.size() > 0 || cmd_valid || env.outstanding() > holders.size()) && waited < 20000;
+             waited += 100)
+          #100;
+        if (issue_q.size() > 0 || cmd_valid || env.outstanding() > holders.size()) begin
+          env.error("churn not ended or holders not all taken 20 us after the churn was told to end");
+          return;
+        end
+        env.targets[0].wind_down = 0;
+        env.targets[4].wind_down = 0;
+
+        // a read of register 06 shows a freed context from 100 ns after its completion
+        #100;
+      end
+      park_bursts(bases[k], holders, passed);
+      if (!passed)
+        return;
+    end
+
+    // end the churn and the holders by RESPONSEs, so that every context returns
+    $display("%0t: churn and %0d holders end by RESPONSEs", $realtime, holders.size());
     env.targets[0].wind_down = 1;
     env.targets[4].wind_down = 1;
     foreach (holder_targets[i])
-      env.targets[holder_targets[i]].silent_xfer = 0;
+      env.targets[holder_targets[i]].wind_down = 1;
     wait_all(20000);
   endtask
 
@@ -2581,7 +2669,7 @@ module sme_tb;
       "lost_link_burst": return 30000;
       "busy_target_intake": return 50000;
       "parked_burst_bound": return 40000;
-      "parked_burst_groups": return 40000;
+      "parked_burst_groups": return 115000;
       default:         return 400000;
     endcase
   endfunction

@@ -189,6 +189,7 @@ package sme_tb_pkg;
     int          frames_received = 0;
     int          data_frames = 0;
     int          last_data_context = -1;
+    logic [7:0]  data_lanes = '0;
     int          rejects_sent = 0;
     real         connected_ns = -1;
     bench_cmd    tptt_owner[int];
@@ -497,6 +498,7 @@ package sme_tb_pkg;
         int bytes = f.payload.size() * 4;
         t.data_frames++;
         t.last_data_context = f.tag[7:0];
+        t.data_lanes[lane] = 1'b1;
         if (t.tptt_owner.exists(int'(f.tptt))) begin
           c = t.tptt_owner[int'(f.tptt)];
           if (c.no_late_data && (c.completed || c.response_acked_cycle[leg] >= 0)) begin
