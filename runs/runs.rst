@@ -181,4 +181,9 @@ run   flow
 61    run 59 with M5 strap pairs added on the 256x64 SRAMs and at the channel mouths by a
       stage of the routed-design repair (``eebfdcd``); its whole sign-off is open on levels
       alone (``sataran_sme_signoff.rst``)
+62    the top from synthesis on the RTL with the three lane-choice faults mended
+      (``222aa74``), synthesized at high effort (``ee87b12``), with the flow of run 61; the
+      partition of run 54, unchanged. Placement -529.2 ps on core_clk, -357.5 ps at SS and
+      +5.0 ps hold at FF after the routed-design repair, 0 router violations
+      (``lane_choice_faults.rst``)
 ===== =========================================================================
