@@ -1,6 +1,61 @@
 Top sign-off
 ============
 
+Run 62
+------
+
+Run 62 is the top laid out from the RTL with the three lane-choice faults
+mended (``runs/lane_choice_faults.rst``). Its whole sign-off ran with
+``signoff run signoff/sataran_sme.toml -j 10 --record`` from ``4be3dfa``
+on the build that ``make views-sataran_sme`` made from ``3a22992`` (the
+same layout; the commits between change the bench, the documents and the
+bump list, which the floorplan writes). It took 2 h 23 min and ended
+``SIGNOFF FAIL``: 26 checks passed, slack and clocks failed, and levels is
+open.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, size            pass     65,741 logic cells of the top (at most 66,000)
+structure, design     pass
+bench                 pass     12 runs (122 s), lane_frame_cycles 266
+coverage              pass     97.5% lines, 95.8% branches
+mutants               pass     26 of 30 caught, control draw 16 of 20
+gatesim, equiv, rtl   pass
+crossings, macros     pass
+placement, grid       pass
+power                 pass     230.4 mW in func24 on the workload
+ir                    pass     VDD 1.91%, VSS 2.10% (at most 2.25%)
+drc, lvs, routing     pass     0 router violations
+parasitics, corners   pass
+electrical            pass
+sdc, exceptions,      pass     18 exceptions over 3,980 endpoints
+constrained
+slack                 fail     setup -354.4 ps at SS in func24 and func12,
+                               ``u_supervisor.frame_choice[4]`` to ``job_context[0]``; 134 of
+                               51,033 endpoints miss, -10.11 ns in all. Hold +2.9 ps at FF and
+                               shift setup +294.5 ps pass
+clocks                fail     core_clk port skew 69.6 ps at SS (at most 47.6 ps) on 21 of
+                               2,196 port registers, worst ``u_splitter.cmd_data_in[37]``;
+                               clock pin slew 154.9 ps at TT (at most 60 ps) on 4 pins, worst
+                               ``u_rx_intake.job_offset[2]``
+levels                open     the partition's whole run of ``86ad6ab`` is older than the RTL
+                               it was judged with, so it no longer counts
+===================== ======== ===============================================================
+
+The slack row was added to ``signoff/pending`` while the run was under way,
+after its slack check had printed, and the run's verdict still counts slack
+as failed. The clock failures come from the
+routed-design repair: it delays the clock of registers on failing setup
+paths (``u_supervisor.job_command`` by four buffers), and with the
+misses of run 62 it moved far more of them than on run 61. ``make
+measure-flat`` on run 62 read the latest core_clk register at 773.4 ps at
+SS against 650 ps, and the core_clk skew at 226.4 ps against 120 ps, where
+the stage had estimated that register at 628.3 ps; flat setup is -351.8 ps
+in func24 and func12, function hold and shift setup pass, and shift hold at
+FF reads -17.2 ps from ``scan_in[40]`` to ``u_lane4/scan_core``, where the
+sign-off's shift hold passes at +2.9 ps.
+
 Run 55
 ------
 
