@@ -119,6 +119,24 @@ placed differently from run 61's throughout, and the flow's guides, tuned on
 runs 45 to 61, hold only the lane feeders, the staging arbiter and the
 staging read stages. No change to the flow was tried for this run.
 
+Sign-off
+--------
+
+The top's whole sign-off on run 62 (``runs/sataran_sme_signoff.rst``)
+passes bench, coverage (97.5% lines, 95.8% branches), gate-level
+simulation, equivalence and the mutant score, and fails slack and clocks.
+The mutant check first scored 24 of 30 on the mended RTL (``3a22992``).
+Of the six survivors of the main draw, two lay in the mended logic: the
+report of a lost lane on leg B's first lane, and the group logic of leg
+A's parked map at group 9; in the control draw, leg B's at group 8. No
+case reached them. ``lost_link_burst`` now also loses a lane of leg B, and
+``parked_burst_groups`` runs at groups 0 and 1, 7 and 8, and 9 and 10; the
+whole run then caught 26 of 30, and 16 of 20 in the control draw. The
+control survivor ``!repark_busy`` stuck at 1 in leg 0's dispatcher needs a
+job handed back while the intake still holds the previous one, which no
+case drives. The other survivors lie in logic that the mends did not
+change.
+
 Not checked
 -----------
 
