@@ -483,3 +483,16 @@ every run. The proof logs show the same 13 s processor limit on each as
 without the setting, and the score and survivors did not change. The
 setting is described as multiplying every tool's time-out, so this reading
 is listed as a possible fault of the command, not traced further.
+
+Run from 629e165
+----------------
+
+The RTL and bench changed with the lane-choice mends (``222aa74``,
+``runs/lane_choice_faults.rst``), so the top's whole run on run 62 no longer
+counted the partition's run from ``86ad6ab``. The partition's layout is
+unchanged byte for byte. Its whole run with ``--record`` from ``629e165``
+(``signoff run signoff/sme_lane.toml -j 10 --record``, 28 min) ended
+``SIGNOFF OPEN`` with 25 checks passed and only the mutant score open: 24
+of 30 caught, the same six survivors (2, 5, 17, 19, 21 and 22), and 16 of
+20 in the control draw. Setup is +98.4 ps at SS and hold +12.7 ps at FF, as
+before.
