@@ -465,9 +465,12 @@ module sme_dispatch #(
   // A job that waits for the busy lane of its target goes back to the
   // intake's map after 64 cycles while another lane is free, so that it
   // never holds the jobs behind it. A COMMAND always goes back then, since
-  // the next write waits behind it in the splitter. A burst goes back only
-  // for a job of another target behind it, which keeps the waiting bursts
-  // of one lane in the map's order.
+  // the next write waits behind it in the splitter. A burst goes back
+  // whenever a job waits behind it, whatever that job's target: a job for
+  // the same busy target then takes its place and goes back in turn, and
+  // the map hands out its contexts in turn, so a job for a free lane
+  // reaches the lane choice however many jobs for the busy target stand
+  // ahead of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xfr_stalled <= 1'b0;
@@ -500,7 +503,7 @@ module sme_dispatch #(
                        || (drop_valid && drop_context == (xfr_repark_due ? xfr_held_context : cmf_held_context));
 
   assign xfr_repark_due = xfr_held && xfr_stalled && stall_wait == '1 && !xfr_choice && lane_free != '0
-                       && xfr_valid && xfr_target != xfr_held_target;
+                       && xfr_valid;
   assign cmf_repark_due = cmf_held && cmf_stalled && stall_wait == '1 && !cmf_choice && lane_free != '0;
   assign xfr_repark = xfr_repark_due && !repark_dropped && !repark_pending && !repark_busy;
   assign cmf_repark = cmf_repark_due && !xfr_repark_due && !repark_dropped && !repark_pending && !repark_busy;
