@@ -543,7 +543,7 @@ module sme_fetch
           record_valid[r] <= 1'b0;
         end else if (release_free && release_match[r] && release_chunk >= record_limit[r]) begin
           record_limit[r] <= release_chunk + 14'd1;
-        end else if (release_free && !(|release_match) && release_slot == 2'(r)) begin
+        end else if (release_free && !(|release_match) && release_room && release_slot == 2'(r)) begin
           record_valid[r] <= 1'b1;
           record_context[r] <= release_context;
           record_leg[r] <= release_lagging;
