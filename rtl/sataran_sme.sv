@@ -174,6 +174,9 @@ module sataran_sme
   logic [1:0]       repark_valid;
   logic [1:0]       repark_busy;
   logic [1:0][7:0]  repark_context;
+  logic [1:0]       restart_valid;
+  logic [1:0][7:0]  restart_context;
+  logic [1:0]       dispatch_busy;
   logic [1:0]       abort_valid;
   logic [1:0]       abort_taken;
   logic [1:0]       abort_command;
@@ -734,6 +737,9 @@ module sataran_sme
     .repark_valid       (repark_valid),
     .repark_busy        (repark_busy),
     .repark_context     (repark_context),
+    .restart_valid      (restart_valid),
+    .restart_context    (restart_context),
+    .dispatch_busy      (dispatch_busy),
     .cmf_valid          (cmf_valid),
     .cmf_ready          (cmf_ready),
     .cmf_context        (cmf_context),
@@ -941,6 +947,9 @@ module sataran_sme
     .repark_valid            (repark_valid),
     .repark_busy             (repark_busy),
     .repark_context          (repark_context),
+    .restart_valid           (restart_valid),
+    .restart_context         (restart_context),
+    .dispatch_busy           (dispatch_busy),
     .response_valid          (response_valid),
     .response_ready          (response_ready),
     .response_tag            (response_tag),

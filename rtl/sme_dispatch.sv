@@ -24,10 +24,15 @@ module sme_dispatch #(
   input  logic [23:0]      xfr_byte_count,
   input  logic [3:0]       xfr_target,
 
-  // job handed back to the intake's map while its lane is busy
+  // job handed back to the intake's map while its lane is busy, the
+  // context from which the map's turn starts again, and a dispatch of the
+  // intake on its way to this leg
   output logic             repark_valid,
   input  logic             repark_busy,
   output logic [7:0]       repark_context,
+  output logic             restart_valid,
+  output logic [7:0]       restart_context,
+  input  logic             dispatch_busy,
 
   // COMMAND frames of this leg
   input  logic             cmf_valid,
@@ -163,6 +168,7 @@ module sme_dispatch #(
   logic             cmf_answered;
   logic             xfr_lane_busy;
   logic             cmf_lane_busy;
+  logic             query_target_held;
   logic             start_burst;
 
   // jobs that wait for a busy lane
@@ -175,6 +181,13 @@ module sme_dispatch #(
   logic             xfr_repark_due;
   logic             cmf_repark_due;
   logic             repark_dropped;
+  logic [7:0]       repark_choice;
+  logic             xfr_wait_due;
+  logic             slot_same;
+  logic             bounce_due;
+  logic             bounce;
+  logic             xfr_waited;
+  logic             reload;
   logic [3:0]       lane_lost;
   logic             abort_go;
   logic [1:0]       abort_pick;
@@ -260,8 +273,9 @@ module sme_dispatch #(
     drop_context <= drop_in_context;
   end
 
-  // hold one XFER_RDY and one COMMAND
-  assign xfr_ready = !xfr_held;
+  // Hold one XFER_RDY and one COMMAND. A job behind the held one may be
+  // sent back to the map instead of being taken.
+  assign xfr_ready = (!xfr_held && !reload) || bounce;
   assign cmf_ready = !cmf_held;
 
   always_ff @(posedge clk) begin
@@ -269,7 +283,7 @@ module sme_dispatch #(
       xfr_held <= 1'b0;
       cmf_held <= 1'b0;
     end else begin
-      if (xfr_valid && xfr_ready) begin
+      if (xfr_valid && !xfr_held && !reload) begin
         xfr_held <= 1'b1;
       end else if (take_xfr || xfr_repark || (drop_valid && drop_context == xfr_held_context)) begin
         xfr_held <= 1'b0;
@@ -288,7 +302,7 @@ module sme_dispatch #(
 
   sme_clock_gate u_xfr_gate (
     .clk         (clk),
-    .enable      (xfr_valid && xfr_ready),
+    .enable      (xfr_valid && !xfr_held && !reload),
     .test_enable (test_enable),
     .gated_clk   (xfr_held_clk)
   );
@@ -367,6 +381,7 @@ module sme_dispatch #(
     cmf_lane = '0;
     xfr_lane_busy = 1'b0;
     cmf_lane_busy = 1'b0;
+    query_target_held = 1'b0;
 
     // any free lane, unconnected ones first
     for (int lane = 3; lane >= 0; lane--) begin
@@ -398,10 +413,14 @@ module sme_dispatch #(
         cmf_lane = 2'(lane);
         cmf_lane_busy = !lane_free[lane];
       end
+      if (connected[lane] && connected_target[lane] == query_index && !lane_free[lane]) begin
+        query_target_held = 1'b1;
+      end
     end
 
-    // a lane that reports a connection to the target comes before both
-    if (lane_target_connected != '0) begin
+    // A lane that reports a connection to the target comes before both,
+    // unless another lane still holds a job for the target.
+    if (lane_target_connected != '0 && !query_target_held) begin
       xfr_lane_found = connected_free != '0;
       cmf_lane_found = connected_free != '0;
       xfr_lane_busy = connected_free == '0;
@@ -465,12 +484,15 @@ module sme_dispatch #(
   // A job that waits for the busy lane of its target goes back to the
   // intake's map after 64 cycles while another lane is free, so that it
   // never holds the jobs behind it. A COMMAND always goes back then, since
-  // the next write waits behind it in the splitter. A burst goes back
-  // whenever a job waits behind it, whatever that job's target: a job for
-  // the same busy target then takes its place and goes back in turn, and
-  // the map hands out its contexts in turn, so a job for a free lane
-  // reaches the lane choice however many jobs for the busy target stand
-  // ahead of it.
+  // the next write waits behind it in the splitter. A burst goes back for a
+  // job of another target behind it.
+  //
+  // A job behind it for the same target goes back instead, every 64
+  // cycles, so that the map can offer a job for a free lane, however many
+  // jobs for the busy target stand ahead of it. The jobs for that target
+  // keep their turn: when a job that waited for its lane is taken, the
+  // map's turn starts again from it, and the job that the intake took for
+  // the slot before that goes back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xfr_stalled <= 1'b0;
@@ -490,37 +512,68 @@ module sme_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !(xfr_stalled || cmf_stalled)) begin
+    if (!rst_n || !(xfr_stalled || cmf_stalled) || bounce) begin
       stall_wait <= '0;
     end else if (stall_wait != '1) begin
       stall_wait <= stall_wait + 6'd1;
     end
   end
 
+  assign slot_same = xfr_valid && xfr_target == xfr_held_target;
+
+  assign xfr_wait_due = xfr_held && xfr_stalled && stall_wait == '1 && !xfr_choice && lane_free != '0;
+  assign bounce_due = (reload && xfr_valid) || (xfr_wait_due && slot_same);
+  assign xfr_repark_due = xfr_wait_due && xfr_valid && !slot_same;
+  assign cmf_repark_due = cmf_held && cmf_stalled && stall_wait == '1 && !cmf_choice && lane_free != '0;
+
   // No job goes back once its drop has reached the intake's map, which
   // the intake sees only from the cycle it takes the job on.
-  assign repark_dropped = (drop_in_valid && drop_in_context == (xfr_repark_due ? xfr_held_context : cmf_held_context))
-                       || (drop_valid && drop_context == (xfr_repark_due ? xfr_held_context : cmf_held_context));
+  assign repark_choice = bounce_due ? xfr_context : xfr_repark_due ? xfr_held_context : cmf_held_context;
+  assign repark_dropped = (drop_in_valid && drop_in_context == repark_choice)
+                       || (drop_valid && drop_context == repark_choice);
 
-  assign xfr_repark_due = xfr_held && xfr_stalled && stall_wait == '1 && !xfr_choice && lane_free != '0
-                       && xfr_valid;
-  assign cmf_repark_due = cmf_held && cmf_stalled && stall_wait == '1 && !cmf_choice && lane_free != '0;
-  assign xfr_repark = xfr_repark_due && !repark_dropped && !repark_pending && !repark_busy;
-  assign cmf_repark = cmf_repark_due && !xfr_repark_due && !repark_dropped && !repark_pending && !repark_busy;
+  assign bounce = bounce_due && !repark_dropped && !repark_pending && !repark_busy;
+  assign xfr_repark = xfr_repark_due && !bounce_due && !repark_dropped && !repark_pending && !repark_busy;
+  assign cmf_repark = cmf_repark_due && !xfr_repark_due && !bounce_due && !repark_dropped && !repark_pending
+                   && !repark_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       repark_pending <= 1'b0;
     end else begin
-      repark_pending <= xfr_repark || cmf_repark;
+      repark_pending <= xfr_repark || cmf_repark || bounce;
     end
   end
 
   assign repark_valid = repark_pending && !(drop_in_valid && drop_in_context == repark_context);
 
   always_ff @(posedge clk) begin
-    repark_context <= xfr_repark_due ? xfr_held_context : cmf_held_context;
+    repark_context <= repark_choice;
   end
+
+  // turn of the map after a job that waited
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xfr_waited <= 1'b0;
+      reload <= 1'b0;
+      restart_valid <= 1'b0;
+    end else begin
+      if (!xfr_held) begin
+        xfr_waited <= 1'b0;
+      end else if (xfr_stalled) begin
+        xfr_waited <= 1'b1;
+      end
+      if ((take_xfr && xfr_waited && (xfr_valid || dispatch_busy)) || (restart_valid && dispatch_busy)) begin
+        reload <= 1'b1;
+      end else if (bounce) begin
+        reload <= 1'b0;
+      end
+      restart_valid <= take_xfr && xfr_waited;
+    end
+  end
+
+  // The held words stay for a cycle after the job leaves.
+  assign restart_context = xfr_held_context;
 
   // Pick a lane to cut its next frame. A dropped lane cuts nothing more
   // while it finishes the frame it is sending.

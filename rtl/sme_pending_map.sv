@@ -13,6 +13,11 @@ module sme_pending_map #(
   output logic                             pick_valid,
   output logic [INDEX_BITS-1:0]            pick_index,
   input  logic                             take,
+  input  logic                             rescan,
+
+  // start the turn again at an entry
+  input  logic                             restart,
+  input  logic [INDEX_BITS-1:0]            restart_index,
 
   input  logic                             clear_valid,
   input  logic [INDEX_BITS-1:0]            clear_index
@@ -36,6 +41,7 @@ module sme_pending_map #(
   logic                   clear_kept;
   logic                   remove_pending;
   logic [INDEX_BITS-1:0]  remove_index;
+  logic                   restart_q;
 
   // decode the updates
   always_comb begin
@@ -92,12 +98,19 @@ module sme_pending_map #(
 
   // Serve the entries in turn from the last one taken, so that every
   // pending entry is picked within one pass of the map, however often the
-  // lower entries are set again.
+  // lower entries are set again. A restart makes the turn go on from its
+  // entry, and no pick is offered until the choice has caught up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_index <= '1;
-    end else if (take) begin
-      last_index <= pick_index;
+      restart_q <= 1'b0;
+    end else begin
+      restart_q <= restart;
+      if (restart) begin
+        last_index <= restart_index;
+      end else if (take) begin
+        last_index <= pick_index;
+      end
     end
   end
 
@@ -136,9 +149,9 @@ module sme_pending_map #(
   end
 
   // A last one's group with no entry after it is passed over until the
-  // next take.
+  // next take, or a rescan after an entry was set again.
   always_ff @(posedge clk) begin
-    if (!rst_n || take) begin
+    if (!rst_n || take || rescan || restart) begin
       last_group_done <= 1'b0;
     end else if (group_after && group_bits == '0) begin
       last_group_done <= 1'b1;
@@ -157,7 +170,7 @@ module sme_pending_map #(
       pick_found <= 1'b0;
       pick_index <= '0;
     end else begin
-      pick_found <= (|group_bits) && !take && !clear_valid && !remove_pending;
+      pick_found <= (|group_bits) && !take && !clear_valid && !remove_pending && !restart && !restart_q;
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
         if (group_bits[bit_index]) begin
           pick_index <= {group_pick, 4'(bit_index)};

@@ -67,6 +67,9 @@ module sme_rx_intake
   input  logic [1:0]                 repark_valid,
   output logic [1:0]                 repark_busy,
   input  logic [1:0][7:0]            repark_context,
+  input  logic [1:0]                 restart_valid,
+  input  logic [1:0][7:0]            restart_context,
+  output logic [1:0]                 dispatch_busy,
 
   // RESPONSEs for the merger
   output logic                       response_valid,
@@ -323,6 +326,9 @@ module sme_rx_intake
       .pick_valid  (park_valid[leg]),
       .pick_index  (park_context[leg]),
       .take        (park_take[leg]),
+      .rescan      (repark_set[leg]),
+      .restart     (restart_valid[leg]),
+      .restart_index (restart_context[leg]),
       .clear_valid (drop_valid && drop_legs[leg]),
       .clear_index (drop_context)
     );
@@ -330,6 +336,7 @@ module sme_rx_intake
     assign park_set[leg] = state == IDLE && park_due && job_leg == leg;
     assign dispatch_ready[leg] = park_valid[leg] && !xfr_valid[leg];
     assign park_take[leg] = state == IDLE && !burst_any && dispatch_go && dispatch_leg == leg && dispatch_ready[leg];
+    assign dispatch_busy[leg] = park_take[leg] || (state != IDLE && job_dispatch && job_leg == leg);
 
     // Hold a job handed back until the map's set is free. A drop of its
     // leg as it arrives or while it waits discards it, since the map has

@@ -29,6 +29,9 @@ module sme_transfer
   output logic [1:0]                repark_valid,
   input  logic [1:0]                repark_busy,
   output logic [1:0][7:0]           repark_context,
+  output logic [1:0]                restart_valid,
+  output logic [1:0][7:0]           restart_context,
+  input  logic [1:0]                dispatch_busy,
 
   // COMMAND frames to send, one queue per leg
   input  logic [1:0]                cmf_valid,
@@ -201,6 +204,9 @@ module sme_transfer
       .repark_valid        (repark_valid[leg]),
       .repark_busy         (repark_busy[leg]),
       .repark_context      (repark_context[leg]),
+      .restart_valid       (restart_valid[leg]),
+      .restart_context     (restart_context[leg]),
+      .dispatch_busy       (dispatch_busy[leg]),
       .cmf_valid           (cmf_valid[leg]),
       .cmf_ready           (cmf_ready[leg]),
       .cmf_context         (cmf_context[leg]),
