@@ -2633,6 +2633,121 @@ module sme_tb;
     wait_all(20000);
   endtask
 
+  // Wait for writes that complete only long after they start sending, such as those that the legs take in
+  // different orders. Each DATA frame counts as progress for the stall watch, which still ends a run in which
+  // no lane sends.
+  task automatic wait_sending(bench_cmd list[$], input int limit_ns, input string what);
+    int frames = 0;
+    int sent;
+    for (int waited = 0; waited < limit_ns; waited += 100) begin
+      #100;
+      sent = 0;
+      foreach (env.targets[i])
+        sent += env.targets[i].data_frames;
+      if (sent != frames) begin
+        frames = sent;
+        last_progress_cycle = env.core_cycle;
+      end
+      if (env.outstanding() == 0 && issue_q.size() == 0 && !cmd_valid)
+        break;
+    end
+    if (report_open(list, what) == 0)
+      wait_all(5000);
+  endtask
+
+  task automatic test_busy_target_bursts();
+    bench_cmd long_writes[$];
+    bench_cmd short_write;
+    longint xfer_cycle[2] = '{-1, -1};
+    longint data_cycle[2] = '{-1, -1};
+    real start_ns;
+    int waited;
+    bit started = 1;
+    $display("CHECK: a burst to free lanes starts while two bursts wait for the busy lanes of their target pair");
+    set_prompt_targets();
+    env.targets[4].leg = 1;
+    env.targets[5].leg = 1;
+    foreach (env.targets[i])
+      env.targets[i].xfer_delay_ns = 10;
+    env.targets[0].max_bursts = 3;
+    env.targets[4].max_bursts = 3;
+    env.targets[0].hold_xfer_commands = 6;
+    env.targets[4].hold_xfer_commands = 6;
+
+    // three 32 KiB writes to targets 0 and 4, each asked for whole once all their COMMANDs are ACKed
+    start_ns = $realtime;
+    for (int i = 0; i < 3; i++) begin
+      long_writes.push_back(env.new_cmd(0, 4, 32768));
+      issue(long_writes[i]);
+    end
+    for (waited = 0; !long_writes[2].taken && waited < 2000; waited += 10)
+      #10;
+    if (!long_writes[2].taken) begin
+      env.error($sformatf("write %0d not taken within 2 us", long_writes[2].id));
+      return;
+    end
+
+    // a 4 KiB write to targets 1 and 5 while the first long write sends
+    while ($realtime < start_ns + 1670)
+      #10;
+    if (long_writes[0].bursts_with_data[0] == 0 || long_writes[0].bursts_with_data[1] == 0 ||
+        long_writes[0].data_done[0] || long_writes[0].data_done[1]) begin
+      env.error($sformatf("write %0d is not sending on both legs 1.67 us after it was offered", long_writes[0].id));
+      return;
+    end
+    short_write = env.new_cmd(1, 5, 4096);
+    issue(short_write);
+    $display("%0t: write %0d offered while write %0d sends", $realtime, short_write.id, long_writes[0].id);
+
+    // time each leg from its XFER_RDY to its first DATA frame
+    for (waited = 0; waited < 20000 && (data_cycle[0] < 0 || data_cycle[1] < 0); waited += 10) begin
+      #10;
+      for (int leg = 0; leg < 2; leg++) begin
+        if (xfer_cycle[leg] < 0 && short_write.xfer_rdys_acked[leg] > 0)
+          xfer_cycle[leg] = env.core_cycle;
+        if (data_cycle[leg] < 0 && short_write.bursts_with_data[leg] > 0) begin
+          data_cycle[leg] = env.core_cycle;
+          if (long_writes[0].data_done[leg])
+            env.error($sformatf("write %0d: leg %s DATA only after write %0d had sent all its data", short_write.id,
+                                leg ? "B" : "A", long_writes[0].id));
+          else
+            env.note_check("burst to free lanes during a running burst");
+        end
+      end
+    end
+
+    // The two waiting long writes each hold the dispatcher for 64 cycles before they go back, so the short burst
+    // reaches its lane within about 0.2 us. Its first read and 1 KiB frame take under 1 us more.
+    for (int leg = 0; leg < 2; leg++) begin
+      real delay_ns = (data_cycle[leg] - xfer_cycle[leg]) * env.core_period_ns;
+      if (xfer_cycle[leg] < 0 || data_cycle[leg] < 0) begin
+        env.error($sformatf("write %0d: leg %s has no XFER_RDY and DATA frame within 20 us", short_write.id,
+                            leg ? "B" : "A"));
+        started = 0;
+      end else if (delay_ns > 3000) begin
+        env.error($sformatf("write %0d: leg %s DATA %0.0f ns after its XFER_RDY, not within 3 us", short_write.id,
+                            leg ? "B" : "A", delay_ns));
+        started = 0;
+      end else begin
+        $display("leg %s: first DATA frame of write %0d %0.0f ns after its XFER_RDY", leg ? "B" : "A",
+                 short_write.id, delay_ns);
+        env.note_check("burst to free lanes within 3 us of its XFER_RDY");
+      end
+    end
+    if (!started)
+      $display("%0t: write %0d data done %0d/%0d", $realtime, long_writes[0].id, long_writes[0].data_done[0],
+               long_writes[0].data_done[1]);
+
+    // each leg may take the two waiting long writes in an order of its own
+    long_writes.push_back(short_write);
+    wait_sending(long_writes, 60000, "60 us after the short write");
+    $display("longest DATA frame interval %0d lane_clk cycles", env.lane_frame_cycles);
+    if (env.lane_frame_cycles > 268)
+      env.error($sformatf("lane_frame_cycles %0d is above 268", env.lane_frame_cycles));
+    else
+      env.note_check("DATA frame interval at most 268 lane_clk cycles");
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -2670,6 +2785,7 @@ module sme_tb;
       "busy_target_intake": return 50000;
       "parked_burst_bound": return 40000;
       "parked_burst_groups": return 115000;
+      "busy_target_bursts": return 90000;
       default:         return 400000;
     endcase
   endfunction
@@ -2811,6 +2927,7 @@ module sme_tb;
       "busy_target_intake": test_busy_target_intake();
       "parked_burst_bound": test_parked_burst_bound();
       "parked_burst_groups": test_parked_burst_groups();
+      "busy_target_bursts": test_busy_target_bursts();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
