@@ -1767,14 +1767,20 @@ module sme_tb;
         env.note_check("every chunk of a write read");
   endfunction
 
-  // A chunk read more than once is counted in register 0x07 of node 0
-  task automatic check_double_reads(input int first_id, input logic [31:0] count_before);
+  // Reads of a chunk after its first, in the writes from first_id on
+  function automatic int second_reads(int first_id);
     int repeats = 0;
-    logic [31:0] count;
     foreach (env.cmds[k])
       if (env.cmds[k].id >= first_id)
         foreach (env.cmds[k].chunk_reads[chunk])
           repeats += env.cmds[k].chunk_reads[chunk] - 1;
+    return repeats;
+  endfunction
+
+  // A chunk read more than once is counted in register 0x07 of node 0
+  task automatic check_double_reads(input int first_id, input logic [31:0] count_before);
+    int repeats = second_reads(first_id);
+    logic [31:0] count;
     ring_read(0, 8'h07, count);
     if (count - count_before != 32'(repeats))
       env.error($sformatf("%0d chunks read a second time, but register 07 counted %0d", repeats, count - count_before));
@@ -2748,6 +2754,46 @@ module sme_tb;
       env.note_check("DATA frame interval at most 268 lane_clk cycles");
   endtask
 
+  task automatic test_released_contexts();
+    bench_cmd writes[$];
+    logic [31:0] doubles;
+    int repeats;
+    $display("CHECK: twelve 8 KiB writes asked for in opposite orders by the legs, each second read counted");
+    set_prompt_targets();
+    env.targets[1].leg = 1;
+    for (int i = 0; i < 2; i++) begin
+      env.targets[i].max_bursts = 12;
+      env.targets[i].xfer_delay_ns = 0;
+      env.targets[i].hold_xfer_commands = 24;
+      env.targets[i].grant_interval_ns = 2010;
+    end
+    env.targets[1].lifo = 1;
+
+    // Keep each target's own OPENs on lanes 0 and 4. A target that opens on another lane while a burst waits for
+    // staging there hands the next burst to that lane, and the waiting one can exhaust its OPEN retries.
+    env.targets[0].open_lane = 0;
+    env.targets[1].open_lane = 4;
+    ring_read(0, 8'h07, doubles);
+
+    // leg A asks for the writes in command order and leg B in reverse, one whole write each 2.01 us
+    for (int i = 0; i < 12; i++) begin
+      writes.push_back(env.new_cmd(0, 1, 8192));
+      issue(writes[i]);
+    end
+
+    // the first write completes only when both legs have sent it, half way through the case
+    wait_sending(writes, 100000, "100 us after the writes were offered");
+    foreach (writes[i])
+      if (writes[i].completed && writes[i].result.status == ST_GOOD)
+        check_chunks_read(writes[i]);
+
+    repeats = second_reads(writes[0].id);
+    $display("%0d chunks read a second time", repeats);
+    if (repeats == 0)
+      env.error("the legs asked in opposite orders, but no chunk was read a second time");
+    check_double_reads(writes[0].id, doubles);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -2786,6 +2832,7 @@ module sme_tb;
       "parked_burst_bound": return 40000;
       "parked_burst_groups": return 115000;
       "busy_target_bursts": return 90000;
+      "released_contexts": return 115000;
       default:         return 400000;
     endcase
   endfunction
@@ -2928,6 +2975,7 @@ module sme_tb;
       "parked_burst_bound": test_parked_burst_bound();
       "parked_burst_groups": test_parked_burst_groups();
       "busy_target_bursts": test_busy_target_bursts();
+      "released_contexts": test_released_contexts();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 

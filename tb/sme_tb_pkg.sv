@@ -170,6 +170,9 @@ package sme_tb_pkg;
     int          extra_xfer_dwords = 0;
     int          extra_response_dwords = 0;
 
+    // at most one XFER_RDY in each interval, 0 for no limit
+    real         grant_interval_ns = 0.0;
+
     // end each write between bursts with its RESPONSE and grant no more bursts
     bit          wind_down = 0;
 
@@ -186,6 +189,7 @@ package sme_tb_pkg;
     real         open_after_ns = 0.0;
     int          bursts_open = 0;
     int          next_tptt = 0;
+    real         next_grant_ns = 0.0;
     int          frames_received = 0;
     int          data_frames = 0;
     int          last_data_context = -1;
@@ -621,7 +625,7 @@ package sme_tb_pkg;
       held = t.hold_xfer_commands > 0 && (commands_acked < t.hold_xfer_commands || now < last_command_ack_ns);
 
       // grant the next burst
-      if (t.bursts_open < t.max_bursts && !t.silent_xfer && !held && !t.wind_down) begin
+      if (t.bursts_open < t.max_bursts && !t.silent_xfer && !held && !t.wind_down && now >= t.next_grant_ns) begin
         pick = null;
         foreach (t.active[i]) begin
           target_cmd tc = t.active[i];
@@ -668,6 +672,7 @@ package sme_tb_pkg;
           o.cmd_key = pick.cmd.id;
           o.queued_ns = now;
           t.out_q.push_back(o);
+          t.next_grant_ns = now + t.grant_interval_ns;
         end
       end
 
