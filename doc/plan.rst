@@ -678,12 +678,15 @@ long_frames        an XFER_RDY with three payload dwords and RESPONSEs with two
 credit_stall       twelve writes of 2 KiB in random XFER_RDYs, targets
                    that keep eight RRDYs granted and send DONE as soon as they
                    are idle. Any BREAK from a lane fails the run.
-dropped_marks      200 writes whose XFER_RDYs on both legs are ACKed while
-                   five earlier writes fill each leg's transfer logic with
-                   their AXI data held. Each is then ended by early RESPONSEs
-                   before any of its data is sent. Once the reads resume,
-                   twelve new writes follow at an XFER_RDY timeout of one
-                   tick, and every one must complete GOOD.
+dropped_marks      200 writes whose COMMAND frames are ACKed first. A holder
+                   write to each of four target pairs then takes every lane
+                   of both legs with its AXI data held, and the 200 writes'
+                   XFER_RDYs on both legs are ACKed and wait behind the busy
+                   lanes. Each is then ended by early RESPONSEs before any of
+                   its data is sent. Once the reads resume, the holder bursts
+                   must have gone out on four lanes of each leg, and twelve
+                   new writes follow at an XFER_RDY timeout of one tick.
+                   Every one must complete GOOD.
 ================== ===========================================================
 
 The bench has twelve runs. Each of the last seven tests follows another in

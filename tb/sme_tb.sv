@@ -1922,6 +1922,18 @@ module sme_tb;
     wait_all(35000);
   endtask
 
+  // Let a write's targets send the XFER_RDYs that its xfer_delay_ns holds back
+  task automatic release_xfer_rdys(bench_cmd c);
+    for (int leg = 0; leg < 2; leg++) begin
+      target_cmd tc = env.targets[leg ? c.target_b : c.target_a].find(16'(c.context_id));
+      if (tc == null)
+        env.error($sformatf("write %0d: target of leg %s holds no command in context %0d", c.id, leg ? "B" : "A",
+                            c.context_id));
+      else
+        tc.ready_ns = $realtime;
+    end
+  endtask
+
   task automatic test_dropped_marks();
     bench_cmd holders[$];
     bench_cmd ended[$];
@@ -1953,18 +1965,52 @@ module sme_tb;
         env.error($sformatf("ring: no answer to a write of node %0d address 03", n + 1));
     end
 
-    // Five holder writes on targets 0 and 8 send their COMMAND frames first and their XFER_RDYs together, while
-    // the read data is held. Their bursts then fill each leg's lane, transfer logic and slot, so that no later
-    // burst is taken from the leg's map until the reads resume.
+    // Hold the read data. One holder write to each of targets 0 to 3 and 8 to 11, then the later writes, send their
+    // COMMAND frames while every target holds its XFER_RDYs, so each target keeps a lane of its own.
     env.r_hold_from_ns = $realtime;
     env.r_hold_until_ns = 1.0e9;
-    env.targets[0].hold_xfer_commands = 10;
-    env.targets[8].hold_xfer_commands = 10;
-    for (int i = 0; i < 5; i++) begin
-      c = env.new_cmd(0, 8, 64);
+    for (int i = 0; i < 4; i++) begin
+      c = env.new_cmd(i, 8 + i, 64);
+      c.xfer_delay_ns = '{1.0e9, 1.0e9};
       holders.push_back(c);
       issue(c);
     end
+
+    // Offer these writes up to 40 cycles apart. Offered back to back, they make an assertion in the supervisor fail
+    // before any write ends, a separate case that +command_gap=0 repeats.
+    env.cmd_gap_max = gap;
+    for (int i = 0; i < count; i++) begin
+      c = env.new_cmd(1 + i % 3, 9 + i % 3, 4 * env.rand_gen.range(1, 64));
+      c.xfer_delay_ns = '{1.0e9, 1.0e9};
+      c.response_after_ns = '{1.0e9, 1.0e9};
+      c.no_late_data = 1;
+      ended.push_back(c);
+      issue(c);
+    end
+    for (waited = 0; waited < 20000; waited += 100) begin
+      #100;
+      pending = 0;
+      foreach (holders[k])
+        if (!holders[k].command_received[0] || !holders[k].command_received[1])
+          pending++;
+      foreach (ended[k])
+        if (!ended[k].command_received[0] || !ended[k].command_received[1])
+          pending++;
+      if (pending == 0 && $realtime > env.last_command_ack_ns)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d of %0d writes without both COMMAND frames ACKed after 20 us", pending,
+                          holders.size() + ended.size()));
+      return;
+    end
+    #500;
+    $display("%0t: %0d writes have both COMMAND frames ACKed", $realtime, holders.size() + ended.size());
+
+    // Release the holders' XFER_RDYs. Their bursts take every lane and wait there for their read data, so no lane of
+    // either leg is free from then on.
+    foreach (holders[k])
+      release_xfer_rdys(holders[k]);
     for (waited = 0; waited < 5000; waited += 10) begin
       #10;
       pending = 0;
@@ -1981,28 +2027,20 @@ module sme_tb;
     #500;
     $display("%0t: %0d holder writes wait for their read data", $realtime, holders.size());
 
-    // Offer these writes up to 40 cycles apart. Offered back to back, they make an assertion in the supervisor fail
-    // before any write ends, a separate case that +command_gap=0 repeats.
-    env.cmd_gap_max = gap;
-    for (int i = 0; i < count; i++) begin
-      c = env.new_cmd(1 + i % 3, 9 + i % 3, 4 * env.rand_gen.range(1, 64));
-      c.response_after_ns = '{1.0e9, 1.0e9};
-      c.no_late_data = 1;
-      ended.push_back(c);
-      issue(c);
-    end
+    // Release the later writes' XFER_RDYs, which are accepted and wait in the transfer logic behind the busy lanes
+    foreach (ended[k])
+      release_xfer_rdys(ended[k]);
     for (waited = 0; waited < 20000; waited += 100) begin
       #100;
       pending = 0;
       foreach (ended[k])
-        if (!ended[k].taken || ended[k].xfer_rdys_acked[0] == 0 || ended[k].xfer_rdys_acked[1] == 0)
+        if (ended[k].xfer_rdys_acked[0] == 0 || ended[k].xfer_rdys_acked[1] == 0)
           pending++;
       if (pending == 0)
         break;
     end
     if (pending > 0) begin
-      env.error($sformatf("%0d of %0d writes not taken or without both XFER_RDYs after 20 us", pending,
-                          ended.size()));
+      env.error($sformatf("%0d of %0d writes without both XFER_RDYs after 20 us", pending, ended.size()));
       return;
     end
     #500;
@@ -2065,6 +2103,18 @@ module sme_tb;
       env.error($sformatf("%0d holder writes still without all their data 5 us after the reads resumed", pending));
       return;
     end
+
+    // check that each holder burst had a lane of its own
+    for (int leg = 0; leg < 2; leg++) begin
+      logic [7:0] lanes = '0;
+      foreach (holders[k])
+        lanes |= env.targets[leg ? holders[k].target_b : holders[k].target_a].data_lanes;
+      if (lanes != (leg ? 8'hF0 : 8'h0F)) begin
+        env.error($sformatf("leg %s: holder DATA on lanes %08b, not on each lane of the leg", leg ? "B" : "A", lanes));
+        return;
+      end
+    end
+    env.note_check("holder bursts on every lane");
 
     // new writes whose targets answer at once
     $display("%0t: holder data sent, 12 new writes", $realtime);
