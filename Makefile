@@ -24,7 +24,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench lane-benches signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
+.PHONY: all ci model bench open-faults lane-benches signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
 
 all: place-sataran_sme
 
@@ -227,6 +227,28 @@ bench:
 	done < build/bench/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Bench cases for faults that are still open, each run alone and kept off
+# the run lines of design.json. released_contexts: register 0x07 must count
+# every second read of a released chunk.
+OPEN_FAULT_CASES := released_contexts
+
+open-faults:
+	@mkdir -p build/open-faults
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["$(SIM_CELLS)"]))' > build/open-faults/bench.f
+	@failed=0; \
+	for case in $(OPEN_FAULT_CASES); do \
+	  log=build/open-faults/$$case.log; \
+	  if ( $(call simulate,build/open-faults/bench.f +test=$$case +period_ns=$(BENCH_PERIOD),$(BENCH_TOP),$$log) ) < /dev/null \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "open-faults: $$case passed"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    grep -h "^ERROR" $$log | sed "s/^/open-faults: $$case: /" || true; \
+	    echo "open-faults: $$case FAILED, see $$log"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Partition testbenches, tb/lane_*_tb.sv, each on one sme_lane
 lane-benches:

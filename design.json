@@ -226,7 +226,7 @@
       "+test=single_lane,busy_target_bursts",
       "+test=backpressure,held_xfer_rdys",
       "+test=resets",
-      "+test=axi_error,ended_leg,released_contexts",
+      "+test=axi_error,ended_leg",
       "+test=late_response,long_frames",
       "+test=burst_cut,credit_stall"
     ]
