@@ -452,7 +452,9 @@ lane that these rules give:
 
 1. A free lane that reports a connection to the target on
    ``lst_target_connected``, the lowest-numbered first. The frame waits while
-   every lane that reports one is busy.
+   every lane that reports one is busy. This rule does not apply while
+   another lane of the leg holds a COMMAND frame or burst for the target
+   that it has not passed whole to the partition.
 2. A lane whose last frame was for the target, unless the lane has since been
    not ready. The frame waits while that lane is busy.
 3. The lowest-numbered free lane that has taken no frame since the core reset
@@ -463,8 +465,10 @@ The lane for each burst is chosen by the same rules. A COMMAND frame that
 has waited about 64 core_clk cycles for a busy lane while another lane of
 the leg is free makes room in the leg's COMMAND queue and waits among the
 leg's bursts, so ``cmd_ready`` and the commands for other targets go on. A
-burst that waits in the same way lets a burst or COMMAND frame of the leg for
-another target go first. A lane that is not ready while it holds a COMMAND
+burst that waits in the same way lets bursts and COMMAND frames of the leg
+for other targets go first, however many bursts for its own target wait
+with it: each of those that stands ahead of such a frame delays it by about
+64 core_clk cycles more. A lane that is not ready while it holds a COMMAND
 frame or burst that it has not passed whole to the partition fails that leg
 with LANE_RESET, as for its aborted frames. A connection that the
 far side opens less than about 16 core_clk cycles at 24G, or 23 at 12G, before
@@ -487,9 +491,9 @@ accepted or dropped without waiting for the transfer logic, however long the
 AXI reads of earlier bursts are held, so it never holds up the frames behind
 it. An accepted XFER_RDY then waits in the transfer logic of its leg until a
 lane is free for its burst, and it is not timed while it waits. Bursts that
-wait in one leg are taken in turn by context number, counting on from the
-context taken last, so bursts that wait for one lane start with at most one
-burst of each other waiting context between them.
+wait for one lane start in turn by context number, counting on from the
+context of the last burst that waited and started, so they start with at
+most one burst of each other waiting context between them.
 
 A RESPONSE accepted for a live leg ends that leg, even when data is still
 due, and its SCSI status gives the leg status 0 (GOOD) or 1
@@ -544,8 +548,12 @@ for each leg, the oldest entry by fetch order that counts against that leg
 and that the leg has already copied. It releases at most one entry for each
 leg at a time and gives the freed entries to the blocked legs' chunks. A
 released chunk is fetched again when the other leg needs it. This is the only
-case in which a chunk is read twice, and register 0x07 of node 0 counts each
-second read.
+case in which a chunk is read twice, and register 0x07 of node 0 counts the
+second reads. The fetch keeps the released ranges of four contexts. A
+chunk released while four other contexts hold ranges is counted when it is
+released, whether or not it is read again, so the count can then be too
+high (an open fault: with twelve writes whose legs ask in opposite orders
+it counted 71 against 65 second reads).
 
 AXI reads
 ---------
@@ -826,9 +834,9 @@ one lane                COMMAND frames and the DATA frames of   COMMAND frames g
                         bursts of the same leg                  order between them is free.
 a leg's transfer logic  accepted XFER_RDYs of several contexts  Each burst starts once a lane is free for it,
                         that wait for a lane                    in a free order that serves each waiting
-                                                                burst in bounded time (the design takes them in
-                                                                turn by context number, from the one taken
-                                                                last).
+                                                                burst in bounded time (the design starts the
+                                                                bursts that wait for one lane in turn by
+                                                                context number, from the last one started).
 ======================= ======================================= ==============================================
 
 Resets

@@ -150,8 +150,15 @@ A COMMAND frame or burst that waits 64 cycles for the busy lane of its
 target, while another lane of the leg is free, goes back to the leg's map,
 so that the jobs behind it go on. A COMMAND frame always goes back then,
 because the next command waits behind it in the splitter. A burst goes back
-only when the slot holds a job for another target, so the bursts that wait
-for one lane keep the map's order. A dispatch job that finds the leg still in
+only when the slot holds a job for another target. When the slot holds a
+job for the same target, that job goes back instead, every 64 cycles, so the
+map offers the contexts behind it in turn and a job for a free lane comes
+forward. When a job that waited is taken by its lane, the map's turn starts
+again from its context, and a job that the intake took for the slot before
+then goes back, so the bursts that wait for one lane keep the map's order.
+The map looks again at the group of its last context when a job comes back,
+since an entry set behind the last context in that group would otherwise
+wait until the next take. A dispatch job that finds the leg still in
 LEG_COMMAND loads the slot with that COMMAND frame, and the splitter then
 returns the block address in place of the host address. The intake holds one
 job handed back for each leg until the map's set port is free, and a drop
