@@ -53,35 +53,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
 fence staging_arbiter [list [expr {$staging_centre - $centre_gap / 2.0}] $north_y [expr {$staging_centre + $centre_gap / 2.0}] [expr {$north_y + $tall}]] \
   [members {^u_transfer\.u_arbiter\.}]
 
-# Keep the leg supervisor together above the contexts
-# Its eight frame queues followed their lanes' status inputs along the strip,
-# so the frame choice and the queue read ran about 800 um out and back. The
-# status inputs are registered at the boundary and have a cycle to reach the
-# queues; the choice has one to read them. The box spans the two context
-# SRAMs, whose row port the supervisor uses, and is filled to about half.
-set supervisor [members {^u_supervisor\.}]
-set area 0.0
-foreach inst $supervisor {
-  set master [$inst getMaster]
-  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set x1 1e9
-set x2 0.0
-foreach inst $contexts {
-  set x1 [expr {min($x1, [microns [[$inst getBBox] xMin]])}]
-  set x2 [expr {max($x2, [microns [[$inst getBBox] xMax]])}]
-}
-set y1 0.0
-foreach inst $contexts {
-  set y1 [expr {max($y1, [microns [[$inst getBBox] yMax]] + $macro_halo)}]
-}
-set y1 [expr {ceil($y1 / $row_height) * $row_height}]
-set y2 [expr {$y1 + ceil(2.0 * $area / ($x2 - $x1) / $row_height) * $row_height}]
-if {$y2 > $north_top} {
-  error [format "guides: the supervisor needs %.1f um above the contexts, %.1f are free" [expr {$y2 - $y1}] [expr {$north_top - $y1}]]
-}
-fence supervisor [list $x1 $y1 $x2 $y2] $supervisor
-
 # Spread the staging read broadcast along its way to the lane buffers
 # Left free, both register stages of each side sat beside the banks, so the
 # last segment ran about 300 um to the lane 0 and lane 7 gearboxes. The first
