@@ -305,6 +305,15 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
   }
   lassign $found output_buffer chain driver
   if {[llength $chain] == 0} { continue }
+  # The pass-through stages and their output inverters are fixed
+  set fixed 0
+  foreach cell [concat [list [get_cells -of_objects $driver]] $chain] {
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} { set fixed 1 }
+  }
+  if {$fixed} {
+    puts "eco_timing: output $port is driven through fixed cells, left alone"
+    continue
+  }
   set slack [get_property $path_end slack]
   set driver_term [sta::sta_to_db_pin $driver]
   set input_pin [get_pins -of_objects $output_buffer -filter "direction == input"]
