@@ -75,6 +75,9 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 59    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_mended.rst``
 60    sataran    65,634   final     -451       -5,593,176   5    1        0      \-         ``sataran_sme_power_grid.rst``
 61    sataran    65,634   final     -391       -5,456,132   0    0        0      \-         ``sataran_sme_power_grid.rst``
+62    sataran    65,846   final     -424       -5,981,457   2    1        48     \-         ``lane_choice_faults.rst``
+63    sataran    66,052   detailed  -595       -5,562,262   2    4,395    \-     \-         ``busy_target_order.rst``
+64    sataran    66,052   final     -501       -6,184,150   1    1        0      \-         ``busy_target_order.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -186,4 +189,12 @@ run   flow
       partition of run 54, unchanged. Placement -529.2 ps on core_clk, -357.5 ps at SS and
       +5.0 ps hold at FF after the routed-design repair, 0 router violations
       (``lane_choice_faults.rst``)
+63    the top from synthesis on the RTL of ``894417a`` (jobs for free lanes pass jobs that
+      wait for a busy target), with the supervisor fenced above the context SRAMs
+      (``81e5053``); stopped in detailed routing after 4,395 tracks overflowed at the
+      fence's west edge (``busy_target_order.rst``)
+64    as 63 without the fence, with the flow of run 62 and the routed repair's port
+      rebuild leaving fixed pass-through outputs alone (``e3019e0``); 0 router
+      violations, -239.3 ps at SS before the routed-design repair and -133.5 ps after
+      it, +5.2 ps hold at FF (``busy_target_order.rst``)
 ===== =========================================================================
