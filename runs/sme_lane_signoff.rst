@@ -496,3 +496,21 @@ unchanged byte for byte. Its whole run with ``--record`` from ``629e165``
 of 30 caught, the same six survivors (2, 5, 17, 19, 21 and 22), and 16 of
 20 in the control draw. Setup is +98.4 ps at SS and hold +12.7 ps at FF, as
 before.
+
+Run from d1e504b
+----------------
+
+The top's RTL and bench changed again with the mend for jobs behind a busy
+target (``894417a``, ``runs/busy_target_order.rst``), and the partition's
+sign-off runs the top's bench. The partition's layout is unchanged byte for
+byte. Its whole run with ``--record`` from ``d1e504b`` (``signoff run
+signoff/sme_lane.toml -j 4 --record``, 54 min while two top layouts ran
+beside it) ended ``SIGNOFF OPEN`` with 25 checks passed and only the mutant
+score open: 24 of 30 caught, the same six survivors (2, 5, 17, 19, 21 and
+22), and 16 of 20 in the control draw. Setup is +98.4 ps at SS and hold
++12.7 ps at FF, coverage 94.9% of lines and 92.8% of branches, and the
+bench's twelve runs took 95 s::
+
+    OPEN  mutants      1 of 2 items passed, 3189 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN sme_lane (not signed off): 25 passed; open: mutants
