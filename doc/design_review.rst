@@ -39,8 +39,10 @@ R2   serious  A chunk is fetched only when both    The leading leg's XFER_RDY st
               for write 2, so nothing is fetched   waiting on one leg. When both legs are   fetch-any-order, crossed
               and both wait for ever. A burst of   blocked, the oldest entries that only
               520-byte sectors that ends inside a  one leg has copied are released and read
-              chunk never covers its last chunk.   again later, and each second read is
-                                                   counted.
+              chunk never covers its last chunk.   again later, and the second reads are
+                                                   counted, too many while more than four
+                                                   contexts hold released ranges (open,
+                                                   ``runs/busy_target_order.rst``).
 R3   serious  Nothing times out a command. With    A leg supervisor keeps a state and start lost_target                open
               target B removed, OPEN_REJECT (NO    time for each context and leg. Timeouts,
               DESTINATION) is permanent, leg B     permanent rejects, exhausted retries,
