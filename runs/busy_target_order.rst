@@ -113,3 +113,77 @@ Size
 ``signoff run --only size``). Synthesis draws its cells anew with any
 change of the text: the drafts of the mend gave 65,855 to 66,305 logic
 cells in the same check.
+
+Layout (runs 63 and 64)
+-----------------------
+
+Both runs took the top from the synthesis of ``894417a`` with the flow of
+run 62; the partition of run 54 is unchanged. At placement the new netlist
+read -551.2 ps on core_clk by the flow's timing, with the supervisor's
+state to its job context at -418.4 ps among the worst families: its eight
+frame queues stood together in the east of the strip (x = 340 to 500 um),
+the rest of it in the west.
+
+Run 63 kept the supervisor in one box above the two context SRAMs, filled
+to about half (``81e5053``). Placement read -485.5 ps and the supervisor's
+family -60.0 ps, but after the clock tree core_clk read -264.4 ps over 127
+endpoints (placement parasitics), and global routing left 4,395 tracks
+overflowing in 1,565 gcells, all at the box's west edge beside leg A's
+progress SRAM, where the supervisor's row port and status wires crowd into
+the band above the SRAMs. A wider box from the progress SRAM to the
+contexts, a third full, left 7,839 crowded gcells in the five-round
+congestion trial at placement, against none without a box. Run 63 was
+stopped in detailed routing and the fence taken out (``e0a99bb``).
+
+Run 64 ran without the box. After the clock tree and its repair, core_clk
+read -98.9 ps over 48 endpoints (placement parasitics), and the
+supervisor's path no longer failed. Global routing overflowed one track,
+and detailed routing ended with no violation. The routed-design repair
+stopped on its first run: rebuilding the buffer chain of ``pt_out[254]``,
+which the pass-through stage drives through a fixed inverter, failed with
+ODB-0370; such ports are now left alone (``e3019e0``). Its figures, by the
+flow's timing at SS:
+
+=================================== ============== ============== ==============
+stage (flow's own timing)           run 61         run 62         run 64
+=================================== ============== ============== ==============
+placement, core_clk                 -388.8 ps      -529.2 ps      -551.2 ps
+routed-design repair, setup before  -85.8 ps       -484.6 ps      -239.3 ps
+routed-design repair, setup after   +7.0 ps        -350.5 ps      -133.5 ps
+final, FF hold                      +5.9 ps        +5.0 ps        +5.2 ps
+router violations                   0              0              0
+=================================== ============== ============== ==============
+
+The repair delayed the clocks of 167 registers and clock gates. The worst
+paths left run from lane 3's feeder (``frame_command``) to leg 0's
+slot-table state through 12 logic levels; the slot table's registers are
+spread from x = 41 to 311 um, and the state registers start paths of their
+own with no slack to spare, so their clocks cannot be delayed. The flow's
+clock report reads the top's core_clk registers from 514.8 to 679.5 ps at
+SS, already 679.4 ps before the repair, against the 650 ps insertion delay
+and 120 ps skew that the specification gives; ``make measure-flat`` was
+not run on run 64.
+
+Sign-off
+--------
+
+The partition, unchanged, had its whole run again from ``d1e504b`` under
+the new RTL and bench: ``SIGNOFF OPEN`` on its mutant score alone, 24 of 30
+(``runs/sme_lane_signoff.rst``). The top's whole run on run 64, started
+from ``0d6dfd8``, ended ``SIGNOFF FAIL`` with 26 checks passed
+(``runs/sataran_sme_signoff.rst``)::
+
+    OPEN  slack        60 of 63 items passed, 2476 s
+            fail setup/func24/SS: -0.11622 ns (at least 0), u_transfer.g_lane[3].u_feeder.frame_command$_DFFE_PP_/QN
+              to u_transfer.g_leg[0].u_dispatch.u_slots.state[19]$_SDFFE_PP0P_/D; 124 of 51049 endpoints miss, by 4.075 ns in all
+            fail hold/shift/FF: -0.004256 ns (at least 0), scan_in[7] to u_registers.u_node.ring_out[25]$_DFF_P_/SI
+    FAIL  clocks       18 of 24 items passed, 8122 s
+            fail port_skew/func24/SS/core_clk: 0.11219 ns (at most 0.0476), u_pass_stage2.data_out[271]$_DFF_P_/CLK
+              at 0.6151, mean 0.5029; 258 of 2196 port registers over
+    SIGNOFF FAIL sataran_sme (not signed off): 26 passed; failed: clocks; open: slack, levels
+
+The bench, coverage (97.5% lines, 95.9% branches), the mutant score (26 of
+30), gate-level simulation, equivalence, IR drop (VDD 1.92%, VSS 2.10%),
+routing, DRC and LVS pass. Not done: ``make measure-flat`` on run 64, and a
+repair of the remaining setup paths, the third pass-through stage's clock
+and the one shift hold path.

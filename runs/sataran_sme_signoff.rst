@@ -1,6 +1,58 @@
 Top sign-off
 ============
 
+Run 64
+------
+
+Run 64 is the top laid out from the RTL of ``894417a``, in which jobs for
+free lanes pass jobs that wait for a busy target (``runs/busy_target_order.rst``).
+Its whole sign-off ran with ``signoff run signoff/sataran_sme.toml -j 10
+--record``, started from ``0d6dfd8`` on the build that ``make
+views-sataran_sme`` made from the same RTL and flow (the later commits of
+the run change documents only). It took 2 h 32 min and ended ``SIGNOFF
+FAIL``: 26 checks passed, clocks failed, and slack and levels are open.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, size            pass     65,934 logic cells of the top (at most 66,000)
+structure, design     pass
+bench                 pass     12 runs (107 s), lane_frame_cycles 266
+coverage              pass     97.5% lines, 95.9% branches
+mutants               pass     26 of 30 caught, control draw 16 of 20
+gatesim, equiv, rtl   pass
+crossings, macros     pass
+placement, grid       pass
+power                 pass     231.5 mW in func24 on the workload
+ir                    pass     VDD 1.92%, VSS 2.10% (at most 2.25%)
+drc, lvs, routing     pass     0 router violations
+parasitics, corners   pass
+electrical            pass
+sdc, exceptions,      pass     18 exceptions over 3,980 endpoints
+constrained
+slack                 open     setup -116.2 ps at SS in func24 and func12,
+                               ``u_transfer.g_lane[3].u_feeder.frame_command`` to
+                               ``u_transfer.g_leg[0].u_dispatch.u_slots.state[19]``; 124 of
+                               51,049 endpoints miss, -4.08 ns in all. Hold in shift at FF
+                               -4.3 ps, ``scan_in[7]`` to ``u_registers.u_node.ring_out[25]``
+                               (one endpoint); function hold +3.7 ps at FF and shift setup
+                               +232.3 ps pass
+clocks                fail     core_clk port skew 112.2 ps at SS (at most 47.6 ps) on 258 of
+                               2,196 port registers, worst ``u_pass_stage2.data_out[271]`` at
+                               615.1 ps against a mean of 502.9 ps; 100.5 ps at TT, 94.2 ps at
+                               FF. Clock pin slew 57.2 ps at TT passes
+levels                open     the partition's whole run from ``d1e504b`` is open on its mutant
+                               score
+===================== ======== ===============================================================
+
+The clock row was not on the pending list when the run started. The
+registers of the third pass-through stage, in the channel between lanes 5
+and 6, are the latest: the clock-tree stage placed them about 110 ps after
+the mean of the port registers, and the routed-design repair leaves port
+registers alone. The clock pin slew, which failed on run 62 (154.9 ps),
+passes, and the sign-off's core_clk skew figure reads 154.2 ps.
+
+
 Run 62
 ------
 
