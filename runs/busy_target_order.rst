@@ -161,8 +161,7 @@ spread from x = 41 to 311 um, and the state registers start paths of their
 own with no slack to spare, so their clocks cannot be delayed. The flow's
 clock report reads the top's core_clk registers from 514.8 to 679.5 ps at
 SS, already 679.4 ps before the repair, against the 650 ps insertion delay
-and 120 ps skew that the specification gives; ``make measure-flat`` was
-not run on run 64.
+and 120 ps skew that the specification gives.
 
 Sign-off
 --------
@@ -184,6 +183,15 @@ from ``0d6dfd8``, ended ``SIGNOFF FAIL`` with 26 checks passed
 
 The bench, coverage (97.5% lines, 95.9% branches), the mutant score (26 of
 30), gate-level simulation, equivalence, IR drop (VDD 1.92%, VSS 2.10%),
-routing, DRC and LVS pass. Not done: ``make measure-flat`` on run 64, and a
-repair of the remaining setup paths, the third pass-through stage's clock
-and the one shift hold path.
+routing, DRC and LVS pass.
+
+``make measure-flat`` on run 64 (from ``4d46ed9``) read flat setup -140.8 ps
+at SS in func24 and func12 (TNS -5.41 ns), flat hold in shift at FF -9.2 ps
+(TNS -14.1 ps), and the core_clk insertion and skew at 679.9 ps and 156.8
+ps at SS, against 650 ps and 120 ps, the latest sinks being the first
+pass-through stage's registers. Function hold (+5.2 ps at FF), shift setup,
+the PHY ports, lane_clk and rx_clk pass, and the IR drop of both levels is
+2.06% on VDD and 2.27% on VSS (at most 3%).
+
+Not done: a repair of the remaining setup paths, of the pass-through
+stages' clocks and of the shift hold paths.
