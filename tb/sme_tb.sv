@@ -2804,6 +2804,158 @@ module sme_tb;
       env.note_check("DATA frame interval at most 268 lane_clk cycles");
   endtask
 
+  // Count the writes of a list that have not completed
+  function automatic int open_writes(bench_cmd list[$]);
+    int open = 0;
+    foreach (list[i])
+      if (!list[i].completed)
+        open++;
+    return open;
+  endfunction
+
+  task automatic test_busy_target_queue();
+    bench_cmd long_write;
+    bench_cmd queued[$];
+    bench_cmd late_writes[2];
+    bench_cmd everything[$];
+    longint xfer_cycle[2][2] = '{default: -1};
+    longint data_cycle[2][2] = '{default: -1};
+    int queued_open[2][2] = '{default: -1};
+    real start_ns;
+    real offered_ns;
+    real end_ns;
+    int waited;
+    bit started;
+    $display("CHECK: bursts to free lanes start while 150 bursts wait for the busy lanes of their target pair");
+    set_prompt_targets();
+    env.axi_latency_min = 10;
+    env.max_outstanding = 256;
+    env.targets[4].leg = 1;
+    env.targets[5].leg = 1;
+    foreach (env.targets[i]) begin
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].resp_delay_ns = 10;
+    end
+
+    // Targets 0 and 4 grant every write whole, in command order, once all 302 COMMANDs are ACKed.
+    env.targets[0].max_bursts = 151;
+    env.targets[4].max_bursts = 151;
+    env.targets[0].hold_xfer_commands = 302;
+    env.targets[4].hold_xfer_commands = 302;
+    set_timeouts(4000, 4000);
+
+    // The 150 bursts of 1 KiB go out one at a time on lanes 0 and 4, which takes about 140 us, so every write
+    // must complete within 200 us.
+    start_ns = $realtime;
+    end_ns = start_ns + 200000;
+
+    // a 32 KiB write and 150 writes of 1 KiB, all to targets 0 and 4
+    long_write = env.new_cmd(0, 4, 32768);
+    issue(long_write);
+    for (int i = 0; i < 150; i++) begin
+      queued.push_back(env.new_cmd(0, 4, 1024));
+      issue(queued[i]);
+    end
+    for (waited = 0; !queued[149].taken && waited < 5000; waited += 10)
+      #10;
+    if (!queued[149].taken) begin
+      env.error($sformatf("write %0d not taken within 5 us", queued[149].id));
+      return;
+    end
+    $display("%0t: 151 writes to targets 0 and 4 taken", $realtime);
+
+    // a 4 KiB write to targets 1 and 5 while the long write sends
+    while ($realtime < start_ns + 10000)
+      #10;
+    if (long_write.bursts_with_data[0] == 0 || long_write.bursts_with_data[1] == 0 ||
+        long_write.data_done[0] || long_write.data_done[1]) begin
+      env.error($sformatf("write %0d is not sending on both legs 10 us after it was offered", long_write.id));
+      return;
+    end
+    late_writes[0] = env.new_cmd(1, 5, 4096);
+    issue(late_writes[0]);
+    offered_ns = $realtime;
+    $display("%0t: write %0d offered while write %0d sends", $realtime, late_writes[0].id, long_write.id);
+
+    // time each leg of both late writes from its XFER_RDY to its first DATA frame
+    while ($realtime < end_ns) begin
+      #10;
+
+      // the second late write follows 11 us after the first
+      if (late_writes[1] == null && $realtime >= offered_ns + 11000) begin
+        if (open_writes(queued) == 0) begin
+          env.error($sformatf("the 1 KiB writes all completed within 21 us of write %0d", long_write.id));
+          return;
+        end
+        late_writes[1] = env.new_cmd(1, 5, 4096);
+        issue(late_writes[1]);
+        $display("%0t: write %0d offered, write %0d %s, %0d writes of 1 KiB open", $realtime, late_writes[1].id,
+                 long_write.id, long_write.completed ? "completed" : long_write.data_done[0] &&
+                 long_write.data_done[1] ? "has sent its data" : "still sends", open_writes(queued));
+      end
+
+      started = late_writes[1] != null;
+      foreach (late_writes[w]) begin
+        if (late_writes[w] == null)
+          continue;
+        for (int leg = 0; leg < 2; leg++) begin
+          if (xfer_cycle[w][leg] < 0 && late_writes[w].xfer_rdys_acked[leg] > 0) begin
+            xfer_cycle[w][leg] = env.core_cycle;
+            $display("%0t: leg %s XFER_RDY of write %0d taken", $realtime, leg ? "B" : "A", late_writes[w].id);
+          end
+          if (data_cycle[w][leg] < 0 && late_writes[w].bursts_with_data[leg] > 0) begin
+            data_cycle[w][leg] = env.core_cycle;
+            queued_open[w][leg] = open_writes(queued);
+            $display("%0t: leg %s first DATA frame of write %0d, %0d writes of 1 KiB open", $realtime,
+                     leg ? "B" : "A", late_writes[w].id, queued_open[w][leg]);
+          end
+          if (data_cycle[w][leg] < 0)
+            started = 0;
+        end
+      end
+      if (started)
+        break;
+    end
+
+    // The XFER_RDYs of the 1 KiB writes reach lane 0 and lane 4 about 110 ns apart, longer than one burst's
+    // 64-cycle wait, so few of them stand ahead of a late burst. Its first read and frame take under 1 us.
+    foreach (late_writes[w])
+      for (int leg = 0; leg < 2; leg++) begin
+        real delay_ns = (data_cycle[w][leg] - xfer_cycle[w][leg]) * env.core_period_ns;
+        if (late_writes[w] == null || xfer_cycle[w][leg] < 0 || data_cycle[w][leg] < 0) begin
+          env.error($sformatf("write %0d: leg %s has no XFER_RDY and DATA frame within 200 us of the first write",
+                              late_writes[w] == null ? -1 : late_writes[w].id, leg ? "B" : "A"));
+          continue;
+        end
+        $display("leg %s: first DATA frame of write %0d %0.0f ns after its XFER_RDY", leg ? "B" : "A",
+                 late_writes[w].id, delay_ns);
+        if (delay_ns > 3000)
+          env.error($sformatf("write %0d: leg %s DATA %0.0f ns after its XFER_RDY, not within 3 us",
+                              late_writes[w].id, leg ? "B" : "A", delay_ns));
+        else
+          env.note_check("burst to free lanes within 3 us of its XFER_RDY");
+        if (queued_open[w][leg] == 0)
+          env.error($sformatf("write %0d: leg %s DATA only after the 1 KiB writes had all completed",
+                              late_writes[w].id, leg ? "B" : "A"));
+        else
+          env.note_check("burst to free lanes ahead of the queued 1 KiB writes");
+      end
+
+    // let the queued writes finish
+    everything = queued;
+    everything.push_front(long_write);
+    foreach (late_writes[w])
+      if (late_writes[w] != null)
+        everything.push_back(late_writes[w]);
+    wait_sending(everything, int'(end_ns - $realtime), "200 us after the first write");
+    $display("%0t: %0d writes completed", $realtime, completions);
+    $display("longest DATA frame interval %0d lane_clk cycles", env.lane_frame_cycles);
+    if (env.lane_frame_cycles > 268)
+      env.error($sformatf("lane_frame_cycles %0d is above 268", env.lane_frame_cycles));
+    else
+      env.note_check("DATA frame interval at most 268 lane_clk cycles");
+  endtask
+
   task automatic test_released_contexts();
     bench_cmd writes[$];
     logic [31:0] doubles;
@@ -2882,6 +3034,7 @@ module sme_tb;
       "parked_burst_bound": return 40000;
       "parked_burst_groups": return 115000;
       "busy_target_bursts": return 90000;
+      "busy_target_queue": return 250000;
       "released_contexts": return 115000;
       default:         return 400000;
     endcase
@@ -3025,6 +3178,7 @@ module sme_tb;
       "parked_burst_bound": test_parked_burst_bound();
       "parked_burst_groups": test_parked_burst_groups();
       "busy_target_bursts": test_busy_target_bursts();
+      "busy_target_queue": test_busy_target_queue();
       "released_contexts": test_released_contexts();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
