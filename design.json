@@ -223,7 +223,7 @@
       "+test=nak_timeout,target_table,parked_burst_groups",
       "+test=crossed,busy_target_intake,parked_burst_bound",
       "+test=lost_target",
-      "+test=single_lane,busy_target_bursts",
+      "+test=single_lane,busy_target_bursts,busy_target_queue",
       "+test=backpressure,held_xfer_rdys",
       "+test=resets",
       "+test=axi_error,ended_leg",

@@ -157,18 +157,18 @@ S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready wh
               2 (targets 1 and 10) is still not
               taken 22 us after the drop in an RTL
               run.
-S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame or burst that waits for  busy_target_intake (run    closed
-              sends on lanes 0 and 4. Write 1      a busy lane goes back to the leg's map   crossed)
-              names the same targets, and its      of parked contexts after 64 cycles
-              COMMAND frame waits under rule 2 of  while another lane is free, so the
-              the lane choice while lane 0 is      leg's queue and cmd_ready go on. The
-              busy. The leg's COMMAND queue holds  interface description states the wait.
-              one frame and its dispatcher one
-              burst, and cmd_ready needs room in
-              both legs' queues. Write 2 (targets
-              1 and 9, 1 KiB) is therefore taken
-              27,300 core_clk cycles after it is
-              offered, while lanes 1 to 3 and 5 to
+S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame that finds its lane busy busy_target_intake (run    closed
+              sends on lanes 0 and 4. Write 1      goes back to the leg's map of parked     crossed),
+              names the same targets, and its      contexts at once while another lane is   busy_target_queue (run
+              COMMAND frame waits under rule 2 of  free, so the leg's queue and cmd_ready   busy_target_queue)
+              the lane choice while lane 0 is      go on. The one burst held for a busy
+              busy. The leg's COMMAND queue holds  lane gives way after 64 cycles to a
+              one frame and its dispatcher one     burst of another target, and bursts
+              burst, and cmd_ready needs room in   behind it for its own target go back to
+              both legs' queues. Write 2 (targets  the map. A newly accepted burst is
+              1 and 9, 1 KiB) is therefore taken   offered next, and bursts that wait for
+              27,300 core_clk cycles after it is   one lane keep their turn. The interface
+              offered, while lanes 1 to 3 and 5 to description states the waits.
               7 are idle (RTL run). A burst that
               waits for a busy lane holds every
               later burst of its leg in the same

@@ -462,13 +462,18 @@ lane that these rules give:
    lane.
 
 The lane for each burst is chosen by the same rules. A COMMAND frame that
-has waited about 64 core_clk cycles for a busy lane while another lane of
-the leg is free makes room in the leg's COMMAND queue and waits among the
-leg's bursts, so ``cmd_ready`` and the commands for other targets go on. A
-burst that waits in the same way lets bursts and COMMAND frames of the leg
-for other targets go first, however many bursts for its own target wait
-with it: each of those that stands ahead of such a frame delays it by about
-64 core_clk cycles more. A lane that is not ready while it holds a COMMAND
+finds its lane busy while another lane of the leg is free makes room in the
+leg's COMMAND queue at once and waits among the leg's bursts, so
+``cmd_ready`` and the commands for other targets go on. The leg holds one
+burst that waits for a busy lane. Once it has waited about 64 core_clk
+cycles, a burst or COMMAND frame of the leg for another target goes first
+and the waiting burst is offered again next, and those for its own target
+wait among the leg's bursts. A burst whose XFER_RDY is accepted while
+another of the leg waits is offered next, unless it is for the waiting
+burst's target, so no number of waiting bursts delays it. When the waiting
+burst is taken, the next burst offered is the first that waits after it in
+context order, and every burst that waits is offered again within one round
+of those that wait. A lane that is not ready while it holds a COMMAND
 frame or burst that it has not passed whole to the partition fails that leg
 with LANE_RESET, as for its aborted frames. A connection that the
 far side opens less than about 16 core_clk cycles at 24G, or 23 at 12G, before

@@ -172,11 +172,14 @@ module sataran_sme
   logic [1:0][3:0]  xfr_target;
   logic [1:0]       xfr_command;
   logic [1:0]       repark_valid;
+  logic [1:0]       repark_first;
   logic [1:0]       repark_busy;
   logic [1:0][7:0]  repark_context;
   logic [1:0]       restart_valid;
   logic [1:0][7:0]  restart_context;
   logic [1:0]       dispatch_busy;
+  logic [1:0]       waiting_valid;
+  logic [1:0][3:0]  waiting_target;
   logic [1:0]       abort_valid;
   logic [1:0]       abort_taken;
   logic [1:0]       abort_command;
@@ -735,11 +738,14 @@ module sataran_sme
     .xfr_byte_count     (xfr_byte_count),
     .xfr_target         (xfr_target),
     .repark_valid       (repark_valid),
+    .repark_first       (repark_first),
     .repark_busy        (repark_busy),
     .repark_context     (repark_context),
     .restart_valid      (restart_valid),
     .restart_context    (restart_context),
     .dispatch_busy      (dispatch_busy),
+    .waiting_valid      (waiting_valid),
+    .waiting_target     (waiting_target),
     .cmf_valid          (cmf_valid),
     .cmf_ready          (cmf_ready),
     .cmf_context        (cmf_context),
@@ -945,11 +951,14 @@ module sataran_sme
     .xfr_byte_count          (xfr_byte_count),
     .xfr_target              (xfr_target),
     .repark_valid            (repark_valid),
+    .repark_first            (repark_first),
     .repark_busy             (repark_busy),
     .repark_context          (repark_context),
     .restart_valid           (restart_valid),
     .restart_context         (restart_context),
     .dispatch_busy           (dispatch_busy),
+    .waiting_valid           (waiting_valid),
+    .waiting_target          (waiting_target),
     .response_valid          (response_valid),
     .response_ready          (response_ready),
     .response_tag            (response_tag),

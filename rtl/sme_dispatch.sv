@@ -28,11 +28,15 @@ module sme_dispatch #(
   // context from which the map's turn starts again, and a dispatch of the
   // intake on its way to this leg
   output logic             repark_valid,
+  output logic             repark_first,
   input  logic             repark_busy,
   output logic [7:0]       repark_context,
   output logic             restart_valid,
   output logic [7:0]       restart_context,
   input  logic             dispatch_busy,
+  // target whose held job waits for its busy lane
+  output logic             waiting_valid,
+  output logic [3:0]       waiting_target,
 
   // COMMAND frames of this leg
   input  logic             cmf_valid,
@@ -483,16 +487,15 @@ module sme_dispatch #(
 
   // A job that waits for the busy lane of its target goes back to the
   // intake's map after 64 cycles while another lane is free, so that it
-  // never holds the jobs behind it. A COMMAND always goes back then, since
-  // the next write waits behind it in the splitter. A burst goes back for a
-  // job of another target behind it.
+  // never holds the jobs behind it. A burst goes back for a job behind it
+  // that may find a free lane. A COMMAND goes back as soon as its lane is
+  // found busy, since the splitter takes no write while it is held.
   //
-  // A job behind it for the same target goes back instead, every 64
-  // cycles, so that the map can offer a job for a free lane, however many
-  // jobs for the busy target stand ahead of it. The jobs for that target
-  // keep their turn: when a job that waited for its lane is taken, the
-  // map's turn starts again from it, and the job that the intake took for
-  // the slot before that goes back.
+  // A job behind it for the same target goes back instead, as soon as the
+  // held job has waited 64 cycles, so that the map can offer the next one.
+  // The jobs for one busy lane keep their turn: when a job that waited for
+  // its lane is taken, the map offers next the job after it, and the job
+  // that the intake took for the slot before that goes back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xfr_stalled <= 1'b0;
@@ -512,7 +515,7 @@ module sme_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !(xfr_stalled || cmf_stalled) || bounce) begin
+    if (!rst_n || !xfr_stalled) begin
       stall_wait <= '0;
     end else if (stall_wait != '1) begin
       stall_wait <= stall_wait + 6'd1;
@@ -524,7 +527,7 @@ module sme_dispatch #(
   assign xfr_wait_due = xfr_held && xfr_stalled && stall_wait == '1 && !xfr_choice && lane_free != '0;
   assign bounce_due = (reload && xfr_valid) || (xfr_wait_due && slot_same);
   assign xfr_repark_due = xfr_wait_due && xfr_valid && !slot_same;
-  assign cmf_repark_due = cmf_held && cmf_stalled && stall_wait == '1 && !cmf_choice && lane_free != '0;
+  assign cmf_repark_due = cmf_held && cmf_stalled && !cmf_choice && lane_free != '0;
 
   // No job goes back once its drop has reached the intake's map, which
   // the intake sees only from the cycle it takes the job on.
@@ -540,8 +543,10 @@ module sme_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       repark_pending <= 1'b0;
+      repark_first <= 1'b0;
     end else begin
       repark_pending <= xfr_repark || cmf_repark || bounce;
+      repark_first <= xfr_repark && xfr_waited;
     end
   end
 
@@ -571,6 +576,9 @@ module sme_dispatch #(
       restart_valid <= take_xfr && xfr_waited;
     end
   end
+
+  assign waiting_valid = xfr_held && xfr_stalled;
+  assign waiting_target = xfr_held_target;
 
   // The held words stay for a cycle after the job leaves.
   assign restart_context = xfr_held_context;

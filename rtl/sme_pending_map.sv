@@ -14,6 +14,8 @@ module sme_pending_map #(
   output logic [INDEX_BITS-1:0]            pick_index,
   input  logic                             take,
   input  logic                             rescan,
+  // the set is of a new entry, offered next
+  input  logic                             fresh,
 
   // start the turn again at an entry
   input  logic                             restart,
@@ -98,19 +100,68 @@ module sme_pending_map #(
 
   // Serve the entries in turn from the last one taken, so that every
   // pending entry is picked within one pass of the map, however often the
-  // lower entries are set again. A restart makes the turn go on from its
-  // entry, and no pick is offered until the choice has caught up.
+  // lower entries are set again. A restart offers the entries after its
+  // own next, and a fresh set offers its entry next. An offer asked for
+  // while another waits follows it. Once the offers are taken, the turn goes
+  // on from where it stood, or after a restart from the last entry taken,
+  // which its taker sends back. No pick is offered until the choice has
+  // caught up.
+  logic                   from_last;
+  logic                   detour;
+  logic                   resume_from;
+  logic [INDEX_BITS-1:0]  resume_index;
+  logic                   queued;
+  logic                   queued_from;
+  logic [INDEX_BITS-1:0]  queued_index;
+  logic                   offer;
+  logic                   offer_now;
+  logic [INDEX_BITS-1:0]  offer_index;
+
+  assign offer = restart || fresh;
+  assign offer_index = restart ? restart_index : set_index[0];
+  assign offer_now = offer && (!detour || take);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_index <= '1;
+      from_last <= 1'b0;
       restart_q <= 1'b0;
+      detour <= 1'b0;
+      queued <= 1'b0;
     end else begin
-      restart_q <= restart;
-      if (restart) begin
-        last_index <= restart_index;
+      restart_q <= offer;
+      if (offer_now) begin
+        last_index <= offer_index;
+        from_last <= !restart;
+        detour <= 1'b1;
+      end else if (take && detour && queued) begin
+        last_index <= queued_index;
+        from_last <= queued_from;
       end else if (take) begin
-        last_index <= pick_index;
+        last_index <= detour ? resume_index : pick_index;
+        from_last <= detour && resume_from;
+        detour <= 1'b0;
       end
+      if ((offer && !offer_now) || (restart && fresh)) begin
+        queued <= 1'b1;
+      end else if (take && detour && !offer) begin
+        queued <= 1'b0;
+      end
+    end
+  end
+
+  // A restart with a fresh set in the same cycle queues the fresh entry.
+  always_ff @(posedge clk) begin
+    if (offer && !offer_now) begin
+      queued_index <= offer_index;
+      queued_from <= !restart;
+    end else if (restart && fresh) begin
+      queued_index <= set_index[0];
+      queued_from <= 1'b1;
+    end
+    if (offer_now && !detour) begin
+      resume_index <= take ? pick_index : last_index;
+      resume_from <= restart || (!take && from_last);
     end
   end
 
@@ -122,7 +173,7 @@ module sme_pending_map #(
                             || (GROUP_BITS'(group) == last_index[INDEX_BITS-1:4] && !last_group_done));
     end
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      bits_after[bit_index] = 4'(bit_index) > last_index[3:0];
+      bits_after[bit_index] = 4'(bit_index) > last_index[3:0] || (from_last && 4'(bit_index) == last_index[3:0]);
     end
   end
 
@@ -151,7 +202,7 @@ module sme_pending_map #(
   // A last one's group with no entry after it is passed over until the
   // next take, or a rescan after an entry was set again.
   always_ff @(posedge clk) begin
-    if (!rst_n || take || rescan || restart) begin
+    if (!rst_n || take || rescan || offer) begin
       last_group_done <= 1'b0;
     end else if (group_after && group_bits == '0) begin
       last_group_done <= 1'b1;
@@ -170,7 +221,7 @@ module sme_pending_map #(
       pick_found <= 1'b0;
       pick_index <= '0;
     end else begin
-      pick_found <= (|group_bits) && !take && !clear_valid && !remove_pending && !restart && !restart_q;
+      pick_found <= (|group_bits) && !take && !clear_valid && !remove_pending && !offer && !restart_q;
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
         if (group_bits[bit_index]) begin
           pick_index <= {group_pick, 4'(bit_index)};

@@ -65,11 +65,14 @@ module sme_rx_intake
 
   // jobs handed back while their lane is busy
   input  logic [1:0]                 repark_valid,
+  input  logic [1:0]                 repark_first,
   output logic [1:0]                 repark_busy,
   input  logic [1:0][7:0]            repark_context,
   input  logic [1:0]                 restart_valid,
   input  logic [1:0][7:0]            restart_context,
   output logic [1:0]                 dispatch_busy,
+  input  logic [1:0]                 waiting_valid,
+  input  logic [1:0][3:0]            waiting_target,
 
   // RESPONSEs for the merger
   output logic                       response_valid,
@@ -128,6 +131,8 @@ module sme_rx_intake
   logic             burst_turn;
   logic [1:0]       park_set;
   logic [1:0]       repark_set;
+  logic [1:0]       park_fresh;
+  logic [1:0]       repark_held_first;
   logic [1:0]       repark_held;
   logic [1:0][7:0]  repark_held_context;
   logic             lanes_turn;
@@ -327,6 +332,7 @@ module sme_rx_intake
       .pick_index  (park_context[leg]),
       .take        (park_take[leg]),
       .rescan      (repark_set[leg]),
+      .fresh       (park_fresh[leg] || (repark_set[leg] && repark_held_first[leg])),
       .restart     (restart_valid[leg]),
       .restart_index (restart_context[leg]),
       .clear_valid (drop_valid && drop_legs[leg]),
@@ -334,6 +340,14 @@ module sme_rx_intake
     );
 
     assign park_set[leg] = state == IDLE && park_due && job_leg == leg;
+
+    // A new job is offered next, unless the held job of its leg waits for
+    // the busy lane of the same target, and so is a held job that waited
+    // and went back for another job.
+    logic [3:0] park_target;
+
+    assign park_target = leg == 0 ? job_command[CMD_TARGET_A_LSB +: 4] : job_command[CMD_TARGET_B_LSB +: 4];
+    assign park_fresh[leg] = park_set[leg] && !(waiting_valid[leg] && waiting_target[leg] == park_target);
     assign dispatch_ready[leg] = park_valid[leg] && !xfr_valid[leg];
     assign park_take[leg] = state == IDLE && !burst_any && dispatch_go && dispatch_leg == leg && dispatch_ready[leg];
     assign dispatch_busy[leg] = park_take[leg] || (state != IDLE && job_dispatch && job_leg == leg);
@@ -360,6 +374,7 @@ module sme_rx_intake
     always_ff @(posedge clk) begin
       if (repark_valid[leg]) begin
         repark_held_context[leg] <= repark_context[leg];
+        repark_held_first[leg] <= repark_first[leg];
       end
     end
   end

@@ -27,11 +27,14 @@ module sme_transfer
 
   // jobs handed back to the intake while their lane is busy
   output logic [1:0]                repark_valid,
+  output logic [1:0]                repark_first,
   input  logic [1:0]                repark_busy,
   output logic [1:0][7:0]           repark_context,
   output logic [1:0]                restart_valid,
   output logic [1:0][7:0]           restart_context,
   input  logic [1:0]                dispatch_busy,
+  output logic [1:0]                waiting_valid,
+  output logic [1:0][3:0]           waiting_target,
 
   // COMMAND frames to send, one queue per leg
   input  logic [1:0]                cmf_valid,
@@ -202,11 +205,14 @@ module sme_transfer
       .xfr_byte_count      (xfr_byte_count[leg]),
       .xfr_target          (xfr_target[leg]),
       .repark_valid        (repark_valid[leg]),
+      .repark_first        (repark_first[leg]),
       .repark_busy         (repark_busy[leg]),
       .repark_context      (repark_context[leg]),
       .restart_valid       (restart_valid[leg]),
       .restart_context     (restart_context[leg]),
       .dispatch_busy       (dispatch_busy[leg]),
+      .waiting_valid       (waiting_valid[leg]),
+      .waiting_target      (waiting_target[leg]),
       .cmf_valid           (cmf_valid[leg]),
       .cmf_ready           (cmf_ready[leg]),
       .cmf_context         (cmf_context[leg]),
