@@ -47,8 +47,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
-puts "synthesis: effort $effort"
-synthesize -effort $effort -stages $out_dir/stages
+set seed [expr {[info exists ::env(SYNTH_SEED)] ? $::env(SYNTH_SEED) : 0}]
+puts "synthesis: effort $effort, seed $seed"
+synthesize -effort $effort -seed $seed -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/synth.v

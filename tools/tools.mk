@@ -11,8 +11,16 @@ SIM_THREADS := 4
 SYNTH_EFFORT_sme_lane := medium
 SYNTH_EFFORT_sataran_sme := high
 
+# Synthesis draw of each level
+# The draw moves the top's logic cells by some 300 either way. With the
+# mended parked-burst map the top came to 66,295 to 66,617 logic cells over
+# seven draws (seeds 0 and 4 to 9 at high effort), against the size limit of
+# 66,000; seed 6 gave the fewest.
+SYNTH_SEED_sme_lane := 0
+SYNTH_SEED_sataran_sme := 6
+
 # Synthesis: $(call synthesize,top,output folder,sdc,file list,black boxes)
-synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" \
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) SYNTH_SEED=$(SYNTH_SEED_$(1)) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" \
   > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
 
 # Cell count, timing estimate and threshold mix of a synthesis log
