@@ -128,7 +128,7 @@ $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp)
 # top's stages after placement stay out of its floorplan and placement stamps.
 LANE_DIR ?= build/sme_lane
 export LANE_DIR
-LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl shift_repair.tcl \
+LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl pass_clock.tcl shift_repair.tcl \
   global_route.tcl antenna.tcl detail_route.tcl eco.tcl eco_timing.tcl eco_route.tcl eco_hold.tcl eco_grid.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
   handoff_abstract.tcl views.tcl)
 # Shift constraints, for the hold repair of the routed top in shift
@@ -138,7 +138,7 @@ TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sata
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
 
 cts-sataran_sme: place-sataran_sme
-	$(call stage,$@,build/sataran_sme/cts.stamp,build/sataran_sme/place.stamp flow/sataran_sme/cts.tcl flow/sataran_sme/shift_repair.tcl $(TOP_FLOW),\
+	$(call stage,$@,build/sataran_sme/cts.stamp,build/sataran_sme/place.stamp flow/sataran_sme/cts.tcl flow/sataran_sme/pass_clock.tcl flow/sataran_sme/shift_repair.tcl $(TOP_FLOW),\
 	  $(call layout,sataran_sme,cts,flow/sataran_sme/cts.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,shift_repair,flow/sataran_sme/shift_repair.tcl,$(SDC_sataran_sme)))
 	@grep -h "^cts: \(slow\|fast\) " build/sataran_sme/cts.log | tail -n 2 | sed 's/^cts: /$@: func24 /'

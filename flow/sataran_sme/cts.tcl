@@ -132,6 +132,11 @@ foreach inst $srams {
 constrain_built_tree
 estimate_parasitics -placement
 report_corners cts
+
+# Centre the pass-through stages on the mean arrival
+source flow/sataran_sme/pass_clock.tcl
+balance_pass_branches {u_pass_stage*} $pass_branch_window $pass_wire_delay 2 4 $pass_tap_distance
+estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_latency -corner $corner -include_internal_latency
   report_clock_skew -corner $corner

@@ -79,6 +79,13 @@ set cts_cluster_size 32
 # about 75 fF each, and after global routing each put over 220 ps on its
 # branch, which read as a hold miss of 362 ps at the fast corner.
 set cts_buffer_distance 100
+# Pass-through stage branches: how far their registers may arrive off the
+# mean before a branch is moved, the clock wire delay that a move is priced
+# at, and how far away the new tree net may be. Within 30 um, 185 of the
+# third stage's registers stayed over 47.6 ps late on the tree of run 64.
+set pass_branch_window 15
+set pass_wire_delay 0.2
+set pass_tap_distance 60
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
