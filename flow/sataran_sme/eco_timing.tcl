@@ -361,7 +361,20 @@ route_changes timing
 # the extracted wires change only new or resized cells, whose nets are
 # routed again. Moves, pin swaps, clones and buffer removal are left out,
 # since they would change nets on cells that keep their master.
+#
+# Here the sizing may also take SLVT cells, which every earlier repair
+# leaves alone, so that only cells of the paths that still miss get them.
+# The requirements allow SLVT on up to a quarter of the cells; run 64 ended
+# this stage at -133.5 ps with no SLVT cell to choose.
 set eco_setup_margin 10
+set slvt_cells {}
+foreach lib_cell [get_lib_cells */*_ASAP7_75t_SL] {
+  set name [get_name $lib_cell]
+  if {[regexp {x1p|xp|^DFF|^SDF|^ICG|^DHL|^DLL|^TIE} $name]} { continue }
+  lappend slvt_cells $lib_cell
+}
+unset_dont_use $slvt_cells
+puts "eco_timing: sizing may take [llength $slvt_cells] SLVT cells"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corners eco_timing_skew
 global_route -start_incremental
@@ -370,6 +383,15 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buf
 route_changes sizing
 
 # Report the design
+set slvt_count 0
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_* $master]} { continue }
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt_count }
+}
+puts [format "eco_timing: %d SLVT cells of %d (%.2f%%)" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corners eco_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
