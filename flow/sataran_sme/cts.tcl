@@ -66,13 +66,31 @@ set_wire_rc -clock -layer $clock_estimate_layer
 clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance
 report_cts
-source flow/sataran_sme/pass_clock.tcl
 
 # Hang each SRAM on the nearest leaf of the register tree
 # A leaf is a net from a tree buffer to core_clk register clock pins. Gated
 # leaves are left out, so that an SRAM never waits for a clock gate: a leaf
 # counts only if the chain of tree buffers above it reaches the clock root
 # without passing a clock gate.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 1 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 0 }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return 1 }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return 0 }
+    set net $input
+  }
+  return 0
+}
 set leaves {}
 foreach cell [all_registers -clock core_clk -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -116,6 +134,7 @@ estimate_parasitics -placement
 report_corners cts
 
 # Centre the pass-through stages on the mean arrival
+source flow/sataran_sme/pass_clock.tcl
 balance_pass_branches {u_pass_stage*} $pass_branch_window $pass_wire_delay 2 4 $pass_tap_distance
 estimate_parasitics -placement
 foreach corner {slow fast} {

@@ -28,7 +28,6 @@ set port_wire_buffer BUFx12f_ASAP7_75t_L
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corners eco_timing_before
 
-
 # List the register clock pins below a clock gate's output, through buffers
 proc gated_sinks {gate_output} {
   set sinks {}
@@ -112,16 +111,6 @@ set partition_buffer BUFx4_ASAP7_75t_L
 set arrival_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
-
-# Centre the pass-through stages on the mean again, on the extracted wires
-# The tree stage leaves them within 40 ps of the mean by its estimate, but
-# on run 65 the first stage's latest register arrived 51.7 ps after the
-# mean on the final wires, against the port skew limit of 47.6 ps. One
-# round only, since a moved branch is timed without its new wire until the
-# changes are routed.
-source flow/sataran_sme/pass_clock.tcl
-balance_pass_branches {u_pass_stage*} $pass_branch_window $pass_wire_delay 2 1 $pass_tap_distance \
-  [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing]
 for {set lane 0} {$lane < 8} {incr lane} {
   set pin [get_pins u_lane$lane/core_clk]
   set start [expr {[get_property $pin arrival_max_rise] + [view_insertion core_clk [get_property $pin slew_max_rise]]}]

@@ -8,27 +8,6 @@
 # arrival centres the branch on the mean. A branch too wide for that is
 # split into its own branches. Only ungated nets of the same tree are taken,
 # and none below the branch itself.
-# Whether a tree net reaches the clock root without passing a clock gate
-proc ungated_leaf {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return 1 }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return 0 }
-    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return 1 }
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
-    }
-    if {$input eq ""} { return 0 }
-    set net $input
-  }
-  return 0
-}
-
 proc core_mean_arrival {} {
   set sum 0.0
   set count 0
@@ -128,16 +107,12 @@ proc branch_members {inst} {
   return $members
 }
 
-# refresh is the command that brings the parasitics up to date. In a
-# routed design, each moved buffer's nets are routed again: its old input
-# net loses its wire, and the routed-design repair's list of cells routed
-# as they are (masters) loses the buffer.
-proc balance_pass_branches {pattern window wire_ps_per_um max_added rounds max_distance {refresh {estimate_parasitics -placement}}} {
+proc balance_pass_branches {pattern window wire_ps_per_um max_added rounds max_distance} {
   global branch_cache
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= $rounds} {incr round} {
-    eval $refresh
+    estimate_parasitics -placement
     array unset branch_cache
     set mean [core_mean_arrival]
     # the tree buffers that drive stage registers
@@ -230,13 +205,8 @@ proc balance_pass_branches {pattern window wire_ps_per_um max_added rounds max_d
         }
       }
       if {$best eq "" || $best_error >= abs($input_arrival - $target)} { continue }
-      set old_net [$input getNet]
       $input disconnect
       $input connect [$block findNet $best]
-      if {[info exists ::masters]} {
-        if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
-        dict unset ::masters $name
-      }
       dict incr added $best
       incr moved
     }
