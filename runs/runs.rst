@@ -78,6 +78,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 62    sataran    65,846   final     -424       -5,981,457   2    1        48     \-         ``lane_choice_faults.rst``
 63    sataran    66,052   detailed  -595       -5,562,262   2    4,395    \-     \-         ``busy_target_order.rst``
 64    sataran    66,052   final     -501       -6,184,150   1    1        0      \-         ``busy_target_order.rst``
+65    sataran    66,407   final     -529       -5,431,475   3    2        0      \-         ``busy_target_queue.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -197,4 +198,11 @@ run   flow
       rebuild leaving fixed pass-through outputs alone (``e3019e0``); 0 router
       violations, -239.3 ps at SS before the routed-design repair and -133.5 ps after
       it, +5.2 ps hold at FF (``busy_target_order.rst``)
+65    the top from synthesis draw 6 (``e42e5c7``) of the RTL with the bursts behind a busy
+      target's bursts mended (``8e4bb9e``), with the pass-through stages' clock branches
+      centred on the mean at the tree stage (``587db79``) and SLVT open to the routed-design
+      repair's sizing (``42d09de``); the partition of run 54, unchanged. Placement -392.5 ps
+      on core_clk, 0 router violations, -120.3 ps at SS after the routed-design repair. A
+      balance round in that repair (``05349d9``) left 21 router shorts and was taken out
+      (``81a9457``) (``busy_target_queue.rst``)
 ===== =========================================================================

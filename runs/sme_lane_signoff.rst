@@ -514,3 +514,22 @@ bench's twelve runs took 95 s::
     OPEN  mutants      1 of 2 items passed, 3189 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
     SIGNOFF OPEN sme_lane (not signed off): 25 passed; open: mutants
+
+Run on the tree of 5a55852
+--------------------------
+
+The top's RTL and bench changed again with the mend for bursts behind a busy
+target's bursts (``8e4bb9e``, ``runs/busy_target_queue.rst``). The partition
+was built again from its unchanged synthesis and flow, with the figures of
+run 54 at every stage. Its whole run with ``--record`` (``signoff run
+signoff/sme_lane.toml --record``, 18 min beside the top's layout) started
+from ``587db79`` with the bench of ``5a55852``, the tree of that commit. It
+ended ``SIGNOFF OPEN`` with 25 checks passed and only the mutant score open:
+24 of 30 caught, the same six survivors (2, 5, 17, 19, 21 and 22), and 15 of
+20 in the control draw. Setup is +98.4 ps at SS and hold +12.7 ps at FF,
+coverage 94.9% of lines and 92.6% of branches, and the bench's runs took
+73 s::
+
+    OPEN  mutants      1 of 2 items passed, 1033 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN sme_lane (not signed off): 25 passed; open: mutants
