@@ -229,17 +229,20 @@ bench:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Bench cases for faults that are still open, each run alone and kept off
-# the run lines of design.json. released_contexts: register 0x07 must count
-# every second read of a released chunk.
-OPEN_FAULT_CASES := released_contexts
+# the run lines of design.json, as case or case:bench seed.
+# released_contexts: register 0x07 must count every second read of a
+# released chunk. busy_target_contexts:3: a burst for free lanes on any
+# context must start within 3 us however many bursts wait for busy lanes.
+OPEN_FAULT_CASES := released_contexts busy_target_contexts:3
 
 open-faults:
 	@mkdir -p build/open-faults
 	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["$(SIM_CELLS)"]))' > build/open-faults/bench.f
 	@failed=0; \
-	for case in $(OPEN_FAULT_CASES); do \
+	for entry in $(OPEN_FAULT_CASES); do \
+	  case=$${entry%%:*}; seed=1; [ "$$case" = "$$entry" ] || seed=$${entry#*:}; \
 	  log=build/open-faults/$$case.log; \
-	  if ( $(call simulate,build/open-faults/bench.f +test=$$case +period_ns=$(BENCH_PERIOD),$(BENCH_TOP),$$log) ) < /dev/null \
+	  if ( $(call simulate,build/open-faults/bench.f +test=$$case +seed=$$seed +period_ns=$(BENCH_PERIOD),$(BENCH_TOP),$$log) ) < /dev/null \
 	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "open-faults: $$case passed"; \
 	  else \

@@ -13,8 +13,9 @@ interface description carry every fix up to S6. Three later changes were
 reviewed in the same way: the receive intake that stores every accepted
 XFER_RDY in its progress entry and marks it in a map of the leg, the lane
 choice by the partition's connection report, and the lane settings that cross
-from ring_clk as whole words. They gave S7 to S10. S7, S8 and S9 are fixed,
-and S10 needs no fix.
+from ring_clk as whole words. They gave S7 to S10. S7 and S9 are fixed,
+S8 is fixed but for a late burst that still waits at some orders, and S10
+needs no fix.
 
 A serious finding breaks data, ordering or progress, or misses a sign-off
 target. A minor one is a gap in the plan with a local fix. The test column
@@ -157,7 +158,7 @@ S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready wh
               2 (targets 1 and 10) is still not
               taken 22 us after the drop in an RTL
               run.
-S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame that finds its lane busy busy_target_intake (run    closed
+S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame that finds its lane busy busy_target_intake (run    open
               sends on lanes 0 and 4. Write 1      goes back to the leg's map of parked     crossed),
               names the same targets, and its      contexts at once while another lane is   busy_target_queue (run
               COMMAND frame waits under rule 2 of  free, so the leg's queue and cmd_ready   busy_target_queue)
@@ -169,10 +170,11 @@ S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame that finds it
               1 and 9, 1 KiB) is therefore taken   offered next, and bursts that wait for
               27,300 core_clk cycles after it is   one lane keep their turn. The interface
               offered, while lanes 1 to 3 and 5 to description states the waits.
-              7 are idle (RTL run). A burst that
-              waits for a busy lane holds every
-              later burst of its leg in the same
-              way.
+              7 are idle (RTL run). A burst that   Open: busy_target_contexts
+              waits for a busy lane holds every    (make open-faults) saw one
+              later burst of its leg in the same   late burst start 4.35 us
+              way.                                 after its XFER_RDY, against
+                                                   3 us, at bench seed 3.
 S9   minor    A drop leaves the context marked in  A drop also clears the context in the    dropped_marks (run rate12) closed
               the leg's map, and each such mark    dropped leg's map, so the map holds only
               later costs a dispatch job of about  live legs and each mark loads the slot.

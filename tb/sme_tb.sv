@@ -2956,6 +2956,175 @@ module sme_tb;
       env.note_check("DATA frame interval at most 268 lane_clk cycles");
   endtask
 
+  // Count the bursts of a list whose XFER_RDY a leg accepted and that have not started sending
+  function automatic int waiting_bursts(bench_cmd list[$], int leg);
+    int waiting = 0;
+    foreach (list[i])
+      if (list[i].xfer_rdys_acked[leg] > list[i].bursts_with_data[leg])
+        waiting++;
+    return waiting;
+  endfunction
+
+  // Read a write's context from the tag of its COMMAND frame at a target, -1 before the frame arrives
+  function automatic int context_at_target(bench_cmd c, int target);
+    foreach (env.targets[target].active[i])
+      if (env.targets[target].active[i].cmd == c)
+        return int'(env.targets[target].active[i].tag[7:0]);
+    return -1;
+  endfunction
+
+  task automatic test_busy_target_contexts();
+    localparam int QUEUED = 150;
+    localparam int LATE = 10;
+    bench_cmd long_write;
+    bench_cmd queued[$];
+    bench_cmd late_writes[LATE];
+    bench_cmd everything[$];
+    longint xfer_cycle[LATE][2];
+    longint data_cycle[LATE][2];
+    int waiting_at_xfer[LATE][2];
+    int late_context[LATE];
+    bit [15:0] residues = '0;
+    real start_ns;
+    real end_ns;
+    int waited;
+    $display("CHECK: bursts to free lanes on %0d contexts start while 100 bursts wait for the busy lanes", LATE);
+    set_prompt_targets();
+    env.axi_latency_min = 10;
+    env.max_outstanding = 256;
+    for (int i = 4; i < 8; i++)
+      env.targets[i].leg = 1;
+
+    // Hold every RESPONSE for 25 us. No context then frees while the late writes are offered, so they are
+    // taken on consecutive contexts after the 1 KiB writes.
+    foreach (env.targets[i]) begin
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].resp_delay_ns = 25000;
+    end
+    for (int w = 0; w < LATE; w++) begin
+      late_context[w] = -1;
+      for (int leg = 0; leg < 2; leg++) begin
+        xfer_cycle[w][leg] = -1;
+        data_cycle[w][leg] = -1;
+        waiting_at_xfer[w][leg] = -1;
+      end
+    end
+
+    // Targets 0 and 4 grant every write whole, in command order, once all their COMMANDs are ACKed.
+    env.targets[0].max_bursts = QUEUED + 1;
+    env.targets[4].max_bursts = QUEUED + 1;
+    env.targets[0].hold_xfer_commands = 2 * (QUEUED + 1);
+    env.targets[4].hold_xfer_commands = 2 * (QUEUED + 1);
+
+    set_timeouts(4000, 4000);
+    start_ns = $realtime;
+    end_ns = start_ns + 300000;
+
+    // a 32 KiB write and the 1 KiB writes, all to targets 0 and 4
+    long_write = env.new_cmd(0, 4, 32768);
+    issue(long_write);
+    for (int i = 0; i < QUEUED; i++) begin
+      queued.push_back(env.new_cmd(0, 4, 1024));
+      issue(queued[i]);
+    end
+
+    // wait until both legs have accepted the XFER_RDY of every 1 KiB write
+    for (waited = 0; waited < 40000; waited += 10) begin
+      int granted = 0;
+      #10;
+      foreach (queued[i])
+        if (queued[i].xfer_rdys_acked[0] > 0 && queued[i].xfer_rdys_acked[1] > 0)
+          granted++;
+      if (granted == QUEUED)
+        break;
+    end
+    $display("%0t: %0d and %0d bursts of 1 KiB wait on legs A and B, write %0d %s", $realtime,
+             waiting_bursts(queued, 0), waiting_bursts(queued, 1), long_write.id,
+             long_write.data_done[0] && long_write.data_done[1] ? "has sent its data" : "still sends");
+    if (waiting_bursts(queued, 0) < 100 || waiting_bursts(queued, 1) < 100) begin
+      env.error("fewer than 100 bursts of 1 KiB wait once their XFER_RDYs are in");
+      return;
+    end
+
+    // Offer each late write once the previous one sends on both legs. The target pairs take turns, so the
+    // lane that a late write's target used last has finished the previous burst for it.
+    for (int w = 0; w < LATE; w++) begin
+      int target = 1 + w % 3;
+      late_writes[w] = env.new_cmd(target, target + 4, 2048);
+      issue(late_writes[w]);
+      for (waited = 0; waited < 20000; waited += 10) begin
+        #10;
+        if (late_context[w] < 0)
+          late_context[w] = context_at_target(late_writes[w], target);
+        for (int leg = 0; leg < 2; leg++) begin
+          if (xfer_cycle[w][leg] < 0 && late_writes[w].xfer_rdys_acked[leg] > 0) begin
+            xfer_cycle[w][leg] = env.core_cycle;
+            waiting_at_xfer[w][leg] = waiting_bursts(queued, leg);
+          end
+          if (data_cycle[w][leg] < 0 && late_writes[w].bursts_with_data[leg] > 0) begin
+            data_cycle[w][leg] = env.core_cycle;
+            $display("%0t: leg %s first DATA frame of write %0d %0.0f ns after its XFER_RDY", $realtime,
+                     leg ? "B" : "A", late_writes[w].id, (data_cycle[w][leg] - xfer_cycle[w][leg]) *
+                     env.core_period_ns);
+          end
+        end
+        if (data_cycle[w][0] >= 0 && data_cycle[w][1] >= 0)
+          break;
+      end
+      $display("%0t: write %0d to targets %0d and %0d on context %0d, %0d and %0d bursts waited at its XFER_RDYs",
+               $realtime, late_writes[w].id, target, target + 4, late_context[w], waiting_at_xfer[w][0],
+               waiting_at_xfer[w][1]);
+      if (data_cycle[w][0] < 0 || data_cycle[w][1] < 0)
+        break;
+    end
+
+    // each late burst must start within 3 us, with at least 100 bursts waiting at its XFER_RDY
+    for (int w = 0; w < LATE; w++) begin
+      if (late_writes[w] == null) begin
+        env.error($sformatf("late write %0d was never offered", w));
+        continue;
+      end
+      if (late_context[w] >= 0)
+        residues[late_context[w] % 16] = 1;
+      for (int leg = 0; leg < 2; leg++) begin
+        real delay_ns = (data_cycle[w][leg] - xfer_cycle[w][leg]) * env.core_period_ns;
+        if (xfer_cycle[w][leg] < 0 || data_cycle[w][leg] < 0) begin
+          env.error($sformatf("write %0d (context %0d): leg %s has no XFER_RDY and DATA frame within 20 us",
+                              late_writes[w].id, late_context[w], leg ? "B" : "A"));
+          continue;
+        end
+        if (delay_ns > 3000)
+          env.error($sformatf("write %0d (context %0d): leg %s DATA %0.0f ns after its XFER_RDY, not within 3 us",
+                              late_writes[w].id, late_context[w], leg ? "B" : "A", delay_ns));
+        else
+          env.note_check("burst to free lanes within 3 us of its XFER_RDY");
+        if (waiting_at_xfer[w][leg] < 100)
+          env.error($sformatf("write %0d: leg %s XFER_RDY with only %0d bursts of 1 KiB waiting",
+                              late_writes[w].id, leg ? "B" : "A", waiting_at_xfer[w][leg]));
+        else
+          env.note_check("XFER_RDY of a late write with 100 bursts waiting");
+      end
+    end
+    if ($countones(residues) < 8)
+      env.error($sformatf("late writes on only %0d values of context mod 16 (%016b)", $countones(residues),
+                          residues));
+    else
+      $display("late writes on %0d values of context mod 16", $countones(residues));
+
+    // let the queued writes finish
+    everything = queued;
+    everything.push_front(long_write);
+    foreach (late_writes[w])
+      if (late_writes[w] != null)
+        everything.push_back(late_writes[w]);
+    wait_sending(everything, int'(end_ns - $realtime), "300 us after the first write");
+    $display("%0t: %0d writes completed", $realtime, completions);
+    foreach (late_writes[w])
+      if (late_writes[w] != null && late_writes[w].completed && late_writes[w].context_id != late_context[w])
+        env.error($sformatf("write %0d completed on context %0d, its COMMAND frame named %0d", late_writes[w].id,
+                            late_writes[w].context_id, late_context[w]));
+  endtask
+
   task automatic test_released_contexts();
     bench_cmd writes[$];
     logic [31:0] doubles;
@@ -3035,6 +3204,7 @@ module sme_tb;
       "parked_burst_groups": return 115000;
       "busy_target_bursts": return 90000;
       "busy_target_queue": return 250000;
+      "busy_target_contexts": return 330000;
       "released_contexts": return 115000;
       default:         return 400000;
     endcase
@@ -3179,6 +3349,7 @@ module sme_tb;
       "parked_burst_groups": test_parked_burst_groups();
       "busy_target_bursts": test_busy_target_bursts();
       "busy_target_queue": test_busy_target_queue();
+      "busy_target_contexts": test_busy_target_contexts();
       "released_contexts": test_released_contexts();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
