@@ -122,3 +122,20 @@ after the power grid's routing, and extraction refused the layout. A
 detailed route on that database left 19 of them, and routing the 25 nets
 that they named again from new guides left 38. The round was taken out
 (``81a9457``); run 65 is built by the flow of ``81a9457``, that of ``42d09de``.
+
+Open: late bursts that still wait
+---------------------------------
+
+A run of the mutant check alone on ``8e4bb9e`` caught 25 of 30, and one
+survivor (8) changes the compare by which the map offers a new burst's own
+entry, so that the burst is found by the map's round instead. The case
+``busy_target_contexts`` (``c262ebb``) was written for it: ten late writes
+of 2 KiB to free targets, one after another, on contexts 151 to 160, while
+130 to 146 bursts wait for lanes 0 and 4. It catches the survivor at bench
+seeds 1 and 2 (six late bursts up to 4.85 us), and passes on the design at
+those seeds (1.07 to 1.13 us), but on the design at seed 3 the write on
+context 155 sent its first DATA on leg A 4.35 us after its XFER_RDY, and at
+seed 4 the write on context 156 3.45 us after it. The fault is open; its
+cause is not traced. The map queues one offer behind the one it makes, and
+an offer lost to a later one waits for the round, which would give such a
+wait. The case runs in ``make open-faults`` at seed 3.

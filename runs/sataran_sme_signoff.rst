@@ -1,6 +1,46 @@
 Top sign-off
 ============
 
+Run 65
+------
+
+Run 65 is the top laid out from draw 6 of the RTL of ``8e4bb9e``, in which
+new and returning bursts are offered ahead of those that wait for a busy
+lane (``runs/busy_target_queue.rst``), with the flow of ``81a9457``. Its
+whole sign-off ran with ``signoff run signoff/sataran_sme.toml -j 12
+--record``, started at 01:52 from ``47dc7af`` on the build that ``make
+views-sataran_sme`` made from the same RTL and flow. The pending list at
+the start held size, mutants, slack, clocks and levels.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, design,         pass
+structure
+size                  open     66,295 logic cells of the top (at most 66,000)
+bench                 pass     12 runs (157 s), lane_frame_cycles 266
+coverage              pass
+mutants               open     25 of 30 caught (26 needed); survivors 0, 5, 8, 9 and 20
+gatesim, equiv, rtl   pass
+crossings, macros     pass
+placement, grid       pass
+power, electrical     pass
+drc, lvs              pass
+parasitics, corners   pass
+slack                 open     setup -112.2 ps at SS in func24 and func12,
+                               ``g_boundary[3].u_txf_slice.skid_valid`` to
+                               ``u_transfer.g_lane[3].u_feeder.reads_left[4]``; 93 of 51,141
+                               endpoints miss, -3.14 ns in all. The other 61 items pass, hold
+                               in shift among them
+===================== ======== ===============================================================
+
+Shift hold, which missed by 4.3 ps at FF on run 64, passes now that the
+routed-design repair aims 15 ps past zero in shift. The setup miss is down
+from -116.2 ps and 124 endpoints on run 64; its worst paths run from lane
+3's transmit slice through the feeder's ready, pop and read issue to its
+read count, about 1.1 ns of data path, which the repair could not delay
+further or size away.
+
 Run 64
 ------
 
