@@ -25,6 +25,7 @@ gatesim, equiv, rtl   pass
 crossings, macros     pass
 placement, grid       pass
 power, electrical     pass
+ir                    pass     VDD 1.97%, VSS 2.10% (at most 2.25%)
 drc, lvs              pass
 parasitics, corners   pass
 slack                 open     setup -112.2 ps at SS in func24 and func12,
@@ -33,6 +34,10 @@ slack                 open     setup -112.2 ps at SS in func24 and func12,
                                endpoints miss, -3.14 ns in all. The other 61 items pass, hold
                                in shift among them
 ===================== ======== ===============================================================
+
+At 04:30, 2 h 38 min in, clocks, routing, sdc, exceptions, levels and the
+record had not reported, one timing audit still running; this record holds
+what had ended.
 
 Shift hold, which missed by 4.3 ps at FF on run 64, passes now that the
 routed-design repair aims 15 ps past zero in shift. The setup miss is down
