@@ -8,9 +8,11 @@ Run 65 is the top laid out from draw 6 of the RTL of ``8e4bb9e``, in which
 new and returning bursts are offered ahead of those that wait for a busy
 lane (``runs/busy_target_queue.rst``), with the flow of ``81a9457``. Its
 whole sign-off ran with ``signoff run signoff/sataran_sme.toml -j 12
---record``, started at 01:52 from ``47dc7af`` on the build that ``make
-views-sataran_sme`` made from the same RTL and flow. The pending list at
-the start held size, mutants, slack, clocks and levels.
+--record``, started from ``47dc7af`` on the build that ``make
+views-sataran_sme`` made from the same RTL and flow (the later commits
+change documents and the bench's open-fault case only). It took 2 h 58 min
+and ended ``SIGNOFF OPEN``: 24 checks passed, and size, mutants, slack,
+clocks and levels are open on their rows in ``signoff/pending``.
 
 ===================== ======== ===============================================================
 check                 verdict  figure or first failing item
@@ -19,31 +21,48 @@ lock, design,         pass
 structure
 size                  open     66,295 logic cells of the top (at most 66,000)
 bench                 pass     12 runs (157 s), lane_frame_cycles 266
-coverage              pass
+coverage              pass     97.4% lines, 95.9% branches
 mutants               open     25 of 30 caught (26 needed); survivors 0, 5, 8, 9 and 20
 gatesim, equiv, rtl   pass
 crossings, macros     pass
 placement, grid       pass
-power, electrical     pass
+power, electrical     pass     230.9 mW in func24 on the workload
 ir                    pass     VDD 1.97%, VSS 2.10% (at most 2.25%)
-drc, lvs              pass
+drc, lvs, routing     pass
 parasitics, corners   pass
+sdc, constrained,     pass
+exceptions
 slack                 open     setup -112.2 ps at SS in func24 and func12,
                                ``g_boundary[3].u_txf_slice.skid_valid`` to
                                ``u_transfer.g_lane[3].u_feeder.reads_left[4]``; 93 of 51,141
-                               endpoints miss, -3.14 ns in all. The other 61 items pass, hold
-                               in shift among them
+                               endpoints miss, -3.14 ns in all. Hold (+12.6 ps worst) and shift
+                               setup pass
+clocks                open     core_clk port skew 47.64 ps at SS (at most 47.6 ps) on 3 of
+                               2,196 port registers, ``u_pass_stage0.data_out[361]`` at 544.9
+                               ps against a mean of 497.2 ps; clock pin slew 123.2 ps at TT (at
+                               most 60 ps) on 2 pins, ``u_transfer.g_leg[1].u_dispatch.
+                               cmf_held_target[1]``
+levels                open     the partition's whole run is open on its mutant score
 ===================== ======== ===============================================================
 
-At 04:30, 2 h 38 min in, clocks, routing, sdc, exceptions, levels and the
-record had not reported, one timing audit still running; this record holds
-what had ended.
+Excerpt::
 
-Shift hold, which missed by 4.3 ps at FF on run 64, passes now that the
-routed-design repair aims 15 ps past zero in shift. The setup miss is down
-from -116.2 ps and 124 endpoints on run 64; its worst paths run from lane
-3's transmit slice through the feeder's ready, pop and read issue to its
-read count, about 1.1 ns of data path, which the repair could not delay
+    OPEN  slack        61 of 63 items passed, 2788 s
+            fail setup/func24/SS: -0.1122 ns (at least 0), g_boundary[3].u_txf_slice.skid_valid$_SDFFE_PP0P_/QN to u_transfer.g_lane[3].u_feeder.reads_left[4]$_SDFFE_PP0P_/D; 93 of 51141 endpoints miss, by 3.144 ns in all
+    OPEN  clocks       19 of 24 items passed, 9533 s
+            fail port_skew/func24/SS/core_clk: 0.047643 ns (at most 0.0476), u_pass_stage0.data_out[361]$_DFF_P_/CLK at 0.5449, mean 0.4972; 3 of 2196 port registers over
+            fail slew/func24/TT: 123.17 ps (at most 60), u_transfer.g_leg[1].u_dispatch.cmf_held_target[1]$_DFF_P_/CLK; 2 of 23582 pins over
+    SIGNOFF OPEN sataran_sme (not signed off): 24 passed; open: mutants, size, slack, clocks, levels
+
+The pending row on clocks named the port skew from the flow's extraction
+(51.7 ps); the sign-off read 47.64 ps, 0.04 ps over its limit, against
+112.2 ps on run 64. The clock pin slew of two pins of leg 1's held COMMAND
+target, which no earlier run showed, came in under the same row and is not
+traced. Shift hold, which missed by 4.3 ps at FF on run 64, passes now that
+the routed-design repair aims 15 ps past zero in shift. The setup miss is
+down from -116.2 ps and 124 endpoints on run 64; its worst paths run from
+lane 3's transmit slice through the feeder's ready, pop and read issue to
+its read count, about 1.1 ns of data path, which the repair could not delay
 further or size away.
 
 Run 64
