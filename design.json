@@ -226,7 +226,7 @@
       "+test=single_lane,busy_target_bursts,busy_target_queue",
       "+test=backpressure,held_xfer_rdys",
       "+test=resets",
-      "+test=axi_error,ended_leg",
+      "+test=axi_error,ended_leg,ended_waiting_burst",
       "+test=late_response,long_frames",
       "+test=burst_cut,credit_stall"
     ]

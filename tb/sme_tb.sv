@@ -3165,6 +3165,193 @@ module sme_tb;
     check_double_reads(writes[0].id, doubles);
   endtask
 
+  // COMMAND frames that a target has received, which are all its frames but DATA
+  function automatic int commands_at(int target);
+    return env.targets[target].frames_received - env.targets[target].data_frames;
+  endfunction
+
+  task automatic test_ended_waiting_burst();
+    localparam int WRITES = 24;
+    localparam real ACK_HOLD_NS = 8000;
+    target_model busy;
+    bench_cmd writes[$];
+    bench_cmd ended[$];
+    bench_cmd fillers[$];
+    bench_cmd reuses[$];
+    bench_cmd c;
+    bench_cmd reuse;
+    target_cmd tc;
+    bit waiting;
+    int busy_lane;
+    int met = 0;
+    int unacked = 0;
+    int pending;
+    int waited;
+    longint resume_cycle;
+    real resume_ns;
+    $display("CHECK: writes end by RESPONSE while their bursts wait for a busy lane, and new writes take their contexts");
+    env.stop_on_error = 1;
+    env.late_read_check = 1;
+    set_prompt_targets();
+    busy = env.targets[8];
+    busy.max_bursts = WRITES;
+
+    // Hold the read data, so that the first burst granted keeps its lane and every later one waits for it
+    env.r_hold_from_ns = $realtime;
+    env.r_hold_until_ns = 1.0e9;
+
+    // Every write ends leg A by an early RESPONSE. One in three is later ended on leg B too, the others fill the
+    // lane's turn and send their data.
+    for (int i = 0; i < WRITES; i++) begin
+      c = env.new_cmd(0, 8, 4 * env.rand_gen.range(1, 256));
+      c.xfer_delay_ns = '{1.0e9, 1.0e9};
+      c.response_after_ns[0] = 200;
+      if (i % 3 == 1) begin
+        c.no_late_data = 1;
+        ended.push_back(c);
+      end else
+        fillers.push_back(c);
+      writes.push_back(c);
+      issue(c);
+    end
+
+    // wait for every leg B COMMAND frame and every leg A RESPONSE
+    for (waited = 0; waited < 20000; waited += 100) begin
+      #100;
+      pending = 0;
+      foreach (writes[k])
+        if (!writes[k].command_received[1] || writes[k].response_acked_cycle[0] < 0)
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d of %0d writes without a leg B COMMAND frame and a leg A RESPONSE after 20 us", pending,
+                          WRITES));
+      return;
+    end
+    busy_lane = writes[0].command_lane[1];
+    $display("%0t: %0d writes sent their COMMAND frames to target 8 on lane %0d and ended leg A", $realtime, WRITES,
+             busy_lane);
+
+    // Let target 8 ask for each write whole, in command order. Its own OPENs stay on the busy lane, because a
+    // connection that it opened on another lane would make that lane the one its bursts wait for.
+    busy.open_lane = busy_lane;
+    foreach (writes[k]) begin
+      tc = busy.find(16'(writes[k].context_id));
+      if (tc == null) begin
+        env.error($sformatf("write %0d: target 8 holds no command in context %0d", writes[k].id,
+                            writes[k].context_id));
+        return;
+      end
+      tc.ready_ns = $realtime;
+    end
+    for (waited = 0; waited < 10000; waited += 10) begin
+      #10;
+      pending = 0;
+      foreach (writes[k])
+        if (writes[k].xfer_rdys_acked[1] == 0)
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    if (pending > 0) begin
+      env.error($sformatf("%0d of %0d leg B XFER_RDYs not ACKed after 10 us", pending, WRITES));
+      return;
+    end
+    #300;
+    foreach (writes[k])
+      if (writes[k].bursts_with_data[1] > 0)
+        env.error($sformatf("write %0d: DATA while the read data is held", writes[k].id));
+    $display("%0t: %0d leg B XFER_RDYs accepted, write %0d holds lane %0d and the others wait for it", $realtime,
+             WRITES, writes[0].id, busy_lane);
+
+    // Hold the ACK on the other lanes of leg B for 8 us, so every new write's COMMAND frame stays un-ACKed
+    // while the set ends and for some microseconds after the reads resume.
+    for (int n = 4; n < 8; n++)
+      if (n != busy_lane)
+        env.lanes[n].ack_delay_ns = ACK_HOLD_NS;
+
+    // End each write of the set by its leg B RESPONSE, then offer a new write, which takes the freed context
+    // because every lower one is still in use. Its target asks for data only after the late ACK.
+    foreach (ended[k]) begin
+      tc = busy.find(16'(ended[k].context_id));
+      if (tc == null) begin
+        env.error($sformatf("write %0d: target 8 holds no command in context %0d", ended[k].id, ended[k].context_id));
+        return;
+      end
+      waiting = ended[k].xfer_rdys_acked[1] > 0 && ended[k].bursts_with_data[1] == 0;
+      tc.early_response_ns = $realtime;
+      wait_completed(ended[k], 5000);
+      if (!ended[k].completed)
+        return;
+      reuse = env.new_cmd(1, 9, 1024);
+      reuse.xfer_delay_ns[1] = ACK_HOLD_NS + 1000;
+      reuses.push_back(reuse);
+      issue(reuse);
+      for (waited = 0; !reuse.command_received[1] && waited < 5000; waited += 10)
+        #10;
+      if (!reuse.command_received[1]) begin
+        env.error($sformatf("write %0d: no leg B COMMAND frame at target 9 within 5 us", reuse.id));
+        return;
+      end
+      if (waiting && reuse.context_id == ended[k].context_id)
+        met++;
+      $display("%0t: write %0d ended in context %0d with its leg B burst %s, write %0d took context %0d", $realtime,
+               ended[k].id, ended[k].context_id, waiting ? "waiting" : "not waiting", reuse.id, reuse.context_id);
+    end
+
+    // let the reads go, so the waiting bursts take the lane in turn
+    resume_cycle = env.core_cycle;
+    resume_ns = $realtime;
+    env.r_hold_until_ns = $realtime;
+    foreach (reuses[k])
+      if (reuses[k].command_ack_cycle[1] > resume_cycle)
+        unacked++;
+    $display("%0t: reads resume, %0d of %0d new writes still wait for the ACK of their leg B COMMAND frame", $realtime,
+             unacked, reuses.size());
+
+    // wait for the filler bursts
+    for (waited = 0; waited < 15000; waited += 10) begin
+      #10;
+      pending = 0;
+      foreach (fillers[k])
+        if (!fillers[k].data_done[1])
+          pending++;
+      if (pending == 0)
+        break;
+    end
+    $display("%0t: %0d filler bursts sent %0.0f ns after the reads resumed, %0d not sent", $realtime,
+             fillers.size() - pending, $realtime - resume_ns, pending);
+    for (int n = 4; n < 8; n++)
+      env.lanes[n].ack_delay_ns = 30;
+    wait_all(30000);
+
+    // every write of the set ended with its burst waiting, and the next write took its context
+    $display("%0d of %0d writes ended with an accepted leg B burst waiting and had their context taken by a new write",
+             met, ended.size());
+    if (met != ended.size())
+      env.error($sformatf("only %0d of %0d writes ended with their burst waiting and had their context taken next",
+                          met, ended.size()));
+    else
+      env.note_check("new write in the context of a write ended with its burst waiting");
+
+    // one COMMAND frame on each leg of every write
+    foreach (env.targets[i]) begin
+      int expected = i == 0 || i == 8 ? WRITES : i == 1 || i == 9 ? reuses.size() : 0;
+      if (commands_at(i) != expected)
+        env.error($sformatf("target %0d received %0d COMMAND frames, expected %0d", i, commands_at(i), expected));
+      else if (expected > 0)
+        env.note_check("one COMMAND frame on each leg");
+    end
+
+    // one DATA frame of at most 1 KiB for each filler, and none for the ended writes
+    if (busy.data_frames != fillers.size())
+      env.error($sformatf("target 8 received %0d DATA frames, expected %0d", busy.data_frames, fillers.size()));
+    else
+      env.note_check("no DATA for a leg that ended");
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3206,6 +3393,7 @@ module sme_tb;
       "busy_target_queue": return 250000;
       "busy_target_contexts": return 330000;
       "released_contexts": return 115000;
+      "ended_waiting_burst": return 35000;
       default:         return 400000;
     endcase
   endfunction
@@ -3351,6 +3539,7 @@ module sme_tb;
       "busy_target_queue": test_busy_target_queue();
       "busy_target_contexts": test_busy_target_contexts();
       "released_contexts": test_released_contexts();
+      "ended_waiting_burst": test_ended_waiting_burst();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
