@@ -176,8 +176,8 @@ S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame that finds it
               way.                                 after its XFER_RDY, against
                                                    3 us, at bench seed 3.
 S9   minor    A drop leaves the context marked in  A drop also clears the context in the    dropped_marks (run rate12) closed
-              the leg's map, and each such mark    dropped leg's map, so the map holds only
-              later costs a dispatch job of about  live legs and each mark loads the slot.
+              the leg's map, and each such mark    dropped leg's map, so the map holds only ended_waiting_burst (run
+              later costs a dispatch job of about  live legs and each mark loads the slot.  axi_error)
               ten cycles, ahead of every lane's    A later command in the context marks it
               XFER_RDY. 200 writes whose leg A     again when its XFER_RDY is accepted.
               XFER_RDYs wait while reads are held,
@@ -208,9 +208,8 @@ S10  none     Lane settings from ring_clk. The     None needed.                 
 Status
 ------
 
-Every finding is open but S9, whose test passed in the bench check of the
-partition's whole sign-off run on run 54, and S10 records a change in which no
-case failed. A
+Every finding is open but S9, whose tests passed in the top's bench check
+on ``5733f63``, and S10 records a change in which no case failed. A
 finding is closed only when every run in its test column passes, the bench
 and timing runs in a sign-off run and the model runs under ``make model``, and
 its status here changes then. The model runs have been made on the models

@@ -119,6 +119,65 @@ passes all twelve runs at both levels (``so_bench`` and ``so_bench_lane``,
 10, with ``bench_lane_frame_cycles`` 266. It passes again on ``3716b07``
 (``so_bench_final`` and ``so_bench_lane_final``) in 86 s and 114 s.
 
+Map clear on a drop
+~~~~~~~~~~~~~~~~~~~
+
+A one-line fault outside the drawn mutants inverts the test in
+``rtl/sme_pending_map.sv`` (line 66) that lets a set win over a clear of the
+same entry::
+
+    if (!(set_valid[port] && set_index[port] == clear_index)) begin
+
+The parked-burst maps have one set port, so a drop then clears its context
+only in the cycle in which the same context is set, and a leg that ends
+while its burst waits for a busy lane keeps its mark. When the map's turn
+reaches that mark, the dispatch job reads the context's row. If the context
+now belongs to a new write whose leg has not yet had the ACK of its COMMAND
+frame, the job sends that COMMAND frame a second time. In every other state
+the job drops the mark, which costs only time, and ``dropped_marks`` does not
+fail.
+
+``ended_waiting_burst`` (run ``axi_error``) holds the AXI read data, so the
+first of 24 bursts to target 8 keeps lane 4 and the other 23 accepted
+XFER_RDYs wait for it. Every third write then ends leg B by an early RESPONSE
+while its burst waits, and a new write to targets 1 and 9 takes the freed
+context at once (the design takes the lowest free one), with the ACK of its
+leg B COMMAND frame held 8 us on lanes 5 to 7. The case checks one COMMAND
+frame on each leg at every target, one DATA frame for each burst that was not
+ended and none for an ended leg, GOOD completions and all 256 contexts free
+at the end. It fails unless each of its eight pairs had its burst waiting
+when the RESPONSE was sent and its context taken by the new write.
+
+On an RTL copy with the fault, outside the repository, the case fails at
+bench seeds 1, 2 and 3, alone and on its run line::
+
+    ERROR 5469.7 ns: target 9: context 1 reused while write 24 is still open
+    ERROR 42328.3 ns: target 9: context 1 reused while write 24 is still open
+
+The first line is from the case alone at seed 1, the second from the run
+``axi_error,ended_leg,ended_waiting_burst`` at seed 1. With ``+keep_going``
+seven of the eight pairs give that error and target 9 counts 15 COMMAND
+frames against 8. On ``5733f63`` the case passes at seeds 1 to 3 (23.4 to
+24.3 us simulated), and its run at seed 1 simulates 60.3 us against 36.8 us
+without it.
+
+The case has these limits. The bench seed changes only the write sizes, so
+the three seeds fail at almost the same time and are not independent samples
+of the timing. The pairs depend on the design's choice of the lowest free
+context, which the interface description (Write flow) leaves open, and the
+case then fails on its pair count. With ``+keep_going`` the pair in context
+16 raises no error of its own, and only the case's COMMAND count shows its
+second frame. That count exists in this case alone; the rest of the bench flags a second
+COMMAND frame only while its transfer tag is still open at the target.
+
+The sign-off command's run of bench, coverage and mutants on ``5733f63``
+(``so28_rtl``, ``-j 12``) passes all twelve runs in 201 s of simulator time,
+with ``bench_lane_frame_cycles`` 266 and coverage at 97.4% of lines and
+95.9% of branches. Its mutant score is 25 of 30, the same survivors (0, 5,
+8, 9 and 20) as on the RTL of ``8e4bb9e``, and 16 of 20 in the control
+draw. The fault above is not among the drawn mutants. That run did not
+include the gate-level simulation, which needs the layout.
+
 Second look at the other survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -168,6 +227,7 @@ top   so_mut_top         1a70fb1   25             16                5 8 15 19 29
 lane  so_mut_lane        1a70fb1   24             14                2 5 18 20 21 26
 top   so_mut_sataran_sme 1196ad7   **25**         16                5 8 15 19 29
 lane  so_mut_sme_lane    1196ad7   **25**         14                2 5 18 20 21
+top   so28_rtl           5733f63   25             16                0 5 8 9 20
 ===== ================== ========= ============== ================= =============================
 
 On the frozen RTL the top's draw holds top 8 in place of 7 and the new top
