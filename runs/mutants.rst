@@ -175,8 +175,13 @@ The sign-off command's run of bench, coverage and mutants on ``5733f63``
 with ``bench_lane_frame_cycles`` 266 and coverage at 97.4% of lines and
 95.9% of branches. Its mutant score is 25 of 30, the same survivors (0, 5,
 8, 9 and 20) as on the RTL of ``8e4bb9e``, and 16 of 20 in the control
-draw. The fault above is not among the drawn mutants. That run did not
-include the gate-level simulation, which needs the layout.
+draw. The fault above is not among the drawn mutants. The gate-level
+simulation ran apart, with ``--only gatesim`` (``so28_gatesim``, ``-j 12``)
+on the layout that ``make final-sataran_sme`` rebuilt from ``dcc7870`` into
+an empty build folder, which printed run 65's figures (placement -392.52 ps
+at core_clk, 0 router violations): 24 of 24 runs pass, among them
+``axi_error,ended_leg,ended_waiting_burst`` on the synthesized and the final
+netlist, in 704 s (``runs/sataran_sme_signoff.rst``).
 
 Second look at the other survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

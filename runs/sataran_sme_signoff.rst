@@ -1,6 +1,37 @@
 Top sign-off
 ============
 
+Bench of 5733f63 on run 65
+--------------------------
+
+The bench of ``5733f63`` adds ``ended_waiting_burst`` to the run
+``axi_error,ended_leg`` (``runs/mutants.rst``, Map clear on a drop). The RTL
+and layout are those of run 65. Two partial runs of the sign-off command
+checked the bench; neither is a whole run, and every other check was last
+run in run 65's record below, before the bench changed.
+
+* ``signoff run signoff/sataran_sme.toml -j 12 --only
+  bench,coverage,gatesim,mutants --out build/so28_rtl`` on ``5733f63``:
+  bench passes 12 of 12 runs in 201 s (157 s on run 65's record),
+  ``bench_lane_frame_cycles`` 266; coverage 97.4% of lines and 95.9% of
+  branches; mutants 25 of 30 (26 needed), survivors 0, 5, 8, 9 and 20, as
+  on run 65's record, and 16 of 20 in the control draw. Its gatesim item
+  stopped on missing netlists, since the build folder held no layout then.
+* ``signoff run signoff/sataran_sme.toml -j 12 --only gatesim --out
+  build/so28_gatesim`` on the layout that ``make final-sataran_sme`` rebuilt
+  from ``dcc7870`` into an empty build folder (the flow printed run 65's
+  figures: placement -392.52 ps at core_clk, global overflow 2 tracks, 0
+  router violations):
+
+Excerpt::
+
+    PASS  gatesim      24 of 24 items passed, 704 s
+    SIGNOFF PARTIAL sataran_sme (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The 24 items include ``synth/test=axi_error,ended_leg,ended_waiting_burst``
+and ``final/test=axi_error,ended_leg,ended_waiting_burst``, each passing from
+seeds 1, 2, 3 and ``ones``.
+
 Run 65
 ------
 
