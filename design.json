@@ -39,6 +39,7 @@
     "rtl/sme_slot_arbiter.sv",
     "rtl/sme_slot_table.sv",
     "rtl/sme_splitter.sv",
+    "rtl/sme_status_queue.sv",
     "rtl/sme_staging.sv",
     "rtl/sme_supervisor.sv",
     "rtl/sme_sync.sv",

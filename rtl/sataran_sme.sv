@@ -184,7 +184,10 @@ module sataran_sme
   logic [1:0]       abort_taken;
   logic [1:0]       abort_command;
   logic [1:0][7:0]  abort_context;
-  logic [LANES-1:0] abort_insert;
+  logic [LANES-1:0]       frame_start_valid;
+  logic [LANES-1:0]       frame_start_command;
+  logic [LANES-1:0][7:0]  frame_start_context;
+  logic [LANES-1:0]       status_credit;
   logic [1:0]       cmf_valid;
   logic [1:0]       cmf_ready;
   logic [1:0][7:0]  cmf_context;
@@ -350,37 +353,20 @@ module sataran_sme
       .out_data  ({rxf_sof[lane], rxf_eof[lane], rxf_data[lane]})
     );
 
-    // Report the job of a leg's lost lane as an aborted frame on the leg's
-    // first lane, in a cycle that carries no status of that lane's own, and
-    // hold the report taken until the dispatcher withdraws it.
-    if (lane % 4 == 0) begin : g_abort
-      assign abort_insert[lane] = abort_valid[lane / 4] && !abort_taken[lane / 4] && !lane_txs_valid[lane];
-
-      always_ff @(posedge core_clock) begin
-        if (!core_rst_n) begin
-          abort_taken[lane / 4] <= 1'b0;
-        end else begin
-          abort_taken[lane / 4] <= abort_valid[lane / 4] && (abort_taken[lane / 4] || abort_insert[lane]);
-        end
-      end
-    end else begin : g_no_abort
-      assign abort_insert[lane] = 1'b0;
-    end
-
     always_ff @(posedge core_clock) begin
       if (!core_rst_n) begin
         txs_valid[lane] <= 1'b0;
         lane_ready[lane] <= 1'b0;
         lane_target_connected[lane] <= 1'b0;
       end else begin
-        txs_valid[lane] <= lane_txs_valid[lane] || abort_insert[lane];
+        txs_valid[lane] <= lane_txs_valid[lane];
         lane_ready[lane] <= lane_lst_ready[lane];
         lane_target_connected[lane] <= lane_lst_target_connected[lane];
       end
     end
 
     always_ff @(posedge core_clock) begin
-      txs_data[lane] <= abort_insert[lane] ? {TXS_ABORTED, abort_command[lane / 4], abort_context[lane / 4]} : lane_txs_data[lane];
+      txs_data[lane] <= lane_txs_data[lane];
     end
   end
 
@@ -770,6 +756,10 @@ module sataran_sme
     .abort_context      (abort_context),
     .target_query       (target_query),
     .lane_target_connected (lane_target_connected),
+    .frame_start_valid  (frame_start_valid),
+    .frame_start_command (frame_start_command),
+    .frame_start_context (frame_start_context),
+    .status_credit      (status_credit),
     .txf_valid          (txf_valid),
     .txf_ready          (txf_ready),
     .txf_data           (txf_data),
@@ -1025,6 +1015,16 @@ module sataran_sme
     .response_timeout   (response_timeout),
     .txs_valid          (txs_valid),
     .txs_data           (txs_data),
+    .frame_start_valid  (frame_start_valid),
+    .frame_start_command (frame_start_command),
+    .frame_start_context (frame_start_context),
+    .status_credit      (status_credit),
+    .allocate_valid     (take),
+    .allocate_context   (pick_context),
+    .abort_valid        (abort_valid),
+    .abort_taken        (abort_taken),
+    .abort_command      (abort_command),
+    .abort_context      (abort_context),
     .read_error_valid   (read_error_valid),
     .read_error_context (read_error_context),
     .row_request_valid  (row_request_valid[PORT_SUPERVISOR]),

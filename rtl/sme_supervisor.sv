@@ -16,6 +16,22 @@ module sme_supervisor
   input  logic [LANES-1:0]       txs_valid,
   input  logic [LANES-1:0][11:0] txs_data,
 
+  // frames started by each lane's feeder, and room for the next one
+  input  logic [LANES-1:0]       frame_start_valid,
+  input  logic [LANES-1:0]       frame_start_command,
+  input  logic [LANES-1:0][7:0]  frame_start_context,
+  output logic [LANES-1:0]       status_credit,
+
+  // context taken by a new write
+  input  logic                   allocate_valid,
+  input  logic [7:0]             allocate_context,
+
+  // job of a leg's lane that lost its link, failed as an aborted frame
+  input  logic [1:0]             abort_valid,
+  output logic [1:0]             abort_taken,
+  input  logic [1:0]             abort_command,
+  input  logic [1:0][7:0]        abort_context,
+
   // AXI read error of a context
   input  logic                   read_error_valid,
   input  logic [7:0]             read_error_context,
@@ -63,17 +79,19 @@ module sme_supervisor
   logic [15:0] xfer_rdy_limit;
   logic [15:0] response_limit;
 
-  logic [LANES-1:0]       frame_push;
-  logic [LANES-1:0]       frame_full;
   logic [LANES-1:0]       frame_valid;
   logic [LANES-1:0]       frame_pop;
   logic [LANES-1:0][11:0] frame_entry;
-  logic [LANES-1:0]       last_valid;
-  logic [LANES-1:0][8:0]  last_frame;
   logic [LANES-1:0]       frame_grant;
   logic                   frame_take;
   logic [LANES-1:0]       frame_choice;
   logic [LANES-1:0]       frame_waiting;
+
+  logic       allocate_q;
+  logic [7:0] allocate_context_q;
+  logic [1:0] abort_waiting;
+  logic [1:0] abort_take;
+  logic       job_stale;
 
   logic       error_push;
   logic       error_full;
@@ -167,52 +185,40 @@ module sme_supervisor
   endfunction
 
   // Queue failed frames, and the ACK of each COMMAND frame, which starts
-  // the leg's XFER_RDY timeout. Statuses come without back-pressure, and a
-  // lane reset reports many frames of one context in a row, so a repeat of
-  // the newest entry is dropped while that entry still waits.
+  // the leg's XFER_RDY timeout. Each lane's queue keeps one entry for each
+  // run of its frames, and the lane's feeder starts a frame only while the
+  // queue has room, so a status is never lost however fast the lanes report.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_q <= 1'b0;
+    end else begin
+      allocate_q <= allocate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocate_context_q <= allocate_context;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_frame
-    logic repeated;
-
-    assign repeated = last_valid[lane] && last_frame[lane] == txs_data[lane][8:0];
-    assign frame_push[lane] = txs_valid[lane] && (txs_data[lane][11:9] != TXS_ACK || txs_data[lane][8]) && !repeated;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        last_valid[lane] <= 1'b0;
-      end else if (frame_push[lane]) begin
-        last_valid[lane] <= 1'b1;
-      end else if (frame_pop[lane]) begin
-        last_valid[lane] <= 1'b0;
-      end
-    end
-
-    logic last_clk;
-
-    sme_clock_gate u_last_gate (
-      .clk         (clk),
-      .enable      (frame_push[lane]),
-      .test_enable (test_enable),
-      .gated_clk   (last_clk)
-    );
-
-    always_ff @(posedge last_clk) begin
-      last_frame[lane] <= txs_data[lane][8:0];
-    end
-
-    sme_sync_fifo #(
-      .WIDTH (12),
-      .DEPTH (8)
-    ) u_frame_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_enable (test_enable),
-      .clear     (1'b0),
-      .push      (frame_push[lane]),
-      .push_data (txs_data[lane]),
-      .full      (frame_full[lane]),
-      .valid     (frame_valid[lane]),
-      .pop       (frame_pop[lane]),
-      .pop_data  (frame_entry[lane])
+    sme_status_queue u_frame_queue (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .start_valid      (frame_start_valid[lane]),
+      .start_command    (frame_start_command[lane]),
+      .start_context    (frame_start_context[lane]),
+      .allocate_valid   (allocate_q),
+      .allocate_context (allocate_context_q),
+      .status_valid     (txs_valid[lane]),
+      .status_code      (txs_data[lane][11:9]),
+      .status_command   (txs_data[lane][8]),
+      .status_context   (txs_data[lane][7:0]),
+      .credit           (status_credit[lane]),
+      .valid            (frame_valid[lane]),
+      .code             (frame_entry[lane][11:9]),
+      .command          (frame_entry[lane][8]),
+      .context_index    (frame_entry[lane][7:0]),
+      .pop              (frame_pop[lane])
     );
   end
 
@@ -251,12 +257,24 @@ module sme_supervisor
     .pop_data  (error_entry)
   );
 
-  // Choose the next job: read errors, then frame failures, then timeouts.
-  // The lane is chosen a cycle before its entry is taken, which keeps the
-  // arbiter and the queue read in separate cycles.
+  // Choose the next job: read errors, then lost lanes' jobs, then frame
+  // failures, then timeouts. The lane is chosen a cycle before its entry is
+  // taken, which keeps the arbiter and the queue read in separate cycles.
+  assign abort_waiting = abort_valid & ~abort_taken;
+  assign abort_take[0] = state == IDLE && !error_valid && abort_waiting[0];
+  assign abort_take[1] = state == IDLE && !error_valid && !abort_waiting[0] && abort_waiting[1];
   assign error_pop = state == IDLE && error_valid;
-  assign frame_take = state == IDLE && !error_valid;
-  assign frame_pop = (state == TAKE) ? frame_choice : '0;
+  assign frame_take = state == IDLE && !error_valid && abort_waiting == '0;
+  assign frame_pop = (state == TAKE) ? frame_choice & frame_valid : '0;
+
+  // Hold each lost lane's report taken until the dispatcher withdraws it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_taken <= '0;
+    end else begin
+      abort_taken <= abort_valid & (abort_taken | abort_take);
+    end
+  end
 
   // The arbiter sees the queues a cycle late, which is safe because a
   // job lasts several cycles and a popped queue is only chosen again from
@@ -285,6 +303,12 @@ module sme_supervisor
       if (error_valid) begin
         job_kind <= JOB_READ_ERROR;
         job_context <= error_entry;
+      end else if (abort_waiting != '0) begin
+        job_kind <= JOB_FRAME;
+        job_leg <= !abort_waiting[0];
+        job_txs_status <= TXS_ABORTED;
+        job_command <= abort_command[abort_waiting[0] ? 0 : 1];
+        job_context <= abort_context[abort_waiting[0] ? 0 : 1];
       end else if (frame_waiting != '0) begin
         job_kind <= JOB_FRAME;
       end else begin
@@ -304,6 +328,24 @@ module sme_supervisor
     end
   end
 
+  // A frame's status belongs to the write that was in its context when the
+  // frame started. A new write taken into the context after the queue
+  // entry was read makes the job stale, and it then changes nothing.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      job_stale <= allocate_q && allocate_context_q == abort_context[abort_waiting[0] ? 0 : 1];
+    end else if (state == TAKE) begin
+      job_stale <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (frame_choice[lane]) begin
+          job_stale <= allocate_q && allocate_context_q == frame_entry[lane][7:0];
+        end
+      end
+    end else if (allocate_q && allocate_context_q == job_context) begin
+      job_stale <= 1'b1;
+    end
+  end
+
   // step through one job
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,15 +353,15 @@ module sme_supervisor
     end else begin
       case (state)
         IDLE: begin
-          if (error_valid || candidate_valid) begin
+          if (error_valid || abort_waiting != '0 || candidate_valid) begin
             state <= LOCK;
           end
-          if (!error_valid && frame_waiting != '0) begin
+          if (!error_valid && abort_waiting == '0 && frame_waiting != '0) begin
             state <= TAKE;
           end
         end
         TAKE: begin
-          state <= LOCK;
+          state <= ((frame_choice & frame_valid) != '0) ? LOCK : IDLE;
         end
         LOCK: begin
           if (row_request_grant) begin
@@ -380,7 +422,7 @@ module sme_supervisor
     for (int leg = 0; leg < 2; leg++) begin
       case (job_kind)
         JOB_FRAME: begin
-          if (job_busy && leg == int'(job_leg)) begin
+          if (job_busy && !job_stale && leg == int'(job_leg)) begin
             if (job_command && job_row.legs[leg].state == LEG_COMMAND && job_txs_status == TXS_ACK) begin
               job_restart[leg] = 1'b1;
             end
@@ -517,7 +559,7 @@ module sme_supervisor
   // the scan has passed those rows and would reach them again only a whole
   // scan later.
   assign candidate_push = late_valid;
-  assign candidate_pop = state == IDLE && !error_valid && frame_waiting == '0;
+  assign candidate_pop = state == IDLE && !error_valid && abort_waiting == '0 && frame_waiting == '0;
 
   sme_sync_fifo #(
     .WIDTH (8),
@@ -542,7 +584,6 @@ module sme_supervisor
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
-      assert ((frame_push & frame_full) == '0);
       assert (!error_push || !error_full);
       assert (!candidate_push || !candidate_full);
     end

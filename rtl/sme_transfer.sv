@@ -80,6 +80,12 @@ module sme_transfer
   output logic [1:0][63:0]          target_query,
   input  logic [LANES-1:0]          lane_target_connected,
 
+  // frames started on each lane, and room in its status queue
+  output logic [LANES-1:0]          frame_start_valid,
+  output logic [LANES-1:0]          frame_start_command,
+  output logic [LANES-1:0][7:0]     frame_start_context,
+  input  logic [LANES-1:0]          status_credit,
+
   // frame words to each lane
   output logic [LANES-1:0]          txf_valid,
   input  logic [LANES-1:0]          txf_ready,
@@ -379,12 +385,26 @@ module sme_transfer
       .copy_done_epoch (copy_done_epoch[lane])
     );
 
+    // Report each frame start to the lane's status queue.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_start_valid[lane] <= 1'b0;
+      end else begin
+        frame_start_valid[lane] <= send_start[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      frame_start_command[lane] <= send_command[lane];
+      frame_start_context[lane] <= send_context[lane];
+    end
+
     sme_feeder u_feeder (
       .clk                 (clk),
       .rst_n               (rst_n),
       .test_enable         (scan_en),
       .initiator_hash      (initiator_hash[lane]),
-      .send_valid          (send_valid[lane]),
+      .send_valid          (send_valid[lane] && status_credit[lane]),
       .send_command        (send_command[lane]),
       .send_context        (send_context[lane]),
       .send_offset         (send_offset[lane]),
