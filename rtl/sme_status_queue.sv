@@ -8,6 +8,7 @@ module sme_status_queue
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   // frame started by the lane's feeder, registered
   input  logic       start_valid,
@@ -41,7 +42,7 @@ module sme_status_queue
   // Frames of one kind of one context that a lane takes one after another
   // form a run, and each run keeps one entry. A run reports at most one
   // status to the supervisor, its first failure or a COMMAND frame's ACK,
-  // because a leg acts only on the first. The feeders start a frame only
+  // because a leg acts only on the first. The feeder starts a frame only
   // while the queue has room for a new run, so no status is ever lost. A
   // new write in a context marks the runs of the context's earlier writes
   // stale, and their statuses are then counted but never reported.
@@ -58,45 +59,64 @@ module sme_status_queue
   logic [POINTER_BITS-1:0] supervise;
   logic [COUNT_BITS-1:0]   reported;
 
+  // copy of the newest run
+  logic [7:0]              last_context;
+  logic                    last_command;
+  logic                    last_stale;
+  logic [COUNT_BITS-1:0]   last_count;
 
-  logic [INDEX_BITS-1:0]   newest;
-  logic [INDEX_BITS-1:0]   report_index;
-  logic [INDEX_BITS-1:0]   supervise_index;
   logic                    append;
   logic                    push;
+  logic [INDEX_BITS-1:0]   report_index;
   logic [INDEX_BITS-1:0]   following_index;
+  logic [INDEX_BITS-1:0]   status_index;
+  logic [INDEX_BITS-1:0]   supervise_index;
   logic                    report_match;
   logic                    following_match;
-  logic [INDEX_BITS-1:0]   status_index;
   logic                    status_counted;
   logic                    interesting;
   logic [COUNT_BITS-1:0]   reported_before;
-  logic [COUNT_BITS-1:0]   report_count;
+  logic [COUNT_BITS-1:0]   status_count;
   logic                    report_done;
+  logic [POINTER_BITS-1:0] report_lead;
   logic                    supervise_exists;
   logic                    supervise_behind;
-  logic                    supervise_idle;
   logic                    advance;
-  logic [POINTER_BITS-1:0] report_difference;
   logic [POINTER_BITS-1:0] tail_next;
   logic [POINTER_BITS-1:0] report_next;
   logic [POINTER_BITS-1:0] supervise_next;
-  logic [POINTER_BITS-1:0] oldest_next;
+  logic [POINTER_BITS-1:0] lead_next;
   logic [POINTER_BITS-1:0] used_next;
 
-  assign newest = INDEX_BITS'(tail - 1'b1);
-  assign report_index = report[INDEX_BITS-1:0];
-  assign supervise_index = supervise[INDEX_BITS-1:0];
-
   // join the newest run while it still waits for a status
-  assign append = start_valid && report != tail
-               && entry_context[newest] == start_context && entry_command[newest] == start_command
-               && !entry_stale[newest] && entry_count[newest] != COUNT_LIMIT;
+  assign append = start_valid && report != tail && last_context == start_context && last_command == start_command
+               && !last_stale && last_count != COUNT_LIMIT;
   assign push = start_valid && !append;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_stale <= 1'b0;
+    end else if (push) begin
+      last_stale <= 1'b0;
+    end else if (allocate_valid && last_context == allocate_context) begin
+      last_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      last_context <= start_context;
+      last_command <= start_command;
+    end
+    if (start_valid) begin
+      last_count <= push ? COUNT_BITS'(1) : last_count + 1'b1;
+    end
+  end
 
   // Count the statuses of the run being reported. A lane reset that meets
   // a frame's start can drop that frame without a status, so a status of
   // the following run ends the current one early.
+  assign report_index = report[INDEX_BITS-1:0];
   assign following_index = report_index + 1'b1;
   assign report_match = report != tail && entry_context[report_index] == status_context
                      && entry_command[report_index] == status_command;
@@ -106,16 +126,17 @@ module sme_status_queue
   assign status_index = report_match ? report_index : following_index;
   assign interesting = status_code != TXS_ACK || status_command;
   assign reported_before = report_match ? reported : '0;
-  assign report_count = entry_count[status_index] + COUNT_BITS'(append && newest == status_index);
-  assign report_done = status_counted && reported_before + 1'b1 == report_count;
+  assign status_count = (append && status_index == INDEX_BITS'(tail - 1'b1)) ? last_count + 1'b1 : entry_count[status_index];
+  assign report_done = status_counted && reported_before + 1'b1 == status_count;
 
-  // the supervisor's entry, which is passed once it can report nothing more
-  assign report_difference = report - supervise;
+  // The supervisor's entry is passed once it can report nothing more.
+  assign supervise_index = supervise[INDEX_BITS-1:0];
+  assign report_lead = report - supervise;
   assign supervise_exists = supervise != tail;
-  assign supervise_behind = report_difference != '0 && report_difference <= POINTER_BITS'(DEPTH);
+  assign supervise_behind = report_lead != '0 && report_lead <= POINTER_BITS'(DEPTH);
   assign valid = supervise_exists && entry_coded[supervise_index] && !entry_stale[supervise_index];
-  assign supervise_idle = entry_stale[supervise_index] || (supervise_behind && !entry_coded[supervise_index]);
-  assign advance = supervise_exists && ((pop && valid) || supervise_idle);
+  assign advance = supervise_exists
+                && ((pop && valid) || entry_stale[supervise_index] || (supervise_behind && !entry_coded[supervise_index]));
 
   assign code = entry_code[supervise_index];
   assign command = entry_command[supervise_index];
@@ -125,13 +146,8 @@ module sme_status_queue
   assign tail_next = tail + POINTER_BITS'(push);
   assign report_next = report + POINTER_BITS'(status_counted && !report_match) + POINTER_BITS'(report_done);
   assign supervise_next = supervise + POINTER_BITS'(advance);
-
-  always_comb begin
-    logic [POINTER_BITS-1:0] difference;
-    difference = report_next - supervise_next;
-    oldest_next = (difference != '0 && difference <= POINTER_BITS'(DEPTH)) ? supervise_next : report_next;
-    used_next = tail_next - oldest_next;
-  end
+  assign lead_next = report_next - supervise_next;
+  assign used_next = tail_next - ((lead_next != '0 && lead_next <= POINTER_BITS'(DEPTH)) ? supervise_next : report_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,42 +167,82 @@ module sme_status_queue
     end
   end
 
-  // runs
+  // runs, each field on a gated clock of its own
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic push_here;
+    logic append_here;
     logic report_here;
+    logic kind_clk;
+    logic count_clk;
+    logic code_clk;
+
+    // Keep each field in a register of its own, because a memory written
+    // on several clocks cannot be mapped to flops.
+    logic [7:0]            run_context;
+    logic                  run_command;
+    logic [COUNT_BITS-1:0] run_count;
+    logic [2:0]            run_code;
+    logic                  run_stale;
+    logic                  run_coded;
 
     assign push_here = push && tail[INDEX_BITS-1:0] == INDEX_BITS'(index);
-    assign report_here = status_counted && status_index == INDEX_BITS'(index);
+    assign append_here = append && INDEX_BITS'(tail - 1'b1) == INDEX_BITS'(index);
+    assign report_here = status_counted && interesting && status_index == INDEX_BITS'(index);
 
-    always_ff @(posedge clk) begin
-      if (push_here) begin
-        entry_context[index] <= start_context;
-        entry_command[index] <= start_command;
-      end
-      if (push_here) begin
-        entry_count[index] <= COUNT_BITS'(1);
-      end else if (append && newest == INDEX_BITS'(index)) begin
-        entry_count[index] <= entry_count[index] + 1'b1;
-      end
-      if (report_here && interesting && !entry_coded[index]) begin
-        entry_code[index] <= status_code;
-      end
+    sme_clock_gate u_kind_gate (
+      .clk         (clk),
+      .enable      (push_here),
+      .test_enable (test_enable),
+      .gated_clk   (kind_clk)
+    );
+
+    sme_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (push_here || append_here),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    sme_clock_gate u_code_gate (
+      .clk         (clk),
+      .enable      (report_here && !run_coded),
+      .test_enable (test_enable),
+      .gated_clk   (code_clk)
+    );
+
+    always_ff @(posedge kind_clk) begin
+      run_context <= start_context;
+      run_command <= start_command;
+    end
+
+    always_ff @(posedge count_clk) begin
+      run_count <= push_here ? COUNT_BITS'(1) : last_count + 1'b1;
+    end
+
+    always_ff @(posedge code_clk) begin
+      run_code <= status_code;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || push_here) begin
-        entry_stale[index] <= 1'b0;
-        entry_coded[index] <= 1'b0;
+        run_stale <= 1'b0;
+        run_coded <= 1'b0;
       end else begin
-        if (allocate_valid && entry_context[index] == allocate_context) begin
-          entry_stale[index] <= 1'b1;
+        if (allocate_valid && run_context == allocate_context) begin
+          run_stale <= 1'b1;
         end
-        if (report_here && interesting) begin
-          entry_coded[index] <= 1'b1;
+        if (report_here) begin
+          run_coded <= 1'b1;
         end
       end
     end
+
+    assign entry_context[index] = run_context;
+    assign entry_command[index] = run_command;
+    assign entry_count[index] = run_count;
+    assign entry_code[index] = run_code;
+    assign entry_stale[index] = run_stale;
+    assign entry_coded[index] = run_coded;
   end
 
 `ifndef SYNTHESIS

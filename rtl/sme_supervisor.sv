@@ -204,6 +204,7 @@ module sme_supervisor
     sme_status_queue u_frame_queue (
       .clk              (clk),
       .rst_n            (rst_n),
+      .test_enable      (test_enable),
       .start_valid      (frame_start_valid[lane]),
       .start_command    (frame_start_command[lane]),
       .start_context    (frame_start_context[lane]),
