@@ -24,6 +24,7 @@ module sme_status_queue
   input  logic [2:0] status_code,
   input  logic       status_command,
   input  logic [7:0] status_context,
+  input  logic [1:0] now_low,
 
   // room for the next frame's run
   output logic       credit,
@@ -33,6 +34,7 @@ module sme_status_queue
   output logic [2:0] code,
   output logic       command,
   output logic [7:0] context_index,
+  output logic [1:0] tick,
   input  logic       pop
 );
 
@@ -52,6 +54,7 @@ module sme_status_queue
   logic [DEPTH-1:0]                 entry_stale;
   logic [DEPTH-1:0]                 entry_coded;
   logic [DEPTH-1:0][2:0]            entry_code;
+  logic [DEPTH-1:0][1:0]            entry_tick;
 
   // tail takes new runs, report follows the statuses, supervise the pops
   logic [POINTER_BITS-1:0] tail;
@@ -141,6 +144,7 @@ module sme_status_queue
   assign code = entry_code[supervise_index];
   assign command = entry_command[supervise_index];
   assign context_index = entry_context[supervise_index];
+  assign tick = entry_tick[supervise_index];
 
   // step the pointers
   assign tail_next = tail + POINTER_BITS'(push);
@@ -182,6 +186,7 @@ module sme_status_queue
     logic                  run_command;
     logic [COUNT_BITS-1:0] run_count;
     logic [2:0]            run_code;
+    logic [1:0]            run_tick;
     logic                  run_stale;
     logic                  run_coded;
 
@@ -221,6 +226,7 @@ module sme_status_queue
 
     always_ff @(posedge code_clk) begin
       run_code <= status_code;
+      run_tick <= now_low;
     end
 
     always_ff @(posedge clk) begin
@@ -241,6 +247,7 @@ module sme_status_queue
     assign entry_command[index] = run_command;
     assign entry_count[index] = run_count;
     assign entry_code[index] = run_code;
+    assign entry_tick[index] = run_tick;
     assign entry_stale[index] = run_stale;
     assign entry_coded[index] = run_coded;
   end

@@ -82,6 +82,7 @@ module sme_supervisor
   logic [LANES-1:0]       frame_valid;
   logic [LANES-1:0]       frame_pop;
   logic [LANES-1:0][11:0] frame_entry;
+  logic [LANES-1:0][1:0]  frame_tick;
   logic [LANES-1:0]       frame_grant;
   logic                   frame_take;
   logic [LANES-1:0]       frame_choice;
@@ -92,6 +93,9 @@ module sme_supervisor
   logic [1:0] abort_waiting;
   logic [1:0] abort_take;
   logic       job_stale;
+  logic [1:0] job_tick;
+  logic [1:0] timeout_run;
+  logic       take_candidate;
 
   logic       error_push;
   logic       error_full;
@@ -115,6 +119,8 @@ module sme_supervisor
   leg_state_t [1:0] peek_state;
   logic [1:0][15:0] peek_age;
   logic       late_valid;
+  logic       late_next;
+  logic [2:0] candidate_reserved;
   logic [7:0] late_context;
   logic       candidate_push;
   logic       candidate_full;
@@ -214,11 +220,13 @@ module sme_supervisor
       .status_code      (txs_data[lane][11:9]),
       .status_command   (txs_data[lane][8]),
       .status_context   (txs_data[lane][7:0]),
+      .now_low          (now_tick[1:0]),
       .credit           (status_credit[lane]),
       .valid            (frame_valid[lane]),
       .code             (frame_entry[lane][11:9]),
       .command          (frame_entry[lane][8]),
       .context_index    (frame_entry[lane][7:0]),
+      .tick             (frame_tick[lane]),
       .pop              (frame_pop[lane])
     );
   end
@@ -258,15 +266,30 @@ module sme_supervisor
     .pop_data  (error_entry)
   );
 
-  // Choose the next job: read errors, then lost lanes' jobs, then frame
-  // failures, then timeouts. The lane is chosen a cycle before its entry is
-  // taken, which keeps the arbiter and the queue read in separate cycles.
+  // Choose the next job: read errors, then lost lanes' jobs, then timeouts,
+  // then frame statuses, with a frame status after every third timeout
+  // while both wait. The lane is chosen a cycle before its entry is taken,
+  // which keeps the arbiter and the queue read in separate cycles.
   assign abort_waiting = abort_valid & ~abort_taken;
   assign abort_take[0] = state == IDLE && !error_valid && abort_waiting[0];
   assign abort_take[1] = state == IDLE && !error_valid && !abort_waiting[0] && abort_waiting[1];
+  assign take_candidate = candidate_valid && (frame_waiting == '0 || timeout_run != 2'd3);
   assign error_pop = state == IDLE && error_valid;
-  assign frame_take = state == IDLE && !error_valid && abort_waiting == '0;
+  assign frame_take = state == IDLE && !error_valid && abort_waiting == '0 && !take_candidate;
   assign frame_pop = (state == TAKE) ? frame_choice & frame_valid : '0;
+
+  // Timeouts go first, because a status keeps the tick at which it
+  // arrived and a timeout does not. The frame statuses still get every
+  // fourth job, which bounds their wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_run <= '0;
+    end else if (frame_pop != '0) begin
+      timeout_run <= '0;
+    end else if (candidate_pop && candidate_valid && timeout_run != 2'd3) begin
+      timeout_run <= timeout_run + 1'b1;
+    end
+  end
 
   // Hold each lost lane's report taken until the dispatcher withdraws it.
   always_ff @(posedge clk) begin
@@ -310,7 +333,7 @@ module sme_supervisor
         job_txs_status <= TXS_ABORTED;
         job_command <= abort_command[abort_waiting[0] ? 0 : 1];
         job_context <= abort_context[abort_waiting[0] ? 0 : 1];
-      end else if (frame_waiting != '0) begin
+      end else if (!take_candidate && frame_waiting != '0) begin
         job_kind <= JOB_FRAME;
       end else begin
         job_kind <= JOB_TIMEOUT;
@@ -324,6 +347,7 @@ module sme_supervisor
           job_txs_status <= frame_entry[lane][11:9];
           job_command <= frame_entry[lane][8];
           job_context <= frame_entry[lane][7:0];
+          job_tick <= frame_tick[lane];
         end
       end
     end
@@ -354,10 +378,9 @@ module sme_supervisor
     end else begin
       case (state)
         IDLE: begin
-          if (error_valid || abort_waiting != '0 || candidate_valid) begin
+          if (error_valid || abort_waiting != '0 || take_candidate) begin
             state <= LOCK;
-          end
-          if (!error_valid && abort_waiting == '0 && frame_waiting != '0) begin
+          end else if (frame_waiting != '0) begin
             state <= TAKE;
           end
         end
@@ -414,7 +437,10 @@ module sme_supervisor
     end
   end
 
-  // fail the legs that the job names
+  // Fail the legs that the job names. A COMMAND ACK starts the XFER_RDY
+  // timeout from the tick in which its status arrived, which the queue
+  // keeps in two bits: a status waits for far less than four ticks, behind
+  // at most eight entries of each lane and the timeouts between them.
   always_comb begin
     job_new_row = job_row;
     job_new_row.old_context = job_row.old_context || (job_kind == JOB_TIMEOUT && job_busy && job_old);
@@ -459,7 +485,7 @@ module sme_supervisor
       end
       if (job_restart[leg]) begin
         job_new_row.legs[leg].state = LEG_WAIT_XFER_RDY;
-        job_new_row.legs[leg].start_tick = now_tick;
+        job_new_row.legs[leg].start_tick = now_tick - 16'(2'(now_tick[1:0] - job_tick));
       end
     end
   end
@@ -482,8 +508,11 @@ module sme_supervisor
 
   // Scan every row with peeks, at most one every other cycle, which takes
   // well under a tick for all 256. A peek that finds a late leg queues a
-  // candidate, and the job then checks it again under the row's lock.
-  assign scan_issue = state inside {IDLE, TAKE, WAIT_ROW, DIFFERENCE, AGE, DECIDE} && !scan_wait && !candidate_valid;
+  // candidate, and the job then checks it again under the row's lock. Each
+  // peek on its way holds a place in the candidate queue, so the scan goes
+  // on while candidates wait, and the queue never overflows.
+  assign scan_issue = state inside {IDLE, TAKE, WAIT_ROW, DIFFERENCE, AGE, DECIDE} && !scan_wait
+                   && candidate_reserved < 3'd4;
 
   assign row_request_valid = state == LOCK || (state == WRITE && job_write) || scan_issue;
   assign row_request_write = state == WRITE;
@@ -544,9 +573,21 @@ module sme_supervisor
     if (!rst_n) begin
       late_valid <= 1'b0;
     end else begin
-      late_valid <= peek_valid
-                 && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
-                  || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit));
+      late_valid <= late_next;
+    end
+  end
+
+  assign late_next = peek_valid
+                  && (peek_old || leg_timed_out(peek_state[0], peek_age[0], xfer_rdy_limit, response_limit)
+                   || leg_timed_out(peek_state[1], peek_age[1], xfer_rdy_limit, response_limit));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_reserved <= '0;
+    end else begin
+      candidate_reserved <= candidate_reserved + 3'(scan_issue && row_request_grant)
+                          - 3'(row_read_valid && row_read_peek && !row_read_busy)
+                          - 3'(peek_valid && !late_next) - 3'(candidate_pop && candidate_valid);
     end
   end
 
@@ -554,13 +595,10 @@ module sme_supervisor
     late_context <= peek_context;
   end
 
-  // The scan stops while a candidate waits, but up to three peeks are
-  // still on their way then, the compare stage included, because peeks
-  // are at least two cycles apart. Queue every late row they find, because
-  // the scan has passed those rows and would reach them again only a whole
-  // scan later.
+  // Queue every late row that a peek finds, because the scan has passed
+  // those rows and would reach them again only a whole scan later.
   assign candidate_push = late_valid;
-  assign candidate_pop = state == IDLE && !error_valid && abort_waiting == '0 && frame_waiting == '0;
+  assign candidate_pop = state == IDLE && !error_valid && abort_waiting == '0 && take_candidate;
 
   sme_sync_fifo #(
     .WIDTH (8),
