@@ -192,6 +192,7 @@ module sme_dispatch #(
   logic             bounce;
   logic             xfr_waited;
   logic             reload;
+  logic             hold_xfr;
   logic [3:0]       lane_lost;
   logic             abort_go;
   logic [1:0]       abort_pick;
@@ -279,7 +280,8 @@ module sme_dispatch #(
 
   // Hold one XFER_RDY and one COMMAND. A job behind the held one may be
   // sent back to the map instead of being taken.
-  assign xfr_ready = (!xfr_held && !reload) || bounce;
+  assign hold_xfr = xfr_valid && !xfr_held && (!reload || !slot_same);
+  assign xfr_ready = hold_xfr || bounce;
   assign cmf_ready = !cmf_held;
 
   always_ff @(posedge clk) begin
@@ -287,7 +289,7 @@ module sme_dispatch #(
       xfr_held <= 1'b0;
       cmf_held <= 1'b0;
     end else begin
-      if (xfr_valid && !xfr_held && !reload) begin
+      if (hold_xfr) begin
         xfr_held <= 1'b1;
       end else if (take_xfr || xfr_repark || (drop_valid && drop_context == xfr_held_context)) begin
         xfr_held <= 1'b0;
@@ -306,7 +308,7 @@ module sme_dispatch #(
 
   sme_clock_gate u_xfr_gate (
     .clk         (clk),
-    .enable      (xfr_valid && !xfr_held && !reload),
+    .enable      (hold_xfr),
     .test_enable (test_enable),
     .gated_clk   (xfr_held_clk)
   );
@@ -495,7 +497,9 @@ module sme_dispatch #(
   // held job has waited 64 cycles, so that the map can offer the next one.
   // The jobs for one busy lane keep their turn: when a job that waited for
   // its lane is taken, the map offers next the job after it, and the job
-  // that the intake took for the slot before that goes back.
+  // that the intake took for the slot before that goes back if it is for
+  // the same target. A job for another target is held instead, because it
+  // can be a new burst that the map offered ahead of the waiting ones.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xfr_stalled <= 1'b0;
@@ -525,7 +529,7 @@ module sme_dispatch #(
   assign slot_same = xfr_valid && xfr_target == xfr_held_target;
 
   assign xfr_wait_due = xfr_held && xfr_stalled && stall_wait == '1 && !xfr_choice && lane_free != '0;
-  assign bounce_due = (reload && xfr_valid) || (xfr_wait_due && slot_same);
+  assign bounce_due = slot_same && (reload || xfr_wait_due);
   assign xfr_repark_due = xfr_wait_due && xfr_valid && !slot_same;
   assign cmf_repark_due = cmf_held && cmf_stalled && !cmf_choice && lane_free != '0;
 
@@ -570,7 +574,7 @@ module sme_dispatch #(
       end
       if ((take_xfr && xfr_waited && (xfr_valid || dispatch_busy)) || (restart_valid && dispatch_busy)) begin
         reload <= 1'b1;
-      end else if (bounce) begin
+      end else if (bounce || hold_xfr) begin
         reload <= 1'b0;
       end
       restart_valid <= take_xfr && xfr_waited;

@@ -200,11 +200,14 @@ module sme_pending_map #(
   end
 
   // A last one's group with no entry after it is passed over until the
-  // next take, or a rescan after an entry was set again.
+  // next take, or a rescan after an entry was set again. The group choice
+  // lags a move of the last one by a cycle, so only a choice of the last
+  // one's own group marks it. A mark from the group before the move would
+  // pass over the entries after the new last one, an offered one included.
   always_ff @(posedge clk) begin
     if (!rst_n || take || rescan || offer) begin
       last_group_done <= 1'b0;
-    end else if (group_after && group_bits == '0) begin
+    end else if (group_after && group_pick == last_index[INDEX_BITS-1:4] && group_bits == '0) begin
       last_group_done <= 1'b1;
     end
   end
