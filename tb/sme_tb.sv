@@ -255,6 +255,7 @@ module sme_tb;
       return;
     end
     bc.completed = 1;
+    bc.completed_cycle = first_cycle;
     bc.result = c;
     completions++;
     last_progress_cycle = env.core_cycle;

@@ -298,7 +298,7 @@ module sme_tb_phy (
 
     if (prim_q.size() > 0)
       return prim_q.pop_front();
-    if (ack_q.size() > 0 && ack_due[0] <= now) begin
+    if (ack_q.size() > 0 && (ack_due[0] < 0 ? env.held_answer_ns : ack_due[0]) <= now) begin
       void'(ack_due.pop_front());
       awaiting_initiator--;
       return ack_q.pop_front();
@@ -489,12 +489,14 @@ module sme_tb_phy (
     if (answer == 2)
       ack_blocked = 1;
     if (!ack_blocked) begin
-      ack_q.push_back(prim(answer == 1 ? P_NAK : P_ACK));
-      ack_due.push_back($realtime + cfg.ack_delay_ns);
+      ack_q.push_back(prim(answer == 0 ? P_ACK : P_NAK));
+      ack_due.push_back(answer == 3 ? -1.0 : $realtime + cfg.ack_delay_ns);
 
-      // the ACK leaves no earlier than this core_clk cycle
+      // the ACK or NAK leaves no earlier than this core_clk cycle
       if (command != null && answer == 0)
         command.command_ack_cycle[leg] = env.core_cycle + longint'($floor(cfg.ack_delay_ns / env.core_period_ns));
+      if (command != null && answer == 1)
+        command.command_nak_cycle[leg] = env.core_cycle + longint'($floor(cfg.ack_delay_ns / env.core_period_ns));
       if (answer == 1)
         env.naks_sent[lane]++;
     end
@@ -624,6 +626,7 @@ module sme_tb_phy (
     // answer a BREAK in any state; one of its own still to go out counts as the answer
     if (is_prim(dw) && code == P_BREAK) begin
       env.log($sformatf("lane %0d: BREAK from the lane", lane));
+      env.lane_break_ns[lane] = $realtime;
       if (env.lane_break_error)
         env.error($sformatf("lane %0d sent BREAK, so one of its waits ran out", lane));
       if (break_due)

@@ -39,7 +39,8 @@ package sme_tb_pkg;
     FAULT_NAK_COMMAND,
     FAULT_NAK_DATA,
     FAULT_NO_ACK_COMMAND,
-    FAULT_NO_ACK_DATA
+    FAULT_NO_ACK_DATA,
+    FAULT_HOLD_LAST_DATA
   } fault_e;
 
   // One write as the firmware and the targets see it
@@ -51,6 +52,8 @@ package sme_tb_pkg;
     longint  leg_start_cycle[2] = '{-1, -1};
     longint  response_acked_cycle[2] = '{-1, -1};
     longint  command_ack_cycle[2] = '{-1, -1};
+    longint  command_nak_cycle[2] = '{-1, -1};
+    longint  completed_cycle = -1;
     bit      taken = 0;
     bit      completed = 0;
     bit      lost = 0;
@@ -342,6 +345,10 @@ package sme_tb_pkg;
     int           commands_acked = 0;
     real          last_command_ack_ns = 0.0;
 
+    // a held NAK goes out from this time, and the lane's last BREAK of its own
+    real          held_answer_ns = 1.0e18;
+    real          lane_break_ns[8] = '{default: -1.0};
+
     function new(int seed, string test);
       rand_gen = new(seed);
       this.test = test;
@@ -429,7 +436,7 @@ package sme_tb_pkg;
         f.payload.push_back(32'hA5C3_0F00 + 32'(i));
     endfunction
 
-    // Target side: a frame from the initiator arrived on a lane; returns 0 ACK, 1 NAK, 2 no answer
+    // Target side: a frame from the initiator arrived on a lane; returns 0 ACK, 1 NAK, 2 no answer, 3 held NAK
     function int target_receive(target_model t, int lane, ssp_frame f);
       target_cmd tc;
       bench_cmd c;
@@ -469,13 +476,13 @@ package sme_tb_pkg;
           tc.dead = 1;
         end
         note_check("transfer tag");
+        c.command_lane[leg] = lane;
         if (c.fault[leg] == FAULT_NAK_COMMAND) begin
           c.command_frame_failed[leg] = 1;
           return 1;
         end
         c.leg_start_cycle[leg] = core_cycle;
         c.command_received[leg] = 1;
-        c.command_lane[leg] = lane;
         tc = new();
         tc.cmd = c;
         tc.leg = leg;
@@ -579,6 +586,10 @@ package sme_tb_pkg;
             tc.ready_ns = $realtime + t.xfer_delay_ns;
           end
         end
+
+        // The target takes the last frame and goes on to its RESPONSE, but its NAK waits for held_answer_ns.
+        if (c.fault[leg] == FAULT_HOLD_LAST_DATA && tc.state == TC_RESPOND)
+          return 3;
         return 0;
       end
 
