@@ -3353,6 +3353,179 @@ module sme_tb;
       env.note_check("no DATA for a leg that ended");
   endtask
 
+  // Cycle in which the later of a write's two COMMAND frames was answered on the link, -1 while one is not
+  function automatic longint command_answer_cycle(bench_cmd c, bit nak);
+    longint latest = -1;
+    for (int leg = 0; leg < 2; leg++) begin
+      longint answered = nak ? c.command_nak_cycle[leg] : c.command_ack_cycle[leg];
+      if (answered < 0)
+        return -1;
+      if (answered > latest)
+        latest = answered;
+    end
+    return latest;
+  endfunction
+
+  // Offer writes of 4 bytes back to back, write i to targets t and 4 + t with t counting from first_target over
+  // targets, so that every lane that they use reports a status every few tens of core_clk cycles. Each write must
+  // complete within deadline_ticks of the later answer to its COMMAND frames, since a status that is lost leaves
+  // its leg waiting for good. Contexts are released only once every write is taken, because the drain of each
+  // release would otherwise space out the commands.
+  task automatic flood(input int count, input int first_target, input int targets, input bit nak,
+                       input int deadline_ticks, output bit passed);
+    bench_cmd writes[$];
+    logic [7:0] lanes = '0;
+    longint answered;
+    longint deadline;
+    longint last_deadline;
+    longint slowest = 0;
+    longint first_taken;
+    longint last_taken;
+    int open;
+    int late = 0;
+    int waited;
+    bit all_answered;
+    passed = 0;
+    for (int i = 0; i < count; i++) begin
+      int target = first_target + i % targets;
+      bench_cmd c = env.new_cmd(target, 4 + target, 4);
+      c.release_held = 1;
+      if (nak) begin
+        c.fault[0] = FAULT_NAK_COMMAND;
+        c.fault[1] = FAULT_NAK_COMMAND;
+        c.expect_status(0, ST_NAK);
+        c.expect_status(1, ST_NAK);
+      end
+      writes.push_back(c);
+      issue(c);
+    end
+    $display("%0t: %0d writes offered back to back to targets %0d to %0d on leg A and %0d to %0d on leg B, COMMAND frames %s",
+             $realtime, count, first_target, first_target + targets - 1, 4 + first_target,
+             3 + first_target + targets, nak ? "NAKed" : "ACKed");
+
+    // let firmware release contexts once every write is taken
+    for (waited = 0; (issue_q.size() > 0 || cmd_valid) && waited < 20000; waited += 10)
+      #10;
+    foreach (writes[k])
+      writes[k].release_held = 0;
+    if (issue_q.size() > 0 || cmd_valid) begin
+      env.error($sformatf("%0d of %0d writes not taken within 20 us", issue_q.size() + (cmd_valid ? 1 : 0), count));
+      return;
+    end
+    first_taken = writes[0].taken_cycle;
+    last_taken = writes[count - 1].taken_cycle;
+    $display("%0t: all taken, one every %0.1f core_clk cycles", $realtime,
+             real'(last_taken - first_taken) / real'(count - 1));
+
+    // wait for every completion, or until the last deadline has passed
+    for (waited = 0; waited < 20000; waited += 100) begin
+      #100;
+      open = 0;
+      all_answered = 1;
+      last_deadline = 0;
+      foreach (writes[k]) begin
+        answered = command_answer_cycle(writes[k], nak);
+        if (!writes[k].completed)
+          open++;
+        if (answered < 0)
+          all_answered = 0;
+        else if (answered + 1024 * deadline_ticks > last_deadline)
+          last_deadline = answered + 1024 * deadline_ticks;
+      end
+      if (open == 0 || all_answered && env.core_cycle > last_deadline)
+        break;
+    end
+
+    // each write completed in time, with the statuses that its legs were due
+    open = 0;
+    foreach (writes[k]) begin
+      bench_cmd c = writes[k];
+      answered = command_answer_cycle(c, nak);
+      for (int leg = 0; leg < 2; leg++)
+        if (c.command_lane[leg] >= 0)
+          lanes[c.command_lane[leg]] = 1'b1;
+      deadline = answered + 1024 * deadline_ticks;
+      if (answered < 0) begin
+        open++;
+        if (open <= 4)
+          env.error($sformatf("write %0d (context %0d): COMMAND frames answered on legs A %0d, B %0d", c.id,
+                              c.context_id, nak ? c.command_nak_cycle[0] >= 0 : c.command_ack_cycle[0] >= 0,
+                              nak ? c.command_nak_cycle[1] >= 0 : c.command_ack_cycle[1] >= 0));
+      end else if (!c.completed) begin
+        open++;
+        if (open <= 4)
+          env.error($sformatf("write %0d (context %0d, lanes %0d and %0d): no completion %0d ticks after its COMMAND frames were %s",
+                              c.id, c.context_id, c.command_lane[0], c.command_lane[1], deadline_ticks,
+                              nak ? "NAKed" : "ACKed"));
+      end else if (c.completed_cycle > deadline) begin
+        late++;
+        if (late <= 4)
+          env.error($sformatf("write %0d: completion %0d core_clk cycles after its COMMAND frames were answered, over %0d ticks",
+                              c.id, c.completed_cycle - answered, deadline_ticks));
+      end else if (c.completed_cycle - answered > slowest)
+        slowest = c.completed_cycle - answered;
+    end
+    if (open > 0 || late > 0) begin
+      env.error($sformatf("%0d of %0d writes without a completion and %0d late, %0d ticks after their COMMAND frames were answered",
+                          open, count, late, deadline_ticks));
+      return;
+    end
+    $display("%0t: %0d writes completed, the slowest %0d core_clk cycles after its COMMAND frames were answered",
+             $realtime, count, slowest);
+    env.note_check("completion within its deadline under a flood of statuses");
+
+    // the flood needs every lane of the target pairs
+    if ($countones(lanes) != 2 * targets) begin
+      env.error($sformatf("COMMAND frames on lanes %08b, not on %0d lanes", lanes, 2 * targets));
+      return;
+    end
+    $display("COMMAND frames on lanes %08b", lanes);
+    wait_all(20000);
+    expect_register(0, 8'h06, 32'h0000_0100, "contexts returned after the flood");
+    passed = 1;
+  endtask
+
+  task automatic test_status_flood();
+    string sets = "eight,four";
+    string names[$];
+    bit passed = 1;
+    void'($value$plusargs("flood_sets=%s", sets));
+    split_tests(sets, names);
+    $display("CHECK: COMMAND ACKs from all lanes at once, each leg then ended by an XFER_RDY timeout of one tick");
+    set_prompt_targets();
+    env.max_outstanding = 256;
+    for (int i = 0; i < 8; i++) begin
+      env.targets[i].leg = i < 4 ? 0 : 1;
+      env.targets[i].silent_xfer = 1;
+    end
+    set_timeouts(1, 256);
+
+    // A timeout of one tick ends the leg one to three ticks after the ACK is reported, and the report and the
+    // completion may take one more tick, as in every timeout check of the bench.
+    foreach (names[k]) begin
+      if (!passed)
+        break;
+      if (names[k] == "eight")
+        flood(200, 0, 4, 0, 4, passed);
+      else if (names[k] == "four")
+        flood(249, 2, 2, 0, 4, passed);
+      else
+        env.error($sformatf("unknown flood set %s", names[k]));
+    end
+  endtask
+
+  task automatic test_nak_flood();
+    bit passed;
+    $display("CHECK: COMMAND NAKs from all lanes at once, each failing its leg with NAK");
+    set_prompt_targets();
+    env.max_outstanding = 256;
+    for (int i = 0; i < 8; i++)
+      env.targets[i].leg = i < 4 ? 0 : 1;
+
+    // A NAK fails its leg at once, so a tick covers its report and the completion.
+    flood(200, 0, 4, 1, 1, passed);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3395,6 +3568,8 @@ module sme_tb;
       "busy_target_contexts": return 330000;
       "released_contexts": return 115000;
       "ended_waiting_burst": return 35000;
+      "status_flood":  return 40000;
+      "nak_flood":     return 20000;
       default:         return 400000;
     endcase
   endfunction
@@ -3541,6 +3716,8 @@ module sme_tb;
       "busy_target_contexts": test_busy_target_contexts();
       "released_contexts": test_released_contexts();
       "ended_waiting_burst": test_ended_waiting_burst();
+      "status_flood":     test_status_flood();
+      "nak_flood":        test_nak_flood();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
