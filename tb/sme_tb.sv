@@ -3526,6 +3526,120 @@ module sme_tb;
     flood(200, 0, 4, 1, 1, passed);
   endtask
 
+  // Write X ends by its RESPONSEs while the NAK of its leg B's last DATA frame is held. Write Y then takes X's
+  // context and its leg B asks for data on another lane. Only then does X's frame get its late status: a NAK when
+  // nak is set, otherwise the lane's ACK/NAK timeout. Y must send its data, complete GOOD and free its context.
+  task automatic late_frame_status(input bit nak, output bit passed);
+    bench_cmd ended;
+    bench_cmd next;
+    target_model target = env.targets[8];
+    real break_before;
+    int lane;
+    int waited;
+    logic [31:0] contexts;
+    passed = 0;
+    $display("%0t: CHECK: a late %s of an ended write's last DATA frame, with the next write in its context",
+             $realtime, nak ? "NAK" : "ACK_TIMEOUT");
+    env.held_answer_ns = 1.0e18;
+    target.data_lanes = '0;
+
+    // leg A ends at once with CHECK CONDITION, leg B sends its data and its RESPONSE
+    ended = env.new_cmd(0, 8, 1052);
+    ended.xfer_delay_ns[0] = 1.0e9;
+    ended.response_after_ns[0] = 200;
+    ended.fault[1] = FAULT_HOLD_LAST_DATA;
+    issue(ended);
+    wait_completed(ended, 10000);
+    if (!ended.completed)
+      return;
+    if ($countones(target.data_lanes) != 1) begin
+      env.error($sformatf("write %0d: leg B DATA on lanes %08b, not on one lane", ended.id, target.data_lanes));
+      return;
+    end
+    lane = $clog2(target.data_lanes);
+    break_before = env.lane_break_ns[lane];
+    $display("%0t: write %0d completed in context %0d, the NAK of its last DATA frame on lane %0d held", $realtime,
+             ended.id, ended.context_id, lane);
+
+    // write Y, whose context stays quarantined, if it is, until register 06 has been read
+    next = env.new_cmd(1, 9, 8192);
+    next.release_held = 1;
+    issue(next);
+
+    // hand X's frame its late status once Y's leg B has its XFER_RDY
+    for (waited = 0; waited < 5000; waited += 10) begin
+      #10;
+      if (env.lane_break_ns[lane] != break_before)
+        break;
+      if (nak && next.xfer_rdys_acked[1] > 0) begin
+        env.held_answer_ns = $realtime;
+        break;
+      end
+    end
+
+    // the late status must meet Y live in X's context
+    if (next.xfer_rdys_acked[1] == 0) begin
+      env.error($sformatf("write %0d: no leg B XFER_RDY before the late status of write %0d's frame", next.id,
+                          ended.id));
+      next.release_held = 0;
+      return;
+    end
+    if (next.context_id != ended.context_id) begin
+      env.error($sformatf("write %0d took context %0d, not context %0d of write %0d, which was the lowest free one",
+                          next.id, next.context_id, ended.context_id, ended.id));
+      next.release_held = 0;
+      return;
+    end
+    if ((env.lane_break_ns[lane] != break_before) != !nak) begin
+      env.error($sformatf("lane %0d: %s", lane, nak ? "ACK/NAK timeout before the held NAK went out" :
+                          "no ACK/NAK timeout within 5 us"));
+      next.release_held = 0;
+      return;
+    end
+    $display("%0t: write %0d in context %0d has its leg B XFER_RDY on lane %0d, write %0d's frame gets its %s",
+             $realtime, next.id, next.context_id, next.command_lane[1], ended.id, nak ? "NAK" : "ACK_TIMEOUT");
+
+    // Y completes GOOD with all its data, and its context is free
+    wait_completed(next, 20000);
+    next.release_held = 0;
+    if (!next.completed)
+      return;
+    if (!next.data_done[0] || !next.data_done[1])
+      env.error($sformatf("write %0d: data sent on legs A %0d, B %0d", next.id, next.data_done[0], next.data_done[1]));
+    #100;
+    ring_read(0, 8'h06, contexts);
+    if (contexts !== 32'h0000_0100)
+      env.error($sformatf("register 06 is %08h after write %0d completed, so context %0d was not freed", contexts,
+                          next.id, next.context_id));
+    else
+      env.note_check("context of the next write freed after a late status");
+    wait_all(20000);
+    $display("%0t: write %0d completed with leg statuses %0d and %0d", $realtime, next.id,
+             next.result.leg_status[0], next.result.leg_status[1]);
+    passed = 1;
+  endtask
+
+  task automatic test_late_ack_timeout();
+    ring_request timeouts[8];
+    bit passed;
+    $display("CHECK: a late status of an ended write's frame changes nothing for the next write in its context");
+    set_prompt_targets();
+    env.targets[0].scsi_status = 8'h02;
+
+    // connection timeout of 1,024 lane_clk cycles on every lane, leg timeouts of 40 ticks
+    for (int n = 0; n < 8; n++)
+      timeouts[n] = ring_post(n + 1, 8'h02, 1, 64);
+    foreach (timeouts[n]) begin
+      ring_wait(timeouts[n]);
+      if (!timeouts[n].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 02", n + 1));
+    end
+    set_timeouts(40, 40);
+    late_frame_status(0, passed);
+    if (passed)
+      late_frame_status(1, passed);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3570,6 +3684,7 @@ module sme_tb;
       "ended_waiting_burst": return 35000;
       "status_flood":  return 40000;
       "nak_flood":     return 20000;
+      "late_ack_timeout": return 40000;
       default:         return 400000;
     endcase
   endfunction
@@ -3718,6 +3833,7 @@ module sme_tb;
       "ended_waiting_burst": test_ended_waiting_burst();
       "status_flood":     test_status_flood();
       "nak_flood":        test_nak_flood();
+      "late_ack_timeout": test_late_ack_timeout();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
