@@ -3640,6 +3640,147 @@ module sme_tb;
       late_frame_status(1, passed);
   endtask
 
+  task automatic test_fresh_burst_kept();
+    localparam real BOUND_NS = 3000;
+    int queued_count = 250;
+    int queued_bytes = 64;
+    int late_count = 40;
+    int gap_ns = 300;
+    bench_cmd long_write;
+    bench_cmd queued[$];
+    bench_cmd late_writes[$];
+    bench_cmd everything[$];
+    ring_request idle_writes[2];
+    longint xfer_cycle[2];
+    longint data_cycle[2];
+    int waiting[2];
+    real delay_ns[2];
+    real longest_ns[2] = '{0.0, 0.0};
+    int busiest[2] = '{0, 0};
+    int frames_before;
+    int waited;
+    int w;
+    // Short waiting bursts make lane 4 take one every few hundred ns, and each take is a chance for the fault. Bursts
+    // of 1 KiB (+queued_bytes=1024) meet it far more rarely.
+    void'($value$plusargs("queued_writes=%d", queued_count));
+    void'($value$plusargs("queued_bytes=%d", queued_bytes));
+    void'($value$plusargs("late_writes=%d", late_count));
+    void'($value$plusargs("late_gap_ns=%d", gap_ns));
+    $display("CHECK: writes to free lanes start within %0.0f ns of their XFER_RDYs while bursts of %0d bytes wait for lanes 0 and 4",
+             BOUND_NS, queued_bytes);
+    set_prompt_targets();
+    env.axi_latency_min = 10;
+    env.max_outstanding = 256;
+    for (int i = 4; i < 8; i++)
+      env.targets[i].leg = 1;
+    foreach (env.targets[i]) begin
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].resp_delay_ns = 10;
+    end
+
+    // Targets 0 and 4 grant every write whole, in command order, once all their COMMANDs are ACKed.
+    env.targets[0].max_bursts = queued_count + 1;
+    env.targets[4].max_bursts = queued_count + 1;
+    env.targets[0].hold_xfer_commands = 2 * (queued_count + 1);
+    env.targets[4].hold_xfer_commands = 2 * (queued_count + 1);
+    set_timeouts(4000, 4000);
+
+    // Keep the connections of lanes 0 and 4 open between bursts, so that each lane takes the next waiting burst as
+    // soon as it has passed the last one on. Every take is a chance for the fault, where a burst for a free lane that
+    // is offered just then goes back among the waiting ones.
+    idle_writes[0] = ring_post(1, 8'h03, 1, 60000);
+    idle_writes[1] = ring_post(5, 8'h03, 1, 60000);
+    foreach (idle_writes[i]) begin
+      ring_wait(idle_writes[i]);
+      if (!idle_writes[i].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 03", 4 * i + 1));
+    end
+
+    // a 32 KiB write and the short writes, all to targets 0 and 4
+    long_write = env.new_cmd(0, 4, 32768);
+    issue(long_write);
+    for (int i = 0; i < queued_count; i++) begin
+      queued.push_back(env.new_cmd(0, 4, queued_bytes));
+      issue(queued[i]);
+    end
+
+    // wait for 100 bursts to wait on each leg
+    for (waited = 0; waited < 40000; waited += 100) begin
+      #100;
+      if (waiting_bursts(queued, 0) >= 100 && waiting_bursts(queued, 1) >= 100)
+        break;
+    end
+    if (waiting_bursts(queued, 0) < 100 || waiting_bursts(queued, 1) < 100) begin
+      env.error($sformatf("only %0d and %0d bursts wait on legs A and B 40 us after the first write",
+                          waiting_bursts(queued, 0), waiting_bursts(queued, 1)));
+      return;
+    end
+    $display("%0t: %0d and %0d bursts wait for lanes 0 and 4", $realtime, waiting_bursts(queued, 0),
+             waiting_bursts(queued, 1));
+    frames_before = env.targets[4].data_frames;
+
+    // 4 KiB writes to targets 1 to 3 and 5 to 7 in turn, each offered 100 ns to gap_ns after the previous one's
+    // DATA started, while ten or more bursts wait on each leg
+    for (w = 0; w < late_count && waiting_bursts(queued, 0) >= 10 && waiting_bursts(queued, 1) >= 10; w++) begin
+      late_writes.push_back(env.new_cmd(1 + w % 3, 5 + w % 3, 4096));
+      issue(late_writes[w]);
+      xfer_cycle = '{-1, -1};
+      data_cycle = '{-1, -1};
+      waiting = '{-1, -1};
+      for (waited = 0; waited < 20000 && (data_cycle[0] < 0 || data_cycle[1] < 0); waited += 10) begin
+        #10;
+        for (int leg = 0; leg < 2; leg++) begin
+          if (xfer_cycle[leg] < 0 && late_writes[w].xfer_rdys_acked[leg] > 0) begin
+            xfer_cycle[leg] = env.core_cycle;
+            waiting[leg] = waiting_bursts(queued, leg);
+          end
+          if (data_cycle[leg] < 0 && late_writes[w].bursts_with_data[leg] > 0)
+            data_cycle[leg] = env.core_cycle;
+        end
+      end
+      if (data_cycle[0] < 0 || data_cycle[1] < 0) begin
+        env.error($sformatf("write %0d: no XFER_RDY and DATA frame on both legs within 20 us", late_writes[w].id));
+        return;
+      end
+
+      // With nothing waiting, the first DATA frame reaches the target 1.0 to 1.2 us after the XFER_RDY's ACK. The
+      // waiting burst may hold the fresh one for 64 cycles, and staging is full of the waiting bursts' chunks, which
+      // free only as lanes 0 and 4 send them, and the fetch may serve other contexts first, so the bound allows
+      // 1.8 us more. A fresh burst sent back among the waiting ones loses a round of them.
+      for (int leg = 0; leg < 2; leg++) begin
+        delay_ns[leg] = (data_cycle[leg] - xfer_cycle[leg]) * env.core_period_ns;
+        if (delay_ns[leg] > longest_ns[leg]) begin
+          longest_ns[leg] = delay_ns[leg];
+          busiest[leg] = waiting[leg];
+        end
+        if (delay_ns[leg] > BOUND_NS)
+          env.error($sformatf("write %0d (context %0d): leg %s DATA %0.0f ns after its XFER_RDY, with %0d bursts waiting, not within %0.0f ns",
+                              late_writes[w].id, late_writes[w].context_id, leg ? "B" : "A", delay_ns[leg],
+                              waiting[leg], BOUND_NS));
+        else
+          env.note_check("burst to a free lane within its bound of its XFER_RDY");
+      end
+      $display("%0t: write %0d in context %0d, first DATA %0.0f and %0.0f ns after its XFER_RDYs, %0d and %0d bursts waiting",
+               $realtime, late_writes[w].id, late_writes[w].context_id, delay_ns[0], delay_ns[1], waiting[0],
+               waiting[1]);
+      #(env.rand_gen.range(100, gap_ns));
+    end
+    $display("%0t: %0d late writes, lane 4 took %0d bursts meanwhile", $realtime, w,
+             env.targets[4].data_frames - frames_before);
+    for (int leg = 0; leg < 2; leg++)
+      $display("leg %s: longest wait for a first DATA frame %0.0f ns, with %0d bursts waiting", leg ? "B" : "A",
+               longest_ns[leg], busiest[leg]);
+    if (w < 10)
+      env.error($sformatf("only %0d late writes while ten or more bursts waited on each leg", w));
+
+    // let the queued writes finish
+    everything = queued;
+    everything.push_front(long_write);
+    foreach (late_writes[k])
+      everything.push_back(late_writes[k]);
+    wait_sending(everything, 100000, "100 us after the last late write");
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3685,6 +3826,7 @@ module sme_tb;
       "status_flood":  return 40000;
       "nak_flood":     return 20000;
       "late_ack_timeout": return 40000;
+      "fresh_burst_kept": return 250000;
       default:         return 400000;
     endcase
   endfunction
@@ -3834,6 +3976,7 @@ module sme_tb;
       "status_flood":     test_status_flood();
       "nak_flood":        test_nak_flood();
       "late_ack_timeout": test_late_ack_timeout();
+      "fresh_burst_kept": test_fresh_burst_kept();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
