@@ -956,6 +956,7 @@ module sme_tb;
     $display("double fetches %0d", doubles);
     if (doubles == 0)
       env.error("both legs were blocked but no chunk was fetched twice");
+    check_double_reads(0, 0);
   endtask
 
   task automatic test_lost_target();
@@ -3140,6 +3141,8 @@ module sme_tb;
       env.targets[i].grant_interval_ns = 2010;
     end
     env.targets[1].lifo = 1;
+    env.axi_latency_min = 10;
+    set_timeouts(120, 120);
 
     // Keep each target's own OPENs on lanes 0 and 4. A target that opens on another lane while a burst waits for
     // staging there hands the next burst to that lane, and the waiting one can exhaust its OPEN retries.
