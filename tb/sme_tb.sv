@@ -3828,8 +3828,8 @@ module sme_tb;
       "ended_waiting_burst": return 35000;
       "status_flood":  return 40000;
       "nak_flood":     return 20000;
-      "late_ack_timeout": return 40000;
-      "fresh_burst_kept": return 250000;
+      "late_ack_timeout": return 25000;
+      "fresh_burst_kept": return 200000;
       default:         return 400000;
     endcase
   endfunction
