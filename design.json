@@ -217,18 +217,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,lost_link_burst",
-      "+test=rate12,dropped_marks",
-      "+test=rejects,connected_target",
+      "+test=workload,lost_link_burst,fresh_burst_kept",
+      "+test=rate12,dropped_marks,status_flood",
+      "+test=rejects,connected_target,busy_target_contexts",
       "+test=nak_timeout,target_table,parked_burst_groups",
       "+test=crossed,busy_target_intake,parked_burst_bound",
       "+test=lost_target",
       "+test=single_lane,busy_target_bursts,busy_target_queue",
       "+test=backpressure,held_xfer_rdys",
-      "+test=resets",
+      "+test=resets,released_contexts",
       "+test=axi_error,ended_leg,ended_waiting_burst",
-      "+test=late_response,long_frames",
-      "+test=burst_cut,credit_stall"
+      "+test=late_response,long_frames,late_ack_timeout",
+      "+test=burst_cut,credit_stall,nak_flood"
     ]
   },
   "spec": "doc/plan.rst",
