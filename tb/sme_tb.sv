@@ -255,6 +255,7 @@ module sme_tb;
       return;
     end
     bc.completed = 1;
+    bc.completed_cycle = first_cycle;
     bc.result = c;
     completions++;
     last_progress_cycle = env.core_cycle;
@@ -955,6 +956,7 @@ module sme_tb;
     $display("double fetches %0d", doubles);
     if (doubles == 0)
       env.error("both legs were blocked but no chunk was fetched twice");
+    check_double_reads(0, 0);
   endtask
 
   task automatic test_lost_target();
@@ -3139,6 +3141,8 @@ module sme_tb;
       env.targets[i].grant_interval_ns = 2010;
     end
     env.targets[1].lifo = 1;
+    env.axi_latency_min = 10;
+    set_timeouts(120, 120);
 
     // Keep each target's own OPENs on lanes 0 and 4. A target that opens on another lane while a burst waits for
     // staging there hands the next burst to that lane, and the waiting one can exhaust its OPEN retries.
@@ -3352,6 +3356,434 @@ module sme_tb;
       env.note_check("no DATA for a leg that ended");
   endtask
 
+  // Cycle in which the later of a write's two COMMAND frames was answered on the link, -1 while one is not
+  function automatic longint command_answer_cycle(bench_cmd c, bit nak);
+    longint latest = -1;
+    for (int leg = 0; leg < 2; leg++) begin
+      longint answered = nak ? c.command_nak_cycle[leg] : c.command_ack_cycle[leg];
+      if (answered < 0)
+        return -1;
+      if (answered > latest)
+        latest = answered;
+    end
+    return latest;
+  endfunction
+
+  // Offer writes of 4 bytes back to back, write i to targets t and 4 + t with t counting from first_target over
+  // targets, so that every lane that they use reports a status every few tens of core_clk cycles. Each write must
+  // complete within deadline_ticks of the later answer to its COMMAND frames, since a status that is lost leaves
+  // its leg waiting for good. Contexts are released only once every write is taken, because the drain of each
+  // release would otherwise space out the commands.
+  task automatic flood(input int count, input int first_target, input int targets, input bit nak,
+                       input int deadline_ticks, output bit passed);
+    bench_cmd writes[$];
+    logic [7:0] lanes = '0;
+    longint answered;
+    longint deadline;
+    longint last_deadline;
+    longint slowest = 0;
+    longint first_taken;
+    longint last_taken;
+    int open;
+    int late = 0;
+    int waited;
+    bit all_answered;
+    passed = 0;
+    for (int i = 0; i < count; i++) begin
+      int target = first_target + i % targets;
+      bench_cmd c = env.new_cmd(target, 4 + target, 4);
+      c.release_held = 1;
+      if (nak) begin
+        c.fault[0] = FAULT_NAK_COMMAND;
+        c.fault[1] = FAULT_NAK_COMMAND;
+        c.expect_status(0, ST_NAK);
+        c.expect_status(1, ST_NAK);
+      end
+      writes.push_back(c);
+      issue(c);
+    end
+    $display("%0t: %0d writes offered back to back to targets %0d to %0d on leg A and %0d to %0d on leg B, COMMAND frames %s",
+             $realtime, count, first_target, first_target + targets - 1, 4 + first_target,
+             3 + first_target + targets, nak ? "NAKed" : "ACKed");
+
+    // let firmware release contexts once every write is taken
+    for (waited = 0; (issue_q.size() > 0 || cmd_valid) && waited < 20000; waited += 10)
+      #10;
+    foreach (writes[k])
+      writes[k].release_held = 0;
+    if (issue_q.size() > 0 || cmd_valid) begin
+      env.error($sformatf("%0d of %0d writes not taken within 20 us", issue_q.size() + (cmd_valid ? 1 : 0), count));
+      return;
+    end
+    first_taken = writes[0].taken_cycle;
+    last_taken = writes[count - 1].taken_cycle;
+    $display("%0t: all taken, one every %0.1f core_clk cycles", $realtime,
+             real'(last_taken - first_taken) / real'(count - 1));
+
+    // wait for every completion, or until the last deadline has passed
+    for (waited = 0; waited < 20000; waited += 100) begin
+      #100;
+      open = 0;
+      all_answered = 1;
+      last_deadline = 0;
+      foreach (writes[k]) begin
+        answered = command_answer_cycle(writes[k], nak);
+        if (!writes[k].completed)
+          open++;
+        if (answered < 0)
+          all_answered = 0;
+        else if (answered + 1024 * deadline_ticks > last_deadline)
+          last_deadline = answered + 1024 * deadline_ticks;
+      end
+      if (open == 0 || all_answered && env.core_cycle > last_deadline)
+        break;
+    end
+
+    // each write completed in time, with the statuses that its legs were due
+    open = 0;
+    foreach (writes[k]) begin
+      bench_cmd c = writes[k];
+      answered = command_answer_cycle(c, nak);
+      for (int leg = 0; leg < 2; leg++)
+        if (c.command_lane[leg] >= 0)
+          lanes[c.command_lane[leg]] = 1'b1;
+      deadline = answered + 1024 * deadline_ticks;
+      if (answered < 0) begin
+        open++;
+        if (open <= 4)
+          env.error($sformatf("write %0d (context %0d): COMMAND frames answered on legs A %0d, B %0d", c.id,
+                              c.context_id, nak ? c.command_nak_cycle[0] >= 0 : c.command_ack_cycle[0] >= 0,
+                              nak ? c.command_nak_cycle[1] >= 0 : c.command_ack_cycle[1] >= 0));
+      end else if (!c.completed) begin
+        open++;
+        if (open <= 4)
+          env.error($sformatf("write %0d (context %0d, lanes %0d and %0d): no completion %0d ticks after its COMMAND frames were %s",
+                              c.id, c.context_id, c.command_lane[0], c.command_lane[1], deadline_ticks,
+                              nak ? "NAKed" : "ACKed"));
+      end else if (c.completed_cycle > deadline) begin
+        late++;
+        if (late <= 4)
+          env.error($sformatf("write %0d: completion %0d core_clk cycles after its COMMAND frames were answered, over %0d ticks",
+                              c.id, c.completed_cycle - answered, deadline_ticks));
+      end else if (c.completed_cycle - answered > slowest)
+        slowest = c.completed_cycle - answered;
+    end
+    if (open > 0 || late > 0) begin
+      env.error($sformatf("%0d of %0d writes without a completion and %0d late, %0d ticks after their COMMAND frames were answered",
+                          open, count, late, deadline_ticks));
+      return;
+    end
+    $display("%0t: %0d writes completed, the slowest %0d core_clk cycles after its COMMAND frames were answered",
+             $realtime, count, slowest);
+    env.note_check("completion within its deadline under a flood of statuses");
+
+    // the flood needs every lane of the target pairs
+    if ($countones(lanes) != 2 * targets) begin
+      env.error($sformatf("COMMAND frames on lanes %08b, not on %0d lanes", lanes, 2 * targets));
+      return;
+    end
+    $display("COMMAND frames on lanes %08b", lanes);
+    wait_all(20000);
+    expect_register(0, 8'h06, 32'h0000_0100, "contexts returned after the flood");
+    passed = 1;
+  endtask
+
+  task automatic test_status_flood();
+    string sets = "eight,four";
+    string names[$];
+    bit passed = 1;
+    void'($value$plusargs("flood_sets=%s", sets));
+    split_tests(sets, names);
+    $display("CHECK: COMMAND ACKs from all lanes at once, each leg then ended by an XFER_RDY timeout of one tick");
+    set_prompt_targets();
+    env.max_outstanding = 256;
+    for (int i = 0; i < 8; i++) begin
+      env.targets[i].leg = i < 4 ? 0 : 1;
+      env.targets[i].silent_xfer = 1;
+    end
+    set_timeouts(1, 256);
+
+    // A timeout of one tick ends the leg one to three ticks after the ACK is reported, and the report and the
+    // completion may take one more tick, as in every timeout check of the bench.
+    foreach (names[k]) begin
+      if (!passed)
+        break;
+      if (names[k] == "eight")
+        flood(200, 0, 4, 0, 4, passed);
+      else if (names[k] == "four")
+        flood(249, 2, 2, 0, 4, passed);
+      else
+        env.error($sformatf("unknown flood set %s", names[k]));
+    end
+  endtask
+
+  task automatic test_nak_flood();
+    bit passed;
+    $display("CHECK: COMMAND NAKs from all lanes at once, each failing its leg with NAK");
+    set_prompt_targets();
+    env.max_outstanding = 256;
+    for (int i = 0; i < 8; i++)
+      env.targets[i].leg = i < 4 ? 0 : 1;
+
+    // A NAK fails its leg at once, so a tick covers its report and the completion.
+    flood(200, 0, 4, 1, 1, passed);
+  endtask
+
+  // Write X ends by its RESPONSEs while the NAK of its leg B's last DATA frame is held. Write Y then takes X's
+  // context and its leg B asks for data on another lane. Only then does X's frame get its late status: a NAK when
+  // nak is set, otherwise the lane's ACK/NAK timeout. Y must send its data, complete GOOD and free its context.
+  task automatic late_frame_status(input bit nak, output bit passed);
+    bench_cmd ended;
+    bench_cmd next;
+    target_model target = env.targets[8];
+    real break_before;
+    int lane;
+    int waited;
+    logic [31:0] contexts;
+    passed = 0;
+    $display("%0t: CHECK: a late %s of an ended write's last DATA frame, with the next write in its context",
+             $realtime, nak ? "NAK" : "ACK_TIMEOUT");
+    env.held_answer_ns = 1.0e18;
+    target.data_lanes = '0;
+
+    // leg A ends at once with CHECK CONDITION, leg B sends its data and its RESPONSE
+    ended = env.new_cmd(0, 8, 1052);
+    ended.xfer_delay_ns[0] = 1.0e9;
+    ended.response_after_ns[0] = 200;
+    ended.fault[1] = FAULT_HOLD_LAST_DATA;
+    issue(ended);
+    wait_completed(ended, 10000);
+    if (!ended.completed)
+      return;
+    if ($countones(target.data_lanes) != 1) begin
+      env.error($sformatf("write %0d: leg B DATA on lanes %08b, not on one lane", ended.id, target.data_lanes));
+      return;
+    end
+    lane = $clog2(target.data_lanes);
+    break_before = env.lane_break_ns[lane];
+    $display("%0t: write %0d completed in context %0d, the NAK of its last DATA frame on lane %0d held", $realtime,
+             ended.id, ended.context_id, lane);
+
+    // write Y, whose context stays quarantined, if it is, until register 06 has been read
+    next = env.new_cmd(1, 9, 8192);
+    next.release_held = 1;
+    issue(next);
+
+    // hand X's frame its late status once Y's leg B has its XFER_RDY
+    for (waited = 0; waited < 5000; waited += 10) begin
+      #10;
+      if (env.lane_break_ns[lane] != break_before)
+        break;
+      if (nak && next.xfer_rdys_acked[1] > 0) begin
+        env.held_answer_ns = $realtime;
+        break;
+      end
+    end
+
+    // the late status must meet Y live in X's context
+    if (next.xfer_rdys_acked[1] == 0) begin
+      env.error($sformatf("write %0d: no leg B XFER_RDY before the late status of write %0d's frame", next.id,
+                          ended.id));
+      next.release_held = 0;
+      return;
+    end
+    if (next.context_id != ended.context_id) begin
+      env.error($sformatf("write %0d took context %0d, not context %0d of write %0d, which was the lowest free one",
+                          next.id, next.context_id, ended.context_id, ended.id));
+      next.release_held = 0;
+      return;
+    end
+    if ((env.lane_break_ns[lane] != break_before) != !nak) begin
+      env.error($sformatf("lane %0d: %s", lane, nak ? "ACK/NAK timeout before the held NAK went out" :
+                          "no ACK/NAK timeout within 5 us"));
+      next.release_held = 0;
+      return;
+    end
+    $display("%0t: write %0d in context %0d has its leg B XFER_RDY on lane %0d, write %0d's frame gets its %s",
+             $realtime, next.id, next.context_id, next.command_lane[1], ended.id, nak ? "NAK" : "ACK_TIMEOUT");
+
+    // Y completes GOOD with all its data, and its context is free
+    wait_completed(next, 20000);
+    next.release_held = 0;
+    if (!next.completed)
+      return;
+    if (!next.data_done[0] || !next.data_done[1])
+      env.error($sformatf("write %0d: data sent on legs A %0d, B %0d", next.id, next.data_done[0], next.data_done[1]));
+    #100;
+    ring_read(0, 8'h06, contexts);
+    if (contexts !== 32'h0000_0100)
+      env.error($sformatf("register 06 is %08h after write %0d completed, so context %0d was not freed", contexts,
+                          next.id, next.context_id));
+    else
+      env.note_check("context of the next write freed after a late status");
+    wait_all(20000);
+    $display("%0t: write %0d completed with leg statuses %0d and %0d", $realtime, next.id,
+             next.result.leg_status[0], next.result.leg_status[1]);
+    passed = 1;
+  endtask
+
+  task automatic test_late_ack_timeout();
+    ring_request timeouts[8];
+    bit passed;
+    $display("CHECK: a late status of an ended write's frame changes nothing for the next write in its context");
+    set_prompt_targets();
+    env.targets[0].scsi_status = 8'h02;
+
+    // connection timeout of 1,024 lane_clk cycles on every lane, leg timeouts of 40 ticks
+    for (int n = 0; n < 8; n++)
+      timeouts[n] = ring_post(n + 1, 8'h02, 1, 64);
+    foreach (timeouts[n]) begin
+      ring_wait(timeouts[n]);
+      if (!timeouts[n].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 02", n + 1));
+    end
+    set_timeouts(40, 40);
+    late_frame_status(0, passed);
+    if (passed)
+      late_frame_status(1, passed);
+  endtask
+
+  task automatic test_fresh_burst_kept();
+    localparam real BOUND_NS = 3000;
+    int queued_count = 250;
+    int queued_bytes = 64;
+    int late_count = 40;
+    int gap_ns = 300;
+    bench_cmd long_write;
+    bench_cmd queued[$];
+    bench_cmd late_writes[$];
+    bench_cmd everything[$];
+    ring_request idle_writes[2];
+    longint xfer_cycle[2];
+    longint data_cycle[2];
+    int waiting[2];
+    real delay_ns[2];
+    real longest_ns[2] = '{0.0, 0.0};
+    int busiest[2] = '{0, 0};
+    int frames_before;
+    int waited;
+    int w;
+    // Short waiting bursts make lane 4 take one every few hundred ns, and each take is a chance for the fault. Bursts
+    // of 1 KiB (+queued_bytes=1024) meet it far more rarely.
+    void'($value$plusargs("queued_writes=%d", queued_count));
+    void'($value$plusargs("queued_bytes=%d", queued_bytes));
+    void'($value$plusargs("late_writes=%d", late_count));
+    void'($value$plusargs("late_gap_ns=%d", gap_ns));
+    $display("CHECK: writes to free lanes start within %0.0f ns of their XFER_RDYs while bursts of %0d bytes wait for lanes 0 and 4",
+             BOUND_NS, queued_bytes);
+    set_prompt_targets();
+    env.axi_latency_min = 10;
+    env.max_outstanding = 256;
+    for (int i = 4; i < 8; i++)
+      env.targets[i].leg = 1;
+    foreach (env.targets[i]) begin
+      env.targets[i].xfer_delay_ns = 10;
+      env.targets[i].resp_delay_ns = 10;
+    end
+
+    // Targets 0 and 4 grant every write whole, in command order, once all their COMMANDs are ACKed.
+    env.targets[0].max_bursts = queued_count + 1;
+    env.targets[4].max_bursts = queued_count + 1;
+    env.targets[0].hold_xfer_commands = 2 * (queued_count + 1);
+    env.targets[4].hold_xfer_commands = 2 * (queued_count + 1);
+    set_timeouts(4000, 4000);
+
+    // Keep the connections of lanes 0 and 4 open between bursts, so that each lane takes the next waiting burst as
+    // soon as it has passed the last one on. Every take is a chance for the fault, where a burst for a free lane that
+    // is offered just then goes back among the waiting ones.
+    idle_writes[0] = ring_post(1, 8'h03, 1, 60000);
+    idle_writes[1] = ring_post(5, 8'h03, 1, 60000);
+    foreach (idle_writes[i]) begin
+      ring_wait(idle_writes[i]);
+      if (!idle_writes[i].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 03", 4 * i + 1));
+    end
+
+    // a 32 KiB write and the short writes, all to targets 0 and 4
+    long_write = env.new_cmd(0, 4, 32768);
+    issue(long_write);
+    for (int i = 0; i < queued_count; i++) begin
+      queued.push_back(env.new_cmd(0, 4, queued_bytes));
+      issue(queued[i]);
+    end
+
+    // wait for 100 bursts to wait on each leg
+    for (waited = 0; waited < 40000; waited += 100) begin
+      #100;
+      if (waiting_bursts(queued, 0) >= 100 && waiting_bursts(queued, 1) >= 100)
+        break;
+    end
+    if (waiting_bursts(queued, 0) < 100 || waiting_bursts(queued, 1) < 100) begin
+      env.error($sformatf("only %0d and %0d bursts wait on legs A and B 40 us after the first write",
+                          waiting_bursts(queued, 0), waiting_bursts(queued, 1)));
+      return;
+    end
+    $display("%0t: %0d and %0d bursts wait for lanes 0 and 4", $realtime, waiting_bursts(queued, 0),
+             waiting_bursts(queued, 1));
+    frames_before = env.targets[4].data_frames;
+
+    // 4 KiB writes to targets 1 to 3 and 5 to 7 in turn, each offered 100 ns to gap_ns after the previous one's
+    // DATA started, while ten or more bursts wait on each leg
+    for (w = 0; w < late_count && waiting_bursts(queued, 0) >= 10 && waiting_bursts(queued, 1) >= 10; w++) begin
+      late_writes.push_back(env.new_cmd(1 + w % 3, 5 + w % 3, 4096));
+      issue(late_writes[w]);
+      xfer_cycle = '{-1, -1};
+      data_cycle = '{-1, -1};
+      waiting = '{-1, -1};
+      for (waited = 0; waited < 20000 && (data_cycle[0] < 0 || data_cycle[1] < 0); waited += 10) begin
+        #10;
+        for (int leg = 0; leg < 2; leg++) begin
+          if (xfer_cycle[leg] < 0 && late_writes[w].xfer_rdys_acked[leg] > 0) begin
+            xfer_cycle[leg] = env.core_cycle;
+            waiting[leg] = waiting_bursts(queued, leg);
+          end
+          if (data_cycle[leg] < 0 && late_writes[w].bursts_with_data[leg] > 0)
+            data_cycle[leg] = env.core_cycle;
+        end
+      end
+      if (data_cycle[0] < 0 || data_cycle[1] < 0) begin
+        env.error($sformatf("write %0d: no XFER_RDY and DATA frame on both legs within 20 us", late_writes[w].id));
+        return;
+      end
+
+      // With nothing waiting, the first DATA frame reaches the target 1.0 to 1.2 us after the XFER_RDY's ACK. The
+      // waiting burst may hold the fresh one for 64 cycles, and staging is full of the waiting bursts' chunks, which
+      // free only as lanes 0 and 4 send them, and the fetch may serve other contexts first, so the bound allows
+      // 1.8 us more. A fresh burst sent back among the waiting ones loses a round of them.
+      for (int leg = 0; leg < 2; leg++) begin
+        delay_ns[leg] = (data_cycle[leg] - xfer_cycle[leg]) * env.core_period_ns;
+        if (delay_ns[leg] > longest_ns[leg]) begin
+          longest_ns[leg] = delay_ns[leg];
+          busiest[leg] = waiting[leg];
+        end
+        if (delay_ns[leg] > BOUND_NS)
+          env.error($sformatf("write %0d (context %0d): leg %s DATA %0.0f ns after its XFER_RDY, with %0d bursts waiting, not within %0.0f ns",
+                              late_writes[w].id, late_writes[w].context_id, leg ? "B" : "A", delay_ns[leg],
+                              waiting[leg], BOUND_NS));
+        else
+          env.note_check("burst to a free lane within its bound of its XFER_RDY");
+      end
+      $display("%0t: write %0d in context %0d, first DATA %0.0f and %0.0f ns after its XFER_RDYs, %0d and %0d bursts waiting",
+               $realtime, late_writes[w].id, late_writes[w].context_id, delay_ns[0], delay_ns[1], waiting[0],
+               waiting[1]);
+      #(env.rand_gen.range(100, gap_ns));
+    end
+    $display("%0t: %0d late writes, lane 4 took %0d bursts meanwhile", $realtime, w,
+             env.targets[4].data_frames - frames_before);
+    for (int leg = 0; leg < 2; leg++)
+      $display("leg %s: longest wait for a first DATA frame %0.0f ns, with %0d bursts waiting", leg ? "B" : "A",
+               longest_ns[leg], busiest[leg]);
+    if (w < 10)
+      env.error($sformatf("only %0d late writes while ten or more bursts waited on each leg", w));
+
+    // let the queued writes finish
+    everything = queued;
+    everything.push_front(long_write);
+    foreach (late_writes[k])
+      everything.push_back(late_writes[k]);
+    wait_sending(everything, 100000, "100 us after the last late write");
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3394,6 +3826,10 @@ module sme_tb;
       "busy_target_contexts": return 330000;
       "released_contexts": return 115000;
       "ended_waiting_burst": return 35000;
+      "status_flood":  return 40000;
+      "nak_flood":     return 20000;
+      "late_ack_timeout": return 25000;
+      "fresh_burst_kept": return 200000;
       default:         return 400000;
     endcase
   endfunction
@@ -3540,6 +3976,10 @@ module sme_tb;
       "busy_target_contexts": test_busy_target_contexts();
       "released_contexts": test_released_contexts();
       "ended_waiting_burst": test_ended_waiting_burst();
+      "status_flood":     test_status_flood();
+      "nak_flood":        test_nak_flood();
+      "late_ack_timeout": test_late_ack_timeout();
+      "fresh_burst_kept": test_fresh_burst_kept();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
