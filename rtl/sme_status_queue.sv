@@ -24,7 +24,7 @@ module sme_status_queue
   input  logic [2:0] status_code,
   input  logic       status_command,
   input  logic [7:0] status_context,
-  input  logic [1:0] now_low,
+  input  logic [2:0] now_low,
 
   // room for the next frame's run
   output logic       credit,
@@ -34,7 +34,7 @@ module sme_status_queue
   output logic [2:0] code,
   output logic       command,
   output logic [7:0] context_index,
-  output logic [1:0] tick,
+  output logic [2:0] tick,
   input  logic       pop
 );
 
@@ -54,7 +54,7 @@ module sme_status_queue
   logic [DEPTH-1:0]                 entry_stale;
   logic [DEPTH-1:0]                 entry_coded;
   logic [DEPTH-1:0][2:0]            entry_code;
-  logic [DEPTH-1:0][1:0]            entry_tick;
+  logic [DEPTH-1:0][2:0]            entry_tick;
 
   // tail takes new runs, report follows the statuses, supervise the pops
   logic [POINTER_BITS-1:0] tail;
@@ -186,7 +186,7 @@ module sme_status_queue
     logic                  run_command;
     logic [COUNT_BITS-1:0] run_count;
     logic [2:0]            run_code;
-    logic [1:0]            run_tick;
+    logic [2:0]            run_tick;
     logic                  run_stale;
     logic                  run_coded;
 

@@ -82,7 +82,7 @@ module sme_supervisor
   logic [LANES-1:0]       frame_valid;
   logic [LANES-1:0]       frame_pop;
   logic [LANES-1:0][11:0] frame_entry;
-  logic [LANES-1:0][1:0]  frame_tick;
+  logic [LANES-1:0][2:0]  frame_tick;
   logic [LANES-1:0]       frame_grant;
   logic                   frame_take;
   logic [LANES-1:0]       frame_choice;
@@ -93,8 +93,8 @@ module sme_supervisor
   logic [1:0] abort_waiting;
   logic [1:0] abort_take;
   logic       job_stale;
-  logic [1:0] job_tick;
-  logic [1:0] timeout_run;
+  logic [2:0] job_tick;
+  logic [2:0] timeout_run;
   logic       take_candidate;
 
   logic       error_push;
@@ -220,7 +220,7 @@ module sme_supervisor
       .status_code      (txs_data[lane][11:9]),
       .status_command   (txs_data[lane][8]),
       .status_context   (txs_data[lane][7:0]),
-      .now_low          (now_tick[1:0]),
+      .now_low          (now_tick[2:0]),
       .credit           (status_credit[lane]),
       .valid            (frame_valid[lane]),
       .code             (frame_entry[lane][11:9]),
@@ -267,26 +267,26 @@ module sme_supervisor
   );
 
   // Choose the next job: read errors, then lost lanes' jobs, then timeouts,
-  // then frame statuses, with a frame status after every third timeout
+  // then frame statuses, with a frame status after every seventh timeout
   // while both wait. The lane is chosen a cycle before its entry is taken,
   // which keeps the arbiter and the queue read in separate cycles.
   assign abort_waiting = abort_valid & ~abort_taken;
   assign abort_take[0] = state == IDLE && !error_valid && abort_waiting[0];
   assign abort_take[1] = state == IDLE && !error_valid && !abort_waiting[0] && abort_waiting[1];
-  assign take_candidate = candidate_valid && (frame_waiting == '0 || timeout_run != 2'd3);
+  assign take_candidate = candidate_valid && (frame_waiting == '0 || timeout_run != 3'd7);
   assign error_pop = state == IDLE && error_valid;
   assign frame_take = state == IDLE && !error_valid && abort_waiting == '0 && !take_candidate;
   assign frame_pop = (state == TAKE) ? frame_choice & frame_valid : '0;
 
   // Timeouts go first, because a status keeps the tick at which it
   // arrived and a timeout does not. The frame statuses still get every
-  // fourth job, which bounds their wait.
+  // eighth job, which bounds their wait.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timeout_run <= '0;
     end else if (frame_pop != '0) begin
       timeout_run <= '0;
-    end else if (candidate_pop && candidate_valid && timeout_run != 2'd3) begin
+    end else if (candidate_pop && candidate_valid && timeout_run != 3'd7) begin
       timeout_run <= timeout_run + 1'b1;
     end
   end
@@ -439,8 +439,8 @@ module sme_supervisor
 
   // Fail the legs that the job names. A COMMAND ACK starts the XFER_RDY
   // timeout from the tick in which its status arrived, which the queue
-  // keeps in two bits: a status waits for far less than four ticks, behind
-  // at most eight entries of each lane and the timeouts between them.
+  // keeps in three bits: a status waits behind at most 63 others and seven
+  // timeouts before each, well under eight ticks.
   always_comb begin
     job_new_row = job_row;
     job_new_row.old_context = job_row.old_context || (job_kind == JOB_TIMEOUT && job_busy && job_old);
@@ -485,7 +485,7 @@ module sme_supervisor
       end
       if (job_restart[leg]) begin
         job_new_row.legs[leg].state = LEG_WAIT_XFER_RDY;
-        job_new_row.legs[leg].start_tick = now_tick - 16'(2'(now_tick[1:0] - job_tick));
+        job_new_row.legs[leg].start_tick = now_tick - 16'(3'(now_tick[2:0] - job_tick));
       end
     end
   end
