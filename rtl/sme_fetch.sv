@@ -63,7 +63,6 @@ module sme_fetch
 );
 
   localparam int ENTRIES = 32;
-  localparam int RECORDS = 4;
   localparam int BEAT_SLOTS = 3;
   localparam int CHUNK_BEATS = 32;
 
@@ -100,7 +99,8 @@ module sme_fetch
   logic [ENTRIES-1:0]           releasable;
   logic [ENTRIES-1:0]           entry_dropped;
   logic [7:0]                   stamp_counter;
-  logic [255:0]                 one_leg_dead;
+  logic [255:0]                 context_released;
+  logic [255:0]                 context_leg;
   logic [1:0]                   request_dead;
   logic [1:0]                   drop_now;
 
@@ -144,15 +144,18 @@ module sme_fetch
   logic                         allocate;
   logic                         queue_full;
 
-  // released ranges
-  logic [RECORDS-1:0]           record_valid;
-  logic [RECORDS-1:0][7:0]      record_context;
-  logic [RECORDS-1:0]           record_leg;
-  logic [RECORDS-1:0][13:0]     record_limit;
-  logic [RECORDS-1:0]           record_hit;
-  logic [RECORDS-1:0]           refetch_record;
+  // context marks and second reads
   logic                         refetch;
-  logic [RECORDS-1:0]           record_done;
+  logic [ENTRIES-1:0]           leading_dead;
+  logic                         caught_up;
+  logic [7:0]                   caught_up_context;
+  logic                         caught_up_dead;
+  logic                         mark_write;
+  logic [7:0]                   mark_context;
+  logic                         mark_released;
+  logic                         mark_leg;
+  logic                         drop_keeps;
+  logic [1:0]                   queue_refetch;
 
   // release engine
   typedef enum logic [1:0] {
@@ -176,14 +179,9 @@ module sme_fetch
   logic [7:0]                   release_age;
   logic                         release_want;
   logic                         release_ok;
-  logic [RECORDS-1:0]           release_match;
-  logic                         release_room;
-  logic [1:0]                   release_slot;
-  logic [13:0]                  release_chunk;
   logic [7:0]                   release_context;
   logic                         release_lagging;
   logic                         release_free;
-  logic                         release_untracked;
 
   // fetch queue
   logic [1:0][4:0]              queue_entry;
@@ -365,8 +363,6 @@ module sme_fetch
     end
   end
 
-  assign double_fetch = (allocate && refetch) || release_untracked;
-
   // lookup sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,7 +409,7 @@ module sme_fetch
   end
 
   // Take the request in the idle cycle, and work out the match, the read
-  // and the released range in the next one.
+  // and whether it is a second read in the next one.
   always_ff @(posedge clk) begin
     if (lookup_state == LOOKUP_IDLE) begin
       request_context <= lookup_context_q[pick_leg];
@@ -432,21 +428,11 @@ module sme_fetch
       match_q[e] <= used[e] && !dead[e][lookup_leg] && entry_context[e] == request_context && entry_chunk[e] == request_chunk;
     end
     free_first_q <= free_first;
-    request_dead <= (one_leg_dead[request_context] ? {!lookup_leg, lookup_leg} : 2'b00) | drop_now;
-    for (int r = 0; r < RECORDS; r++) begin
-      refetch_record[r] <= record_hit[r] && request_chunk < record_limit[r];
-      record_done[r] <= record_hit[r] && request_chunk + 14'd1 >= record_limit[r];
-    end
+    request_dead <= (!context_released[request_context] && context_leg[request_context] ? {!lookup_leg, lookup_leg} : 2'b00) | drop_now;
+    refetch <= context_released[request_context] && context_leg[request_context] == lookup_leg;
   end
 
   assign bytes_left = request_byte_count - {request_chunk, 10'd0};
-  assign refetch = |refetch_record;
-
-  always_comb begin
-    for (int r = 0; r < RECORDS; r++) begin
-      record_hit[r] = record_valid[r] && record_context[r] == request_context && record_leg[r] == lookup_leg;
-    end
-  end
 
   // Scan the entries for the oldest one that only its owner has copied,
   // one entry a cycle through three registered steps.
@@ -512,58 +498,74 @@ module sme_fetch
   always_ff @(posedge clk) begin
     release_ok <= releasable[release_entry];
     release_context <= entry_context[release_entry];
-    release_chunk <= entry_chunk[release_entry];
     release_lagging <= !owner[release_entry];
-    release_room <= !(&record_valid);
-    release_slot <= '0;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      release_match[r] <= record_valid[r] && record_context[r] == entry_context[release_entry] && record_leg[r] == !owner[release_entry];
-      if (!record_valid[r]) begin
-        release_slot <= 2'(r);
-      end
+  end
+
+  // A release waits for a cycle without a drop, so that the context marks
+  // need only one write.
+  assign release_free = release_state == RELEASE_COMMIT && release_ok && !drop_valid;
+
+  // The lagging leg has caught up with its released chunks when it hits an
+  // entry that the other leg fetched. Its mark is cleared a cycle later.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      leading_dead[e] = dead[e][!lookup_leg];
     end
   end
 
-  // A full range table never stops a release. The entry is then released
-  // untracked and its second read is counted at once, and the refetched
-  // entry waits for the leading leg to end instead of for its copy.
-  assign release_free = release_state == RELEASE_COMMIT && release_ok;
-  assign release_untracked = release_free && !(|release_match) && !release_room;
-
-  // Keep the released range of each context so that its refetch can be
-  // counted, and set the leading leg's copied flag on the new entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_valid <= '0;
+      caught_up <= 1'b0;
     end else begin
-      for (int r = 0; r < RECORDS; r++) begin
-        if (drop_valid && record_context[r] == drop_context && drop_legs[record_leg[r]]) begin
-          record_valid[r] <= 1'b0;
-        end else if (allocate && refetch_record[r] && record_done[r]) begin
-          record_valid[r] <= 1'b0;
-        end else if (release_free && release_match[r] && release_chunk >= record_limit[r]) begin
-          record_limit[r] <= release_chunk + 14'd1;
-        end else if (release_free && !(|release_match) && release_room && release_slot == 2'(r)) begin
-          record_valid[r] <= 1'b1;
-          record_context[r] <= release_context;
-          record_leg[r] <= release_lagging;
-          record_limit[r] <= release_chunk + 14'd1;
-        end
-      end
+      caught_up <= commit_ok && refetch && |(match_q & (owner ^ {ENTRIES{lookup_leg}}));
     end
   end
 
-  // A leg dropped alone stays dead for its context, so that entries
-  // fetched later for the other leg do not wait for it. One bit for each
-  // context is enough, because a leg that has been dropped makes no further
-  // lookups for the context, so the dead leg is the one not looking up.
-  // Every context ends with a drop of both legs, which clears its bit
-  // before the context can be used again.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      one_leg_dead <= '0;
-    end else if (drop_valid) begin
-      one_leg_dead[drop_context] <= drop_legs != 2'b11;
+    caught_up_context <= request_context;
+    caught_up_dead <= |(match_q & leading_dead);
+  end
+
+  // leading leg dropped alone
+  assign drop_keeps = drop_legs != 2'b11 && context_released[drop_context] && context_leg[drop_context] != drop_legs[1];
+
+  // choose the mark write
+  always_comb begin
+    if (drop_valid) begin
+      mark_write = 1'b1;
+      mark_context = drop_context;
+      mark_released = drop_keeps;
+      mark_leg = drop_keeps ? !drop_legs[1] : drop_legs != 2'b11;
+    end else begin
+      mark_write = release_free || caught_up;
+      mark_context = release_free ? release_context : caught_up_context;
+      mark_released = release_free;
+      mark_leg = release_free ? release_lagging : caught_up_dead;
+    end
+  end
+
+  // Each context holds one of four marks: none, one leg dropped alone, or
+  // released chunks for leg 0 or leg 1 to read again. While its mark
+  // stands, the lagging leg's misses are second reads, and they are marked
+  // copied for the other leg, which frees them as a dead leg would, so a
+  // drop of the leading leg alone leaves the mark. A leg dropped alone makes
+  // no further lookups for its context, so the dead leg is the one not
+  // looking up. Every context ends with a drop of both legs, which clears
+  // its mark before the context can be used again. Each mark loads on its
+  // own gated clock, which also takes the reset.
+  for (genvar c = 0; c < 256; c++) begin : g_mark
+    logic mark_clk;
+
+    sme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (mark_write && mark_context == 8'(c))),
+      .test_enable (test_enable),
+      .gated_clk   (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      context_released[c] <= rst_n && mark_released;
+      context_leg[c] <= rst_n && mark_leg;
     end
   end
 
@@ -661,6 +663,7 @@ module sme_fetch
 
     always_ff @(posedge queue_clk) begin
       queue_entry[q] <= free_entry;
+      queue_refetch[q] <= refetch;
       queue_address[q] <= request_address;
       queue_beats[q] <= request_beats;
       queue_split[q] <= request_split;
@@ -706,6 +709,15 @@ module sme_fetch
               && outstanding <= 9'(MAX_OUTSTANDING_BEATS - CHUNK_BEATS);
 
   assign axi_arid = '0;
+
+  // Count a second read as its first burst is issued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      double_fetch <= 1'b0;
+    end else begin
+      double_fetch <= issue && !queue_second && queue_refetch[queue_head];
+    end
+  end
 
   // An address already offered stays offered through a core reset alone,
   // because AXI does not allow it to be withdrawn. Its beats are counted.
