@@ -62,21 +62,25 @@ module sme_feeder
   logic              word_last;
   logic              payload_pop;
   logic              pop;
-  logic [8:0]        first_dword;
-  logic [8:0]        last_dword;
   logic              frame_command;
+  logic              frame_loaded;
 
   assign load = !txf_valid || txf_ready;
   assign payload_dwords = send_command ? 9'd2 : 9'(send_length[10:2]);
 
-  // Start the next frame once the last word of this one is taken, so that
-  // the end of each frame is reported before the next start.
-  assign send_start = !active && send_valid && !(txf_valid && txf_eof && !txf_ready);
-  assign send_end = txf_valid && txf_ready && txf_eof;
+  // Report the end of a frame from a register, in the cycle after its last
+  // word is taken, and start the next frame once that word has left. The
+  // dispatcher's frame fields follow send_end, so txf_ready, which comes
+  // from the boundary slice, then reaches no register through them.
+  assign send_start = !active && send_valid && !(txf_valid && txf_eof);
 
-  // 64-bit reads that cover the payload
-  assign first_dword = {1'b0, send_offset[9:2]};
-  assign last_dword = first_dword + payload_dwords - 9'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_end <= 1'b0;
+    end else begin
+      send_end <= txf_valid && txf_ready && txf_eof;
+    end
+  end
 
   // next word of the frame
   always_comb begin
@@ -191,14 +195,25 @@ module sme_feeder
     .rdata (read_data)
   );
 
+  // Count the 64-bit reads that cover the payload in the cycle after the
+  // start, from the held length and the first dword's place in its word, so
+  // that the count takes no dispatcher field. No read is due that early.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_loaded <= 1'b0;
+    end else begin
+      frame_loaded <= send_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_left <= '0;
       read_valid <= 1'b0;
       fifo_full <= 1'b0;
     end else begin
-      if (send_start) begin
-        reads_left <= send_command ? 8'd0 : 8'((last_dword >> 1) - (first_dword >> 1) + 9'd1);
+      if (frame_loaded) begin
+        reads_left <= frame_command ? 8'd0 : 8'((10'(payload_left) + 10'(head_upper) + 10'd1) >> 1);
       end else if (read_issue) begin
         reads_left <= reads_left - 8'd1;
       end
