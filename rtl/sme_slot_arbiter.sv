@@ -31,7 +31,6 @@ module sme_slot_arbiter #(
   logic [SLOTS-1:0][9:0]      address_q;
   logic [SLOTS-1:0]           last_q;
   logic [SLOTS-1:0]           epoch_q;
-  logic [SLOTS-1:0]           request;
   logic [SLOTS-1:0]           priority_mask_q;
   logic [SLOTS-1:0]           upper_request;
   logic [SLOTS-1:0]           upper_grant;
@@ -68,13 +67,15 @@ module sme_slot_arbiter #(
     end
   end
 
-  // register requests
+  // Register requests, less those of a lane granted in this cycle, whose
+  // requests are stale by the next one. Masking them here rather than after
+  // the register keeps grant_q out of the grant and its address mux.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        request_q[slot] <= slot_request[slot] && lane_open[slot/2];
+        request_q[slot] <= slot_request[slot] && lane_open[slot/2] && !(grant[slot] || grant[slot ^ 1]);
       end
     end
   end
@@ -89,23 +90,16 @@ module sme_slot_arbiter #(
     epoch_q <= slot_epoch;
   end
 
-  // The registered request of a lane granted last cycle is stale, so mask it.
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      request[slot] = request_q[slot] && !lane_granted[slot/2];
-    end
-  end
-
   // round robin from the slot after the last grant
   always_comb begin
-    upper_request = request & priority_mask_q;
+    upper_request = request_q & priority_mask_q;
     upper_any = 1'b0;
     lower_any = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       upper_grant[slot] = upper_request[slot] && !upper_any;
-      lower_grant[slot] = request[slot] && !lower_any;
+      lower_grant[slot] = request_q[slot] && !lower_any;
       upper_any = upper_any | upper_request[slot];
-      lower_any = lower_any | request[slot];
+      lower_any = lower_any | request_q[slot];
     end
     grant = upper_any ? upper_grant : lower_grant;
   end
@@ -139,11 +133,11 @@ module sme_slot_arbiter #(
       grant_q <= '0;
       read_valid <= 1'b0;
     end else begin
-      if (|request) begin
+      if (|request_q) begin
         priority_mask_q <= next_mask;
       end
       grant_q <= grant;
-      read_valid <= |request;
+      read_valid <= |request_q;
     end
   end
 
