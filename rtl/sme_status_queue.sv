@@ -29,7 +29,9 @@ module sme_status_queue
   // room for the next frame's run
   output logic       credit,
 
-  // first status of a run that the supervisor must act on
+  // First status of a run that the supervisor must act on, registered. The
+  // entry shown is that of the cycle before, and a pop takes the entry that
+  // the queue holds then.
   output logic       valid,
   output logic [2:0] code,
   output logic       command,
@@ -85,6 +87,8 @@ module sme_status_queue
   logic                    supervise_exists;
   logic                    supervise_behind;
   logic                    advance;
+  logic                    ready;
+  logic [POINTER_BITS-1:0] used;
   logic [POINTER_BITS-1:0] tail_next;
   logic [POINTER_BITS-1:0] report_next;
   logic [POINTER_BITS-1:0] supervise_next;
@@ -137,14 +141,25 @@ module sme_status_queue
   assign report_lead = report - supervise;
   assign supervise_exists = supervise != tail;
   assign supervise_behind = report_lead != '0 && report_lead <= POINTER_BITS'(DEPTH);
-  assign valid = supervise_exists && entry_coded[supervise_index] && !entry_stale[supervise_index];
+  assign ready = supervise_exists && entry_coded[supervise_index] && !entry_stale[supervise_index];
   assign advance = supervise_exists
-                && ((pop && valid) || entry_stale[supervise_index] || (supervise_behind && !entry_coded[supervise_index]));
+                && ((pop && ready) || entry_stale[supervise_index] || (supervise_behind && !entry_coded[supervise_index]));
 
-  assign code = entry_code[supervise_index];
-  assign command = entry_command[supervise_index];
-  assign context_index = entry_context[supervise_index];
-  assign tick = entry_tick[supervise_index];
+  // register the supervisor's view, which crosses the top
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= ready && !(pop && ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code <= entry_code[supervise_index];
+    command <= entry_command[supervise_index];
+    context_index <= entry_context[supervise_index];
+    tick <= entry_tick[supervise_index];
+  end
 
   // step the pointers
   assign tail_next = tail + POINTER_BITS'(push);
@@ -152,6 +167,7 @@ module sme_status_queue
   assign supervise_next = supervise + POINTER_BITS'(advance);
   assign lead_next = report_next - supervise_next;
   assign used_next = tail_next - ((lead_next != '0 && lead_next <= POINTER_BITS'(DEPTH)) ? supervise_next : report_next);
+  assign used = tail - ((report_lead != '0 && report_lead <= POINTER_BITS'(DEPTH)) ? supervise : report);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,7 +183,9 @@ module sme_status_queue
       if (status_counted) begin
         reported <= report_done ? '0 : reported_before + 1'b1;
       end
-      credit <= used_next < POINTER_BITS'(DEPTH);
+      // A feeder starts at most one frame in ten cycles, so the credit may
+      // lag the pointers by the cycle of this register.
+      credit <= used < POINTER_BITS'(DEPTH) && !(start_valid && used == POINTER_BITS'(DEPTH - 1));
     end
   end
 

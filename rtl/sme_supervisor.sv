@@ -90,6 +90,8 @@ module sme_supervisor
 
   logic       allocate_q;
   logic [7:0] allocate_context_q;
+  logic [1:0]      allocate_late;
+  logic [1:0][7:0] allocate_context_late;
   logic [1:0] abort_waiting;
   logic [1:0] abort_take;
   logic       job_stale;
@@ -197,13 +199,16 @@ module sme_supervisor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_q <= 1'b0;
+      allocate_late <= '0;
     end else begin
       allocate_q <= allocate_valid;
+      allocate_late <= {allocate_late[0], allocate_q};
     end
   end
 
   always_ff @(posedge clk) begin
     allocate_context_q <= allocate_context;
+    allocate_context_late <= {allocate_context_late[0], allocate_context_q};
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_frame
@@ -354,19 +359,18 @@ module sme_supervisor
   end
 
   // A frame's status belongs to the write that was in its context when the
-  // frame started. A new write taken into the context after the queue
-  // entry was read makes the job stale, and it then changes nothing.
+  // frame started. A queue shows its entry a cycle late and marks the
+  // entries of earlier allocations, so a new write taken into the context
+  // from the cycle before the take on makes the job stale, and it then
+  // changes nothing. The compare waits a cycle after the take, with the
+  // allocations of those cycles held, so that the entry's long way from its
+  // queue ends at a register.
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      job_stale <= allocate_q && allocate_context_q == abort_context[abort_waiting[0] ? 0 : 1];
-    end else if (state == TAKE) begin
+    if (state inside {IDLE, TAKE}) begin
       job_stale <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (frame_choice[lane]) begin
-          job_stale <= allocate_q && allocate_context_q == frame_entry[lane][7:0];
-        end
-      end
-    end else if (allocate_q && allocate_context_q == job_context) begin
+    end else if ((allocate_q && allocate_context_q == job_context)
+              || (allocate_late[0] && allocate_context_late[0] == job_context)
+              || (allocate_late[1] && allocate_context_late[1] == job_context)) begin
       job_stale <= 1'b1;
     end
   end
