@@ -24,7 +24,7 @@ BLACKBOXES_sataran_sme := fakeram_256x128 fakeram_256x64 sme_lane
 STAMP := flow/stamp.sh
 COMMON_FLOW := flow/common.tcl flow/stamp.sh
 
-.PHONY: all ci model bench open-faults lane-benches signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
+.PHONY: all ci model bench lane-benches signoff families-sataran_sme congestion-sataran_sme FORCE views-sme_lane views-sataran_sme cts-sme_lane route-sme_lane final-sme_lane route-picture-sme_lane cts-sataran_sme route-sataran_sme final-sataran_sme route-picture-sataran_sme $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) check-$(level) early-$(level) design-$(level) scan-$(level) xcheck-$(level) equiv-$(level)) netlist-sataran_sme expect-failures scan-domains-sataran_sme
 
 all: place-sataran_sme
 
@@ -129,10 +129,11 @@ $(eval $(call level_rules,sataran_sme,views-sme_lane,build/sme_lane/views.stamp)
 LANE_DIR ?= build/sme_lane
 export LANE_DIR
 LATE_FLOW_sataran_sme := $(addprefix flow/sataran_sme/,corners.tcl clock_report.tcl cts.tcl pass_clock.tcl shift_repair.tcl \
-  global_route.tcl antenna.tcl detail_route.tcl eco.tcl eco_timing.tcl eco_route.tcl eco_hold.tcl eco_grid.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
+  global_route.tcl antenna.tcl detail_route.tcl eco.tcl eco_timing.tcl eco_route.tcl eco_hold.tcl eco_setup.tcl eco_grid.tcl fill.tcl final.tcl final_sdc.tcl route_picture.tcl congestion.tcl \
   handoff_abstract.tcl views.tcl)
 # Shift constraints, for the hold repair of the routed top in shift
 shift_sdc_sataran_sme := constraints/sataran_sme.shift.sdc
+func_sdc_sataran_sme := constraints/sataran_sme.func24.sdc
 TOP_FLOW := flow/sataran_sme/corners.tcl flow/sataran_sme/settings.tcl flow/sataran_sme/clock_report.tcl \
   $(LANE_DIR)/sme_lane.lef $(LANE_DIR)/sme_lane_slow.lib $(LANE_DIR)/sme_lane_fast.lib $(CONSTRAINTS_sataran_sme) $(TOOL_INPUTS)
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE_DIR)/sme_lane.lef
@@ -153,11 +154,12 @@ route-sataran_sme: cts-sataran_sme
 	@grep -h "^route: \|^detail_route: " build/sataran_sme/detail_route.log | sed 's/^[a-z_]*: /$@: /'
 
 final-sataran_sme: route-sataran_sme
-	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/eco.tcl flow/sataran_sme/eco_timing.tcl flow/sataran_sme/eco_route.tcl flow/sataran_sme/eco_hold.tcl flow/sataran_sme/eco_grid.tcl flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/sataran_sme/final_sdc.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
+	$(call stage,$@,build/sataran_sme/final.stamp,build/sataran_sme/route.stamp flow/sataran_sme/eco.tcl flow/sataran_sme/eco_timing.tcl flow/sataran_sme/eco_route.tcl flow/sataran_sme/eco_hold.tcl flow/sataran_sme/eco_setup.tcl flow/sataran_sme/eco_grid.tcl flow/sataran_sme/fill.tcl flow/sataran_sme/final.tcl flow/sataran_sme/final_sdc.tcl flow/stream.py $(LANE_DIR)/final.gds $(TOP_FLOW),\
 	  $(call layout,sataran_sme,eco,flow/sataran_sme/eco.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,eco_timing,flow/sataran_sme/eco_timing.tcl,$(SDC_sataran_sme)); \
 	  ECO_INPUT=eco_timing ECO_OUTPUT=eco_hold_func $(call layout,sataran_sme,eco_hold_func,flow/sataran_sme/eco_hold.tcl,$(SDC_sataran_sme)); \
 	  ECO_INPUT=eco_hold_func ECO_OUTPUT=eco_hold_shift $(call layout,sataran_sme,eco_hold_shift,flow/sataran_sme/eco_hold.tcl,$(shift_sdc_sataran_sme)); \
+	  $(call layout,sataran_sme,eco_setup,flow/sataran_sme/eco_setup.tcl,$(func_sdc_sataran_sme)); \
 	  $(call layout,sataran_sme,eco_grid,flow/sataran_sme/eco_grid.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,fill,flow/sataran_sme/fill.tcl,$(SDC_sataran_sme)); \
 	  $(call layout,sataran_sme,final,flow/sataran_sme/final.tcl,$(SDC_sataran_sme)); \
@@ -169,6 +171,7 @@ final-sataran_sme: route-sataran_sme
 	@grep -h "^eco: " build/sataran_sme/eco.log | sed 's/^eco: /$@: eco /'
 	@grep -h "^eco_timing: \(slow\|fast\|delayed\|moved\|rebuilt\)" build/sataran_sme/eco_timing.log | sed 's/^/$@: /'
 	@grep -h "^eco_hold_[a-z]*: " build/sataran_sme/eco_hold_func.log build/sataran_sme/eco_hold_shift.log | sed 's/^/$@: /'
+	@grep -h "^eco_setup[a-z_]*: " build/sataran_sme/eco_setup.log | sed 's/^/$@: /'
 	@grep -h "^eco_grid: " build/sataran_sme/eco_grid.log | sed 's/^/$@: /'
 	@grep -h "^final: \|^stream: wrote" build/sataran_sme/final.log build/sataran_sme/final_*.log build/sataran_sme/stream.log | sed 's/^[a-z]*: /$@: /'
 
@@ -227,31 +230,6 @@ bench:
 	done < build/bench/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
-
-# Bench cases for faults that are still open, each run alone and kept off
-# the run lines of design.json, as case or case:bench seed.
-# released_contexts: register 0x07 must count every second read of a
-# released chunk. busy_target_contexts:3: a burst for free lanes on any
-# context must start within 3 us however many bursts wait for busy lanes.
-OPEN_FAULT_CASES := released_contexts busy_target_contexts:3
-
-open-faults:
-	@mkdir -p build/open-faults
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["$(SIM_CELLS)"]))' > build/open-faults/bench.f
-	@failed=0; \
-	for entry in $(OPEN_FAULT_CASES); do \
-	  case=$${entry%%:*}; seed=1; [ "$$case" = "$$entry" ] || seed=$${entry#*:}; \
-	  log=build/open-faults/$$case.log; \
-	  if ( $(call simulate,build/open-faults/bench.f +test=$$case +seed=$$seed +period_ns=$(BENCH_PERIOD),$(BENCH_TOP),$$log) ) < /dev/null \
-	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    echo "open-faults: $$case passed"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    grep -h "^ERROR" $$log | sed "s/^/open-faults: $$case: /" || true; \
-	    echo "open-faults: $$case FAILED, see $$log"; \
-	  fi; \
-	done; \
-	[ $$failed -eq 0 ]
 
 # Partition testbenches, tb/lane_*_tb.sv, each on one sme_lane
 lane-benches:

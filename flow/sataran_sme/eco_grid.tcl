@@ -2,7 +2,7 @@
 
 source flow/sataran_sme/corners.tcl
 source flow/sataran_sme/settings.tcl
-load_stage eco_hold_shift
+load_stage eco_setup
 constrain_built_tree
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
