@@ -14,8 +14,8 @@ reviewed in the same way: the receive intake that stores every accepted
 XFER_RDY in its progress entry and marks it in a map of the leg, the lane
 choice by the partition's connection report, and the lane settings that cross
 from ring_clk as whole words. They gave S7 to S10. S7 and S9 are fixed,
-S8 is fixed but for a late burst that still waits at some orders, and S10
-needs no fix.
+S8 is fixed but for an offer that can still lose its place when offers
+collide, and S10 needs no fix.
 
 A serious finding breaks data, ordering or progress, or misses a sign-off
 target. A minor one is a gap in the plan with a local fix. The test column
@@ -37,19 +37,23 @@ R1   serious  Staging keeps each entry until both  An entry is freed once both l
 R2   serious  A chunk is fetched only when both    The leading leg's XFER_RDY starts the    fetch, fetch-wide,         open
               legs' XFER_RDYs cover it. Target A   fetch and the entry is kept for the      fetch-tight,
               asks for write 1 first and target B  other leg, with at most 16 entries       fetch-cap-only,
-              for write 2, so nothing is fetched   waiting on one leg. When both legs are   fetch-any-order, crossed
-              and both wait for ever. A burst of   blocked, the oldest entries that only
-              520-byte sectors that ends inside a  one leg has copied are released and read
-              chunk never covers its last chunk.   again later, and the second reads are
-                                                   counted, too many while more than four
-                                                   contexts hold released ranges (open,
-                                                   ``runs/busy_target_order.rst``).
-R3   serious  Nothing times out a command. With    A leg supervisor keeps a state and start lost_target                open
-              target B removed, OPEN_REJECT (NO    time for each context and leg. Timeouts,
-              DESTINATION) is permanent, leg B     permanent rejects, exhausted retries,
-              never completes and the context is   NAK and lane reset fail the leg, fetch
-              never freed. After 256 writes        counts only the live leg, and the merger
-              cmd_ready stays low.                 completes with the leg's status.
+              for write 2, so nothing is fetched   waiting on one leg. When both legs are   fetch-any-order, crossed,
+              and both wait for ever. A burst of   blocked, the oldest entries that only    released_contexts (run
+              520-byte sectors that ends inside a  one leg has copied are released and read resets)
+              chunk never covers its last chunk.   again later, and each second read is
+                                                   counted as it is issued
+                                                   (``runs/status_faults.rst``).
+R3   serious  Nothing times out a command. With    A leg supervisor keeps a state and start lost_target, status_flood  open
+              target B removed, OPEN_REJECT (NO    time for each context and leg. Timeouts, (run rate12), nak_flood
+              DESTINATION) is permanent, leg B     permanent rejects, exhausted retries,    (run burst_cut),
+              never completes and the context is   NAK and lane reset fail the leg, fetch   late_ack_timeout (run
+              never freed. After 256 writes        counts only the live leg, and the merger late_response)
+              cmd_ready stays low.                 completes with the leg's status. Each
+                                                   lane's statuses wait in a queue of runs
+                                                   that its feeder never overfills, and a
+                                                   status counts only for the write that
+                                                   held its context when its frame started
+                                                   (``runs/status_faults.rst``).
 R4   serious  A reset of one domain alone lets a   Crossing FIFOs reset as a pair, with     resets, link,              open
               Gray pointer jump by several codes,  ready and valid low until both sides are link-double-break,
               lets a port take words for logic in  out of reset. Lane and rx resets report  link-no-break-timeout
@@ -161,20 +165,20 @@ S7   serious  Lane 0 takes the burst of write 0    A lane that goes not ready wh
 S8   serious  Write 0 (targets 0 and 8, 64 KiB)    A COMMAND frame that finds its lane busy busy_target_intake (run    open
               sends on lanes 0 and 4. Write 1      goes back to the leg's map of parked     crossed),
               names the same targets, and its      contexts at once while another lane is   busy_target_queue (run
-              COMMAND frame waits under rule 2 of  free, so the leg's queue and cmd_ready   busy_target_queue)
-              the lane choice while lane 0 is      go on. The one burst held for a busy
-              busy. The leg's COMMAND queue holds  lane gives way after 64 cycles to a
-              one frame and its dispatcher one     burst of another target, and bursts
+              COMMAND frame waits under rule 2 of  free, so the leg's queue and cmd_ready   single_lane),
+              the lane choice while lane 0 is      go on. The one burst held for a busy     busy_target_contexts (run
+              busy. The leg's COMMAND queue holds  lane gives way after 64 cycles to a      rejects), fresh_burst_kept
+              one frame and its dispatcher one     burst of another target, and bursts      (run workload)
               burst, and cmd_ready needs room in   behind it for its own target go back to
               both legs' queues. Write 2 (targets  the map. A newly accepted burst is
-              1 and 9, 1 KiB) is therefore taken   offered next, and bursts that wait for
-              27,300 core_clk cycles after it is   one lane keep their turn. The interface
-              offered, while lanes 1 to 3 and 5 to description states the waits.
-              7 are idle (RTL run). A burst that   Open: busy_target_contexts
-              waits for a busy lane holds every    (make open-faults) saw one
-              later burst of its leg in the same   late burst start 4.35 us
-              way.                                 after its XFER_RDY, against
-                                                   3 us, at bench seed 3.
+              1 and 9, 1 KiB) is therefore taken   offered next, a burst held behind the
+              27,300 core_clk cycles after it is   waiting one keeps its place when that
+              offered, while lanes 1 to 3 and 5 to one starts, and bursts that wait for one
+              7 are idle (RTL run). A burst that   lane keep their turn. The interface
+              waits for a busy lane holds every    description states the waits. Open: an
+              later burst of its leg in the same   offer that comes while the map's queued
+              way.                                 offer waits can still lose its place
+                                                   (``runs/status_faults.rst``).
 S9   minor    A drop leaves the context marked in  A drop also clears the context in the    dropped_marks (run rate12) closed
               the leg's map, and each such mark    dropped leg's map, so the map holds only ended_waiting_burst (run
               later costs a dispatch job of about  live legs and each mark loads the slot.  axi_error)

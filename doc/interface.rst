@@ -407,7 +407,10 @@ until the next word arrives.
 
 ``txs_*`` reports each frame taken on ``txf_*`` exactly once, in the order
 taken, with one of these statuses. The one exception is a core reset, which
-drops the frames taken before it without a report (see Resets).
+drops the frames taken before it without a report (see Resets). A receive
+reset whose first cycle meets the start of a frame that follows another
+without a gap can drop that frame without a report too, and the top's status
+queues then go on with the next frame's status.
 
 ==== ===================== =====================================================
 code name                  meaning
@@ -471,9 +474,10 @@ and the waiting burst is offered again next, and those for its own target
 wait among the leg's bursts. A burst whose XFER_RDY is accepted while
 another of the leg waits is offered next, unless it is for the waiting
 burst's target, so no number of waiting bursts delays it. When the waiting
-burst is taken, the next burst offered is the first that waits after it in
-context order, and every burst that waits is offered again within one round
-of those that wait. A lane that is not ready while it holds a COMMAND
+burst is taken, a burst that the leg holds behind it for another target keeps
+its place and is the next to go. The next burst offered after that is the
+first that waits after the taken one in context order, and every burst that
+waits is offered again within one round of those that wait. A lane that is not ready while it holds a COMMAND
 frame or burst that it has not passed whole to the partition fails that leg
 with LANE_RESET, as for its aborted frames. A connection that the
 far side opens less than about 16 core_clk cycles at 24G, or 23 at 12G, before
@@ -552,13 +556,10 @@ nothing else to copy. When both legs are blocked at once, the fetch releases,
 for each leg, the oldest entry by fetch order that counts against that leg
 and that the leg has already copied. It releases at most one entry for each
 leg at a time and gives the freed entries to the blocked legs' chunks. A
-released chunk is fetched again when the other leg needs it. This is the only
-case in which a chunk is read twice, and register 0x07 of node 0 counts the
-second reads. The fetch keeps the released ranges of four contexts. A
-chunk released while four other contexts hold ranges is counted when it is
-released, whether or not it is read again, so the count can then be too
-high (an open fault: with twelve writes whose legs ask in opposite orders
-it counted 71 against 65 second reads).
+released chunk is fetched again when the other leg needs it, and the entry
+that it is read into is freed once that leg has copied it. This is the only
+case in which a chunk is read twice, and register 0x07 of node 0 counts each
+second read as its first burst is issued on AXI.
 
 AXI reads
 ---------
@@ -780,16 +781,31 @@ leg status             event
                        live leg
 ====================== ===========================================================
 
+A frame's status counts for the write that held its context when the frame
+was handed to its lane. The status of a frame of a write that has ended
+changes nothing, even when another write has since taken the context. No
+status is lost. Each lane's queue in the leg supervisor keeps one entry for
+each run of frames of one kind and context that the lane takes one after
+another, and a lane takes the first frame of a new run only while fewer than
+eight of its runs await their statuses or the supervisor. A burst is one run,
+so a lane has at most eight COMMAND frames awaiting a status, and the DATA
+frames of a burst in flight are limited by the lane alone.
+
 The timeouts are registers 0x03 and 0x04 of node 0, in ticks of 1,024 core_clk
 cycles. A leg times out no earlier than the register's number of ticks after
-its start and no later than two ticks after that. A register value of 0, or
+its start and no later than two ticks after that, while the supervisor keeps
+up with the statuses and timeouts. When statuses and timeouts come faster than
+one every ten or so core_clk cycles for several ticks, as with 249 writes
+offered back to back on four lanes to targets that never send an XFER_RDY, a
+timeout can come up to about a quarter of a tick later. A register value of 0, or
 of 65,536 or more, turns its timeout off. Frames of a failed leg that are not
 yet handed to a lane are dropped, frames already in a lane are sent and their
 status is ignored, and staging stops waiting for the leg.
 
-The XFER_RDY timeout after the COMMAND frame starts when the lane reports
-that frame ACK on ``txs_*``, shortly after the ACK arrives on the link and
-once the status has crossed into core_clk. Until then the leg has no timeout,
+The XFER_RDY timeout after the COMMAND frame starts in the tick in which the
+lane reports that frame ACK on ``txs_*``, shortly after the ACK arrives on the
+link and once the status has crossed into core_clk, however long the status
+then waits in its queue. Until then the leg has no timeout,
 because the COMMAND frame ends with a status on ``txs_*`` and every status
 other than ACK fails the leg as shown above. A COMMAND frame waits in its
 queue while no lane of its leg is ready, so a leg whose four lanes stay down

@@ -77,7 +77,12 @@ lane feeders (x8)    Build the SSP header from the slot's fields, read the
 leg supervisor       Keeps a state and a start time for each context and leg
                      in the context row. A background scan compares the start
                      time with a free-running timer of 1,024-cycle ticks, so
-                     no counter is kept in flops for each context.
+                     no counter is kept in flops for each context. Each lane's
+                     statuses wait in a queue of eight runs, a run being the
+                     frames of one kind and context that the lane takes one
+                     after another, and the lane's feeder starts a new run
+                     only while its queue has room. A new write in a context
+                     marks that context's runs stale in every queue.
 response merger      Stores the first leg's RESPONSE in the context row, then
                      offers one ``cpl_*`` completion with the worse status
                      and frees or quarantines the context.
