@@ -79,6 +79,7 @@ run   level      cells    stage     WNS (ps)   TNS (ps)     hold overflow DRC   
 63    sataran    66,052   detailed  -595       -5,562,262   2    4,395    \-     \-         ``busy_target_order.rst``
 64    sataran    66,052   final     -501       -6,184,150   1    1        0      \-         ``busy_target_order.rst``
 65    sataran    66,407   final     -529       -5,431,475   3    2        0      \-         ``busy_target_queue.rst``
+66    sataran    71,420   final     -595       -6,864,855   3    0        1      \-         ``status_faults.rst``
 ===== ========== ======== ========= ========== ============ ==== ======== ====== ========== ===============================
 
 ``sataran`` stands for ``sataran_sme``. Cells are the synthesized cells of
@@ -205,4 +206,11 @@ run   flow
       on core_clk, 0 router violations, -120.3 ps at SS after the routed-design repair. A
       balance round in that repair (``05349d9``) left 21 router shorts and was taken out
       (``81a9457``) (``busy_target_queue.rst``)
+66    the top from synthesis draw 6 of the RTL with the status, burst-place and second-read
+      faults mended and three paths registered (``e217235``), with the flow of ``5af0742``,
+      which sizes the paths that the hold repair leaves short; the partition of run 54,
+      unchanged. Placement -335.0 ps on core_clk, 1 router violation after detailed
+      routing and 0 after the routed-design repair, +5.9 ps at SS on the final wires by
+      the flow's timing of the func24 constraints and +14.4 ps hold at FF
+      (``status_faults.rst``)
 ===== =========================================================================
