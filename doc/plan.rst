@@ -635,78 +635,102 @@ models of the PHYs, expanders and targets and of the AXI memory. The target
 models check the offset order, the transfer tag and the CRC of every frame
 they receive, and the reference model predicts every completion.
 
-=================== ===========================================================
-run                 what it drives and checks
-=================== ===========================================================
-workload            all eight lanes at 24G with back-to-back DATA frames, and
-                    expander ACK delays that keep more than eight frames
-                    awaiting ACK on every lane. It prints
-                    ``FIGURE lane_frame_cycles N``, the longest interval in
-                    lane_clk cycles between the starts of consecutive DATA
-                    frames of one burst on any lane, and gives the activity
-                    for power.
-rate12              the same traffic at 12G
-rejects             OPEN_REJECT retries interleaved across lanes, and the
-                    permanent kinds
-nak_timeout         NAK and ACK/NAK timeout on DATA and COMMAND frames, with
-                    the failed leg's status checked
-crossed             two targets that order their XFER_RDYs differently, with
-                    bursts that end inside a chunk and 520-byte sectors, and
-                    crossed RESPONSE order
-lost_target         a lost target and a silent target over more than 256
-                    writes, with contexts released by the firmware model
-single_lane         one busy lane alone, with an assertion on gearbox overflow
-backpressure        back-pressure on every port that has a ready
-resets              each reset alone in mid-traffic, with an access in the
-                    first cycle after it ends, and a lane counter read in
-                    every ring cycle across receive resets that fall at three
-                    phases of ring_clk
-axi_error           AXI error responses on chosen beats
-late_response       a RESPONSE and an XFER_RDY that arrive after their leg
-                    timed out, and a new command in the same context. A
-                    release's drain must end while AXI reads are held.
-burst_cut           one burst cut back to back so the progress pipeline sees
-                    accesses to one context on successive even cycles
-connected_target    a target that opens lane 6 and keeps the connection, with
-                    an idle time of 60,000 cycles on every lane. The COMMAND
-                    frame of a write to that target must go on lane 6. A
-                    leg A target then does the same on lane 0, after lane 0
-                    has carried that write's other leg, so that lane 0 is no
-                    longer the first free lane. The COMMAND frame of a write
-                    to it must go on lane 0.
-target_table        node 0 register 0x11 after power-on, then every word of the
-                    target table at reset and read back after a write
-held_xfer_rdys      seven writes whose targets hold their XFER_RDYs until every
-                    COMMAND frame is ACKed, with AXI data held for 20 us and an
-                    XFER_RDY timeout of two ticks. Every write must complete
-                    GOOD.
-ended_leg           an XFER_RDY still in the transfer logic when its write ends
-                    by early RESPONSEs, and again by a read error. No AXI read
-                    or DATA frame of the write may follow, a chunk read twice
-                    must be counted, and the next write in the context must
-                    send its own data.
-long_frames         an XFER_RDY with three payload dwords and RESPONSEs with two
-                    and six, each taken or counted in register 0x09
-credit_stall        twelve writes of 2 KiB in random XFER_RDYs, targets
-                    that keep eight RRDYs granted and send DONE as soon as they
-                    are idle. Any BREAK from a lane fails the run.
-dropped_marks       200 writes whose COMMAND frames are ACKed first. A holder
-                    write to each of four target pairs then takes every lane
-                    of both legs with its AXI data held, and the 200 writes'
-                    XFER_RDYs on both legs are ACKed and wait behind the busy
-                    lanes. Each is then ended by early RESPONSEs before any of
-                    its data is sent. Once the reads resume, the holder bursts
-                    must have gone out on four lanes of each leg, and twelve
-                    new writes follow at an XFER_RDY timeout of one tick.
-                    Every one must complete GOOD.
-ended_waiting_burst 24 writes to one target pair with the AXI data held, so
-                    that the first leg B burst keeps its lane and 23 accepted
-                    XFER_RDYs wait for it. Every third write ends leg B by an
-                    early RESPONSE while its burst waits, and a new write takes
-                    its context at once, with the ACK of its leg B COMMAND
-                    frame held 8 us. Each leg of every write must get one
-                    COMMAND frame, and an ended leg no DATA frame.
-=================== ===========================================================
+==================== ===========================================================
+run                  what it drives and checks
+==================== ===========================================================
+workload             all eight lanes at 24G with back-to-back DATA frames, and
+                     expander ACK delays that keep more than eight frames
+                     awaiting ACK on every lane. It prints
+                     ``FIGURE lane_frame_cycles N``, the longest interval in
+                     lane_clk cycles between the starts of consecutive DATA
+                     frames of one burst on any lane, and gives the activity
+                     for power.
+rate12               the same traffic at 12G
+rejects              OPEN_REJECT retries interleaved across lanes, and the
+                     permanent kinds
+nak_timeout          NAK and ACK/NAK timeout on DATA and COMMAND frames, with
+                     the failed leg's status checked
+crossed              two targets that order their XFER_RDYs differently, with
+                     bursts that end inside a chunk and 520-byte sectors, and
+                     crossed RESPONSE order
+lost_target          a lost target and a silent target over more than 256
+                     writes, with contexts released by the firmware model
+single_lane          one busy lane alone, with an assertion on gearbox overflow
+backpressure         back-pressure on every port that has a ready
+resets               each reset alone in mid-traffic, with an access in the
+                     first cycle after it ends, and a lane counter read in
+                     every ring cycle across receive resets that fall at three
+                     phases of ring_clk
+axi_error            AXI error responses on chosen beats
+late_response        a RESPONSE and an XFER_RDY that arrive after their leg
+                     timed out, and a new command in the same context. A
+                     release's drain must end while AXI reads are held.
+burst_cut            one burst cut back to back so the progress pipeline sees
+                     accesses to one context on successive even cycles
+connected_target     a target that opens lane 6 and keeps the connection, with
+                     an idle time of 60,000 cycles on every lane. The COMMAND
+                     frame of a write to that target must go on lane 6. A
+                     leg A target then does the same on lane 0, after lane 0
+                     has carried that write's other leg, so that lane 0 is no
+                     longer the first free lane. The COMMAND frame of a write
+                     to it must go on lane 0.
+target_table         node 0 register 0x11 after power-on, then every word of the
+                     target table at reset and read back after a write
+held_xfer_rdys       seven writes whose targets hold their XFER_RDYs until every
+                     COMMAND frame is ACKed, with AXI data held for 20 us and an
+                     XFER_RDY timeout of two ticks. Every write must complete
+                     GOOD.
+ended_leg            an XFER_RDY still in the transfer logic when its write ends
+                     by early RESPONSEs, and again by a read error. No AXI read
+                     or DATA frame of the write may follow, a chunk read twice
+                     must be counted, and the next write in the context must
+                     send its own data.
+long_frames          an XFER_RDY with three payload dwords and RESPONSEs with two
+                     and six, each taken or counted in register 0x09
+credit_stall         twelve writes of 2 KiB in random XFER_RDYs, targets
+                     that keep eight RRDYs granted and send DONE as soon as they
+                     are idle. Any BREAK from a lane fails the run.
+dropped_marks        200 writes whose COMMAND frames are ACKed first. A holder
+                     write to each of four target pairs then takes every lane
+                     of both legs with its AXI data held, and the 200 writes'
+                     XFER_RDYs on both legs are ACKed and wait behind the busy
+                     lanes. Each is then ended by early RESPONSEs before any of
+                     its data is sent. Once the reads resume, the holder bursts
+                     must have gone out on four lanes of each leg, and twelve
+                     new writes follow at an XFER_RDY timeout of one tick.
+                     Every one must complete GOOD.
+ended_waiting_burst  24 writes to one target pair with the AXI data held, so
+                     that the first leg B burst keeps its lane and 23 accepted
+                     XFER_RDYs wait for it. Every third write ends leg B by an
+                     early RESPONSE while its burst waits, and a new write takes
+                     its context at once, with the ACK of its leg B COMMAND
+                     frame held 8 us. Each leg of every write must get one
+                     COMMAND frame, and an ended leg no DATA frame.
+status_flood         200 writes of 4 bytes offered back to back to targets that
+                     ACK every COMMAND frame on all eight lanes and never send
+                     an XFER_RDY, with an XFER_RDY timeout of one tick, then
+                     249 such writes on four lanes. Every write must complete
+                     with XFER_RDY_TIMEOUT on both legs within four ticks of
+                     its COMMAND ACKs.
+nak_flood            the 200 writes to targets that NAK every COMMAND frame.
+                     Both legs must end NAK within a tick of the NAKs.
+late_ack_timeout     a write whose leg B's last DATA frame gets neither ACK
+                     nor NAK while its RESPONSE ends the write, then a write in
+                     the same context whose leg B gets an XFER_RDY before that
+                     frame's ACK/NAK timeout (and, in a second part, a late
+                     NAK). The second write must send all its data, complete
+                     GOOD and free its context.
+fresh_burst_kept     a 32 KiB write and 250 writes of 64 bytes held at targets 0
+                     and 4, while 4 KiB writes go to the other target pairs one
+                     at a time. Each late write's first DATA frame on each leg
+                     must leave within 3 us of its XFER_RDY.
+released_contexts    twelve writes of 8 KiB whose legs ask in opposite orders,
+                     so chunks of many contexts are released and read again.
+                     Register 0x07 must equal the second reads seen on AXI.
+busy_target_contexts ten late writes, one after another, on contexts 151 to 160
+                     while up to 146 bursts wait for lanes 0 and 4. Each first
+                     DATA frame must leave within 3 us of its XFER_RDY.
+==================== ===========================================================
 
 The bench has twelve runs, each a list of tests that follow one another in
 the same simulation, each from a power-on reset of its own. The ``bench``
