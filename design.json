@@ -223,7 +223,7 @@
       "+test=rejects,connected_target,busy_target_contexts",
       "+test=nak_timeout,target_table,parked_burst_groups",
       "+test=crossed,busy_target_intake,parked_burst_bound",
-      "+test=lost_target",
+      "+test=lost_target,burst_frame_status",
       "+test=single_lane,busy_target_bursts,busy_target_queue",
       "+test=backpressure,held_xfer_rdys",
       "+test=resets,released_contexts",

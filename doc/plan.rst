@@ -730,6 +730,15 @@ released_contexts    twelve writes of 8 KiB whose legs ask in opposite orders,
 busy_target_contexts ten late writes, one after another, on contexts 151 to 160
                      while up to 146 bursts wait for lanes 0 and 4. Each first
                      DATA frame must leave within 3 us of its XFER_RDY.
+burst_frame_status   bursts of 3 to 8 DATA frames on one lane of each leg, with
+                     ACKs held 1 us so that three or more frames await an
+                     answer while the lane takes the next writes' COMMAND frames
+                     and bursts. A last or middle DATA frame is NAKed, and in
+                     two more writes left without an answer until the lane's
+                     ACK/NAK timeout. Each such leg must end NAK or
+                     ACK_TIMEOUT, the writes behind it on a NAK must complete
+                     GOOD, and register 0x06 must show each failed write's
+                     context quarantined and every other context free.
 ==================== ===========================================================
 
 The bench has twelve runs, each a list of tests that follow one another in

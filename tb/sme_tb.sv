@@ -3784,6 +3784,142 @@ module sme_tb;
     wait_sending(everything, 100000, "100 us after the last late write");
   endtask
 
+  // Write X sends one burst on each leg, on the lane that took its COMMAND frame. The target NAKs DATA frame
+  // frame[leg] of it and ACKs the others, or leaves that frame and every later one of the connection unanswered. The
+  // ACKs leave 1 us late, so several frames of the burst await an answer while the lane takes the frames of the writes
+  // behind: write W, offered with X, whose COMMAND frame goes ahead and whose burst follows, and write Y, offered once
+  // X's burst has started, whose COMMAND frame follows that burst. The lane's BREAK at the timeout also ends Y's
+  // COMMAND frames, which their targets never answer, so W is offered only with a NAK.
+  task automatic burst_frame_round(input int bytes, input bit nak, input int frame[2], output bit passed);
+    bench_cmd failed;
+    bench_cmd queued = null;
+    bench_cmd trailing;
+    bench_cmd round[$];
+    int quarantined = 0;
+    int waited;
+    logic [31:0] contexts;
+    passed = 0;
+    $display("%0t: CHECK: %s of DATA frames %0d and %0d of %0d-frame bursts on legs A and B, with writes behind on their lanes",
+             $realtime, nak ? "NAK" : "no answer", frame[0], frame[1], bytes / 1024);
+    env.targets[0].data_lanes = '0;
+    env.targets[8].data_lanes = '0;
+    env.awaiting_ack_max = '{default: 0};
+
+    // offer write X with its faults, and write W in a NAK round
+    failed = env.new_cmd(0, 8, bytes);
+    for (int leg = 0; leg < 2; leg++) begin
+      failed.fault[leg] = nak ? FAULT_NAK_DATA : FAULT_NO_ACK_DATA;
+      failed.fault_frame[leg] = frame[leg];
+      failed.expect_status(leg, nak ? ST_NAK : ST_ACK_TIMEOUT);
+    end
+    failed.release_held = 1;
+    round.push_back(failed);
+    issue(failed);
+    if (nak) begin
+      queued = env.new_cmd(0, 8, 2048);
+      round.push_back(queued);
+      issue(queued);
+    end
+
+    // offer write Y once the first DATA frame of X has reached both targets
+    for (waited = 0; waited < 10000 && (failed.bursts_with_data[0] == 0 || failed.bursts_with_data[1] == 0); waited += 10)
+      #10;
+    if (failed.bursts_with_data[0] == 0 || failed.bursts_with_data[1] == 0) begin
+      env.error($sformatf("write %0d: DATA on legs A %0d, B %0d within 10 us", failed.id, failed.bursts_with_data[0],
+                          failed.bursts_with_data[1]));
+      return;
+    end
+    trailing = env.new_cmd(0, 8, 1024);
+    if (!nak) begin
+      for (int leg = 0; leg < 2; leg++) begin
+        trailing.fault[leg] = FAULT_NO_ACK_COMMAND;
+        trailing.expect_status(leg, ST_ACK_TIMEOUT);
+      end
+      trailing.release_held = 1;
+    end
+    round.push_back(trailing);
+    issue(trailing);
+
+    // wait for each write of the round and its leg statuses
+    foreach (round[k]) begin
+      wait_completed(round[k], 30000);
+      if (!round[k].completed) begin
+        foreach (round[j])
+          round[j].release_held = 0;
+        return;
+      end
+      $display("%0t: write %0d in context %0d completed with leg statuses %0d and %0d", $realtime, round[k].id,
+               round[k].context_id, round[k].result.leg_status[0], round[k].result.leg_status[1]);
+    end
+
+    // check that the writes behind used the lanes of X's bursts, with three or more frames awaiting answers
+    for (int leg = 0; leg < 2; leg++) begin
+      logic [7:0] lanes = env.targets[8 * leg].data_lanes;
+      int lane = failed.command_lane[leg];
+      if (lanes != 8'(1 << lane) || trailing.command_lane[leg] != lane || queued != null && queued.command_lane[leg] != lane)
+        env.error($sformatf("leg %s: write %0d has its COMMAND on lane %0d and DATA on lanes %08b, write %0d its COMMAND on lane %0d, write %0d on lane %0d",
+                            leg ? "B" : "A", failed.id, lane, lanes, trailing.id, trailing.command_lane[leg],
+                            queued == null ? -1 : queued.id, queued == null ? -1 : queued.command_lane[leg]));
+      else
+        env.note_check("writes behind a burst on its lane");
+      if (env.awaiting_ack_max[lane] < 3)
+        env.error($sformatf("lane %0d: at most %0d frames awaited an answer, not three or more", lane,
+                            env.awaiting_ack_max[lane]));
+    end
+
+    // check that the failed writes stay quarantined and the others are freed
+    #200;
+    foreach (round[k])
+      if (round[k].release_held)
+        quarantined++;
+    ring_read(0, 8'h06, contexts);
+    if (contexts !== {7'h0, 9'(quarantined), 7'h0, 9'(256 - quarantined)})
+      env.error($sformatf("register 06 is %08h after the round, expected %0d quarantined and %0d free", contexts,
+                          quarantined, 256 - quarantined));
+    else
+      env.note_check("contexts freed or quarantined after a failed burst");
+    foreach (round[k])
+      round[k].release_held = 0;
+    wait_all(30000);
+    expect_register(0, 8'h06, 32'h0000_0100, "contexts returned after the round");
+    passed = env.errors == 0;
+  endtask
+
+  task automatic test_burst_frame_status();
+    int frames[2];
+    ring_request timeouts[8];
+    bit passed;
+    $display("CHECK: a NAK or ACK/NAK timeout of a later DATA frame of a burst fails its leg, with writes behind it on the lane");
+    set_prompt_targets();
+    env.targets[0].max_bursts = 8;
+    env.targets[8].max_bursts = 8;
+    foreach (env.lanes[n])
+      env.lanes[n].ack_delay_ns = 1000;
+
+    // set a connection timeout of 2,048 lane_clk cycles, above the late ACKs, and leg timeouts of 12 ticks
+    for (int n = 0; n < 8; n++)
+      timeouts[n] = ring_post(n + 1, 8'h02, 1, 128);
+    foreach (timeouts[n]) begin
+      ring_wait(timeouts[n]);
+      if (!timeouts[n].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 02", n + 1));
+    end
+    set_timeouts(12, 12);
+
+    // fault last and middle frames, first with NAKs and then with no answer
+    frames = '{8, 4};
+    burst_frame_round(8192, 1, frames, passed);
+    frames = '{2, 3};
+    if (passed)
+      burst_frame_round(3072, 1, frames, passed);
+    frames = '{5, 6};
+    if (passed)
+      burst_frame_round(6144, 0, frames, passed);
+    frames = '{3, 2};
+    if (passed)
+      burst_frame_round(3072, 0, frames, passed);
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3830,6 +3966,7 @@ module sme_tb;
       "nak_flood":     return 20000;
       "late_ack_timeout": return 25000;
       "fresh_burst_kept": return 200000;
+      "burst_frame_status": return 55000;
       default:         return 400000;
     endcase
   endfunction
@@ -3980,6 +4117,7 @@ module sme_tb;
       "nak_flood":        test_nak_flood();
       "late_ack_timeout": test_late_ack_timeout();
       "fresh_burst_kept": test_fresh_burst_kept();
+      "burst_frame_status": test_burst_frame_status();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 

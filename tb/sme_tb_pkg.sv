@@ -60,6 +60,9 @@ package sme_tb_pkg;
     longint  taken_cycle = 0;
     longint  offered_cycle = -1;
     fault_e  fault[2] = '{default: FAULT_NONE};
+
+    // DATA frame of the leg, counted from 1, that a DATA fault hits
+    int      fault_frame[2] = '{1, 1};
     bit      command_frame_failed[2] = '{default: 0};
     bit      command_received[2] = '{default: 0};
     bit      data_done[2] = '{default: 0};
@@ -558,7 +561,7 @@ package sme_tb_pkg;
           tc.burst_data_seen = 1;
           c.bursts_with_data[leg]++;
         end
-        if (c.fault[leg] == FAULT_NAK_DATA && tc.data_frames == 1) begin
+        if (c.fault[leg] == FAULT_NAK_DATA && tc.data_frames == c.fault_frame[leg]) begin
           tc.failed = 1;
           if (t.respond_after_nak_ns > 0) begin
             tc.stray_response_ns = $realtime + t.respond_after_nak_ns;
@@ -566,7 +569,7 @@ package sme_tb_pkg;
           end
           return 1;
         end
-        if (c.fault[leg] == FAULT_NO_ACK_DATA && tc.data_frames == 1) begin
+        if (c.fault[leg] == FAULT_NO_ACK_DATA && tc.data_frames == c.fault_frame[leg]) begin
           tc.failed = 1;
           return 2;
         end
