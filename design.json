@@ -225,7 +225,7 @@
       "+test=crossed,busy_target_intake,parked_burst_bound",
       "+test=lost_target,burst_frame_status",
       "+test=single_lane,busy_target_bursts,busy_target_queue",
-      "+test=backpressure,held_xfer_rdys",
+      "+test=backpressure,held_xfer_rdys,burst_queue_position",
       "+test=resets,released_contexts",
       "+test=axi_error,ended_leg,ended_waiting_burst",
       "+test=late_response,long_frames,late_ack_timeout",

@@ -739,6 +739,15 @@ burst_frame_status   bursts of 3 to 8 DATA frames on one lane of each leg, with
                      ACK_TIMEOUT, the writes behind it on a NAK must complete
                      GOOD, and register 0x06 must show each failed write's
                      context quarantined and every other context free.
+burst_queue_position 3-frame bursts on each lane of both legs, one pair of lanes
+                     at a time, each with a write whose COMMAND frame is NAKed.
+                     Each round takes three runs of the lane's status queue,
+                     so eight rounds place a burst at each of its eight
+                     positions. The last DATA frame is NAKed in the first eight
+                     rounds and the middle one is left without an answer in the
+                     next eight. Both writes of a round must end NAK, or
+                     ACK_TIMEOUT for the unanswered burst, on the lane of
+                     their pair.
 ==================== ===========================================================
 
 The bench has twelve runs, each a list of tests that follow one another in

@@ -3920,6 +3920,87 @@ module sme_tb;
       burst_frame_round(3072, 0, frames, passed);
   endtask
 
+  // A lane's status queue keeps eight runs in turn. Each round takes three runs on the lane (the burst write's COMMAND
+  // frame, the refused write's COMMAND frame and the burst), and three is odd, so eight rounds in a row place the burst
+  // at every queue position.
+  task automatic burst_position_round(input int pair, input int round, input bit nak, output bit passed);
+    bench_cmd burst;
+    bench_cmd refused;
+    int frame = nak ? 3 : 2;
+    passed = 0;
+    env.targets[pair].data_lanes = '0;
+    env.targets[8 + pair].data_lanes = '0;
+    env.awaiting_ack_max = '{default: 0};
+
+    // offer the burst write and the refused write together
+    burst = env.new_cmd(pair, 8 + pair, 3072);
+    for (int leg = 0; leg < 2; leg++) begin
+      burst.fault[leg] = nak ? FAULT_NAK_DATA : FAULT_NO_ACK_DATA;
+      burst.fault_frame[leg] = frame;
+      burst.expect_status(leg, nak ? ST_NAK : ST_ACK_TIMEOUT);
+    end
+    refused = env.new_cmd(pair, 8 + pair, 1024);
+    for (int leg = 0; leg < 2; leg++) begin
+      refused.fault[leg] = FAULT_NAK_COMMAND;
+      refused.expect_status(leg, ST_NAK);
+    end
+    issue(burst);
+    issue(refused);
+    wait_completed(burst, 30000);
+    wait_completed(refused, 30000);
+    if (!burst.completed || !refused.completed)
+      return;
+
+    // check the lanes and the frames awaiting an answer
+    for (int leg = 0; leg < 2; leg++) begin
+      int lane = 4 * leg + pair;
+      logic [7:0] lanes = env.targets[8 * leg + pair].data_lanes;
+      if (burst.command_lane[leg] != lane || refused.command_lane[leg] != lane || lanes != 8'(1 << lane))
+        env.error($sformatf("lane %0d round %0d: write %0d has its COMMAND on lane %0d and DATA on lanes %08b, write %0d its COMMAND on lane %0d",
+                            lane, round, burst.id, burst.command_lane[leg], lanes, refused.id,
+                            refused.command_lane[leg]));
+      else
+        env.note_check("burst and refused write on one lane");
+      if (env.awaiting_ack_max[lane] < 2)
+        env.error($sformatf("lane %0d round %0d: at most %0d frames awaited an answer", lane, round,
+                            env.awaiting_ack_max[lane]));
+    end
+    wait_all(30000);
+    passed = env.errors == 0;
+  endtask
+
+  task automatic test_burst_queue_position();
+    ring_request timeouts[8];
+    bit passed = 1;
+    $display("CHECK: a NAK or ACK/NAK timeout of a later DATA frame fails its leg at every status queue position of every lane");
+    set_prompt_targets();
+    foreach (env.lanes[n])
+      env.lanes[n].ack_delay_ns = 1000;
+
+    // set a connection timeout of 2,048 lane_clk cycles, above the late ACKs, and leg timeouts of 12 ticks
+    for (int n = 0; n < 8; n++)
+      timeouts[n] = ring_post(n + 1, 8'h02, 1, 128);
+    foreach (timeouts[n]) begin
+      ring_wait(timeouts[n]);
+      if (!timeouts[n].answered)
+        env.error($sformatf("ring: no answer to a write of node %0d address 02", n + 1));
+    end
+    set_timeouts(12, 12);
+
+    // run on each pair of lanes eight rounds with the last frame NAKed, then eight with the middle one unanswered
+    for (int pair = 0; pair < 4 && passed; pair++) begin
+      set_links(8'(8'h11 << pair));
+      for (int pass = 0; pass < 2 && passed; pass++) begin
+        $display("%0t: lanes %0d and %0d, eight rounds of 3-frame bursts with %s", $realtime, pair, 4 + pair,
+                 pass ? "frame 2 unanswered" : "frame 3 NAKed");
+        for (int round = 0; round < 8 && passed; round++)
+          burst_position_round(pair, round, !pass, passed);
+      end
+    end
+    set_links(8'hFF);
+    expect_register(0, 8'h06, 32'h0000_0100, "contexts returned after the rounds");
+  endtask
+
   // run control
 
   // List what is still open when a run stops early
@@ -3967,6 +4048,7 @@ module sme_tb;
       "late_ack_timeout": return 25000;
       "fresh_burst_kept": return 200000;
       "burst_frame_status": return 55000;
+      "burst_queue_position": return 450000;
       default:         return 400000;
     endcase
   endfunction
@@ -4118,6 +4200,7 @@ module sme_tb;
       "late_ack_timeout": test_late_ack_timeout();
       "fresh_burst_kept": test_fresh_burst_kept();
       "burst_frame_status": test_burst_frame_status();
+      "burst_queue_position": test_burst_queue_position();
       default:            env.error($sformatf("unknown test %s", test));
     endcase
 
