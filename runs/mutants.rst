@@ -501,3 +501,36 @@ the check's mutated netlist and on an RTL copy with the same inversion,
 outside the repository. The coverage and gate-level checks were not rerun on
 the new bench, and the lane status bench runs outside the sign-off command,
 by hand.
+
+Run 66
+------
+
+The whole run on run 66 (the RTL of ``e217235``, ``runs/sataran_sme_signoff.rst``)
+caught 25 of 30 and 16 of 20 in the control draw. The draw changed with the
+RTL. Survivors of the main draw:
+
+======== ===================================================================
+mutant   change
+======== ===================================================================
+5        a lane's OPEN address word index stuck at 0 (lane 1)
+11       a lane's received BREAK class stuck at 0 in the receive state (lane 6)
+16       the run count of the first position of lane 3's status queue not
+         increased when a frame joins the run
+20       an elastic-buffer synchronizer's reset stuck at 1 (lane 3)
+29       a copy-done flag of leg B's frame slots inverted
+======== ===================================================================
+
+With survivor 16 the status of a later frame of a burst is matched to the
+wrong run: the lane's next status then matches no waiting run, and a NAK or
+ACK_TIMEOUT of a later DATA frame is dropped. ``burst_frame_status`` (run
+``lost_target``) NAKs or times out a later DATA frame of bursts of three to
+eight frames with the ACKs held, on lanes 0 and 4, and fails on a copy of the
+RTL with that fault in every queue position; a run of ``--only
+bench,mutants`` on ``8ddc595`` still left survivor 16, whose fault sits in
+one position of lane 3's queue only. ``burst_queue_position`` (run
+``backpressure``) then puts a burst with a failed later frame at each of the
+eight positions of every lane's queue, and fails on a copy with the fault in
+lane 3's first position alone (``write 100: leg A status 5`` where NAK was
+expected). Only its NAK of a last frame shows that fault at the ports; with a
+middle frame NAKed or left to time out, only the RTL's own assertion of the
+queue fires, which the mutant check does not run.

@@ -1,6 +1,54 @@
 Top sign-off
 ============
 
+Run 66
+------
+
+Run 66 is the top laid out from draw 6 of the RTL of ``e217235``, with the
+four faults of ``runs/status_faults.rst`` mended, and the flow of
+``5af0742`` (the setup sizing after the hold repair). Its whole sign-off was
+started with ``signoff run signoff/sataran_sme.toml -j 12 --record --out
+build/so31_whole`` on the tree of ``512100f``, on the build that ``make
+views-sataran_sme`` made from that tree. The later commits change documents,
+``signoff/pending`` and the bench (``burst_frame_status``,
+``burst_queue_position``) only.
+
+===================== ======== ===============================================================
+check                 verdict  figure or first failing item
+===================== ======== ===============================================================
+lock, design,         pass
+structure
+size                  open     71,273 logic cells of the top (at most 66,000)
+bench                 pass     12 runs (227 s), lane_frame_cycles 266
+coverage              pass
+mutants               open     25 of 30 caught (26 needed); survivors 5, 11, 16, 20 and 29;
+                               control draw 16 of 20
+gatesim, equiv, rtl   pass
+crossings, macros     pass
+placement, grid       pass
+power, electrical     pass
+drc, lvs              pass
+parasitics, corners   pass
+slack                 fail     every path meets: setup +6.2 ps at SS in func24 and func12,
+                               +266.4 ps in shift, hold +12.8 ps at FF; the one failing item is
+                               the pending row sataran_sme:slack, which nothing fails under
+===================== ======== ===============================================================
+
+Excerpt::
+
+    OPEN  size         1 of 2 items passed, 43 s
+            fail cells: 71273 cells (at most 66000), buffers and ties aside; 44000 planned
+    PASS  bench        26 of 26 items passed, 894 s
+    OPEN  mutants      1 of 2 items passed, 2622 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  slack        63 of 64 items passed, 4468 s
+            fail pending/*: nothing fails under the pending row sataran_sme:slack: remove the row
+
+The slack row is gone from ``signoff/pending`` since. Survivor 16 keeps the
+run count of one position of lane 3's status queue from growing when a frame
+joins the run; ``burst_frame_status`` and ``burst_queue_position`` were
+written for it (``runs/mutants.rst``).
+
 Bench of 5733f63 on run 65
 --------------------------
 
