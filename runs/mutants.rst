@@ -534,3 +534,15 @@ lane 3's first position alone (``write 100: leg A status 5`` where NAK was
 expected). Only its NAK of a last frame shows that fault at the ports; with a
 middle frame NAKed or left to time out, only the RTL's own assertion of the
 queue fires, which the mutant check does not run.
+
+``signoff run signoff/sataran_sme.toml -j 4 --only bench,mutants --out
+build/so31_mutants2`` on ``a97a2e7`` (the same RTL and draw) caught 26 of 30,
+survivor 16 now caught by ``burst_queue_position``, and 16 of 20 in the
+control draw. Its only failing item was the pending row of the top's mutant
+score, which nothing failed under any more; the row is gone::
+
+    PASS  bench        26 of 26 items passed, 399 s
+    FAIL  mutants      2 of 3 items passed, 2406 s
+            fail pending/all: nothing fails under the pending row sataran_sme:mutants:all: remove the row
+
+Survivors 5, 11, 20 and 29 remain.
