@@ -11,7 +11,11 @@ started with ``signoff run signoff/sataran_sme.toml -j 12 --record --out
 build/so31_whole`` on the tree of ``512100f``, on the build that ``make
 views-sataran_sme`` made from that tree. The later commits change documents,
 ``signoff/pending`` and the bench (``burst_frame_status``,
-``burst_queue_position``) only.
+``burst_queue_position``) only. The run was stopped after 2 h 46 min, while the
+timing audits of the shift and func12 modes at SS still ran (that of func24
+took 54 min), so it gave no verdict and wrote no record. Routing, clocks,
+IR drop, sdc, constrained, exceptions and levels had not reported; the table
+gives the checks that had.
 
 ===================== ======== ===============================================================
 check                 verdict  figure or first failing item
